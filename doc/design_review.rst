@@ -1,0 +1,219 @@
+..
+   ==========================================================================
+   design_review.rst : design review findings and their coverage
+   ==========================================================================
+
+=========================
+darkhan-mbx Design Review
+=========================
+
+1. Scope
+========
+
+The architecture was reviewed before design work against the block
+implementation specification. Each finding was shown with a concrete
+case worked through the design, and the design was then corrected. Rows
+R1 to R15 come from the review of the first architecture and rows S1 to
+S6 from a second review of the corrected one. Every fix is part of the
+darkhan-mbx Block Specification, and no requirement was eased. S1 stays
+open as a stated limit.
+
+2. Findings
+===========
+
+The findings are given in the following table. Tests are named by the
+testbench's test argument. A check that is not written yet is marked
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A frame with more than 16 record beats was dropped whole. Four
+       64-byte CAN FD messages in a 350-byte frame make 20 beats, and
+       sixty classic CAN messages in 1,470 bytes make 120.
+     - High
+     - Records leave the partition when complete and the last beat
+       carries the verdict. Channel state has working and committed
+       copies, with lazy commit and restore. Holding a whole frame in the
+       partition (about 31,700 flops) was rejected.
+     - test=workload, test=formats (bad frames after several records),
+       protocol model (planned)
+   * - R2
+     - A commit moved a Gray pointer by several steps. stage_fifo going
+       from 5 to 21 changes two bits, so a capture between them reads 26.
+       pcie_fifo did the same at each write.
+     - High
+     - stage_fifo no longer commits. pcie_fifo passes each finished write
+       as one entry of a two-clock command FIFO. Every pointer steps by
+       one.
+     - Assertions in stage_fifo and pcie_fifo (planned)
+   * - R3
+     - Port 3 reset after beat 6 of a 15-beat record. The top still
+       expected 8 beats and took the next frame's beats as the rest.
+     - High
+     - The partition's core side ends the frame with an abort beat, and
+       the port domain stays in reset until the staging FIFO is empty and
+       acknowledged.
+     - test=resets
+   * - R4
+     - With the port clock mux inside the partition, the per-corner
+       Liberty view could not tell the modes apart. In parked mode
+       rx3_tdata on eth1g_clk_3 met an arc written for the 10G clock.
+     - High
+     - Each port clock root is a top-level cell beside its partition,
+       which has one port_clk pin and one view for every mode.
+     - Top timing in parked and shift (planned)
+   * - R5
+     - eth10g_clk_5 stopped before port_clk_sel[5] changed. The 10G leg's
+       enable could not fall without a 10G edge, so the 1G leg never
+       started, and a pending register write later took the next
+       access's acknowledge.
+     - High
+     - The clock watch frees a stopped leg. An access to a stopped or
+       reset domain ends at once with reg_err, and a timed-out crossing
+       stays busy until the far domain's reset.
+     - test=modes
+   * - R6
+     - The port clock root took 123 to 151 ps against its 60 ps, which
+       put u_port3 at 413 to 457 ps against the 350 ps limit.
+     - High
+     - One level of gated legs with scan in the enables and one OR,
+       east trunks on double-width M7, and port-side logic by the
+       port_clk pin. The budget sums to 320 ps.
+     - Flow clock figures, eth10g_clk_3 at u_port3's stream registers
+       (planned)
+   * - R7
+     - With one 230 ps top-tree target, partition flops were clocked at
+       570 ps and column buffers at 450 ps, 120 ps of skew on the beat and
+       credit paths. A four-cell root pushed partition flops to 618 ps.
+     - High
+     - The gated-leg root and two tree targets, 180 ps to partition pins
+       and 300 ps to top flops and macros, put every core sink at about
+       520 ps.
+     - Flow clock figures and flat top timing with the partition view
+       (planned)
+   * - R8
+     - 119-byte native frames make one 8-beat record a batch. Five data
+       beats and one descriptor beat a frame filled every pcie_clk cycle.
+     - High
+     - One descriptor lists up to eight batches, and the budget counts
+       whole 256-bit beats. The case now needs 85.4% of the stream.
+     - test=pcie
+   * - R9
+     - Under full load, the sweeper closed a batch between the beats of a
+       6-beat record admitted 40 ns before the channel's deadline.
+     - High
+     - The sweeper skips every channel that the port's frame in progress
+       has touched.
+     - test=flush
+   * - R10
+     - Case analysis that held a clock gate's enable at 1 left every
+       register behind the selected leg unclocked, because the timer
+       passes no rising edge through such a gate.
+     - High
+     - The constraints hold only the deselected legs at 0, and the
+       flow's constraints leave scan_en and scan_mode free.
+     - Unconstrained-endpoint check of the flow's report stage, in each
+       mode
+   * - R11
+     - Port 3 alone sent two 1-beat records to one channel. The column
+       held its request until the grant came back at edge 4, so beat A
+       was granted three times.
+     - Medium
+     - The column sends a one-cycle valid for each captured beat, the
+       centre queues requests by port, and the column writes in grant
+       order.
+     - test=single
+   * - R12
+     - Classic CAN over 16 channels with a 1 us flush timeout closed
+       batches at 6 to 10 beats, which needs about 134 Gb/s of PCIe.
+     - Medium
+     - The flush timeout has a floor of 4 ticks (4 us in drive mode), so
+       batches close by size at full load.
+     - test=workload, with the flush timeout at its floor
+   * - R13
+     - Four ring banks at 16 mW on 67 x 84 um reach 2.85 W/mm2. Bumps 50
+       um apart gave 4.8% with point feeds and 2.3% with pad feeds before
+       the column's own cells, against 2.5% at the top.
+     - Medium
+     - The bump array has 35 um between bumps of one rail, each fed as a
+       16 um pad. The bank columns set the pitch.
+     - ir at the top with the specification's macro powers (planned)
+   * - R14
+     - The top came to about twice its 16,000 cells. Four-beat column
+       buffers for eight ports are 4,096 flops, and five hold buffers on
+       each of 16 x 138 ring bank inputs add 11,040.
+     - Medium
+     - Column buffers hold two beats. SRAM clock pins sit ahead of their
+       launching flops on the tree. Hold buffers from placement are
+       recorded apart from the synthesized count.
+     - Synthesized and placed top cell counts in runs/ (planned)
+   * - R15
+     - An 8-byte ACF CAN Brief message takes 16 bytes on the stream and
+       32 as a record, so eight ports of it need about 1,220 M beats/s
+       against the arbiter's 871 M.
+     - Medium
+     - None to capacity, since the beat size and rates are fixed by the
+       block implementation specification. About 55 Gb/s of an all-Brief
+       load is carried and the excess is dropped and counted.
+     - test=brief
+   * - S1
+     - A 1,500-byte native message makes 99 record beats for one channel.
+       Its batches wait for the verdict, so only two 15-beat segments fit
+       the 32-beat ring and the host received a cut message.
+     - High
+     - Open. The partition drops a message over 476 bytes of payload
+       whole and counts it as too long, so no cut message reaches the
+       host. Delivering it needs batches posted before the verdict with
+       their descriptors held back, which is not built. It is listed as
+       a limit.
+     - test=formats, test=vectors (case can_xl)
+   * - S2
+     - The sweeper closed a committed batch of channel 3. A bad frame that
+       touched only channel 5 then dropped it, since an abort dropped
+       every waiting batch of the port.
+     - High
+     - A batch closed by the sweeper goes to egress at once. An abort
+       drops only the batches closed by the aborted frame's own records.
+     - test=flush
+   * - S3
+     - Two 400-byte CAN-XL messages close together on one channel. A's
+       12-beat batch, closed by B's first segment, waited for B's
+       verdict, so B's second segment needed 39 beats of a 32-beat ring.
+     - High
+     - A batch closed by a frame's first record on its channel while it
+       holds only committed records is released at once, and the
+       committed copy is saved with that batch already closed.
+     - test=formats
+   * - S4
+     - A core reset alone broke or corrupted the PCIe writes in progress.
+     - High
+     - pcie_tx finishes the started write from the data macros, drops
+       the queued commands, clears its pointers and acknowledges. The
+       core domain stays in reset until then.
+     - test=resets
+   * - S5
+     - The clock watch declared a running core_pll stopped, because a
+       450 MHz toggle sampled at exactly 225 MHz never changes.
+     - High
+     - Each watched clock is divided before it is sampled, core_pll,
+       eth10g_clk_p and pcie_clk by 16 and eth1g_clk_p by 8. Every level
+       then lasts at least two core_aon cycles, and a running clock shows
+       a change well within the 16-cycle limit.
+     - test=modes
+   * - S6
+     - An idle partition could not open its gated core clock, so data in
+       its staging FIFO or a port reset waiting for its acknowledge was
+       never served.
+     - High
+     - The partition's wake output, synchronized at the top on the
+       ungated core clock, keeps its branch gate open until the core side
+       is idle.
+     - test=idle

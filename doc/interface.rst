@@ -1,0 +1,652 @@
+..
+   ==========================================================================
+   interface.rst : darkhan-mbx ports, registers and host memory
+   ==========================================================================
+
+===================================
+darkhan-mbx Interface Specification
+===================================
+
+1. Interfaces
+=============
+
+darkhan_mbx connects to eight Ethernet MACs through AXI4-Stream ports, to a
+PCIe controller through a posted-write stream, and to a register master
+through a request-and-acknowledge port. Each hardened partition mbx_port
+connects to the top through a credit-based beat interface and a
+configuration port. The function behind these interfaces is given in the
+darkhan-mbx Block Specification.
+
+Signals are active high unless their name ends in _n. A transfer happens
+at a rising edge of the named clock. Widths are in bits, and P or p is a
+port number from 0 to 7.
+
+2. Top-Level Ports
+==================
+
+2.1 Clocks and Selects
+----------------------
+
+The clock inputs and clock selects of darkhan_mbx are given in the
+following table.
+
+==================  =====  =====  ======  =====================================================
+Port                Dir    Width  Clock   Meaning
+==================  =====  =====  ======  =====================================================
+core_pll            in     1              Core clock of drive mode, 900 MHz
+core_aon            in     1              Always-on clock, 225 MHz. Register port, clock watch,
+                                          and core clock of parked mode
+pcie_clk            in     1              PCIe controller clock, 500 MHz
+scan_clk            in     1              Scan shift clock, 100 MHz
+eth10g_clk_P        in     1              Port clock P of drive mode, 312.5 MHz
+eth1g_clk_P         in     1              Port clock P of parked mode, 125 MHz
+core_clk_sel        in     1      async   1 selects core_pll, 0 selects core_aon
+port_clk_sel        in     8      async   Bit P set selects eth10g_clk_P, clear selects
+                                          eth1g_clk_P
+==================  =====  =====  ======  =====================================================
+
+2.2 Resets
+----------
+
+The reset inputs are given in the following table. Each is asserted low,
+asynchronously, and released through a synchronizer in its domain.
+
+==================  =====  =====  ======  =====================================================
+Port                Dir    Width  Clock   Meaning
+==================  =====  =====  ======  =====================================================
+core_rst_n          in     1      async   Core domain: rings, channel state, top registers,
+                                          partition core sides, the PCIe FIFO's core side
+aon_rst_n           in     1      async   Register port and clock watch
+pcie_rst_n          in     1      async   PCIe domain and both sides of the PCIe FIFO
+port_rst_n_P        in     1      async   Port domain of partition P
+==================  =====  =====  ======  =====================================================
+
+2.3 Port Streams
+----------------
+
+Each port P has one AXI4-Stream input from its MAC, clocked by port clock
+P (eth10g_clk_P in drive mode, eth1g_clk_P in parked mode). Its signals
+are given in the following table.
+
+==================  =====  =====  ======  =====================================================
+Port                Dir    Width  Clock   Meaning
+==================  =====  =====  ======  =====================================================
+rxP_tdata           in     32     port P  Frame bytes, first byte on the wire in bits 7:0
+rxP_tkeep           in     4      port P  Byte enables, contiguous from bit 0
+rxP_tvalid          in     1      port P  Beat valid
+rxP_tlast           in     1      port P  Last beat of the frame
+rxP_tuser           in     1      port P  MAC error, on the last beat only
+rxP_tready          out    1      port P  Beat accepted, section 4
+==================  =====  =====  ======  =====================================================
+
+2.4 PCIe Posted-Write Stream
+----------------------------
+
+The posted-write stream to the PCIe controller is given in the following
+table.
+
+==================  =====  =====  ========  ===================================================
+Port                Dir    Width  Clock     Meaning
+==================  =====  =====  ========  ===================================================
+pcie_tx_valid       out    1      pcie_clk  Beat valid
+pcie_tx_ready       in     1      pcie_clk  Beat accepted
+pcie_tx_data        out    256    pcie_clk  Write data, byte at address + k in bits 8k+7:8k
+pcie_tx_first       out    1      pcie_clk  First beat of a write
+pcie_tx_last        out    1      pcie_clk  Last beat of a write
+pcie_tx_addr        out    64     pcie_clk  Byte address of the write
+pcie_tx_len         out    4      pcie_clk  Beats in the write, 1 to 8
+pcie_tx_kind        out    2      pcie_clk  0 batch data, 1 descriptor write-back
+==================  =====  =====  ========  ===================================================
+
+2.5 Register Port
+-----------------
+
+The register port is given in the following table.
+
+==================  =====  =====  ========  ===================================================
+Port                Dir    Width  Clock     Meaning
+==================  =====  =====  ========  ===================================================
+reg_req             in     1      core_aon  Request, a one-cycle pulse
+reg_we              in     1      core_aon  Write, with reg_req
+reg_addr            in     16     core_aon  Byte address, with reg_req. Bits 1:0 are ignored
+reg_wdata           in     32     core_aon  Write data, with reg_req
+reg_ack             out    1      core_aon  Acknowledge, a one-cycle pulse that ends the access
+reg_err             out    1      core_aon  Error, with reg_ack
+reg_rdata           out    32     core_aon  Read data, with reg_ack of a read without reg_err
+==================  =====  =====  ========  ===================================================
+
+2.6 Scan
+--------
+
+The scan ports are given in the following table. Chains are stitched in
+the layout, and the RTL leaves the scan inputs unread and ties the scan
+outputs to 0.
+
+==================  =====  =====  ========  ===================================================
+Port                Dir    Width  Clock     Meaning
+==================  =====  =====  ========  ===================================================
+scan_mode           in     1                Scan mode, selects scan_clk at every root
+scan_en             in     1                Scan shift enable
+scan_in_port        in     32     scan_clk  Partition chains, bits 4P to 4P+3 for partition P
+scan_out_port       out    32     scan_clk  Partition chains, as scan_in_port
+scan_in_top         in     8      scan_clk  Top chains
+scan_out_top        out    8      scan_clk  Top chains
+==================  =====  =====  ========  ===================================================
+
+3. Partition Ports
+==================
+
+mbx_port is instantiated eight times with its default parameters. Its
+ports are given in the following table. The core clock is the partition's
+core_clk pin, after the top's branch gate, and the port clock is its
+port_clk pin.
+
+==================  =====  =====  ======  =====================================================
+Port                Dir    Width  Clock   Meaning
+==================  =====  =====  ======  =====================================================
+port_clk            in     1              Port clock, selected at the top
+core_clk            in     1              Core clock, after the partition's branch gate
+port_rst_n          in     1      async   Port domain reset, synchronized inside
+core_rst_n          in     1      async   Core domain reset, synchronized inside
+rx_tdata            in     32     port    As rxP_tdata
+rx_tkeep            in     4      port    As rxP_tkeep
+rx_tvalid           in     1      port    As rxP_tvalid
+rx_tlast            in     1      port    As rxP_tlast
+rx_tuser            in     1      port    As rxP_tuser
+rx_tready           out    1      port    As rxP_tready
+beat_valid          out    1      core    A record beat or an abort beat in this cycle
+beat_data           out    128    core    Record beat, port bits of header byte 0 zero
+beat_chan           out    4      core    Local channel of the record, on every beat
+beat_head           out    1      core    First beat of a record
+beat_len            out    4      core    Record length in beats (1 to 15), on the head beat
+beat_end            out    1      core    The beat ends the frame
+beat_good           out    1      core    Frame verdict, with beat_end
+beat_abort          out    1      core    Abort beat, no data, ends the frame as bad
+beat_credit         in     1      core    Returns one credit
+cfg_req             in     1      core    Configuration request, a one-cycle pulse
+cfg_we              in     1      core    Write, with cfg_req
+cfg_addr            in     8      core    Word address in the partition window, with cfg_req
+cfg_wdata           in     32     core    Write data, with cfg_req
+cfg_ack             out    1      core    Acknowledge, a one-cycle pulse
+cfg_err             out    1      core    Error, with cfg_ack
+cfg_rdata           out    32     core    Read data, with cfg_ack
+wake                out    1      port    Staging FIFO not empty, or a port reset waiting for
+                                          its acknowledge
+scan_mode           in     1              Scan mode
+scan_en             in     1              Scan shift enable
+scan_in             in     4      scan    Chains 0 and 1 in the port domain, 2 and 3 in the
+                                          core domain
+scan_out            out    4      scan    As scan_in
+==================  =====  =====  ======  =====================================================
+
+Every beat_* output, cfg_ack, cfg_err, cfg_rdata, rx_tready and wake
+comes straight from a flop. The top synchronizes wake on the ungated core
+clock.
+
+4. Port Stream
+==============
+
+A beat is taken at a rising edge of the port clock at which rxP_tvalid
+and rxP_tready are both high. Frame byte 4n + i is in bits 8i+7:8i of
+beat n. rxP_tkeep is 4'b1111 on every beat except the last, where it is
+4'b0001, 4'b0011, 4'b0111 or 4'b1111. rxP_tuser is read only on the last
+beat. Frames may follow each other without a gap.
+
+rxP_tready is high except while the port domain or the core domain is in
+reset, so the partition never back-pressures the MAC in operation. When
+rxP_tready rises, the first beat taken starts a frame. A MAC that resumes
+inside a frame sends a fragment, which fails its FCS check and is
+dropped.
+
+5. Beat Interface
+=================
+
+5.1 Credits
+-----------
+
+port_out starts with two credits (BEAT_CREDITS) when the partition's core
+side leaves reset. Every beat with beat_valid high costs one credit, and
+port_out asserts beat_valid only while it holds one. Each one-cycle pulse
+on beat_credit returns one credit. A beat and a credit in the same cycle
+leave the count unchanged. The top returns a credit when a beat leaves
+its column buffer, whether the beat was written, discarded at admission
+or was an abort beat, so it never returns more credits than beats taken.
+
+5.2 Beats and Frames
+--------------------
+
+The beat kinds are told apart by the flags given in the following table.
+
+======================  =========  ========  =========  ==========  ========
+Beat                    beat_head  beat_end  beat_good  beat_abort  beat_len
+======================  =========  ========  =========  ==========  ========
+First beat of a record  1          0 or 1    verdict    0           1 to 15
+Later beat of a record  0          0 or 1    verdict    0           0
+Abort beat              0          1         0          1           0
+======================  =========  ========  =========  ==========  ========
+
+beat_good is meaningful only with beat_end. The beats of a partition obey
+the following rules:
+
+* The beats of a record are sent in order, head first, and the records of
+  a frame follow each other without interleaving. beat_chan is the same
+  on every beat of a record.
+* The last beat of a frame's last record carries beat_end and the
+  verdict. A frame without records sends no beat.
+* An abort beat ends the frame in progress as bad. It is sent only after
+  at least one beat of that frame, and it may follow any such beat,
+  including one in the middle of a record. beat_data, beat_chan,
+  beat_head and beat_len carry no meaning on it.
+* Beats of the next frame follow only after the frame has been ended by
+  beat_end or an abort beat.
+
+6. Register and Configuration Ports
+===================================
+
+6.1 Register Port
+-----------------
+
+An access starts with a one-cycle pulse on reg_req, with reg_we,
+reg_addr and reg_wdata valid in the same cycle. It ends with a one-cycle
+pulse on reg_ack, which carries reg_err and, for a read without error,
+reg_rdata. Only one access may be outstanding, so the next reg_req comes
+at the earliest in the cycle after reg_ack.
+
+ID and status answer from core_aon. Every other register sits in the
+core domain or in a partition's port domain and is reached through a
+request-and-acknowledge handshake. An access ends with reg_err in the
+following cases:
+
+* The address is not mapped.
+* The register's domain is in reset or its clock is stopped, as the
+  status register shows. The access then ends at once.
+* The access has not been answered within 64 core_aon cycles of reg_req.
+  The crossing that timed out then stays busy, and every later access
+  through it ends with reg_err at once, until the far domain's reset has
+  cleared both sides.
+* The crossing is busy after such a timeout.
+
+A write to a read-only register is acknowledged without error and has no
+effect.
+
+6.2 Partition Configuration Port
+--------------------------------
+
+The top reaches the partition window through cfg_req, with cfg_we,
+cfg_addr and cfg_wdata valid in the same cycle. The partition ends the
+request with a one-cycle pulse on cfg_ack, which carries cfg_err and
+cfg_rdata. One request is outstanding at a time. The partition's core
+side passes the request to the port domain and back by a toggle
+handshake. cfg_err is set when the word is not mapped or when the port
+domain is in reset. Word 0x07 (status) is answered by the core side and
+works while the port domain is in reset. The partition has no timeout of
+its own, since the register port's timeout covers a stopped port clock.
+
+7. PCIe Posted-Write Stream
+===========================
+
+A beat is taken at a rising edge of pcie_clk at which pcie_tx_valid and
+pcie_tx_ready are both high. A posted write is pcie_tx_len beats long,
+with pcie_tx_first on its first beat and pcie_tx_last on its last. A
+write of one beat carries both. pcie_tx_addr, pcie_tx_len and
+pcie_tx_kind are held from the first beat to the last. pcie_tx_valid
+stays high from the first beat to the last and its beats go out on
+consecutive cycles whenever pcie_tx_ready is high, because pcie_tx starts
+a write only after all of its data is in the PCIe FIFO. Writes never
+interleave, and pcie_tx_valid may be low for any number of cycles between
+writes. The only exception to these rules is a PCIe reset, which cuts a
+write at once.
+
+The two kinds of write are given in the following table.
+
+====  ======================  ======================  ===============================
+Kind  Write                   pcie_tx_len             Address
+====  ======================  ======================  ===============================
+0     Batch data              ceil((N + 1) / 2), 1    Slot of the batch, section 9.2
+                              to 8
+1     Descriptor write-back   1                       Descriptor entry, section 9.3
+====  ======================  ======================  ===============================
+
+8. Register Map
+===============
+
+8.1 Top Registers
+-----------------
+
+The top registers are given in the following table, by byte address.
+Every register is 32 bits wide, and bits not listed read as zero.
+Counters saturate. Top counters and the core-side registers are reset
+by core_rst_n.
+
+==================  ======  ==========  ======================  ================================================
+Address             Access  Reset       Name                    Meaning
+==================  ======  ==========  ======================  ================================================
+0x0000              RO      0x4D425801  ID                      Block identifier
+0x0004              RO                  STATUS                  Domain state, section 8.2
+0x0010              RW      8           FLUSH_TIMEOUT           Bits 15:0, flush timeout in ticks. Values
+                                                                below 4 act as 4 and read back either as
+                                                                written or as 4
+0x0014              RW      900         TICK_DIVIDER            Bits 15:0, core cycles per tick
+0x0020              RW      0           DATA_BASE_LOW           Bits 31:0 of the slot area base
+0x0024              RW      0           DATA_BASE_HIGH          Bits 63:32 of the slot area base
+0x0028              RW      4           SLOT_LOG2               Bits 3:0, 2^SLOT_LOG2 slots for each channel,
+                                                                1 to 8
+0x002C              RW      0           DESC_BASE_LOW           Bits 31:0 of the descriptor ring base
+0x0030              RW      0           DESC_BASE_HIGH          Bits 63:32 of the descriptor ring base
+0x0034              RW      6           DESC_LOG2               Bits 3:0, 2^DESC_LOG2 descriptor entries,
+                                                                1 to 12
+0x0100 + 4p         RO      0           ADMISSION_DROPS_p       Records of port p dropped at ring admission
+0x0120 + 4p         RO      0           QUEUE_DROPS_p           Records of port p dropped because the port's
+                                                                held-batch queue was full
+0x0140              RO      0           BATCHES_LOST            Batches read from the rings whose descriptor
+                                                                was not sent whole because of a PCIe reset
+0x0144              RO      0           BATCHES_POSTED          Batch writes handed to the PCIe FIFO
+0x0148              RO      0           DESCRIPTORS_POSTED      Descriptor writes handed to the PCIe FIFO
+0x2000 to 0x3FFC    RW                  Partition windows       Word w of partition p at 0x2000 + 0x400 p + 4 w,
+                                                                section 8.3
+==================  ======  ==========  ======================  ================================================
+
+The slot area base must be a multiple of 256 and the descriptor ring
+base a multiple of 32. Other base values, and values of SLOT_LOG2 and
+DESC_LOG2 outside their ranges, are reserved. FLUSH_TIMEOUT,
+TICK_DIVIDER, the bases and the log2 sizes are written while no traffic
+runs, normally after a core reset and before the first frame. ID and STATUS answer in every state of the core domain. Every
+other address below 0x2000 that the table does not list is unmapped.
+
+8.2 Status
+----------
+
+The fields of STATUS are given in the following table. A clock counts as
+stopped while the clock watch declares the source selected for that
+domain stopped.
+
+=======  ============================================================
+Bits     Meaning
+=======  ============================================================
+0        Core domain in reset
+1        Core clock stopped
+2        PCIe domain in reset
+3        PCIe clock stopped
+15:8     Bit 8 + p, port domain p in reset
+23:16    Bit 16 + p, port clock p stopped
+=======  ============================================================
+
+8.3 Partition Window
+--------------------
+
+The words of a partition window are given in the following table, by
+word address w (cfg_addr). The counters are 32 bits wide, saturate, and
+are cleared by the port reset. Every word that the table does not list is
+unmapped.
+
+==========  ======  ===================  ========================================================
+Word        Access  Name                 Meaning
+==========  ======  ===================  ========================================================
+0x00        RO      FRAMES               Frames received, good and bad, of any length
+0x01        RO      BAD_FRAMES           Frames with a bad FCS or a MAC error
+0x02        RO      MESSAGES             Messages parsed, including those of bad frames and those
+                                         later dropped
+0x03        RO      NO_MATCH             Messages dropped without a filter match
+0x04        RO      TOO_LONG             Messages dropped with more than 476 bytes of payload
+0x05        RO      ABORTED              Frames aborted because the staging FIFO was full or the
+                                         core domain was in reset
+0x06        RO      UNSUPPORTED          Frames of another AVTP subtype, ACF messages of another
+                                         type, and frames with malformed ACF lengths
+0x07        RO      PORT_STATUS          Bit 0, port domain in reset
+0x40 + 4e   RW      FILTER_VALUE_e       Entry e, value bits 31:0
+0x41 + 4e   RW      FILTER_MASK_e        Entry e, mask bits 31:0
+0x42 + 4e   RW      FILTER_CONTROL_e     Entry e: bits 1:0 kind value (value bits 33:32), bits
+                                         3:2 kind mask (mask bits 33:32), bits 11:8 channel,
+                                         bit 31 enable
+0x43 + 4e   RO      (reserved)           Reads as zero
+==========  ======  ===================  ========================================================
+
+Entry e runs from 0 to FILTER_ENTRIES - 1. A port reset disables every
+entry. The value, mask and channel fields have no defined value after it
+until they are written. Whether frames shorter than 18 bytes or longer
+than 2,048 bytes count in BAD_FRAMES is not specified, but they always
+count in FRAMES.
+
+9. Host Memory and Data Layouts
+===============================
+
+9.1 Byte Order
+--------------
+
+Every layout is little-endian. Byte k of a posted write is at address
+pcie_tx_addr + k, in bits 8k+7:8k of its beat. Byte i of a record or
+trailer beat is in bits 8i+7:8i of the 128-bit beat, and the 256-bit beat
+j of a batch write holds batch beats 2j in bits 127:0 and 2j + 1 in bits
+255:128.
+
+9.2 Slot Area
+-------------
+
+The slot area starts at data_base = {DATA_BASE_HIGH, DATA_BASE_LOW}. Each
+global channel g = 16p + c owns 2^SLOT_LOG2 consecutive slots of 256
+bytes, used round robin. The batch with sequence tag seq is written to
+
+   data_base + ((g << SLOT_LOG2) + (seq mod 2^SLOT_LOG2)) x 256
+
+The area takes 128 x 2^SLOT_LOG2 x 256 bytes, 512 KiB after reset. A slot
+holds the N record beats in ring order, then the trailer, 16 bytes each.
+When N + 1 is odd, the 16 bytes after the trailer are written with zero.
+Bytes of the slot past the write keep their earlier contents.
+
+9.3 Descriptor Ring
+-------------------
+
+The descriptor ring starts at desc_base = {DESC_BASE_HIGH,
+DESC_BASE_LOW} and holds 2^DESC_LOG2 entries of 32 bytes, 2 KiB after
+reset. Descriptor write dseq, counted from 0 after a core reset, goes to
+
+   desc_base + (dseq mod 2^DESC_LOG2) x 32
+
+Each descriptor write lists one to eight batches in the order in which
+their data writes were sent. The block never clears an entry, so the host
+clears the valid bits of a descriptor once it has taken its batches.
+
+9.4 Record
+----------
+
+The bytes of a record are given in the following table, where L is the
+record's payload length and B its beat count.
+
+========================  ======  ==============================================================
+Bytes                     Bits    Field
+========================  ======  ==============================================================
+0                         7       Zero
+0                         6:4     Port p. The partition sends zero and the top fills in p
+0                         3:0     Local channel c
+1                         7:6     Kind: 0 native, 1 ACF CAN, 2 ACF CAN Brief, 3 ACF CAN-XL
+1                         5:0     Flags {rtr, eff, brs, fdf, esi, sec}
+2                         7:0     L, payload bytes of this record, 0 to 228
+3                         7:4     Segment number, from 0
+3                         3       Last segment of the message
+3                         2:0     Zero
+4 to 7                            Message ID
+8 to 7 + L                        Payload
+8 + L to 16 B - 5                 Zero
+16 B - 4 to 16 B - 1              CRC-32C of the whole message's payload on the last segment,
+                                  zero on other segments
+========================  ======  ==============================================================
+
+9.5 Trailer
+-----------
+
+The bytes of a batch trailer are given in the following table.
+
+==========  ============================================================
+Bytes       Field
+==========  ============================================================
+0 to 1      Sequence tag seq[15:0]
+2           Bit 7 zero, bits 6:0 global channel g
+3           N, record beats in the batch, 1 to 15
+4           Records in the batch
+5 to 11     Zero
+12 to 15    Batch CRC-32C over the 16 N record bytes
+==========  ============================================================
+
+9.6 Descriptor Write
+--------------------
+
+A descriptor write is 32 bytes, with entry i in bytes 4i to 4i + 3
+(bits 32i+31:32i of the beat). Unused entries are zero. The fields of an
+entry are given in the following table.
+
+=======  ============================================================
+Bits     Field
+=======  ============================================================
+31       Valid
+30:24    Global channel g
+23:20    N, record beats of the batch
+19:16    Records in the batch
+15:0     Sequence tag seq of the batch
+=======  ============================================================
+
+10. Resets and Clocks at the Ports
+==================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+behaviour of each interface is given in the following table.
+
+===================  ================================================================
+Interface            While the logic behind it is in reset
+===================  ================================================================
+Port stream P        rxP_tready low while port domain P or the core domain is in
+                     reset
+Beat interface       No beat, since the top holds each partition's core_rst_n until
+                     the core domain has left reset. Two credits on leaving reset
+Register port        No reg_ack while aon_rst_n is asserted. Requests to a domain in
+                     reset end with reg_err
+PCIe stream          pcie_tx_valid low during a PCIe reset. During a core reset
+                     alone, a write already started is finished
+===================  ================================================================
+
+The minimum length of each reset and the moment each domain leaves reset
+are given in the Block Specification, section 8.
+
+core_clk_sel and port_clk_sel may change at any time. The root turns the
+old clock off before it turns the new one on, so the domain sees a pause
+of a few cycles of both clocks, no pulse shorter than half the faster
+period, and keeps its state. When the old clock has stopped, the clock
+watch frees its leg after 16 core_aon cycles without a change. A port
+clock is switched between frames, since the MAC changes its rate then.
+
+11. Contention and Order
+========================
+
+The outcome wherever two requests can meet on one address or resource is
+given in the following table. Where the order is free, every order listed
+is correct and the testbench must accept each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Register write to a filter entry during traffic
+     - The write changes one word of the entry in a single port-clock
+       cycle. A message looked up after the write's reg_ack sees the new
+       word. A message in the lookup pipeline during the write sees the
+       entry either wholly as before the write or wholly as after it.
+       Between the writes of one entry's words, messages see the words
+       written so far, so an entry in use is changed by clearing its
+       enable first, then writing value and mask, then writing the
+       control word with the enable set.
+   * - Flush closure and a record on one channel in the same cycle
+     - The sweeper uses the pipeline only in cycles without a granted
+       beat, so the beat goes first and the sweep of that channel waits
+       for a later free cycle. A sweep of channel c followed by the first
+       record of a frame on c is forwarded through the bypass. The closed
+       batch is released at once and the record opens the next batch.
+       The sweeper skips a channel that the frame in progress has
+       touched, so a batch never closes between the beats of a record.
+   * - Egress read and ingress write on one bank pair
+     - Only port p writes banks 2p and 2p + 1, and egress reads them. The
+       read wins. The arbiter learns of the read two cycles ahead and
+       grants no write to that pair in the cycle in which the read
+       reaches the banks, so the beat waits in its column buffer. Neither
+       is lost, and admission keeps a write off every beat not yet read.
+   * - Beats of two ports in one cycle at the arbiter
+     - One beat is granted per core cycle, round robin from the port
+       after the last one granted. The other beat waits in its column
+       buffer. The order of beats within a port is kept, and the order
+       between ports is free.
+   * - Ring admission and a ring free on one channel in the same cycle
+     - Both are applied in that cycle. Whether the admission check sees
+       the occupancy before or after the free is free, so a record that
+       fits only with the freed beats may be dropped.
+   * - Verdict of a frame and the next frame's beats from the same port
+     - A good verdict takes effect before the next frame's first beat. A
+       bad verdict or an abort holds the port's further beats in the
+       column buffer until every touched channel has been restored.
+   * - Sweeper close and a bad verdict of another frame of the same port
+     - A batch closed by the sweeper goes to egress at once and is never
+       dropped by an abort. An abort drops only the batches closed by the
+       aborted frame's own records.
+   * - Counter read while the counter counts
+     - The read returns the value before or after the count, never a mix
+       of the two.
+   * - Reset during a register access
+     - aon_rst_n: the access gets no reg_ack. A write whose request had
+       reached its domain may have taken effect, and no access begun
+       before the reset is answered after it. core_rst_n: an access to a
+       core register ends with reg_err, and every core register takes its
+       reset value. port_rst_n_p: an access to window p ends with reg_err,
+       except word 0x07, and the window's counters and filter entries
+       take their reset state whether or not a write landed. pcie_rst_n:
+       register accesses are not affected.
+   * - Register access in the first cycle after a reset
+     - aon_rst_n: a reg_req sampled at the third core_aon rising edge
+       after aon_rst_n rises, or later, is served. core_rst_n and
+       port_rst_n_p: an access sent while STATUS shows the domain in
+       reset ends with reg_err at once, and an access sent after the bit
+       reads 0 is served normally. An access that meets the domain just
+       as it leaves reset ends either with reg_err or with a correct
+       answer.
+   * - PCIe reset during a posted write
+     - pcie_tx_valid falls at the first pcie_clk edge of the reset and
+       the write is cut. The controller shares pcie_rst_n and discards
+       it. Both sides of the PCIe FIFO are emptied, and every batch read
+       from the rings whose descriptor was not sent whole is counted in
+       BATCHES_LOST. Sequence tags of lost batches are not used again, so
+       the host sees a gap.
+   * - Core reset during a posted write
+     - pcie_tx finishes the write that it has started, at one beat per
+       cycle while pcie_tx_ready is high, because its data is already in
+       the data macros. It drops the queued commands, clears its pointers
+       and acknowledges. The core domain stays in reset until then, or
+       until pcie_rst_n is asserted. Batches whose descriptor was dropped
+       are never listed, and seq and dseq start again from 0.
+   * - Port reset during a record transfer
+     - The partition's core side ends the frame with an abort beat after
+       the last beat that it has sent, even in the middle of a record.
+       The top restores the frame's channels, so none of its records
+       reaches the host. The staging FIFO is emptied and the port domain
+       stays in reset until the core side has acknowledged. Other ports
+       are not affected.
+   * - Core reset during a frame on the stream
+     - rxP_tready falls, and the partition drops the rest of the frame
+       and counts it in ABORTED. The rings and channel state are emptied.
+       After the core domain leaves reset, the first beat taken starts a
+       frame.
+   * - Clock switch with a register write pending
+     - The write's handshake waits while the root switches and completes
+       once, with reg_ack, when the new clock runs within 64 core_aon
+       cycles of reg_req. This holds when the old clock has stopped,
+       since the clock watch frees its leg after 16 cycles. Otherwise the
+       access ends with reg_err, the write may or may not have taken
+       effect, and the crossing stays busy until the domain's reset.
+   * - Port clock switch in the middle of a frame
+     - The frame stays open at the top and its channels are not swept.
+       It ends when the MAC ends it, with rxP_tuser set on its last beat
+       and so as bad, or with a port reset.
+   * - Descriptor and the data it lists
+     - A descriptor write is pushed after the data writes of every batch
+       that it lists and leaves through the same FIFO, so it is always
+       sent after them.
+   * - Two register requests
+     - Only one access is outstanding. A reg_req before the previous
+       reg_ack is ignored.

@@ -1,0 +1,890 @@
+..
+   ==========================================================================
+   specification.rst : darkhan-mbx block specification
+   ==========================================================================
+
+===============================
+darkhan-mbx Block Specification
+===============================
+
+1. Design
+=========
+
+darkhan-mbx is the message mailbox engine of a zonal gateway. It receives
+Ethernet frames from eight zone links, takes out the CAN-XL, CAN FD,
+classic CAN and native Ethernet messages that they carry, sorts each
+message into one of 128 channel rings and posts the rings to host memory
+over PCIe in batches. It is built in ASAP7 for 900 MHz at the SS corner
+(0.63 V, 100 C). The top level, darkhan_mbx, holds eight instances of one
+hardened partition, mbx_port (u_port0 to u_port7), and 22 SRAM macros. The
+planned size is 23,000 cells in each partition and 16,000 cells at the top.
+
+Partition p receives frames on a 32-bit AXI4-Stream in its port clock
+domain. It checks the FCS, parses the Ethernet, VLAN and IEEE 1722 headers
+and turns every message into a record, which is an 8-byte header, the
+payload and a CRC-32C, laid out in 16-byte beats. A filter table held in
+flops assigns each message to one of the port's 16 local channels. Records
+cross to the core clock through a 32-beat staging FIFO and leave the
+partition on its beat interface as soon as they are complete. The last
+record beat of a frame carries the frame's FCS verdict, so the verdict
+costs no beat of its own.
+
+At the top, each port's beats wait in a two-beat column buffer in the
+spine below the partition. The ingress arbiter grants one beat per core
+cycle, round robin over the ports. The channel-state pipeline gives the
+granted beat its ring slot, and the beat is written into its ring bank
+four core cycles after the column buffer captured it. Port p's local
+channel c is global channel g = 16p + c, whose ring holds 32 beats
+(512 bytes). The records of a frame become final with its verdict. A good
+verdict commits them. A bad verdict, or an abort beat, removes them by
+restoring the state of every channel that the frame touched, so no record
+of a bad frame reaches the host.
+
+The coalescing scheduler groups each channel's records into batches of up
+to 15 record beats. A batch closes when the next record of its channel
+would not fit or when its flush timeout expires. The write builder reads a
+closed batch two ring beats at a time, appends a 16-byte trailer with the
+channel's sequence tag and a batch CRC-32C, and sends the batch as one
+posted write of up to 256 bytes into the channel's next host slot. A
+32-byte descriptor write-back then lists up to eight finished batches in a
+descriptor ring in host memory. Descriptors pass through the same PCIe
+FIFO as the data, behind it, so the host never sees a descriptor before
+the data that it lists.
+
+Registers are reached through a request-and-acknowledge port on the
+always-on clock core_aon. The block sustains 80 Gb/s of ingress for the
+traffic defined in section 10.5, and it sends one 256-bit beat per
+pcie_clk cycle within each posted write. The signals, register map and
+host memory layout are given in the darkhan-mbx Interface Specification.
+
+2. Message Formats
+==================
+
+2.1 Frames
+----------
+
+A frame on the port stream runs from the destination MAC address to the
+FCS, without preamble. The FCS is the Ethernet CRC-32 of every byte ahead
+of it. A frame is bad when its FCS is wrong, when rx_tuser is asserted on
+its last beat, when it is shorter than 18 bytes or when it is longer than
+2,048 bytes. A bad frame delivers nothing to the host. A frame longer than
+2,048 bytes is cut at that length, and records already sent are removed
+by an abort beat.
+
+Up to two VLAN tags (TPID 0x8100 or 0x88A8, in any order) may follow the
+source address. The EtherType after them selects the parser. EtherType
+0x22F0 (IEEE 1722) is parsed for tunneled CAN messages. Any other
+EtherType makes the frame one native message, whose payload is every byte
+after the EtherType up to the FCS and whose message ID is the EtherType.
+
+2.2 IEEE 1722 Messages
+----------------------
+
+The byte after EtherType 0x22F0 is the AVTP subtype. Only NTSCF (0x82) is
+parsed. A frame with any other subtype carries no message and is counted
+as unsupported. The NTSCF header is 12 bytes long. Its 11-bit
+ntscf_data_length (bits 2:0 of header byte 1, then byte 2) gives the
+number of bytes of ACF messages that follow, back to back.
+
+Every ACF message begins with a two-byte common header. Byte 0 holds
+acf_msg_type in bits 7:1 and bit 8 of acf_msg_length in bit 0, and byte 1
+holds acf_msg_length bits 7:0. acf_msg_length counts 4-byte quadlets of
+the whole ACF message, header included. The three parsed message types
+are listed in the following table, where L is acf_msg_length and pad is
+the 2-bit pad field of header byte 2.
+
+=============  ============  ============  =====  ======================
+Type           acf_msg_type  Header bytes  Kind   Payload bytes
+=============  ============  ============  =====  ======================
+ACF CAN        0x01          16            1      4 L - 16 - pad
+ACF CAN Brief  0x02          8             2      4 L - 8 - pad
+ACF CAN-XL     0x0F          20            3      4 L - 20 - pad
+=============  ============  ============  =====  ======================
+
+The type code 0x0F for CAN-XL is this project's own assignment. The
+fields of the three headers are placed as given in the next table. Byte
+numbers count from the first byte of the ACF message, and multi-byte
+fields are big-endian.
+
+=================  ===============  ===============  ========================
+Field              ACF CAN          ACF CAN Brief    ACF CAN-XL
+=================  ===============  ===============  ========================
+pad[1:0]           Byte 2, 7:6      Byte 2, 7:6      Byte 2, 7:6
+mtv                Byte 2, bit 5    Byte 2, bit 5    Byte 2, bit 5
+rtr                Byte 2, bit 4    Byte 2, bit 4
+sec                                                  Byte 2, bit 4
+eff                Byte 2, bit 3    Byte 2, bit 3
+brs                Byte 2, bit 2    Byte 2, bit 2
+fdf                Byte 2, bit 1    Byte 2, bit 1
+esi                Byte 2, bit 0    Byte 2, bit 0
+can_bus_id[4:0]    Byte 3, 4:0      Byte 3, 4:0      Byte 3, 4:0
+message_timestamp  Bytes 4 to 11                     Bytes 4 to 11
+can_identifier     Bytes 12 to 15,  Bytes 4 to 7,
+                   bits 28:0        bits 28:0
+prio_id[10:0]                                        Bytes 12 and 13
+sdt                                                  Byte 14
+vcid                                                 Byte 15
+acceptance field                                     Bytes 16 to 19, not used
+=================  ===============  ===============  ========================
+
+A message of any other type is skipped by its length and counted as
+unsupported. A message with acf_msg_length zero, a length that runs past
+ntscf_data_length or past the frame, or a length shorter than its own
+header ends the parsing of the frame and is counted once as unsupported.
+The messages ahead of it are kept.
+
+2.3 Message Fields
+------------------
+
+Each parsed message has a kind, a 32-bit message ID and six flag bits.
+The message ID is formed as given in the following table.
+
+==================  ======================================================
+Kind                Message ID
+==================  ======================================================
+0, native           {16'b0, EtherType}
+1, ACF CAN          {eff, 2'b0, can_identifier[28:0]}
+2, ACF CAN Brief    {eff, 2'b0, can_identifier[28:0]}
+3, ACF CAN-XL       {5'b0, vcid[7:0], sdt[7:0], prio_id[10:0]}
+==================  ======================================================
+
+The flags are {rtr, eff, brs, fdf, esi, sec}, bit 5 to bit 0. Native
+messages carry zero flags. CAN messages leave sec at zero, and CAN-XL
+messages carry only sec.
+
+2.4 Filter
+----------
+
+The filter key is {kind[1:0], message ID[31:0]}, 34 bits. Each partition
+holds FILTER_ENTRIES entries in flops (planned 32, allowed 16 to 48). An
+entry has a 34-bit value, a 34-bit mask in which a 1 marks a compared
+bit, a 4-bit local channel and an enable. The lowest-numbered enabled
+entry with ((key ^ value) & mask) == 0 gives the message its channel. A
+message that matches no entry is dropped and counted as no-match. The
+length limit of section 2.5 is applied after the filter, so a message
+without a match counts only as no-match. Changes of the table during
+traffic follow the Interface Specification, section 11.
+
+2.5 Records and Segments
+------------------------
+
+A record is an 8-byte header, the payload bytes of the record, zero
+padding, and on the last segment of a message a 4-byte CRC-32C in the
+last four bytes of its last beat. Record byte i is byte i mod 16 of beat
+i div 16. The header holds the channel and port, the kind and flags, the
+record's payload length, the segment number with a last-segment flag, and
+the message ID. Its byte layout is given in the Interface Specification,
+section 9.4.
+
+A message with more than 228 bytes of payload is cut into segments of 228
+bytes, numbered from 0, and the last segment holds the remaining 1 to 228
+bytes and the CRC. A record is at most 15 beats long. The CRC-32C
+(Castagnoli, reflected polynomial 0x82F63B78, initial value and final XOR
+0xFFFFFFFF) covers the payload of all segments of the message. The beat
+count of a record is:
+
+* ceil((8 + length + 4) / 16) for a last segment, and
+* ceil((8 + length) / 16) for any other segment, which is 15 beats for
+  228 bytes.
+
+A message whose records would take more than 32 beats in total, that is a
+payload of more than 476 bytes, is dropped whole in the partition and
+counted as too long (section 11). The following table gives the record
+beats of common messages.
+
+=================================  ============  ================
+Message                            Records       Record beats
+=================================  ============  ================
+Classic CAN, 8 bytes               1             2
+CAN FD, 64 bytes                   1             5
+Native, 101 bytes                  1             8
+CAN-XL, 400 bytes                  2             15 + 12
+Any kind, 476 bytes                3             15 + 15 + 2
+Native, 1,500 bytes                dropped       (99 if kept)
+=================================  ============  ================
+
+3. Rings, Batches and Host Writes
+=================================
+
+3.1 Rings
+---------
+
+Each global channel g = 16p + c has a ring of 32 beats, with ring index k
+from 0 to 31. Beat k sits in ring bank 2p + (k mod 2) at address
+16c + (k div 2), so port p owns banks 2p and 2p + 1 and a 256-bit read of
+ring beats k and k + 1 (mod 32) takes one beat from each bank of the pair.
+
+The occupancy of each ring (0 to 32 beats) is kept in flops. It rises when
+a record is admitted, falls when egress has read a batch and falls again
+when a restore removes a bad frame's records. A record is admitted at its
+head beat when occupancy + record beats <= 32. Otherwise the whole record
+is dropped and counted for its port, and its beats are discarded as they
+arrive. Admitted beats are written at the channel's write pointer, in
+order.
+
+3.2 Batches
+-----------
+
+A batch holds whole records of one channel, N record beats with N from 1
+to 15, and one 16-byte trailer, so it is at most 16 beats or 256 bytes. A
+batch closes when either of the following happens:
+
+* A record head arrives on the channel whose beats would make N larger
+  than 15. The batch closes before that record joins it, and the record
+  opens the next batch.
+* The flush sweeper finds the batch's deadline passed. The deadline is the
+  arrival time of the batch's first record plus the flush timeout.
+
+The flush timeout is counted in ticks of a programmable number of core
+cycles (900 after reset, 1 us in drive mode). Values below 4 ticks act as
+4 ticks. In parked mode the tick divider must be set to 225 to keep
+1-us ticks. The sweeper visits the channels in turn, one channel in each
+pipeline cycle without a granted beat, and the arbiter leaves at least one
+cycle in 32 free for it. A batch whose deadline has passed therefore
+closes within 128 x 32 = 4,096 core cycles (4.55 us in drive mode) after
+its deadline. The sweeper skips every channel that the port's frame in
+progress has touched, so it never closes a batch that holds an
+uncommitted record or a record still arriving.
+
+3.3 Posted Writes and Descriptors
+---------------------------------
+
+Every channel has 2^slot_log2 host slots of 256 bytes, used round robin.
+The batch with sequence tag seq of channel g is written to
+data_base + ((g << slot_log2) + (seq mod 2^slot_log2)) x 256, as a posted
+write of ceil((N + 1) / 2) 256-bit beats. The write holds the N record
+beats in ring order and then the trailer, 16 bytes each in address order.
+When N + 1 is odd, the last 16 bytes of the write are zero.
+
+The trailer holds the sequence tag, the global channel, N, the record
+count and the batch CRC-32C over the 16 N record bytes, using the CRC of
+section 2.5. The sequence tag of each channel is 16 bits wide, starts at 0
+after a core reset and advances by one for each batch that egress reads
+from the ring.
+
+A descriptor write-back is one 32-byte write to
+desc_base + (dseq mod 2^desc_log2) x 32, where dseq counts descriptor
+writes from 0 after a core reset. It lists up to eight batches as 32-bit
+entries, in the order in which their data was sent, with each unused
+entry zero. An entry holds a valid bit, g, N, the record count and seq. A
+descriptor is written after the data of every batch that it lists, as
+soon as eight batches have been sent or no further batch is ready. The
+byte layouts of the trailer and the descriptor entry are given in the
+Interface Specification, sections 9.5 and 9.6. The host must keep up with
+its slots, since the block has no flow control from the host.
+
+4. Frame Commit and Batch Release
+=================================
+
+4.1 Lazy Commit
+---------------
+
+State macro 0 holds two copies of each channel's ingress state, a working
+copy and a committed copy. Each holds the write pointer and the open
+batch (start index, record beats, record count). The macro also holds the
+open batch's flush time stamp. Each port has one frame in progress at a
+time at the top, with a 16-bit mask of the local channels that the
+frame has touched.
+
+A commit costs no pipeline operation. When a frame first touches a
+channel, the pipeline copies the working state to the committed state
+before it applies the beat. This is safe because every earlier frame of
+that port has been resolved by then, since a port's beats arrive in order
+and the verdict rides on the last beat of each frame. A good verdict
+clears the port's mask and releases the port's held batches.
+
+4.2 Restore
+-----------
+
+A bad verdict or an abort beat holds the port's further beats in the
+column buffer while the pipeline restores each touched channel from its
+committed copy, one pipeline operation for each channel. The restore
+lowers the ring occupancy by the beats that the frame had admitted on
+that channel and drops the batches held for that frame. The port's beats
+flow again when the last touched channel has been restored.
+
+4.3 Held and Released Batches
+-----------------------------
+
+Whether a closed batch goes to egress at once or waits for a verdict
+depends on what closed it and what it holds, as given in the following
+table.
+
+==========================================  ======================  ===================================
+Closed by                                   Batch holds             Release
+==========================================  ======================  ===================================
+The sweeper                                 Committed records       At once
+A frame's first record on the channel       Committed records       At once, and the committed copy is
+                                                                    saved with the batch already closed
+A later record of the frame                 Records of the frame,   Held until the frame's verdict.
+                                            after any committed     Released on a good verdict, dropped
+                                            ones                    on a bad verdict or an abort
+==========================================  ======================  ===================================
+
+Because the committed copy is saved after the close, a restore never
+reopens a batch that egress already has. A held batch that is dropped
+gives its channel's state back to the committed copy, which still holds
+the committed records of that batch as its open batch, so they are posted
+later. An abort drops only the batches closed by the aborted frame's own
+records. When a port's queue of held batches is full, a record that would
+close another batch is dropped whole and counted for the port.
+
+4.4 Order Rules
+---------------
+
+The following rules hold for every traffic pattern:
+
+* The records of one channel reach the host in the order in which they
+  arrived on the stream, less the records of bad frames, the records
+  dropped by the filter, the length limit, admission or a full batch
+  queue, and the batches lost to a PCIe reset.
+* The batches of one channel are posted in the order in which they
+  closed, with consecutive sequence tags. A tag is skipped only for a
+  batch lost to a PCIe reset (section 8.2).
+* A descriptor write follows the data writes of every batch that it
+  lists.
+* The order between channels, and between ports, is free. It is the
+  order in which egress takes released batches and the arbiter grants
+  beats.
+
+5. Partition mbx_port
+=====================
+
+The partition is built from the units given in the following table, each
+in its own file.
+
+============  ======  ==============================================================
+Unit          Clock   Function
+============  ======  ==============================================================
+rx_intake     port    Stream intake, FCS check over 32 bits a cycle, frame length
+rx_parser     port    Ethernet and VLAN headers, NTSCF with ACF messages, native
+                      messages
+id_filter     port    FILTER_ENTRIES entries in flops, first match wins, pipelined
+msg_packer    port    32-bit to 128-bit beats, record header, CRC-32C, segments,
+                      verdict on the last beat
+stage_fifo    both    32 beats of flops, Gray pointers that step by one
+port_out      core    Output register, credit counter, abort beat, configuration
+                      handshake
+============  ======  ==============================================================
+
+The partition never back-pressures the MAC. rx_tready is high except while
+the port domain or the core domain is in reset. The staging FIFO only
+matches rates. When it fills during a frame, the rest of the frame is
+dropped, the frame ends with an abort beat and is counted as aborted. The
+packer holds back the last record beat sent so far and releases it when
+the next record beat comes or, marked as the frame's end with its
+verdict, when the frame ends. A frame without records sends no beat.
+
+port_out sends beats against two credits, which the top returns as the
+beats leave its column buffer (Interface Specification, section 5.1).
+The partition's counters and filter table sit in the port domain and are
+reached through a request-and-acknowledge handshake from the core side.
+
+6. Top darkhan_mbx
+==================
+
+The top keeps beat data in the spine column below its partition and sends
+only control to the centre. Its units are given in the following table.
+
+===============  ===================  ================================================
+Unit             Place                Function
+===============  ===================  ================================================
+clock_root (10)  core at the centre,  Gated-leg clock roots and the clock watch
+                 ports beside each
+                 partition, others
+                 at the west end
+reg_block        west end             Register port, handshakes into the core clock,
+                                      configuration bus to the partitions
+ring_column (4)  below each           Column buffers of ports k and k + 4 (two beats
+                 partition column     each), bank write steering, four ring banks,
+                                      read mux stage
+ingress_arbiter  centre               Request queue for each port, round robin, one
+                                      grant a core cycle
+chan_state       centre               Pipeline on state macro 0 with bypass, commit
+                                      and restore, ring occupancy, admission
+egress_sched     centre               Batch queues, flush sweeper, pipeline on state
+                                      macro 1, ring reads
+write_builder    east end             Trailer with sequence tag and batch CRC,
+                                      coalesced descriptor write-backs
+pcie_fifo        east end             Four two-clock data macros, a command FIFO of
+                                      eight entries in flops, Gray pointers
+pcie_tx          east end             Posted-write stream on pcie_clk
+===============  ===================  ================================================
+
+The macros are used as given in the following table. Each sits behind a
+wrapper.
+
+==============  =====  ==================  ==================================================
+Macro           Count  Kit cell            Contents
+==============  =====  ==================  ==================================================
+Ring bank       16     fakeram_256x128     Rings of port p in banks 2p and 2p + 1
+Channel state   2      fakeregfile_128x64  Macro 0 holds ingress state (section 4.1). Macro 1
+                                           holds egress state (read pointer, sequence tag)
+PCIe FIFO       4      fakeregfile_64x64   64 data entries of 256 bits, written on the core
+                                           clock and read on pcie_clk
+==============  =====  ==================  ==================================================
+
+Only chan_state writes state macro 0 and only egress_sched writes state
+macro 1. The channel-state read-modify-write completes in every core
+cycle for back-to-back beats on one channel, through a bypass of the
+previous cycle's update. A ring read is issued two cycles before it
+reaches the banks, and the arbiter grants no write to a bank pair in the
+cycle in which a read of that pair reaches it. The write builder pushes a
+write's command after its last data beat, and pcie_tx starts a posted
+write only when it pops that command, so a started write never waits for
+data.
+
+7. Clocks and Modes
+===================
+
+7.1 Modes
+---------
+
+The three modes run on one netlist and one layout. Their clocks are given
+in the following table.
+
+=======  =================  ==================  =================  ================
+Mode     Core clock         Port clock p        Register port      PCIe side
+=======  =================  ==================  =================  ================
+drive    core_pll, 900 MHz  eth10g_clk_p,       core_aon, 225 MHz  pcie_clk, 500 MHz
+                            312.5 MHz
+parked   core_aon, 225 MHz  eth1g_clk_p,        core_aon, 225 MHz  pcie_clk, 500 MHz
+                            125 MHz
+shift    scan_clk, 100 MHz  scan_clk            scan_clk           scan_clk
+=======  =================  ==================  =================  ================
+
+core_aon, the port clocks and pcie_clk are asynchronous to each other and
+to core_pll. Parked mode serves partial networking with the links
+downshifted. core_clk_sel and port_clk_sel[p] choose the functional
+source, and scan_mode chooses scan_clk.
+
+7.2 Clock Roots
+---------------
+
+Every clock root is one level of gated legs. Each source has its own
+clock gate, and one OR (a tree of two for three legs) merges the legs. A
+functional leg is enabled by its synchronized select while scan_mode is
+low, and the scan leg by scan_mode. The clock watch's release follows
+the gate. The legs are cross-coupled, so a leg enables only after it has
+seen the other legs' enables low through a two-flop synchronizer on its
+own clock. No pulse at a root output is then shorter than half the faster
+clock's period.
+
+The roots are the following:
+
+* the core root (core_pll, core_aon, scan_clk) at the spine centre,
+* one port root for each partition (eth10g_clk_p, eth1g_clk_p, scan_clk),
+  a top-level cell beside the partition's port_clk pin, so the hardened
+  partition sees one port clock whose period changes only with the mode,
+* a two-leg root for core_aon (core_aon, scan_clk) and one for pcie_clk
+  (pcie_clk, scan_clk), at the west end.
+
+Each mode's constraints propagate the selected clock through the root by
+holding the deselected legs' enables at 0, so no clock is created on a
+root output. No constraint holds a clock gate's enable or test enable at
+1, because the timer then passes no rising edge through the gate. The
+flow's constraints leave scan_en and scan_mode free, and the sign-off
+constraints of each mode may hold them by case analysis.
+
+7.3 Clock Watch
+---------------
+
+The clock watch runs on core_aon. Each watched input drives a
+free-running divider in its own domain, and the divider's top bit is
+sampled on core_aon through a two-flop synchronizer. When the sampled bit
+has not changed for 16 core_aon cycles, the input is declared stopped.
+The watch then turns that leg off through an AND after its clock gate,
+driven by a non-scan flop with asynchronous reset, so the other leg can
+start even when the old clock stopped high or low. The leg is allowed
+again only after the input runs and the leg's own enable has been seen
+low. The dividers are chosen so that every level of a running clock's
+divided bit lasts at least two core_aon cycles, as given in the following
+table. An undivided toggle would fail here, because a 450 MHz toggle of
+core_pll sampled at exactly 225 MHz never changes.
+
+============  =========  =======  ===========  ======================
+Input         Frequency  Divider  Level        Level in core_aon
+                                               cycles
+============  =========  =======  ===========  ======================
+core_pll      900 MHz    16       8.9 ns       2.0
+eth10g_clk_p  312.5 MHz  16       25.6 ns      5.8
+eth1g_clk_p   125 MHz    8        32.0 ns      7.2
+pcie_clk      500 MHz    16       16.0 ns      3.6
+============  =========  =======  ===========  ======================
+
+Every level is far shorter than the 16-cycle limit, so a running clock is
+never declared stopped. The watch state is reported in the status
+register and cleared by aon_rst_n.
+
+7.4 Branch Gates and Idle Power
+-------------------------------
+
+In drive mode with the links up and no traffic, the standard-cell power
+must stay at or below 15% of its full-load value. The core clock is
+therefore gated close to its root by the branch gates given in the
+following table, one for each partition's core side and one for each of
+three top-level groups. Each enable opens its gate before the work
+reaches the gated flops.
+
+===================  ==============================================================
+Branch gate          Enable
+===================  ==============================================================
+Partition core side  The partition's wake output synchronized on the ungated core
+                     clock, or credits outstanding, or a configuration request
+                     pending, or the partition's core reset not finished
+Ingress              A beat in a column buffer or request queue, a restore in
+                     progress, or an open batch for the sweeper
+Egress               A released batch, data in the write builder, or a descriptor
+                     pending
+Ring banks           A bank write or read issued
+===================  ==============================================================
+
+The wake output is a port-domain flop of the partition. It is asserted
+while the staging FIFO is not empty or a port reset waits for its
+acknowledge, so an idle partition can always open its own core branch
+gate. The port-side logic is gated on rx_tvalid, and the filter table's
+clock runs only during configuration writes.
+
+8. Resets
+=========
+
+8.1 Minimum Lengths
+-------------------
+
+Each clock domain has its own reset, asserted low and asynchronously and
+released through a reset synchronizer in that domain. Ordinary flops use
+synchronous reset on the synchronized signal, since no ASAP7 scan flop
+has an asynchronous one. Only the reset synchronizers, the clock roots
+and the clock watch reset asynchronously. Every reset must stay asserted
+for at least 16 cycles of each clock that it clears, as given in the
+following table.
+
+============  ===========================================  ========  ========
+Reset         Minimum assertion                            Drive     Parked
+============  ===========================================  ========  ========
+port_rst_n_p  16 port-clock cycles and 16 core cycles      51.2 ns   128.0 ns
+core_rst_n    16 core cycles, 16 pcie_clk cycles and 16    51.2 ns   128.0 ns
+              cycles of every port clock
+pcie_rst_n    16 pcie_clk cycles and 16 core cycles        32.0 ns   71.1 ns
+aon_rst_n     16 core_aon cycles                           71.1 ns   71.1 ns
+============  ===========================================  ========  ========
+
+A clock that is stopped does not count. A domain's reset is held until
+its clock has run for the synchronizer's two edges.
+
+8.2 Each Reset Alone
+--------------------
+
+The effect of each reset asserted alone is as follows:
+
+* A port reset (port_rst_n_p) clears the port domain of partition p,
+  including its counters and filter table, in which every entry is
+  disabled. If a frame is in progress on the beat interface, the
+  partition's core side ends it with an abort beat, so the top restores
+  the frame's channels. It then empties the staging FIFO, clears its
+  pointer and acknowledges, and the port domain stays in reset until that
+  acknowledge has arrived. Other ports are not affected.
+* A core reset (core_rst_n) empties every ring and all channel state,
+  clears the core-side registers and counters and resets the partitions'
+  core sides. The state macros are cleared by a sweep of 128 writes after
+  the reset, and the domain counts as in reset until the sweep ends. The
+  partitions hold rx_tready low and drop any frame in progress, counting
+  it as aborted. On the PCIe side, pcie_tx finishes a posted write that it
+  has started, since its data is in the data macros. It then drops the
+  queued commands, clears its pointers and acknowledges. The core domain
+  stays in reset until that acknowledge, or until pcie_rst_n is asserted.
+* A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and holds
+  pcie_tx_valid low. A write in progress is cut. Every batch already read
+  from its ring whose descriptor was not sent whole is counted as lost,
+  and its sequence tag is not used again. Egress waits until the PCIe
+  domain is out of reset, and the rings fill meanwhile.
+* An aon reset (aon_rst_n) clears the register port and the clock watch.
+  An access in progress gets no acknowledge. Every other domain goes on.
+
+Register accesses to a domain in reset, or to a domain whose clock is
+stopped, end with reg_err as the Interface Specification gives in
+section 6.1. Resets asserted together act as each alone, and each domain
+leaves reset on its own.
+
+8.3 Leaving Reset
+-----------------
+
+The register port serves every request sampled from the third core_aon
+rising edge after aon_rst_n rises. The core domain leaves reset after its
+synchronizer releases, the state sweep has ended and pcie_tx has
+acknowledged. The port domain of partition p leaves reset after its
+synchronizer releases and the core side's acknowledge has arrived. The
+status register shows each domain in reset until it has left it, and
+every access made after its bit reads 0 is served. rx_tready rises when
+both the port domain and the core domain have left reset.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The first outline follows from the partition's planned size at 58%
+utilization. The figures in the following table are first estimates, to
+be replaced by the synthesized cell areas.
+
+================================  ================  ==========================================
+Item                              First estimate    Derivation
+================================  ================  ==========================================
+Partition scan flops              about 7,700       Staging FIFO 32 x 140 bits = 4,480, filter
+                                                    32 x 73 bits = 2,336, parser, packer,
+                                                    counters and handshakes about 880
+Flop area                         2,810 um2         0.365 um2 each (SDFHx1, 1.35 x 0.27 um)
+Other cells                       1,390 um2         About 15,300 cells at 0.09 um2
+Partition cell area               4,200 um2         23,000 cells in all
+Partition outline                 116 x 63 um       7,308 um2, 57.5% utilization
+Channels between partitions       at most 12 um
+Row width                         500 um            4 x 116 + 3 x 12
+Spine height                      96 um             Ring banks upright (16.72 x 84 um) with
+                                                    6 um halos
+Die height                        about 255 um      2 x 63 + 96 + 2 x 12 channels, and edge
+                                                    margins of about 4.5 um
+Die                               510 x 255 um      2.0 : 1
+================================  ================  ==========================================
+
+FILTER_ENTRIES moves the partition most. Each entry is 73 flops, so 16
+entries save about 430 um2 of flop area and 48 entries add as much.
+
+9.2 Placement
+-------------
+
+Ports 0 to 3 form the north row and ports 4 to 7 the south row, west to
+east in port order. The south row uses mirrored copies (MX), so each
+partition's stream pins face its die edge and its beat and configuration
+pins face the spine. core_clk and port_clk enter on each partition's west
+edge, and its port-side logic is placed by the port_clk pin.
+
+The spine has four columns below the partition columns. Each column holds
+the two bank pairs of its ports, four banks upright in 67 um of width,
+with the pins of each pair facing a shared logic channel. The spine has
+500 x 96 um, of which the macros take about 24,000 um2, which leaves room
+for the top's 16,000 cells. The arbiter, chan_state, egress_sched, the
+two state macros and the core root sit at the centre. The write builder,
+the PCIe FIFO macros and pcie_tx sit at the east end by the PCIe pins on
+the east edge. The register block and the clock roots of core_aon and
+pcie_clk sit at the west end, by the clock and register pins on the west
+edge. Fakeram inputs need about 50 ps of hold at every corner, so every
+pin channel leaves room for hold buffers.
+
+9.3 Layers and Power
+--------------------
+
+Partitions route signals up to M5 and the top up to M7. M8 and M9 carry
+power. The partition grid ends in M5 straps, which the top joins from M6.
+The SoC feeds M9 through a bump array with 35 um between bumps of one
+rail, each fed as a 16 um pad. The static IR drop limit of 3% (18.9 mV)
+is split into 0.5% (3.15 mV) inside a partition and 2.5% (15.75 mV) at the
+top, because the drops of the two levels add. The analysis uses 4 mW for
+each ring bank, 2 mW for each state macro and 1.5 mW for each PCIe FIFO
+macro. Four ring banks of a column draw 16 mW on 67 x 84 um, about
+2.85 W/mm2, and set the bump pitch.
+
+10. Budgets
+===========
+
+10.1 Clock Insertion
+--------------------
+
+Every clock pin is on the west edge, so the trunks to the east are long.
+Core clock insertion must stay within 600 ps at every flop and macro,
+partitions included, with all sinks within 100 ps. Port clock insertion
+must stay within 350 ps with skew within 80 ps. The budgets at SS are
+given in the following table in ps.
+
+=====================================  ====================  ======================
+Segment                                Core clock            Port clock, east
+                                                             partitions
+=====================================  ====================  ======================
+West pin to root                       120 (to the spine     160 (380 um)
+                                       centre)
+Root legs, OR and branch gates         100                   60
+Top tree                               180 to a partition    0
+                                       pin, 300 to a top
+                                       flop or macro
+Inside the partition                   120                   100
+Sum                                    520 at every sink     320
+Limit                                  600                   350
+=====================================  ====================  ======================
+
+The two targets of the top tree put partition flops and top flops at the
+same 520 ps, so the beat and credit paths between port_out and the
+column buffers see little skew. The trunks from the west pins run on
+double-width M7 with large repeaters. The SRAM clock pins hang on the tree
+slightly ahead of their launching flops, which saves hold buffers at
+their inputs.
+
+10.2 Port Budgets
+-----------------
+
+Setup uncertainty is 3% of each clock's period and hold uncertainty
+10 ps. Every input is captured by a flop near its pin and every output
+leaves a flop. The top-level budgets are given in the following table in
+ns, where the outside share is the external delay.
+
+=====================  ============  ======  ===========  ===========  ======
+Interface              Clock         Period  Outside      Uncertainty  Inside
+=====================  ============  ======  ===========  ===========  ======
+Port streams, drive    eth10g_clk_p  3.2     1.44 (45%)   0.096        1.66
+Port streams, parked   eth1g_clk_p   8.0     3.60 (45%)   0.240        4.16
+PCIe stream            pcie_clk      2.0     1.00         0.060        0.94
+Register port          core_aon      4.444   1.78         0.133        2.53
+=====================  ============  ======  ===========  ===========  ======
+
+The partition's own budget splits each path at its pins, as given in the
+following table. The top keeps 5% of the port period for the short wire
+from its die-edge pin and the port root's offset. On the core side the
+top keeps 60% of the period for about 60 ps of clock-to-output, 150 ps of
+channel wire with two repeaters, 100 ps of skew and the uncertainty, and
+the partition keeps 40%.
+
+=================================  =========  =========  =========================
+Partition pins                     Clock      Top share  Partition share
+=================================  =========  =========  =========================
+Stream, rx_tready and wake         port_clk   50%        50%, less the uncertainty
+Beat, credit and configuration     core_clk   60%        40%, less the uncertainty
+Reset assertion                    core_clk   60%        40%
+=================================  =========  =========  =========================
+
+The inputs carry a minimum external delay of 0, so the capture clock's
+insertion must be met with hold buffers at the input flops.
+
+10.3 Beat Latency
+-----------------
+
+Without contention, a beat must reach its ring bank at most 5 core
+cycles after it leaves a partition's output register. The pipeline takes
+4, as given in the following table.
+
+=======  ======================  ======================================================
+Edge     Place                   Action
+=======  ======================  ======================================================
+1        Column buffer           Beat captured, one-cycle request to the centre with its
+                                 channel, head flag and length
+2        State macro 0           Channel registered as read address, after the request
+                                 joined its port's queue and the arbiter picked a port
+3        Centre                  Bank address and grant registered, after the increment,
+                                 admission, batch-end compare and bypass
+4        Ring bank               Beat written, the column writing its beats in grant order
+=======  ======================  ======================================================
+
+The fifth cycle is kept for a repeater stage on the grant, and no further
+stage can be added to the bus across the top.
+
+10.4 Throughput
+---------------
+
+The arbiter grants 900 M beats/s less one cycle in 32 for the sweeper,
+which leaves 871 M beats/s. The PCIe stream carries 500 M beats/s. The
+demand of the four reference mixes at 80 Gb/s of ingress is given in the
+following table. Each port's stream is full, so a frame takes
+ceil(bytes / 4) cycles at 312.5 MHz. A posted write rounds up to whole
+256-bit beats, and a descriptor counts one eighth of a beat for each
+batch.
+
+==========================  ======  ======  ======  ============  ======  ============
+Mix                         Frame   Stream  Record  Arbiter       PCIe    PCIe
+                            bytes   cycles  beats   M beats/s     beats   M beats/s
+==========================  ======  ======  ======  ============  ======  ============
+CAN FD, 4 x 64 bytes        350     88      20      568 (65.2%)   10.83   308 (61.6%)
+Native, 101 bytes           119     30      8       667 (76.5%)   5.13    427 (85.4%)
+Classic CAN, 60 x 8 bytes   1,470   368     120     815 (93.5%)   69.64   473 (94.6%)
+CAN-XL, 400 bytes           450     113     27      597 (68.5%)   15.25   337 (67.5%)
+==========================  ======  ======  ======  ============  ======  ============
+
+The batches of the mixes hold three CAN FD records (15 beats), one native
+record (8 beats), seven classic CAN records (14 beats), and either
+CAN-XL segment alone, which makes 8, 5, 8, and 8 or 7 write beats.
+
+Classic CAN in the ACF CAN Brief format doubles on its way into records,
+since an 8-byte message takes 16 bytes on the stream and 32 bytes as a
+record. 1,470-byte frames of ninety Brief messages need 180 record beats
+and 104.5 write beats each, 1,223 M and 710 M beats/s at 80 Gb/s. The
+arbiter then carries 71% of the load and the PCIe stream 70%, and the
+frames cut by full staging FIFOs cost a little more, so an all-Brief load
+is carried at about 55 Gb/s. The excess is dropped and counted, as frames
+aborted at the staging FIFO and as records dropped at ring admission.
+Nothing that is delivered is corrupted.
+
+10.5 Sustained Traffic
+----------------------
+
+80 Gb/s of ingress is sustained without a lost message for traffic that
+meets every condition below:
+
+* Averaged over the load, a frame brings at most 0.349 record beats and
+  0.2 PCIe write beats for each stream cycle it occupies (871 M and 500 M
+  against 2,500 M stream cycles a second). The four mixes of section 10.4
+  meet it, and the all-Brief load does not.
+* No message has more than 476 bytes of payload.
+* No frame gives a channel more record beats than its ring has free.
+  Each frame of the workload run gives one channel at most 27 beats, and
+  each port's messages go to its 16 channels in turn.
+* The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
+  even spread over all 128 channels, fills a batch in less than 4 us, so
+  batches close by size.
+* pcie_tx_ready is high in a larger share of cycles than the PCIe load,
+  and the host keeps up with its slots.
+
+The workload run offers all eight ports at full rate with the four mixes
+and prints the figures ingress_gbps, lost_messages and pcie_write_gaps.
+lost_messages must be 0. pcie_write_gaps counts the pcie_clk cycles
+inside a write in which pcie_tx_ready is high and pcie_tx_valid low, and
+must be 0.
+
+11. Limits
+==========
+
+The limits of the design are given in the following table. Each is
+dropped and counted where the table says so, and never delivered cut
+short, except as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Limit
+     - Behaviour
+     - Status
+   * - One ring (32 beats, 512 bytes) of records per frame and channel
+     - A record that does not fit is dropped whole at admission and
+       counted for its port.
+     - Fixed
+   * - Messages of more than 476 bytes of payload
+     - Dropped whole in the partition and counted as too long. A longer
+       message could only arrive cut off, because a frame's records for
+       one channel wait for the verdict in a 32-beat ring. Delivering it
+       needs batches posted before the verdict with their descriptors held
+       back, which is not built.
+     - Open
+   * - Segments of 228 bytes
+     - Longer messages are cut into segments, and the host joins them by
+       segment number.
+     - Fixed
+   * - A segment dropped at admission
+     - The message's earlier segments reach the host without the last
+       segment. The host discards a message whose next record on the
+       channel is not its next segment.
+     - Open
+   * - ACF CAN Brief load
+     - About 55 Gb/s of an all-Brief load is carried, and the excess is
+       dropped and counted.
+     - Fixed
+   * - Frames longer than 2,048 bytes
+     - Bad, and ended with an abort beat.
+     - Fixed
+   * - No host flow control
+     - Slots are reused round robin, and the host must keep up.
+     - Fixed
+
+12. Protocol Models
+===================
+
+The frame commit and restore protocol with its ring, batch and descriptor
+order, and the chan_state pipeline with its bypass, are model-checked
+before their RTL. The models' findings and the decisions that they
+required will be added here.
