@@ -1,0 +1,586 @@
+// ============================================================================
+// chan_state.sv : channel state pipeline, commit, restore and sweeper
+// ============================================================================
+module chan_state
+  import mbx_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // ---------------------------------------------------------------- configuration
+  input  logic [15:0]            flush_timeout,
+  input  logic [15:0]            tick_div,
+  output logic                   state_ready,
+
+  // ---------------------------------------------------------------- arbiter
+  input  logic                   pick_next_valid,
+  input  logic [2:0]             pick_next_port,
+  input  logic [3:0]             pick_next_chan,
+  input  logic                   pick_valid,
+  input  logic [2:0]             pick_port,
+  input  logic [3:0]             pick_chan,
+  input  logic                   pick_head,
+  input  logic [3:0]             pick_len,
+  input  logic                   pick_end,
+  input  logic                   pick_good,
+  input  logic                   pick_abort,
+  output logic [4:0]             grant_index_next,
+  output logic                   grant_write_next,
+  output logic                   slot_claim,
+
+  // ---------------------------------------------------------------- batch closes and verdicts
+  output logic                   close_valid,
+  output logic [2:0]             close_port,
+  output logic [3:0]             close_chan,
+  output logic [4:0]             close_start,
+  output logic [3:0]             close_beats,
+  output logic [3:0]             close_records,
+  output logic                   close_held,
+  output logic                   verdict_valid,
+  output logic [2:0]             verdict_port,
+  output logic                   verdict_good,
+
+  // ---------------------------------------------------------------- egress returns
+  input  logic                   free_valid,
+  input  logic [6:0]             free_chan,
+  input  logic [3:0]             free_beats,
+  input  logic [PORTS-1:0]       queue_full,
+
+  // ---------------------------------------------------------------- drop counters
+  output logic [PORTS-1:0][31:0] ring_drops,
+  output logic [PORTS-1:0][31:0] queue_drops
+);
+
+  // Pipeline on state macro 0, one operation a cycle:
+  //
+  //   cycle 1   operation chosen (arbiter beat, else restore, else sweep);
+  //             its channel is the macro read address
+  //   edge 2    macro read, operation registered
+  //   cycle 2   word = macro data or last word; admission, batch close,
+  //             pointer increment, grant index
+  //   edge 3    macro write, last word, occupancy, touched mask, close
+  //             message, grant (in the arbiter)
+  //   edge 4    verdict message, drop counter, bank write (in the column)
+  //
+  // An operation in cycle 2 reads its word at the same edge at which the
+  // operation ahead of it writes, and the macro then returns the old word.
+  // When the two channels match, the last word register replaces the macro
+  // data. Two cycles apart the macro already holds the new word. Occupancy,
+  // touched mask and drop flags live in flops written at edge 3 and need no
+  // bypass.
+
+  typedef struct packed {
+    logic [15:0] stamp;
+    logic [3:0]  records;
+    logic [3:0]  beats;
+    logic [4:0]  ptr;
+  } batch_t;
+
+  // pending counts the beats admitted by the frame in progress, which a
+  // restore takes back from the occupancy.
+  typedef struct packed {
+    logic [5:0] pending;
+    batch_t     committed;
+    batch_t     working;
+  } state_t;
+
+  // ==========================================================================
+  // Clear after reset
+  // ==========================================================================
+  logic       ready;
+  logic [6:0] clear_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready      <= 1'b0;
+      clear_addr <= '0;
+    end else if (!ready) begin
+      clear_addr <= clear_addr + 7'd1;
+      if (clear_addr == 7'(CHANNELS - 1)) begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  assign state_ready = ready;
+
+  // ==========================================================================
+  // Time base
+  // ==========================================================================
+  logic [15:0] tick_limit;
+  logic [15:0] timeout;
+  logic [15:0] tick_count;
+  logic        tick;
+  logic [15:0] now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_limit <= '0;
+      timeout    <= 16'd4;
+    end else begin
+      tick_limit <= (tick_div == 16'd0) ? 16'd0 : tick_div - 16'd1;
+      timeout    <= (flush_timeout < 16'd4) ? 16'd4 : flush_timeout;
+    end
+  end
+
+  assign tick = tick_count >= tick_limit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      now        <= '0;
+    end else begin
+      tick_count <= tick ? 16'd0 : tick_count + 16'd1;
+      now        <= now + 16'(tick);
+    end
+  end
+
+  // ==========================================================================
+  // Own operations (cycle 1)
+  // ==========================================================================
+  logic [PORTS-1:0]                     restoring;
+  logic [PORTS-1:0][LOCAL_CHANNELS-1:0] touched;
+  logic [PORTS-1:0]                     dropping;
+  logic [2:0]                           restore_port;
+  logic [3:0]                           restore_chan;
+  logic                                 sweep_active;
+  logic [6:0]                           sweep_chan;
+
+  always_comb begin
+    restore_port = '0;
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      if (restoring[port]) begin
+        restore_port = 3'(port);
+      end
+    end
+    restore_chan = '0;
+    for (int chan = LOCAL_CHANNELS - 1; chan >= 0; chan--) begin
+      if (touched[restore_port][chan]) begin
+        restore_chan = 4'(chan);
+      end
+    end
+  end
+
+  logic       own_restore;
+  logic       own_sweep;
+  logic       own_issue;
+  logic [6:0] own_chan;
+
+  // A restore needs no check of the arbiter's pick, because slot_claim has
+  // kept the arbiter off since restoring was set.
+  assign own_restore = ready && restoring != '0;
+  assign own_sweep   = ready && restoring == '0 && sweep_active;
+  assign own_issue   = own_restore || (own_sweep && !pick_next_valid);
+  assign own_chan    = own_restore ? {restore_port, restore_chan} : sweep_chan;
+
+  // Each tick starts one round of the sweeper over all channels.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      sweep_chan   <= '0;
+    end else begin
+      if (own_issue && own_sweep) begin
+        sweep_chan <= sweep_chan + 7'd1;
+        if (sweep_chan == 7'(CHANNELS - 1)) begin
+          sweep_active <= 1'b0;
+        end
+      end
+      if (tick && ready) begin
+        sweep_active <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Macro read (edge 2)
+  // ==========================================================================
+  logic       read_enable;
+  logic [6:0] read_addr;
+  logic       op_restore;
+  logic       op_sweep;
+  logic       op_any;
+  logic [6:0] op_chan;
+  logic       bypass;
+
+  assign read_enable = pick_next_valid || own_issue;
+  assign read_addr   = pick_next_valid ? {pick_next_port, pick_next_chan} : own_chan;
+
+  // The bypass select is settled here, a cycle ahead of the macro data.
+  // During the clear sweep it stays on, so the zero last word is written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_restore <= 1'b0;
+      op_sweep   <= 1'b0;
+      op_chan    <= '0;
+      bypass     <= 1'b1;
+    end else begin
+      op_restore <= own_restore;
+      op_sweep   <= own_issue && own_sweep;
+      op_chan    <= read_addr;
+      bypass     <= !ready || (read_enable && op_any && read_addr == op_chan);
+    end
+  end
+
+  // ==========================================================================
+  // Word with bypass (cycle 2)
+  // ==========================================================================
+  logic       op_beat;
+  logic [2:0] op_port;
+  logic [3:0] op_local;
+  state_t     ram_word;
+  state_t     last_word;
+  state_t     current;
+
+  assign op_beat  = pick_valid;
+  assign op_any   = op_beat || op_restore || op_sweep;
+  assign op_port  = op_chan[6:4];
+  assign op_local = op_chan[3:0];
+  assign current  = bypass ? last_word : ram_word;
+
+  // ==========================================================================
+  // Admission and batch close
+  // ==========================================================================
+  logic [CHANNELS-1:0][5:0] occupancy;
+  logic [5:0]               op_occupancy;
+  logic                     fits;
+  logic                     data_beat;
+  logic                     head_beat;
+  logic                     body_beat;
+  logic                     first_touch;
+  logic [4:0]               batch_sum;
+  logic                     close_needed;
+  logic                     port_full;
+  logic                     admit;
+  logic                     drop_ring;
+  logic                     drop_queue;
+  logic                     beat_write;
+  logic                     beat_close;
+
+  assign op_occupancy = occupancy[op_chan];
+  assign fits         = 7'(op_occupancy) + 7'(pick_len) <= 7'(RING_BEATS);
+  assign data_beat    = op_beat && !pick_abort;
+  assign head_beat    = data_beat && pick_head;
+  assign body_beat    = data_beat && !pick_head;
+  assign first_touch  = data_beat && !touched[op_port][op_local];
+  assign batch_sum    = 5'(current.working.beats) + 5'(pick_len);
+  assign close_needed = head_beat && batch_sum > 5'(BATCH_BEATS);
+  assign port_full    = queue_full[op_port];
+  assign admit        = head_beat && fits && !(close_needed && port_full);
+  assign drop_ring    = head_beat && !fits;
+  assign drop_queue   = head_beat && fits && close_needed && port_full;
+  assign beat_write   = admit || (body_beat && !dropping[op_port]);
+  assign beat_close   = admit && close_needed;
+
+  assign grant_index_next = current.working.ptr;
+  assign grant_write_next = beat_write;
+
+  // ==========================================================================
+  // Flush sweep
+  // ==========================================================================
+  // The sweeper leaves alone a port whose verdict goes out at the next edge,
+  // so that no close of that port shares a cycle with its verdict.
+  logic        verdict_next_valid;
+  logic [2:0]  verdict_next_port;
+  logic        verdict_next_good;
+  logic [15:0] elapsed;
+  logic        expired;
+  logic        sweep_close;
+
+  assign elapsed     = now - current.working.stamp;
+  assign expired     = current.working.beats != 4'd0 && elapsed >= timeout;
+  assign sweep_close = op_sweep && expired && !touched[op_port][op_local] && !port_full
+                       && !(verdict_next_valid && verdict_next_port == op_port);
+
+  // ==========================================================================
+  // New word
+  // ==========================================================================
+  batch_t closed;
+  state_t next_word;
+
+  always_comb begin
+    closed         = current.working;
+    closed.beats   = '0;
+    closed.records = '0;
+  end
+
+  always_comb begin
+    next_word = current;
+
+    // Restore
+    if (op_restore) begin
+      next_word.working = current.committed;
+      next_word.pending = '0;
+    end
+
+    // Timed-out batch, closed in both copies
+    if (sweep_close) begin
+      next_word.working   = closed;
+      next_word.committed = closed;
+    end
+
+    // Lazy commit at the frame's first record on this channel
+    if (first_touch) begin
+      next_word.committed = beat_close ? closed : current.working;
+      next_word.pending   = '0;
+    end
+
+    // Record joins the batch
+    if (admit) begin
+      if (beat_close) begin
+        next_word.working.beats   = pick_len;
+        next_word.working.records = 4'd1;
+        next_word.working.stamp   = now;
+      end else begin
+        next_word.working.beats   = batch_sum[3:0];
+        next_word.working.records = current.working.records + 4'd1;
+        if (current.working.beats == 4'd0) begin
+          next_word.working.stamp = now;
+        end
+      end
+      next_word.pending = (first_touch ? 6'd0 : current.pending) + 6'(pick_len);
+    end
+
+    // Beat written
+    if (beat_write) begin
+      next_word.working.ptr = current.working.ptr + 5'd1;
+    end
+  end
+
+  // ==========================================================================
+  // State macro 0
+  // ==========================================================================
+  logic [63:0] ram_rdata;
+
+  state_ram u_state_ram (
+    .clk  (clk),
+    .write(!ready || op_any),
+    .waddr(ready ? op_chan : clear_addr),
+    .wdata(next_word),
+    .read (read_enable),
+    .raddr(read_addr),
+    .rdata(ram_rdata)
+  );
+
+  assign ram_word = state_t'(ram_rdata);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_word <= '0;
+    end else begin
+      last_word <= next_word;
+    end
+  end
+
+  // ==========================================================================
+  // Occupancy (edge 3)
+  // ==========================================================================
+  logic       free_taken;
+  logic [6:0] free_taken_chan;
+  logic [3:0] free_taken_beats;
+  logic       freed_here;
+  logic [5:0] freed;
+  logic [5:0] admit_occupancy;
+  logic [5:0] restore_occupancy;
+  logic [5:0] op_occupancy_next;
+  logic [5:0] free_occupancy_next;
+
+  // Freed beats are counted a cycle late, which only delays an admission.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_taken       <= 1'b0;
+      free_taken_chan  <= '0;
+      free_taken_beats <= '0;
+    end else begin
+      free_taken       <= free_valid;
+      free_taken_chan  <= free_chan;
+      free_taken_beats <= free_beats;
+    end
+  end
+
+  // The admitted value is ready before admit itself, which only enables the
+  // write.
+  assign freed_here          = free_taken && free_taken_chan == op_chan;
+  assign freed               = freed_here ? 6'(free_taken_beats) : 6'd0;
+  assign admit_occupancy     = op_occupancy + 6'(pick_len) - freed;
+  assign restore_occupancy   = op_occupancy - freed - current.pending;
+  assign op_occupancy_next   = op_restore ? restore_occupancy : admit_occupancy;
+  assign free_occupancy_next = occupancy[free_taken_chan] - 6'(free_taken_beats);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        if ((admit || op_restore) && op_chan == 7'(chan)) begin
+          occupancy[chan] <= op_occupancy_next;
+        end else if (free_taken && free_taken_chan == 7'(chan)) begin
+          occupancy[chan] <= free_occupancy_next;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Frame tracking
+  // ==========================================================================
+  logic frame_end;
+  logic frame_good;
+
+  assign frame_end  = op_beat && pick_end;
+  assign frame_good = pick_good && !pick_abort;
+
+  logic [PORTS-1:0] restoring_next;
+  logic [PORTS-1:0] several_touched;
+  logic [PORTS-1:0] touched_below;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      several_touched[port] = 1'b0;
+      touched_below[port]   = touched[port][0];
+      for (int chan = 1; chan < LOCAL_CHANNELS; chan++) begin
+        several_touched[port] = several_touched[port] | (touched[port][chan] & touched_below[port]);
+        touched_below[port]   = touched_below[port] | touched[port][chan];
+      end
+    end
+  end
+
+  // A restore issue (cycle 1) and a beat (cycle 2) never belong to one port,
+  // since the restoring port gets no grant.
+  always_comb begin
+    restoring_next = restoring;
+    if (own_restore && !several_touched[restore_port]) begin
+      restoring_next[restore_port] = 1'b0;
+    end
+    if (frame_end && !frame_good) begin
+      restoring_next[op_port] = (touched[op_port] | (data_beat ? 16'd1 << op_local : 16'd0)) != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touched   <= '0;
+      restoring <= '0;
+      dropping  <= '0;
+    end else begin
+      restoring <= restoring_next;
+      if (own_restore) begin
+        touched[restore_port][restore_chan] <= 1'b0;
+      end
+      if (data_beat) begin
+        touched[op_port][op_local] <= 1'b1;
+      end
+      if (head_beat) begin
+        dropping[op_port] <= !admit;
+      end
+      if (frame_end) begin
+        dropping[op_port] <= 1'b0;
+        if (frame_good) begin
+          touched[op_port] <= '0;
+        end
+      end
+    end
+  end
+
+  // A restore takes every slot until it ends, so the held port's channels are
+  // back in their committed state before any port moves on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_claim <= 1'b1;
+    end else begin
+      slot_claim <= restoring_next != '0 || !(ready || clear_addr == 7'(CHANNELS - 1));
+    end
+  end
+
+  // ==========================================================================
+  // Close and verdict messages
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid   <= 1'b0;
+      close_port    <= '0;
+      close_chan    <= '0;
+      close_start   <= '0;
+      close_beats   <= '0;
+      close_records <= '0;
+      close_held    <= 1'b0;
+    end else begin
+      close_valid <= beat_close || sweep_close;
+      if (beat_close || sweep_close) begin
+        close_port    <= op_port;
+        close_chan    <= op_local;
+        close_start   <= current.working.ptr - 5'(current.working.beats);
+        close_beats   <= current.working.beats;
+        close_records <= current.working.records;
+        close_held    <= beat_close && !first_touch;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_next_valid <= 1'b0;
+      verdict_next_port  <= '0;
+      verdict_next_good  <= 1'b0;
+      verdict_valid      <= 1'b0;
+      verdict_port       <= '0;
+      verdict_good       <= 1'b0;
+    end else begin
+      verdict_next_valid <= frame_end;
+      verdict_next_port  <= op_port;
+      verdict_next_good  <= frame_good;
+      verdict_valid      <= verdict_next_valid;
+      verdict_port       <= verdict_next_port;
+      verdict_good       <= verdict_next_good;
+    end
+  end
+
+  // ==========================================================================
+  // Drop counters (edge 4)
+  // ==========================================================================
+  // One drop at most per cycle, so one saturating incrementer serves all
+  // sixteen counters.
+  logic        drop_valid;
+  logic        drop_is_queue;
+  logic [2:0]  drop_port;
+  logic [31:0] drop_count;
+  logic [31:0] drop_count_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid    <= 1'b0;
+      drop_is_queue <= 1'b0;
+      drop_port     <= '0;
+    end else begin
+      drop_valid    <= drop_ring || drop_queue;
+      drop_is_queue <= drop_queue;
+      drop_port     <= op_port;
+    end
+  end
+
+  assign drop_count      = drop_is_queue ? queue_drops[drop_port] : ring_drops[drop_port];
+  assign drop_count_next = (&drop_count) ? drop_count : drop_count + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_drops  <= '0;
+      queue_drops <= '0;
+    end else if (drop_valid) begin
+      if (drop_is_queue) begin
+        queue_drops[drop_port] <= drop_count_next;
+      end else begin
+        ring_drops[drop_port] <= drop_count_next;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(close_valid && verdict_valid && close_port == verdict_port));
+      assert (!(free_taken && occupancy[free_taken_chan] < 6'(free_taken_beats)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,142 @@
+// ============================================================================
+// clock_root.sv : glitch-free gated-leg clock root
+// ============================================================================
+module clock_root #(
+  parameter int LEGS = 3
+) (
+  input  logic [LEGS-2:0] leg_clk,
+  input  logic            scan_clk,
+  input  logic            select,
+  input  logic [LEGS-2:0] leg_release,
+  input  logic            rst_n,
+  input  logic            scan_mode,
+  output logic            clk_out,
+  output logic [LEGS-2:0] leg_busy
+);
+
+  localparam int FUNCTIONAL = LEGS - 1;
+
+  logic [FUNCTIONAL-1:0] leg_enable;
+  logic [FUNCTIONAL-1:0] leg_gated;
+  logic [FUNCTIONAL-1:0] leg_out;
+  logic                  scan_gated;
+  logic                  functional_clk;
+
+  // ==========================================================================
+  // Leg enables
+  // ==========================================================================
+  // A leg turns on only after the other leg's busy flag, which falls a cycle
+  // after that gate has closed, is seen low on its own clock. A leg that the
+  // clock watch has released counts as off, so a stopped clock cannot hold
+  // the root.
+  for (genvar leg = 0; leg < FUNCTIONAL; leg++) begin : g_leg
+    logic       leg_reset_n;
+    logic       other_busy;
+    logic       other_release;
+    logic [4:0] seen;
+    logic       seen_scan_mode;
+    logic       seen_select;
+    logic       seen_release;
+    logic       seen_other_busy;
+    logic       seen_other_release;
+    logic       wanted;
+    logic       enable_next;
+    logic       enable_q;
+    logic       busy_q;
+
+    if (FUNCTIONAL == 2) begin : g_pair
+      assign other_busy    = leg_busy[1-leg];
+      assign other_release = leg_release[1-leg];
+    end else begin : g_single
+      assign other_busy    = 1'b0;
+      assign other_release = 1'b0;
+    end
+
+    reset_sync u_leg_reset (
+      .clk      (leg_clk[leg]),
+      .rst_n_in (rst_n),
+      .rst_n_out(leg_reset_n)
+    );
+
+    sync_bits #(.WIDTH(5)) u_leg_sync (
+      .clk(leg_clk[leg]),
+      .d  ({scan_mode, select, leg_release[leg], other_busy, other_release}),
+      .q  (seen)
+    );
+
+    assign {seen_scan_mode, seen_select, seen_release, seen_other_busy, seen_other_release} = seen;
+
+    // leg 0 follows select high, leg 1 select low
+    assign wanted      = (leg == 0) ? seen_select : !seen_select;
+    assign enable_next = wanted && seen_release && !seen_scan_mode && (!seen_other_busy || !seen_other_release);
+
+    // A single-source root starts enabled, so its domain keeps a clock through
+    // every reset. A two-source root starts with both legs off.
+    always_ff @(posedge leg_clk[leg] or negedge leg_reset_n) begin
+      if (!leg_reset_n) begin
+        enable_q <= (FUNCTIONAL == 1);
+        busy_q   <= (FUNCTIONAL == 1);
+      end else begin
+        enable_q <= enable_next;
+        busy_q   <= enable_next || enable_q;
+      end
+    end
+
+    assign leg_enable[leg] = enable_q;
+    assign leg_busy[leg]   = busy_q;
+  end
+
+  // ==========================================================================
+  // Gates and merge
+  // ==========================================================================
+  clock_gate u_leg_gate_0 (
+    .clk        (leg_clk[0]),
+    .enable     (leg_enable[0] && !scan_mode),
+    .test_enable(1'b0),
+    .gclk       (leg_gated[0])
+  );
+
+  clock_and u_leg_release_0 (
+    .a(leg_gated[0]),
+    .b(leg_release[0]),
+    .y(leg_out[0])
+  );
+
+  // scan_mode is a static test pin, so the scan leg is not cross-coupled.
+  clock_gate u_scan_gate (
+    .clk        (scan_clk),
+    .enable     (scan_mode),
+    .test_enable(1'b0),
+    .gclk       (scan_gated)
+  );
+
+  if (FUNCTIONAL == 2) begin : g_alternate
+    clock_gate u_leg_gate_1 (
+      .clk        (leg_clk[1]),
+      .enable     (leg_enable[1] && !scan_mode),
+      .test_enable(1'b0),
+      .gclk       (leg_gated[1])
+    );
+
+    clock_and u_leg_release_1 (
+      .a(leg_gated[1]),
+      .b(leg_release[1]),
+      .y(leg_out[1])
+    );
+
+    clock_or u_merge_legs (
+      .a(leg_out[0]),
+      .b(leg_out[1]),
+      .y(functional_clk)
+    );
+  end else begin : g_one_leg
+    assign functional_clk = leg_out[0];
+  end
+
+  clock_or u_merge (
+    .a(functional_clk),
+    .b(scan_gated),
+    .y(clk_out)
+  );
+
+endmodule

@@ -1,0 +1,448 @@
+// ============================================================================
+// write_builder.sv : batch trailer, batch CRC and descriptor writes
+// ============================================================================
+module write_builder
+  import mbx_pkg::*;
+(
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  input  logic         eg_valid,
+  input  logic [255:0] eg_data,
+  input  logic         eg_half,
+  input  logic         eg_first,
+  input  logic         eg_last,
+  input  logic [6:0]   eg_chan,
+  input  logic [15:0]  eg_seq,
+  input  logic [3:0]   eg_beats,
+  input  logic [3:0]   eg_records,
+  input  logic         eg_reserve,
+  input  logic [3:0]   eg_reserve_beats,
+  input  logic         eg_idle,
+  output logic         wb_room,
+
+  input  logic [63:0]  data_base,
+  input  logic [3:0]   slot_log2,
+  input  logic [63:0]  desc_base,
+  input  logic [3:0]   desc_log2,
+
+  output logic         push_data,
+  output logic [255:0] data,
+  output logic         push_cmd,
+  output logic [63:0]  cmd_addr,
+  output logic [3:0]   cmd_len,
+  output logic [1:0]   cmd_kind,
+  input  logic [6:0]   data_free,
+  input  logic [3:0]   cmd_free,
+  input  logic         pcie_down,
+  input  logic [3:0]   done_batches,
+  input  logic [3:0]   done_descriptors,
+  input  logic [3:0]   dropped_batches,
+
+  output logic [31:0]  lost_batches,
+  output logic [31:0]  batches_posted,
+  output logic [31:0]  descriptors_posted
+);
+
+  // ==========================================================================
+  // CRC-32C matrices
+  // ==========================================================================
+  // Record byte i sits in beat bits 8i+7:8i and CRC-32C takes each byte from
+  // its least significant bit, so a beat is consumed from bit 0 upward.
+  localparam logic [31:0] CRC_POLY = 32'h82F63B78;
+  localparam logic [31:0] CRC_INIT = 32'hFFFFFFFF;
+
+  function automatic logic [31:0] crc_shift(input logic [31:0] state);
+    crc_shift = (state >> 1) ^ (state[0] ? CRC_POLY : 32'd0);
+  endfunction
+
+  // row i: data bits that feed output bit i after a step of width bits
+  function automatic logic [31:0][255:0] crc_data_rows(input int width);
+    logic [31:0] column;
+    crc_data_rows = '0;
+    column = CRC_POLY;
+    for (int k = width - 1; k >= 0; k--) begin
+      for (int i = 0; i < 32; i++) begin
+        crc_data_rows[i][k] = column[i];
+      end
+      column = crc_shift(column);
+    end
+  endfunction
+
+  // row i: state bits that feed output bit i after a step of width bits
+  function automatic logic [31:0][31:0] crc_state_rows(input int width);
+    logic [31:0] column;
+    crc_state_rows = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = 32'd1 << j;
+      for (int k = 0; k < width; k++) begin
+        column = crc_shift(column);
+      end
+      for (int i = 0; i < 32; i++) begin
+        crc_state_rows[i][j] = column[i];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] crc_state_step(input logic [31:0] state, input int width);
+    crc_state_step = state;
+    for (int k = 0; k < width; k++) begin
+      crc_state_step = crc_shift(crc_state_step);
+    end
+  endfunction
+
+  localparam logic [31:0][255:0] DATA_ROWS_256  = crc_data_rows(256);
+  localparam logic [31:0][255:0] DATA_ROWS_128  = crc_data_rows(128);
+  localparam logic [31:0][31:0]  STATE_ROWS_256 = crc_state_rows(256);
+  localparam logic [31:0][31:0]  STATE_ROWS_128 = crc_state_rows(128);
+  localparam logic [31:0]        INIT_STEP_256  = crc_state_step(CRC_INIT, 256);
+  localparam logic [31:0]        INIT_STEP_128  = crc_state_step(CRC_INIT, 128);
+
+  // ==========================================================================
+  // Beat input register
+  // ==========================================================================
+  logic         in_valid;
+  logic         in_first;
+  logic         in_last;
+  logic         in_half;
+  logic [255:0] in_data;
+  logic [6:0]   batch_chan;
+  logic [15:0]  batch_seq;
+  logic [3:0]   batch_beats;
+  logic [3:0]   batch_records;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      in_valid <= 1'b0;
+      in_first <= 1'b0;
+      in_last  <= 1'b0;
+      in_half  <= 1'b0;
+    end else begin
+      in_valid <= eg_valid;
+      in_first <= eg_valid && eg_first;
+      in_last  <= eg_valid && eg_last;
+      in_half  <= eg_valid && eg_half;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (eg_valid) begin
+      in_data <= eg_data;
+    end
+    if (eg_valid && eg_first) begin
+      batch_chan    <= eg_chan;
+      batch_seq     <= eg_seq;
+      batch_beats   <= eg_beats;
+      batch_records <= eg_records;
+    end
+  end
+
+  // ==========================================================================
+  // Batch CRC pipeline
+  // ==========================================================================
+  // The beat's own contribution is an XOR tree registered on its own; the
+  // state update that follows is only a 32-input XOR per bit.
+  logic        part_valid;
+  logic        part_first;
+  logic        part_last;
+  logic        part_half;
+  logic [31:0] part_crc;
+  logic [31:0] beat_crc;
+  logic [31:0] crc_state;
+  logic [31:0] crc_step;
+  logic        crc_done;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (in_half) begin
+        beat_crc[i] = ^(in_data[127:0] & DATA_ROWS_128[i][127:0]);
+      end else begin
+        beat_crc[i] = ^(in_data & DATA_ROWS_256[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (part_first) begin
+        crc_step[i] = part_half ? INIT_STEP_128[i] : INIT_STEP_256[i];
+      end else if (part_half) begin
+        crc_step[i] = ^(crc_state & STATE_ROWS_128[i]);
+      end else begin
+        crc_step[i] = ^(crc_state & STATE_ROWS_256[i]);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      part_valid <= 1'b0;
+      part_first <= 1'b0;
+      part_last  <= 1'b0;
+      part_half  <= 1'b0;
+      crc_done   <= 1'b0;
+    end else begin
+      part_valid <= in_valid;
+      part_first <= in_first;
+      part_last  <= in_last;
+      part_half  <= in_half;
+      crc_done   <= part_valid && part_last;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (in_valid) begin
+      part_crc <= beat_crc;
+    end
+    if (part_valid) begin
+      crc_state <= crc_step ^ part_crc;
+    end
+  end
+
+  // ==========================================================================
+  // Batch state and host address
+  // ==========================================================================
+  // A batch is dropped whole if the PCIe domain is in reset at any time
+  // between its first beat and its command.
+  logic         batch_drop_q;
+  logic         batch_drop;
+  logic         batch_cmd_q;
+  logic [3:0]   slot_bits;
+  logic [7:0]   slot_mask;
+  logic [14:0]  slot_index_q;
+  logic [63:0]  batch_addr_q;
+  logic [3:0]   batch_len;
+
+  assign batch_drop = (in_valid && in_first) ? pcie_down : (batch_drop_q || pcie_down);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      batch_drop_q <= 1'b0;
+    end else begin
+      batch_drop_q <= batch_drop;
+    end
+  end
+
+  // slot_log2 outside 1 to 8 acts as the nearest limit
+  always_comb begin
+    if (slot_log2 == 4'd0) begin
+      slot_bits = 4'd1;
+    end else if (slot_log2 > 4'd8) begin
+      slot_bits = 4'd8;
+    end else begin
+      slot_bits = slot_log2;
+    end
+    slot_mask = 8'(9'((9'd1 << slot_bits) - 9'd1));
+  end
+
+  always_ff @(posedge core_clk) begin
+    slot_index_q <= (15'(batch_chan) << slot_bits) + 15'(batch_seq[7:0] & slot_mask);
+    batch_addr_q <= data_base + {41'd0, slot_index_q, 8'd0};
+  end
+
+  assign batch_len = 4'((5'(batch_beats) + 5'd2) >> 1);
+
+  // ==========================================================================
+  // Trailer and last beat
+  // ==========================================================================
+  logic [127:0] trailer;
+  logic [255:0] last_beat;
+
+  assign trailer = {~crc_state, 56'd0, 4'd0, batch_records, 4'd0, batch_beats, 1'b0, batch_chan, batch_seq};
+
+  // An odd batch ends in a half beat, whose high half takes the trailer.
+  assign last_beat = batch_beats[0] ? {trailer, in_data[127:0]} : {128'd0, trailer};
+
+  // ==========================================================================
+  // Descriptor coalescing
+  // ==========================================================================
+  logic [3:0]   pending_q;
+  logic [255:0] pending_entries_q;
+  logic         desc_due;
+  logic         desc_push;
+  logic         desc_cmd_q;
+  logic [11:0]  dseq_q;
+  logic [3:0]   desc_bits;
+  logic [11:0]  desc_mask;
+  logic [63:0]  desc_addr_q;
+  logic         beat_push;
+  logic         batch_open_q;
+  logic         batch_pushed;
+  logic [31:0]  desc_entry;
+  logic [6:0]   reserved_beats_q;
+  logic [3:0]   reserved_batches_q;
+
+  assign beat_push    = in_valid && !in_half;
+  assign batch_pushed = batch_cmd_q && !batch_drop;
+  assign desc_entry   = {1'b1, batch_chan, batch_beats, batch_records, batch_seq};
+
+  assign desc_due  = (pending_q != 4'd0) && !pcie_down && !desc_cmd_q
+                     && ((pending_q == 4'd8) || (eg_idle && (reserved_batches_q == 4'd0)));
+  assign desc_push = desc_due && !beat_push && !crc_done && !batch_open_q;
+
+  // a descriptor beat must never land between a batch's beats and its trailer
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      batch_open_q <= 1'b0;
+    end else if (in_valid && in_first) begin
+      batch_open_q <= 1'b1;
+    end else if (crc_done) begin
+      batch_open_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pending_q         <= '0;
+      pending_entries_q <= '0;
+      desc_cmd_q        <= 1'b0;
+      dseq_q            <= '0;
+    end else begin
+      desc_cmd_q <= desc_push;
+      if (pcie_down) begin
+        pending_q         <= '0;
+        pending_entries_q <= '0;
+      end else if (desc_push) begin
+        pending_q         <= {3'd0, batch_pushed};
+        pending_entries_q <= batch_pushed ? {224'd0, desc_entry} : 256'd0;
+      end else if (batch_pushed) begin
+        pending_q                               <= pending_q + 4'd1;
+        pending_entries_q[32*pending_q[2:0] +: 32] <= desc_entry;
+      end
+      if (desc_cmd_q && !pcie_down) begin
+        dseq_q <= dseq_q + 12'd1;
+      end
+    end
+  end
+
+  // desc_log2 outside 1 to 12 acts as the nearest limit
+  always_comb begin
+    if (desc_log2 == 4'd0) begin
+      desc_bits = 4'd1;
+    end else if (desc_log2 > 4'd12) begin
+      desc_bits = 4'd12;
+    end else begin
+      desc_bits = desc_log2;
+    end
+    desc_mask = 12'(13'((13'd1 << desc_bits) - 13'd1));
+  end
+
+  always_ff @(posedge core_clk) begin
+    desc_addr_q <= desc_base + {47'd0, dseq_q & desc_mask, 5'd0};
+  end
+
+  // ==========================================================================
+  // FIFO pushes
+  // ==========================================================================
+  // Batch beats pass straight through. The trailer beat, the batch command
+  // and a descriptor beat use the idle cycles that egress leaves between
+  // batches, so none of them meets a passing beat.
+  logic lost_now;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      push_data   <= 1'b0;
+      push_cmd    <= 1'b0;
+      batch_cmd_q <= 1'b0;
+      lost_now    <= 1'b0;
+    end else begin
+      push_data   <= ((beat_push || crc_done) && !batch_drop) || desc_push;
+      push_cmd    <= batch_pushed || (desc_cmd_q && !pcie_down);
+      batch_cmd_q <= crc_done;
+      lost_now    <= batch_cmd_q && batch_drop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (crc_done) begin
+      data <= last_beat;
+    end else if (beat_push) begin
+      data <= in_data;
+    end else begin
+      data <= pending_entries_q;
+    end
+    if (batch_cmd_q) begin
+      cmd_addr <= batch_addr_q;
+      cmd_len  <= batch_len;
+      cmd_kind <= WRITE_BATCH;
+    end else begin
+      cmd_addr <= desc_addr_q;
+      cmd_len  <= 4'd1;
+      cmd_kind <= WRITE_DESCRIPTOR;
+    end
+  end
+
+  // ==========================================================================
+  // Room for the next batch
+  // ==========================================================================
+  // Reserved beats cover batches between their start in egress and their
+  // trailer. The thresholds add a descriptor and two beats for the FIFO's
+  // registered free counts.
+  localparam int ROOM_BEATS    = 8 + 1 + 2;
+  localparam int ROOM_COMMANDS = 1 + 1 + 2;
+
+  logic [6:0] reserved_beats_d;
+  logic [3:0] reserved_batches_d;
+
+  always_comb begin
+    reserved_beats_d   = reserved_beats_q;
+    reserved_batches_d = reserved_batches_q;
+    if (eg_reserve) begin
+      reserved_beats_d   = reserved_beats_d + 7'(eg_reserve_beats);
+      reserved_batches_d = reserved_batches_d + 4'd1;
+    end
+    if (crc_done) begin
+      reserved_beats_d = reserved_beats_d - 7'(batch_len);
+    end
+    if (batch_cmd_q) begin
+      reserved_batches_d = reserved_batches_d - 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reserved_beats_q   <= '0;
+      reserved_batches_q <= '0;
+      wb_room            <= 1'b0;
+    end else begin
+      reserved_beats_q   <= reserved_beats_d;
+      reserved_batches_q <= reserved_batches_d;
+      wb_room            <= pcie_down
+                            || ((8'(data_free) >= 8'(reserved_beats_d) + 8'(ROOM_BEATS))
+                                && (5'(cmd_free) >= 5'(reserved_batches_d) + 5'(ROOM_COMMANDS)));
+    end
+  end
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+  function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [4:0] step);
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'(step);
+    saturating_add = sum[32] ? 32'hFFFFFFFF : sum[31:0];
+  endfunction
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      lost_batches       <= '0;
+      batches_posted     <= '0;
+      descriptors_posted <= '0;
+    end else begin
+      lost_batches       <= saturating_add(lost_batches, 5'(dropped_batches) + 5'(lost_now));
+      batches_posted     <= saturating_add(batches_posted, 5'(done_batches));
+      descriptors_posted <= saturating_add(descriptors_posted, 5'(done_descriptors));
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(beat_push && crc_done));
+      assert (!(batch_pushed && desc_cmd_q));
+      assert (!(batch_pushed && !desc_push && (pending_q == 4'd8)));
+    end
+  end
+
+endmodule
