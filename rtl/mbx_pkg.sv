@@ -4,7 +4,7 @@
 package mbx_pkg;
 
   // partition sizing
-  parameter int FILTER_ENTRIES = 32;
+  parameter int FILTER_ENTRIES = 48;
   parameter int STAGE_DEPTH    = 32;
   parameter int BEAT_CREDITS   = 2;
 

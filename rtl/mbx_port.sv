@@ -94,6 +94,7 @@ module mbx_port
   logic [2:0]  intake_bytes;
   logic        intake_last;
   logic        intake_good;
+  logic        intake_abort;
   logic        frame_done;
   logic        frame_bad;
 
@@ -111,6 +112,7 @@ module mbx_port
     .out_bytes (intake_bytes),
     .out_last  (intake_last),
     .out_good  (intake_good),
+    .out_abort (intake_abort),
     .frame_done(frame_done),
     .frame_bad (frame_bad)
   );
@@ -126,6 +128,7 @@ module mbx_port
   logic        ev_msg_end;
   logic        ev_frame_end;
   logic        ev_good;
+  logic        ev_abort;
   logic        bad_message;
 
   rx_parser u_parser (
@@ -136,6 +139,7 @@ module mbx_port
     .in_bytes    (intake_bytes),
     .in_last     (intake_last),
     .in_good     (intake_good),
+    .in_abort    (intake_abort),
     .ev_start    (ev_start),
     .ev_kind     (ev_kind),
     .ev_id       (ev_id),
@@ -147,6 +151,7 @@ module mbx_port
     .ev_msg_end  (ev_msg_end),
     .ev_frame_end(ev_frame_end),
     .ev_good     (ev_good),
+    .ev_abort    (ev_abort),
     .bad_message (bad_message)
   );
 
@@ -164,6 +169,7 @@ module mbx_port
     logic        msg_end;
     logic        frame_end;
     logic        good;
+    logic        cut;
   } message_event_t;
 
   message_event_t parsed_event;
@@ -190,7 +196,8 @@ module mbx_port
     bytes:     ev_bytes,
     msg_end:   ev_msg_end,
     frame_end: ev_frame_end,
-    good:      ev_good
+    good:      ev_good,
+    cut:       ev_abort
   };
 
   id_filter #(
@@ -253,6 +260,7 @@ module mbx_port
     .ev_msg_end    (filtered_event.msg_end),
     .ev_frame_end  (filtered_event.frame_end),
     .ev_good       (filtered_event.good),
+    .ev_abort      (filtered_event.cut),
     .ev_hit        (filter_hit),
     .ev_channel    (filter_channel),
     .wr_pointer    (wr_pointer),
@@ -428,7 +436,7 @@ module mbx_port
       3'd4:    read_value = counters[4];
       3'd5:    read_value = counters[5];
       3'd6:    read_value = counters[6];
-      default: read_value = {31'b0, !port_live};
+      default: read_value = 32'd0;
     endcase
     if (table_hit) begin
       read_value = filter_rdata;
@@ -438,7 +446,7 @@ module mbx_port
   always_ff @(posedge port_clk) begin
     if (!port_live) begin
       responder  <= R_IDLE;
-      req_seen   <= req_sync;
+      req_seen   <= 1'b0;
       ack_toggle <= 1'b0;
     end else begin
       unique case (responder)
@@ -471,8 +479,26 @@ module mbx_port
     end
   end
 
+  // A frame in progress at a core reset is counted as aborted.
+  logic frame_open;
+  logic core_abort;
+
+  always_ff @(posedge port_clk) begin
+    if (!port_ok) begin
+      frame_open <= 1'b0;
+      core_abort <= 1'b0;
+    end else begin
+      core_abort <= frame_open && !port_live;
+      if (!port_live) begin
+        frame_open <= 1'b0;
+      end else if (rx_tvalid && rx_tready) begin
+        frame_open <= !rx_tlast;
+      end
+    end
+  end
+
   // counters, saturating
-  assign count_pulse = {bad_message, count_overflow, count_too_long, count_no_match,
+  assign count_pulse = {bad_message, count_overflow | core_abort, count_too_long, count_no_match,
                         ev_start, frame_bad, frame_done};
 
   always_ff @(posedge port_clk) begin

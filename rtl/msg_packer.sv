@@ -18,6 +18,7 @@ module msg_packer
   input  logic         ev_msg_end,
   input  logic         ev_frame_end,
   input  logic         ev_good,
+  input  logic         ev_abort,
   input  logic         ev_hit,
   input  logic [3:0]   ev_channel,
   // staging FIFO
@@ -96,10 +97,13 @@ module msg_packer
   logic        crc_beat,      crc_beat_next;
 
   // FIFO pointers: build is the next entry written, seg_base the current
-  // segment's head entry, done the end of the committed segments
+  // segment's head entry, done the end of the committed segments and
+  // msg_base the first entry of the open message
   logic [5:0]  build,         build_next;
   logic [5:0]  seg_base,      seg_base_next;
   logic [5:0]  done,          done_next;
+  logic [5:0]  msg_base,      msg_base_next;
+  logic        prior_records, prior_records_next;
 
   // frame
   logic        in_frame,      in_frame_next;
@@ -114,6 +118,7 @@ module msg_packer
   logic [5:0]  patch_pointer, patch_pointer_next;
   logic [63:0] patch_header,  patch_header_next;
   logic [3:0]  patch_length,  patch_length_next;
+  logic        patch_inner,   patch_inner_next;
 
   logic        no_match_next;
   logic        too_long_next;
@@ -128,6 +133,7 @@ module msg_packer
   logic        commit_last;
   logic        cancel;
   logic        overflow;
+  logic        rewind;
   logic        seg_close;
   logic        beat_done;
   logic [1:0]  word_lane;
@@ -169,6 +175,8 @@ module msg_packer
     build_next         = build;
     seg_base_next      = seg_base;
     done_next          = done;
+    msg_base_next      = msg_base;
+    prior_records_next = prior_records;
     in_frame_next      = in_frame;
     drop_frame_next    = drop_frame;
     abort_pending_next = abort_pending;
@@ -179,6 +187,7 @@ module msg_packer
     patch_pointer_next = patch_pointer;
     patch_header_next  = patch_header;
     patch_length_next  = patch_length;
+    patch_inner_next   = patch_inner;
     no_match_next      = 1'b0;
     too_long_next      = 1'b0;
     overflow_next      = 1'b0;
@@ -188,6 +197,7 @@ module msg_packer
     commit_last = 1'b0;
     cancel      = 1'b0;
     overflow    = 1'b0;
+    rewind      = 1'b0;
     seg_close   = 1'b0;
     beat_done   = 1'b0;
     word_lane   = lane;
@@ -256,6 +266,8 @@ module msg_packer
         gather_next      = '{default: 32'd0};
         build_next       = done;
         seg_base_next    = done;
+        msg_base_next    = done;
+        prior_records_next = frame_records;
       end
     end
 
@@ -331,6 +343,7 @@ module msg_packer
       patch_length_next  = 4'(build_next - seg_base_next);
       patch_header_next  = {msg_id_next, segment_next, commit_last, 3'b000, seg_bytes_next,
                             msg_kind_next, msg_flags_next, 4'b0000, msg_channel_next};
+      patch_inner_next   = !commit_last;
       if (commit_last) begin
         msg_open_next = 1'b0;
       end else begin
@@ -347,33 +360,36 @@ module msg_packer
       cancel = 1'b1;
     end
 
+    // A message is published only once it has ended, so a message that is
+    // cancelled or meets a full FIFO is taken back whole, with its segments.
+    rewind = overflow || cancel;
+    if (rewind) begin
+      msg_open_next      = 1'b0;
+      crc_beat_next      = 1'b0;
+      build_next         = msg_base_next;
+      done_next          = msg_base_next;
+      frame_records_next = prior_records_next;
+      if (patch_inner_next) begin
+        patch_valid_next = 1'b0;
+      end
+    end
+
     // FIFO full: the rest of the frame is dropped
     if (overflow) begin
       overflow_next      = 1'b1;
-      msg_open_next      = 1'b0;
-      crc_beat_next      = 1'b0;
-      build_next         = done_next;
       drop_frame_next    = in_frame_next;
       end_pending_next   = 1'b0;
       abort_pending_next = abort_pending_next | frame_records_next;
     end
 
-    // A cancelled message that already committed a segment takes the frame
-    // with it, since those records cannot be withdrawn.
-    if (cancel) begin
-      msg_open_next = 1'b0;
-      build_next    = done_next;
-      if (segment_next != 4'd0) begin
-        drop_frame_next    = 1'b1;
-        abort_pending_next = 1'b1;
-      end
-    end
-
-    // frame end
+    // Frame end. A frame cut at the length limit ends with an abort beat if
+    // records of it were committed.
     if (ev_frame_end) begin
       in_frame_next = 1'b0;
       if (drop_frame_next) begin
         drop_frame_next = 1'b0;
+      end else if (ev_abort) begin
+        abort_pending_next = abort_pending_next | frame_records_next;
       end else begin
         end_pending_next = 1'b1;
         end_good_next    = ev_good;
@@ -400,15 +416,24 @@ module msg_packer
   // ===========================================================================
   // Header patch and publication
   // ===========================================================================
-  // The write pointer moves one entry per cycle and never passes a head entry
-  // whose header is not yet written, nor the frame's last beat before its end
-  // mark.
+  // The write pointer moves one entry per cycle. It stops ahead of an open
+  // message, at a head entry whose header is not yet written, and at the
+  // frame's last beat until its end mark.
   assign p_write  = patch_valid & !(a_write & a_low);
   assign p_entry  = patch_pointer[4:0];
   assign p_data   = patch_header;
   assign p_length = patch_length;
 
-  assign limit   = patch_valid ? patch_pointer : (frame_records ? done - 6'd1 : done);
+  always_comb begin
+    if (msg_open) begin
+      limit = prior_records ? msg_base - 6'd1 : msg_base;
+    end else if (patch_valid) begin
+      limit = patch_pointer;
+    end else begin
+      limit = frame_records ? done - 6'd1 : done;
+    end
+  end
+
   assign publish = rst_n & (wr_pointer != limit);
 
   always_ff @(posedge clk) begin
@@ -427,6 +452,8 @@ module msg_packer
       build          <= 6'd0;
       seg_base       <= 6'd0;
       done           <= 6'd0;
+      msg_base       <= 6'd0;
+      prior_records  <= 1'b0;
       in_frame       <= 1'b0;
       drop_frame     <= 1'b0;
       abort_pending  <= 1'b0;
@@ -442,6 +469,8 @@ module msg_packer
       build          <= build_next;
       seg_base       <= seg_base_next;
       done           <= done_next;
+      msg_base       <= msg_base_next;
+      prior_records  <= prior_records_next;
       in_frame       <= in_frame_next;
       drop_frame     <= drop_frame_next;
       abort_pending  <= abort_pending_next;
@@ -470,6 +499,7 @@ module msg_packer
     patch_pointer <= patch_pointer_next;
     patch_header  <= patch_header_next;
     patch_length  <= patch_length_next;
+    patch_inner   <= patch_inner_next;
   end
 
 endmodule

@@ -177,6 +177,11 @@ module port_out
   logic pending;
   logic ack_seen;
   logic ack_event;
+  logic status_read;
+
+  // Word 0x07 is answered here, so that it works while the port domain is in
+  // reset.
+  assign status_read = cfg_req && (cfg_addr == 8'h07);
 
   // A request during the core reset is answered with an error as well.
   // An acknowledge is taken one cycle after its toggle arrives, and only if
@@ -193,12 +198,12 @@ module port_out
     end else begin
       ack_seen  <= ack_sync;
       ack_event <= accepting && pending && (ack_sync != ack_seen);
-      cfg_ack   <= 1'b0;
+      cfg_ack   <= status_read;
       cfg_err   <= 1'b0;
       if (!accepting) begin
         req_toggle <= 1'b0;
         pending    <= 1'b0;
-        if (cfg_req || pending) begin
+        if (pending || (cfg_req && !status_read)) begin
           cfg_ack <= 1'b1;
           cfg_err <= 1'b1;
         end
@@ -206,7 +211,7 @@ module port_out
         pending <= 1'b0;
         cfg_ack <= 1'b1;
         cfg_err <= resp_err;
-      end else if (cfg_req && !pending) begin
+      end else if (cfg_req && !pending && !status_read) begin
         pending    <= 1'b1;
         req_toggle <= !req_toggle;
       end
@@ -214,12 +219,14 @@ module port_out
   end
 
   always_ff @(posedge clk) begin
-    if (accepting && cfg_req && !pending) begin
+    if (cfg_req) begin
       hold_we    <= cfg_we;
       hold_addr  <= cfg_addr;
       hold_wdata <= cfg_wdata;
     end
-    if (ack_event) begin
+    if (status_read) begin
+      cfg_rdata <= {31'b0, state != S_RUN};
+    end else if (ack_event) begin
       cfg_rdata <= resp_rdata;
     end
   end

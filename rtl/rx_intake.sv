@@ -15,6 +15,7 @@ module rx_intake (
   output logic [2:0]  out_bytes,
   output logic        out_last,
   output logic        out_good,
+  output logic        out_abort,
   output logic        frame_done,
   output logic        frame_bad
 );
@@ -119,18 +120,20 @@ module rx_intake (
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
-  // A frame longer than the limit ends at the beat that passes it, marked bad,
-  // and the rest of it is discarded up to its last beat.
+  // A frame longer than the limit ends at the beat that passes it, marked as
+  // cut, and the rest of it is discarded up to its last beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       out_last   <= 1'b0;
       out_good   <= 1'b0;
+      out_abort  <= 1'b0;
       frame_done <= 1'b0;
       frame_bad  <= 1'b0;
     end else begin
       out_valid  <= accept;
       out_last   <= accept & (in_last | cut);
+      out_abort  <= cut;
       out_good   <= !cut & !in_user & (crc_next == FCS_RESIDUE) & (length_next >= 13'(MIN_FRAME));
       frame_done <= accept & (in_last | cut);
       frame_bad  <= accept & (in_last | cut) & (cut | in_user | (crc_next != FCS_RESIDUE) | (length_next < 13'(MIN_FRAME)));

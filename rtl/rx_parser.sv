@@ -11,6 +11,7 @@ module rx_parser
   input  logic [2:0]  in_bytes,
   input  logic        in_last,
   input  logic        in_good,
+  input  logic        in_abort,
   output logic        ev_start,
   output logic [1:0]  ev_kind,
   output logic [31:0] ev_id,
@@ -22,6 +23,7 @@ module rx_parser
   output logic        ev_msg_end,
   output logic        ev_frame_end,
   output logic        ev_good,
+  output logic        ev_abort,
   output logic        bad_message
 );
 
@@ -53,6 +55,7 @@ module rx_parser
     logic [2:0]  bytes;
     logic        last;
     logic        good;
+    logic        cut;
     logic [15:0] ether_type;
   } body_item_t;
 
@@ -70,6 +73,8 @@ module rx_parser
     item_second            = '0;
     item_first.good        = in_good;
     item_second.good       = in_good;
+    item_first.cut         = in_abort;
+    item_second.cut        = in_abort;
     item_first.ether_type  = body_starts ? tag : ether_type;
     item_second.ether_type = ether_type;
     if (in_valid) begin
@@ -157,7 +162,7 @@ module rx_parser
   logic [2:0]  data_bytes;
   logic        data_last;
   logic        data_good;
-  logic        data_short;
+  logic        data_abort;
   logic        data_avtp;
 
   always_ff @(posedge clk) begin
@@ -179,7 +184,7 @@ module rx_parser
       data_bytes <= 3'd4;
       data_last  <= body_out.last;
       data_good  <= body_out.good;
-      data_short <= body_out.last & !stash_valid & (body_out.bytes != 3'd4);
+      data_abort <= body_out.cut;
       data_avtp  <= (body_out.ether_type == TYPE_AVTP);
       if (body_out.last) begin
         data_bytes <= stash_valid ? body_out.bytes : 3'd0;
@@ -291,7 +296,6 @@ module rx_parser
           end
           word_next    = (data_bytes != 3'd0);
           msg_end_next = data_last;
-          bad_next     = data_short;
         end
 
         // NTSCF header
@@ -463,6 +467,7 @@ module rx_parser
     ev_data      <= data_word;
     ev_bytes     <= bytes_next;
     ev_good      <= data_good;
+    ev_abort     <= data_abort;
   end
 
 endmodule

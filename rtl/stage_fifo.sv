@@ -278,12 +278,15 @@ module stage_fifo
   assign ready_if_pop  = (wr_gray_sync != rd_gray_plus);
   assign ready_if_hold = (wr_gray_sync != rd_gray);
 
+  // Clearing the copy is safe, since the write pointer is held at zero for
+  // the whole of a core reset and in the CLEAR step.
   always_ff @(posedge rd_clk) begin
-    wr_gray_seen <= wr_gray_sync;
     if (rd_clear) begin
-      rd_ready <= (wr_gray_sync != 6'd0);
+      wr_gray_seen <= 6'd0;
+      rd_ready     <= 1'b0;
     end else begin
-      rd_ready <= rd_pop ? ready_if_pop : ready_if_hold;
+      wr_gray_seen <= wr_gray_sync;
+      rd_ready     <= rd_pop ? ready_if_pop : ready_if_hold;
     end
   end
 
