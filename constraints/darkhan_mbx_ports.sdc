@@ -1,0 +1,98 @@
+# ============================================================================
+# darkhan_mbx_ports.sdc : top port budgets and asynchronous inputs
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# Budgets count from the mean clock arrival at the registers, so this file
+# follows the clocks, the mode's case analysis and the loads.
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port streams
+# ----------------------------------------------------------------------------
+# The MAC spends 55% of the port period outside, which leaves each stream 45%
+# from the pin, as the specification's budget.
+foreach port {0 1 2 3 4 5 6 7} {
+    set clock  [at_mean_arrival $stream_clock_name($port)]
+    set budget [expr {0.45 * [dict get $periods $stream_clock_name($port)]}]
+    set inputs [get_ports "rx${port}_tdata* rx${port}_tkeep* rx${port}_tvalid rx${port}_tlast rx${port}_tuser"]
+    set output [get_ports rx${port}_tready]
+
+    set_input_delay  {*}$clock -max $budget $inputs
+    set_input_delay  {*}$clock -min 0       $inputs
+    set_output_delay {*}$clock -max $budget $output
+    set_output_delay {*}$clock -min 0       $output
+}
+
+# ----------------------------------------------------------------------------
+# PCIe posted-write stream
+# ----------------------------------------------------------------------------
+set pcie_clock [at_mean_arrival $pcie_clock_name]
+
+set_input_delay  {*}$pcie_clock -max 1000 [get_ports pcie_tx_ready]
+set_input_delay  {*}$pcie_clock -min 0    [get_ports pcie_tx_ready]
+set_output_delay {*}$pcie_clock -max 1000 [get_ports {pcie_tx_valid pcie_tx_data* pcie_tx_first pcie_tx_last pcie_tx_addr* pcie_tx_len* pcie_tx_kind*}]
+set_output_delay {*}$pcie_clock -min 0    [get_ports {pcie_tx_valid pcie_tx_data* pcie_tx_first pcie_tx_last pcie_tx_addr* pcie_tx_len* pcie_tx_kind*}]
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+set aon_clock [at_mean_arrival $aon_clock_name]
+
+set_input_delay  {*}$aon_clock -max 1780 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay  {*}$aon_clock -min 0    [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$aon_clock -max 1780 [get_ports {reg_ack reg_err reg_rdata*}]
+set_output_delay {*}$aon_clock -min 0    [get_ports {reg_ack reg_err reg_rdata*}]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Partition chains 0 and 1 run on the port clock and 2 and 3 on the core
+# clock. The partition keeps half of the period behind its pins, and the top
+# 10% for the wire to them, so 40% lies outside. Top chains 0 to 5 run on the
+# core clock, 6 on the register clock and 7 on the PCIe clock.
+set core_clock [at_mean_arrival $core_clock_name]
+set core_period [dict get $periods $core_clock_name]
+
+foreach port {0 1 2 3 4 5 6 7} {
+    set clock [at_mean_arrival $stream_clock_name($port)]
+    set share [expr {0.40 * [dict get $periods $stream_clock_name($port)]}]
+    foreach bit [list [expr {4 * $port}] [expr {4 * $port + 1}]] {
+        set_input_delay  {*}$clock -max $share [get_ports "scan_in_port\[$bit\]"]
+        set_input_delay  {*}$clock -min 0      [get_ports "scan_in_port\[$bit\]"]
+        set_output_delay {*}$clock -max $share [get_ports "scan_out_port\[$bit\]"]
+        set_output_delay {*}$clock -min 0      [get_ports "scan_out_port\[$bit\]"]
+    }
+    set share [expr {0.40 * $core_period}]
+    foreach bit [list [expr {4 * $port + 2}] [expr {4 * $port + 3}]] {
+        set_input_delay  {*}$core_clock -max $share [get_ports "scan_in_port\[$bit\]"]
+        set_input_delay  {*}$core_clock -min 0      [get_ports "scan_in_port\[$bit\]"]
+        set_output_delay {*}$core_clock -max $share [get_ports "scan_out_port\[$bit\]"]
+        set_output_delay {*}$core_clock -min 0      [get_ports "scan_out_port\[$bit\]"]
+    }
+}
+
+foreach {bits clock_name} [list {0 1 2 3 4 5} $core_clock_name 6 $aon_clock_name 7 $pcie_clock_name] {
+    set clock [at_mean_arrival $clock_name]
+    set share [expr {0.50 * [dict get $periods $clock_name]}]
+    foreach bit $bits {
+        set_input_delay  {*}$clock -max $share [get_ports "scan_in_top\[$bit\]"]
+        set_input_delay  {*}$clock -min 0      [get_ports "scan_in_top\[$bit\]"]
+        set_output_delay {*}$clock -max $share [get_ports "scan_out_top\[$bit\]"]
+        set_output_delay {*}$clock -min 0      [get_ports "scan_out_top\[$bit\]"]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+# Resets assert asynchronously, and clock selects and scan_mode change at any
+# time while the roots resynchronize them in every leg, so none carries an
+# input delay. The mode files hold scan_mode where it is static.
+set asynchronous [get_ports {core_clk_sel port_clk_sel* scan_mode core_rst_n aon_rst_n pcie_rst_n port_rst_n_*}]
+
+# Each asynchronous input reaches its synchronizers across the die within one core cycle.
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous
+# An asynchronous input has no hold relation with any clock.
+set_false_path -hold -from $asynchronous

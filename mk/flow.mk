@@ -1,0 +1,121 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan, grid, scan, placement and views
+# ============================================================================
+
+.PHONY: synth-mbx_port floorplan-mbx_port place-mbx_port report-mbx_port \
+        picture-mbx_port views-mbx_port equiv-mbx_port floorplan-check-mbx_port \
+        synth-darkhan_mbx floorplan-darkhan_mbx place-darkhan_mbx \
+        report-darkhan_mbx picture-darkhan_mbx floorplan-check-darkhan_mbx \
+        bumps-darkhan_mbx
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# ----------------------------------------------------------------------------
+# Partition mbx_port
+# ----------------------------------------------------------------------------
+PORT       := $(BUILD)/mbx_port
+PORT_FILES := $(call design_files,designs/mbx_port.json)
+PORT_SDC   := $(wildcard constraints/mbx_port_*.sdc)
+PORT_ENV   := FLOW_SDC=constraints/mbx_port_flow.sdc
+
+synth-mbx_port:     $(PORT)/1_synth.v
+floorplan-mbx_port: $(PORT)/2_floorplan.odb
+place-mbx_port:     $(PORT)/6_report/summary.txt
+report-mbx_port:    $(PORT)/6_report/summary.txt
+picture-mbx_port:   $(PORT)/placed.png
+views-mbx_port:     $(PORT)/mbx_port.lef $(foreach c,SS TT FF,$(PORT)/mbx_port_$(c).lib)
+
+$(PORT)/1_synth.v: $(PORT_FILES) $(PORT_SDC) tools/synth.tcl
+	$(call synthesize,mbx_port,$(PORT_FILES),constraints/mbx_port_flow.sdc,$(PORT),port_rst_n core_rst_n,,)
+
+# ----------------------------------------------------------------------------
+# Top darkhan_mbx
+# ----------------------------------------------------------------------------
+TOP       := $(BUILD)/darkhan_mbx
+TOP_FILES := $(call design_files,design.json)
+TOP_SDC   := $(wildcard constraints/darkhan_mbx_*.sdc)
+SRAMS     := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+TOP_LEFS  := $(foreach m,$(SRAMS),$(PLATFORM)/lef/$(m).lef) $(PORT)/mbx_port.lef
+TOP_LIBS  := $(foreach m,$(SRAMS),$(PLATFORM)/lib/NLDM/$(m).lib) $(PORT)/mbx_port_SS.lib
+TOP_ENV   := FLOW_SDC=constraints/darkhan_mbx_flow.sdc MACRO_LEFS='$(TOP_LEFS)' MACRO_LIBS='$(TOP_LIBS)'
+TOP_RESETS := core_rst_n aon_rst_n pcie_rst_n $(foreach p,0 1 2 3 4 5 6 7,port_rst_n_$(p))
+
+synth-darkhan_mbx:     $(TOP)/1_synth.v
+floorplan-darkhan_mbx: $(TOP)/2_floorplan.odb
+place-darkhan_mbx:     $(TOP)/6_report/summary.txt
+report-darkhan_mbx:    $(TOP)/6_report/summary.txt
+picture-darkhan_mbx:   $(TOP)/placed.png
+
+$(TOP)/1_synth.v: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl $(PORT)/mbx_port_SS.lib
+	$(call synthesize,darkhan_mbx,$(TOP_FILES),constraints/darkhan_mbx_flow.sdc,$(TOP),$(TOP_RESETS),mbx_port,$(TOP_LIBS))
+
+$(TOP)/2_floorplan.odb: $(PORT)/mbx_port.lef
+
+# ----------------------------------------------------------------------------
+# Layout stages of either level
+# ----------------------------------------------------------------------------
+stage_env = $(if $(filter mbx_port,$(1)),$(PORT_ENV),$(TOP_ENV))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/%_floorplan.tcl flow/setup.tcl
+	$(call layout_stage,$*,flow/$*_floorplan.tcl,$(BUILD)/$*/2_floorplan.log,$(call stage_env,$*))
+	$(call constraints_matched,$(BUILD)/$*/2_floorplan.log)
+
+$(BUILD)/%/3_grid.odb: $(BUILD)/%/2_floorplan.odb flow/%_grid.tcl
+	$(call layout_stage,$*,flow/$*_grid.tcl,$(BUILD)/$*/3_grid.log,$(call stage_env,$*))
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_grid.odb flow/scan_swap.tcl
+	$(call layout_stage,$*,flow/scan_swap.tcl,$(BUILD)/$*/4_scan.log,$(call stage_env,$*))
+
+$(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl
+	$(call layout_stage,$*,flow/place.tcl,$(BUILD)/$*/5_place.log,$(call stage_env,$*))
+	$(call constraints_matched,$(BUILD)/$*/5_place.log)
+
+$(BUILD)/%/6_report/summary.txt: $(BUILD)/%/5_place.odb flow/report.tcl
+	$(call layout_stage,$*,flow/report.tcl,$(BUILD)/$*/6_report.log,$(call stage_env,$*) REPORT_SDC=constraints/$*_drive.sdc)
+	$(call constraints_matched,$(BUILD)/$*/6_report.log)
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# The router writes no pictures, so the placed DEF is drawn by OpenROAD.
+$(BUILD)/%/placed.png: $(BUILD)/%/5_place.odb flow/picture.tcl
+	LEVEL=$* BUILD=$(BUILD)/$* MACRO_LEFS='$(if $(filter mbx_port,$*),,$(TOP_LEFS))' QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_grid.odb $(BUILD)/%/4_scan.odb $(BUILD)/%/5_place.odb
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+$(PORT)/mbx_port.lef: $(PORT)/mbx_port_SS.lib
+
+$(PORT)/mbx_port_%.lib: $(PORT)/5_place.odb flow/views.tcl constraints/mbx_port_views.sdc
+	$(call layout_stage,mbx_port,flow/views.tcl,$(PORT)/views_$*.log,CORNER=$*)
+	$(call constraints_matched,$(PORT)/views_$*.log)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed partition with its RTL
+# ----------------------------------------------------------------------------
+equiv-mbx_port: $(PORT)/5_place.odb
+	$(call prove_equal,mbx_port,designs/mbx_port.json,$(PORT)/5_place.v,$(PORT)/stages,core_clk port_clk)
+
+# ----------------------------------------------------------------------------
+# Supply bumps of the top, for sign-off's drop analysis
+# ----------------------------------------------------------------------------
+bumps-darkhan_mbx: $(TOP)/3_grid.odb flow/bumps.py
+	python3 flow/bumps.py $(TOP)/3_grid.def signoff/darkhan_mbx_bumps.toml
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of a placed level
+# ----------------------------------------------------------------------------
+floorplan-check-mbx_port: $(PORT)/5_place.odb
+	python3 flow/checks/floorplan_check.py --level mbx_port --def $(PORT)/5_place.def
+
+floorplan-check-darkhan_mbx: $(TOP)/5_place.odb
+	python3 flow/checks/floorplan_check.py --level darkhan_mbx --def $(TOP)/5_place.def \
+	    $(foreach lef,$(TOP_LEFS),--lef $(lef))
