@@ -14,16 +14,17 @@ The architecture was reviewed before design work against the block
 implementation specification. Each finding was shown with a concrete
 case worked through the design, and the design was then corrected. Rows
 R1 to R15 come from the review of the first architecture and rows S1 to
-S6 from a second review of the corrected one. Every fix is part of the
-darkhan-mbx Block Specification, and no requirement was eased. S1 stays
-open as a stated limit.
+S6 from a second review of the corrected one. Row S7 is a fault of the
+built design, shown in the same way. Every fix is part of the darkhan-mbx
+Block Specification, and no requirement was eased. S1 and S7 stay open
+as stated limits.
 
 2. Findings
 ===========
 
-The findings are given in the following table. Tests are named by the
-testbench's test argument. A check that is not written yet is marked
-planned.
+The findings are given in the following table. Testbench runs are named
+by their +test argument (test=formats and so on). A check that is not
+written yet is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ planned.
        copies, with lazy commit and restore. Holding a whole frame in the
        partition (about 31,700 flops) was rejected.
      - test=workload, test=formats (bad frames after several records),
-       protocol model (planned)
+       commit.m in make model
    * - R2
      - A commit moved a Gray pointer by several steps. stage_fifo going
        from 5 to 21 changes two bits, so a capture between them reads 26.
@@ -53,7 +54,8 @@ planned.
      - stage_fifo no longer commits. pcie_fifo passes each finished write
        as one entry of a two-clock command FIFO. Every pointer steps by
        one.
-     - Assertions in stage_fifo and pcie_fifo (planned)
+     - Gray-step assertions in stage_fifo, pcie_fifo and pcie_tx, checked
+       in every testbench run
    * - R3
      - Port 3 reset after beat 6 of a 15-beat record. The top still
        expected 8 beats and took the next frame's beats as the rest.
@@ -78,7 +80,7 @@ planned.
      - High
      - The clock watch frees a stopped leg. An access to a stopped or
        reset domain ends at once with reg_err, and a timed-out crossing
-       stays busy until the far domain's reset.
+       stays busy until a core reset.
      - test=modes
    * - R6
      - The port clock root took 123 to 151 ps against its 60 ps, which
@@ -174,7 +176,7 @@ planned.
        host. Delivering it needs batches posted before the verdict with
        their descriptors held back, which is not built. It is listed as
        a limit.
-     - test=formats, test=vectors (case can_xl)
+     - test=formats (a 477-byte CAN-XL and a 1,500-byte native message)
    * - S2
      - The sweeper closed a committed batch of channel 3. A bad frame that
        touched only channel 5 then dropped it, since an abort dropped
@@ -191,7 +193,7 @@ planned.
      - A batch closed by a frame's first record on its channel while it
        holds only committed records is released at once, and the
        committed copy is saved with that batch already closed.
-     - test=formats
+     - test=formats, test=vectors (case commit_restore)
    * - S4
      - A core reset alone broke or corrupted the PCIe writes in progress.
      - High
@@ -217,3 +219,17 @@ planned.
        ungated core clock, keeps its branch gate open until the core side
        is idle.
      - test=idle
+   * - S7
+     - A frame carries two 64-byte CAN FD messages and then a 400-byte
+       CAN-XL message, all for one channel. The CAN FD records take 10
+       ring beats, and the 15-beat first CAN-XL segment closes their
+       batch, which waits for the verdict. The 12-beat last segment,
+       which carries the CRC, would bring the ring to 37 beats and is
+       dropped at admission. The good frame delivers the first segment
+       without the last, an incomplete message.
+     - Medium
+     - Open. The top admits each record alone and cannot see a
+       message's later segments at its first head. It is listed as a
+       limit, and the host must discard a message whose last segment does
+       not follow.
+     - A directed run with that frame (planned)

@@ -170,8 +170,8 @@ cfg_wdata           in     32     core    Write data, with cfg_req
 cfg_ack             out    1      core    Acknowledge, a one-cycle pulse
 cfg_err             out    1      core    Error, with cfg_ack
 cfg_rdata           out    32     core    Read data, with cfg_ack
-wake                out    1      port    Staging FIFO not empty, or a port reset waiting for
-                                          its acknowledge
+wake                out    1      port    Staging FIFO not empty, or the port side held in
+                                          reset
 scan_mode           in     1              Scan mode
 scan_en             in     1              Scan shift enable
 scan_in             in     4      scan    Chains 0 and 1 in the port domain, 2 and 3 in the
@@ -235,8 +235,8 @@ the following rules:
   verdict. A frame without records sends no beat.
 * An abort beat ends the frame in progress as bad. It is sent only after
   at least one beat of that frame, and it may follow any such beat,
-  including one in the middle of a record. beat_data, beat_chan,
-  beat_head and beat_len carry no meaning on it.
+  including one in the middle of a record. beat_data is undefined on it,
+  and beat_chan, beat_head and beat_len are zero.
 * Beats of the next frame follow only after the frame has been ended by
   beat_end or an abort beat.
 
@@ -261,13 +261,15 @@ following cases:
 * The register's domain is in reset or its clock is stopped, as the
   status register shows. The access then ends at once.
 * The access has not been answered within 64 core_aon cycles of reg_req.
-  The crossing that timed out then stays busy, and every later access
-  through it ends with reg_err at once, until the far domain's reset has
-  cleared both sides.
-* The crossing is busy after such a timeout.
+  The crossing into the core domain then stays busy until a core reset,
+  and an answer that arrives late is ignored.
+* The crossing is busy after such a timeout. Every access other than ID
+  and STATUS then ends with reg_err at once, the partition windows
+  included.
 
-A write to a read-only register is acknowledged without error and has no
-effect.
+A core reset during an access ends it with reg_err and leaves the
+crossing free. A write to a read-only register is acknowledged without
+error and has no effect.
 
 6.2 Partition Configuration Port
 --------------------------------
@@ -324,41 +326,58 @@ Address             Access  Reset       Name                    Meaning
 0x0000              RO      0x4D425801  ID                      Block identifier
 0x0004              RO                  STATUS                  Domain state, section 8.2
 0x0010              RW      8           FLUSH_TIMEOUT           Bits 15:0, flush timeout in ticks. Values
-                                                                below 4 act as 4 and read back either as
-                                                                written or as 4
-0x0014              RW      900         TICK_DIVIDER            Bits 15:0, core cycles per tick
+                                                                below 4 act as 4
+0x0014              RW      900         TICK_DIVIDER            Bits 15:0, core cycles per tick. 0 acts
+                                                                as 1
 0x0020              RW      0           DATA_BASE_LOW           Bits 31:0 of the slot area base
 0x0024              RW      0           DATA_BASE_HIGH          Bits 63:32 of the slot area base
-0x0028              RW      4           SLOT_LOG2               Bits 3:0, 2^SLOT_LOG2 slots for each channel,
-                                                                1 to 8
+0x0028              RW      4           SLOT_LOG2               Bits 3:0, 2^SLOT_LOG2 slots for each channel.
+                                                                Values below 3 act as 3 and values above
+                                                                8 as 8
 0x002C              RW      0           DESC_BASE_LOW           Bits 31:0 of the descriptor ring base
 0x0030              RW      0           DESC_BASE_HIGH          Bits 63:32 of the descriptor ring base
-0x0034              RW      6           DESC_LOG2               Bits 3:0, 2^DESC_LOG2 descriptor entries,
-                                                                1 to 12
+0x0034              RW      6           DESC_LOG2               Bits 3:0, 2^DESC_LOG2 descriptor entries.
+                                                                0 acts as 1 and values above 12 as 12
 0x0100 + 4p         RO      0           ADMISSION_DROPS_p       Records of port p dropped at ring admission
 0x0120 + 4p         RO      0           QUEUE_DROPS_p           Records of port p dropped because the port's
                                                                 held-batch queue was full
-0x0140              RO      0           BATCHES_LOST            Batches read from the rings whose descriptor
-                                                                was not sent whole because of a PCIe reset
-0x0144              RO      0           BATCHES_POSTED          Batch writes handed to the PCIe FIFO
-0x0148              RO      0           DESCRIPTORS_POSTED      Descriptor writes handed to the PCIe FIFO
+0x0140              RO      0           BATCHES_LOST            Batches read from the rings whose data write
+                                                                was not sent because of a PCIe reset
+0x0144              RO      0           BATCHES_POSTED          Batch writes whose last beat the PCIe
+                                                                controller has taken
+0x0148              RO      0           DESCRIPTORS_POSTED      Descriptor writes whose beat the PCIe
+                                                                controller has taken
 0x2000 to 0x3FFC    RW                  Partition windows       Word w of partition p at 0x2000 + 0x400 p + 4 w,
                                                                 section 8.3
 ==================  ======  ==========  ======================  ================================================
 
-The slot area base must be a multiple of 256 and the descriptor ring
-base a multiple of 32. Other base values, and values of SLOT_LOG2 and
-DESC_LOG2 outside their ranges, are reserved. FLUSH_TIMEOUT,
-TICK_DIVIDER, the bases and the log2 sizes are written while no traffic
-runs, normally after a core reset and before the first frame. ID and STATUS answer in every state of the core domain. Every
-other address below 0x2000 that the table does not list is unmapped.
+Each RW register reads back the value written to its bits, including a
+value that acts as another. Bits 7:0 of DATA_BASE_LOW and bits 4:0 of DESC_BASE_LOW read
+as zero and are ignored, so the slot area starts on a multiple of 256
+and the descriptor ring on a multiple of 32. FLUSH_TIMEOUT, TICK_DIVIDER,
+the bases and the log2 sizes are written while no traffic runs, normally
+after a core reset and before the first frame. ID and STATUS answer in
+every state of the core domain. Every other address below 0x2000 that
+the table does not list is unmapped.
+
+BATCHES_POSTED and DESCRIPTORS_POSTED count a write once the core domain
+has seen that its last beat was taken, about 3 core cycles after it was
+sent. A PCIe reset counts every batch read from the rings and not yet
+counted as posted in BATCHES_LOST, so a batch write that ends within
+those cycles before the reset is counted as lost although it was sent.
+Whenever no batch is in flight between the rings and the PCIe stream,
+BATCHES_POSTED plus BATCHES_LOST equals the batches read from the rings
+since the core reset.
 
 8.2 Status
 ----------
 
 The fields of STATUS are given in the following table. A clock counts as
 stopped while the clock watch declares the source selected for that
-domain stopped.
+domain stopped. A port domain counts as in reset while its synchronized
+port_rst_n_p is asserted, or while rxP_tready is low once the core domain
+has been out of reset for 16 core_aon cycles, which covers the port
+side's wait for its core side after a port reset.
 
 =======  ============================================================
 Bits     Meaning
@@ -376,20 +395,22 @@ Bits     Meaning
 
 The words of a partition window are given in the following table, by
 word address w (cfg_addr). The counters are 32 bits wide, saturate, and
-are cleared by the port reset. Every word that the table does not list is
+are cleared by the port reset. The counters and the filter entries are
+kept through a core reset. Every word that the table does not list is
 unmapped.
 
 ==========  ======  ===================  ========================================================
 Word        Access  Name                 Meaning
 ==========  ======  ===================  ========================================================
 0x00        RO      FRAMES               Frames received, good and bad, of any length
-0x01        RO      BAD_FRAMES           Frames with a bad FCS or a MAC error
+0x01        RO      BAD_FRAMES           Frames with a bad FCS or a MAC error, shorter than 18
+                                         bytes or longer than 2,048 bytes
 0x02        RO      MESSAGES             Messages parsed, including those of bad frames and those
                                          later dropped
 0x03        RO      NO_MATCH             Messages dropped without a filter match
 0x04        RO      TOO_LONG             Messages dropped with more than 476 bytes of payload
-0x05        RO      ABORTED              Frames aborted because the staging FIFO was full or the
-                                         core domain was in reset
+0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, and
+                                         frames in progress when the core domain entered reset
 0x06        RO      UNSUPPORTED          Frames of another AVTP subtype, ACF messages of another
                                          type, and frames with malformed ACF lengths
 0x07        RO      PORT_STATUS          Bit 0, port domain in reset
@@ -401,11 +422,11 @@ Word        Access  Name                 Meaning
 0x43 + 4e   RO      (reserved)           Reads as zero
 ==========  ======  ===================  ========================================================
 
-Entry e runs from 0 to FILTER_ENTRIES - 1. A port reset disables every
-entry. The value, mask and channel fields have no defined value after it
-until they are written. Whether frames shorter than 18 bytes or longer
-than 2,048 bytes count in BAD_FRAMES is not specified, but they always
-count in FRAMES.
+Entry e runs from 0 to FILTER_ENTRIES - 1, which is 47, so the entries
+fill words 0x40 to 0xFF. A port reset disables every entry. The value,
+mask and channel fields have no defined value after it until they are
+written. Frames cut at 2,048 bytes count once in FRAMES and once in
+BAD_FRAMES.
 
 9. Host Memory and Data Layouts
 ===============================
@@ -526,12 +547,16 @@ PCIe stream          pcie_tx_valid low during a PCIe reset. During a core reset
 The minimum length of each reset and the moment each domain leaves reset
 are given in the Block Specification, section 8.
 
-core_clk_sel and port_clk_sel may change at any time. The root turns the
-old clock off before it turns the new one on, so the domain sees a pause
-of a few cycles of both clocks, no pulse shorter than half the faster
-period, and keeps its state. When the old clock has stopped, the clock
-watch frees its leg after 16 core_aon cycles without a change. A port
-clock is switched between frames, since the MAC changes its rate then.
+core_clk_sel and port_clk_sel are asynchronous. Each select must stay
+unchanged for at least 12 cycles of the slower of its two clocks between
+changes (53.3 ns for core_clk_sel, 96 ns for a bit of port_clk_sel),
+because a root cannot follow a select that reverses faster. The root turns
+the old clock off before it turns the new one on, so the domain sees a
+pause of a few cycles of both clocks, no pulse shorter than half the
+faster period, and keeps its state. When the old clock has stopped, the
+clock watch frees its leg after 16 core_aon cycles without a change. A
+port clock is switched between frames, since the MAC changes its rate
+then.
 
 11. Contention and Order
 ========================
@@ -548,9 +573,10 @@ is correct and the testbench must accept each of them.
      - Outcome
    * - Register write to a filter entry during traffic
      - The write changes one word of the entry in a single port-clock
-       cycle. A message looked up after the write's reg_ack sees the new
-       word. A message in the lookup pipeline during the write sees the
-       entry either wholly as before the write or wholly as after it.
+       cycle, and waits one cycle if a lookup starts in that cycle. A
+       message looked up after the write's reg_ack sees the new word. A
+       message in the lookup pipeline during the write sees the entry
+       either wholly as before the write or wholly as after it.
        Between the writes of one entry's words, messages see the words
        written so far, so an entry in use is changed by clearing its
        enable first, then writing value and mask, then writing the
@@ -562,26 +588,35 @@ is correct and the testbench must accept each of them.
        record of a frame on c is forwarded through the bypass. The closed
        batch is released at once and the record opens the next batch.
        The sweeper skips a channel that the frame in progress has
-       touched, so a batch never closes between the beats of a record.
+       touched, so a batch never closes between the beats of a record,
+       and it skips the channels of a port whose batch queue is full or
+       whose verdict goes out next. A skipped batch closes in a later
+       round.
    * - Egress read and ingress write on one bank pair
      - Only port p writes banks 2p and 2p + 1, and egress reads them. The
-       read wins. The arbiter learns of the read two cycles ahead and
-       grants no write to that pair in the cycle in which the read
-       reaches the banks, so the beat waits in its column buffer. Neither
-       is lost, and admission keeps a write off every beat not yet read.
+       read wins. The arbiter learns of the read three cycles before it
+       reaches the banks and grants port p no beat that would be written
+       at that edge, so the beat waits in its column buffer. Neither is
+       lost, and admission keeps a write off every beat not yet read.
    * - Beats of two ports in one cycle at the arbiter
      - One beat is granted per core cycle, round robin from the port
        after the last one granted. The other beat waits in its column
-       buffer. The order of beats within a port is kept, and the order
-       between ports is free.
+       buffer. A port is not granted in the cycle after its frame's last
+       beat was granted. The order of beats within a port is kept, and
+       the order between ports is free.
    * - Ring admission and a ring free on one channel in the same cycle
-     - Both are applied in that cycle. Whether the admission check sees
-       the occupancy before or after the free is free, so a record that
-       fits only with the freed beats may be dropped.
+     - The admission is checked against the occupancy before the free,
+       and the free reaches the occupancy one edge later. A record that
+       fits only with the freed beats is dropped and counted. The moment
+       of a free is not visible at the ports, so for a record that
+       arrives while its channel's batch is read, both outcomes are
+       correct.
    * - Verdict of a frame and the next frame's beats from the same port
      - A good verdict takes effect before the next frame's first beat. A
        bad verdict or an abort holds the port's further beats in the
-       column buffer until every touched channel has been restored.
+       column buffer until every touched channel has been restored. While
+       a restore runs, the beats of every other port wait as well. An
+       abort beat with no frame in progress at the top ends nothing.
    * - Sweeper close and a bad verdict of another frame of the same port
      - A batch closed by the sweeper goes to egress at once and is never
        dropped by an abort. An abort drops only the batches closed by the
@@ -594,7 +629,8 @@ is correct and the testbench must accept each of them.
        reached its domain may have taken effect, and no access begun
        before the reset is answered after it. core_rst_n: an access to a
        core register ends with reg_err, and every core register takes its
-       reset value. port_rst_n_p: an access to window p ends with reg_err,
+       reset value, while the partition windows keep their counters and
+       filter entries. port_rst_n_p: an access to window p ends with reg_err,
        except word 0x07, and the window's counters and filter entries
        take their reset state whether or not a write landed. pcie_rst_n:
        register accesses are not affected.
@@ -610,9 +646,11 @@ is correct and the testbench must accept each of them.
      - pcie_tx_valid falls at the first pcie_clk edge of the reset and
        the write is cut. The controller shares pcie_rst_n and discards
        it. Both sides of the PCIe FIFO are emptied, and every batch read
-       from the rings whose descriptor was not sent whole is counted in
-       BATCHES_LOST. Sequence tags of lost batches are not used again, so
-       the host sees a gap.
+       from the rings and not counted in BATCHES_POSTED is counted in
+       BATCHES_LOST, also those read during the reset. Sequence tags of
+       lost batches are not used again, so the host sees a gap.
+       Descriptors not yet sent are dropped, so a batch posted just
+       before the reset may be listed in no descriptor.
    * - Core reset during a posted write
      - pcie_tx finishes the write that it has started, at one beat per
        cycle while pcie_tx_ready is high, because its data is already in
@@ -638,11 +676,14 @@ is correct and the testbench must accept each of them.
        cycles of reg_req. This holds when the old clock has stopped,
        since the clock watch frees its leg after 16 cycles. Otherwise the
        access ends with reg_err, the write may or may not have taken
-       effect, and the crossing stays busy until the domain's reset.
+       effect, and the crossing stays busy until a core reset.
    * - Port clock switch in the middle of a frame
      - The frame stays open at the top and its channels are not swept.
        It ends when the MAC ends it, with rxP_tuser set on its last beat
        and so as bad, or with a port reset.
+   * - Message of more than 456 bytes after another message in a frame
+     - The staging FIFO fills, the frame ends with an abort beat and is
+       counted in ABORTED, and none of its records reaches the host.
    * - Descriptor and the data it lists
      - A descriptor write is pushed after the data writes of every batch
        that it lists and leaves through the same FIFO, so it is always

@@ -24,10 +24,11 @@ domain. It checks the FCS, parses the Ethernet, VLAN and IEEE 1722 headers
 and turns every message into a record, which is an 8-byte header, the
 payload and a CRC-32C, laid out in 16-byte beats. A filter table held in
 flops assigns each message to one of the port's 16 local channels. Records
-cross to the core clock through a 32-beat staging FIFO and leave the
-partition on its beat interface as soon as they are complete. The last
-record beat of a frame carries the frame's FCS verdict, so the verdict
-costs no beat of its own.
+cross to the core clock through a 32-beat staging FIFO, which passes a
+message on once its last segment has been written, so the records leave
+the partition on its beat interface message by message, ahead of the
+frame's end. The last record beat of a frame carries the frame's FCS
+verdict, so the verdict costs no beat of its own.
 
 At the top, each port's beats wait in a two-beat column buffer in the
 spine below the partition. The ingress arbiter grants one beat per core
@@ -67,9 +68,14 @@ A frame on the port stream runs from the destination MAC address to the
 FCS, without preamble. The FCS is the Ethernet CRC-32 of every byte ahead
 of it. A frame is bad when its FCS is wrong, when rx_tuser is asserted on
 its last beat, when it is shorter than 18 bytes or when it is longer than
-2,048 bytes. A bad frame delivers nothing to the host. A frame longer than
-2,048 bytes is cut at that length, and records already sent are removed
-by an abort beat.
+2,048 bytes, and every such frame is counted as bad. A bad frame delivers
+nothing to the host.
+
+A frame longer than 2,048 bytes is cut at that length and the rest of it
+is discarded up to its last beat. The message that the cut falls in is
+taken back whole. If records of the frame were already written to the
+staging FIFO, the frame ends with an abort beat, which removes them at the
+top. Otherwise it sends nothing.
 
 Up to two VLAN tags (TPID 0x8100 or 0x88A8, in any order) may follow the
 source address. The EtherType after them selects the parser. EtherType
@@ -156,14 +162,15 @@ messages carry only sec.
 ----------
 
 The filter key is {kind[1:0], message ID[31:0]}, 34 bits. Each partition
-holds FILTER_ENTRIES entries in flops (planned 32, allowed 16 to 48). An
-entry has a 34-bit value, a 34-bit mask in which a 1 marks a compared
-bit, a 4-bit local channel and an enable. The lowest-numbered enabled
-entry with ((key ^ value) & mask) == 0 gives the message its channel. A
-message that matches no entry is dropped and counted as no-match. The
-length limit of section 2.5 is applied after the filter, so a message
-without a match counts only as no-match. Changes of the table during
-traffic follow the Interface Specification, section 11.
+holds FILTER_ENTRIES = 48 entries in flops, the largest table that the
+block implementation specification allows (section 9.1). An entry has a
+34-bit value, a 34-bit mask in which a 1 marks a compared bit, a 4-bit
+local channel and an enable. The lowest-numbered enabled entry with
+((key ^ value) & mask) == 0 gives the message its channel. A message that
+matches no entry is dropped and counted as no-match. The length limit of
+section 2.5 is applied after the filter, so a message without a match
+counts only as no-match. Changes of the table during traffic follow the
+Interface Specification, section 11.
 
 2.5 Records and Segments
 ------------------------
@@ -214,13 +221,20 @@ from 0 to 31. Beat k sits in ring bank 2p + (k mod 2) at address
 16c + (k div 2), so port p owns banks 2p and 2p + 1 and a 256-bit read of
 ring beats k and k + 1 (mod 32) takes one beat from each bank of the pair.
 
-The occupancy of each ring (0 to 32 beats) is kept in flops. It rises when
-a record is admitted, falls when egress has read a batch and falls again
-when a restore removes a bad frame's records. A record is admitted at its
-head beat when occupancy + record beats <= 32. Otherwise the whole record
-is dropped and counted for its port, and its beats are discarded as they
-arrive. Admitted beats are written at the channel's write pointer, in
-order.
+The occupancy of each ring (0 to 32 beats) is kept in flops and counts
+beats as they are written. It rises by one with every admitted beat,
+falls by a batch's beats when egress has read the batch, and falls by the
+beats that a bad frame wrote when a restore removes them. A record is
+admitted at its head beat when occupancy + record beats <= 32, which
+leaves a slot for every later beat of the record. Otherwise the whole
+record is dropped and counted for its port, and its later beats are
+discarded as they arrive. Admitted beats are written at the channel's
+write pointer, in order.
+
+Egress gives a batch's beats back once it has read them. The free
+reaches the occupancy flops one edge late, after the admission checks of
+the cycle in which it is reported, so a record that fits only with the
+beats freed in that cycle is dropped.
 
 3.2 Batches
 -----------
@@ -238,38 +252,60 @@ batch closes when either of the following happens:
 The flush timeout is counted in ticks of a programmable number of core
 cycles (900 after reset, 1 us in drive mode). Values below 4 ticks act as
 4 ticks. In parked mode the tick divider must be set to 225 to keep
-1-us ticks. The sweeper visits the channels in turn, one channel in each
-pipeline cycle without a granted beat, and the arbiter leaves at least one
-cycle in 32 free for it. A batch whose deadline has passed therefore
-closes within 128 x 32 = 4,096 core cycles (4.55 us in drive mode) after
-its deadline. The sweeper skips every channel that the port's frame in
-progress has touched, so it never closes a batch that holds an
-uncommitted record or a record still arriving.
+1-us ticks.
+
+The flush sweeper is part of chan_state and uses its pipeline. While any
+batch is open, every tick starts one round of the sweeper over the 128
+channels, one channel in each pipeline cycle that carries neither a
+granted beat nor a restore. The arbiter leaves at least one cycle in 32
+free, so a round takes 128 core cycles when ingress is idle and at most
+128 x 32 = 4,096 core cycles (4.55 us in drive mode) at full load. A tick
+during a round starts no second round. A batch whose deadline has passed
+is therefore closed within one tick and two rounds after its deadline.
+
+The sweeper leaves a batch open, for a later round, in the following
+cases:
+
+* The port's frame in progress has touched the channel. The sweeper thus
+  never closes a batch that holds an uncommitted record or a record still
+  arriving.
+* The port's batch queue is full (section 4.3).
+* The port's verdict leaves chan_state at the next edge, which keeps a
+  close and a verdict of one port out of the same cycle.
+
+A batch closed by the sweeper is closed in both the working and the
+committed copy of the channel's state, so no later restore can reopen
+it.
 
 3.3 Posted Writes and Descriptors
 ---------------------------------
 
-Every channel has 2^slot_log2 host slots of 256 bytes, used round robin.
-The batch with sequence tag seq of channel g is written to
-data_base + ((g << slot_log2) + (seq mod 2^slot_log2)) x 256, as a posted
-write of ceil((N + 1) / 2) 256-bit beats. The write holds the N record
-beats in ring order and then the trailer, 16 bytes each in address order.
-When N + 1 is odd, the last 16 bytes of the write are zero.
+Every channel has 2^s host slots of 256 bytes, used round robin, where s
+is the value of SLOT_LOG2 limited to the range 3 to 8. The lower limit
+keeps a descriptor of eight entries from listing two batches of one
+channel in the same slot (section 12.4). The batch with sequence tag seq
+of channel g is written to data_base + ((g << s) + (seq mod 2^s)) x 256,
+as a posted write of ceil((N + 1) / 2) 256-bit beats. The write holds the
+N record beats in ring order and then the trailer, 16 bytes each in
+address order. When N + 1 is odd, the last 16 bytes of the write are
+zero.
 
 The trailer holds the sequence tag, the global channel, N, the record
 count and the batch CRC-32C over the 16 N record bytes, using the CRC of
-section 2.5. The sequence tag of each channel is 16 bits wide, starts at 0
-after a core reset and advances by one for each batch that egress reads
-from the ring.
+section 2.5. The sequence tag of each channel is 16 bits wide and is held
+in state macro 1. It starts at 0 after a core reset and advances by one
+for each batch that egress reads from the ring, whether or not the batch
+is then posted.
 
 A descriptor write-back is one 32-byte write to
-desc_base + (dseq mod 2^desc_log2) x 32, where dseq counts descriptor
-writes from 0 after a core reset. It lists up to eight batches as 32-bit
-entries, in the order in which their data was sent, with each unused
-entry zero. An entry holds a valid bit, g, N, the record count and seq. A
-descriptor is written after the data of every batch that it lists, as
-soon as eight batches have been sent or no further batch is ready. The
-byte layouts of the trailer and the descriptor entry are given in the
+desc_base + (dseq mod 2^d) x 32, where d is the value of DESC_LOG2
+limited to the range 1 to 12 and dseq counts descriptor writes from 0
+after a core reset. It lists up to eight batches as 32-bit entries, in
+the order in which their data was sent, with each unused entry zero. An
+entry holds a valid bit, g, N, the record count and seq. A descriptor is
+pushed into the PCIe FIFO behind the data of every batch that it lists,
+as soon as it holds eight batches or egress has no further batch ready.
+The byte layouts of the trailer and the descriptor entry are given in the
 Interface Specification, sections 9.5 and 9.6. The host must keep up with
 its slots, since the block has no flow control from the host.
 
@@ -281,27 +317,40 @@ its slots, since the block has no flow control from the host.
 
 State macro 0 holds two copies of each channel's ingress state, a working
 copy and a committed copy. Each holds the write pointer and the open
-batch (start index, record beats, record count). The macro also holds the
-open batch's flush time stamp. Each port has one frame in progress at a
-time at the top, with a 16-bit mask of the local channels that the
-frame has touched.
+batch (record beats, record count and flush time stamp). The word also
+counts the beats that the frame in progress has written to the channel,
+which a restore takes back from the occupancy. Each port has one frame in
+progress at a time at the top, with a 16-bit mask of the local channels
+that the frame has touched. A record refused at admission still counts
+as a touch.
 
 A commit costs no pipeline operation. When a frame first touches a
 channel, the pipeline copies the working state to the committed state
-before it applies the beat. This is safe because every earlier frame of
-that port has been resolved by then, since a port's beats arrive in order
-and the verdict rides on the last beat of each frame. A good verdict
-clears the port's mask and releases the port's held batches.
+before it applies the beat. If that first record closes the channel's
+batch, the copy is taken after the close (section 4.3). This is safe
+because every earlier frame of that port has been resolved by then, since
+a port's beats arrive in order and the verdict rides on the last beat of
+each frame. A good verdict clears the port's mask and releases the port's
+held batches.
 
 4.2 Restore
 -----------
 
-A bad verdict or an abort beat holds the port's further beats in the
-column buffer while the pipeline restores each touched channel from its
-committed copy, one pipeline operation for each channel. The restore
-lowers the ring occupancy by the beats that the frame had admitted on
-that channel and drops the batches held for that frame. The port's beats
-flow again when the last touched channel has been restored.
+A bad verdict or an abort beat starts a restore of every channel that
+the frame touched, one pipeline operation for each channel. Each
+operation copies the committed state back into the working state and
+lowers the ring occupancy by the beats that the frame wrote on that
+channel. Egress drops the batches held for the frame as soon as the
+verdict reaches it. Occupancy never
+counted the beats that were not written, such as the rest of a record cut
+by an abort, so nothing of them remains.
+
+From the grant of a bad end beat or an abort, the arbiter grants no
+further beat of that port until the pipeline has computed the port's last
+restore. While a restore is in progress it takes every pipeline slot, so
+no beat of any port is granted and the sweeper waits. The held beats wait
+in their column buffers. An abort beat that arrives while its port has no
+frame in progress at the top ends nothing.
 
 4.3 Held and Released Batches
 -----------------------------
@@ -326,8 +375,13 @@ reopens a batch that egress already has. A held batch that is dropped
 gives its channel's state back to the committed copy, which still holds
 the committed records of that batch as its open batch, so they are posted
 later. An abort drops only the batches closed by the aborted frame's own
-records. When a port's queue of held batches is full, a record that would
-close another batch is dropped whole and counted for the port.
+records.
+
+egress_sched keeps a queue of 16 closed batches for each port, in close
+order, until they are released and read. The queue reports itself full
+while two entries are still free, so that closes already in the pipeline
+find room. A record whose close would need a full queue is dropped whole
+and counted for its port, and the channel's batch stays open.
 
 4.4 Order Rules
 ---------------
@@ -368,17 +422,32 @@ port_out      core    Output register, credit counter, abort beat, configuration
 ============  ======  ==============================================================
 
 The partition never back-pressures the MAC. rx_tready is high except while
-the port domain or the core domain is in reset. The staging FIFO only
-matches rates. When it fills during a frame, the rest of the frame is
-dropped, the frame ends with an abort beat and is counted as aborted. The
-packer holds back the last record beat sent so far and releases it when
-the next record beat comes or, marked as the frame's end with its
-verdict, when the frame ends. A frame without records sends no beat.
+the port domain or the core domain is in reset.
+
+The packer writes a message's records into the staging FIFO as it builds
+them, but none of them is passed to the core side until the message's
+last segment has been written. A message cut short by the end of its
+frame, and a native message found to run past 476 bytes, is therefore
+taken back whole. The packer also holds back the last record beat passed
+on so far and releases it when the next record beat comes or, marked as
+the frame's end with its verdict, when the frame ends. A frame without
+records sends no beat.
+
+The staging FIFO only matches rates. When it fills during a frame, the
+message being written is taken back, the rest of the frame is dropped,
+and the frame is counted as aborted. It ends with an abort beat if
+records of it had been written, and with no beat otherwise. Because a
+message is held whole and the previous message's last beat is held back,
+a message of more than 456 bytes of payload (31 or 32 beats) that follows
+another message in the same frame fills the FIFO, and that frame is
+aborted.
 
 port_out sends beats against two credits, which the top returns as the
 beats leave its column buffer (Interface Specification, section 5.1).
 The partition's counters and filter table sit in the port domain and are
-reached through a request-and-acknowledge handshake from the core side.
+reached through a request-and-acknowledge handshake from the core side. A
+filter write waits one port-clock cycle while a lookup starts, so that
+every lookup sees one entry whole.
 
 6. Top darkhan_mbx
 ==================
@@ -401,9 +470,10 @@ ring_column (4)  below each           Column buffers of ports k and k + 4 (two b
 ingress_arbiter  centre               Request queue for each port, round robin, one
                                       grant a core cycle
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
-                                      and restore, ring occupancy, admission
-egress_sched     centre               Batch queues, flush sweeper, pipeline on state
-                                      macro 1, ring reads
+                                      and restore, ring occupancy, admission, flush
+                                      sweeper
+egress_sched     centre               Batch queues, sequence tags in state macro 1,
+                                      ring reads
 write_builder    east end             Trailer with sequence tag and batch CRC,
                                       coalesced descriptor write-backs
 pcie_fifo        east end             Four two-clock data macros, a command FIFO of
@@ -419,7 +489,7 @@ Macro           Count  Kit cell            Contents
 ==============  =====  ==================  ==================================================
 Ring bank       16     fakeram_256x128     Rings of port p in banks 2p and 2p + 1
 Channel state   2      fakeregfile_128x64  Macro 0 holds ingress state (section 4.1). Macro 1
-                                           holds egress state (read pointer, sequence tag)
+                                           holds the sequence tag of each channel
 PCIe FIFO       4      fakeregfile_64x64   64 data entries of 256 bits, written on the core
                                            clock and read on pcie_clk
 ==============  =====  ==================  ==================================================
@@ -427,12 +497,16 @@ PCIe FIFO       4      fakeregfile_64x64   64 data entries of 256 bits, written 
 Only chan_state writes state macro 0 and only egress_sched writes state
 macro 1. The channel-state read-modify-write completes in every core
 cycle for back-to-back beats on one channel, through a bypass of the
-previous cycle's update. A ring read is issued two cycles before it
-reaches the banks, and the arbiter grants no write to a bank pair in the
-cycle in which a read of that pair reaches it. The write builder pushes a
-write's command after its last data beat, and pcie_tx starts a posted
-write only when it pops that command, so a started write never waits for
-data.
+previous cycle's update.
+
+egress_sched requests a ring read in cycle t. The banks are read at edge
+t + 3, and the data leaves a flop of the column at edge t + 4. A beat
+picked by the arbiter in cycle t is written at the same edge t + 3, so
+the arbiter grants no beat of the port that the read names in that cycle.
+The read wins, and the beat waits in its column buffer. The write builder
+pushes a write's command after its last data beat, and pcie_tx starts a
+posted write only when it pops that command, so a started write never
+waits for data.
 
 7. Clocks and Modes
 ===================
@@ -479,6 +553,15 @@ The roots are the following:
 * a two-leg root for core_aon (core_aon, scan_clk) and one for pcie_clk
   (pcie_clk, scan_clk), at the west end.
 
+A root resets only while aon_rst_n and the reset of its own domain are
+both asserted, so an aon reset alone never pauses a running domain and a
+domain reset alone never stops its clock.
+
+A root hands over in a few cycles of each leg's clock, and a select that
+reverses faster than that can leave both legs off. The selects therefore
+have a minimum time between changes, which the Interface Specification
+gives in section 10.
+
 Each mode's constraints propagate the selected clock through the root by
 holding the deselected legs' enables at 0, so no clock is created on a
 root output. No constraint holds a clock gate's enable or test enable at
@@ -496,10 +579,10 @@ has not changed for 16 core_aon cycles, the input is declared stopped.
 The watch then turns that leg off through an AND after its clock gate,
 driven by a non-scan flop with asynchronous reset, so the other leg can
 start even when the old clock stopped high or low. The leg is allowed
-again only after the input runs and the leg's own enable has been seen
-low. The dividers are chosen so that every level of a running clock's
-divided bit lasts at least two core_aon cycles, as given in the following
-table. An undivided toggle would fail here, because a 450 MHz toggle of
+again only after the watch has seen the divided bit change twice, so the
+input runs again, and has seen the leg's own enable low. The dividers are
+chosen so that every level of a running clock's divided bit lasts at
+least two core_aon cycles, as given in the following table. An undivided toggle would fail here, because a 450 MHz toggle of
 core_pll sampled at exactly 225 MHz never changes.
 
 ============  =========  =======  ===========  ======================
@@ -513,8 +596,11 @@ pcie_clk      500 MHz    16       16.0 ns      3.6
 ============  =========  =======  ===========  ======================
 
 Every level is far shorter than the 16-cycle limit, so a running clock is
-never declared stopped. The watch state is reported in the status
-register and cleared by aon_rst_n.
+never declared stopped. STATUS shows a domain's clock stopped while the
+watch declares the source selected for that domain stopped. core_aon is
+not watched, so the core clock counts as stopped only while core_pll is
+selected and declared stopped. The stopped flags are cleared by
+aon_rst_n, and each leg's release flop is reset only with its root.
 
 7.4 Branch Gates and Idle Power
 -------------------------------
@@ -532,18 +618,20 @@ Branch gate          Enable
 Partition core side  The partition's wake output synchronized on the ungated core
                      clock, or credits outstanding, or a configuration request
                      pending, or the partition's core reset not finished
-Ingress              A beat in a column buffer or request queue, a restore in
-                     progress, or an open batch for the sweeper
-Egress               A released batch, data in the write builder, or a descriptor
-                     pending
+Ingress              A beat in a column buffer or request queue, a restore or a
+                     sweep round in progress, or a free from egress
+Egress               Work in egress, the write builder or the PCIe FIFO, or any
+                     ingress work, which can send it a close or a verdict
 Ring banks           A bank write or read issued
 ===================  ==============================================================
 
 The wake output is a port-domain flop of the partition. It is asserted
-while the staging FIFO is not empty or a port reset waits for its
-acknowledge, so an idle partition can always open its own core branch
-gate. The port-side logic is gated on rx_tvalid, and the filter table's
-clock runs only during configuration writes.
+while the staging FIFO is not empty or the port side is held in reset,
+for example while a port reset waits for its acknowledge, so an idle
+partition can always open its own core branch gate. On the port side,
+each staging FIFO entry and each filter entry has its own clock gate,
+which opens only for a write to it, and for a filter entry also during
+a port reset.
 
 8. Resets
 =========
@@ -589,15 +677,18 @@ The effect of each reset asserted alone is as follows:
   core sides. The state macros are cleared by a sweep of 128 writes after
   the reset, and the domain counts as in reset until the sweep ends. The
   partitions hold rx_tready low and drop any frame in progress, counting
-  it as aborted. On the PCIe side, pcie_tx finishes a posted write that it
-  has started, since its data is in the data macros. It then drops the
-  queued commands, clears its pointers and acknowledges. The core domain
-  stays in reset until that acknowledge, or until pcie_rst_n is asserted.
+  it as aborted. Their counters and filter entries are kept. On the PCIe
+  side, pcie_tx finishes a posted write that it has started, since its
+  data is in the data macros. It then drops the queued commands, clears
+  its pointers and acknowledges. The core domain stays in reset until that
+  acknowledge, or until pcie_rst_n is asserted.
 * A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and holds
-  pcie_tx_valid low. A write in progress is cut. Every batch already read
-  from its ring whose descriptor was not sent whole is counted as lost,
-  and its sequence tag is not used again. Egress waits until the PCIe
-  domain is out of reset, and the rings fill meanwhile.
+  pcie_tx_valid low. A write in progress is cut. Egress goes on reading
+  released batches during the reset, so the rings keep draining, and every
+  batch read from a ring whose data write is not sent is counted as lost.
+  Its sequence tag is not used again, so the host sees a gap in the
+  channel's tags. Descriptors not yet sent are dropped, so a batch posted
+  just before the reset may be listed in no descriptor.
 * An aon reset (aon_rst_n) clears the register port and the clock watch.
   An access in progress gets no acknowledge. Every other domain goes on.
 
@@ -631,24 +722,36 @@ be replaced by the synthesized cell areas.
 ================================  ================  ==========================================
 Item                              First estimate    Derivation
 ================================  ================  ==========================================
-Partition scan flops              about 7,700       Staging FIFO 32 x 140 bits = 4,480, filter
-                                                    32 x 73 bits = 2,336, parser, packer,
+Partition scan flops              about 8,900       Staging FIFO 32 x 140 bits = 4,480, filter
+                                                    48 x 73 bits = 3,504, parser, packer,
                                                     counters and handshakes about 880
-Flop area                         2,810 um2         0.365 um2 each (SDFHx1, 1.35 x 0.27 um)
-Other cells                       1,390 um2         About 15,300 cells at 0.09 um2
-Partition cell area               4,200 um2         23,000 cells in all
-Partition outline                 116 x 63 um       7,308 um2, 57.5% utilization
+Flop area                         3,240 um2         0.365 um2 each (SDFHx1, 1.35 x 0.27 um)
+Other cells                       1,320 um2         About 14,600 cells at 0.09 um2
+Partition cell area               4,560 um2         23,506 cells in all, from synthesis
+Partition outline                 120 x 65 um       7,800 um2, 58.5% utilization, aspect
+                                                    ratio 116 : 63
 Channels between partitions       at most 12 um
-Row width                         500 um            4 x 116 + 3 x 12
+Row width                         516 um            4 x 120 + 3 x 12
 Spine height                      96 um             Ring banks upright (16.72 x 84 um) with
                                                     6 um halos
-Die height                        about 255 um      2 x 63 + 96 + 2 x 12 channels, and edge
+Die height                        about 260 um      2 x 65 + 96 + 2 x 12 channels, and edge
                                                     margins of about 4.5 um
-Die                               510 x 255 um      2.0 : 1
+Die                               520 x 260 um      2.0 : 1
 ================================  ================  ==========================================
 
-FILTER_ENTRIES moves the partition most. Each entry is 73 flops, so 16
-entries save about 430 um2 of flop area and 48 entries add as much.
+FILTER_ENTRIES moves the partition most, by about 180 cells an entry. The
+first synthesis of mbx_port gave the cell counts in the following table.
+The block implementation specification estimates 23,000 cells with 32
+entries and allows 16 to 48. The 48-entry table comes nearest that size,
+so FILTER_ENTRIES is 48.
+
+==============  =======================
+FILTER_ENTRIES  Partition cells
+==============  =======================
+16              17,685
+32              20,607
+48              23,506
+==============  =======================
 
 9.2 Placement
 -------------
@@ -800,6 +903,15 @@ The batches of the mixes hold three CAN FD records (15 beats), one native
 record (8 beats), seven classic CAN records (14 beats), and either
 CAN-XL segment alone, which makes 8, 5, 8, and 8 or 7 write beats.
 
+Egress starts a batch of N record beats ceil(N / 2) + 3 core cycles after
+the previous one, which leaves the write builder the idle cycles that it
+needs for the trailer and a descriptor beat. In drive mode a batch of 1,
+2, 3 or 5 record beats therefore takes longer in egress than its
+ceil((N + 1) / 2) beats take on the PCIe stream. At full load every mix
+closes its batches by size at 8 beats or more, so such short batches come
+only from flush closes or from a long record that follows short ones on a
+channel.
+
 Classic CAN in the ACF CAN Brief format doubles on its way into records,
 since an 8-byte message takes 16 bytes on the stream and 32 bytes as a
 record. 1,470-byte frames of ninety Brief messages need 180 record beats
@@ -820,7 +932,8 @@ meets every condition below:
   0.2 PCIe write beats for each stream cycle it occupies (871 M and 500 M
   against 2,500 M stream cycles a second). The four mixes of section 10.4
   meet it, and the all-Brief load does not.
-* No message has more than 476 bytes of payload.
+* No message has more than 476 bytes of payload, and no message of more
+  than 456 bytes follows another message in its frame (section 5).
 * No frame gives a channel more record beats than its ring has free.
   Each frame of the workload run gives one channel at most 27 beats, and
   each port's messages go to its 16 channels in turn.
@@ -865,17 +978,24 @@ short, except as stated.
      - Longer messages are cut into segments, and the host joins them by
        segment number.
      - Fixed
-   * - A segment dropped at admission
+   * - Messages of more than 456 bytes of payload after another message
+       in the same frame
+     - The staging FIFO fills, and the frame is aborted and counted as
+       aborted.
+     - Fixed
+   * - A later segment dropped at ring admission or for a full batch queue
      - The message's earlier segments reach the host without the last
-       segment. The host discards a message whose next record on the
-       channel is not its next segment.
+       one, which carries the CRC, so the host sees an incomplete message.
+       The host must discard a message whose last segment does not follow
+       on its channel.
      - Open
    * - ACF CAN Brief load
      - About 55 Gb/s of an all-Brief load is carried, and the excess is
        dropped and counted.
      - Fixed
    * - Frames longer than 2,048 bytes
-     - Bad, and ended with an abort beat.
+     - Bad, cut at 2,048 bytes and ended with an abort beat if records of
+       them were written.
      - Fixed
    * - No host flow control
      - Slots are reused round robin, and the host must keep up.
@@ -885,6 +1005,129 @@ short, except as stated.
 ===================
 
 The frame commit and restore protocol with its ring, batch and descriptor
-order, and the chan_state pipeline with its bypass, are model-checked
-before their RTL. The models' findings and the decisions that they
-required will be added here.
+order, and the chan_state pipeline with its bypass, were model-checked in
+Murphi before their RTL was written. Both models check the same
+properties:
+
+* Ownership. A ring slot is taken only when it is free, and a restore or a
+  free gives back only taken slots.
+* Data and order. The host sees the records of each channel in order, and
+  after a drain it holds exactly the committed records and every ring is
+  empty.
+* Occupancy. The occupancy flops always equal the slots taken.
+* Deadlock. Every state has a step other than stuttering, and a drained
+  state can always be reached.
+
+12.1 Models
+-----------
+
+The two models are described in the following table. Both work at the
+smallest size at which requests collide.
+
+==============  ===============================================================
+Model           Contents
+==============  ===============================================================
+commit.m        Records, verdicts, closes, posted batches and descriptors. 2
+                ports with 2 channels each, rings of 4 beats, batches of up
+                to 3 record beats, records of 1 or 2 beats, 2 waiting
+                batches a port, 2 host slots a channel and descriptors of 2
+                entries. Port 0 sends 2 frames of up to 2 records and port 1
+                2 frames of 1 record between drained states. Any frame may
+                end good, bad or with an abort at any point. The sweeper may
+                close any open batch of an untouched channel at any time,
+                which covers every timer value.
+chan_pipe.m     The chan_state pipeline cycle by cycle, on the same rules. 2
+                ports with 1 channel each, rings of 4 beats, batches of up to
+                3 beats, records of 1 or 2 beats and column buffers of 2
+                beats. Port 0 sends 2 frames and port 1 one frame between
+                drained states. The arbiter may grant any port or leave the
+                cycle free, and a macro word written at the edge of its read
+                reads as unknown, so no result depends on the macro's
+                read-during-write behaviour.
+==============  ===============================================================
+
+12.2 Results
+------------
+
+``make model`` builds each verifier with Rumur, compiles it with -O2 and
+-mcx16 and runs it on 4 threads, with a limit of 300 s. A counterexample,
+a deadlock or the limit fails the target. The runs of the models as they
+stand gave the results in the following table.
+
+============  ============  =============  ======  ===============
+Model         States        Rules fired    Time    Result
+============  ============  =============  ======  ===============
+commit.m      2,424,725     9,648,448      33 s    No error found
+chan_pipe.m   2,791,606     26,426,552     79 s    No error found
+============  ============  =============  ======  ===============
+
+12.3 Decisions
+--------------
+
+The models passed only with the rules in the following table, which the
+RTL follows. Each is stated in full in the section given.
+
+==  ==================================================================  =======
+No  Rule                                                                Section
+==  ==================================================================  =======
+1   The committed copy is taken after a close that the frame's first    4.3
+    record on the channel causes
+2   A record whose close would need a full batch queue is dropped       4.3
+    whole, and its batch stays open
+3   An abort with no frame in progress at the top ends nothing          4.2
+4   The arbiter holds a port from the grant of its bad end beat or      4.2
+    abort until its last restore
+5   Occupancy counts beats as written, and admission at the head        3.1
+    checks occupancy plus the record length
+6   Frees reach the occupancy flops after the admission of the same     3.1
+    edge
+7   SLOT_LOG2 acts as at least 3, so no descriptor lists a slot that a  3.3
+    later batch of the same channel has overwritten
+==  ==================================================================  =======
+
+12.4 Counterexamples
+--------------------
+
+Each model was also run with the first version of a rule to see the check
+fail. The counterexamples are given in the following table with the
+length of the shortest trace and the test that follows from each.
+
+==  ==========================================================  =====  =====================
+No  Failing case                                                Steps  Test
+==  ==========================================================  =====  =====================
+1   commit.m with the committed copy taken before the close. A  9      test=vectors, case
+    frame's first 2-beat record on a channel closes a batch            commit_restore
+    of committed records, which is released. The frame is
+    bad, the restore reopens the released batch, the sweeper
+    closes it again and the host receives it twice.
+2   commit.m with 1 host slot. Two batches of one channel are   8      Traffic with SLOT_LOG2
+    posted before the descriptor that lists both, so the first         below 3 (planned)
+    slot already holds the second batch. A descriptor of 8
+    entries has the same fault whenever a channel has fewer
+    than 8 slots.
+3   chan_pipe.m with the hold starting at the verdict. A        8      A 1-beat bad frame
+    1-beat bad frame is followed at once by a new frame, whose         followed at once by a
+    head is granted in the cycle of the verdict and reaches            frame on its channel
+    cycle 2 before the restore.                                        (planned)
+4   chan_pipe.m with occupancy reserved at the head. An abort   15     test=resets, port 3
+    after the first beat of a 2-beat record leaves the                 reset in each cycle
+    unwritten beat counted, and the ring never drains.                 of a 15-beat record
+==  ==========================================================  =====  =====================
+
+Runs with the bypass removed, with admission one beat too generous, with
+the sweeper removed and with the hold never released also failed, as
+stale state, a slot written while taken, an undrained ring and a
+deadlock.
+
+12.5 Not Covered
+----------------
+
+Neither model covers resets, the PCIe FIFO, bank read and write conflicts
+or the one-in-32 sweeper cycle. commit.m has no beat timing and no
+arbiter, and its port 1 sends only single-record frames, because
+symmetric ports ran past the limit at over 26 million states. chan_pipe.m
+has one channel a port, since a second channel on port 0 ran past the
+limit, so restores of several channels are covered by commit.m alone.
+Its egress reads a batch two edges after the request, where the RTL takes
+three, and it has no batch queue overflow. These parts rely on the
+testbench.
