@@ -377,8 +377,9 @@ the committed records of that batch as its open batch, so they are posted
 later. An abort drops only the batches closed by the aborted frame's own
 records.
 
-egress_sched keeps a queue of 16 closed batches for each port, in close
-order, until they are released and read. The queue reports itself full
+egress_sched keeps a queue of 20 closed batches for each port, in close
+order, until they are released and read. A classic CAN frame spread over 16
+channels closes 16 held batches before its verdict, which sets the depth. The queue reports itself full
 while two entries are still free, so that closes already in the pipeline
 find room. A record whose close would need a full queue is dropped whole
 and counted for its port, and the channel's batch stays open.

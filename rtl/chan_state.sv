@@ -4,8 +4,10 @@
 module chan_state
   import mbx_pkg::*;
 (
-  input  logic                   clk,
+  input  logic                   core_clk,
+  input  logic                   ingress_clk,
   input  logic                   rst_n,
+  output logic                   idle,
 
   // ---------------------------------------------------------------- configuration
   input  logic [15:0]            flush_timeout,
@@ -51,23 +53,18 @@ module chan_state
   output logic [PORTS-1:0][31:0] queue_drops
 );
 
-  // Pipeline on state macro 0, one operation a cycle:
-  //
-  //   cycle 1   operation chosen (arbiter beat, else restore, else sweep);
-  //             its channel is the macro read address
-  //   edge 2    macro read, operation registered
-  //   cycle 2   word = macro data or last word; admission, batch close,
-  //             pointer increment, grant index
-  //   edge 3    macro write, last word, occupancy, touched mask, close
-  //             message, grant (in the arbiter)
-  //   edge 4    verdict message, drop counter, bank write (in the column)
-  //
   // An operation in cycle 2 reads its word at the same edge at which the
   // operation ahead of it writes, and the macro then returns the old word.
   // When the two channels match, the last word register replaces the macro
   // data. Two cycles apart the macro already holds the new word. Occupancy,
   // touched mask and drop flags live in flops written at edge 3 and need no
   // bypass.
+  //
+  // The time base and the sweep request run on the ungated core clock, so
+  // flush deadlines keep their time while the ingress branch is gated. All
+  // else runs on the ingress clock. A tick starts a sweep round only while
+  // some channel has an open batch, so an idle engine keeps the ingress
+  // branch stopped.
 
   typedef struct packed {
     logic [15:0] stamp;
@@ -76,7 +73,7 @@ module chan_state
     logic [4:0]  ptr;
   } batch_t;
 
-  // pending counts the beats admitted by the frame in progress, which a
+  // pending counts the beats that the frame in progress has written, which a
   // restore takes back from the occupancy.
   typedef struct packed {
     logic [5:0] pending;
@@ -90,7 +87,7 @@ module chan_state
   logic       ready;
   logic [6:0] clear_addr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       ready      <= 1'b0;
       clear_addr <= '0;
@@ -113,7 +110,7 @@ module chan_state
   logic        tick;
   logic [15:0] now;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       tick_limit <= '0;
       timeout    <= 16'd4;
@@ -125,7 +122,7 @@ module chan_state
 
   assign tick = tick_count >= tick_limit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       tick_count <= '0;
       now        <= '0;
@@ -144,7 +141,10 @@ module chan_state
   logic [2:0]                           restore_port;
   logic [3:0]                           restore_chan;
   logic                                 sweep_active;
+  logic                                 sweep_start;
+  logic                                 sweep_last;
   logic [6:0]                           sweep_chan;
+  logic [7:0]                           open_batches;
 
   always_comb begin
     restore_port = '0;
@@ -173,21 +173,30 @@ module chan_state
   assign own_issue   = own_restore || (own_sweep && !pick_next_valid);
   assign own_chan    = own_restore ? {restore_port, restore_chan} : sweep_chan;
 
-  // Each tick starts one round of the sweeper over all channels.
-  always_ff @(posedge clk) begin
+  // A tick starts one round of the sweeper over all channels when a batch
+  // is open. The request flop is on the ungated clock, and it counts towards
+  // busy, so the ingress branch runs for the whole round.
+  assign sweep_start = tick && ready && open_batches != 8'd0;
+  assign sweep_last  = own_issue && own_sweep && sweep_chan == 7'(CHANNELS - 1);
+
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
-      sweep_chan   <= '0;
     end else begin
-      if (own_issue && own_sweep) begin
-        sweep_chan <= sweep_chan + 7'd1;
-        if (sweep_chan == 7'(CHANNELS - 1)) begin
-          sweep_active <= 1'b0;
-        end
+      if (sweep_last) begin
+        sweep_active <= 1'b0;
       end
-      if (tick && ready) begin
+      if (sweep_start) begin
         sweep_active <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge ingress_clk) begin
+    if (!rst_n) begin
+      sweep_chan <= '0;
+    end else if (own_issue && own_sweep) begin
+      sweep_chan <= sweep_chan + 7'd1;
     end
   end
 
@@ -207,7 +216,7 @@ module chan_state
 
   // The bypass select is settled here, a cycle ahead of the macro data.
   // During the clear sweep it stays on, so the zero last word is written.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       op_restore <= 1'b0;
       op_sweep   <= 1'b0;
@@ -240,6 +249,9 @@ module chan_state
   // ==========================================================================
   // Admission and batch close
   // ==========================================================================
+  // Occupancy counts the beats written. The head admits its record against
+  // the occupancy plus the record length, and every later beat of the
+  // record then has its slot.
   logic [CHANNELS-1:0][5:0] occupancy;
   logic [5:0]               op_occupancy;
   logic                     fits;
@@ -256,7 +268,6 @@ module chan_state
   logic                     beat_write;
   logic                     beat_close;
 
-  assign op_occupancy = occupancy[op_chan];
   assign fits         = 7'(op_occupancy) + 7'(pick_len) <= 7'(RING_BEATS);
   assign data_beat    = op_beat && !pick_abort;
   assign head_beat    = data_beat && pick_head;
@@ -306,25 +317,26 @@ module chan_state
   always_comb begin
     next_word = current;
 
-    // Restore
+    // restore
     if (op_restore) begin
       next_word.working = current.committed;
       next_word.pending = '0;
     end
 
-    // Timed-out batch, closed in both copies
+    // timed-out batch, closed in both copies
     if (sweep_close) begin
       next_word.working   = closed;
       next_word.committed = closed;
     end
 
-    // Lazy commit at the frame's first record on this channel
+    // lazy commit at the frame's first record on this channel, after the
+    // close that the record makes
     if (first_touch) begin
       next_word.committed = beat_close ? closed : current.working;
       next_word.pending   = '0;
     end
 
-    // Record joins the batch
+    // record joins the batch
     if (admit) begin
       if (beat_close) begin
         next_word.working.beats   = pick_len;
@@ -337,12 +349,12 @@ module chan_state
           next_word.working.stamp = now;
         end
       end
-      next_word.pending = (first_touch ? 6'd0 : current.pending) + 6'(pick_len);
     end
 
-    // Beat written
+    // beat written
     if (beat_write) begin
       next_word.working.ptr = current.working.ptr + 5'd1;
+      next_word.pending     = next_word.pending + 6'd1;
     end
   end
 
@@ -352,7 +364,7 @@ module chan_state
   logic [63:0] ram_rdata;
 
   state_ram u_state_ram (
-    .clk  (clk),
+    .clk  (ingress_clk),
     .write(!ready || op_any),
     .waddr(ready ? op_chan : clear_addr),
     .wdata(next_word),
@@ -363,11 +375,36 @@ module chan_state
 
   assign ram_word = state_t'(ram_rdata);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       last_word <= '0;
     end else begin
       last_word <= next_word;
+    end
+  end
+
+  // open batches, for the sweep request
+  // The count follows a cycle behind its operation, which at most moves a
+  // sweep round to the next tick.
+  logic open_before;
+  logic open_after;
+  logic open_change;
+  logic open_rise;
+
+  assign open_before = current.working.beats != 4'd0;
+  assign open_after  = next_word.working.beats != 4'd0;
+
+  always_ff @(posedge ingress_clk) begin
+    if (!rst_n || !ready) begin
+      open_change  <= 1'b0;
+      open_rise    <= 1'b0;
+      open_batches <= '0;
+    end else begin
+      open_change <= op_any && (open_after != open_before);
+      open_rise   <= open_after;
+      if (open_change) begin
+        open_batches <= open_rise ? open_batches + 8'd1 : open_batches - 8'd1;
+      end
     end
   end
 
@@ -377,41 +414,83 @@ module chan_state
   logic       free_taken;
   logic [6:0] free_taken_chan;
   logic [3:0] free_taken_beats;
+  logic [5:0] free_taken_occupancy;
+  logic [5:0] free_occupancy;
   logic       freed_here;
   logic [5:0] freed;
-  logic [5:0] admit_occupancy;
+  logic [5:0] write_occupancy;
   logic [5:0] restore_occupancy;
   logic [5:0] op_occupancy_next;
   logic [5:0] free_occupancy_next;
+  logic       op_updates;
+  logic [5:0] read_occupancy;
 
   // Freed beats are counted a cycle late, which only delays an admission.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_taken       <= 1'b0;
-      free_taken_chan  <= '0;
-      free_taken_beats <= '0;
+  // A free thus reaches the flops after the admission of its own edge. The
+  // freed channel's occupancy is registered with the free, as it stands
+  // after that edge.
+  always_comb begin
+    if (op_updates && op_chan == free_chan) begin
+      free_occupancy = op_occupancy_next;
+    end else if (free_taken && free_taken_chan == free_chan) begin
+      free_occupancy = free_occupancy_next;
     end else begin
-      free_taken       <= free_valid;
-      free_taken_chan  <= free_chan;
-      free_taken_beats <= free_beats;
+      free_occupancy = occupancy[free_chan];
     end
   end
 
-  // The admitted value is ready before admit itself, which only enables the
-  // write.
+  always_ff @(posedge ingress_clk) begin
+    if (!rst_n) begin
+      free_taken           <= 1'b0;
+      free_taken_chan      <= '0;
+      free_taken_beats     <= '0;
+      free_taken_occupancy <= '0;
+    end else begin
+      free_taken           <= free_valid;
+      free_taken_chan      <= free_chan;
+      free_taken_beats     <= free_beats;
+      free_taken_occupancy <= free_occupancy;
+    end
+  end
+
+  // The written value is ready before beat_write itself, which only enables
+  // the update. A restore gives back the beats that the frame wrote, so an
+  // abort inside a record leaves nothing of the unwritten beats behind.
   assign freed_here          = free_taken && free_taken_chan == op_chan;
   assign freed               = freed_here ? 6'(free_taken_beats) : 6'd0;
-  assign admit_occupancy     = op_occupancy + 6'(pick_len) - freed;
+  assign write_occupancy     = op_occupancy + 6'd1 - freed;
   assign restore_occupancy   = op_occupancy - freed - current.pending;
-  assign op_occupancy_next   = op_restore ? restore_occupancy : admit_occupancy;
-  assign free_occupancy_next = occupancy[free_taken_chan] - 6'(free_taken_beats);
+  assign op_occupancy_next   = op_restore ? restore_occupancy : write_occupancy;
+  assign free_occupancy_next = free_taken_occupancy - 6'(free_taken_beats);
+  assign op_updates          = beat_write || op_restore;
 
-  always_ff @(posedge clk) begin
+  // The read channel's occupancy is registered at edge 2 with the macro
+  // read. It takes the value that the operation ahead or a free writes at
+  // that same edge, so cycle 2 starts from a flop and not from a 128-way mux.
+  always_comb begin
+    if (op_updates && op_chan == read_addr) begin
+      read_occupancy = op_occupancy_next;
+    end else if (free_taken && free_taken_chan == read_addr) begin
+      read_occupancy = free_occupancy_next;
+    end else begin
+      read_occupancy = occupancy[read_addr];
+    end
+  end
+
+  always_ff @(posedge ingress_clk) begin
+    if (!rst_n) begin
+      op_occupancy <= '0;
+    end else begin
+      op_occupancy <= read_occupancy;
+    end
+  end
+
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       occupancy <= '0;
     end else begin
       for (int chan = 0; chan < CHANNELS; chan++) begin
-        if ((admit || op_restore) && op_chan == 7'(chan)) begin
+        if (op_updates && op_chan == 7'(chan)) begin
           occupancy[chan] <= op_occupancy_next;
         end else if (free_taken && free_taken_chan == 7'(chan)) begin
           occupancy[chan] <= free_occupancy_next;
@@ -456,7 +535,7 @@ module chan_state
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       touched   <= '0;
       restoring <= '0;
@@ -483,7 +562,7 @@ module chan_state
 
   // A restore takes every slot until it ends, so the held port's channels are
   // back in their committed state before any port moves on.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       slot_claim <= 1'b1;
     end else begin
@@ -494,7 +573,7 @@ module chan_state
   // ==========================================================================
   // Close and verdict messages
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       close_valid   <= 1'b0;
       close_port    <= '0;
@@ -516,7 +595,7 @@ module chan_state
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       verdict_next_valid <= 1'b0;
       verdict_next_port  <= '0;
@@ -545,7 +624,7 @@ module chan_state
   logic [31:0] drop_count;
   logic [31:0] drop_count_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       drop_valid    <= 1'b0;
       drop_is_queue <= 1'b0;
@@ -560,7 +639,7 @@ module chan_state
   assign drop_count      = drop_is_queue ? queue_drops[drop_port] : ring_drops[drop_port];
   assign drop_count_next = (&drop_count) ? drop_count : drop_count + 32'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       ring_drops  <= '0;
       queue_drops <= '0;
@@ -574,12 +653,24 @@ module chan_state
   end
 
   // ==========================================================================
+  // Idle
+  // ==========================================================================
+  // Nothing in the pipeline, no restore or sweep to come and no message or
+  // free still to pass on. The arbiter and the columns report their own
+  // requests.
+  assign idle = ready && !op_any && !open_change && restoring == '0 && !sweep_active && !sweep_start
+                && !close_valid && !verdict_next_valid && !verdict_valid && !drop_valid && !free_taken;
+
+  // ==========================================================================
   // Checks
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ingress_clk) begin
     if (rst_n) begin
       assert (!(close_valid && verdict_valid && close_port == verdict_port));
-      assert (!(free_taken && occupancy[free_taken_chan] < 6'(free_taken_beats)));
+      assert (!(free_taken && free_taken_occupancy < 6'(free_taken_beats)));
+      assert (!(free_taken && free_taken_occupancy != occupancy[free_taken_chan]));
+      assert (!(beat_write && op_occupancy == 6'(RING_BEATS)));
+      assert (!(op_any && op_occupancy != occupancy[op_chan]));
     end
   end
 

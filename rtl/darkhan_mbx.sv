@@ -179,6 +179,7 @@ module darkhan_mbx
 
   // partition beats
   logic [PORTS-1:0]         beat_valid;
+  logic [PORTS-1:0]         beat_new;
   logic [PORTS-1:0][127:0]  beat_data;
   logic [PORTS-1:0][3:0]    beat_chan;
   logic [PORTS-1:0]         beat_head;
@@ -241,6 +242,8 @@ module darkhan_mbx
   logic [4:0]               grant_index;
   logic                     grant_write;
   logic                     state_ready;
+  logic                     arbiter_idle;
+  logic                     chan_idle;
 
   // batch closes
   logic                     close_valid;
@@ -260,6 +263,7 @@ module darkhan_mbx
 
   // ring reads
   logic                     rd_req;
+  logic                     rd_next;
   logic [2:0]               rd_port;
   logic [3:0]               rd_chan;
   logic [4:0]               rd_index;
@@ -281,6 +285,8 @@ module darkhan_mbx
   logic                     eg_idle;
   logic                     wb_room;
   logic                     sweep_done;
+  logic                     egress_idle;
+  logic                     builder_idle;
 
   // write builder to PCIe FIFO
   logic                     push_data;
@@ -295,6 +301,7 @@ module darkhan_mbx
   logic [3:0]               done_batches;
   logic [3:0]               done_descriptors;
   logic [3:0]               dropped_batches;
+  logic                     fifo_idle;
 
   // PCIe FIFO to pcie_tx
   logic                     data_read;
@@ -311,11 +318,15 @@ module darkhan_mbx
   // branch gate enables
   logic [PORTS-1:0]         wake_seen;
   logic [PORTS-1:0][1:0]    outstanding;
+  logic [PORTS-1:0][1:0]    outstanding_next;
   logic [3:0]               settle_count;
   logic                     settling;
-  logic [PORTS-1:0]         port_gate_enable;
+  logic [PORTS-1:0]         port_gate_q;
+  logic [PORTS-1:0]         port_edge_q;
   logic [RING_RD_LAT:1]     read_history;
-  logic                     ring_gate_enable;
+  logic                     ring_gate_q;
+  logic                     ingress_gate_q;
+  logic                     egress_gate_q;
 
   // ==========================================================================
   // Clock roots
@@ -382,6 +393,97 @@ module darkhan_mbx
     .core_stopped   (core_stopped),
     .pcie_stopped   (pcie_stopped),
     .port_stopped   (port_stopped)
+  );
+
+  // The port roots keep one instance name each (u_port_root0 to
+  // u_port_root7), since the mode constraints find their legs by that name.
+
+  clock_root #(.LEGS(3)) u_port_root0 (
+    .leg_clk    ({eth1g_clk[0], eth10g_clk[0]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[0]),
+    .leg_release({eth1g_release[0], eth10g_release[0]}),
+    .rst_n      (port_root_rst_n[0]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[0]),
+    .leg_busy   ({eth1g_busy[0], eth10g_busy[0]})
+  );
+
+  clock_root #(.LEGS(3)) u_port_root1 (
+    .leg_clk    ({eth1g_clk[1], eth10g_clk[1]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[1]),
+    .leg_release({eth1g_release[1], eth10g_release[1]}),
+    .rst_n      (port_root_rst_n[1]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[1]),
+    .leg_busy   ({eth1g_busy[1], eth10g_busy[1]})
+  );
+
+  clock_root #(.LEGS(3)) u_port_root2 (
+    .leg_clk    ({eth1g_clk[2], eth10g_clk[2]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[2]),
+    .leg_release({eth1g_release[2], eth10g_release[2]}),
+    .rst_n      (port_root_rst_n[2]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[2]),
+    .leg_busy   ({eth1g_busy[2], eth10g_busy[2]})
+  );
+
+  clock_root #(.LEGS(3)) u_port_root3 (
+    .leg_clk    ({eth1g_clk[3], eth10g_clk[3]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[3]),
+    .leg_release({eth1g_release[3], eth10g_release[3]}),
+    .rst_n      (port_root_rst_n[3]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[3]),
+    .leg_busy   ({eth1g_busy[3], eth10g_busy[3]})
+  );
+
+  clock_root #(.LEGS(3)) u_port_root4 (
+    .leg_clk    ({eth1g_clk[4], eth10g_clk[4]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[4]),
+    .leg_release({eth1g_release[4], eth10g_release[4]}),
+    .rst_n      (port_root_rst_n[4]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[4]),
+    .leg_busy   ({eth1g_busy[4], eth10g_busy[4]})
+  );
+
+  clock_root #(.LEGS(3)) u_port_root5 (
+    .leg_clk    ({eth1g_clk[5], eth10g_clk[5]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[5]),
+    .leg_release({eth1g_release[5], eth10g_release[5]}),
+    .rst_n      (port_root_rst_n[5]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[5]),
+    .leg_busy   ({eth1g_busy[5], eth10g_busy[5]})
+  );
+
+  clock_root #(.LEGS(3)) u_port_root6 (
+    .leg_clk    ({eth1g_clk[6], eth10g_clk[6]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[6]),
+    .leg_release({eth1g_release[6], eth10g_release[6]}),
+    .rst_n      (port_root_rst_n[6]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[6]),
+    .leg_busy   ({eth1g_busy[6], eth10g_busy[6]})
+  );
+
+  clock_root #(.LEGS(3)) u_port_root7 (
+    .leg_clk    ({eth1g_clk[7], eth10g_clk[7]}),
+    .scan_clk   (scan_clk),
+    .select     (port_clk_sel[7]),
+    .leg_release({eth1g_release[7], eth10g_release[7]}),
+    .rst_n      (port_root_rst_n[7]),
+    .scan_mode  (scan_mode),
+    .clk_out    (port_clk[7]),
+    .leg_busy   ({eth1g_busy[7], eth10g_busy[7]})
   );
 
   // ==========================================================================
@@ -476,27 +578,10 @@ module darkhan_mbx
   // ==========================================================================
   // Branch gate enables
   // ==========================================================================
-  // A partition's core clock runs while its staging FIFO holds data, while a
-  // beat has not been credited back, while a configuration request is open,
-  // and during its core reset and 15 cycles after it. Each term holds for the
-  // cycle after the last pulse that the partition sends or receives, so no
-  // pulse is left frozen high when the gate closes.
-  sync_bits #(.WIDTH(PORTS)) u_wake_sync (
-    .clk(core_clk),
-    .d  (wake),
-    .q  (wake_seen)
-  );
-
-  always_ff @(posedge core_clk) begin
-    if (!core_domain_rst_n) begin
-      outstanding <= '0;
-    end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        outstanding[port] <= outstanding[port] + 2'(beat_valid[port]) - 2'(beat_credit[port]);
-      end
-    end
-  end
-
+  // Every enable is a flop on the ungated core clock, set for cycle c from
+  // what is known in cycle c-1, so each term below covers the events that
+  // the next cycle can bring. Each branch also runs during its core reset
+  // and for 15 cycles after it.
   always_ff @(posedge core_clk) begin
     if (!core_domain_rst_n) begin
       settle_count <= '0;
@@ -507,14 +592,42 @@ module darkhan_mbx
 
   assign settling = (settle_count != 4'hF);
 
+  // Partition core sides
+  // A partition's clock runs while its staging FIFO holds data, while a beat
+  // has not been credited back and while a configuration request is open.
+  // A beat launched at the last open edge stays on beat_valid while the gate
+  // is closed, so a beat counts only in the cycle after an open edge.
+  sync_bits #(.WIDTH(PORTS)) u_wake_sync (
+    .clk(core_clk),
+    .d  (wake),
+    .q  (wake_seen)
+  );
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      port_gate_enable[port] = wake_seen[port] || (outstanding[port] != 2'd0) || cfg_pending[port] || settling;
+      beat_new[port]         = beat_valid[port] && port_edge_q[port];
+      outstanding_next[port] = outstanding[port] + 2'(beat_new[port]) - 2'(beat_credit[port]);
     end
   end
 
-  // The ring columns also run for the RING_RD_LAT cycles of a read and one
-  // more, so rd_data returns to zero before the gate closes.
+  always_ff @(posedge core_clk) begin
+    if (!core_domain_rst_n) begin
+      outstanding <= '0;
+      port_gate_q <= '1;
+      port_edge_q <= '1;
+    end else begin
+      outstanding <= outstanding_next;
+      port_edge_q <= port_gate_q;
+      for (int port = 0; port < PORTS; port++) begin
+        port_gate_q[port] <= wake_seen[port] || outstanding_next[port] != 2'd0 || cfg_pending[port] || settling;
+      end
+    end
+  end
+
+  // Ring columns
+  // The columns run for every edge that a partition can launch a beat at,
+  // for the grant and credit that follow a pick, and from the cycle before a
+  // ring read until its data has returned to zero.
   always_ff @(posedge core_clk) begin
     if (!core_sweep_rst_n) begin
       read_history <= '0;
@@ -523,184 +636,69 @@ module darkhan_mbx
     end
   end
 
-  assign ring_gate_enable = (|port_gate_enable) || rd_req || (|read_history);
+  always_ff @(posedge core_clk) begin
+    if (!core_sweep_rst_n) begin
+      ring_gate_q <= 1'b1;
+    end else begin
+      ring_gate_q <= (port_gate_q != '0) || (beat_new != '0) || pick_valid || grant_valid
+                     || rd_next || rd_req || (read_history[RING_RD_LAT-1:1] != '0) || settling;
+    end
+  end
 
+  // Ingress and egress
+  // Ingress runs for its own work, for a captured beat's request and for the
+  // free that ends a ring read. Egress runs for its own work, the write
+  // builder and PCIe FIFO included, and for the closes and verdicts that
+  // ingress can send.
+  always_ff @(posedge core_clk) begin
+    if (!core_sweep_rst_n) begin
+      ingress_gate_q <= 1'b1;
+      egress_gate_q  <= 1'b1;
+    end else begin
+      ingress_gate_q <= !chan_idle || !arbiter_idle || (beat_new != '0) || read_history[RING_RD_LAT] || free_valid
+                        || settling;
+      egress_gate_q  <= !egress_idle || !builder_idle || !fifo_idle || !chan_idle || settling;
+    end
+  end
+
+  // ==========================================================================
+  // Branch gates
+  // ==========================================================================
   clock_gate u_ring_gate (
     .clk        (core_clk),
-    .enable     (ring_gate_enable),
+    .enable     (ring_gate_q),
     .test_enable(scan_en),
     .gclk       (ring_clk)
   );
 
-  // chan_state and write_builder show no idle state, and the flush sweeper and
-  // the descriptor coalescing must keep running, so these two gates stay open.
   clock_gate u_ingress_gate (
     .clk        (core_clk),
-    .enable     (1'b1),
+    .enable     (ingress_gate_q),
     .test_enable(scan_en),
     .gclk       (ingress_clk)
   );
 
   clock_gate u_egress_gate (
     .clk        (core_clk),
-    .enable     (1'b1),
+    .enable     (egress_gate_q),
     .test_enable(scan_en),
     .gclk       (egress_clk)
   );
 
-  // ==========================================================================
-  // Port clock roots
-  // ==========================================================================
-  clock_root #(.LEGS(3)) u_port_root0 (
-    .leg_clk    ({eth1g_clk[0], eth10g_clk[0]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[0]),
-    .leg_release({eth1g_release[0], eth10g_release[0]}),
-    .rst_n      (port_root_rst_n[0]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[0]),
-    .leg_busy   ({eth1g_busy[0], eth10g_busy[0]})
-  );
-
-  clock_root #(.LEGS(3)) u_port_root1 (
-    .leg_clk    ({eth1g_clk[1], eth10g_clk[1]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[1]),
-    .leg_release({eth1g_release[1], eth10g_release[1]}),
-    .rst_n      (port_root_rst_n[1]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[1]),
-    .leg_busy   ({eth1g_busy[1], eth10g_busy[1]})
-  );
-
-  clock_root #(.LEGS(3)) u_port_root2 (
-    .leg_clk    ({eth1g_clk[2], eth10g_clk[2]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[2]),
-    .leg_release({eth1g_release[2], eth10g_release[2]}),
-    .rst_n      (port_root_rst_n[2]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[2]),
-    .leg_busy   ({eth1g_busy[2], eth10g_busy[2]})
-  );
-
-  clock_root #(.LEGS(3)) u_port_root3 (
-    .leg_clk    ({eth1g_clk[3], eth10g_clk[3]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[3]),
-    .leg_release({eth1g_release[3], eth10g_release[3]}),
-    .rst_n      (port_root_rst_n[3]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[3]),
-    .leg_busy   ({eth1g_busy[3], eth10g_busy[3]})
-  );
-
-  clock_root #(.LEGS(3)) u_port_root4 (
-    .leg_clk    ({eth1g_clk[4], eth10g_clk[4]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[4]),
-    .leg_release({eth1g_release[4], eth10g_release[4]}),
-    .rst_n      (port_root_rst_n[4]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[4]),
-    .leg_busy   ({eth1g_busy[4], eth10g_busy[4]})
-  );
-
-  clock_root #(.LEGS(3)) u_port_root5 (
-    .leg_clk    ({eth1g_clk[5], eth10g_clk[5]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[5]),
-    .leg_release({eth1g_release[5], eth10g_release[5]}),
-    .rst_n      (port_root_rst_n[5]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[5]),
-    .leg_busy   ({eth1g_busy[5], eth10g_busy[5]})
-  );
-
-  clock_root #(.LEGS(3)) u_port_root6 (
-    .leg_clk    ({eth1g_clk[6], eth10g_clk[6]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[6]),
-    .leg_release({eth1g_release[6], eth10g_release[6]}),
-    .rst_n      (port_root_rst_n[6]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[6]),
-    .leg_busy   ({eth1g_busy[6], eth10g_busy[6]})
-  );
-
-  clock_root #(.LEGS(3)) u_port_root7 (
-    .leg_clk    ({eth1g_clk[7], eth10g_clk[7]}),
-    .scan_clk   (scan_clk),
-    .select     (port_clk_sel[7]),
-    .leg_release({eth1g_release[7], eth10g_release[7]}),
-    .rst_n      (port_root_rst_n[7]),
-    .scan_mode  (scan_mode),
-    .clk_out    (port_clk[7]),
-    .leg_busy   ({eth1g_busy[7], eth10g_busy[7]})
-  );
-
-  // ==========================================================================
-  // Partition core branch gates
-  // ==========================================================================
-  clock_gate u_port_gate0 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[0]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[0])
-  );
-
-  clock_gate u_port_gate1 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[1]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[1])
-  );
-
-  clock_gate u_port_gate2 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[2]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[2])
-  );
-
-  clock_gate u_port_gate3 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[3]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[3])
-  );
-
-  clock_gate u_port_gate4 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[4]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[4])
-  );
-
-  clock_gate u_port_gate5 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[5]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[5])
-  );
-
-  clock_gate u_port_gate6 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[6]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[6])
-  );
-
-  clock_gate u_port_gate7 (
-    .clk        (core_clk),
-    .enable     (port_gate_enable[7]),
-    .test_enable(scan_en),
-    .gclk       (port_core_clk[7])
-  );
+  for (genvar port = 0; port < PORTS; port++) begin : g_port_gate
+    clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (port_gate_q[port]),
+      .test_enable(scan_en),
+      .gclk       (port_core_clk[port])
+    );
+  end
 
   // ==========================================================================
   // Partitions
   // ==========================================================================
+  // Written out one by one, since a generate block would rename the hardened
+  // instances u_port0 to u_port7.
   mbx_port u_port0 (
     .port_clk   (port_clk[0]),
     .core_clk   (port_core_clk[0]),
@@ -981,7 +979,7 @@ module darkhan_mbx
     ring_column #(.COLUMN(column)) u_column (
       .clk        (ring_clk),
       .rst_n      (core_domain_rst_n),
-      .beat_valid ({beat_valid[column+4], beat_valid[column]}),
+      .beat_valid ({beat_new[column+4], beat_new[column]}),
       .beat_data  ({beat_data[column+4], beat_data[column]}),
       .beat_chan  ({beat_chan[column+4], beat_chan[column]}),
       .beat_head  ({beat_head[column+4], beat_head[column]}),
@@ -1044,12 +1042,15 @@ module darkhan_mbx
     .grant_valid     (grant_valid),
     .grant_port      (grant_port),
     .grant_index     (grant_index),
-    .grant_write     (grant_write)
+    .grant_write     (grant_write),
+    .idle            (arbiter_idle)
   );
 
   chan_state u_chan_state (
-    .clk             (ingress_clk),
+    .core_clk        (core_clk),
+    .ingress_clk     (ingress_clk),
     .rst_n           (core_sweep_rst_n),
+    .idle            (chan_idle),
     .flush_timeout   (flush_timeout),
     .tick_div        (tick_div),
     .state_ready     (state_ready),
@@ -1123,7 +1124,9 @@ module darkhan_mbx
     .eg_reserve      (eg_reserve),
     .eg_reserve_beats(eg_reserve_beats),
     .eg_idle         (eg_idle),
-    .sweep_done      (sweep_done)
+    .sweep_done      (sweep_done),
+    .rd_next         (rd_next),
+    .idle            (egress_idle)
   );
 
   write_builder u_write_builder (
@@ -1160,7 +1163,8 @@ module darkhan_mbx
     .dropped_batches   (dropped_batches),
     .lost_batches      (lost_batches),
     .batches_posted    (batches_posted),
-    .descriptors_posted(descriptors_posted)
+    .descriptors_posted(descriptors_posted),
+    .idle              (builder_idle)
   );
 
   // ==========================================================================
@@ -1183,6 +1187,7 @@ module darkhan_mbx
     .done_batches    (done_batches),
     .done_descriptors(done_descriptors),
     .dropped_batches (dropped_batches),
+    .idle            (fifo_idle),
     .data_read       (data_read),
     .data_raddr      (data_raddr),
     .data_rdata      (data_rdata),

@@ -43,10 +43,12 @@ module egress_sched
   output logic [3:0]   eg_reserve_beats,
   output logic         eg_idle,
 
-  output logic         sweep_done
+  output logic         sweep_done,
+  output logic         rd_next,
+  output logic         idle
 );
 
-  localparam int DEPTH      = 16;
+  localparam int DEPTH      = 20;
   localparam int FULL_LEVEL = DEPTH - 2;
   localparam int LAT        = RING_RD_LAT;
 
@@ -363,6 +365,7 @@ module egress_sched
   end
 
   assign rd_req      = issue_q.valid;
+  assign rd_next     = apply || left_q != 4'd0;
   assign rd_port     = issue_q.chan[6:4];
   assign rd_chan     = issue_q.chan[3:0];
   assign rd_index    = index_q;
@@ -512,6 +515,22 @@ module egress_sched
       eg_idle <= !(|cand_any) && !grant_valid_q && !apply && !tags_busy && !eg_valid;
     end
   end
+
+  // ==========================================================================
+  // Idle for the branch gate
+  // ==========================================================================
+  // Held entries count as busy too, since their verdict may come at any time.
+  logic [PORTS-1:0] entries_live;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      entries_live[p] = valid_q[p] != '0;
+    end
+  end
+
+  assign idle = sweep_done_q && entries_live == '0 && cand_ok_q == '0 && dead_ok_q == '0 && dead_any_q == '0
+                && !grant_valid_q && hold_q == 4'd0 && left_q == 4'd0 && !tags_busy && !eg_valid && !free_valid
+                && !eg_reserve && !close_valid && !verdict_valid;
 
   // ==========================================================================
   // Checks

@@ -40,7 +40,8 @@ module ingress_arbiter
   output logic                    grant_valid,
   output logic [2:0]              grant_port,
   output logic [4:0]              grant_index,
-  output logic                    grant_write
+  output logic                    grant_write,
+  output logic                    idle
 );
 
   typedef struct packed {
@@ -234,6 +235,19 @@ module ingress_arbiter
       grant_index <= grant_index_next;
     end
   end
+
+  // ==========================================================================
+  // Idle
+  // ==========================================================================
+  logic [PORTS-1:0] queued;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      queued[port] = queue_count[port] != 2'd0;
+    end
+  end
+
+  assign idle = queued == '0 && req_valid == '0 && !pick_valid && !grant_valid;
 
   // ==========================================================================
   // Checks

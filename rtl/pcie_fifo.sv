@@ -21,6 +21,7 @@ module pcie_fifo
   output logic [3:0]        done_batches,
   output logic [3:0]        done_descriptors,
   output logic [3:0]        dropped_batches,
+  output logic              idle,
 
   input  logic              data_read,
   input  logic [5:0]        data_raddr,
@@ -252,6 +253,15 @@ module pcie_fifo
   );
 
   assign cmd_write_ptr = gray_to_bin4(cmd_wgray_pcie);
+
+  // ==========================================================================
+  // Idle for the branch gate
+  // ==========================================================================
+  // Every write has been sent and counted, and the free counts are full. A
+  // PCIe domain in reset keeps the core side clocked, for its reset release.
+  assign idle = !pcie_down && !pcie_down_q && !push_data && !push_cmd
+                && data_wptr_q == data_done_core && cmd_wptr_q == cmd_done_core && cmd_seen_q == cmd_done_core
+                && data_free == 7'(PCIE_DATA_DEPTH) && cmd_free == 4'(PCIE_CMD_DEPTH);
 
   // ==========================================================================
   // Checks

@@ -269,6 +269,8 @@ module reg_block
   logic [31:0]       core_wdata;
   logic              part_wait;
   logic [2:0]        part_target;
+  logic [PORTS-1:0]  stopped_seen;
+  logic              part_given_up;
   logic              issue_valid;
   logic [2:0]        issue_port;
   logic              answer_valid;
@@ -447,6 +449,19 @@ module reg_block
   // --------------------------------------------------------------------------
   // Answer
   // --------------------------------------------------------------------------
+  // A partition whose port clock has stopped cannot answer, so the wait ends
+  // with an error once the clock watch reports it, well inside the register
+  // port's timeout. cfg_pending stays set, and the window refuses accesses,
+  // until the partition acknowledges after its port reset. The other
+  // registers meanwhile stay reachable.
+  sync_bits #(.WIDTH(PORTS)) u_stopped_sync (
+    .clk(core_clk),
+    .d  (port_stopped),
+    .q  (stopped_seen)
+  );
+
+  assign part_given_up = part_wait && !cfg_ack[part_target] && stopped_seen[part_target];
+
   always_ff @(posedge core_clk) begin
     if (!handshake_rst_n) begin
       part_wait   <= 1'b0;
@@ -454,7 +469,7 @@ module reg_block
     end else if (decode_valid && core_window && !cfg_pending[core_window_port]) begin
       part_wait   <= 1'b1;
       part_target <= core_window_port;
-    end else if (part_wait && cfg_ack[part_target]) begin
+    end else if (part_wait && (cfg_ack[part_target] || part_given_up)) begin
       part_wait <= 1'b0;
     end
   end
@@ -474,6 +489,9 @@ module reg_block
       answer_valid = 1'b1;
       answer_err   = cfg_err[part_target];
       answer_rdata = cfg_rdata[part_target];
+    end else if (part_given_up) begin
+      answer_valid = 1'b1;
+      answer_err   = 1'b1;
     end
   end
 

@@ -41,7 +41,9 @@ module write_builder
 
   output logic [31:0]  lost_batches,
   output logic [31:0]  batches_posted,
-  output logic [31:0]  descriptors_posted
+  output logic [31:0]  descriptors_posted,
+
+  output logic         idle
 );
 
   // ==========================================================================
@@ -92,7 +94,6 @@ module write_builder
   endfunction
 
   localparam logic [31:0][255:0] DATA_ROWS_256  = crc_data_rows(256);
-  localparam logic [31:0][255:0] DATA_ROWS_128  = crc_data_rows(128);
   localparam logic [31:0][31:0]  STATE_ROWS_256 = crc_state_rows(256);
   localparam logic [31:0][31:0]  STATE_ROWS_128 = crc_state_rows(128);
   localparam logic [31:0]        INIT_STEP_256  = crc_state_step(CRC_INIT, 256);
@@ -141,7 +142,10 @@ module write_builder
   // Batch CRC pipeline
   // ==========================================================================
   // The beat's own contribution is an XOR tree registered on its own; the
-  // state update that follows is only a 32-input XOR per bit.
+  // state update that follows is only a 32-input XOR per bit. A half beat
+  // goes through the same tree in its upper half, since the last 128 bits of
+  // a 256-bit step feed the state exactly as a 128-bit step does.
+  logic [255:0] crc_input;
   logic        part_valid;
   logic        part_first;
   logic        part_last;
@@ -152,13 +156,11 @@ module write_builder
   logic [31:0] crc_step;
   logic        crc_done;
 
+  assign crc_input = in_half ? {in_data[127:0], 128'd0} : in_data;
+
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      if (in_half) begin
-        beat_crc[i] = ^(in_data[127:0] & DATA_ROWS_128[i][127:0]);
-      end else begin
-        beat_crc[i] = ^(in_data & DATA_ROWS_256[i]);
-      end
+      beat_crc[i] = ^(crc_input & DATA_ROWS_256[i]);
     end
   end
 
@@ -223,10 +225,12 @@ module write_builder
     end
   end
 
-  // slot_log2 outside 1 to 8 acts as the nearest limit
+  // slot_log2 outside 3 to 8 acts as the nearest limit. A descriptor lists up
+  // to 8 batches, and with fewer than 8 slots a channel's later batch in the
+  // same descriptor would overwrite a slot that the descriptor names.
   always_comb begin
-    if (slot_log2 == 4'd0) begin
-      slot_bits = 4'd1;
+    if (slot_log2 < 4'd3) begin
+      slot_bits = 4'd3;
     end else if (slot_log2 > 4'd8) begin
       slot_bits = 4'd8;
     end else begin
@@ -433,6 +437,14 @@ module write_builder
       descriptors_posted <= saturating_add(descriptors_posted, 5'(done_descriptors));
     end
   end
+
+  // ==========================================================================
+  // Idle for the branch gate
+  // ==========================================================================
+  assign idle = !eg_valid && !eg_reserve && !in_valid && !part_valid && !crc_done && !batch_cmd_q && !desc_cmd_q
+                && !push_data && !push_cmd && !lost_now && pending_q == 4'd0 && reserved_beats_q == 7'd0
+                && reserved_batches_q == 4'd0 && done_batches == 4'd0 && done_descriptors == 4'd0
+                && dropped_batches == 4'd0;
 
   // ==========================================================================
   // Checks
