@@ -1,0 +1,51 @@
+# ============================================================================
+# sim.mk : top-level testbench runs in Verilator
+# ============================================================================
+BENCH_BUILD   := $(BUILD)/tb
+BENCH_TOP     := darkhan_mbx_tb
+BENCH_BIN     := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
+BENCH_PERIOD  := 1.1111
+BENCH_JSON    := python3 -c 'import json, sys; d = json.load(open("design.json")); print("\n".join(eval(sys.argv[1])))'
+BENCH_SOURCES  = $(shell $(BENCH_JSON) 'd["files"] + sorted(__import__("glob").glob("rtl/models/*.sv")) + d["bench"]["files"]')
+BENCH_INCLUDE  = $(shell $(BENCH_JSON) 'd["bench"]["inc"]')
+TEST          ?= formats
+
+.PHONY: bench bench-build bench-one
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+# The kit's cell and macro models in rtl/models stand in for the ones that
+# sign-off brings, so the list here is longer than the design's own.
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): design.json $(wildcard rtl/*.sv rtl/lib/*.sv rtl/models/*.sv tb/*.sv tb/*.svh)
+	@mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    $(addprefix -I,$(BENCH_INCLUDE)) --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator \
+	    $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_BUILD)/build.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# Every plusargs entry of design.json is one run, named as sign-off names it.
+# A run passes only when its last line, before the simulator's closing report
+# and without FIGURE lines, is BENCH PASS.
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_BUILD)/logs
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_BUILD)/logs/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 300 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  if [ "$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1)" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  printf '%-24s %-5s %6.1f s\n' "$$name" $$verdict $$seconds; \
+	done < <($(BENCH_JSON) 'd["bench"]["plusargs"]'); \
+	exit $$failed
+
+bench-one: $(BENCH_BIN)
+	@mkdir -p $(BENCH_BUILD)/logs
+	$(BENCH_BIN) +test=$(TEST) $(PLUSARGS) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_BUILD)/logs/test=$(TEST).log
+	@test "$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/logs/test=$(TEST).log | tail -n 1)" = "BENCH PASS"

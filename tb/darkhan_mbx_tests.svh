@@ -1,0 +1,1279 @@
+// ============================================================================
+// darkhan_mbx_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  function automatic tb_frame new_frame(int port);
+    tb_frame frame;
+    frame = new();
+    frame.port   = port;
+    frame.serial = ++frame_serial;
+    return frame;
+  endfunction
+
+  function automatic tb_frame native_frame(int port, int ethertype, int length, int vlan_tags = 0);
+    tb_frame frame;
+    frame = new_frame(port);
+    frame.vlan_tags = vlan_tags;
+    frame.build_native(make_native(ethertype, length, frame.serial));
+    return frame;
+  endfunction
+
+  function automatic tb_frame ntscf_frame(int port, tb_message list[$], int subtype = 8'h82);
+    tb_frame frame;
+    frame = new_frame(port);
+    frame.build_ntscf(list, subtype);
+    return frame;
+  endfunction
+
+  function automatic void send(tb_frame frame, int gap_after = -1);
+    frame.gap_after = gap_after;
+    port_queue[frame.port].push_back(frame);
+  endfunction
+
+  task automatic wait_port_sent(input int port);
+    while (port_busy(port)) begin
+      #10;
+    end
+  endtask
+
+  // Waits until every record that must arrive has arrived
+  task automatic wait_delivered(input int limit_ns, input string what, input int port = -1);
+    realtime start;
+    start = $realtime;
+    while (outstanding_required(port) > 0 && $realtime - start < limit_ns) begin
+      #50;
+    end
+    if (outstanding_required(port) > 0) begin
+      miss($sformatf("%s: %0d records still outstanding after %0d ns", what, outstanding_required(port),
+                     limit_ns));
+    end
+  endtask
+
+  task automatic set_tick(input int cycles);
+    tick_cycles = cycles;
+    reg_write(16'h0014, 32'(cycles));
+  endtask
+
+  task automatic set_flush(input int ticks);
+    flush_ticks = ticks;
+    reg_write(16'h0010, 32'(ticks));
+  endtask
+
+  task automatic print_figures(input string prefix);
+    $display("FIGURE %slost_messages %0d", prefix, lost_messages);
+    $display("FIGURE %spcie_write_gaps %0d", prefix, write_gaps);
+    $display("NOTE %0d frames, %0d messages offered, %0d delivered, %0d batches, %0d descriptors",
+             frames_all.size(), offered_messages, delivered_messages, batches_seen, descriptors_seen);
+  endtask
+
+  task automatic finish_traffic(input int limit_ns);
+    drain(limit_ns);
+    account(1);
+    if (write_gaps != 0) begin
+      miss($sformatf("%0d cycles with pcie_tx_valid low inside a posted write", write_gaps));
+    end
+  endtask
+
+  // ==========================================================================
+  // test=formats: every message kind, tags, segments and the drop rules
+  // ==========================================================================
+  task automatic test_formats();
+    tb_message list[$];
+    tb_frame   frame;
+
+    watchdog_ns = 60000;
+    set_tick(90);
+
+    // filter table of port 0
+    set_filter(0, 0, 32'h0000_0123, 32'h0000_07FF, filter_control(3, 3, 3, 1));
+    set_filter(0, 1, 32'h0000_88B5, 32'hFFFF_FFFF, filter_control(0, 3, 5, 1));
+    set_filter(0, 2, 32'h0000_88B5, 32'hFFFF_FFFF, filter_control(0, 3, 6, 1));
+    set_filter(0, 3, 32'h8000_0100, 32'hFFFF_FF00, filter_control(1, 3, 1, 1));
+    set_filter(0, 4, 32'h0000_0000, 32'h0000_0000, filter_control(2, 3, 2, 1));
+    set_filter(0, 5, 32'h0000_0000, 32'h8000_0000, filter_control(1, 3, 4, 1));
+    set_filter(0, 6, 32'h0000_0000, 32'h0000_0000, filter_control(0, 0, 9, 0));
+    set_filter(0, 7, 32'h0000_9000, 32'hFFFF_FFF0, filter_control(0, 3, 7, 1));
+    set_filter(0, 8, 32'h0000_0456, 32'h0000_07FF, filter_control(3, 3, 8, 1));
+    for (int e = 9; e < FILTER_ENTRIES; e++) begin
+      disable_filter(0, e);
+    end
+    filter_unknown[0] = 0;
+
+    // native frames, first match and VLAN tags
+    send(native_frame(0, 16'h88B5, 46), 8);
+    send(native_frame(0, 16'h88B5, 60, 1), 8);
+    send(native_frame(0, 16'h9003, 0, 2), 8);
+
+    // ACF CAN, CAN FD and CAN Brief with flags and pads
+    list.delete();
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0123, 64, 32'hC0DE_0001, 0, 1, 1, 0));
+    list.push_back(make_can(KIND_CAN, 0, 29'h0000_007A, 8, 32'hC0DE_0002));
+    list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0033, 8, 32'hC0DE_0003));
+    list.push_back(make_can(KIND_CAN_BRIEF, 1, 29'h1234_5678, 5, 32'hC0DE_0004, 1, 0, 0, 1));
+    list.push_back(make_can(KIND_CAN, 0, 29'h0000_0555, 0, 32'hC0DE_0005, 1));
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_01FE, 13, 32'hC0DE_0006, 0, 1, 1, 1));
+    send(ntscf_frame(0, list), 8);
+
+    // CAN-XL in two segments, then the largest message in three
+    list.delete();
+    list.push_back(make_can_xl(11'h123, 8'h40, 8'h07, 400, 32'hC0DE_0010, 1));
+    send(ntscf_frame(0, list), 8);
+    wait_port_sent(0);
+    wait_delivered(10000, "formats segments");
+    list.delete();
+    list.push_back(make_can_xl(11'h123, 8'h41, 8'h08, MESSAGE_BYTES, 32'hC0DE_0011));
+    send(ntscf_frame(0, list), 8);
+    wait_port_sent(0);
+    wait_delivered(10000, "formats largest message");
+
+    // too long, no match, unsupported and malformed
+    list.delete();
+    list.push_back(make_can_xl(11'h123, 8'h42, 8'h09, MESSAGE_BYTES + 1, 32'hC0DE_0012));
+    send(ntscf_frame(0, list), 8);
+    send(native_frame(0, 16'h9005, 1500), 8);
+    send(native_frame(0, 16'hABCD, 20), 8);
+    list.delete();
+    list.push_back(make_unsupported(10));
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0155, 12, 32'hC0DE_0013));
+    send(ntscf_frame(0, list), 8);
+    list.delete();
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0156, 12, 32'hC0DE_0014));
+    send(ntscf_frame(0, list, 8'h00), 8);
+    list.delete();
+    list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0044, 4, 32'hC0DE_0015));
+    list.push_back(make_zero_length());
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0157, 12, 32'hC0DE_0016));
+    send(ntscf_frame(0, list), 8);
+
+    // bad frames after several records: nothing of them may reach the host
+    list.delete();
+    for (int i = 0; i < 3; i++) begin
+      list.push_back(make_can(KIND_CAN, 1, 29'h0000_0160 + 29'(i), 64, 32'hBAD0_0000 + i, 0, 1, 1, 0));
+      list.push_back(make_can(KIND_CAN, 0, 29'h0000_0060 + 29'(i), 64, 32'hBAD0_0010 + i, 0, 1, 1, 0));
+    end
+    frame = ntscf_frame(0, list);
+    frame.flip(-2, 8'h01);
+    send(frame, 8);
+    frame = native_frame(0, 16'h88B5, 100);
+    frame.mac_error = 1;
+    send(frame, 8);
+    frame = native_frame(0, 16'h9004, 0);
+    void'(frame.data.pop_back());
+    send(frame, 8);
+    send(native_frame(0, 16'h9001, 2100 - 18), 8);
+    frame = native_frame(0, 16'h9002, 64);
+    frame.flip(20, 8'h80);
+    send(frame, 8);
+
+    // the same channels carry good frames again
+    list.delete();
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0170, 64, 32'hC0DE_0020, 0, 1, 1, 0));
+    list.push_back(make_can(KIND_CAN, 0, 29'h0000_0070, 20, 32'hC0DE_0021));
+    list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0071, 3, 32'hC0DE_0022));
+    send(ntscf_frame(0, list), 8);
+    send(native_frame(0, 16'h88B5, 33), 8);
+
+    // two 400-byte CAN-XL messages 0.4 us apart on one channel
+    list.delete();
+    list.push_back(make_can_xl(11'h456, 8'h01, 8'h02, 400, 32'hC0DE_0030));
+    send(ntscf_frame(0, list), 12);
+    list.delete();
+    list.push_back(make_can_xl(11'h456, 8'h03, 8'h04, 400, 32'hC0DE_0031));
+    send(ntscf_frame(0, list), 8);
+
+    wait_port_sent(0);
+    wait_delivered(20000, "formats");
+    finish_traffic(20000);
+    check_port_counters(0);
+    print_figures("formats_");
+  endtask
+
+  // ==========================================================================
+  // test=workload: all ports at full rate with the four mixes
+  // ==========================================================================
+  localparam int WORKLOAD_WARMUP_NS     = 1500;
+  localparam int WORKLOAD_WINDOW_CYCLES = 1250;
+  localparam int WORKLOAD_CHANNELS      = 16;
+
+  task automatic test_workload();
+    longint transfers;
+    real    gbps;
+
+    watchdog_ns = 100000;
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, WORKLOAD_CHANNELS);
+    end
+    set_flush(4);
+    ready_mode = READY_ALWAYS;
+
+    set_profile(PROFILE_MIX, 0, 0, WORKLOAD_CHANNELS);
+    #(real'(WORKLOAD_WARMUP_NS));
+    window_start = $realtime;
+    window_end   = window_start + 3.2 * WORKLOAD_WINDOW_CYCLES;
+    #(window_end - window_start);
+    #1;
+    finish_traffic(40000);
+
+    transfers = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      transfers += ingress_beats[p];
+    end
+    gbps = real'(transfers) * 32.0 / (window_end - window_start);
+    $display("FIGURE ingress_gbps %0.3f", gbps);
+    $display("FIGURE window_start_ns %0d", longint'(window_start));
+    $display("FIGURE window_end_ns %0d", longint'(window_end));
+    print_figures("");
+    if (gbps < 80.0) begin
+      miss($sformatf("ingress %0.3f Gb/s below 80", gbps));
+    end
+    if (lost_messages != 0) begin
+      miss($sformatf("%0d messages lost in the workload", lost_messages));
+    end
+  endtask
+
+  // ==========================================================================
+  // test=pcie: 119-byte native frames with pcie_tx_ready low one cycle in 64
+  // ==========================================================================
+  task automatic test_pcie();
+    watchdog_ns = 80000;
+    set_tick(90);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 2);
+    end
+    set_flush(4);
+    ready_mode = READY_ONE_IN_64;
+    set_profile(PROFILE_NATIVE, 0, 0, 2);
+    #4000;
+    finish_traffic(40000);
+    print_figures("pcie_");
+    if (lost_messages != 0) begin
+      miss($sformatf("%0d messages lost with back-pressure one cycle in 64", lost_messages));
+    end
+  endtask
+
+  // ==========================================================================
+  // test=brief: all-Brief load beyond the arbiter's capacity
+  // ==========================================================================
+  task automatic test_brief();
+    real delivered_gbps;
+    watchdog_ns = 80000;
+    set_tick(90);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 2);
+      drops_allowed[p] = 1;
+    end
+    ready_mode = READY_ALWAYS;
+    set_profile(PROFILE_BRIEF, 0, 0, 2);
+    #3000;
+    window_end = $realtime;
+    finish_traffic(40000);
+    print_figures("brief_");
+    delivered_gbps = real'(delivered_messages) * 16.0 * 8.0 / 3000.0;
+    $display("FIGURE brief_delivered_gbps %0.1f", delivered_gbps);
+    if (delivered_messages == 0) begin
+      miss("no Brief message delivered");
+    end
+  endtask
+
+  // ==========================================================================
+  // test=single: one port, back-to-back 1-beat records on one channel
+  // ==========================================================================
+  task automatic test_single();
+    tb_message list[$];
+    watchdog_ns = 60000;
+    set_tick(90);
+    set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
+    for (int e = 1; e < FILTER_ENTRIES; e++) begin
+      disable_filter(3, e);
+    end
+    filter_unknown[3] = 0;
+    for (int i = 0; i < 60; i++) begin
+      send(native_frame(3, 16'h9100 + i, i % 5), 0);
+    end
+    for (int i = 0; i < 30; i++) begin
+      list.delete();
+      for (int m = 0; m < 2 + i % 4; m++) begin
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(i * 8 + m), m % 5, 32'h51_0000 + 32'(i * 8 + m)));
+      end
+      send(ntscf_frame(3, list), 0);
+    end
+    wait_port_sent(3);
+    wait_delivered(20000, "single port");
+    finish_traffic(20000);
+    print_figures("single_");
+  endtask
+
+  // ==========================================================================
+  // test=random: random frames and filters on every port
+  // ==========================================================================
+  task automatic random_filters(input int port);
+    int entries;
+    entries = random_gen.range(1, 2);
+    for (int e = 0; e < FILTER_ENTRIES; e++) begin
+      if (e < entries) begin
+        set_filter(port, e, 32'h0000_9100 | 32'(random_gen.range(0, 15)),
+                   random_gen.chance(50) ? 32'h0000_000F : 32'h0000_0003,
+                   filter_control(random_gen.range(0, 3), random_gen.range(0, 3), random_gen.range(0, 15), 1));
+      end else if (e == entries && random_gen.chance(70)) begin
+        set_filter(port, e, 32'h0, 32'h0, filter_control(0, 0, random_gen.range(0, 15), 1));
+      end else begin
+        disable_filter(port, e);
+      end
+    end
+    filter_unknown[port] = 0;
+  endtask
+
+  task automatic test_random();
+    watchdog_ns = 100000;
+    set_tick(90);
+    for (int p = 0; p < PORTS; p++) begin
+      random_filters(p);
+      drops_allowed[p] = 1;
+    end
+    ready_mode = READY_RANDOM;
+    set_profile(PROFILE_RANDOM, 0, 40, LOCAL_CHANNELS);
+    #5000;
+    finish_traffic(40000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_counters(p);
+    end
+    print_figures("random_");
+  endtask
+
+  // ==========================================================================
+  // test=idle: links up and no traffic, then a partition woken from idle
+  // ==========================================================================
+  task automatic test_idle();
+    realtime idle_start;
+    watchdog_ns = 60000;
+    set_tick(90);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 2);
+    end
+    set_profile(PROFILE_LIGHT, 10, 40, 2);
+    #600;
+    drain(20000);
+    #500;
+    idle_start = $realtime;
+    #2000;
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (last_pcie_beat > idle_start) begin
+      miss("posted write while idle");
+    end
+
+    // a new frame wakes an idle partition
+    send(native_frame(6, 16'h9101, 40));
+    wait_port_sent(6);
+    wait_delivered(5000, "frame on an idle partition");
+    #1000;
+
+    // so does a port reset
+    pulse_port_reset(6);
+    restore_filters(6);
+    send(native_frame(6, 16'h9100, 80));
+    wait_port_sent(6);
+    wait_delivered(5000, "frame after a port reset on an idle partition");
+    finish_traffic(20000);
+    print_figures("idle_");
+  endtask
+
+  // ==========================================================================
+  // test=flush: sweeper closes against records in flight and bad frames
+  // ==========================================================================
+  // A flushed good batch next to a bad frame of the same port
+  bit flush_bad_done;
+
+  task automatic flush_next_to_bad_frame();
+    for (int i = 0; i < 8; i++) begin
+      tb_message list[$];
+      tb_frame   frame;
+      send(native_frame(2, 16'h9001, 10), 0);
+      wait_port_sent(2);
+      #(real'(60 + 20 * i));
+      for (int m = 0; m < 6; m++) begin
+        list.push_back(make_can(KIND_CAN, 1, 29'h0000_0200 + 29'(m), 64, 32'hBAD1_0000 + 32'(i * 8 + m), 0, 1, 1, 0));
+      end
+      frame = ntscf_frame(2, list);
+      frame.flip(-1, 8'h10);
+      send(frame, 0);
+      wait_port_sent(2);
+      #600;
+    end
+    flush_bad_done = 1;
+  endtask
+
+  task automatic test_flush();
+    watchdog_ns = 100000;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 0) begin
+        set_filter(0, 0, 32'h0, 32'h0, filter_control(0, 0, 5, 1));
+        for (int e = 1; e < FILTER_ENTRIES; e++) begin
+          disable_filter(0, e);
+        end
+        filter_unknown[0] = 0;
+      end else if (p == 2) begin
+        set_filter(2, 0, 32'h0000_9001, 32'hFFFF_FFFF, filter_control(0, 3, 1, 1));
+        set_filter(2, 1, 32'h0, 32'h0, filter_control(1, 3, 2, 1));
+        for (int e = 2; e < FILTER_ENTRIES; e++) begin
+          disable_filter(2, e);
+        end
+        filter_unknown[2] = 0;
+      end else begin
+        set_nibble_filters(p, 2);
+        drops_allowed[p] = 1;
+      end
+    end
+    set_tick(45);
+    set_flush(4);
+    ready_mode = READY_RANDOM;
+    set_profile(PROFILE_NATIVE, 10, 40, 2);
+    port_profile[0] = PROFILE_NONE;
+    port_profile[2] = PROFILE_NONE;
+    #1000;
+
+    flush_bad_done = 0;
+    fork
+      flush_next_to_bad_frame();
+    join_none
+
+    // a 6-beat record admitted around its channel's flush deadline
+    for (int i = 0; i < 24; i++) begin
+      send(native_frame(0, 16'h9005, 4), 0);
+      wait_port_sent(0);
+      #(real'(120 + 5 * i));
+      send(native_frame(0, 16'h9005, 70), 0);
+      wait_port_sent(0);
+      #300;
+    end
+    while (!flush_bad_done) begin
+      #50;
+    end
+    wait_delivered(20000, "flush");
+    finish_traffic(40000);
+    print_figures("flush_");
+  endtask
+
+  // ==========================================================================
+  // test=resets: each reset alone and together, at its minimum length
+  // ==========================================================================
+  // A 15-beat record starts to cross the beat interface about 36 core cycles after its frame's last
+  // beat and takes about 45 cycles more, paced by the two credits.
+  localparam int R3_FIRST = 30;
+  localparam int R3_LAST  = 86;
+
+  // Register read in the first core_aon cycle after a reset ends; an answer of either kind is accepted.
+  task automatic first_cycle_read(input logic [15:0] address, input string what);
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    reg_access(0, address, '0, data, error, cycles);
+    if (cycles > 80) begin
+      miss($sformatf("%s: first access took %0d core_aon cycles", what, cycles));
+    end
+  endtask
+
+  task automatic test_resets();
+    watchdog_ns = 150000;
+    set_tick(90);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 1);
+    end
+    ready_mode = READY_RANDOM;
+    set_profile(PROFILE_LIGHT, 5, 40, 1);
+    #1000;
+
+    // each port reset alone in mid-traffic
+    for (int p = 0; p < PORTS; p++) begin
+      #(real'(random_gen.range(50, 250)));
+      pulse_port_reset(p);
+      first_cycle_read(window_address(p, 8'h07), "port reset");
+      restore_filters(p);
+    end
+    #500;
+
+    // core reset alone, during a posted write
+    note("core reset during a posted write");
+    ready_mode = READY_SLOW;
+    while (!in_write) begin
+      #1;
+    end
+    assert_core_reset();
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    first_cycle_read(16'h0010, "core reset");
+    wait_core_ready();
+    write_core_registers();
+    ready_mode = READY_RANDOM;
+    #800;
+
+    // PCIe reset alone; ready is high in the first cycle after it
+    note("PCIe reset");
+    ready_mode = READY_ALWAYS;
+    pulse_pcie_reset();
+    #200;
+    ready_mode = READY_RANDOM;
+    #800;
+
+    // register port reset alone; a request before the third core_aon edge may go unanswered
+    pulse_aon_reset();
+    begin
+      logic [31:0] data;
+      bit          error;
+      int          cycles;
+      reg_access(0, 16'h0000, '0, data, error, cycles, 0);
+      if (reg_cmd_done && (error || data != 32'h4D42_5801)) begin
+        miss($sformatf("first access after the register port reset read 0x%08h, error %b", data, error));
+      end
+    end
+    reg_check(16'h0000, 32'h4D42_5801, "ID after the register port reset");
+    #600;
+
+    // every reset at once
+    note("every reset at once");
+    for (int p = 0; p < PORTS; p++) begin
+      assert_port_reset(p);
+    end
+    assert_core_reset();
+    assert_pcie_reset();
+    aon_rst_n = 1'b0;
+    hold_every_reset();
+    aon_rst_n  = 1'b1;
+    pcie_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_rst_n[p] = 1'b1;
+    end
+    wait_clock(CLK_AON, 3);
+    first_cycle_read(16'h0004, "all resets");
+    wait_core_ready();
+    write_core_registers();
+    for (int p = 0; p < PORTS; p++) begin
+      restore_filters(p);
+    end
+    #800;
+
+    // port 3 reset in each core cycle of a 15-beat record's transfer, other ports loaded
+    note("port 3 reset across a 15-beat record");
+    set_profile(PROFILE_NATIVE, 10, 30, 1);
+    port_profile[3] = PROFILE_NONE;
+    wait_port_sent(3);
+    for (int offset = R3_FIRST; offset <= R3_LAST; offset++) begin
+      tb_frame frame;
+      frame = native_frame(3, 16'h9101, 220);
+      send(frame, 0);
+      while (!port_expect_ended(3, frame.serial)) begin
+        #1;
+      end
+      wait_core_cycles(offset);
+      pulse_port_reset(3);
+      restore_filters(3);
+      send(native_frame(3, 16'h9102, 30 + offset), 0);
+      wait_port_sent(3);
+    end
+    finish_traffic(40000);
+    print_figures("resets_");
+  endtask
+
+  // ==========================================================================
+  // test=modes: drive, parked and back, and stopped clocks at a switch
+  // ==========================================================================
+  task automatic switch_port(input int port, input bit drive);
+    port_hold[port] = 1;
+    wait_port_sent(port);
+    port_clk_sel[port] = drive;
+    #200;
+    port_hold[port] = 0;
+  endtask
+
+  task automatic stop_port_clock_soon(input bit stop_level, input bit during_switch);
+    wait_clock(CLK_AON, 2);
+    if (during_switch) begin
+      port_clk_sel[5] = 1'b0;
+      wait_clock(CLK_10G + 5, 2);
+    end
+    clock_level[CLK_10G + 5] = stop_level;
+    clock_run[CLK_10G + 5]   = 0;
+  endtask
+
+  task automatic stop_core_clock_soon();
+    wait_clock(CLK_AON, 1);
+    clock_level[CLK_CORE] = 1'b0;
+    clock_run[CLK_CORE]   = 0;
+  endtask
+
+  // Port 5's clock stops with a register write pending; a port reset clears a busy crossing.
+  task automatic stopped_port_clock(input bit stop_level, input bit during_switch);
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    port_hold[5] = 1;
+    wait_port_sent(5);
+    fork
+      stop_port_clock_soon(stop_level, during_switch);
+    join_none
+    reg_access(1, window_address(5, 8'h40 + 4 * 30), 32'h5A5A_0001, data, error, cycles);
+    wait_clock(CLK_AON, 40);
+    reg_read(16'h0004, data);
+    if (!during_switch && !data[16 + 5]) begin
+      miss($sformatf("port 5 clock stopped but status reads 0x%08h", data));
+    end
+    if (!during_switch) begin
+      reg_expect_refused(0, window_address(5, 8'h00), "stopped port clock");
+    end
+    port_clk_sel[5] = 1'b0;
+    wait_clock(CLK_AON, 40);
+    reg_read(16'h0004, data);
+    if (data[16 + 5]) begin
+      miss($sformatf("port 5 on its 1G clock still reads stopped, status 0x%08h", data));
+    end
+    reg_access(0, window_address(5, 8'h07), '0, data, error, cycles);
+    if (error) begin
+      pulse_port_reset(5);
+    end
+    restore_filters(5);
+    reg_write(window_address(5, 8'h40 + 4 * 30), 32'h5A5A_0002);
+    reg_write(window_address(5, 8'h40 + 4 * 29), 32'h3C3C_0003);
+    reg_check(window_address(5, 8'h40 + 4 * 30), 32'h5A5A_0002, "write after a stopped clock");
+    reg_check(window_address(5, 8'h40 + 4 * 29), 32'h3C3C_0003, "neighbour after a stopped clock");
+    config_cache.delete(window_address(5, 8'h40 + 4 * 30));
+    config_cache.delete(window_address(5, 8'h40 + 4 * 29));
+    clock_run[CLK_10G + 5] = 1;
+    #100;
+    port_hold[5] = 0;
+    #300;
+    switch_port(5, 1'b1);
+  endtask
+
+  task automatic test_modes();
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    watchdog_ns = 150000;
+    set_tick(90);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 2);
+    end
+    ready_mode = READY_RANDOM;
+    set_profile(PROFILE_LIGHT, 10, 60, 2);
+    #600;
+
+    // drive to parked, with traffic
+    core_clk_sel = 1'b0;
+    #500;
+    for (int p = 0; p < PORTS; p++) begin
+      switch_port(p, 1'b0);
+    end
+    #1500;
+
+    // parked to drive
+    core_clk_sel = 1'b1;
+    #500;
+    for (int p = 0; p < PORTS; p++) begin
+      switch_port(p, 1'b1);
+    end
+    #800;
+
+    // a port clock stopped high or low, before and during a switch
+    stopped_port_clock(1'b1, 1'b0);
+    stopped_port_clock(1'b0, 1'b0);
+    stopped_port_clock(1'b1, 1'b1);
+    stopped_port_clock(1'b0, 1'b1);
+
+    // core_pll stopped with a core register write pending, then parked on core_aon
+    hold_all();
+    wait_ports_idle(10000);
+    fork
+      stop_core_clock_soon();
+    join_none
+    reg_access(1, 16'h0010, 32'(flush_ticks), data, error, cycles);
+    core_clk_sel = 1'b0;
+    wait_clock(CLK_AON, 60);
+    reg_access(0, 16'h0010, '0, data, error, cycles);
+    if (error) begin
+      pulse_core_reset();
+      wait_core_ready();
+      write_core_registers();
+    end
+    reg_check(16'h0010, 32'(flush_ticks), "flush timeout after a stopped core clock");
+    clock_run[CLK_CORE] = 1;
+    #200;
+    core_clk_sel = 1'b1;
+    #500;
+    set_profile(PROFILE_LIGHT, 10, 60, 2);
+    #1000;
+    finish_traffic(40000);
+    print_figures("modes_");
+  endtask
+
+  // ==========================================================================
+  // test=registers: the register map, windows, refusals and live filter writes
+  // ==========================================================================
+  task automatic test_registers();
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    logic [15:0] unmapped[$];
+    watchdog_ns = 150000;
+
+    // reset values
+    reg_check(16'h0000, 32'h4D42_5801, "ID");
+    reg_check(16'h0004, 32'h0, "status");
+    reg_check(16'h0010, 32'd8, "flush timeout reset");
+    reg_check(16'h0014, 32'd900, "tick divider reset");
+    reg_check(16'h0028, 32'd4, "slot_log2 reset");
+    reg_check(16'h0034, 32'd6, "desc_log2 reset");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(16'h0100 + 16'(4 * p), 32'h0, "admission drops reset");
+      reg_check(16'h0120 + 16'(4 * p), 32'h0, "batch queue drops reset");
+    end
+    reg_check(16'h0140, 32'h0, "lost batches reset");
+    reg_check(16'h0144, 32'h0, "batches posted reset");
+    reg_check(16'h0148, 32'h0, "descriptors posted reset");
+
+    // read and write registers
+    for (int bit_index = 0; bit_index < 32; bit_index += 7) begin
+      reg_write(16'h0020, 32'h100 << (bit_index % 24));
+      reg_check(16'h0020, 32'h100 << (bit_index % 24), "data base low");
+      reg_write(16'h0024, ~(32'h1 << bit_index));
+      reg_check(16'h0024, ~(32'h1 << bit_index), "data base high");
+      reg_write(16'h002C, 32'h20 << (bit_index % 27));
+      reg_check(16'h002C, 32'h20 << (bit_index % 27), "descriptor base low");
+      reg_write(16'h0030, 32'hA5A5_0000 | 32'(bit_index));
+      reg_check(16'h0030, 32'hA5A5_0000 | 32'(bit_index), "descriptor base high");
+    end
+    reg_access(1, 16'h0000, 32'h1234_5678, data, error, cycles);
+    if (error) begin
+      miss("write to the ID register ended with reg_err");
+    end
+    reg_check(16'h0000, 32'h4D42_5801, "ID after a write");
+    reg_access(1, window_address(2, 8'h00), 32'h0000_0077, data, error, cycles);
+    if (error) begin
+      miss("write to a window counter ended with reg_err");
+    end
+    reg_check(window_address(2, 8'h00), 32'h0, "frame counter after a write");
+    for (int value = 1; value <= 8; value++) begin
+      reg_write(16'h0028, 32'(value));
+      reg_check(16'h0028, 32'(value), "slot_log2");
+    end
+    for (int value = 1; value <= 12; value++) begin
+      reg_write(16'h0034, 32'(value));
+      reg_check(16'h0034, 32'(value), "desc_log2");
+    end
+    reg_write(16'h0014, 32'd1234);
+    reg_check(16'h0014, 32'd1234, "tick divider");
+    reg_write(16'h0010, 32'd1);
+    reg_read(16'h0010, data);
+    if (data != 32'd1 && data != 32'd4) begin
+      miss($sformatf("flush timeout written 1 reads %0d", data));
+    end
+    tick_cycles = 90;
+    write_core_registers();
+
+    // unmapped addresses
+    unmapped = '{16'h0008, 16'h000C, 16'h0018, 16'h0038, 16'h0040, 16'h00FC, 16'h014C, 16'h0160, 16'h1FFC,
+                 16'h4000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_access(0, unmapped[i], '0, data, error, cycles);
+      if (!error) begin
+        miss($sformatf("unmapped read of 0x%04h was answered without reg_err", unmapped[i]));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_access(0, window_address(p, 8'h08), '0, data, error, cycles);
+      if (!error) begin
+        miss($sformatf("unmapped window word 0x08 of port %0d answered", p));
+      end
+      if (8'h40 + 4 * FILTER_ENTRIES <= 255) begin
+        reg_access(0, window_address(p, 8'h40 + 4 * FILTER_ENTRIES), '0, data, error, cycles);
+        if (!error) begin
+          miss($sformatf("window word past the filter table of port %0d answered", p));
+        end
+      end
+    end
+
+    // partition windows: counters, status and every filter word
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < 8; w++) begin
+        if (p == 0 || w == 0 || w == 7) begin
+          reg_check(window_address(p, w), 32'h0, $sformatf("port %0d window word %0d", p, w));
+        end
+      end
+    end
+    for (int e = 0; e < FILTER_ENTRIES; e++) begin
+      reg_write(window_address(0, 8'h40 + 4 * e), 32'h1357_0000 ^ 32'(e * 77));
+    end
+    for (int e = 0; e < FILTER_ENTRIES; e++) begin
+      reg_check(window_address(0, 8'h40 + 4 * e), 32'h1357_0000 ^ 32'(e * 77), "filter value");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      int          e;
+      logic [31:0] control;
+      e       = (p % 2 == 0) ? FILTER_ENTRIES - 1 : 1;
+      control = filter_control(p % 4, (p + 1) % 4, 15 - p, 0);
+      reg_write(window_address(p, 8'h40 + 4 * e + 0), 32'h2468_0000 ^ (32'(p) << 8));
+      reg_write(window_address(p, 8'h40 + 4 * e + 1), 32'hFFFF_0000 >> p);
+      reg_write(window_address(p, 8'h40 + 4 * e + 2), control);
+      reg_check(window_address(p, 8'h40 + 4 * e + 0), 32'h2468_0000 ^ (32'(p) << 8), "filter value");
+      reg_check(window_address(p, 8'h40 + 4 * e + 1), 32'hFFFF_0000 >> p, "filter mask");
+      reg_check(window_address(p, 8'h40 + 4 * e + 2), control, "filter control");
+      reg_check(window_address(p, 8'h40 + 4 * e + 3), 32'h0, "filter word 3");
+      config_cache[window_address(p, 8'h40 + 4 * e + 2)] = control;
+    end
+
+    // filter writes during traffic: messages near a write may take the old or the new channel
+    for (int p = 0; p < 2; p++) begin
+      set_nibble_filters(p, 2);
+    end
+    set_profile(PROFILE_LIGHT, 5, 20, 2);
+    for (int p = 2; p < PORTS; p++) begin
+      port_profile[p] = PROFILE_NONE;
+    end
+    #500;
+    // Only the control word changes, so each write moves the entry in one cycle.
+    for (int i = 0; i < 3; i++) begin
+      int          port;
+      logic [31:0] control;
+      port    = i % 2;
+      control = filter_control(0, 0, 8 + i, 1);
+      filters_before[port].control = filters[port].control;
+      filters_before[port].value   = filters[port].value;
+      filters_before[port].mask    = filters[port].mask;
+      filter_moving[port] = 1;
+      filters[port].control[1] = control;
+      #300;
+      config_write(window_address(port, 8'h40 + 4 * 1 + 2), control);
+      #300;
+      filter_moving[port] = 0;
+      #100;
+    end
+
+    // accesses to a domain in reset or with a stopped clock end at once
+    port_hold[4] = 1;
+    wait_port_sent(4);
+    assert_port_reset(4);
+    wait_clock(CLK_AON, 4);
+    reg_expect_refused(0, window_address(4, 8'h00), "port domain in reset");
+    reg_expect_refused(1, window_address(4, 8'h40), "port domain in reset");
+    reg_read(16'h0004, data);
+    if (!data[8 + 4]) begin
+      miss($sformatf("status 0x%08h does not show port 4 in reset", data));
+    end
+    hold_port_reset(4);
+    port_rst_n[4] = 1'b1;
+    restore_filters(4);
+    port_hold[4] = 0;
+
+    port_hold[6] = 1;
+    wait_port_sent(6);
+    clock_level[CLK_10G + 6] = 1'b1;
+    clock_run[CLK_10G + 6]   = 0;
+    wait_clock(CLK_AON, 40);
+    reg_read(16'h0004, data);
+    if (!data[16 + 6]) begin
+      miss($sformatf("status 0x%08h does not show port 6 clock stopped", data));
+    end
+    reg_expect_refused(0, window_address(6, 8'h00), "stopped port clock");
+    clock_run[CLK_10G + 6] = 1;
+    wait_clock(CLK_AON, 40);
+    reg_read(16'h0004, data);
+    if (data[16 + 6]) begin
+      miss($sformatf("status 0x%08h still shows port 6 clock stopped", data));
+    end
+    reg_check(window_address(6, 8'h40), filters[6].value[0], "port 6 after its clock returned");
+    port_hold[6] = 0;
+
+    hold_all();
+    wait_ports_idle(10000);
+    drain(20000);
+    core_rst_n = 1'b0;
+    core_reset_time    = $realtime;
+    core_epoch_pending = 1;
+    wait_clock(CLK_AON, 4);
+    reg_read(16'h0004, data);
+    if (!data[0]) begin
+      miss($sformatf("status 0x%08h does not show the core domain in reset", data));
+    end
+    reg_expect_refused(0, 16'h0010, "core domain in reset");
+    reg_expect_refused(0, window_address(1, 8'h00), "core domain in reset");
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    write_core_registers();
+
+    pcie_rst_n = 1'b0;
+    wait_clock(CLK_AON, 4);
+    reg_read(16'h0004, data);
+    if (!data[2]) begin
+      miss($sformatf("status 0x%08h does not show the PCIe domain in reset", data));
+    end
+    hold_pcie_reset();
+    pcie_rst_n = 1'b1;
+
+    clock_level[CLK_CORE] = 1'b0;
+    clock_run[CLK_CORE]   = 0;
+    wait_clock(CLK_AON, 40);
+    reg_read(16'h0004, data);
+    if (!data[1]) begin
+      miss($sformatf("status 0x%08h does not show the core clock stopped", data));
+    end
+    reg_expect_refused(0, 16'h0014, "stopped core clock");
+    clock_run[CLK_CORE] = 1;
+    wait_clock(CLK_AON, 40);
+    reg_check(16'h0014, 32'(tick_cycles), "tick divider after the core clock returned");
+
+    clock_level[CLK_PCIE] = 1'b1;
+    clock_run[CLK_PCIE]   = 0;
+    wait_clock(CLK_AON, 40);
+    reg_read(16'h0004, data);
+    if (!data[3]) begin
+      miss($sformatf("status 0x%08h does not show the PCIe clock stopped", data));
+    end
+    clock_run[CLK_PCIE] = 1;
+    wait_clock(CLK_AON, 40);
+    reg_check(16'h0004, 32'h0, "status with every clock running");
+
+    set_profile(PROFILE_LIGHT, 5, 20, 2);
+    for (int p = 2; p < PORTS; p++) begin
+      port_profile[p] = PROFILE_NONE;
+    end
+    #1000;
+    finish_traffic(40000);
+    print_figures("registers_");
+  endtask
+
+  // ==========================================================================
+  // test=vectors: the reference model's cases
+  // ==========================================================================
+  localparam int VECTOR_LINES = 32768;
+
+  logic [47:0]  vector_stream [VECTOR_LINES];
+  logic [47:0]  vector_words  [VECTOR_LINES];
+  logic [135:0] vector_expect [VECTOR_LINES];
+
+  function automatic bit file_exists(string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // The bench's own expectation of a case, compared with the model's before the case runs
+  beat_list_t shadow_records [CHANNELS][$];
+  int         shadow_counts  [PORTS][8];
+
+  function automatic bit same_beats(beat_list_t first, beat_list_t second);
+    if (first.size() != second.size()) begin
+      return 0;
+    end
+    foreach (first[i]) begin
+      if (first[i] !== second[i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void shadow_frame(int port, tb_frame frame);
+    shadow_counts[port][0]++;
+    parser.run(frame.data, frame.mac_error);
+    shadow_counts[port][2] += parser.messages.size();
+    shadow_counts[port][6] += parser.unsupported;
+    if (!parser.good) begin
+      shadow_counts[port][1]++;
+      return;
+    end
+    foreach (parser.messages[m]) begin
+      tb_record records[$];
+      int       channel;
+      channel = filters[port].lookup(parser.messages[m].kind, parser.messages[m].id);
+      if (channel < 0) begin
+        shadow_counts[port][3]++;
+      end else if (parser.messages[m].payload.size() > MESSAGE_BYTES) begin
+        shadow_counts[port][4]++;
+      end else begin
+        message_records(parser.messages[m], 16 * port + channel, records);
+        foreach (records[r]) begin
+          shadow_records[16 * port + channel].push_back(records[r].beats);
+        end
+      end
+    end
+  endfunction
+
+  task automatic vector_case(input string name, input bit run_dut);
+    string            folder;
+    logic [15:0]      counter_address [$];
+    logic [31:0]      counter_value   [$];
+    logic [31:0]      counter_before  [$];
+    tb_expect_frame   case_frame;
+    logic [127:0]     pending_beats   [$];
+    int               pending_channel;
+    logic [31:0]      control_words   [logic [15:0]];
+    bit               is_ring_case;
+    folder = {"tests/cases/", name, "/"};
+    is_ring_case = (name.substr(0, 4) == "ring_");
+    if (!file_exists({folder, "config.hex"}) || !file_exists({folder, "expect.hex"})
+        || !file_exists({folder, "counters.hex"})) begin
+      miss($sformatf("vector case %s is missing", name));
+      return;
+    end
+    note($sformatf("vector case %s", name));
+
+    // filter writes; value and mask of an entry left disabled have no effect and are skipped
+    for (int i = 0; i < VECTOR_LINES; i++) vector_words[i] = 'x;
+    $readmemh({folder, "config.hex"}, vector_words);
+    control_words.delete();
+    for (int i = 0; i < VECTOR_LINES && vector_words[i] !== 48'hFFFF_FFFF_FFFF; i++) begin
+      if ($isunknown(vector_words[i])) begin
+        miss($sformatf("%s config.hex has no end line", name));
+        break;
+      end
+      if (vector_words[i][47:32] >= 16'h2000 && vector_words[i][35:34] == 2'd2) begin
+        control_words[vector_words[i][47:32]] = vector_words[i][31:0];
+      end
+    end
+    for (int i = 0; i < VECTOR_LINES && vector_words[i] !== 48'hFFFF_FFFF_FFFF; i++) begin
+      logic [15:0] address;
+      logic [15:0] control_address;
+      if ($isunknown(vector_words[i])) begin
+        break;
+      end
+      address         = vector_words[i][47:32];
+      control_address = {address[15:4], 4'h8};
+      if (address >= 16'h2000 && address[3:2] != 2'd2 && control_words.exists(control_address)
+          && !control_words[control_address][31]) begin
+        continue;
+      end
+      if (run_dut) begin
+        config_write(address, vector_words[i][31:0]);
+      end
+    end
+    for (int i = 0; i < VECTOR_LINES && vector_words[i] !== 48'hFFFF_FFFF_FFFF; i++) begin
+      int port;
+      int word;
+      if ($isunknown(vector_words[i]) || vector_words[i][47:32] < 16'h2000) begin
+        break;
+      end
+      port = int'((vector_words[i][47:32] - 16'h2000) >> 10);
+      word = int'(vector_words[i][41:34]);
+      if (word >= 8'h40 && (word - 8'h40) / 4 < FILTER_ENTRIES) begin
+        case ((word - 8'h40) % 4)
+          0:       filters[port].value[(word - 8'h40) / 4]   = vector_words[i][31:0];
+          1:       filters[port].mask[(word - 8'h40) / 4]    = vector_words[i][31:0];
+          2:       filters[port].control[(word - 8'h40) / 4] = vector_words[i][31:0];
+          default: ;
+        endcase
+      end
+    end
+
+    // counters before the case
+    for (int i = 0; i < VECTOR_LINES; i++) vector_words[i] = 'x;
+    $readmemh({folder, "counters.hex"}, vector_words);
+    for (int i = 0; i < VECTOR_LINES && vector_words[i] !== 48'hFFFF_FFFF_FFFF; i++) begin
+      logic [31:0] value;
+      if ($isunknown(vector_words[i])) begin
+        miss($sformatf("%s counters.hex has no end line", name));
+        break;
+      end
+      counter_address.push_back(vector_words[i][47:32]);
+      counter_value.push_back(vector_words[i][31:0]);
+      value = '0;
+      if (run_dut) begin
+        reg_read(vector_words[i][47:32], value);
+      end
+      counter_before.push_back(value);
+    end
+
+    // expected records, by channel
+    case_frame = new(++frame_serial, 0);
+    frames_all.push_back(case_frame);
+    for (int i = 0; i < VECTOR_LINES; i++) vector_expect[i] = 'x;
+    $readmemh({folder, "expect.hex"}, vector_expect);
+    pending_channel = -1;
+    for (int i = 0; i < VECTOR_LINES && vector_expect[i][135:128] !== 8'hFF; i++) begin
+      int           channel;
+      logic [127:0] beat;
+      if ($isunknown(vector_expect[i])) begin
+        miss($sformatf("%s expect.hex has no end line", name));
+        break;
+      end
+      channel = int'(vector_expect[i][134:128]);
+      beat    = vector_expect[i][127:0];
+      if (pending_beats.size() == 0) begin
+        pending_channel = channel;
+      end else if (channel != pending_channel) begin
+        miss($sformatf("%s expect.hex: record cut at line %0d", name, i));
+        pending_beats.delete();
+        pending_channel = channel;
+      end
+      pending_beats.push_back(beat);
+      if (pending_beats.size() == record_beats(pending_beats[0])) begin
+        tb_record         record;
+        tb_expect_message message;
+        record = new();
+        record.beats = pending_beats;
+        message = new(case_frame);
+        message.records = 1;
+        messages_all.push_back(message);
+        case_frame.records++;
+        record.message = message;
+        record.channel = channel;
+        expected[channel].push_back(record);
+        pending_beats.delete();
+      end
+    end
+
+    // streams
+    for (int p = 0; p < PORTS; p++) begin
+      tb_frame frame;
+      own_expect[p] = 0;
+      if (!file_exists($sformatf("%sport%0d.hex", folder, p))) begin
+        miss($sformatf("%s port%0d.hex is missing", name, p));
+        continue;
+      end
+      for (int i = 0; i < VECTOR_LINES; i++) vector_stream[i] = 'x;
+      $readmemh($sformatf("%sport%0d.hex", folder, p), vector_stream);
+      frame = null;
+      for (int i = 0; i < VECTOR_LINES && vector_stream[i][47:44] !== 4'hF; i++) begin
+        logic [47:0] line;
+        line = vector_stream[i];
+        if ($isunknown(line)) begin
+          miss($sformatf("%s port%0d.hex has no end line", name, p));
+          break;
+        end
+        if (int'(line[42:40]) != p) begin
+          miss($sformatf("%s port%0d.hex line %0d names port %0d", name, p, i, line[42:40]));
+        end
+        if (line[47:44] == 4'h0) begin
+          if (frame == null) begin
+            frame = new_frame(p);
+          end
+          for (int b = 0; b < 4; b++) begin
+            if (line[32 + b]) begin
+              frame.data.push_back(line[8*b +: 8]);
+            end
+          end
+          if (line[37]) begin
+            frame.mac_error = line[36];
+          end
+        end else if (line[47:44] == 4'h1) begin
+          if (frame != null) begin
+            // a long drain gap only has to outlast the flush timeout of 720 core cycles
+            shadow_frame(p, frame);
+            send(frame, (line[31:0] > 600) ? 600 : int'(line[31:0]));
+            frame = null;
+          end
+        end
+      end
+    end
+
+    // the bench's reading against the model's, record by record and counter by counter
+    for (int g = 0; g < CHANNELS; g++) begin
+      int index;
+      index = 0;
+      foreach (expected[g][i]) begin
+        if (expected[g][i].message.frame != case_frame) begin
+          continue;
+        end
+        while (index < shadow_records[g].size() && !same_beats(shadow_records[g][index], expected[g][i].beats)
+               && is_ring_case) begin
+          index++;
+        end
+        if (index >= shadow_records[g].size() || !same_beats(shadow_records[g][index], expected[g][i].beats)) begin
+          miss($sformatf("%s: bench and model differ on channel %0d, record %0d", name, g, i));
+          break;
+        end
+        index++;
+      end
+      if (!is_ring_case && index != shadow_records[g].size()) begin
+        miss($sformatf("%s: bench expects %0d records on channel %0d, the model fewer", name,
+                       shadow_records[g].size(), g));
+      end
+      shadow_records[g].delete();
+    end
+    foreach (counter_address[i]) begin
+      int port;
+      int word;
+      port = int'((counter_address[i] - 16'h2000) >> 10);
+      word = int'(counter_address[i][9:2]);
+      if (counter_address[i] >= 16'h2000 && word < 7 && word != 5
+          && 32'(shadow_counts[port][word]) != counter_value[i]) begin
+        miss($sformatf("%s: bench counts %0d for port %0d word %0d, the model %0d", name,
+                       shadow_counts[port][word], port, word, counter_value[i]));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < 8; w++) begin
+        shadow_counts[p][w] = 0;
+      end
+    end
+
+    if (!run_dut) begin
+      case_frame.optional = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].delete();
+      end
+      for (int g = 0; g < CHANNELS; g++) begin
+        expected[g].delete();
+      end
+      return;
+    end
+
+    // run and compare
+    for (int p = 0; p < PORTS; p++) begin
+      port_hold[p] = 0;
+    end
+    wait_ports_idle(200000);
+    wait_delivered(40000, name);
+    drain(20000);
+    foreach (counter_address[i]) begin
+      logic [31:0] value;
+      reg_read(counter_address[i], value);
+      if (value - counter_before[i] != counter_value[i]) begin
+        miss($sformatf("%s: register 0x%04h moved by %0d, expected %0d", name, counter_address[i],
+                       value - counter_before[i], counter_value[i]));
+      end
+    end
+    for (int g = 0; g < CHANNELS; g++) begin
+      while (expected[g].size() > 0) begin
+        record_skipped(expected[g].pop_front());
+      end
+    end
+    if (case_frame.delivered != case_frame.records) begin
+      miss($sformatf("%s: %0d of %0d records arrived", name, case_frame.delivered, case_frame.records));
+    end
+  endtask
+
+  // Cases that load the large filter table are compared with the model only: the table alone
+  // takes 384 register writes, which would not fit the run.
+  task automatic test_vectors();
+    string dut_cases[$];
+    string model_cases[$];
+    string only;
+    watchdog_ns = 200000;
+    set_tick(90);
+    dut_cases   = '{"filter_rules", "malformed", "frame_limits", "commit_restore", "ring_overflow"};
+    model_cases = '{"native_basic", "can_acf", "can_brief", "can_xl", "bad_frames", "mix_canfd", "mix_native",
+                    "mix_classic", "mix_canxl", "mix_brief"};
+    if ($value$plusargs("case=%s", only)) begin
+      dut_cases   = '{only};
+      model_cases = '{};
+    end
+    foreach (model_cases[i]) begin
+      vector_case(model_cases[i], 0);
+    end
+    foreach (dut_cases[i]) begin
+      if (dut_cases[i] == "ring_overflow") begin
+        // admission drops are part of this case's expectation; none may occur before it
+        account(1);
+      end
+      vector_case(dut_cases[i], 1);
+    end
+    print_figures("vectors_");
+  endtask
