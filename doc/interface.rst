@@ -406,13 +406,18 @@ Word        Access  Name                 Meaning
 0x01        RO      BAD_FRAMES           Frames with a bad FCS or a MAC error, shorter than 18
                                          bytes or longer than 2,048 bytes
 0x02        RO      MESSAGES             Messages parsed, including those of bad frames and those
-                                         later dropped
+                                         later dropped. A CAN, CAN Brief or CAN-XL message counts
+                                         once its header has arrived whole, even if the frame
+                                         ends inside its payload. Such a cut message is still
+                                         looked up in the filter and checked against the 476-byte
+                                         limit, but is never delivered.
 0x03        RO      NO_MATCH             Messages dropped without a filter match
 0x04        RO      TOO_LONG             Messages dropped with more than 476 bytes of payload
 0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, and
                                          frames in progress when the core domain entered reset
 0x06        RO      UNSUPPORTED          Frames of another AVTP subtype, ACF messages of another
-                                         type, and frames with malformed ACF lengths
+                                         type, and frames with malformed ACF lengths, including
+                                         a frame that ends inside an ACF message
 0x07        RO      PORT_STATUS          Bit 0, port domain in reset
 0x40 + 4e   RW      FILTER_VALUE_e       Entry e, value bits 31:0
 0x41 + 4e   RW      FILTER_MASK_e        Entry e, mask bits 31:0

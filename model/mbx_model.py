@@ -97,6 +97,7 @@ def filter_lookup(table, message):
 @dataclass
 class ParseResult:
     messages: list = field(default_factory=list)
+    cut: Message = None
     unsupported: int = 0
 
 
@@ -143,6 +144,18 @@ def _parse_can_xl(message):
     return Message(KIND_CAN_XL, ident, sec, bytes(message[XL_HEADER_BYTES:payload_end]))
 
 
+ACF_HEADER_BYTES = {ACF_CAN: CAN_HEADER_BYTES, ACF_CAN_BRIEF: BRIEF_HEADER_BYTES,
+                    ACF_CAN_XL: XL_HEADER_BYTES}
+
+
+def _parse_acf(msg_type, message):
+    if msg_type not in ACF_HEADER_BYTES or len(message) < ACF_HEADER_BYTES[msg_type]:
+        return None
+    if msg_type == ACF_CAN_XL:
+        return _parse_can_xl(message)
+    return _parse_can(message, brief=(msg_type == ACF_CAN_BRIEF))
+
+
 def parse_frame(data):
     result = ParseResult()
     if len(data) < MIN_FRAME:
@@ -180,18 +193,21 @@ def parse_frame(data):
         msg_type = body[pos] >> 1
         length = (((body[pos] & 1) << 8) | body[pos + 1]) * 4
         end = pos + length
-        if length == 0 or end > limit or end > len(body):
+        if length == 0 or end > limit:
             result.unsupported += 1
             break
-        message = body[pos:end]
-        parsed = None
-        known = msg_type in (ACF_CAN, ACF_CAN_BRIEF, ACF_CAN_XL)
-        if msg_type == ACF_CAN and length >= CAN_HEADER_BYTES:
-            parsed = _parse_can(message, brief=False)
-        elif msg_type == ACF_CAN_BRIEF and length >= BRIEF_HEADER_BYTES:
-            parsed = _parse_can(message, brief=True)
-        elif msg_type == ACF_CAN_XL and length >= XL_HEADER_BYTES:
-            parsed = _parse_can_xl(message)
+        known = msg_type in ACF_HEADER_BYTES
+
+        # A message whose header arrived in full is parsed even when the frame
+        # ends inside its payload. It is filtered but never delivered, and the
+        # cut counts as unsupported.
+        if end > len(body):
+            if known and pos + ACF_HEADER_BYTES[msg_type] <= len(body):
+                result.cut = _parse_acf(msg_type, body[pos:end].ljust(length, bytes(1)))
+            result.unsupported += 1
+            break
+
+        parsed = _parse_acf(msg_type, body[pos:end])
         if known and parsed is None:
             result.unsupported += 1
             break
@@ -295,6 +311,7 @@ class FrameResult:
     no_match: int = 0
     too_long: int = 0
     unsupported: int = 0
+    cut: Message = None
 
 
 @dataclass
@@ -317,8 +334,9 @@ class PortCounters:
 def process_frame(data, mac_error, table):
     good = frame_good(data, mac_error)
     parsed = parse_frame(data) if len(data) <= MAX_FRAME else ParseResult()
-    result = FrameResult(good, parsed.messages, [], unsupported=parsed.unsupported)
-    for message in parsed.messages:
+    result = FrameResult(good, parsed.messages, [], unsupported=parsed.unsupported, cut=parsed.cut)
+    arrived = parsed.messages + ([parsed.cut] if parsed.cut else [])
+    for message in arrived:
         channel = filter_lookup(table, message)
         if channel is None:
             result.no_match += 1
@@ -326,7 +344,8 @@ def process_frame(data, mac_error, table):
         if too_long(len(message.payload)):
             result.too_long += 1
             continue
-        result.records.extend(message_records(message, channel))
+        if message is not parsed.cut:
+            result.records.extend(message_records(message, channel))
     return result
 
 
@@ -346,7 +365,7 @@ def count_frame(counters, data, mac_error, result):
     counters.frames += 1
     if not frame_good(data, mac_error):
         counters.bad_frames += 1
-    counters.messages += len(result.messages)
+    counters.messages += len(result.messages) + (result.cut is not None)
     counters.no_match += result.no_match
     counters.too_long += result.too_long
     counters.unsupported += result.unsupported
@@ -393,7 +412,8 @@ def run(frames, tables):
             occupancy[record.channel] += record.length
             if result.good:
                 g = global_channel(frame.port, record.channel)
-                host[g].extend(with_port(beat, frame.port) for beat in record.beats)
+                host[g].append(with_port(record.beats[0], frame.port))
+                host[g].extend(record.beats[1:])
     return RunResult(host, port_beats, counters, drops)
 
 

@@ -120,6 +120,21 @@ class RecordTest(unittest.TestCase):
         (message,) = mm.parse_frame(fr.add_fcs(body)).messages
         self.assertEqual((message.kind, message.ident, len(message.payload)), (mm.KIND_NATIVE, 0x88B5, 5))
 
+    def test_cut_message_counts(self):
+        first = fr.acf_can(0x5, bytes(8))
+        cut = fr.acf_can(0x6, bytes(8), length_quadlets=40)
+        body = fr.ntscf_body([first, cut], data_length=400)
+        header_end = len(body) - len(cut) + fr.CAN_HEADER_BYTES
+        counters = mm.PortCounters()
+        for end, messages in ((header_end, 2), (header_end - 4, 1)):
+            data = fr.add_fcs(body[:end])
+            result = mm.process_frame(data, False, spread())
+            mm.count_frame(counters, data, False, result)
+            self.assertEqual(len(result.records), 1)
+            self.assertEqual(result.unsupported, 1)
+            self.assertEqual(len(result.messages) + (result.cut is not None), messages)
+        self.assertEqual(counters.messages, 3)
+
 
 class RunTest(unittest.TestCase):
 
