@@ -56,3 +56,6 @@ tools-present:
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL); do \
 	    command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
 	done
+
+# Four-state simulator runs of the bench
+include tools/sim.mk
