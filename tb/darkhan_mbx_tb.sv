@@ -485,6 +485,7 @@ module darkhan_mbx_tb;
   int               expect_parsed  [PORTS];
   int               frames_odd     [PORTS];
   int               bad_nomatch    [PORTS];
+  int               cut_parsed     [PORTS];
   int               bad_toolong    [PORTS];
   int unsigned      frame_serial;
   tb_parse          parser;
@@ -518,6 +519,14 @@ module darkhan_mbx_tb;
     parser.run(frame.data, frame.mac_error);
     expect_unsupported[port] += parser.unsupported;
     expect_parsed[port]      += parser.messages.size();
+    if (parser.cut != null) begin
+      cut_parsed[port]++;
+      if (filters[port].lookup(parser.cut.kind, parser.cut.id) < 0) begin
+        bad_nomatch[port]++;
+      end else if (parser.cut.payload.size() > MESSAGE_BYTES) begin
+        bad_toolong[port]++;
+      end
+    end
     if (!parser.good) begin
       if (frame.data.size() >= 18 && frame.data.size() <= 2048) begin
         expect_bad[port]++;
@@ -1321,6 +1330,7 @@ module darkhan_mbx_tb;
     expect_parsed[port]      = 0;
     frames_odd[port]         = 0;
     bad_nomatch[port]        = 0;
+    cut_parsed[port]         = 0;
     bad_toolong[port]        = 0;
   endtask
 
@@ -1366,7 +1376,7 @@ module darkhan_mbx_tb;
     aon_rst_n = 1'b1;
   endtask
 
-  // Waits for the core domain, then writes the core registers again
+  // Polls STATUS until the core and PCIe domains have left reset
   task automatic wait_core_ready();
     logic [31:0] status;
     int          tries;
@@ -1541,8 +1551,10 @@ module darkhan_mbx_tb;
     if (unsupported != 32'(expect_unsupported[port])) begin
       miss($sformatf("port %0d unsupported %0d, expected %0d", port, unsupported, expect_unsupported[port]));
     end
-    if (frames_odd[port] == 0 && parsed != 32'(expect_parsed[port])) begin
-      miss($sformatf("port %0d messages received %0d, expected %0d", port, parsed, expect_parsed[port]));
+    if (frames_odd[port] == 0
+        && (parsed < 32'(expect_parsed[port]) || parsed > 32'(expect_parsed[port] + cut_parsed[port]))) begin
+      miss($sformatf("port %0d messages received %0d, expected %0d and up to %0d cut by the frame end", port, parsed,
+                     expect_parsed[port], cut_parsed[port]));
     end
   endtask
 

@@ -305,6 +305,7 @@ package mbx_tb_pkg;
   // ==========================================================================
   class tb_parse;
     tb_message messages[$];
+    tb_message cut;
     bit        good;
     int        unsupported;
 
@@ -322,6 +323,7 @@ package mbx_tb_pkg;
       int          ethertype;
       logic [31:0] fcs;
       messages.delete();
+      cut         = null;
       unsupported = 0;
       length = data.size() - 4;
       good = !mac_error && data.size() >= 18 && data.size() <= 2048;
@@ -376,7 +378,15 @@ package mbx_tb_pkg;
         end
         type_code     = int'(data[position]) >> 1;
         message_bytes = 4 * (((int'(data[position]) & 1) << 8) | int'(data[position + 1]));
-        if (message_bytes == 0 || position + message_bytes > data_end || position + message_bytes > length) begin
+        if (message_bytes == 0 || position + message_bytes > data_end) begin
+          unsupported++;
+          return;
+        end
+
+        // A message whose header is whole but whose payload runs past the frame may be taken to the
+        // filter before the frame ends; its counts are then allowed, never a record.
+        if (position + message_bytes > length) begin
+          cut = cut_message(data, position, length, message_bytes);
           unsupported++;
           return;
         end
@@ -412,6 +422,39 @@ package mbx_tb_pkg;
       end
     endfunction
   endclass
+
+  // Header fields of a message cut off by the end of its frame, or null
+  // The payload holds the declared length in zeros, which only the length rule reads.
+  function automatic tb_message cut_message(const ref byte_list_t data, input int position, input int length,
+                                            input int message_bytes);
+    tb_message message;
+    int        type_code;
+    int        header_bytes;
+    int        at;
+    type_code = int'(data[position]) >> 1;
+    case (type_code)
+      8'h01:   header_bytes = 16;
+      8'h02:   header_bytes = 8;
+      8'h0F:   header_bytes = 20;
+      default: return null;
+    endcase
+    if (position + header_bytes > length) begin
+      return null;
+    end
+    if (type_code == 8'h0F) begin
+      message = new(KIND_CAN_XL);
+      message.id = {5'b00000, data[position + 15], data[position + 14], 3'(data[position + 12]), data[position + 13]};
+    end else begin
+      message = new((type_code == 8'h01) ? KIND_CAN : KIND_CAN_BRIEF);
+      at = position + header_bytes - 4;
+      message.id     = {data[at], data[at + 1], data[at + 2], data[at + 3]} & 32'h1FFF_FFFF;
+      message.id[31] = data[position + 2][3];
+    end
+    for (int i = 0; i < message_bytes - header_bytes - (int'(data[position + 2]) >> 6); i++) begin
+      message.payload.push_back(8'h00);
+    end
+    return message;
+  endfunction
 
   // ==========================================================================
   // Filter table mirror
