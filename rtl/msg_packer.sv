@@ -290,7 +290,13 @@ module msg_packer
         beat_done      = (word_lane == 2'd3) || ev_msg_end || seg_close;
         if (beat_done) begin
           a_data = {32'd0, gather_next[2], gather_next[1], gather_next[0]};
-          a_data[32*word_lane +: 32] = word;
+          // Constant lane selects, because a variable part-select is written
+          // out for mutation as a negative shift that Verilator misreads.
+          for (int slot = 0; slot < 4; slot++) begin
+            if (word_lane == 2'(slot)) begin
+              a_data[32*slot +: 32] = word;
+            end
+          end
           if (ev_msg_end && word_lane != 2'd3) begin
             a_data[127:96] = ~word_crc;
           end

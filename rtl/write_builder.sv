@@ -311,7 +311,11 @@ module write_builder
         pending_entries_q <= batch_pushed ? {224'd0, desc_entry} : 256'd0;
       end else if (batch_pushed) begin
         pending_q                               <= pending_q + 4'd1;
-        pending_entries_q[32*pending_q[2:0] +: 32] <= desc_entry;
+        for (int entry = 0; entry < 8; entry++) begin
+          if (pending_q[2:0] == 3'(entry)) begin
+            pending_entries_q[32*entry +: 32] <= desc_entry;
+          end
+        end
       end
       if (desc_cmd_q && !pcie_down) begin
         dseq_q <= dseq_q + 12'd1;
