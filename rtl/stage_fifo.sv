@@ -102,8 +102,8 @@ module stage_fifo
   function automatic logic [5:0] gray_to_binary(input logic [5:0] gray);
     logic [5:0] value;
     value[5] = gray[5];
-    for (int i = 4; i >= 0; i--) begin
-      value[i] = value[i+1] ^ gray[i];
+    for (int bit_index = 4; bit_index >= 0; bit_index--) begin
+      value[bit_index] = value[bit_index+1] ^ gray[bit_index];
     end
     return value;
   endfunction
