@@ -225,7 +225,10 @@ module darkhan_mbx_tb;
   // Register port
   // ==========================================================================
   // Requests leave on the falling edge of core_aon and answers are sampled there,
-  // clear of the edge on which the register block acts.
+  // clear of the edge on which the register block acts. In shift mode the port
+  // runs on scan_clk, so the bench switches to that clock while reg_on_scan is set.
+  bit          reg_on_scan;
+  wire         reg_clk = reg_on_scan ? g_clock[CLK_SCAN].clk : g_clock[CLK_AON].clk;
   bit          reg_cmd_pending;
   bit          reg_cmd_done;
   bit          reg_cmd_write;
@@ -238,7 +241,7 @@ module darkhan_mbx_tb;
   bit          reg_lock;
   int          reg_accesses;
 
-  always @(negedge g_clock[CLK_AON].clk) begin
+  always @(negedge reg_clk) begin
     if (reg_outstanding) begin
       reg_answer_cycles++;
     end
@@ -348,6 +351,20 @@ module darkhan_mbx_tb;
   function automatic logic [15:0] window_address(int port, int word);
     return 16'(32'h2000 + 32'h400 * port + 4 * word);
   endfunction
+
+  // ==========================================================================
+  // Abort beats
+  // ==========================================================================
+  // Counted on each partition's own core clock, so a beat held over a closed gate counts once
+  int abort_beats [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_abort
+    always @(posedge dut.port_core_clk[p]) begin
+      if (dut.beat_valid[p] && dut.beat_abort[p]) begin
+        abort_beats[p]++;
+      end
+    end
+  end
 
   // ==========================================================================
   // Host-side register mirror

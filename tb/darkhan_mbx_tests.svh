@@ -69,6 +69,12 @@
              frames_all.size(), offered_messages, delivered_messages, batches_seen, descriptors_seen);
   endtask
 
+  // Posted counters against the writes seen on the PCIe side, in a run without a core reset
+  task automatic check_posted_counts();
+    reg_check(16'h0144, 32'(batches_seen), "batches posted");
+    reg_check(16'h0148, 32'(descriptors_seen), "descriptors posted");
+  endtask
+
   task automatic finish_traffic(input int limit_ns);
     drain(limit_ns);
     account(1);
@@ -83,6 +89,7 @@
   task automatic test_formats();
     tb_message list[$];
     tb_frame   frame;
+    int        aborts_before;
 
     watchdog_ns = 60000;
     set_tick(90);
@@ -101,6 +108,16 @@
       disable_filter(0, e);
     end
     filter_unknown[0] = 0;
+
+    // over-length frame on port 4 after 25 written records
+    set_nibble_filters(4, 8);
+    list.delete();
+    for (int i = 0; i < 25; i++) begin
+      list.push_back(make_can(KIND_CAN, 1, 29'h0000_0400 + 29'(i), 64, 32'hC0DE_4000 + i, 0, 1, 1, 0));
+    end
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0420, 24, 32'hC0DE_4019));
+    aborts_before = abort_beats[4];
+    send(ntscf_frame(4, list), 8);
 
     // native frames, first match and VLAN tags
     send(native_frame(0, 16'h88B5, 46), 8);
@@ -188,6 +205,9 @@
     wait_delivered(20000, "formats");
     finish_traffic(20000);
     check_port_counters(0);
+    if (abort_beats[4] != aborts_before + 1) begin
+      miss($sformatf("over-length frame on port 4 ended with %0d abort beats", abort_beats[4] - aborts_before));
+    end
     print_figures("formats_");
   endtask
 
@@ -248,6 +268,7 @@
     set_profile(PROFILE_NATIVE, 0, 0, 2);
     #4000;
     finish_traffic(40000);
+    check_posted_counts();
     print_figures("pcie_");
     if (lost_messages != 0) begin
       miss($sformatf("%0d messages lost with back-pressure one cycle in 64", lost_messages));
@@ -303,6 +324,7 @@
     wait_port_sent(3);
     wait_delivered(20000, "single port");
     finish_traffic(20000);
+    check_posted_counts();
     print_figures("single_");
   endtask
 
@@ -703,6 +725,23 @@
     #200;
     core_clk_sel = 1'b1;
     #500;
+
+    // shift mode with scan_en low: the register port runs on scan_clk and must answer
+    drain(20000);
+    scan_mode = 1'b1;
+    wait_clock(CLK_SCAN, 4);
+    reg_on_scan = 1;
+    wait_clock(CLK_SCAN, 2);
+    reg_check(16'h0000, 32'h4D42_5801, "ID in shift mode");
+    reg_write(16'h0030, 32'h5CA7_0001);
+    reg_check(16'h0030, 32'h5CA7_0001, "descriptor base high in shift mode");
+
+    // The last reg_ack falls only at the next scan_clk edge, so shift mode is held a little longer.
+    wait_clock(CLK_SCAN, 4);
+    scan_mode   = 1'b0;
+    reg_on_scan = 0;
+    wait_clock(CLK_AON, 20);
+    reg_write(16'h0030, desc_base[63:32]);
     set_profile(PROFILE_LIGHT, 10, 60, 2);
     #1000;
     finish_traffic(40000);
