@@ -115,13 +115,34 @@ foreach bank [instances_of fakeram_256x128] {
 # ----------------------------------------------------------------------------
 # The two state macros stand at the spine centre, between ring columns 1 and
 # 2, beside the arbiter and the channel-state pipeline. The four PCIe FIFO
-# macros stand in the east strip by the PCIe pins. All pins face west.
+# macros stand in the east strip by the PCIe pins, with their pins facing
+# west.
 lassign [master_size fakeregfile_128x64] state_width state_height
 set spine_middle [expr {$spine_bottom + $spine_height / 2}]
 set centre_x [expr {([port_column_x 1] + $port_width + [port_column_x 2]) / 2 - $state_width / 2}]
+# Both state macros are mirrored so that their pins face east. Facing west,
+# the router left spacing faults at the ends of their pins, packed 0.144 um
+# apart between the supply rails, and facing east it reached them all.
 set state_macros {u_chan_state.u_state_ram.u_ram u_egress_sched.u_seq_ram.u_ram}
-foreach macro $state_macros offset [list 2.0 [expr {-2.0 - $state_height}]] {
-    place_macro -macro_name $macro -location [list [snap $centre_x 0.054] [snap [expr {$spine_middle + $offset}] 0.27]]
+foreach macro $state_macros offset [list 2.0 [expr {-2.0 - $state_height}]] orientation {MY MY} {
+    place_macro -macro_name $macro -location [list [snap $centre_x 0.054] [snap [expr {$spine_middle + $offset}] 0.27]] \
+        -orientation $orientation
+}
+
+# Placement keeps 4 um clear of each state macro's pin edge. The
+# channel-state logic otherwise packs against the pins, and the router leaves
+# spacing faults at their ends. The keep-out is soft, since the row ends'
+# fixed tap cells stand in it.
+set pin_clearance 4.0
+foreach macro $state_macros {
+    set box [[$block findInst $macro] getBBox]
+    set depth [expr {round($pin_clearance * $micron)}]
+    if {[[$block findInst $macro] getOrient] eq "R0"} {
+        set keep_out [odb::dbBlockage_create $block [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        set keep_out [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+    }
+    $keep_out setSoft
 }
 
 lassign [master_size fakeregfile_64x64] fifo_width fifo_height

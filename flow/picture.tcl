@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl : image of a placed level
+# picture.tcl : image of a placed or routed level
 # ============================================================================
 
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -11,10 +11,11 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach lef $env(MACRO_LEFS) {
     read_lef $lef
 }
-read_def $build/5_place.def
+read_def $build/$env(STAGE).def
 
-# Supply wires hide the cells, so only cells, macros and pins are drawn.
+# Supply wires hide the cells, so only cells, macros, pins and signal wires
+# are drawn.
 save_image -width 1200 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $build/placed.png
+    $build/$env(IMAGE)

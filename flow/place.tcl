@@ -125,7 +125,10 @@ dict for {domain flops} $domains {
 # ----------------------------------------------------------------------------
 # Repair of the stitched design
 # ----------------------------------------------------------------------------
-# The chain wires and the scan enable tree are new since placement began.
+# Every switching port gets a buffer of its own, so that the level's pins
+# see one known load and drive. The chain wires and the scan enable tree are
+# new since placement began.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

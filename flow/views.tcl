@@ -1,11 +1,13 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the placed partition
+# views.tcl : abstract and timing view of the routed partition
 # ============================================================================
 
 source flow/setup.tcl
-load_stage 5_place
+load_stage final
+set ::clock_tree_built 1
 read_sdc constraints/${level}_views.sdc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock to output, which hides hold at the top.

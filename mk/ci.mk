@@ -9,10 +9,14 @@ CI_OUT := $(BUILD)/ci
 ci: tools-present ci-function ci-port-flow ci-floorplan ci-early
 
 # ----------------------------------------------------------------------------
-# Lock, design files and bench on the RTL
+# Lock, design files, bench and mutants on the RTL
 # ----------------------------------------------------------------------------
+# Mutants are drawn over every module of the top, the partition's units
+# among them, so the partition's own run leaves them out.
+CI_MUTANT_THREADS ?= 8
+
 ci-function:
-	signoff run signoff/darkhan_mbx.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/darkhan_mbx
+	signoff run signoff/darkhan_mbx.toml --only lock,design,bench,mutants -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/darkhan_mbx
 	signoff run signoff/mbx_port.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/mbx_port
 
 # ----------------------------------------------------------------------------

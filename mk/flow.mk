@@ -1,15 +1,19 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan, grid, scan, placement and views
+# flow.mk : synthesis, layout stages, GDS and views of both levels
 # ============================================================================
 
 .PHONY: synth-mbx_port floorplan-mbx_port place-mbx_port report-mbx_port \
         picture-mbx_port views-mbx_port equiv-mbx_port floorplan-check-mbx_port \
+        cts-mbx_port groute-mbx_port route-mbx_port gds-mbx_port \
         synth-darkhan_mbx floorplan-darkhan_mbx place-darkhan_mbx \
         report-darkhan_mbx picture-darkhan_mbx floorplan-check-darkhan_mbx \
+        cts-darkhan_mbx groute-darkhan_mbx route-darkhan_mbx gds-darkhan_mbx \
         bumps-darkhan_mbx
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach f,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a,$(PLATFORM)/lef/$(f).lef)
+CELL_GDS  := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -25,7 +29,11 @@ synth-mbx_port:     $(PORT)/1_synth.v
 floorplan-mbx_port: $(PORT)/2_floorplan.odb
 place-mbx_port:     $(PORT)/6_report/summary.txt
 report-mbx_port:    $(PORT)/6_report/summary.txt
-picture-mbx_port:   $(PORT)/placed.png
+picture-mbx_port:   $(PORT)/placed.png $(PORT)/routed.png
+cts-mbx_port:       $(PORT)/6_cts.odb
+groute-mbx_port:    $(PORT)/7_groute.odb
+route-mbx_port:     $(PORT)/final.odb
+gds-mbx_port:       $(PORT)/final.gds
 views-mbx_port:     $(PORT)/mbx_port.lef $(foreach c,SS TT FF,$(PORT)/mbx_port_$(c).lib)
 
 $(PORT)/1_synth.v: $(PORT_FILES) $(PORT_SDC) tools/synth.tcl
@@ -47,12 +55,17 @@ synth-darkhan_mbx:     $(TOP)/1_synth.v
 floorplan-darkhan_mbx: $(TOP)/2_floorplan.odb
 place-darkhan_mbx:     $(TOP)/6_report/summary.txt
 report-darkhan_mbx:    $(TOP)/6_report/summary.txt
-picture-darkhan_mbx:   $(TOP)/placed.png
+picture-darkhan_mbx:   $(TOP)/placed.png $(TOP)/routed.png
+cts-darkhan_mbx:       $(TOP)/6_cts.odb
+groute-darkhan_mbx:    $(TOP)/7_groute.odb
+route-darkhan_mbx:     $(TOP)/final.odb
+gds-darkhan_mbx:       $(TOP)/final.gds
 
 $(TOP)/1_synth.v: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl $(PORT)/mbx_port_SS.lib
 	$(call synthesize,darkhan_mbx,$(TOP_FILES),constraints/darkhan_mbx_flow.sdc,$(TOP),$(TOP_RESETS),mbx_port,$(TOP_LIBS))
 
 $(TOP)/2_floorplan.odb: $(PORT)/mbx_port.lef
+$(TOP)/final.gds: $(PORT)/final.gds
 
 # ----------------------------------------------------------------------------
 # Layout stages of either level
@@ -73,6 +86,29 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl
 	$(call layout_stage,$*,flow/place.tcl,$(BUILD)/$*/5_place.log,$(call stage_env,$*))
 	$(call constraints_matched,$(BUILD)/$*/5_place.log)
 
+# Clock trees and every later repair see the slow and fast corners at once.
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl
+	$(call layout_stage,$*,flow/cts.tcl,$(BUILD)/$*/6_cts.log,$(call stage_env,$*) CORNERS='SS FF')
+	$(call constraints_matched,$(BUILD)/$*/6_cts.log)
+
+# The router stops with an error where congestion is left, so this stage
+# passes only without overflow.
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_cts.odb flow/groute.tcl
+	$(call layout_stage,$*,flow/groute.tcl,$(BUILD)/$*/7_groute.log,$(call stage_env,$*) CORNERS='SS FF')
+
+# The top's detailed route may take more threads when the machine is free.
+ROUTE_THREADS ?= $(THREADS)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/7_groute.odb flow/route.tcl
+	$(call layout_stage,$*,flow/route.tcl,$(BUILD)/$*/8_route.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$* \
+	    -rd def_file=$(BUILD)/$*/final.def -rd out=$@ \
+	    -rd lefs='$(CELL_LEFS) $(if $(filter mbx_port,$*),,$(TOP_LEFS))' \
+	    -rd layouts='$(CELL_GDS) $(if $(filter mbx_port,$*),,$(PORT)/final.gds)' \
+	    > $(BUILD)/$*/9_gds.log 2>&1 || { tail -20 $(BUILD)/$*/9_gds.log; exit 1; }
+
 $(BUILD)/%/6_report/summary.txt: $(BUILD)/%/5_place.odb flow/report.tcl
 	$(call layout_stage,$*,flow/report.tcl,$(BUILD)/$*/6_report.log,$(call stage_env,$*) REPORT_SDC=constraints/$*_drive.sdc)
 	$(call constraints_matched,$(BUILD)/$*/6_report.log)
@@ -81,20 +117,32 @@ $(BUILD)/%/6_report/summary.txt: $(BUILD)/%/5_place.odb flow/report.tcl
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-# The router writes no pictures, so the placed DEF is drawn by OpenROAD.
-$(BUILD)/%/placed.png: $(BUILD)/%/5_place.odb flow/picture.tcl
-	LEVEL=$* BUILD=$(BUILD)/$* MACRO_LEFS='$(if $(filter mbx_port,$*),,$(TOP_LEFS))' QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+# The router writes no pictures, so the placed and routed DEFs are drawn by
+# OpenROAD.
+# $(call picture,level,stage,image)
+define picture
+	LEVEL=$(1) BUILD=$(BUILD)/$(1) STAGE=$(2) IMAGE=$(3) QT_QPA_PLATFORM=offscreen \
+	MACRO_LEFS='$(if $(filter mbx_port,$(1)),,$(TOP_LEFS))' \
+	    openroad -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
+endef
 
-.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_grid.odb $(BUILD)/%/4_scan.odb $(BUILD)/%/5_place.odb
+$(BUILD)/%/placed.png: $(BUILD)/%/5_place.odb flow/picture.tcl
+	$(call picture,$*,5_place,placed.png)
+
+$(BUILD)/%/routed.png: $(BUILD)/%/final.odb flow/picture.tcl
+	$(call picture,$*,final,routed.png)
+
+.PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_grid.odb $(BUILD)/%/4_scan.odb $(BUILD)/%/5_place.odb \
+           $(BUILD)/%/6_cts.odb $(BUILD)/%/7_groute.odb $(BUILD)/%/final.odb
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 $(PORT)/mbx_port.lef: $(PORT)/mbx_port_SS.lib
 
-$(PORT)/mbx_port_%.lib: $(PORT)/5_place.odb flow/views.tcl constraints/mbx_port_views.sdc
+# Each corner is written in a session of its own, from the routed partition.
+$(PORT)/mbx_port_%.lib: $(PORT)/final.odb flow/views.tcl constraints/mbx_port_views.sdc
 	$(call layout_stage,mbx_port,flow/views.tcl,$(PORT)/views_$*.log,CORNER=$*)
 	$(call constraints_matched,$(PORT)/views_$*.log)
 

@@ -157,8 +157,8 @@ scheme = "synchroniser"
 from   = ["u_clock_watch.g_watch[*].divider", "u_clock_watch.g_watch[*].release_q", "u_core_root.g_leg[*].busy_q",
           "u_pcie_root.g_leg[0].busy_q", "u_port_root*.g_leg[*].busy_q", "u_pcie_fifo.cmd_wgray_q",
           "u_pcie_tx.cmd_done_gray", "u_pcie_tx.data_done_gray", "u_pcie_tx.pcie_flush_ack", "u_port*.rx_tready",
-          "u_port*.wake", "u_reg_block.ack_toggle", "u_reg_block.req_toggle"]
-reason = "clock watch dividers, leg enables and releases, Gray pointers of the PCIe FIFOs, handshake toggles, partition status and wake flags, each through a two-flop synchronizer"
+          "u_port*.wake", "u_reg_block.ack_toggle", "u_reg_block.req_toggle", "u_clock_watch.port_stopped"]
+reason = "clock watch dividers, stopped-clock flags, leg enables and releases, Gray pointers of the PCIe FIFOs, handshake toggles, partition status and wake flags, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -183,3 +183,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in_top*", "scan_out_top*"]
 stage  = "layout"
 reason = "top flops are swapped to scan flops after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Inputs that no cell reads
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its two low bits are always 0 and are not decoded"

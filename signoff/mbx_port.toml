@@ -87,3 +87,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Inputs that no cell reads
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["rx_tkeep[0]"]
+reason = "tkeep is contiguous from bit 0, so every beat holds byte 0 and its byte count follows from bits 3 to 1"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition has no test mux or clock bypass; scan_mode is a port of the scan plan that the top also routes to its own roots"

@@ -1,0 +1,53 @@
+# ============================================================================
+# cts.tcl : clock trees and timing repair at both corners
+# ============================================================================
+
+source flow/setup.tcl
+load_stage 5_place
+read_flow_constraints
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Clock wires are priced as M5, where the trees' upper levels are routed.
+# The platform's clock estimate (51 ohm/um) is nearly three times M5's and
+# would size the trees for far more delay than they have.
+set_wire_rc -clock -layer M5
+
+# LVT buffers give the shortest insertion short of SLVT, whose share of
+# cells the specification limits.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew [dict get {mbx_port 50 darkhan_mbx 80} $level]
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew $clock_skew
+repair_clock_nets
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+read_clocked_constraints
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_slack "after the tree"
+
+# ----------------------------------------------------------------------------
+# Timing repair, slow and fast corners together
+# ----------------------------------------------------------------------------
+# Hold keeps 10 ps in hand, since timing of the whole chip reads hold inside
+# a partition a few ps worse than the partition alone.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_slack "after repair"
+
+save_stage 6_cts
