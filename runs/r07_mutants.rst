@@ -1,0 +1,46 @@
+..
+   ==========================================================================
+   r07_mutants.rst : first mutant check
+   ==========================================================================
+
+======================
+r07 First Mutant Check
+======================
+
+The first mutant check stopped before drawing any mutant, because every
+bench run failed on the RTL as the mutation flow reads it:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=formats of darkhan_mbx_tb does not pass
+   on the RTL as Yosys reads it: BENCH FAIL: 58 misses in test=formats
+
+Two variable part-select writes (the packer's word lane and the write
+builder's descriptor entry) are written out by the flow as shifts by a
+negative offset, which Verilator evaluates as no shift, so every write to
+a lane other than 0 was lost in simulation. The RTL and the synthesized
+netlist were right (the partition's netlist had been proved equal to its
+RTL). Both writes were recoded with constant selects in a loop (6d4f6a1),
+which gives the same logic.
+
+The rerun drew its mutants and ran them in 15 minutes at 8 threads.
+
+.. table::
+
+   ===========  ========  ======  ====
+   Draw         Caught    Bar     Met
+   ===========  ========  ======  ====
+   All modules  25 of 30  26      no
+   Control      15 of 20  14      yes
+   ===========  ========  ======  ====
+
+Four further mutants were replaced after a proof showed they change no
+output. The survivors of the all-modules draw were a high bit of a drop
+counter (unreachable in a short run), the packer's take-back of a message
+in the cycle its first segment commits, the PCIe FIFO's completion count,
+port 4's intake abort output and the scan leg of the core_aon root. The
+bench then gained a shift-mode register access, a check of the abort beat
+of an over-length frame on port 4, and a comparison of the posted counters
+with the PCIe stream (0a6120c). In trial runs with each mutant forced,
+these catch the last three, which would give 28 of 30. The check has not
+been rerun on them yet.

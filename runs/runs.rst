@@ -1,0 +1,39 @@
+..
+   ==========================================================================
+   runs.rst : table of deciding runs
+   ==========================================================================
+
+=====================
+darkhan-mbx Run Table
+=====================
+
+1. Runs
+=======
+
+Each row is a run that decided something. Slacks are in ps at the SS corner
+in drive mode on the core clock of the level (core_clk in the partition,
+core_pll at the top), and hold at the FF corner. "RTL" is the commit whose
+RTL the run read; layout scripts are those of the commit that added the
+record.
+
+.. table::
+
+   ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   Run  Level        RTL         Stage        WNS       TNS     Hold   Overflow  DRC    Area (um2)   Record
+   ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   r01  mbx_port     acd0830     synthesis    see rec.  n/a     n/a    n/a       n/a    see record   r01_filter_entries
+   r02  mbx_port     aee4ece     placement    +154.5    0       n/a    n/a       n/a    8,142 die    r02_first_placement
+   r03  darkhan_mbx  28c6ade+    placement    +63.1     0       n/a    n/a       n/a    154,600 die  r02_first_placement
+   r04  darkhan_mbx  28c6ade+    bench        n/a       n/a     n/a    n/a       n/a    n/a          r04_workload_queue
+   r05  mbx_port     aee4ece     sign-off     +140.5    0       +7.8   0         0      8,142 die    r05_partition_signoff
+   r06  darkhan_mbx  277ab63     routing      +51.1 pl  0       0      2         0      154,600 die  r06_top_route
+   r07  darkhan_mbx  6d4f6a1     mutants      n/a       n/a     n/a    n/a       n/a    n/a          r07_mutants
+   ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+
+r03's die is 576.1 x 268.4 um. "pl" marks a placed figure where the routed
+one was not read. The partition's cell area at r05 is 5,700 um2 in a core of
+7,733 um2 (74% after the tree and repair, from 58% at the floorplan).
+
+"28c6ade+" is that commit's RTL with the top-level changes that were later
+committed as 277ab63 still in progress, so r03 and r04 are not exactly
+repeatable from one commit.
