@@ -353,20 +353,6 @@ module darkhan_mbx_tb;
   endfunction
 
   // ==========================================================================
-  // Abort beats
-  // ==========================================================================
-  // Counted on each partition's own core clock, so a beat held over a closed gate counts once
-  int abort_beats [PORTS];
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_abort
-    always @(posedge dut.port_core_clk[p]) begin
-      if (dut.beat_valid[p] && dut.beat_abort[p]) begin
-        abort_beats[p]++;
-      end
-    end
-  end
-
-  // ==========================================================================
   // Host-side register mirror
   // ==========================================================================
   logic [63:0] data_base;

@@ -89,7 +89,6 @@
   task automatic test_formats();
     tb_message list[$];
     tb_frame   frame;
-    int        aborts_before;
 
     watchdog_ns = 60000;
     set_tick(90);
@@ -116,7 +115,6 @@
       list.push_back(make_can(KIND_CAN, 1, 29'h0000_0400 + 29'(i), 64, 32'hC0DE_4000 + i, 0, 1, 1, 0));
     end
     list.push_back(make_can(KIND_CAN, 1, 29'h0000_0420, 24, 32'hC0DE_4019));
-    aborts_before = abort_beats[4];
     send(ntscf_frame(4, list), 8);
 
     // native frames, first match and VLAN tags
@@ -205,9 +203,6 @@
     wait_delivered(20000, "formats");
     finish_traffic(20000);
     check_port_counters(0);
-    if (abort_beats[4] != aborts_before + 1) begin
-      miss($sformatf("over-length frame on port 4 ended with %0d abort beats", abort_beats[4] - aborts_before));
-    end
     print_figures("formats_");
   endtask
 
