@@ -14,6 +14,7 @@ def drop(text, ports):
         text = re.sub(r"\(\s*%s,\s*" % re.escape(port), "(", text, count=1)
         text = re.sub(r"^\s*output\s+(\[\d+:\d+\]\s+)?%s;\n" % re.escape(port), "", text, flags=re.M)
         text = re.sub(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\n" % re.escape(port), "", text, flags=re.M)
+        text = re.sub(r"\.(\w+)\(\s*%s(\[\d+\])?\s*\)" % re.escape(port), r".\1()", text)
     return text
 
 
