@@ -13,13 +13,13 @@ filter size within 16 to 48 that comes nearest 23,000 cells.
 
 .. table::
 
-   ==============  ======  =========  ====================  ====================
+   ==============  ======  =========  ===================  ===================
    FILTER_ENTRIES  Cells   Registers  core_clk slack (ps)  port_clk slack (ps)
-   ==============  ======  =========  ====================  ====================
-   16              17,685  7,571      +255                +358
-   32              20,607  8,755      +328                +448
-   48              23,506  9,939      +220                +392
-   ==============  ======  =========  ====================  ====================
+   ==============  ======  =========  ===================  ===================
+   16              17,685  7,571      +255                 +358
+   32              20,607  8,755      +328                 +448
+   48              23,506  9,939      +220                 +392
+   ==============  ======  =========  ===================  ===================
 
 48 entries come nearest, so FILTER_ENTRIES is 48. The count is below the
 plan's estimate at 32 entries because the staging FIFO and the filter table

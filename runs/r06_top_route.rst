@@ -36,8 +36,34 @@ It fell to 2 tracks after rip-up, and the detailed router ended clean, so
 the run went on to GDS. The spine is the first place to widen if later
 changes add wiring.
 
-The whole sign-off of the top was started on this layout. It had not
-finished (its DRC pass runs in windows over the full die) when this record
-was written, so its verdict is not part of this record. Flat timing across
-both levels, which is the only way to see the partition flops' clock
-arrival against the top's, was not run.
+The first whole sign-off of the top was run on this layout and stopped
+during its DRC pass, after 145 of 314 windows. Its verdict per check is
+kept in excerpts/darkhan_mbx_signoff.txt. Placement, grid, equivalence
+with the synthesized netlist, the RTL comparison, LVS, parasitics,
+electrical rules, macros, power, routing, constraints and exceptions
+passed. The misses are listed in signoff/pending with their figures.
+
+.. table::
+
+   ===================  ================================================
+   Check                Miss
+   ===================  ================================================
+   size                 54,661 cells against 48,000
+   slack, drive/parked  -239 ps setup, reg_req into reg_block (18 ends)
+   slack, parked        -17 ps hold, reg_block acknowledge synchronizer
+   slack, shift         -490 ps hold and -433 ps removal on synchronizer
+                        first stages, where every domain runs on scan_clk
+   ir                   4.01 % VDD, 3.37 % VSS at the PCIe FIFO macros
+   clocks               508 ps port skew on scan_clk in shift (500)
+   gatesim              a staging FIFO assertion fires from a random
+                        start state
+   crossings            8 stopped-clock flags not yet listed (now listed)
+   structure            reg_addr[1:0] unread (now listed with a reason)
+   ===================  ================================================
+
+The setup miss comes from hold buffers that the flow put on the register
+port inputs while it timed core_aon's arrival at a core_pll register. The
+shift-mode hold misses follow from timing every crossing as one clock in
+shift mode. The drop is at the east strip, where four FIFO macros stand
+side by side under a sparse macro grid. Flat timing across both levels was
+not run.

@@ -38,9 +38,12 @@ Four further mutants were replaced after a proof showed they change no
 output. The survivors of the all-modules draw were a high bit of a drop
 counter (unreachable in a short run), the packer's take-back of a message
 in the cycle its first segment commits, the PCIe FIFO's completion count,
-port 4's intake abort output and the scan leg of the core_aon root. The
-bench then gained a shift-mode register access, a check of the abort beat
-of an over-length frame on port 4, and a comparison of the posted counters
-with the PCIe stream (0a6120c). In trial runs with each mutant forced,
-these catch the last three, which would give 28 of 30. The check has not
-been rerun on them yet.
+port 4's intake abort output and the scan leg of the core_aon root.
+
+The bench then gained a shift-mode register access and a comparison of the
+posted batch and descriptor counters with the PCIe stream (0a6120c). In
+trial runs with each mutant forced, these catch the scan leg and the
+completion count, which would give 27 of 30. An over-length frame on port
+4 was added to the formats run for the intake abort, but a trial with the
+abort output held at 0 still passed, so that survivor stands. The check
+has not been rerun on the new bench yet.
