@@ -71,13 +71,20 @@ module mbx_port
     .rst_n_out(core_ok)
   );
 
-  sync_bits #(
-    .WIDTH(1)
-  ) u_release_sync (
-    .clk(port_clk),
-    .d  (port_release),
-    .q  (release_port)
-  );
+  // The release synchronizer is cleared with the core side's reset, so the
+  // staging FIFO's write side is cleared from the first port clock edge, even
+  // when the port clock starts only as the resets end.
+  logic release_stage1;
+
+  always_ff @(posedge port_clk or negedge core_ok_port) begin
+    if (!core_ok_port) begin
+      release_stage1 <= 1'b0;
+      release_port   <= 1'b0;
+    end else begin
+      release_stage1 <= port_release;
+      release_port   <= release_stage1;
+    end
+  end
 
   assign port_live = port_ok & core_ok_port & release_port;
   assign rx_tready = port_live;
