@@ -26,7 +26,8 @@ foreach lib $env(SYNTH_MACRO_LIBS) {
 # DFFHQx4 has no scan twin, so flops stay DFFHQN for the swap to SDFH. Scan
 # flops and clock gates come only from the RTL and the scan step. The
 # fractional drive strengths crowd the pins.
-set_dont_use {DFFHQx4* DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4* DFFLQx4* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use [lsearch -all -inline -not {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6_ASAP7_75t_R ICGx8_ASAP7_75t_R ICGx10_ASAP7_75t_R} $env(SYNTH_CLOCK_GATE)]
 
 # ----------------------------------------------------------------------------
 # Design rules, before the outline is frozen
@@ -34,6 +35,12 @@ set_dont_use {DFFHQx4* DFFLQx4* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+
+# Registers that share an enable take a clock gate in place of their hold
+# multiplexers, where the level asks for it.
+if {$env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+}
 set_reset_inputs $env(SYNTH_RESETS)
 
 # ----------------------------------------------------------------------------

@@ -12,11 +12,11 @@ EQUIVALENCE_TOOL := eqcheck
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,top,files,sdc,out,resets,blackboxes,macro libs)
+# $(call synthesize,top,files,sdc,out,resets,blackboxes,macro libs,clock gate cell)
 define synthesize
 	mkdir -p $(4)
 	SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
-	SYNTH_RESETS='$(5)' SYNTH_BLACKBOX='$(6)' SYNTH_MACRO_LIBS='$(7)' THREADS=$(THREADS) \
+	SYNTH_RESETS='$(5)' SYNTH_BLACKBOX='$(6)' SYNTH_MACRO_LIBS='$(7)' SYNTH_CLOCK_GATE='$(8)' THREADS=$(THREADS) \
 	$(SYNTHESIS_TOOL) tools/synth.tcl > $(4)/1_synth.log 2>&1 \
 	    || { tail -30 $(4)/1_synth.log; exit 1; }
 	grep -h 'FLOW-040' $(4)/1_synth.log
@@ -59,3 +59,6 @@ tools-present:
 
 # Four-state simulator runs of the bench
 include tools/sim.mk
+
+# Tool macros of the project's own sign-off checks
+include $(sort $(wildcard tools/checks_*.mk))
