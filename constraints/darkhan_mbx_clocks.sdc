@@ -45,7 +45,7 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 proc leg_enable {root source} {
     foreach gate [get_cells -hierarchical "${root}*" -filter "ref_name =~ ICG*"] {
         set pin [get_pins [get_full_name $gate]/CLK]
-        for {set step 0} {$step < 16} {incr step} {
+        for {set step 0} {$step < 64} {incr step} {
             set net  [get_nets -of_objects $pin]
             set port [get_ports -quiet -of_objects $net]
             if {[llength $port]} {

@@ -5,11 +5,16 @@
 # Drive-mode clocks and legs with scan_en and scan_mode free, so that both
 # shift and functional paths get repaired.
 
-set clocks {core_pll core_aon pcie_clk}
+set clocks {core_pll core_aon pcie_clk scan_clk}
 foreach port {0 1 2 3 4 5 6 7} {
     lappend clocks eth10g_clk_$port eth1g_clk_$port
 }
 source constraints/darkhan_mbx_clocks.sdc
+
+# scan_clk is created so that the tree builder buffers its net to the roots'
+# scan legs as a clock. A root passes either scan_clk or a functional clock,
+# never both.
+set_clock_groups -logically_exclusive -group scan_clk -group [lsearch -all -inline -not $clocks scan_clk]
 
 # Drive legs: the core root runs on core_pll, so its core_aon leg is off.
 set_case_analysis 0 [leg_enable u_core_root core_aon]
@@ -23,6 +28,9 @@ set aon_clock_name  core_aon
 set pcie_clock_name pcie_clk
 foreach port {0 1 2 3 4 5 6 7} {
     set stream_clock_name($port) eth10g_clk_$port
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set aon_reference [lindex [get_pins -hierarchical {u_reg_block.request_we*/CLK}] 0]
 }
 source constraints/darkhan_mbx_ports.sdc
 

@@ -38,7 +38,15 @@ set_output_delay {*}$pcie_clock -min 0    [get_ports {pcie_tx_valid pcie_tx_data
 # ----------------------------------------------------------------------------
 # Register port
 # ----------------------------------------------------------------------------
-set aon_clock [at_mean_arrival $aon_clock_name]
+# The flow names the register port's own reference register. The layout
+# tool's search for the mean arrival of core_aon also finds core_pll
+# registers behind the core root's held-off core_aon leg, and one of those,
+# with no core_aon latency, made the reference.
+if {[info exists aon_reference]} {
+    set aon_clock [list -clock $aon_clock_name -reference_pin $aon_reference]
+} else {
+    set aon_clock [at_mean_arrival $aon_clock_name]
+}
 
 set_input_delay  {*}$aon_clock -max 1780 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_input_delay  {*}$aon_clock -min 0    [get_ports {reg_req reg_we reg_addr* reg_wdata*}]

@@ -32,6 +32,12 @@ foreach port {0 1 2 3 4 5 6 7} {
 set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 if {[llength $scan_enables]} {
     set_case_analysis 1 $scan_enables
+
+    # With SE at 1 the scan flop's next state depends on SI alone (its
+    # Liberty next_state reduces to !SI), so no shift data travels a path
+    # that ends at D. The case analysis leaves the cell's unconditional D
+    # checks in place.
+    set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
 }
 
 set core_clock_name scan_clk

@@ -129,6 +129,9 @@ dict for {domain flops} $domains {
 # see one known load and drive. The chain wires and the scan enable tree are
 # new since placement began.
 buffer_ports -inputs -outputs
+
+# Timing repair removes buffers that it finds idle, and these must stay.
+set_dont_touch [get_cells -quiet {input* output*}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -38,7 +38,36 @@ foreach inst [$block getInsts] {
     [$twin findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# Every clock gate outside the clock roots passes the clock while scan_en is
+# high, so that shift reaches the registers behind it. Gates that synthesis
+# adds for shared enables come with their test enable tied low. The roots'
+# leg gates keep theirs low, since a leg must never be forced on.
+set gates_tied 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[regexp {^u_(core|aon|pcie|port)_root} [$inst getName]]} continue
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates_tied
+}
+set idle_ties {}
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set only [lindex [$net getITerms] 0]
+        if {[string match TIE* [[[$only getInst] getMaster] getName]]} {
+            lappend idle_ties [list [$only getInst] $net]
+        }
+    }
+}
+foreach tie $idle_ties {
+    lassign $tie inst net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
 global_connect
 
-puts "scan flops $swapped, synchronizer flops left plain $kept"
+puts "scan flops $swapped, synchronizer flops left plain $kept, clock gates given scan_en $gates_tied"
 save_stage 4_scan

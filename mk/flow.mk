@@ -49,6 +49,8 @@ SRAMS     := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
 TOP_LEFS  := $(foreach m,$(SRAMS),$(PLATFORM)/lef/$(m).lef) $(PORT)/mbx_port.lef
 TOP_LIBS  := $(foreach m,$(SRAMS),$(PLATFORM)/lib/NLDM/$(m).lib) $(PORT)/mbx_port_SS.lib
 TOP_ENV   := FLOW_SDC=constraints/darkhan_mbx_flow.sdc MACRO_LEFS='$(TOP_LEFS)' MACRO_LIBS='$(TOP_LIBS)'
+# Registers of the top that share an enable are clock gated in synthesis.
+TOP_CLOCK_GATE ?= ICGx1_ASAP7_75t_R
 TOP_RESETS := core_rst_n aon_rst_n pcie_rst_n $(foreach p,0 1 2 3 4 5 6 7,port_rst_n_$(p))
 
 synth-darkhan_mbx:     $(TOP)/1_synth.v
@@ -62,7 +64,7 @@ route-darkhan_mbx:     $(TOP)/final.odb
 gds-darkhan_mbx:       $(TOP)/final.gds
 
 $(TOP)/1_synth.v: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl $(PORT)/mbx_port_SS.lib
-	$(call synthesize,darkhan_mbx,$(TOP_FILES),constraints/darkhan_mbx_flow.sdc,$(TOP),$(TOP_RESETS),mbx_port,$(TOP_LIBS))
+	$(call synthesize,darkhan_mbx,$(TOP_FILES),constraints/darkhan_mbx_flow.sdc,$(TOP),$(TOP_RESETS),mbx_port,$(TOP_LIBS),$(TOP_CLOCK_GATE))
 
 $(TOP)/2_floorplan.odb: $(PORT)/mbx_port.lef
 $(TOP)/final.gds: $(PORT)/final.gds
@@ -91,9 +93,17 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl
 	$(call layout_stage,$*,flow/cts.tcl,$(BUILD)/$*/6_cts.log,$(call stage_env,$*) CORNERS='SS FF')
 	$(call constraints_matched,$(BUILD)/$*/6_cts.log)
 
+# The flow's constraints hold the drive-mode legs, so hold in the other modes
+# is repaired in sessions of their own, one mode each.
+$(BUILD)/%/6_modes.odb: $(BUILD)/%/6_cts.odb flow/hold_modes.tcl constraints/%_parked.sdc constraints/%_shift.sdc
+	$(call layout_stage,$*,flow/hold_modes.tcl,$(BUILD)/$*/6_parked.log,$(call stage_env,$*) CORNERS='SS FF' MODE=parked FROM=6_cts TO=6_parked)
+	$(call constraints_matched,$(BUILD)/$*/6_parked.log)
+	$(call layout_stage,$*,flow/hold_modes.tcl,$(BUILD)/$*/6_shift.log,$(call stage_env,$*) CORNERS='SS FF' MODE=shift FROM=6_parked TO=6_modes)
+	$(call constraints_matched,$(BUILD)/$*/6_shift.log)
+
 # The router stops with an error where congestion is left, so this stage
 # passes only without overflow.
-$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_cts.odb flow/groute.tcl
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/6_modes.odb flow/groute.tcl
 	$(call layout_stage,$*,flow/groute.tcl,$(BUILD)/$*/7_groute.log,$(call stage_env,$*) CORNERS='SS FF')
 
 # The top's detailed route may take more threads when the machine is free.
@@ -134,7 +144,7 @@ $(BUILD)/%/routed.png: $(BUILD)/%/final.odb flow/picture.tcl
 	$(call picture,$*,final,routed.png)
 
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_grid.odb $(BUILD)/%/4_scan.odb $(BUILD)/%/5_place.odb \
-           $(BUILD)/%/6_cts.odb $(BUILD)/%/7_groute.odb $(BUILD)/%/final.odb
+           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_modes.odb $(BUILD)/%/7_groute.odb $(BUILD)/%/final.odb
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
