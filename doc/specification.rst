@@ -610,8 +610,9 @@ In drive mode with the links up and no traffic, the standard-cell power
 must stay at or below 15% of its full-load value. The core clock is
 therefore gated close to its root by the branch gates given in the
 following table, one for each partition's core side and one for each of
-three top-level groups. Each enable opens its gate before the work
-reaches the gated flops.
+three top-level groups. Each partition also gates its port-side logic
+behind one branch gate on its port clock. Each enable opens its gate
+before the work reaches the gated flops.
 
 ===================  ==============================================================
 Branch gate          Enable
@@ -624,6 +625,10 @@ Ingress              A beat in a column buffer or request queue, a restore or a
 Egress               Work in egress, the write builder or the PCIe FIFO, or any
                      ingress work, which can send it a close or a verdict
 Ring banks           A bank write or read issued
+Partition port side  A beat offered on the stream (rx_tvalid), a frame open on the
+                     stream, work in flight in the intake, parser, filter, packer
+                     or staging FIFO write stage, a configuration request or
+                     access, or the port domain in reset
 ===================  ==============================================================
 
 The wake output is a port-domain flop of the partition. It is asserted
@@ -633,6 +638,53 @@ partition can always open its own core branch gate. On the port side,
 each staging FIFO entry and each filter entry has its own clock gate,
 which opens only for a write to it, and for a filter entry also during
 a port reset.
+
+The port-side enable is the OR of the terms in the table, registered in
+one flop on the ungated port clock, and the gate latches that flop's
+output. The flop samples rx_tvalid at the same edge that captures the
+beat into the intake's input register, which stays on the ungated clock.
+The gate is therefore open for the next edge, the first at which the
+beat reaches a gated flop, and every beat is taken at full rate with no
+added latency. Every other term is raised by the edge before its work
+needs a gated edge, so the enable flop's one cycle of delay never costs
+an edge. The work in flight covers a valid bit in any pipeline stage, a
+counter pulse, a staging FIFO write, a header patch or frame end mark
+still to be written, an owed abort beat and an entry ready to publish. A
+frame or message that is open and waits for its next beat keeps its
+state without a clock edge, but the gate is still held open for the
+whole of a frame on the stream, so that it does not switch in the gaps
+between beats. The gate is open while the port domain is in reset,
+whether from the port reset, the core reset or a release not yet given
+by the core side, so every synchronous clear takes effect. A reset lasts
+at least 16 port clock cycles, so it covers the enable flop's delay at
+its start.
+
+Logic that must run while the port side is idle stays on the ungated port
+clock. The following table lists the port-domain registers of one
+partition by clock, as counted in the synthesized netlist with 48 filter
+entries.
+
+=============================  =========  ==================================================
+Clock                          Registers  Contents
+=============================  =========  ==================================================
+Ungated port clock                    85  Reset and release synchronizers, request and
+                                          read-pointer synchronizers, decoded read pointer,
+                                          staging FIFO write pointer, stream input register,
+                                          configuration responder, frame tracking, wake and
+                                          the gate's enable flop
+Port-side branch gate              1,669  Intake after its input register, parser, filter
+                                          staging register and lookup pipeline, packer,
+                                          staging FIFO write stage and end marks, counters
+                                          and configuration response
+Filter entry gates (48)            3,504  Filter entries
+Staging FIFO entry gates (64)      4,416  Staging FIFO entries
+Total                              9,674
+=============================  =========  ==================================================
+
+A synchronizer must never sit behind the branch gate, because a request
+that it carries is what opens the gate. The entry gates take the ungated
+port clock rather than the branch clock, to keep one gate level in the
+port clock tree.
 
 8. Resets
 =========
@@ -1001,6 +1053,13 @@ short, except as stated.
    * - No host flow control
      - Slots are reused round robin, and the host must keep up.
      - Fixed
+   * - Every reset released together, with no root running during the
+       reset
+     - Outside section 8.1, which counts a reset only while its clock
+       runs. The PCIe domain then reads its synchronized command write
+       pointer before that has been clocked, for two pcie_clk cycles.
+       aon_rst_n must be released first.
+     - Open
 
 12. Protocol Models
 ===================

@@ -4,8 +4,10 @@
 module id_filter
   import mbx_pkg::*;
 #(
-  parameter int EVENT_BITS = 1
+  parameter int                    EVENT_BITS  = 1,
+  parameter logic [EVENT_BITS-1:0] ACTIVE_MASK = '1
 ) (
+  input  logic                  table_clk,
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  table_rst_n,
@@ -21,7 +23,8 @@ module id_filter
   input  logic [1:0]            cfg_word,
   input  logic [31:0]           cfg_wdata,
   output logic [31:0]           cfg_rdata,
-  output logic                  cfg_busy
+  output logic                  cfg_busy,
+  output logic                  active
 );
 
   localparam int ENTRIES = FILTER_ENTRIES;
@@ -103,7 +106,9 @@ module id_filter
     end
   end
 
-  // Each entry has its own clock gate, open for its write and during reset.
+  // Each entry has its own clock gate on the ungated port clock, open for its
+  // write and during reset. The gate is not chained behind the branch gate,
+  // to keep one gate level in the port clock tree.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic   entry_clk;
     logic   entry_enable;
@@ -112,7 +117,7 @@ module id_filter
     assign entry_enable = (table_write && staging_entry == 6'(e)) || !table_rst_n;
 
     clock_gate u_gate (
-      .clk        (clk),
+      .clk        (table_clk),
       .enable     (entry_enable),
       .test_enable(scan_en),
       .gclk       (entry_clk)
@@ -175,5 +180,8 @@ module id_filter
     out_hit     <= lookup_stage & (match_stage != '0);
     out_channel <= channel_found;
   end
+
+  // ACTIVE_MASK marks the valid fields of an event
+  assign active = staging_full | (|(event_stage & ACTIVE_MASK)) | (|(out_event & ACTIVE_MASK));
 
 endmodule

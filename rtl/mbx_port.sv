@@ -94,6 +94,38 @@ module mbx_port
   end
 
   // ===========================================================================
+  // Port-side branch gate
+  // ===========================================================================
+  // The enable flop samples rx_tvalid at the edge that captures the beat, so
+  // the gate is open for the first edge at which the beat moves on. Every
+  // other term is set by the edge before its work needs a gated edge.
+  logic branch_clk;
+  logic branch_enable;
+  logic branch_open;
+  logic intake_active;
+  logic parser_active;
+  logic filter_active;
+  logic packer_active;
+  logic fifo_active;
+  logic config_active;
+  logic frame_open;
+  logic core_abort;
+
+  assign branch_enable = rx_tvalid | frame_open | core_abort | !port_live | config_active
+                       | intake_active | parser_active | filter_active | packer_active | fifo_active;
+
+  always_ff @(posedge port_clk) begin
+    branch_open <= branch_enable;
+  end
+
+  clock_gate u_branch_gate (
+    .clk        (port_clk),
+    .enable     (branch_open),
+    .test_enable(scan_en),
+    .gclk       (branch_clk)
+  );
+
+  // ===========================================================================
   // Receive path, port clock
   // ===========================================================================
   logic        intake_valid;
@@ -106,22 +138,24 @@ module mbx_port
   logic        frame_bad;
 
   rx_intake u_intake (
-    .clk       (port_clk),
-    .rst_n     (port_live),
-    .ready     (rx_tready),
-    .rx_tdata  (rx_tdata),
-    .rx_tkeep  (rx_tkeep),
-    .rx_tvalid (rx_tvalid),
-    .rx_tlast  (rx_tlast),
-    .rx_tuser  (rx_tuser),
-    .out_valid (intake_valid),
-    .out_data  (intake_data),
-    .out_bytes (intake_bytes),
-    .out_last  (intake_last),
-    .out_good  (intake_good),
-    .out_abort (intake_abort),
-    .frame_done(frame_done),
-    .frame_bad (frame_bad)
+    .capture_clk(port_clk),
+    .clk        (branch_clk),
+    .rst_n      (port_live),
+    .ready      (rx_tready),
+    .rx_tdata   (rx_tdata),
+    .rx_tkeep   (rx_tkeep),
+    .rx_tvalid  (rx_tvalid),
+    .rx_tlast   (rx_tlast),
+    .rx_tuser   (rx_tuser),
+    .out_valid  (intake_valid),
+    .out_data   (intake_data),
+    .out_bytes  (intake_bytes),
+    .out_last   (intake_last),
+    .out_good   (intake_good),
+    .out_abort  (intake_abort),
+    .frame_done (frame_done),
+    .frame_bad  (frame_bad),
+    .active     (intake_active)
   );
 
   logic        ev_start;
@@ -139,7 +173,7 @@ module mbx_port
   logic        bad_message;
 
   rx_parser u_parser (
-    .clk         (port_clk),
+    .clk         (branch_clk),
     .rst_n       (port_live),
     .in_valid    (intake_valid),
     .in_data     (intake_data),
@@ -159,7 +193,8 @@ module mbx_port
     .ev_frame_end(ev_frame_end),
     .ev_good     (ev_good),
     .ev_abort    (ev_abort),
-    .bad_message (bad_message)
+    .bad_message (bad_message),
+    .active      (parser_active)
   );
 
   // The filter carries the whole message event along its lookup stages, so
@@ -207,10 +242,20 @@ module mbx_port
     cut:       ev_abort
   };
 
+  localparam message_event_t EVENT_VALID = '{
+    start:     1'b1,
+    word:      1'b1,
+    msg_end:   1'b1,
+    frame_end: 1'b1,
+    default:   '0
+  };
+
   id_filter #(
-    .EVENT_BITS($bits(message_event_t))
+    .EVENT_BITS ($bits(message_event_t)),
+    .ACTIVE_MASK(EVENT_VALID)
   ) u_filter (
-    .clk        (port_clk),
+    .table_clk  (port_clk),
+    .clk        (branch_clk),
     .rst_n      (port_live),
     .table_rst_n(port_ok),
     .scan_en    (scan_en),
@@ -225,7 +270,8 @@ module mbx_port
     .cfg_word   (hold_word),
     .cfg_wdata  (hold_wdata),
     .cfg_rdata  (filter_rdata),
-    .cfg_busy   (filter_busy)
+    .cfg_busy   (filter_busy),
+    .active     (filter_active)
   );
 
   logic         a_write;
@@ -254,7 +300,7 @@ module mbx_port
   logic         count_overflow;
 
   msg_packer u_packer (
-    .clk           (port_clk),
+    .clk           (branch_clk),
     .rst_n         (port_live),
     .ev_start      (filtered_event.start),
     .ev_kind       (filtered_event.kind),
@@ -292,7 +338,8 @@ module mbx_port
     .publish       (publish),
     .count_no_match(count_no_match),
     .count_too_long(count_too_long),
-    .count_overflow(count_overflow)
+    .count_overflow(count_overflow),
+    .active        (packer_active)
   );
 
   always_ff @(posedge port_clk) begin
@@ -316,6 +363,7 @@ module mbx_port
 
   stage_fifo u_fifo (
     .wr_clk         (port_clk),
+    .wr_stage_clk   (branch_clk),
     .wr_clear       (!release_port),
     .scan_en        (scan_en),
     .a_write        (a_write),
@@ -339,6 +387,7 @@ module mbx_port
     .wr_pointer     (wr_pointer),
     .wr_read_pointer(wr_read_pointer),
     .wr_not_empty   (wr_not_empty),
+    .wr_active      (fifo_active),
     .rd_clk         (core_clk),
     .rd_clear       (rd_clear),
     .rd_pop         (rd_pop),
@@ -479,7 +528,9 @@ module mbx_port
     end
   end
 
-  always_ff @(posedge port_clk) begin
+  assign config_active = (req_sync != req_seen) || (responder != R_IDLE);
+
+  always_ff @(posedge branch_clk) begin
     if (responder == R_ACCESS) begin
       resp_rdata <= read_value;
       resp_err   <= !(table_hit || counter_hit);
@@ -487,9 +538,6 @@ module mbx_port
   end
 
   // A frame in progress at a core reset is counted as aborted.
-  logic frame_open;
-  logic core_abort;
-
   always_ff @(posedge port_clk) begin
     if (!port_ok) begin
       frame_open <= 1'b0;
@@ -508,7 +556,7 @@ module mbx_port
   assign count_pulse = {bad_message, count_overflow | core_abort, count_too_long, count_no_match,
                         ev_start, frame_bad, frame_done};
 
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge branch_clk) begin
     for (int i = 0; i < 7; i++) begin
       if (!port_ok) begin
         counters[i] <= 32'd0;

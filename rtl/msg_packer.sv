@@ -45,7 +45,8 @@ module msg_packer
   // counter pulses
   output logic         count_no_match,
   output logic         count_too_long,
-  output logic         count_overflow
+  output logic         count_overflow,
+  output logic         active
 );
 
   localparam logic [31:0] CRC_POLY      = 32'h82F63B78;
@@ -441,6 +442,11 @@ module msg_packer
   end
 
   assign publish = rst_n & (wr_pointer != limit);
+
+  // An open message or frame waits for events and needs no clock. An owed
+  // abort beat waits for room, so it keeps the branch gate open.
+  assign active = crc_beat | end_pending | abort_pending | patch_valid | publish
+                | count_no_match | count_too_long | count_overflow;
 
   always_ff @(posedge clk) begin
     if (rst_n && commit && patch_valid) begin

@@ -2,6 +2,7 @@
 // rx_intake.sv : port stream intake and FCS check
 // ============================================================================
 module rx_intake (
+  input  logic        capture_clk,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ready,
@@ -17,7 +18,8 @@ module rx_intake (
   output logic        out_good,
   output logic        out_abort,
   output logic        frame_done,
-  output logic        frame_bad
+  output logic        frame_bad,
+  output logic        active
 );
 
   localparam logic [31:0] FCS_POLY    = 32'hEDB88320;
@@ -46,13 +48,16 @@ module rx_intake (
   // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
+  // The input register stays on the ungated port clock. The rest of the unit
+  // runs on the port-side branch clock, whose gate is opened by the same edge
+  // that captures a beat.
   logic        in_valid;
   logic [31:0] in_data;
   logic [3:0]  in_keep;
   logic        in_last;
   logic        in_user;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -60,7 +65,7 @@ module rx_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     in_data <= rx_tdata;
     in_keep <= rx_tkeep;
     in_last <= rx_tlast;
@@ -144,5 +149,8 @@ module rx_intake (
     out_data  <= in_data;
     out_bytes <= in_bytes;
   end
+
+  // frame_done and frame_bad only rise with out_valid
+  assign active = in_valid | out_valid;
 
 endmodule

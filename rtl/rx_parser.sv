@@ -24,7 +24,8 @@ module rx_parser
   output logic        ev_frame_end,
   output logic        ev_good,
   output logic        ev_abort,
-  output logic        bad_message
+  output logic        bad_message,
+  output logic        active
 );
 
   localparam logic [15:0] TPID_CTAG   = 16'h8100;
@@ -469,5 +470,8 @@ module rx_parser
     ev_good      <= data_good;
     ev_abort     <= data_abort;
   end
+
+  // work in flight
+  assign active = held.valid | body_out.valid | data_valid | ev_start | ev_word | ev_msg_end | ev_frame_end | bad_message;
 
 endmodule

@@ -6,6 +6,7 @@ module stage_fifo
 (
   // write side, port clock
   input  logic         wr_clk,
+  input  logic         wr_stage_clk,
   input  logic         wr_clear,
   input  logic         scan_en,
   input  logic         a_write,
@@ -29,6 +30,7 @@ module stage_fifo
   output logic [5:0]   wr_pointer,
   output logic [5:0]   wr_read_pointer,
   output logic         wr_not_empty,
+  output logic         wr_active,
   // read side, core clock
   input  logic         rd_clk,
   input  logic         rd_clear,
@@ -52,6 +54,9 @@ module stage_fifo
   // Writes are registered on entry and land one cycle after the packer
   // issues them. The packer never publishes an entry before the cycle after
   // its write, so the pointer passes an entry no earlier than its data lands.
+  // The write stage and the end marks run on the port-side branch clock. The
+  // write pointer stays on the ungated clock, so that it is cleared from the
+  // first port clock edge of a reset.
   logic         a_write_q;
   logic [4:0]   a_entry_q;
   logic [127:0] a_data_q;
@@ -70,7 +75,7 @@ module stage_fifo
   logic [4:0]   m_entry_q;
   logic         m_good_q;
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_stage_clk) begin
     if (wr_clear) begin
       a_write_q <= 1'b0;
       p_write_q <= 1'b0;
@@ -82,7 +87,7 @@ module stage_fifo
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_stage_clk) begin
     a_entry_q   <= a_entry;
     a_data_q    <= a_data;
     a_low_q     <= a_low;
@@ -98,6 +103,8 @@ module stage_fifo
     m_entry_q   <= m_entry;
     m_good_q    <= m_good;
   end
+
+  assign wr_active = a_write_q | p_write_q | m_write_q;
 
   function automatic logic [5:0] gray_to_binary(input logic [5:0] gray);
     logic [5:0] value;
@@ -175,14 +182,14 @@ module stage_fifo
     assign upper[e] = upper_q;
     assign lower[e] = lower_q;
 
-    always_ff @(posedge wr_clk) begin
+    always_ff @(posedge wr_stage_clk) begin
       if (upper_enable || (m_write_q && m_entry_q == 5'(e))) begin
         mark[e] <= mark_bus;
       end
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_stage_clk) begin
     if (!wr_clear) begin
       assert (!(a_write_q && a_low_q && p_write_q));
       assert (!(a_write_q && m_write_q));
