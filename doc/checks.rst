@@ -1,0 +1,838 @@
+..
+   ==========================================================================
+   checks.rst : the project's own sign-off checks
+   ==========================================================================
+
+===============================
+darkhan-mbx Own Sign-off Checks
+===============================
+
+The sign-off command judges most of the design, and the checks below
+measure the targets of the darkhan-mbx Block Specification that it does
+not. Each check is a script of the project's own with a make target, which
+``make signoff`` runs through ``SIGNOFF_CHECKS``. A check that misses its
+limit writes its figure as a row of ``signoff/pending`` and exits with
+status 1. A check that cannot measure its figure writes a row saying so and
+exits with status 2, and it never passes on missing data. Each check also
+has a self-test on a bad case, listed in ``CHECK_SELFTESTS``, which must
+see the check fail.
+
+1. Idle Power
+=============
+
+1.1 Measurement
+---------------
+
+The check compares the standard-cell power of the whole design in drive
+mode, with the links up and no traffic, against its standard-cell power at
+full load. Idle power must be at most 15% of full-load power (darkhan-mbx
+Block Specification, section 7.4). Both figures are taken from the
+testbench's own activity: ``+test=idle`` after its traffic has drained, and
+``+test=workload`` inside its 80 Gb/s throughput window. The SRAM macros are
+reported apart and are not counted.
+
+1.2 Method
+----------
+
+The bench runs on the routed netlists, not on the RTL. The top netlist is
+linked with the partition netlist under u_port0 to u_port7, with the kit's
+cell models and the project's SRAM models, in a zero-delay simulation that
+starts from unknown register values. This gives every cell pin of the
+clock trees, hold buffers and branch gates as built its own recorded
+activity, so no combinational activity is estimated by propagation.
+
+Each test runs twice. The first run goes to the end of the test, must end
+with ``BENCH PASS`` and gives the bounds of the test's steady part from its
+``FIGURE`` lines. The second run stops at the end of that part and records
+the switching activity of every net from the start of the window. Because
+the window is read from the netlist's own run, a change of the bench's
+timing moves the window with it. The bench sources are copied once per
+check, so that both runs see the same bench.
+
+The windows are given in the following table. The window starts 200 ns
+after the test's own start mark, so that the branch gates and queues have
+settled.
+
+=========  ==================================================  ==========  ===========
+Test       Window                                              Length      Core cycles
+=========  ==================================================  ==========  ===========
+idle       idle_start_ns + 200 ns to idle_end_ns               1.8 us      1,620
+workload   window_start_ns + 200 ns to window_end_ns           3.8 us      3,420
+=========  ==================================================  ==========  ===========
+
+The simulator records nets, while the power tool matches pins, so each cell
+pin takes the activity of the net on it (``sim/power/activity.py``). Power
+is then computed with OpenROAD's ``report_power`` on the hierarchical
+netlist (``flow/checks/idle_power.tcl``). The design is timed with the
+drive-mode constraints after the clock tree, with propagated clocks, and
+with the routed parasitics of the top and of the partition under each
+u_portN. The corner is TT (0.7 V, 25 C), at which average power is
+quoted. The extraction holds one RC model, which serves that corner.
+
+Each standard cell is charged to one group, and the report lists the
+groups by idle power. The groups are defined in the following table.
+
+====================  ==============================================================
+Group                 Cells
+====================  ==============================================================
+clock tree CLOCK      Top cells on a clock path from a clock port, named after the
+                      port or after the branch gate above them (u_ring_gate,
+                      u_ingress_gate, u_egress_gate, g_port_gate[p].u_gate)
+Top unit              Top registers by their first name level (u_chan_state,
+                      g_column[k] and so on), with the logic that feeds them
+to u_portN            Top logic that feeds a partition's inputs only
+u_portN clock tree    Clock cells inside the partition
+u_portN port side     Partition registers on port_clk, with the logic that feeds them
+u_portN core side     Partition registers on core_clk, with the logic that feeds them
+other                 Logic that feeds only output ports, and tie cells
+====================  ==============================================================
+
+Logic is charged to the register, SRAM or partition that it feeds, and
+logic that feeds several of them is charged to the first in name order.
+Two more tables sum the same cells by kind of group (for example the port
+sides of all eight partitions) and by the clock branch that runs them. In
+the branch table each partition's core side is counted under the top's
+branch gate that drives its core_clk pin.
+
+1.3 Inputs
+----------
+
+The check reads the files below. The folders are make variables, so the
+check can be pointed at any complete flow.
+
+===================================  ===========================================
+Input                                Default
+===================================  ===========================================
+Top netlist and parasitics           ``$(TOP_DIR)/final.v``, ``final.spef``
+Partition netlist and parasitics     ``$(PORT_DIR)/final.v``, ``final.spef``
+Bench                                ``tb/``, ``rtl/mbx_pkg.sv``
+SRAM models                          ``rtl/models/fake*.sv``
+Cell models and Liberty              the kit's RVT models and TT Liberty views
+Drive-mode constraints               ``constraints/darkhan_mbx_drive.sdc``
+Limit                                ``POWER_LIMIT`` = 15 (percent)
+===================================  ===========================================
+
+1.4 Results and Failures
+------------------------
+
+The check prints the ten largest idle groups and one summary line with
+both totals, the ratio and the limit. The full report,
+``$(BUILD)/checks/idle_power/idle_power.rpt``, holds every group, the
+branch table and the SRAM power. The outcomes are listed in the following
+table.
+
+==========================================================  ======  ==============================
+Condition                                                   Status  Row in signoff/pending
+==========================================================  ======  ==============================
+Ratio within the limit, idle window quiet, load full        0       removed
+Ratio above the limit                                       1       ratio, totals, largest groups
+Traffic on rx*_tvalid, pcie_tx_valid or reg_req when idle   1       the active ports
+A stream under 90% valid in the full-load window            1       the ports short of load
+Missing input, a failed or timed-out run, no bench pass     2       not measured, and why
+Under 99% of pins annotated, an unparsed table, zero load   2       not measured, and why
+==========================================================  ======  ==============================
+
+1.5 Running
+-----------
+
+``make idle_power`` runs the check on the level build folders, and
+``make PORT_DIR=... TOP_DIR=... idle_power`` on another flow.
+``POWER_PENDING=FILE`` sends the row elsewhere. On the snapshot layouts the
+check took 3 minutes 8 seconds with four threads, and 4 minutes 16 seconds
+with a cold simulator cache. The two tests run side by side with two
+threads each, and the power run then takes 2.3 GB.
+
+``make idle_power-selftest`` runs the check on ``tests/cases/idle_power``.
+The case is a small linked netlist whose idle activity was taken from a
+workload window, so idle power is 98% of full load and every stream is
+busy. The self-test passes only when the check exits with status 1, names
+the limit in its miss and writes its row to a list in the build folder.
+
+1.6 Not Covered
+---------------
+
+- Glitch power. The simulation has zero delay, so a net switches at most
+  once in each evaluation.
+- The SRAM macros, whose power is reported but not judged.
+- Parked mode, the other corners and other bench seeds.
+- Idle periods longer than the bench's idle phase, which lasts 2 us. Work
+  that recurs less often than that is not seen.
+
+2. Scan Shift
+=============
+
+2.1 Measurement
+---------------
+
+The check shifts a pseudo-random pattern through every scan chain of the
+routed netlists and compares what leaves each scan output with what
+entered its scan input. Every chain must deliver its whole pattern, after
+exactly as many shift cycles as it has scan flops in the netlist
+(darkhan-mbx Block Implementation Specification, Verification and
+sign-off). The chains are checked at both levels, as given in the
+following table.
+
+==========  ======================================  ======  ========================================
+Level       Netlists                                Chains  Ports
+==========  ======================================  ======  ========================================
+Partition   mbx_port ``final.v``                    4       scan_in[3:0] to scan_out[3:0]
+Top         darkhan_mbx ``final.v`` with mbx_port   40      scan_in_top[7:0] to scan_out_top[7:0],
+            ``final.v`` under u_port0 to u_port7            scan_in_port[31:0] to scan_out_port[31:0]
+==========  ======================================  ======  ========================================
+
+2.2 Method
+----------
+
+The harness sets shift mode as the shift constraints do. scan_mode and
+scan_en are 1 from the start, every reset is pulsed once, and the
+selects stay at their drive-mode values. At the top every root then
+passes scan_clk (100 MHz). In the partition run, port_clk and core_clk
+are both scan_clk, as the top gives them in shift mode.
+
+The functional clocks run at their drive-mode rates on the roots'
+synchronizers and the clock watch for 512 shift cycles, starting when the
+longest chain has filled. In that window every flop of every chain holds
+a bit that is compared later, so a functional clock that reached a chain
+would show as a mismatch. Outside the window they are held low, because
+at full length they took 2.5 to 9 minutes of a top run that otherwise takes
+about one.
+
+Each chain gets its own 32-bit LFSR sequence. A new bit is applied at
+every falling edge of scan_clk, where the scan outputs are recorded too.
+A run lasts 2L + 512 cycles, where L is the longest chain of the level, so
+at least L + 256 bits of every chain are compared after it has filled.
+The simulation is four-state and starts from X, and an output that is
+still unknown counts as a mismatch.
+
+ASAP7's scan flop (SDFHx1 to SDFHx4) has only the inverted output QN, and
+the layout may put inverters into a chain, so a chain delivers either the
+pattern or its complement. The check therefore traces each chain backward
+through the netlist, from the scan output through buffers, inverters and
+the SI pin of each scan flop to a scan input. At the top the trace crosses
+a partition through that partition's own traced chain. A chain inverts
+when its flops and inverters add up to an odd number. The measured length
+is the lag at which the recorded output equals the applied pattern, or its
+complement, in every compared bit. A chain passes only when that lag
+equals its traced flop count and the polarity found equals its traced
+parity. A trace that ends anywhere but at the chain's own scan input, or
+passes any other cell, is a miss too.
+
+The chains of the last complete flow are given in the following table. All
+of them passed. Every partition instance gives the same figures, with
+3 to 6 more buffers on the top's side.
+
+==============================  ======  ==========  =========  ========
+Chains                          Flops   Inverters   Polarity   Measured
+==============================  ======  ==========  =========  ========
+scan_out[0], port domain        4,827   2           inverted   4,827
+scan_out[1], port domain        4,826   6           true       4,826
+scan_out[2], core domain        143     0           inverted   143
+scan_out[3], core domain        142     2           true       142
+scan_out_top[0] to [4]          1,948   0           true       1,948
+scan_out_top[5]                 1,943   0           inverted   1,943
+scan_out_top[6], core_aon       297     0           inverted   297
+scan_out_top[7], pcie_clk       642     0           true       642
+==============================  ======  ==========  =========  ========
+
+2.3 Inputs
+----------
+
+The check reads the files below. The folders are make variables, so the
+check can be pointed at any complete flow.
+
+============================  ================================================
+Input                         Default
+============================  ================================================
+Partition netlist             ``$(PORT_DIR)/final.v``
+Top netlist                   ``$(TOP_DIR)/final.v``
+Cell models                   the kit's ``verilog/stdcell`` models, copied to
+                              ``$(BUILD)/checks_sim/cells`` with LVT and SLVT
+                              names added, fill, tap and decap cells empty
+SRAM models                   ``rtl/models/fake*.sv``
+Harnesses                     ``sim/checks/scan_shift_port_tb.sv``,
+                              ``scan_shift_top_tb.sv``, ``scan_shifter.sv``
+============================  ================================================
+
+2.4 Results and Failures
+------------------------
+
+The check prints one line for every failing chain and one summary line
+with the number of chains that shift through against the number
+checked. The table of every chain is in
+``$(BUILD)/checks/scan_shift/report.txt``. The outcomes are listed in the
+following table.
+
+==================================================  ======  ==============================
+Condition                                           Status  Row in signoff/pending
+==================================================  ======  ==============================
+Every chain shifts through at its traced length     0       removed
+A chain's output differs from its pattern           1       failing chains, first reason
+A length or polarity that differs from the trace    1       failing chains, first reason
+A broken trace (tie, other cell, wrong scan input)  1       failing chains, first reason
+Missing netlist, a failed or timed-out run, an      2       not measured, and why
+unreadable or short record
+==================================================  ======  ==============================
+
+2.5 Running
+-----------
+
+``make scan_shift`` runs the check on the level build folders, and
+``make PORT_DIR=... TOP_DIR=... scan_shift`` on another flow. On the
+layouts of the last complete flow the whole check took 65 seconds with
+four threads, the partition run 2 seconds of it.
+
+``make scan_shift-selftest`` copies the partition netlist and swaps the SI
+connections of two scan flops, one in the middle of chain 0 and one a
+third of the way along chain 1. It runs the partition level on the copy
+and passes only when the check exits with status 1 and reports that the
+pattern of scan_out[0] does not arrive. The row goes to a list in the
+build folder.
+
+2.6 Not Covered
+---------------
+
+- Capture. scan_en stays at 1, so no capture cycle and no test pattern
+  is simulated.
+- Timing of the chain links, which the shift-mode timing sign-off covers.
+  The simulation has zero delay.
+- Flops left out of every chain, such as the synchronizer stages and the
+  flops with asynchronous reset. Only the stitched chains are checked.
+
+Note that the same partition netlist, run with zero delay in Verilator,
+measured its chains at 40% to 61% of their length. This points to a race
+between the leaves of the clock tree, in which a flop takes data that the
+flop before it has already changed on the same edge. The lengths from the
+four-state simulator agree with the netlist trace.
+
+3. Four-State Reset
+===================
+
+3.1 Measurement
+---------------
+
+The check applies every reset with all clocks running in drive mode,
+from a start in which every register is unknown, and reads the top's
+control outputs after the release. No control output may be unknown (X or
+Z) once the resets have been released (darkhan-mbx Block Implementation
+Specification, Verification and sign-off). The outputs are given in the
+following table, with the clock on whose falling edge each is sampled.
+
+=================================================  ==========  ===========================================
+Outputs                                            Clock       Checked
+=================================================  ==========  ===========================================
+reg_ack, reg_err                                   core_aon    always
+pcie_tx_valid, pcie_tx_first, pcie_tx_last         pcie_clk    always
+rx0_tready to rx7_tready                           eth10g_clk  always
+reg_rdata                                          core_aon    while reg_ack is 1
+pcie_tx_data, pcie_tx_addr, pcie_tx_len,           pcie_clk    while pcie_tx_valid is 1
+pcie_tx_kind
+=================================================  ==========  ===========================================
+
+The RTL runs with its own assertions. No traffic is applied, so an
+assertion that fails after the release can only have been caused by
+unknown state, and it counts as a miss.
+
+3.2 Method
+----------
+
+Every run uses the same harness on a different view of the design, as
+given in the following table. The seed sets each clock's phase at random
+within one period.
+
+=======  ======================================================  =====
+View     Design                                                  Seeds
+=======  ======================================================  =====
+rtl      the RTL of ``design.json`` with the models in           1
+         ``rtl/models``
+synth    the synthesized netlists of both levels (``1_synth.v``  1
+         of the top and of the partition)
+final    the routed netlists of both levels (``final.v``)        1, 2, 3
+=======  ======================================================  =====
+
+The netlists run with the kit's cell models and no specify blocks, and
+the partition netlist is linked in under u_port0 to u_port7. The clocks
+run at their drive-mode periods (core_pll 1.111 ns, core_aon 4.444 ns,
+pcie_clk 2 ns, eth10g_clk 3.2 ns, eth1g_clk 8 ns, scan_clk 10 ns), with
+core_clk_sel at 1, port_clk_sel at 8'hFF, and scan_mode and scan_en at 0.
+
+Every reset (core_rst_n, aon_rst_n, pcie_rst_n, port_rst_n_0 to
+port_rst_n_7) is driven high at time 0 and low at 1 ns. In an
+event-driven simulator a reset that is low from time 0 gives no falling
+edge, so the asynchronous resets of the reset synchronizers, roots and
+clock watch would never act. aon_rst_n is released at 201 ns and the
+domain resets 200 ns later. A root stays off while aon_rst_n and its own
+domain's reset are both asserted, and a domain reset counts only while its
+clock runs (Block Specification, section 8.1), so this order gives every
+domain reset its minimum length on a running clock. The outputs are
+sampled from the domain release on, and judged from 300 ns after it for
+another 300 ns. That window starts after the core domain's state sweep of
+128 core cycles.
+
+The RTL run of the current design passes. The results of the earlier
+layouts are given in the following table.
+
+=======  =====  ========================================================
+View     Seed   Result
+=======  =====  ========================================================
+rtl      1      outputs known at every sample after the release
+synth    1      outputs known at every sample after the release
+final    1-3    outputs known at every sample after the release
+=======  =====  ========================================================
+
+With every reset released together (plusarg +together), which the
+specification does not allow because no root runs during the reset, the
+RTL run fails the assertion at ``rtl/pcie_tx.sv`` line 274 about 5 ns after
+the release. The PCIe domain then leaves reset before its synchronized copy
+of the command write pointer has been clocked, so pcie_tx reads an unknown
+pointer for two cycles. This is a known limit of the design and is listed
+in the specification's open limits.
+
+3.3 Inputs
+----------
+
+The check reads the files below.
+
+============================  ================================================
+Input                         Default
+============================  ================================================
+Netlists                      ``$(PORT_DIR)/1_synth.v``, ``final.v`` and
+                              ``$(TOP_DIR)/1_synth.v``, ``final.v``
+RTL                           the files of ``design.json``
+Cell and SRAM models          as for the scan shift check
+Harness                       ``sim/checks/reset_four_state_tb.sv``
+Runs                          ``RESET_RUNS`` = rtl:1 synth:1 final:1 final:2
+                              final:3
+============================  ================================================
+
+3.4 Results and Failures
+------------------------
+
+The check prints one line for every unknown output or failed assertion,
+and one summary line with their number against the limit of 0. The
+report, ``$(BUILD)/checks/reset_four_state/report.txt``, gives for each
+run and output the last time it was unknown after the release, or the
+first and last unknown sample in the window. The outcomes are listed in
+the following table.
+
+======================================================  ======  ==============================
+Condition                                               Status  Row in signoff/pending
+======================================================  ======  ==============================
+Every control output known in every run                 0       removed
+A control output unknown in the window                  1       count, first output and time
+Data unknown while its valid is 1                       1       count, first output and time
+A failed assertion of the RTL                           1       count, file and line
+Missing netlist, a failed or timed-out run, no summary  2       not measured, and why
+======================================================  ======  ==============================
+
+3.5 Running
+-----------
+
+``make reset_four_state`` runs the check on the level build folders, and
+``make PORT_DIR=... TOP_DIR=... reset_four_state`` on another flow. On the
+layouts of the last complete flow the five runs took 13 seconds in all.
+
+``make reset_four_state-selftest`` copies ``rtl/pcie_tx.sv`` without the
+line that clears pcie_tx_valid in the PCIe reset, and runs the RTL view
+with the copy. It passes only when the check exits with status 1 and
+reports pcie_tx_valid as unknown. The row goes to a list in the build
+folder.
+
+3.6 Not Covered
+---------------
+
+- Each reset alone, resets during traffic and the first access after a
+  reset, which the testbench covers.
+- Parked and shift mode.
+- Unknown state that reaches no control output within 600 ns of the
+  release.
+- Unknowns that the RTL hides. An RTL ``if`` on an unknown condition takes
+  its else branch, so the netlist runs are the stronger evidence.
+
+4. Clock Root Pulse Width
+=========================
+
+4.1 Measurement
+---------------
+
+The check switches the select of each two-source clock root many times
+and measures every high and low pulse at the root's output. No pulse may
+be shorter than half the faster clock's period, over 100 switches each way
+in netlist simulation (darkhan-mbx Block Implementation Specification,
+Targets, and darkhan-mbx Block Specification, section 7.2). The roots
+and their limits are given in the following table.
+
+================  ================================  ===============  =========
+Root              Legs (select 1, select 0)         Select           Limit
+================  ================================  ===============  =========
+u_core_root       core_pll, core_aon                core_clk_sel     555.55 ps
+u_port_root0..7   eth10g_clk_p, eth1g_clk_p         port_clk_sel[p]  1,600 ps
+================  ================================  ===============  =========
+
+The output measured is the net driven by the root's last merge gate
+(``u_merge.u_or``), which the check finds by name in the netlist. A clone
+of that gate would be measured as well.
+
+4.2 Method
+----------
+
+The routed top netlist runs alone, with an empty partition module, since
+no partition logic reaches a root. The clocks run at their drive-mode
+periods, each with a random phase of up to 10 ns taken from the seed.
+After every reset has been pulsed and 1 us has passed, each root's select
+is toggled 200 times, at gaps drawn at random between 60 and 250 ns at the
+core root and between 100 and 400 ns at a port root. The gaps fall at
+random points of both legs' cycles. The shortest gaps keep the selects'
+minimum time between changes (Interface Specification, section 10), which
+is 53.3 ns for core_clk_sel and 96 ns for a bit of port_clk_sel.
+
+A pulse is the time between two changes of the output net. The harness
+runs with a precision of 1 fs, so that the core_pll half period of
+555.55 ps is kept exactly, and judges the widths in femtoseconds.
+
+The simulation has zero delay, so every width is a difference between
+edges of the source clocks. A glitch made by unequal delays inside the
+root, or a pulse narrowed by slew, is not seen. Two changes of the net in
+the same time step give a pulse of 0 ps, which fails.
+
+On the layout of the last complete flow every root did 100 switches each
+way, with 16,489 pulses of each level at the core root and 9,700 to 10,800
+at each port root. The shortest pulses were 555.55 ps at the core root and
+1,600 ps at every port root, one half period of the faster leg. With gaps
+below the minimum time between changes (10 ns and 20 ns upward), the RTL
+port roots gave low pulses as short as 328 ps, so that rule is needed.
+
+4.3 Inputs
+----------
+
+The check reads the files below.
+
+============================  ================================================
+Input                         Default
+============================  ================================================
+Top netlist                   ``$(TOP_DIR)/final.v``
+Cell and SRAM models          as for the scan shift check
+Partition                     ``sim/checks/mbx_port_stub.sv``
+Harness                       ``sim/checks/pulse_width_tb.sv``
+Seed                          ``PULSE_SEED`` = 1
+============================  ================================================
+
+4.4 Results and Failures
+------------------------
+
+The check prints one line for every failing root and one summary line
+with the shortest pulse against its limit. The report,
+``$(BUILD)/checks/pulse_width/report.txt``, gives the switches, pulse
+counts and shortest high and low pulse of every root, and the first
+short pulses with their times. The outcomes are listed in the following
+table.
+
+======================================================  ======  ==============================
+Condition                                               Status  Row in signoff/pending
+======================================================  ======  ==============================
+No pulse under the limit at any root                    0       removed
+A pulse under the limit                                 1       roots, count, shortest pulse
+An unknown value on a root output while switching       1       roots and count
+Fewer than 100 switches each way, or too few pulses     1       roots and counts
+No merge gate found, a failed or timed-out run          2       not measured, and why
+======================================================  ======  ==============================
+
+4.5 Running
+-----------
+
+``make pulse_width`` runs the check on the top's build folder, and
+``make TOP_DIR=... pulse_width`` on another flow. On the layout of the
+last complete flow it took about 10 seconds.
+
+``make pulse_width-selftest`` copies ``rtl/clock_root.sv`` with each leg's
+enable taken straight from the select, so that neither the synchronizers
+nor the wait for the other leg remain, and runs the RTL top with the copy.
+It passes only when the check exits with status 1 and reports pulses
+under the limit at a port root. The row goes to a list in the build
+folder.
+
+4.6 Not Covered
+---------------
+
+- Cell delays, slews and the clock tree after the root.
+- The single-source roots of core_aon and pcie_clk, and the scan legs,
+  which have no select to switch.
+- Selects that change faster than their minimum time between changes.
+- Stopped clocks and the clock watch's release of a leg.
+
+5. Flat Timing
+==============
+
+5.1 Measurement
+---------------
+
+The sign-off command times the top with the partition's Liberty view in
+place of each partition instance. This check times the top's routed
+netlist with every instance (u_port0 to u_port7) linked to the partition's
+routed netlist instead, so that a path across a partition pin is timed
+through the cells and wires on both sides of the pin. Setup, hold,
+recovery and removal slack must not be negative in any of the three modes
+at SS and FF (darkhan-mbx Block Implementation Specification, Targets),
+and no endpoint may be unconstrained (the same specification, Verification
+and sign-off).
+
+5.2 Method
+----------
+
+Each mode (drive, parked, shift) is timed in a layout tool session of its
+own, with both corners loaded. The SRAM macros keep their Liberty views.
+The top's SPEF is read for each corner, and the partition's SPEF once for
+each instance under its instance path (``read_spef -path u_portN``). A
+driver whose net has loads but no parasitics stops the session, because
+its delays would be estimates.
+
+The session reads the top's SDC of its mode, ``darkhan_mbx_<mode>.sdc``,
+as the flow reads it after the clock tree (``clock_tree_built`` set and
+every clock propagated), so the port budgets count from the mean clock
+arrival at the registers. That SDC sets the 5% OCV derates on cells and
+nets and 10% on the SRAM views, which the check keeps. Recovery, removal
+and clock gating checks are enabled. The top's SPEF is read once more
+after the SDC, since the timer keeps the nets that it reduced for the
+SDC's arrival queries, and the output loads come later.
+
+The check lists for each mode and corner the worst setup and hold slack
+with the total negative slack and its endpoint count, the ten worst paths
+of each, and the ten worst of the paths through partition pins. The
+partition's clock pins are left out of that set. Each path is shown with
+the levels of its start and end, such as ``u_port4 > top``.
+
+An endpoint that the timer lists as unconstrained is sorted as given in
+the following table. Only the last kind counts against the limit.
+
+=============================  ===================================================
+Standing                       Endpoint
+=============================  ===================================================
+bounded by set_max_delay       A synchronizer's first stage behind an asynchronous
+                               input or a crossing, which a timed path reaches
+held at 0 or 1                 A pin that the mode's case analysis holds constant
+unread input                   An input port that no cell reads (reg_addr[1:0])
+unconstrained                  Any other
+=============================  ===================================================
+
+5.3 Inputs
+----------
+
+The check reads the files below. The folders are make variables, so the
+check can be pointed at any complete flow.
+
+===================================  ===========================================
+Input                                Default
+===================================  ===========================================
+Top netlist and parasitics           ``$(TOP_DIR)/final.v``, ``final.spef``
+Partition netlist and parasitics     ``$(PORT_DIR)/final.v``, ``final.spef``
+Mode constraints                     ``constraints/darkhan_mbx_<mode>.sdc``
+Liberty                              the kit's RVT, LVT and SLVT views at SS and
+                                     FF, and the three SRAM views
+===================================  ===========================================
+
+5.4 Results and Failures
+------------------------
+
+The check prints the review figures below and one summary line. The
+reports are in ``$(BUILD)/checks/flat_timing``, as given in the following
+table.
+
+=====================================  =====================================================
+File                                   Contents
+=====================================  =====================================================
+``summary.txt``                        Slack, TNS and endpoint counts by mode and corner,
+                                       and the review figures
+``<mode>/<corner>_<side>_worst.txt``   The ten worst setup or hold paths
+``<mode>/<corner>_<side>_across.txt``  The ten worst setup or hold paths through partition
+                                       pins
+``<mode>/*_paths.txt``                 Those paths in full, with nets, loads and slews
+``<mode>/unconstrained.txt``           Every endpoint that the timer lists, with its standing
+``<mode>/session.log``                 The session's log
+=====================================  =====================================================
+
+Two review figures are printed for every run. For each mode the count of
+unconstrained endpoints is given (review item R10). In parked and shift
+the worst setup and hold slack of the paths from the rx3_* inputs and to
+rx3_tready is given at each corner (review item R4). In shift the scan
+flops take their SI input, so no path from the stream inputs is timed
+there.
+
+The outcomes are listed in the following table.
+
+=========================================================  ======  ==================================
+Condition                                                  Status  Row in signoff/pending
+=========================================================  ======  ==================================
+No negative slack and no unconstrained endpoint            0       removed
+Negative setup, hold, recovery or removal slack            1       worst setup and hold miss, with
+                                                                   mode, corner, endpoints and path
+An unconstrained endpoint                                  1       count and first endpoint by mode
+Missing netlist or SPEF, a session error, a loaded net     2       not measured, and why
+without parasitics, a mode without figures
+=========================================================  ======  ==================================
+
+5.5 Running
+-----------
+
+``make flat_timing`` runs the check on the level build folders, and
+``make PORT_DIR=... TOP_DIR=... flat_timing`` on another flow. A mode is
+timed again only when one of its inputs or the folders have changed. The
+modes run one after another, or side by side under ``make -j``. On the
+snapshot layouts drive and parked took under two minutes each and shift
+3.5 minutes with four threads, most of it in the SDC's arrival queries.
+A session held about 2.5 GB.
+
+``make flat_timing-selftest`` runs two bad cases in drive mode at SS. The
+first adds ``tests/cases/flat_timing/tight_core.sdc``, which sets half the
+core period as setup uncertainty on core_pll, and passes only when the
+check exits with status 1 and reports negative setup slack in drive at SS.
+The second keeps only the first net of a copy of the partition's SPEF, and
+passes only when the check exits with status 2 because loaded nets have no
+parasitics. Both rows go to a list in the build folder.
+
+5.6 Not Covered
+---------------
+
+- Crosstalk. The SPEF's coupling capacitance counts as grounded.
+- The TT corner, clock slew, pulse width and the port skew rule, which
+  the sign-off command judges.
+- A second RC model. The extraction holds one, which serves both corners.
+
+6. Clock Insertion and Skew
+===========================
+
+6.1 Measurement
+---------------
+
+The check measures the clock latency at every register and SRAM clock pin
+of the core clock and of each port clock, in the top and inside every
+partition. Core clock insertion must be at most 600 ps with skew within
+100 ps, and port clock insertion at most 350 ps with skew within 80 ps
+(darkhan-mbx Block Specification, section 10.1). The clocks are given in
+the following table.
+
+=======  ===========  ======================  =================================
+Mode     Core clock   Port clock of port p    Judged
+=======  ===========  ======================  =================================
+drive    core_pll     eth10g_clk_p            at SS, the specification's corner
+parked   core_aon     eth1g_clk_p             at SS
+=======  ===========  ======================  =================================
+
+6.2 Method
+----------
+
+The drive and parked sessions of the flat timing check write every sink
+of these clocks, with the early and late arrival of its active edge at SS
+and FF. Insertion counts from the clock's source port and includes the
+SDC's OCV derates. A clock gate is a node of the tree, not a sink, so its
+own clock pin is left out. The sinks behind it are counted.
+
+A sink belongs to the clock's domain when it lies inside a partition, or
+when it lies at the top and the tree behind the leg gates of the clock's
+root reaches it (u_core_root for the core clock, u_port_rootN for port
+clock N). The root's own leg synchronizers and the clock watch sample the
+source clock ahead of the root, and in parked mode core_aon also clocks the
+register port through its own root. These sinks are reported apart and
+not judged, because they exchange data with the domain only through
+synchronizers.
+
+The latency of a sink is taken midway between its early and late arrival.
+For each clock, mode and corner the report gives the sink count, the
+least, greatest and mean latency, the skew, which is the spread of the
+latencies over the domain, and the insertion, which is the latest late
+arrival, with the sink that has it. Insertion is judged against the late
+arrival, so the late derate counts against the limit.
+
+Two review figures are printed. R6 is the latency of eth10g_clk_3 at
+u_port3's stream registers, the flops that capture the rx3_* inputs. R7
+splits the core_pll sinks into partition flops, top flops and SRAMs, with
+each group's range and mean and the skew over all of them.
+
+6.3 Inputs
+----------
+
+The check reads ``sinks_drive.tsv`` and ``sinks_parked.tsv`` in
+``$(BUILD)/checks/clock_insertion``, which the flat timing sessions write
+from the inputs of section 5.3.
+
+6.4 Results and Failures
+------------------------
+
+The check prints the review figures and one summary line. The report,
+``$(BUILD)/checks/clock_insertion/report.txt``, gives the figures of every
+clock at both corners and of the sinks outside the domains. The outcomes
+are listed in the following table.
+
+=========================================================  ======  ==================================
+Condition                                                  Status  Row in signoff/pending
+=========================================================  ======  ==================================
+Every clock within its limits at SS in both modes          0       removed
+Insertion or skew over a limit                             1       worst core and port miss, with
+                                                                   clock, mode, sink and clock count
+A missing or unreadable sink table, a clock with no sink   2       not measured, and why
+=========================================================  ======  ==================================
+
+6.5 Running
+-----------
+
+``make clock_insertion`` runs the drive and parked sessions where they
+are out of date and judges their tables. ``make clock_insertion-selftest``
+judges the small tables in ``tests/cases/clock_insertion``, in which one
+partition flop of core_pll arrives at 642 ps late, and passes only when
+the check exits with status 1 and names that sink.
+
+6.6 Not Covered
+---------------
+
+- pcie_clk, scan_clk and the register port's tree of core_aon.
+- Skew and insertion at FF, which are reported but not judged.
+- Clock latency inside the SRAM macros beyond their clock pins.
+
+7. SLVT Share
+=============
+
+7.1 Measurement
+---------------
+
+The check counts the standard cells of the routed netlists by threshold
+flavour, from the suffix of the kit's cell names (_R, _L and _SL). SLVT
+cells must be at most 28% of all cells (darkhan-mbx Block Implementation
+Specification, Targets). The partition's cells count once for each
+instance of mbx_port in the top netlist. Fill, tap and decap cells carry no
+logic, so they are listed apart and not counted, and neither are the SRAM
+macros.
+
+7.2 Inputs
+----------
+
+The check reads ``$(TOP_DIR)/final.v`` and ``$(PORT_DIR)/final.v``.
+
+7.3 Results and Failures
+------------------------
+
+The check prints one summary line. The report,
+``$(BUILD)/checks/slvt_share/report.txt``, gives the count of each flavour
+at each level and every cell listed apart. The outcomes are listed in the
+following table.
+
+=========================================================  ======  ==================================
+Condition                                                  Status  Row in signoff/pending
+=========================================================  ======  ==================================
+SLVT share at most 28%                                     0       removed
+SLVT share over 28%                                        1       share, counts by level
+A missing netlist or module, no partition instance, a      2       not measured, and why
+cell that is no kit cell, SRAM or partition
+=========================================================  ======  ==================================
+
+7.4 Running
+-----------
+
+``make slvt_share`` runs the check on the level build folders, and
+``make PORT_DIR=... TOP_DIR=... slvt_share`` on another flow. It takes
+about two seconds. ``make slvt_share-selftest`` runs the check on the two
+netlists in ``tests/cases/slvt_share``, a top with two partition instances
+and a partition in which four of seven cells are SLVT, and passes only
+when the check exits with status 1 at a share of 44.44%.
+
+7.5 Not Covered
+---------------
+
+- Area and leakage. The share is counted in cells.
