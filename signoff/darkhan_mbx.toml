@@ -191,3 +191,21 @@ reason = "top flops are swapped to scan flops after the floorplan and stitched a
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "reg_addr is a byte address of 32-bit registers, so its two low bits are always 0 and are not decoded"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "id_filter"
+text   = ["default: begin"]
+reason = "the partition raises cfg_write only for words 0 to 2 of an entry, so the staging case never sees word 3"
+
+[[coverage.exclude]]
+module = "mbx_port"
+text   = ["default: begin"]
+reason = "the configuration responder moves only between its three named states, so the fourth code of its two-bit state never occurs"
+
+[[coverage.exclude]]
+module = "chan_state"
+text   = ["timeout <= (flush_timeout < 16'd4)"]
+reason = "the register block already raises a flush timeout below 4 to 4, so chan_state never receives one"

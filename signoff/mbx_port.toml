@@ -100,3 +100,16 @@ reason = "tkeep is contiguous from bit 0, so every beat holds byte 0 and its byt
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the partition has no test mux or clock bypass; scan_mode is a port of the scan plan that the top also routes to its own roots"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "id_filter"
+text   = ["default: begin"]
+reason = "the partition raises cfg_write only for words 0 to 2 of an entry, so the staging case never sees word 3"
+
+[[coverage.exclude]]
+module = "mbx_port"
+text   = ["default: begin"]
+reason = "the configuration responder moves only between its three named states, so the fourth code of its two-bit state never occurs"

@@ -363,6 +363,15 @@ module darkhan_mbx_tb;
   int          tick_cycles;
   bit          bases_loose;
 
+  // Slot and descriptor sizes outside their ranges act as the nearest limit
+  function automatic int slot_bits();
+    return (slot_log2 < 3) ? 3 : (slot_log2 > 8) ? 8 : slot_log2;
+  endfunction
+
+  function automatic int desc_bits();
+    return (desc_log2 < 1) ? 1 : (desc_log2 > 12) ? 12 : desc_log2;
+  endfunction
+
   task automatic write_core_registers();
     reg_write(16'h0010, 32'(flush_ticks));
     reg_write(16'h0014, 32'(tick_cycles));
@@ -419,13 +428,14 @@ module darkhan_mbx_tb;
     filters[port].control[entry] = 32'h0;
   endtask
 
-  // Entry c takes messages whose ID ends in c to channel c; one channel takes every message
+  // Messages whose ID ends in c go to channel c, through entry channels - 1 - c, so that entry numbers and
+  // channels differ; one channel takes every message
   task automatic set_nibble_filters(input int port, input int channels);
     for (int e = 0; e < FILTER_ENTRIES; e++) begin
       if (e == 0 && channels == 1) begin
         set_filter(port, 0, 32'h0, 32'h0, filter_control(0, 0, 0, 1));
       end else if (e < channels) begin
-        set_filter(port, e, 32'(e), 32'h0000_000F, filter_control(0, 0, e, 1));
+        set_filter(port, e, 32'(channels - 1 - e), 32'h0000_000F, filter_control(0, 0, channels - 1 - e, 1));
       end else begin
         disable_filter(port, e);
       end
@@ -450,8 +460,7 @@ module darkhan_mbx_tb;
     filter_unknown[port] = 1;
   endfunction
 
-  // After a port reset the enabled entries are written again from the mirror
-  task automatic restore_filters(input int port);
+  task automatic wait_port_ready(input int port);
     logic [31:0] data;
     bit          error;
     int          cycles;
@@ -464,6 +473,25 @@ module darkhan_mbx_tb;
     if (error || data[0]) begin
       miss($sformatf("port %0d stays in reset", port));
     end
+  endtask
+
+  // A port reset disables every entry, also the one written last before it
+  task automatic check_filters_disabled(input int port);
+    logic [31:0] data;
+    wait_port_ready(port);
+    for (int e = 0; e < FILTER_ENTRIES; e++) begin
+      if (filters[port].control[e][31]) begin
+        reg_read(window_address(port, 8'h40 + 4 * e + 2), data);
+        if (data[31]) begin
+          miss($sformatf("port %0d entry %0d still enabled after a port reset: 0x%08h", port, e, data));
+        end
+      end
+    end
+  endtask
+
+  // After a port reset the enabled entries are written again from the mirror
+  task automatic restore_filters(input int port);
+    wait_port_ready(port);
     for (int e = 0; e < FILTER_ENTRIES; e++) begin
       if (filters[port].control[e][31]) begin
         set_filter(port, e, filters[port].value[e], filters[port].mask[e], filters[port].control[e]);
@@ -519,7 +547,14 @@ module darkhan_mbx_tb;
     if (!own) begin
       return entry;
     end
-    parser.run(frame.data, frame.mac_error);
+    // a frame over the limit is parsed as far as the beat that passes it, which ends it as bad
+    if (frame.data.size() > 2048) begin
+      byte_list_t head;
+      head = frame.data[0:2051];
+      parser.run(head, 1);
+    end else begin
+      parser.run(frame.data, frame.mac_error);
+    end
     expect_unsupported[port] += parser.unsupported;
     expect_parsed[port]      += parser.messages.size();
     if (parser.cut != null) begin
@@ -584,14 +619,15 @@ module darkhan_mbx_tb;
     return entry;
   endfunction
 
-  // Frames touched by a reset may lose their records; stale ones must never arrive.
+  // Frames touched by a reset may lose their records, but only whole. A frame that was already optional,
+  // because a filter write met it, may have lost some of its messages before the reset.
   function automatic void mark_port_reset(int port, realtime asserted);
     foreach (frames_recent[port][i]) begin
       tb_expect_frame entry;
       entry = frames_recent[port][i];
       if (!entry.ended || entry.end_time > asserted - 2000.0) begin
+        entry.atomic   = !entry.optional || entry.atomic;
         entry.optional = 1;
-        entry.atomic   = 1;
       end
     end
   endfunction
@@ -690,9 +726,11 @@ module darkhan_mbx_tb;
         frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 101, frame.serial));
       end
       PROFILE_BRIEF: begin
+        // the last message carries no payload, so some reach a full staging FIFO as one event
         for (int i = 0; i < 16; i++) begin
           channel = int'(port_count[port] % 32'(port_channels[port]));
-          list.push_back(make_can(KIND_CAN_BRIEF, 0, {18'h0, channel_id(port, channel)}, 8, frame.serial * 128 + i));
+          list.push_back(make_can(KIND_CAN_BRIEF, 0, {18'h0, channel_id(port, channel)}, (i == 15) ? 0 : 8,
+                                  frame.serial * 128 + i));
         end
         frame.build_ntscf(list);
       end
@@ -919,6 +957,8 @@ module darkhan_mbx_tb;
   localparam int READY_ONE_IN_64 = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_SLOW = 3;
+  localparam int READY_NEVER = 4;
+  localparam int READY_BURSTS = 5;
 
   typedef struct {
     int global_channel;
@@ -977,6 +1017,8 @@ module darkhan_mbx_tb;
       READY_ONE_IN_64: ready = (pcie_cycles % 64) != 63;
       READY_RANDOM:    ready = random_gen.chance(80);
       READY_SLOW:      ready = (pcie_cycles % 4) == 0;
+      READY_NEVER:     ready = 0;
+      READY_BURSTS:    ready = (pcie_cycles % 256) >= 192;
       default:         ready = 1;
     endcase
     pcie_tx_ready <= ready;
@@ -1061,7 +1103,7 @@ module darkhan_mbx_tb;
     end
 
     // slot address and sequence tag
-    address = data_base + ((64'(global_channel) << slot_log2) + 64'(seq % (1 << slot_log2))) * 256;
+    address = data_base + ((64'(global_channel) << slot_bits()) + 64'(seq % (1 << slot_bits()))) * 256;
     if (write_addr !== address && !(bases_loose && write_addr === address - data_base)) begin
       miss($sformatf("batch of channel %0d seq %0d at 0x%h, expected 0x%h", global_channel, seq, write_addr,
                      address));
@@ -1126,7 +1168,7 @@ module darkhan_mbx_tb;
       dseq       = int'((write_addr - desc_base) / 32);
       dseq_loose = 0;
     end
-    address = desc_base + 64'(dseq % (1 << desc_log2)) * 32;
+    address = desc_base + 64'(dseq % (1 << desc_bits())) * 32;
     if (write_addr !== address && !(bases_loose && write_addr === address - desc_base)) begin
       miss($sformatf("descriptor %0d at 0x%h, expected 0x%h", dseq, write_addr, address));
     end
@@ -1603,6 +1645,18 @@ module darkhan_mbx_tb;
     port_clk_sel  = 8'hFF;
     scan_mode     = 1'b0;
     scan_en       = 1'b0;
+
+    // Power-on reset falls after time zero. An event-driven simulator applies
+    // an asynchronous reset only on its falling edge, so a reset that is low
+    // from the start would leave the flops at their random start values.
+    core_rst_n    = 1'b1;
+    aon_rst_n     = 1'b1;
+    pcie_rst_n    = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_rst_n[p] = 1'b1;
+    end
+    #1;
+
     core_rst_n    = 1'b0;
     aon_rst_n     = 1'b0;
     pcie_rst_n    = 1'b0;
@@ -1618,8 +1672,15 @@ module darkhan_mbx_tb;
     start_clocks();
     #50;
     hold_every_reset();
-    #(real'(random_gen.range(0, 5)));
+
+    // The roots stay off while aon_rst_n and a domain's own reset are both
+    // low, and a reset counts only while its clock runs. The always-on reset
+    // therefore rises first, and the domain resets are held until every root
+    // has started and run for the minimum length.
     aon_rst_n  = 1'b1;
+    hold_every_reset();
+    hold_every_reset();
+    #(real'(random_gen.range(0, 5)));
     pcie_rst_n = 1'b1;
     core_rst_n = 1'b1;
     for (int p = 0; p < PORTS; p++) begin

@@ -28,6 +28,31 @@
     return frame;
   endfunction
 
+  // NTSCF frame with a stated data length, whole messages and then raw bytes, for malformed cases
+  function automatic tb_frame ntscf_raw(int port, int data_length, tb_message list[$], byte_list_t tail,
+                                        int header_bytes = 12);
+    tb_frame frame;
+    frame = new_frame(port);
+    frame.put_header(16'h22F0);
+    frame.put8(8'h82);
+    frame.put8(8'h80 | ((data_length >> 8) & 7));
+    frame.put8(data_length);
+    frame.put8(frame.serial);
+    frame.put32(32'h00D0_0000 | port);
+    frame.put32(frame.serial);
+    while (frame.data.size() > 14 + header_bytes) begin
+      void'(frame.data.pop_back());
+    end
+    foreach (list[i]) begin
+      frame.put_acf(list[i]);
+    end
+    foreach (tail[i]) begin
+      frame.put8(tail[i]);
+    end
+    frame.add_fcs();
+    return frame;
+  endfunction
+
   function automatic void send(tb_frame frame, int gap_after = -1);
     frame.gap_after = gap_after;
     port_queue[frame.port].push_back(frame);
@@ -89,6 +114,7 @@
   task automatic test_formats();
     tb_message list[$];
     tb_frame   frame;
+    int        runt_lengths[$] = '{10, 12, 14, 16};
 
     watchdog_ns = 60000;
     set_tick(90);
@@ -116,6 +142,26 @@
     end
     list.push_back(make_can(KIND_CAN, 1, 29'h0000_0420, 24, 32'hC0DE_4019));
     send(ntscf_frame(4, list), 8);
+    list.delete();
+    list.push_back(make_can_xl(11'h400, 8'h42, 8'h09, MESSAGE_BYTES + 1, 32'hC0DE_4020));
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0421, 12, 32'hC0DE_4021));
+    send(ntscf_frame(4, list), 8);
+
+    // segmented messages cut by the frame end at and around their first segment boundary
+    set_nibble_filters(5, 4);
+    for (int i = 0; i < 3; i++) begin
+      list.delete();
+      list.push_back(make_can_xl(11'h501, 8'h50, 8'h05, 400, 32'hC0DE_5000 + i));
+      frame = ntscf_frame(5, list);
+      while (frame.data.size() > 14 + 12 + 20 + SEGMENT_BYTES - 4 + 4 * i) begin
+        void'(frame.data.pop_back());
+      end
+      frame.add_fcs();
+      send(frame, 4);
+      list.delete();
+      list.push_back(make_can_xl(11'h501, 8'h51, 8'h05, 300, 32'hC0DE_5010 + i));
+      send(ntscf_frame(5, list), 4);
+    end
 
     // native frames, first match and VLAN tags
     send(native_frame(0, 16'h88B5, 46), 8);
@@ -163,6 +209,43 @@
     list.push_back(make_can(KIND_CAN, 1, 29'h0000_0157, 12, 32'hC0DE_0016));
     send(ntscf_frame(0, list), 8);
 
+    // native frames whose EtherType arrives in the last beat
+    for (int length = 0; length < 4; length++) begin
+      send(native_frame(0, 16'h9006 + length, length), 8);
+    end
+
+    // runts that end before or at their EtherType
+    foreach (runt_lengths[i]) begin
+      frame = native_frame(0, 16'h9008, 0);
+      while (frame.data.size() > runt_lengths[i]) begin
+        void'(frame.data.pop_back());
+      end
+      send(frame, 8);
+    end
+
+    // one-quadlet messages of an unknown type, ahead of a message and last in the frame
+    list.delete();
+    list.push_back(make_unsupported(0));
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0158, 4, 32'hC0DE_0018));
+    send(ntscf_frame(0, list), 8);
+    list.delete();
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0159, 4, 32'hC0DE_0019));
+    list.push_back(make_unsupported(0));
+    send(ntscf_frame(0, list), 8);
+
+    // NTSCF header cut short, and ACF messages shorter than their header or cut by the frame end
+    list.delete();
+    send(ntscf_raw(0, 16, list, '{}, 2), 8);
+    send(ntscf_raw(0, 16, list, '{}, 6), 8);
+    send(ntscf_raw(0, 16, list, '{}, 10), 8);
+    list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0045, 6, 32'hC0DE_0017));
+    send(ntscf_raw(0, 40, list, '{8'h02, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h23,
+                                  8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}), 8);
+    list.delete();
+    send(ntscf_raw(0, 16, list, '{8'h04, 8'h02, 8'h40, 8'h00, 8'h00, 8'h00, 8'h00, 8'h46,
+                                  8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}), 8);
+    send(ntscf_raw(0, 80, list, '{8'h02, 8'h14, 8'h00, 8'h00, 8'h12, 8'h34}), 8);
+
     // bad frames after several records: nothing of them may reach the host
     list.delete();
     for (int i = 0; i < 3; i++) begin
@@ -203,6 +286,7 @@
     wait_delivered(20000, "formats");
     finish_traffic(20000);
     check_port_counters(0);
+    check_port_counters(4);
     print_figures("formats_");
   endtask
 
@@ -268,6 +352,41 @@
     if (lost_messages != 0) begin
       miss($sformatf("%0d messages lost with back-pressure one cycle in 64", lost_messages));
     end
+    stalled_queue();
+  endtask
+
+  // PCIe held off while port 1 sends three 8-beat records to each channel. Every record closes a batch or
+  // is flushed, so the port's batch queue fills, and a record whose close finds it full is dropped whole.
+  task automatic stalled_queue();
+    int unsigned first_serial;
+    int          missing;
+    logic [31:0] admission;
+    logic [31:0] queue_full;
+    set_nibble_filters(1, 16);
+    drops_allowed[1] = 1;
+    ready_mode = READY_NEVER;
+    first_serial = frame_serial;
+    for (int i = 0; i < 48; i++) begin
+      send(native_frame(1, 16'h9100 + i % 16, 101), 2);
+    end
+    wait_port_sent(1);
+    #1000;
+    ready_mode = READY_ALWAYS;
+    finish_traffic(40000);
+
+    missing = 0;
+    foreach (frames_all[i]) begin
+      if (frames_all[i].serial > first_serial && !frames_all[i].optional) begin
+        missing += frames_all[i].records - frames_all[i].delivered;
+      end
+    end
+    reg_read(16'h0104, admission);
+    reg_read(16'h0124, queue_full);
+    note($sformatf("stalled PCIe: %0d records missing, batch queue drops %0d", missing, queue_full));
+    if (queue_full == 0 || admission != 0 || 32'(missing) != queue_full) begin
+      miss($sformatf("stalled PCIe: %0d records missing, counters show %0d admission and %0d batch queue drops",
+                     missing, admission, queue_full));
+    end
   endtask
 
   // ==========================================================================
@@ -287,7 +406,8 @@
     window_end = $realtime;
     finish_traffic(40000);
     print_figures("brief_");
-    delivered_gbps = real'(delivered_messages) * 16.0 * 8.0 / 3000.0;
+    // fifteen messages of 16 bytes and one of 8 on the stream, 15.5 bytes each on average
+    delivered_gbps = real'(delivered_messages) * 15.5 * 8.0 / 3000.0;
     $display("FIGURE brief_delivered_gbps %0.1f", delivered_gbps);
     if (delivered_messages == 0) begin
       miss("no Brief message delivered");
@@ -493,6 +613,33 @@
     end
   endtask
 
+  // Window read in flight when its port reset asserts: it must end, with data or with reg_err
+  bit reset_under_read_done;
+
+  task automatic delayed_port_reset(input int port, input int delay_ns);
+    #(real'(delay_ns));
+    pulse_port_reset(port);
+    reset_under_read_done = 1;
+  endtask
+
+  task automatic reset_under_read(input int port, input int delay_ns);
+    logic [31:0] data;
+    bit          error;
+    int          cycles;
+    reset_under_read_done = 0;
+    fork
+      delayed_port_reset(port, delay_ns);
+    join_none
+    reg_access(0, window_address(port, 8'h00), '0, data, error, cycles);
+    if (cycles > 80) begin
+      miss($sformatf("read with port %0d reset %0d ns after it took %0d core_aon cycles", port, delay_ns, cycles));
+    end
+    while (!reset_under_read_done) begin
+      #10;
+    end
+    restore_filters(port);
+  endtask
+
   task automatic test_resets();
     watchdog_ns = 150000;
     set_tick(90);
@@ -508,7 +655,11 @@
       #(real'(random_gen.range(50, 250)));
       pulse_port_reset(p);
       first_cycle_read(window_address(p, 8'h07), "port reset");
+      check_filters_disabled(p);
       restore_filters(p);
+    end
+    for (int delay_ns = 12; delay_ns <= 34; delay_ns += 2) begin
+      reset_under_read(0, delay_ns);
     end
     #500;
 
@@ -665,6 +816,36 @@
     switch_port(5, 1'b1);
   endtask
 
+  // With core_pll stopped, every port fills its staging FIFO with short good and bad frames, so that each
+  // frame end mark must hold while later beats are written behind it. A good frame takes one entry and a
+  // bad one two, so over four rounds the good frames end on every entry.
+  task automatic frozen_core_burst();
+    tb_message list[$];
+    tb_frame   frame;
+    hold_all();
+    wait_ports_idle(10000);
+    for (int round = 0; round < 4; round++) begin
+      clock_level[CLK_CORE] = 1'b0;
+      clock_run[CLK_CORE]   = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 9; i++) begin
+          send(native_frame(p, 16'h9100, 2), 1);
+          list.delete();
+          list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0011, 2, 32'hF0_0000 + 32'(64 * round + i)));
+          list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0021, 2, 32'hF1_0000 + 32'(64 * round + i)));
+          frame = ntscf_frame(p, list);
+          frame.flip(-1, 8'h04);
+          send(frame, 1);
+        end
+      end
+      wait_ports_idle(10000);
+      #50;
+      clock_run[CLK_CORE] = 1;
+      wait_clock(CLK_AON, 150);
+    end
+    wait_delivered(10000, "frozen core burst");
+  endtask
+
   task automatic test_modes();
     logic [31:0] data;
     bit          error;
@@ -686,6 +867,26 @@
     end
     #1500;
 
+    // Posted counters while parked. One-beat records are flushed after a short timeout and PCIe ready
+    // comes in bursts, so queued one-beat writes leave back to back and several end in one core cycle.
+    hold_all();
+    wait_ports_idle(10000);
+    set_tick(10);
+    set_flush(4);
+    ready_mode = READY_BURSTS;
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        send(native_frame(p, 16'h9100 + i % 2, 2), 30);
+      end
+    end
+    drain(20000);
+    check_posted_counts();
+    set_tick(90);
+    set_flush(8);
+    ready_mode = READY_RANDOM;
+    set_profile(PROFILE_LIGHT, 10, 60, 2);
+    #500;
+
     // parked to drive
     core_clk_sel = 1'b1;
     #500;
@@ -699,6 +900,8 @@
     stopped_port_clock(1'b0, 1'b0);
     stopped_port_clock(1'b1, 1'b1);
     stopped_port_clock(1'b0, 1'b1);
+
+    frozen_core_burst();
 
     // core_pll stopped with a core register write pending, then parked on core_aon
     hold_all();
@@ -797,6 +1000,18 @@
       reg_write(16'h0034, 32'(value));
       reg_check(16'h0034, 32'(value), "desc_log2");
     end
+    reg_write(16'h0028, 32'h0000_0019);
+    reg_check(16'h0028, 32'd9, "slot_log2 above its range");
+    reg_write(16'h0034, 32'h0000_00FD);
+    reg_check(16'h0034, 32'd13, "desc_log2 above its range");
+    reg_write(16'h0014, 32'h0001_0000);
+    reg_check(16'h0014, 32'd0, "tick divider of zero");
+
+    // writes to read-only core registers are answered and change nothing
+    reg_write(16'h0144, 32'hFFFF_FFFF);
+    reg_write(16'h0100, 32'h0000_0001);
+    reg_check(16'h0144, 32'h0, "batches posted after a write");
+    reg_check(16'h0100, 32'h0, "admission drops after a write");
     reg_write(16'h0014, 32'd1234);
     reg_check(16'h0014, 32'd1234, "tick divider");
     reg_write(16'h0010, 32'd1);
@@ -805,6 +1020,8 @@
       miss($sformatf("flush timeout written 1 reads %0d", data));
     end
     tick_cycles = 90;
+    slot_log2   = 1;
+    desc_log2   = 0;
     write_core_registers();
 
     // unmapped addresses
@@ -837,11 +1054,15 @@
         end
       end
     end
-    for (int e = 0; e < FILTER_ENTRIES; e++) begin
-      reg_write(window_address(0, 8'h40 + 4 * e), 32'h1357_0000 ^ 32'(e * 77));
-    end
-    for (int e = 0; e < FILTER_ENTRIES; e++) begin
-      reg_check(window_address(0, 8'h40 + 4 * e), 32'h1357_0000 ^ 32'(e * 77), "filter value");
+    // Every value word of every port is written and read back, since each entry has its own write enable.
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < FILTER_ENTRIES; e++) begin
+        filters[p].value[e] = 32'h1357_0000 ^ 32'(e * 77) ^ (32'(p) << 24);
+        config_write(window_address(p, 8'h40 + 4 * e), filters[p].value[e]);
+      end
+      for (int e = 0; e < FILTER_ENTRIES; e++) begin
+        reg_check(window_address(p, 8'h40 + 4 * e), filters[p].value[e], "filter value");
+      end
     end
     for (int p = 0; p < PORTS; p++) begin
       int          e;
@@ -936,6 +1157,8 @@
     hold_core_reset();
     core_rst_n = 1'b1;
     wait_core_ready();
+    slot_log2 = 11;
+    desc_log2 = 14;
     write_core_registers();
 
     pcie_rst_n = 1'b0;

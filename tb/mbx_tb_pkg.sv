@@ -410,8 +410,12 @@ package mbx_tb_pkg;
             header_bytes = 0;
           end
         endcase
+        // a known message shorter than its own header ends the frame's messages
         if (header_bytes == 0) begin
           unsupported++;
+        end else if (message_bytes - pad < header_bytes) begin
+          unsupported++;
+          return;
         end else begin
           for (int i = position + header_bytes; i < position + message_bytes - pad; i++) begin
             message.payload.push_back(data[i]);
