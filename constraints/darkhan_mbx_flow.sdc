@@ -16,6 +16,14 @@ source constraints/darkhan_mbx_clocks.sdc
 # never both.
 set_clock_groups -logically_exclusive -group scan_clk -group [lsearch -all -inline -not $clocks scan_clk]
 
+# On scan_clk only the shift matters, in which SE at 1 deselects every scan
+# flop's D pin (as in the shift mode's constraints). Without this cut, hold
+# repair would buffer every functional crossing for scan_clk.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
+if {[llength $scan_data_pins]} {
+    set_false_path -from [get_clocks scan_clk] -to $scan_data_pins
+}
+
 # Drive legs: the core root runs on core_pll, so its core_aon leg is off.
 set_case_analysis 0 [leg_enable u_core_root core_aon]
 foreach port {0 1 2 3 4 5 6 7} {

@@ -120,12 +120,15 @@ foreach bank [instances_of fakeram_256x128] {
 lassign [master_size fakeregfile_128x64] state_width state_height
 set spine_middle [expr {$spine_bottom + $spine_height / 2}]
 set centre_x [expr {([port_column_x 1] + $port_width + [port_column_x 2]) / 2 - $state_width / 2}]
+# The state macros stand on a 0.216 um grid, a multiple of both the site
+# and the 0.072 um track pitch. Half a track off, the router broke the corner
+# spacing rule at every pin beside the macro's supply rail ends.
 # Both state macros are mirrored so that their pins face east. Facing west,
 # the router left spacing faults at the ends of their pins, packed 0.144 um
 # apart between the supply rails, and facing east it reached them all.
 set state_macros {u_chan_state.u_state_ram.u_ram u_egress_sched.u_seq_ram.u_ram}
 foreach macro $state_macros offset [list 2.0 [expr {-2.0 - $state_height}]] orientation {MY MY} {
-    place_macro -macro_name $macro -location [list [snap $centre_x 0.054] [snap [expr {$spine_middle + $offset}] 0.27]] \
+    place_macro -macro_name $macro -location [list [snap $centre_x 0.216] [snap [expr {$spine_middle + $offset}] 0.27]] \
         -orientation $orientation
 }
 

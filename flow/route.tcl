@@ -27,10 +27,39 @@ check_placement
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 
-# The router lists what it could not clear; any marker stops the flow here.
-set report [open $build/8_route_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
+# Where markers are left, the signal nets named in them lose their wires and
+# are routed again around what is now in place, up to three times. Supply
+# nets keep theirs. Any marker left after that stops the flow here.
+proc route_markers {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {match names} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        foreach source $names {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set nets $name 1
+            }
+        }
+    }
+    list [regexp -all {violation type} $text] [dict keys $nets]
+}
+
+set block [ord::get_db_block]
+for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [route_markers $build/8_route_drc.rpt] markers nets
+    puts "route pass $pass: $markers markers on [llength $nets] signal nets"
+    if {$markers == 0 || ![llength $nets]} break
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
+}
+
+lassign [route_markers $build/8_route_drc.rpt] markers nets
 if {$markers > 0} {
     error "$markers router violations remain ($build/8_route_drc.rpt)"
 }

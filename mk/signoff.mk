@@ -1,23 +1,19 @@
 # ============================================================================
-# signoff.mk : whole sign-off of both levels
+# signoff.mk : whole sign-off of both levels and the own checks
 # ============================================================================
 
-.PHONY: signoff signoff-layouts
+.PHONY: signoff signoff-layouts signoff-checks check-selftests
 
 SIGNOFF_OUT := $(BUILD)/signoff
-
-# Targets of the project's own sign-off checks (scan shift, four-state reset,
-# flat timing, clock insertion and the other measured targets). Each area's
-# make file adds its own here. Until there are some, sign-off fails.
-SIGNOFF_CHECKS ?=
 
 signoff-layouts: $(PORT)/final.gds $(PORT)/routed.png views-mbx_port \
                  $(TOP)/final.gds $(TOP)/routed.png
 
 # The partition runs first, since the top's level check reads its verdict.
-# Both levels run even when the first fails, so that one pass gives all
-# misses.
-signoff: signoff-layouts $(SIGNOFF_CHECKS)
+# Both levels and every own check run even when one fails, so that one pass
+# gives all misses. An own check that misses or cannot measure writes its
+# row in signoff/pending and fails the target.
+signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in mbx_port darkhan_mbx; do \
@@ -25,7 +21,18 @@ signoff: signoff-layouts $(SIGNOFF_CHECKS)
 	        > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
-	if [ -z "$(strip $(SIGNOFF_CHECKS))" ]; then \
-	    echo "no project sign-off checks are defined yet"; status=1; \
-	fi; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+signoff-checks:
+	@test -n "$(strip $(SIGNOFF_CHECKS))" || { echo "no own sign-off checks are defined"; exit 2; }
+	@mkdir -p $(BUILD)/checks; status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1; \
+	    result=$$?; \
+	    printf '%-20s %s\n' $$check "$$(test $$result -eq 0 && echo pass || echo "missed or not measured, see signoff/pending")"; \
+	    test $$result -eq 0 || status=1; \
+	done; \
+	exit $$status
+
+check-selftests: $(CHECK_SELFTESTS)
