@@ -409,12 +409,11 @@ module rx_parser
           end
         end
 
-        // unsupported ACF message
+        // unsupported ACF message, already counted when its header was read
         ST_SKIP: begin
           count_next = count - 9'd1;
           if (!word_full) begin
             state_next = ST_TAIL;
-            bad_next   = 1'b1;
           end else if (count == 9'd1) begin
             state_next = state_after;
           end
@@ -427,7 +426,7 @@ module rx_parser
       // A frame that ends inside its NTSCF data loses the cut message.
       if (data_last) begin
         frame_end_next = 1'b1;
-        if (state_next != ST_TAIL && state_now != ST_NATIVE && word_full) begin
+        if (state_next != ST_TAIL && state_now != ST_NATIVE && state_next != ST_SKIP && word_full) begin
           bad_next = 1'b1;
         end
         state_next = ST_FIRST;

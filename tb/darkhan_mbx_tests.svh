@@ -64,6 +64,23 @@
     end
   endtask
 
+  // One frame sent alone, and the move of one port counter across it
+  task automatic send_counted(input tb_frame frame, input int word, input int moves, input string what);
+    logic [31:0] first;
+    logic [31:0] last;
+    wait_port_sent(frame.port);
+    #400;
+    reg_read(window_address(frame.port, word), first);
+    send(frame, 8);
+    wait_port_sent(frame.port);
+    #400;
+    reg_read(window_address(frame.port, word), last);
+    if (last - first != 32'(moves)) begin
+      miss($sformatf("%s: port %0d word 0x%02h moved by %0d, expected %0d", what, frame.port, word,
+                     last - first, moves));
+    end
+  endtask
+
   // Waits until every record that must arrive has arrived
   task automatic wait_delivered(input int limit_ns, input string what, input int port = -1);
     realtime start;
@@ -245,6 +262,12 @@
     send(ntscf_raw(0, 16, list, '{8'h04, 8'h02, 8'h40, 8'h00, 8'h00, 8'h00, 8'h00, 8'h46,
                                   8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}), 8);
     send(ntscf_raw(0, 80, list, '{8'h02, 8'h14, 8'h00, 8'h00, 8'h12, 8'h34}), 8);
+
+    // unknown-type message cut by the frame end, in a part word and on a full word
+    send_counted(ntscf_raw(0, 40, list, '{8'h08, 8'h0A, 8'h5A, 8'h5A, 8'h11, 8'h22}), 8'h06, 1,
+                 "unknown message cut in a part word");
+    send_counted(ntscf_raw(0, 40, list, '{8'h08, 8'h0A, 8'h5A, 8'h5A, 8'h11, 8'h22, 8'h33, 8'h44}), 8'h06, 1,
+                 "unknown message cut on a full word");
 
     // bad frames after several records: nothing of them may reach the host
     list.delete();
