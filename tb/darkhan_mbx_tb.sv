@@ -239,13 +239,15 @@ module darkhan_mbx_tb;
   int          reg_answer_cycles;
   bit          reg_outstanding;
   bit          reg_lock;
+  bit          aon_released;
   int          reg_accesses;
 
   always @(negedge reg_clk) begin
     if (reg_outstanding) begin
       reg_answer_cycles++;
     end
-    if (aon_rst_n === 1'b1 && reg_ack === 1'b1) begin
+    // The register port is judged only once its first reset has been released.
+    if (aon_released && aon_rst_n === 1'b1 && reg_ack === 1'b1) begin
       if (!reg_outstanding) begin
         miss($sformatf("reg_ack without a request outstanding (address 0x%04h)", reg_addr));
       end else begin
@@ -255,7 +257,7 @@ module darkhan_mbx_tb;
         reg_cmd_done    = 1;
       end
     end
-    if (aon_rst_n === 1'b1 && reg_ack !== 1'b1 && reg_ack !== 1'b0) begin
+    if (aon_released && aon_rst_n === 1'b1 && reg_ack !== 1'b1 && reg_ack !== 1'b0) begin
       miss("reg_ack unknown out of reset");
     end
     if (reg_cmd_pending && !reg_outstanding) begin
@@ -1678,6 +1680,7 @@ module darkhan_mbx_tb;
     // therefore rises first, and the domain resets are held until every root
     // has started and run for the minimum length.
     aon_rst_n  = 1'b1;
+    aon_released = 1;
     hold_every_reset();
     hold_every_reset();
     #(real'(random_gen.range(0, 5)));

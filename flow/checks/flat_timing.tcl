@@ -358,8 +358,12 @@ set status [catch {
         error "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
     }
 
-    # Constraints of the mode against the built trees
+    # Constraints of the mode against the built trees. As in the flow, the
+    # register port counts from a register of the register block, since the
+    # layout tool's search for the mean arrival of its clock also finds
+    # registers behind held-off root legs, with no arrival of that clock.
     set ::clock_tree_built 1
+    set ::aon_reference [lindex [get_pins -hierarchical {u_reg_block.request_we*/CLK}] 0]
     read_sdc constraints/darkhan_mbx_$mode.sdc
     foreach file $extra_sdc {
         read_sdc $file
