@@ -6,18 +6,18 @@
 
 CI_OUT := $(BUILD)/ci
 
-ci: tools-present ci-function ci-port-flow ci-floorplan ci-early
+ci: tools-present ci-function ci-port-flow ci-floorplan ci-early ci-checks
 
 # ----------------------------------------------------------------------------
-# Lock, design files, bench and mutants on the RTL
+# Lock, design files, bench, coverage and mutants on the RTL
 # ----------------------------------------------------------------------------
 # Mutants are drawn over every module of the top, the partition's units
 # among them, so the partition's own run leaves them out.
 CI_MUTANT_THREADS ?= 8
 
 ci-function:
-	signoff run signoff/darkhan_mbx.toml --only lock,design,bench,mutants -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/darkhan_mbx
-	signoff run signoff/mbx_port.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/mbx_port
+	signoff run signoff/darkhan_mbx.toml --only lock,design,bench,coverage,mutants -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/darkhan_mbx
+	signoff run signoff/mbx_port.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/mbx_port
 
 # ----------------------------------------------------------------------------
 # Partition through placement, and its equivalence with the RTL
@@ -42,3 +42,13 @@ ci-floorplan: floorplan-check-mbx_port
 ci-early: $(BUILD)/mbx_port/5_place.odb views-mbx_port $(BUILD)/darkhan_mbx/1_synth.v
 	signoff run signoff/mbx_port.toml --early $(BUILD)/mbx_port/5_place.def -j $(THREADS) --out $(CI_OUT)/mbx_port.early
 	signoff run signoff/darkhan_mbx.toml --early $(BUILD)/darkhan_mbx/1_synth.v -j $(THREADS) --out $(CI_OUT)/darkhan_mbx.early
+
+# ----------------------------------------------------------------------------
+# Own sign-off checks on their bad cases
+# ----------------------------------------------------------------------------
+# Each must fail on its bad case. The flat timing self-test needs the routed
+# top and runs with make signoff instead.
+CI_SELFTESTS := $(filter-out flat_timing-selftest,$(CHECK_SELFTESTS))
+
+ci-checks: $(BUILD)/mbx_port/final.odb
+	$(MAKE) --no-print-directory $(CI_SELFTESTS)
