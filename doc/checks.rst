@@ -836,3 +836,21 @@ when the check exits with status 1 at a share of 44.44%.
 ---------------
 
 - Area and leakage. The share is counted in cells.
+
+8. Floorplan and Outline
+========================
+
+The floorplan check (``flow/checks/floorplan_check.py``) holds each placed
+level to the floorplan and scan targets: the partition's utilization at the
+floorplan (58%, Block Specification section 9.1) and after placement, the
+channels between partitions (at most 12 um), the top's aspect ratio and
+macro halos, pin sides, macro orientation, scan chains by clock domain and
+the routing layers. ``make floorplan-check-mbx_port`` and
+``make floorplan-check-darkhan_mbx`` run it on the placed DEF. CI runs the
+partition's check and a bad case with a stream pin on the wrong edge,
+which it must reject. It does not write rows in the pending list, since a
+floorplan that misses a target stops the flow instead.
+
+On the layouts of 0a0d59a both levels pass: the partition at 58.1% at the
+floorplan and 70.0% placed, with chains of 4,827, 4,827, 143 and 142
+flops, and the top with chains of 1,948 (five), 1,943, 297 and 642 flops.

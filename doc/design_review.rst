@@ -71,7 +71,9 @@ written yet is marked planned.
      - High
      - Each port clock root is a top-level cell beside its partition,
        which has one port_clk pin and one view for every mode.
-     - Top timing in parked and shift (planned)
+     - Flat timing check (doc/checks.rst, section 5): rx3_* inputs in
+       parked at SS have 3,746 ps of setup and 84.7 ps of hold slack
+       (27.8 ps at FF); in shift only rx3_tready is timed (374.7 ps hold)
    * - R5
      - eth10g_clk_5 stopped before port_clk_sel[5] changed. The 10G leg's
        enable could not fall without a 10G edge, so the 1G leg never
@@ -89,8 +91,9 @@ written yet is marked planned.
      - One level of gated legs with scan in the enables and one OR,
        east trunks on double-width M7, and port-side logic by the
        port_clk pin. The budget sums to 320 ps.
-     - Flow clock figures, eth10g_clk_3 at u_port3's stream registers
-       (planned)
+     - Clock insertion check (doc/checks.rst, section 6): eth10g_clk_3
+       reaches u_port3's flops at up to 597.6 ps at SS, still over the
+       350 ps limit, and listed open
    * - R7
      - With one 230 ps top-tree target, partition flops were clocked at
        570 ps and column buffers at 450 ps, 120 ps of skew on the beat and
@@ -99,8 +102,9 @@ written yet is marked planned.
      - The gated-leg root and two tree targets, 180 ps to partition pins
        and 300 ps to top flops and macros, put every core sink at about
        520 ps.
-     - Flow clock figures and flat top timing with the partition view
-       (planned)
+     - Clock insertion check: core_pll sinks of the top, the partitions
+       and the SRAMs lie between 505.6 and 552.9 ps at SS, 47.2 ps of
+       skew, latest late arrival 593.2 ps
    * - R8
      - 119-byte native frames make one 8-beat record a batch. Five data
        beats and one descriptor beat a frame filled every pcie_clk cycle.
@@ -122,8 +126,8 @@ written yet is marked planned.
      - High
      - The constraints hold only the deselected legs at 0, and the
        flow's constraints leave scan_en and scan_mode free.
-     - Unconstrained-endpoint check of the flow's report stage, in each
-       mode
+     - Flat timing check: no unconstrained endpoint in drive, parked or
+       shift
    * - R11
      - Port 3 alone sent two 1-beat records to one channel. The column
        held its request until the grant came back at edge 4, so beat A
@@ -147,7 +151,8 @@ written yet is marked planned.
      - Medium
      - The bump array has 35 um between bumps of one rail, each fed as a
        16 um pad. The bank columns set the pitch.
-     - ir at the top with the specification's macro powers (planned)
+     - ir in the top's sign-off, with the specification's macro powers
+       (runs/r11_final_signoff.rst)
    * - R14
      - The top came to about twice its 16,000 cells. Four-beat column
        buffers for eight ports are 4,096 flops, and five hold buffers on
@@ -156,7 +161,8 @@ written yet is marked planned.
      - Column buffers hold two beats. SRAM clock pins sit ahead of their
        launching flops on the tree. Hold buffers from placement are
        recorded apart from the synthesized count.
-     - Synthesized and placed top cell counts in runs/ (planned)
+     - Top cell counts in runs/r09_top_size.rst: 48,968 by the sign-off
+       size check, over the 48,000 bar
    * - R15
      - An 8-byte ACF CAN Brief message takes 16 bytes on the stream and
        32 as a record, so eight ports of it need about 1,220 M beats/s

@@ -1191,3 +1191,19 @@ limit, so restores of several channels are covered by commit.m alone.
 Its egress reads a batch two edges after the request, where the RTL takes
 three, and it has no batch queue overflow. These parts rely on the
 testbench.
+
+13. RTL Freeze
+==============
+
+The RTL is frozen at commit 0a0d59a. The layouts, sign-off runs and
+measured figures of the README are made from that RTL. After the freeze,
+an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and its commit message gives that reason. The outlines of the
+two levels at the freeze are given in the following table.
+
+===========  ======================  ===========================
+Level        Outline (um)            Utilization at the floorplan
+===========  ======================  ===========================
+mbx_port     121.559 x 67.006        58%
+darkhan_mbx  576.234 x 268.380       macros and partitions fixed
+===========  ======================  ===========================

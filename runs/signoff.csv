@@ -1,0 +1,44 @@
+name,figure,value
+mbx_port,bench_brief_delivered_gbps,37
+mbx_port,bench_brief_lost_messages,896
+mbx_port,bench_brief_pcie_write_gaps,0
+mbx_port,bench_flush_lost_messages,0
+mbx_port,bench_flush_pcie_write_gaps,0
+mbx_port,bench_formats_lost_messages,0
+mbx_port,bench_formats_pcie_write_gaps,0
+mbx_port,bench_idle_end_ns,8491
+mbx_port,bench_idle_lost_messages,0
+mbx_port,bench_idle_pcie_write_gaps,0
+mbx_port,bench_idle_start_ns,6491
+mbx_port,bench_ingress_gbps,80
+mbx_port,bench_lost_messages,0
+mbx_port,bench_modes_lost_messages,0
+mbx_port,bench_modes_pcie_write_gaps,0
+mbx_port,bench_pcie_lost_messages,0
+mbx_port,bench_pcie_pcie_write_gaps,0
+mbx_port,bench_pcie_write_gaps,0
+mbx_port,bench_random_lost_messages,16
+mbx_port,bench_random_pcie_write_gaps,0
+mbx_port,bench_registers_lost_messages,0
+mbx_port,bench_registers_pcie_write_gaps,0
+mbx_port,bench_resets_lost_messages,0
+mbx_port,bench_resets_pcie_write_gaps,0
+mbx_port,bench_single_lost_messages,0
+mbx_port,bench_single_pcie_write_gaps,0
+mbx_port,bench_vectors_lost_messages,0
+mbx_port,bench_vectors_pcie_write_gaps,0
+mbx_port,bench_window_end_ns,26669
+mbx_port,bench_window_start_ns,22669
+mbx_port,cell_area_um2,5698.7
+mbx_port,core_area_um2,7736.73
+mbx_port,die_area_um2,8147.16
+mbx_port,excepted_endpoints,2074
+mbx_port,exceptions,9
+mbx_port,hold_slack_ns,0.007994
+mbx_port,max_delays_ns,21.7777
+mbx_port,period_ns,1.1111
+mbx_port,power_mw,0.557841
+mbx_port,setup_slack_ns,0.07506
+mbx_port,synth_cells,25609
+mbx_port,timed_endpoints,60743
+mbx_port,wire_length_um,201882
