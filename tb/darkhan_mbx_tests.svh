@@ -440,10 +440,52 @@
   // ==========================================================================
   // test=single: one port, back-to-back 1-beat records on one channel
   // ==========================================================================
+  // The core clock stops while one port fills its staging FIFO with 1-beat records. Two records are
+  // sent first to move both pointers to entry 2. The write side then idles on that entry while it holds
+  // the oldest record, and a frame without a match keeps it clocked there.
+  task automatic full_staging_fifo(input int port);
+    tb_message list[$];
+    realtime   start;
+    set_filter(port, 0, 32'h0, 32'h0, filter_control(KIND_CAN_BRIEF, 3, 5, 1));
+    for (int e = 1; e < FILTER_ENTRIES; e++) begin
+      disable_filter(port, e);
+    end
+    filter_unknown[port] = 0;
+
+    // pointers to entry 2
+    for (int m = 0; m < 2; m++) begin
+      list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(m), 4, 32'h46_0000 + 32'(m)));
+    end
+    send(ntscf_frame(port, list), 4);
+    wait_port_sent(port);
+    wait_delivered(5000, "records ahead of the full staging FIFO", port);
+    start = $realtime;
+    while ((in_write || undescribed.size() != 0) && $realtime - start < 5000.0) begin
+      #50;
+    end
+
+    // fill with the core clock stopped
+    clock_level[CLK_CORE] = 1'b0;
+    clock_run[CLK_CORE]   = 0;
+    for (int f = 0; f < 2; f++) begin
+      list.delete();
+      for (int m = 0; m < STAGE_DEPTH / 2; m++) begin
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(2 + 16 * f + m), 1 + m % 4, 32'h46_0100 + 32'(16 * f + m)));
+      end
+      send(ntscf_frame(port, list), 4);
+    end
+    send(native_frame(port, 16'h9100, 60), 4);
+    wait_port_sent(port);
+    wait_clock(port_clock(port), 20);
+    clock_run[CLK_CORE] = 1;
+    wait_delivered(10000, "records of a full staging FIFO", port);
+  endtask
+
   task automatic test_single();
     tb_message list[$];
     watchdog_ns = 60000;
     set_tick(90);
+    full_staging_fifo(0);
     set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
     for (int e = 1; e < FILTER_ENTRIES; e++) begin
       disable_filter(3, e);
@@ -663,6 +705,33 @@
     restore_filters(port);
   endtask
 
+  // A core reset with a frame half taken moves ABORTED by one. The rest of the frame arrives after the
+  // reset as a frame without a header, which fails its FCS and is not counted as aborted.
+  task automatic core_reset_in_frame(input int port);
+    logic [31:0] aborted_before;
+    logic [31:0] aborted_after;
+    note($sformatf("core reset with a frame open on port %0d", port));
+    port_profile[port] = PROFILE_NONE;
+    wait_port_sent(port);
+    #300;
+    reg_read(window_address(port, 8'h05), aborted_before);
+    send(native_frame(port, 16'h9101, 400), 0);
+    while (port_frame[port] == null || port_position[port] < 40) begin
+      #1;
+    end
+    pulse_core_reset();
+    wait_core_ready();
+    write_core_registers();
+    wait_port_sent(port);
+    #300;
+    reg_read(window_address(port, 8'h05), aborted_after);
+    if (aborted_after - aborted_before != 32'd1) begin
+      miss($sformatf("core reset in mid-frame moved port %0d ABORTED by %0d, expected 1", port,
+                     aborted_after - aborted_before));
+    end
+    port_profile[port] = PROFILE_LIGHT;
+  endtask
+
   task automatic test_resets();
     watchdog_ns = 150000;
     set_tick(90);
@@ -700,6 +769,8 @@
     write_core_registers();
     ready_mode = READY_RANDOM;
     #800;
+
+    core_reset_in_frame(0);
 
     // PCIe reset alone; ready is high in the first cycle after it
     note("PCIe reset");
@@ -972,6 +1043,24 @@
   // ==========================================================================
   // test=registers: the register map, windows, refusals and live filter writes
   // ==========================================================================
+  // Each entry takes only the Brief ID equal to its value word, and none is shadowed by another.
+  task automatic every_entry_hit(input int port);
+    tb_message list[$];
+    for (int e = 0; e < FILTER_ENTRIES; e++) begin
+      set_filter(port, e, filters[port].value[e], 32'hFFFF_FFFF, filter_control(KIND_CAN_BRIEF, 3, e % 16, 1));
+    end
+    filter_unknown[port] = 0;
+    for (int e = 0; e < FILTER_ENTRIES; e++) begin
+      list.push_back(make_can(KIND_CAN_BRIEF, 0, filters[port].value[e][28:0], e % 9, 32'h4E_0000 + 32'(e)));
+      if (list.size() == 12) begin
+        send(ntscf_frame(port, list), 2);
+        list.delete();
+      end
+    end
+    wait_port_sent(port);
+    wait_delivered(5000, $sformatf("one message through each filter entry of port %0d", port), port);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     bit          error;
@@ -1087,6 +1176,8 @@
         reg_check(window_address(p, 8'h40 + 4 * e), filters[p].value[e], "filter value");
       end
     end
+    every_entry_hit(0);
+
     for (int p = 0; p < PORTS; p++) begin
       int          e;
       logic [31:0] control;
