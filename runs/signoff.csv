@@ -1,4 +1,47 @@
 name,figure,value
+darkhan_mbx,bench_brief_delivered_gbps,37
+darkhan_mbx,bench_brief_lost_messages,896
+darkhan_mbx,bench_brief_pcie_write_gaps,0
+darkhan_mbx,bench_flush_lost_messages,0
+darkhan_mbx,bench_flush_pcie_write_gaps,0
+darkhan_mbx,bench_formats_lost_messages,0
+darkhan_mbx,bench_formats_pcie_write_gaps,0
+darkhan_mbx,bench_idle_end_ns,8491
+darkhan_mbx,bench_idle_lost_messages,0
+darkhan_mbx,bench_idle_pcie_write_gaps,0
+darkhan_mbx,bench_idle_start_ns,6491
+darkhan_mbx,bench_ingress_gbps,80
+darkhan_mbx,bench_lost_messages,0
+darkhan_mbx,bench_modes_lost_messages,0
+darkhan_mbx,bench_modes_pcie_write_gaps,0
+darkhan_mbx,bench_pcie_lost_messages,0
+darkhan_mbx,bench_pcie_pcie_write_gaps,0
+darkhan_mbx,bench_pcie_write_gaps,0
+darkhan_mbx,bench_random_lost_messages,16
+darkhan_mbx,bench_random_pcie_write_gaps,0
+darkhan_mbx,bench_registers_lost_messages,0
+darkhan_mbx,bench_registers_pcie_write_gaps,0
+darkhan_mbx,bench_resets_lost_messages,0
+darkhan_mbx,bench_resets_pcie_write_gaps,0
+darkhan_mbx,bench_single_lost_messages,0
+darkhan_mbx,bench_single_pcie_write_gaps,0
+darkhan_mbx,bench_vectors_lost_messages,0
+darkhan_mbx,bench_vectors_pcie_write_gaps,0
+darkhan_mbx,bench_window_end_ns,26669
+darkhan_mbx,bench_window_start_ns,22669
+darkhan_mbx,cell_area_um2,11963.8
+darkhan_mbx,core_area_um2,152844
+darkhan_mbx,die_area_um2,154664
+darkhan_mbx,excepted_endpoints,14978
+darkhan_mbx,exceptions,22
+darkhan_mbx,hold_slack_ns,0.009234
+darkhan_mbx,max_delays_ns,28.7555
+darkhan_mbx,period_ns,1.1111
+darkhan_mbx,power_mw,120.538
+darkhan_mbx,setup_slack_ns,0.06332
+darkhan_mbx,synth_cells,49016
+darkhan_mbx,timed_endpoints,80764
+darkhan_mbx,wire_length_um,1.04791e+06
 mbx_port,bench_brief_delivered_gbps,37
 mbx_port,bench_brief_lost_messages,896
 mbx_port,bench_brief_pcie_write_gaps,0
