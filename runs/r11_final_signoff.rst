@@ -33,11 +33,15 @@ Every check passed but two. The figures are given in the following table.
    ============================  =====================================
 
 The mutant check caught 25 of 30 over all modules (26 needed). Three new
-bench steps (0dc1a2f) catch three of the survivors, and the mutant check
-alone then caught 28 of 30; the whole run was not repeated. The gate-level
-runs from an all-ones start failed at time 0, where the bench judged
-reg_ack before any reset; the bench now judges it only after its first
-release of aon_rst_n (14ac5e0). The three random starts passed.
+bench steps (0dc1a2f) catch three of the survivors. The gate-level runs
+from an all-ones start failed at time 0, where the bench judged reg_ack
+before any reset; the bench now judges it only after its first release of
+aon_rst_n (14ac5e0). The three random starts passed.
+
+The whole run was repeated on the same layout with that bench (r11b) and
+ended SIGNOFF PASS: 28 of 30 mutants over all modules and 17 of 20 in
+control logic, 24 of 24 gate-level runs, and every other check as in r11.
+The top's levels check, run again on r11b, passes.
 
 2. Top (r12)
 ============
@@ -48,7 +52,8 @@ bench, coverage, mutants, power, routing, DRC and LVS. The coverage, slack,
 clocks and DRC checks failed only on pending rows under which nothing
 failed any more (register port setup, parked and shift hold and removal,
 shift output hold and port skew, top coverage, the earlier DRC stop); those
-rows are removed. Its levels check read r11, which had failed.
+rows are removed. Its levels check read r11, which had failed; run again
+after r11b, it passes.
 
 .. table::
 

@@ -31,14 +31,15 @@ record.
    r08  darkhan_mbx  05fcfc5     sign-off t.  pass      0       -1.5   2         0      154,600 die  r08_top_modes
    r09  darkhan_mbx  05fcfc5     synthesis    n/a       n/a     n/a    n/a       n/a    see record   r09_top_size
    r10  both         0a0d59a     idle power   n/a       n/a     n/a    n/a       n/a    n/a          r10_idle_power
-   r11  mbx_port     0a0d59a     sign-off     +73.9 fl  0       +8.6   0         0      8,145 die    r11_final_signoff
-   r12  darkhan_mbx  0a0d59a     sign-off     +54.7 fl  0       +9.2   4         0      154,658 die  r11_final_signoff
+   r11  mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
+   r11b mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
+   r12  darkhan_mbx  0a0d59a     sign-off     +63.3     0       +9.2   3         0      154,664 die  r11_final_signoff
    ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
 
 r03's die is 576.1 x 268.4 um. "pl" marks a placed figure where the routed
-one was not read, and "fl" the flow's own routed figure where the sign-off
-figure is given in the record. r08's hold is the one parked endpoint left
-at FF before the last layouts; its DRC is the router's. The partition's cell area at r05 is 5,700 um2 in a core of
+one was not read. r08's hold is the one parked endpoint left at FF before
+the last layouts, and its DRC is the router's. The partition's cell area at
+r05 is 5,700 um2 in a core of
 7,733 um2 (74% after the tree and repair, from 58% at the floorplan).
 
 "28c6ade+" is that commit's RTL with the top-level changes that were later
