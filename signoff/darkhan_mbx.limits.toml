@@ -105,3 +105,12 @@ max    = 0
 [[goal]]
 figure = "bench_pcie_write_gaps"
 max    = 0
+
+# ---------------------------------------------------------------------------
+# Outline at RTL freeze: two rows of four partitions at their 58% outline,
+# the ring spine between them, the west and east strips, and the channels
+# between partitions at their 12 um maximum (576.2 um + 6 um, by 268.4 um)
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 156300

@@ -62,3 +62,11 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.300]
 optional       = true
+
+# ---------------------------------------------------------------------------
+# Outline at RTL freeze: the partition's cells at the 58% starting
+# utilization (121.6 x 67.0 um), with about 1% for row and track rounding
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max    = 8250
