@@ -2,7 +2,7 @@
 # ci.mk : checks run on every landing
 # ============================================================================
 
-.PHONY: ci ci-function ci-port-flow ci-floorplan ci-early
+.PHONY: ci ci-function ci-function-top ci-function-port ci-port-flow ci-floorplan ci-early
 
 CI_OUT := $(BUILD)/ci
 
@@ -15,8 +15,14 @@ ci: tools-present ci-function ci-port-flow ci-floorplan ci-early ci-checks
 # among them, so the partition's own run leaves them out.
 CI_MUTANT_THREADS ?= 8
 
-ci-function:
+# The two levels run side by side with the partition's flow (make -j), since
+# the top's mutants set the time of the whole run.
+ci-function: ci-function-top ci-function-port
+
+ci-function-top:
 	signoff run signoff/darkhan_mbx.toml --only lock,design,bench,coverage,mutants -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/darkhan_mbx
+
+ci-function-port:
 	signoff run signoff/mbx_port.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/mbx_port
 
 # ----------------------------------------------------------------------------
