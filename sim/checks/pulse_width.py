@@ -16,8 +16,8 @@ import verdict  # noqa: E402
 
 KEY = "pulse_width"
 HERE = os.path.dirname(os.path.abspath(__file__))
-ROOTS = ["u_core_root"] + [f"u_port_root{port}" for port in range(8)]
-PROBE_LINE = re.compile(r"^PROBE (\S+) root (\S+) up (\d+) down (\d+) highs (\d+) lows (\d+) "
+ROOTS = ["u_core_root"] + [f"u_port_root{port}" for port in range(8)] + ["u_aon_root", "u_pcie_root"]
+PROBE_LINE = re.compile(r"^PROBE (\S+) root (\S+) pair (\S+) by (\S+) up (\d+) down (\d+) highs (\d+) lows (\d+) "
                         r"min_high_ps (\S+) min_low_ps (\S+) limit_ps (\S+) short (\d+) unknown (\d+)$")
 
 
@@ -103,16 +103,16 @@ def judge(arguments):
     if not rows or not all(rows):
         verdict.finish(KEY, verdict.CANNOT_RUN, f"unreadable probe lines in {log}", arguments.pending_file)
 
-    report = [f"Clock root pulses, view {arguments.view}, {arguments.switches} switches each way per root", "",
-              f"{'probe':<40} {'up':>4} {'down':>4} {'highs':>7} {'lows':>7} {'min high':>9} {'min low':>9} "
-              f"{'limit':>8} {'short':>6}  verdict"]
+    report = [f"Clock root pulses, view {arguments.view}, {arguments.switches} switches each way per leg pair", "",
+              f"{'probe':<32} {'legs':<26} {'switched by':<17} {'up':>4} {'down':>4} {'highs':>7} {'lows':>7} {'min high':>9} "
+              f"{'min low':>9} {'limit':>8} {'short':>6}  verdict"]
     failures = []
     worst = None
     for row in rows:
-        name, root = row.group(1), row.group(2)
-        up, down, highs, lows = (int(row.group(index)) for index in range(3, 7))
-        min_high, min_low, limit = float(row.group(7)), float(row.group(8)), float(row.group(9))
-        shorts, unknowns = int(row.group(10)), int(row.group(11))
+        name, root, pair, switch = row.group(1), row.group(2), row.group(3), row.group(4)
+        up, down, highs, lows = (int(row.group(index)) for index in range(5, 9))
+        min_high, min_low, limit = float(row.group(9)), float(row.group(10)), float(row.group(11))
+        shorts, unknowns = int(row.group(12)), int(row.group(13))
         problems = []
         if shorts:
             problems.append(f"{shorts} pulses shorter than {limit:.2f} ps, shortest "
@@ -125,13 +125,14 @@ def judge(arguments):
             problems.append(f"only {highs} high and {lows} low pulses")
         margin = min(min_high, min_low) - limit
         if worst is None or margin < worst[0]:
-            worst = (margin, name, min(min_high, min_low), limit)
-        report.append(f"{name:<40} {up:>4} {down:>4} {highs:>7} {lows:>7} {min_high:>9.2f} {min_low:>9.2f} "
-                      f"{limit:>8.2f} {shorts:>6}  {'MISS ' + '; '.join(problems) if problems else 'pass'}")
+            worst = (margin, f"{name} ({pair}, {switch})", min(min_high, min_low), limit)
+        report.append(f"{name:<32} {pair:<26} {switch:<17} {up:>4} {down:>4} {highs:>7} {lows:>7} {min_high:>9.2f} "
+                      f"{min_low:>9.2f} {limit:>8.2f} {shorts:>6}  "
+                      f"{'MISS ' + '; '.join(problems) if problems else 'pass'}")
         if problems:
-            failures.append(f"{root} ({name}): {problems[0]}")
-            print(f"pulse_width: MISS {root} ({name}): {'; '.join(problems)}")
-    report += ["", "Short pulses as logged (the first five per probe):"]
+            failures.append(f"{root} ({name}, {pair} by {switch}): {problems[0]}")
+            print(f"pulse_width: MISS {root} ({name}, {pair} by {switch}): {'; '.join(problems)}")
+    report += ["", "Short pulses as logged (the first five per probe and switch):"]
     report += [line for line in text.splitlines() if line.startswith("SHORT ")] or ["none"]
     report += ["", "Assertions of the design that failed in the run (not judged here):"]
     report += verdict.assertion_lines(text, arguments.assertion_pattern) or ["none"]
@@ -140,12 +141,12 @@ def judge(arguments):
     verdict.write_report(report_path, report)
     if failures:
         verdict.finish(KEY, verdict.MISS,
-                       f"{len(failures)} of {len(rows)} clock root outputs ({arguments.view} view) give a pulse "
-                       f"shorter than half the faster clock, first {failures[0]}; report {report_path}",
+                       f"{len(failures)} of {len(rows)} leg pairs at the clock root outputs ({arguments.view} view) "
+                       f"give a pulse shorter than half the faster clock, first {failures[0]}; report {report_path}",
                        arguments.pending_file)
     verdict.finish(KEY, verdict.PASS,
-                   f"shortest pulse {worst[2]:.2f} ps at {worst[1]} against {worst[3]:.2f} ps, {len(rows)} root "
-                   f"outputs, {arguments.switches} switches each way ({arguments.view} view); report {report_path}",
+                   f"shortest pulse {worst[2]:.2f} ps at {worst[1]} against {worst[3]:.2f} ps, {len(rows)} leg "
+                   f"pairs, {arguments.switches} switches each way ({arguments.view} view); report {report_path}",
                    arguments.pending_file)
 
 
