@@ -1,0 +1,436 @@
+..
+   ==========================================================================
+   integration.rst : darkhan-mbx notes for chip integration
+   ==========================================================================
+
+=============================
+darkhan-mbx Integration Notes
+=============================
+
+1. Design
+=========
+
+darkhan-mbx is handed over as one hard macro, darkhan_mbx, which holds
+eight instances of the hardened partition mbx_port (u_port0 to u_port7)
+and 22 SRAM macros. It is built in ASAP7 and signed off at SS (0.63 V,
+100 C) for a 900 MHz core clock. One netlist and one layout serve the
+three modes: drive, parked and shift. The function, clocking and budgets
+are given in the darkhan-mbx Block Specification, and every port and
+register in the darkhan-mbx Interface Specification. The measured
+switching and idle-power results are in the darkhan-mbx Switching and
+Power Results.
+
+The block is not signed off yet. The misses that remain are listed in
+section 10, and every figure in this document names the run that made
+it.
+
+2. Outline and Pins
+===================
+
+2.1 Outline
+-----------
+
+The outlines and layers of both levels are given in the following table,
+as the LEF abstracts of the current layout state them.
+
+===========  ==================  ===============  ===============
+Level        Outline (um)        Signal layers    Supply pins
+===========  ==================  ===============  ===============
+darkhan_mbx  576.288 x 268.380   M1 to M7         M9 straps
+mbx_port     121.574 x 67.014    M1 to M5         M5 straps
+===========  ==================  ===============  ===============
+
+The partitions of the north row are placed unrotated, and those of the
+south row are mirrored about the x axis (MX).
+
+The abstract of darkhan_mbx blocks M1 to M9 over its whole outline, so
+the chip routes no wire across it. M8 and M9 carry only the block's own
+supply mesh.
+
+2.2 Pin Sides
+-------------
+
+Signal pins lie on M4 on the west and east edges and on M5 on the north
+and south edges. Each edge carries the pins given in the following table.
+
+=====  =================================================================
+Edge   Pins
+=====  =================================================================
+West   Every clock input, core_clk_sel, port_clk_sel, every reset, the
+       register port, scan_mode, scan_en, scan_in_top and scan_out_top
+East   The PCIe posted-write stream (pcie_tx_*)
+North  Port streams 0 to 3 (rxP_t*), each over its own partition in port
+       order from west to east, with that partition's scan_in_port and
+       scan_out_port bits 4P to 4P + 3
+South  Port streams 4 to 7 and their scan bits, in the same way
+=====  =================================================================
+
+Inside the top, each partition has its stream pins on the edge that faces
+the die edge, its beat and configuration pins on the edge that faces the
+spine, and its clocks, resets and scan pins on its west edge.
+
+3. Power
+========
+
+The chip feeds M9 through a bump array. Bumps of one rail stand 35 um
+apart in both directions, and the VDD and VSS bumps are offset from each
+other by half that pitch. Each bump lands on an M9 strap of its rail as a
+16 um pad. The M9 straps are 1.6 um wide and repeat every 35 um for each
+rail. The pitch is set by the ring bank columns, which draw about
+2.85 W/mm2.
+
+The static IR drop limit of 3% of the SS supply (18.9 mV) is shared
+between the levels, because their drops add. The shares and the macro
+powers that the analysis assumes are given in the following table.
+
+=====================================  ================  ======================
+Item                                   Value             Measured (run)
+=====================================  ================  ======================
+IR drop inside a partition             0.5% (3.15 mV)    0.05% (r11 sign-off)
+IR drop at the top                     2.5% (15.75 mV)   4.04% VDD, 3.38% VSS,
+                                                         a miss (r12 sign-off)
+Ring bank (fakeram_256x128), 16        4 mW each
+Channel state (fakeregfile_128x64), 2  2 mW each
+PCIe FIFO (fakeregfile_64x64), 4       1.5 mW each
+=====================================  ================  ======================
+
+The drop at the chip's bumps and package comes on top of these figures.
+
+4. Clocks
+=========
+
+4.1 Clock Inputs
+----------------
+
+Every clock enters on the west edge. The clocks and their use in each
+mode are given in the following table.
+
+============  ===========  ===========  ================  ==================================
+Clock         Frequency    Period       Modes             Source
+============  ===========  ===========  ================  ==================================
+core_pll      900 MHz      1.111 ns     drive             SoC PLL
+core_aon      225 MHz      4.444 ns     drive, parked     Always-on PLL, asynchronous to
+                                                          all others
+eth10g_clk_P  312.5 MHz    3.2 ns       drive             10GBASE-T1 MAC of port P
+eth1g_clk_P   125 MHz      8.0 ns       parked            1000BASE-T1 MAC of port P
+pcie_clk      500 MHz      2.0 ns       drive, parked     PCIe controller
+scan_clk      100 MHz      10.0 ns      shift             Scan shift clock
+============  ===========  ===========  ================  ==================================
+
+In drive mode core_pll clocks the core and eth10g_clk_P port P. In
+parked mode core_aon clocks the core and eth1g_clk_P port P. core_aon
+clocks the register port in both functional modes, and in shift mode
+scan_clk clocks every domain. The clock inputs of one mode run together, and the deselected
+inputs may run or stop.
+
+4.2 Clock Selects
+-----------------
+
+Each root passes one of its legs to its domain, as the Block
+Specification gives in section 7.2. The inputs that choose the leg are
+given in the following table.
+
+============  =============================  =====================================
+Input         Root                           Leg chosen
+============  =============================  =====================================
+core_clk_sel  u_core_root                    1 core_pll, 0 core_aon
+port_clk_sel  u_port_root0 to u_port_root7   Bit P set eth10g_clk_P, clear
+                                             eth1g_clk_P
+scan_mode     Every root                     1 scan_clk, 0 the functional leg
+============  =============================  =====================================
+
+core_clk_sel and port_clk_sel are asynchronous. Each leg samples the
+select through a two-flop synchronizer on its own clock. The old leg
+closes its gate first, and the new leg opens only after it has seen the
+old leg's busy flag low through its own synchronizer, so the domain sees
+a pause of a few cycles of both clocks and keeps its state. A select must
+stay unchanged for at least 12 cycles of the slower of its two clocks
+between changes (53.3 ns for core_clk_sel, 96 ns for a bit of
+port_clk_sel). A port clock is switched between frames. The handover of
+these selects was measured on the current layout with no pulse under
+half the faster clock's period.
+
+If the old clock has stopped, the clock watch on core_aon declares it
+stopped after 16 core_aon cycles (71.1 ns) without a change and releases
+its leg, and the new leg then starts. The released leg is allowed again
+only after its clock has run again and its own enable has been seen low.
+A register write pending during a switch completes once the new clock
+runs within 64 core_aon cycles of reg_req (Interface Specification,
+section 11).
+
+scan_mode has no handover. The functional legs close and the scan leg
+opens as soon as it changes, and the measured root outputs then give
+pulses far shorter than the limit (section 10). Until that is resolved,
+scan_mode must change only while every functional clock input of the
+block is stopped. That condition has not been simulated.
+
+4.3 Insertion Delay
+-------------------
+
+The clock insertion delays inside the block are part of its Liberty
+views, which count from the clock pins. The misses of the block's own
+insertion limits are listed in section 10.
+
+5. Resets
+=========
+
+Each clock domain has its own reset, asserted low and asynchronously and
+released through a reset synchronizer in that domain. Every reset must
+stay asserted for at least 16 cycles of each clock that it clears, and a
+clock that is stopped does not count. The minimum lengths are given in
+the following table, from the Block Specification, section 8.1.
+
+============  ==========================================  ========  ========
+Reset         Clocks that it clears                       Drive     Parked
+============  ==========================================  ========  ========
+aon_rst_n     core_aon                                    71.1 ns   71.1 ns
+port_rst_n_P  Port clock P and the core clock             51.2 ns   128.0 ns
+core_rst_n    Core clock, pcie_clk and every port clock   51.2 ns   128.0 ns
+pcie_rst_n    pcie_clk and the core clock                 32.0 ns   71.1 ns
+============  ==========================================  ========  ========
+
+A clock root resets only while aon_rst_n and the reset of its own domain
+are both asserted. The order at power-on is therefore as follows:
+
+#. Assert every reset, with every clock input of the mode running.
+#. Release aon_rst_n first. The roots then leave reset and start their
+   selected legs while the domain resets are still asserted.
+#. Keep each domain reset asserted until its root has run for the
+   minimum length above, then release it. The domain leaves reset only
+   after its synchronizer has seen two edges of its running clock.
+
+Releasing every reset together with no root running is outside the
+specification. The PCIe domain then reads its synchronized command
+pointer before it has been clocked (Block Specification, section 11).
+
+The register port serves every request sampled from the third core_aon
+rising edge after aon_rst_n rises. The status register shows each other
+domain in reset until it has left it, and rxP_tready rises only when
+port domain P and the core domain have both left reset. Each reset
+asserted alone acts as the Block Specification gives in section 8.2.
+
+6. Interfaces at the Pins
+=========================
+
+6.1 Register Port
+-----------------
+
+The register port runs on core_aon. An access is a one-cycle pulse on
+reg_req, with reg_we, reg_addr and reg_wdata valid in the same cycle, and
+it ends with a one-cycle pulse on reg_ack, which carries reg_err and the
+read data. Only one access may be outstanding. An access to an unmapped
+address, to a domain in reset or with a stopped clock, or one not answered
+within 64 core_aon cycles ends with reg_err. The register map and the
+error cases are given in the Interface Specification, sections 6.1 and 8.
+
+6.2 PCIe Posted-Write Stream
+----------------------------
+
+The stream runs on pcie_clk with valid and ready. A posted write is
+pcie_tx_len beats of 256 bits (1 to 8), marked by pcie_tx_first and
+pcie_tx_last, with pcie_tx_addr, pcie_tx_len and pcie_tx_kind held over
+the write. Its beats go out in consecutive cycles whenever pcie_tx_ready
+is high, writes never interleave, and a descriptor write-back
+(pcie_tx_kind 1) always follows the data that it lists. A PCIe reset cuts
+a write at once. The controller shares pcie_rst_n and discards the cut
+write. The host
+memory layout is given in the Interface Specification, sections 7 and 9.
+
+6.3 Port Streams
+----------------
+
+Each port stream is an AXI4-Stream input from its MAC on the port clock
+of the mode. rxP_tready is low only while port domain P or the core
+domain is in reset, so the block never back-pressures the MAC in
+operation (Interface Specification, section 4).
+
+7. Scan
+=======
+
+The block has 40 scan chains: 8 of the top's own logic and 4 in each
+partition. Every chain starts at a scan input port and ends at the scan
+output port of the same index. The chains of the current layout are
+given in the following table, as the scan shift check measured them
+(44 of 44 chains of both levels shift through).
+
+===========================  ======  ==========  ========================  ========
+Chain                        Flops   Polarity    Domain in function        Chains
+===========================  ======  ==========  ========================  ========
+scan_in_top[0] to [4]        1,948   true        Core                      5
+scan_in_top[5]               1,943   inverted    Core                      1
+scan_in_top[6]               297     inverted    core_aon                  1
+scan_in_top[7]               642     true        pcie_clk                  1
+scan_in_port[4P]             4,827   inverted    Port P                    8
+scan_in_port[4P + 1]         4,827   inverted    Port P                    8
+scan_in_port[4P + 2]         143     inverted    Core side of partition P  8
+scan_in_port[4P + 3]         142     true        Core side of partition P  8
+===========================  ======  ==========  ========================  ========
+
+A chain marked inverted delivers the complement of its input pattern.
+The flops with asynchronous reset (reset synchronizers, clock roots and
+the clock watch's release flops) and the synchronizer stages are in no
+chain. The levels of scan_mode and scan_en in each mode are given in the
+following table.
+
+======================  =========  =======  ==========================================
+Mode                    scan_mode  scan_en  Clocks
+======================  =========  =======  ==========================================
+drive, parked           0          0        The functional clocks of the mode
+shift                   1          1        scan_clk at every root
+Capture                 1          0        scan_clk at every root
+======================  =========  =======  ==========================================
+
+scan_en also holds every clock gate outside the roots open, so each scan
+flop sees every scan_clk edge. Capture timing is not part of the sign-off
+modes.
+
+8. Port Timing Budgets
+======================
+
+Every budget counts from the mean clock arrival at the block's own
+registers of that clock, which the constraints name as a reference pin.
+Inputs carry a minimum external delay of 0, and outputs drive 10 fF. The
+external delays of each mode are given in the following table in ns, from
+the top's port constraints.
+
+===================================  ===========  ===========  ===========  ===========
+Ports                                Clock        Drive        Parked       Shift
+===================================  ===========  ===========  ===========  ===========
+rxP_t* in, rxP_tready out            Port P       1.44         3.60         4.50
+pcie_tx_ready in, pcie_tx_* out      PCIe         1.00         1.00         1.00
+reg_req, reg_we, reg_addr,           Register     1.78         1.78         1.78
+reg_wdata in, reg_ack, reg_err,
+reg_rdata out
+scan_in_port, scan_out_port,         Port P       1.28         3.20         4.00
+bits 4P and 4P + 1
+scan_in_port, scan_out_port,         Core         0.44         1.78         4.00
+bits 4P + 2 and 4P + 3
+scan_in_top, scan_out_top, 0 to 5    Core         0.56         2.22         5.00
+scan_in_top, scan_out_top, 6         Register     2.22         2.22         5.00
+scan_in_top, scan_out_top, 7         PCIe         1.00         1.00         5.00
+scan_en in                           scan_clk     held at 0    held at 0    5.00
+===================================  ===========  ===========  ===========  ===========
+
+In shift mode every clock of the table is scan_clk. The port streams
+take 45% of the port period, the partition chains 40% of their domain's
+period and the top chains 50%.
+
+The asynchronous inputs (core_clk_sel, port_clk_sel, scan_mode and every
+reset) carry no input delay. Each must reach its synchronizers within one
+core clock period (1.11 ns in drive, 4.44 ns in parked and 10 ns in
+shift), and it has no hold check. scan_mode is held at 0 in drive and
+parked mode.
+
+9. Hand-off Files
+=================
+
+``make handoff`` builds every view of both levels from their routed
+databases into ``build/handoff/LEVEL/``, where LEVEL is mbx_port or
+darkhan_mbx. Nothing built is kept in the repository. The files of each
+level are given in the following table.
+
+==============================  ==============================================================
+File                            Contents
+==============================  ==============================================================
+LEVEL.gds                       Layout, with the cell and partition layouts merged in. The
+                                SRAMs are black boxes of the kit
+LEVEL.lef                       Abstract, pins and supply straps, every layer blocked
+LEVEL.v                         Routed netlist, with partitions and SRAMs as instances
+LEVEL_SS.lib, _TT.lib, _FF.lib  Timing view of one corner each, drive mode
+LEVEL_SS.spef, _TT, _FF         Parasitics of the routed layout
+LEVEL_MODE.sdc                  Constraints of drive, parked and shift, written flat at SS
+                                with every query and reference pin resolved on this layout
+constraints/                    The constraint files of each mode as sign-off reads them
+logs/                           One log for each session that wrote a view
+==============================  ==============================================================
+
+Each timing view is written in a session with its corner alone, so the
+fast view carries the fast clock-to-output, and from constraints without
+input drivers or derates. The chip applies its own. The views leave out
+path exceptions with ``-through`` or ``-to``, which can make an arc
+tighter than the constraints ask. The top's view models drive mode. The partition's view is the same in every mode, because its port
+clock comes from the top's root.
+
+The kit has one set of extraction rules, so the three SPEF files of a
+level hold the same extraction. Sign-off extracts the layout again with its
+own via resistances. The source constraints need the sign-off command's
+helper for the mean clock arrival, which the flat files have already
+resolved. In the flat files of the top the register port counts from its
+own request register, as in the layout flow.
+
+The target checks that every file is present and not empty, and that the
+clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
+for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
+the SS arc. It fails otherwise. On the current layouts the arcs were as
+given in the following table, in ps.
+
+===========  ===============  ======  ======  ======
+Level        Arc              SS      TT      FF
+===========  ===============  ======  ======  ======
+mbx_port     beat_valid       260.6   185.3   141.6
+darkhan_mbx  pcie_tx_valid    820.5   581.9   448.6
+===========  ===============  ======  ======  ======
+
+``make handoff-selftest`` runs the same check on a copy with the
+partition's SS view in place of its FF view and one mode file removed,
+and passes only when the check rejects both.
+
+10. Known Limits and Open Items
+===============================
+
+The block is not signed off. The items that are open on the current
+layout are given in the following table, each with its figure and the
+run that measured it. The partition's whole sign-off passed (r11b).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 15 25
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Static IR drop at the top
+     - 4.04% VDD, 3.38% VSS, at the PCIe FIFO macros in the east strip
+     - 2.5%
+     - r12 sign-off
+   * - Port clock insertion
+     - 428 to 598 ps
+     - 350 ps
+     - r12 own check clock_insertion
+   * - Core clock insertion, parked mode
+     - 601.9 ps on core_aon
+     - 600 ps
+     - r12 own check clock_insertion
+   * - Flat timing across the hierarchy, shift mode
+     - Hold -26.2 ps at FF on 90 endpoints, the first stages of the
+       partitions' core-side synchronizers
+     - 0 ps
+     - r12 own check flat_timing
+   * - Top cell count
+     - 48,968 cells
+     - 48,000 cells
+     - r12 sign-off, r09
+   * - Gate-level runs of the synthesized top from random starts
+     - A staging FIFO assertion fires at the first core clock edges
+     - no failure
+     - r12 sign-off
+   * - Clock root pulses when scan_mode changes with the functional
+       clocks running
+     - 22 of 22 leg pairs with scan_clk short, shortest 9.48 ps at
+       u_port_root7 against 1,600 ps
+     - half the faster period
+     - current layout, RTL 0a0d59a, flow 4390f1f
+   * - Messages with more than 476 bytes of payload
+     - Dropped whole and counted
+     - design limit
+     - Block Specification, section 11
+   * - A later segment dropped at ring admission
+     - The host receives the message without its last segment
+     - design limit
+     - Block Specification, section 11
+   * - Every reset released together with no root running
+     - The PCIe domain reads an unclocked pointer, so aon_rst_n must be
+       released first
+     - design limit
+     - Block Specification, section 11
