@@ -22,7 +22,8 @@ Power Results.
 
 The block is not signed off yet. The misses that remain are listed in
 section 10, and every figure in this document names the run that made
-it.
+it. The current layout is that of RTL 0a0d59a built by the flow of
+commit 4390f1f, on which the runs r11 and r12 were made.
 
 2. Outline and Pins
 ===================
@@ -120,8 +121,8 @@ scan_clk      100 MHz      10.0 ns      shift             Scan shift clock
 In drive mode core_pll clocks the core and eth10g_clk_P port P. In
 parked mode core_aon clocks the core and eth1g_clk_P port P. core_aon
 clocks the register port in both functional modes, and in shift mode
-scan_clk clocks every domain. The clock inputs of one mode run together, and the deselected
-inputs may run or stop.
+scan_clk clocks every domain. The clock inputs of one mode run together,
+and the deselected inputs may run or stop.
 
 4.2 Clock Selects
 -----------------
@@ -233,8 +234,8 @@ the write. Its beats go out in consecutive cycles whenever pcie_tx_ready
 is high, writes never interleave, and a descriptor write-back
 (pcie_tx_kind 1) always follows the data that it lists. A PCIe reset cuts
 a write at once. The controller shares pcie_rst_n and discards the cut
-write. The host
-memory layout is given in the Interface Specification, sections 7 and 9.
+write. The host memory layout is given in the Interface Specification,
+sections 7 and 9.
 
 6.3 Port Streams
 ----------------
@@ -249,9 +250,9 @@ operation (Interface Specification, section 4).
 
 The block has 40 scan chains: 8 of the top's own logic and 4 in each
 partition. Every chain starts at a scan input port and ends at the scan
-output port of the same index. The chains of the current layout are
-given in the following table, as the scan shift check measured them
-(44 of 44 chains of both levels shift through).
+output port of the same index. The chains are given in the following
+table, as the scan shift check measured them on the current layout (44
+of 44 chains of both levels shift through).
 
 ===========================  ======  ==========  ========================  ========
 Chain                        Flops   Polarity    Domain in function        Chains
@@ -277,7 +278,7 @@ Mode                    scan_mode  scan_en  Clocks
 ======================  =========  =======  ==========================================
 drive, parked           0          0        The functional clocks of the mode
 shift                   1          1        scan_clk at every root
-Capture                 1          0        scan_clk at every root
+capture                 1          0        scan_clk at every root
 ======================  =========  =======  ==========================================
 
 scan_en also holds every clock gate outside the roots open, so each scan
@@ -293,27 +294,24 @@ Inputs carry a minimum external delay of 0, and outputs drive 10 fF. The
 external delays of each mode are given in the following table in ns, from
 the top's port constraints.
 
-===================================  ===========  ===========  ===========  ===========
-Ports                                Clock        Drive        Parked       Shift
-===================================  ===========  ===========  ===========  ===========
-rxP_t* in, rxP_tready out            Port P       1.44         3.60         4.50
-pcie_tx_ready in, pcie_tx_* out      PCIe         1.00         1.00         1.00
-reg_req, reg_we, reg_addr,           Register     1.78         1.78         1.78
-reg_wdata in, reg_ack, reg_err,
-reg_rdata out
-scan_in_port, scan_out_port,         Port P       1.28         3.20         4.00
-bits 4P and 4P + 1
-scan_in_port, scan_out_port,         Core         0.44         1.78         4.00
-bits 4P + 2 and 4P + 3
-scan_in_top, scan_out_top, 0 to 5    Core         0.56         2.22         5.00
-scan_in_top, scan_out_top, 6         Register     2.22         2.22         5.00
-scan_in_top, scan_out_top, 7         PCIe         1.00         1.00         5.00
-scan_en in                           scan_clk     held at 0    held at 0    5.00
-===================================  ===========  ===========  ===========  ===========
+===================================================  ========  =========  =========  =====
+Ports                                                Clock     Drive      Parked     Shift
+===================================================  ========  =========  =========  =====
+Port streams, rxP_t* in and rxP_tready out           Port P    1.44       3.60       4.50
+PCIe stream, pcie_tx_ready in and pcie_tx_* out      PCIe      1.00       1.00       1.00
+Register port, reg_* in and out                      Register  1.78       1.78       1.78
+Partition chains 4P and 4P + 1, scan in and out      Port P    1.28       3.20       4.00
+Partition chains 4P + 2 and 4P + 3, scan in and out  Core      0.44       1.78       4.00
+Top chains 0 to 5, scan in and out                   Core      0.56       2.22       5.00
+Top chain 6, scan in and out                         Register  2.22       2.22       5.00
+Top chain 7, scan in and out                         PCIe      1.00       1.00       5.00
+scan_en in                                           scan_clk  held at 0  held at 0  5.00
+===================================================  ========  =========  =========  =====
 
-In shift mode every clock of the table is scan_clk. The port streams
-take 45% of the port period, the partition chains 40% of their domain's
-period and the top chains 50%.
+The register clock is core_aon, and the core clock is core_pll in drive
+mode and core_aon in parked mode. In shift mode every clock of the table
+is scan_clk. The port streams take 45% of the port period, the
+partition chains 40% of their domain's period and the top chains 50%.
 
 The asynchronous inputs (core_clk_sel, port_clk_sel, scan_mode and every
 reset) carry no input delay. Each must reach its synchronizers within one
@@ -345,11 +343,12 @@ logs/                           One log for each session that wrote a view
 ==============================  ==============================================================
 
 Each timing view is written in a session with its corner alone, so the
-fast view carries the fast clock-to-output, and from constraints without
-input drivers or derates. The chip applies its own. The views leave out
-path exceptions with ``-through`` or ``-to``, which can make an arc
-tighter than the constraints ask. The top's view models drive mode. The partition's view is the same in every mode, because its port
-clock comes from the top's root.
+fast view carries the fast clock-to-output. The views are written from
+constraints without input drivers or derates, which the chip applies
+itself. They leave out path exceptions with ``-through`` or ``-to``,
+which can make an arc tighter than the constraints ask. The top's view
+models drive mode. The partition's view is the same in every mode,
+because its port clock comes from the top's root.
 
 The kit has one set of extraction rules, so the three SPEF files of a
 level hold the same extraction. Sign-off extracts the layout again with its
