@@ -146,5 +146,5 @@ pulse_width-selftest:
 	    --assertion-pattern '$(CHECK_SIM_ASSERTION)' --pending-file $(PULSE_CHECK_BAD)/pending \
 	    > $(PULSE_CHECK_BAD)/judge.log; \
 	status=$$?; cat $(PULSE_CHECK_BAD)/judge.log; \
-	test $$status -eq 1 && grep -q 'MISS u_port_root.*pulses shorter than' $(PULSE_CHECK_BAD)/judge.log \
+	test $$status -eq 1 && grep -q 'MISS u_port_root.*by select): .*pulses shorter than' $(PULSE_CHECK_BAD)/judge.log \
 	    && echo "pulse_width-selftest: pass, the unsynchronized root is rejected"
