@@ -3,7 +3,7 @@
   "files": [
     "rtl/mbx_pkg.sv",
     "rtl/lib/clock_gate.sv", "rtl/lib/clock_or.sv", "rtl/lib/clock_and.sv",
-    "rtl/lib/sync_bits.sv", "rtl/lib/reset_sync.sv",
+    "rtl/lib/sync_bits.sv", "rtl/lib/reset_sync.sv", "rtl/lib/reset_release.sv",
     "rtl/lib/ring_bank.sv", "rtl/lib/state_ram.sv", "rtl/lib/fifo_ram.sv",
     "rtl/rx_intake.sv", "rtl/rx_parser.sv", "rtl/id_filter.sv", "rtl/msg_packer.sv",
     "rtl/stage_fifo.sv", "rtl/port_out.sv", "rtl/mbx_port.sv",

@@ -5,6 +5,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/sync_bits.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/reset_release.sv",
     "rtl/rx_intake.sv",
     "rtl/rx_parser.sv",
     "rtl/id_filter.sv",

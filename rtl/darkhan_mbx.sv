@@ -527,10 +527,11 @@ module darkhan_mbx
 
   assign core_hold_n = core_sweep_rst_n && core_up;
 
-  reset_sync u_core_domain_reset (
-    .clk      (core_clk),
-    .rst_n_in (core_hold_n),
-    .rst_n_out(core_domain_rst_n)
+  reset_release u_core_domain_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .release_in(core_hold_n),
+    .rst_n_out (core_domain_rst_n)
   );
 
   // ==========================================================================
@@ -703,7 +704,8 @@ module darkhan_mbx
     .port_clk   (port_clk[0]),
     .core_clk   (port_core_clk[0]),
     .port_rst_n (port_rst_n[0]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx0_tdata),
     .rx_tkeep   (rx0_tkeep),
     .rx_tvalid  (rx0_tvalid),
@@ -737,7 +739,8 @@ module darkhan_mbx
     .port_clk   (port_clk[1]),
     .core_clk   (port_core_clk[1]),
     .port_rst_n (port_rst_n[1]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx1_tdata),
     .rx_tkeep   (rx1_tkeep),
     .rx_tvalid  (rx1_tvalid),
@@ -771,7 +774,8 @@ module darkhan_mbx
     .port_clk   (port_clk[2]),
     .core_clk   (port_core_clk[2]),
     .port_rst_n (port_rst_n[2]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx2_tdata),
     .rx_tkeep   (rx2_tkeep),
     .rx_tvalid  (rx2_tvalid),
@@ -805,7 +809,8 @@ module darkhan_mbx
     .port_clk   (port_clk[3]),
     .core_clk   (port_core_clk[3]),
     .port_rst_n (port_rst_n[3]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx3_tdata),
     .rx_tkeep   (rx3_tkeep),
     .rx_tvalid  (rx3_tvalid),
@@ -839,7 +844,8 @@ module darkhan_mbx
     .port_clk   (port_clk[4]),
     .core_clk   (port_core_clk[4]),
     .port_rst_n (port_rst_n[4]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx4_tdata),
     .rx_tkeep   (rx4_tkeep),
     .rx_tvalid  (rx4_tvalid),
@@ -873,7 +879,8 @@ module darkhan_mbx
     .port_clk   (port_clk[5]),
     .core_clk   (port_core_clk[5]),
     .port_rst_n (port_rst_n[5]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx5_tdata),
     .rx_tkeep   (rx5_tkeep),
     .rx_tvalid  (rx5_tvalid),
@@ -907,7 +914,8 @@ module darkhan_mbx
     .port_clk   (port_clk[6]),
     .core_clk   (port_core_clk[6]),
     .port_rst_n (port_rst_n[6]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx6_tdata),
     .rx_tkeep   (rx6_tkeep),
     .rx_tvalid  (rx6_tvalid),
@@ -941,7 +949,8 @@ module darkhan_mbx
     .port_clk   (port_clk[7]),
     .core_clk   (port_core_clk[7]),
     .port_rst_n (port_rst_n[7]),
-    .core_rst_n (core_domain_rst_n),
+    .core_rst_n (core_rst_n),
+    .core_release(core_domain_rst_n),
     .rx_tdata   (rx7_tdata),
     .rx_tkeep   (rx7_tkeep),
     .rx_tvalid  (rx7_tvalid),

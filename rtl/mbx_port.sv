@@ -8,6 +8,7 @@ module mbx_port
   input  logic         core_clk,
   input  logic         port_rst_n,
   input  logic         core_rst_n,
+  input  logic         core_release,
   input  logic [31:0]  rx_tdata,
   input  logic [3:0]   rx_tkeep,
   input  logic         rx_tvalid,
@@ -59,32 +60,32 @@ module mbx_port
     .rst_n_out(port_ok)
   );
 
-  reset_sync u_core_reset_port (
-    .clk      (port_clk),
-    .rst_n_in (core_rst_n),
-    .rst_n_out(core_ok_port)
+  // The top's core reset is held past its synchronizer until the state sweep
+  // and the PCIe flush end. That hold comes in on core_release, so the core
+  // reset pin itself stays a reset port of the top.
+  reset_release u_core_reset_port (
+    .clk       (port_clk),
+    .rst_n_in  (core_rst_n),
+    .release_in(core_release),
+    .rst_n_out (core_ok_port)
   );
 
-  reset_sync u_core_reset (
-    .clk      (core_clk),
-    .rst_n_in (core_rst_n),
-    .rst_n_out(core_ok)
+  reset_release u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .release_in(core_release),
+    .rst_n_out (core_ok)
   );
 
   // The release synchronizer is cleared with the core side's reset, so the
   // staging FIFO's write side is cleared from the first port clock edge, even
   // when the port clock starts only as the resets end.
-  logic release_stage1;
-
-  always_ff @(posedge port_clk or negedge core_ok_port) begin
-    if (!core_ok_port) begin
-      release_stage1 <= 1'b0;
-      release_port   <= 1'b0;
-    end else begin
-      release_stage1 <= port_release;
-      release_port   <= release_stage1;
-    end
-  end
+  reset_release u_release_sync (
+    .clk       (port_clk),
+    .rst_n_in  (core_rst_n),
+    .release_in(port_release && core_ok_port),
+    .rst_n_out (release_port)
+  );
 
   assign port_live = port_ok & core_ok_port & release_port;
   assign rx_tready = port_live;

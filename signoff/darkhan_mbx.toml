@@ -46,6 +46,7 @@ lef   = "build/mbx_port/mbx_port.lef"
 gds   = "build/mbx_port/final.gds"
 lib   = { slow = "build/mbx_port/mbx_port_SS.lib", typical = "build/mbx_port/mbx_port_TT.lib", fast = "build/mbx_port/mbx_port_FF.lib" }
 model = ["rtl/mbx_pkg.sv", "rtl/lib/clock_gate.sv", "rtl/lib/sync_bits.sv", "rtl/lib/reset_sync.sv",
+         "rtl/lib/reset_release.sv",
          "rtl/rx_intake.sv", "rtl/rx_parser.sv", "rtl/id_filter.sv", "rtl/msg_packer.sv",
          "rtl/stage_fifo.sv", "rtl/port_out.sv", "rtl/mbx_port.sv"]
 
