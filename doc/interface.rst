@@ -147,7 +147,10 @@ Port                Dir    Width  Clock   Meaning
 port_clk            in     1              Port clock, selected at the top
 core_clk            in     1              Core clock, after the partition's branch gate
 port_rst_n          in     1      async   Port domain reset, synchronized inside
-core_rst_n          in     1      async   Core domain reset, synchronized inside
+core_rst_n          in     1      async   Core domain reset, from the top's core_rst_n port,
+                                          synchronized inside
+core_release        in     1      core    Core domain released at the top, high once its
+                                          state sweeps and the PCIe flush have ended
 rx_tdata            in     32     port    As rxP_tdata
 rx_tkeep            in     4      port    As rxP_tkeep
 rx_tvalid           in     1      port    As rxP_tvalid
@@ -541,8 +544,9 @@ Interface            While the logic behind it is in reset
 ===================  ================================================================
 Port stream P        rxP_tready low while port domain P or the core domain is in
                      reset
-Beat interface       No beat, since the top holds each partition's core_rst_n until
-                     the core domain has left reset. Two credits on leaving reset
+Beat interface       No beat, since the top holds each partition's core_release low
+                     until the core domain has left reset. Two credits on leaving
+                     reset
 Register port        No reg_ack while aon_rst_n is asserted. Requests to a domain in
                      reset end with reg_err
 PCIe stream          pcie_tx_valid low during a PCIe reset. During a core reset

@@ -762,6 +762,41 @@ status register shows each domain in reset until it has left it, and
 every access made after its bit reads 0 is served. rx_tready rises when
 both the port domain and the core domain have left reset.
 
+8.4 Reset Distribution
+----------------------
+
+The asynchronous reset pin of every reset synchronizer in the core and
+port domains is driven from the reset ports through gates only. A
+condition held in flops never reaches such a pin. It enters the
+synchronizer's first stage as a synchronous release input instead, so
+assertion still follows the reset port at once, and release still comes
+two edges after the condition is met. The rule also serves simulation,
+because an event-driven simulator applies an asynchronous reset only when
+its pin falls. A reset port falls at the start of every run, but a flop
+output can start low and never fall, and the flops behind it would then
+keep their start values until their first clock edge.
+
+The synchronizers with a release input are given in the following table.
+
+=========  ===================  =====  ==========  ==========================================
+Level      Synchronizer         Clock  Reset pin   Release input
+=========  ===================  =====  ==========  ==========================================
+Top        u_core_domain_reset  core   core_rst_n  core_rst_n synchronized, both state sweeps
+                                                   ended, and pcie_tx's flush acknowledged or
+                                                   the PCIe domain in reset
+Partition  u_core_reset         core   core_rst_n  core_release
+Partition  u_core_reset_port    port   core_rst_n  core_release
+Partition  u_release_sync       port   core_rst_n  The core side's port release, while
+                                                   u_core_reset_port is released
+=========  ===================  =====  ==========  ==========================================
+
+The top drives each partition's core_rst_n pin straight from its
+core_rst_n port, and its core_release pin from u_core_domain_reset. The
+partition's core side therefore leaves reset two core edges after the
+top's core domain. The port domain's own synchronizer, u_port_reset, takes port_rst_n_p and has no
+release input, since the core side's release reaches the port domain
+through u_release_sync.
+
 9. Floorplan
 ============
 
