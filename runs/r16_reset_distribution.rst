@@ -63,18 +63,17 @@ the ports.
    ==========================================  ===========================  ==========================  =========
 
 No clock watch condition enters a reset synchronizer. The open rows lie in
-pcie_tx, clock_root and clock_watch. Each of them is a synchronizer output
-on the asynchronous pins of its own domain's flops, which is cleared by the
-first edge of that clock after the reset ports fall. Every root is held
-off or runs its single leg at that time, and no assertion judges those
-flops.
+pcie_tx, clock_root and clock_watch. The flops behind them keep their
+start values only until the first edge of their own clock after the reset
+ports fall, and none of them caused a failure in the runs of section 3.
 
 2. Change
 =========
 
 A new wrapper, reset_release, is a reset synchronizer whose first stage
 takes a release input on its data pin. Its asynchronous pin takes a reset
-port. The three rows marked fixed now use it:
+port. The three rows marked fixed now use it, and the partition gains a
+pin:
 
 * the top's u_core_domain_reset takes core_rst_n, with core_hold_n as the
   release input,
@@ -89,8 +88,10 @@ port. The three rows marked fixed now use it:
 
 Assertion is unchanged, since each former derived reset fell only after
 core_rst_n had fallen, through asynchronous clears alone. Release is
-unchanged too: each release input is the signal that used to rise on the
-asynchronous pin, so the output still rises two edges after it. The
+unchanged too. Each first stage now loads 1 at the first edge after the
+condition that used to release its pin holds, which is the edge at which
+it loaded 1 before, so every output still rises two edges after that
+condition. The
 specification's section 8.4 and the partition port table of the Interface
 Specification describe the new port and the synchronizers.
 
