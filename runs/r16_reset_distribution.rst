@@ -129,6 +129,7 @@ level.
    Partition gatesim, items  24 of 24            24 of 24
    Bench, RTL                12 of 12            12 of 12
    reset_four_state          pass                pass
+   Top design and bench      pass                pass
    ========================  ==================  ===========
 
 Before the change, the top passed only its runs from all ones. Its one
@@ -162,8 +163,12 @@ partitions' reset pins, copies of the two configurations passed 10 of 10
 and 13 of 13 items. The configurations in the repository are not changed
 here.
 
-core_release also needs its constraint in the partition's port budgets,
-next to the other reset inputs. The four open rows of the audit still take
+core_release also needs its constraint in the partition's port budgets.
+Without it, the partition's placement report fails on two unconstrained
+endpoints, u_core_reset.reset_stage1$_DFF_PN0_/D and
+u_core_reset_port.reset_stage1$_DFF_PN0_/D. With core_release added to the
+reset inputs there, which bounds it like core_rst_n, the report passed in
+a trial run, and the constraint file was then left as it is. The four open rows of the audit still take
 a synchronizer output on an asynchronous pin. They did not fail any
 gate-level run here. Section 8.4 of the specification covers only the
 synchronizers of the core and port domains, so these rows lie outside it,
