@@ -75,7 +75,7 @@ set_output_delay {*}$core_clock -min 0          [get_ports {scan_out[2] scan_out
 # ----------------------------------------------------------------------------
 # port_rst_n and core_rst_n assert asynchronously and are released through
 # reset synchronizers in the partition, so they carry no input delay.
-set reset_inputs [get_ports {port_rst_n core_rst_n}]
+set reset_inputs [get_ports {port_rst_n core_rst_n core_release}]
 set reset_bound  [expr {0.40 * $core_period}]
 
 # Assertion reaches every reset synchronizer within the partition's core share.

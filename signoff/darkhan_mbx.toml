@@ -133,8 +133,8 @@ reason = "a leg release gates the leg's clock after its gate and changes only wh
 
 [[crossing]]
 scheme = "other"
-from   = ["u_core_domain_reset.reset_stage2", "port_rst_n_*"]
-to     = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+from   = ["u_core_domain_reset.reset_stage2", "core_rst_n", "port_rst_n_*"]
+to     = ["u_port*.core_release", "u_port*.core_rst_n", "u_port*.port_rst_n"]
 reason = "each partition synchronizes its core and port resets in every domain that they clear; those synchronizers are checked at the partition's own level"
 
 [[crossing]]

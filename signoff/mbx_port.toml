@@ -60,6 +60,11 @@ from   = ["ack_toggle", "port_running", "u_fifo.rd_gray", "u_fifo.wr_gray", "u_o
 reason = "staging FIFO Gray pointers, configuration handshake toggles and the port release, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["core_release"]
+reason = "the core domain's release from the top, taken on the first stage's data pin of the partition's core reset synchronizers, one on each clock"
+
+[[crossing]]
 scheme = "reset"
 from   = ["port_rst_n", "core_rst_n"]
 reason = "raw resets of the two domains, asserted asynchronously and released through a reset synchronizer in each domain that they clear"

@@ -8,6 +8,7 @@ module mbx_port (
   input  wire         core_clk,
   input  wire         port_rst_n,
   input  wire         core_rst_n,
+  input  wire         core_release,
   input  wire [31:0]  rx_tdata,
   input  wire [3:0]   rx_tkeep,
   input  wire         rx_tvalid,

@@ -21,6 +21,7 @@ module scan_shift_port_tb;
     .core_clk   (scan_clk),
     .port_rst_n (reset_n),
     .core_rst_n (reset_n),
+    .core_release(reset_n),
     .rx_tdata   (32'h0),
     .rx_tkeep   (4'h0),
     .rx_tvalid  (1'b0),
