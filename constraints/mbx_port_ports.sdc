@@ -89,14 +89,20 @@ set_false_path -hold -from $reset_inputs
 # The staging FIFO's Gray pointers and words, the configuration handshake and
 # the reset acknowledge cross between the two clocks. Each path is held to
 # the shorter period, so that pointer bits skew by less than one receiving
-# cycle, and hold is not checked between the asynchronous ends.
+# cycle. In drive and parked the two ends are asynchronous and hold is not
+# checked. In shift both pins carry scan_clk, so the mode file sets
+# crossings_synchronous, and hold is checked against the top's skew.
 set crossing_bound [expr {min($core_period, $port_period)}]
+set crossings_synchronous [expr {[info exists crossings_synchronous] && $crossings_synchronous}]
 
 # Staging FIFO pointers and words, port to core, within one core cycle.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks port_clk] -to [get_clocks core_clk]
 # Handshake toggles and the read pointer, core to port, within one cycle.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks port_clk]
-# No hold relation exists between the asynchronous port and core clocks.
-set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
-# No hold relation exists between the asynchronous core and port clocks.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
+
+if {!$crossings_synchronous} {
+    # No hold relation exists between the asynchronous port and core clocks.
+    set_false_path -hold -from [get_clocks port_clk] -to [get_clocks core_clk]
+    # No hold relation exists between the asynchronous core and port clocks.
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks port_clk]
+}
