@@ -20,6 +20,12 @@ set crossings_synchronous 1
 set pin_offset [expr {($shift_port_to_core - $shift_core_to_port) / 2}]
 set pin_range  [expr {($shift_port_to_core + $shift_core_to_port) / 2}]
 
+# The partition is built before the top that it goes into, and the worst
+# differences moved by up to 18 ps between two builds of the top, so both
+# directions carry 20 ps more.
+set top_rebuild_margin 20.0
+set pin_range [expr {$pin_range + $top_rebuild_margin}]
+
 set_clock_latency -source $pin_offset [get_clocks core_clk]
 set_clock_uncertainty -hold [expr {10 + $pin_range}] -from [get_clocks port_clk] -to [get_clocks core_clk]
 set_clock_uncertainty -hold [expr {10 + $pin_range}] -from [get_clocks core_clk] -to [get_clocks port_clk]
@@ -36,10 +42,10 @@ if {[llength $scan_enables]} {
     set_case_analysis 1 $scan_enables
 
     # With SE at 1 the scan flop's next state depends on SI alone, so no
-    # shift data travels a path that ends at D. The top's shift constraints
-    # cut the same pins, and without this the crossings' hold would pad the
-    # staging FIFO's read path, which only drive and parked use.
-    set_false_path -to [get_pins -of_objects $scan_cells -filter "name == D"]
+    # shift data is held at D. Without this the crossings' hold would pad
+    # the staging FIFO's read path, which only drive and parked use. Setup
+    # keeps the crossings' bound.
+    set_false_path -hold -to [get_pins -of_objects $scan_cells -filter "name == D"]
 }
 
 source constraints/mbx_port_ports.sdc
