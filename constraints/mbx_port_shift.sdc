@@ -41,11 +41,24 @@ set scan_enables [get_pins -quiet -of_objects $scan_cells -filter "name == SE"]
 if {[llength $scan_enables]} {
     set_case_analysis 1 $scan_enables
 
-    # With SE at 1 the scan flop's next state depends on SI alone, so no
-    # shift data is held at D. Without this the crossings' hold would pad
-    # the staging FIFO's read path, which only drive and parked use. Setup
-    # keeps the crossings' bound.
-    set_false_path -hold -to [get_pins -of_objects $scan_cells -filter "name == D"]
+    set scan_names {}
+    foreach cell $scan_cells {
+        dict set scan_names [get_full_name $cell] 1
+    }
+    foreach clock {core_clk port_clk} {
+        set domain_cells [lmap cell [all_registers -clock $clock -cells] {
+            expr {[dict exists $scan_names [get_full_name $cell]] ? $cell : [continue]}
+        }]
+        set scan_data($clock) [get_pins -of_objects $domain_cells -filter "name == D"]
+    }
+
+    # With SE at 1 the scan flop's next state depends on SI alone, so the
+    # crossings hold no shift data at a scan flop's D pin. Their hold there
+    # would only pad the staging FIFO's read path and the configuration
+    # words, which drive and parked use. Setup keeps the crossings' bound.
+    set_false_path -hold -from [get_clocks port_clk] -to $scan_data(core_clk)
+    # The same for the crossings from core_clk into the port domain.
+    set_false_path -hold -from [get_clocks core_clk] -to $scan_data(port_clk)
 }
 
 source constraints/mbx_port_ports.sdc
