@@ -600,6 +600,13 @@ of each, and the ten worst of the paths through partition pins. The
 partition's clock pins are left out of that set. Each path is shown with
 the levels of its start and end, such as ``u_port4 > top``.
 
+In shift both clock pins of a partition carry scan_clk through different
+roots of the top, so the paths between its core and port domains are
+timed here as paths of one clock, with the skew of the routed top. The
+partition's own shift constraints bound that skew for every instance
+(darkhan-mbx Block Specification, section 10.2), and this check confirms
+the bound.
+
 An endpoint that the timer lists as unconstrained is sorted as given in
 the following table. Only the last kind counts against the limit.
 
@@ -675,9 +682,9 @@ without parasitics, a mode without figures
 ``make flat_timing`` runs the check on the level build folders, and
 ``make PORT_DIR=... TOP_DIR=... flat_timing`` on another flow. A mode is
 timed again only when one of its inputs or the folders have changed. The
-modes run one after another, or side by side under ``make -j``. On the
-snapshot layouts drive and parked took under two minutes each and shift
-3.5 minutes with four threads, most of it in the SDC's arrival queries.
+modes run one after another, or side by side under ``make -j``. With
+four threads on a shared machine, drive and parked took 2 to 4.5 minutes
+each and shift 5 to 7 minutes, most of it in the SDC's arrival queries.
 A session held about 2.5 GB.
 
 ``make flat_timing-selftest`` runs two bad cases in drive mode at SS. The

@@ -909,6 +909,34 @@ Reset assertion                    core_clk   60%        40%
 The inputs carry a minimum external delay of 0, so the capture clock's
 insertion must be met with hold buffers at the input flops.
 
+In drive and parked the partition's core_clk and port_clk are
+asynchronous, and the crossings between them carry only their one-period
+bound. In shift both pins carry scan_clk, core_clk through the core root
+at the spine centre and port_clk through the port root beside the
+partition, so the crossings are synchronous and their hold must be met
+inside the partition. The top's early and late arrival at both pins of
+every instance, at SS and FF, is measured on the routed top and written
+into a generated constraint file. One hardened view serves all eight
+instances, so the bound is the worst difference over the instances and
+both corners in each direction. The partition is built before the top
+that it goes into, and the worst differences moved by up to 18 ps between
+two builds of the top, so each direction carries 20 ps of margin. The
+shift constraints give core_clk a source latency at the midpoint of the
+two bounds and a hold uncertainty between the two clocks that covers the
+rest, as given in the following table in ps. The constraints cannot vary
+by corner, so FF is held to the SS difference, about 64 ps more than it
+needs. The file must be written again when the top's clock tree changes,
+and the flat timing check confirms the bound on every new top.
+
+================================================  ===================  =====
+Quantity                                          Worst on the top     Bound
+================================================  ===================  =====
+Port to core, core_clk late less port_clk early   135.4 (u_port7, SS)  155.4
+Core to port, port_clk late less core_clk early   -2.8 (u_port7, FF)   17.2
+Source latency of core_clk                                             69.1
+Hold uncertainty between the two clocks                                96.3
+================================================  ===================  =====
+
 10.3 Beat Latency
 -----------------
 
