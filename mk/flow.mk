@@ -125,6 +125,16 @@ $(BUILD)/%/6_report/summary.txt: $(BUILD)/%/5_place.odb flow/report.tcl
 	cat $@
 
 # ----------------------------------------------------------------------------
+# Shift-mode arrivals at the partition pins
+# ----------------------------------------------------------------------------
+# The partition's shift constraints bound its crossings by the top's arrivals
+# at its two clock pins, which only the routed top gives. The target writes
+# them again from the routed top; the partition and the top are then rebuilt.
+.PHONY: shift-latency
+shift-latency:
+	$(call layout_stage,darkhan_mbx,flow/shift_latency.tcl,$(TOP)/shift_latency.log,$(TOP_ENV))
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 # The router writes no pictures, so the placed and routed DEFs are drawn by
