@@ -22,6 +22,18 @@ set clock_skew [dict get {mbx_port 50 darkhan_mbx 80} $level]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew $clock_skew
+
+# At the top, the nets from the west clock pins to the roots are rebuilt as
+# trunks, and only their tap nets get a tree. The taps ignore the latency
+# behind the root gates, since that tree is already built and the root's own
+# synchronizers need no balance against it.
+if {$level eq "darkhan_mbx"} {
+    source flow/darkhan_mbx_clock.tcl
+    build_clock_trunks
+    estimate_parasitics -placement
+    clock_tree_synthesis -clk_nets $tap_nets -no_insertion_delay -buf_list $clock_buffers \
+        -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40
+}
 repair_clock_nets
 detailed_placement
 
@@ -51,3 +63,6 @@ report_clock_latency -digits 1
 report_slack "after repair"
 
 save_stage 6_cts
+if {$level eq "darkhan_mbx"} {
+    report_port_clock_segments
+}

@@ -7,6 +7,14 @@ load_stage 4_scan
 read_flow_constraints
 
 # ----------------------------------------------------------------------------
+# Clock roots
+# ----------------------------------------------------------------------------
+if {$level eq "darkhan_mbx"} {
+    source flow/darkhan_mbx_clock.tcl
+    place_clock_roots
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # Ports are timed against the tree still to come, so that the budgets at
