@@ -15,13 +15,20 @@ read_flow_constraints
 set_wire_rc -clock -layer M5
 
 # LVT buffers give the shortest insertion short of SLVT, whose share of
-# cells the specification limits.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_skew [dict get {mbx_port 50 darkhan_mbx 80} $level]
+# cells the specification limits. The partition's port clock drives 9,674
+# sinks, most of them behind 113 gates of about 85 flops each, so its tree
+# takes the two largest buffers alone and 40 sinks a leaf, which saves a
+# level on most paths.
+set clock_buffers [dict get {
+    mbx_port    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    darkhan_mbx {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+} $level]
+set cluster_size [dict get {mbx_port 40 darkhan_mbx 24} $level]
+set clock_skew   [dict get {mbx_port 50 darkhan_mbx 80} $level]
 
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew $clock_skew
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter 40 -max_skew $clock_skew
 
 # At the top, the nets from the west clock pins to the roots are rebuilt as
 # trunks, and only their tap nets get a tree. The taps ignore the latency
@@ -32,7 +39,7 @@ if {$level eq "darkhan_mbx"} {
     build_clock_trunks
     estimate_parasitics -placement
     clock_tree_synthesis -clk_nets $tap_nets -no_insertion_delay -buf_list $clock_buffers \
-        -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 40
+        -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size $cluster_size -sink_clustering_max_diameter 40
 }
 repair_clock_nets
 detailed_placement
