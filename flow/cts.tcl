@@ -38,8 +38,10 @@ if {$level eq "darkhan_mbx"} {
     source flow/darkhan_mbx_clock.tcl
     build_clock_trunks
     estimate_parasitics -placement
-    clock_tree_synthesis -clk_nets $tap_nets -no_insertion_delay -buf_list $clock_buffers \
-        -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size $cluster_size -sink_clustering_max_diameter 40
+    if {[llength $tap_nets]} {
+        clock_tree_synthesis -clk_nets $tap_nets -no_insertion_delay -buf_list $clock_buffers \
+            -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size $cluster_size -sink_clustering_max_diameter 40
+    }
 }
 repair_clock_nets
 detailed_placement

@@ -163,16 +163,16 @@ proc place_clock_roots {} {
 # ----------------------------------------------------------------------------
 # Port clock trunks
 # ----------------------------------------------------------------------------
-# Each port clock, and core_aon, runs from its west pin to its root as a
-# chain of large buffers on M6 and M7 at double width and spacing. The chain
+# Each port clock runs from its west pin to its root as a chain of large
+# buffers on M6 and M7 at double width and spacing. The chain
 # keeps to the free bands between the ring banks and the partition rows,
 # where its buffers find rows, and climbs to the root in the channel beside
-# the partition. The last buffer drives a tap net that holds the root's leg
-# gate and every sink within 60 um of it. The other sinks of the clock (the
-# root's synchronizers where placement left them by the pin, the clock
-# watch's divider) hang on a tap of their own behind the first buffer, so
-# that the pin drives one buffer input. The tree builder buffers only the
-# tap nets.
+# the partition. The last buffer drives the root's leg gate alone. The other
+# sinks of the clock (the root's synchronizers and the clock watch's
+# divider) hang on a tap net of their own, whose buffer stands beside the
+# first trunk buffer, so that they load neither the trunk nor the gate's
+# clock. Only the tap nets get a tree. Their sinks are clocked up to 250 ps
+# ahead of the leg gate, which hold repair makes up on the enable paths.
 proc trunk_bands {} {
     set block [ord::get_db_block]
     set banks {}
@@ -279,7 +279,7 @@ proc build_clock_trunks {} {
     set tap_nets {}
     foreach bterm [$block getBTerms] {
         set clock [$bterm getName]
-        if {![regexp {^(eth(10|1)g_clk_[0-9]+|core_aon)$} $clock]} continue
+        if {![regexp {^eth(10|1)g_clk_[0-9]+$} $clock]} continue
         set source [$bterm getNet]
         strip_buffers $source
         set bpin [lindex [$bterm getBPins] 0]
@@ -299,12 +299,11 @@ proc build_clock_trunks {} {
             }
         }
 
-        # Sinks by the root go on the far tap, the rest on a tap by the pin.
+        # The leg gate hangs on the trunk's end, the rest on a tap by the pin.
         set far {}
         set near {}
         foreach iterm [$source getITerms] {
-            lassign [pin_point $iterm] x y
-            if {abs($x - $root_x) + abs($y - $root_y) < 60.0} {
+            if {[string match "$root.*" [[$iterm getInst] getName]] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
                 lappend far $iterm
             } else {
                 lappend near $iterm
@@ -324,29 +323,22 @@ proc build_clock_trunks {} {
         foreach {x y} [concat [list $start_x $pin_y] [points_along $path $::trunk_step]] {
             set net [new_buffer clock_trunk_${clock}_$index $x $y $net]
             lappend trunk_nets $net
-            if {$index == 0} {
-                set first $net
-            }
             incr index
         }
         set trunk_nets [lrange $trunk_nets 0 end-1]
         foreach iterm $far {
             move_sink $iterm $net
         }
-        lappend tap_nets $net
 
         if {[llength $near]} {
-            set points [lmap iterm $near { pin_point $iterm }]
-            set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
-            set tap [new_buffer clock_near_$clock $x $y $first]
+            set tap [new_buffer clock_near_$clock $start_x $pin_y $source]
             foreach iterm $near {
                 move_sink $iterm $tap
             }
             lappend tap_nets $tap
         }
-        puts [format "trunk %-14s %d buffers to %s at %.1f %.1f, %d sinks at the root, %d by the pin" \
-            $clock $index $root $root_x $root_y [llength $far] [llength $near]]
+        puts [format "trunk %-14s %d buffers to %s at %.1f %.1f, %d sinks on the tap" \
+            $clock $index $root $root_x $root_y [llength $near]]
     }
 
     foreach net $trunk_nets {
@@ -366,7 +358,8 @@ proc build_clock_trunks {} {
 # the partition pin, at the slow corner, for the clock that the loaded
 # constraints select.
 proc late_arrival {pin pattern} {
-    with_output_to_variable text {report_arrival -scene [lindex $::corners 0] -digits 1 $pin}
+    set scope [expr {[llength $::corners] > 1 ? [list -scene [lindex $::corners 0]] : {}}]
+    with_output_to_variable text {report_arrival {*}$scope -digits 1 $pin}
     foreach {- clock late} [regexp -all -inline {\(([^ ]+) \^\) r [-0-9.]+:([-0-9.]+)} $text] {
         if {[string match $pattern $clock]} {
             return $late
@@ -378,10 +371,15 @@ proc late_arrival {pin pattern} {
 proc report_port_clock_segments {} {
     puts [format "%-8s %-14s %10s %10s %10s %10s" partition clock "to root" root "top tree" "at pin"]
     foreach partition [lsort -dictionary [lmap inst [get_cells * -filter "ref_name == mbx_port"] { get_full_name $inst }]] {
-        set pin   [get_pins $partition/port_clk]
-        set net   [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-        set root  [root_of_net $net]
+        set pin [get_pins $partition/port_clk]
+
+        # Back from the pin through any tree buffers to the root's output
         set merge [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        while {[string match BUF* [get_property [get_cells -of_objects $merge] ref_name]]} {
+            set input [get_pins [get_full_name [get_cells -of_objects $merge]]/A]
+            set merge [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        }
+        regexp {^(u_[a-z_]*root[0-9]*)\.} [get_full_name $merge] -> root
         set clock eth*_clk_[string range $root end end]
         set at_pin   [late_arrival $pin $clock]
         set at_merge [late_arrival $merge $clock]
