@@ -852,20 +852,20 @@ partitions included, with all sinks within 100 ps. Port clock insertion
 must stay within 350 ps with skew within 80 ps. The budgets at SS are
 given in the following table in ps.
 
-=====================================  ====================  ======================
-Segment                                Core clock            Port clock, east
-                                                             partitions
-=====================================  ====================  ======================
-West pin to root                       120 (to the spine     160 (380 um)
-                                       centre)
-Root legs, OR and branch gates         100                   60
-Top tree                               180 to a partition    0
+=====================================  ====================  ======================  ======================
+Segment                                Core clock            Port clock, east        Port clock, u_port7
+                                                             partitions              as built
+=====================================  ====================  ======================  ======================
+West pin to root                       120 (to the spine     160 (380 um)            247 (476 um, six
+                                       centre)                                       BUFx16f)
+Root legs, OR and branch gates         100                   60                      85 (four cells)
+Top tree                               180 to a partition    0                       1
                                        pin, 300 to a top
                                        flop or macro
-Inside the partition                   120                   100
-Sum                                    520 at every sink     320
-Limit                                  600                   350
-=====================================  ====================  ======================
+Inside the partition                   120                   100                     228
+Sum                                    520 at every sink     320                     560
+Limit                                  600                   350                     350
+=====================================  ====================  ======================  ======================
 
 The two targets of the top tree put partition flops and top flops at the
 same 520 ps, so the beat and credit paths between port_out and the
