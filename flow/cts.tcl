@@ -30,10 +30,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter 40 -max_skew $clock_skew
 
-# At the top, the nets from the west clock pins to the roots are rebuilt as
-# trunks, and only their tap nets get a tree. The taps ignore the latency
-# behind the root gates, since that tree is already built and the root's own
-# synchronizers need no balance against it.
+# At the top, the nets from the west clock pins to the port roots are
+# rebuilt as trunks, and only their tap nets get a tree. The taps hold the
+# roots' synchronizers and the clock watch's dividers, which need no balance
+# against the partitions behind the root gates.
 if {$level eq "darkhan_mbx"} {
     source flow/darkhan_mbx_clock.tcl
     build_clock_trunks
