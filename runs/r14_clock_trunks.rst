@@ -209,7 +209,9 @@ made up the enable paths (no hold miss at the tree or after routing). The
 router left no DRC fault. The core clock passes in both modes and the
 port clocks stay over by 36 to 211 ps. The far partitions cannot meet
 350 ps in this floorplan: their trunks alone take 230 to 247 ps, the
-partition 228 ps.
+partition 228 ps. Along the routed trunk of eth10g_clk_7 each stage takes
+30 to 33 ps in its BUFx16f and 11 to 16 ps in its 110 um of wire, so a
+longer or shorter step would change the trunk by a few ps only.
 
 5. Attempt 3: One Gate Level Less
 =================================
