@@ -228,8 +228,12 @@ within 350 ps.
 6. Not Checked
 ==============
 
-Flat timing in shift mode, the whole sign-off, GDS, DRC and LVS of these
-layouts were not run. 1c was routed only with the partition of attempt 2,
+Flat timing in shift mode was run once on the layout of section 4. It
+misses hold by 20.3 ps at SS and 21.6 ps at FF (24 and 104 endpoints), on
+the staging FIFO's pointer synchronizers inside the partitions, against
+16.8 and 26.2 ps (16 and 90 endpoints) at the start. Those paths belong to
+the shift-mode constraints and were not worked on here. The whole
+sign-off, GDS, DRC and LVS of these layouts were not run. 1c was routed only with the partition of attempt 2,
 so its gain alone is not measured. The partition settings were compared
 at the tree on the placed partition only; the kept setting was also
 routed. The trunks were priced by the layout tool's estimate at the tree
