@@ -67,6 +67,7 @@ $(TOP)/1_synth.v: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl $(PORT)/mbx_port_SS.li
 	$(call synthesize,darkhan_mbx,$(TOP_FILES),constraints/darkhan_mbx_flow.sdc,$(TOP),$(TOP_RESETS),mbx_port,$(TOP_LIBS),$(TOP_CLOCK_GATE))
 
 $(TOP)/2_floorplan.odb: $(PORT)/mbx_port.lef
+$(TOP)/5_place.odb $(TOP)/6_cts.odb: flow/darkhan_mbx_clock.tcl
 $(TOP)/final.gds: $(PORT)/final.gds
 
 # ----------------------------------------------------------------------------
