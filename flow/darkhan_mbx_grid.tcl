@@ -17,17 +17,22 @@ set_voltage_domain -power VDD -ground VSS
 # Standard-cell grid
 # ----------------------------------------------------------------------------
 # M5 straps pick up the rails between the macros, and stop at the partitions,
-# whose own M5 straps the top's M6 straps cross. The M8 and M9 mesh repeats
-# every 35 um for each rail, the pitch of the bump array above it, with the
-# VSS strap halfway.
+# whose own M5 straps the top's M6 straps cross. M9 repeats every 35 um for
+# each rail, the pitch of the bump array above it, with VSS halfway, so the
+# 16 um pads of the two rails stand 17.5 um apart across the straps. VDD
+# comes first, which puts an M9 strap of each rail within 27 um of every
+# edge and VDD within 10 um of the east edge, by the PCIe FIFO macros.
+# M8 repeats every 17.5 um for each rail. No M7 strap then runs more than
+# 9 um to an M8 strap of its rail, and every macro taller than 20 um is
+# crossed by M8 straps of both rails, which its own grid joins.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 15.9 -pitch 35.0 -offset 8.75
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 15.9 -pitch 35.0 -offset 8.75
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 7.15  -pitch 17.5 -offset 8.75 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 15.9  -pitch 35.0 -offset 8.75 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -46,10 +51,23 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 
 # The SRAMs' supply pins run on M4 across the macro; M5 straps over each
 # macro carry them up to M6.
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} -halo 2.0
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+define_pdn_grid -name banks -macro -cells fakeram_256x128 -halo 2.0
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+# The state and PCIe FIFO macros draw about 2.5 times the ring banks' power
+# density. Their grid carries its own M6 and M7 straps at a quarter of the
+# core pitch up to the M8 mesh, because the core's M6 and M7 straps alone
+# gave these macros the top's worst drop.
+define_pdn_grid -name register_files -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo 2.0
+add_pdn_stripe -grid register_files -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7  -offset 1.0
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7  -offset 1.0
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 
