@@ -148,13 +148,16 @@ foreach macro $state_macros {
     $keep_out setSoft
 }
 
+# The FIFO macros are spread over the whole height of the east strip, one in
+# each quarter, so that two of them use the strip's corners beside u_port3
+# and u_port7. Stacked at the spine, their 6 mW on 8 x 118 um gave the top's
+# worst supply drop.
 lassign [master_size fakeregfile_64x64] fifo_width fifo_height
 set fifo_x [expr {$die_width - $east_strip + 16.0}]
-set fifo_top [expr {$spine_middle + 2 * $fifo_height + 3.0}]
 foreach fifo [instances_of fakeregfile_64x64] {
     lassign $fifo fifo plain
     regexp {g_data_ram\[(\d)\]} $plain -> index
-    set y [expr {$fifo_top - ($index + 1) * ($fifo_height + 2.0)}]
+    set y [expr {$die_height * (7 - 2 * $index) / 8.0 - $fifo_height / 2}]
     place_macro -macro_name $fifo -location [list [snap $fifo_x 0.054] [snap $y 0.27]]
 }
 
