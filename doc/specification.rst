@@ -821,11 +821,14 @@ with the pins of each pair facing a shared logic channel. The spine has
 500 x 96 um, of which the macros take about 24,000 um2, which leaves room
 for the top's 16,000 cells. The arbiter, chan_state, egress_sched, the
 two state macros and the core root sit at the centre. The write builder,
-the PCIe FIFO macros and pcie_tx sit at the east end by the PCIe pins on
-the east edge. The register block and the clock roots of core_aon and
-pcie_clk sit at the west end, by the clock and register pins on the west
-edge. Fakeram inputs need about 50 ps of hold at every corner, so every
-pin channel leaves room for hold buffers.
+the PCIe FIFO macros and pcie_tx sit in the 40 um east strip by the PCIe
+pins on the east edge. The four FIFO macros stand in one column, one in
+each quarter of the die height, so two of them use the strip's corners
+beside u_port3 and u_port7, and their current spreads over four separate
+stretches of the M8 and M9 mesh. The register block and the clock roots
+of core_aon and pcie_clk sit at the west end, by the clock and register
+pins on the west edge. Fakeram inputs need about 50 ps of hold at every
+corner, so every pin channel leaves room for hold buffers.
 
 9.3 Layers and Power
 --------------------
@@ -839,6 +842,40 @@ top, because the drops of the two levels add. The analysis uses 4 mW for
 each ring bank, 2 mW for each state macro and 1.5 mW for each PCIe FIFO
 macro. Four ring banks of a column draw 16 mW on 67 x 84 um, about
 2.85 W/mm2, and set the bump pitch.
+
+The top's grid is given in the following table. Each strap set holds one
+VDD and one VSS strap, and the pitch is that of one rail.
+
+===================  =====  =======  ========  ==============================
+Straps               Layer  Width    Pitch     Extent
+===================  =====  =======  ========  ==============================
+Rails                M1,M2  0.018    row       Cell rows
+Core                 M5     0.12     5.4       Between macros
+Core                 M6     0.288    10.8      Whole core, over partitions
+Core                 M7     0.544    10.8      Whole core
+Mesh                 M8     1.6      17.5      Whole core
+Mesh, bumps          M9     1.6      35.0      Whole core, VDD first
+Ring banks           M5     0.12     2.16      Over each bank
+Register files       M5     0.12     2.16      Over each state and FIFO
+                                               macro
+Register files       M6     0.288    2.7       Over each state and FIFO
+                                               macro
+Register files       M7     0.544    2.7       Over each state and FIFO
+                                               macro
+===================  =====  =======  ========  ==============================
+
+Each bump stands on a crossing of its own rail's M9 and M8 straps. The
+VSS straps of M9 lie halfway between those of VDD, so the pads of the two
+rails are 17.5 um apart across the straps and never touch. A pad between
+two M8 straps of its rail would feed 9 to 17 um of M9 first, and that
+alone gave about a third of the drop.
+
+A state macro draws 2 mW on 8.36 x 33.6 um and a FIFO macro 1.5 mW on
+8.36 x 28 um, 7.1 and 6.4 W/mm2, about 2.5 times a bank column. The core's
+M6 and M7 straps, 10.8 um apart, reach such a macro at one or two points,
+so these macros have M6 and M7 straps of their own. M8 at 17.5 um
+crosses every macro taller than 20 um with straps of both rails, which
+the macro's M7 straps join, and no M7 strap runs more than 9 um to M8.
 
 10. Budgets
 ===========
