@@ -22,17 +22,18 @@ set_voltage_domain -power VDD -ground VSS
 # 16 um pads of the two rails stand 17.5 um apart across the straps. VDD
 # comes first, which puts an M9 strap of each rail within 27 um of every
 # edge and VDD within 10 um of the east edge, by the PCIe FIFO macros.
-# M8 repeats every 17.5 um for each rail. No M7 strap then runs more than
-# 9 um to an M8 strap of its rail, and every macro taller than 20 um is
-# crossed by M8 straps of both rails, which its own grid joins.
+# M8 repeats every 8.75 um for each rail at its widest strap, so no M7
+# strap runs more than 4.4 um to an M8 strap of its rail, and every macro
+# taller than 11 um is crossed by M8 straps of both rails, which its own
+# grid joins.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 7.15  -pitch 17.5 -offset 8.75 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 15.9  -pitch 35.0 -offset 8.75 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 2.375 -pitch 8.75 -offset 8.75 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 15.5  -pitch 35.0 -offset 8.75 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
