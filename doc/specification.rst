@@ -853,8 +853,8 @@ Rails                M1,M2  0.018    row       Cell rows
 Core                 M5     0.12     5.4       Between macros
 Core                 M6     0.288    10.8      Whole core, over partitions
 Core                 M7     0.544    10.8      Whole core
-Mesh                 M8     1.6      17.5      Whole core
-Mesh, bumps          M9     1.6      35.0      Whole core, VDD first
+Mesh                 M8     2.0      8.75      Whole core, VDD first
+Mesh, bumps          M9     2.0      35.0      Whole core, VDD first
 Ring banks           M5     0.12     2.16      Over each bank
 Register files       M5     0.12     2.16      Over each state and FIFO
                                                macro
@@ -864,18 +864,19 @@ Register files       M7     0.544    2.7       Over each state and FIFO
                                                macro
 ===================  =====  =======  ========  ==============================
 
-Each bump stands on a crossing of its own rail's M9 and M8 straps. The
-VSS straps of M9 lie halfway between those of VDD, so the pads of the two
-rails are 17.5 um apart across the straps and never touch. A pad between
-two M8 straps of its rail would feed 9 to 17 um of M9 first, and that
-alone gave about a third of the drop.
+Each bump stands on a crossing of its own rail's M9 and M8 straps, so
+that its current enters both layers at once rather than running along
+M9 first. The VSS straps of M9 lie halfway between those of VDD, so the
+pads of the two rails are 17.5 um apart across the straps and never
+touch.
 
 A state macro draws 2 mW on 8.36 x 33.6 um and a FIFO macro 1.5 mW on
 8.36 x 28 um, 7.1 and 6.4 W/mm2, about 2.5 times a bank column. The core's
 M6 and M7 straps, 10.8 um apart, reach such a macro at one or two points,
-so these macros have M6 and M7 straps of their own. M8 at 17.5 um
-crosses every macro taller than 20 um with straps of both rails, which
-the macro's M7 straps join, and no M7 strap runs more than 9 um to M8.
+so these macros have M6 and M7 straps of their own. M8 at 8.75 um, at
+the layer's widest strap of 2 um, crosses every macro taller than 11 um
+with straps of both rails, which the macro's M7 straps join, and no M7
+strap runs more than 4.4 um to M8 of its rail.
 
 10. Budgets
 ===========
