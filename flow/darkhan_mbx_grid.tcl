@@ -16,16 +16,12 @@ set_voltage_domain -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Standard-cell grid
 # ----------------------------------------------------------------------------
-# M5 straps pick up the rails between the macros, and stop at the partitions,
-# whose own M5 straps the top's M6 straps cross. M9 repeats every 35 um for
-# each rail, the pitch of the bump array above it, with VSS halfway, so the
-# 16 um pads of the two rails stand 17.5 um apart across the straps. VDD
-# comes first, which puts an M9 strap of each rail within 27 um of every
-# edge and VDD within 10 um of the east edge, by the PCIe FIFO macros.
-# M8 repeats every 8.75 um for each rail at its widest strap, so no M7
-# strap runs more than 4.4 um to an M8 strap of its rail, and every macro
-# taller than 11 um is crossed by M8 straps of both rails, which its own
-# grid joins.
+# M5 straps pick up the rails between the macros and stop at the partitions,
+# whose own M5 straps the top's M6 straps cross. M9 keeps the 35 um bump
+# pitch for each rail with VSS halfway, so the 16 um pads of the two rails
+# never touch, and VDD comes first to stand 6.5 um from the east edge by the
+# PCIe FIFO macros. M8 runs every 8.75 um for each rail at its widest strap,
+# so every macro taller than 11 um is crossed by both rails.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
