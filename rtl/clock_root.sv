@@ -19,22 +19,25 @@ module clock_root #(
   logic [FUNCTIONAL-1:0] leg_enable;
   logic [FUNCTIONAL-1:0] leg_gated;
   logic [FUNCTIONAL-1:0] leg_out;
+  logic                  scan_enable;
+  logic                  scan_busy;
   logic                  scan_gated;
   logic                  functional_clk;
 
   // ==========================================================================
-  // Leg enables
+  // Functional leg enables
   // ==========================================================================
-  // A leg turns on only after the other leg's busy flag, which falls a cycle
-  // after that gate has closed, is seen low on its own clock. A leg that the
-  // clock watch has released counts as off, so a stopped clock cannot hold
-  // the root.
+  // A leg turns on only after the busy flags of the other functional leg and
+  // of the scan leg, each of which falls a cycle after that gate has closed,
+  // are seen low on its own clock. A leg that the clock watch has released
+  // counts as off, so a stopped clock cannot hold the root.
   for (genvar leg = 0; leg < FUNCTIONAL; leg++) begin : g_leg
     logic       leg_reset_n;
     logic       other_busy;
     logic       other_release;
-    logic [4:0] seen;
+    logic [5:0] seen;
     logic       seen_scan_mode;
+    logic       seen_scan_busy;
     logic       seen_select;
     logic       seen_release;
     logic       seen_other_busy;
@@ -58,24 +61,28 @@ module clock_root #(
       .rst_n_out(leg_reset_n)
     );
 
-    sync_bits #(.WIDTH(5)) u_leg_sync (
+    sync_bits #(.WIDTH(6)) u_leg_sync (
       .clk(leg_clk[leg]),
-      .d  ({scan_mode, select, leg_release[leg], other_busy, other_release}),
+      .d  ({scan_mode, scan_busy, select, leg_release[leg], other_busy, other_release}),
       .q  (seen)
     );
 
-    assign {seen_scan_mode, seen_select, seen_release, seen_other_busy, seen_other_release} = seen;
+    assign {seen_scan_mode, seen_scan_busy, seen_select, seen_release, seen_other_busy, seen_other_release} = seen;
 
     // leg 0 follows select high, leg 1 select low
     assign wanted      = (leg == 0) ? seen_select : !seen_select;
-    assign enable_next = wanted && seen_release && !seen_scan_mode && (!seen_other_busy || !seen_other_release);
+    assign enable_next = wanted && seen_release && !seen_scan_mode && !seen_scan_busy
+                         && (!seen_other_busy || !seen_other_release);
 
     // A single-source root starts enabled, so its domain keeps a clock through
-    // every reset. A two-source root starts with both legs off.
+    // every reset. A two-source root starts with both legs off. The busy flag
+    // starts low in both, because the gate is also held off by scan_mode
+    // itself, and the scan leg must be able to start in a reset taken in
+    // shift mode while this leg's clock is stopped.
     always_ff @(posedge leg_clk[leg] or negedge leg_reset_n) begin
       if (!leg_reset_n) begin
         enable_q <= (FUNCTIONAL == 1);
-        busy_q   <= (FUNCTIONAL == 1);
+        busy_q   <= 1'b0;
       end else begin
         enable_q <= enable_next;
         busy_q   <= enable_next || enable_q;
@@ -87,8 +94,55 @@ module clock_root #(
   end
 
   // ==========================================================================
+  // Scan leg enable
+  // ==========================================================================
+  // The scan leg waits in the same way for every functional leg to be seen
+  // off on scan_clk. It starts off, since scan_clk may be stopped outside
+  // shift mode.
+  logic                      scan_reset_n;
+  logic [2*FUNCTIONAL:0]     scan_seen;
+  logic                      scan_seen_mode;
+  logic [FUNCTIONAL-1:0]     scan_seen_busy;
+  logic [FUNCTIONAL-1:0]     scan_seen_release;
+  logic                      scan_enable_next;
+  logic                      scan_enable_q;
+  logic                      scan_busy_q;
+
+  reset_sync u_scan_reset (
+    .clk      (scan_clk),
+    .rst_n_in (rst_n),
+    .rst_n_out(scan_reset_n)
+  );
+
+  sync_bits #(.WIDTH(2 * FUNCTIONAL + 1)) u_scan_sync (
+    .clk(scan_clk),
+    .d  ({scan_mode, leg_busy, leg_release}),
+    .q  (scan_seen)
+  );
+
+  assign {scan_seen_mode, scan_seen_busy, scan_seen_release} = scan_seen;
+
+  assign scan_enable_next = scan_seen_mode && ((scan_seen_busy & scan_seen_release) == '0);
+
+  always_ff @(posedge scan_clk or negedge scan_reset_n) begin
+    if (!scan_reset_n) begin
+      scan_enable_q <= 1'b0;
+      scan_busy_q   <= 1'b0;
+    end else begin
+      scan_enable_q <= scan_enable_next;
+      scan_busy_q   <= scan_enable_next || scan_enable_q;
+    end
+  end
+
+  assign scan_enable = scan_enable_q;
+  assign scan_busy   = scan_busy_q;
+
+  // ==========================================================================
   // Gates and merge
   // ==========================================================================
+  // scan_mode stays in every gate's enable, so that the functional modes'
+  // case analysis on scan_mode alone holds the scan leg off and shift mode
+  // holds the functional legs off.
   clock_gate u_leg_gate_0 (
     .clk        (leg_clk[0]),
     .enable     (leg_enable[0] && !scan_mode),
@@ -102,10 +156,9 @@ module clock_root #(
     .y(leg_out[0])
   );
 
-  // scan_mode is a static test pin, so the scan leg is not cross-coupled.
   clock_gate u_scan_gate (
     .clk        (scan_clk),
-    .enable     (scan_mode),
+    .enable     (scan_enable && scan_mode),
     .test_enable(1'b0),
     .gclk       (scan_gated)
   );
