@@ -552,16 +552,41 @@ PCIe stream          pcie_tx_valid low during a PCIe reset. During a core reset
 The minimum length of each reset and the moment each domain leaves reset
 are given in the Block Specification, section 8.
 
-core_clk_sel and port_clk_sel are asynchronous. Each select must stay
-unchanged for at least 12 cycles of the slower of its two clocks between
-changes (53.3 ns for core_clk_sel, 96 ns for a bit of port_clk_sel),
-because a root cannot follow a select that reverses faster. The root turns
-the old clock off before it turns the new one on, so the domain sees a
-pause of a few cycles of both clocks, no pulse shorter than half the
-faster period, and keeps its state. When the old clock has stopped, the
-clock watch frees its leg after 16 core_aon cycles without a change. A
-port clock is switched between frames, since the MAC changes its rate
-then.
+core_clk_sel, port_clk_sel and scan_mode are asynchronous. Each must stay
+unchanged between changes for at least 12 cycles of the slower of the two
+clocks that it switches between, because a root cannot follow a change
+that reverses faster. The minimum times are given in the following table.
+
+============  =====================================  ====================
+Input         Clocks switched                        Time between changes
+============  =====================================  ====================
+core_clk_sel  core_pll, core_aon                     53.3 ns
+port_clk_sel  eth10g_clk_p, eth1g_clk_p (each bit)   96 ns
+scan_mode     every functional clock, scan_clk       120 ns
+============  =====================================  ====================
+
+The root turns the old clock off before it turns the new one on, so the
+domain sees a pause of a few cycles of both clocks, no pulse shorter than
+half the faster period, and keeps its state. When an old functional clock
+has stopped, the clock watch frees its leg after 16 core_aon cycles
+without a change, and the handover then goes on. A port clock is
+switched between frames, since the MAC changes its rate then.
+
+scan_mode has the following further rules, because neither core_aon nor
+scan_clk is watched:
+
+* scan_mode changes only while core_aon and scan_clk run, and both keep
+  running for 12 scan_clk cycles after the change. Otherwise scan_mode is
+  set before a reset of every root (aon_rst_n and every domain reset
+  asserted together) and held through it.
+* scan_clk stops low, so that a scan gate never holds a root output high.
+* The first scan_clk pulse reaches every domain within 12 scan_clk cycles
+  after scan_mode rises, or from the fourth rising edge of scan_clk after
+  a reset taken in shift mode. Shifting that must reach the flops starts
+  after that. A root whose functional clock has stopped reaches scan_clk
+  only after the clock watch has released that leg.
+* A root reset in shift mode turns the scan leg off until that fourth
+  edge, so the domain has no clock during the reset.
 
 11. Contention and Order
 ========================

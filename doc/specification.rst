@@ -537,13 +537,33 @@ source, and scan_mode chooses scan_clk.
 ---------------
 
 Every clock root is one level of gated legs. Each source has its own
-clock gate, and one OR (a tree of two for three legs) merges the legs. A
-functional leg is enabled by its synchronized select while scan_mode is
-low, and the scan leg by scan_mode. The clock watch's release follows
-the gate. The legs are cross-coupled, so a leg enables only after it has
-seen the other legs' enables low through a two-flop synchronizer on its
-own clock. No pulse at a root output is then shorter than half the faster
-clock's period.
+clock gate, and one OR (a tree of two for three legs) merges the legs.
+The clock watch's release follows each functional leg's gate. Each leg
+has an enable flop and a busy flag on its own clock. The busy flag is set
+with the enable and falls one cycle after it, when the gate output is
+already low. The legs are cross-coupled, so a leg enables only after it
+has seen the busy flags of the other legs low through a two-flop
+synchronizer on its own clock. No pulse at a root output is then shorter
+than half the faster clock's period. The conditions for each enable flop,
+all sampled through that leg's synchronizer, are given in the following
+table.
+
+==============  ==================================================  ============================
+Leg             Enable flop set while                               Gate enable
+==============  ==================================================  ============================
+Functional leg  its select value is seen, its release is high,      enable flop and not
+                scan_mode is low, the scan leg's busy flag is low,  scan_mode
+                and the other functional leg's busy flag or
+                release is low
+Scan leg        scan_mode is high, and for every functional leg     enable flop and scan_mode
+                the busy flag or the release is low
+==============  ==================================================  ============================
+
+A leg that the clock watch has released counts as off, so a functional
+clock that stopped cannot hold the root. scan_mode also enters every
+gate's enable directly, so a change of scan_mode closes the old leg's
+gate within one cycle of its clock, and case analysis on scan_mode alone
+separates the scan leg from the functional legs.
 
 The roots are the following:
 
@@ -556,16 +576,42 @@ The roots are the following:
 
 A root resets only while aon_rst_n and the reset of its own domain are
 both asserted, so an aon reset alone never pauses a running domain and a
-domain reset alone never stops its clock.
+domain reset alone never stops its clock. The root's flops are non-scan
+and reset asynchronously. Their reset state is given in the following
+table.
 
-A root hands over in a few cycles of each leg's clock, and a select that
-reverses faster than that can leave both legs off. The selects therefore
-have a minimum time between changes, which the Interface Specification
-gives in section 10.
+=====================================  ============  ==========
+Leg                                    Enable flop   Busy flag
+=====================================  ============  ==========
+Functional leg, core_aon and pcie_clk  1             0
+Functional legs, core and port roots   0             0
+Scan leg, every root                   0             0
+=====================================  ============  ==========
+
+The single-source roots start enabled, so their domains keep a clock
+through every reset in the functional modes. Every busy flag starts low.
+In shift mode the functional gates are then held off by scan_mode alone,
+and the scan leg passes the fourth rising edge of scan_clk after the
+reset ends even where every functional clock is stopped. In the
+functional modes a scan_clk that never runs leaves the scan leg's flops
+at their reset state, which holds no functional leg.
+
+A root hands over in a few cycles of each leg's clock. The old leg sees
+the change within two cycles of its clock, and its busy flag falls two
+cycles later. The new leg sees that within two cycles of its own clock,
+sets its enable flop at the next edge, and its gate passes the edge
+after. A handover therefore takes at most four cycles of each of the two
+clocks, 72 ns between eth1g_clk_p and scan_clk. A select or a scan_mode
+change that reverses faster than that can leave both legs off, so the
+selects and scan_mode have a minimum time between changes, which the
+Interface Specification gives in section 10 with the rules for stopped
+clocks.
 
 Each mode's constraints propagate the selected clock through the root by
 holding the deselected legs' enables at 0, so no clock is created on a
-root output. No constraint holds a clock gate's enable or test enable at
+root output. In drive and parked mode scan_mode is held at 0, which holds
+every scan gate off, and scan_clk is still created for the scan legs'
+own flops. No constraint holds a clock gate's enable or test enable at
 1, because the timer then passes no rising edge through the gate. The
 flow's constraints leave scan_en and scan_mode free, and the sign-off
 constraints of each mode may hold them by case analysis.
@@ -578,13 +624,14 @@ free-running divider in its own domain, and the divider's top bit is
 sampled on core_aon through a two-flop synchronizer. When the sampled bit
 has not changed for 16 core_aon cycles, the input is declared stopped.
 The watch then turns that leg off through an AND after its clock gate,
-driven by a non-scan flop with asynchronous reset, so the other leg can
+driven by a non-scan flop with asynchronous reset, so the other legs can
 start even when the old clock stopped high or low. The leg is allowed
 again only after the watch has seen the divided bit change twice, so the
-input runs again, and has seen the leg's own enable low. The dividers are
-chosen so that every level of a running clock's divided bit lasts at
-least two core_aon cycles, as given in the following table. An undivided toggle would fail here, because a 450 MHz toggle of
-core_pll sampled at exactly 225 MHz never changes.
+input runs again, and has seen the leg's own busy flag low. The dividers
+are chosen so that every level of a running clock's divided bit lasts at
+least two core_aon cycles, as given in the following table. An undivided
+toggle would fail here, because a 450 MHz toggle of core_pll sampled at
+exactly 225 MHz never changes.
 
 ============  =========  =======  ===========  ======================
 Input         Frequency  Divider  Level        Level in core_aon
@@ -602,6 +649,15 @@ watch declares the source selected for that domain stopped. core_aon is
 not watched, so the core clock counts as stopped only while core_pll is
 selected and declared stopped. The stopped flags are cleared by
 aon_rst_n, and each leg's release flop is reset only with its root.
+
+The watch runs on the register clock, which is scan_clk in shift mode. A
+functional leg that it has released counts as off for the scan leg too,
+so scan_mode can rise while core_pll, a port clock or pcie_clk is
+stopped, and that root's handover then waits for the release. Neither
+core_aon nor scan_clk is watched. A stopped core_aon would keep the busy
+flag of the core_aon root's functional leg high, and a stopped scan_clk
+that of every scan leg, so the Interface Specification (section 10)
+allows scan_mode to change only while both run or across a reset.
 
 7.4 Branch Gates and Idle Power
 -------------------------------
