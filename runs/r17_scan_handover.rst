@@ -1,0 +1,139 @@
+..
+   ==========================================================================
+   r17_scan_handover.rst : cross-coupled scan leg at every clock root
+   ==========================================================================
+
+=========================
+r17 Scan Leg Handover
+=========================
+
+The clock root pulse check (darkhan-mbx Own Sign-off Checks, section 4)
+hands every root between its functional legs and scan_clk by toggling
+scan_mode 100 times each way with all clocks running. On the RTL of
+74defce all 9 select pairs passed at exactly half the faster period, and
+all 22 pairs with scan_clk failed. The RTL view and the synthesized top
+gave the same figures with seed 1:
+
+.. code-block:: text
+
+   u_port_root7  eth10g_clk_7/scan_clk  scan_mode,drive   11 pulses shorter than 1600.00 ps, shortest 9.48 ps
+   u_core_root   core_pll/scan_clk      scan_mode,drive   12 pulses shorter than 555.55 ps, shortest 147.56 ps
+   pulse_width: MISS 22 of 31 leg pairs at the clock root outputs (rtl view) give a pulse shorter than half the faster clock
+
+1. Cause
+========
+
+The scan leg's gate took scan_mode directly as its enable, and each
+functional gate took the complement. A change of scan_mode therefore
+closed one gate and opened the other at once, with no wait for the old
+leg to stop, and the two gated clocks met in the final OR. This broke the
+cross-coupling that the darkhan-mbx Block Specification requires in
+section 7.2.
+
+2. Fix
+======
+
+The scan leg now has its own reset synchronizer, a two-flop synchronizer
+of scan_mode and of every functional leg's busy flag and release, and an
+enable flop and a busy flag, all on scan_clk (793ad30). It enables once
+scan_mode is seen high and every functional leg is seen off or released.
+Each functional leg also waits for the scan leg's busy flag to be seen
+low. The AND with scan_mode stays in every gate's enable, so the modes'
+case analysis on scan_mode alone still selects the legs.
+
+The busy flag of the single-source roots' functional leg now resets to 0
+rather than 1. With 1, a root-level run of the scan shift check's start
+(scan_mode high before a reset, functional clocks stopped) left the
+core_aon and pcie_clk roots without a clock: 0 pulses in 1 us, where the
+fixed roots pass scan_clk from the fourth rising edge after the reset.
+In shift mode the functional gate is held off by scan_mode itself, so the
+low busy flag opens no gap.
+
+With scan_clk held at 0 in drive and parked mode, the new flops left 146
+register clock pins unclocked and 142 more endpoints unconstrained in
+those modes. Both mode files now create scan_clk and bound its pairs with
+every functional clock (d6065f8). The case analysis on scan_mode closes
+every scan gate, so scan_clk reaches only the 84 endpoints of the scan
+legs, and every functional clock keeps its endpoints through the roots.
+
+3. Results
+==========
+
+The per-pair results of the pulse check are given in the following
+table. Each pass is at exactly the limit, since every pulse is a whole
+half period of one source. The RTL view ran with seeds 1 to 6, and the
+synthesized top of 793ad30 through ``make pulse_width`` with TOP_DIR set to a folder that holds it as final.v, seed 1.
+
+.. table::
+
+   =============  ============================  ===========  ==========  ==========  ==========
+   Root           Pair                          Switched by  Limit (ps)  74defce     793ad30
+   =============  ============================  ===========  ==========  ==========  ==========
+   u_core_root    core_pll / scan_clk           scan_mode    555.55      147.56      555.55
+   u_core_root    core_aon / scan_clk           scan_mode    2,222.20    439.73      2,222.20
+   u_port_root0   eth10g_clk_0 / scan_clk       scan_mode    1,600.00    332.82      1,600.00
+   u_port_root0   eth1g_clk_0 / scan_clk        scan_mode    4,000.00    1,695.29    4,000.00
+   u_port_root1   eth10g_clk_1 / scan_clk       scan_mode    1,600.00    110.96      1,600.00
+   u_port_root1   eth1g_clk_1 / scan_clk        scan_mode    4,000.00    1,782.49    4,000.00
+   u_port_root2   eth10g_clk_2 / scan_clk       scan_mode    1,600.00    234.12      1,600.00
+   u_port_root2   eth1g_clk_2 / scan_clk        scan_mode    4,000.00    1,618.52    4,000.00
+   u_port_root3   eth10g_clk_3 / scan_clk       scan_mode    1,600.00    233.82      1,600.00
+   u_port_root3   eth1g_clk_3 / scan_clk        scan_mode    4,000.00    1,881.79    4,000.00
+   u_port_root4   eth10g_clk_4 / scan_clk       scan_mode    1,600.00    399.16      1,600.00
+   u_port_root4   eth1g_clk_4 / scan_clk        scan_mode    4,000.00    1,694.24    4,000.00
+   u_port_root5   eth10g_clk_5 / scan_clk       scan_mode    1,600.00    262.45      1,600.00
+   u_port_root5   eth1g_clk_5 / scan_clk        scan_mode    4,000.00    1,454.08    4,000.00
+   u_port_root6   eth10g_clk_6 / scan_clk       scan_mode    1,600.00    91.92       1,600.00
+   u_port_root6   eth1g_clk_6 / scan_clk        scan_mode    4,000.00    958.18      4,000.00
+   u_port_root7   eth10g_clk_7 / scan_clk       scan_mode    1,600.00    9.48        1,600.00
+   u_port_root7   eth1g_clk_7 / scan_clk        scan_mode    4,000.00    727.68      4,000.00
+   u_aon_root     core_aon / scan_clk (drive)   scan_mode    2,222.20    718.93      2,222.20
+   u_aon_root     core_aon / scan_clk (parked)  scan_mode    2,222.20    439.73      2,222.20
+   u_pcie_root    pcie_clk / scan_clk (drive)   scan_mode    1,000.00    196.34      1,000.00
+   u_pcie_root    pcie_clk / scan_clk (parked)  scan_mode    1,000.00    196.34      1,000.00
+   Nine roots     functional legs               select       half        at limit    at limit
+   =============  ============================  ===========  ==========  ==========  ==========
+
+.. code-block:: text
+
+   pulse_width: PASS shortest pulse 555.55 ps at u_core_root.u_merge.u_or (core_pll/core_aon, select)
+   against 555.55 ps, 31 leg pairs, 100 switches each way (netlist view)
+   pulse_width-selftest: pass, the unsynchronized root is rejected
+
+Two changed copies of the root show what the check sees. Without the
+functional legs' wait for the scan busy flag, core_pll / scan_clk fails
+with a 520.19 ps pulse. Without the scan leg's wait for the functional
+busy flags, the check still passes, because the scan leg already needs two
+scan_clk cycles to see scan_mode, while scan_mode closes the old
+functional gate within one cycle of its own clock. The wait protects a
+handover from a functional clock that stopped high or whose cycle is
+longer than two scan_clk cycles, which the check does not drive.
+
+The other runs on 793ad30 and d6065f8 are given in the following table.
+The constraint rows come from the timer's setup check on the synthesized
+top with the slow corner's views.
+
+.. table::
+
+   ========================  ===========================================================
+   Run                       Result
+   ========================  ===========================================================
+   Testbench                 all 12 runs pass, and modes, idle and resets alone
+   Four-state reset          0 unknown control outputs (rtl:1, synth:1, synth:2)
+   Drive and parked modes    no unclocked register, 43 unconstrained endpoints as on
+                             74defce, every functional clock's endpoints unchanged
+   Shift mode                74 unconstrained endpoints as on 74defce
+   ========================  ===========================================================
+
+4. Not Run
+==========
+
+The routed netlists still hold the RTL of 74defce, so the pulse check on
+the routed top, the scan shift check, the routed four-state runs,
+gate-level runs, equivalence, the crossing search and timing sign-off of
+the new roots wait for the next layout. Mutants and coverage were not
+run. The idle power check reads the drive-mode constraints, in which
+scan_clk is now a clock, so the testbench's scan_clk activity on the
+scan_clk tree and the scan legs' flops now counts in both figures. A
+stopped functional clock at a scan_mode change, which the clock watch
+releases, was not simulated.
