@@ -62,7 +62,8 @@ legs, and every functional clock keeps its endpoints through the roots.
 The per-pair results of the pulse check are given in the following
 table. Each pass is at exactly the limit, since every pulse is a whole
 half period of one source. The RTL view ran with seeds 1 to 6, and the
-synthesized top of 793ad30 through ``make pulse_width`` with TOP_DIR set to a folder that holds it as final.v, seed 1.
+synthesized top of 793ad30 ran through ``make pulse_width`` with seed 1,
+with TOP_DIR set to a folder that holds that netlist as final.v.
 
 .. table::
 
@@ -123,7 +124,16 @@ top with the slow corner's views.
    Drive and parked modes    no unclocked register, 43 unconstrained endpoints as on
                              74defce, every functional clock's endpoints unchanged
    Shift mode                74 unconstrained endpoints as on 74defce
+   Stopped clocks            scan_clk at each stopped root 174 to 214 ns after scan_mode
+                             rose
    ========================  ===========================================================
+
+The stopped-clock run is an RTL harness of its own, outside the project.
+It stopped eth10g_clk_0 high, core_pll low and pcie_clk high with the
+drive legs selected, and then raised scan_mode. Each of the three roots
+waited for the clock watch's release, which then counts on scan_clk, and
+passed scan_clk with no level shorter than its 5 ns half period and no
+unknown value.
 
 4. Not Run
 ==========
@@ -134,6 +144,7 @@ gate-level runs, equivalence, the crossing search and timing sign-off of
 the new roots wait for the next layout. Mutants and coverage were not
 run. The idle power check reads the drive-mode constraints, in which
 scan_clk is now a clock, so the testbench's scan_clk activity on the
-scan_clk tree and the scan legs' flops now counts in both figures. A
-stopped functional clock at a scan_mode change, which the clock watch
-releases, was not simulated.
+scan_clk tree and the scan legs' flops now counts in both figures.
+scan_mode falling while a functional clock is stopped, and a stopped
+core_aon or scan_clk, which the Interface Specification (section 10)
+rules out, were not simulated.
