@@ -584,7 +584,8 @@ scan_clk is watched:
   after scan_mode rises, or from the fourth rising edge of scan_clk after
   a reset taken in shift mode. Shifting that must reach the flops starts
   after that. A root whose functional clock has stopped reaches scan_clk
-  only after the clock watch has released that leg.
+  only after the clock watch has released that leg, within 24 scan_clk
+  cycles.
 * A root reset in shift mode turns the scan leg off until that fourth
   edge, so the domain has no clock during the reset.
 
