@@ -568,8 +568,8 @@ scan_mode     every functional clock, scan_clk       120 ns
 The root turns the old clock off before it turns the new one on, so the
 domain sees a pause of a few cycles of both clocks, no pulse shorter than
 half the faster period, and keeps its state. When an old functional clock
-has stopped, the clock watch frees its leg after 16 core_aon cycles
-without a change, and the handover then goes on. A port clock is
+has stopped, the clock watch frees its leg after 16 cycles of the
+register clock without a change, and the handover then goes on. A port clock is
 switched between frames, since the MAC changes its rate then.
 
 scan_mode has the following further rules, because neither core_aon nor
