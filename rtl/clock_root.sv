@@ -76,16 +76,17 @@ module clock_root #(
 
     // A single-source root starts enabled, so its domain keeps a clock through
     // every reset. A two-source root starts with both legs off. The busy flag
-    // starts low in both, because the gate is also held off by scan_mode
-    // itself, and the scan leg must be able to start in a reset taken in
-    // shift mode while this leg's clock is stopped.
+    // stands for an open gate, and the gate is also closed by scan_mode
+    // itself, so the flag starts low and stays low in shift mode. The scan
+    // leg can then start in a reset taken in shift mode while this leg's
+    // clock is stopped.
     always_ff @(posedge leg_clk[leg] or negedge leg_reset_n) begin
       if (!leg_reset_n) begin
         enable_q <= (FUNCTIONAL == 1);
         busy_q   <= 1'b0;
       end else begin
         enable_q <= enable_next;
-        busy_q   <= enable_next || enable_q;
+        busy_q   <= enable_next || (enable_q && !seen_scan_mode);
       end
     end
 
@@ -97,8 +98,10 @@ module clock_root #(
   // Scan leg enable
   // ==========================================================================
   // The scan leg waits in the same way for every functional leg to be seen
-  // off on scan_clk. It starts off, since scan_clk may be stopped outside
-  // shift mode.
+  // off on scan_clk. It starts enabled with its busy flag low, so that a
+  // reset taken in shift mode keeps scan_clk at the root output, while the
+  // AND with scan_mode closes its gate in the functional modes, where
+  // scan_clk may be stopped and must then hold no functional leg.
   logic                      scan_reset_n;
   logic [2*FUNCTIONAL:0]     scan_seen;
   logic                      scan_seen_mode;
@@ -126,11 +129,11 @@ module clock_root #(
 
   always_ff @(posedge scan_clk or negedge scan_reset_n) begin
     if (!scan_reset_n) begin
-      scan_enable_q <= 1'b0;
+      scan_enable_q <= 1'b1;
       scan_busy_q   <= 1'b0;
     end else begin
       scan_enable_q <= scan_enable_next;
-      scan_busy_q   <= scan_enable_next || scan_enable_q;
+      scan_busy_q   <= scan_enable_next || (scan_enable_q && scan_seen_mode);
     end
   end
 
