@@ -575,19 +575,19 @@ switched between frames, since the MAC changes its rate then.
 scan_mode has the following further rules, because neither core_aon nor
 scan_clk is watched:
 
-* scan_mode changes only while core_aon and scan_clk run, and both keep
-  running for 12 scan_clk cycles after the change. Otherwise scan_mode is
-  set before a reset of every root (aon_rst_n and every domain reset
-  asserted together) and held through it.
+* scan_mode changes only while core_aon and scan_clk run. scan_clk must
+  have run for at least 12 cycles since the last reset of any root ended,
+  and both clocks keep running for 12 scan_clk cycles after the change.
+* Otherwise scan_mode is set before a reset of every root (aon_rst_n and
+  every domain reset asserted together), and held through it and for 12
+  scan_clk cycles after it.
 * scan_clk stops low, so that a scan gate never holds a root output high.
 * The first scan_clk pulse reaches every domain within 12 scan_clk cycles
-  after scan_mode rises, or from the fourth rising edge of scan_clk after
-  a reset taken in shift mode. Shifting that must reach the flops starts
+  after scan_mode rises, and shifting that must reach the flops starts
   after that. A root whose functional clock has stopped reaches scan_clk
   only after the clock watch has released that leg, within 24 scan_clk
   cycles.
-* A root reset in shift mode turns the scan leg off until that fourth
-  edge, so the domain has no clock during the reset.
+* In shift mode every root passes scan_clk through a reset.
 
 11. Contention and Order
 ========================

@@ -541,7 +541,9 @@ clock gate, and one OR (a tree of two for three legs) merges the legs.
 The clock watch's release follows each functional leg's gate. Each leg
 has an enable flop and a busy flag on its own clock. The busy flag is set
 with the enable and falls one cycle after it, when the gate output is
-already low. The legs are cross-coupled, so a leg enables only after it
+already low. Where scan_mode, as seen through the leg's synchronizer,
+already holds the gate closed, the flag falls with the enable flop and
+stays low. The legs are cross-coupled, so a leg enables only after it
 has seen the busy flags of the other legs low through a two-flop
 synchronizer on its own clock. No pulse at a root output is then shorter
 than half the faster clock's period. The conditions for each enable flop,
@@ -585,16 +587,20 @@ Leg                                    Enable flop   Busy flag
 =====================================  ============  ==========
 Functional leg, core_aon and pcie_clk  1             0
 Functional legs, core and port roots   0             0
-Scan leg, every root                   0             0
+Scan leg, every root                   1             0
 =====================================  ============  ==========
 
-The single-source roots start enabled, so their domains keep a clock
-through every reset in the functional modes. Every busy flag starts low.
-In shift mode the functional gates are then held off by scan_mode alone,
-and the scan leg passes the fourth rising edge of scan_clk after the
-reset ends even where every functional clock is stopped. In the
-functional modes a scan_clk that never runs leaves the scan leg's flops
-at their reset state, which holds no functional leg.
+The functional legs of the single-source roots and every scan leg start
+enabled, and scan_mode in each gate's enable keeps exactly one of them
+open. In the functional modes the core_aon and pcie_clk domains, and in
+shift mode every domain, therefore keep a clock through every reset.
+Every busy flag starts low, so a leg whose clock is stopped holds no
+other leg in a reset. A scan_clk that is stopped in the functional modes
+leaves the scan leg enabled behind its closed gate, and scan_clk must
+then run for three cycles after the reset ends before scan_mode rises,
+so that the scan leg has seen scan_mode low and turned off. Without
+that, the scan gate would open with the next scan_clk edge after
+scan_mode, next to the last pulse of the functional leg.
 
 A root hands over in a few cycles of each leg's clock. The old leg sees
 the change within two cycles of its clock, and its busy flag falls two
