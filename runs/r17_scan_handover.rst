@@ -35,19 +35,50 @@ section 7.2.
 
 The scan leg now has its own reset synchronizer, a two-flop synchronizer
 of scan_mode and of every functional leg's busy flag and release, and an
-enable flop and a busy flag, all on scan_clk (793ad30). It enables once
-scan_mode is seen high and every functional leg is seen off or released.
-Each functional leg also waits for the scan leg's busy flag to be seen
-low. The AND with scan_mode stays in every gate's enable, so the modes'
-case analysis on scan_mode alone still selects the legs.
+enable flop and a busy flag, all on scan_clk. It enables once scan_mode
+is seen high and every functional leg is seen off or released. Each
+functional leg also waits for the scan leg's busy flag to be seen low.
+The AND with scan_mode stays in every gate's enable, so the modes' case
+analysis on scan_mode alone still selects the legs.
 
-The busy flag of the single-source roots' functional leg now resets to 0
-rather than 1. With 1, a root-level run of the scan shift check's start
-(scan_mode high before a reset, functional clocks stopped) left the
-core_aon and pcie_clk roots without a clock: 0 pulses in 1 us, where the
-fixed roots pass scan_clk from the fourth rising edge after the reset.
-In shift mode the functional gate is held off by scan_mode itself, so the
-low busy flag opens no gap.
+The first version (793ad30) reset the scan leg off. It passed the pulse
+check, but on a layout of it the scan shift check failed on the 40
+chains of the top level, because no root passed scan_clk during the
+harness's 100 ns reset or until the fourth scan_clk edge after it. The
+first 12 bits of each chain came out unknown (157 bits differed on
+scan_out_top[6]), while the partition's own 4 chains passed:
+
+.. code-block:: text
+
+   scan_shift: MISS scan_out_top[0] (top): pattern does not arrive (12 of 8218 bits differ at best lag 1948)
+   scan_shift: MISS scan_out_port[0] (top): pattern does not arrive (12 of 5339 bits differ at best lag 4827)
+
+The scan leg now resets enabled with its busy flag low (2d796d7), as the
+functional leg of the core_aon and pcie_clk roots does, and scan_mode in
+each gate's enable keeps exactly one of the two open during a reset. A
+busy flag stays low while scan_mode, as seen on the leg's own clock,
+holds its gate closed. A reset in shift mode therefore keeps scan_clk at
+every root, and neither a stopped scan_clk in the functional modes nor a
+stopped functional clock in shift mode holds another leg.
+
+The enabled reset state needs scan_clk to run for three cycles after a
+reset before scan_mode rises, so that the scan leg has turned off. A
+root-level harness outside the project, with scan_clk started after the
+reset, measured the shortest level at both kinds of root over 40 entries
+into shift mode each:
+
+.. table::
+
+   ===========================  ==============================  ============================
+   scan_clk cycles before       Three-leg root (limit 1.6 ns)   Two-leg root (limit 2.222 ns)
+   scan_mode rises
+   ===========================  ==============================  ============================
+   0                            0.305 ns                        0.862 ns
+   3                            1.600 ns                        2.222 ns
+   12                           1.600 ns                        2.222 ns
+   ===========================  ==============================  ============================
+
+The Interface Specification (section 10) asks for 12 cycles.
 
 With scan_clk held at 0 in drive and parked mode, the new flops left 146
 register clock pins unclocked and 142 more endpoints unconstrained in
@@ -61,14 +92,15 @@ legs, and every functional clock keeps its endpoints through the roots.
 
 The per-pair results of the pulse check are given in the following
 table. Each pass is at exactly the limit, since every pulse is a whole
-half period of one source. The RTL view ran with seeds 1 to 6, and the
-synthesized top of 793ad30 ran through ``make pulse_width`` with seed 1,
-with TOP_DIR set to a folder that holds that netlist as final.v.
+half period of one source. 2d796d7 was run on the RTL view with seeds 1
+to 3 and on its routed top through ``make pulse_width``. 793ad30 gave the
+same passes on the RTL view (seeds 1 to 6), its synthesized top and its
+routed top.
 
 .. table::
 
    =============  ============================  ===========  ==========  ==========  ==========
-   Root           Pair                          Switched by  Limit (ps)  74defce     793ad30
+   Root           Pair                          Switched by  Limit (ps)  74defce     2d796d7
    =============  ============================  ===========  ==========  ==========  ==========
    u_core_root    core_pll / scan_clk           scan_mode    555.55      147.56      555.55
    u_core_root    core_aon / scan_clk           scan_mode    2,222.20    439.73      2,222.20
@@ -100,51 +132,55 @@ with TOP_DIR set to a folder that holds that netlist as final.v.
    pulse_width: PASS shortest pulse 555.55 ps at u_core_root.u_merge.u_or (core_pll/core_aon, select)
    against 555.55 ps, 31 leg pairs, 100 switches each way (netlist view)
    pulse_width-selftest: pass, the unsynchronized root is rejected
+   scan_shift: PASS 44 of 44 scan chains shift their pattern through (levels port, top, 142 to 4827 flops)
 
-Two changed copies of the root show what the check sees. Without the
-functional legs' wait for the scan busy flag, core_pll / scan_clk fails
-with a 520.19 ps pulse. Without the scan leg's wait for the functional
-busy flags, the check still passes, because the scan leg already needs two
-scan_clk cycles to see scan_mode, while scan_mode closes the old
-functional gate within one cycle of its own clock. The wait protects a
-handover from a functional clock that stopped high or whose cycle is
-longer than two scan_clk cycles, which the check does not drive.
+Two changed copies of the root show what the pulse check sees. Without
+the functional legs' wait for the scan busy flag, core_pll / scan_clk
+fails with a 520.19 ps pulse. Without the scan leg's wait for the
+functional busy flags, the check still passes, because the scan leg
+already needs two scan_clk cycles to see scan_mode, while scan_mode
+closes the old functional gate within one cycle of its own clock. The
+wait protects a handover from a functional clock that stopped high or
+whose cycle is longer than two scan_clk cycles, which the check does not
+drive.
 
-The other runs on 793ad30 and d6065f8 are given in the following table.
+The other runs on 2d796d7 and d6065f8 are given in the following table.
 The constraint rows come from the timer's setup check on the synthesized
-top with the slow corner's views.
+top with the slow corner's views, and the routed top is a layout of this
+RTL with the partition's current layout.
 
 .. table::
 
    ========================  ===========================================================
    Run                       Result
    ========================  ===========================================================
-   Testbench                 all 12 runs pass, and modes, idle and resets alone
-   Four-state reset          0 unknown control outputs (rtl:1, synth:1, synth:2)
+   Testbench                 all 12 runs pass
+   Scan shift, routed        44 of 44 chains pass
+   Four-state reset          0 unknown control outputs (rtl:1, synth:1, final:1 to 3)
    Drive and parked modes    no unclocked register, 43 unconstrained endpoints as on
                              74defce, every functional clock's endpoints unchanged
    Shift mode                74 unconstrained endpoints as on 74defce
-   Stopped clocks            scan_clk at each stopped root 174 to 214 ns after scan_mode
+   Stopped clocks            scan_clk at each stopped root 164 to 204 ns after scan_mode
                              rose
    ========================  ===========================================================
 
-The stopped-clock run is an RTL harness of its own, outside the project.
-It stopped eth10g_clk_0 high, core_pll low and pcie_clk high with the
-drive legs selected, and then raised scan_mode. Each of the three roots
-waited for the clock watch's release, which then counts on scan_clk, and
-passed scan_clk with no level shorter than its 5 ns half period and no
-unknown value.
+The stopped-clock run is an RTL harness outside the project. It stopped
+eth10g_clk_0 high, core_pll low and pcie_clk high with the drive legs
+selected, and then raised scan_mode. Each of the three roots waited for
+the clock watch's release, which then counts on scan_clk, and passed
+scan_clk with no level shorter than its 5 ns half period and no unknown
+value. On the layout of 2d796d7 the parked hold repair started from
+-53.7 ps and inserted buffers until hold was met, and the route ended
+with no setup or hold miss in the flow's own report.
 
 4. Not Run
 ==========
 
-The routed netlists still hold the RTL of 74defce, so the pulse check on
-the routed top, the scan shift check, the routed four-state runs,
-gate-level runs, equivalence, the crossing search and timing sign-off of
-the new roots wait for the next layout. Mutants and coverage were not
-run. The idle power check reads the drive-mode constraints, in which
-scan_clk is now a clock, so the testbench's scan_clk activity on the
-scan_clk tree and the scan legs' flops now counts in both figures.
-scan_mode falling while a functional clock is stopped, and a stopped
-core_aon or scan_clk, which the Interface Specification (section 10)
-rules out, were not simulated.
+Gate-level runs, equivalence, mutants, coverage and timing sign-off of
+the new layout were not run. The idle power check reads the drive-mode
+constraints, in which scan_clk is now a clock, so the testbench's
+scan_clk activity on the scan_clk tree and the scan legs' flops now
+counts in both of its figures, which were not measured again. scan_mode
+falling while a functional clock is stopped, and a stopped core_aon or
+scan_clk, which the Interface Specification (section 10) rules out, were
+not simulated.
