@@ -28,7 +28,7 @@ module clock_root #(
   // Functional leg enables
   // ==========================================================================
   // A leg turns on only after the busy flags of the other functional leg and
-  // of the scan leg, each of which falls a cycle after that gate has closed,
+  // of the scan leg, each of which falls only once that gate has closed,
   // are seen low on its own clock. A leg that the clock watch has released
   // counts as off, so a stopped clock cannot hold the root.
   for (genvar leg = 0; leg < FUNCTIONAL; leg++) begin : g_leg
