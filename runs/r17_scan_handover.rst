@@ -173,11 +173,28 @@ value. On the layout of 2d796d7 the parked hold repair started from
 -53.7 ps and inserted buffers until hold was met, and the route ended
 with no setup or hold miss in the flow's own report.
 
+The sign-off crossing search on that layout found every crossing listed
+but the 21 new ones in each functional mode, all between a root's busy
+flags and the other legs' synchronizers:
+
+.. code-block:: text
+
+   fail unlisted/drive: 21 crossings with no [[crossing]] entry: u_aon_root.g_leg[0].busy_q (core_aon)
+   to u_aon_root.u_scan_sync.sync_stage1[1] (scan_clk), u_aon_root.scan_busy_q (scan_clk) to ...
+   scheme = "synchroniser"; from = ["u_aon_root.g_leg[0].busy_q", "u_aon_root.scan_busy_q",
+   "u_core_root.scan_busy_q", "u_pcie_root.scan_busy_q", "u_port_root*.scan_busy_q"]
+
+A sign-off run of the constraint checks on the same layout was stopped
+by its 25-minute time limit before its verdict. Its timing sessions had
+ended, with no negative slack in any mode at SS or FF. The worst setup
+slack was 46 ps (drive, SS), the worst hold slack 10 ps (FF), and the
+scan legs' own paths kept at least 12 ps.
+
 4. Not Run
 ==========
 
-Gate-level runs, equivalence, mutants, coverage and timing sign-off of
-the new layout were not run. The idle power check reads the drive-mode
+Gate-level runs, equivalence, mutants, coverage and the verdicts of
+timing sign-off on the new layout were not run. The idle power check reads the drive-mode
 constraints, in which scan_clk is now a clock, so the testbench's
 scan_clk activity on the scan_clk tree and the scan legs' flops now
 counts in both of its figures, which were not measured again. scan_mode
