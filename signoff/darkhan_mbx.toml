@@ -85,6 +85,14 @@ modes          = ["shift"]
 period_ns      = 8.0
 uncertainty_ns = [0.010, 0.240]
 
+# The roots' scan legs keep their own flops on scan_clk in every mode, so
+# scan_clk also captures in drive and parked.
+[[timing.clock]]
+name           = ["scan_clk*"]
+modes          = ["drive", "parked"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
@@ -158,7 +166,9 @@ scheme = "synchroniser"
 from   = ["u_clock_watch.g_watch[*].divider", "u_clock_watch.g_watch[*].release_q", "u_core_root.g_leg[*].busy_q",
           "u_pcie_root.g_leg[0].busy_q", "u_port_root*.g_leg[*].busy_q", "u_pcie_fifo.cmd_wgray_q",
           "u_pcie_tx.cmd_done_gray", "u_pcie_tx.data_done_gray", "u_pcie_tx.pcie_flush_ack", "u_port*.rx_tready",
-          "u_port*.wake", "u_reg_block.ack_toggle", "u_reg_block.req_toggle", "u_clock_watch.port_stopped"]
+          "u_port*.wake", "u_reg_block.ack_toggle", "u_reg_block.req_toggle", "u_clock_watch.port_stopped",
+          "u_aon_root.g_leg[0].busy_q", "u_aon_root.scan_busy_q", "u_core_root.scan_busy_q", "u_pcie_root.scan_busy_q",
+          "u_port_root*.scan_busy_q"]
 reason = "clock watch dividers, stopped-clock flags, leg enables and releases, Gray pointers of the PCIe FIFOs, handshake toggles, partition status and wake flags, each through a two-flop synchronizer"
 
 [[crossing]]
