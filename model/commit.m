@@ -1,28 +1,45 @@
 -- ============================================================================
--- commit.m : frame commit, ring and batch protocol
+-- commit.m : frame commit, ring, batch and descriptor protocol
 -- ============================================================================
 
 -- ----------------------------------------------------------------------------
 -- Sizes
 -- ----------------------------------------------------------------------------
 const
-  PORTS         : 2;
-  CHANNELS      : 2;    -- local channels of each port
-  RING          : 4;    -- ring beats of a channel
-  BATCH_BEATS   : 3;    -- record beats of a batch
-  RECORD_BEATS  : 2;
-  FRAME_RECORDS : 2;    -- records of a frame on port 0
-  SHORT_RECORDS : 1;    -- records of a frame on the other ports
-  FRAMES        : 2;    -- frames of a port between two drained states
-  QUEUE         : 2;    -- closed batches waiting in a port's queue
-  TAGS          : 8;    -- record tags, more than a ring holds records
-  SLOTS         : 2;    -- host slots of a channel
-  DESC_ENTRIES  : 2;    -- batches listed by one descriptor
+  PORTS          : 2;
+  CHANNELS       : 2;    -- local channels of each port
+  RING           : 4;    -- ring beats of a channel
+  BATCH_BEATS    : 2;    -- record beats of a batch
+  SEGMENT_BEATS  : 2;    -- a segment that is not a message's last
+  SHORT_BEATS    : 1;    -- a one-segment message, and a last segment
+  LONG_SEGMENTS  : 3;    -- 2 + 2 + 1 beats, more than a ring holds
+  FRAME_RECORDS  : 4;    -- records of a frame on port 0
+  SHORT_RECORDS  : 1;    -- records of a frame on the other ports
+  FRAMES         : 2;    -- frames of port 0 between two drained states
+  SHORT_FRAMES   : 1;    -- frames of the other ports
+  QUEUE          : 4;    -- close queue, shared
+  QUEUE_ROOM     : 2;    -- pushes of one operation
+  POOL           : 2;    -- pending entries, shared
+  SLOTS          : 4;    -- host slots of a channel
+  DESC_ENTRIES   : 2;    -- batches listed by one descriptor
+  SEQS           : 8;    -- sequence tags, kept modulo this
+  SERIALS        : 8;    -- records of a channel between two drained states
 
-  -- The committed copy is taken after a close that the first record makes.
-  -- Set false to copy before the close: a bad verdict then reopens the batch
-  -- that the close released.
-  COPY_AFTER_CLOSE : true;
+  -- The arbiter holds a port after every end beat until chan_state has
+  -- decided whether a restore follows. Set false to hold only for a bad end
+  -- beat, an abort or a channel that an earlier record spoiled, which is all
+  -- the arbiter can see at the grant.
+  HOLD_EVERY_END : true;
+
+  -- A batch that holds no pending record gets no entry while released
+  -- pending entries of its channel still wait to join the descriptor.
+  -- Set false to add it as soon as its data is pushed.
+  JOIN_IN_ORDER  : true;
+
+  -- chan_state counts a released entry until it has joined the descriptor,
+  -- since it holds its place in the pool until then. Set false to count it
+  -- off at its release.
+  COUNT_TO_JOIN  : true;
 
 type
   port_t        : 0..PORTS-1;
@@ -30,20 +47,26 @@ type
   ptr_t         : 0..2*RING-1;
   index_t       : 0..RING-1;
   occ_t         : 0..RING;
-  len_t         : 1..RECORD_BEATS;
+  len_t         : 1..SEGMENT_BEATS;
   open_beats_t  : 0..BATCH_BEATS;
   batch_beats_t : 1..BATCH_BEATS;
-  tag_t         : 0..TAGS-1;
-  seq_t         : 0..2*SLOTS-1;
+  serial_t      : 0..SERIALS-1;
+  serial_count_t: 0..SERIALS;
+  seq_t         : 0..SEQS-1;
   slot_index_t  : 0..SLOTS-1;
   queue_index_t : 0..QUEUE-1;
+  pool_index_t  : 0..POOL-1;
   desc_index_t  : 0..DESC_ENTRIES-1;
+  record_index_t: 0..BATCH_BEATS-1;
 
-  -- ring beat, with the tag of its record for the checks
+  -- fate of a record, for the checks only
+  fate_t : enum { F_OPEN, F_GOOD, F_DEAD };
+
+  -- ring beat, with the serial of its record for the checks
   slot_t : record
-    full : boolean;
-    head : boolean;
-    tag  : tag_t;
+    full   : boolean;
+    head   : boolean;
+    serial : serial_t;
   end;
 
   -- ingress word of state macro 0 (working or committed copy)
@@ -51,49 +74,42 @@ type
     wr    : ptr_t;
     beats : open_beats_t;
     recs  : open_beats_t;
-    tag   : tag_t;
+  end;
+
+  -- host slot: the batch last written there
+  host_slot_t : record
+    seq     : seq_t;
+    recs    : batch_beats_t;
+    serials : array [record_index_t] of serial_t;
   end;
 
   channel_t : record
-    work   : ingress_t;
-    saved  : ingress_t;
-    occ    : occ_t;
-    rd     : ptr_t;
-    seq    : seq_t;
-    ring   : array [index_t] of slot_t;
-    expect : tag_t;
-    host   : array [slot_index_t] of seq_t;
+    work    : ingress_t;
+    saved   : ingress_t;
+    written : occ_t;          -- beats of the frame in progress, while guarded
+    occ     : occ_t;
+    rd      : ptr_t;
+    seq     : seq_t;
+    ring    : array [index_t] of slot_t;
+    host    : array [slot_index_t] of host_slot_t;
+    fate    : array [serial_t] of fate_t;
+    serial  : serial_count_t;   -- next record's serial
+    expect  : serial_count_t;   -- next serial that the host may list
+    listed  : seq_t;            -- next sequence tag that the host may list
   end;
 
-  batch_t : record
-    chan  : chan_t;
-    start : ptr_t;
-    beats : batch_beats_t;
-    recs  : batch_beats_t;
-    held  : boolean;
-  end;
+  entry_kind_t : enum { E_CLOSE, E_MARKER };
 
-  msg_kind_t : enum { MSG_NONE, MSG_RECORD, MSG_ABORT };
-
-  msg_t : record
-    kind : msg_kind_t;
-    chan : chan_t;
-    len  : len_t;
-    last : boolean;
-    good : boolean;
-  end;
-
-  frame_state_t : enum { IDLE, FRAME, RESTORE };
-
-  port_rec_t : record
-    out     : msg_t;
-    sent    : 0..FRAME_RECORDS;
-    open    : boolean;
-    frames  : 0..FRAMES;
-    state   : frame_state_t;
-    touched : array [chan_t] of boolean;
-    queue   : array [queue_index_t] of batch_t;
-    count   : 0..QUEUE;
+  queue_entry_t : record
+    kind    : entry_kind_t;
+    port    : port_t;
+    chan    : chan_t;
+    start   : ptr_t;
+    beats   : batch_beats_t;
+    recs    : batch_beats_t;
+    pending : boolean;
+    keep    : array [chan_t] of boolean;
+    restore : boolean;
   end;
 
   desc_entry_t : record
@@ -102,9 +118,47 @@ type
     seq  : seq_t;
   end;
 
+  msg_kind_t : enum { MSG_NONE, MSG_RECORD, MSG_ABORT };
+
+  msg_t : record
+    kind   : msg_kind_t;
+    chan   : chan_t;
+    len    : len_t;
+    multi  : boolean;    -- record of a message with several segments
+    opens  : boolean;    -- segment 0 with the last flag clear
+    last   : boolean;
+    good   : boolean;
+  end;
+
+  frame_state_t : enum { IDLE, FRAME, WAIT };
+
+  port_rec_t : record
+    -- partition
+    out      : msg_t;
+    sent     : 0..FRAME_RECORDS;
+    open     : boolean;
+    frames   : 0..FRAMES;
+    left     : 0..LONG_SEGMENTS-1;   -- segments still to come
+    msg_chan : chan_t;
+    -- top
+    state    : frame_state_t;
+    touched  : array [chan_t] of boolean;
+    spoiled  : array [chan_t] of boolean;
+    cut      : array [chan_t] of boolean;   -- a segment was refused
+    owed     : array [chan_t] of boolean;   -- restore still to come
+    go       : boolean;                     -- the marker has passed egress
+  end;
+
 var
   ports      : array [port_t] of port_rec_t;
   chans      : array [port_t] of array [chan_t] of channel_t;
+  queue      : array [queue_index_t] of queue_entry_t;
+  queue_count: 0..QUEUE;
+  pending    : 0..POOL;
+  pool       : array [pool_index_t] of desc_entry_t;
+  pool_count : 0..POOL;
+  joins      : array [pool_index_t] of desc_entry_t;   -- released, in the pool
+  join_count : 0..POOL;
   desc       : array [desc_index_t] of desc_entry_t;
   desc_count : 0..DESC_ENTRIES;
 
@@ -119,6 +173,11 @@ end;
 function ptr_diff(a : ptr_t; b : ptr_t) : 0..2*RING-1;
 begin
   return (a + 2*RING - b) % (2*RING);
+end;
+
+function start_of(w : ingress_t) : ptr_t;
+begin
+  return ptr_diff(w.wr, w.beats);
 end;
 
 function full_slots(p : port_t; c : chan_t) : occ_t;
@@ -140,39 +199,67 @@ begin
   return (p = 0 ? FRAME_RECORDS : SHORT_RECORDS);
 end;
 
-function any_touched(p : port_t) : boolean;
+function frame_limit(p : port_t) : 1..FRAMES;
+begin
+  return (p = 0 ? FRAMES : SHORT_FRAMES);
+end;
+
+-- beat k of the ring lies in the committed copy's open batch
+function guarded(p : port_t; c : chan_t; k : index_t) : boolean;
+begin
+  alias ch : chans[p][c] do
+    if isundefined(ch.saved.beats) then
+      return false;
+    endif;
+    return ptr_diff(k, start_of(ch.saved) % RING) % RING < ch.saved.beats;
+  endalias;
+end;
+
+function any_owed(p : port_t) : boolean;
 begin
   for c : chan_t do
-    if ports[p].touched[c] then
+    if ports[p].owed[c] then
       return true;
     endif;
   endfor;
   return false;
 end;
 
-function ready(p : port_t; i : queue_index_t) : boolean;
+function joins_of(p : port_t; c : chan_t) : boolean;
 begin
-  if i >= ports[p].count | ports[p].queue[i].held then
-    return false;
-  endif;
-  for j : queue_index_t do
-    if j < i & ports[p].queue[j].chan = ports[p].queue[i].chan then
-      return false;
+  for i : pool_index_t do
+    if i < join_count & joins[i].port = p & joins[i].chan = c then
+      return true;
     endif;
   endfor;
-  return true;
+  return false;
 end;
 
-function any_ready() : boolean;
+function queued_pending() : 0..QUEUE;
+var n : 0..QUEUE;
 begin
-  for p : port_t do
-    for i : queue_index_t do
-      if ready(p, i) then
-        return true;
-      endif;
-    endfor;
+  n := 0;
+  for i : queue_index_t do
+    if i < queue_count & queue[i].kind = E_CLOSE & queue[i].pending then
+      n := n + 1;
+    endif;
   endfor;
-  return false;
+  return n;
+end;
+
+function head_ready() : boolean;
+begin
+  return queue_count > 0 & queue[0].kind = E_CLOSE;
+end;
+
+-- Push a descriptor when it is full, when it holds one less than full while
+-- released entries wait, or when egress has no batch ready and no pending
+-- entry waits for its verdict.
+function push_due() : boolean;
+begin
+  return desc_count = DESC_ENTRIES
+       | (desc_count = DESC_ENTRIES - 1 & join_count > 0)
+       | (desc_count > 0 & !head_ready() & pool_count = 0 & join_count = 0);
 end;
 
 procedure clear_message(p : port_t);
@@ -181,33 +268,58 @@ begin
   ports[p].out.kind := MSG_NONE;
 end;
 
-procedure remove_entry(p : port_t; i : queue_index_t);
+procedure queue_push(e : queue_entry_t);
+begin
+  assert queue_count < QUEUE "push into a full close queue";
+  queue[queue_count] := e;
+  queue_count := queue_count + 1;
+end;
+
+procedure queue_pop();
 begin
   for j : queue_index_t do
-    if j >= i & j + 1 < ports[p].count then
-      ports[p].queue[j] := ports[p].queue[j + 1];
+    if j + 1 < queue_count then
+      queue[j] := queue[j + 1];
     endif;
   endfor;
-  undefine ports[p].queue[ports[p].count - 1];
-  ports[p].count := ports[p].count - 1;
+  undefine queue[queue_count - 1];
+  queue_count := queue_count - 1;
+end;
+
+procedure add_entry(p : port_t; c : chan_t; s : seq_t);
+begin
+  assert desc_count < DESC_ENTRIES "entry added to a full descriptor";
+  desc[desc_count].port := p;
+  desc[desc_count].chan := c;
+  desc[desc_count].seq  := s;
+  desc_count := desc_count + 1;
 end;
 
 -- ----------------------------------------------------------------------------
 -- chan_state: batch close, record write, verdict
 -- ----------------------------------------------------------------------------
-procedure close_batch(p : port_t; c : chan_t; held : boolean);
+-- Close the first n beats (and recs records) of the open batch.
+procedure close_part(p : port_t; c : chan_t; n : batch_beats_t; recs : batch_beats_t;
+                     is_pending : boolean);
+var e : queue_entry_t;
 begin
-  alias pt : ports[p]; w : chans[p][c].work do
-    assert pt.count < QUEUE "close into a full queue";
-    assert w.beats > 0 "close of an empty batch";
-    pt.queue[pt.count].chan  := c;
-    pt.queue[pt.count].start := ptr_diff(w.wr, w.beats);
-    pt.queue[pt.count].beats := w.beats;
-    pt.queue[pt.count].recs  := w.recs;
-    pt.queue[pt.count].held  := held;
-    pt.count := pt.count + 1;
-    w.beats := 0;
-    w.recs  := 0;
+  alias w : chans[p][c].work do
+    assert w.beats >= n & w.recs >= recs "close of more than the open batch";
+    undefine e;
+    e.kind    := E_CLOSE;
+    e.port    := p;
+    e.chan    := c;
+    e.start   := start_of(w);
+    e.beats   := n;
+    e.recs    := recs;
+    e.pending := is_pending;
+    queue_push(e);
+    if is_pending then
+      assert pending < POOL "pending close with a full pool";
+      pending := pending + 1;
+    endif;
+    w.beats := w.beats - n;
+    w.recs  := w.recs - recs;
   endalias;
 end;
 
@@ -215,55 +327,75 @@ procedure write_record(p : port_t; c : chan_t; len : len_t);
 var index : index_t;
 begin
   alias ch : chans[p][c] do
-    for k : 0..RECORD_BEATS-1 do
+    assert ch.serial < SERIALS "more records than serials";
+    for k : 0..SEGMENT_BEATS-1 do
       if k < len then
         index := ptr_add(ch.work.wr, k) % RING;
         assert !ch.ring[index].full "ring slot written while it is not free";
-        ch.ring[index].full := true;
-        ch.ring[index].head := (k = 0);
-        ch.ring[index].tag  := ch.work.tag;
+        ch.ring[index].full   := true;
+        ch.ring[index].head   := (k = 0);
+        ch.ring[index].serial := ch.serial;
       endif;
     endfor;
+    ch.fate[ch.serial] := F_OPEN;
+    ch.serial     := ch.serial + 1;
     ch.work.wr    := ptr_add(ch.work.wr, len);
     ch.work.beats := ch.work.beats + len;
     ch.work.recs  := ch.work.recs + 1;
-    ch.work.tag   := (ch.work.tag + 1) % TAGS;
     ch.occ        := ch.occ + len;
+    if !isundefined(ch.saved.beats) & ch.saved.beats > 0 then
+      ch.written := ch.written + len;
+    endif;
   endalias;
 end;
 
-procedure verdict(p : port_t; good : boolean);
-var i : 0..QUEUE;
+procedure settle_fates(p : port_t; c : chan_t; kept : boolean);
+begin
+  alias ch : chans[p][c] do
+    for s : serial_t do
+      if !isundefined(ch.fate[s]) & ch.fate[s] = F_OPEN then
+        ch.fate[s] := (kept ? F_GOOD : F_DEAD);
+      endif;
+    endfor;
+  endalias;
+end;
+
+procedure verdict(p : port_t; good : boolean; seen : boolean);
+var e : queue_entry_t;
+var restore : boolean;
 begin
   alias pt : ports[p] do
     assert pt.state = FRAME "verdict outside a frame";
-    if good then
-      for j : queue_index_t do
-        if j < pt.count then
-          pt.queue[j].held := false;
-        endif;
-      endfor;
-      for c : chan_t do
-        if pt.touched[c] then
+    undefine e;
+    e.kind := E_MARKER;
+    e.port := p;
+    restore := false;
+    for c : chan_t do
+      e.keep[c] := good & pt.touched[c] & !pt.spoiled[c];
+      if pt.touched[c] then
+        assert !(e.keep[c] & pt.cut[c]) "a message cut by a refused segment is committed";
+        settle_fates(p, c, e.keep[c]);
+        if e.keep[c] then
           undefine chans[p][c].saved;
-        endif;
-        pt.touched[c] := false;
-      endfor;
-      pt.state := IDLE;
-    else
-      i := 0;
-      while i < pt.count do
-        if pt.queue[i].held then
-          remove_entry(p, i);
         else
-          i := i + 1;
+          pt.owed[c] := true;
+          restore := true;
         endif;
-      endwhile;
-      if any_touched(p) then
-        pt.state := RESTORE;
-      else
-        pt.state := IDLE;
       endif;
+      pt.touched[c] := false;
+      pt.spoiled[c] := false;
+      pt.cut[c]     := false;
+      chans[p][c].written := 0;
+    endfor;
+    e.restore := restore;
+    queue_push(e);
+
+    -- The hold comes from the grant of the end beat, which knows of a spoil
+    -- only when an earlier record made it.
+    if restore & (HOLD_EVERY_END | !good | seen) then
+      pt.state := WAIT;
+    else
+      pt.state := IDLE;
     endif;
   endalias;
 end;
@@ -273,59 +405,116 @@ var c : chan_t;
 var len : len_t;
 var first : boolean;
 var closing : boolean;
+var split : boolean;
+var held_close : boolean;
+var room : boolean;
+var guard : boolean;
+var seen : boolean;
+var committed_beats : open_beats_t;
+var committed_recs : open_beats_t;
 begin
   c   := ports[p].out.chan;
   len := ports[p].out.len;
   alias pt : ports[p]; ch : chans[p][c] do
+    seen := exists k : chan_t do pt.spoiled[k] endexists;
     switch pt.state
     case IDLE:
       pt.state := FRAME;
     case FRAME:
     else
-      error "record while the port is restoring";
+      error "record while the port is held";
     endswitch;
 
     -- lazy commit at the first touch
     first := !pt.touched[c];
-    if first then
-      pt.touched[c] := true;
-      if !COPY_AFTER_CLOSE then
-        ch.saved := ch.work;
-      endif;
-    endif;
+    pt.touched[c] := true;
 
-    -- admission, close by size, write
-    closing := ch.work.beats + len > BATCH_BEATS;
-    if ch.occ + len <= RING & !(closing & pt.count = QUEUE) then
-      if closing then
-        close_batch(p, c, !first);
+    if pt.spoiled[c] then
+      -- refused, the channel is spoiled
+    else
+      -- close by size, and the split of a mixed batch at segment 0
+      closing := ch.work.beats > 0 & ch.work.beats + len > BATCH_BEATS;
+      split := closing & !first & pt.out.opens
+               & !isundefined(ch.saved.beats) & ch.saved.beats > 0
+               & start_of(ch.work) = start_of(ch.saved)
+               & ch.work.beats > ch.saved.beats;
+      held_close := closing & !first;
+
+      -- admission: ring, guarded region, pool
+      room  := ch.occ + len <= RING;
+      guard := true;
+      if !first & !isundefined(ch.saved.beats) & ch.saved.beats > 0 & !split then
+        guard := ch.written + len <= RING - ch.saved.beats;
       endif;
-      if first & COPY_AFTER_CLOSE then
-        ch.saved := ch.work;
+
+      if room & guard & !(held_close & pending = POOL) then
+        if split then
+          committed_beats := ch.saved.beats;
+          committed_recs  := ch.saved.recs;
+          close_part(p, c, committed_beats, committed_recs, false);
+          ch.saved.beats := 0;
+          ch.saved.recs  := 0;
+          close_part(p, c, ch.work.beats, ch.work.recs, true);
+        elsif closing then
+          close_part(p, c, ch.work.beats, ch.work.recs, held_close);
+        endif;
+        if first then
+          ch.saved := ch.work;
+        endif;
+        write_record(p, c, len);
+      else
+        if first then
+          ch.saved := ch.work;
+        endif;
+        if pt.out.multi then
+          pt.spoiled[c] := true;
+          pt.cut[c]     := true;
+        endif;
       endif;
-      write_record(p, c, len);
-    elsif first & COPY_AFTER_CLOSE then
-      ch.saved := ch.work;
     endif;
 
     if pt.out.last then
-      verdict(p, pt.out.good);
+      verdict(p, pt.out.good, seen);
     endif;
   endalias;
   clear_message(p);
 end;
 
+procedure abort_frame(p : port_t);
+begin
+  if ports[p].state = FRAME then
+    verdict(p, false, false);
+  endif;
+  clear_message(p);
+end;
+
 -- ----------------------------------------------------------------------------
--- Write builder: descriptor after data
+-- Write builder and host
 -- ----------------------------------------------------------------------------
 procedure post_descriptor();
 begin
   for i : desc_index_t do
     if i < desc_count then
-      alias e : desc[i] do
-        assert !isundefined(chans[e.port][e.chan].host[e.seq % SLOTS])
-               & chans[e.port][e.chan].host[e.seq % SLOTS] = e.seq
-               "descriptor lists a batch whose host slot holds another batch";
+      alias e : desc[i]; ch : chans[e.port][e.chan] do
+        assert e.seq = ch.listed "descriptor lists a channel's batches out of tag order";
+        ch.listed := (ch.listed + 1) % SEQS;
+        alias slot : ch.host[e.seq % SLOTS] do
+          assert !isundefined(slot.seq) & slot.seq = e.seq
+                 "descriptor lists a batch whose host slot holds another batch";
+          for r : record_index_t do
+            if r < slot.recs then
+              assert ch.fate[slot.serials[r]] = F_GOOD
+                     "descriptor lists a record of a bad frame or a spoiled channel";
+              for s : serial_t do
+                if s >= ch.expect & s < slot.serials[r] then
+                  assert ch.fate[s] = F_DEAD "host misses a committed record";
+                endif;
+              endfor;
+              assert slot.serials[r] >= ch.expect "host receives a record out of order";
+              ch.expect := slot.serials[r] + 1;
+            endif;
+          endfor;
+        endalias;
       endalias;
       undefine desc[i];
     endif;
@@ -341,37 +530,58 @@ begin
     ports[p].sent     := 0;
     ports[p].open     := false;
     ports[p].frames   := 0;
+    ports[p].left     := 0;
     ports[p].state    := IDLE;
-    ports[p].count    := 0;
+    ports[p].go       := false;
     for c : chan_t do
       ports[p].touched[c] := false;
+      ports[p].spoiled[c] := false;
+      ports[p].cut[c]     := false;
+      ports[p].owed[c]    := false;
       undefine chans[p][c];
       chans[p][c].work.wr    := 0;
       chans[p][c].work.beats := 0;
       chans[p][c].work.recs  := 0;
-      chans[p][c].work.tag   := 0;
+      chans[p][c].written    := 0;
       chans[p][c].occ        := 0;
       chans[p][c].rd         := 0;
       chans[p][c].seq        := 0;
+      chans[p][c].serial     := 0;
       chans[p][c].expect     := 0;
+      chans[p][c].listed     := 0;
       for k : index_t do
         chans[p][c].ring[k].full := false;
       endfor;
     endfor;
   endfor;
+  undefine queue;
+  queue_count := 0;
+  pending     := 0;
+  undefine pool;
+  pool_count  := 0;
+  undefine joins;
+  join_count  := 0;
   undefine desc;
-  desc_count := 0;
+  desc_count  := 0;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Partition: records and verdicts on the beat interface
 -- ----------------------------------------------------------------------------
-ruleset p : port_t; c : chan_t; len : len_t; last : boolean; good : boolean do
+-- A message is one record, or LONG_SEGMENTS records on one channel in a row.
+-- A frame ends only after a message's last segment, or with an abort.
+ruleset p : port_t; c : chan_t; long : boolean; last : boolean; good : boolean do
   rule "partition sends a record"
     ports[p].out.kind = MSG_NONE
-    & (ports[p].open | ports[p].frames < FRAMES)
-    & (last | ports[p].sent + 1 < record_limit(p))
+    & (ports[p].open | ports[p].frames < frame_limit(p))
     & (last | !good)
+    & (ports[p].left > 0
+         -> (c = ports[p].msg_chan & !long
+             & (last -> ports[p].left = 1)))
+    & (ports[p].left = 0
+         -> (ports[p].sent + (long ? LONG_SEGMENTS : 1) <= record_limit(p)
+             & (long -> (p = 0 & !last))
+             & (!long & ports[p].sent + 1 = record_limit(p) -> last)))
   ==>
   begin
     alias pt : ports[p] do
@@ -381,7 +591,25 @@ ruleset p : port_t; c : chan_t; len : len_t; last : boolean; good : boolean do
       endif;
       pt.out.kind := MSG_RECORD;
       pt.out.chan := c;
-      pt.out.len  := len;
+      if pt.left > 0 then
+        pt.out.multi := true;
+        pt.out.opens := false;
+        pt.out.len   := (pt.left = 1 ? SHORT_BEATS : SEGMENT_BEATS);
+        pt.left      := pt.left - 1;
+      elsif long then
+        pt.out.multi := true;
+        pt.out.opens := true;
+        pt.out.len   := SEGMENT_BEATS;
+        pt.left      := LONG_SEGMENTS - 1;
+        pt.msg_chan  := c;
+      else
+        pt.out.multi := false;
+        pt.out.opens := false;
+        pt.out.len   := SHORT_BEATS;
+      endif;
+      if pt.left = 0 then
+        undefine pt.msg_chan;
+      endif;
       pt.out.last := last;
       pt.out.good := good;
       if last then
@@ -395,11 +623,12 @@ ruleset p : port_t; c : chan_t; len : len_t; last : boolean; good : boolean do
 endruleset;
 
 -- An abort can end a frame that has sent no record yet (staging FIFO full at
--- its first record), so the top sees it while idle.
+-- its first record), so the top sees it while idle. It also ends a frame cut
+-- inside a streaming message.
 ruleset p : port_t do
   rule "partition sends an abort"
     ports[p].out.kind = MSG_NONE
-    & (ports[p].open | ports[p].frames < FRAMES)
+    & (ports[p].open | ports[p].frames < frame_limit(p))
   ==>
   begin
     alias pt : ports[p] do
@@ -409,6 +638,8 @@ ruleset p : port_t do
       pt.out.kind := MSG_ABORT;
       pt.open := false;
       pt.sent := 0;
+      pt.left := 0;
+      undefine pt.msg_chan;
     endalias;
   end;
 endruleset;
@@ -416,130 +647,222 @@ endruleset;
 -- ----------------------------------------------------------------------------
 -- chan_state: beat interface, restore, flush sweeper
 -- ----------------------------------------------------------------------------
+-- The arbiter grants no beat while the close queue lacks room for the two
+-- pushes of one operation.
 ruleset p : port_t do
   rule "top takes a message"
-    ports[p].out.kind != MSG_NONE & ports[p].state != RESTORE
+    ports[p].out.kind != MSG_NONE & ports[p].state != WAIT
+    & queue_count + QUEUE_ROOM <= QUEUE
   ==>
   begin
     switch ports[p].out.kind
     case MSG_RECORD:
       take_record(p);
     case MSG_ABORT:
-      if ports[p].state = FRAME then
-        verdict(p, false);
-      endif;
-      clear_message(p);
+      abort_frame(p);
     else
       error "unexpected message on the beat interface";
     endswitch;
   end;
 endruleset;
 
+-- A restore sets occupancy to the committed open batch, whose beats the
+-- guard has kept in the ring even where egress has freed them.
 ruleset p : port_t; c : chan_t do
-  rule "restore a touched channel"
-    ports[p].state = RESTORE & ports[p].touched[c]
+  rule "restore a channel"
+    ports[p].go & ports[p].owed[c]
   ==>
-  var n : 0..2*RING-1;
+  var start : ptr_t;
   begin
     alias ch : chans[p][c] do
-      n := ptr_diff(ch.work.wr, ch.saved.wr);
-      assert n <= ch.occ "restore of more beats than the ring holds";
-      for k : 0..RING-1 do
-        if k < n then
-          assert ch.ring[ptr_add(ch.saved.wr, k) % RING].full "restore of a free slot";
-          undefine ch.ring[ptr_add(ch.saved.wr, k) % RING];
-          ch.ring[ptr_add(ch.saved.wr, k) % RING].full := false;
+      start := start_of(ch.saved);
+      for k : index_t do
+        if guarded(p, c, k) then
+          assert !isundefined(ch.ring[k].serial) & ch.fate[ch.ring[k].serial] = F_GOOD
+                 "restore reopens a beat that the frame overwrote";
+          ch.ring[k].full := true;
+        else
+          if ch.ring[k].full then
+            assert ch.fate[ch.ring[k].serial] != F_GOOD "restore drops a committed beat";
+          endif;
+          undefine ch.ring[k];
+          ch.ring[k].full := false;
         endif;
       endfor;
-      ch.occ  := ch.occ - n;
-      ch.work := ch.saved;
+      ch.work    := ch.saved;
+      ch.occ     := ch.saved.beats;
+      ch.rd      := start;
+      ch.written := 0;
       undefine ch.saved;
     endalias;
-    ports[p].touched[c] := false;
-    if !any_touched(p) then
-      ports[p].state := IDLE;
+    ports[p].owed[c] := false;
+    if !any_owed(p) then
+      ports[p].go := false;
+      if ports[p].state = WAIT then
+        ports[p].state := IDLE;
+      endif;
     endif;
   end;
 
   rule "sweeper closes a batch"
-    !ports[p].touched[c] & chans[p][c].work.beats > 0 & ports[p].count < QUEUE
+    !ports[p].touched[c] & !ports[p].owed[c] & chans[p][c].work.beats > 0
+    & queue_count + QUEUE_ROOM <= QUEUE
   ==>
   begin
-    close_batch(p, c, false);
+    close_part(p, c, chans[p][c].work.beats, chans[p][c].work.recs, false);
   end;
 endruleset;
 
 -- ----------------------------------------------------------------------------
--- egress_sched and host: read, free, post
+-- egress_sched and write builder: read, free, post, release
 -- ----------------------------------------------------------------------------
-ruleset p : port_t; i : queue_index_t do
-  rule "egress posts a batch"
-    ready(p, i)
-  ==>
-  var c : chan_t;
-  var index : index_t;
-  var heads : 0..BATCH_BEATS;
-  begin
-    c := ports[p].queue[i].chan;
-    alias b : ports[p].queue[i]; ch : chans[p][c] do
-      assert b.start = ch.rd "batch does not start at the ring's read pointer";
-      assert b.beats <= ch.occ "free of more beats than the ring holds";
-      heads := 0;
-      for k : 0..BATCH_BEATS-1 do
-        if k < b.beats then
-          index := ptr_add(b.start, k) % RING;
-          assert ch.ring[index].full "batch reads a free slot";
-          if ch.ring[index].head then
-            assert ch.ring[index].tag = ch.expect "host receives a record out of order";
-            ch.expect := (ch.expect + 1) % TAGS;
-            heads := heads + 1;
-          else
-            assert k > 0 "batch starts inside a record";
-            assert ch.ring[index].tag = (ch.expect + TAGS - 1) % TAGS "record beats of two records mixed";
+rule "egress reads a batch"
+  head_ready() & !push_due()
+  & (queue[0].pending | desc_count < DESC_ENTRIES)
+  & (JOIN_IN_ORDER -> (queue[0].pending | !joins_of(queue[0].port, queue[0].chan)))
+==>
+var p : port_t;
+var c : chan_t;
+var index : index_t;
+var heads : 0..BATCH_BEATS;
+var s : seq_t;
+begin
+  p := queue[0].port;
+  c := queue[0].chan;
+  alias b : queue[0]; ch : chans[p][c] do
+    assert b.start = ch.rd "batch does not start at the ring's read pointer";
+    assert b.beats <= ch.occ "free of more beats than the ring holds";
+    s := ch.seq;
+    undefine ch.host[s % SLOTS];
+    ch.host[s % SLOTS].seq  := s;
+    ch.host[s % SLOTS].recs := b.recs;
+    heads := 0;
+    for k : 0..BATCH_BEATS-1 do
+      if k < b.beats then
+        index := ptr_add(b.start, k) % RING;
+        assert ch.ring[index].full "batch reads a free slot";
+        if ch.ring[index].head then
+          assert heads < b.recs "record count of the batch is wrong";
+          ch.host[s % SLOTS].serials[heads] := ch.ring[index].serial;
+          heads := heads + 1;
+        else
+          assert k > 0 "batch starts inside a record";
+        endif;
+        ch.ring[index].full := false;
+        if !guarded(p, c, index) then
+          undefine ch.ring[index].head;
+          undefine ch.ring[index].serial;
+        endif;
+      endif;
+    endfor;
+    assert heads = b.recs "record count of the batch is wrong";
+    ch.occ := ch.occ - b.beats;
+    ch.rd  := ptr_add(ch.rd, b.beats);
+    ch.seq := (s + 1) % SEQS;
+    if b.pending then
+      assert pool_count + join_count < POOL "pending entry read while the pool is full";
+      pool[pool_count].port := p;
+      pool[pool_count].chan := c;
+      pool[pool_count].seq  := s;
+      pool_count := pool_count + 1;
+    else
+      add_entry(p, c, s);
+    endif;
+  endalias;
+  queue_pop();
+end;
+
+-- The marker reaches the write builder behind the data of every batch closed
+-- ahead of it. Each pending entry of its port is released or dropped, and a
+-- dropped channel's tag goes back to its first dropped batch.
+rule "egress passes a verdict marker"
+  queue_count > 0 & queue[0].kind = E_MARKER
+==>
+var p : port_t;
+var i : 0..POOL;
+var back : array [chan_t] of boolean;
+begin
+  p := queue[0].port;
+  for c : chan_t do
+    back[c] := false;
+  endfor;
+  i := 0;
+  while i < pool_count do
+    if pool[i].port = p then
+      alias e : pool[i] do
+        if queue[0].keep[e.chan] then
+          joins[join_count] := e;
+          join_count := join_count + 1;
+          if !COUNT_TO_JOIN then
+            pending := pending - 1;
           endif;
-          undefine ch.ring[index];
-          ch.ring[index].full := false;
+        else
+          if !back[e.chan] then
+            chans[p][e.chan].seq := e.seq;
+            back[e.chan] := true;
+          endif;
+          pending := pending - 1;
+        endif;
+      endalias;
+      for j : pool_index_t do
+        if j >= i & j + 1 < pool_count then
+          pool[j] := pool[j + 1];
         endif;
       endfor;
-      assert heads = b.recs "record count of the batch is wrong";
-      ch.occ := ch.occ - b.beats;
-      ch.rd  := ptr_add(ch.rd, b.beats);
-      ch.host[ch.seq % SLOTS] := ch.seq;
-      desc[desc_count].port := p;
-      desc[desc_count].chan := c;
-      desc[desc_count].seq  := ch.seq;
-      desc_count := desc_count + 1;
-      ch.seq := (ch.seq + 1) % (2*SLOTS);
-    endalias;
-    remove_entry(p, i);
-    if desc_count = DESC_ENTRIES then
-      post_descriptor();
+      undefine pool[pool_count - 1];
+      pool_count := pool_count - 1;
+    else
+      i := i + 1;
     endif;
-  end;
-endruleset;
+  endwhile;
+  if queue[0].restore then
+    ports[p].go := true;
+  endif;
+  queue_pop();
+end;
 
-rule "descriptor when no batch is ready"
-  desc_count > 0 & !any_ready()
+rule "released entry joins the descriptor"
+  join_count > 0 & desc_count < DESC_ENTRIES & !push_due()
+==>
+begin
+  add_entry(joins[0].port, joins[0].chan, joins[0].seq);
+  if COUNT_TO_JOIN then
+    pending := pending - 1;
+  endif;
+  for j : pool_index_t do
+    if j + 1 < join_count then
+      joins[j] := joins[j + 1];
+    endif;
+  endfor;
+  undefine joins[join_count - 1];
+  join_count := join_count - 1;
+end;
+
+rule "write builder pushes a descriptor"
+  push_due()
 ==>
 begin
   post_descriptor();
 end;
 
 -- Every port has sent its frames and everything has drained: check that the
--- host holds every committed record, then start again from reset, since the
--- pointers and tags of a drained state add nothing but their offsets.
+-- host lists every committed record, then start again from reset.
 rule "drained"
   forall p : port_t do
-    ports[p].frames = FRAMES & !ports[p].open & ports[p].out.kind = MSG_NONE
-    & ports[p].state = IDLE & ports[p].count = 0
+    ports[p].frames = frame_limit(p) & !ports[p].open & ports[p].out.kind = MSG_NONE
+    & ports[p].state = IDLE & !any_owed(p)
     & forall c : chan_t do chans[p][c].work.beats = 0 endforall
   endforall
-  & desc_count = 0
+  & queue_count = 0 & pool_count = 0 & join_count = 0 & desc_count = 0
 ==>
 begin
   for p : port_t do
     for c : chan_t do
-      assert chans[p][c].expect = chans[p][c].work.tag "committed record never reached the host";
+      for s : serial_t do
+        if s >= chans[p][c].expect & s < chans[p][c].serial then
+          assert chans[p][c].fate[s] = F_DEAD "committed record never listed to the host";
+        endif;
+      endfor;
       assert chans[p][c].occ = 0 "ring not empty after the drain";
     endfor;
   endfor;
@@ -567,10 +890,8 @@ invariant "ring holds exactly the beats between read and write pointers"
     ptr_diff(chans[p][c].work.wr, chans[p][c].rd) = chans[p][c].occ
   endforall endforall;
 
-invariant "held batches only during a frame"
-  forall p : port_t do forall i : queue_index_t do
-    (i < ports[p].count & ports[p].queue[i].held) -> ports[p].state = FRAME
-  endforall endforall;
+invariant "pending count matches the pool and the queue"
+  pending = pool_count + queued_pending() + (COUNT_TO_JOIN ? join_count : 0);
 
 invariant "idle port has no touched channel"
   forall p : port_t do
