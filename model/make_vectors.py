@@ -138,6 +138,12 @@ def case_can_xl():
                                     payload=case.payload(length), sec=bool(index & 1),
                                     acceptance=case.random.getrandbits(32))
             case.add(port, fr.ntscf_body([message], index))
+
+    # a 1,450-byte message closes each port's stream
+    for port in range(mm.PORTS):
+        message = fr.acf_can_xl(prio_id=6 + 16 * port, sdt=0x03, vcid=port,
+                                payload=case.payload(1450), acceptance=case.random.getrandbits(32))
+        case.add(port, fr.ntscf_body([message], 6))
     return case
 
 
@@ -279,19 +285,31 @@ def case_mix_brief():
 def case_ring_overflow():
     case = Case("ring_overflow", 14, ports=[1, 4])
     for port in (1, 4):
-        # 60 two-beat records on one channel, of which the first 16 fill the ring
+        # 60 two-beat records on one channel, more than a ring
         messages = [fr.acf_can(0x400, case.payload(8)) for _ in range(60)]
         case.add(port, fr.ntscf_body(messages, 0), gap=DRAIN_GAP)
 
-        # 15 + 12 beats, a 6-beat record that no longer fits, a 1-beat one that does
+        # 15 + 12 beats, then a 6-beat and a 1-beat record
         messages = [fr.acf_can_xl(0x3, 0, 0, case.payload(400)),
                     fr.acf_can(0x3, case.payload(80), fdf=True),
                     fr.acf_can(0x3, b"", rtr=True)]
         case.add(port, fr.ntscf_body(messages, 1), gap=DRAIN_GAP)
 
-        # the first channel takes records again after the drain
+        # the first channel takes records again after the drain, and its open
+        # batch of 8 beats is still open when the next frame touches it
         messages = [fr.acf_can(0x400, case.payload(8)) for _ in range(4)]
-        case.add(port, fr.ntscf_body(messages, 2), gap=DRAIN_GAP)
+        case.add(port, fr.ntscf_body(messages, 2))
+
+    # Four records join that batch and close it as a mixed batch, so the guard
+    # leaves the frame 24 beats. Segment 1 of the CAN-XL message meets the
+    # guard and spoils the channel, and the good verdict removes every record
+    # of the frame there. The other channel is committed.
+    for port in (1, 4):
+        messages = [fr.acf_can(0x400, case.payload(8)) for _ in range(4)]
+        messages += [fr.acf_can(0x401, case.payload(8)),
+                     fr.acf_can_xl(0x400, 0, 0, case.payload(400)),
+                     fr.acf_can(0x400, case.payload(8))]
+        case.add(port, fr.ntscf_body(messages, 3), gap=DRAIN_GAP)
     return case
 
 
@@ -316,10 +334,24 @@ def case_commit_restore():
     return case
 
 
+def case_mix_long():
+    case = Case("mix_long", 16)
+    for port in range(mm.PORTS):
+        for frame_index in range(4):
+            if frame_index % 2:
+                message = fr.acf_can_xl(frame_index, 0x01, 0x20 + port, case.payload(1450))
+                body = fr.ntscf_body([message], frame_index)
+                assert len(body) + 4 == 1502
+            else:
+                body = fr.native_body(0x88B0 + frame_index, case.payload(1500))
+            case.add(port, body)
+    return case
+
+
 CASES = [case_native_basic, case_can_acf, case_can_brief, case_can_xl, case_filter_rules,
          case_bad_frames, case_frame_limits, case_malformed, case_mix_canfd, case_mix_native,
          case_mix_classic, case_mix_canxl, case_mix_brief, case_ring_overflow,
-         case_commit_restore]
+         case_commit_restore, case_mix_long]
 
 
 # ----------------------------------------------------------------------------
@@ -396,12 +428,19 @@ def counter_lines(case, result):
 def summary_text(case, result):
     lines = [f"case {case.name}", ""]
     lines.append(f"{'port':>4} {'frames':>7} {'bad':>4} {'messages':>9} {'nomatch':>8} "
-                 f"{'toolong':>8} {'unsupp':>7} {'beats':>6} {'dropped':>8}")
+                 f"{'toolong':>8} {'unsupp':>7} {'beats':>6} {'dropped':>8} {'pending':>8}")
     for port in range(mm.PORTS):
         count = result.counters[port]
         lines.append(f"{port:>4} {count.frames:>7} {count.bad_frames:>4} {count.messages:>9} "
                      f"{count.no_match:>8} {count.too_long:>8} {count.unsupported:>7} "
-                     f"{len(result.port_beats[port]):>6} {result.admission_drops[port]:>8}")
+                     f"{len(result.port_beats[port]):>6} {result.admission_drops[port]:>8} "
+                     f"{result.pending[port]:>8}")
+    lines.append("")
+    total = sum(result.pending.values())
+    lines.append(f"pending batches of one frame, summed over the ports: {total} "
+                 f"(pool of {mm.POOL_ENTRIES})")
+    for port, channels in result.guarded:
+        lines.append(f"guard refuses records of port {port} on channels {channels}")
     lines.append("")
     lines.append(f"{'channel':>7} {'beats':>6} {'records':>8}")
     for g in range(mm.CHANNELS):
@@ -418,16 +457,14 @@ def check_case(case, result):
     ring_case = case.name.startswith("ring_")
     if not ring_case and any(result.admission_drops.values()):
         raise SystemExit(f"{case.name}: admission drops outside a ring case")
-    for frame in case.frames:
-        outcome = mm.process_frame(frame.data, frame.mac_error, case.tables.get(frame.port, []))
-        if max(mm.frame_channel_beats(outcome)) > mm.RING_BEATS and not ring_case:
-            raise SystemExit(f"{case.name}: a frame offers one channel more than a ring")
+    if any(b.abort for beats in result.port_beats.values() for b in beats):
+        raise SystemExit(f"{case.name}: a frame ends with an abort beat")
     for g, beats in result.host.items():
         mm.split_records(beats)
 
 
 def write_case(case, root):
-    result = mm.run(case.frames, case.tables)
+    result = mm.run(case.frames, case.tables, drain_gap=DRAIN_GAP)
     check_case(case, result)
 
     folder = root / case.name

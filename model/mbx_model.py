@@ -19,9 +19,10 @@ BEAT_BYTES     = 16
 RECORD_HEADER  = 8
 RECORD_CRC     = 4
 SEGMENT_BYTES  = 228
-MESSAGE_BYTES  = 476
+HELD_BYTES     = 476     # ACF messages up to this are held whole
 RING_BEATS     = 32
 BATCH_BEATS    = 15
+POOL_ENTRIES   = 32
 MIN_FRAME      = 18
 MAX_FRAME      = 2048
 
@@ -98,6 +99,7 @@ def filter_lookup(table, message):
 class ParseResult:
     messages: list = field(default_factory=list)
     cut: Message = None
+    cut_arrived: int = 0
     unsupported: int = 0
 
 
@@ -204,6 +206,7 @@ def parse_frame(data):
         if end > len(body):
             if known and pos + ACF_HEADER_BYTES[msg_type] <= len(body):
                 result.cut = _parse_acf(msg_type, body[pos:end].ljust(length, bytes(1)))
+                result.cut_arrived = len(body) - pos - ACF_HEADER_BYTES[msg_type]
             result.unsupported += 1
             break
 
@@ -243,8 +246,8 @@ def message_beat_count(payload_len):
     return sum(record_beat_count(n, k == len(lengths) - 1) for k, n in enumerate(lengths))
 
 
-def too_long(payload_len):
-    return payload_len > MESSAGE_BYTES
+def streams(message):
+    return message.kind == KIND_NATIVE or len(message.payload) > HELD_BYTES
 
 
 def record_header(port, channel, message, length, segment, last_segment):
@@ -265,6 +268,14 @@ class Record:
     @property
     def length(self):
         return len(self.beats)
+
+    @property
+    def multi(self):
+        return self.segment > 0 or not self.last_segment
+
+    @property
+    def opens(self):
+        return self.segment == 0 and not self.last_segment
 
 
 def message_records(message, channel, port=0):
@@ -301,6 +312,7 @@ class PortBeat:
     length: int
     end: bool = False
     good: bool = False
+    abort: bool = False
 
 
 @dataclass
@@ -312,6 +324,7 @@ class FrameResult:
     too_long: int = 0
     unsupported: int = 0
     cut: Message = None
+    aborted: bool = False
 
 
 @dataclass
@@ -335,17 +348,23 @@ def process_frame(data, mac_error, table):
     good = frame_good(data, mac_error)
     parsed = parse_frame(data) if len(data) <= MAX_FRAME else ParseResult()
     result = FrameResult(good, parsed.messages, [], unsupported=parsed.unsupported, cut=parsed.cut)
-    arrived = parsed.messages + ([parsed.cut] if parsed.cut else [])
-    for message in arrived:
+    for message in parsed.messages:
         channel = filter_lookup(table, message)
         if channel is None:
             result.no_match += 1
             continue
-        if too_long(len(message.payload)):
-            result.too_long += 1
-            continue
-        if message is not parsed.cut:
-            result.records.extend(message_records(message, channel))
+        result.records.extend(message_records(message, channel))
+
+    # A cut message is taken back whole, unless it streams and its segment 0
+    # has already been passed on. The frame then ends with an abort beat.
+    if parsed.cut:
+        channel = filter_lookup(table, parsed.cut)
+        if channel is None:
+            result.no_match += 1
+        elif streams(parsed.cut) and parsed.cut_arrived >= SEGMENT_BYTES:
+            written = parsed.cut_arrived // SEGMENT_BYTES
+            result.records.extend(message_records(parsed.cut, channel)[:written])
+            result.aborted = True
     return result
 
 
@@ -355,7 +374,9 @@ def partition_beats(result):
         for index, data in enumerate(record.beats):
             beats.append(PortBeat(record.channel, data, index == 0,
                                   record.length if index == 0 else 0))
-    if beats:
+    if result.aborted:
+        beats.append(PortBeat(0, bytes(BEAT_BYTES), False, 0, abort=True))
+    elif beats:
         beats[-1].end = True
         beats[-1].good = result.good
     return beats
@@ -368,14 +389,93 @@ def count_frame(counters, data, mac_error, result):
     counters.messages += len(result.messages) + (result.cut is not None)
     counters.no_match += result.no_match
     counters.too_long += result.too_long
+    counters.aborted += int(result.aborted)
     counters.unsupported += result.unsupported
 
 
 # ----------------------------------------------------------------------------
-# Top: admission and per-channel host streams
+# Top: admission, guard, spoiled channels and per-channel host streams
 # ----------------------------------------------------------------------------
 def global_channel(port, channel):
     return LOCAL_CHANNELS * port + channel
+
+
+@dataclass
+class ChannelState:
+    open_beats: int = 0      # open batch, all of it committed between frames
+
+
+@dataclass
+class FrameAdmission:
+    delivered: dict = field(default_factory=dict)
+    admission_drops: int = 0
+    spoiled: set = field(default_factory=set)
+    guarded: set = field(default_factory=set)
+    pending: int = 0
+
+
+def admit_frame(records, good, channels):
+    """Admission of one frame's records at the top, and its verdict.
+
+    channels maps local channel to ChannelState and is updated. Egress is
+    taken to keep up, so a closed batch has left its ring before the next
+    record arrives, and only the guarded region of a mixed batch refuses a
+    record. The pool is taken never to be full.
+    """
+    outcome = FrameAdmission()
+    committed = {}
+    written = {}
+    fresh = {}
+    kept = {}
+    for record in records:
+        c = record.channel
+        state = channels.setdefault(c, ChannelState())
+        beats = record.length
+
+        # lazy commit at the first touch, after a close that the record makes
+        if c not in committed:
+            if state.open_beats and state.open_beats + beats > BATCH_BEATS:
+                state.open_beats = 0
+            committed[c] = state.open_beats
+            written[c] = 0
+            fresh[c] = True
+            kept[c] = []
+            first = True
+        else:
+            first = False
+        if c in outcome.spoiled:
+            outcome.admission_drops += 1
+            continue
+
+        # close by size, split of a mixed batch at segment 0, guard
+        closing = state.open_beats > 0 and state.open_beats + beats > BATCH_BEATS
+        mixed = fresh[c] and 0 < committed[c] < state.open_beats
+        split = closing and not first and record.opens and mixed
+        if committed[c] and not split and written[c] + beats > RING_BEATS - committed[c]:
+            outcome.admission_drops += 1
+            outcome.guarded.add(c)
+            if record.multi:
+                outcome.spoiled.add(c)
+            continue
+        if split:
+            committed[c] = 0
+            outcome.pending += 1
+        elif closing and not first:
+            outcome.pending += 1
+        if closing:
+            state.open_beats = 0
+            fresh[c] = False
+        state.open_beats += beats
+        written[c] += beats
+        kept[c].append(record)
+
+    # verdict: a bad frame and a spoiled channel go back to the committed copy
+    for c in committed:
+        if good and c not in outcome.spoiled:
+            outcome.delivered[c] = kept[c]
+        else:
+            channels[c].open_beats = committed[c]
+    return outcome
 
 
 @dataclass
@@ -384,19 +484,23 @@ class RunResult:
     port_beats: dict
     counters: dict
     admission_drops: dict
+    pending: dict = field(default_factory=dict)
+    guarded: list = field(default_factory=list)
 
 
-def run(frames, tables):
+def run(frames, tables, drain_gap=None):
     """Frames in stream order per port; tables maps port to its filter entries.
 
-    Ring admission is taken against a ring that is empty at the start of
-    every frame, which holds when the egress side keeps up or, exactly,
-    after a drain gap.
+    Open batches stay open from frame to frame and close only by size or at
+    a gap of at least drain_gap cycles, where the flush timeout closes them.
     """
     host = {g: [] for g in range(CHANNELS)}
     port_beats = {p: [] for p in range(PORTS)}
     counters = {p: PortCounters() for p in range(PORTS)}
     drops = {p: 0 for p in range(PORTS)}
+    pending = {p: 0 for p in range(PORTS)}
+    guarded = []
+    channels = {p: {} for p in range(PORTS)}
 
     for frame in frames:
         table = tables.get(frame.port, [])
@@ -404,17 +508,20 @@ def run(frames, tables):
         count_frame(counters[frame.port], frame.data, frame.mac_error, result)
         port_beats[frame.port].extend(partition_beats(result))
 
-        occupancy = [0] * LOCAL_CHANNELS
-        for record in result.records:
-            if occupancy[record.channel] + record.length > RING_BEATS:
-                drops[frame.port] += 1
-                continue
-            occupancy[record.channel] += record.length
-            if result.good:
-                g = global_channel(frame.port, record.channel)
+        outcome = admit_frame(result.records, result.good and not result.aborted,
+                              channels[frame.port])
+        drops[frame.port] += outcome.admission_drops
+        pending[frame.port] = max(pending[frame.port], outcome.pending)
+        if outcome.guarded:
+            guarded.append((frame.port, sorted(outcome.guarded)))
+        for c, records in outcome.delivered.items():
+            g = global_channel(frame.port, c)
+            for record in records:
                 host[g].append(with_port(record.beats[0], frame.port))
                 host[g].extend(record.beats[1:])
-    return RunResult(host, port_beats, counters, drops)
+        if drain_gap is not None and frame.gap >= drain_gap:
+            channels[frame.port] = {}
+    return RunResult(host, port_beats, counters, drops, pending, guarded)
 
 
 def frame_channel_beats(result):
@@ -503,3 +610,66 @@ def check_batch(g, seq, batch_beats):
     if trailer != expected:
         raise ValueError(f"trailer {trailer.hex()} expected {expected.hex()}")
     return records
+
+
+# ----------------------------------------------------------------------------
+# Workload load at 80 Gb/s
+# ----------------------------------------------------------------------------
+STREAM_CYCLES_PER_S = 8 * 312.5e6
+ARBITER_BEATS_PER_S = 871e6
+PCIE_BEATS_PER_S    = 500e6
+
+
+@dataclass
+class MixLoad:
+    frame_bytes: float
+    stream_cycles: float
+    record_beats: float
+    write_beats: float
+    pending: int
+
+    @property
+    def arbiter_rate(self):
+        return self.record_beats * STREAM_CYCLES_PER_S / self.stream_cycles
+
+    @property
+    def pcie_rate(self):
+        return self.write_beats * STREAM_CYCLES_PER_S / self.stream_cycles
+
+
+def mix_load(frames, table, rounds=840):
+    """Steady-state load of one port's frames, repeated, at full stream rate.
+
+    Batches close by size only, and a descriptor counts one eighth of a beat
+    for each batch, as the specification's throughput table counts them. The
+    first round fills the open batches and is not counted.
+    """
+    records = [process_frame(data, False, table).records for data in frames]
+    open_beats = {}
+    write_beats = 0
+    batches = 0
+    pending = 0
+    for turn in range(rounds + 1):
+        if turn == 1:
+            write_beats = 0
+            batches = 0
+        for frame_records in records:
+            touched = set()
+            frame_pending = 0
+            for record in frame_records:
+                c = record.channel
+                beats = open_beats.get(c, 0)
+                if beats and beats + record.length > BATCH_BEATS:
+                    write_beats += (beats + 2) // 2
+                    batches += 1
+                    frame_pending += c in touched
+                    beats = 0
+                touched.add(c)
+                open_beats[c] = beats + record.length
+            pending = max(pending, frame_pending)
+    count = rounds * len(frames)
+    frame_bytes = sum(len(d) for d in frames) / len(frames)
+    stream_cycles = sum((len(d) + 3) // 4 for d in frames) / len(frames)
+    record_beats = sum(r.length for frame_records in records for r in frame_records) / len(frames)
+    return MixLoad(frame_bytes, stream_cycles, record_beats,
+                   (write_beats + batches / 8) / count, pending)

@@ -84,8 +84,8 @@ class RecordTest(unittest.TestCase):
         self.assertEqual(mm.message_beat_count(0), 1)
         self.assertEqual(mm.record_beat_count(228, last_segment=False), 15)
         self.assertEqual(mm.message_beat_count(476), 32)
-        self.assertTrue(mm.too_long(477))
-        self.assertTrue(mm.too_long(1500))
+        self.assertEqual(mm.message_beat_count(1450), 96)
+        self.assertEqual(mm.message_beat_count(1500), 99)
 
     def test_record_layout(self):
         payload = bytes(range(1, 21))
@@ -147,11 +147,12 @@ class RunTest(unittest.TestCase):
         self.assertEqual([(b.end, b.good) for b in result.port_beats[0]],
                          [(False, False), (True, False), (False, False), (True, True)])
 
-    def test_ring_admission(self):
+    def test_ring_frees_during_the_frame(self):
         body = fr.ntscf_body([fr.acf_can(0x400, bytes(8)) for _ in range(20)])
         result = mm.run([fr.Frame(2, fr.add_fcs(body))], {2: spread()})
-        self.assertEqual(len(result.host[32]), 32)
-        self.assertEqual(result.admission_drops[2], 4)
+        self.assertEqual(len(result.host[32]), 40)
+        self.assertEqual(result.admission_drops[2], 0)
+        self.assertEqual(result.pending[2], 2)
 
     def test_batch_rules(self):
         message = mm.Message(mm.KIND_CAN, 0x5, 0, bytes(8))
@@ -163,6 +164,122 @@ class RunTest(unittest.TestCase):
         self.assertEqual(mm.descriptor_entry(21, 6, 3, 7), 0x95630007)
         self.assertEqual(mm.descriptor_write([0x95630007, 0x80000001]), (0x80000001 << 32) | 0x95630007)
         self.assertEqual(mm.descriptor_address(0x8000, 6, 65), 0x8000 + 32)
+
+
+def guard_frames(port, tail, good=True):
+    """A frame that leaves an open batch of 8 beats on channel 0, then one
+    whose 4 records close it as a mixed batch, followed by tail."""
+    first = fr.ntscf_body([fr.acf_can(0x400, bytes(8)) for _ in range(4)])
+    second = fr.ntscf_body([fr.acf_can(0x400, bytes(8)) for _ in range(4)] + tail)
+    return [fr.Frame(port, fr.add_fcs(first)), fr.Frame(port, fr.add_fcs(second, good))]
+
+
+class LongMessageTest(unittest.TestCase):
+
+    def check_segments(self, body, lengths, beats):
+        count, result = frame_beats(body)
+        (message,) = result.messages
+        self.assertEqual([r.beats[0][2] for r in result.records], lengths)
+        self.assertEqual([r.length for r in result.records], beats)
+        self.assertEqual([r.beats[0][3] >> 4 for r in result.records], list(range(len(lengths))))
+        self.assertEqual([bool(r.beats[0][3] & 0x08) for r in result.records],
+                         [False] * (len(lengths) - 1) + [True])
+        crc = int.from_bytes(result.records[-1].beats[-1][-4:], "little")
+        self.assertEqual(crc, crc32c(message.payload))
+        run = mm.run([fr.Frame(1, fr.add_fcs(body))], {1: spread()})
+        (g,) = [g for g, beats in run.host.items() if beats]
+        self.assertEqual(len(run.host[g]), count)
+        self.assertEqual(run.admission_drops[1], 0)
+        self.assertEqual(run.counters[1].too_long, 0)
+        return run
+
+    def test_native_1500(self):
+        body = fr.native_body(0x88B5, bytes(i & 0xFF for i in range(1500)))
+        run = self.check_segments(body, [228] * 6 + [132], [15] * 6 + [9])
+        self.assertEqual(run.pending[1], 6)
+
+    def test_canxl_1450(self):
+        message = fr.acf_can_xl(0x12, 1, 2, bytes(i * 7 & 0xFF for i in range(1450)))
+        self.check_segments(fr.ntscf_body([message]), [228] * 6 + [82], [15] * 6 + [6])
+
+    def test_largest_native(self):
+        body = fr.native_body(0x88B5, bytes(2030))
+        self.assertEqual(len(fr.add_fcs(body)), mm.MAX_FRAME)
+        self.check_segments(body, [228] * 8 + [206], [15] * 8 + [14])
+
+    def test_refused_later_segment_drops_message(self):
+        tail = [fr.acf_can(0x401, bytes(8)), fr.acf_can_xl(0x400, 0, 0, bytes(400)),
+                fr.acf_can(0x400, bytes(8))]
+        run = mm.run(guard_frames(0, tail), {0: spread()})
+        self.assertEqual(len(run.host[0]), 8)
+        self.assertEqual(len(run.host[1]), 2)
+        self.assertEqual(run.admission_drops[0], 2)
+        self.assertEqual(run.guarded, [(0, [0])])
+
+    def test_refused_short_record_keeps_the_rest(self):
+        tail = [fr.acf_can(0x400, bytes(8))] * 10
+        run = mm.run(guard_frames(0, tail), {0: spread()})
+        self.assertEqual(run.admission_drops[0], 2)
+        self.assertEqual(len(run.host[0]), 8 + 2 * 12)
+
+    def test_split_ends_the_guard(self):
+        first = fr.ntscf_body([fr.acf_can(0x400, bytes(8)) for _ in range(4)])
+        second = fr.ntscf_body([fr.acf_can(0x400, bytes(8)), fr.acf_can_xl(0x400, 0, 0, bytes(1000))])
+        frames = [fr.Frame(0, fr.add_fcs(first)), fr.Frame(0, fr.add_fcs(second))]
+        run = mm.run(frames, {0: spread()})
+        self.assertEqual(run.admission_drops[0], 0)
+        self.assertEqual(len(run.host[0]), 8 + 2 + mm.message_beat_count(1000))
+
+    def test_drain_gap_clears_the_guard(self):
+        tail = [fr.acf_can_xl(0x400, 0, 0, bytes(400))]
+        frames = guard_frames(0, tail)
+        frames[0].gap = 8192
+        run = mm.run(frames, {0: spread()}, drain_gap=8192)
+        self.assertEqual(run.admission_drops[0], 0)
+        self.assertEqual(len(run.host[0]), 8 + 8 + 27)
+
+    def test_bad_frame_restores_the_open_batch(self):
+        tail = [fr.acf_can_xl(0x400, 0, 0, bytes(1000))]
+        frames = guard_frames(0, tail, good=False)
+        frames.append(fr.Frame(0, fr.add_fcs(fr.ntscf_body([fr.acf_can(0x400, bytes(8))]))))
+        run = mm.run(frames, {0: spread()})
+        self.assertEqual(len(run.host[0]), 8 + 2)
+        records = mm.process_frame(frames[1].data, False, spread()).records
+        channels = {0: mm.ChannelState(8)}
+        outcome = mm.admit_frame(records, False, channels)
+        self.assertEqual((outcome.delivered, channels[0].open_beats), ({}, 8))
+
+    def test_cut_streaming_message_aborts(self):
+        first = fr.acf_can(0x5, bytes(8))
+        cut = fr.acf_can_xl(0x6, 0, 0, bytes(600))
+        for arrived, aborted, records in ((300, True, 0), (200, False, 1)):
+            body = fr.ntscf_body([first, cut])
+            body = body[:len(body) - len(cut) + fr.XL_HEADER_BYTES + arrived]
+            run = mm.run([fr.Frame(4, fr.add_fcs(body))], {4: spread()})
+            self.assertEqual(run.counters[4].aborted, int(aborted))
+            self.assertEqual(run.counters[4].unsupported, 1)
+            self.assertEqual(run.port_beats[4][-1].abort, aborted)
+            self.assertEqual(sum(len(b) for b in run.host.values()), 2 * records)
+
+    def test_workload_rows(self):
+        rows = [
+            ([fr.ntscf_body([fr.acf_can(k, bytes(64), fdf=True) for k in range(4)])], 20, 10.833, 568, 308),
+            ([fr.ntscf_body([fr.acf_can(k, bytes(8)) for k in range(60)])], 120, 69.643, 815, 473),
+            ([fr.native_body(0x88B0 + k, bytes(1500)) for k in range(16)], 99, 53.875, 651, 354),
+            ([fr.ntscf_body([fr.acf_can_xl(k, 1, 2, bytes(1450))]) for k in range(16)], 96, 52.875, 638, 352),
+        ]
+        for bodies, beats, writes, arbiter, pcie in rows:
+            load = mm.mix_load([fr.add_fcs(b) for b in bodies], spread())
+            self.assertEqual(load.record_beats, beats)
+            self.assertAlmostEqual(load.write_beats, writes, places=3)
+            self.assertEqual(round(load.arbiter_rate / 1e6), arbiter)
+            self.assertEqual(round(load.pcie_rate / 1e6), pcie)
+
+    def test_pending_batches_of_a_frame(self):
+        classic = [fr.add_fcs(fr.ntscf_body([fr.acf_can(k, bytes(8)) for k in range(60)]))]
+        native = [fr.add_fcs(fr.native_body(0x88B0 + k, bytes(1500))) for k in range(16)]
+        self.assertEqual(mm.mix_load(classic, spread()).pending, 12)
+        self.assertEqual(mm.mix_load(native, spread()).pending, 6)
 
 
 def read_stream(path):
