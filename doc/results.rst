@@ -17,17 +17,18 @@ standard-cell power of the idle block against full load. Both checks are
 the project's own and are described in the darkhan-mbx Own Sign-off
 Checks, sections 1 and 4.
 
-Every figure below comes from one run on the current routed layouts of
-both levels, named "current layout, RTL 0a0d59a, flow 4390f1f". The checks
-that made them are given in the following table. The figures will be
-measured again on the final layout.
+The runs that made the figures below are given in the following table.
+Both checks will be run again on the final layout of the block.
 
-=================  ========================  =======================================
-Check              Commit of the check       Command
-=================  ========================  =======================================
-Pulse width        ce0f1de                   ``make pulse_width``
-Idle power         6545a2a                   ``make idle_power``
-=================  ========================  =======================================
+===========  ===============  ===============================  ===========  =======================
+Check        Run              Layout                           Check        Command
+                                                               commit
+===========  ===============  ===============================  ===========  =======================
+Pulse width  r17              routed top of RTL 2d796d7,       74defce      ``make pulse_width``
+                              constraints of d6065f8
+Idle power   r10              both levels of RTL 0a0d59a,      6545a2a      ``make idle_power``
+                              flow 4390f1f
+===========  ===============  ===============================  ===========  =======================
 
 2. Clock Root Pulse Widths
 ==========================
@@ -37,104 +38,121 @@ Idle power         6545a2a                   ``make idle_power``
 
 The routed top netlist runs alone in zero-delay netlist simulation, with
 empty partitions, from seed 1. Every clock runs at its own frequency with
-a random phase. The harness measures each high and low pulse at the net
-driven by the last merge gate of each of the eleven roots, and each pulse
-must last at least half the period of the faster clock of the two legs
-that the root passes between.
+a random phase from time 0, scan_clk included. The harness measures each
+high and low pulse at the net driven by the last merge gate of each of the
+eleven roots. Each pulse must last at least half the period of the faster
+clock of the two legs that the root passes between.
 
-The legs are switched in three phases, 100 times each way in each phase:
+After the reset, 1 us passes before the first switch, so scan_clk has run
+for 100 cycles before scan_mode first rises. The legs are then switched
+in three phases, 100 times each way in each phase:
 
 * core_clk_sel and each bit of port_clk_sel are toggled with scan_mode
   low, which hands the core root between core_pll and core_aon and each
-  port root between its 10G and 1G clocks (drive and parked mode),
+  port root between its 10G and 1G clocks,
 * scan_mode is toggled with the drive-mode legs selected, which hands
   every root between its drive-mode clock and scan_clk,
 * scan_mode is toggled with the parked-mode legs selected.
 
 The selects change at gaps of 60 to 250 ns at the core root and 100 to
-400 ns at a port root, which keeps their minimum time between changes.
-scan_mode changes at gaps of 150 to 400 ns. No minimum time or clock
-state is stated for scan_mode changes, so the harness applies none.
+400 ns at a port root, and scan_mode at gaps of 150 to 400 ns. Each
+shortest gap keeps the minimum time between changes of its input
+(darkhan-mbx Interface Specification, section 10), which is 53.3 ns,
+96 ns and 120 ns.
 
 2.2 Results
 -----------
 
-The pulses measured at every root are given in the following table in ps.
-A row passes when it has no pulse below its limit. Every row had 100
-switches each way and no unknown value at the root output.
+The shortest pulse of every leg pair is given in the following table in
+ps. Every pair had 100 switches each way, no pulse below its limit and no
+unknown value at the root output.
 
-=============  ===========================  ===========  =========  =========  =========  ======  =======
-Root           Legs                         Switched by  Shortest   Shortest   Limit      Short   Verdict
-                                                         high       low                   pulses
-=============  ===========================  ===========  =========  =========  =========  ======  =======
-u_core_root    core_pll, core_aon           select       555.55     555.55     555.55     0       pass
-u_core_root    core_pll, scan_clk           scan_mode    555.55     147.56     555.55     12      miss
-u_core_root    core_aon, scan_clk           scan_mode    2,222.20   439.73     2,222.20   10      miss
-u_port_root0   eth10g_clk_0, eth1g_clk_0    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root0   eth10g_clk_0, scan_clk       scan_mode    1,600.00   332.82     1,600.00   15      miss
-u_port_root0   eth1g_clk_0, scan_clk        scan_mode    4,000.00   1,695.29   4,000.00   24      miss
-u_port_root1   eth10g_clk_1, eth1g_clk_1    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root1   eth10g_clk_1, scan_clk       scan_mode    1,600.00   110.96     1,600.00   13      miss
-u_port_root1   eth1g_clk_1, scan_clk        scan_mode    4,000.00   1,782.49   4,000.00   31      miss
-u_port_root2   eth10g_clk_2, eth1g_clk_2    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root2   eth10g_clk_2, scan_clk       scan_mode    1,600.00   234.12     1,600.00   14      miss
-u_port_root2   eth1g_clk_2, scan_clk        scan_mode    4,000.00   1,618.52   4,000.00   28      miss
-u_port_root3   eth10g_clk_3, eth1g_clk_3    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root3   eth10g_clk_3, scan_clk       scan_mode    1,600.00   233.82     1,600.00   12      miss
-u_port_root3   eth1g_clk_3, scan_clk        scan_mode    4,000.00   1,881.79   4,000.00   31      miss
-u_port_root4   eth10g_clk_4, eth1g_clk_4    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root4   eth10g_clk_4, scan_clk       scan_mode    1,600.00   399.16     1,600.00   15      miss
-u_port_root4   eth1g_clk_4, scan_clk        scan_mode    4,000.00   1,694.24   4,000.00   18      miss
-u_port_root5   eth10g_clk_5, eth1g_clk_5    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root5   eth10g_clk_5, scan_clk       scan_mode    1,600.00   262.45     1,600.00   12      miss
-u_port_root5   eth1g_clk_5, scan_clk        scan_mode    4,000.00   1,454.08   4,000.00   35      miss
-u_port_root6   eth10g_clk_6, eth1g_clk_6    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root6   eth10g_clk_6, scan_clk       scan_mode    1,600.00   91.92      1,600.00   13      miss
-u_port_root6   eth1g_clk_6, scan_clk        scan_mode    4,000.00   958.18     4,000.00   30      miss
-u_port_root7   eth10g_clk_7, eth1g_clk_7    select       1,600.00   1,600.00   1,600.00   0       pass
-u_port_root7   eth10g_clk_7, scan_clk       scan_mode    1,600.00   9.48       1,600.00   11      miss
-u_port_root7   eth1g_clk_7, scan_clk        scan_mode    4,000.00   727.68     4,000.00   16      miss
-u_aon_root     core_aon, scan_clk (drive)   scan_mode    2,222.20   718.93     2,222.20   20      miss
-u_aon_root     core_aon, scan_clk (parked)  scan_mode    2,222.20   439.73     2,222.20   10      miss
-u_pcie_root    pcie_clk, scan_clk (drive)   scan_mode    1,000.00   196.34     1,000.00   15      miss
-u_pcie_root    pcie_clk, scan_clk (parked)  scan_mode    1,000.00   196.34     1,000.00   13      miss
-=============  ===========================  ===========  =========  =========  =========  ======  =======
+=============  ============================  ===========  ==========  ==========  =======
+Root           Legs                          Switched by  Limit       Shortest    Verdict
+                                                                      pulse
+=============  ============================  ===========  ==========  ==========  =======
+u_core_root    core_pll, core_aon            select       555.55      555.55      pass
+u_core_root    core_pll, scan_clk            scan_mode    555.55      555.55      pass
+u_core_root    core_aon, scan_clk            scan_mode    2,222.20    2,222.20    pass
+u_port_root0   eth10g_clk_0, eth1g_clk_0     select       1,600.00    1,600.00    pass
+u_port_root0   eth10g_clk_0, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root0   eth1g_clk_0, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_port_root1   eth10g_clk_1, eth1g_clk_1     select       1,600.00    1,600.00    pass
+u_port_root1   eth10g_clk_1, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root1   eth1g_clk_1, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_port_root2   eth10g_clk_2, eth1g_clk_2     select       1,600.00    1,600.00    pass
+u_port_root2   eth10g_clk_2, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root2   eth1g_clk_2, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_port_root3   eth10g_clk_3, eth1g_clk_3     select       1,600.00    1,600.00    pass
+u_port_root3   eth10g_clk_3, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root3   eth1g_clk_3, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_port_root4   eth10g_clk_4, eth1g_clk_4     select       1,600.00    1,600.00    pass
+u_port_root4   eth10g_clk_4, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root4   eth1g_clk_4, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_port_root5   eth10g_clk_5, eth1g_clk_5     select       1,600.00    1,600.00    pass
+u_port_root5   eth10g_clk_5, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root5   eth1g_clk_5, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_port_root6   eth10g_clk_6, eth1g_clk_6     select       1,600.00    1,600.00    pass
+u_port_root6   eth10g_clk_6, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root6   eth1g_clk_6, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_port_root7   eth10g_clk_7, eth1g_clk_7     select       1,600.00    1,600.00    pass
+u_port_root7   eth10g_clk_7, scan_clk        scan_mode    1,600.00    1,600.00    pass
+u_port_root7   eth1g_clk_7, scan_clk         scan_mode    4,000.00    4,000.00    pass
+u_aon_root     core_aon, scan_clk (drive)    scan_mode    2,222.20    2,222.20    pass
+u_aon_root     core_aon, scan_clk (parked)   scan_mode    2,222.20    2,222.20    pass
+u_pcie_root    pcie_clk, scan_clk (drive)    scan_mode    1,000.00    1,000.00    pass
+u_pcie_root    pcie_clk, scan_clk (parked)   scan_mode    1,000.00    1,000.00    pass
+=============  ============================  ===========  ==========  ==========  =======
 
-Every select switch between functional legs meets its limit exactly,
-since each output pulse is a whole half period of one source clock. Every
-handover between a functional leg and scan_clk misses it. The short
-pulses are low pulses that end at a rising edge of scan_clk. The
-shortest, at u_port_root7, ends 9.48 ps after the last falling edge of
-eth10g_clk_7 through its leg.
+Every pair meets its limit exactly, since each output pulse is a whole
+half period of one source clock. The check's summary line on the routed
+top was as follows.
 
-2.3 Cause
----------
+.. code-block:: text
 
-A functional leg's gate enable falls with scan_mode at once, and the scan
-leg's gate opens on scan_mode at the next low phase of scan_clk. Neither
-leg waits for the other to stop, as the functional legs do for each other
-through their busy flags, so the two gated clocks overlap in the final OR
-for a few cycles around each change of scan_mode. This is outside the
-cross-coupling that the Block Specification describes in section 7.2.
+   pulse_width: PASS shortest pulse 555.55 ps at u_core_root.u_merge.u_or (core_pll/core_aon, select)
+   against 555.55 ps, 31 leg pairs, 100 switches each way (netlist view)
 
-Two fixes are open. The scan leg can be cross-coupled with the
-functional legs in the clock root, which is an RTL change after the
-freeze with this result as its reason. Otherwise the Interface
-Specification must require that scan_mode changes only while every
-functional clock input of the block is stopped, and the pulse check must
-then switch scan_mode only under that condition.
+The RTL view of 2d796d7 gave the same figures with seeds 1 to 3.
+
+2.3 History
+-----------
+
+On the RTL of 74defce every select pair passed as above, and all 22 pairs
+with scan_clk failed, down to a 9.48 ps low pulse at u_port_root7
+(eth10g_clk_7 and scan_clk). The scan leg's gate took scan_mode as its
+enable and each functional gate its complement, so a change of scan_mode
+closed one gate and opened the other at once. Neither leg waited for the
+other to stop, and the two gated clocks met in the final OR.
+
+The scan leg is now cross-coupled with the functional legs as the Block
+Specification requires in section 7.2. It has its own synchronizers,
+enable flop and busy flag on scan_clk, and it opens only once every
+functional leg is seen off or released. Each functional leg in turn waits
+for the scan leg's busy flag to be seen low. The scan leg resets enabled,
+so that a reset in shift mode keeps scan_clk at every root, and it then
+needs scan_clk to run for three cycles before scan_mode rises. A first
+version that reset the scan leg off passed this check but lost the first
+12 bits of every top-level scan chain.
 
 2.4 Self-Test
 -------------
 
 ``make pulse_width-selftest`` runs the same harness on the RTL top with a
-copy of the clock root whose leg enables follow the select directly. On
-that copy the select switches of all eight port roots give low pulses of
-47.97 to 1,118.19 ps against 1,600 ps, which the layout above does not
-give, and the check exits with status 1.
+copy of the clock root whose functional leg enables follow the select
+directly. On the RTL of 2d796d7 the copy gives short pulses on 28 of the
+31 leg pairs. The select switches of the eight port roots give low pulses
+of 47.97 to 1,118.19 ps against 1,600 ps, and the check exits with status
+1 as the self-test requires.
 
 3. Idle Power
 =============
+
+The figures of this section come from the layout of RTL 0a0d59a, and they
+will be measured again on the final layout. The drive-mode constraints
+now create scan_clk, which clocks the scan legs' flops in drive mode, so
+the testbench's scan_clk activity on the scan_clk tree and on those flops
+counts in both figures.
 
 3.1 Method
 ----------
@@ -196,6 +214,9 @@ together when idle, against 16.75 mW at full load.
 - Cell delays, slews and the clock tree after each root, since both
   simulations have zero delay. Glitch power is left out for the same
   reason.
-- Other seeds of the pulse check and of the bench.
-- Stopped clocks and the clock watch's release of a leg.
+- Other seeds of the bench, and of the pulse check on the routed top.
+- Stopped clocks and the clock watch's release of a leg, with either
+  select or scan_mode.
+- A scan_clk that starts after a reset, which the harness does not drive,
+  since its scan_clk runs from time 0.
 - Idle power in parked mode and at corners other than TT.
