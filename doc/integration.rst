@@ -22,8 +22,10 @@ Power Results.
 
 The block is not signed off yet. The misses that remain are listed in
 section 10, and every figure in this document names the run that made
-it. The current layout is that of RTL 0a0d59a built by the flow of
-commit 4390f1f, on which the runs r11 and r12 were made.
+it. The whole sign-off runs r11b and r12 were made on the layouts of RTL
+0a0d59a built by the flow of commit 4390f1f. The runs r13 to r17 each
+built the levels again from the RTL and scripts of their own commits, and
+the final sign-off will measure every figure again on one layout.
 
 2. Outline and Pins
 ===================
@@ -68,17 +70,36 @@ South  Port streams 4 to 7 and their scan bits, in the same way
 
 Inside the top, each partition has its stream pins on the edge that faces
 the die edge, its beat and configuration pins on the edge that faces the
-spine, and its clocks, resets and scan pins on its west edge.
+spine, and its clocks, port_rst_n, core_rst_n and scan pins on its west
+edge.
 
 3. Power
 ========
 
-The chip feeds M9 through a bump array. Bumps of one rail stand 35 um
-apart in both directions, and the VDD and VSS bumps are offset from each
-other by half that pitch. Each bump lands on an M9 strap of its rail as a
-16 um pad. The M9 straps are 1.6 um wide and repeat every 35 um for each
-rail. The pitch is set by the ring bank columns, which draw about
-2.85 W/mm2.
+The chip feeds M9 through a bump array. Each bump is a 16 um pad that
+stands on a crossing of an M9 strap and an M8 strap of its own rail, so
+its current enters both layers of the mesh at once. The grid is given in
+the following table.
+
+=======================  ==========  ==========  ===================================
+Layer                    Width (um)  Pitch (um)  Use
+=======================  ==========  ==========  ===================================
+Bumps, each rail         16 pad      35          136 VDD and 128 VSS, VSS halfway
+                                                 between VDD across the straps
+M9 straps, each rail     2           35          VDD first, 6.5 um from the east
+                                                 edge
+M8 straps, each rail     2           8.75        The widest strap that M8 takes
+M6 and M7 over the       0.288,      2.7         Joined to every M8 strap that
+register-file macros     0.544                   crosses them
+M6 and M7 elsewhere      0.288,      10.8
+                         0.544
+=======================  ==========  ==========  ===================================
+
+The bump pitch is set by the ring bank columns, which draw about
+2.85 W/mm2. The PCIe FIFO and channel state macros draw 6.4 and
+7.1 W/mm2, so they have the denser M6 and M7 grid of their own. The four
+PCIe FIFO macros are spread over the east strip, one in each quarter of
+the die height.
 
 The static IR drop limit of 3% of the SS supply (18.9 mV) is shared
 between the levels, because their drops add. The shares and the macro
@@ -88,14 +109,16 @@ powers that the analysis assumes are given in the following table.
 Item                                   Value             Measured (run)
 =====================================  ================  ======================
 IR drop inside a partition             0.5% (3.15 mV)    0.05% (r11 sign-off)
-IR drop at the top                     2.5% (15.75 mV)   4.04% VDD, 3.38% VSS,
-                                                         a miss (r12 sign-off)
+IR drop at the top                     2.5% (15.75 mV)   4.37 mV VDD, 3.27 mV
+                                                         VSS (r13b sign-off)
 Ring bank (fakeram_256x128), 16        4 mW each
 Channel state (fakeregfile_128x64), 2  2 mW each
 PCIe FIFO (fakeregfile_64x64), 4       1.5 mW each
 =====================================  ================  ======================
 
-The drop at the chip's bumps and package comes on top of these figures.
+The sign-off reports the top's drop as 0.62% on VDD, at a PCIe FIFO
+macro, and 0.47% on VSS, at a clock leaf buffer. The drop at the chip's
+bumps and package comes on top of these figures.
 
 4. Clocks
 =========
@@ -115,7 +138,9 @@ core_aon      225 MHz      4.444 ns     drive, parked     Always-on PLL, asynchr
 eth10g_clk_P  312.5 MHz    3.2 ns       drive             10GBASE-T1 MAC of port P
 eth1g_clk_P   125 MHz      8.0 ns       parked            1000BASE-T1 MAC of port P
 pcie_clk      500 MHz      2.0 ns       drive, parked     PCIe controller
-scan_clk      100 MHz      10.0 ns      shift             Scan shift clock
+scan_clk      100 MHz      10.0 ns      shift, and the    Scan shift clock
+                                        roots' scan legs
+                                        in every mode
 ============  ===========  ===========  ================  ==================================
 
 In drive mode core_pll clocks the core and eth10g_clk_P port P. In
@@ -147,9 +172,7 @@ old leg's busy flag low through its own synchronizer, so the domain sees
 a pause of a few cycles of both clocks and keeps its state. A select must
 stay unchanged for at least 12 cycles of the slower of its two clocks
 between changes (53.3 ns for core_clk_sel, 96 ns for a bit of
-port_clk_sel). A port clock is switched between frames. The handover of
-these selects was measured on the current layout with no pulse under
-half the faster clock's period.
+port_clk_sel). A port clock is switched between frames.
 
 If the old clock has stopped, the clock watch on core_aon declares it
 stopped after 16 core_aon cycles (71.1 ns) without a change and releases
@@ -159,18 +182,55 @@ A register write pending during a switch completes once the new clock
 runs within 64 core_aon cycles of reg_req (Interface Specification,
 section 11).
 
-scan_mode has no handover. The functional legs close and the scan leg
-opens as soon as it changes, and the measured root outputs then give
-pulses far shorter than the limit (section 10). Until that is resolved,
-scan_mode must change only while every functional clock input of the
-block is stopped. That condition has not been simulated.
+scan_mode hands every root over in the same way. The scan leg samples
+scan_mode and the functional legs' busy flags on scan_clk, and each
+functional leg waits for the scan leg's busy flag to be seen low. The
+chip must keep core_aon and scan_clk running around every change of
+scan_mode, let scan_clk run after a reset before scan_mode rises, and
+stop scan_clk low. The cycle counts and the other scan_mode rules are
+given in the Interface Specification, section 10.
+
+The handover of both selects and of scan_mode was measured at every root
+with no pulse under half the faster clock's period (r17, darkhan-mbx
+Switching and Power Results, section 2).
 
 4.3 Insertion Delay
 -------------------
 
 The clock insertion delays inside the block are part of its Liberty
-views, which count from the clock pins. The misses of the block's own
-insertion limits are listed in section 10.
+views, which count from the clock pins. The core clock meets its limits
+of 600 ps and 100 ps, and every port clock misses its insertion limit of
+350 ps, after three attempts (r14, RTL 0a0d59a, flow of 27d566d and
+aee3504). The figures at SS are given in the following table, in ps.
+
+==================  ============  ============  ======  ==========
+Clock               Drive         Parked        Skew    Limit
+==================  ============  ============  ======  ==========
+core_pll, core_aon  544.2         550.8         44.2    600, 100
+Port clocks, worst  559.8 (p7)    560.7 (p7)    20.4    350, 80
+Port clocks, best   386.1 (p4)    388.3 (p4)    20.4    350, 80
+==================  ============  ============  ======  ==========
+
+Each port clock's insertion is made up as given in the following table,
+for the partitions with the shortest (u_port0, u_port4) and longest
+(u_port3, u_port7) trunks, in ps at SS in drive mode.
+
+=========  ==================  ==========  =========  =========  =========
+Partition  West pin to root    Root cells  Top tree   Partition  Insertion
+=========  ==================  ==========  =========  =========  =========
+u_port0    96.1                84.5        0.6        227.7      408.9
+u_port3    229.7               84.4        0.6        227.7      542.4
+u_port4    73.0                84.7        0.6        227.8      386.1
+u_port7    246.9               84.6        0.6        227.7      559.8
+=========  ==================  ==========  =========  =========  =========
+
+Every clock enters on the west edge, and each port root stands beside its
+own partition's port_clk pin at the end of a buffered trunk. The pins of
+the far partitions lie 476 to 505 um from their clock pins along the
+spine, so their trunks alone take 230 to 247 ps. The partition's own tree
+takes about 228 ps, because its port clock drives 9,674 flops, nearly
+all of them behind 113 clock gates. The far partitions cannot meet
+350 ps in this floorplan.
 
 5. Resets
 =========
@@ -199,6 +259,15 @@ are both asserted. The order at power-on is therefore as follows:
 #. Keep each domain reset asserted until its root has run for the
    minimum length above, then release it. The domain leaves reset only
    after its synchronizer has seen two edges of its running clock.
+
+Inside the block, each partition's core_rst_n pin comes straight from
+the top's core_rst_n port, and its core_release pin from the top's core
+domain reset synchronizer (u_core_domain_reset). The partition's core
+side therefore leaves reset two core clock edges after the top's core
+domain (Block Specification, section 8.4). Every reset synchronizer of
+the core and port domains takes a reset port on its asynchronous pin,
+and a condition held in flops enters its first stage as a release input
+instead.
 
 Releasing every reset together with no root running is outside the
 specification. The PCIe domain then reads its synchronized command
@@ -251,8 +320,8 @@ operation (Interface Specification, section 4).
 The block has 40 scan chains: 8 of the top's own logic and 4 in each
 partition. Every chain starts at a scan input port and ends at the scan
 output port of the same index. The chains are given in the following
-table, as the scan shift check measured them on the current layout (44
-of 44 chains of both levels shift through).
+table, as the scan shift check measured them on the routed top of r17
+(RTL 2d796d7), where 44 of 44 chains of both levels shift through.
 
 ===========================  ======  ==========  ========================  ========
 Chain                        Flops   Polarity    Domain in function        Chains
@@ -283,7 +352,10 @@ capture                 1          0        scan_clk at every root
 
 scan_en also holds every clock gate outside the roots open, so each scan
 flop sees every scan_clk edge. Capture timing is not part of the sign-off
-modes.
+modes. The drive and parked constraints create scan_clk as well, because
+it clocks the roots' scan legs in every mode. Their case analysis on
+scan_mode closes every scan gate, so scan_clk reaches only the scan legs'
+flops there.
 
 8. Port Timing Budgets
 ======================
@@ -360,8 +432,8 @@ own request register, as in the layout flow.
 The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
-the SS arc. It fails otherwise. On the current layouts the arcs were as
-given in the following table, in ps.
+the SS arc. It fails otherwise. On the layouts of r11b and r12 the arcs
+were as given in the following table, in ps.
 
 ===========  ===============  ======  ======  ======
 Level        Arc              SS      TT      FF
@@ -377,9 +449,9 @@ and passes only when the check rejects both.
 10. Known Limits and Open Items
 ===============================
 
-The block is not signed off. The items that are open on the current
-layout are given in the following table, each with its figure and the
-run that measured it. The partition's whole sign-off passed (r11b).
+The block is not signed off. The items that are open are given in the
+following table, each with its figure and the run that measured it. The
+partition's whole sign-off passed (r11b).
 
 .. list-table::
    :header-rows: 1
@@ -389,37 +461,25 @@ run that measured it. The partition's whole sign-off passed (r11b).
      - Figure
      - Limit
      - Run
-   * - Static IR drop at the top
-     - 4.04% VDD, 3.38% VSS, at the PCIe FIFO macros in the east strip
-     - 2.5%
-     - r12 sign-off
    * - Port clock insertion
-     - 428 to 598 ps
+     - 386.1 to 560.7 ps, after three attempts. The far partitions' trunks
+       take 230 to 247 ps and the partition's tree 228 ps (section 4.3)
      - 350 ps
-     - r12 own check clock_insertion
-   * - Core clock insertion, parked mode
-     - 601.9 ps on core_aon
-     - 600 ps
-     - r12 own check clock_insertion
-   * - Flat timing across the hierarchy, shift mode
-     - Hold -26.2 ps at FF on 90 endpoints, the first stages of the
-       partitions' core-side synchronizers
-     - 0 ps
-     - r12 own check flat_timing
+     - r14 own check clock_insertion
    * - Top cell count
-     - 48,968 cells
+     - 48,968 cells counted by sign-off, 49,408 synthesized after the reset
+       change of r16
      - 48,000 cells
-     - r12 sign-off, r09
-   * - Gate-level runs of the synthesized top from random starts
-     - A staging FIFO assertion fires at the first core clock edges
-     - no failure
-     - r12 sign-off
-   * - Clock root pulses when scan_mode changes with the functional
-       clocks running
-     - 22 of 22 leg pairs with scan_clk short, shortest 9.48 ps at
-       u_port_root7 against 1,600 ps
-     - half the faster period
-     - current layout, RTL 0a0d59a, flow 4390f1f
+     - r12 sign-off, r09, r16
+   * - Idle power on the final layout
+     - 10.91% on the layout of RTL 0a0d59a, before scan_clk clocked the
+       roots' scan legs in drive mode
+     - 15% of full load
+     - r10 own check idle_power
+   * - Whole sign-off of the merged design
+     - Not run since r12. The runs r13 to r17 each judged their own checks
+     - SIGNOFF PASS
+     - final sign-off
    * - Messages with more than 476 bytes of payload
      - Dropped whole and counted
      - design limit
