@@ -368,8 +368,9 @@ sampled from the domain release on, and judged from 300 ns after it for
 another 300 ns. That window starts after the core domain's state sweep of
 128 core cycles.
 
-The RTL run of the current design passes. The results of the earlier
-layouts are given in the following table.
+The results on the layouts of the reset change (r16, RTL 7ef09cb) and of
+the cross-coupled scan leg (r17, RTL 2d796d7) are given in the following
+table. Both gave the same results.
 
 =======  =====  ========================================================
 View     Seed   Result
@@ -454,52 +455,76 @@ folder.
 4.1 Measurement
 ---------------
 
-The check switches the select of each two-source clock root many times
-and measures every high and low pulse at the root's output. No pulse may
-be shorter than half the faster clock's period, over 100 switches each way
-in netlist simulation (darkhan-mbx Block Implementation Specification,
-Targets, and darkhan-mbx Block Specification, section 7.2). The roots
-and their limits are given in the following table.
+The check hands every clock root between its legs many times and
+measures every high and low pulse at the root's output. No pulse may be
+shorter than half the faster period of the two legs, over 100 switches
+each way in netlist simulation (darkhan-mbx Block Implementation
+Specification, Targets, and darkhan-mbx Block Specification, section
+7.2). The roots, the leg pairs of each and their limits are given in the
+following table.
 
-================  ================================  ===============  =========
-Root              Legs (select 1, select 0)         Select           Limit
-================  ================================  ===============  =========
-u_core_root       core_pll, core_aon                core_clk_sel     555.55 ps
-u_port_root0..7   eth10g_clk_p, eth1g_clk_p         port_clk_sel[p]  1,600 ps
-================  ================================  ===============  =========
+================  =============================  ===============  ===========
+Root              Leg pair                       Switched by      Limit (ps)
+================  =============================  ===============  ===========
+u_core_root       core_pll, core_aon             core_clk_sel     555.55
+u_core_root       core_pll, scan_clk             scan_mode        555.55
+u_core_root       core_aon, scan_clk             scan_mode        2,222.2
+u_port_root0..7   eth10g_clk_p, eth1g_clk_p      port_clk_sel[p]  1,600
+u_port_root0..7   eth10g_clk_p, scan_clk         scan_mode        1,600
+u_port_root0..7   eth1g_clk_p, scan_clk          scan_mode        4,000
+u_aon_root        core_aon, scan_clk             scan_mode        2,222.2
+u_pcie_root       pcie_clk, scan_clk             scan_mode        1,000
+================  =============================  ===============  ===========
 
-The output measured is the net driven by the root's last merge gate
-(``u_merge.u_or``), which the check finds by name in the netlist. A clone
-of that gate would be measured as well.
+The single-source roots of core_aon and pcie_clk are measured twice, with
+the drive and with the parked legs selected at the other roots, which
+makes 31 leg pairs. The output measured is the net driven by the root's
+last merge gate (``u_merge.u_or``), which the check finds by name in the
+netlist. A clone of that gate would be measured as well.
 
 4.2 Method
 ----------
 
 The routed top netlist runs alone, with an empty partition module, since
 no partition logic reaches a root. The clocks run at their drive-mode
-periods, each with a random phase of up to 10 ns taken from the seed.
-After every reset has been pulsed and 1 us has passed, each root's select
-is toggled 200 times, at gaps drawn at random between 60 and 250 ns at the
-core root and between 100 and 400 ns at a port root. The gaps fall at
-random points of both legs' cycles. The shortest gaps keep the selects'
-minimum time between changes (Interface Specification, section 10), which
-is 53.3 ns for core_clk_sel and 96 ns for a bit of port_clk_sel.
+periods from time 0, each with a random phase of up to 10 ns taken from
+the seed. Every reset is pulsed for 200 ns, and 1 us later the first
+phase starts. The three phases are given in the following table.
 
-A pulse is the time between two changes of the output net. The harness
-runs with a precision of 1 fs, so that the core_pll half period of
-555.55 ps is kept exactly, and judges the widths in femtoseconds.
+=====  ==============================  ===========================  ==========
+Phase  Toggled, 100 times each way     Selects held                 Gaps (ns)
+=====  ==============================  ===========================  ==========
+1      core_clk_sel                    scan_mode low                60 to 250
+1      each bit of port_clk_sel        scan_mode low                100 to 400
+2      scan_mode                       drive legs (1 and 8'hFF)     150 to 400
+3      scan_mode                       parked legs (0 and 8'h00)    150 to 400
+=====  ==============================  ===========================  ==========
+
+In the first phase each select switches at its own random times. The
+gaps fall at random points of both legs' cycles, and 1 us passes between
+phases with the pulses not counted. The shortest gaps keep the minimum
+times between changes of the Interface Specification, section 10, which
+are 53.3 ns for core_clk_sel, 96 ns for a bit of port_clk_sel and 120 ns
+for scan_mode. scan_clk runs from time 0, so it has run through the whole
+first phase before scan_mode first rises, and core_aon and scan_clk run
+throughout, as that section requires.
+
+A pulse is the time between two changes of the output net, and only
+pulses that begin inside a phase are counted. The harness runs with a
+precision of 1 fs, so that the core_pll half period of 555.55 ps is kept
+exactly, and judges the widths in femtoseconds.
 
 The simulation has zero delay, so every width is a difference between
 edges of the source clocks. A glitch made by unequal delays inside the
 root, or a pulse narrowed by slew, is not seen. Two changes of the net in
 the same time step give a pulse of 0 ps, which fails.
 
-On the layout of the last complete flow every root did 100 switches each
-way, with 16,489 pulses of each level at the core root and 9,700 to 10,800
-at each port root. The shortest pulses were 555.55 ps at the core root and
-1,600 ps at every port root, one half period of the faster leg. With gaps
-below the minimum time between changes (10 ns and 20 ns upward), the RTL
-port roots gave low pulses as short as 328 ps, so that rule is needed.
+On the routed top of RTL 2d796d7 every leg pair did 100 switches each way
+and its shortest pulse was exactly its limit, a whole half period of the
+faster leg. The figures of every pair are given in the darkhan-mbx
+Switching and Power Results, section 2. With select gaps below the
+minimum time between changes (10 ns and 20 ns upward), the RTL port roots
+gave low pulses as short as 328 ps, so that rule is needed.
 
 4.3 Inputs
 ----------
@@ -519,20 +544,20 @@ Seed                          ``PULSE_SEED`` = 1
 4.4 Results and Failures
 ------------------------
 
-The check prints one line for every failing root and one summary line
+The check prints one line for every failing leg pair and one summary line
 with the shortest pulse against its limit. The report,
 ``$(BUILD)/checks/pulse_width/report.txt``, gives the switches, pulse
-counts and shortest high and low pulse of every root, and the first
-short pulses with their times. The outcomes are listed in the following
-table.
+counts and shortest high and low pulse of every leg pair, and the first
+five short pulses of each with their times. The outcomes are listed in
+the following table.
 
 ======================================================  ======  ==============================
 Condition                                               Status  Row in signoff/pending
 ======================================================  ======  ==============================
-No pulse under the limit at any root                    0       removed
-A pulse under the limit                                 1       roots, count, shortest pulse
-An unknown value on a root output while switching       1       roots and count
-Fewer than 100 switches each way, or too few pulses     1       roots and counts
+No pulse under the limit at any leg pair                0       removed
+A pulse under the limit                                 1       pairs, count, shortest pulse
+An unknown value on a root output while switching       1       pairs and count
+Fewer than 100 switches each way, or too few pulses     1       pairs and counts
 No merge gate found, a failed or timed-out run          2       not measured, and why
 ======================================================  ======  ==============================
 
@@ -540,24 +565,28 @@ No merge gate found, a failed or timed-out run          2       not measured, an
 -----------
 
 ``make pulse_width`` runs the check on the top's build folder, and
-``make TOP_DIR=... pulse_width`` on another flow. On the layout of the
-last complete flow it took about 10 seconds.
+``make TOP_DIR=... pulse_width`` on another flow.
 
-``make pulse_width-selftest`` copies ``rtl/clock_root.sv`` with each leg's
-enable taken straight from the select, so that neither the synchronizers
-nor the wait for the other leg remain, and runs the RTL top with the copy.
-It passes only when the check exits with status 1 and reports pulses
-under the limit at a port root. The row goes to a list in the build
-folder.
+``make pulse_width-selftest`` copies ``rtl/clock_root.sv`` with each
+functional leg's enable taken straight from the select, so that neither
+the synchronizers nor the wait for the other legs remain, and runs the
+three phases on the RTL top with the copy. It passes only when the check
+exits with status 1 and reports a select pair of a port root with pulses
+under the limit. The row goes to a list in the build folder. On the RTL
+of 2d796d7 the copy fails 28 of the 31 leg pairs, with low pulses of 47.97
+to 1,118.19 ps at the port roots' select pairs, and the self-test takes
+about 4 seconds.
 
 4.6 Not Covered
 ---------------
 
 - Cell delays, slews and the clock tree after the root.
-- The single-source roots of core_aon and pcie_clk, and the scan legs,
-  which have no select to switch.
-- Selects that change faster than their minimum time between changes.
-- Stopped clocks and the clock watch's release of a leg.
+- Selects and scan_mode changes that come faster than their minimum time
+  between changes.
+- Stopped clocks and the clock watch's release of a leg, including a
+  change of scan_mode while a functional clock is stopped.
+- A stopped core_aon or scan_clk, and a scan_clk that starts only after a
+  reset, which the Interface Specification, section 10, rules out.
 
 5. Flat Timing
 ==============
