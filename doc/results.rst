@@ -43,9 +43,9 @@ high and low pulse at the net driven by the last merge gate of each of the
 eleven roots. Each pulse must last at least half the period of the faster
 clock of the two legs that the root passes between.
 
-After the reset, 1 us passes before the first switch, so scan_clk has run
-for 100 cycles before scan_mode first rises. The legs are then switched
-in three phases, 100 times each way in each phase:
+The first switch comes 1 us after the reset, and scan_clk runs through
+the whole first phase before scan_mode first rises. The legs are
+switched in three phases, 100 times each way in each phase:
 
 * core_clk_sel and each bit of port_clk_sel are toggled with scan_mode
   low, which hands the core root between core_pll and core_aon and each
