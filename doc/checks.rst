@@ -573,7 +573,7 @@ the synchronizers nor the wait for the other legs remain, and runs the
 three phases on the RTL top with the copy. It passes only when the check
 exits with status 1 and reports a select pair of a port root with pulses
 under the limit. The row goes to a list in the build folder. On the RTL
-of 2d796d7 the copy fails 28 of the 31 leg pairs, with low pulses of 47.97
+of dd4f3a7 the copy fails 28 of the 31 leg pairs, with low pulses of 47.97
 to 1,118.19 ps at the port roots' select pairs, and the self-test takes
 about 4 seconds.
 

@@ -24,8 +24,7 @@ Both checks will be run again on the final layout of the block.
 Check        Run              Layout                           Check        Command
                                                                commit
 ===========  ===============  ===============================  ===========  =======================
-Pulse width  r17              routed top of RTL 2d796d7,       74defce      ``make pulse_width``
-                              constraints of d6065f8
+Pulse width  r17              routed top of RTL 2d796d7        74defce      ``make pulse_width``
 Idle power   r10              both levels of RTL 0a0d59a,      6545a2a      ``make idle_power``
                               flow 4390f1f
 ===========  ===============  ===============================  ===========  =======================
@@ -140,8 +139,8 @@ version that reset the scan leg off passed this check but lost the first
 
 ``make pulse_width-selftest`` runs the same harness on the RTL top with a
 copy of the clock root whose functional leg enables follow the select
-directly. On the RTL of 2d796d7 the copy gives short pulses on 28 of the
-31 leg pairs. The select switches of the eight port roots give low pulses
+directly. On the RTL of dd4f3a7, which holds the changes of r16 and
+r17, the copy gives short pulses on 28 of the 31 leg pairs. The select switches of the eight port roots give low pulses
 of 47.97 to 1,118.19 ps against 1,600 ps, and the check exits with status
 1 as the self-test requires.
 
