@@ -519,9 +519,9 @@ edges of the source clocks. A glitch made by unequal delays inside the
 root, or a pulse narrowed by slew, is not seen. Two changes of the net in
 the same time step give a pulse of 0 ps, which fails.
 
-On the routed top of RTL 2d796d7 every leg pair did 100 switches each way
-and its shortest pulse was exactly its limit, a whole half period of the
-faster leg. The figures of every pair are given in the darkhan-mbx
+On the routed top of r17 (RTL 2d796d7) every leg pair did 100 switches
+each way and its shortest pulse was exactly its limit, a whole half
+period of the faster leg. The figures of every pair are given in the darkhan-mbx
 Switching and Power Results, section 2. With select gaps below the
 minimum time between changes (10 ns and 20 ns upward), the RTL port roots
 gave low pulses as short as 328 ps, so that rule is needed.

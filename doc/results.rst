@@ -137,12 +137,13 @@ version that reset the scan leg off passed this check but lost the first
 2.4 Self-Test
 -------------
 
-``make pulse_width-selftest`` runs the same harness on the RTL top with a
-copy of the clock root whose functional leg enables follow the select
-directly. On the RTL of dd4f3a7, which holds the changes of r16 and
-r17, the copy gives short pulses on 28 of the 31 leg pairs. The select switches of the eight port roots give low pulses
-of 47.97 to 1,118.19 ps against 1,600 ps, and the check exits with status
-1 as the self-test requires.
+``make pulse_width-selftest`` runs the same harness on the RTL top with
+a copy of the clock root whose functional leg enables follow the select
+directly. On the RTL of dd4f3a7, which holds the changes of r16 and r17,
+the copy gives short pulses on 28 of the 31 leg pairs. The select
+switches of the eight port roots give low pulses of 47.97 to 1,118.19 ps
+against 1,600 ps, and the check exits with status 1 as the self-test
+requires.
 
 3. Idle Power
 =============
