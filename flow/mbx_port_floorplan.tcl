@@ -44,7 +44,7 @@ proc port_names {patterns} {
 
 set stream_pins [port_names {rx_t*}]
 set spine_pins  [port_names {beat_* cfg_* wake}]
-set west_pins   [port_names {core_clk port_clk port_rst_n core_rst_n scan_*}]
+set west_pins   [port_names {core_clk port_clk port_rst_n core_rst_n core_release scan_*}]
 
 set_io_pin_constraint -pin_names $stream_pins -region top:*
 set_io_pin_constraint -pin_names $spine_pins  -region bottom:*
