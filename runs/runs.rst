@@ -34,7 +34,18 @@ record.
    r11  mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
    r11b mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
    r12  darkhan_mbx  0a0d59a     sign-off     +63.3     0       +9.2   3         0      154,664 die  r11_final_signoff
+   r13  darkhan_mbx  0a0d59a     IR drop      +14.7 fl  0       +1.4   0         0      154,664 die  r13_top_ir
+   r14  darkhan_mbx  0a0d59a     clock trees  +18.3 ft  0       +6.7   0         0      154,664 die  r14_clock_trunks
+   r15  both         0a0d59a     shift hold   +74.0     0       +8.5   0         0      8,147 die    r15_shift_crossings
+   r16  both         7ef09cb     gate sim.    n/a       n/a     n/a    n/a       n/a    n/a          r16_reset_distribution
+   r17  darkhan_mbx  2d796d7     pulse width  +46 sy    0       +10    0         0      154,664 die  r17_scan_handover
    ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+
+"fl" is the flow's own figure after routing, "ft" the flat timing
+check's, and "sy" the timer's on the synthesized top; r15's figures are
+the partition's sign-off timing group (r15c). r13 to r17 were each made on
+a layout of their own change; no one layout held all five until the final
+runs.
 
 r03's die is 576.1 x 268.4 um. "pl" marks a placed figure where the routed
 one was not read. r08's hold is the one parked endpoint left at FF before
