@@ -18,10 +18,12 @@ set_wire_rc -clock -layer M5
 # cells the specification limits. The partition's port clock drives 9,674
 # sinks, most of them behind 113 gates of about 85 flops each, so its tree
 # takes the two largest buffers alone and 40 sinks a leaf, which saves a
-# level on most paths.
+# level on most paths. The top's core tree spans the die to the east strip,
+# and BUFx4 stages there cost about 40 ps each, so its list starts at
+# BUFx6f and adds BUFx16f for the long branches.
 set clock_buffers [dict get {
     mbx_port    {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    darkhan_mbx {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    darkhan_mbx {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 } $level]
 set cluster_size [dict get {mbx_port 40 darkhan_mbx 24} $level]
 set clock_skew   [dict get {mbx_port 50 darkhan_mbx 80} $level]
