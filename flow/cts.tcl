@@ -62,10 +62,14 @@ report_slack "after the tree"
 # Timing repair, slow and fast corners together
 # ----------------------------------------------------------------------------
 # Hold keeps 10 ps in hand, since timing of the whole chip reads hold inside
-# a partition a few ps worse than the partition alone.
+# a partition a few ps worse than the partition alone. At the top, setup
+# keeps 40 ps and hold 15 ps, because routing took about 27 ps of setup
+# and 10 ps of hold from the figures at the tree.
+set setup_margin [dict get {mbx_port 0 darkhan_mbx 40} $level]
+set hold_margin  [dict get {mbx_port 10 darkhan_mbx 15} $level]
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
