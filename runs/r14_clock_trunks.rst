@@ -239,3 +239,147 @@ at the tree on the placed partition only; the kept setting was also
 routed. The trunks were priced by the layout tool's estimate at the tree
 and by extraction after routing; their routed layers and widths were not
 read back from the database.
+
+7. Attempt 4: Core Tree on the Integrated Layout
+================================================
+
+The integrated layout of RTL 4acc4eb, with the reset distribution of r16,
+the top grid and east-strip macro placement of r13, the trunks of section
+4 and the partition's shift constraints of r15, was built from synthesis
+with the flow of 4acc4eb. It failed the clock insertion check on the core
+clock, while flat timing passed in every mode. Every check of this section
+used the constraints of 6678075.
+
+::
+
+   core_pll      drive SS     14193  510.1  568.8  547.9  58.8  611.4  u_write_builder.pending_entries_q[139]
+   core_aon      parked SS    14193  500.2  558.9  538.0  58.8  599.7  u_write_builder.pending_entries_q[139]
+   eth10g_clk_7  drive SS      9674  519.4  539.9  528.6  20.5  580.1  u_port7/u_fifo.g_entry[12].lower_q[28]
+
+7.1 Cause
+---------
+
+The latest sinks are the write builder's flops on the east strip, behind
+the egress branch gate. Their late clock path was read from the routed
+database with its extracted parasitics and split at the core root's leg
+gate, the root's output, and the egress gate's input and output. The
+segments are given in the following table in ps at SS in drive mode,
+against the r12 layout (RTL 0a0d59a, latest sink
+u_write_builder.pending_entries_q[23]).
+
+.. table::
+
+   ==========  ===========  =====  ==============  ===========  ==========  =========
+   Layout      To leg gate  Root   To egress gate  Egress gate  Below gate  Insertion
+   ==========  ===========  =====  ==============  ===========  ==========  =========
+   r12         64.5         92.5   162.8           25.2         248.2       593.2
+   start       71.2         105.7  157.8           27.7         249.0       611.4
+   list alone  68.0         92.4   131.0           27.4         237.8       556.6
+   attempt 4   68.2         92.4   130.5           27.5         232.3       550.9
+   ==========  ===========  =====  ==============  ===========  ==========  =========
+
+Against r12 the root grew by 13 ps. Repair after the tree had left the
+core root's leg gate and release AND at ICGx1 and AND2x4 in RVT, where r12
+had ICGx2 and AND2x4 in LVT, so the root's size depends on the build. The
+tree itself did not grow, but it was already the larger part. The core
+root stands at x = 90 um by the west clock pins, and the egress gate at
+x = 397 um drives 6,059 flops of the egress scheduler, the write builder
+and the PCIe FIFO between x = 218 and 552 um. Below the gate the path to
+the latest flop passed five buffers and a synthesized clock gate, among
+them a BUFx6f driving 11 loads (59 ps slew) and BUFx4 leaves of 33 to
+43 ps. The tree builder balances the rest of the tree to that branch, so
+every top flop came out between 568 and 611 ps. The last two rows are the
+fixes of section 7.2, at u_write_builder.batch_beats[3] and at
+pending_entries_q[139].
+
+7.2 Fix
+-------
+
+The top's tree list was BUFx4, BUFx6f, BUFx8 and BUFx12. It now takes
+BUFx6f, BUFx8, BUFx12 and BUFx16f. The list holds for the whole core tree,
+so it does not depend on where the egress and write-builder logic is
+placed. The settings in the following table were compared on the placed
+start layout, by the tree builder's report at SS before routing.
+
+.. table::
+
+   =================================================  ==============  =======
+   Settings                                           Latency         Buffers
+   =================================================  ==============  =======
+   BUFx4 to BUFx12 (start)                            445.9 - 630.9   744
+   the same, core root in LVT before the tree         455.3 - 638.5   744
+   the same, core root at the spine centre            498.9 - 681.5   744
+   BUFx8, BUFx12, BUFx16f                             448.3 - 616.5   632
+   BUFx6f to BUFx16f                                  389.9 - 563.3   596
+   BUFx6f to BUFx16f, core root in LVT before it      388.2 - 566.1   596
+   =================================================  ==============  =======
+
+The core root at the spine centre, where the plan puts it, was 50 ps
+later. The east end is no nearer the west pin by it, and the 280 um from
+the pin to the root then need buffers of their own.
+
+The tree alone moved setup on the core clock from +58.8 to +12.2 ps in
+drive at SS and hold from +5.9 to +0.3 ps at FF (flow of c50d675). The
+data paths of the write builder's CRC update and of the register block to
+the write builder's address adder came out 45 and 58 ps longer than at
+the start, and on the second the write builder's capture clock came 61 ps
+earlier while the register block's launch came 40 ps earlier. The repair
+after the tree had read +39.3 ps of setup and +10.1 ps of hold, so routing
+took about 27 and 10 ps. At the top this repair therefore aims at 40 ps
+of setup and 15 ps of hold, where it aimed at 0 and 10 ps. The partition
+keeps 0 and 10 ps.
+
+Sizing the core root's gates to ICGx2, AND2x4 and OR2x6 in LVT before the
+tree was also routed with the new list. It gave core_pll 549.7 ps and
+core_aon 553.7 ps, but flat timing failed hold in shift at FF by 2.0 ps
+(scan_in_port[15] to u_port3/u_out.beat_data[124], 1 endpoint) and setup
+at SS was +12.1 ps, so it was not kept. In that build repair had already
+chosen those sizes on its own.
+
+7.3 Result
+----------
+
+The start layout's placement was kept and the top was rebuilt from the
+tree with the new list and margins (flow of 862d8b0). The checks gave the
+following, in ps at SS for insertion and setup, at FF for hold.
+
+.. table::
+
+   ================================  =========  ==========  =========
+   Figure                            Start      List alone  Attempt 4
+   ================================  =========  ==========  =========
+   core_pll insertion, drive         611.4      556.6       550.9
+   core_aon insertion, parked        599.7      561.6       555.3
+   Core skew                         58.8       56.5        50.6
+   Port clocks, worst                580.1      575.4       580.0
+   Setup, drive                      +58.8      +12.2       +44.9
+   Setup across partition pins       +84.8      +29.5       +69.3
+   Hold, drive and parked            +5.9       +0.3        +2.7
+   Hold, shift                       +2.4       +4.9        +5.6
+   ================================  =========  ==========  =========
+
+::
+
+   core_pll      drive SS   14193  460.5  511.1  490.9  50.6  550.9  u_write_builder.pending_entries_q[139]
+   core_aon      parked SS  14193  465.2  515.8  495.7  50.6  555.3  u_write_builder.pending_entries_q[139]
+   clock_insertion: FAIL port insertion eth1g_clk_7 580.0 ps against 350 ps in parked SS
+   at u_port7/u_fifo.g_entry[12].lower_q[28] (over on 16 of the port clocks)
+   flat_timing: PASS no negative setup or hold slack and no unconstrained endpoint in
+   drive, parked, shift at SS, FF
+
+The core clock meets its 600 ps with 45 to 49 ps in hand in both modes.
+The port clocks were not worked on. Their trunks and roots read the same
+at the tree stage within 0.3 ps, but after routing single port clocks
+moved by up to 10 ps either way (eth1g_clk_7 570.0 to 580.0 ps, eth1g_clk_6
+515.6 to 510.9 ps), from the routes of the trunks, and the worst stays at
+580 ps. Setup and hold keep positive slack in every mode but stay below
+the start by 14 ps and 3 ps. The router left no DRC fault.
+
+7.4 Not Checked
+---------------
+
+The fix was routed on one placement only, so the spread between builds of
+the new list is not known. The whole sign-off, GDS checks, IR drop and
+idle power of this layout were not run. The new list builds 148 buffers
+fewer but larger ones, and its effect on the idle power of r10 was not
+measured.
