@@ -24,11 +24,12 @@ domain. It checks the FCS, parses the Ethernet, VLAN and IEEE 1722 headers
 and turns every message into a record, which is an 8-byte header, the
 payload and a CRC-32C, laid out in 16-byte beats. A filter table held in
 flops assigns each message to one of the port's 16 local channels. Records
-cross to the core clock through a 32-beat staging FIFO, which passes a
-message on once its last segment has been written, so the records leave
-the partition on its beat interface message by message, ahead of the
-frame's end. The last record beat of a frame carries the frame's FCS
-verdict, so the verdict costs no beat of its own.
+cross to the core clock through a 32-beat staging FIFO. A message whose
+records fit the FIFO is passed on once its last segment has been written,
+and a longer message segment by segment, so records leave the partition
+on its beat interface ahead of the frame's end. The last record beat of a
+frame carries the frame's FCS verdict, so the verdict costs no beat of its
+own.
 
 At the top, each port's beats wait in a two-beat column buffer in the
 spine below the partition. The ingress arbiter grants one beat per core
@@ -39,7 +40,7 @@ channel c is global channel g = 16p + c, whose ring holds 32 beats
 (512 bytes). The records of a frame become final with its verdict. A good
 verdict commits them. A bad verdict, or an abort beat, removes them by
 restoring the state of every channel that the frame touched, so no record
-of a bad frame reaches the host.
+of a bad frame is ever listed to the host.
 
 The coalescing scheduler groups each channel's records into batches of up
 to 15 record beats. A batch closes when the next record of its channel
@@ -47,10 +48,16 @@ would not fit or when its flush timeout expires. The write builder reads a
 closed batch two ring beats at a time, appends a 16-byte trailer with the
 channel's sequence tag and a batch CRC-32C, and sends the batch as one
 posted write of up to 256 bytes into the channel's next host slot. A
-32-byte descriptor write-back then lists up to eight finished batches in a
-descriptor ring in host memory. Descriptors pass through the same PCIe
-FIFO as the data, behind it, so the host never sees a descriptor before
-the data that it lists.
+batch is posted as soon as it closes, also while the frame whose records
+it holds still waits for its verdict, so a message longer than a ring
+streams through it. A 32-byte descriptor write-back then lists up to eight
+finished batches in a descriptor ring in host memory. The entry of a batch
+that holds records of a frame in progress waits for that frame's good
+verdict. After a bad verdict the channel's sequence tag returns to the
+first dropped batch, so later batches overwrite its slots and no
+descriptor ever lists them. Descriptors pass through the same PCIe FIFO as
+the data, behind it, so the host never sees a descriptor before the data
+that it lists.
 
 Registers are reached through a request-and-acknowledge port on the
 always-on clock core_aon. The block sustains 80 Gb/s of ingress for the
@@ -167,10 +174,8 @@ block implementation specification allows (section 9.1). An entry has a
 34-bit value, a 34-bit mask in which a 1 marks a compared bit, a 4-bit
 local channel and an enable. The lowest-numbered enabled entry with
 ((key ^ value) & mask) == 0 gives the message its channel. A message that
-matches no entry is dropped and counted as no-match. The length limit of
-section 2.5 is applied after the filter, so a message without a match
-counts only as no-match. Changes of the table during traffic follow the
-Interface Specification, section 11.
+matches no entry is dropped and counted as no-match. Changes of the table
+during traffic follow the Interface Specification, section 11.
 
 2.5 Records and Segments
 ------------------------
@@ -194,21 +199,29 @@ count of a record is:
 * ceil((8 + length) / 16) for any other segment, which is 15 beats for
   228 bytes.
 
-A message whose records would take more than 32 beats in total, that is a
-payload of more than 476 bytes, is dropped whole in the partition and
-counted as too long (section 11). The following table gives the record
-beats of common messages.
+Messages have no length limit of their own. The frame limit of 2,048
+bytes caps a native payload at 2,030 bytes and a CAN-XL payload at 1,998
+bytes. The record header's 4-bit segment number and 8-bit length hold every
+such message, since 2,048 bytes make segments 0 to 8 and no record carries
+more than 228 bytes. The partition's TOO_LONG counter therefore stays at
+zero. The following table gives the record beats of common messages.
 
-=================================  ============  ================
+=================================  ============  ==========================
 Message                            Records       Record beats
-=================================  ============  ================
+=================================  ============  ==========================
 Classic CAN, 8 bytes               1             2
 CAN FD, 64 bytes                   1             5
 Native, 101 bytes                  1             8
 CAN-XL, 400 bytes                  2             15 + 12
 Any kind, 476 bytes                3             15 + 15 + 2
-Native, 1,500 bytes                dropped       (99 if kept)
-=================================  ============  ================
+CAN-XL, 1,450 bytes                7             6 x 15 + 6 = 96
+Native, 1,500 bytes                7             6 x 15 + 9 = 99
+Any kind, 2,048 bytes              9             9 x 15 = 135
+=================================  ============  ==========================
+
+A message of more than 476 bytes takes more beats than its channel's ring
+holds. Its batches are posted and read while the frame still arrives, and
+the ring slots that they free take its later segments (section 3.1).
 
 3. Rings, Batches and Host Writes
 =================================
@@ -222,37 +235,60 @@ from 0 to 31. Beat k sits in ring bank 2p + (k mod 2) at address
 ring beats k and k + 1 (mod 32) takes one beat from each bank of the pair.
 
 The occupancy of each ring (0 to 32 beats) is kept in flops and counts
-beats as they are written. It rises by one with every admitted beat,
-falls by a batch's beats when egress has read the batch, and falls by the
-beats that a bad frame wrote when a restore removes them. A record is
-admitted at its head beat when occupancy + record beats <= 32, which
-leaves a slot for every later beat of the record. Otherwise the whole
-record is dropped and counted for its port, and its later beats are
-discarded as they arrive. Admitted beats are written at the channel's
-write pointer, in order.
+beats as they are written. It rises by one with every admitted beat and
+falls by a batch's beats when egress has read the batch, also when that
+batch holds records of a frame that still waits for its verdict. A
+restore sets it (section 4.2). Admitted beats are written at the
+channel's write pointer, in order.
+
+A record is admitted at its head beat when both of the following hold,
+which leaves a slot for every later beat of the record:
+
+* Occupancy + record beats <= 32.
+* The record stays clear of the guarded region. While a frame is in
+  progress on a channel whose committed copy (section 4.1) holds an open
+  batch of P > 0 beats starting at ring index S, the region is
+  [S, S + P) mod 32. The frame's beats on that channel are written from
+  S + P onwards, so a record of B beats is admitted only when the frame's
+  beats already written there plus B are at most 32 - P. The first record
+  of a frame on a channel always meets this, since P and B are at most 15.
+
+Otherwise the whole record is refused and counted for its port in
+ADMISSION_DROPS_p, and its later beats are discarded as they arrive. The
+guard is kept on ring pointers rather than on occupancy, because egress
+frees the beats of a posted batch that holds the committed records before
+the verdict, and a bad verdict then needs those beats again (section 4.2).
 
 Egress gives a batch's beats back once it has read them. The free
 reaches the occupancy flops one edge late, after the admission checks of
 the cycle in which it is reported, so a record that fits only with the
-beats freed in that cycle is dropped.
+beats freed in that cycle is refused.
 
 3.2 Batches
 -----------
 
 A batch holds whole records of one channel, N record beats with N from 1
 to 15, and one 16-byte trailer, so it is at most 16 beats or 256 bytes. A
-batch closes when either of the following happens:
+batch closes when one of the following happens:
 
 * A record head arrives on the channel whose beats would make N larger
   than 15. The batch closes before that record joins it, and the record
   opens the next batch.
+* The head of segment 0 of a message with further segments (last flag
+  clear) arrives on a channel whose open batch is mixed, that is it holds
+  committed records of earlier frames followed by records of the frame in
+  progress. The open batch closes as two batches, first the committed
+  records and then the frame's records (section 4.3). Every other open
+  batch already closes at such a head, which is 15 beats long, by the
+  first rule.
 * The flush sweeper finds the batch's deadline passed. The deadline is the
   arrival time of the batch's first record plus the flush timeout.
 
-The flush timeout is counted in ticks of a programmable number of core
-cycles (900 after reset, 1 us in drive mode). Values below 4 ticks act as
-4 ticks. In parked mode the tick divider must be set to 225 to keep
-1-us ticks.
+The segment number and last flag are read from byte 3 of the record
+header on the head beat. The flush timeout is counted in ticks of a
+programmable number of core cycles (900 after reset, 1 us in drive mode).
+Values below 4 ticks act as 4 ticks. In parked mode the tick divider must
+be set to 225 to keep 1-us ticks.
 
 The flush sweeper is part of chan_state and uses its pipeline. While any
 batch is open, every tick starts one round of the sweeper over the 128
@@ -266,12 +302,11 @@ is therefore closed within one tick and two rounds after its deadline.
 The sweeper leaves a batch open, for a later round, in the following
 cases:
 
-* The port's frame in progress has touched the channel. The sweeper thus
-  never closes a batch that holds an uncommitted record or a record still
+* The port's frame in progress has touched the channel, or a restore of
+  the channel is still to come (section 4.2). The sweeper thus never
+  closes a batch that holds an uncommitted record or a record still
   arriving.
-* The port's batch queue is full (section 4.3).
-* The port's verdict leaves chan_state at the next edge, which keeps a
-  close and a verdict of one port out of the same cycle.
+* The close queue has 12 or more entries in use (section 4.3).
 
 A batch closed by the sweeper is closed in both the working and the
 committed copy of the channel's state, so no later restore can reopen
@@ -295,19 +330,34 @@ count and the batch CRC-32C over the 16 N record bytes, using the CRC of
 section 2.5. The sequence tag of each channel is 16 bits wide and is held
 in state macro 1. It starts at 0 after a core reset and advances by one
 for each batch that egress reads from the ring, whether or not the batch
-is then posted.
+is then posted. A bad verdict sets it back (section 4.3).
 
 A descriptor write-back is one 32-byte write to
 desc_base + (dseq mod 2^d) x 32, where d is the value of DESC_LOG2
 limited to the range 1 to 12 and dseq counts descriptor writes from 0
-after a core reset. It lists up to eight batches as 32-bit entries, in
-the order in which their data was sent, with each unused entry zero. An
-entry holds a valid bit, g, N, the record count and seq. A descriptor is
-pushed into the PCIe FIFO behind the data of every batch that it lists,
-as soon as it holds eight batches or egress has no further batch ready.
-The byte layouts of the trailer and the descriptor entry are given in the
-Interface Specification, sections 9.5 and 9.6. The host must keep up with
-its slots, since the block has no flow control from the host.
+after a core reset. It lists up to eight batches as 32-bit entries, with
+each unused entry zero. An entry holds a valid bit, g, N, the record
+count and seq. The write builder adds an entry to the descriptor being
+filled at one of two moments:
+
+* A batch that holds no record of a frame in progress gets its entry
+  when its data has been pushed into the PCIe FIFO.
+* A pending batch (section 4.3) gets its entry when its frame's good
+  verdict reaches the write builder, after its data. The entries of
+  pending batches join in the order in which their data was sent, one in
+  each core cycle in which no other entry is added.
+
+The entries of a descriptor are therefore in data order, except that a
+pending batch's entry follows the entries of batches whose data was sent
+while it waited for its verdict. The batches of one channel are still
+listed in the order of their sequence tags. A descriptor is pushed into
+the PCIe FIFO behind the data of every batch that it lists, as soon as it
+holds eight entries, or holds seven while further pending entries wait,
+or egress has no further batch ready and no pending entry waits for
+release. The byte layouts of the trailer and the descriptor entry are
+given in the Interface Specification, sections 9.5 and 9.6. The host must
+keep up with its slots, since the block has no flow control from the
+host.
 
 4. Frame Commit and Batch Release
 =================================
@@ -318,88 +368,138 @@ its slots, since the block has no flow control from the host.
 State macro 0 holds two copies of each channel's ingress state, a working
 copy and a committed copy. Each holds the write pointer and the open
 batch (record beats, record count and flush time stamp). The word also
-counts the beats that the frame in progress has written to the channel,
-which a restore takes back from the occupancy. Each port has one frame in
-progress at a time at the top, with a 16-bit mask of the local channels
-that the frame has touched. A record refused at admission still counts
-as a touch.
+holds the guard room, the number of beats that the frame in progress may
+still write on the channel before it reaches the guarded region of
+section 3.1, and a flag that the open batch is mixed. Each port has one
+frame in progress at a time at the top, with a 16-bit mask of the local
+channels that the frame has touched. A record refused at admission still
+counts as a touch.
 
 A commit costs no pipeline operation. When a frame first touches a
 channel, the pipeline copies the working state to the committed state
 before it applies the beat. If that first record closes the channel's
-batch, the copy is taken after the close (section 4.3). This is safe
-because every earlier frame of that port has been resolved by then, since
-a port's beats arrive in order and the verdict rides on the last beat of
-each frame. A good verdict clears the port's mask and releases the port's
-held batches.
+batch, the copy is taken after the close, so the committed copy then
+holds no open batch. This is safe because every earlier frame of that
+port has been resolved by then, since a port's beats arrive in order and
+the verdict rides on the last beat of each frame. A good verdict clears
+the port's mask.
 
 4.2 Restore
 -----------
 
-A bad verdict or an abort beat starts a restore of every channel that
-the frame touched, one pipeline operation for each channel. Each
-operation copies the committed state back into the working state and
-lowers the ring occupancy by the beats that the frame wrote on that
-channel. Egress drops the batches held for the frame as soon as the
-verdict reaches it. Occupancy never
-counted the beats that were not written, such as the rest of a record cut
-by an abort, so nothing of them remains.
+A bad verdict or an abort beat restores every channel that the frame
+touched, and a good verdict restores every channel that the frame
+spoiled (section 4.4). From the grant of such an end beat the arbiter
+grants no further beat of that port. The restore starts once the frame's
+verdict marker has passed egress, that is once every batch closed ahead
+of it has been read from its ring and freed. It then takes one pipeline
+operation for each channel. Each operation copies the committed state
+back into the working state and sets the ring occupancy to the beats of
+the committed copy's open batch, which are the only beats of that
+channel left in its ring. Occupancy never counted the beats that were not
+written, such as the rest of a record cut by an abort, so nothing of them
+remains.
 
-From the grant of a bad end beat or an abort, the arbiter grants no
-further beat of that port until the pipeline has computed the port's last
-restore. While a restore is in progress it takes every pipeline slot, so
-no beat of any port is granted and the sweeper waits. The held beats wait
-in their column buffers. An abort beat that arrives while its port has no
-frame in progress at the top ends nothing.
+While the port waits for its marker, the other ports' beats are granted
+as before. While restore operations are in progress they take every
+pipeline slot, so no beat of any port is granted and the sweeper waits.
+The held beats wait in their column buffers. The port is granted again
+once the pipeline has computed its last restore. An abort beat that
+arrives while its port has no frame in progress at the top ends nothing.
 
-4.3 Held and Released Batches
------------------------------
+The guard of section 3.1 keeps the committed records of a mixed batch in
+the ring after egress has posted and freed that batch. The restore
+reopens them from the ring as the open batch, and they are posted again
+later, in the same slot and with the same sequence tag.
 
-Whether a closed batch goes to egress at once or waits for a verdict
-depends on what closed it and what it holds, as given in the following
-table.
+4.3 Close Queue and Pending Entries
+-----------------------------------
+
+chan_state passes every batch close and every frame end to egress_sched
+through one close queue of 16 entries, in the order of its pipeline
+operations. A close entry names the port, local channel, start index, N,
+record count and whether the batch is pending, that is whether it holds
+a record of the frame in progress. A verdict marker names the port, the
+channels whose pending batches the frame keeps, and whether a restore
+waits for it. Every beat that ends a frame pushes one marker. One
+operation pushes at most two entries, two closes for a split batch or a
+close and the marker of a frame's last beat, in that order. Whether a
+close is pending follows from what closed the batch, as given in the
+following table.
 
 ==========================================  ======================  ===================================
-Closed by                                   Batch holds             Release
+Closed by                                   Batch holds             Pending
 ==========================================  ======================  ===================================
-The sweeper                                 Committed records       At once
-A frame's first record on the channel       Committed records       At once, and the committed copy is
+The sweeper                                 Committed records       No
+A frame's first record on the channel       Committed records       No, and the committed copy is
                                                                     saved with the batch already closed
-A later record of the frame                 Records of the frame,   Held until the frame's verdict.
-                                            after any committed     Released on a good verdict, dropped
-                                            ones                    on a bad verdict or an abort
+Segment 0 of a longer message, on a mixed   Committed records       No, and the committed copy's open
+batch (first of two closes)                                         batch is emptied, which ends the
+                                                                    guard
+Segment 0 of a longer message, on a mixed   Records of the frame    Yes
+batch (second of two closes)
+Any other record of the frame               Records of the frame,   Yes
+                                            after any committed
+                                            ones
 ==========================================  ======================  ===================================
 
-Because the committed copy is saved after the close, a restore never
-reopens a batch that egress already has. A held batch that is dropped
-gives its channel's state back to the committed copy, which still holds
-the committed records of that batch as its open batch, so they are posted
-later. An abort drops only the batches closed by the aborted frame's own
-records.
+chan_state counts the queue's entries in use from its own pushes and the
+pops that egress reports. While 12 or more are in use, the arbiter
+grants no beat and the sweeper closes nothing, which leaves room for the
+two operations still in flight.
 
-egress_sched keeps a queue of 20 closed batches for each port, in close
-order, until they are released and read. A classic CAN frame spread over 16
-channels closes 16 held batches before its verdict, which sets the depth. The queue reports itself full
-while two entries are still free, so that closes already in the pipeline
-find room. A record whose close would need a full queue is dropped whole
-and counted for its port, and the channel's batch stays open.
+egress_sched takes the queue's head in order. A close starts a batch read
+as in section 6, whether it is pending or not, so every closed batch is
+posted while its frame still arrives. A marker is taken in a cycle in
+which no batch read is issued and passes through the read pipeline behind
+the batches ahead of it. A marker whose frame waits for a restore is
+reported back to chan_state once the last batch ahead of it has been
+freed.
 
-4.4 Order Rules
+The write builder holds the entries of pending batches in a pool of 32
+entries shared by the ports, in data order. A verdict marker reaches it
+after the last data of every batch closed ahead of the marker. For each
+pending entry of the marker's port, the channel is kept when the verdict
+is good and the channel was not spoiled, and the entry is then released
+to the descriptor (section 3.3). Otherwise the entry is dropped, its
+batch is never listed, and the channel's sequence tag returns to the tag
+of the first batch dropped on that channel, so later batches of the
+channel reuse those tags and slots. chan_state counts the pending
+batches closed and not yet released or dropped. A record whose close
+would be pending while that count is 32 is refused whole, counted for its
+port in QUEUE_DROPS_p, and its batch stays open.
+
+4.4 Spoiled Channels
+--------------------
+
+A record that belongs to a message with several segments (a segment
+number above 0, or segment 0 with the last flag clear) and is refused at
+admission, for the ring, the guard or a full pool, spoils its channel for
+the frame. Every later record of the frame on a spoiled channel is refused
+and counted in ADMISSION_DROPS_p. At the frame's verdict a spoiled channel
+is restored even when the verdict is good, and its pending batches are
+dropped, so no part of the cut message reaches the host. The frame's
+other records on that channel are lost with it (section 11). The other
+channels of a good frame are committed as usual.
+
+4.5 Order Rules
 ---------------
 
 The following rules hold for every traffic pattern:
 
 * The records of one channel reach the host in the order in which they
   arrived on the stream, less the records of bad frames, the records
-  dropped by the filter, the length limit, admission or a full batch
-  queue, and the batches lost to a PCIe reset.
+  dropped by the filter, admission, a full pool or a spoiled channel, and
+  the batches lost to a PCIe reset.
 * The batches of one channel are posted in the order in which they
-  closed, with consecutive sequence tags. A tag is skipped only for a
-  batch lost to a PCIe reset (section 8.2).
+  closed, with consecutive sequence tags. A bad verdict or a spoiled
+  channel sets the tag back to its first dropped batch, whose slot a later
+  batch then overwrites. A tag is skipped only for a batch lost to a PCIe
+  reset (section 8.2).
 * A descriptor write follows the data writes of every batch that it
-  lists.
+  lists, and lists only batches whose records are all committed.
 * The order between channels, and between ports, is free. It is the
-  order in which egress takes released batches and the arbiter grants
+  order in which closes enter the close queue and the arbiter grants
   beats.
 
 5. Partition mbx_port
@@ -426,22 +526,33 @@ The partition never back-pressures the MAC. rx_tready is high except while
 the port domain or the core domain is in reset.
 
 The packer writes a message's records into the staging FIFO as it builds
-them, but none of them is passed to the core side until the message's
-last segment has been written. A message cut short by the end of its
-frame, and a native message found to run past 476 bytes, is therefore
-taken back whole. The packer also holds back the last record beat passed
-on so far and releases it when the next record beat comes or, marked as
-the frame's end with its verdict, when the frame ends. A frame without
-records sends no beat.
+them. An ACF message of up to 476 bytes of payload, whose records fit the
+FIFO, is held whole: none of its records is passed to the core side
+until its last segment has been written, so such a message cut short by
+the end of its frame is taken back whole. Every native message and every
+ACF message of more than 476 bytes streams instead. Each of its segments
+is passed on once it has been written and its header patched, while the
+next segment is built. The packer also holds back the last record beat
+passed on so far and releases it when the next record beat comes or,
+marked as the frame's end with its verdict, when the frame ends. A frame
+without records sends no beat.
+
+A streaming message that the end of its frame cuts short after its first
+segment was written cannot be taken back. The segment being built is
+discarded, the frame ends with an abort beat instead of its verdict, and
+the frame is counted once in ABORTED. The top then removes every record
+of the frame. A streaming message cut before its first segment was
+written is taken back whole, as a held one is. A frame cut at 2,048
+bytes ends with an abort beat as before and counts only as bad.
 
 The staging FIFO only matches rates. When it fills during a frame, the
-message being written is taken back, the rest of the frame is dropped,
-and the frame is counted as aborted. It ends with an abort beat if
-records of it had been written, and with no beat otherwise. Because a
-message is held whole and the previous message's last beat is held back,
-a message of more than 456 bytes of payload (31 or 32 beats) that follows
-another message in the same frame fills the FIFO, and that frame is
-aborted.
+message being written is taken back, as far as its segments have not
+been passed on, the rest of the frame is dropped, and the frame is
+counted as aborted. It ends with an abort beat if records of it had been
+written, and with no beat otherwise. Because a held message waits whole
+and the previous message's last beat is held back, an ACF message of 457
+to 476 bytes of payload (31 or 32 beats) that follows another message in
+the same frame fills the FIFO, and that frame is aborted.
 
 port_out sends beats against two credits, which the top returns as the
 beats leave its column buffer (Interface Specification, section 5.1).
@@ -468,15 +579,18 @@ reg_block        west end             Register port, handshakes into the core cl
 ring_column (4)  below each           Column buffers of ports k and k + 4 (two beats
                  partition column     each), bank write steering, four ring banks,
                                       read mux stage
-ingress_arbiter  centre               Request queue for each port, round robin, one
-                                      grant a core cycle
+ingress_arbiter  centre               Request queue for each port, segment flags of
+                                      each head beat, round robin, one grant a core
+                                      cycle, port hold during a restore
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
-                                      and restore, ring occupancy, admission, flush
-                                      sweeper
-egress_sched     centre               Batch queues, sequence tags in state macro 1,
-                                      ring reads
-write_builder    east end             Trailer with sequence tag and batch CRC,
-                                      coalesced descriptor write-backs
+                                      and restore, ring occupancy, admission and
+                                      guard, flush sweeper, close queue and pool
+                                      counts
+egress_sched     centre               Close queue of 16 entries, sequence tags in
+                                      state macro 1 with their set-back, ring reads
+write_builder    east end             Trailer with sequence tag and batch CRC, pool
+                                      of 32 pending entries, coalesced descriptor
+                                      write-backs
 pcie_fifo        east end             Four two-clock data macros, a command FIFO of
                                       eight entries in flops, Gray pointers
 pcie_tx          east end             Posted-write stream on pcie_clk
@@ -490,7 +604,8 @@ Macro           Count  Kit cell            Contents
 ==============  =====  ==================  ==================================================
 Ring bank       16     fakeram_256x128     Rings of port p in banks 2p and 2p + 1
 Channel state   2      fakeregfile_128x64  Macro 0 holds ingress state (section 4.1). Macro 1
-                                           holds the sequence tag of each channel
+                                           holds the sequence tag of each channel and the
+                                           tag that a bad verdict returns to
 PCIe FIFO       4      fakeregfile_64x64   64 data entries of 256 bits, written on the core
                                            clock and read on pcie_clk
 ==============  =====  ==================  ==================================================
@@ -508,6 +623,18 @@ The read wins, and the beat waits in its column buffer. The write builder
 pushes a write's command after its last data beat, and pcie_tx starts a
 posted write only when it pops that command, so a started write never
 waits for data.
+
+egress_sched reads a batch's sequence tag from state macro 1 with the
+batch's first ring read and writes it back two cycles later. For each
+channel it keeps two flags in flops: a pending batch of the frame in
+progress has been read, and the tag has been set back. The first pending
+batch of a channel in a frame saves its own tag as the tag to return to.
+A marker that drops the channel's pending batches sets the second flag,
+and the channel's next batch then takes the saved tag instead of the
+current one. A batch that is not pending saves its successor, so both
+tags move together. The flags are read and written in the stage in which
+the tag arrives from the macro, where markers and batches pass in queue
+order.
 
 7. Clocks and Modes
 ===================
@@ -726,7 +853,8 @@ The effect of each reset asserted alone is as follows:
   pointer and acknowledges, and the port domain stays in reset until that
   acknowledge has arrived. Other ports are not affected.
 * A core reset (core_rst_n) empties every ring and all channel state,
-  clears the core-side registers and counters and resets the partitions'
+  the close queue and the pending pool, clears the core-side registers
+  and counters and resets the partitions'
   core sides. The state macros are cleared by a sweep of 128 writes after
   the reset, and the domain counts as in reset until the sweep ends. The
   partitions hold rx_tready low and drop any frame in progress, counting
@@ -740,8 +868,10 @@ The effect of each reset asserted alone is as follows:
   released batches during the reset, so the rings keep draining, and every
   batch read from a ring whose data write is not sent is counted as lost.
   Its sequence tag is not used again, so the host sees a gap in the
-  channel's tags. Descriptors not yet sent are dropped, so a batch posted
-  just before the reset may be listed in no descriptor.
+  channel's tags, unless the batch was pending and its frame's bad verdict
+  sets the tag back. Descriptors not yet sent and the entries of the pending
+  pool are dropped, so a batch posted just before the reset may be listed
+  in no descriptor.
 * An aon reset (aon_rst_n) clears the register port and the clock watch.
   An access in progress gets no acknowledge. Every other domain goes on.
 
@@ -963,7 +1093,9 @@ needs for the trailer and a descriptor beat. In drive mode a batch of 1,
 ceil((N + 1) / 2) beats take on the PCIe stream. At full load every mix
 closes its batches by size at 8 beats or more, so such short batches come
 only from flush closes or from a long record that follows short ones on a
-channel.
+channel. A verdict marker takes an egress cycle in which no ring read is
+issued, and every batch leaves at least three such cycles, so markers
+cost the PCIe stream nothing.
 
 Classic CAN in the ACF CAN Brief format doubles on its way into records,
 since an 8-byte message takes 16 bytes on the stream and 32 bytes as a
@@ -985,11 +1117,17 @@ meets every condition below:
   0.2 PCIe write beats for each stream cycle it occupies (871 M and 500 M
   against 2,500 M stream cycles a second). The four mixes of section 10.4
   meet it, and the all-Brief load does not.
-* No message has more than 476 bytes of payload, and no message of more
-  than 456 bytes follows another message in its frame (section 5).
-* No frame gives a channel more record beats than its ring has free.
-  Each frame of the workload run gives one channel at most 27 beats, and
-  each port's messages go to its 16 channels in turn.
+* No ACF message of 457 to 476 bytes of payload follows another message
+  in its frame (section 5).
+* No channel is given record beats faster than egress frees its ring, so
+  that admission never refuses a record. A message of more than 476 bytes
+  is not sent on a channel on which short records of the same frame have
+  already closed a mixed batch (section 11). Each port's messages in the
+  workload run go to its 16 channels in turn.
+* At most 32 pending batches are outstanding at a time (section 4.3). A
+  classic CAN frame of the workload closes at most one pending batch on
+  each of its 16 channels, about 7 on average, and the other mixes close
+  at most one a frame.
 * The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
   even spread over all 128 channels, fills a batch in less than 4 us, so
   batches close by size.
@@ -1016,32 +1154,55 @@ short, except as stated.
    * - Limit
      - Behaviour
      - Status
-   * - One ring (32 beats, 512 bytes) of records per frame and channel
-     - A record that does not fit is dropped whole at admission and
-       counted for its port.
+   * - One ring (32 beats, 512 bytes) of unread records per channel
+     - A record that does not fit beside the beats not yet read is refused
+       whole at admission and counted in ADMISSION_DROPS_p. Beats are
+       freed as egress reads each batch, also during the frame.
      - Fixed
-   * - Messages of more than 476 bytes of payload
-     - Dropped whole in the partition and counted as too long. A longer
-       message could only arrive cut off, because a frame's records for
-       one channel wait for the verdict in a 32-beat ring. Delivering it
-       needs batches posted before the verdict with their descriptors held
-       back, which is not built.
+   * - Guarded region of a mixed batch
+     - While a frame is in progress on a channel whose committed copy holds
+       an open batch of P beats, the frame may write at most 32 - P beats
+       there. A record beyond that is refused and counted in
+       ADMISSION_DROPS_p.
+     - Fixed
+   * - A message of more than 476 bytes after short records of the same
+       frame closed a mixed batch on its channel
+     - The guard stays for the rest of the frame, so the message cannot
+       stream. The segment that meets the guard is refused, the channel is
+       spoiled, and the whole message is dropped (section 4.4).
      - Open
    * - Segments of 228 bytes
      - Longer messages are cut into segments, and the host joins them by
        segment number.
      - Fixed
-   * - Messages of more than 456 bytes of payload after another message
+   * - ACF messages of 457 to 476 bytes of payload after another message
        in the same frame
-     - The staging FIFO fills, and the frame is aborted and counted as
-       aborted.
+     - The staging FIFO fills, and the frame is aborted and counted in
+       ABORTED.
      - Fixed
-   * - A later segment dropped at ring admission or for a full batch queue
-     - The message's earlier segments reach the host without the last
-       one, which carries the CRC, so the host sees an incomplete message.
-       The host must discard a message whose last segment does not follow
-       on its channel.
+   * - A segment of a message with several segments refused at admission,
+       for the ring, the guard or a full pool
+     - The channel is spoiled for the frame and restored at the verdict,
+       so no part of the message reaches the host. The refused record is
+       counted in ADMISSION_DROPS_p or QUEUE_DROPS_p and each later record
+       of the frame on that channel in ADMISSION_DROPS_p. The records that
+       the frame had already admitted on that channel are removed with it
+       and counted nowhere.
      - Open
+   * - 32 pending batches
+     - A record whose close would be pending while 32 pending batches are
+       outstanding is refused whole and counted in QUEUE_DROPS_p.
+     - Fixed
+   * - Close queue of 16 entries
+     - While 12 entries are in use the arbiter grants no beat, so beats
+       wait in the column buffers. A wait long enough to fill a staging
+       FIFO aborts frames, counted in ABORTED.
+     - Fixed
+   * - A streaming message cut short by the end of its frame after its
+       first segment
+     - The frame ends with an abort beat and is counted in ABORTED, and
+       none of its records reaches the host.
+     - Fixed
    * - ACF CAN Brief load
      - About 55 Gb/s of an all-Brief load is carried, and the excess is
        dropped and counted.
@@ -1124,16 +1285,18 @@ chan_pipe.m   2,791,606     26,426,552     79 s    No error found
 12.3 Decisions
 --------------
 
-The models passed only with the rules in the following table, which the
-RTL follows. Each is stated in full in the section given.
+The models passed only with rules 1 to 7 in the following table, which
+the RTL follows. Rules 8 to 12 came with batches posted before the
+verdict, and the models do not check them yet (section 12.5). Each rule is
+stated in full in the section given.
 
 ==  ==================================================================  =======
 No  Rule                                                                Section
 ==  ==================================================================  =======
-1   The committed copy is taken after a close that the frame's first    4.3
+1   The committed copy is taken after a close that the frame's first    4.1
     record on the channel causes
-2   A record whose close would need a full batch queue is dropped       4.3
-    whole, and its batch stays open
+2   A record whose close would be pending while the pool is full is     4.3
+    refused whole, and its batch stays open
 3   An abort with no frame in progress at the top ends nothing          4.2
 4   The arbiter holds a port from the grant of its bad end beat or      4.2
     abort until its last restore
@@ -1143,6 +1306,16 @@ No  Rule                                                                Section
     edge
 7   SLOT_LOG2 acts as at least 3, so no descriptor lists a slot that a  3.3
     later batch of the same channel has overwritten
+8   No beat of a frame is written into the committed copy's open batch  3.1
+    while the frame is in progress, checked on ring pointers
+9   A restore waits until the frame's verdict marker has passed egress, 4.2
+    then sets occupancy to the beats of the reopened batch
+10  Segment 0 of a longer message splits a mixed batch, and the         3.2
+    committed part is released at once
+11  Closes and markers share one queue in pipeline order, and a         4.3
+    pending entry is released or dropped only by its frame's marker
+12  A bad verdict sets each channel's tag back to its first dropped     4.3
+    batch, applied in the same stage as a batch's tag read
 ==  ==================================================================  =======
 
 12.4 Counterexamples
@@ -1189,8 +1362,11 @@ symmetric ports ran past the limit at over 26 million states. chan_pipe.m
 has one channel a port, since a second channel on port 0 ran past the
 limit, so restores of several channels are covered by commit.m alone.
 Its egress reads a batch two edges after the request, where the RTL takes
-three, and it has no batch queue overflow. These parts rely on the
-testbench.
+three. Both models keep the earlier protocol, in which a batch holding
+records of a frame in progress waited for the verdict before it was
+read. Rules 8 to 12 of section 12.3, the close queue, the pending pool,
+the guard, tag set-back and spoiled channels are therefore not
+model-checked. These parts rely on the testbench.
 
 13. RTL Freeze
 ==============
