@@ -296,7 +296,6 @@ module mbx_port
   logic [5:0]   wr_read_pointer;
   logic         wr_not_empty;
   logic         count_no_match;
-  logic         count_too_long;
   logic         count_overflow;
 
   msg_packer u_packer (
@@ -337,7 +336,6 @@ module mbx_port
     .m_good        (m_good),
     .publish       (publish),
     .count_no_match(count_no_match),
-    .count_too_long(count_too_long),
     .count_overflow(count_overflow),
     .active        (packer_active)
   );
@@ -553,7 +551,8 @@ module mbx_port
   end
 
   // counters, saturating
-  assign count_pulse = {bad_message, count_overflow | core_abort, count_too_long, count_no_match,
+  // TOO_LONG stays mapped but no longer counts, since messages have no length limit.
+  assign count_pulse = {bad_message, count_overflow | core_abort, 1'b0, count_no_match,
                         ev_start, frame_bad, frame_done};
 
   always_ff @(posedge branch_clk) begin

@@ -44,7 +44,6 @@ module msg_packer
   output logic         publish,
   // counter pulses
   output logic         count_no_match,
-  output logic         count_too_long,
   output logic         count_overflow,
   output logic         active
 );
@@ -83,6 +82,7 @@ module msg_packer
   // ===========================================================================
   // message being built
   logic        msg_open,      msg_open_next;
+  logic        msg_stream,    msg_stream_next;
   logic [1:0]  msg_kind,      msg_kind_next;
   logic [5:0]  msg_flags,     msg_flags_next;
   logic [31:0] msg_id,        msg_id_next;
@@ -90,7 +90,6 @@ module msg_packer
   logic [3:0]  segment,       segment_next;
   logic [7:0]  seg_bytes,     seg_bytes_next;
   logic [5:0]  seg_words,     seg_words_next;
-  logic [9:0]  total,         total_next;
   logic [31:0] crc,           crc_next;
   logic [1:0]  lane,          lane_next;
   logic [31:0] gather [3];
@@ -122,7 +121,6 @@ module msg_packer
   logic        patch_inner,   patch_inner_next;
 
   logic        no_match_next;
-  logic        too_long_next;
   logic        overflow_next;
 
   // ===========================================================================
@@ -135,6 +133,7 @@ module msg_packer
   logic        cancel;
   logic        overflow;
   logic        rewind;
+  logic        stream_cut;
   logic        seg_close;
   logic        beat_done;
   logic [1:0]  word_lane;
@@ -161,6 +160,7 @@ module msg_packer
 
   always_comb begin
     msg_open_next      = msg_open;
+    msg_stream_next    = msg_stream;
     msg_kind_next      = msg_kind;
     msg_flags_next     = msg_flags;
     msg_id_next        = msg_id;
@@ -168,7 +168,6 @@ module msg_packer
     segment_next       = segment;
     seg_bytes_next     = seg_bytes;
     seg_words_next     = seg_words;
-    total_next         = total;
     crc_next           = crc;
     lane_next          = lane;
     gather_next        = gather;
@@ -190,7 +189,6 @@ module msg_packer
     patch_length_next  = patch_length;
     patch_inner_next   = patch_inner;
     no_match_next      = 1'b0;
-    too_long_next      = 1'b0;
     overflow_next      = 1'b0;
 
     word_crc    = crc;
@@ -199,6 +197,7 @@ module msg_packer
     cancel      = 1'b0;
     overflow    = 1'b0;
     rewind      = 1'b0;
+    stream_cut  = 1'b0;
     seg_close   = 1'b0;
     beat_done   = 1'b0;
     word_lane   = lane;
@@ -249,11 +248,10 @@ module msg_packer
     if (ev_start && !drop_frame_next) begin
       if (!ev_hit) begin
         no_match_next = 1'b1;
-      end else if (ev_kind != KIND_NATIVE && ev_length > 11'(MESSAGE_BYTES)) begin
-        too_long_next = 1'b1;
       end else begin
         start_taken      = 1'b1;
         msg_open_next    = 1'b1;
+        msg_stream_next  = ev_kind == KIND_NATIVE || ev_length > 11'(MESSAGE_BYTES);
         msg_kind_next    = ev_kind;
         msg_flags_next   = ev_flags;
         msg_id_next      = ev_id;
@@ -261,7 +259,6 @@ module msg_packer
         segment_next     = 4'd0;
         seg_bytes_next   = 8'd0;
         seg_words_next   = 6'd0;
-        total_next       = 10'd0;
         crc_next         = CRC_INIT;
         lane_next        = 2'd2;
         gather_next      = '{default: 32'd0};
@@ -278,50 +275,44 @@ module msg_packer
     // payload word
     if (ev_word && msg_open_next) begin
       word_crc = crc_update(crc_next, word, ev_bytes);
-      if (msg_kind_next == KIND_NATIVE && total_next + {7'b0, ev_bytes} > 10'(MESSAGE_BYTES)) begin
-        too_long_next = 1'b1;
-        cancel        = 1'b1;
-      end else begin
-        crc_next       = word_crc;
-        total_next     = total_next + {7'b0, ev_bytes};
-        seg_bytes_next = seg_bytes_next + {5'b0, ev_bytes};
-        seg_words_next = seg_words_next + 6'd1;
-        seg_close      = (seg_words_next == 6'(SEGMENT_WORDS)) && !ev_msg_end;
-        word_lane      = lane_next;
-        beat_done      = (word_lane == 2'd3) || ev_msg_end || seg_close;
-        if (beat_done) begin
-          a_data = {32'd0, gather_next[2], gather_next[1], gather_next[0]};
-          // Constant lane selects, because a variable part-select is written
-          // out for mutation as a negative shift that Verilator misreads.
-          for (int slot = 0; slot < 4; slot++) begin
-            if (word_lane == 2'(slot)) begin
-              a_data[32*slot +: 32] = word;
-            end
+      crc_next       = word_crc;
+      seg_bytes_next = seg_bytes_next + {5'b0, ev_bytes};
+      seg_words_next = seg_words_next + 6'd1;
+      seg_close      = (seg_words_next == 6'(SEGMENT_WORDS)) && !ev_msg_end;
+      word_lane      = lane_next;
+      beat_done      = (word_lane == 2'd3) || ev_msg_end || seg_close;
+      if (beat_done) begin
+        a_data = {32'd0, gather_next[2], gather_next[1], gather_next[0]};
+        // Constant lane selects, because a variable part-select is written
+        // out for mutation as a negative shift that Verilator misreads.
+        for (int slot = 0; slot < 4; slot++) begin
+          if (word_lane == 2'(slot)) begin
+            a_data[32*slot +: 32] = word;
           end
-          if (ev_msg_end && word_lane != 2'd3) begin
-            a_data[127:96] = ~word_crc;
-          end
-          a_head   = (build_next == seg_base_next);
-          a_low    = !a_head;
-          a_entry  = build_next[4:0];
-          if (room_here) begin
-            a_write     = 1'b1;
-            build_next  = build_next + 6'd1;
-            lane_next   = 2'd0;
-            gather_next = '{default: 32'd0};
-            if (ev_msg_end && word_lane == 2'd3) begin
-              crc_beat_next = 1'b1;
-            end else if (ev_msg_end || seg_close) begin
-              commit      = 1'b1;
-              commit_last = ev_msg_end;
-            end
-          end else begin
-            overflow = 1'b1;
+        end
+        if (ev_msg_end && word_lane != 2'd3) begin
+          a_data[127:96] = ~word_crc;
+        end
+        a_head   = (build_next == seg_base_next);
+        a_low    = !a_head;
+        a_entry  = build_next[4:0];
+        if (room_here) begin
+          a_write     = 1'b1;
+          build_next  = build_next + 6'd1;
+          lane_next   = 2'd0;
+          gather_next = '{default: 32'd0};
+          if (ev_msg_end && word_lane == 2'd3) begin
+            crc_beat_next = 1'b1;
+          end else if (ev_msg_end || seg_close) begin
+            commit      = 1'b1;
+            commit_last = ev_msg_end;
           end
         end else begin
-          gather_next[lane_next] = word;
-          lane_next              = lane_next + 2'd1;
+          overflow = 1'b1;
         end
+      end else begin
+        gather_next[lane_next] = word;
+        lane_next              = lane_next + 2'd1;
       end
     end
 
@@ -367,17 +358,24 @@ module msg_packer
       cancel = 1'b1;
     end
 
-    // A message is published only once it has ended, so a message that is
+    // A held message is published only once it has ended, so one that is
     // cancelled or meets a full FIFO is taken back whole, with its segments.
-    rewind = overflow || cancel;
+    // A streaming message keeps the segments that it has finished, since
+    // they may have passed on already, and its frame then ends in an abort.
+    rewind     = overflow || cancel;
+    stream_cut = cancel && msg_stream_next && done_next != msg_base_next;
     if (rewind) begin
-      msg_open_next      = 1'b0;
-      crc_beat_next      = 1'b0;
-      build_next         = msg_base_next;
-      done_next          = msg_base_next;
-      frame_records_next = prior_records_next;
-      if (patch_inner_next) begin
-        patch_valid_next = 1'b0;
+      msg_open_next = 1'b0;
+      crc_beat_next = 1'b0;
+      if (msg_stream_next) begin
+        build_next = done_next;
+      end else begin
+        build_next         = msg_base_next;
+        done_next          = msg_base_next;
+        frame_records_next = prior_records_next;
+        if (patch_inner_next) begin
+          patch_valid_next = 1'b0;
+        end
       end
     end
 
@@ -397,6 +395,9 @@ module msg_packer
         drop_frame_next = 1'b0;
       end else if (ev_abort) begin
         abort_pending_next = abort_pending_next | frame_records_next;
+      end else if (stream_cut) begin
+        abort_pending_next = 1'b1;
+        overflow_next      = 1'b1;
       end else begin
         end_pending_next = 1'b1;
         end_good_next    = ev_good;
@@ -424,15 +425,16 @@ module msg_packer
   // Header patch and publication
   // ===========================================================================
   // The write pointer moves one entry per cycle. It stops ahead of an open
-  // message, at a head entry whose header is not yet written, and at the
-  // frame's last beat until its end mark.
+  // held message, at a head entry whose header is not yet written, and at
+  // the frame's last beat until its end mark. A streaming message passes
+  // each finished segment on.
   assign p_write  = patch_valid & !(a_write & a_low);
   assign p_entry  = patch_pointer[4:0];
   assign p_data   = patch_header;
   assign p_length = patch_length;
 
   always_comb begin
-    if (msg_open) begin
+    if (msg_open && !msg_stream) begin
       limit = prior_records ? msg_base - 6'd1 : msg_base;
     end else if (patch_valid) begin
       limit = patch_pointer;
@@ -446,7 +448,7 @@ module msg_packer
   // An open message or frame waits for events and needs no clock. An owed
   // abort beat waits for room, so it keeps the branch gate open.
   assign active = crc_beat | end_pending | abort_pending | patch_valid | publish
-                | count_no_match | count_too_long | count_overflow;
+                | count_no_match | count_overflow;
 
   always_ff @(posedge clk) begin
     if (rst_n && commit && patch_valid) begin
@@ -460,6 +462,7 @@ module msg_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       msg_open       <= 1'b0;
+      msg_stream     <= 1'b0;
       crc_beat       <= 1'b0;
       build          <= 6'd0;
       seg_base       <= 6'd0;
@@ -473,10 +476,10 @@ module msg_packer
       end_pending    <= 1'b0;
       patch_valid    <= 1'b0;
       count_no_match <= 1'b0;
-      count_too_long <= 1'b0;
       count_overflow <= 1'b0;
     end else begin
       msg_open       <= msg_open_next;
+      msg_stream     <= msg_stream_next;
       crc_beat       <= crc_beat_next;
       build          <= build_next;
       seg_base       <= seg_base_next;
@@ -490,7 +493,6 @@ module msg_packer
       end_pending    <= end_pending_next;
       patch_valid    <= patch_valid_next & !(patch_valid & p_write & !commit);
       count_no_match <= no_match_next;
-      count_too_long <= too_long_next;
       count_overflow <= overflow_next;
     end
   end
@@ -503,7 +505,6 @@ module msg_packer
     segment       <= segment_next;
     seg_bytes     <= seg_bytes_next;
     seg_words     <= seg_words_next;
-    total         <= total_next;
     crc           <= crc_next;
     lane          <= lane_next;
     gather        <= gather_next;
