@@ -26,27 +26,25 @@ module chan_state
   input  logic                   pick_end,
   input  logic                   pick_good,
   input  logic                   pick_abort,
+  input  logic                   pick_multi,
+  input  logic                   pick_opening,
   output logic [4:0]             grant_index_next,
   output logic                   grant_write_next,
   output logic                   slot_claim,
+  output logic [PORTS-1:0]       port_hold,
 
-  // ---------------------------------------------------------------- batch closes and verdicts
-  output logic                   close_valid,
-  output logic [2:0]             close_port,
-  output logic [3:0]             close_chan,
-  output logic [4:0]             close_start,
-  output logic [3:0]             close_beats,
-  output logic [3:0]             close_records,
-  output logic                   close_held,
-  output logic                   verdict_valid,
-  output logic [2:0]             verdict_port,
-  output logic                   verdict_good,
+  // ---------------------------------------------------------------- close queue
+  output logic [1:0]             push_valid,
+  output close_entry_t [1:0]     push_entry,
+  input  logic [CLOSE_BITS-1:0]  close_pops,
+  input  logic                   mark_done_valid,
+  input  logic [2:0]             mark_done_port,
+  input  logic [POOL_BITS-1:0]   pool_freed,
 
   // ---------------------------------------------------------------- egress returns
   input  logic                   free_valid,
   input  logic [6:0]             free_chan,
   input  logic [3:0]             free_beats,
-  input  logic [PORTS-1:0]       queue_full,
 
   // ---------------------------------------------------------------- drop counters
   output logic [PORTS-1:0][31:0] ring_drops,
@@ -73,10 +71,12 @@ module chan_state
     logic [4:0]  ptr;
   } batch_t;
 
-  // pending counts the beats that the frame in progress has written, which a
-  // restore takes back from the occupancy.
+  // room counts the beats that the frame may still write before it reaches
+  // the committed copy's open batch. shared marks a working batch that still
+  // starts with that committed batch, so it holds no close of this frame.
   typedef struct packed {
-    logic [5:0] pending;
+    logic       shared;
+    logic [4:0] room;
     batch_t     committed;
     batch_t     working;
   } state_t;
@@ -136,8 +136,11 @@ module chan_state
   // Own operations (cycle 1)
   // ==========================================================================
   logic [PORTS-1:0]                     restoring;
+  logic [PORTS-1:0]                     waiting;
   logic [PORTS-1:0][LOCAL_CHANNELS-1:0] touched;
+  logic [PORTS-1:0][LOCAL_CHANNELS-1:0] spoiled;
   logic [PORTS-1:0]                     dropping;
+  logic [PORTS-1:0]                     frame_pending;
   logic [2:0]                           restore_port;
   logic [3:0]                           restore_chan;
   logic                                 sweep_active;
@@ -251,7 +254,9 @@ module chan_state
   // ==========================================================================
   // Occupancy counts the beats written. The head admits its record against
   // the occupancy plus the record length, and every later beat of the
-  // record then has its slot.
+  // record then has its slot. While the committed copy holds an open batch,
+  // the frame's beats must also stay clear of it, because egress may have
+  // freed those beats with a posted batch that a bad verdict reopens.
   logic [CHANNELS-1:0][5:0] occupancy;
   logic [5:0]               op_occupancy;
   logic                     fits;
@@ -259,28 +264,47 @@ module chan_state
   logic                     head_beat;
   logic                     body_beat;
   logic                     first_touch;
+  logic                     spoiled_here;
   logic [4:0]               batch_sum;
   logic                     close_needed;
-  logic                     port_full;
+  logic                     committed_open;
+  logic                     only_committed;
+  logic                     split;
+  logic                     release_committed;
+  logic                     close_pending;
+  logic                     guard_ok;
+  logic                     pool_full;
+  logic                     queue_full;
   logic                     admit;
   logic                     drop_ring;
   logic                     drop_queue;
+  logic                     spoil;
   logic                     beat_write;
   logic                     beat_close;
+  logic                     pool_issue;
 
-  assign fits         = 7'(op_occupancy) + 7'(pick_len) <= 7'(RING_BEATS);
-  assign data_beat    = op_beat && !pick_abort;
-  assign head_beat    = data_beat && pick_head;
-  assign body_beat    = data_beat && !pick_head;
-  assign first_touch  = data_beat && !touched[op_port][op_local];
-  assign batch_sum    = 5'(current.working.beats) + 5'(pick_len);
-  assign close_needed = head_beat && batch_sum > 5'(BATCH_BEATS);
-  assign port_full    = queue_full[op_port];
-  assign admit        = head_beat && fits && !(close_needed && port_full);
-  assign drop_ring    = head_beat && !fits;
-  assign drop_queue   = head_beat && fits && close_needed && port_full;
-  assign beat_write   = admit || (body_beat && !dropping[op_port]);
-  assign beat_close   = admit && close_needed;
+  assign fits              = 7'(op_occupancy) + 7'(pick_len) <= 7'(RING_BEATS);
+  assign data_beat         = op_beat && !pick_abort;
+  assign head_beat         = data_beat && pick_head;
+  assign body_beat         = data_beat && !pick_head;
+  assign first_touch       = data_beat && !touched[op_port][op_local];
+  assign spoiled_here      = spoiled[op_port][op_local];
+  assign batch_sum         = 5'(current.working.beats) + 5'(pick_len);
+  assign close_needed      = head_beat && batch_sum > 5'(BATCH_BEATS);
+  assign committed_open    = !first_touch && current.shared && current.committed.beats != 4'd0;
+  assign only_committed    = committed_open && current.working.beats == current.committed.beats;
+  assign split             = committed_open && !only_committed && pick_opening;
+  assign release_committed = close_needed && (only_committed || split);
+  assign close_pending     = close_needed && !first_touch && !only_committed;
+  assign guard_ok          = first_touch || current.committed.beats == 4'd0 || release_committed
+                             || 5'(pick_len) <= current.room;
+  assign admit             = head_beat && !spoiled_here && fits && guard_ok && !(close_pending && pool_full);
+  assign drop_ring         = head_beat && (spoiled_here || !fits || !guard_ok);
+  assign drop_queue        = head_beat && !drop_ring && close_pending && pool_full;
+  assign spoil             = (drop_ring || drop_queue) && pick_multi;
+  assign beat_write        = admit || (body_beat && !dropping[op_port]);
+  assign beat_close        = admit && close_needed;
+  assign pool_issue        = beat_close && close_pending;
 
   assign grant_index_next = current.working.ptr;
   assign grant_write_next = beat_write;
@@ -288,30 +312,28 @@ module chan_state
   // ==========================================================================
   // Flush sweep
   // ==========================================================================
-  // The sweeper leaves alone a port whose verdict goes out at the next edge,
-  // so that no close of that port shares a cycle with its verdict.
-  logic        verdict_next_valid;
-  logic [2:0]  verdict_next_port;
-  logic        verdict_next_good;
   logic [15:0] elapsed;
   logic        expired;
   logic        sweep_close;
 
   assign elapsed     = now - current.working.stamp;
   assign expired     = current.working.beats != 4'd0 && elapsed >= timeout;
-  assign sweep_close = op_sweep && expired && !touched[op_port][op_local] && !port_full
-                       && !(verdict_next_valid && verdict_next_port == op_port);
+  assign sweep_close = op_sweep && expired && !touched[op_port][op_local] && !queue_full;
 
   // ==========================================================================
   // New word
   // ==========================================================================
   batch_t closed;
+  batch_t emptied;
   state_t next_word;
 
   always_comb begin
-    closed         = current.working;
-    closed.beats   = '0;
-    closed.records = '0;
+    closed          = current.working;
+    closed.beats    = '0;
+    closed.records  = '0;
+    emptied         = current.committed;
+    emptied.beats   = '0;
+    emptied.records = '0;
   end
 
   always_comb begin
@@ -320,7 +342,7 @@ module chan_state
     // restore
     if (op_restore) begin
       next_word.working = current.committed;
-      next_word.pending = '0;
+      next_word.shared  = 1'b0;
     end
 
     // timed-out batch, closed in both copies
@@ -333,7 +355,13 @@ module chan_state
     // close that the record makes
     if (first_touch) begin
       next_word.committed = beat_close ? closed : current.working;
-      next_word.pending   = '0;
+      next_word.room      = 5'(6'd32 - (beat_close ? 6'd0 : 6'(current.working.beats)));
+      next_word.shared    = !beat_close;
+    end
+
+    // committed records closed in a batch of their own
+    if (beat_close && release_committed) begin
+      next_word.committed = emptied;
     end
 
     // record joins the batch
@@ -342,6 +370,7 @@ module chan_state
         next_word.working.beats   = pick_len;
         next_word.working.records = 4'd1;
         next_word.working.stamp   = now;
+        next_word.shared          = 1'b0;
       end else begin
         next_word.working.beats   = batch_sum[3:0];
         next_word.working.records = current.working.records + 4'd1;
@@ -354,7 +383,7 @@ module chan_state
     // beat written
     if (beat_write) begin
       next_word.working.ptr = current.working.ptr + 5'd1;
-      next_word.pending     = next_word.pending + 6'd1;
+      next_word.room        = next_word.room - 5'd1;
     end
   end
 
@@ -454,12 +483,13 @@ module chan_state
   end
 
   // The written value is ready before beat_write itself, which only enables
-  // the update. A restore gives back the beats that the frame wrote, so an
-  // abort inside a record leaves nothing of the unwritten beats behind.
+  // the update. A restore runs only after egress has freed every batch that
+  // closed on the channel before the verdict, so the reopened committed
+  // batch is all that the ring still holds.
   assign freed_here          = free_taken && free_taken_chan == op_chan;
   assign freed               = freed_here ? 6'(free_taken_beats) : 6'd0;
   assign write_occupancy     = op_occupancy + 6'd1 - freed;
-  assign restore_occupancy   = op_occupancy - freed - current.pending;
+  assign restore_occupancy   = 6'(current.committed.beats);
   assign op_occupancy_next   = op_restore ? restore_occupancy : write_occupancy;
   assign free_occupancy_next = free_taken_occupancy - 6'(free_taken_beats);
   assign op_updates          = beat_write || op_restore;
@@ -502,13 +532,32 @@ module chan_state
   // ==========================================================================
   // Frame tracking
   // ==========================================================================
-  logic frame_end;
-  logic frame_good;
+  // A bad end restores every touched channel and a good end every spoiled
+  // one. The restore waits until egress reports the frame's marker, which
+  // follows the frees of every batch closed ahead of it, and the port gets
+  // no grant meanwhile.
+  logic                      frame_end;
+  logic                      frame_good;
+  logic [LOCAL_CHANNELS-1:0] op_bit;
+  logic [LOCAL_CHANNELS-1:0] touched_end;
+  logic [LOCAL_CHANNELS-1:0] spoiled_end;
+  logic [LOCAL_CHANNELS-1:0] restore_set;
 
-  assign frame_end  = op_beat && pick_end;
-  assign frame_good = pick_good && !pick_abort;
+  assign frame_end   = op_beat && pick_end;
+  assign frame_good  = pick_good && !pick_abort;
+  assign op_bit      = LOCAL_CHANNELS'(1) << op_local;
+  assign touched_end = touched[op_port] | (data_beat ? op_bit : '0);
+  assign spoiled_end = spoiled[op_port] | (spoil ? op_bit : '0);
+  assign restore_set = frame_good ? spoiled_end : touched_end;
+
+  // A frame that closed no pending batch and needs no restore leaves no
+  // marker, which keeps the close queue short under small frames.
+  logic frame_marker;
+
+  assign frame_marker = frame_end && (frame_pending[op_port] || pool_issue || restore_set != '0);
 
   logic [PORTS-1:0] restoring_next;
+  logic [PORTS-1:0] waiting_next;
   logic [PORTS-1:0] several_touched;
   logic [PORTS-1:0] touched_below;
 
@@ -527,89 +576,163 @@ module chan_state
   // since the restoring port gets no grant.
   always_comb begin
     restoring_next = restoring;
+    waiting_next   = waiting;
     if (own_restore && !several_touched[restore_port]) begin
       restoring_next[restore_port] = 1'b0;
     end
-    if (frame_end && !frame_good) begin
-      restoring_next[op_port] = (touched[op_port] | (data_beat ? 16'd1 << op_local : 16'd0)) != '0;
+    if (mark_done_valid) begin
+      waiting_next[mark_done_port]   = 1'b0;
+      restoring_next[mark_done_port] = waiting[mark_done_port];
+    end
+    if (frame_end) begin
+      waiting_next[op_port] = restore_set != '0;
     end
   end
 
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
-      touched   <= '0;
-      restoring <= '0;
-      dropping  <= '0;
+      touched       <= '0;
+      spoiled       <= '0;
+      restoring     <= '0;
+      waiting       <= '0;
+      dropping      <= '0;
+      frame_pending <= '0;
     end else begin
       restoring <= restoring_next;
+      waiting   <= waiting_next;
       if (own_restore) begin
         touched[restore_port][restore_chan] <= 1'b0;
       end
       if (data_beat) begin
         touched[op_port][op_local] <= 1'b1;
       end
+      if (spoil) begin
+        spoiled[op_port][op_local] <= 1'b1;
+      end
+      if (pool_issue) begin
+        frame_pending[op_port] <= 1'b1;
+      end
       if (head_beat) begin
         dropping[op_port] <= !admit;
       end
       if (frame_end) begin
-        dropping[op_port] <= 1'b0;
-        if (frame_good) begin
-          touched[op_port] <= '0;
-        end
+        dropping[op_port]      <= 1'b0;
+        spoiled[op_port]       <= '0;
+        touched[op_port]       <= restore_set;
+        frame_pending[op_port] <= 1'b0;
       end
+    end
+  end
+
+  // ==========================================================================
+  // Close queue and pool counts
+  // ==========================================================================
+  // Pushes are counted as they leave, pops as egress reports them, so the
+  // count of entries in use only runs ahead. Both outcomes of this cycle's
+  // count are compared from flops, and the cycle's own pushes only select.
+  logic [CLOSE_BITS-1:0] pushed;
+  logic [CLOSE_BITS-1:0] queue_used;
+  logic [POOL_BITS-1:0]  pool_issued;
+  logic [POOL_BITS-1:0]  pool_used;
+  logic [POOL_BITS-1:0]  pool_freed_seen;
+  logic       pool_full_if_issue;
+  logic       pool_full_if_not;
+
+  assign queue_used         = pushed - close_pops;
+  assign pool_used          = pool_issued - pool_freed_seen;
+  assign pool_full_if_issue = pool_used >= POOL_BITS'(POOL_ENTRIES - 1);
+  assign pool_full_if_not   = pool_used >= POOL_BITS'(POOL_ENTRIES);
+
+  always_ff @(posedge ingress_clk) begin
+    if (!rst_n) begin
+      pushed          <= '0;
+      pool_issued     <= '0;
+      pool_freed_seen <= '0;
+      pool_full       <= 1'b0;
+      queue_full      <= 1'b0;
+    end else begin
+      pushed          <= pushed + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
+      pool_issued     <= pool_issued + POOL_BITS'(pool_issue);
+      pool_freed_seen <= pool_freed;
+      pool_full       <= pool_issue ? pool_full_if_issue : pool_full_if_not;
+      queue_full      <= queue_used >= CLOSE_BITS'(CLOSE_CLAIM);
     end
   end
 
   // A restore takes every slot until it ends, so the held port's channels are
-  // back in their committed state before any port moves on.
+  // back in their committed state before any port moves on. A nearly full
+  // close queue holds every port, which leaves room for the operations
+  // already on their way.
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       slot_claim <= 1'b1;
+      port_hold  <= '0;
     end else begin
-      slot_claim <= restoring_next != '0 || !(ready || clear_addr == 7'(CHANNELS - 1));
+      slot_claim <= restoring_next != '0 || queue_full || !(ready || clear_addr == 7'(CHANNELS - 1));
+      port_hold  <= restoring_next | waiting_next;
     end
   end
 
   // ==========================================================================
-  // Close and verdict messages
+  // Close queue entries
   // ==========================================================================
-  always_ff @(posedge ingress_clk) begin
-    if (!rst_n) begin
-      close_valid   <= 1'b0;
-      close_port    <= '0;
-      close_chan    <= '0;
-      close_start   <= '0;
-      close_beats   <= '0;
-      close_records <= '0;
-      close_held    <= 1'b0;
-    end else begin
-      close_valid <= beat_close || sweep_close;
-      if (beat_close || sweep_close) begin
-        close_port    <= op_port;
-        close_chan    <= op_local;
-        close_start   <= current.working.ptr - 5'(current.working.beats);
-        close_beats   <= current.working.beats;
-        close_records <= current.working.records;
-        close_held    <= beat_close && !first_touch;
-      end
-    end
+  // A split batch leaves as its committed records and then the frame's. A
+  // frame's last record may close a batch in the same operation, and its
+  // marker then follows the close.
+  close_entry_t whole_close;
+  close_entry_t committed_close;
+  close_entry_t frame_close;
+  close_entry_t marker;
+
+  always_comb begin
+    whole_close.marker  = 1'b0;
+    whole_close.pending = beat_close && close_pending;
+    whole_close.port    = op_port;
+    whole_close.body    = close_body_t'{chan:    op_local,
+                                        start:   current.working.ptr - 5'(current.working.beats),
+                                        beats:   current.working.beats,
+                                        records: current.working.records};
+
+    committed_close         = whole_close;
+    committed_close.pending = 1'b0;
+    committed_close.body    = close_body_t'{chan:    op_local,
+                                            start:   current.committed.ptr - 5'(current.committed.beats),
+                                            beats:   current.committed.beats,
+                                            records: current.committed.records};
+
+    frame_close         = whole_close;
+    frame_close.pending = 1'b1;
+    frame_close.body    = close_body_t'{chan:    op_local,
+                                        start:   current.committed.ptr,
+                                        beats:   current.working.beats - current.committed.beats,
+                                        records: current.working.records - current.committed.records};
+
+    marker.marker  = 1'b1;
+    marker.pending = 1'b0;
+    marker.port    = op_port;
+    marker.body    = marker_body_t'{restore: restore_set != '0,
+                                    keep:    frame_good ? ~spoiled_end : '0};
   end
 
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
-      verdict_next_valid <= 1'b0;
-      verdict_next_port  <= '0;
-      verdict_next_good  <= 1'b0;
-      verdict_valid      <= 1'b0;
-      verdict_port       <= '0;
-      verdict_good       <= 1'b0;
+      push_valid <= '0;
     end else begin
-      verdict_next_valid <= frame_end;
-      verdict_next_port  <= op_port;
-      verdict_next_good  <= frame_good;
-      verdict_valid      <= verdict_next_valid;
-      verdict_port       <= verdict_next_port;
-      verdict_good       <= verdict_next_good;
+      push_valid[0] <= beat_close || sweep_close || frame_marker;
+      push_valid[1] <= (beat_close && split) || (beat_close && frame_marker);
+    end
+  end
+
+  always_ff @(posedge ingress_clk) begin
+    if (beat_close && split) begin
+      push_entry[0] <= committed_close;
+      push_entry[1] <= frame_close;
+    end else if (beat_close || sweep_close) begin
+      push_entry[0] <= whole_close;
+      push_entry[1] <= marker;
+    end else begin
+      push_entry[0] <= marker;
+      push_entry[1] <= marker;
     end
   end
 
@@ -658,15 +781,18 @@ module chan_state
   // Nothing in the pipeline, no restore or sweep to come and no message or
   // free still to pass on. The arbiter and the columns report their own
   // requests.
-  assign idle = ready && !op_any && !open_change && restoring == '0 && !sweep_active && !sweep_start
-                && !close_valid && !verdict_next_valid && !verdict_valid && !drop_valid && !free_taken;
+  assign idle = ready && !op_any && !open_change && restoring == '0 && waiting == '0 && !sweep_active
+                && !sweep_start && push_valid == '0 && !drop_valid && !free_taken;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge ingress_clk) begin
     if (rst_n) begin
-      assert (!(close_valid && verdict_valid && close_port == verdict_port));
+      assert (!(op_restore && freed_here));
+      assert (!(beat_close && split && frame_end));
+      assert (queue_used <= CLOSE_BITS'(CLOSE_DEPTH));
+      assert (pool_used <= POOL_BITS'(POOL_ENTRIES));
       assert (!(free_taken && free_taken_occupancy < 6'(free_taken_beats)));
       assert (!(free_taken && free_taken_occupancy != occupancy[free_taken_chan]));
       assert (!(beat_write && op_occupancy == 6'(RING_BEATS)));

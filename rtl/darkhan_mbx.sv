@@ -245,21 +245,20 @@ module darkhan_mbx
   logic                     arbiter_idle;
   logic                     chan_idle;
 
-  // batch closes
-  logic                     close_valid;
-  logic [2:0]               close_port;
-  logic [3:0]               close_chan;
-  logic [4:0]               close_start;
-  logic [3:0]               close_beats;
-  logic [3:0]               close_records;
-  logic                     close_held;
-  logic                     verdict_valid;
-  logic [2:0]               verdict_port;
-  logic                     verdict_good;
+  // batch closes and verdicts
+  logic [PORTS-1:0]         port_hold;
+  logic                     pick_multi;
+  logic                     pick_opening;
+  logic [PORTS-1:0][4:0]    beat_segment;
+  logic [1:0]               push_valid;
+  close_entry_t [1:0]       push_entry;
+  logic [CLOSE_BITS-1:0]    close_pops;
+  logic                     mark_done_valid;
+  logic [2:0]               mark_done_port;
+  logic [POOL_BITS-1:0]     pool_freed;
   logic                     free_valid;
   logic [6:0]               free_chan;
   logic [3:0]               free_beats;
-  logic [PORTS-1:0]         queue_full;
 
   // ring reads
   logic                     rd_req;
@@ -280,6 +279,10 @@ module darkhan_mbx
   logic [15:0]              eg_seq;
   logic [3:0]               eg_beats;
   logic [3:0]               eg_records;
+  logic                     eg_pending;
+  logic                     eg_mark_valid;
+  logic [2:0]               eg_mark_port;
+  logic [15:0]              eg_mark_keep;
   logic                     eg_reserve;
   logic [3:0]               eg_reserve_beats;
   logic                     eg_idle;
@@ -1013,6 +1016,13 @@ module darkhan_mbx
   // ==========================================================================
   // Ingress
   // ==========================================================================
+  // segment number and last flag, header byte 3 of a head beat
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      beat_segment[port] = beat_data[port][31:27];
+    end
+  end
+
   ingress_arbiter u_ingress_arbiter (
     .clk             (ingress_clk),
     .rst_n           (core_domain_rst_n),
@@ -1023,9 +1033,12 @@ module darkhan_mbx
     .req_end         (req_end),
     .req_good        (req_good),
     .req_abort       (req_abort),
+    .beat_valid      (beat_valid),
+    .beat_segment    (beat_segment),
     .rd_req          (rd_req),
     .rd_port         (rd_port),
     .slot_claim      (slot_claim),
+    .port_hold       (port_hold),
     .pick_next_valid (pick_next_valid),
     .pick_next_port  (pick_next_port),
     .pick_next_chan  (pick_next_chan),
@@ -1037,6 +1050,8 @@ module darkhan_mbx
     .pick_end        (pick_end),
     .pick_good       (pick_good),
     .pick_abort      (pick_abort),
+    .pick_multi      (pick_multi),
+    .pick_opening    (pick_opening),
     .grant_index_next(grant_index_next),
     .grant_write_next(grant_write_next),
     .grant_valid     (grant_valid),
@@ -1065,23 +1080,21 @@ module darkhan_mbx
     .pick_end        (pick_end),
     .pick_good       (pick_good),
     .pick_abort      (pick_abort),
+    .pick_multi      (pick_multi),
+    .pick_opening    (pick_opening),
     .grant_index_next(grant_index_next),
     .grant_write_next(grant_write_next),
     .slot_claim      (slot_claim),
-    .close_valid     (close_valid),
-    .close_port      (close_port),
-    .close_chan      (close_chan),
-    .close_start     (close_start),
-    .close_beats     (close_beats),
-    .close_records   (close_records),
-    .close_held      (close_held),
-    .verdict_valid   (verdict_valid),
-    .verdict_port    (verdict_port),
-    .verdict_good    (verdict_good),
+    .port_hold       (port_hold),
+    .push_valid      (push_valid),
+    .push_entry      (push_entry),
+    .close_pops      (close_pops),
+    .mark_done_valid (mark_done_valid),
+    .mark_done_port  (mark_done_port),
+    .pool_freed      (pool_freed),
     .free_valid      (free_valid),
     .free_chan       (free_chan),
     .free_beats      (free_beats),
-    .queue_full      (queue_full),
     .ring_drops      (ring_drops),
     .queue_drops     (queue_drops)
   );
@@ -1092,20 +1105,14 @@ module darkhan_mbx
   egress_sched u_egress_sched (
     .core_clk        (egress_clk),
     .core_rst_n      (core_sweep_rst_n),
-    .close_valid     (close_valid),
-    .close_port      (close_port),
-    .close_chan      (close_chan),
-    .close_start     (close_start),
-    .close_beats     (close_beats),
-    .close_records   (close_records),
-    .close_held      (close_held),
-    .verdict_valid   (verdict_valid),
-    .verdict_port    (verdict_port),
-    .verdict_good    (verdict_good),
+    .push_valid      (push_valid),
+    .push_entry      (push_entry),
+    .close_pops      (close_pops),
+    .mark_done_valid (mark_done_valid),
+    .mark_done_port  (mark_done_port),
     .free_valid      (free_valid),
     .free_chan       (free_chan),
     .free_beats      (free_beats),
-    .queue_full      (queue_full),
     .rd_req          (rd_req),
     .rd_port         (rd_port),
     .rd_chan         (rd_chan),
@@ -1120,6 +1127,10 @@ module darkhan_mbx
     .eg_seq          (eg_seq),
     .eg_beats        (eg_beats),
     .eg_records      (eg_records),
+    .eg_pending      (eg_pending),
+    .eg_mark_valid   (eg_mark_valid),
+    .eg_mark_port    (eg_mark_port),
+    .eg_mark_keep    (eg_mark_keep),
     .wb_room         (wb_room),
     .eg_reserve      (eg_reserve),
     .eg_reserve_beats(eg_reserve_beats),
@@ -1141,6 +1152,10 @@ module darkhan_mbx
     .eg_seq            (eg_seq),
     .eg_beats          (eg_beats),
     .eg_records        (eg_records),
+    .eg_pending        (eg_pending),
+    .eg_mark_valid     (eg_mark_valid),
+    .eg_mark_port      (eg_mark_port),
+    .eg_mark_keep      (eg_mark_keep),
     .eg_reserve        (eg_reserve),
     .eg_reserve_beats  (eg_reserve_beats),
     .eg_idle           (eg_idle),
@@ -1164,6 +1179,7 @@ module darkhan_mbx
     .lost_batches      (lost_batches),
     .batches_posted    (batches_posted),
     .descriptors_posted(descriptors_posted),
+    .pool_freed        (pool_freed),
     .idle              (builder_idle)
   );
 

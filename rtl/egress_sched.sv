@@ -1,381 +1,196 @@
 // ============================================================================
-// egress_sched.sv : batch queues, sequence tags and ring reads
+// egress_sched.sv : close queue, sequence tags and ring reads
 // ============================================================================
 module egress_sched
   import mbx_pkg::*;
 (
-  input  logic         core_clk,
-  input  logic         core_rst_n,
+  input  logic               core_clk,
+  input  logic               core_rst_n,
 
-  input  logic         close_valid,
-  input  logic [2:0]   close_port,
-  input  logic [3:0]   close_chan,
-  input  logic [4:0]   close_start,
-  input  logic [3:0]   close_beats,
-  input  logic [3:0]   close_records,
-  input  logic         close_held,
-  input  logic         verdict_valid,
-  input  logic [2:0]   verdict_port,
-  input  logic         verdict_good,
+  input  logic [1:0]         push_valid,
+  input  close_entry_t [1:0] push_entry,
+  output logic [CLOSE_BITS-1:0] close_pops,
+  output logic               mark_done_valid,
+  output logic [2:0]         mark_done_port,
 
-  output logic         free_valid,
-  output logic [6:0]   free_chan,
-  output logic [3:0]   free_beats,
-  output logic [7:0]   queue_full,
+  output logic               free_valid,
+  output logic [6:0]         free_chan,
+  output logic [3:0]         free_beats,
 
-  output logic         rd_req,
-  output logic [2:0]   rd_port,
-  output logic [3:0]   rd_chan,
-  output logic [4:0]   rd_index,
-  input  logic [255:0] rd_data,
+  output logic               rd_req,
+  output logic [2:0]         rd_port,
+  output logic [3:0]         rd_chan,
+  output logic [4:0]         rd_index,
+  input  logic [255:0]       rd_data,
 
-  output logic         eg_valid,
-  output logic [255:0] eg_data,
-  output logic         eg_half,
-  output logic         eg_first,
-  output logic         eg_last,
-  output logic [6:0]   eg_chan,
-  output logic [15:0]  eg_seq,
-  output logic [3:0]   eg_beats,
-  output logic [3:0]   eg_records,
-  input  logic         wb_room,
-  output logic         eg_reserve,
-  output logic [3:0]   eg_reserve_beats,
-  output logic         eg_idle,
+  output logic               eg_valid,
+  output logic [255:0]       eg_data,
+  output logic               eg_half,
+  output logic               eg_first,
+  output logic               eg_last,
+  output logic [6:0]         eg_chan,
+  output logic [15:0]        eg_seq,
+  output logic [3:0]         eg_beats,
+  output logic [3:0]         eg_records,
+  output logic               eg_pending,
+  output logic               eg_mark_valid,
+  output logic [2:0]         eg_mark_port,
+  output logic [15:0]        eg_mark_keep,
+  input  logic               wb_room,
+  output logic               eg_reserve,
+  output logic [3:0]         eg_reserve_beats,
+  output logic               eg_idle,
 
-  output logic         sweep_done,
-  output logic         rd_next,
-  output logic         idle
+  output logic               sweep_done,
+  output logic               rd_next,
+  output logic               idle
 );
 
-  localparam int DEPTH      = 20;
-  localparam int FULL_LEVEL = DEPTH - 2;
-  localparam int LAT        = RING_RD_LAT;
-
-  typedef struct packed {
-    logic [3:0] chan;
-    logic [4:0] start;
-    logic [3:0] beats;
-    logic [3:0] records;
-  } batch_t;
+  localparam int LAT = RING_RD_LAT;
 
   typedef struct packed {
     logic        valid;
     logic        first;
     logic        last;
     logic        half;
+    logic        pending;
+    logic        mark;
+    logic        restore;
     logic [6:0]  chan;
     logic [3:0]  beats;
     logic [3:0]  records;
   } tag_t;
 
   // ==========================================================================
-  // Waiting queues, one per port
+  // Close queue
   // ==========================================================================
-  // Entries are kept in age order from index 0. A removal shifts the younger
-  // entries down by one, so at most one entry leaves a queue per cycle.
-  batch_t           entry_q     [PORTS][DEPTH];
-  logic [DEPTH-1:0] valid_q     [PORTS];
-  logic [DEPTH-1:0] held_q      [PORTS];
-  logic [DEPTH-1:0] dead_q      [PORTS];
-  logic [4:0]       count_q     [PORTS];
+  // chan_state pushes at most two entries a cycle and holds its arbiter
+  // while the queue may be nearly full, so a push always finds room.
+  close_entry_t            queue [CLOSE_DEPTH];
+  logic [CLOSE_BITS-1:0]   write_ptr;
+  logic [CLOSE_BITS-1:0]   read_ptr;
+  logic [CLOSE_BITS-1:0]   write_second;
+  logic                    head_valid;
+  close_entry_t            head;
+  close_body_t             head_close;
+  marker_body_t            head_marker;
 
-  batch_t           entry_d     [PORTS][DEPTH];
-  logic [DEPTH-1:0] valid_d     [PORTS];
-  logic [DEPTH-1:0] held_d      [PORTS];
-  logic [DEPTH-1:0] dead_d      [PORTS];
-  logic [4:0]       count_d     [PORTS];
-
-  batch_t           cand_q      [PORTS];
-  logic [DEPTH-1:0] cand_mask_q [PORTS];
-  logic [PORTS-1:0] cand_ok_q;
-  logic [DEPTH-1:0] dead_mask_q [PORTS];
-  logic [PORTS-1:0] dead_ok_q;
-  logic [PORTS-1:0] dead_any_q;
-
-  batch_t           cand_d      [PORTS];
-  logic [DEPTH-1:0] cand_mask_d [PORTS];
-  logic [DEPTH-1:0] dead_mask_d [PORTS];
-  logic [DEPTH-1:0] eligible    [PORTS];
-  logic [DEPTH-1:0] dead_live   [PORTS];
-  logic [DEPTH-1:0] shift_mask  [PORTS];
-  logic [4:0]       append_slot [PORTS];
-
-  logic [PORTS-1:0] append;
-  logic [PORTS-1:0] verdict;
-  logic [PORTS-1:0] remove_cand;
-  logic [PORTS-1:0] remove_dead;
-  logic [PORTS-1:0] remove;
-  logic [PORTS-1:0] cand_any;
-  logic [PORTS-1:0] dead_seen;
-
-  logic             grant_valid_q;
-  logic [2:0]       grant_port_q;
-  logic [PORTS-1:0] grant_q;
-
-  batch_t           new_entry;
-
-  assign new_entry = '{chan: close_chan, start: close_start, beats: close_beats, records: close_records};
-
-  // per-port events
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      append[p]      = close_valid && (close_port == 3'(p));
-      verdict[p]     = verdict_valid && (verdict_port == 3'(p));
-      remove_cand[p] = grant_q[p] && cand_ok_q[p];
-      remove_dead[p] = dead_ok_q[p] && !grant_q[p];
-      remove[p]      = remove_cand[p] || remove_dead[p];
-    end
-  end
-
-  // queue next state
-  // A close that arrives with its port's verdict belongs to the frame being
-  // judged, so the verdict is applied to it as well.
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (remove_cand[p]) begin
-        shift_mask[p] = cand_mask_q[p];
-      end else if (remove_dead[p]) begin
-        shift_mask[p] = dead_mask_q[p];
-      end else begin
-        shift_mask[p] = '0;
-      end
-      append_slot[p] = count_q[p] - {4'd0, remove[p]};
-
-      for (int j = 0; j < DEPTH; j++) begin
-        if (shift_mask[p][j]) begin
-          if (j == DEPTH - 1) begin
-            entry_d[p][j] = entry_q[p][j];
-            valid_d[p][j] = 1'b0;
-            held_d[p][j]  = 1'b0;
-            dead_d[p][j]  = 1'b0;
-          end else begin
-            entry_d[p][j] = entry_q[p][j+1];
-            valid_d[p][j] = valid_q[p][j+1];
-            held_d[p][j]  = held_q[p][j+1];
-            dead_d[p][j]  = dead_q[p][j+1];
-          end
-        end else begin
-          entry_d[p][j] = entry_q[p][j];
-          valid_d[p][j] = valid_q[p][j];
-          held_d[p][j]  = held_q[p][j];
-          dead_d[p][j]  = dead_q[p][j];
-        end
-
-        if (append[p] && (append_slot[p] == 5'(j))) begin
-          entry_d[p][j] = new_entry;
-          valid_d[p][j] = 1'b1;
-          held_d[p][j]  = close_held;
-          dead_d[p][j]  = 1'b0;
-        end
-
-        if (verdict[p] && held_d[p][j]) begin
-          held_d[p][j] = 1'b0;
-          dead_d[p][j] = !verdict_good;
-        end
-      end
-
-      count_d[p] = count_q[p] - {4'd0, remove[p]};
-      if (append[p] && (append_slot[p] < 5'(DEPTH))) begin
-        count_d[p] = count_d[p] + 5'd1;
-      end
-    end
-  end
-
-  // oldest eligible entry and first dead entry
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      eligible[p]    = valid_q[p] & ~held_q[p] & ~dead_q[p];
-      dead_live[p]   = valid_q[p] & dead_q[p];
-      cand_d[p]      = '0;
-      cand_any[p]    = 1'b0;
-      dead_seen[p]   = 1'b0;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (eligible[p][j] && !cand_any[p]) begin
-          cand_d[p] = cand_d[p] | entry_q[p][j];
-        end
-        cand_any[p]       = cand_any[p] | eligible[p][j];
-        dead_seen[p]      = dead_seen[p] | dead_live[p][j];
-        cand_mask_d[p][j] = cand_any[p];
-        dead_mask_d[p][j] = dead_seen[p];
-      end
-    end
-  end
+  assign write_second = write_ptr + CLOSE_BITS'(push_valid[0]);
 
   always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (!core_rst_n) begin
-        valid_q[p] <= '0;
-        held_q[p]  <= '0;
-        dead_q[p]  <= '0;
-        count_q[p] <= '0;
-      end else begin
-        valid_q[p] <= valid_d[p];
-        held_q[p]  <= held_d[p];
-        dead_q[p]  <= dead_d[p];
-        count_q[p] <= count_d[p];
-      end
+    if (push_valid[0]) begin
+      queue[write_ptr[CLOSE_BITS-2:0]] <= push_entry[0];
+    end
+    if (push_valid[1]) begin
+      queue[write_second[CLOSE_BITS-2:0]] <= push_entry[1];
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int j = 0; j < DEPTH; j++) begin
-        entry_q[p][j] <= entry_d[p][j];
-      end
-    end
-  end
-
-  // A candidate is only good for the queue state it was taken from, so it is
-  // voided for one cycle after any removal or verdict on its port.
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (!core_rst_n) begin
-        cand_ok_q[p]  <= 1'b0;
-        dead_ok_q[p]  <= 1'b0;
-        dead_any_q[p] <= 1'b0;
-        queue_full[p] <= 1'b0;
-      end else begin
-        cand_ok_q[p]  <= cand_any[p] && !remove[p] && !verdict[p];
-        dead_ok_q[p]  <= dead_seen[p] && !remove[p] && !verdict[p];
-        dead_any_q[p] <= dead_seen[p];
-        queue_full[p] <= (count_d[p] >= 5'(FULL_LEVEL));
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      cand_q[p]      <= cand_d[p];
-      cand_mask_q[p] <= cand_mask_d[p];
-      dead_mask_q[p] <= dead_mask_d[p];
-    end
-  end
-
-  // ==========================================================================
-  // Port selection
-  // ==========================================================================
-  // The grant is registered and applied one cycle later, which keeps the
-  // round robin out of the queue shift path.
-  logic [PORTS-1:0] request;
-  logic [2:0]       probe;
-  logic             grant_found;
-  logic [2:0]       grant_port;
-  logic [2:0]       last_port_q;
-  logic [3:0]       hold_q;
-  logic             grant_allow;
-  logic             sweep_done_q;
-
-  always_comb begin
-    request     = cand_ok_q & ~dead_any_q;
-    grant_found = 1'b0;
-    grant_port  = last_port_q;
-    for (int k = 1; k <= PORTS; k++) begin
-      probe = last_port_q + 3'(k);
-      if (!grant_found && request[probe]) begin
-        grant_found = 1'b1;
-        grant_port  = probe;
-      end
-    end
-  end
-
-  assign grant_allow = sweep_done_q && wb_room && (hold_q == 4'd0) && !grant_valid_q;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      grant_valid_q <= 1'b0;
-      grant_q       <= '0;
-      grant_port_q  <= '0;
-      last_port_q   <= 3'(PORTS - 1);
-    end else begin
-      grant_valid_q <= grant_allow && grant_found;
-      grant_q       <= (grant_allow && grant_found) ? (PORTS'(1) << grant_port) : '0;
-      if (grant_allow && grant_found) begin
-        grant_port_q <= grant_port;
-        last_port_q  <= grant_port;
-      end
-    end
-  end
+  assign head_valid  = write_ptr != read_ptr;
+  assign head        = queue[read_ptr[CLOSE_BITS-2:0]];
+  assign head_close  = close_body_t'(head.body);
+  assign head_marker = marker_body_t'(head.body);
 
   // ==========================================================================
   // Batch start and ring reads
   // ==========================================================================
   // Batch starts are spaced by the batch's read cycles plus three, which
   // leaves the write builder the idle cycles that it needs for the trailer
-  // and a descriptor beat.
-  logic       apply;
-  batch_t     batch;
-  logic [3:0] batch_reads;
-  tag_t       issue_q;
-  logic [4:0] index_q;
-  logic [3:0] left_q;
+  // and a descriptor beat. A marker takes an issue cycle that no read uses.
+  logic        sweep_done_q;
+  logic        apply;
+  logic        mark_take;
+  logic [3:0]  batch_reads;
+  tag_t        issue_q;
+  logic [15:0] issue_keep;
+  logic [4:0]  index_q;
+  logic [3:0]  left_q;
+  logic [3:0]  hold_q;
 
-  assign apply       = |remove_cand;
-  assign batch       = cand_q[grant_port_q];
-  assign batch_reads = 4'((5'(batch.beats) + 5'd1) >> 1);
+  assign apply       = head_valid && !head.marker && sweep_done_q && wb_room && hold_q == 4'd0;
+  assign mark_take   = head_valid && head.marker && sweep_done_q && left_q == 4'd0;
+  assign batch_reads = 4'((5'(head_close.beats) + 5'd1) >> 1);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      hold_q           <= '0;
-      left_q           <= '0;
-      issue_q.valid    <= 1'b0;
-      issue_q.first    <= 1'b0;
-      issue_q.last     <= 1'b0;
-      issue_q.half     <= 1'b0;
-      eg_reserve       <= 1'b0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      close_pops <= '0;
     end else begin
-      eg_reserve <= apply;
+      write_ptr  <= write_ptr + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
+      read_ptr   <= read_ptr + CLOSE_BITS'(apply || mark_take);
+      close_pops <= close_pops + CLOSE_BITS'(apply || mark_take);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_q          <= '0;
+      left_q          <= '0;
+      issue_q.valid   <= 1'b0;
+      issue_q.first   <= 1'b0;
+      issue_q.last    <= 1'b0;
+      issue_q.half    <= 1'b0;
+      issue_q.mark    <= 1'b0;
+      eg_reserve      <= 1'b0;
+    end else begin
+      eg_reserve   <= apply;
+      issue_q.mark <= mark_take;
+      if (hold_q != 4'd0) begin
+        hold_q <= hold_q - 4'd1;
+      end
       if (apply) begin
-        hold_q        <= batch_reads + 4'd1;
+        hold_q        <= batch_reads + 4'd2;
         left_q        <= batch_reads - 4'd1;
         issue_q.valid <= 1'b1;
         issue_q.first <= 1'b1;
         issue_q.last  <= (batch_reads == 4'd1);
-        issue_q.half  <= (batch_reads == 4'd1) && batch.beats[0];
+        issue_q.half  <= (batch_reads == 4'd1) && head_close.beats[0];
+      end else if (left_q != 4'd0) begin
+        left_q        <= left_q - 4'd1;
+        issue_q.valid <= 1'b1;
+        issue_q.first <= 1'b0;
+        issue_q.last  <= (left_q == 4'd1);
+        issue_q.half  <= (left_q == 4'd1) && issue_q.beats[0];
       end else begin
-        if (hold_q != 4'd0) begin
-          hold_q <= hold_q - 4'd1;
-        end
-        if (left_q != 4'd0) begin
-          left_q        <= left_q - 4'd1;
-          issue_q.valid <= 1'b1;
-          issue_q.first <= 1'b0;
-          issue_q.last  <= (left_q == 4'd1);
-          issue_q.half  <= (left_q == 4'd1) && issue_q.beats[0];
-        end else begin
-          issue_q.valid <= 1'b0;
-          issue_q.first <= 1'b0;
-          issue_q.last  <= 1'b0;
-          issue_q.half  <= 1'b0;
-        end
+        issue_q.valid <= 1'b0;
+        issue_q.first <= 1'b0;
+        issue_q.last  <= 1'b0;
+        issue_q.half  <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (apply) begin
-      issue_q.chan     <= {grant_port_q, batch.chan};
-      issue_q.beats    <= batch.beats;
-      issue_q.records  <= batch.records;
-      index_q          <= batch.start;
-      eg_reserve_beats <= 4'((5'(batch.beats) + 5'd2) >> 1);
+      issue_q.chan     <= {head.port, head_close.chan};
+      issue_q.beats    <= head_close.beats;
+      issue_q.records  <= head_close.records;
+      issue_q.pending  <= head.pending;
+      index_q          <= head_close.start;
+      eg_reserve_beats <= 4'((5'(head_close.beats) + 5'd2) >> 1);
+    end else if (mark_take) begin
+      issue_q.chan     <= {head.port, 4'd0};
+      issue_q.restore  <= head_marker.restore;
+      issue_keep       <= head_marker.keep;
     end else if (left_q != 4'd0) begin
       index_q <= index_q + 5'd2;
     end
   end
 
-  assign rd_req      = issue_q.valid;
-  assign rd_next     = apply || left_q != 4'd0;
-  assign rd_port     = issue_q.chan[6:4];
-  assign rd_chan     = issue_q.chan[3:0];
-  assign rd_index    = index_q;
+  assign rd_req   = issue_q.valid;
+  assign rd_next  = apply || left_q != 4'd0;
+  assign rd_port  = issue_q.chan[6:4];
+  assign rd_chan  = issue_q.chan[3:0];
+  assign rd_index = index_q;
 
   // ==========================================================================
   // Sequence tags in state macro 1
   // ==========================================================================
-  // The tag is read with the first ring read and written back two cycles
-  // later. The next batch reads no earlier than two cycles after that write,
-  // so no bypass is needed.
+  // The word holds the tag in bits 15:0 and the tag to return to in bits
+  // 31:16. The tag is read with the first ring read and written back two
+  // cycles later. The next batch reads no earlier than two cycles after that
+  // write, so no bypass is needed.
   logic        seq_read;
   logic        seq_write;
   logic [6:0]  seq_waddr;
@@ -383,12 +198,19 @@ module egress_sched
   logic [63:0] seq_rdata;
   logic [6:0]  sweep_index_q;
   tag_t        tag_q [1:LAT];
+  logic [15:0] keep_q;
   logic [15:0] seq_q [2:LAT];
+  logic [15:0] saved_q;
+  logic        saved_keep_q;
+  logic [15:0] seq_next;
+  logic [15:0] saved_next;
 
-  assign seq_read  = issue_q.valid && issue_q.first;
-  assign seq_write = !sweep_done_q || (tag_q[2].valid && tag_q[2].first);
-  assign seq_waddr = sweep_done_q ? tag_q[2].chan : sweep_index_q;
-  assign seq_wdata = sweep_done_q ? {48'd0, seq_q[2] + 16'd1} : 64'd0;
+  assign seq_read   = issue_q.valid && issue_q.first;
+  assign seq_write  = !sweep_done_q || (tag_q[2].valid && tag_q[2].first);
+  assign seq_waddr  = sweep_done_q ? tag_q[2].chan : sweep_index_q;
+  assign seq_next   = seq_q[2] + 16'd1;
+  assign saved_next = saved_keep_q ? saved_q : (tag_q[2].pending ? seq_q[2] : seq_next);
+  assign seq_wdata  = sweep_done_q ? {32'd0, saved_next, seq_next} : 64'd0;
 
   state_ram u_seq_ram (
     .clk   (core_clk),
@@ -414,6 +236,55 @@ module egress_sched
   assign sweep_done = sweep_done_q;
 
   // ==========================================================================
+  // Pending reads and tag set-back (tag stage 1)
+  // ==========================================================================
+  // read_pending marks a channel whose frame in progress has had a pending
+  // batch read, and set_back a channel whose next batch takes the saved tag.
+  // Batches and markers reach this stage one at a time in queue order, so a
+  // marker sees every pending batch of its frame and none of the next.
+  logic [CHANNELS-1:0] read_pending;
+  logic [CHANNELS-1:0] set_back;
+  logic [6:0]          stage_chan;
+  logic                batch_here;
+  logic                mark_here;
+
+  assign stage_chan = tag_q[1].chan;
+  assign batch_here = tag_q[1].valid && tag_q[1].first;
+  assign mark_here  = tag_q[1].mark;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_pending <= '0;
+      set_back     <= '0;
+    end else begin
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        if (batch_here && stage_chan == 7'(chan)) begin
+          set_back[chan] <= 1'b0;
+          if (tag_q[1].pending) begin
+            read_pending[chan] <= 1'b1;
+          end
+        end
+        if (mark_here && stage_chan[6:4] == 3'(chan / LOCAL_CHANNELS)) begin
+          read_pending[chan] <= 1'b0;
+          if (read_pending[chan] && !keep_q[chan % LOCAL_CHANNELS]) begin
+            set_back[chan] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (batch_here) begin
+      seq_q[2]     <= set_back[stage_chan] ? seq_rdata[31:16] : seq_rdata[15:0];
+      saved_q      <= seq_rdata[31:16];
+      saved_keep_q <= tag_q[1].pending && read_pending[stage_chan] && !set_back[stage_chan];
+    end else if (mark_here) begin
+      seq_q[2] <= keep_q;
+    end
+  end
+
+  // ==========================================================================
   // Read tag pipeline and batch beats out
   // ==========================================================================
   always_ff @(posedge core_clk) begin
@@ -423,6 +294,7 @@ module egress_sched
         tag_q[k].first <= 1'b0;
         tag_q[k].last  <= 1'b0;
         tag_q[k].half  <= 1'b0;
+        tag_q[k].mark  <= 1'b0;
       end
     end else begin
       for (int k = 1; k <= LAT; k++) begin
@@ -431,11 +303,13 @@ module egress_sched
           tag_q[k].first <= issue_q.first;
           tag_q[k].last  <= issue_q.last;
           tag_q[k].half  <= issue_q.half;
+          tag_q[k].mark  <= issue_q.mark;
         end else begin
           tag_q[k].valid <= tag_q[k-1].valid;
           tag_q[k].first <= tag_q[k-1].first;
           tag_q[k].last  <= tag_q[k-1].last;
           tag_q[k].half  <= tag_q[k-1].half;
+          tag_q[k].mark  <= tag_q[k-1].mark;
         end
       end
     end
@@ -447,40 +321,42 @@ module egress_sched
         tag_q[k].chan    <= issue_q.chan;
         tag_q[k].beats   <= issue_q.beats;
         tag_q[k].records <= issue_q.records;
+        tag_q[k].pending <= issue_q.pending;
+        tag_q[k].restore <= issue_q.restore;
       end else begin
         tag_q[k].chan    <= tag_q[k-1].chan;
         tag_q[k].beats   <= tag_q[k-1].beats;
         tag_q[k].records <= tag_q[k-1].records;
+        tag_q[k].pending <= tag_q[k-1].pending;
+        tag_q[k].restore <= tag_q[k-1].restore;
       end
     end
+    keep_q <= issue_keep;
   end
 
-  // the tag joins the pipeline once the macro has returned it
   always_ff @(posedge core_clk) begin
-    for (int k = 2; k <= LAT; k++) begin
-      if (k == 2) begin
-        if (tag_q[1].valid && tag_q[1].first) begin
-          seq_q[k] <= seq_rdata[15:0];
-        end
-      end else begin
-        seq_q[k] <= seq_q[k-1];
-      end
+    for (int k = 3; k <= LAT; k++) begin
+      seq_q[k] <= seq_q[k-1];
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      eg_valid   <= 1'b0;
-      eg_first   <= 1'b0;
-      eg_last    <= 1'b0;
-      eg_half    <= 1'b0;
-      free_valid <= 1'b0;
+      eg_valid        <= 1'b0;
+      eg_first        <= 1'b0;
+      eg_last         <= 1'b0;
+      eg_half         <= 1'b0;
+      eg_mark_valid   <= 1'b0;
+      free_valid      <= 1'b0;
+      mark_done_valid <= 1'b0;
     end else begin
-      eg_valid   <= tag_q[LAT].valid;
-      eg_first   <= tag_q[LAT].first;
-      eg_last    <= tag_q[LAT].last;
-      eg_half    <= tag_q[LAT].half;
-      free_valid <= tag_q[LAT].valid && tag_q[LAT].last;
+      eg_valid        <= tag_q[LAT].valid;
+      eg_first        <= tag_q[LAT].first;
+      eg_last         <= tag_q[LAT].last;
+      eg_half         <= tag_q[LAT].half;
+      eg_mark_valid   <= tag_q[LAT].mark;
+      free_valid      <= tag_q[LAT].valid && tag_q[LAT].last;
+      mark_done_valid <= tag_q[LAT].mark && tag_q[LAT].restore;
     end
   end
 
@@ -491,8 +367,14 @@ module egress_sched
       eg_seq     <= seq_q[LAT];
       eg_beats   <= tag_q[LAT].beats;
       eg_records <= tag_q[LAT].records;
+      eg_pending <= tag_q[LAT].pending;
       free_chan  <= tag_q[LAT].chan;
       free_beats <= tag_q[LAT].beats;
+    end
+    if (tag_q[LAT].mark) begin
+      eg_mark_port   <= tag_q[LAT].chan[6:4];
+      eg_mark_keep   <= seq_q[LAT];
+      mark_done_port <= tag_q[LAT].chan[6:4];
     end
   end
 
@@ -502,9 +384,9 @@ module egress_sched
   logic tags_busy;
 
   always_comb begin
-    tags_busy = issue_q.valid;
+    tags_busy = issue_q.valid || issue_q.mark;
     for (int k = 1; k <= LAT; k++) begin
-      tags_busy = tags_busy | tag_q[k].valid;
+      tags_busy = tags_busy | tag_q[k].valid | tag_q[k].mark;
     end
   end
 
@@ -512,34 +394,23 @@ module egress_sched
     if (!core_rst_n) begin
       eg_idle <= 1'b0;
     end else begin
-      eg_idle <= !(|cand_any) && !grant_valid_q && !apply && !tags_busy && !eg_valid;
+      eg_idle <= !head_valid && push_valid == '0 && !tags_busy && !eg_valid && !eg_mark_valid;
     end
   end
 
   // ==========================================================================
   // Idle for the branch gate
   // ==========================================================================
-  // Held entries count as busy too, since their verdict may come at any time.
-  logic [PORTS-1:0] entries_live;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      entries_live[p] = valid_q[p] != '0;
-    end
-  end
-
-  assign idle = sweep_done_q && entries_live == '0 && cand_ok_q == '0 && dead_ok_q == '0 && dead_any_q == '0
-                && !grant_valid_q && hold_q == 4'd0 && left_q == 4'd0 && !tags_busy && !eg_valid && !free_valid
-                && !eg_reserve && !close_valid && !verdict_valid;
+  assign idle = sweep_done_q && !head_valid && push_valid == '0 && hold_q == 4'd0 && left_q == 4'd0
+                && !tags_busy && !eg_valid && !eg_mark_valid && !free_valid && !mark_done_valid && !eg_reserve;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
-        assert (!(append[p] && (append_slot[p] >= 5'(DEPTH))));
-      end
+      assert (!(push_valid[1] && !push_valid[0]));
+      assert (CLOSE_BITS'(write_ptr - read_ptr) <= CLOSE_BITS'(CLOSE_DEPTH));
     end
   end
 

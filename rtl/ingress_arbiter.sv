@@ -16,12 +16,17 @@ module ingress_arbiter
   input  logic [PORTS-1:0]        req_good,
   input  logic [PORTS-1:0]        req_abort,
 
+  // ---------------------------------------------------------------- record header byte 3
+  input  logic [PORTS-1:0]        beat_valid,
+  input  logic [PORTS-1:0][4:0]   beat_segment,
+
   // ---------------------------------------------------------------- egress reads
   input  logic                    rd_req,
   input  logic [2:0]              rd_port,
 
   // ---------------------------------------------------------------- channel state
   input  logic                    slot_claim,
+  input  logic [PORTS-1:0]        port_hold,
   output logic                    pick_next_valid,
   output logic [2:0]              pick_next_port,
   output logic [3:0]              pick_next_chan,
@@ -33,6 +38,8 @@ module ingress_arbiter
   output logic                    pick_end,
   output logic                    pick_good,
   output logic                    pick_abort,
+  output logic                    pick_multi,
+  output logic                    pick_opening,
   input  logic [4:0]              grant_index_next,
   input  logic                    grant_write_next,
 
@@ -51,7 +58,27 @@ module ingress_arbiter
     logic       frame_end;
     logic       good;
     logic       aborted;
+    logic       multi;
+    logic       opening;
   } request_t;
+
+  // ==========================================================================
+  // Segment flags
+  // ==========================================================================
+  // The header's segment number and last flag are taken straight from the
+  // partition's output register at edge 1, beside the column's own request
+  // register, so they join the request in the same cycle.
+  logic [PORTS-1:0] req_multi;
+  logic [PORTS-1:0] req_opening;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (beat_valid[port]) begin
+        req_multi[port]   <= beat_segment[port] != 5'b0_0001;
+        req_opening[port] <= beat_segment[port] == 5'b0_0000;
+      end
+    end
+  end
 
   // ==========================================================================
   // Request queues
@@ -74,6 +101,8 @@ module ingress_arbiter
       incoming[port].frame_end = req_end[port];
       incoming[port].good      = req_good[port];
       incoming[port].aborted   = req_abort[port];
+      incoming[port].multi     = req_multi[port];
+      incoming[port].opening   = req_opening[port];
       pending[port]            = (queue_count[port] != 2'd0) | req_valid[port];
       offered[port]            = (queue_count[port] != 2'd0) ? queue_head[port] : incoming[port];
     end
@@ -136,7 +165,7 @@ module ingress_arbiter
       if (pick_valid && pick_end && pick_port == 3'(port)) begin
         eligible[port] = 1'b0;
       end
-      if (sweep_slot || slot_claim) begin
+      if (sweep_slot || slot_claim || port_hold[port]) begin
         eligible[port] = 1'b0;
       end
     end
@@ -195,21 +224,25 @@ module ingress_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_port  <= '0;
-      pick_chan  <= '0;
-      pick_head  <= 1'b0;
-      pick_len   <= '0;
-      pick_end   <= 1'b0;
-      pick_good  <= 1'b0;
-      pick_abort <= 1'b0;
+      pick_port    <= '0;
+      pick_chan    <= '0;
+      pick_head    <= 1'b0;
+      pick_len     <= '0;
+      pick_end     <= 1'b0;
+      pick_good    <= 1'b0;
+      pick_abort   <= 1'b0;
+      pick_multi   <= 1'b0;
+      pick_opening <= 1'b0;
     end else if (pick_next_valid) begin
-      pick_port  <= chosen;
-      pick_chan  <= offered[chosen].chan;
-      pick_head  <= offered[chosen].head;
-      pick_len   <= offered[chosen].len;
-      pick_end   <= offered[chosen].frame_end;
-      pick_good  <= offered[chosen].good;
-      pick_abort <= offered[chosen].aborted;
+      pick_port    <= chosen;
+      pick_chan    <= offered[chosen].chan;
+      pick_head    <= offered[chosen].head;
+      pick_len     <= offered[chosen].len;
+      pick_end     <= offered[chosen].frame_end;
+      pick_good    <= offered[chosen].good;
+      pick_abort   <= offered[chosen].aborted;
+      pick_multi   <= offered[chosen].multi;
+      pick_opening <= offered[chosen].opening;
     end
   end
 

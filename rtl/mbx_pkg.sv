@@ -21,6 +21,11 @@ package mbx_pkg;
   // top pipeline
   parameter int RING_RD_LAT    = 4;
   parameter int SWEEP_SLOT     = 32;
+  parameter int CLOSE_DEPTH    = 64;
+  parameter int CLOSE_CLAIM    = 48;
+  parameter int POOL_ENTRIES   = 96;
+  parameter int CLOSE_BITS     = $clog2(CLOSE_DEPTH) + 1;
+  parameter int POOL_BITS      = $clog2(POOL_ENTRIES) + 1;
 
   // PCIe side
   parameter int PCIE_DATA_DEPTH = 64;
@@ -31,6 +36,26 @@ package mbx_pkg;
   parameter logic [1:0] KIND_CAN       = 2'd1;
   parameter logic [1:0] KIND_CAN_BRIEF = 2'd2;
   parameter logic [1:0] KIND_CAN_XL    = 2'd3;
+
+  // close queue entry, a batch close or a verdict marker
+  typedef struct packed {
+    logic [3:0] chan;
+    logic [4:0] start;
+    logic [3:0] beats;
+    logic [3:0] records;
+  } close_body_t;
+
+  typedef struct packed {
+    logic        restore;
+    logic [15:0] keep;
+  } marker_body_t;
+
+  typedef struct packed {
+    logic        marker;
+    logic        pending;
+    logic [2:0]  port;
+    logic [16:0] body;
+  } close_entry_t;
 
   // posted write kinds
   parameter logic [1:0] WRITE_BATCH      = 2'd0;

@@ -16,6 +16,10 @@ module write_builder
   input  logic [15:0]  eg_seq,
   input  logic [3:0]   eg_beats,
   input  logic [3:0]   eg_records,
+  input  logic         eg_pending,
+  input  logic         eg_mark_valid,
+  input  logic [2:0]   eg_mark_port,
+  input  logic [15:0]  eg_mark_keep,
   input  logic         eg_reserve,
   input  logic [3:0]   eg_reserve_beats,
   input  logic         eg_idle,
@@ -42,6 +46,7 @@ module write_builder
   output logic [31:0]  lost_batches,
   output logic [31:0]  batches_posted,
   output logic [31:0]  descriptors_posted,
+  output logic [POOL_BITS-1:0] pool_freed,
 
   output logic         idle
 );
@@ -111,6 +116,7 @@ module write_builder
   logic [15:0]  batch_seq;
   logic [3:0]   batch_beats;
   logic [3:0]   batch_records;
+  logic         batch_pending;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -135,6 +141,7 @@ module write_builder
       batch_seq     <= eg_seq;
       batch_beats   <= eg_beats;
       batch_records <= eg_records;
+      batch_pending <= eg_pending;
     end
   end
 
@@ -258,11 +265,222 @@ module write_builder
   assign last_beat = batch_beats[0] ? {trailer, in_data[127:0]} : {128'd0, trailer};
 
   // ==========================================================================
+  // Verdict markers
+  // ==========================================================================
+  // A marker is delayed by the four stages from a batch's last beat to its
+  // command, so it acts after the entry of every batch ahead of it.
+  logic [4:1]        mark_valid_q;
+  logic [2:0]        mark_port_q [4:1];
+  logic [15:0]       mark_keep_q [4:1];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mark_valid_q <= '0;
+    end else begin
+      mark_valid_q <= {mark_valid_q[3:1], eg_mark_valid};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mark_port_q[1] <= eg_mark_port;
+    mark_keep_q[1] <= eg_mark_keep;
+    for (int k = 2; k <= 4; k++) begin
+      mark_port_q[k] <= mark_port_q[k-1];
+      mark_keep_q[k] <= mark_keep_q[k-1];
+    end
+  end
+
+  // ==========================================================================
+  // Pending entry pool
+  // ==========================================================================
+  // Entries stay in place and each port keeps its own list through them, in
+  // data order, so a waiting frame of one port never blocks the entries of
+  // another. A take is chosen from registers in one cycle and carried out in
+  // the next, one every other cycle, which keeps the wide read mux out of the
+  // choice.
+  localparam int INDEX_BITS = $clog2(POOL_ENTRIES);
+
+  typedef struct packed {
+    logic [3:0]  chan;
+    logic [3:0]  beats;
+    logic [3:0]  records;
+    logic [15:0] seq;
+  } pool_t;
+
+  pool_t                   pool_data     [POOL_ENTRIES];
+  logic [INDEX_BITS-1:0]   pool_next     [POOL_ENTRIES];
+  logic [2:0]              pool_port     [POOL_ENTRIES];
+  logic [POOL_ENTRIES-1:0] pool_valid;
+  logic [POOL_ENTRIES-1:0] pool_resolved;
+  logic [POOL_ENTRIES-1:0] pool_dead;
+  logic [INDEX_BITS-1:0]   list_head     [PORTS];
+  logic [INDEX_BITS-1:0]   list_tail     [PORTS];
+  logic [PORTS-1:0]        listed;
+  logic [INDEX_BITS-1:0]   free_index;
+
+  logic                    batch_pushed;
+  logic                    batch_direct;
+  logic                    batch_lost_pending;
+  logic                    pool_append;
+  logic [2:0]              append_port;
+  pool_t                   new_entry;
+
+  assign batch_pushed       = batch_cmd_q && !batch_drop;
+  assign batch_direct       = batch_pushed && !batch_pending;
+  assign pool_append        = batch_pushed && batch_pending;
+  assign batch_lost_pending = batch_cmd_q && batch_drop && batch_pending;
+  assign append_port        = batch_chan[6:4];
+  assign new_entry          = '{chan: batch_chan[3:0], beats: batch_beats, records: batch_records, seq: batch_seq};
+
+  // choice of the next take (cycle 1)
+  logic [PORTS-1:0]        head_ready;
+  logic                    choose;
+  logic [2:0]              choose_port;
+  logic                    take_q;
+  logic [2:0]              take_port_q;
+  logic [INDEX_BITS-1:0]   take_index_q;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      head_ready[port] = listed[port] && pool_resolved[list_head[port]];
+    end
+    choose_port = '0;
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      if (head_ready[port]) begin
+        choose_port = 3'(port);
+      end
+    end
+  end
+
+  assign choose = head_ready != '0 && !take_q && !pcie_down;
+
+  // take (cycle 2)
+  pool_t                   take_entry;
+  logic                    take_dead;
+  logic                    release_avail;
+  logic                    release_take;
+  logic                    pool_remove;
+  logic                    good_waiting;
+
+  assign take_entry    = pool_data[take_index_q];
+  assign take_dead     = pool_dead[take_index_q];
+  assign release_avail = take_q && !take_dead && !pcie_down;
+  assign pool_remove   = take_q && (take_dead || pcie_down || release_take);
+  assign good_waiting  = (pool_valid & pool_resolved & ~pool_dead) != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= choose || (take_q && !pool_remove);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (choose) begin
+      take_port_q  <= choose_port;
+      take_index_q <= list_head[choose_port];
+    end
+  end
+
+  // lowest free entry, ready for the next append, which comes at least four
+  // cycles after the one before
+  always_ff @(posedge core_clk) begin
+    free_index <= '0;
+    for (int j = POOL_ENTRIES - 1; j >= 0; j--) begin
+      if (!pool_valid[j]) begin
+        free_index <= INDEX_BITS'(j);
+      end
+    end
+  end
+
+  // lists
+  logic [PORTS-1:0] listed_after;
+
+  always_comb begin
+    listed_after = listed;
+    if (pool_remove && take_index_q == list_tail[take_port_q]) begin
+      listed_after[take_port_q] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      listed <= '0;
+    end else begin
+      listed <= listed_after;
+      if (pool_append) begin
+        listed[append_port] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pool_remove && take_index_q != list_tail[take_port_q]) begin
+      list_head[take_port_q] <= pool_next[take_index_q];
+    end
+    if (pool_append) begin
+      list_tail[append_port] <= free_index;
+      if (!listed_after[append_port]) begin
+        list_head[append_port] <= free_index;
+      end else begin
+        pool_next[list_tail[append_port]] <= free_index;
+      end
+      pool_data[free_index] <= new_entry;
+      pool_port[free_index] <= append_port;
+    end
+  end
+
+  // A marker judges the entries of its port that came before it, and a PCIe
+  // reset drops every entry.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pool_valid    <= '0;
+      pool_resolved <= '0;
+      pool_dead     <= '0;
+    end else begin
+      for (int j = 0; j < POOL_ENTRIES; j++) begin
+        if (mark_valid_q[4] && pool_valid[j] && !pool_resolved[j] && pool_port[j] == mark_port_q[4]) begin
+          pool_resolved[j] <= 1'b1;
+          pool_dead[j]     <= !mark_keep_q[4][pool_data[j].chan];
+        end
+        if (pcie_down && pool_valid[j]) begin
+          pool_resolved[j] <= 1'b1;
+          pool_dead[j]     <= 1'b1;
+        end
+        if (pool_remove && take_index_q == INDEX_BITS'(j)) begin
+          pool_valid[j] <= 1'b0;
+        end
+        if (pool_append && free_index == INDEX_BITS'(j)) begin
+          pool_valid[j]    <= 1'b1;
+          pool_resolved[j] <= 1'b0;
+          pool_dead[j]     <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [POOL_BITS-1:0] freed_now;
+
+  assign freed_now = POOL_BITS'(pool_remove) + POOL_BITS'(batch_lost_pending);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pool_freed <= '0;
+    end else begin
+      pool_freed <= pool_freed + freed_now;
+    end
+  end
+
+  // ==========================================================================
   // Descriptor coalescing
   // ==========================================================================
+  // Released entries fill a descriptor up to seven, so that a batch entry
+  // still finds the eighth place before its descriptor can leave.
   logic [3:0]   pending_q;
   logic [255:0] pending_entries_q;
   logic         desc_due;
+  logic         desc_room;
   logic         desc_push;
   logic         desc_cmd_q;
   logic [11:0]  dseq_q;
@@ -271,18 +489,26 @@ module write_builder
   logic [63:0]  desc_addr_q;
   logic         beat_push;
   logic         batch_open_q;
-  logic         batch_pushed;
+  logic         entry_add;
   logic [31:0]  desc_entry;
+  logic [31:0]  added_entry;
   logic [6:0]   reserved_beats_q;
   logic [3:0]   reserved_batches_q;
 
-  assign beat_push    = in_valid && !in_half;
-  assign batch_pushed = batch_cmd_q && !batch_drop;
-  assign desc_entry   = {1'b1, batch_chan, batch_beats, batch_records, batch_seq};
+  assign beat_push   = in_valid && !in_half;
+  assign desc_entry  = {1'b1, batch_chan, batch_beats, batch_records, batch_seq};
+  assign added_entry = batch_direct ? desc_entry
+                                    : {1'b1, take_port_q, take_entry.chan, take_entry.beats, take_entry.records,
+                                       take_entry.seq};
 
-  assign desc_due  = (pending_q != 4'd0) && !pcie_down && !desc_cmd_q
-                     && ((pending_q == 4'd8) || (eg_idle && (reserved_batches_q == 4'd0)));
+  assign desc_room = (8'(data_free) > 8'(reserved_beats_q) + 8'd2) && (5'(cmd_free) > 5'(reserved_batches_q) + 5'd1);
+  assign desc_due  = (pending_q != 4'd0) && !pcie_down && !desc_cmd_q && desc_room
+                     && ((pending_q == 4'd8) || (pending_q == 4'd7 && good_waiting)
+                         || (eg_idle && (reserved_batches_q == 4'd0) && !good_waiting && mark_valid_q == '0));
   assign desc_push = desc_due && !beat_push && !crc_done && !batch_open_q;
+
+  assign release_take = release_avail && !pcie_down && !batch_direct && !desc_push && (pending_q < 4'd7);
+  assign entry_add    = batch_direct || release_take;
 
   // a descriptor beat must never land between a batch's beats and its trailer
   always_ff @(posedge core_clk) begin
@@ -307,13 +533,13 @@ module write_builder
         pending_q         <= '0;
         pending_entries_q <= '0;
       end else if (desc_push) begin
-        pending_q         <= {3'd0, batch_pushed};
-        pending_entries_q <= batch_pushed ? {224'd0, desc_entry} : 256'd0;
-      end else if (batch_pushed) begin
-        pending_q                               <= pending_q + 4'd1;
+        pending_q         <= {3'd0, batch_direct};
+        pending_entries_q <= batch_direct ? {224'd0, desc_entry} : 256'd0;
+      end else if (entry_add) begin
+        pending_q <= pending_q + 4'd1;
         for (int entry = 0; entry < 8; entry++) begin
           if (pending_q[2:0] == 3'(entry)) begin
-            pending_entries_q[32*entry +: 32] <= desc_entry;
+            pending_entries_q[32*entry +: 32] <= added_entry;
           end
         end
       end
@@ -447,6 +673,7 @@ module write_builder
   // ==========================================================================
   assign idle = !eg_valid && !eg_reserve && !in_valid && !part_valid && !crc_done && !batch_cmd_q && !desc_cmd_q
                 && !push_data && !push_cmd && !lost_now && pending_q == 4'd0 && reserved_beats_q == 7'd0
+                && !eg_mark_valid && mark_valid_q == '0 && pool_valid == '0 && !take_q
                 && reserved_batches_q == 4'd0 && done_batches == 4'd0 && done_descriptors == 4'd0
                 && dropped_batches == 4'd0;
 
@@ -457,7 +684,8 @@ module write_builder
     if (core_rst_n) begin
       assert (!(beat_push && crc_done));
       assert (!(batch_pushed && desc_cmd_q));
-      assert (!(batch_pushed && !desc_push && (pending_q == 4'd8)));
+      assert (!(batch_direct && !desc_push && (pending_q == 4'd8)));
+      assert (!(pool_append && pool_valid[free_index]));
     end
   end
 
