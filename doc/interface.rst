@@ -338,9 +338,11 @@ Address             Access  Reset       Name                    Meaning
 0x0030              RW      0           DESC_BASE_HIGH          Bits 63:32 of the descriptor ring base
 0x0034              RW      6           DESC_LOG2               Bits 3:0, 2^DESC_LOG2 descriptor entries.
                                                                 0 acts as 1 and values above 12 as 12
-0x0100 + 4p         RO      0           ADMISSION_DROPS_p       Records of port p dropped at ring admission
-0x0120 + 4p         RO      0           QUEUE_DROPS_p           Records of port p dropped because the port's
-                                                                held-batch queue was full
+0x0100 + 4p         RO      0           ADMISSION_DROPS_p       Records of port p refused at ring admission,
+                                                                for a full ring, the guarded region or a
+                                                                spoiled channel
+0x0120 + 4p         RO      0           QUEUE_DROPS_p           Records of port p refused at ring admission
+                                                                because 96 pending batches were outstanding
 0x0140              RO      0           BATCHES_LOST            Batches read from the rings whose data write
                                                                 was not sent because of a PCIe reset
 0x0144              RO      0           BATCHES_POSTED          Batch writes whose last beat the PCIe
@@ -409,12 +411,13 @@ Word        Access  Name                 Meaning
                                          later dropped. A CAN, CAN Brief or CAN-XL message counts
                                          once its header has arrived whole, even if the frame
                                          ends inside its payload. Such a cut message is still
-                                         looked up in the filter and checked against the 476-byte
-                                         limit, but is never delivered.
+                                         looked up in the filter, but is never delivered.
 0x03        RO      NO_MATCH             Messages dropped without a filter match
-0x04        RO      TOO_LONG             Messages dropped with more than 476 bytes of payload
-0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, and
-                                         frames in progress when the core domain entered reset
+0x04        RO      TOO_LONG             Reads zero, since messages have no length limit
+0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, frames
+                                         in progress when the core domain entered reset, and
+                                         frames ended by an abort beat because a streaming
+                                         message was cut short after its first segment
 0x06        RO      UNSUPPORTED          Frames of another AVTP subtype, ACF messages of another
                                          type, and frames with malformed ACF lengths, including
                                          a frame that ends inside an ACF message
@@ -468,9 +471,15 @@ reset. Descriptor write dseq, counted from 0 after a core reset, goes to
 
    desc_base + (dseq mod 2^DESC_LOG2) x 32
 
-Each descriptor write lists one to eight batches in the order in which
-their data writes were sent. The block never clears an entry, so the host
-clears the valid bits of a descriptor once it has taken its batches.
+Each descriptor write lists one to eight batches. An entry is added when
+the batch's data write has been pushed, or, for a batch that held records
+of a frame still in progress, when that frame's good verdict has reached
+the write builder. The entries are therefore in the order of the data
+writes, except that such a batch follows the batches sent while it waited.
+The batches of one channel are always listed in sequence tag order, and
+a descriptor never lists a batch that holds a record of a bad frame. The
+block never clears an entry, so the host clears the valid bits of a
+descriptor once it has taken its batches.
 
 9.4 Record
 ----------
@@ -594,9 +603,8 @@ is correct and the testbench must accept each of them.
        batch is released at once and the record opens the next batch.
        The sweeper skips a channel that the frame in progress has
        touched, so a batch never closes between the beats of a record,
-       and it skips the channels of a port whose batch queue is full or
-       whose verdict goes out next. A skipped batch closes in a later
-       round.
+       and it skips every channel while the close queue is nearly full.
+       A skipped batch closes in a later round.
    * - Egress read and ingress write on one bank pair
      - Only port p writes banks 2p and 2p + 1, and egress reads them. The
        read wins. The arbiter learns of the read three cycles before it
@@ -686,9 +694,10 @@ is correct and the testbench must accept each of them.
      - The frame stays open at the top and its channels are not swept.
        It ends when the MAC ends it, with rxP_tuser set on its last beat
        and so as bad, or with a port reset.
-   * - Message of more than 456 bytes after another message in a frame
+   * - ACF message of 457 to 476 bytes after another message in a frame
      - The staging FIFO fills, the frame ends with an abort beat and is
        counted in ABORTED, and none of its records reaches the host.
+       Longer messages stream and are not affected.
    * - Descriptor and the data it lists
      - A descriptor write is pushed after the data writes of every batch
        that it lists and leaves through the same FIFO, so it is always

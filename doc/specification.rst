@@ -306,7 +306,7 @@ cases:
   the channel is still to come (section 4.2). The sweeper thus never
   closes a batch that holds an uncommitted record or a record still
   arriving.
-* The close queue has 12 or more entries in use (section 4.3).
+* The close queue has 48 or more entries in use (section 4.3).
 
 A batch closed by the sweeper is closed in both the working and the
 committed copy of the channel's state, so no later restore can reopen
@@ -416,12 +416,14 @@ later, in the same slot and with the same sequence tag.
 -----------------------------------
 
 chan_state passes every batch close and every frame end to egress_sched
-through one close queue of 16 entries, in the order of its pipeline
+through one close queue of 64 entries, in the order of its pipeline
 operations. A close entry names the port, local channel, start index, N,
 record count and whether the batch is pending, that is whether it holds
 a record of the frame in progress. A verdict marker names the port, the
 channels whose pending batches the frame keeps, and whether a restore
-waits for it. Every beat that ends a frame pushes one marker. One
+waits for it. A beat that ends a frame pushes one marker when the frame
+has closed a pending batch or a restore waits for its verdict, and no
+marker otherwise. One
 operation pushes at most two entries, two closes for a split batch or a
 close and the marker of a frame's last beat, in that order. Whether a
 close is pending follows from what closed the batch, as given in the
@@ -443,10 +445,12 @@ Any other record of the frame               Records of the frame,   Yes
                                             ones
 ==========================================  ======================  ===================================
 
-chan_state counts the queue's entries in use from its own pushes and the
-pops that egress reports. While 12 or more are in use, the arbiter
-grants no beat and the sweeper closes nothing, which leaves room for the
-two operations still in flight.
+chan_state counts the queue's entries in use from the pushes that have
+left it and the pops that egress reports, so the count can only run
+ahead. While 48 or more are in use, the arbiter grants no beat and the
+sweeper closes nothing. Up to four operations can still be on their way
+when the hold takes effect, and their eight pushes find room. The
+workload run fills the queue to about 45 entries in its bursts.
 
 egress_sched takes the queue's head in order. A close starts a batch read
 as in section 6, whether it is pending or not, so every closed batch is
@@ -456,8 +460,11 @@ the batches ahead of it. A marker whose frame waits for a restore is
 reported back to chan_state once the last batch ahead of it has been
 freed.
 
-The write builder holds the entries of pending batches in a pool of 32
-entries shared by the ports, in data order. A verdict marker reaches it
+The write builder holds the entries of pending batches in a pool of 96
+entries shared by the ports, where each port's entries form a list in
+data order. One entry leaves the pool at most every second cycle, taken
+from the head of a port's list once its verdict has come, so a frame that
+waits on one port never holds back another port. A verdict marker reaches it
 after the last data of every batch closed ahead of the marker. For each
 pending entry of the marker's port, the channel is kept when the verdict
 is good and the channel was not spoiled, and the entry is then released
@@ -465,9 +472,10 @@ to the descriptor (section 3.3). Otherwise the entry is dropped, its
 batch is never listed, and the channel's sequence tag returns to the tag
 of the first batch dropped on that channel, so later batches of the
 channel reuse those tags and slots. chan_state counts the pending
-batches closed and not yet released or dropped. A record whose close
-would be pending while that count is 32 is refused whole, counted for its
-port in QUEUE_DROPS_p, and its batch stays open.
+batches closed and not yet released or dropped, including those still in
+the close queue. A record whose close would be pending while that count
+is 96 is refused whole, counted for its port in QUEUE_DROPS_p, and its
+batch stays open.
 
 4.4 Spoiled Channels
 --------------------
@@ -586,10 +594,10 @@ chan_state       centre               Pipeline on state macro 0 with bypass, com
                                       and restore, ring occupancy, admission and
                                       guard, flush sweeper, close queue and pool
                                       counts
-egress_sched     centre               Close queue of 16 entries, sequence tags in
+egress_sched     centre               Close queue of 64 entries, sequence tags in
                                       state macro 1 with their set-back, ring reads
 write_builder    east end             Trailer with sequence tag and batch CRC, pool
-                                      of 32 pending entries, coalesced descriptor
+                                      of 96 pending entries, coalesced descriptor
                                       write-backs
 pcie_fifo        east end             Four two-clock data macros, a command FIFO of
                                       eight entries in flops, Gray pointers
@@ -1124,10 +1132,12 @@ meets every condition below:
   is not sent on a channel on which short records of the same frame have
   already closed a mixed batch (section 11). Each port's messages in the
   workload run go to its 16 channels in turn.
-* At most 32 pending batches are outstanding at a time (section 4.3). A
-  classic CAN frame of the workload closes at most one pending batch on
-  each of its 16 channels, about 7 on average, and the other mixes close
-  at most one a frame.
+* At most 96 pending batches are outstanding at a time (section 4.3),
+  counted from their close until the write builder releases or drops
+  them. A classic CAN frame of
+  the workload closes at most one pending batch on each of its 16
+  channels, the other mixes at most one a frame, and the workload run
+  reaches about 72.
 * The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
   even spread over all 128 channels, fills a batch in less than 4 us, so
   batches close by size.
@@ -1189,12 +1199,12 @@ short, except as stated.
        the frame had already admitted on that channel are removed with it
        and counted nowhere.
      - Open
-   * - 32 pending batches
-     - A record whose close would be pending while 32 pending batches are
+   * - 96 pending batches
+     - A record whose close would be pending while 96 pending batches are
        outstanding is refused whole and counted in QUEUE_DROPS_p.
      - Fixed
-   * - Close queue of 16 entries
-     - While 12 entries are in use the arbiter grants no beat, so beats
+   * - Close queue of 64 entries
+     - While 48 entries are in use the arbiter grants no beat, so beats
        wait in the column buffers. A wait long enough to fill a staging
        FIFO aborts frames, counted in ABORTED.
      - Fixed
