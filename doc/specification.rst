@@ -435,6 +435,9 @@ Closed by                                   Batch holds             Pending
 The sweeper                                 Committed records       No
 A frame's first record on the channel       Committed records       No, and the committed copy is
                                                                     saved with the batch already closed
+A later record of the frame, while the       Committed records       No, and the committed copy's open
+open batch holds no record of the frame                             batch is emptied
+(earlier ones were refused)
 Segment 0 of a longer message, on a mixed   Committed records       No, and the committed copy's open
 batch (first of two closes)                                         batch is emptied, which ends the
                                                                     guard
@@ -1318,8 +1321,8 @@ No  Rule                                                                Section
     later batch of the same channel has overwritten
 8   No beat of a frame is written into the committed copy's open batch  3.1
     while the frame is in progress, checked on ring pointers
-9   A restore waits until the frame's verdict marker has passed egress, 4.2
-    then sets occupancy to the beats of the reopened batch
+9   A restore waits until the frame's verdict marker has passed         4.2
+    egress, then sets occupancy to the beats of the reopened batch
 10  Segment 0 of a longer message splits a mixed batch, and the         3.2
     committed part is released at once
 11  Closes and markers share one queue in pipeline order, and a         4.3
