@@ -15,7 +15,9 @@ implementation specification. Each finding was shown with a concrete
 case worked through the design, and the design was then corrected. Rows
 R1 to R15 come from the review of the first architecture and rows S1 to
 S6 from a second review of the corrected one. Row S7 is a fault of the
-built design, shown in the same way. Every fix is part of the darkhan-mbx
+built design, shown in the same way. Rows L1 to L10 come from the review
+of batches posted before the verdict and from the runs of the commit
+model on that protocol. Every fix is part of the darkhan-mbx
 Block Specification, and no requirement was eased. S1 and S7 stay open
 as stated limits.
 
@@ -239,3 +241,97 @@ written yet is marked planned.
        limit, and the host must discard a message whose last segment does
        not follow.
      - A directed run with that frame (planned)
+   * - L1
+     - A shared pool of 32 pending entries lost messages. A classic CAN
+       frame can end holding 16 pending batches, so two ports fill the
+       pool and a third port's closing record is refused. A 1,500-byte
+       native message leaves 6 pending batches and a 2,030-byte one 8, so
+       long messages on several ports spoil their channels.
+     - High
+     - Each port has its own pending queue of 20 entries, derived from
+       the 126-message ACF CAN Brief frame on one channel (17 pending
+       batches) and the next frame's batches while eight ports' entries
+       join. An entry holds no port, which its queue gives.
+     - Bench test to follow (long messages on all eight ports)
+   * - L2
+     - A host slot was overwritten before the descriptor that lists it.
+       With SLOT_LOG2 at 4, one frame of 126 ACF CAN Brief messages on
+       one channel posts 17 pending batches, and the 17th lands in the
+       slot of the first before the good verdict lists it.
+     - High
+     - SLOT_LOG2 acts as at least 5. Section 3.3 of the Block
+       Specification bounds a channel's posted and unlisted batches at
+       32.
+     - commit.m, counterexample 7. Bench test to follow (SLOT_LOG2 = 3
+       and a 2,030-byte message)
+   * - L3
+     - A good frame spoiled a channel with its own end beat, and its port
+       was not held. The next frame's first touch saved the spoiled
+       working state as committed, and the later restore overwrote that
+       frame's state.
+     - Medium-high
+     - The arbiter grants the port nothing in the cycle after every end
+       beat, while chan_state decides whether a restore follows, and
+       holds it from then on while one does.
+     - commit.m, counterexample 4. Bench test to follow
+   * - L4
+     - Host memory holds bad frames' batches with well-formed trailers
+       and correct CRCs, so a host that checks slots by trailer accepts
+       them.
+     - Medium
+     - The Interface Specification, section 9.2, states that a slot is
+       valid only through a descriptor entry, and that a batch lost to a
+       PCIe reset is never listed.
+     - Text only
+   * - L5
+     - One channel's batches were listed out of tag order. A sweeper
+       close of a channel behind its frame's marker got its entry before
+       the frame's released entries of that channel had joined.
+     - Medium
+     - A batch without pending records waits in a deferred queue while a
+       released entry of its channel waits to join, and egress starts no
+       batch meanwhile.
+     - commit.m, counterexample 5. Bench test to follow (lowest flush
+       timeout)
+   * - L6
+     - Released entries kept their places until they joined but were
+       counted off at the marker, so the next frame's pending batch found
+       a full pool.
+     - Medium
+     - chan_state counts an entry until it joins a descriptor or is
+       dropped.
+     - commit.m, counterexample 6
+   * - L7
+     - The idle push rule held back partial descriptors while any entry
+       waited for a verdict, so one open frame stopped every port's
+       partial descriptor.
+     - Medium
+     - Only released entries that have not joined, and deferred entries,
+       hold back a partial descriptor.
+     - Bench test to follow
+   * - L8
+     - Sections 2.2 and 5 of the Block Specification gave two outcomes
+       for a message cut by the frame end after segments were passed on.
+     - Low-medium
+     - One outcome. The frame ends with an abort beat, none of its
+       messages is delivered, and the frame counts in ABORTED and, for an
+       ACF message, in UNSUPPORTED.
+     - Bench test to follow
+   * - L9
+     - A PCIe reset dropped pending entries without a marker, so the
+       pending count could leak. A later good verdict could list only the
+       later segments of a message.
+     - Low-medium
+     - Entries are marked dropped at the reset and leave the queues
+       afterwards, each counted back. The host discards a message without
+       segment 0 behind a tag gap.
+     - Bench test to follow (PCIe reset with pending entries)
+   * - L10
+     - Stale text. The 2,048-byte row of the record table, the sweeper
+       row of the interface's contention table, BATCHES_POSTED and the
+       bad-frame hold.
+     - Low
+     - Row replaced by a 2,030-byte native message of 134 beats, the
+       contention rows rewritten, BATCHES_POSTED said to include unlisted
+       batches, and the hold bounded at 544 core cycles.
+     - Text only

@@ -332,7 +332,7 @@ Address             Access  Reset       Name                    Meaning
 0x0020              RW      0           DATA_BASE_LOW           Bits 31:0 of the slot area base
 0x0024              RW      0           DATA_BASE_HIGH          Bits 63:32 of the slot area base
 0x0028              RW      4           SLOT_LOG2               Bits 3:0, 2^SLOT_LOG2 slots for each channel.
-                                                                Values below 3 act as 3 and values above
+                                                                Values below 5 act as 5 and values above
                                                                 8 as 8
 0x002C              RW      0           DESC_BASE_LOW           Bits 31:0 of the descriptor ring base
 0x0030              RW      0           DESC_BASE_HIGH          Bits 63:32 of the descriptor ring base
@@ -342,11 +342,14 @@ Address             Access  Reset       Name                    Meaning
                                                                 for a full ring, the guarded region or a
                                                                 spoiled channel
 0x0120 + 4p         RO      0           QUEUE_DROPS_p           Records of port p refused at ring admission
-                                                                because 96 pending batches were outstanding
+                                                                because 20 pending batches of port p were
+                                                                outstanding
 0x0140              RO      0           BATCHES_LOST            Batches read from the rings whose data write
                                                                 was not sent because of a PCIe reset
 0x0144              RO      0           BATCHES_POSTED          Batch writes whose last beat the PCIe
-                                                                controller has taken
+                                                                controller has taken, including batches of
+                                                                bad frames and spoiled channels that no
+                                                                descriptor lists
 0x0148              RO      0           DESCRIPTORS_POSTED      Descriptor writes whose beat the PCIe
                                                                 controller has taken
 0x2000 to 0x3FFC    RW                  Partition windows       Word w of partition p at 0x2000 + 0x400 p + 4 w,
@@ -417,7 +420,9 @@ Word        Access  Name                 Meaning
 0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, frames
                                          in progress when the core domain entered reset, and
                                          frames ended by an abort beat because a streaming
-                                         message was cut short after its first segment
+                                         message was cut short after its first segment. An ACF
+                                         message cut in this way counts the frame in UNSUPPORTED
+                                         as well
 0x06        RO      UNSUPPORTED          Frames of another AVTP subtype, ACF messages of another
                                          type, and frames with malformed ACF lengths, including
                                          a frame that ends inside an ACF message
@@ -452,15 +457,25 @@ j of a batch write holds batch beats 2j in bits 127:0 and 2j + 1 in bits
 -------------
 
 The slot area starts at data_base = {DATA_BASE_HIGH, DATA_BASE_LOW}. Each
-global channel g = 16p + c owns 2^SLOT_LOG2 consecutive slots of 256
-bytes, used round robin. The batch with sequence tag seq is written to
+global channel g = 16p + c owns 2^s consecutive slots of 256 bytes, used
+round robin, where s is SLOT_LOG2 limited to the range 5 to 8. The batch
+with sequence tag seq is written to
 
-   data_base + ((g << SLOT_LOG2) + (seq mod 2^SLOT_LOG2)) x 256
+   data_base + ((g << s) + (seq mod 2^s)) x 256
 
-The area takes 128 x 2^SLOT_LOG2 x 256 bytes, 512 KiB after reset. A slot
-holds the N record beats in ring order, then the trailer, 16 bytes each.
-When N + 1 is odd, the 16 bytes after the trailer are written with zero.
+The area takes 128 x 2^s x 256 bytes, 1 MiB after reset. A slot holds
+the N record beats in ring order, then the trailer, 16 bytes each. When
+N + 1 is odd, the 16 bytes after the trailer are written with zero.
 Bytes of the slot past the write keep their earlier contents.
+
+A slot is valid only through a descriptor entry that lists it. Batches
+are written before their frame's verdict, so a slot can hold the records
+of a bad frame or of a spoiled channel with a well-formed trailer and a
+correct batch CRC, and such a batch is never listed. Its tag is used
+again by the channel's next batch. A batch whose entry was lost to a PCIe
+reset is never listed either, and no later descriptor names it. The host
+must therefore read slots only as descriptors list them, and never scan
+the slot area by trailer.
 
 9.3 Descriptor Ring
 -------------------
@@ -625,15 +640,24 @@ is correct and the testbench must accept each of them.
        arrives while its channel's batch is read, both outcomes are
        correct.
    * - Verdict of a frame and the next frame's beats from the same port
-     - A good verdict takes effect before the next frame's first beat. A
-       bad verdict or an abort holds the port's further beats in the
-       column buffer until every touched channel has been restored. While
-       a restore runs, the beats of every other port wait as well. An
-       abort beat with no frame in progress at the top ends nothing.
+     - A good verdict takes effect before the next frame's first beat.
+       The port gets no grant in the cycle after its end beat, while the
+       top decides whether a restore follows. A bad verdict, an abort or
+       a good verdict with a spoiled channel then holds the port's
+       further beats in the column buffer until the frame's marker has
+       passed egress and every channel to restore has been restored.
+       That wait covers the close queue ahead of the marker and lasts at
+       most 544 core cycles (0.6 us in drive mode), so a full-rate frame
+       that follows at once can fill its staging FIFO and be aborted.
+       While a restore runs, the beats of every other port wait as well.
+       An abort beat with no frame in progress at the top ends nothing.
    * - Sweeper close and a bad verdict of another frame of the same port
-     - A batch closed by the sweeper goes to egress at once and is never
-       dropped by an abort. An abort drops only the batches closed by the
-       aborted frame's own records.
+     - A batch closed by the sweeper holds only committed records and is
+       never dropped by a bad verdict or an abort. Every closed batch is
+       posted at once. A bad verdict or an abort drops the entries of the
+       batches that the frame's own records closed, so those batches are
+       posted but never listed. A sweeper close of a channel whose
+       released entries still wait to join gets its entry after them.
    * - Counter read while the counter counts
      - The read returns the value before or after the count, never a mix
        of the two.

@@ -144,7 +144,10 @@ A message of any other type is skipped by its length and counted as
 unsupported. A message with acf_msg_length zero, a length that runs past
 ntscf_data_length or past the frame, or a length shorter than its own
 header ends the parsing of the frame and is counted once as unsupported.
-The messages ahead of it are kept.
+The messages ahead of it are kept, unless the frame ends inside a
+streaming message after one of its segments was passed on. That frame
+ends with an abort beat instead, none of its messages reaches the host,
+and it is also counted in ABORTED (section 5).
 
 2.3 Message Fields
 ------------------
@@ -216,7 +219,7 @@ CAN-XL, 400 bytes                  2             15 + 12
 Any kind, 476 bytes                3             15 + 15 + 2
 CAN-XL, 1,450 bytes                7             6 x 15 + 6 = 96
 Native, 1,500 bytes                7             6 x 15 + 9 = 99
-Any kind, 2,048 bytes              9             9 x 15 = 135
+Native, 2,030 bytes                9             8 x 15 + 14 = 134
 =================================  ============  ==========================
 
 A message of more than 476 bytes takes more beats than its channel's ring
@@ -316,9 +319,7 @@ it.
 ---------------------------------
 
 Every channel has 2^s host slots of 256 bytes, used round robin, where s
-is the value of SLOT_LOG2 limited to the range 3 to 8. The lower limit
-keeps a descriptor of eight entries from listing two batches of one
-channel in the same slot (section 12.4). The batch with sequence tag seq
+is the value of SLOT_LOG2 limited to the range 5 to 8. The batch with sequence tag seq
 of channel g is written to data_base + ((g << s) + (seq mod 2^s)) x 256,
 as a posted write of ceil((N + 1) / 2) 256-bit beats. The write holds the
 N record beats in ring order and then the trailer, 16 bytes each in
@@ -341,7 +342,10 @@ count and seq. The write builder adds an entry to the descriptor being
 filled at one of two moments:
 
 * A batch that holds no record of a frame in progress gets its entry
-  when its data has been pushed into the PCIe FIFO.
+  when its data has been pushed into the PCIe FIFO, unless a released
+  entry of its channel still waits to join. It then waits in a deferred
+  queue of 8 entries, and egress starts no batch while that queue holds
+  an entry, until no released entry of its channel is left.
 * A pending batch (section 4.3) gets its entry when its frame's good
   verdict reaches the write builder, after its data. The entries of
   pending batches join in the order in which their data was sent, one in
@@ -350,11 +354,27 @@ filled at one of two moments:
 The entries of a descriptor are therefore in data order, except that a
 pending batch's entry follows the entries of batches whose data was sent
 while it waited for its verdict. The batches of one channel are still
-listed in the order of their sequence tags. A descriptor is pushed into
-the PCIe FIFO behind the data of every batch that it lists, as soon as it
-holds eight entries, or holds seven while further pending entries wait,
-or egress has no further batch ready and no pending entry waits for
-release. The byte layouts of the trailer and the descriptor entry are
+listed in the order of their sequence tags, because a channel's later
+batch never gets its entry ahead of a released entry of that channel. A
+descriptor is pushed into the PCIe FIFO behind the data of every batch
+that it lists, as soon as it holds eight entries, or holds seven while
+further released entries wait to join, or egress has no further batch
+ready and neither a released entry nor a deferred entry waits. An entry
+that still waits for its verdict never holds a descriptor back.
+
+A slot is written again only after 2^s later batches of its channel, so
+a descriptor lists the slot's own batch as long as no channel has more
+than 2^s batches posted whose entries have not yet been pushed. A
+channel's batches in that state are those of its port's pending queue
+(at most 20, section 4.3), those in the deferred queue (at most 5,
+since egress holds at most 5 batches between its start and their
+command when the queue stops it) and those of the descriptor being
+filled (at most 7 while others wait). That makes at most 32, which is
+2^5, and is the reason for the lower limit of SLOT_LOG2. The
+126-message frame of section 4.3 alone leaves 17 pending batches of one
+channel, which 16 slots would not hold.
+
+The byte layouts of the trailer and the descriptor entry are
 given in the Interface Specification, sections 9.5 and 9.6. The host must
 keep up with its slots, since the block has no flow control from the
 host.
@@ -389,8 +409,12 @@ the port's mask.
 
 A bad verdict or an abort beat restores every channel that the frame
 touched, and a good verdict restores every channel that the frame
-spoiled (section 4.4). From the grant of such an end beat the arbiter
-grants no further beat of that port. The restore starts once the frame's
+spoiled (section 4.4). Whether a good frame needs a restore is known only
+once its end beat has been admitted, because the end beat itself can
+spoil its channel. The arbiter therefore grants the port nothing in the
+cycle after the grant of every end beat, in which chan_state decides,
+and from then on holds the port while a restore follows. The restore
+starts once the frame's
 verdict marker has passed egress, that is once every batch closed ahead
 of it has been read from its ring and freed. It then takes one pipeline
 operation for each channel. Each operation copies the committed state
@@ -404,7 +428,12 @@ While the port waits for its marker, the other ports' beats are granted
 as before. While restore operations are in progress they take every
 pipeline slot, so no beat of any port is granted and the sweeper waits.
 The held beats wait in their column buffers. The port is granted again
-once the pipeline has computed its last restore. An abort beat that
+once the pipeline has computed its last restore. The hold thus covers
+the close queue ahead of the marker, at most 48 entries of at most 11
+core cycles each (a batch of 15 record beats), and the restore
+operations, at most 544 core cycles or 0.6 us in drive mode. A staging
+FIFO fills in about 0.41 us of a full stream, so a port whose bad frame
+meets a long backlog can lose its next frame as aborted. An abort beat that
 arrives while its port has no frame in progress at the top ends nothing.
 
 The guard of section 3.1 keeps the committed records of a mixed batch in
@@ -415,9 +444,9 @@ later, in the same slot and with the same sequence tag.
 4.3 Close Queue and Pending Entries
 -----------------------------------
 
-chan_state passes every batch close and every frame end to egress_sched
-through one close queue of 64 entries, in the order of its pipeline
-operations. A close entry names the port, local channel, start index, N,
+chan_state passes every batch close and every frame end that needs a
+marker to egress_sched through one close queue of 64 entries, in the
+order of its pipeline operations. A close entry names the port, local channel, start index, N,
 record count and whether the batch is pending, that is whether it holds
 a record of the frame in progress. A verdict marker names the port, the
 channels whose pending batches the frame keeps, and whether a restore
@@ -463,29 +492,46 @@ the batches ahead of it. A marker whose frame waits for a restore is
 reported back to chan_state once the last batch ahead of it has been
 freed.
 
-The write builder holds the entries of pending batches in a pool of 96
-entries shared by the ports, where each port's entries form a list in
-data order. One entry leaves the pool at most every second cycle, taken
-from the head of a port's list once its verdict has come, so a frame that
-waits on one port never holds back another port. A verdict marker reaches it
-after the last data of every batch closed ahead of the marker. For each
-pending entry of the marker's port, the channel is kept when the verdict
-is good and the channel was not spoiled, and the entry is then released
-to the descriptor (section 3.3). Otherwise the entry is dropped, its
-batch is never listed, and the channel's sequence tag returns to the tag
-of the first batch dropped on that channel, so later batches of the
-channel reuse those tags and slots. chan_state counts the pending
-batches closed and not yet released or dropped, including those still in
-the close queue. A record whose close would be pending while that count
-is 96 is refused whole, counted for its port in QUEUE_DROPS_p, and its
-batch stays open.
+The write builder holds the entries of pending batches in a pending
+queue of 20 entries for each port, in data order. An entry holds the
+local channel, N, the record count and the sequence tag, and its port
+follows from its queue. One entry leaves the queues at most every second
+cycle, taken from the head of a port's queue once its verdict has come,
+so a frame that waits on one port never holds back another port. A
+verdict marker reaches the write builder after the last data of every
+batch closed ahead of the marker. For each pending entry of the marker's
+port, the channel is kept when the verdict is good and the channel was
+not spoiled, and the entry is then released. A released entry joins the
+descriptor (section 3.3). Otherwise the entry is dropped, its batch is
+never listed, and the channel's sequence tag returns to the tag of the
+first batch dropped on that channel, so later batches of the channel
+reuse those tags and slots.
+
+chan_state counts for each port the pending batches closed whose entries
+have not yet joined a descriptor or been dropped, including those still
+in the close queue. A released entry is counted until it joins, since it
+keeps its place in the queue until then. A record whose close would be
+pending while its port's count is 20 is refused whole, counted for its
+port in QUEUE_DROPS_p, and its batch stays open.
+
+The queue size follows from the frames that leave the most pending
+batches. The worst is a frame of 126 ACF CAN Brief messages of 8 bytes
+on one channel (2,046 bytes), whose batches of 7 records leave 17
+pending batches at the verdict. A classic CAN frame of the workload
+leaves up to 16 (one on each channel) and a 2,030-byte native message 8.
+When all eight ports end such frames together, the last port's 17th
+entry joins after at most 8 x 17 x 2 = 272 core cycles, in which its
+stream brings at most 378 bytes, or 47 record beats and 3 pending batches
+of its next frame. 17 + 3 = 20 entries thus hold every frame of these
+kinds on all eight ports at once. A frame left open on one port (a port
+clock switch) fills only that port's queue.
 
 4.4 Spoiled Channels
 --------------------
 
 A record that belongs to a message with several segments (a segment
 number above 0, or segment 0 with the last flag clear) and is refused at
-admission, for the ring, the guard or a full pool, spoils its channel for
+admission, for the ring, the guard or a full pending queue, spoils its channel for
 the frame. Every later record of the frame on a spoiled channel is refused
 and counted in ADMISSION_DROPS_p. At the frame's verdict a spoiled channel
 is restored even when the verdict is good, and its pending batches are
@@ -500,7 +546,7 @@ The following rules hold for every traffic pattern:
 
 * The records of one channel reach the host in the order in which they
   arrived on the stream, less the records of bad frames, the records
-  dropped by the filter, admission, a full pool or a spoiled channel, and
+  dropped by the filter, admission, a full pending queue or a spoiled channel, and
   the batches lost to a PCIe reset.
 * The batches of one channel are posted in the order in which they
   closed, with consecutive sequence tags. A bad verdict or a spoiled
@@ -552,7 +598,9 @@ A streaming message that the end of its frame cuts short after its first
 segment was written cannot be taken back. The segment being built is
 discarded, the frame ends with an abort beat instead of its verdict, and
 the frame is counted once in ABORTED. The top then removes every record
-of the frame. A streaming message cut before its first segment was
+of the frame, also those of the messages ahead of the cut one. An ACF
+message cut in this way has a length that runs past the frame, so the
+parser also counts the frame once in UNSUPPORTED (section 2.2). A streaming message cut before its first segment was
 written is taken back whole, as a held one is. A frame cut at 2,048
 bytes ends with an abort beat as before and counts only as bad.
 
@@ -595,12 +643,13 @@ ingress_arbiter  centre               Request queue for each port, segment flags
                                       cycle, port hold during a restore
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
                                       and restore, ring occupancy, admission and
-                                      guard, flush sweeper, close queue and pool
+                                      guard, flush sweeper, close queue and pending
                                       counts
 egress_sched     centre               Close queue of 64 entries, sequence tags in
                                       state macro 1 with their set-back, ring reads
-write_builder    east end             Trailer with sequence tag and batch CRC, pool
-                                      of 96 pending entries, coalesced descriptor
+write_builder    east end             Trailer with sequence tag and batch CRC,
+                                      pending queue of 20 entries for each port,
+                                      deferred queue, coalesced descriptor
                                       write-backs
 pcie_fifo        east end             Four two-clock data macros, a command FIFO of
                                       eight entries in flops, Gray pointers
@@ -864,7 +913,7 @@ The effect of each reset asserted alone is as follows:
   pointer and acknowledges, and the port domain stays in reset until that
   acknowledge has arrived. Other ports are not affected.
 * A core reset (core_rst_n) empties every ring and all channel state,
-  the close queue and the pending pool, clears the core-side registers
+  the close queue and the pending and deferred queues, clears the core-side registers
   and counters and resets the partitions'
   core sides. The state macros are cleared by a sweep of 128 writes after
   the reset, and the domain counts as in reset until the sweep ends. The
@@ -876,13 +925,20 @@ The effect of each reset asserted alone is as follows:
   acknowledge, or until pcie_rst_n is asserted.
 * A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and holds
   pcie_tx_valid low. A write in progress is cut. Egress goes on reading
-  released batches during the reset, so the rings keep draining, and every
-  batch read from a ring whose data write is not sent is counted as lost.
-  Its sequence tag is not used again, so the host sees a gap in the
+  every closed batch during the reset, so the rings keep draining, and
+  every batch read from a ring whose data write is not sent is counted as
+  lost. Its sequence tag is not used again, so the host sees a gap in the
   channel's tags, unless the batch was pending and its frame's bad verdict
-  sets the tag back. Descriptors not yet sent and the entries of the pending
-  pool are dropped, so a batch posted just before the reset may be listed
-  in no descriptor.
+  sets the tag back. The descriptor being filled and the deferred entries
+  are dropped, so a batch posted just before the reset may be listed in no
+  descriptor. Every entry in the pending queues is marked as dropped, and
+  once the reset ends these entries leave the queues one every second
+  cycle as dropped entries do, each counted back to chan_state, so the
+  pending counts return to the entries that remain. A later marker judges
+  only the entries that arrived after the reset. A good verdict for a
+  message whose earlier segments were lost therefore lists its later
+  segments alone. The host finds segment 0 missing behind the gap in the
+  channel's tags and discards the message.
 * An aon reset (aon_rst_n) clears the register port and the clock watch.
   An access in progress gets no acknowledge. Every other domain goes on.
 
@@ -1091,6 +1147,8 @@ CAN FD, 4 x 64 bytes        350     88      20      568 (65.2%)   10.83   308 (6
 Native, 101 bytes           119     30      8       667 (76.5%)   5.13    427 (85.4%)
 Classic CAN, 60 x 8 bytes   1,470   368     120     815 (93.5%)   69.64   473 (94.6%)
 CAN-XL, 400 bytes           450     113     27      597 (68.5%)   15.25   337 (67.5%)
+Native, 1,500 bytes         1,518   380     99      651 (74.8%)   53.88   354 (70.9%)
+CAN-XL, 1,450 bytes         1,502   376     96      638 (73.3%)   52.88   352 (70.3%)
 ==========================  ======  ======  ======  ============  ======  ============
 
 The batches of the mixes hold three CAN FD records (15 beats), one native
@@ -1135,12 +1193,11 @@ meets every condition below:
   is not sent on a channel on which short records of the same frame have
   already closed a mixed batch (section 11). Each port's messages in the
   workload run go to its 16 channels in turn.
-* At most 96 pending batches are outstanding at a time (section 4.3),
-  counted from their close until the write builder releases or drops
-  them. A classic CAN frame of
-  the workload closes at most one pending batch on each of its 16
-  channels, the other mixes at most one a frame, and the workload run
-  reaches about 72.
+* At most 20 pending batches of a port are outstanding at a time
+  (section 4.3), counted from their close until their entries join a
+  descriptor or are dropped. A classic CAN frame of the workload closes
+  at most one pending batch on each of its 16 channels, a 2,030-byte
+  message leaves 8, and the other mixes leave at most one a frame.
 * The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
   even spread over all 128 channels, fills a batch in less than 4 us, so
   batches close by size.
@@ -1194,7 +1251,7 @@ short, except as stated.
        ABORTED.
      - Fixed
    * - A segment of a message with several segments refused at admission,
-       for the ring, the guard or a full pool
+       for the ring, the guard or a full pending queue
      - The channel is spoiled for the frame and restored at the verdict,
        so no part of the message reaches the host. The refused record is
        counted in ADMISSION_DROPS_p or QUEUE_DROPS_p and each later record
@@ -1202,9 +1259,10 @@ short, except as stated.
        the frame had already admitted on that channel are removed with it
        and counted nowhere.
      - Open
-   * - 96 pending batches
-     - A record whose close would be pending while 96 pending batches are
-       outstanding is refused whole and counted in QUEUE_DROPS_p.
+   * - 20 pending batches for each port
+     - A record whose close would be pending while 20 pending batches of
+       its port are outstanding is refused whole and counted in
+       QUEUE_DROPS_p.
      - Fixed
    * - Close queue of 64 entries
      - While 48 entries are in use the arbiter grants no beat, so beats
@@ -1214,7 +1272,8 @@ short, except as stated.
    * - A streaming message cut short by the end of its frame after its
        first segment
      - The frame ends with an abort beat and is counted in ABORTED, and
-       none of its records reaches the host.
+       none of its records reaches the host. An ACF message cut in this
+       way also counts the frame in UNSUPPORTED.
      - Fixed
    * - ACF CAN Brief load
      - About 55 Gb/s of an all-Brief load is carried, and the excess is
@@ -1240,17 +1299,16 @@ short, except as stated.
 
 The frame commit and restore protocol with its ring, batch and descriptor
 order, and the chan_state pipeline with its bypass, were model-checked in
-Murphi before their RTL was written. Both models check the same
-properties:
+Murphi. Both models check the same properties:
 
-* Ownership. A ring slot is taken only when it is free, and a restore or a
-  free gives back only taken slots.
+* Ownership. A ring slot is taken only when it is free, and a free gives
+  back only taken slots.
 * Data and order. The host sees the records of each channel in order, and
-  after a drain it holds exactly the committed records and every ring is
-  empty.
+  after a drain it has seen exactly the committed records and every ring
+  is empty.
 * Occupancy. The occupancy flops always equal the slots taken.
-* Deadlock. Every state has a step other than stuttering, and a drained
-  state can always be reached.
+* Deadlock. Every state has a step other than stuttering, and the models
+  start again from reset only at a drained state.
 
 12.1 Models
 -----------
@@ -1261,23 +1319,31 @@ smallest size at which requests collide.
 ==============  ===============================================================
 Model           Contents
 ==============  ===============================================================
-commit.m        Records, verdicts, closes, posted batches and descriptors. 2
-                ports with 2 channels each, rings of 4 beats, batches of up
-                to 3 record beats, records of 1 or 2 beats, 2 waiting
-                batches a port, 2 host slots a channel and descriptors of 2
-                entries. Port 0 sends 2 frames of up to 2 records and port 1
-                2 frames of 1 record between drained states. Any frame may
-                end good, bad or with an abort at any point. The sweeper may
-                close any open batch of an untouched channel at any time,
-                which covers every timer value.
-chan_pipe.m     The chan_state pipeline cycle by cycle, on the same rules. 2
-                ports with 1 channel each, rings of 4 beats, batches of up to
-                3 beats, records of 1 or 2 beats and column buffers of 2
-                beats. Port 0 sends 2 frames and port 1 one frame between
-                drained states. The arbiter may grant any port or leave the
-                cycle free, and a macro word written at the edge of its read
-                reads as unknown, so no result depends on the macro's
-                read-during-write behaviour.
+commit.m        Records, verdicts, closes, posted batches, pending entries and
+                descriptors, with batches posted before the verdict. 2 ports
+                with 2 channels each, rings of 4 beats, batches of up to 2
+                record beats, a close queue of 4 entries and a pool of 2
+                pending entries shared by the ports, 4 host slots a channel
+                and descriptors of 2 entries. A message is one 1-beat record
+                or three segments of 2, 2 and 1 beats on one channel, more
+                than a ring holds. Port 0 sends 2 frames of up to 4 records
+                and port 1 one frame of 1 record between drained states. Any
+                frame may end good, bad or with an abort at any point. The
+                sweeper may close any open batch of an untouched channel at
+                any time, which covers every timer value. The host checks
+                every descriptor as it goes out: each listed slot must hold
+                the listed batch, a channel's tags must come in order, and
+                each listed record must be the next committed record of its
+                channel.
+chan_pipe.m     The chan_state pipeline cycle by cycle, on the rules of the
+                earlier protocol, in which a pending batch waited for its
+                verdict before it was read. 2 ports with 1 channel each,
+                rings of 4 beats, batches of up to 3 beats, records of 1 or 2
+                beats and column buffers of 2 beats. Port 0 sends 2 frames
+                and port 1 one frame between drained states. The arbiter may
+                grant any port or leave the cycle free, and a macro word
+                written at the edge of its read reads as unknown, so no
+                result depends on the macro's read-during-write behaviour.
 ==============  ===============================================================
 
 12.2 Results
@@ -1291,25 +1357,23 @@ stand gave the results in the following table.
 ============  ============  =============  ======  ===============
 Model         States        Rules fired    Time    Result
 ============  ============  =============  ======  ===============
-commit.m      2,424,725     9,648,448      33 s    No error found
-chan_pipe.m   2,791,606     26,426,552     79 s    No error found
+commit.m      2,652,767     7,241,920      50 s    No error found
+chan_pipe.m   2,791,606     26,426,552     140 s   No error found
 ============  ============  =============  ======  ===============
 
 12.3 Decisions
 --------------
 
-The models passed only with rules 1 to 7 in the following table, which
-the RTL follows. Rules 8 to 12 came with batches posted before the
-verdict, and the models do not check them yet (section 12.5). Each rule is
-stated in full in the section given.
+The models passed only with the rules in the following table, which the
+RTL follows. Each rule is stated in full in the section given.
 
 ==  ==================================================================  =======
 No  Rule                                                                Section
 ==  ==================================================================  =======
 1   The committed copy is taken after a close that the frame's first    4.1
     record on the channel causes
-2   A record whose close would be pending while the pool is full is     4.3
-    refused whole, and its batch stays open
+2   A record whose close would be pending while its port's pending      4.3
+    queue is full is refused whole, and its batch stays open
 3   An abort with no frame in progress at the top ends nothing          4.2
 4   The arbiter holds a port from the grant of its bad end beat or      4.2
     abort until its last restore
@@ -1317,8 +1381,9 @@ No  Rule                                                                Section
     checks occupancy plus the record length
 6   Frees reach the occupancy flops after the admission of the same     3.1
     edge
-7   SLOT_LOG2 acts as at least 3, so no descriptor lists a slot that a  3.3
-    later batch of the same channel has overwritten
+7   A channel has more host slots than the batches of that channel      3.3
+    that can be posted between a batch and the descriptor that lists
+    it. SLOT_LOG2 acts as at least 5
 8   No beat of a frame is written into the committed copy's open batch  3.1
     while the frame is in progress, checked on ring pointers
 9   A restore waits until the frame's verdict marker has passed         4.2
@@ -1329,6 +1394,14 @@ No  Rule                                                                Section
     pending entry is released or dropped only by its frame's marker
 12  A bad verdict sets each channel's tag back to its first dropped     4.3
     batch, applied in the same stage as a batch's tag read
+13  The arbiter holds a port after every end beat until chan_state has  4.2
+    decided whether a restore follows
+14  A batch that holds no pending record gets its descriptor entry      3.3
+    only when no released entry of its channel waits to join, and
+    waits in the deferred queue until then
+15  chan_state counts a pending entry until it has joined the           4.3
+    descriptor or has been dropped, since a released entry keeps its
+    place in its queue until it joins
 ==  ==================================================================  =======
 
 12.4 Counterexamples
@@ -1341,45 +1414,70 @@ length of the shortest trace and the test that follows from each.
 ==  ==========================================================  =====  =====================
 No  Failing case                                                Steps  Test
 ==  ==========================================================  =====  =====================
-1   commit.m with the committed copy taken before the close. A  9      test=vectors, case
-    frame's first 2-beat record on a channel closes a batch            commit_restore
-    of committed records, which is released. The frame is
-    bad, the restore reopens the released batch, the sweeper
-    closes it again and the host receives it twice.
-2   commit.m with 1 host slot. Two batches of one channel are   8      Traffic with SLOT_LOG2
-    posted before the descriptor that lists both, so the first         below 3 (planned)
-    slot already holds the second batch. A descriptor of 8
-    entries has the same fault whenever a channel has fewer
-    than 8 slots.
-3   chan_pipe.m with the hold starting at the verdict. A        8      A 1-beat bad frame
+1   The committed copy taken before the close (earlier          9      test=vectors, case
+    protocol). A frame's first 2-beat record on a channel              commit_restore
+    closes a batch of committed records, which is released.
+    The frame is bad, the restore reopens the released batch,
+    the sweeper closes it again and the host receives it
+    twice.
+2   chan_pipe.m with the hold starting at the verdict. A        8      A 1-beat bad frame
     1-beat bad frame is followed at once by a new frame, whose         followed at once by a
     head is granted in the cycle of the verdict and reaches            frame on its channel
     cycle 2 before the restore.                                        (planned)
-4   chan_pipe.m with occupancy reserved at the head. An abort   15     test=resets, port 3
+3   chan_pipe.m with occupancy reserved at the head. An abort   15     test=resets, port 3
     after the first beat of a 2-beat record leaves the                 reset in each cycle
     unwritten beat counted, and the ring never drains.                 of a 15-beat record
+4   commit.m with the hold decided at the grant (rule 13        11     A good frame whose last
+    off). A frame's 3-segment message finds the ring full at           segment is refused,
+    its last segment, which ends the frame good, so the                followed at once by a
+    channel is spoiled by the end beat itself. The port is not         frame on the same
+    held, its next frame touches the channel and saves the             channel (planned)
+    spoiled working state as its committed copy, and the
+    restore then reopens the spoiled segment as committed.
+5   commit.m with entries added at once (rule 14 off). A good   11     A good frame whose last
+    frame's last record closes a pending batch (tag T), and            record closes a pending
+    the sweeper closes the last record's batch (tag T + 1)             batch, with the
+    behind the marker. Tag T + 1 gets its entry before the             lowest flush timeout
+    released entry of tag T joins, so the descriptor lists             (planned)
+    T + 1 first.
+6   commit.m with a released entry counted off at its release   14     Pending entries
+    (rule 15 off). Two released entries wait to join, and the          released while the
+    next frame's pending batch finds the pool full.                    PCIe FIFO is full
+                                                                       (planned)
+7   commit.m with 2 host slots a channel, as many as a          14     SLOT_LOG2 = 3 and a
+    descriptor has entries. A frame's first record closes the          2,030-byte native
+    channel's committed batch (tag T, listed at once), and its         message after a batch
+    3-segment message posts T + 1 and T + 2 before the                 of its channel
+    verdict. The descriptor holding T waits while pending              (planned)
+    entries wait, and T + 2 overwrites T's slot. A descriptor
+    pushed whenever egress is idle fails the same way (13
+    steps).
 ==  ==========================================================  =====  =====================
 
-Runs with the bypass removed, with admission one beat too generous, with
-the sweeper removed and with the hold never released also failed, as
-stale state, a slot written while taken, an undrained ring and a
-deadlock.
+Runs with the guard removed, the spoil removed, the tag set-back removed,
+the restore started at the verdict and the restore's occupancy set to zero
+also failed, as a reopened beat that the frame overwrote, a cut message
+committed, tags listed out of order, a free of more beats than the ring
+holds and an occupancy that differs from the slots taken. Runs with the
+bypass removed, with admission one beat too generous, with the sweeper
+removed and with the hold never released failed in chan_pipe.m as stale
+state, a slot written while taken, an undrained ring and a deadlock.
 
 12.5 Not Covered
 ----------------
 
-Neither model covers resets, the PCIe FIFO, bank read and write conflicts
-or the one-in-32 sweeper cycle. commit.m has no beat timing and no
-arbiter, and its port 1 sends only single-record frames, because
-symmetric ports ran past the limit at over 26 million states. chan_pipe.m
-has one channel a port, since a second channel on port 0 ran past the
-limit, so restores of several channels are covered by commit.m alone.
-Its egress reads a batch two edges after the request, where the RTL takes
-three. Both models keep the earlier protocol, in which a batch holding
-records of a frame in progress waited for the verdict before it was
-read. Rules 8 to 12 of section 12.3, the close queue, the pending pool,
-the guard, tag set-back and spoiled channels are therefore not
-model-checked. These parts rely on the testbench.
+Neither model covers resets, so the PCIe reset's loss of pending entries
+is not checked, nor the PCIe FIFO, bank read and write conflicts or the
+one-in-32 sweeper cycle. commit.m has no beat timing and no round robin,
+sets a dropped channel's tag back in the marker's own step rather than
+through egress_sched's flags, and checks no latency, so a descriptor held
+back without end is not an error there. Its port 1 sends one
+single-record frame, because two frames ran past the limit at 15.6
+million states, so only port 0 can fill the pool. chan_pipe.m has one
+channel a port and keeps the earlier protocol, so the close queue, the
+guard, the split, the restore's wait for its marker and spoiled channels
+are checked only at the level of commit.m, without the pipeline's cycle
+timing. These parts rely on the testbench.
 
 13. RTL Freeze
 ==============
