@@ -259,9 +259,9 @@ written yet is marked planned.
        one channel posts 17 pending batches, and the 17th lands in the
        slot of the first before the good verdict lists it.
      - High
-     - SLOT_LOG2 acts as at least 5. Section 3.3 of the Block
+     - SLOT_LOG2 acts as at least 6. Section 3.3 of the Block
        Specification bounds a channel's posted and unlisted batches at
-       32.
+       36.
      - commit.m, counterexample 7. Bench test to follow (SLOT_LOG2 = 3
        and a 2,030-byte message)
    * - L3
@@ -289,7 +289,7 @@ written yet is marked planned.
        the frame's released entries of that channel had joined.
      - Medium
      - A batch without pending records waits in a deferred queue while a
-       released entry of its channel waits to join, and egress starts no
+       released entry of its port waits to join, and egress starts no
        batch meanwhile.
      - commit.m, counterexample 5. Bench test to follow (lowest flush
        timeout)

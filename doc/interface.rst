@@ -332,7 +332,7 @@ Address             Access  Reset       Name                    Meaning
 0x0020              RW      0           DATA_BASE_LOW           Bits 31:0 of the slot area base
 0x0024              RW      0           DATA_BASE_HIGH          Bits 63:32 of the slot area base
 0x0028              RW      4           SLOT_LOG2               Bits 3:0, 2^SLOT_LOG2 slots for each channel.
-                                                                Values below 5 act as 5 and values above
+                                                                Values below 6 act as 6 and values above
                                                                 8 as 8
 0x002C              RW      0           DESC_BASE_LOW           Bits 31:0 of the descriptor ring base
 0x0030              RW      0           DESC_BASE_HIGH          Bits 63:32 of the descriptor ring base
@@ -458,12 +458,12 @@ j of a batch write holds batch beats 2j in bits 127:0 and 2j + 1 in bits
 
 The slot area starts at data_base = {DATA_BASE_HIGH, DATA_BASE_LOW}. Each
 global channel g = 16p + c owns 2^s consecutive slots of 256 bytes, used
-round robin, where s is SLOT_LOG2 limited to the range 5 to 8. The batch
+round robin, where s is SLOT_LOG2 limited to the range 6 to 8. The batch
 with sequence tag seq is written to
 
    data_base + ((g << s) + (seq mod 2^s)) x 256
 
-The area takes 128 x 2^s x 256 bytes, 1 MiB after reset. A slot holds
+The area takes 128 x 2^s x 256 bytes, 2 MiB after reset. A slot holds
 the N record beats in ring order, then the trailer, 16 bytes each. When
 N + 1 is odd, the 16 bytes after the trailer are written with zero.
 Bytes of the slot past the write keep their earlier contents.

@@ -319,7 +319,7 @@ it.
 ---------------------------------
 
 Every channel has 2^s host slots of 256 bytes, used round robin, where s
-is the value of SLOT_LOG2 limited to the range 5 to 8. The batch with sequence tag seq
+is the value of SLOT_LOG2 limited to the range 6 to 8. The batch with sequence tag seq
 of channel g is written to data_base + ((g << s) + (seq mod 2^s)) x 256,
 as a posted write of ceil((N + 1) / 2) 256-bit beats. The write holds the
 N record beats in ring order and then the trailer, 16 bytes each in
@@ -343,9 +343,10 @@ filled at one of two moments:
 
 * A batch that holds no record of a frame in progress gets its entry
   when its data has been pushed into the PCIe FIFO, unless a released
-  entry of its channel still waits to join. It then waits in a deferred
-  queue of 8 entries, and egress starts no batch while that queue holds
-  an entry, until no released entry of its channel is left.
+  entry of its port still waits to join or the deferred queue holds an
+  entry. It then waits in the deferred queue of 8 entries until no
+  released entry of its port is left, and egress starts no batch while
+  that queue holds an entry.
 * A pending batch (section 4.3) gets its entry when its frame's good
   verdict reaches the write builder, after its data. The entries of
   pending batches join in the order in which their data was sent, one in
@@ -355,7 +356,8 @@ The entries of a descriptor are therefore in data order, except that a
 pending batch's entry follows the entries of batches whose data was sent
 while it waited for its verdict. The batches of one channel are still
 listed in the order of their sequence tags, because a channel's later
-batch never gets its entry ahead of a released entry of that channel. A
+batch never gets its entry ahead of a released entry of that channel's
+port. A
 descriptor is pushed into the PCIe FIFO behind the data of every batch
 that it lists, as soon as it holds eight entries, or holds seven while
 further released entries wait to join, or egress has no further batch
@@ -366,13 +368,13 @@ A slot is written again only after 2^s later batches of its channel, so
 a descriptor lists the slot's own batch as long as no channel has more
 than 2^s batches posted whose entries have not yet been pushed. A
 channel's batches in that state are those of its port's pending queue
-(at most 20, section 4.3), those in the deferred queue (at most 5,
-since egress holds at most 5 batches between its start and their
-command when the queue stops it) and those of the descriptor being
-filled (at most 7 while others wait). That makes at most 32, which is
-2^5, and is the reason for the lower limit of SLOT_LOG2. The
-126-message frame of section 4.3 alone leaves 17 pending batches of one
-channel, which 16 slots would not hold.
+(at most 20, section 4.3), those in the deferred queue (at most 8) and
+those of the descriptor being filled (at most 8). That makes at most
+36, and the lower limit of SLOT_LOG2 gives 64 slots. 32 slots would
+hold the entries of one frame, but not in every case those of two
+frames and the deferred queue as well. The 126-message frame of section
+4.3 alone leaves 17 pending batches of one channel, which the 16 slots
+of the reset value would not hold.
 
 The byte layouts of the trailer and the descriptor entry are
 given in the Interface Specification, sections 9.5 and 9.6. The host must
@@ -1383,7 +1385,7 @@ No  Rule                                                                Section
     edge
 7   A channel has more host slots than the batches of that channel      3.3
     that can be posted between a batch and the descriptor that lists
-    it. SLOT_LOG2 acts as at least 5
+    it. SLOT_LOG2 acts as at least 6
 8   No beat of a frame is written into the committed copy's open batch  3.1
     while the frame is in progress, checked on ring pointers
 9   A restore waits until the frame's verdict marker has passed         4.2
@@ -1397,8 +1399,8 @@ No  Rule                                                                Section
 13  The arbiter holds a port after every end beat until chan_state has  4.2
     decided whether a restore follows
 14  A batch that holds no pending record gets its descriptor entry      3.3
-    only when no released entry of its channel waits to join, and
-    waits in the deferred queue until then
+    only when no released entry of its channel waits to join. The RTL
+    waits for every released entry of the port, in the deferred queue
 15  chan_state counts a pending entry until it has joined the           4.3
     descriptor or has been dropped, since a released entry keeps its
     place in its queue until it joins
