@@ -39,7 +39,7 @@ module chan_state
   input  logic [CLOSE_BITS-1:0]  close_pops,
   input  logic                   mark_done_valid,
   input  logic [2:0]             mark_done_port,
-  input  logic [POOL_BITS-1:0]   pool_freed,
+  input  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
 
   // ---------------------------------------------------------------- egress returns
   input  logic                   free_valid,
@@ -273,7 +273,7 @@ module chan_state
   logic                     release_committed;
   logic                     close_pending;
   logic                     guard_ok;
-  logic                     pool_full;
+  logic [PORTS-1:0]         pool_full;
   logic                     queue_full;
   logic                     admit;
   logic                     drop_ring;
@@ -298,9 +298,9 @@ module chan_state
   assign close_pending     = close_needed && !first_touch && !only_committed;
   assign guard_ok          = first_touch || current.committed.beats == 4'd0 || release_committed
                              || 5'(pick_len) <= current.room;
-  assign admit             = head_beat && !spoiled_here && fits && guard_ok && !(close_pending && pool_full);
+  assign admit             = head_beat && !spoiled_here && fits && guard_ok && !(close_pending && pool_full[op_port]);
   assign drop_ring         = head_beat && (spoiled_here || !fits || !guard_ok);
-  assign drop_queue        = head_beat && !drop_ring && close_pending && pool_full;
+  assign drop_queue        = head_beat && !drop_ring && close_pending && pool_full[op_port];
   assign spoil             = (drop_ring || drop_queue) && pick_multi;
   assign beat_write        = admit || (body_beat && !dropping[op_port]);
   assign beat_close        = admit && close_needed;
@@ -632,29 +632,38 @@ module chan_state
   // count are compared from flops, and the cycle's own pushes only select.
   logic [CLOSE_BITS-1:0] pushed;
   logic [CLOSE_BITS-1:0] queue_used;
-  logic [POOL_BITS-1:0]  pool_issued;
-  logic [POOL_BITS-1:0]  pool_used;
-  logic [POOL_BITS-1:0]  pool_freed_seen;
-  logic       pool_full_if_issue;
-  logic       pool_full_if_not;
+  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_issued;
+  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_used;
+  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed_seen;
+  logic [PORTS-1:0]                 pool_issue_port;
+  logic [PORTS-1:0]                 pool_full_if_issue;
+  logic [PORTS-1:0]                 pool_full_if_not;
 
   assign queue_used         = pushed - close_pops;
-  assign pool_used          = pool_issued - pool_freed_seen;
-  assign pool_full_if_issue = pool_used >= POOL_BITS'(POOL_ENTRIES - 1);
-  assign pool_full_if_not   = pool_used >= POOL_BITS'(POOL_ENTRIES);
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      pool_issue_port[port]    = pool_issue && op_port == 3'(port);
+      pool_used[port]          = pool_issued[port] - pool_freed_seen[port];
+      pool_full_if_issue[port] = pool_used[port] >= QUEUE_BITS'(PORT_QUEUE - 1);
+      pool_full_if_not[port]   = pool_used[port] >= QUEUE_BITS'(PORT_QUEUE);
+    end
+  end
 
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       pushed          <= '0;
       pool_issued     <= '0;
       pool_freed_seen <= '0;
-      pool_full       <= 1'b0;
+      pool_full       <= '0;
       queue_full      <= 1'b0;
     end else begin
       pushed          <= pushed + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
-      pool_issued     <= pool_issued + POOL_BITS'(pool_issue);
       pool_freed_seen <= pool_freed;
-      pool_full       <= pool_issue ? pool_full_if_issue : pool_full_if_not;
+      for (int port = 0; port < PORTS; port++) begin
+        pool_issued[port] <= pool_issued[port] + QUEUE_BITS'(pool_issue_port[port]);
+        pool_full[port]   <= pool_issue_port[port] ? pool_full_if_issue[port] : pool_full_if_not[port];
+      end
       queue_full      <= queue_used >= CLOSE_BITS'(CLOSE_CLAIM);
     end
   end
@@ -792,7 +801,9 @@ module chan_state
       assert (!(op_restore && freed_here));
       assert (!(beat_close && split && frame_end));
       assert (queue_used <= CLOSE_BITS'(CLOSE_DEPTH));
-      assert (pool_used <= POOL_BITS'(POOL_ENTRIES));
+      for (int port = 0; port < PORTS; port++) begin
+        assert (pool_used[port] <= QUEUE_BITS'(PORT_QUEUE));
+      end
       assert (!(free_taken && free_taken_occupancy < 6'(free_taken_beats)));
       assert (!(free_taken && free_taken_occupancy != occupancy[free_taken_chan]));
       assert (!(beat_write && op_occupancy == 6'(RING_BEATS)));

@@ -249,13 +249,14 @@ module darkhan_mbx
   logic [PORTS-1:0]         port_hold;
   logic                     pick_multi;
   logic                     pick_opening;
-  logic [PORTS-1:0][4:0]    beat_segment;
+  logic [PORTS-1:0]         req_multi;
+  logic [PORTS-1:0]         req_opening;
   logic [1:0]               push_valid;
   close_entry_t [1:0]       push_entry;
   logic [CLOSE_BITS-1:0]    close_pops;
   logic                     mark_done_valid;
   logic [2:0]               mark_done_port;
-  logic [POOL_BITS-1:0]     pool_freed;
+  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed;
   logic                     free_valid;
   logic [6:0]               free_chan;
   logic [3:0]               free_beats;
@@ -998,6 +999,8 @@ module darkhan_mbx
       .req_end    ({req_end[column+4], req_end[column]}),
       .req_good   ({req_good[column+4], req_good[column]}),
       .req_abort  ({req_abort[column+4], req_abort[column]}),
+      .req_multi  ({req_multi[column+4], req_multi[column]}),
+      .req_opening({req_opening[column+4], req_opening[column]}),
       .grant_valid(grant_valid),
       .grant_port (grant_port),
       .grant_index(grant_index),
@@ -1016,13 +1019,6 @@ module darkhan_mbx
   // ==========================================================================
   // Ingress
   // ==========================================================================
-  // segment number and last flag, header byte 3 of a head beat
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      beat_segment[port] = beat_data[port][31:27];
-    end
-  end
-
   ingress_arbiter u_ingress_arbiter (
     .clk             (ingress_clk),
     .rst_n           (core_domain_rst_n),
@@ -1033,8 +1029,8 @@ module darkhan_mbx
     .req_end         (req_end),
     .req_good        (req_good),
     .req_abort       (req_abort),
-    .beat_valid      (beat_valid),
-    .beat_segment    (beat_segment),
+    .req_multi       (req_multi),
+    .req_opening     (req_opening),
     .rd_req          (rd_req),
     .rd_port         (rd_port),
     .slot_claim      (slot_claim),

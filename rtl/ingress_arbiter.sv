@@ -16,9 +16,8 @@ module ingress_arbiter
   input  logic [PORTS-1:0]        req_good,
   input  logic [PORTS-1:0]        req_abort,
 
-  // ---------------------------------------------------------------- record header byte 3
-  input  logic [PORTS-1:0]        beat_valid,
-  input  logic [PORTS-1:0][4:0]   beat_segment,
+  input  logic [PORTS-1:0]        req_multi,
+  input  logic [PORTS-1:0]        req_opening,
 
   // ---------------------------------------------------------------- egress reads
   input  logic                    rd_req,
@@ -61,24 +60,6 @@ module ingress_arbiter
     logic       multi;
     logic       opening;
   } request_t;
-
-  // ==========================================================================
-  // Segment flags
-  // ==========================================================================
-  // The header's segment number and last flag are taken straight from the
-  // partition's output register at edge 1, beside the column's own request
-  // register, so they join the request in the same cycle.
-  logic [PORTS-1:0] req_multi;
-  logic [PORTS-1:0] req_opening;
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++) begin
-      if (beat_valid[port]) begin
-        req_multi[port]   <= beat_segment[port] != 5'b0_0001;
-        req_opening[port] <= beat_segment[port] == 5'b0_0000;
-      end
-    end
-  end
 
   // ==========================================================================
   // Request queues

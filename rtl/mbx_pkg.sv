@@ -23,9 +23,10 @@ package mbx_pkg;
   parameter int SWEEP_SLOT     = 32;
   parameter int CLOSE_DEPTH    = 64;
   parameter int CLOSE_CLAIM    = 48;
-  parameter int POOL_ENTRIES   = 96;
+  parameter int PORT_QUEUE     = 20;
+  parameter int DEFER_DEPTH    = 8;
   parameter int CLOSE_BITS     = $clog2(CLOSE_DEPTH) + 1;
-  parameter int POOL_BITS      = $clog2(POOL_ENTRIES) + 1;
+  parameter int QUEUE_BITS     = $clog2(PORT_QUEUE) + 1;
 
   // PCIe side
   parameter int PCIE_DATA_DEPTH = 64;

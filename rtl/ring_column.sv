@@ -28,6 +28,8 @@ module ring_column
   output logic [1:0]          req_end,
   output logic [1:0]          req_good,
   output logic [1:0]          req_abort,
+  output logic [1:0]          req_multi,
+  output logic [1:0]          req_opening,
 
   // ---------------------------------------------------------------- grant
   input  logic                grant_valid,
@@ -94,6 +96,8 @@ module ring_column
       req_end   <= '0;
       req_good  <= '0;
       req_abort <= '0;
+      req_multi   <= '0;
+      req_opening <= '0;
     end else begin
       req_valid <= beat_valid;
       for (int side = 0; side < SIDES; side++) begin
@@ -104,6 +108,9 @@ module ring_column
           req_end[side]   <= beat_end[side];
           req_good[side]  <= beat_good[side];
           req_abort[side] <= beat_abort[side];
+          // header byte 3: segment number and last flag of a head beat
+          req_multi[side]   <= beat_data[side][31:27] != 5'b0_0001;
+          req_opening[side] <= beat_data[side][31:27] == 5'b0_0000;
         end
       end
     end

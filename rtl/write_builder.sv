@@ -46,7 +46,7 @@ module write_builder
   output logic [31:0]  lost_batches,
   output logic [31:0]  batches_posted,
   output logic [31:0]  descriptors_posted,
-  output logic [POOL_BITS-1:0] pool_freed,
+  output logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
 
   output logic         idle
 );
@@ -232,12 +232,12 @@ module write_builder
     end
   end
 
-  // slot_log2 outside 3 to 8 acts as the nearest limit. A descriptor lists up
-  // to 8 batches, and with fewer than 8 slots a channel's later batch in the
-  // same descriptor would overwrite a slot that the descriptor names.
+  // slot_log2 outside 6 to 8 acts as the nearest limit. A channel can have up
+  // to 36 batches posted whose entries are not yet pushed, and fewer slots
+  // would let a later batch overwrite a slot before its descriptor leaves.
   always_comb begin
-    if (slot_log2 < 4'd3) begin
-      slot_bits = 4'd3;
+    if (slot_log2 < 4'd6) begin
+      slot_bits = 4'd6;
     end else if (slot_log2 > 4'd8) begin
       slot_bits = 4'd8;
     end else begin
@@ -291,14 +291,14 @@ module write_builder
   end
 
   // ==========================================================================
-  // Pending entry pool
+  // Pending queues
   // ==========================================================================
-  // Entries stay in place and each port keeps its own list through them, in
-  // data order, so a waiting frame of one port never blocks the entries of
-  // another. A take is chosen from registers in one cycle and carried out in
-  // the next, one every other cycle, which keeps the wide read mux out of the
-  // choice.
-  localparam int INDEX_BITS = $clog2(POOL_ENTRIES);
+  // Each port keeps its pending entries in its own ring in data order, so a
+  // waiting frame of one port never blocks another port and the port needs
+  // no field of its own. A take is chosen from registers in one cycle and
+  // carried out in the next, one every other cycle, which keeps the wide read
+  // mux out of the choice.
+  localparam int SLOT_BITS = $clog2(PORT_QUEUE);
 
   typedef struct packed {
     logic [3:0]  chan;
@@ -307,30 +307,45 @@ module write_builder
     logic [15:0] seq;
   } pool_t;
 
-  pool_t                   pool_data     [POOL_ENTRIES];
-  logic [INDEX_BITS-1:0]   pool_next     [POOL_ENTRIES];
-  logic [2:0]              pool_port     [POOL_ENTRIES];
-  logic [POOL_ENTRIES-1:0] pool_valid;
-  logic [POOL_ENTRIES-1:0] pool_resolved;
-  logic [POOL_ENTRIES-1:0] pool_dead;
-  logic [INDEX_BITS-1:0]   list_head     [PORTS];
-  logic [INDEX_BITS-1:0]   list_tail     [PORTS];
-  logic [PORTS-1:0]        listed;
-  logic [INDEX_BITS-1:0]   free_index;
+  pool_t [PORTS-1:0]                head_entry;
+  logic [PORTS-1:0][PORT_QUEUE-1:0][3:0] queue_chan;
+  logic [PORTS-1:0][PORT_QUEUE-1:0] queue_valid;
+  logic [PORTS-1:0][PORT_QUEUE-1:0] queue_resolved;
+  logic [PORTS-1:0][PORT_QUEUE-1:0] queue_dead;
+  logic [SLOT_BITS-1:0]             queue_head     [PORTS];
+  logic [SLOT_BITS-1:0]             queue_tail     [PORTS];
+
+  function automatic logic [SLOT_BITS-1:0] queue_step(input logic [SLOT_BITS-1:0] index);
+    queue_step = (index == SLOT_BITS'(PORT_QUEUE - 1)) ? '0 : index + SLOT_BITS'(1);
+  endfunction
 
   logic                    batch_pushed;
+  logic                    batch_settled;
   logic                    batch_direct;
+  logic                    batch_defer;
   logic                    batch_lost_pending;
   logic                    pool_append;
   logic [2:0]              append_port;
   pool_t                   new_entry;
 
   assign batch_pushed       = batch_cmd_q && !batch_drop;
-  assign batch_direct       = batch_pushed && !batch_pending;
+  assign batch_settled      = batch_pushed && !batch_pending;
   assign pool_append        = batch_pushed && batch_pending;
   assign batch_lost_pending = batch_cmd_q && batch_drop && batch_pending;
   assign append_port        = batch_chan[6:4];
   assign new_entry          = '{chan: batch_chan[3:0], beats: batch_beats, records: batch_records, seq: batch_seq};
+
+  // released entries still to join, for each port
+  logic [PORTS-1:0] released_waiting;
+  logic             good_waiting;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      released_waiting[port] = (queue_valid[port] & queue_resolved[port] & ~queue_dead[port]) != '0;
+    end
+  end
+
+  assign good_waiting = released_waiting != '0;
 
   // choice of the next take (cycle 1)
   logic [PORTS-1:0]        head_ready;
@@ -338,11 +353,10 @@ module write_builder
   logic [2:0]              choose_port;
   logic                    take_q;
   logic [2:0]              take_port_q;
-  logic [INDEX_BITS-1:0]   take_index_q;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      head_ready[port] = listed[port] && pool_resolved[list_head[port]];
+      head_ready[port] = queue_valid[port][queue_head[port]] && queue_resolved[port][queue_head[port]];
     end
     choose_port = '0;
     for (int port = PORTS - 1; port >= 0; port--) begin
@@ -360,13 +374,11 @@ module write_builder
   logic                    release_avail;
   logic                    release_take;
   logic                    pool_remove;
-  logic                    good_waiting;
 
-  assign take_entry    = pool_data[take_index_q];
-  assign take_dead     = pool_dead[take_index_q];
+  assign take_entry    = head_entry[take_port_q];
+  assign take_dead     = queue_dead[take_port_q][queue_head[take_port_q]];
   assign release_avail = take_q && !take_dead && !pcie_down;
   assign pool_remove   = take_q && (take_dead || pcie_down || release_take);
-  assign good_waiting  = (pool_valid & pool_resolved & ~pool_dead) != '0;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -378,97 +390,120 @@ module write_builder
 
   always_ff @(posedge core_clk) begin
     if (choose) begin
-      take_port_q  <= choose_port;
-      take_index_q <= list_head[choose_port];
+      take_port_q <= choose_port;
     end
   end
 
-  // lowest free entry, ready for the next append, which comes at least four
-  // cycles after the one before
-  always_ff @(posedge core_clk) begin
-    free_index <= '0;
-    for (int j = POOL_ENTRIES - 1; j >= 0; j--) begin
-      if (!pool_valid[j]) begin
-        free_index <= INDEX_BITS'(j);
+  for (genvar port = 0; port < PORTS; port++) begin : g_queue
+    pool_t ring [PORT_QUEUE];
+
+    always_ff @(posedge core_clk) begin
+      if (pool_append && append_port == 3'(port)) begin
+        ring[queue_tail[port]] <= new_entry;
       end
     end
-  end
 
-  // lists
-  logic [PORTS-1:0] listed_after;
+    assign head_entry[port] = ring[queue_head[port]];
 
-  always_comb begin
-    listed_after = listed;
-    if (pool_remove && take_index_q == list_tail[take_port_q]) begin
-      listed_after[take_port_q] = 1'b0;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      listed <= '0;
-    end else begin
-      listed <= listed_after;
-      if (pool_append) begin
-        listed[append_port] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (pool_remove && take_index_q != list_tail[take_port_q]) begin
-      list_head[take_port_q] <= pool_next[take_index_q];
-    end
-    if (pool_append) begin
-      list_tail[append_port] <= free_index;
-      if (!listed_after[append_port]) begin
-        list_head[append_port] <= free_index;
-      end else begin
-        pool_next[list_tail[append_port]] <= free_index;
-      end
-      pool_data[free_index] <= new_entry;
-      pool_port[free_index] <= append_port;
+    for (genvar j = 0; j < PORT_QUEUE; j++) begin : g_chan
+      assign queue_chan[port][j] = ring[j].chan;
     end
   end
 
   // A marker judges the entries of its port that came before it, and a PCIe
-  // reset drops every entry.
+  // reset drops every entry. An entry appended in the marker's cycle is
+  // behind it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      pool_valid    <= '0;
-      pool_resolved <= '0;
-      pool_dead     <= '0;
+      queue_valid    <= '0;
+      queue_resolved <= '0;
+      queue_dead     <= '0;
+      for (int port = 0; port < PORTS; port++) begin
+        queue_head[port] <= '0;
+        queue_tail[port] <= '0;
+      end
     end else begin
-      for (int j = 0; j < POOL_ENTRIES; j++) begin
-        if (mark_valid_q[4] && pool_valid[j] && !pool_resolved[j] && pool_port[j] == mark_port_q[4]) begin
-          pool_resolved[j] <= 1'b1;
-          pool_dead[j]     <= !mark_keep_q[4][pool_data[j].chan];
+      for (int port = 0; port < PORTS; port++) begin
+        for (int j = 0; j < PORT_QUEUE; j++) begin
+          if (mark_valid_q[4] && mark_port_q[4] == 3'(port) && queue_valid[port][j] && !queue_resolved[port][j]) begin
+            queue_resolved[port][j] <= 1'b1;
+            queue_dead[port][j]     <= !mark_keep_q[4][queue_chan[port][j]];
+          end
+          if (pcie_down && queue_valid[port][j]) begin
+            queue_resolved[port][j] <= 1'b1;
+            queue_dead[port][j]     <= 1'b1;
+          end
         end
-        if (pcie_down && pool_valid[j]) begin
-          pool_resolved[j] <= 1'b1;
-          pool_dead[j]     <= 1'b1;
+        if (pool_remove && take_port_q == 3'(port)) begin
+          queue_valid[port][queue_head[port]] <= 1'b0;
+          queue_head[port]                    <= queue_step(queue_head[port]);
         end
-        if (pool_remove && take_index_q == INDEX_BITS'(j)) begin
-          pool_valid[j] <= 1'b0;
-        end
-        if (pool_append && free_index == INDEX_BITS'(j)) begin
-          pool_valid[j]    <= 1'b1;
-          pool_resolved[j] <= 1'b0;
-          pool_dead[j]     <= 1'b0;
+        if (pool_append && append_port == 3'(port)) begin
+          queue_valid[port][queue_tail[port]]    <= 1'b1;
+          queue_resolved[port][queue_tail[port]] <= 1'b0;
+          queue_dead[port][queue_tail[port]]     <= 1'b0;
+          queue_tail[port]                       <= queue_step(queue_tail[port]);
         end
       end
     end
   end
 
-  logic [POOL_BITS-1:0] freed_now;
-
-  assign freed_now = POOL_BITS'(pool_remove) + POOL_BITS'(batch_lost_pending);
+  // Removals reach the counts one edge late, which keeps the take's choice
+  // off the adders, and chan_state's count then only runs ahead.
+  logic [PORTS-1:0] removed_q;
+  logic [PORTS-1:0] lost_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      removed_q  <= '0;
+      lost_q     <= '0;
       pool_freed <= '0;
     end else begin
-      pool_freed <= pool_freed + freed_now;
+      for (int port = 0; port < PORTS; port++) begin
+        removed_q[port]  <= pool_remove && take_port_q == 3'(port);
+        lost_q[port]     <= batch_lost_pending && append_port == 3'(port);
+        pool_freed[port] <= pool_freed[port] + QUEUE_BITS'(removed_q[port]) + QUEUE_BITS'(lost_q[port]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Deferred entries
+  // ==========================================================================
+  // A batch without pending records must not be listed ahead of released
+  // entries of its port, or one channel's tags would leave out of order. It
+  // waits here, and egress starts no batch until the queue is empty, so only
+  // the batches already started can follow it in.
+  localparam int DEFER_BITS = $clog2(DEFER_DEPTH);
+
+  logic [30:0]           defer_data  [DEFER_DEPTH];
+  logic [DEFER_BITS-1:0] defer_head;
+  logic [DEFER_BITS-1:0] defer_tail;
+  logic [DEFER_BITS:0]   defer_count;
+  logic [30:0]           defer_entry;
+  logic                  defer_ready;
+  logic                  defer_take;
+
+  assign batch_defer  = batch_settled && (defer_count != '0 || released_waiting[append_port]);
+  assign batch_direct = batch_settled && !batch_defer;
+  assign defer_entry  = defer_data[defer_head];
+  assign defer_ready  = defer_count != '0 && !released_waiting[defer_entry[30:28]] && !pcie_down;
+
+  always_ff @(posedge core_clk) begin
+    if (batch_defer) begin
+      defer_data[defer_tail] <= {batch_chan, batch_beats, batch_records, batch_seq};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || pcie_down) begin
+      defer_head  <= '0;
+      defer_tail  <= '0;
+      defer_count <= '0;
+    end else begin
+      defer_head  <= defer_head + DEFER_BITS'(defer_take);
+      defer_tail  <= defer_tail + DEFER_BITS'(batch_defer);
+      defer_count <= defer_count + (DEFER_BITS + 1)'(batch_defer) - (DEFER_BITS + 1)'(defer_take);
     end
   end
 
@@ -498,17 +533,19 @@ module write_builder
   assign beat_push   = in_valid && !in_half;
   assign desc_entry  = {1'b1, batch_chan, batch_beats, batch_records, batch_seq};
   assign added_entry = batch_direct ? desc_entry
-                                    : {1'b1, take_port_q, take_entry.chan, take_entry.beats, take_entry.records,
-                                       take_entry.seq};
+                     : defer_take ? {1'b1, defer_entry}
+                     : {1'b1, take_port_q, take_entry.chan, take_entry.beats, take_entry.records, take_entry.seq};
 
   assign desc_room = (8'(data_free) > 8'(reserved_beats_q) + 8'd2) && (5'(cmd_free) > 5'(reserved_batches_q) + 5'd1);
   assign desc_due  = (pending_q != 4'd0) && !pcie_down && !desc_cmd_q && desc_room
-                     && ((pending_q == 4'd8) || (pending_q == 4'd7 && good_waiting)
-                         || (eg_idle && (reserved_batches_q == 4'd0) && !good_waiting && mark_valid_q == '0));
+                     && ((pending_q == 4'd8) || (pending_q == 4'd7 && (good_waiting || defer_count != '0))
+                         || (eg_idle && (reserved_batches_q == 4'd0) && !good_waiting && defer_count == '0
+                             && mark_valid_q == '0));
   assign desc_push = desc_due && !beat_push && !crc_done && !batch_open_q;
 
-  assign release_take = release_avail && !pcie_down && !batch_direct && !desc_push && (pending_q < 4'd7);
-  assign entry_add    = batch_direct || release_take;
+  assign defer_take   = defer_ready && !batch_direct && !desc_push && (pending_q < 4'd7);
+  assign release_take = release_avail && !pcie_down && !batch_direct && !defer_take && !desc_push && (pending_q < 4'd7);
+  assign entry_add    = batch_direct || defer_take || release_take;
 
   // a descriptor beat must never land between a batch's beats and its trailer
   always_ff @(posedge core_clk) begin
@@ -642,7 +679,8 @@ module write_builder
       reserved_beats_q   <= reserved_beats_d;
       reserved_batches_q <= reserved_batches_d;
       wb_room            <= pcie_down
-                            || ((8'(data_free) >= 8'(reserved_beats_d) + 8'(ROOM_BEATS))
+                            || (!batch_defer && defer_count == '0
+                                && (8'(data_free) >= 8'(reserved_beats_d) + 8'(ROOM_BEATS))
                                 && (5'(cmd_free) >= 5'(reserved_batches_d) + 5'(ROOM_COMMANDS)));
     end
   end
@@ -673,9 +711,9 @@ module write_builder
   // ==========================================================================
   assign idle = !eg_valid && !eg_reserve && !in_valid && !part_valid && !crc_done && !batch_cmd_q && !desc_cmd_q
                 && !push_data && !push_cmd && !lost_now && pending_q == 4'd0 && reserved_beats_q == 7'd0
-                && !eg_mark_valid && mark_valid_q == '0 && pool_valid == '0 && !take_q
+                && !eg_mark_valid && mark_valid_q == '0 && queue_valid == '0 && defer_count == '0 && !take_q
                 && reserved_batches_q == 4'd0 && done_batches == 4'd0 && done_descriptors == 4'd0
-                && dropped_batches == 4'd0;
+                && dropped_batches == 4'd0 && removed_q == '0 && lost_q == '0;
 
   // ==========================================================================
   // Checks
@@ -685,7 +723,8 @@ module write_builder
       assert (!(beat_push && crc_done));
       assert (!(batch_pushed && desc_cmd_q));
       assert (!(batch_direct && !desc_push && (pending_q == 4'd8)));
-      assert (!(pool_append && pool_valid[free_index]));
+      assert (!(pool_append && queue_valid[append_port][queue_tail[append_port]]));
+      assert (!(batch_defer && !defer_take && defer_count == (DEFER_BITS + 1)'(DEFER_DEPTH)));
     end
   end
 
