@@ -638,11 +638,12 @@ clock_root (10)  core at the centre,  Gated-leg clock roots and the clock watch
 reg_block        west end             Register port, handshakes into the core clock,
                                       configuration bus to the partitions
 ring_column (4)  below each           Column buffers of ports k and k + 4 (two beats
-                 partition column     each), bank write steering, four ring banks,
+                 partition column     each), requests with the segment flags of each
+                                      head beat, bank write steering, four ring banks,
                                       read mux stage
-ingress_arbiter  centre               Request queue for each port, segment flags of
-                                      each head beat, round robin, one grant a core
-                                      cycle, port hold during a restore
+ingress_arbiter  centre               Request queue for each port, round robin, one
+                                      grant a core cycle, port hold after an end beat
+                                      and during a restore
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
                                       and restore, ring occupancy, admission and
                                       guard, flush sweeper, close queue and pending
