@@ -145,7 +145,7 @@ unsupported. A message with acf_msg_length zero, a length that runs past
 ntscf_data_length or past the frame, or a length shorter than its own
 header ends the parsing of the frame and is counted once as unsupported.
 The messages ahead of it are kept, unless the frame ends inside a
-streaming message after one of its segments was passed on. That frame
+streaming message after its first segment was written. That frame
 ends with an abort beat instead, none of its messages reaches the host,
 and it is also counted in ABORTED (section 5).
 
