@@ -273,7 +273,7 @@ module chan_state
   logic                     release_committed;
   logic                     close_pending;
   logic                     guard_ok;
-  logic [PORTS-1:0]         pool_full;
+  logic                     op_pool_full;
   logic                     queue_full;
   logic                     admit;
   logic                     drop_ring;
@@ -298,9 +298,9 @@ module chan_state
   assign close_pending     = close_needed && !first_touch && !only_committed;
   assign guard_ok          = first_touch || current.committed.beats == 4'd0 || release_committed
                              || 5'(pick_len) <= current.room;
-  assign admit             = head_beat && !spoiled_here && fits && guard_ok && !(close_pending && pool_full[op_port]);
+  assign admit             = head_beat && !spoiled_here && fits && guard_ok && !(close_pending && op_pool_full);
   assign drop_ring         = head_beat && (spoiled_here || !fits || !guard_ok);
-  assign drop_queue        = head_beat && !drop_ring && close_pending && pool_full[op_port];
+  assign drop_queue        = head_beat && !drop_ring && close_pending && op_pool_full;
   assign spoil             = (drop_ring || drop_queue) && pick_multi;
   assign beat_write        = admit || (body_beat && !dropping[op_port]);
   assign beat_close        = admit && close_needed;
@@ -638,6 +638,10 @@ module chan_state
   logic [PORTS-1:0]                 pool_issue_port;
   logic [PORTS-1:0]                 pool_full_if_issue;
   logic [PORTS-1:0]                 pool_full_if_not;
+  logic                             full_if_issue_q;
+  logic                             full_if_not_q;
+  logic                             same_port_q;
+  logic                             issue_q;
 
   assign queue_used         = pushed - close_pops;
 
@@ -650,19 +654,29 @@ module chan_state
     end
   end
 
+  // The next operation's port is known a cycle ahead, so its two outcomes are
+  // selected then, and only this cycle's issue on the same port picks one.
+  always_ff @(posedge ingress_clk) begin
+    full_if_issue_q <= pool_full_if_issue[read_addr[6:4]];
+    full_if_not_q   <= pool_full_if_not[read_addr[6:4]];
+    same_port_q     <= read_addr[6:4] == op_port;
+  end
+
+  assign op_pool_full = (same_port_q && issue_q) ? full_if_issue_q : full_if_not_q;
+
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       pushed          <= '0;
       pool_issued     <= '0;
       pool_freed_seen <= '0;
-      pool_full       <= '0;
+      issue_q         <= 1'b0;
       queue_full      <= 1'b0;
     end else begin
       pushed          <= pushed + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
       pool_freed_seen <= pool_freed;
+      issue_q         <= pool_issue;
       for (int port = 0; port < PORTS; port++) begin
         pool_issued[port] <= pool_issued[port] + QUEUE_BITS'(pool_issue_port[port]);
-        pool_full[port]   <= pool_issue_port[port] ? pool_full_if_issue[port] : pool_full_if_not[port];
       end
       queue_full      <= queue_used >= CLOSE_BITS'(CLOSE_CLAIM);
     end
