@@ -523,10 +523,13 @@ pending batches at the verdict. A classic CAN frame of the workload
 leaves up to 16 (one on each channel) and a 2,030-byte native message 8.
 When all eight ports end such frames together, the last port's 17th
 entry joins after at most 8 x 17 x 2 = 272 core cycles, in which its
-stream brings at most 378 bytes, or 47 record beats and 3 pending batches
-of its next frame. 17 + 3 = 20 entries thus hold every frame of these
-kinds on all eight ports at once. A frame left open on one port (a port
-clock switch) fills only that port's queue.
+stream brings at most 378 bytes. A next frame of the same kinds fills at
+most 3 batches of its own records in that time (47 record beats at 8
+stream bytes a beat), so 17 + 3 = 20 entries hold these frames on all
+eight ports at once. A next frame that instead closes many mixed batches
+early, one short record after another on many channels, can find the
+queue full, and its record is then refused and counted. A frame left
+open on one port (a port clock switch) fills only that port's queue.
 
 4.4 Spoiled Channels
 --------------------
