@@ -16,12 +16,16 @@ module ingress_arbiter
   input  logic [PORTS-1:0]        req_good,
   input  logic [PORTS-1:0]        req_abort,
 
+  input  logic [PORTS-1:0]        req_multi,
+  input  logic [PORTS-1:0]        req_opening,
+
   // ---------------------------------------------------------------- egress reads
   input  logic                    rd_req,
   input  logic [2:0]              rd_port,
 
   // ---------------------------------------------------------------- channel state
   input  logic                    slot_claim,
+  input  logic [PORTS-1:0]        port_hold,
   output logic                    pick_next_valid,
   output logic [2:0]              pick_next_port,
   output logic [3:0]              pick_next_chan,
@@ -33,6 +37,8 @@ module ingress_arbiter
   output logic                    pick_end,
   output logic                    pick_good,
   output logic                    pick_abort,
+  output logic                    pick_multi,
+  output logic                    pick_opening,
   input  logic [4:0]              grant_index_next,
   input  logic                    grant_write_next,
 
@@ -51,6 +57,8 @@ module ingress_arbiter
     logic       frame_end;
     logic       good;
     logic       aborted;
+    logic       multi;
+    logic       opening;
   } request_t;
 
   // ==========================================================================
@@ -74,6 +82,8 @@ module ingress_arbiter
       incoming[port].frame_end = req_end[port];
       incoming[port].good      = req_good[port];
       incoming[port].aborted   = req_abort[port];
+      incoming[port].multi     = req_multi[port];
+      incoming[port].opening   = req_opening[port];
       pending[port]            = (queue_count[port] != 2'd0) | req_valid[port];
       offered[port]            = (queue_count[port] != 2'd0) ? queue_head[port] : incoming[port];
     end
@@ -136,7 +146,7 @@ module ingress_arbiter
       if (pick_valid && pick_end && pick_port == 3'(port)) begin
         eligible[port] = 1'b0;
       end
-      if (sweep_slot || slot_claim) begin
+      if (sweep_slot || slot_claim || port_hold[port]) begin
         eligible[port] = 1'b0;
       end
     end
@@ -195,21 +205,25 @@ module ingress_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_port  <= '0;
-      pick_chan  <= '0;
-      pick_head  <= 1'b0;
-      pick_len   <= '0;
-      pick_end   <= 1'b0;
-      pick_good  <= 1'b0;
-      pick_abort <= 1'b0;
+      pick_port    <= '0;
+      pick_chan    <= '0;
+      pick_head    <= 1'b0;
+      pick_len     <= '0;
+      pick_end     <= 1'b0;
+      pick_good    <= 1'b0;
+      pick_abort   <= 1'b0;
+      pick_multi   <= 1'b0;
+      pick_opening <= 1'b0;
     end else if (pick_next_valid) begin
-      pick_port  <= chosen;
-      pick_chan  <= offered[chosen].chan;
-      pick_head  <= offered[chosen].head;
-      pick_len   <= offered[chosen].len;
-      pick_end   <= offered[chosen].frame_end;
-      pick_good  <= offered[chosen].good;
-      pick_abort <= offered[chosen].aborted;
+      pick_port    <= chosen;
+      pick_chan    <= offered[chosen].chan;
+      pick_head    <= offered[chosen].head;
+      pick_len     <= offered[chosen].len;
+      pick_end     <= offered[chosen].frame_end;
+      pick_good    <= offered[chosen].good;
+      pick_abort   <= offered[chosen].aborted;
+      pick_multi   <= offered[chosen].multi;
+      pick_opening <= offered[chosen].opening;
     end
   end
 

@@ -16,6 +16,10 @@ module write_builder
   input  logic [15:0]  eg_seq,
   input  logic [3:0]   eg_beats,
   input  logic [3:0]   eg_records,
+  input  logic         eg_pending,
+  input  logic         eg_mark_valid,
+  input  logic [2:0]   eg_mark_port,
+  input  logic [15:0]  eg_mark_keep,
   input  logic         eg_reserve,
   input  logic [3:0]   eg_reserve_beats,
   input  logic         eg_idle,
@@ -42,6 +46,7 @@ module write_builder
   output logic [31:0]  lost_batches,
   output logic [31:0]  batches_posted,
   output logic [31:0]  descriptors_posted,
+  output logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
 
   output logic         idle
 );
@@ -111,6 +116,7 @@ module write_builder
   logic [15:0]  batch_seq;
   logic [3:0]   batch_beats;
   logic [3:0]   batch_records;
+  logic         batch_pending;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -135,6 +141,7 @@ module write_builder
       batch_seq     <= eg_seq;
       batch_beats   <= eg_beats;
       batch_records <= eg_records;
+      batch_pending <= eg_pending;
     end
   end
 
@@ -225,12 +232,12 @@ module write_builder
     end
   end
 
-  // slot_log2 outside 3 to 8 acts as the nearest limit. A descriptor lists up
-  // to 8 batches, and with fewer than 8 slots a channel's later batch in the
-  // same descriptor would overwrite a slot that the descriptor names.
+  // slot_log2 outside 6 to 8 acts as the nearest limit. A channel can have up
+  // to 36 batches posted whose entries are not yet pushed, and fewer slots
+  // would let a later batch overwrite a slot before its descriptor leaves.
   always_comb begin
-    if (slot_log2 < 4'd3) begin
-      slot_bits = 4'd3;
+    if (slot_log2 < 4'd6) begin
+      slot_bits = 4'd6;
     end else if (slot_log2 > 4'd8) begin
       slot_bits = 4'd8;
     end else begin
@@ -258,11 +265,257 @@ module write_builder
   assign last_beat = batch_beats[0] ? {trailer, in_data[127:0]} : {128'd0, trailer};
 
   // ==========================================================================
+  // Verdict markers
+  // ==========================================================================
+  // A marker is delayed by the four stages from a batch's last beat to its
+  // command, so it acts after the entry of every batch ahead of it.
+  logic [4:1]        mark_valid_q;
+  logic [2:0]        mark_port_q [4:1];
+  logic [15:0]       mark_keep_q [4:1];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      mark_valid_q <= '0;
+    end else begin
+      mark_valid_q <= {mark_valid_q[3:1], eg_mark_valid};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mark_port_q[1] <= eg_mark_port;
+    mark_keep_q[1] <= eg_mark_keep;
+    for (int k = 2; k <= 4; k++) begin
+      mark_port_q[k] <= mark_port_q[k-1];
+      mark_keep_q[k] <= mark_keep_q[k-1];
+    end
+  end
+
+  // ==========================================================================
+  // Pending queues
+  // ==========================================================================
+  // Each port keeps its pending entries in its own ring in data order, so a
+  // waiting frame of one port never blocks another port and the port needs
+  // no field of its own. A take is chosen from registers in one cycle and
+  // carried out in the next, one every other cycle, which keeps the wide read
+  // mux out of the choice.
+  localparam int SLOT_BITS = $clog2(PORT_QUEUE);
+
+  typedef struct packed {
+    logic [3:0]  chan;
+    logic [3:0]  beats;
+    logic [3:0]  records;
+    logic [15:0] seq;
+  } pool_t;
+
+  pool_t [PORTS-1:0]                head_entry;
+  logic [PORTS-1:0][PORT_QUEUE-1:0][3:0] queue_chan;
+  logic [PORTS-1:0][PORT_QUEUE-1:0] queue_valid;
+  logic [PORTS-1:0][PORT_QUEUE-1:0] queue_resolved;
+  logic [PORTS-1:0][PORT_QUEUE-1:0] queue_dead;
+  logic [SLOT_BITS-1:0]             queue_head     [PORTS];
+  logic [SLOT_BITS-1:0]             queue_tail     [PORTS];
+
+  function automatic logic [SLOT_BITS-1:0] queue_step(input logic [SLOT_BITS-1:0] index);
+    queue_step = (index == SLOT_BITS'(PORT_QUEUE - 1)) ? '0 : index + SLOT_BITS'(1);
+  endfunction
+
+  logic                    batch_pushed;
+  logic                    batch_settled;
+  logic                    batch_direct;
+  logic                    batch_defer;
+  logic                    batch_lost_pending;
+  logic                    pool_append;
+  logic [2:0]              append_port;
+  pool_t                   new_entry;
+
+  assign batch_pushed       = batch_cmd_q && !batch_drop;
+  assign batch_settled      = batch_pushed && !batch_pending;
+  assign pool_append        = batch_pushed && batch_pending;
+  assign batch_lost_pending = batch_cmd_q && batch_drop && batch_pending;
+  assign append_port        = batch_chan[6:4];
+  assign new_entry          = '{chan: batch_chan[3:0], beats: batch_beats, records: batch_records, seq: batch_seq};
+
+  // released entries still to join, for each port
+  logic [PORTS-1:0] released_waiting;
+  logic             good_waiting;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      released_waiting[port] = (queue_valid[port] & queue_resolved[port] & ~queue_dead[port]) != '0;
+    end
+  end
+
+  assign good_waiting = released_waiting != '0;
+
+  // choice of the next take (cycle 1)
+  logic [PORTS-1:0]        head_ready;
+  logic                    choose;
+  logic [2:0]              choose_port;
+  logic                    take_q;
+  logic [2:0]              take_port_q;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      head_ready[port] = queue_valid[port][queue_head[port]] && queue_resolved[port][queue_head[port]];
+    end
+    choose_port = '0;
+    for (int port = PORTS - 1; port >= 0; port--) begin
+      if (head_ready[port]) begin
+        choose_port = 3'(port);
+      end
+    end
+  end
+
+  assign choose = head_ready != '0 && !take_q && !pcie_down;
+
+  // take (cycle 2)
+  pool_t                   take_entry;
+  logic                    take_dead;
+  logic                    release_avail;
+  logic                    release_take;
+  logic                    pool_remove;
+
+  assign take_entry    = head_entry[take_port_q];
+  assign take_dead     = queue_dead[take_port_q][queue_head[take_port_q]];
+  assign release_avail = take_q && !take_dead && !pcie_down;
+  assign pool_remove   = take_q && (take_dead || pcie_down || release_take);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= choose || (take_q && !pool_remove);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (choose) begin
+      take_port_q <= choose_port;
+    end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_queue
+    pool_t ring [PORT_QUEUE];
+
+    always_ff @(posedge core_clk) begin
+      if (pool_append && append_port == 3'(port)) begin
+        ring[queue_tail[port]] <= new_entry;
+      end
+    end
+
+    assign head_entry[port] = ring[queue_head[port]];
+
+    for (genvar j = 0; j < PORT_QUEUE; j++) begin : g_chan
+      assign queue_chan[port][j] = ring[j].chan;
+    end
+  end
+
+  // A marker judges the entries of its port that came before it, and a PCIe
+  // reset drops every entry. An entry appended in the marker's cycle is
+  // behind it.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      queue_valid    <= '0;
+      queue_resolved <= '0;
+      queue_dead     <= '0;
+      for (int port = 0; port < PORTS; port++) begin
+        queue_head[port] <= '0;
+        queue_tail[port] <= '0;
+      end
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        for (int j = 0; j < PORT_QUEUE; j++) begin
+          if (mark_valid_q[4] && mark_port_q[4] == 3'(port) && queue_valid[port][j] && !queue_resolved[port][j]) begin
+            queue_resolved[port][j] <= 1'b1;
+            queue_dead[port][j]     <= !mark_keep_q[4][queue_chan[port][j]];
+          end
+          if (pcie_down && queue_valid[port][j]) begin
+            queue_resolved[port][j] <= 1'b1;
+            queue_dead[port][j]     <= 1'b1;
+          end
+        end
+        if (pool_remove && take_port_q == 3'(port)) begin
+          queue_valid[port][queue_head[port]] <= 1'b0;
+          queue_head[port]                    <= queue_step(queue_head[port]);
+        end
+        if (pool_append && append_port == 3'(port)) begin
+          queue_valid[port][queue_tail[port]]    <= 1'b1;
+          queue_resolved[port][queue_tail[port]] <= 1'b0;
+          queue_dead[port][queue_tail[port]]     <= 1'b0;
+          queue_tail[port]                       <= queue_step(queue_tail[port]);
+        end
+      end
+    end
+  end
+
+  // Removals reach the counts one edge late, which keeps the take's choice
+  // off the adders, and chan_state's count then only runs ahead.
+  logic [PORTS-1:0] removed_q;
+  logic [PORTS-1:0] lost_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      removed_q  <= '0;
+      lost_q     <= '0;
+      pool_freed <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        removed_q[port]  <= pool_remove && take_port_q == 3'(port);
+        lost_q[port]     <= batch_lost_pending && append_port == 3'(port);
+        pool_freed[port] <= pool_freed[port] + QUEUE_BITS'(removed_q[port]) + QUEUE_BITS'(lost_q[port]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Deferred entries
+  // ==========================================================================
+  // A batch without pending records must not be listed ahead of released
+  // entries of its port, or one channel's tags would leave out of order. It
+  // waits here, and egress starts no batch until the queue is empty, so only
+  // the batches already started can follow it in.
+  localparam int DEFER_BITS = $clog2(DEFER_DEPTH);
+
+  logic [30:0]           defer_data  [DEFER_DEPTH];
+  logic [DEFER_BITS-1:0] defer_head;
+  logic [DEFER_BITS-1:0] defer_tail;
+  logic [DEFER_BITS:0]   defer_count;
+  logic [30:0]           defer_entry;
+  logic                  defer_ready;
+  logic                  defer_take;
+
+  assign batch_defer  = batch_settled && (defer_count != '0 || released_waiting[append_port]);
+  assign batch_direct = batch_settled && !batch_defer;
+  assign defer_entry  = defer_data[defer_head];
+  assign defer_ready  = defer_count != '0 && !released_waiting[defer_entry[30:28]] && !pcie_down;
+
+  always_ff @(posedge core_clk) begin
+    if (batch_defer) begin
+      defer_data[defer_tail] <= {batch_chan, batch_beats, batch_records, batch_seq};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || pcie_down) begin
+      defer_head  <= '0;
+      defer_tail  <= '0;
+      defer_count <= '0;
+    end else begin
+      defer_head  <= defer_head + DEFER_BITS'(defer_take);
+      defer_tail  <= defer_tail + DEFER_BITS'(batch_defer);
+      defer_count <= defer_count + (DEFER_BITS + 1)'(batch_defer) - (DEFER_BITS + 1)'(defer_take);
+    end
+  end
+
+  // ==========================================================================
   // Descriptor coalescing
   // ==========================================================================
+  // Released entries fill a descriptor up to seven, so that a batch entry
+  // still finds the eighth place before its descriptor can leave.
   logic [3:0]   pending_q;
   logic [255:0] pending_entries_q;
   logic         desc_due;
+  logic         desc_room;
   logic         desc_push;
   logic         desc_cmd_q;
   logic [11:0]  dseq_q;
@@ -271,18 +524,28 @@ module write_builder
   logic [63:0]  desc_addr_q;
   logic         beat_push;
   logic         batch_open_q;
-  logic         batch_pushed;
+  logic         entry_add;
   logic [31:0]  desc_entry;
+  logic [31:0]  added_entry;
   logic [6:0]   reserved_beats_q;
   logic [3:0]   reserved_batches_q;
 
-  assign beat_push    = in_valid && !in_half;
-  assign batch_pushed = batch_cmd_q && !batch_drop;
-  assign desc_entry   = {1'b1, batch_chan, batch_beats, batch_records, batch_seq};
+  assign beat_push   = in_valid && !in_half;
+  assign desc_entry  = {1'b1, batch_chan, batch_beats, batch_records, batch_seq};
+  assign added_entry = batch_direct ? desc_entry
+                     : defer_take ? {1'b1, defer_entry}
+                     : {1'b1, take_port_q, take_entry.chan, take_entry.beats, take_entry.records, take_entry.seq};
 
-  assign desc_due  = (pending_q != 4'd0) && !pcie_down && !desc_cmd_q
-                     && ((pending_q == 4'd8) || (eg_idle && (reserved_batches_q == 4'd0)));
+  assign desc_room = (8'(data_free) > 8'(reserved_beats_q) + 8'd2) && (5'(cmd_free) > 5'(reserved_batches_q) + 5'd1);
+  assign desc_due  = (pending_q != 4'd0) && !pcie_down && !desc_cmd_q && desc_room
+                     && ((pending_q == 4'd8) || (pending_q == 4'd7 && (good_waiting || defer_count != '0))
+                         || (eg_idle && (reserved_batches_q == 4'd0) && !good_waiting && defer_count == '0
+                             && mark_valid_q == '0));
   assign desc_push = desc_due && !beat_push && !crc_done && !batch_open_q;
+
+  assign defer_take   = defer_ready && !batch_direct && !desc_push && (pending_q < 4'd7);
+  assign release_take = release_avail && !pcie_down && !batch_direct && !defer_take && !desc_push && (pending_q < 4'd7);
+  assign entry_add    = batch_direct || defer_take || release_take;
 
   // a descriptor beat must never land between a batch's beats and its trailer
   always_ff @(posedge core_clk) begin
@@ -307,13 +570,13 @@ module write_builder
         pending_q         <= '0;
         pending_entries_q <= '0;
       end else if (desc_push) begin
-        pending_q         <= {3'd0, batch_pushed};
-        pending_entries_q <= batch_pushed ? {224'd0, desc_entry} : 256'd0;
-      end else if (batch_pushed) begin
-        pending_q                               <= pending_q + 4'd1;
+        pending_q         <= {3'd0, batch_direct};
+        pending_entries_q <= batch_direct ? {224'd0, desc_entry} : 256'd0;
+      end else if (entry_add) begin
+        pending_q <= pending_q + 4'd1;
         for (int entry = 0; entry < 8; entry++) begin
           if (pending_q[2:0] == 3'(entry)) begin
-            pending_entries_q[32*entry +: 32] <= desc_entry;
+            pending_entries_q[32*entry +: 32] <= added_entry;
           end
         end
       end
@@ -416,7 +679,8 @@ module write_builder
       reserved_beats_q   <= reserved_beats_d;
       reserved_batches_q <= reserved_batches_d;
       wb_room            <= pcie_down
-                            || ((8'(data_free) >= 8'(reserved_beats_d) + 8'(ROOM_BEATS))
+                            || (!batch_defer && defer_count == '0
+                                && (8'(data_free) >= 8'(reserved_beats_d) + 8'(ROOM_BEATS))
                                 && (5'(cmd_free) >= 5'(reserved_batches_d) + 5'(ROOM_COMMANDS)));
     end
   end
@@ -447,8 +711,9 @@ module write_builder
   // ==========================================================================
   assign idle = !eg_valid && !eg_reserve && !in_valid && !part_valid && !crc_done && !batch_cmd_q && !desc_cmd_q
                 && !push_data && !push_cmd && !lost_now && pending_q == 4'd0 && reserved_beats_q == 7'd0
+                && !eg_mark_valid && mark_valid_q == '0 && queue_valid == '0 && defer_count == '0 && !take_q
                 && reserved_batches_q == 4'd0 && done_batches == 4'd0 && done_descriptors == 4'd0
-                && dropped_batches == 4'd0;
+                && dropped_batches == 4'd0 && removed_q == '0 && lost_q == '0;
 
   // ==========================================================================
   // Checks
@@ -457,7 +722,9 @@ module write_builder
     if (core_rst_n) begin
       assert (!(beat_push && crc_done));
       assert (!(batch_pushed && desc_cmd_q));
-      assert (!(batch_pushed && !desc_push && (pending_q == 4'd8)));
+      assert (!(batch_direct && !desc_push && (pending_q == 4'd8)));
+      assert (!(pool_append && queue_valid[append_port][queue_tail[append_port]]));
+      assert (!(batch_defer && !defer_take && defer_count == (DEFER_BITS + 1)'(DEFER_DEPTH)));
     end
   end
 
