@@ -510,8 +510,8 @@ module darkhan_mbx_tb;
   tb_expect_message messages_all   [$];
   tb_expect_frame   frames_recent  [PORTS][$];
   bit               drops_allowed  [PORTS];
+  int               drops_expected [PORTS];
   int               expect_nomatch [PORTS];
-  int               expect_toolong [PORTS];
   int               expect_unsupported [PORTS];
   int               expect_frames  [PORTS];
   int               expect_bad     [PORTS];
@@ -519,7 +519,6 @@ module darkhan_mbx_tb;
   int               frames_odd     [PORTS];
   int               bad_nomatch    [PORTS];
   int               cut_parsed     [PORTS];
-  int               bad_toolong    [PORTS];
   int unsigned      frame_serial;
   tb_parse          parser;
 
@@ -563,8 +562,6 @@ module darkhan_mbx_tb;
       cut_parsed[port]++;
       if (filters[port].lookup(parser.cut.kind, parser.cut.id) < 0) begin
         bad_nomatch[port]++;
-      end else if (parser.cut.payload.size() > MESSAGE_BYTES) begin
-        bad_toolong[port]++;
       end
     end
     if (!parser.good) begin
@@ -576,8 +573,6 @@ module darkhan_mbx_tb;
       foreach (parser.messages[m]) begin
         if (filters[port].lookup(parser.messages[m].kind, parser.messages[m].id) < 0) begin
           bad_nomatch[port]++;
-        end else if (parser.messages[m].payload.size() > MESSAGE_BYTES) begin
-          bad_toolong[port]++;
         end
       end
       return entry;
@@ -593,10 +588,6 @@ module darkhan_mbx_tb;
       channel_before = filter_moving[port] ? filters_before[port].lookup(message.kind, message.id) : channel;
       if (channel < 0 && channel_before < 0) begin
         expect_nomatch[port]++;
-        continue;
-      end
-      if (message.payload.size() > MESSAGE_BYTES) begin
-        expect_toolong[port]++;
         continue;
       end
       tracked = new(entry);
@@ -698,7 +689,7 @@ module darkhan_mbx_tb;
     channel = int'(port_count[port] % 32'(port_channels[port]));
     case (profile)
       PROFILE_MIX: begin
-        mix = int'((port_count[port] / 32'(port_channels[port]) + 32'(port)) % 4);
+        mix = int'((port_count[port] / 32'(port_channels[port]) + 32'(port)) % 5);
         case (mix)
           0: begin
             for (int i = 0; i < 4; i++) begin
@@ -718,9 +709,20 @@ module darkhan_mbx_tb;
             end
             frame.build_ntscf(list);
           end
-          default: begin
+          3: begin
             list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 400, frame.serial));
             frame.build_ntscf(list);
+          end
+          default: begin
+            // Messages longer than a ring, native and CAN-XL in turn. Each counts as four messages in the
+            // mix rotation, so that a port stays on this mix for four frames.
+            if (port_count[port] % 8 < 4) begin
+              frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 1500, frame.serial));
+            end else begin
+              list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 1450, frame.serial));
+              frame.build_ntscf(list);
+            end
+            port_count[port] += 3;
           end
         endcase
       end
@@ -962,13 +964,6 @@ module darkhan_mbx_tb;
   localparam int READY_NEVER = 4;
   localparam int READY_BURSTS = 5;
 
-  typedef struct {
-    int global_channel;
-    int beats;
-    int records;
-    int seq;
-  } batch_note_t;
-
   int           ready_mode;
   longint       pcie_cycles;
   bit           pcie_offered;
@@ -978,11 +973,16 @@ module darkhan_mbx_tb;
   logic [1:0]   write_kind;
   logic [255:0] write_data[$];
   longint       write_gaps;
-  int           expected_seq [CHANNELS];
+  int           posted_next  [CHANNELS];
+  int           listed_next  [CHANNELS];
   bit           seq_loose    [CHANNELS];
+  bit           listed_loose [CHANNELS];
   int           dseq;
   bit           dseq_loose;
-  batch_note_t  undescribed[$];
+  tb_posted     undescribed[$];
+  tb_posted     slot_content [int];
+  tb_posted     posted_log   [CHANNELS][$];
+  int           listed_log   [CHANNELS][$];
   int           batches_seen;
   int           descriptors_seen;
   longint       records_seen;
@@ -1088,6 +1088,8 @@ module darkhan_mbx_tb;
     int           position;
     logic [31:0]  crc;
     logic [63:0]  address;
+    tb_posted     posted;
+    int           slot;
     batches_seen++;
     if (write_data.size() != int'(write_len)) begin
       return;
@@ -1110,12 +1112,15 @@ module darkhan_mbx_tb;
       miss($sformatf("batch of channel %0d seq %0d at 0x%h, expected 0x%h", global_channel, seq, write_addr,
                      address));
     end
-    if (seq != expected_seq[global_channel] && !seq_loose[global_channel]) begin
-      miss($sformatf("channel %0d batch seq %0d, expected %0d", global_channel, seq,
-                     expected_seq[global_channel]));
+    // A bad verdict sets the tag back, but never behind the next tag to be listed.
+    if (!seq_loose[global_channel] && !listed_loose[global_channel]
+        && ((posted_next[global_channel] - seq) & 16'hFFFF)
+           > ((posted_next[global_channel] - listed_next[global_channel]) & 16'hFFFF)) begin
+      miss($sformatf("channel %0d batch seq %0d, expected %0d to %0d", global_channel, seq,
+                     listed_next[global_channel], posted_next[global_channel]));
     end
-    expected_seq[global_channel] = (seq + 1) % 65536;
-    seq_loose[global_channel]    = 0;
+    posted_next[global_channel] = (seq + 1) % 65536;
+    seq_loose[global_channel]   = 0;
 
     // batch CRC over the record bytes
     for (int b = 0; b < beats; b++) begin
@@ -1144,10 +1149,6 @@ module darkhan_mbx_tb;
                        head[63:0], position));
         return;
       end
-      for (int b = 0; b < length; b++) begin
-        record.push_back(batch_beat(position + b));
-      end
-      match_record(global_channel, record);
       position += length;
       records++;
     end
@@ -1155,7 +1156,71 @@ module darkhan_mbx_tb;
       miss($sformatf("channel %0d seq %0d: trailer counts %0d records, batch holds %0d", global_channel, seq,
                      trailer[39:32], records));
     end
-    undescribed.push_back('{global_channel, beats, records, seq});
+
+    // The slot now holds this batch. Its records count only once a descriptor lists it.
+    posted = new();
+    posted.global_channel = global_channel;
+    posted.beats          = beats;
+    posted.records        = records;
+    posted.seq            = seq;
+    posted.listed         = 0;
+    posted.time_posted    = $realtime;
+    for (int b = 0; b < beats; b++) begin
+      posted.contents.push_back(batch_beat(b));
+    end
+    slot = slot_key(global_channel, seq);
+    if (slot_content.exists(slot) && !slot_content[slot].listed) begin
+      drop_undescribed(slot_content[slot]);
+    end
+    slot_content[slot] = posted;
+    undescribed.push_back(posted);
+    posted_log[global_channel].push_back(posted);
+  endfunction
+
+  function automatic int slot_key(int global_channel, int seq);
+    return (global_channel << 8) + (seq % (1 << slot_bits()));
+  endfunction
+
+  function automatic void drop_undescribed(tb_posted posted);
+    foreach (undescribed[i]) begin
+      if (undescribed[i] == posted) begin
+        undescribed.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // The record of the channel's expectation that equals the given one, or null
+  function automatic tb_record find_expected(int global_channel, beat_list_t record);
+    foreach (expected[global_channel][i]) begin
+      tb_record candidate;
+      bit       same;
+      candidate = expected[global_channel][i];
+      if (candidate.beats.size() != record.size()) begin
+        continue;
+      end
+      same = 1;
+      foreach (record[b]) begin
+        if (record[b] !== candidate.beats[b]) begin
+          same = 0;
+          break;
+        end
+      end
+      if (same) begin
+        return candidate;
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic beat_list_t first_record(tb_posted posted);
+    beat_list_t record;
+    int         length;
+    length = record_beats(posted.contents[0]);
+    for (int b = 0; b < length && b < posted.contents.size(); b++) begin
+      record.push_back(posted.contents[b]);
+    end
+    return record;
   endfunction
 
   function automatic void check_descriptor();
@@ -1180,27 +1245,64 @@ module darkhan_mbx_tb;
       logic [31:0] entry;
       entry = write_data[0][32*i +: 32];
       if (entry[31]) begin
-        batch_note_t batch;
         if (count != i) begin
           miss("descriptor entries are not packed from entry 0");
         end
         count++;
-        if (undescribed.size() == 0) begin
-          miss($sformatf("descriptor entry %h lists no posted batch", entry));
-          continue;
-        end
-        batch = undescribed.pop_front();
-        if (entry[30:24] != 7'(batch.global_channel) || entry[23:20] != 4'(batch.beats)
-            || entry[19:16] != 4'(batch.records) || entry[15:0] != 16'(batch.seq)) begin
-          miss($sformatf("descriptor entry %h, expected channel %0d beats %0d records %0d seq %0d", entry,
-                         batch.global_channel, batch.beats, batch.records, batch.seq));
-        end
+        list_entry(entry);
       end else if (entry != '0) begin
         miss($sformatf("unused descriptor entry %h not zero", entry));
       end
     end
     if (count == 0) begin
       miss("descriptor write with no entry");
+    end
+  endfunction
+
+  // An entry must name the batch that its slot holds now, in tag order for its channel; the batch's
+  // records are then taken as received.
+  function automatic void list_entry(logic [31:0] entry);
+    tb_posted posted;
+    int       global_channel;
+    int       seq;
+    int       slot;
+    int       position;
+    global_channel = int'(entry[30:24]);
+    seq            = int'(entry[15:0]);
+    slot           = slot_key(global_channel, seq);
+    if (!slot_content.exists(slot) || slot_content[slot].seq != seq) begin
+      miss($sformatf("descriptor entry %h names channel %0d seq %0d, whose slot holds no such batch", entry,
+                     global_channel, seq));
+      return;
+    end
+    posted = slot_content[slot];
+    if (posted.listed) begin
+      miss($sformatf("descriptor entry %h lists channel %0d seq %0d a second time", entry, global_channel, seq));
+      return;
+    end
+    if (entry[23:20] != 4'(posted.beats) || entry[19:16] != 4'(posted.records)) begin
+      miss($sformatf("descriptor entry %h, the slot holds %0d beats and %0d records", entry, posted.beats,
+                     posted.records));
+    end
+    if (!listed_loose[global_channel] && seq != listed_next[global_channel]) begin
+      miss($sformatf("channel %0d listed seq %0d, expected %0d", global_channel, seq, listed_next[global_channel]));
+    end
+    listed_next[global_channel]  = (seq + 1) % 65536;
+    listed_loose[global_channel] = 0;
+    posted.listed = 1;
+    drop_undescribed(posted);
+    listed_log[global_channel].push_back(seq);
+
+    position = 0;
+    while (position < posted.beats) begin
+      beat_list_t record;
+      int         length;
+      length = record_beats(posted.contents[position]);
+      for (int b = 0; b < length; b++) begin
+        record.push_back(posted.contents[position + b]);
+      end
+      match_record(global_channel, record);
+      position += length;
     end
   endfunction
 
@@ -1241,6 +1343,11 @@ module darkhan_mbx_tb;
     begin
       tb_record taken;
       taken = expected[global_channel].pop_front();
+      // entries of a frame's batches issue only after its verdict
+      if (!taken.message.frame.ended) begin
+        miss($sformatf("channel %0d: record of frame %0d listed before the frame ended", global_channel,
+                       taken.message.frame.serial));
+      end
       if (taken.message.frame.stale) begin
         miss($sformatf("channel %0d: record of frame %0d from before the core reset arrived after it",
                        global_channel, taken.message.frame.serial));
@@ -1288,12 +1395,15 @@ module darkhan_mbx_tb;
       end
     end
     for (int g = 0; g < CHANNELS; g++) begin
-      expected_seq[g] = 0;
+      posted_next[g]  = 0;
+      listed_next[g]  = 0;
       seq_loose[g]    = 0;
+      listed_loose[g] = 0;
     end
     dseq       = 0;
     dseq_loose = 0;
     undescribed.delete();
+    slot_content.delete();
   endfunction
 
   // ==========================================================================
@@ -1372,13 +1482,11 @@ module darkhan_mbx_tb;
     expect_frames[port]      = 0;
     expect_bad[port]         = 0;
     expect_nomatch[port]     = 0;
-    expect_toolong[port]     = 0;
     expect_unsupported[port] = 0;
     expect_parsed[port]      = 0;
     frames_odd[port]         = 0;
     bad_nomatch[port]        = 0;
     cut_parsed[port]         = 0;
-    bad_toolong[port]        = 0;
   endtask
 
   task automatic assert_core_reset();
@@ -1395,7 +1503,8 @@ module darkhan_mbx_tb;
     undescribed.delete();
     dseq_loose = 1;
     for (int g = 0; g < CHANNELS; g++) begin
-      seq_loose[g] = 1;
+      seq_loose[g]    = 1;
+      listed_loose[g] = 1;
     end
   endtask
 
@@ -1468,13 +1577,24 @@ module darkhan_mbx_tb;
     start = $realtime;
     while ($realtime - start < flush_ns + limit_ns) begin
       #200;
-      if (outstanding_required() == 0 && undescribed.size() == 0 && !in_write
-          && $realtime - last_pcie_beat > 1000.0 && $realtime - start > 1000.0) begin
+      if (outstanding_required() == 0 && !in_write && $realtime - last_pcie_beat > 1000.0
+          && $realtime - start > 1000.0) begin
         break;
       end
     end
+
+    // Batches of bad frames are posted but never listed. One that holds a record still due was lost.
+    foreach (undescribed[i]) begin
+      tb_record due;
+      due = find_expected(undescribed[i].global_channel, first_record(undescribed[i]));
+      if (due != null && !due.message.frame.optional && !due.message.ambiguous
+          && !drops_allowed[due.message.frame.port]) begin
+        miss($sformatf("channel %0d seq %0d holds records still due and was never listed",
+                       undescribed[i].global_channel, undescribed[i].seq));
+      end
+    end
     if (undescribed.size() != 0) begin
-      miss($sformatf("%0d posted batches never appeared in a descriptor", undescribed.size()));
+      note($sformatf("%0d posted batches left unlisted", undescribed.size()));
     end
   endtask
 
@@ -1484,8 +1604,8 @@ module darkhan_mbx_tb;
 
   // Messages and frames: what was due, what arrived, and what the counters explain
   task automatic account(input bit check_counters);
-    int          partial_missing [PORTS];
-    int          frames_missing  [PORTS];
+    int          partial_frames [PORTS];
+    int          frames_missing [PORTS];
     logic [31:0] value;
     for (int g = 0; g < CHANNELS; g++) begin
       while (expected[g].size() > 0) begin
@@ -1498,7 +1618,7 @@ module darkhan_mbx_tb;
     foreach (messages_all[i]) begin
       tb_expect_message message;
       message = messages_all[i];
-      if (message.frame.optional) begin
+      if (message.frame.optional || message.withdrawn) begin
         continue;
       end
       offered_messages++;
@@ -1509,8 +1629,8 @@ module darkhan_mbx_tb;
       end
     end
     for (int p = 0; p < PORTS; p++) begin
-      partial_missing[p] = 0;
-      frames_missing[p]  = 0;
+      partial_frames[p] = 0;
+      frames_missing[p] = 0;
     end
     foreach (frames_all[i]) begin
       tb_expect_frame entry;
@@ -1525,7 +1645,7 @@ module darkhan_mbx_tb;
       if (entry.delivered == 0) begin
         frames_missing[entry.port]++;
       end else begin
-        partial_missing[entry.port] += entry.records - entry.delivered;
+        partial_frames[entry.port]++;
       end
     end
     if (!check_counters) begin
@@ -1548,16 +1668,19 @@ module darkhan_mbx_tb;
         aborted = 0;
       end
       if (!drops_allowed[p]) begin
-        if (admission != 0 || queue_full != 0 || aborted != 0) begin
+        if (admission != 32'(drops_expected[p]) || queue_full != 0 || aborted != 0) begin
           miss($sformatf("port %0d dropped records: admission %0d, batch queue %0d, aborted frames %0d", p,
                          admission, queue_full, aborted));
         end
         continue;
       end
-      if (partial_missing[p] > int'(admission + queue_full)
-          || frames_missing[p] > int'(aborted) + int'(admission + queue_full) - partial_missing[p]) begin
-        miss($sformatf("port %0d lost %0d records of frames in part and %0d whole frames, counters show %0d records and %0d frames",
-                       p, partial_missing[p], frames_missing[p], admission + queue_full, aborted));
+
+      // A refused segment spoils its channel, which also removes the frame's records there that were
+      // admitted and counted nowhere. Every frame that lost records in part still has one counted drop.
+      if (partial_frames[p] > int'(admission + queue_full)
+          || frames_missing[p] > int'(aborted) + int'(admission + queue_full) - partial_frames[p]) begin
+        miss($sformatf("port %0d lost %0d frames in part and %0d whole, counters show %0d records and %0d frames",
+                       p, partial_frames[p], frames_missing[p], admission + queue_full, aborted));
       end
     end
   endtask
@@ -1591,9 +1714,9 @@ module darkhan_mbx_tb;
       miss($sformatf("port %0d no-match drops %0d, expected %0d and up to %0d more from bad frames", port,
                      nomatch, expect_nomatch[port], bad_nomatch[port]));
     end
-    if (toolong < 32'(expect_toolong[port]) || toolong > 32'(expect_toolong[port] + bad_toolong[port])) begin
-      miss($sformatf("port %0d too-long drops %0d, expected %0d and up to %0d more from bad frames", port,
-                     toolong, expect_toolong[port], bad_toolong[port]));
+    // messages have no length limit, so TOO_LONG never moves
+    if (toolong != 0) begin
+      miss($sformatf("port %0d too-long drops %0d, expected 0", port, toolong));
     end
     if (unsupported != 32'(expect_unsupported[port])) begin
       miss($sformatf("port %0d unsupported %0d, expected %0d", port, unsupported, expect_unsupported[port]));
@@ -1730,19 +1853,20 @@ module darkhan_mbx_tb;
     $display("test=%s seed=%0d", test_name, seed);
     bring_up();
     case (test_name)
-      "formats":   test_formats();
-      "workload":  test_workload();
-      "vectors":   test_vectors();
-      "random":    test_random();
-      "resets":    test_resets();
-      "modes":     test_modes();
-      "registers": test_registers();
-      "idle":      test_idle();
-      "brief":     test_brief();
-      "flush":     test_flush();
-      "pcie":      test_pcie();
-      "single":    test_single();
-      default:     miss($sformatf("no test named %s", test_name));
+      "formats":      test_formats();
+      "workload":     test_workload();
+      "vectors":      test_vectors();
+      "random":       test_random();
+      "resets":       test_resets();
+      "modes":        test_modes();
+      "registers":    test_registers();
+      "idle":         test_idle();
+      "brief":        test_brief();
+      "flush":        test_flush();
+      "pcie":         test_pcie();
+      "single":       test_single();
+      "core_release": test_core_release();
+      default:        miss($sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end

@@ -5,6 +5,17 @@
   // ==========================================================================
   // Common steps
   // ==========================================================================
+  // +part=NAME runs only that part of a run, without the run's own traffic
+  function automatic bit whole_run();
+    string part;
+    return !$value$plusargs("part=%s", part);
+  endfunction
+
+  function automatic bit run_part(string name);
+    string part;
+    return !$value$plusargs("part=%s", part) || part == name;
+  endfunction
+
   function automatic tb_frame new_frame(int port);
     tb_frame frame;
     frame = new();
@@ -128,13 +139,10 @@
   // ==========================================================================
   // test=formats: every message kind, tags, segments and the drop rules
   // ==========================================================================
-  task automatic test_formats();
+  task automatic formats_messages();
     tb_message list[$];
     tb_frame   frame;
     int        runt_lengths[$] = '{10, 12, 14, 16};
-
-    watchdog_ns = 60000;
-    set_tick(90);
 
     // filter table of port 0
     set_filter(0, 0, 32'h0000_0123, 32'h0000_07FF, filter_control(3, 3, 3, 1));
@@ -160,7 +168,7 @@
     list.push_back(make_can(KIND_CAN, 1, 29'h0000_0420, 24, 32'hC0DE_4019));
     send(ntscf_frame(4, list), 8);
     list.delete();
-    list.push_back(make_can_xl(11'h400, 8'h42, 8'h09, MESSAGE_BYTES + 1, 32'hC0DE_4020));
+    list.push_back(make_can_xl(11'h400, 8'h42, 8'h09, HELD_BYTES + 1, 32'hC0DE_4020));
     list.push_back(make_can(KIND_CAN, 1, 29'h0000_0421, 12, 32'hC0DE_4021));
     send(ntscf_frame(4, list), 8);
 
@@ -202,14 +210,14 @@
     wait_port_sent(0);
     wait_delivered(10000, "formats segments");
     list.delete();
-    list.push_back(make_can_xl(11'h123, 8'h41, 8'h08, MESSAGE_BYTES, 32'hC0DE_0011));
+    list.push_back(make_can_xl(11'h123, 8'h41, 8'h08, HELD_BYTES, 32'hC0DE_0011));
     send(ntscf_frame(0, list), 8);
     wait_port_sent(0);
     wait_delivered(10000, "formats largest message");
 
-    // too long, no match, unsupported and malformed
+    // longer than a ring, no match, unsupported and malformed
     list.delete();
-    list.push_back(make_can_xl(11'h123, 8'h42, 8'h09, MESSAGE_BYTES + 1, 32'hC0DE_0012));
+    list.push_back(make_can_xl(11'h123, 8'h42, 8'h09, HELD_BYTES + 1, 32'hC0DE_0012));
     send(ntscf_frame(0, list), 8);
     send(native_frame(0, 16'h9005, 1500), 8);
     send(native_frame(0, 16'hABCD, 20), 8);
@@ -307,9 +315,35 @@
 
     wait_port_sent(0);
     wait_delivered(20000, "formats");
+  endtask
+
+  task automatic test_formats();
+    int counted_ports[$] = '{0, 4, 1, 2, 3, 7};
+
+    watchdog_ns = 120000;
+    set_tick(90);
+    if (whole_run()) begin
+      formats_messages();
+    end
+
+    // messages longer than a ring, on ports of their own
+    if (run_part("native")) begin
+      long_native();
+    end
+    if (run_part("canxl")) begin
+      long_canxl();
+    end
+    if (run_part("bad")) begin
+      long_bad_then_good();
+    end
+    if (run_part("spoiled")) begin
+      long_spoiled();
+    end
+
     finish_traffic(20000);
-    check_port_counters(0);
-    check_port_counters(4);
+    foreach (counted_ports[i]) begin
+      check_port_counters(counted_ports[i]);
+    end
     print_figures("formats_");
   endtask
 
@@ -608,8 +642,7 @@
     flush_bad_done = 1;
   endtask
 
-  task automatic test_flush();
-    watchdog_ns = 100000;
+  task automatic flush_sequences();
     for (int p = 0; p < PORTS; p++) begin
       if (p == 0) begin
         set_filter(0, 0, 32'h0, 32'h0, filter_control(0, 0, 5, 1));
@@ -655,6 +688,16 @@
       #50;
     end
     wait_delivered(20000, "flush");
+  endtask
+
+  task automatic test_flush();
+    watchdog_ns = 100000;
+    if (whole_run()) begin
+      flush_sequences();
+    end
+    if (run_part("flush")) begin
+      long_with_flush(2);
+    end
     finish_traffic(40000);
     print_figures("flush_");
   endtask
@@ -732,9 +775,7 @@
     port_profile[port] = PROFILE_LIGHT;
   endtask
 
-  task automatic test_resets();
-    watchdog_ns = 150000;
-    set_tick(90);
+  task automatic reset_sequences();
     for (int p = 0; p < PORTS; p++) begin
       set_nibble_filters(p, 1);
     end
@@ -835,6 +876,24 @@
       restore_filters(3);
       send(native_frame(3, 16'h9102, 30 + offset), 0);
       wait_port_sent(3);
+    end
+  endtask
+
+  task automatic test_resets();
+    watchdog_ns = 150000;
+    set_tick(90);
+    if (whole_run()) begin
+      reset_sequences();
+    end
+
+    // long messages cut by each reset, with the other ports loaded
+    port_profile[5] = PROFILE_NONE;
+    port_profile[6] = PROFILE_NONE;
+    if (run_part("port_reset")) begin
+      long_port_reset(6);
+    end
+    if (run_part("core_reset")) begin
+      long_core_reset(5);
     end
     finish_traffic(40000);
     print_figures("resets_");
@@ -1361,8 +1420,6 @@
       shadow_slack[port][2]++;
       if (filters[port].lookup(parser.cut.kind, parser.cut.id) < 0) begin
         shadow_slack[port][3]++;
-      end else if (parser.cut.payload.size() > MESSAGE_BYTES) begin
-        shadow_slack[port][4]++;
       end
     end
     if (!parser.good) begin
@@ -1375,8 +1432,6 @@
       channel = filters[port].lookup(parser.messages[m].kind, parser.messages[m].id);
       if (channel < 0) begin
         shadow_counts[port][3]++;
-      end else if (parser.messages[m].payload.size() > MESSAGE_BYTES) begin
-        shadow_counts[port][4]++;
       end else begin
         message_records(parser.messages[m], 16 * port + channel, records);
         foreach (records[r]) begin
@@ -1472,6 +1527,7 @@
 
     // expected records, by channel
     case_frame = new(++frame_serial, 0);
+    case_frame.ended = 1;
     frames_all.push_back(case_frame);
     for (int i = 0; i < VECTOR_LINES; i++) vector_expect[i] = 'x;
     $readmemh({folder, "expect.hex"}, vector_expect);
@@ -1658,4 +1714,333 @@
       vector_case(dut_cases[i], 1);
     end
     print_figures("vectors_");
+  endtask
+
+  // ==========================================================================
+  // test=long: messages longer than a ring
+  // ==========================================================================
+  function automatic tb_expect_frame expect_of(int unsigned serial);
+    for (int i = frames_all.size() - 1; i >= 0; i--) begin
+      if (frames_all[i].serial == serial) begin
+        return frames_all[i];
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic wait_frame_taken(input tb_frame frame);
+    while (expect_of(frame.serial) == null) begin
+      #10;
+    end
+  endtask
+
+  // Records of a frame on one channel that the specification drops with a spoiled channel
+  function automatic int withdraw_records(int unsigned serial, int global_channel);
+    tb_record kept[$];
+    int       count;
+    count = 0;
+    foreach (expected[global_channel][i]) begin
+      tb_record record;
+      record = expected[global_channel][i];
+      if (record.message.frame.serial == serial) begin
+        if (!record.message.withdrawn) begin
+          record.message.withdrawn = 1;
+          record.message.frame.records -= record.message.records;
+        end
+        count++;
+      end else begin
+        kept.push_back(record);
+      end
+    end
+    expected[global_channel] = kept;
+    return count;
+  endfunction
+
+  task automatic check_whole(input tb_frame frame, input int records, input string what);
+    tb_expect_frame entry;
+    entry = expect_of(frame.serial);
+    if (entry == null) begin
+      miss($sformatf("%s: frame %0d was never taken", what, frame.serial));
+    end else if (entry.records != records || entry.delivered != records) begin
+      miss($sformatf("%s: %0d of %0d records listed, expected all %0d", what, entry.delivered, entry.records,
+                     records));
+    end
+  endtask
+
+  task automatic check_none(input tb_frame frame, input string what);
+    tb_expect_frame entry;
+    entry = expect_of(frame.serial);
+    if (entry != null && entry.delivered != 0) begin
+      miss($sformatf("%s: %0d records of the cut message were listed", what, entry.delivered));
+    end
+  endtask
+
+  // Every batch posted on the channel since the given point and never listed must have its slot taken by a
+  // listed batch of the same tag.
+  task automatic check_slots_reused(input int global_channel, input int posted_from, input int listed_from,
+                                    input int unlisted_least, input string what);
+    int unlisted;
+    unlisted = 0;
+    for (int i = posted_from; i < posted_log[global_channel].size(); i++) begin
+      tb_posted posted;
+      bit       reused;
+      posted = posted_log[global_channel][i];
+      if (posted.listed) begin
+        continue;
+      end
+      unlisted++;
+      reused = 0;
+      for (int k = listed_from; k < listed_log[global_channel].size(); k++) begin
+        reused |= (listed_log[global_channel][k] == posted.seq);
+      end
+      if (!reused) begin
+        miss($sformatf("%s: slot of channel %0d seq %0d was never taken by a listed batch", what, global_channel,
+                       posted.seq));
+      end
+    end
+    note($sformatf("%s: %0d batches of channel %0d posted and dropped, %0d listed", what, unlisted, global_channel,
+                   listed_log[global_channel].size() - listed_from));
+    if (unlisted < unlisted_least) begin
+      miss($sformatf("%s: %0d batches posted ahead of the verdict and dropped, expected at least %0d", what,
+                     unlisted, unlisted_least));
+    end
+  endtask
+
+  // 1,500 bytes of native payload alone: 7 records, 6 x 15 + 9 beats
+  task automatic long_native();
+    tb_frame      frame;
+    note("long: native message of 1,500 bytes");
+    set_nibble_filters(1, 8);
+    frame = native_frame(1, 16'h9103, 1500);
+    send(frame, 8);
+    wait_port_sent(1);
+    wait_delivered(20000, "native message of 1,500 bytes", 1);
+    check_whole(frame, 7, "native message of 1,500 bytes");
+  endtask
+
+  // 1,450 bytes of CAN-XL payload in a 1722 frame: 7 records, 6 x 15 + 6 beats
+  task automatic long_canxl();
+    tb_frame      frame;
+    tb_message    list[$];
+    note("long: CAN-XL message of 1,450 bytes");
+    set_nibble_filters(2, 8);
+    list.push_back(make_can_xl(11'h0A5, 8'h22, 8'h06, 1450, 32'h10A5_0000, 1));
+    frame = ntscf_frame(2, list);
+    send(frame, 8);
+    wait_port_sent(2);
+    wait_delivered(20000, "CAN-XL message of 1,450 bytes", 2);
+    check_whole(frame, 7, "CAN-XL message of 1,450 bytes");
+  endtask
+
+  // A bad long message posts its closed batches before its verdict. None may be listed, and the good
+  // message after it takes the same tags and slots.
+  task automatic long_bad_then_good();
+    tb_frame      bad;
+    tb_frame      good;
+    int           channel;
+    int           posted_from;
+    int           listed_from;
+    int           first_seq;
+    note("long: bad long message, then a good one on its channel");
+    set_nibble_filters(3, 8);
+    channel     = 16 * 3 + 6;
+    posted_from = posted_log[channel].size();
+    listed_from = listed_log[channel].size();
+    first_seq   = listed_next[channel];
+    bad = native_frame(3, 16'h9106, 1500);
+    bad.flip(-1, 8'h20);
+    send(bad, 8);
+    good = native_frame(3, 16'h9106, 1500);
+    send(good, 8);
+    wait_port_sent(3);
+    wait_delivered(30000, "good long message after a bad one", 3);
+    check_whole(good, 7, "good long message after a bad one");
+    check_none(bad, "bad long message");
+    if (listed_log[channel].size() - listed_from != 7 || listed_log[channel][listed_from] != first_seq) begin
+      miss($sformatf("good long message listed %0d batches from seq %0d, expected 7 from seq %0d",
+                     listed_log[channel].size() - listed_from,
+                     (listed_log[channel].size() > listed_from) ? listed_log[channel][listed_from] : -1, first_seq));
+    end
+    check_slots_reused(channel, posted_from, listed_from, 6, "bad long message");
+  endtask
+
+  // The sweeper closes the port's other channels while a long message streams on channel 0.
+  task automatic long_with_flush(input int port);
+    tb_frame      frame;
+    realtime      start;
+    realtime      finish;
+    int           closed;
+    note("long: flush closes on the port's other channels during a long message");
+    set_nibble_filters(port, 8);
+    set_tick(90);
+    set_flush(4);
+    for (int c = 1; c < 7; c++) begin
+      send(native_frame(port, 16'h9100 + c, 40), 2);
+    end
+    frame = native_frame(port, 16'h9100, 1500);
+    send(frame, 8);
+    for (int c = 1; c < 7; c++) begin
+      send(native_frame(port, 16'h9100 + c, 24), 2);
+    end
+    wait_frame_taken(frame);
+    start = $realtime;
+    while (!port_expect_ended(port, frame.serial)
+           && !(port_expect[port] != null && port_expect[port].serial > frame.serial)) begin
+      #10;
+    end
+    finish = expect_of(frame.serial).end_time;
+    wait_port_sent(port);
+    wait_delivered(20000, "long message beside flushed channels", port);
+    check_whole(frame, 7, "long message beside flushed channels");
+    closed = 0;
+    for (int c = 1; c < 7; c++) begin
+      foreach (posted_log[16 * port + c][i]) begin
+        if (posted_log[16 * port + c][i].time_posted > start && posted_log[16 * port + c][i].time_posted < finish) begin
+          closed++;
+        end
+      end
+    end
+    note($sformatf("long: %0d batches of other channels posted while the long message streamed", closed));
+    if (closed == 0) begin
+      miss("no batch of another channel was flushed while the long message streamed");
+    end
+    set_flush(8);
+  endtask
+
+  // Core reset once the first segments have been passed on
+  task automatic long_core_reset(input int port);
+    tb_frame      cut;
+    tb_frame      frame;
+    logic [31:0]  aborted_before;
+    logic [31:0]  aborted_after;
+    note("long: core reset in the middle of a long message");
+    set_nibble_filters(port, 8);
+    wait_port_sent(port);
+    reg_read(window_address(port, 8'h05), aborted_before);
+    cut = native_frame(port, 16'h9102, 1500);
+    send(cut, 0);
+    while (port_frame[port] != cut || port_position[port] < 1000) begin
+      #1;
+    end
+    pulse_core_reset();
+    wait_core_ready();
+    write_core_registers();
+    wait_port_sent(port);
+    #300;
+    reg_read(window_address(port, 8'h05), aborted_after);
+    if (aborted_after - aborted_before != 32'd1) begin
+      miss($sformatf("core reset in a long message moved port %0d ABORTED by %0d, expected 1", port,
+                     aborted_after - aborted_before));
+    end
+    frame = native_frame(port, 16'h9102, 1500);
+    send(frame, 8);
+    wait_port_sent(port);
+    wait_delivered(20000, "long message after a core reset", port);
+    check_whole(frame, 7, "long message after a core reset");
+    check_none(cut, "long message cut by a core reset");
+  endtask
+
+  // Port reset once the first segments have been passed on: the abort path, whose tags the next message reuses
+  task automatic long_port_reset(input int port);
+    tb_frame      cut;
+    tb_frame      frame;
+    int           channel;
+    int           posted_from;
+    int           listed_from;
+    note("long: port reset in the middle of a long message");
+    set_nibble_filters(port, 8);
+    wait_port_sent(port);
+    channel     = 16 * port + 4;
+    posted_from = posted_log[channel].size();
+    listed_from = listed_log[channel].size();
+    cut = native_frame(port, 16'h9104, 1500);
+    send(cut, 0);
+    while (port_frame[port] != cut || port_position[port] < 1000) begin
+      #1;
+    end
+    pulse_port_reset(port);
+    restore_filters(port);
+    wait_port_sent(port);
+    #300;
+    frame = native_frame(port, 16'h9104, 1500);
+    send(frame, 8);
+    wait_port_sent(port);
+    wait_delivered(20000, "long message after a port reset", port);
+    check_whole(frame, 7, "long message after a port reset");
+    check_none(cut, "long message cut by a port reset");
+    check_slots_reused(channel, posted_from, listed_from, 1, "long message cut by a port reset");
+  endtask
+
+  // Short records of a frame close a mixed batch, so the guard stays and a later segment of the long message
+  // after them is refused. The channel is spoiled: the frame's records there are removed, the other channel
+  // of the frame commits, and the committed record of the earlier frame is posted once.
+  task automatic long_spoiled();
+    tb_frame      first;
+    tb_frame      spoiler;
+    tb_frame      after;
+    tb_message    list[$];
+    int           channel;
+    int           withdrawn;
+    int           posted_from;
+    int           listed_from;
+    note("long: later segment refused at the guard");
+    set_nibble_filters(7, 16);
+    set_flush(200);
+    channel     = 16 * 7 + 3;
+    posted_from = posted_log[channel].size();
+    listed_from = listed_log[channel].size();
+
+    // committed open batch of 2 beats
+    first = native_frame(7, 16'h9103, 12);
+    send(first, 8);
+
+    // 5 beats to channel 9, then 3 x 5 beats and 67 beats of CAN-XL to channel 3
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0709, 64, 32'h5B01_0000, 0, 1, 1, 0));
+    for (int i = 0; i < 3; i++) begin
+      list.push_back(make_can(KIND_CAN, 1, 29'h0000_0713 + 29'(16 * i), 64, 32'h5B01_0010 + i, 0, 1, 1, 0));
+    end
+    list.push_back(make_can_xl(11'h033, 8'h31, 8'h07, 1000, 32'h5B01_0020));
+    spoiler = ntscf_frame(7, list);
+    send(spoiler, 8);
+    wait_frame_taken(spoiler);
+    withdrawn = withdraw_records(spoiler.serial, channel);
+    drops_expected[7] += 4;
+    wait_port_sent(7);
+    #2000;
+
+    // the channel streams again once the committed batch closes at the next frame's first record
+    list.delete();
+    list.push_back(make_can_xl(11'h043, 8'h32, 8'h07, 1000, 32'h5B01_0030));
+    after = ntscf_frame(7, list);
+    send(after, 8);
+    wait_port_sent(7);
+    set_flush(8);
+    wait_delivered(30000, "records around a spoiled channel", 7);
+    check_whole(first, 1, "record committed ahead of the spoiled frame");
+    check_whole(spoiler, 1, "other channel of the spoiled frame");
+    check_whole(after, 5, "long message after a spoiled channel");
+    note($sformatf("long: %0d records of the spoiled channel withdrawn", withdrawn));
+    check_slots_reused(channel, posted_from, listed_from, 1, "spoiled channel");
+  endtask
+
+  // ==========================================================================
+  // test=core_release: light traffic across one core reset
+  // ==========================================================================
+  // The staging FIFO fault run uses this test, with and without its fault.
+  task automatic test_core_release();
+    watchdog_ns = 40000;
+    set_tick(90);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 1);
+    end
+    ready_mode = READY_ALWAYS;
+    set_profile(PROFILE_LIGHT, 5, 40, 1);
+    #1000;
+    note("core reset under light traffic");
+    pulse_core_reset();
+    wait_core_ready();
+    write_core_registers();
+    #1500;
+    finish_traffic(20000);
+    print_figures("core_release_");
   endtask

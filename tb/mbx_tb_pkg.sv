@@ -63,6 +63,9 @@ package mbx_tb_pkg;
   // ==========================================================================
   // Message descriptions
   // ==========================================================================
+  // Largest ACF payload that the packer holds whole before passing it on
+  localparam int HELD_BYTES = 476;
+
   // Generation kinds beyond the record kinds
   localparam int GEN_UNSUPPORTED = 4;
   localparam int GEN_ZERO_LENGTH = 5;
@@ -526,6 +529,7 @@ package mbx_tb_pkg;
     int             delivered;
     int             channel_taken;
     bit             ambiguous;
+    bit             withdrawn;
 
     function new(tb_expect_frame frame);
       this.frame    = frame;
@@ -533,6 +537,7 @@ package mbx_tb_pkg;
       delivered     = 0;
       channel_taken = -1;
       ambiguous     = 0;
+      withdrawn     = 0;
     endfunction
   endclass
 
@@ -540,6 +545,17 @@ package mbx_tb_pkg;
     logic [127:0]     beats[$];
     tb_expect_message message;
     int               channel;
+  endclass
+
+  // A posted batch as the host's slot holds it, until a descriptor lists it or a later batch overwrites it
+  class tb_posted;
+    int         global_channel;
+    int         beats;
+    int         records;
+    int         seq;
+    bit         listed;
+    realtime    time_posted;
+    beat_list_t contents;
   endclass
 
   // Record beats of one message on global channel g; the top's port bits are in byte 0
