@@ -49,3 +49,41 @@ bench-one: $(BENCH_BIN)
 	@mkdir -p $(BENCH_BUILD)/logs
 	$(BENCH_BIN) +test=$(TEST) $(PLUSARGS) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_BUILD)/logs/test=$(TEST).log
 	@test "$$(grep -v -e '^- ' -e '^FIGURE ' $(BENCH_BUILD)/logs/test=$(TEST).log | tail -n 1)" = "BENCH PASS"
+
+# ----------------------------------------------------------------------------
+# Staging FIFO fault run
+# ----------------------------------------------------------------------------
+# The staging FIFO's Gray-step assertions must be live from the first core
+# cycle after a core reset. A fault module, bound into the bench for this run
+# only, forces one bad read-side step of port 0 in that cycle. The target
+# passes only when the same test passes without the fault and stops at the
+# read-side assertion with it. GRAY_FAULT_ARGS empty shows the target failing.
+GRAY_FAULT_BUILD  := $(BUILD)/tb/gray_fault
+GRAY_FAULT_BIN    := $(GRAY_FAULT_BUILD)/verilator/V$(BENCH_TOP)
+GRAY_FAULT_SOURCE := tests/cases/stage_gray_fault/stage_gray_fault.sv
+GRAY_FAULT_ARGS   ?= +gray_fault
+
+.PHONY: bench-gray-fault
+
+$(GRAY_FAULT_BIN): design.json $(GRAY_FAULT_SOURCE) $(wildcard rtl/*.sv rtl/lib/*.sv rtl/models/*.sv tb/*.sv tb/*.svh)
+	@mkdir -p $(GRAY_FAULT_BUILD)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    $(addprefix -I,$(BENCH_INCLUDE)) --top-module $(BENCH_TOP) -Mdir $(GRAY_FAULT_BUILD)/verilator \
+	    $(BENCH_SOURCES) $(GRAY_FAULT_SOURCE) > $(GRAY_FAULT_BUILD)/build.log 2>&1 \
+	    || { tail -30 $(GRAY_FAULT_BUILD)/build.log; exit 1; }
+
+bench-gray-fault: $(GRAY_FAULT_BIN)
+	@mkdir -p $(GRAY_FAULT_BUILD)/logs
+	@clean=$(GRAY_FAULT_BUILD)/logs/without_fault.log; \
+	faulty=$(GRAY_FAULT_BUILD)/logs/with_fault.log; \
+	timeout 300 $(GRAY_FAULT_BIN) +test=core_release +period_ns=$(BENCH_PERIOD) > $$clean 2>&1; \
+	timeout 300 $(GRAY_FAULT_BIN) +test=core_release $(GRAY_FAULT_ARGS) +period_ns=$(BENCH_PERIOD) > $$faulty 2>&1; \
+	status=$$?; \
+	grep -h -e 'forced' -e 'Assertion failed' -e '^BENCH' $$clean $$faulty; \
+	if [ "$$(grep -v -e '^- ' -e '^FIGURE ' $$clean | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "gray fault run FAIL: the run without the fault did not pass"; exit 1; \
+	elif [ $$status -eq 0 ] || ! grep -q 'stage_fifo.sv:[0-9]*: Assertion failed in $(BENCH_TOP).dut.u_port0.u_fifo' $$faulty; then \
+	  echo "gray fault run FAIL: the forced Gray step went unseen"; exit 1; \
+	else \
+	  echo "gray fault run pass: the assertion stopped the run in the cycle after the core reset"; \
+	fi
