@@ -80,10 +80,14 @@ bench-gray-fault: $(GRAY_FAULT_BIN)
 	timeout 300 $(GRAY_FAULT_BIN) +test=core_release $(GRAY_FAULT_ARGS) +period_ns=$(BENCH_PERIOD) > $$faulty 2>&1; \
 	status=$$?; \
 	grep -h -e 'forced' -e 'Assertion failed' -e '^BENCH' $$clean $$faulty; \
+	forced_ns=$$(sed -n 's/^NOTE \([0-9.]*\) ns: read-side Gray pointer of port 0 forced.*/\1/p' $$faulty); \
+	failed_ps=$$(sed -n 's/^\[\([0-9]*\)\] %Error: stage_fifo.sv:[0-9]*: Assertion failed in $(BENCH_TOP).dut.u_port0.u_fifo.*/\1/p' $$faulty | head -n 1); \
 	if [ "$$(grep -v -e '^- ' -e '^FIGURE ' $$clean | tail -n 1)" != "BENCH PASS" ]; then \
 	  echo "gray fault run FAIL: the run without the fault did not pass"; exit 1; \
-	elif [ $$status -eq 0 ] || ! grep -q 'stage_fifo.sv:[0-9]*: Assertion failed in $(BENCH_TOP).dut.u_port0.u_fifo' $$faulty; then \
+	elif [ $$status -eq 0 ] || [ -z "$$forced_ns" ] || [ -z "$$failed_ps" ]; then \
 	  echo "gray fault run FAIL: the forced Gray step went unseen"; exit 1; \
+	elif ! awk -v forced=$$forced_ns -v failed=$$failed_ps 'BEGIN { exit !(failed / 1000.0 - forced <= $(BENCH_PERIOD)) }'; then \
+	  echo "gray fault run FAIL: the assertion fired later than the next core cycle"; exit 1; \
 	else \
-	  echo "gray fault run pass: the assertion stopped the run in the cycle after the core reset"; \
+	  echo "gray fault run pass: forced at $$forced_ns ns, the assertion stopped the run at $$failed_ps ps"; \
 	fi
