@@ -663,6 +663,7 @@ module darkhan_mbx_tb;
   realtime        window_start;
   realtime        window_end;
   bit             own_expect     [PORTS];
+  int             workload_mixes;
 
   function automatic bit port_expect_ended(int port, int unsigned serial);
     return port_expect[port] != null && port_expect[port].serial == serial && port_expect[port].ended;
@@ -689,7 +690,7 @@ module darkhan_mbx_tb;
     channel = int'(port_count[port] % 32'(port_channels[port]));
     case (profile)
       PROFILE_MIX: begin
-        mix = int'((port_count[port] / 32'(port_channels[port]) + 32'(port)) % 5);
+        mix = int'((port_count[port] / 32'(port_channels[port]) + 32'(port)) % 32'(workload_mixes));
         case (mix)
           0: begin
             for (int i = 0; i < 4; i++) begin
@@ -1837,6 +1838,11 @@ module darkhan_mbx_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+
+    // +mixes=4 leaves out the mix of messages longer than a ring
+    if (!$value$plusargs("mixes=%d", workload_mixes) || workload_mixes < 1 || workload_mixes > 5) begin
+      workload_mixes = 5;
     end
     random_gen  = new(seed);
     parser      = new();

@@ -412,15 +412,20 @@
     stalled_queue();
   endtask
 
-  // PCIe held off while port 1 sends three 8-beat records to each channel. Every record closes a batch or
-  // is flushed, so the port's batch queue fills, and a record whose close finds it full is dropped whole.
+  // PCIe held off while port 1 sends three 8-beat records to each channel. Egress stops once the PCIe
+  // FIFO is full, the close queue fills and holds the arbiter, and the port's staging FIFO then fills and
+  // aborts frames. Rings that fill refuse records at admission. Each frame holds one record, so every
+  // missing record must be a refused record or an aborted frame.
   task automatic stalled_queue();
     int unsigned first_serial;
     int          missing;
     logic [31:0] admission;
     logic [31:0] queue_full;
+    logic [31:0] aborted_start;
+    logic [31:0] aborted_end;
     set_nibble_filters(1, 16);
     drops_allowed[1] = 1;
+    reg_read(window_address(1, 8'h05), aborted_start);
     ready_mode = READY_NEVER;
     first_serial = frame_serial;
     for (int i = 0; i < 48; i++) begin
@@ -439,10 +444,12 @@
     end
     reg_read(16'h0104, admission);
     reg_read(16'h0124, queue_full);
-    note($sformatf("stalled PCIe: %0d records missing, batch queue drops %0d", missing, queue_full));
-    if (queue_full == 0 || admission != 0 || 32'(missing) != queue_full) begin
-      miss($sformatf("stalled PCIe: %0d records missing, counters show %0d admission and %0d batch queue drops",
-                     missing, admission, queue_full));
+    reg_read(window_address(1, 8'h05), aborted_end);
+    note($sformatf("stalled PCIe: %0d records missing, admission drops %0d, queue drops %0d, aborted frames %0d",
+                   missing, admission, queue_full, aborted_end - aborted_start));
+    if (missing == 0 || 32'(missing) != admission + queue_full + aborted_end - aborted_start) begin
+      miss($sformatf("stalled PCIe: %0d records missing, counters show %0d admission, %0d queue drops, %0d aborted",
+                     missing, admission, queue_full, aborted_end - aborted_start));
     end
   endtask
 
