@@ -535,6 +535,11 @@ module darkhan_mbx_tb;
     tb_expect_frame entry;
     entry = new(frame.serial, port);
     entry.optional = filter_unknown[port];
+
+    // rx_tready falls a few port cycles after core_rst_n, so a frame can start just inside a core reset.
+    if (core_resets > 0 && $realtime - core_reset_time < 200.0) begin
+      entry.optional = 1;
+    end
     frames_all.push_back(entry);
     frames_recent[port].push_back(entry);
     while (frames_recent[port].size() > 0 && frames_recent[port][0].ended
@@ -1169,6 +1174,7 @@ module darkhan_mbx_tb;
     for (int b = 0; b < beats; b++) begin
       posted.contents.push_back(batch_beat(b));
     end
+    posted.settled = batch_settled(posted);
     slot = slot_key(global_channel, seq);
     if (slot_content.exists(slot) && !slot_content[slot].listed) begin
       drop_undescribed(slot_content[slot]);
@@ -1180,6 +1186,30 @@ module darkhan_mbx_tb;
 
   function automatic int slot_key(int global_channel, int seq);
     return (global_channel << 8) + (seq % (1 << slot_bits()));
+  endfunction
+
+  // A batch whose records all come from frames that ended well before it was posted cannot hold a record of
+  // a frame in progress, so its entry follows data order. The margin covers any egress backlog.
+  localparam realtime SETTLED_NS = 10000.0;
+
+  function automatic bit batch_settled(tb_posted posted);
+    int position;
+    position = 0;
+    while (position < posted.beats) begin
+      beat_list_t record;
+      tb_record   due;
+      int         length;
+      length = record_beats(posted.contents[position]);
+      for (int b = 0; b < length && position + b < posted.beats; b++) begin
+        record.push_back(posted.contents[position + b]);
+      end
+      due = find_expected(posted.global_channel, record);
+      if (due == null || !due.message.frame.ended || due.message.frame.end_time > posted.time_posted - SETTLED_NS) begin
+        return 0;
+      end
+      position += length;
+    end
+    return 1;
   endfunction
 
   function automatic void drop_undescribed(tb_posted posted);
@@ -1290,6 +1320,18 @@ module darkhan_mbx_tb;
     end
     listed_next[global_channel]  = (seq + 1) % 65536;
     listed_loose[global_channel] = 0;
+
+    // only a batch that waited for its frame's verdict may be listed after a batch sent later
+    foreach (undescribed[i]) begin
+      if (undescribed[i] == posted) begin
+        break;
+      end
+      if (undescribed[i].settled) begin
+        miss($sformatf("channel %0d seq %0d listed ahead of channel %0d seq %0d, whose data was sent first",
+                       global_channel, seq, undescribed[i].global_channel, undescribed[i].seq));
+        undescribed[i].settled = 0;
+      end
+    end
     posted.listed = 1;
     drop_undescribed(posted);
     listed_log[global_channel].push_back(seq);
@@ -1339,7 +1381,7 @@ module darkhan_mbx_tb;
     for (int i = 0; i < found; i++) begin
       tb_record skipped;
       skipped = expected[global_channel].pop_front();
-      record_skipped(skipped);
+      record_skipped(skipped, expected[global_channel][found - 1 - i].message.frame.serial);
     end
     begin
       tb_record taken;
@@ -1364,7 +1406,7 @@ module darkhan_mbx_tb;
 
   int lost_reports [CHANNELS];
 
-  function automatic void record_skipped(tb_record skipped);
+  function automatic void record_skipped(tb_record skipped, int unsigned by_serial = 0);
     tb_expect_message message;
     message = skipped.message;
     if (message.ambiguous || message.frame.optional) begin
@@ -1373,8 +1415,8 @@ module darkhan_mbx_tb;
     if (!drops_allowed[message.frame.port]) begin
       lost_reports[skipped.channel]++;
       if (lost_reports[skipped.channel] <= 2) begin
-        miss($sformatf("channel %0d: a record of frame %0d was lost or overtaken", skipped.channel,
-                       message.frame.serial));
+        miss($sformatf("channel %0d: a record of frame %0d, ended at %0.1f ns, was lost or overtaken by frame %0d",
+                       skipped.channel, message.frame.serial, message.frame.end_time, by_serial));
       end else begin
         misses++;
       end
@@ -1491,6 +1533,7 @@ module darkhan_mbx_tb;
   endtask
 
   task automatic assert_core_reset();
+    note("core reset asserted");
     core_rst_n = 1'b0;
     core_resets++;
     core_reset_time    = $realtime;

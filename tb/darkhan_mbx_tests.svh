@@ -1533,8 +1533,10 @@
     end
 
     // expected records, by channel
+    // The case's frames are not tracked one by one, so any of its batches may have waited for a verdict.
     case_frame = new(++frame_serial, 0);
-    case_frame.ended = 1;
+    case_frame.ended    = 1;
+    case_frame.end_time = 1.0e12;
     frames_all.push_back(case_frame);
     for (int i = 0; i < VECTOR_LINES; i++) vector_expect[i] = 'x;
     $readmemh({folder, "expect.hex"}, vector_expect);

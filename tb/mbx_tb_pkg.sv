@@ -554,6 +554,7 @@ package mbx_tb_pkg;
     int         records;
     int         seq;
     bit         listed;
+    bit         settled;
     realtime    time_posted;
     beat_list_t contents;
   endclass
