@@ -412,10 +412,10 @@
     stalled_queue();
   endtask
 
-  // PCIe held off while port 1 sends three 8-beat records to each channel. Egress stops once the PCIe
-  // FIFO is full, the close queue fills and holds the arbiter, and the port's staging FIFO then fills and
-  // aborts frames. Rings that fill refuse records at admission. Each frame holds one record, so every
-  // missing record must be a refused record or an aborted frame.
+  // PCIe held off while port 1 sends five 8-beat records to each channel, more than a ring holds. Egress
+  // stops once the PCIe FIFO is full, so rings fill and refuse records at admission, and a full close queue
+  // holds the arbiter until the staging FIFO aborts frames. Each frame holds one record, so every missing
+  // record must be a refused record or an aborted frame.
   task automatic stalled_queue();
     int unsigned first_serial;
     int          missing;
@@ -428,7 +428,7 @@
     reg_read(window_address(1, 8'h05), aborted_start);
     ready_mode = READY_NEVER;
     first_serial = frame_serial;
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 80; i++) begin
       send(native_frame(1, 16'h9100 + i % 16, 101), 2);
     end
     wait_port_sent(1);
