@@ -367,7 +367,7 @@ module darkhan_mbx_tb;
 
   // Slot and descriptor sizes outside their ranges act as the nearest limit
   function automatic int slot_bits();
-    return (slot_log2 < 3) ? 3 : (slot_log2 > 8) ? 8 : slot_log2;
+    return (slot_log2 < 6) ? 6 : (slot_log2 > 8) ? 8 : slot_log2;
   endfunction
 
   function automatic int desc_bits();
@@ -1891,7 +1891,7 @@ module darkhan_mbx_tb;
     parser      = new();
     data_base   = 64'h0000_0040_1000_0000;
     desc_base   = 64'h0000_0040_2000_0400;
-    slot_log2   = 4;
+    slot_log2   = 6;
     desc_log2   = 6;
     flush_ticks = 8;
     tick_cycles = 900;
