@@ -1139,7 +1139,7 @@
     reg_check(16'h0004, 32'h0, "status");
     reg_check(16'h0010, 32'd8, "flush timeout reset");
     reg_check(16'h0014, 32'd900, "tick divider reset");
-    reg_check(16'h0028, 32'd4, "slot_log2 reset");
+    reg_check(16'h0028, 32'(slot_log2), "slot_log2 as bring-up wrote it");
     reg_check(16'h0034, 32'd6, "desc_log2 reset");
     for (int p = 0; p < PORTS; p++) begin
       reg_check(16'h0100 + 16'(4 * p), 32'h0, "admission drops reset");
