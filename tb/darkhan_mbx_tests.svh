@@ -317,6 +317,27 @@
     wait_delivered(20000, "formats");
   endtask
 
+  // A 2,030-byte native message, the longest a frame holds, on every port at once. Each leaves 8 pending
+  // batches at its verdict.
+  task automatic long_all_ports();
+    tb_frame frames[PORTS];
+    note("long: 2,030-byte native messages on all eight ports at once");
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 8);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      frames[p] = native_frame(p, 16'h9105, 2030);
+      send(frames[p], 8);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+    end
+    wait_delivered(30000, "long messages on all eight ports");
+    for (int p = 0; p < PORTS; p++) begin
+      check_whole(frames[p], 9, $sformatf("2,030-byte native message of port %0d", p));
+    end
+  endtask
+
   task automatic test_formats();
     int counted_ports[$] = '{0, 4, 1, 2, 3, 7};
 
@@ -338,6 +359,9 @@
     end
     if (run_part("spoiled")) begin
       long_spoiled();
+    end
+    if (run_part("all_ports")) begin
+      long_all_ports();
     end
 
     finish_traffic(20000);
