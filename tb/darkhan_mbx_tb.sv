@@ -1290,7 +1290,7 @@ module darkhan_mbx_tb;
     end
   endfunction
 
-  // An entry must name the batch that its slot holds now, in tag order for its channel; the batch's
+  // An entry must name the batch that its slot holds now, in tag order for its channel. The batch's
   // records are then taken as received.
   function automatic void list_entry(logic [31:0] entry);
     tb_posted posted;
