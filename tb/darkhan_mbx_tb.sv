@@ -511,6 +511,7 @@ module darkhan_mbx_tb;
   tb_expect_frame   frames_recent  [PORTS][$];
   bit               drops_allowed  [PORTS];
   int               drops_expected [PORTS];
+  int               aborts_expected [PORTS];
   int               expect_nomatch [PORTS];
   int               expect_unsupported [PORTS];
   int               expect_frames  [PORTS];
@@ -533,6 +534,7 @@ module darkhan_mbx_tb;
   // Called when a frame's first beat is taken: the filter in force now classifies it
   function automatic tb_expect_frame expect_frame(int port, tb_frame frame, bit own);
     tb_expect_frame entry;
+    bit             cut_streaming;
     entry = new(frame.serial, port);
     entry.optional = filter_unknown[port];
 
@@ -582,6 +584,19 @@ module darkhan_mbx_tb;
       end
       return entry;
     end
+
+    // A streaming message cut after its first segment was passed on ends the frame with an abort beat, and
+    // none of the frame's messages reaches the host. Near the segment boundary either outcome is allowed.
+    cut_streaming = 0;
+    if (parser.cut != null && parser.cut.payload.size() > HELD_BYTES
+        && filters[port].lookup(parser.cut.kind, parser.cut.id) >= 0 && parser.cut_payload >= SEGMENT_BYTES - 16) begin
+      if (parser.cut_payload < SEGMENT_BYTES + 32) begin
+        entry.optional = 1;
+      end else begin
+        cut_streaming = 1;
+        aborts_expected[port]++;
+      end
+    end
     foreach (parser.messages[m]) begin
       tb_message        message;
       tb_expect_message tracked;
@@ -593,6 +608,9 @@ module darkhan_mbx_tb;
       channel_before = filter_moving[port] ? filters_before[port].lookup(message.kind, message.id) : channel;
       if (channel < 0 && channel_before < 0) begin
         expect_nomatch[port]++;
+        continue;
+      end
+      if (cut_streaming) begin
         continue;
       end
       tracked = new(entry);
@@ -1524,6 +1542,7 @@ module darkhan_mbx_tb;
     forget_filters(port);
     expect_frames[port]      = 0;
     expect_bad[port]         = 0;
+    aborts_expected[port]    = 0;
     expect_nomatch[port]     = 0;
     expect_unsupported[port] = 0;
     expect_parsed[port]      = 0;
@@ -1709,10 +1728,10 @@ module darkhan_mbx_tb;
 
       // a core reset aborts the frames in progress, and ABORTED counts them
       if (core_resets > 0) begin
-        aborted = 0;
+        aborted = 32'(aborts_expected[p]);
       end
       if (!drops_allowed[p]) begin
-        if (admission != 32'(drops_expected[p]) || queue_full != 0 || aborted != 0) begin
+        if (admission != 32'(drops_expected[p]) || queue_full != 0 || aborted != 32'(aborts_expected[p])) begin
           miss($sformatf("port %0d dropped records: admission %0d, batch queue %0d, aborted frames %0d", p,
                          admission, queue_full, aborted));
         end
@@ -1750,7 +1769,7 @@ module darkhan_mbx_tb;
     end
     // a frame cut short by a full staging FIFO counts as aborted, whatever its FCS
     if (bad + aborted < 32'(expect_bad[port]) || bad > 32'(expect_bad[port] + frames_odd[port])
-        || (!drops_allowed[port] && aborted > 32'(frames_odd[port]))) begin
+        || (!drops_allowed[port] && aborted > 32'(frames_odd[port] + aborts_expected[port]))) begin
       miss($sformatf("port %0d bad frames %0d and aborted %0d, expected %0d bad and up to %0d of odd length", port,
                      bad, aborted, expect_bad[port], frames_odd[port]));
     end

@@ -317,6 +317,33 @@
     wait_delivered(20000, "formats");
   endtask
 
+  // The frame ends 600 bytes into a CAN-XL message declared at 1,000 bytes, after its first segment was
+  // passed on. The frame ends with an abort beat and loses the CAN FD message ahead of it as well.
+  task automatic long_cut_stream();
+    tb_frame   cut;
+    tb_frame   after;
+    tb_message list[$];
+    note("long: streaming message cut by the frame end");
+    set_nibble_filters(6, 8);
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0601, 64, 32'h6C00_0001, 0, 1, 1, 0));
+    list.push_back(make_can_xl(11'h062, 8'h33, 8'h07, 1000, 32'h6C00_0002));
+    cut = ntscf_frame(6, list);
+    while (cut.data.size() > 14 + 12 + 16 + 64 + 20 + 600) begin
+      void'(cut.data.pop_back());
+    end
+    cut.add_fcs();
+    send(cut, 8);
+    list.delete();
+    list.push_back(make_can(KIND_CAN, 1, 29'h0000_0611, 64, 32'h6C00_0003, 0, 1, 1, 0));
+    list.push_back(make_can_xl(11'h072, 8'h34, 8'h07, 1000, 32'h6C00_0004));
+    after = ntscf_frame(6, list);
+    send(after, 8);
+    wait_port_sent(6);
+    wait_delivered(20000, "frame after a cut streaming message", 6);
+    check_none(cut, "frame cut inside a streaming message");
+    check_whole(after, 6, "frame after a cut streaming message");
+  endtask
+
   // A 2,030-byte native message, the longest a frame holds, on every port at once. Each leaves 8 pending
   // batches at its verdict.
   task automatic long_all_ports();
@@ -339,7 +366,7 @@
   endtask
 
   task automatic test_formats();
-    int counted_ports[$] = '{0, 4, 1, 2, 3, 7};
+    int counted_ports[$] = '{0, 4, 1, 2, 3, 6, 7};
 
     watchdog_ns = 120000;
     set_tick(90);
@@ -359,6 +386,9 @@
     end
     if (run_part("spoiled")) begin
       long_spoiled();
+    end
+    if (run_part("cut_stream")) begin
+      long_cut_stream();
     end
     if (run_part("all_ports")) begin
       long_all_ports();

@@ -309,6 +309,7 @@ package mbx_tb_pkg;
   class tb_parse;
     tb_message messages[$];
     tb_message cut;
+    int        cut_payload;
     bit        good;
     int        unsupported;
 
@@ -389,7 +390,8 @@ package mbx_tb_pkg;
         // A message whose header is whole but whose payload runs past the frame may be taken to the
         // filter before the frame ends; its counts are then allowed, never a record.
         if (position + message_bytes > length) begin
-          cut = cut_message(data, position, length, message_bytes);
+          cut         = cut_message(data, position, length, message_bytes);
+          cut_payload = length - position - ((type_code == 8'h0F) ? 20 : (type_code == 8'h01) ? 16 : 8);
           unsupported++;
           return;
         end
