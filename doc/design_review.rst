@@ -18,8 +18,8 @@ S6 from a second review of the corrected one. Row S7 is a fault of the
 built design, shown in the same way. Rows L1 to L10 come from the review
 of batches posted before the verdict and from the runs of the commit
 model on that protocol. Every fix is part of the darkhan-mbx
-Block Specification, and no requirement was eased. S1 and S7 stay open
-as stated limits.
+Block Specification, and no requirement was eased. S1 is closed by the
+change that rows L1 to L10 review.
 
 2. Findings
 ===========
@@ -179,12 +179,11 @@ written yet is marked planned.
        Its batches wait for the verdict, so only two 15-beat segments fit
        the 32-beat ring and the host received a cut message.
      - High
-     - Open. The partition drops a message over 476 bytes of payload
-       whole and counts it as too long, so no cut message reaches the
-       host. Delivering it needs batches posted before the verdict with
-       their descriptors held back, which is not built. It is listed as
-       a limit.
-     - test=formats (a 477-byte CAN-XL and a 1,500-byte native message)
+     - Closed batches are posted before the frame's verdict and only their
+       descriptor entries wait for it (Block Specification, sections 3 and
+       4). The partition passes a long message on segment by segment, so
+       its batches free the ring while the frame still arrives.
+     - test=formats (parts native and canxl), test=workload (long mix)
    * - S2
      - The sweeper closed a committed batch of channel 3. A bad frame that
        touched only channel 5 then dropped it, since an abort dropped
@@ -236,11 +235,12 @@ written yet is marked planned.
        dropped at admission. The good frame delivers the first segment
        without the last, an incomplete message.
      - Medium
-     - Open. The top admits each record alone and cannot see a
-       message's later segments at its first head. It is listed as a
-       limit, and the host must discard a message whose last segment does
-       not follow.
-     - A directed run with that frame (planned)
+     - The first CAN-XL segment's batch is posted at once, so the last
+       segment finds room. A later segment refused at admission spoils
+       the channel, and the whole message is dropped and counted, so no
+       incomplete message is listed.
+     - A directed run with that frame (planned); the spoil rule is run by
+       test=formats (part spoiled)
    * - L1
      - A shared pool of 32 pending entries lost messages. A classic CAN
        frame can end holding 16 pending batches, so two ports fill the
@@ -252,7 +252,7 @@ written yet is marked planned.
        the 126-message ACF CAN Brief frame on one channel (17 pending
        batches) and the next frame's batches while eight ports' entries
        join. An entry holds no port, which its queue gives.
-     - Bench test to follow (long messages on all eight ports)
+     - test=formats (part all_ports)
    * - L2
      - A host slot was overwritten before the descriptor that lists it.
        With SLOT_LOG2 at 4, one frame of 126 ACF CAN Brief messages on
@@ -316,7 +316,7 @@ written yet is marked planned.
      - One outcome. The frame ends with an abort beat, none of its
        messages is delivered, and the frame counts in ABORTED and, for an
        ACF message, in UNSUPPORTED.
-     - Bench test to follow
+     - test=formats (part cut_stream)
    * - L9
      - A PCIe reset dropped pending entries without a marker, so the
        pending count could leak. A later good verdict could list only the
