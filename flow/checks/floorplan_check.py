@@ -25,7 +25,7 @@ TARGETS = {
         "pins": {
             "top": [r"rx_t.*"],
             "bottom": [r"beat_.*", r"cfg_.*", r"wake"],
-            "left": [r"core_clk", r"port_clk", r".*_rst_n", r"scan_.*"],
+            "left": [r"core_clk", r"port_clk", r".*_rst_n", r"core_release", r"scan_.*"],
         },
         "chains": {0: "port_clk", 1: "port_clk", 2: "core_clk", 3: "core_clk"},
         "scripts": ["flow/mbx_port_floorplan.tcl"],
