@@ -32,6 +32,8 @@ module chan_state
   output logic                   grant_write_next,
   output logic                   slot_claim,
   output logic [PORTS-1:0]       port_hold,
+  input  logic [PORTS-1:0][3:0]  stream_chan,
+  output logic [PORTS-1:0]       stream_room,
 
   // ---------------------------------------------------------------- close queue
   output logic [1:0]             push_valid,
@@ -525,6 +527,25 @@ module chan_state
         end else if (free_taken && free_taken_chan == 7'(chan)) begin
           occupancy[chan] <= free_occupancy_next;
         end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Streaming ring room
+  // ==========================================================================
+  // The flag is registered from the occupancy flops, so a head granted in the
+  // next cycle is admitted after up to two more of its port's beats have been
+  // written, the one in cycle 2 now and the one granted now. Frees only lower
+  // the count, so the flag is never late in the direction of a refusal.
+  localparam int STREAM_LIMIT = RING_BEATS - BATCH_BEATS - 2;
+
+  always_ff @(posedge ingress_clk) begin
+    if (!rst_n) begin
+      stream_room <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        stream_room[port] <= occupancy[{3'(port), stream_chan[port]}] <= 6'(STREAM_LIMIT);
       end
     end
   end

@@ -247,6 +247,8 @@ module darkhan_mbx
 
   // batch closes and verdicts
   logic [PORTS-1:0]         port_hold;
+  logic [PORTS-1:0][3:0]    stream_chan;
+  logic [PORTS-1:0]         stream_room;
   logic                     pick_multi;
   logic                     pick_opening;
   logic [PORTS-1:0]         req_multi;
@@ -1044,6 +1046,8 @@ module darkhan_mbx
     .rd_port         (rd_port),
     .slot_claim      (slot_claim),
     .port_hold       (port_hold),
+    .stream_room     (stream_room),
+    .stream_chan     (stream_chan),
     .pick_next_valid (pick_next_valid),
     .pick_next_port  (pick_next_port),
     .pick_next_chan  (pick_next_chan),
@@ -1091,6 +1095,8 @@ module darkhan_mbx
     .grant_write_next(grant_write_next),
     .slot_claim      (slot_claim),
     .port_hold       (port_hold),
+    .stream_chan     (stream_chan),
+    .stream_room     (stream_room),
     .push_valid      (push_valid),
     .push_entry      (push_entry),
     .close_pops      (close_pops),

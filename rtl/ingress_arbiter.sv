@@ -26,6 +26,8 @@ module ingress_arbiter
   // ---------------------------------------------------------------- channel state
   input  logic                    slot_claim,
   input  logic [PORTS-1:0]        port_hold,
+  input  logic [PORTS-1:0]        stream_room,
+  output logic [PORTS-1:0][3:0]   stream_chan,
   output logic                    pick_next_valid,
   output logic [2:0]              pick_next_port,
   output logic [3:0]              pick_next_chan,
@@ -115,6 +117,50 @@ module ingress_arbiter
   end
 
   // ==========================================================================
+  // Streaming message
+  // ==========================================================================
+  // Every granted head names the port's current message and its channel.
+  // stream_room is computed from stream_chan a cycle later, so it is not used
+  // in the cycle after a head grant, and a further segment head on that
+  // channel waits one cycle.
+  logic [PORTS-1:0] stream_valid;
+  logic [PORTS-1:0] stream_fresh;
+  logic [PORTS-1:0] segment_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_valid <= '0;
+      stream_fresh <= '0;
+      stream_chan  <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        stream_fresh[port] <= taken[port] && offered[port].head;
+        if (taken[port] && offered[port].head) begin
+          stream_valid[port] <= offered[port].multi && !offered[port].aborted;
+          stream_chan[port]  <= offered[port].chan;
+        end
+        if (taken[port] && offered[port].frame_end) begin
+          stream_valid[port] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A further segment head of the streaming message waits until its ring has
+  // room for 15 beats beside the beats still in the pipeline. Granted into a
+  // full ring it would be refused and the whole message dropped, while
+  // waiting only backs its beats up into the staging FIFO until egress frees
+  // the ring.
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      segment_wait[port] = pending[port] && offered[port].head && offered[port].multi
+                           && !offered[port].aborted && stream_valid[port]
+                           && offered[port].chan == stream_chan[port]
+                           && (stream_fresh[port] || !stream_room[port]);
+    end
+  end
+
+  // ==========================================================================
   // Eligibility
   // ==========================================================================
   // One cycle in SWEEP_SLOT carries no beat, so the sweeper always gets slots.
@@ -146,7 +192,7 @@ module ingress_arbiter
       if (pick_valid && pick_end && pick_port == 3'(port)) begin
         eligible[port] = 1'b0;
       end
-      if (sweep_slot || slot_claim || port_hold[port]) begin
+      if (sweep_slot || slot_claim || port_hold[port] || segment_wait[port]) begin
         eligible[port] = 1'b0;
       end
     end
