@@ -17,7 +17,8 @@ R1 to R15 come from the review of the first architecture and rows S1 to
 S6 from a second review of the corrected one. Row S7 is a fault of the
 built design, shown in the same way. Rows L1 to L10 come from the review
 of batches posted before the verdict and from the runs of the commit
-model on that protocol. Every fix is part of the darkhan-mbx
+model on that protocol. Row L11 is a fault that the workload run showed
+in the built design. Every fix is part of the darkhan-mbx
 Block Specification, and no requirement was eased. S1 and S7 stay open
 as stated limits.
 
@@ -335,3 +336,21 @@ written yet is marked planned.
        contention rows rewritten, BATCHES_POSTED said to include unlisted
        batches, and the hold bounded at 544 core cycles.
      - Text only
+   * - L11
+     - The workload run at 80 Gb/s lost a 1,500-byte native message on
+       channel 72. Its ring holds two 15-beat segments, the closed
+       batch that waits in egress and the open one. The head of the next segment
+       arrives about 170 core cycles after the previous head, and egress,
+       serving a close queue of about 45 entries in order, had not yet
+       read the older batch. The segment was refused for the full ring,
+       the channel was spoiled, and the whole message was dropped
+       (ADMISSION_DROPS_4 at 3).
+     - High
+     - chan_state returns for each port a registered flag that the ring
+       of the port's streaming channel holds at most 15 beats. The
+       arbiter holds a further segment head on that channel until the
+       flag is set, so the port's beats wait in its column buffer and
+       staging FIFO instead of being refused. The flag is not used in the
+       cycle after the port's head grant, when it still describes the
+       previous channel.
+     - test=workload, and the whole bench for the other rules

@@ -257,7 +257,10 @@ which leaves a slot for every later beat of the record:
   of a frame on a channel always meets this, since P and B are at most 15.
 
 Otherwise the whole record is refused and counted for its port in
-ADMISSION_DROPS_p, and its later beats are discarded as they arrive. The
+ADMISSION_DROPS_p, and its later beats are discarded as they arrive. A
+further segment of a message with several segments is not granted before
+its ring has room for it (section 6), so it is never refused for the
+ring. The
 guard is kept on ring pointers rather than on occupancy, because egress
 frees the beats of a posted batch that holds the committed records before
 the verdict, and a bad verdict then needs those beats again (section 4.2).
@@ -645,8 +648,9 @@ ring_column (4)  below each           Column buffers of ports k and k + 4 (two b
                                       head beat, bank write steering, four ring banks,
                                       read mux stage
 ingress_arbiter  centre               Request queue for each port, round robin, one
-                                      grant a core cycle, port hold after an end beat
-                                      and during a restore
+                                      grant a core cycle, port hold after an end beat,
+                                      during a restore and at a segment head that its
+                                      ring has no room for
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
                                       and restore, ring occupancy, admission and
                                       guard, flush sweeper, close queue and pending
@@ -689,6 +693,28 @@ The read wins, and the beat waits in its column buffer. The write builder
 pushes a write's command after its last data beat, and pcie_tx starts a
 posted write only when it pops that command, so a started write never
 waits for data.
+
+The arbiter also holds a port at a segment head of the message that the
+port streams. For each port it keeps the channel of the last head that it
+granted, and whether that head belongs to a message with several segments.
+chan_state returns for each port a registered flag, set while that
+channel's occupancy is at most 15 beats. A head of a message with several
+segments on that channel is granted only while the flag is set, and never
+in the cycle after the port's previous head grant, because the flag then
+still describes the earlier channel. The limit leaves room for a 15-beat
+record beside the two beats of the port that can be written between the
+occupancy read and the head's admission. Frees only lower the occupancy,
+so a flag a cycle old can hold a head that would have fitted but never
+grants one that is refused. The end beat of a frame clears the port's
+channel.
+
+While a head waits, the port's later beats back up into its column buffer
+and its staging FIFO, and the other ports and the sweeper take the slots.
+The wait ends when egress frees a closed batch of the channel. Egress
+reads every closed batch without waiting for ingress beats, and a
+channel's open batch holds at most 15 beats, so the flag is always set
+again. A wait longer than the staging FIFO covers, about 0.41 us of a
+full stream, aborts the frame at the partition (section 11).
 
 egress_sched reads a batch's sequence tag from state macro 1 with the
 batch's first ring read and writes it back two cycles later. For each
@@ -1362,6 +1388,15 @@ meets every condition below:
   is not sent on a channel on which short records of the same frame have
   already closed a mixed batch (section 11). Each port's messages in the
   workload run go to its 16 channels in turn.
+* Each later segment of a message of more than 476 bytes is admitted only
+  after egress has read the batch two segments before it, since the ring
+  holds two 15-beat segments. The head of the next segment arrives about
+  60 stream cycles (170 core cycles) after the previous one, and the
+  arbiter holds it until its ring has room (section 6). The close queue
+  ahead of that batch must therefore drain within those 170 core cycles
+  and the 0.41 us that the staging FIFO covers, together about 540 core
+  cycles, or the frame is aborted. The workload run's queue peaks of
+  about 45 entries meet this.
 * At most 20 pending batches of a port are outstanding at a time
   (section 4.3), counted from their close until their entries join a
   descriptor or are dropped. A classic CAN frame of the workload closes
@@ -1420,7 +1455,7 @@ short, except as stated.
        ABORTED.
      - Fixed
    * - A segment of a message with several segments refused at admission,
-       for the ring, the guard or a full pending queue
+       for the guard, a full pending queue, or at segment 0 for the ring
      - The channel is spoiled for the frame and restored at the verdict,
        so no part of the message reaches the host. The refused record is
        counted in ADMISSION_DROPS_p or QUEUE_DROPS_p and each later record
@@ -1437,6 +1472,14 @@ short, except as stated.
      - While 48 entries are in use the arbiter grants no beat, so beats
        wait in the column buffers. A wait long enough to fill a staging
        FIFO aborts frames, counted in ABORTED.
+     - Fixed
+   * - A later segment of a streaming message whose ring still holds the
+       batch two segments back
+     - The arbiter holds the segment head until egress has read that
+       batch, and the port's beats wait in the column buffer and the
+       staging FIFO. A wait long enough to fill the staging FIFO aborts
+       the frame, counted in ABORTED, and none of its messages reaches
+       the host.
      - Fixed
    * - A streaming message cut short by the end of its frame after its
        first segment
