@@ -842,6 +842,7 @@ module chan_state
       assert (!(free_taken && free_taken_occupancy < 6'(free_taken_beats)));
       assert (!(free_taken && free_taken_occupancy != occupancy[free_taken_chan]));
       assert (!(beat_write && op_occupancy == 6'(RING_BEATS)));
+      assert (!(head_beat && pick_multi && !pick_opening && !fits));
       assert (!(op_any && op_occupancy != occupancy[op_chan]));
     end
   end
