@@ -353,4 +353,5 @@ written yet is marked planned.
        staging FIFO instead of being refused. The flag is not used in the
        cycle after the port's head grant, when it still describes the
        previous channel.
-     - test=workload, and the whole bench for the other rules
+     - test=workload, and an assertion in chan_state that no further
+       segment is refused for the ring, checked in every testbench run
