@@ -1694,15 +1694,29 @@ timing. These parts rely on the testbench.
 13. RTL Freeze
 ==============
 
-The RTL is frozen at commit 0a0d59a. The layouts, sign-off runs and
-measured figures of the README are made from that RTL. After the freeze,
-an RTL change needs a reason from a sign-off report, a review finding or a
-failing test, and its commit message gives that reason. The outlines of the
-two levels at the freeze are given in the following table.
+The RTL was first frozen at commit 0a0d59a, and the layouts and sign-off
+runs r11 and r12 were made from it. It is frozen again at commit 489bbb0,
+after four changes, each with its reason in its commit message:
+
+* messages longer than a ring, posted before the verdict with their
+  descriptor entries held (review rows S1 and L1 to L10),
+* the core reset distribution, with every asynchronous reset pin of the
+  core and port domains driven from the reset ports (gate-level runs of
+  the top from random starts, run r16),
+* the scan leg of every clock root, cross-coupled with the functional legs
+  (pulse check on scan_mode changes, run r17),
+* the arbiter's hold on a streaming segment head until its ring has room
+  (workload run, review row L11).
+
+The final layouts and sign-off runs are made from the RTL of 489bbb0.
+After the freeze, an RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and its commit message gives that
+reason. The outlines of the two levels at the freeze are given in the
+following table.
 
 ===========  ======================  ===========================
 Level        Outline (um)            Utilization at the floorplan
 ===========  ======================  ===========================
-mbx_port     121.559 x 67.006        58%
-darkhan_mbx  576.234 x 268.380       macros and partitions fixed
+mbx_port     121.292 x 66.861        58%
+darkhan_mbx  575.154 x 268.110       macros and partitions fixed
 ===========  ======================  ===========================
