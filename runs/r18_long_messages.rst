@@ -84,6 +84,25 @@ at full load, so the read came too late. Without the long mix the
 workload loses nothing (80.0 Gb/s, 0 lost, 0 gaps). The all-Brief run
 delivers 38.4 Gb/s, against 37.0 Gb/s on RTL 0a0d59a.
 
+The fix (001f024, review row L11) lets the arbiter hold a streaming
+message's next segment head until its ring has room for a whole segment,
+while the beats wait in the column buffer and the staging FIFO. An
+assertion in chan_state now stops a run in which a segment after segment
+0 is refused for the ring; with the hold removed in a copy, the workload
+run stops at it at 24,565 ns. The figures before and after are given in
+the following table (make bench-one TEST=workload).
+
+=================  ===========  ===========
+Figure             2a82cef      489bbb0
+=================  ===========  ===========
+ingress_gbps       80.000       80.000
+lost_messages      1            0
+pcie_write_gaps    0            0
+Messages           875 of 876   876 of 876
+=================  ===========  ===========
+
+All 12 bench runs pass on 489bbb0.
+
 4. Size
 =======
 
@@ -100,6 +119,7 @@ Removals counted one edge late                  56,963   17,073
 Registered append (reverted)                    57,595   17,125
 16 entries a port (below the sizing, not taken) 53,814   16,041
 Final (83db02a)                                 57,486   17,069
+Frozen RTL with the streaming hold (489bbb0)    58,582   17,312
 ==============================================  =======  =========
 
 Each queue entry costs about 100 cells, most of it the 16-bit sequence
