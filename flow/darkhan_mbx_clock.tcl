@@ -219,7 +219,9 @@ proc new_buffer {name x y input} {
     $inst setLocation [database_units $x] [database_units $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    # A Verilog module keeps nets and instances in one name space, so the
+    # output net takes a name of its own.
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
