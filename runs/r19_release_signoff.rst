@@ -1,0 +1,90 @@
+..
+   ==========================================================================
+   r19_release_signoff.rst : whole sign-off of the frozen RTL, release 1.0
+   ==========================================================================
+
+=====================================
+r19 Release Sign-off
+=====================================
+
+Both levels were built from a clean checkout of f7aa1c7 (RTL 489bbb0) by
+``make signoff THREADS=8``. The flows of both levels took 13 minutes. The
+partition's sign-off then failed only its record check, since the frozen
+RTL moved seven of the figures recorded in runs/signoff.csv. The top's
+sign-off could not read its netlist and stopped its DRC on a full disk.
+The checkout was then moved to 60b4430, which changes only the top's
+clock trunk script, and the top was built again from placement. Both
+levels were signed off again on those layouts, each with ``--record``,
+and the project's own checks ran on them (``make signoff-checks``).
+
+1. Failures of the First Run
+============================
+
+The netlist that the top's flow wrote named 85 trunk buffers and their
+output nets alike. A Verilog module keeps nets and instances in one name
+space, so the sign-off's reader stopped:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 24 s
+           error run: yosys exited with 1: .../layout/final.v:292270: ERROR: Cannot add cell
+           `\clock_near_eth10g_clk_0' because a signal with the same name was already created
+
+The trunk script now names each output net with the suffix ``_out``
+(60b4430), and the rebuilt netlist has no name in both spaces. The DRC
+windows ran out of disk space (``errno=28``), which was freed before the
+second run. The partition's record check failed on figures that the
+change of RTL moved:
+
+.. code-block:: text
+
+   fail bench_brief_delivered_gbps: 38.4, recorded as 37 (within 0.74)
+   fail power_mw: 0.61214, recorded as 0.55784 (within 0.0112)
+   fail setup_slack_ns: 0.10928, recorded as 0.07506 (within 0.0222)
+
+2. Partition
+============
+
+``signoff run signoff/mbx_port.toml --record`` on the partition's layout
+ended ``SIGNOFF PASS mbx_port: 26 passed``. Its main figures are given in
+the following table.
+
+==================================  ================================================
+Figure                              Value
+==================================  ================================================
+Setup, drive SS                     +109.3 ps (cfg_addr[4] to u_out.cfg_rdata[0])
+Hold, every mode, FF                +7.6 ps
+Static IR drop                      0.073% VDD, 0.069% VSS (limit 0.5%)
+Coverage, lines and branches        100%, 100%
+Mutants, all and control            27 of 30, 16 of 20
+Gate-level runs                     24 of 24 items from seeds 1 to 3 and all ones
+Cells                               25,407 synthesized, 30,366 placed
+Outline                             121.292 x 66.861 um (8,109.7 um2)
+DRC and LVS                         0 violations, clean
+==================================  ================================================
+
+3. Own Checks
+=============
+
+The project's own checks ran on the second layouts of both levels. Their
+results are given in the following table.
+
+==================  =======  ===========================================================
+Check               Verdict  Figure
+==================  =======  ===========================================================
+flat_timing         pass     setup +8.5 ps (drive SS), hold +3.2 ps (FF), shift hold
+                             +6.9 ps (FF), 0 unconstrained endpoints in every mode
+clock_insertion     miss     core_pll 604.6 ps (limit 600, skew 51.1 ps), core_aon
+                             584.0 ps; port clocks 399.8 to 576.4 ps (limit 350, skew
+                             23.0 ps)
+slvt_share          pass     0.00% of 354,088 cells
+idle_power          pass     11.77% (4.797 of 40.775 mW), 1,455,673 pins annotated
+scan_shift          pass     44 of 44 chains
+reset_four_state    pass     0 unknown control outputs in rtl, synthesized and routed
+pulse_width         pass     31 leg pairs at their limits, 100 switches each way
+==================  =======  ===========================================================
+
+The core clock passed at 550.9 ps on the layout of r14's fourth attempt,
+before the long-message RTL. The write builder grew with that change, and
+its latest register at the east end is now clocked 4.6 ps past the limit.
+The port clocks stay over their limit after three attempts (r14).
