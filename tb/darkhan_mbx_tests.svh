@@ -365,10 +365,13 @@
     end
   endtask
 
-  // A native frame of 2,100 bytes on every port is cut at 2,048 bytes inside its streaming message. Each port
-  // counts it once in BAD and never in ABORTED, and none of its records reaches the host.
+  // Two frames on every port are cut at 2,048 bytes inside a streaming message, a native frame of 2,100 bytes
+  // and a 1722 frame whose 2,020-byte CAN-XL message runs past the cut. Each port counts both in BAD and
+  // neither in ABORTED, and none of their records reaches the host.
   task automatic over_limit_all_ports();
     tb_frame     frames[PORTS];
+    tb_frame     acf_frames[PORTS];
+    tb_message   list[$];
     logic [31:0] bad_before[PORTS];
     logic [31:0] aborted_before[PORTS];
     logic [31:0] bad_after;
@@ -389,6 +392,10 @@
     for (int p = 0; p < PORTS; p++) begin
       frames[p] = native_frame(p, 16'h9101, 2100 - 18);
       send(frames[p], 8);
+      list.delete();
+      list.push_back(make_can_xl(11'h0A2, 8'h44, 8'h03, 2020, 32'h0C07_0000 + p));
+      acf_frames[p] = ntscf_frame(p, list);
+      send(acf_frames[p], 8);
     end
     for (int p = 0; p < PORTS; p++) begin
       wait_port_sent(p);
@@ -398,44 +405,45 @@
     for (int p = 0; p < PORTS; p++) begin
       reg_read(window_address(p, 8'h01), bad_after);
       reg_read(window_address(p, 8'h05), aborted_after);
-      if (bad_after - bad_before[p] != 1 || aborted_after != aborted_before[p]) begin
-        miss($sformatf("frame cut at 2,048 bytes moved port %0d BAD by %0d and ABORTED by %0d, expected 1 and 0",
+      if (bad_after - bad_before[p] != 2 || aborted_after != aborted_before[p]) begin
+        miss($sformatf("frames cut at 2,048 bytes moved port %0d BAD by %0d and ABORTED by %0d, expected 2 and 0",
                        p, bad_after - bad_before[p], aborted_after - aborted_before[p]));
       end
-      check_none(frames[p], $sformatf("frame of port %0d cut at 2,048 bytes", p));
+      check_none(frames[p], $sformatf("native frame of port %0d cut at 2,048 bytes", p));
+      check_none(acf_frames[p], $sformatf("1722 frame of port %0d cut at 2,048 bytes", p));
     end
   endtask
 
-  // A bad frame with one record on channel 0 and one on channel 3 of every port. The verdict restores both
+  // A bad frame with one record on channel 0 and one on channel 1 of every port. The verdict restores both
   // channels, so nothing of it is listed, and the good frame after it on the same channels arrives whole.
   task automatic bad_two_channels_all_ports();
     tb_frame   bad[PORTS];
     tb_frame   good[PORTS];
     tb_message list[$];
-    note("restore: bad frames over channels 0 and 3 on all eight ports");
+    note("restore: bad frames over channels 0 and 1 on all eight ports");
     for (int p = 0; p < PORTS; p++) begin
       set_nibble_filters(p, 8);
     end
     for (int p = 0; p < PORTS; p++) begin
       list.delete();
       list.push_back(make_can(KIND_CAN, 1, 29'h0000_0A00 + 29'(16 * p), 8, 32'hBAD2_0000 + p));
-      list.push_back(make_can(KIND_CAN, 1, 29'h0000_0A03 + 29'(16 * p), 8, 32'hBAD2_0100 + p));
+      list.push_back(make_can(KIND_CAN, 1, 29'h0000_0A01 + 29'(16 * p), 8, 32'hBAD2_0100 + p));
       bad[p] = ntscf_frame(p, list);
       bad[p].flip(-1, 8'h04);
       send(bad[p], 8);
       list.delete();
       list.push_back(make_can(KIND_CAN, 1, 29'h0000_0B00 + 29'(16 * p), 8, 32'h600D_0000 + p));
-      list.push_back(make_can(KIND_CAN, 1, 29'h0000_0B03 + 29'(16 * p), 8, 32'h600D_0100 + p));
+      list.push_back(make_can(KIND_CAN, 1, 29'h0000_0B01 + 29'(16 * p), 8, 32'h600D_0100 + p));
       good[p] = ntscf_frame(p, list);
       send(good[p], 8);
     end
     for (int p = 0; p < PORTS; p++) begin
       wait_port_sent(p);
     end
-    wait_delivered(20000, "good frames after bad ones over two channels");
+    wait_delivered(20000, "good frames after bad ones over channels 0 and 1");
     for (int p = 0; p < PORTS; p++) begin
-      check_none(bad[p], $sformatf("bad frame of port %0d over channels 0 and 3", p));
-      check_whole(good[p], 2, $sformatf("good frame of port %0d over channels 0 and 3", p));
+      check_none(bad[p], $sformatf("bad frame of port %0d over channels 0 and 1", p));
+      check_whole(good[p], 2, $sformatf("good frame of port %0d over channels 0 and 1", p));
     end
   endtask
 
