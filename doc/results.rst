@@ -17,17 +17,18 @@ standard-cell power of the idle block against full load. Both checks are
 the project's own and are described in the darkhan-mbx Own Sign-off
 Checks, sections 1 and 4.
 
-The runs that made the figures below are given in the following table.
-Both checks will be run again on the final layout of the block.
+Both checks ran in the release sign-off run r19 on the routed layouts of
+both levels, built from a clean checkout of commit 60b4430, whose design
+files are those of RTL 489bbb0. The runs are given in the following
+table.
 
-===========  ===============  ===============================  ===========  =======================
-Check        Run              Layout                           Check        Command
-                                                               commit
-===========  ===============  ===============================  ===========  =======================
-Pulse width  r17              routed top of RTL 2d796d7        74defce      ``make pulse_width``
-Idle power   r10              both levels of RTL 0a0d59a,      6545a2a      ``make idle_power``
-                              flow 4390f1f
-===========  ===============  ===============================  ===========  =======================
+===========  ===  =======  ========  =============================  ========================
+Check        Run  Commit   RTL       Layout                         Command
+===========  ===  =======  ========  =============================  ========================
+Pulse width  r19  60b4430  489bbb0   routed top, netlist view       ``make signoff-checks``
+Idle power   r19  60b4430  489bbb0   routed top and partition,      ``make signoff-checks``
+                                     linked
+===========  ===  =======  ========  =============================  ========================
 
 2. Clock Root Pulse Widths
 ==========================
@@ -63,8 +64,9 @@ shortest gap keeps the minimum time between changes of its input
 -----------
 
 The shortest pulse of every leg pair is given in the following table in
-ps. Every pair had 100 switches each way, no pulse below its limit and no
-unknown value at the root output.
+ps, as the check measured it on the routed top in r19. Every pair had 100
+switches each way, no pulse below its limit and no unknown value at the
+root output.
 
 =============  ============================  ===========  ==========  ==========  =======
 Root           Legs                          Switched by  Limit       Shortest    Verdict
@@ -104,15 +106,16 @@ u_pcie_root    pcie_clk, scan_clk (parked)   scan_mode    1,000.00    1,000.00  
 =============  ============================  ===========  ==========  ==========  =======
 
 Every pair meets its limit exactly, since each output pulse is a whole
-half period of one source clock. The check's summary line on the routed
-top was as follows.
+half period of one source clock. The check's summary line in r19 was as
+follows.
 
 .. code-block:: text
 
    pulse_width: PASS shortest pulse 555.55 ps at u_core_root.u_merge.u_or (core_pll/core_aon, select)
    against 555.55 ps, 31 leg pairs, 100 switches each way (netlist view)
 
-The RTL view of 2d796d7 gave the same figures with seeds 1 to 3.
+The routed top of r17 (RTL 2d796d7) gave the same figures, and so did its
+RTL view with seeds 1 to 3.
 
 2.3 History
 -----------
@@ -148,19 +151,19 @@ requires.
 3. Idle Power
 =============
 
-The figures of this section come from the layout of RTL 0a0d59a, and they
-will be measured again on the final layout. The drive-mode constraints
-now create scan_clk, which clocks the scan legs' flops in drive mode, so
-the testbench's scan_clk activity on the scan_clk tree and on those flops
-counts in both figures.
+The figures of this section come from r19, on the layouts of RTL 489bbb0.
+The drive-mode constraints create scan_clk, which clocks the scan legs'
+flops in drive mode, so the testbench's scan_clk activity on the scan_clk
+tree and on those flops counts in both figures.
 
 3.1 Method
 ----------
 
-Both figures are standard-cell power at TT from the testbench's own
-activity on the routed netlists of both levels, linked, in zero-delay
-simulation. The SRAM macros are reported apart and are not counted. The
-windows of the two runs are given in the following table.
+Both figures are standard-cell power at TT on the routed netlists of both
+levels, linked. The activity is the testbench's own, recorded as SAIF in
+zero-delay simulation of that linked netlist and read onto every cell
+pin. The SRAM macros are reported apart and are not counted. The windows
+of the two runs are given in the following table.
 
 ==============  ===================  ==============  ==================================
 Run             Window               Activity        Ports in the window
@@ -168,11 +171,11 @@ Run             Window               Activity        Ports in the window
 test=idle       6.7 to 8.5 us        1.8 us          rx*_tvalid, pcie_tx_valid and
                                                      reg_req never toggle
 test=workload   22.925 to 26.725 us  3.8 us          rx*_tvalid high 100%,
-                                                     pcie_tx_valid high 62.9%
+                                                     pcie_tx_valid high 70.9%
 ==============  ===================  ==============  ==================================
 
 Each cell pin takes the activity of the net on it. In both runs
-1,369,863 of the 1,370,274 cell pins were annotated from the simulation
+1,455,673 of the 1,456,084 cell pins were annotated from the simulation
 (99.97%), and the other 411 took the power tool's default activity.
 
 3.2 Results
@@ -183,30 +186,46 @@ The totals are given in the following table.
 ================================  ==========  ==========
 Quantity                          Idle        Full load
 ================================  ==========  ==========
-Standard-cell power               3.977 mW    36.465 mW
-Ratio to full load                10.91%
+Standard-cell power               4.797 mW    40.775 mW
+Ratio to full load                11.77%
 Limit                             15%
-SRAM macros, not counted          8.216 mW    65.630 mW
+SRAM macros, not counted          8.216 mW    65.541 mW
 ================================  ==========  ==========
 
-The idle power falls into the groups given in the following table.
+The power falls into the groups given in the following table.
 
 ================================  ==========  ==========
 Group                             Idle        Full load
 ================================  ==========  ==========
-Top clock trees                   1.653 mW    7.756 mW
-Partition clock trees, all eight  1.070 mW    4.431 mW
-Top units                         0.940 mW    12.069 mW
-Partition port sides              0.302 mW    9.892 mW
-Partition core sides              0.009 mW    2.220 mW
-Partition other logic             0.003 mW    0.097 mW
+Top clock trees                   1.941 mW    9.535 mW
+Partition clock trees, all eight  1.557 mW    4.829 mW
+Top units                         0.988 mW    14.412 mW
+Partition port sides              0.300 mW    10.059 mW
+Partition core sides              0.008 mW    1.837 mW
+Partition other logic             0.003 mW    0.102 mW
 ================================  ==========  ==========
 
 The largest idle parts are the core_pll tree ahead of the branch gates
-(0.756 mW), pcie_tx (0.356 mW), the pcie_clk tree (0.347 mW) and the
-clock watch (0.172 mW), which all run whether or not traffic flows. The
-branch gates hold the ring banks, ingress and egress to 0.031 mW
-together when idle, against 16.75 mW at full load.
+(0.780 mW), the pcie_clk tree (0.472 mW), pcie_tx (0.355 mW), the
+core_aon tree (0.210 mW), each partition's clock tree (0.195 mW) and the
+clock watch (0.173 mW), which all run whether or not traffic flows. The
+branch gates hold the ring banks, ingress and egress to 0.044 mW together
+when idle, against 20.02 mW at full load.
+
+The figures of r10, on the layout of RTL 0a0d59a before scan_clk clocked
+the scan legs in drive mode, are compared with those of r19 in the
+following table.
+
+================================  ==========  ==========
+Quantity                          r10         r19
+================================  ==========  ==========
+Idle power                        3.977 mW    4.797 mW
+Full-load power                   36.465 mW   40.775 mW
+Ratio                             10.91%      11.77%
+Top clock trees, idle             1.653 mW    1.941 mW
+Partition clock trees, idle       1.070 mW    1.557 mW
+Annotated pins                    99.97%      99.97%
+================================  ==========  ==========
 
 4. Not Covered
 ==============
