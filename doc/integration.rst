@@ -20,12 +20,11 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-The block is not signed off yet. The misses that remain are listed in
-section 10, and every figure in this document names the run that made
-it. The whole sign-off runs r11b and r12 were made on the layouts of RTL
-0a0d59a built by the flow of commit 4390f1f. The runs r13 to r17 each
-built the levels again from the RTL and scripts of their own commits, and
-the final sign-off will measure every figure again on one layout.
+The release sign-off run r19 built both levels from a clean checkout of
+commit 60b4430, whose design files are those of RTL 489bbb0, and every
+figure in this document comes from r19 unless it names another run. The
+partition mbx_port passed its whole sign-off. The top's whole sign-off
+ended @TOPVERDICT@. The misses that remain are listed in section 10.
 
 2. Outline and Pins
 ===================
@@ -33,14 +32,16 @@ the final sign-off will measure every figure again on one layout.
 2.1 Outline
 -----------
 
-The outlines and layers of both levels are given in the following table,
-as the LEF abstracts of the current layout state them.
+The outlines and layers of both levels are given in the following table.
+The outlines are those of the floorplans at the RTL freeze (Block
+Specification, section 13), and the partition's sign-off in r19 measured
+the same outline (8,109.7 um2).
 
 ===========  ==================  ===============  ===============
 Level        Outline (um)        Signal layers    Supply pins
 ===========  ==================  ===============  ===============
-darkhan_mbx  576.288 x 268.380   M1 to M7         M9 straps
-mbx_port     121.574 x 67.014    M1 to M5         M5 straps
+darkhan_mbx  575.154 x 268.110   M1 to M7         M9 straps
+mbx_port     121.292 x 66.861    M1 to M5         M5 straps
 ===========  ==================  ===============  ===============
 
 The partitions of the north row are placed unrotated, and those of the
@@ -108,17 +109,18 @@ powers that the analysis assumes are given in the following table.
 =====================================  ================  ======================
 Item                                   Value             Measured (run)
 =====================================  ================  ======================
-IR drop inside a partition             0.5% (3.15 mV)    0.05% (r11 sign-off)
-IR drop at the top                     2.5% (15.75 mV)   4.37 mV VDD, 3.27 mV
-                                                         VSS (r13b sign-off)
+IR drop inside a partition             0.5% (3.15 mV)    0.073% VDD (0.513 mV),
+                                                         0.069% VSS (r19
+                                                         sign-off)
+IR drop at the top                     2.5% (15.75 mV)   @TOPIR@ (r19 sign-off)
 Ring bank (fakeram_256x128), 16        4 mW each
 Channel state (fakeregfile_128x64), 2  2 mW each
 PCIe FIFO (fakeregfile_64x64), 4       1.5 mW each
 =====================================  ================  ======================
 
-The sign-off reports the top's drop as 0.62% on VDD, at a PCIe FIFO
-macro, and 0.47% on VSS, at a clock leaf buffer. The drop at the chip's
-bumps and package comes on top of these figures.
+In r13 the sign-off reported the top's drop as 0.62% on VDD, at a PCIe
+FIFO macro, and 0.47% on VSS, at a clock leaf buffer. The drop at the
+chip's bumps and package comes on top of these figures.
 
 4. Clocks
 =========
@@ -191,44 +193,51 @@ stop scan_clk low. The cycle counts and the other scan_mode rules are
 given in the Interface Specification, section 10.
 
 The handover of both selects and of scan_mode was measured at every root
-with no pulse under half the faster clock's period (r17, darkhan-mbx
+with no pulse under half the faster clock's period (r19, darkhan-mbx
 Switching and Power Results, section 2).
 
 4.3 Insertion Delay
 -------------------
 
 The clock insertion delays inside the block are part of its Liberty
-views, which count from the clock pins. The core clock meets its limits
-of 600 ps and 100 ps, and every port clock misses its insertion limit of
-350 ps, after three attempts (r14, RTL 0a0d59a, flow of 27d566d and
-aee3504). The figures at SS are given in the following table, in ps.
+views, which count from the clock pins. Both skew limits are met. The
+core clock misses its insertion limit of 600 ps by 4.6 ps in drive mode,
+at a register of the write builder's east end
+(u_write_builder.reserved_batches_q[2]), and every port clock misses its
+limit of 350 ps. The figures at SS measured in r19 are given in the
+following table, in ps.
 
 ==================  ============  ============  ======  ==========
 Clock               Drive         Parked        Skew    Limit
 ==================  ============  ============  ======  ==========
-core_pll, core_aon  544.2         550.8         44.2    600, 100
-Port clocks, worst  559.8 (p7)    560.7 (p7)    20.4    350, 80
-Port clocks, best   386.1 (p4)    388.3 (p4)    20.4    350, 80
+core_pll, core_aon  604.6         584.0         51.1    600, 100
+Port clocks, worst  572.0 (p7)    576.4 (p7)    23.0    350, 80
+Port clocks, best   399.8 (p4)    400.1 (p4)    23.0    350, 80
 ==================  ============  ============  ======  ==========
 
-Each port clock's insertion is made up as given in the following table,
-for the partitions with the shortest (u_port0, u_port4) and longest
-(u_port3, u_port7) trunks, in ps at SS in drive mode.
+The core clock passed at 550.9 ps on the layout of r14, before the
+long-message RTL grew the write builder. The port clocks stayed over their
+limit after three attempts (r14). Each port clock's insertion is made up
+as given in the following table, for the partitions with the shortest
+(u_port0, u_port4) and longest (u_port3, u_port7) trunks, in ps at SS in
+drive mode. The parts come from r14, and the last column gives the
+insertion of r19.
 
-=========  ==================  ==========  =========  =========  =========
-Partition  West pin to root    Root cells  Top tree   Partition  Insertion
-=========  ==================  ==========  =========  =========  =========
-u_port0    96.1                84.5        0.6        227.7      408.9
-u_port3    229.7               84.4        0.6        227.7      542.4
-u_port4    73.0                84.7        0.6        227.8      386.1
-u_port7    246.9               84.6        0.6        227.7      559.8
-=========  ==================  ==========  =========  =========  =========
+=========  ================  ==========  ========  =========  =========  =========
+Partition  West pin to root  Root cells  Top tree  Partition  Insertion  Insertion
+                                                              (r14)      (r19)
+=========  ================  ==========  ========  =========  =========  =========
+u_port0    96.1              84.5        0.6       227.7      408.9      404.1
+u_port3    229.7             84.4        0.6       227.7      542.4      569.4
+u_port4    73.0              84.7        0.6       227.8      386.1      399.8
+u_port7    246.9             84.6        0.6       227.7      559.8      572.0
+=========  ================  ==========  ========  =========  =========  =========
 
 Every clock enters on the west edge, and each port root stands beside its
 own partition's port_clk pin at the end of a buffered trunk. The pins of
 the far partitions lie 476 to 505 um from their clock pins along the
 spine, so their trunks alone take 230 to 247 ps. The partition's own tree
-takes about 228 ps, because its port clock drives 9,674 flops, nearly
+takes about 228 ps, because its port clock drives 9,664 flops, nearly
 all of them behind 113 clock gates. The far partitions cannot meet
 350 ps in this floorplan.
 
@@ -320,18 +329,18 @@ operation (Interface Specification, section 4).
 The block has 40 scan chains: 8 of the top's own logic and 4 in each
 partition. Every chain starts at a scan input port and ends at the scan
 output port of the same index. The chains are given in the following
-table, as the scan shift check measured them on the routed top of r17
-(RTL 2d796d7), where 44 of 44 chains of both levels shift through.
+table, as the scan shift check measured them on the routed top in r19,
+where 44 of 44 chains of both levels shift through.
 
 ===========================  ======  ==========  ========================  ========
 Chain                        Flops   Polarity    Domain in function        Chains
 ===========================  ======  ==========  ========================  ========
-scan_in_top[0] to [4]        1,948   true        Core                      5
-scan_in_top[5]               1,943   inverted    Core                      1
+scan_in_top[0] to [4]        2,591   inverted    Core                      5
+scan_in_top[5]               2,586   true        Core                      1
 scan_in_top[6]               297     inverted    core_aon                  1
 scan_in_top[7]               642     true        pcie_clk                  1
-scan_in_port[4P]             4,827   inverted    Port P                    8
-scan_in_port[4P + 1]         4,827   inverted    Port P                    8
+scan_in_port[4P]             4,822   true        Port P                    8
+scan_in_port[4P + 1]         4,822   true        Port P                    8
 scan_in_port[4P + 2]         143     inverted    Core side of partition P  8
 scan_in_port[4P + 3]         142     true        Core side of partition P  8
 ===========================  ======  ==========  ========================  ========
@@ -432,15 +441,17 @@ own request register, as in the layout flow.
 The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
-the SS arc. It fails otherwise. On the layouts of r11b and r12 the arcs
-were as given in the following table, in ps.
+the SS arc. It fails otherwise. The arcs are given in the following table,
+in ps. The partition's views of r19 were written by the same script in
+the layout flow, and ``make handoff`` was not part of r19, so the top's
+arc of the release layout has not been measured and the row gives r12.
 
-===========  ===============  ======  ======  ======
-Level        Arc              SS      TT      FF
-===========  ===============  ======  ======  ======
-mbx_port     beat_valid       260.6   185.3   141.6
-darkhan_mbx  pcie_tx_valid    820.5   581.9   448.6
-===========  ===============  ======  ======  ======
+===========  ===============  ======  ======  ======  ======
+Level        Arc              SS      TT      FF      Run
+===========  ===============  ======  ======  ======  ======
+mbx_port     beat_valid       281.3   200.5   154.4   r19
+darkhan_mbx  pcie_tx_valid    820.5   581.9   448.6   r12
+===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
 partition's SS view in place of its FF view and one mode file removed,
@@ -449,9 +460,10 @@ and passes only when the check rejects both.
 10. Known Limits and Open Items
 ===============================
 
-The block is not signed off. The items that are open are given in the
-following table, each with its figure and the run that measured it. The
-partition's whole sign-off passed (r11b).
+The partition passed its whole sign-off in r19, and the top's ended
+@TOPVERDICT@. The items that stay open are given in the following table,
+each with its figure and the run that measured it. The first three come
+from the two rows of the pending list at the release.
 
 .. list-table::
    :header-rows: 1
@@ -461,31 +473,48 @@ partition's whole sign-off passed (r11b).
      - Figure
      - Limit
      - Run
-   * - Port clock insertion
-     - 386.1 to 560.7 ps, after three attempts. The far partitions' trunks
-       take 230 to 247 ps and the partition's tree 228 ps (section 4.3)
-     - 350 ps
-     - r14 own check clock_insertion
    * - Top cell count
-     - 48,968 cells counted by sign-off, 49,408 synthesized after the reset
-       change of r16
+     - 58,475 cells counted by sign-off. The per-port pending queues of
+       the long-message change cost about 100 cells an entry, mostly the
+       sequence tag, and the count was 48,968 before it
      - 48,000 cells
-     - r12 sign-off, r09, r16
-   * - Idle power on the final layout
-     - 10.91% on the layout of RTL 0a0d59a, before scan_clk clocked the
-       roots' scan legs in drive mode
-     - 15% of full load
-     - r10 own check idle_power
-   * - Whole sign-off of the merged design
-     - Not run since r12. The runs r13 to r17 each judged their own checks
-     - SIGNOFF PASS
-     - final sign-off
-   * - Messages with more than 476 bytes of payload
-     - Dropped whole and counted
+     - r09, r18, r19 sign-off
+   * - Port clock insertion
+     - 399.8 to 576.4 ps after three attempts. The far partitions' trunks
+       take 230 to 247 ps and the partition's tree about 228 ps (section
+       4.3)
+     - 350 ps
+     - r14, r19 own check clock_insertion
+   * - Core clock insertion
+     - 604.6 ps at the write builder's east-end registers. It was 550.9 ps
+       before the long-message RTL grew the write builder
+     - 600 ps
+     - r14, r19 own check clock_insertion
+   * - @TOPOPEN@
+     - @TOPOPEN@
+     - @TOPOPEN@
+     - r19 sign-off
+   * - Reset synchronizer outputs on asynchronous pins
+     - Four, in pcie_tx, the clock roots and the clock watch. No run
+       failed on them
+     - none
+     - r16
+   * - A message of more than 476 bytes after short records of the same
+       frame closed a mixed batch on its channel
+     - The segment that meets the guard is refused, the channel is
+       spoiled, and the whole message is dropped
      - design limit
      - Block Specification, section 11
-   * - A later segment dropped at ring admission
-     - The host receives the message without its last segment
+   * - A streaming message whose ring stays full until the staging FIFO
+       fills
+     - The frame is aborted and counted in ABORTED, and none of its
+       messages reaches the host
+     - design limit
+     - Block Specification, section 11
+   * - A later segment refused at admission
+     - No part of the message reaches the host. The records that the
+       frame had already admitted on that channel are removed with it and
+       counted nowhere
      - design limit
      - Block Specification, section 11
    * - Every reset released together with no root running
