@@ -12,21 +12,29 @@ darkhan-mbx Release 1.0
 
 Release 1.0 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
-built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). The fields marked
-"[final sign-off]" are filled in from the final sign-off run of both
-levels. The release is identified in the following table.
+built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). The figures come from
+the release sign-off run r19, which built both levels from a clean
+checkout of commit 60b4430. The design files of 60b4430 are those of the
+release commit. The fields marked @TOP...@ are filled in from the top's
+sign-off of r19, and those marked @CI...@ from continuous integration at
+the release commit. The release is identified in the following table.
 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
 Release                     1.0
-Release commit              [final sign-off]
-RTL commit                  [final sign-off]
-Sign-off run, mbx_port      [final sign-off]
-Sign-off run, darkhan_mbx   [final sign-off]
-Verdict, mbx_port           [final sign-off]
-Verdict, darkhan_mbx        [final sign-off]
-Own checks                  [final sign-off]
+Release commit              The commit that carries this note, with the
+                            design files of 60b4430
+RTL commit                  489bbb0
+Sign-off run, mbx_port      r19, ``signoff run signoff/mbx_port.toml
+                            --record``
+Sign-off run, darkhan_mbx   r19, ``signoff run signoff/darkhan_mbx.toml
+                            --record``
+Verdict, mbx_port           SIGNOFF PASS, 26 passed
+Verdict, darkhan_mbx        @TOPVERDICT@
+Own checks                  r19, ``make signoff-checks``: six of seven
+                            pass, clock_insertion misses
+Continuous integration      @CIVERDICT@
 ==========================  ==============================================
 
 2. Delivered Views
@@ -53,45 +61,68 @@ Constraints                     LEVEL_drive.sdc, LEVEL_parked.sdc,
 ==========
 
 Every target of the specification is given in the following table with
-its limit. The measured figure and the run that made it are filled in
-from the final sign-off and the own checks run on the same layout.
+its limit, the figure measured on the release layouts and the run that
+made it. Each run is part of r19.
 
-=======================================  ============================  ==================  ==================
-Target                                   Limit                         Measured            Run
-=======================================  ============================  ==================  ==================
-Ingress throughput (workload)            >= 80 Gb/s                    [final sign-off]    [final sign-off]
-Lost messages (workload)                 0                             [final sign-off]    [final sign-off]
-PCIe write gaps (workload)               0                             [final sign-off]    [final sign-off]
-Partition setup and hold, every mode     >= 0                          [final sign-off]    [final sign-off]
-and corner
-Top setup and hold, every mode and       >= 0                          [final sign-off]    [final sign-off]
+=======================================  ============================  ===================================  ====================
+Target                                   Limit                         Measured                             Run
+=======================================  ============================  ===================================  ====================
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     bench, test=workload
+                                                                       mix
+Lost messages (workload)                 0                             0                                    bench, test=workload
+PCIe write gaps (workload)               0                             0                                    bench, test=workload
+Partition setup and hold, every mode     >= 0                          setup +109.3 ps (drive, SS), hold    sign-off
+and corner                                                             +7.6 ps (FF)
+Top setup and hold, every mode and       >= 0                          setup @TOPSETUP@, hold @TOPHOLD@     sign-off
 corner
-Flat timing across the hierarchy         >= 0, nothing unconstrained   [final sign-off]    [final sign-off]
-Core clock insertion / skew              <= 600 / 100 ps               [final sign-off]    [final sign-off]
-Port clock insertion / skew              <= 350 / 80 ps                [final sign-off]    [final sign-off]
-Idle standard-cell power                 <= 15% of full load           [final sign-off]    [final sign-off]
-SLVT share of cells                      <= 28%                        [final sign-off]    [final sign-off]
-Static IR drop                           <= 2.5% top, 0.5% partition   [final sign-off]    [final sign-off]
-Clock root pulse width                   >= half the faster period     [final sign-off]    [final sign-off]
-Scan shift through every chain           every chain                   [final sign-off]    [final sign-off]
-No control output unknown after reset    none                          [final sign-off]    [final sign-off]
-Gate-level runs from every start         no failure                    [final sign-off]    [final sign-off]
-Coverage, lines / branches               >= 90%                        [final sign-off]    [final sign-off]
-Mutants caught, all / control            26 of 30 / 14 of 20           [final sign-off]    [final sign-off]
-Top cells                                48,000                        [final sign-off]    [final sign-off]
-DRC / LVS, both levels                   clean                         [final sign-off]    [final sign-off]
-=======================================  ============================  ==================  ==================
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +8.5 ps (drive, SS), hold      own check flat_timing
+                                                                       +3.2 ps (FF), shift hold +6.9 ps
+                                                                       (FF), 0 unconstrained in every
+                                                                       mode
+Core clock insertion / skew              <= 600 / 100 ps               604.6 ps core_pll (miss), 584.0 ps   own check
+                                                                       core_aon / 51.1 ps                   clock_insertion
+Port clock insertion / skew              <= 350 / 80 ps                399.8 to 576.4 ps (miss) / 23.0 ps   own check
+                                                                                                            clock_insertion
+Idle standard-cell power                 <= 15% of full load           11.77% (4.797 of 40.775 mW)          own check idle_power
+SLVT share of cells                      <= 28%                        0.00% of 354,088 cells               own check slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   @TOPIR@ top, 0.073% partition        sign-off
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     own check
+                                                                       limit, 100 switches each way         pulse_width
+Scan shift through every chain           every chain                   44 of 44 chains                      own check scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      own check
+                                                                                                            reset_four_state
+Gate-level runs from every start         no failure                    24 of 24 items, partition;           sign-off
+                                                                       @TOPGATESIM@ top
+Coverage, lines / branches               >= 90%                        100 / 100% partition, @TOPCOV@ top   sign-off
+Mutants caught, all / control            26 of 30 / 14 of 20           27 / 16 partition, @TOPMUT@ /        sign-off, CI
+                                                                       @TOPMUTC@ top, @CIMUTANTS@ top
+                                                                       in CI at the release commit
+Top cells                                48,000                        58,475 (miss)                        sign-off
+DRC / LVS, both levels                   clean                         0 / clean partition, @TOPDRC@ top    sign-off
+=======================================  ============================  ===================================  ====================
 
 4. Open Items
 =============
 
-Every miss that the final sign-off leaves, every row of the pending list
-at the release commit and every design limit of the Block Specification,
-section 11, is listed in the following table.
+Every miss that r19 leaves, every row of the pending list at the release
+commit and every open design limit of the Block Specification, section
+11, is listed in the following table.
 
-=======================================  ====================  ==========  ====================
-Item                                     Figure                Limit       Run or section
-=======================================  ====================  ==========  ====================
-[final sign-off]                         [final sign-off]      [final      [final sign-off]
-                                                               sign-off]
-=======================================  ====================  ==========  ====================
+=======================================  ============================  ==========  ==================
+Item                                     Figure                        Limit       Run or section
+=======================================  ============================  ==========  ==================
+Top cell count                           58,475 cells                  48,000      r09, r18, r19
+Port clock insertion                     399.8 to 576.4 ps             350 ps      r14, r19
+Core clock insertion                     604.6 ps                      600 ps      r14, r19
+@TOPOPEN@                                @TOPOPEN@                     @TOPOPEN@   r19
+Reset synchronizer outputs on            four, no run failed on them   none        r16
+asynchronous pins
+Long message after a mixed batch         whole message dropped         design      section 11
+closed by short records                                                limit
+Streaming message whose ring stays       frame aborted, counted in     design      section 11
+full until the staging FIFO fills        ABORTED                       limit
+Later segment refused at admission       records admitted before it    design      section 11
+                                         removed, counted nowhere      limit
+Every reset released together with       aon_rst_n must be released    design      section 11
+no root running                          first                         limit
+=======================================  ============================  ==========  ==================
