@@ -139,7 +139,8 @@ Under 99% of pins annotated, an unparsed table, zero load   2       not measured
 ``make PORT_DIR=... TOP_DIR=... idle_power`` on another flow.
 ``POWER_PENDING=FILE`` sends the row elsewhere. On the snapshot layouts the
 check took 3 minutes 8 seconds with four threads, and 4 minutes 16 seconds
-with a cold simulator cache. The two tests run side by side with two
+with a cold simulator cache. On the release layouts of r19 it took
+4 minutes 31 seconds. The two tests run side by side with two
 threads each, and the power run then takes 2.3 GB.
 
 ``make idle_power-selftest`` runs the check on ``tests/cases/idle_power``.
@@ -217,22 +218,25 @@ equals its traced flop count and the polarity found equals its traced
 parity. A trace that ends anywhere but at the chain's own scan input, or
 passes any other cell, is a miss too.
 
-The chains of the last complete flow are given in the following table. All
-of them passed. Every partition instance gives the same figures, with
-3 to 6 more buffers on the top's side.
+The chains of the release layouts (r19, RTL 489bbb0) are given in the
+following table. All 44 of them passed. Every partition instance gives
+the same figures at the top.
 
 ==============================  ======  ==========  =========  ========
 Chains                          Flops   Inverters   Polarity   Measured
 ==============================  ======  ==========  =========  ========
-scan_out[0], port domain        4,827   2           inverted   4,827
-scan_out[1], port domain        4,826   6           true       4,826
+scan_out[0], port domain        4,822   0           true       4,822
+scan_out[1], port domain        4,822   0           true       4,822
 scan_out[2], core domain        143     0           inverted   143
-scan_out[3], core domain        142     2           true       142
-scan_out_top[0] to [4]          1,948   0           true       1,948
-scan_out_top[5]                 1,943   0           inverted   1,943
+scan_out[3], core domain        142     8           true       142
+scan_out_top[0] to [4]          2,591   0           inverted   2,591
+scan_out_top[5]                 2,586   0           true       2,586
 scan_out_top[6], core_aon       297     0           inverted   297
 scan_out_top[7], pcie_clk       642     0           true       642
 ==============================  ======  ==========  =========  ========
+
+The top's core chains grew from 1,948 and 1,943 flops on the layouts of
+RTL 0a0d59a with the RTL changes up to 489bbb0.
 
 2.3 Inputs
 ----------
@@ -887,6 +891,20 @@ partition's check and a bad case with a stream pin on the wrong edge,
 which it must reject. It does not write rows in the pending list, since a
 floorplan that misses a target stops the flow instead.
 
-On the layouts of 0a0d59a both levels pass: the partition at 58.1% at the
-floorplan and 70.0% placed, with chains of 4,827, 4,827, 143 and 142
-flops, and the top with chains of 1,948 (five), 1,943, 297 and 642 flops.
+On the layouts of 0a0d59a both levels passed. On the placed layouts of
+r19 (RTL 489bbb0) the partition passes and the top fails, as given in the
+following table.
+
+===========  =======  ===========================================  ==============================
+Level        Verdict  Figures                                      Faults
+===========  =======  ===========================================  ==============================
+mbx_port     pass     58.2% at the floorplan, 69.7% placed,        none
+                      chains of 4,822, 4,822, 143 and 142 flops
+darkhan_mbx  fail     chains of 2,591 (five), 2,586, 297 and 642   scan_in_port[5] and
+                      flops                                        scan_in_port[21] not beside
+                                                                   u_port1 and u_port5
+===========  =======  ===========================================  ==============================
+
+Both faulty pins lie at x = 151.308 um, 0.036 um west of the west edge of
+u_port1 and u_port5 (151.344 um). The check was run on the placed
+databases after r19, since ``make signoff`` does not run it.
