@@ -490,6 +490,11 @@ from the two rows of the pending list at the release.
        before the long-message RTL grew the write builder
      - 600 ps
      - r14, r19 own check clock_insertion
+   * - Partition scan pins of the top
+     - scan_in_port[5] and scan_in_port[21] lie 0.036 um west of u_port1
+       and u_port5, and the floorplan check fails on them
+     - beside own partition
+     - r19 layout, floorplan check
    * - @TOPOPEN@
      - @TOPOPEN@
      - @TOPOPEN@

@@ -114,6 +114,8 @@ Item                                     Figure                        Limit    
 Top cell count                           58,475 cells                  48,000      r09, r18, r19
 Port clock insertion                     399.8 to 576.4 ps             350 ps      r14, r19
 Core clock insertion                     604.6 ps                      600 ps      r14, r19
+Top scan pins scan_in_port[5] and        0.036 um west of u_port1 and  beside own  r19, floorplan
+scan_in_port[21] (floorplan check)       u_port5                       partition   check
 @TOPOPEN@                                @TOPOPEN@                     @TOPOPEN@   r19
 Reset synchronizer outputs on            four, no run failed on them   none        r16
 asynchronous pins
