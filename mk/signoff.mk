@@ -6,8 +6,10 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# The bumps follow the top's grid, so they are written again from the
+# layout that sign-off reads.
 signoff-layouts: $(PORT)/final.gds $(PORT)/routed.png views-mbx_port \
-                 $(TOP)/final.gds $(TOP)/routed.png
+                 $(TOP)/final.gds $(TOP)/routed.png bumps-darkhan_mbx
 
 # The partition runs first, since the top's level check reads its verdict.
 # Both levels and every own check run even when one fails, so that one pass
