@@ -24,7 +24,8 @@ The release sign-off run r19 built both levels from a clean checkout of
 commit 60b4430, whose design files are those of RTL 489bbb0, and every
 figure in this document comes from r19 unless it names another run. The
 partition mbx_port passed its whole sign-off. The top's whole sign-off
-ended @TOPVERDICT@. The misses that remain are listed in section 10.
+ended SIGNOFF FAIL, with the cell count open and the mutants, IR drop and
+electrical checks failed. The misses that remain are listed in section 10.
 
 2. Outline and Pins
 ===================
@@ -112,7 +113,8 @@ Item                                   Value             Measured (run)
 IR drop inside a partition             0.5% (3.15 mV)    0.073% VDD (0.513 mV),
                                                          0.069% VSS (r19
                                                          sign-off)
-IR drop at the top                     2.5% (15.75 mV)   @TOPIR@ (r19 sign-off)
+IR drop at the top                     2.5% (15.75 mV)   0.62% VDD, 0.45% VSS (r19
+                                                         ir check alone)
 Ring bank (fakeram_256x128), 16        4 mW each
 Channel state (fakeregfile_128x64), 2  2 mW each
 PCIe FIFO (fakeregfile_64x64), 4       1.5 mW each
@@ -461,9 +463,10 @@ and passes only when the check rejects both.
 ===============================
 
 The partition passed its whole sign-off in r19, and the top's ended
-@TOPVERDICT@. The items that stay open are given in the following table,
-each with its figure and the run that measured it. The first three come
-from the two rows of the pending list at the release.
+SIGNOFF FAIL. The items that stay open are given in the following table,
+each with its figure and the run that measured it. The cell count, the
+clock insertion and the unbuffered port are the rows of the pending list
+at the release.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +498,17 @@ from the two rows of the pending list at the release.
        and u_port5, and the floorplan check fails on them
      - beside own partition
      - r19 layout, floorplan check
-   * - @TOPOPEN@
-     - @TOPOPEN@
-     - @TOPOPEN@
-     - r19 sign-off
+   * - Unbuffered input port
+     - port_clk_sel[4] meets three synchronizer flops with no buffer, since
+       timing repair replaced its input buffer
+     - a buffer at every port
+     - r19 sign-off, electrical
+   * - Top mutants and IR drop in the whole run
+     - 24 of 30 mutants with the bench of the run (26 of 30 in CI with the
+       bench of 41bf969). The IR check read bumps of the earlier die and
+       passes at 0.62% with bumps written from the release grid
+     - 26 of 30, 2.5%
+     - r19 sign-off, CI at 3f65ddf
    * - Reset synchronizer outputs on asynchronous pins
      - Four, in pcie_tx, the clock roots and the clock watch. No run
        failed on them

@@ -1369,7 +1369,10 @@ arbiter then carries 71% of the load and the PCIe stream 70%, and the
 frames cut by full staging FIFOs cost a little more, so an all-Brief load
 is carried at about 55 Gb/s. The excess is dropped and counted, as frames
 aborted at the staging FIFO and as records dropped at ring admission.
-Nothing that is delivered is corrupted.
+Nothing that is delivered is corrupted. The estimate of 55 Gb/s counts
+beats only. The testbench's all-Brief run (test=brief) measured 38.4 Gb/s
+delivered, with 864 messages lost, in the release run r19, because a
+frame aborted at a full staging FIFO loses all of its messages.
 
 10.5 Sustained Traffic
 ----------------------
@@ -1488,8 +1491,8 @@ short, except as stated.
        way also counts the frame in UNSUPPORTED.
      - Fixed
    * - ACF CAN Brief load
-     - About 55 Gb/s of an all-Brief load is carried, and the excess is
-       dropped and counted.
+     - About 55 Gb/s of an all-Brief load is carried by the beat count
+       (38.4 Gb/s measured in r19), and the excess is dropped and counted.
      - Fixed
    * - Frames longer than 2,048 bytes
      - Bad, cut at 2,048 bytes and ended with an abort beat if records of

@@ -88,3 +88,47 @@ The core clock passed at 550.9 ps on the layout of r14's fourth attempt,
 before the long-message RTL. The write builder grew with that change, and
 its latest register at the east end is now clocked 4.6 ps past the limit.
 The port clocks stay over their limit after three attempts (r14).
+
+4. Top
+======
+
+``signoff run signoff/darkhan_mbx.toml --record`` on the top's second
+layout took 70 minutes and ended SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 1018 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: port_clk_sel[4]
+   ERROR ir           0 of 2 items passed, 1208 s
+           error drop/VDD: power.sources: ['M9', 569.83, 267.309] lies on no wire of VDD
+   FAIL  mutants      1 of 2 items passed, 4191 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL darkhan_mbx (not signed off): 24 passed; failed: mutants, ir, electrical; open: size
+
+Every timing check passed in all modes and corners (setup +16.9 ps in
+drive at SS, hold +4.7 ps at FF), as did DRC (0 beyond the stock
+markers), LVS, equivalence, the RTL comparison, crossings, the gate-level
+runs (24 of 24 items), coverage (99.66% of lines, 99.23% of branches) and
+the levels check on the partition's passing run. The die is 575.154 x
+268.110 um (154,204.5 um2, goal 156,300), and the count is 58,475 cells
+against the bar of 48,000, an open row.
+
+The three failures have these causes:
+
+* IR drop. The bumps in signoff/darkhan_mbx_bumps.toml were made from the
+  grid of the earlier, 0.27 um taller die, so the top row of bumps lay
+  off the straps. They were written again from the release grid (make
+  bumps-darkhan_mbx), and make signoff now writes them from the layout it
+  signs off. The IR check alone on the same layout then passed:
+  0.618% on VDD (4.33 mV at u_pcie_fifo.g_data_ram[1]) and 0.448% on VSS.
+* Electrical. buffer_ports gave port_clk_sel[4] an input buffer, which
+  timing repair in placement replaced by a rebuffer beside a direct load,
+  and the repair after the tree removed. The dont_touch on the input
+  buffers did not hold through that. A scripted ECO stage that buffers
+  every such port on the routed database is the fix, and it is not built.
+* Mutants. The bench of this run caught 24 of 30. Two test parts added
+  afterwards (41bf969, over_limit and bad_two of test=formats) catch
+  mutants 12 and 27, and CI at 3f65ddf counts 26 of 30 and 17 of 20. The
+  survivors 0 (bit 29 of a drop counter), 3, 7 and 23 have no test yet.
+
+The whole top run was not repeated with the new bumps and the new bench.

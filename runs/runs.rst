@@ -18,28 +18,31 @@ record.
 
 .. table::
 
-   ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
-   Run  Level        RTL         Stage        WNS       TNS     Hold   Overflow  DRC    Area (um2)   Record
-   ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
-   r01  mbx_port     acd0830     synthesis    see rec.  n/a     n/a    n/a       n/a    see record   r01_filter_entries
-   r02  mbx_port     aee4ece     placement    +154.5    0       n/a    n/a       n/a    8,142 die    r02_first_placement
-   r03  darkhan_mbx  28c6ade+    placement    +63.1     0       n/a    n/a       n/a    154,600 die  r02_first_placement
-   r04  darkhan_mbx  28c6ade+    bench        n/a       n/a     n/a    n/a       n/a    n/a          r04_workload_queue
-   r05  mbx_port     aee4ece     sign-off     +140.5    0       +7.8   0         0      8,142 die    r05_partition_signoff
-   r06  darkhan_mbx  277ab63     routing      +51.1 pl  0       0      2         0      154,600 die  r06_top_route
-   r07  darkhan_mbx  6d4f6a1     mutants      n/a       n/a     n/a    n/a       n/a    n/a          r07_mutants
-   r08  darkhan_mbx  05fcfc5     sign-off t.  pass      0       -1.5   2         0      154,600 die  r08_top_modes
-   r09  darkhan_mbx  05fcfc5     synthesis    n/a       n/a     n/a    n/a       n/a    see record   r09_top_size
-   r10  both         0a0d59a     idle power   n/a       n/a     n/a    n/a       n/a    n/a          r10_idle_power
-   r11  mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
-   r11b mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
-   r12  darkhan_mbx  0a0d59a     sign-off     +63.3     0       +9.2   3         0      154,664 die  r11_final_signoff
-   r13  darkhan_mbx  0a0d59a     IR drop      +14.7 fl  0       +1.4   0         0      154,664 die  r13_top_ir
-   r14  darkhan_mbx  0a0d59a     clock trees  +18.3 ft  0       +6.7   0         0      154,664 die  r14_clock_trunks
-   r15  both         0a0d59a     shift hold   +74.0     0       +8.5   0         0      8,147 die    r15_shift_crossings
-   r16  both         7ef09cb     gate sim.    n/a       n/a     n/a    n/a       n/a    n/a          r16_reset_distribution
-   r17  darkhan_mbx  2d796d7     pulse width  +46 sy    0       +10    0         0      154,664 die  r17_scan_handover
-   ===  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   Run   Level        RTL         Stage        WNS       TNS     Hold   Overflow  DRC    Area (um2)   Record
+   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   r01   mbx_port     acd0830     synthesis    see rec.  n/a     n/a    n/a       n/a    see record   r01_filter_entries
+   r02   mbx_port     aee4ece     placement    +154.5    0       n/a    n/a       n/a    8,142 die    r02_first_placement
+   r03   darkhan_mbx  28c6ade+    placement    +63.1     0       n/a    n/a       n/a    154,600 die  r02_first_placement
+   r04   darkhan_mbx  28c6ade+    bench        n/a       n/a     n/a    n/a       n/a    n/a          r04_workload_queue
+   r05   mbx_port     aee4ece     sign-off     +140.5    0       +7.8   0         0      8,142 die    r05_partition_signoff
+   r06   darkhan_mbx  277ab63     routing      +51.1 pl  0       0      2         0      154,600 die  r06_top_route
+   r07   darkhan_mbx  6d4f6a1     mutants      n/a       n/a     n/a    n/a       n/a    n/a          r07_mutants
+   r08   darkhan_mbx  05fcfc5     sign-off t.  pass      0       -1.5   2         0      154,600 die  r08_top_modes
+   r09   darkhan_mbx  05fcfc5     synthesis    n/a       n/a     n/a    n/a       n/a    see record   r09_top_size
+   r10   both         0a0d59a     idle power   n/a       n/a     n/a    n/a       n/a    n/a          r10_idle_power
+   r11   mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
+   r11b  mbx_port     0a0d59a     sign-off     +75.1     0       +8.0   0         0      8,147 die    r11_final_signoff
+   r12   darkhan_mbx  0a0d59a     sign-off     +63.3     0       +9.2   3         0      154,664 die  r11_final_signoff
+   r13   darkhan_mbx  0a0d59a     IR drop      +14.7 fl  0       +1.4   0         0      154,664 die  r13_top_ir
+   r14   darkhan_mbx  0a0d59a     clock trees  +18.3 ft  0       +6.7   0         0      154,664 die  r14_clock_trunks
+   r15   both         0a0d59a     shift hold   +74.0     0       +8.5   0         0      8,147 die    r15_shift_crossings
+   r16   both         7ef09cb     gate sim.    n/a       n/a     n/a    n/a       n/a    n/a          r16_reset_distribution
+   r17   darkhan_mbx  2d796d7     pulse width  +46 sy    0       +10    0         0      154,664 die  r17_scan_handover
+   r18   darkhan_mbx  88341f3     flat timing  +58.1 ft  0       +7.9   0         0      154,204 die  r18_long_messages
+   r19   mbx_port     489bbb0     sign-off     +109.3    0       +7.6   0         0      8,110 die    r19_release_signoff
+   r19   darkhan_mbx  489bbb0     sign-off     +16.9     0       +4.7   0         0      154,205 die  r19_release_signoff
+   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
 check's, and "sy" the timer's on the synthesized top; r15's figures are

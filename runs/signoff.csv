@@ -1,6 +1,6 @@
 name,figure,value
-darkhan_mbx,bench_brief_delivered_gbps,37
-darkhan_mbx,bench_brief_lost_messages,896
+darkhan_mbx,bench_brief_delivered_gbps,38.4
+darkhan_mbx,bench_brief_lost_messages,864
 darkhan_mbx,bench_brief_pcie_write_gaps,0
 darkhan_mbx,bench_flush_lost_messages,0
 darkhan_mbx,bench_flush_pcie_write_gaps,0
@@ -17,7 +17,7 @@ darkhan_mbx,bench_modes_pcie_write_gaps,0
 darkhan_mbx,bench_pcie_lost_messages,0
 darkhan_mbx,bench_pcie_pcie_write_gaps,0
 darkhan_mbx,bench_pcie_write_gaps,0
-darkhan_mbx,bench_random_lost_messages,16
+darkhan_mbx,bench_random_lost_messages,12
 darkhan_mbx,bench_random_pcie_write_gaps,0
 darkhan_mbx,bench_registers_lost_messages,0
 darkhan_mbx,bench_registers_pcie_write_gaps,0
@@ -29,21 +29,21 @@ darkhan_mbx,bench_vectors_lost_messages,0
 darkhan_mbx,bench_vectors_pcie_write_gaps,0
 darkhan_mbx,bench_window_end_ns,26669
 darkhan_mbx,bench_window_start_ns,22669
-darkhan_mbx,cell_area_um2,11963.8
-darkhan_mbx,core_area_um2,152844
-darkhan_mbx,die_area_um2,154664
-darkhan_mbx,excepted_endpoints,14978
-darkhan_mbx,exceptions,22
-darkhan_mbx,hold_slack_ns,0.009234
+darkhan_mbx,cell_area_um2,15462.8
+darkhan_mbx,core_area_um2,152388
+darkhan_mbx,die_area_um2,154205
+darkhan_mbx,excepted_endpoints,19362
+darkhan_mbx,exceptions,20
+darkhan_mbx,hold_slack_ns,0.004674
 darkhan_mbx,max_delays_ns,28.7555
 darkhan_mbx,period_ns,1.1111
-darkhan_mbx,power_mw,120.538
-darkhan_mbx,setup_slack_ns,0.06332
-darkhan_mbx,synth_cells,49016
-darkhan_mbx,timed_endpoints,80764
-darkhan_mbx,wire_length_um,1.04791e+06
-mbx_port,bench_brief_delivered_gbps,37
-mbx_port,bench_brief_lost_messages,896
+darkhan_mbx,power_mw,120.765
+darkhan_mbx,setup_slack_ns,0.016881
+darkhan_mbx,synth_cells,58552
+darkhan_mbx,timed_endpoints,103244
+darkhan_mbx,wire_length_um,1.22525e+06
+mbx_port,bench_brief_delivered_gbps,38.4
+mbx_port,bench_brief_lost_messages,864
 mbx_port,bench_brief_pcie_write_gaps,0
 mbx_port,bench_flush_lost_messages,0
 mbx_port,bench_flush_pcie_write_gaps,0
@@ -60,7 +60,7 @@ mbx_port,bench_modes_pcie_write_gaps,0
 mbx_port,bench_pcie_lost_messages,0
 mbx_port,bench_pcie_pcie_write_gaps,0
 mbx_port,bench_pcie_write_gaps,0
-mbx_port,bench_random_lost_messages,16
+mbx_port,bench_random_lost_messages,12
 mbx_port,bench_random_pcie_write_gaps,0
 mbx_port,bench_registers_lost_messages,0
 mbx_port,bench_registers_pcie_write_gaps,0
@@ -72,16 +72,16 @@ mbx_port,bench_vectors_lost_messages,0
 mbx_port,bench_vectors_pcie_write_gaps,0
 mbx_port,bench_window_end_ns,26669
 mbx_port,bench_window_start_ns,22669
-mbx_port,cell_area_um2,5698.7
-mbx_port,core_area_um2,7736.73
-mbx_port,die_area_um2,8147.16
-mbx_port,excepted_endpoints,2074
-mbx_port,exceptions,9
-mbx_port,hold_slack_ns,0.007994
+mbx_port,cell_area_um2,5748.63
+mbx_port,core_area_um2,7687.07
+mbx_port,die_area_um2,8109.7
+mbx_port,excepted_endpoints,1969
+mbx_port,exceptions,11
+mbx_port,hold_slack_ns,0.007551
 mbx_port,max_delays_ns,21.7777
 mbx_port,period_ns,1.1111
-mbx_port,power_mw,0.557841
-mbx_port,setup_slack_ns,0.07506
-mbx_port,synth_cells,25609
-mbx_port,timed_endpoints,60743
-mbx_port,wire_length_um,201882
+mbx_port,power_mw,0.612144
+mbx_port,setup_slack_ns,0.109278
+mbx_port,synth_cells,25407
+mbx_port,timed_endpoints,60689
+mbx_port,wire_length_um,203847
