@@ -36,8 +36,8 @@ Verdict, darkhan_mbx        SIGNOFF FAIL, 24 passed; failed mutants,
                             ir and electrical; open size
 Own checks                  r19, ``make signoff-checks``: six of seven
                             pass, clock_insertion misses
-Continuous integration      ``make ci`` passed at 3f65ddf in 32 minutes
-                            beside the top's sign-off
+Continuous integration      ``make ci`` passed at c1652df in 17.5 minutes
+                            from a clean checkout with an empty HOME
 ==========================  ==============================================
 
 2. Delivered Views
