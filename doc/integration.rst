@@ -444,15 +444,14 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps. The partition's views of r19 were written by the same script in
-the layout flow, and ``make handoff`` was not part of r19, so the top's
-arc of the release layout has not been measured and the row gives r12.
+in ps, from ``make handoff`` on the release layouts of r19, which passed
+in 2 minutes.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
 mbx_port     beat_valid       281.3   200.5   154.4   r19
-darkhan_mbx  pcie_tx_valid    820.5   581.9   448.6   r12
+darkhan_mbx  pcie_tx_valid    766.1   559.1   441.2   r19
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the

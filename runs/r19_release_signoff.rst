@@ -132,3 +132,16 @@ The three failures have these causes:
   survivors 0 (bit 29 of a drop counter), 3, 7 and 23 have no test yet.
 
 The whole top run was not repeated with the new bumps and the new bench.
+
+5. Hand-off Views
+=================
+
+``make handoff`` on the release layouts passed in 2 minutes. It wrote
+every view of both levels and found each Liberty view written at one
+corner:
+
+.. code-block:: text
+
+   handoff: mbx_port     clock to beat_valid     SS   281.25  TT   200.45  FF   154.43 ps
+   handoff: darkhan_mbx  clock to pcie_tx_valid  SS   766.14  TT   559.07  FF   441.24 ps
+   handoff: every view of both levels is present, one corner a view
