@@ -178,9 +178,12 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_full_name $port }
 }
 
+# The regions take the partitions' placed edges, which stand on the
+# placement grid, so that no pin falls beside its partition.
 foreach port {0 1 2 3 4 5 6 7} {
-    set left  [port_column_x [expr {$port % 4}]]
-    set right [expr {$left + $port_width}]
+    set box   [[$block findInst u_port$port] getBBox]
+    set left  [expr {[$box xMin] / double($micron)}]
+    set right [expr {[$box xMax] / double($micron)}]
     set edge  [expr {$port < 4 ? "top" : "bottom"}]
     set chain_pins {}
     foreach bit [list [expr {4 * $port}] [expr {4 * $port + 1}] [expr {4 * $port + 2}] [expr {4 * $port + 3}]] {
