@@ -45,6 +45,9 @@ if {$level eq "darkhan_mbx"} {
             -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size $cluster_size -sink_clustering_max_diameter 40
     }
 }
+if {$level eq "darkhan_mbx"} {
+    speed_core_clock_head
+}
 repair_clock_nets
 detailed_placement
 
@@ -70,6 +73,9 @@ set hold_margin  [dict get {mbx_port 10 darkhan_mbx 15} $level]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$level eq "darkhan_mbx"} {
+    buffer_bare_inputs
+}
 detailed_placement
 check_placement
 

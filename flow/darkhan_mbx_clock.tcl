@@ -354,6 +354,53 @@ proc build_clock_trunks {} {
 }
 
 # ----------------------------------------------------------------------------
+# Core clock head in SLVT
+# ----------------------------------------------------------------------------
+# The core clock's latest sinks are the write builder's flops at the east
+# end, so the whole core tree is balanced to that branch. The buffers from
+# the core_pll and core_aon pins to the core root and the root's functional
+# leg gates take SLVT. The root's last OR and everything below it also carry
+# scan_clk in shift, so they keep their flavour, and the skew between the
+# partitions' clock pins in shift stays as the partition was built for.
+proc slvt_master {inst} {
+    set name [regsub {_ASAP7_75t_[RL]$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+        error "no SLVT twin of [[$inst getMaster] getName] for [$inst getName]"
+    }
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+}
+
+proc speed_core_clock_head {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach clock {core_pll core_aon} {
+        set pending [list [[$block findBTerm $clock] getNet]]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                lappend cells $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    foreach pattern {u_core_root.u_leg_gate_* u_core_root.u_leg_release_* u_core_root.g_alternate.*} {
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [regexp {^(ICG|AND2|OR2)} [[$inst getMaster] getName]]} {
+                lappend cells $inst
+            }
+        }
+    }
+    foreach inst $cells {
+        slvt_master $inst
+    }
+    puts "core clock head: [llength $cells] cells in SLVT"
+}
+
+# ----------------------------------------------------------------------------
 # Port clock segments
 # ----------------------------------------------------------------------------
 # Late rising arrival at the root's leg gate, at the root's output and at

@@ -20,6 +20,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+if {$level eq "darkhan_mbx"} {
+    buffer_bare_inputs
+}
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $build/7_congestion.rpt
 

@@ -20,6 +20,9 @@ report_slack "$mode, before repair"
 # Setup in this mode is left to the repair's own guard. Drive mode has the
 # shortest periods and is repaired again at global route.
 repair_timing -hold -hold_margin 10
+if {$level eq "darkhan_mbx"} {
+    buffer_bare_inputs
+}
 detailed_placement
 check_placement
 

@@ -143,6 +143,9 @@ set_dont_touch [get_cells -quiet {input* output*}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+if {$level eq "darkhan_mbx"} {
+    buffer_bare_inputs
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -11,9 +11,9 @@ read_clocked_constraints
 # ----------------------------------------------------------------------------
 # Rows are filled before routing, so that the router sees the decap cells'
 # metal. The wide decaps go first and keep the count of fill instances down.
-# Both thresholds are listed, since rows of LVT cells take LVT fill.
+# Every threshold is listed, since each flavour of cell takes fill of its own.
 set fill_cells {}
-foreach vt {R L} {
+foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }

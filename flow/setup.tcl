@@ -13,10 +13,16 @@ set_thread_count [expr {[info exists env(THREADS)] ? $env(THREADS) : 4}]
 # ----------------------------------------------------------------------------
 # Technology and cell views
 # ----------------------------------------------------------------------------
+# The top also takes SLVT, for the head of its core clock tree alone.
+set flavours [dict get {mbx_port {RVT LVT} darkhan_mbx {RVT LVT SLVT}} $level]
+
 set tech_lefs [list \
     $platform/lef/asap7_tech_1x_201209.lef \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+if {"SLVT" in $flavours} {
+    lappend tech_lefs $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set macro_lefs [expr {[info exists env(MACRO_LEFS)] ? $env(MACRO_LEFS) : ""}]
 set macro_libs [expr {[info exists env(MACRO_LIBS)] ? $env(MACRO_LIBS) : ""}]
 
@@ -34,7 +40,7 @@ if {[llength $corners] > 1} {
 }
 foreach view_corner $corners {
     set scope [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
-    foreach vt {RVT LVT} {
+    foreach vt $flavours {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
             read_liberty {*}$scope [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view_corner}_nldm_2*.lib*]] 0]
         }
@@ -48,6 +54,9 @@ foreach view_corner $corners {
 # Cells kept out of repair and placement
 # ----------------------------------------------------------------------------
 set barred_cells {DFFHQx4* DFFLQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+if {"SLVT" in $flavours} {
+    lappend barred_cells *_ASAP7_75t_SL
+}
 
 # ----------------------------------------------------------------------------
 # Stage input and output
@@ -73,6 +82,34 @@ proc read_clocked_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     set_propagated_clock [all_clocks]
+}
+
+# Timing repair can take a port's own buffer away: in placement it
+# rebuffered port_clk_sel[4] beside a direct load, and the repair after the
+# tree removed the rest. After each repair, every data input that meets a
+# cell other than a buffer gets a buffer of its own again, by its pin.
+proc buffer_bare_inputs {} {
+    set block [ord::get_db_block]
+    foreach port [all_inputs -no_clocks] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDefUnits]}]
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name input_restored -net_name input_restored]
+        set_dont_touch $buffer
+        puts "input buffer restored at [$bterm getName]"
+    }
 }
 
 # Setup and hold by clock, at each corner loaded.

@@ -48,7 +48,7 @@ idle_power:
 	done; \
 	cp rtl/mbx_pkg.sv $(POWER_MACROS) tb/*.sv tb/*.svh $(POWER_OUT)/src/ || unrun "the bench sources could not be copied"; \
 	python3 sim/power/activity.py models $(POWER_OUT)/models > $(POWER_OUT)/models.lst \
-	    || unrun "the LVT cell models could not be written"; \
+	    || unrun "the LVT and SLVT cell models could not be written"; \
 	{ echo +incdir+$(POWER_OUT)/src; \
 	  echo $(POWER_OUT)/src/mbx_pkg.sv; \
 	  for model in $(POWER_MACROS); do echo $(POWER_OUT)/src/$$(basename $$model); done; \

@@ -12,8 +12,8 @@
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-CELL_LEFS := $(foreach f,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a,$(PLATFORM)/lef/$(f).lef)
-CELL_GDS  := $(foreach vt,R L,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(foreach f,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a,$(PLATFORM)/lef/$(f).lef)
+CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 

@@ -24,8 +24,9 @@ class Unrunnable(Exception):
 # ----------------------------------------------------------------------------
 # Cell models
 # ----------------------------------------------------------------------------
-# The kit ships RVT models only. The LVT copies take the same behaviour under
-# the _L names and leave out the UDPs, which the RVT files already define.
+# The kit ships RVT models only. The LVT and SLVT copies take the same
+# behaviour under the _L and _SL names and leave out the UDPs, which the RVT
+# files already define.
 def write_models(out_dir):
     os.makedirs(out_dir, exist_ok=True)
     sources = sorted(glob.glob(os.path.join(STDCELL_MODELS, "asap7sc7p5t_*_RVT_*.v")))
@@ -34,24 +35,26 @@ def write_models(out_dir):
     for source in sources:
         if not os.path.exists(source):
             raise Unrunnable(f"cell model {source} is missing")
-        kept = []
-        skipping = None
-        with open(source) as handle:
-            for line in handle:
-                stripped = line.strip()
-                if skipping is None and stripped.startswith("`ifdef _udp_def_"):
-                    skipping = "`endif"
-                elif skipping is None and stripped.startswith("primitive"):
-                    skipping = "endprimitive"
-                if skipping is None:
-                    kept.append(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", line))
-                elif stripped.startswith(skipping):
-                    skipping = None
-        name = os.path.basename(source).replace("_RVT_", "_LVT_").replace("empty.v", "empty_lvt.v")
-        target = os.path.join(out_dir, name)
-        with open(target, "w") as handle:
-            handle.writelines(kept)
-        written.append(target)
+        for suffix, flavour in (("L", "LVT"), ("SL", "SLVT")):
+            kept = []
+            skipping = None
+            with open(source) as handle:
+                for line in handle:
+                    stripped = line.strip()
+                    if skipping is None and stripped.startswith("`ifdef _udp_def_"):
+                        skipping = "`endif"
+                    elif skipping is None and stripped.startswith("primitive"):
+                        skipping = "endprimitive"
+                    if skipping is None:
+                        kept.append(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", line))
+                    elif stripped.startswith(skipping):
+                        skipping = None
+            name = os.path.basename(source).replace("_RVT_", f"_{flavour}_")
+            name = name.replace("empty.v", f"empty_{flavour.lower()}.v")
+            target = os.path.join(out_dir, name)
+            with open(target, "w") as handle:
+                handle.writelines(kept)
+            written.append(target)
     print("\n".join(sources + written))
 
 
@@ -197,7 +200,7 @@ def main():
     parser = argparse.ArgumentParser(description="activity steps of the idle power check")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    models = commands.add_parser("models", help="write the LVT cell models and list every model file")
+    models = commands.add_parser("models", help="write the LVT and SLVT cell models and list every model file")
     models.add_argument("out_dir")
 
     window = commands.add_parser("window", help="print the activity window of a bench run, in ps")

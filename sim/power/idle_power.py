@@ -63,7 +63,7 @@ class Grouping:
             return pin in self.partition_outputs
         names = self.outputs.get(cell.kind)
         if names is None:
-            names = self.outputs.get(re.sub(r"_ASAP7_75t_L$", "_ASAP7_75t_R", cell.kind))
+            names = self.outputs.get(re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", cell.kind))
         if names is None:
             raise Unrunnable(f"no model gives the pins of {cell.kind}")
         return pin in names
