@@ -188,6 +188,21 @@
       send(ntscf_frame(5, list), 4);
     end
 
+    // held messages of three segments cut at and around their second segment boundary
+    for (int i = 0; i < 3; i++) begin
+      list.delete();
+      list.push_back(make_can_xl(11'h502, 8'h52, 8'h05, HELD_BYTES - 6, 32'hC0DE_5020 + i));
+      frame = ntscf_frame(5, list);
+      while (frame.data.size() > 14 + 12 + 20 + 2 * SEGMENT_BYTES - 4 + 4 * i) begin
+        void'(frame.data.pop_back());
+      end
+      frame.add_fcs();
+      send(frame, 4);
+      list.delete();
+      list.push_back(make_can_xl(11'h502, 8'h53, 8'h05, 300, 32'hC0DE_5030 + i));
+      send(ntscf_frame(5, list), 4);
+    end
+
     // native frames, first match and VLAN tags
     send(native_frame(0, 16'h88B5, 46), 8);
     send(native_frame(0, 16'h88B5, 60, 1), 8);
