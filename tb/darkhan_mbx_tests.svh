@@ -939,6 +939,55 @@
     port_profile[port] = PROFILE_LIGHT;
   endtask
 
+  // Port 2's clock pauses across the core domain's release: it stops 120 core cycles after core_rst_n
+  // rises, before the state sweep of 128 writes can have ended, and starts again once rx3_tready has risen.
+  // u_core_reset_port and then u_release_sync each release two port clock edges after their condition, so
+  // rx2_tready stays low for the first three edges after the restart. The pause is kept short, since the
+  // clock watch frees a leg that has been quiet for 16 core_aon cycles.
+  task automatic core_release_paused_port();
+    realtime stopped;
+    realtime paused;
+    longint  restart;
+    int      rise_edge;
+    note("core reset with port 2's clock paused across the core release");
+    port_hold[2] = 1;
+    wait_port_sent(2);
+    assert_core_reset();
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    wait_core_cycles(120);
+    clock_level[CLK_10G + 2] = 1'b0;
+    clock_run[CLK_10G + 2]   = 0;
+    stopped = $realtime;
+    if (rx_tready[3]) begin
+      miss("rx3_tready high 120 core cycles after a core reset");
+    end
+    while (!rx_tready[3] && $realtime - stopped < 2000) begin
+      #0.2;
+    end
+    paused    = $realtime - stopped;
+    restart   = clock_edges[CLK_10G + 2];
+    rise_edge = 0;
+    clock_run[CLK_10G + 2] = 1;
+    while (rise_edge == 0 && clock_edges[CLK_10G + 2] - restart < 32) begin
+      wait_clock(CLK_10G + 2, 1);
+      #0.5;
+      if (rx_tready[2]) begin
+        rise_edge = int'(clock_edges[CLK_10G + 2] - restart);
+      end
+    end
+    if (rise_edge == 0) begin
+      miss("rx2_tready still low 32 port clock edges after its clock restarted");
+    end else if (rise_edge < 4) begin
+      miss($sformatf("rx2_tready rose at port clock edge %0d after the restart, before the fourth", rise_edge));
+    end else begin
+      note($sformatf("rx2_tready rose at port clock edge %0d after a pause of %0.1f ns", rise_edge, paused));
+    end
+    wait_core_ready();
+    write_core_registers();
+    port_hold[2] = 0;
+  endtask
+
   task automatic reset_sequences();
     for (int p = 0; p < PORTS; p++) begin
       set_nibble_filters(p, 1);
@@ -976,6 +1025,7 @@
     #800;
 
     core_reset_in_frame(0);
+    core_release_paused_port();
 
     // PCIe reset alone; ready is high in the first cycle after it
     note("PCIe reset");
