@@ -908,3 +908,98 @@ darkhan_mbx  fail     chains of 2,591 (five), 2,586, 297 and 642   scan_in_port[
 Both faulty pins lie at x = 151.308 um, 0.036 um west of the west edge of
 u_port1 and u_port5 (151.344 um). The check was run on the placed
 databases after r19, since ``make signoff`` does not run it.
+
+9. Mutants
+==========
+
+9.1 Draw
+--------
+
+The sign-off command's mutant check draws 30 mutants over all modules of
+a level and 20 more in control logic, and the testbench must catch at
+least 26 and 14 of them. The draw follows each expression's own text, so
+it is the same on every run. At the partition level a mutant is simulated
+in all eight instances of mbx_port, and at the top in the instance that it
+names.
+
+9.2 Tests Added for Survivors
+-----------------------------
+
+The survivors of the release run r19 that an outcome at the top's ports
+can show were answered with the tests given in the following table. Each
+test was seen to fail with its mutant and to pass without it.
+
+=====  ======  ===============================  ==========================================================
+Level  Mutant  Change                           Test and outcome checked
+=====  ======  ===============================  ==========================================================
+Top    3       u_port5.u_packer: commit_last    test=formats. A held CAN-XL message of 470 bytes on port
+               stuck at 1 in !commit_last, so   5 is cut by its frame end 4 bytes before, at and 4 bytes
+               patch_inner is never set         after its second segment boundary. A held message cut
+                                                short is taken back whole (Block Specification, section
+                                                5), so none of its records may reach the host, and the
+                                                message after it must arrive whole.
+Port   10      u_core_reset_port: first stage   test=resets. A core reset in drive mode with port 2's
+               stuck at 1                       clock paused across the core domain's release. The clock
+                                                stops 120 core cycles after core_rst_n rises, before the
+                                                state sweep of 128 writes can have ended, and starts
+                                                again once rx3_tready has risen. u_core_reset_port and
+                                                then u_release_sync each release two edges after their
+                                                condition (Block Specification, section 8.4), so
+                                                rx2_tready must stay low for the first three port clock
+                                                edges after the restart.
+=====  ======  ===============================  ==========================================================
+
+The pause must stay under 16 core_aon cycles, since the clock watch frees
+a leg that has been quiet that long and the root then holds back the next
+edges. With partition mutant 10, rx2_tready rose at the second port clock
+edge after the restart, and at the fourth without it. Top mutants 12
+and 27 of r19 are caught by the parts of test=formats that cut frames at
+2,048 bytes and send bad frames over two channels on every port.
+
+9.3 Survivors Left
+------------------
+
+The mutants given in the following table change no outcome that a
+simulation can reach through the top's ports and registers.
+
+=====  ======  ===============================  ==========================================================
+Level  Mutant  Change                           Reason
+=====  ======  ===============================  ==========================================================
+Top    0       QUEUE_DROPS_6 bit 29 stuck at 0  The bit is set only after 2^29 refused records. The
+                                                counters are read-only and saturate, so the host can
+                                                neither load nor wrap them.
+Top    7       settle_count cleared while the   After the release the count stays at 0, so every branch
+               core domain is out of reset      gate of the core clock stays open. A branch gate changes
+               instead of in it                 only clock activity, which no port or register shows.
+                                                Within the reset the count runs for its first 15
+                                                cycles, and every branch takes its synchronous reset
+                                                then. The mutant shows in idle power, which the idle
+                                                power check judges and the bench does not.
+Top    23      u_port0.u_core_reset: first      The stage loads core_release, which is low from the
+               stage without its reset          moment core_rst_n falls, at every core edge of the
+                                                reset. Only a core reset through which the core clock
+                                                does not run, as in a reset of the core root (aon_rst_n
+                                                and core_rst_n together), leaves the stage at 1. It
+                                                then releases partition 0's core side for the first
+                                                core cycle after the clock restarts. In that cycle
+                                                port_out starts from its reset state and stays in its
+                                                flush state, since its synchronized copy of the port
+                                                domain's state still reads running, so no beat, port
+                                                release or configuration acknowledge leaves the
+                                                partition. test=resets applies every reset at once,
+                                                and the mutant passes it.
+Port   15      u_packer.segment bit 1 inverted  A start that the filter does not match keeps the
+               on the no-match path             segment and word count of the message in progress,
+                                                which are read only while a message is open. The parser
+                                                sends a message start at least two cycles after the
+                                                previous message's last word, and a frame end closes or
+                                                takes back an open message. No start meets an open
+                                                message or its CRC beat, and the next matched start
+                                                overwrites both registers.
+Port   18      u_packer.seg_words bit 5 stuck   As mutant 15.
+               at 1 on the no-match path
+=====  ======  ===============================  ==========================================================
+
+With partition mutants 15 and 18, every beat of the eight partitions,
+every rxP_tready transition, PCIe beat and register answer was the same
+as without them in all twelve runs of the bench.
