@@ -1003,3 +1003,22 @@ Port   18      u_packer.seg_words bit 5 stuck   As mutant 15.
 With partition mutants 15 and 18, every beat of the eight partitions,
 every rxP_tready transition, PCIe beat and register answer was the same
 as without them in all twelve runs of the bench.
+
+9.4 Results
+-----------
+
+The mutant check of each level was run with ``signoff run ... --only
+mutants -j 6`` on the bench of 1817664, with the results given in the
+following table. Both levels pass their bars, and every run passed with no
+mutant on.
+
+=====  ============  ==============  ==============  ==============================
+Level  Time          All modules     Control logic   Survivors, all / control
+=====  ============  ==============  ==============  ==============================
+Top    1,177 s       27 of 30        17 of 20        0, 7, 23 / 96, 107, 108
+Port   438 s         28 of 30        16 of 20        15, 18 / 95, 99, 101, 102
+=====  ============  ==============  ==============  ==============================
+
+Against r19 the top gains mutants 3, 12 and 27 and the partition gains
+mutant 10. The control survivors of both levels are above their bar and
+were not examined.
