@@ -22,7 +22,7 @@ const
   POOL           : 2;    -- pending entries, shared
   SLOTS          : 4;    -- host slots of a channel
   DESC_ENTRIES   : 2;    -- batches listed by one descriptor
-  SEQS           : 8;    -- sequence tags, kept modulo this
+  SEQS           : 16;   -- sequence tags, kept modulo this
   SERIALS        : 8;    -- records of a channel between two drained states
 
   -- The arbiter holds a port after every end beat until chan_state has
@@ -40,6 +40,22 @@ const
   -- since it holds its place in the pool until then. Set false to count it
   -- off at its release.
   COUNT_TO_JOIN  : true;
+
+  -- A port reset ends the frame in progress with an abort beat. Set false to
+  -- empty the staging FIFO without one.
+  PORT_ABORT     : true;
+
+  -- A core reset makes every partition drop its frame in progress. Set false
+  -- to let a partition go on with that frame after the reset.
+  CORE_DROP      : true;
+
+  -- A pending batch lost to a PCIe reset is counted back to chan_state. Set
+  -- false to leave it counted.
+  LOST_COUNTED   : true;
+
+  -- A bad verdict or a spoiled channel sets the channel's tag back to its
+  -- first dropped batch. Set false to leave the tag as it is.
+  TAG_SET_BACK   : true;
 
 type
   port_t        : 0..PORTS-1;
@@ -60,7 +76,7 @@ type
   record_index_t: 0..BATCH_BEATS-1;
 
   -- fate of a record, for the checks only
-  fate_t : enum { F_OPEN, F_GOOD, F_DEAD };
+  fate_t : enum { F_OPEN, F_GOOD, F_DEAD, F_LOST };
 
   -- ring beat, with the serial of its record for the checks
   slot_t : record
@@ -96,6 +112,9 @@ type
     serial  : serial_count_t;   -- next record's serial
     expect  : serial_count_t;   -- next serial that the host may list
     listed  : seq_t;            -- next sequence tag that the host may list
+    lost    : 0..SEQS;          -- tags from listed on lost to a PCIe reset
+    read_pending : boolean;     -- egress flags for the tag set-back
+    back_to      : seq_t;
   end;
 
   entry_kind_t : enum { E_CLOSE, E_MARKER };
@@ -124,6 +143,7 @@ type
     kind   : msg_kind_t;
     chan   : chan_t;
     len    : len_t;
+    first  : boolean;    -- first record of its frame
     multi  : boolean;    -- record of a message with several segments
     opens  : boolean;    -- segment 0 with the last flag clear
     last   : boolean;
@@ -161,6 +181,7 @@ var
   join_count : 0..POOL;
   desc       : array [desc_index_t] of desc_entry_t;
   desc_count : 0..DESC_ENTRIES;
+  pcie_down  : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -173,6 +194,11 @@ end;
 function ptr_diff(a : ptr_t; b : ptr_t) : 0..2*RING-1;
 begin
   return (a + 2*RING - b) % (2*RING);
+end;
+
+function ptr_window(a : seq_t; b : seq_t) : 0..SEQS-1;
+begin
+  return (a + SEQS - b) % SEQS;
 end;
 
 function start_of(w : ingress_t) : ptr_t;
@@ -245,6 +271,28 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- Tags of a channel that the host has not reached yet: batches waiting for
+-- their entry to go out, and batches lost to a PCIe reset.
+function outstanding(p : port_t; c : chan_t) : 0..2*SEQS;
+var n : 0..2*SEQS;
+begin
+  n := 0;
+  for i : desc_index_t do
+    if i < desc_count & desc[i].port = p & desc[i].chan = c then
+      n := n + 1;
+    endif;
+  endfor;
+  for i : pool_index_t do
+    if i < pool_count & pool[i].port = p & pool[i].chan = c then
+      n := n + 1;
+    endif;
+    if i < join_count & joins[i].port = p & joins[i].chan = c then
+      n := n + 1;
+    endif;
+  endfor;
+  return n + chans[p][c].lost;
 end;
 
 function head_ready() : boolean;
@@ -419,8 +467,10 @@ begin
     seen := exists k : chan_t do pt.spoiled[k] endexists;
     switch pt.state
     case IDLE:
+      assert pt.out.first "a frame reaches chan_state without its first record";
       pt.state := FRAME;
     case FRAME:
+      assert !pt.out.first "a frame starts inside the frame in progress";
     else
       error "record while the port is held";
     endswitch;
@@ -491,30 +541,47 @@ end;
 -- ----------------------------------------------------------------------------
 -- Write builder and host
 -- ----------------------------------------------------------------------------
+procedure host_takes(p : port_t; c : chan_t; t : seq_t);
+begin
+  alias ch : chans[p][c]; slot : chans[p][c].host[t % SLOTS] do
+    assert !isundefined(slot.seq) & slot.seq = t
+           "descriptor lists a batch whose host slot holds another batch";
+    for r : record_index_t do
+      if r < slot.recs then
+        assert ch.fate[slot.serials[r]] = F_GOOD
+               "descriptor lists a record of a bad frame or a spoiled channel";
+        for s : serial_t do
+          if s >= ch.expect & s < slot.serials[r] then
+            assert ch.fate[s] = F_DEAD | ch.fate[s] = F_LOST "host misses a committed record";
+          endif;
+        endfor;
+        assert slot.serials[r] >= ch.expect "host receives a record out of order";
+        ch.expect := slot.serials[r] + 1;
+      endif;
+    endfor;
+    ch.listed := (t + 1) % SEQS;
+  endalias;
+end;
+
+-- The host passes over a tag lost to a PCIe reset.
+procedure host_skips(p : port_t; c : chan_t);
+begin
+  alias ch : chans[p][c] do
+    assert ch.lost > 0 "descriptor lists a channel's batches out of tag order";
+    ch.lost   := ch.lost - 1;
+    ch.listed := (ch.listed + 1) % SEQS;
+  endalias;
+end;
+
 procedure post_descriptor();
 begin
   for i : desc_index_t do
     if i < desc_count then
       alias e : desc[i]; ch : chans[e.port][e.chan] do
-        assert e.seq = ch.listed "descriptor lists a channel's batches out of tag order";
-        ch.listed := (ch.listed + 1) % SEQS;
-        alias slot : ch.host[e.seq % SLOTS] do
-          assert !isundefined(slot.seq) & slot.seq = e.seq
-                 "descriptor lists a batch whose host slot holds another batch";
-          for r : record_index_t do
-            if r < slot.recs then
-              assert ch.fate[slot.serials[r]] = F_GOOD
-                     "descriptor lists a record of a bad frame or a spoiled channel";
-              for s : serial_t do
-                if s >= ch.expect & s < slot.serials[r] then
-                  assert ch.fate[s] = F_DEAD "host misses a committed record";
-                endif;
-              endfor;
-              assert slot.serials[r] >= ch.expect "host receives a record out of order";
-              ch.expect := slot.serials[r] + 1;
-            endif;
-          endfor;
-        endalias;
+        while ch.listed != e.seq do
+          host_skips(e.port, e.chan);
+        endwhile;
+        host_takes(e.port, e.chan, e.seq);
       endalias;
       undefine desc[i];
     endif;
@@ -522,33 +589,56 @@ begin
   desc_count := 0;
 end;
 
-procedure reset_all();
+procedure lose_record(p : port_t; c : chan_t; s : serial_t);
+begin
+  alias f : chans[p][c].fate[s] do
+    if f = F_OPEN | f = F_GOOD then
+      f := F_LOST;
+    endif;
+  endalias;
+end;
+
+-- An entry dropped by a PCIe reset: its data reached the host slot, but no
+-- descriptor will list it.
+procedure lose_entry(e : desc_entry_t);
+begin
+  alias ch : chans[e.port][e.chan]; slot : chans[e.port][e.chan].host[e.seq % SLOTS] do
+    if !isundefined(slot.seq) & slot.seq = e.seq then
+      for r : record_index_t do
+        if r < slot.recs then
+          lose_record(e.port, e.chan, slot.serials[r]);
+        endif;
+      endfor;
+    endif;
+    ch.lost := ch.lost + 1;
+  endalias;
+end;
+
+-- Core reset: chan_state, egress, the write builder and the tags start
+-- again, and the host forgets what it was given before.
+procedure reset_core();
 begin
   for p : port_t do
-    undefine ports[p];
-    ports[p].out.kind := MSG_NONE;
-    ports[p].sent     := 0;
-    ports[p].open     := false;
-    ports[p].frames   := 0;
-    ports[p].left     := 0;
-    ports[p].state    := IDLE;
-    ports[p].go       := false;
+    ports[p].state := IDLE;
+    ports[p].go    := false;
     for c : chan_t do
       ports[p].touched[c] := false;
       ports[p].spoiled[c] := false;
       ports[p].cut[c]     := false;
       ports[p].owed[c]    := false;
       undefine chans[p][c];
-      chans[p][c].work.wr    := 0;
-      chans[p][c].work.beats := 0;
-      chans[p][c].work.recs  := 0;
-      chans[p][c].written    := 0;
-      chans[p][c].occ        := 0;
-      chans[p][c].rd         := 0;
-      chans[p][c].seq        := 0;
-      chans[p][c].serial     := 0;
-      chans[p][c].expect     := 0;
-      chans[p][c].listed     := 0;
+      chans[p][c].work.wr      := 0;
+      chans[p][c].work.beats   := 0;
+      chans[p][c].work.recs    := 0;
+      chans[p][c].written      := 0;
+      chans[p][c].occ          := 0;
+      chans[p][c].rd           := 0;
+      chans[p][c].seq          := 0;
+      chans[p][c].serial       := 0;
+      chans[p][c].expect       := 0;
+      chans[p][c].listed       := 0;
+      chans[p][c].lost         := 0;
+      chans[p][c].read_pending := false;
       for k : index_t do
         chans[p][c].ring[k].full := false;
       endfor;
@@ -563,6 +653,20 @@ begin
   join_count  := 0;
   undefine desc;
   desc_count  := 0;
+end;
+
+procedure reset_all();
+begin
+  for p : port_t do
+    undefine ports[p];
+    ports[p].out.kind := MSG_NONE;
+    ports[p].sent     := 0;
+    ports[p].open     := false;
+    ports[p].frames   := 0;
+    ports[p].left     := 0;
+  endfor;
+  reset_core();
+  pcie_down := false;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -585,6 +689,7 @@ ruleset p : port_t; c : chan_t; long : boolean; last : boolean; good : boolean d
   ==>
   begin
     alias pt : ports[p] do
+      pt.out.first := !pt.open;
       if !pt.open then
         pt.open   := true;
         pt.frames := pt.frames + 1;
@@ -644,6 +749,27 @@ ruleset p : port_t do
   end;
 endruleset;
 
+-- A port reset empties the staging FIFO, which may hold the record not yet
+-- taken by the top, and ends a frame in progress with an abort beat. The
+-- top sees nothing else of it.
+ruleset p : port_t do
+  rule "port reset"
+    ports[p].open | ports[p].out.kind = MSG_RECORD
+  ==>
+  begin
+    alias pt : ports[p] do
+      clear_message(p);
+      if PORT_ABORT then
+        pt.out.kind := MSG_ABORT;
+      endif;
+      pt.open := false;
+      pt.sent := 0;
+      pt.left := 0;
+      undefine pt.msg_chan;
+    endalias;
+  end;
+endruleset;
+
 -- ----------------------------------------------------------------------------
 -- chan_state: beat interface, restore, flush sweeper
 -- ----------------------------------------------------------------------------
@@ -678,8 +804,11 @@ ruleset p : port_t; c : chan_t do
       start := start_of(ch.saved);
       for k : index_t do
         if guarded(p, c, k) then
-          assert !isundefined(ch.ring[k].serial) & ch.fate[ch.ring[k].serial] = F_GOOD
+          assert !isundefined(ch.ring[k].serial)
+                 & (ch.fate[ch.ring[k].serial] = F_GOOD | ch.fate[ch.ring[k].serial] = F_LOST)
                  "restore reopens a beat that the frame overwrote";
+          -- posted again, so a loss to a PCIe reset no longer counts
+          ch.fate[ch.ring[k].serial] := F_GOOD;
           ch.ring[k].full := true;
         else
           if ch.ring[k].full then
@@ -733,9 +862,11 @@ begin
     assert b.start = ch.rd "batch does not start at the ring's read pointer";
     assert b.beats <= ch.occ "free of more beats than the ring holds";
     s := ch.seq;
-    undefine ch.host[s % SLOTS];
-    ch.host[s % SLOTS].seq  := s;
-    ch.host[s % SLOTS].recs := b.recs;
+    if !pcie_down then
+      undefine ch.host[s % SLOTS];
+      ch.host[s % SLOTS].seq  := s;
+      ch.host[s % SLOTS].recs := b.recs;
+    endif;
     heads := 0;
     for k : 0..BATCH_BEATS-1 do
       if k < b.beats then
@@ -743,7 +874,11 @@ begin
         assert ch.ring[index].full "batch reads a free slot";
         if ch.ring[index].head then
           assert heads < b.recs "record count of the batch is wrong";
-          ch.host[s % SLOTS].serials[heads] := ch.ring[index].serial;
+          if pcie_down then
+            lose_record(p, c, ch.ring[index].serial);
+          else
+            ch.host[s % SLOTS].serials[heads] := ch.ring[index].serial;
+          endif;
           heads := heads + 1;
         else
           assert k > 0 "batch starts inside a record";
@@ -759,7 +894,16 @@ begin
     ch.occ := ch.occ - b.beats;
     ch.rd  := ptr_add(ch.rd, b.beats);
     ch.seq := (s + 1) % SEQS;
-    if b.pending then
+    if b.pending & !ch.read_pending then
+      ch.read_pending := true;
+      ch.back_to      := s;
+    endif;
+    if pcie_down then
+      ch.lost := ch.lost + 1;
+      if b.pending & LOST_COUNTED then
+        pending := pending - 1;
+      endif;
+    elsif b.pending then
       assert pool_count + join_count < POOL "pending entry read while the pool is full";
       pool[pool_count].port := p;
       pool[pool_count].chan := c;
@@ -773,18 +917,27 @@ begin
 end;
 
 -- The marker reaches the write builder behind the data of every batch closed
--- ahead of it. Each pending entry of its port is released or dropped, and a
--- dropped channel's tag goes back to its first dropped batch.
+-- ahead of it. Each pending entry of its port is released or dropped. A
+-- channel of the port that had a pending batch read and is not kept goes
+-- back to the tag of that batch, even where a PCIe reset lost the entry.
 rule "egress passes a verdict marker"
   queue_count > 0 & queue[0].kind = E_MARKER
 ==>
 var p : port_t;
 var i : 0..POOL;
-var back : array [chan_t] of boolean;
 begin
   p := queue[0].port;
   for c : chan_t do
-    back[c] := false;
+    alias ch : chans[p][c] do
+      if ch.read_pending & !queue[0].keep[c] & TAG_SET_BACK then
+        ch.seq := ch.back_to;
+        if ch.lost > ptr_window(ch.back_to, ch.listed) then
+          ch.lost := ptr_window(ch.back_to, ch.listed);
+        endif;
+      endif;
+      ch.read_pending := false;
+      undefine ch.back_to;
+    endalias;
   endfor;
   i := 0;
   while i < pool_count do
@@ -797,10 +950,6 @@ begin
             pending := pending - 1;
           endif;
         else
-          if !back[e.chan] then
-            chans[p][e.chan].seq := e.seq;
-            back[e.chan] := true;
-          endif;
           pending := pending - 1;
         endif;
       endalias;
@@ -845,6 +994,76 @@ begin
   post_descriptor();
 end;
 
+-- ----------------------------------------------------------------------------
+-- Core and PCIe resets
+-- ----------------------------------------------------------------------------
+-- A core or PCIe reset is asserted only while port 1 has still to start its
+-- frame, so every state that offers a reset also offers that port's first
+-- record, and no deadlock hides behind the reset. To keep the run short, a
+-- reset comes before port 0 starts its last frame and takes that frame's
+-- place.
+function reset_open() : boolean;
+begin
+  return ports[0].frames < FRAMES & ports[PORTS-1].frames = 0;
+end;
+
+-- The partitions drop their frames in progress, and the next record that
+-- reaches the top starts a frame.
+rule "core reset"
+  reset_open()
+==>
+begin
+  ports[0].frames := FRAMES;
+  for p : port_t do
+    if CORE_DROP then
+      clear_message(p);
+      ports[p].open := false;
+      ports[p].sent := 0;
+      ports[p].left := 0;
+      undefine ports[p].msg_chan;
+    endif;
+  endfor;
+  reset_core();
+end;
+
+-- The descriptor being filled and every pending entry are dropped at once,
+-- and their batches' tags count as lost. While the reset lasts, egress
+-- goes on reading and every batch it reads is lost.
+rule "PCIe reset asserted"
+  reset_open()
+==>
+begin
+  ports[0].frames := FRAMES;
+  pcie_down := true;
+  for i : desc_index_t do
+    if i < desc_count then
+      lose_entry(desc[i]);
+    endif;
+  endfor;
+  for i : pool_index_t do
+    if i < pool_count then
+      lose_entry(pool[i]);
+    endif;
+    if i < join_count then
+      lose_entry(joins[i]);
+    endif;
+  endfor;
+  pending := pending - pool_count - (COUNT_TO_JOIN ? join_count : 0);
+  undefine desc;
+  desc_count := 0;
+  undefine pool;
+  pool_count := 0;
+  undefine joins;
+  join_count := 0;
+end;
+
+rule "PCIe reset released"
+  pcie_down
+==>
+begin
+  pcie_down := false;
+end;
+
 -- Every port has sent its frames and everything has drained: check that the
 -- host lists every committed record, then start again from reset.
 rule "drained"
@@ -853,14 +1072,18 @@ rule "drained"
     & ports[p].state = IDLE & !any_owed(p)
     & forall c : chan_t do chans[p][c].work.beats = 0 endforall
   endforall
-  & queue_count = 0 & pool_count = 0 & join_count = 0 & desc_count = 0
+  & queue_count = 0 & pool_count = 0 & join_count = 0 & desc_count = 0 & !pcie_down
 ==>
 begin
   for p : port_t do
     for c : chan_t do
+      while chans[p][c].listed != chans[p][c].seq do
+        host_skips(p, c);
+      endwhile;
       for s : serial_t do
         if s >= chans[p][c].expect & s < chans[p][c].serial then
-          assert chans[p][c].fate[s] = F_DEAD "committed record never listed to the host";
+          assert chans[p][c].fate[s] = F_DEAD | chans[p][c].fate[s] = F_LOST
+                 "committed record never listed to the host";
         endif;
       endfor;
       assert chans[p][c].occ = 0 "ring not empty after the drain";
@@ -892,6 +1115,11 @@ invariant "ring holds exactly the beats between read and write pointers"
 
 invariant "pending count matches the pool and the queue"
   pending = pool_count + queued_pending() + (COUNT_TO_JOIN ? join_count : 0);
+
+invariant "host slots up to each channel's tag are listed, waiting or lost"
+  forall p : port_t do forall c : chan_t do
+    ptr_window(chans[p][c].seq, chans[p][c].listed) = outstanding(p, c)
+  endforall endforall;
 
 invariant "idle port has no touched channel"
   forall p : port_t do
