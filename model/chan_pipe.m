@@ -14,7 +14,7 @@ const
   FRAME_RECORDS : 2;
   FRAMES        : 2;    -- frames of port 0 between two drained states
   SHORT_FRAMES  : 1;    -- frames of the other ports
-  QUEUE         : 2;    -- closed batches waiting in a port's queue
+  QUEUE         : 3;    -- close queue, shared by the ports
   COLUMN        : 2;    -- column buffer beats of a port
   TAGS          : 8;
   READ_DELAY    : 2;    -- rd_req flop to bank read, in edges
@@ -28,6 +28,14 @@ const
   -- whole length at its head.
   OCC_PER_BEAT  : true;
 
+  -- A restore waits until the frame's verdict marker has passed egress.
+  -- Set false to start the restores at the verdict.
+  MARKER_WAIT   : true;
+
+  -- No beat of a frame is written into the committed copy's open batch,
+  -- checked on ring pointers. Set false to admit on occupancy alone.
+  GUARD         : true;
+
 type
   port_t     : 0..PORTS-1;
   chan_t     : 0..CHANNELS-1;
@@ -38,6 +46,7 @@ type
   open_t     : 0..BATCH_BEATS;
   tag_t      : 0..TAGS-1;
   queue_t    : 0..QUEUE-1;
+  pend_t     : 0..FRAME_RECORDS+BATCH_BEATS;
   column_t   : 0..COLUMN-1;
 
   -- working or committed copy in a word of state macro 0
@@ -93,13 +102,19 @@ type
     tag   : tag_t;
   end;
 
-  batch_t : record
-    chan  : chan_t;
-    start : ptr_t;
-    beats : 1..BATCH_BEATS;
-    recs  : 1..BATCH_BEATS;
-    held  : boolean;
-    read  : boolean;
+  entry_kind_t : enum { E_CLOSE, E_MARKER };
+
+  -- close queue entry: a closed batch or a verdict marker
+  entry_t : record
+    kind    : entry_kind_t;
+    port    : port_t;
+    chan    : chan_t;
+    start   : ptr_t;
+    beats   : 1..BATCH_BEATS;
+    recs    : 1..BATCH_BEATS;
+    pending : boolean;
+    keep    : boolean;
+    restore : boolean;
   end;
 
   -- partition side of one port
@@ -113,17 +128,19 @@ type
     chan   : chan_t;
   end;
 
-  -- chan_state flops of one port
+  -- chan_state flops of one port, and the write builder's pending records
   port_state_t : record
     touched  : array [chan_t] of boolean;
     pending  : array [chan_t] of boolean;   -- restores not yet granted
     restores : 0..CHANNELS;                 -- restores granted, not yet done
     hold     : boolean;
+    go       : boolean;                     -- the marker has passed egress
+    marked   : boolean;                     -- the frame closed a pending batch
     left     : 0..RECORD_BEATS-1;           -- body beats of the record
     drop     : boolean;                     -- record refused at its head
     tag      : tag_t;                       -- tag of the record
-    queue    : array [queue_t] of batch_t;
-    count    : 0..QUEUE;
+    pend     : pend_t;                      -- records of pending batches read
+    pend_tag : tag_t;                       -- tag of the first of them
   end;
 
 var
@@ -135,13 +152,15 @@ var
   ring     : array [chan_t] of array [index_t] of slot_t;
   rd       : array [chan_t] of ptr_t;
   expect   : array [chan_t] of tag_t;
+  queue    : array [queue_t] of entry_t;
+  count    : 0..QUEUE;
+  batch    : entry_t;                      -- batch being read by egress
   s2       : stage2_t;
   s3       : stage3_t;
   bypass   : word_t;
   bypass_c : chan_t;
   bypass_v : boolean;
   reading  : boolean;                      -- egress read in flight
-  read_p   : port_t;
   read_t   : 0..READ_DELAY;
 
 -- ----------------------------------------------------------------------------
@@ -199,17 +218,24 @@ begin
   return false;
 end;
 
-function ready(p : port_t; i : queue_t) : boolean;
+function marker_queued(p : port_t) : boolean;
 begin
-  if i >= ports[p].count | ports[p].queue[i].held | ports[p].queue[i].read then
-    return false;
-  endif;
-  for j : queue_t do
-    if j < i & ports[p].queue[j].chan = ports[p].queue[i].chan then
-      return false;
+  for i : queue_t do
+    if i < count & queue[i].kind = E_MARKER & queue[i].port = p then
+      return true;
     endif;
   endfor;
-  return true;
+  return false;
+end;
+
+-- ring index k lies in the committed copy's open batch of a touched channel
+function guarded(c : chan_t; k : index_t) : boolean;
+begin
+  if !ports[owner(c)].touched[c] | isundefined(current[c].saved.beats) then
+    return false;
+  endif;
+  return ptr_diff(k, ptr_diff(current[c].saved.wr, current[c].saved.beats) % RING) % RING
+         < current[c].saved.beats;
 end;
 
 -- The committed copy is a don't-care while its channel is untouched.
@@ -218,29 +244,59 @@ begin
   return a.work = b.work & (!touched | a.saved = b.saved);
 end;
 
+-- close queue entries that an operation can push: a close and a marker
+function beat_pushes(b : beat_t) : 0..2;
+begin
+  if b.abort then
+    return 1;
+  endif;
+  return (b.head ? 1 : 0) + (b.end_ ? 1 : 0);
+end;
+
+function stage2_pushes() : 0..2;
+begin
+  if !s2.valid | s2.kind = OP_RESTORE then
+    return 0;
+  elsif s2.kind = OP_SWEEP then
+    return 1;
+  endif;
+  return beat_pushes(s2.beat);
+end;
+
+-- The arbiter and the sweeper hold while the close queue lacks room for the
+-- pushes of the operation in cycle 2 and of the one they would start.
 function grant_ok(grant : 0..PORTS; sweep_c : chan_t; due : boolean; restore_c : chan_t) : boolean;
 begin
   if grant = PORTS then
-    return restore_c = 0 & (due | sweep_c = 0) & (due -> current[sweep_c].work.beats > 0);
+    return restore_c = 0 & (due | sweep_c = 0)
+           & (due -> (current[sweep_c].work.beats > 0 & count + stage2_pushes() + 1 <= QUEUE));
   endif;
   if sweep_c != 0 | due then
     return false;
   endif;
   if ports[grant].hold then
-    return owner(restore_c) = grant & ports[grant].pending[restore_c];
+    return ports[grant].go & owner(restore_c) = grant & ports[grant].pending[restore_c];
   endif;
-  return restore_c = 0 & source[grant].count > 0;
+  return restore_c = 0 & source[grant].count > 0
+         & count + stage2_pushes() + beat_pushes(source[grant].column[0]) <= QUEUE;
 end;
 
-procedure remove_entry(p : port_t; i : queue_t);
+procedure queue_push(e : entry_t);
+begin
+  assert count < QUEUE "push into a full close queue";
+  queue[count] := e;
+  count := count + 1;
+end;
+
+procedure queue_pop();
 begin
   for j : queue_t do
-    if j >= i & j + 1 < ports[p].count then
-      ports[p].queue[j] := ports[p].queue[j + 1];
+    if j + 1 < count then
+      queue[j] := queue[j + 1];
     endif;
   endfor;
-  undefine ports[p].queue[ports[p].count - 1];
-  ports[p].count := ports[p].count - 1;
+  undefine queue[count - 1];
+  count := count - 1;
 end;
 
 procedure pop_column(p : port_t);
@@ -254,21 +310,35 @@ begin
   source[p].count := source[p].count - 1;
 end;
 
+-- free slots keep their beat only while a restore may reopen them
+procedure forget_free(c : chan_t);
+begin
+  for k : index_t do
+    if ring[c][k].state = FREE then
+      undefine ring[c][k];
+      ring[c][k].state := FREE;
+    endif;
+  endfor;
+end;
+
 -- ----------------------------------------------------------------------------
 -- Cycle 2: compute on the word read at edge 2 or bypassed
 -- ----------------------------------------------------------------------------
-procedure close_batch(p : port_t; c : chan_t; var w : word_t; held : boolean);
+procedure close_batch(p : port_t; c : chan_t; var w : word_t; is_pending : boolean);
+var e : entry_t;
 begin
-  assert ports[p].count < QUEUE "close into a full queue";
-  alias q : ports[p].queue[ports[p].count] do
-    q.chan  := c;
-    q.start := ptr_diff(w.work.wr, w.work.beats);
-    q.beats := w.work.beats;
-    q.recs  := w.work.recs;
-    q.held  := held;
-    q.read  := false;
-  endalias;
-  ports[p].count := ports[p].count + 1;
+  undefine e;
+  e.kind    := E_CLOSE;
+  e.port    := p;
+  e.chan    := c;
+  e.start   := ptr_diff(w.work.wr, w.work.beats);
+  e.beats   := w.work.beats;
+  e.recs    := w.work.recs;
+  e.pending := is_pending;
+  queue_push(e);
+  if is_pending then
+    ports[p].marked := true;
+  endif;
   w.work.beats := 0;
   w.work.recs  := 0;
 end;
@@ -291,43 +361,45 @@ begin
   endif;
 end;
 
+-- A frame end pushes a marker when the frame closed a pending batch or a
+-- restore waits for its verdict.
 procedure verdict(p : port_t; good : boolean);
-var i : 0..QUEUE;
+var e : entry_t;
 begin
   alias pt : ports[p] do
     if good then
-      for j : queue_t do
-        if j < pt.count then
-          pt.queue[j].held := false;
-        endif;
-      endfor;
       for c : chan_t do
         if pt.touched[c] then
           undefine macro[c].saved;
           undefine current[c].saved;
+          forget_free(c);
         endif;
         pt.touched[c] := false;
       endfor;
     else
-      i := 0;
-      while i < pt.count do
-        if pt.queue[i].held then
-          remove_entry(p, i);
-        else
-          i := i + 1;
-        endif;
-      endwhile;
       for c : chan_t do
         pt.pending[c] := pt.touched[c];
       endfor;
       pt.hold := any_pending(p);
+      pt.go   := !MARKER_WAIT & pt.hold;
     endif;
+    if pt.marked | (!good & any_pending(p)) then
+      undefine e;
+      e.kind    := E_MARKER;
+      e.port    := p;
+      e.keep    := good;
+      e.restore := !good & any_pending(p);
+      queue_push(e);
+    endif;
+    pt.marked := false;
   endalias;
 end;
 
 procedure do_beat(p : port_t; c : chan_t; b : beat_t; var w : word_t);
 var first : boolean;
 var closing : boolean;
+var only_committed : boolean;
+var guard_ok : boolean;
 begin
   alias pt : ports[p] do
     assert !any_pending(p) & pt.restores = 0 "beat of a port whose restores are not done";
@@ -337,10 +409,29 @@ begin
       first := !pt.touched[c];
       pt.touched[c] := true;
       closing := w.work.beats + b.len > BATCH_BEATS;
-      if occ[c] + b.len <= RING & !(closing & pt.count = QUEUE) then
+
+      -- the open batch holds only the committed records, which a close
+      -- releases
+      only_committed := false;
+      guard_ok := true;
+      if !first then
+        if w.saved.beats > 0 then
+          only_committed := ptr_diff(w.work.wr, w.work.beats) = ptr_diff(w.saved.wr, w.saved.beats)
+                            & w.work.beats = w.saved.beats;
+          guard_ok := !GUARD | (closing & only_committed)
+                      | ptr_diff(w.work.wr, w.saved.wr) + b.len <= RING - w.saved.beats;
+        endif;
+      endif;
+
+      if occ[c] + b.len <= RING & guard_ok then
         pt.drop := false;
         if closing then
-          close_batch(p, c, w, !first);
+          close_batch(p, c, w, !first & !only_committed);
+          if only_committed then
+            w.saved.beats := 0;
+            w.saved.recs  := 0;
+            forget_free(c);
+          endif;
         endif;
         if first then
           w.saved := w.work;
@@ -372,30 +463,42 @@ begin
   endalias;
 end;
 
+-- Every batch closed ahead of the marker has been read and freed, so the
+-- ring holds the frame's unclosed beats and the committed open batch, which
+-- the guard has kept even where egress freed it.
 procedure do_restore(p : port_t; c : chan_t; var w : word_t);
-var n : 0..2*RING-1;
+var start : ptr_t;
+var age : 0..TAGS-1;
 begin
-  n := ptr_diff(w.work.wr, w.saved.wr);
-  assert n <= occ[c] "restore of more beats than the ring holds";
-  for k : 0..RING-1 do
-    if k < n then
-      assert ring[c][ptr_add(w.saved.wr, k) % RING].state = FULL "restore of a slot not written";
-      undefine ring[c][ptr_add(w.saved.wr, k) % RING];
-      ring[c][ptr_add(w.saved.wr, k) % RING].state := FREE;
-    endif;
+  start := ptr_diff(w.saved.wr, w.saved.beats);
+  for k : index_t do
+    alias slot : ring[c][k] do
+      assert slot.state != RESERVED "restore while a beat of the channel is still to be written";
+      if ptr_diff(k, start % RING) % RING < w.saved.beats then
+        assert !isundefined(slot.tag) "restore reopens a beat that was never written";
+        age := (w.saved.tag + TAGS - slot.tag) % TAGS;
+        assert age >= 1 & age <= w.saved.recs "restore reopens a beat that the frame overwrote";
+        slot.state := FULL;
+      else
+        undefine slot;
+        slot.state := FREE;
+      endif;
+    endalias;
   endfor;
-  occ[c] := occ[c] - n;
+  occ[c] := w.saved.beats;
+  rd[c]  := start;
   w.work := w.saved;
   ports[p].touched[c] := false;
   ports[p].restores := ports[p].restores - 1;
   if ports[p].restores = 0 & !any_pending(p) then
     ports[p].hold := false;
+    ports[p].go   := false;
   endif;
 end;
 
 procedure do_sweep(p : port_t; c : chan_t; due : boolean; var w : word_t);
 begin
-  if !ports[p].touched[c] & due & w.work.beats > 0 & ports[p].count < QUEUE then
+  if !ports[p].touched[c] & due & w.work.beats > 0 then
     close_batch(p, c, w, false);
   endif;
 end;
@@ -464,60 +567,88 @@ end;
 -- ----------------------------------------------------------------------------
 -- Egress: ring read READ_DELAY edges after rd_req, then free
 -- ----------------------------------------------------------------------------
-function read_entry() : queue_t;
-begin
-  for i : queue_t do
-    if i < ports[read_p].count & ports[read_p].queue[i].read then
-      return i;
-    endif;
-  endfor;
-  error "egress read of a batch that left the queue";
-end;
-
--- Reads the batch from the banks as they were before this edge's writes.
+-- Reads the batch from the banks as they were before this edge's writes. A
+-- pending batch's records reach the host only with a good marker.
 procedure egress_read();
 var index : index_t;
 var heads : 0..BATCH_BEATS;
 var c : chan_t;
+var p : port_t;
+var last : tag_t;
 begin
-  alias b : ports[read_p].queue[read_entry()] do
-    c := b.chan;
-    assert b.start = rd[c] "batch does not start at the read pointer";
-    heads := 0;
-    for k : 0..BATCH_BEATS-1 do
-      if k < b.beats then
-        index := ptr_add(b.start, k) % RING;
-        assert ring[c][index].state = FULL "ring read of a beat not yet written";
-        if ring[c][index].head then
-          assert ring[c][index].tag = expect[c] "host receives a record out of order";
-          expect[c] := (expect[c] + 1) % TAGS;
+  c := batch.chan;
+  p := batch.port;
+  assert batch.start = rd[c] "batch does not start at the read pointer";
+  heads := 0;
+  undefine last;
+  for k : 0..BATCH_BEATS-1 do
+    if k < batch.beats then
+      index := ptr_add(batch.start, k) % RING;
+      alias slot : ring[c][index]; pt : ports[p] do
+        assert slot.state = FULL "ring read of a beat not yet written";
+        if slot.head then
+          if batch.pending then
+            if pt.pend = 0 then
+              pt.pend_tag := slot.tag;
+            else
+              assert slot.tag = (pt.pend_tag + pt.pend) % TAGS "pending records out of order";
+            endif;
+            pt.pend := pt.pend + 1;
+          else
+            assert pt.pend = 0 "committed batch read behind pending records";
+            assert slot.tag = expect[c] "host receives a record out of order";
+            expect[c] := (expect[c] + 1) % TAGS;
+          endif;
+          last  := slot.tag;
           heads := heads + 1;
         else
           assert k > 0 "batch starts inside a record";
-          assert ring[c][index].tag = (expect[c] + TAGS - 1) % TAGS "beats of two records mixed";
+          assert slot.tag = last "beats of two records mixed";
         endif;
-        undefine ring[c][index];
-        ring[c][index].state := FREE;
-      endif;
-    endfor;
-    assert heads = b.recs "record count of the batch is wrong";
-    rd[c] := ptr_add(rd[c], b.beats);
-  endalias;
+        slot.state := FREE;
+        if !guarded(c, index) then
+          undefine slot.head;
+          undefine slot.tag;
+        endif;
+      endalias;
+    endif;
+  endfor;
+  assert heads = batch.recs "record count of the batch is wrong";
+  rd[c] := ptr_add(rd[c], batch.beats);
 end;
 
 -- free_valid reaches the occupancy flops after the compute of this edge
 procedure egress_free();
-var i : queue_t;
 var c : chan_t;
 begin
-  i := read_entry();
-  c := ports[read_p].queue[i].chan;
-  assert ports[read_p].queue[i].beats <= occ[c] "free of more beats than the ring holds";
-  occ[c] := occ[c] - ports[read_p].queue[i].beats;
-  remove_entry(read_p, i);
+  c := batch.chan;
+  assert batch.beats <= occ[c] "free of more beats than the ring holds";
+  occ[c] := occ[c] - batch.beats;
+  undefine batch;
   reading := false;
-  undefine read_p;
-  read_t := 0;
+  read_t  := 0;
+end;
+
+-- The marker passes egress behind every batch ahead of it. It releases or
+-- drops the port's pending records and lets a waiting restore start.
+procedure egress_marker();
+begin
+  alias e : queue[0]; pt : ports[queue[0].port] do
+    if e.keep & pt.pend > 0 then
+      for c : chan_t do
+        if owner(c) = e.port then
+          assert pt.pend_tag = expect[c] "host receives a record out of order";
+          expect[c] := (expect[c] + pt.pend) % TAGS;
+        endif;
+      endfor;
+    endif;
+    pt.pend := 0;
+    undefine pt.pend_tag;
+    if e.restore then
+      pt.go := true;
+    endif;
+  endalias;
+  queue_pop();
 end;
 
 -- ----------------------------------------------------------------------------
@@ -613,13 +744,12 @@ endruleset;
 -- grant is the port whose beat or restore takes cycle 1, or PORTS for a free
 -- cycle, which the sweeper takes on sweep_c when due. A sweep of an empty
 -- batch changes nothing, so it is left out, and a stuck state then shows as
--- stuttering. pick is the port that egress reads from next, or PORTS for none.
-ruleset grant : 0..PORTS; sweep_c : chan_t; due : boolean; restore_c : chan_t; pick : 0..PORTS do
+-- stuttering. take is whether egress takes the head of the close queue.
+ruleset grant : 0..PORTS; sweep_c : chan_t; due : boolean; restore_c : chan_t; take : boolean do
   rule "core cycle"
-    grant_ok(grant, sweep_c, due, restore_c) & (pick < PORTS -> !reading)
+    grant_ok(grant, sweep_c, due, restore_c) & (take -> (!reading & count > 0))
   ==>
   var next : stage2_t;
-  var found : boolean;
   var freeing : boolean;
   begin
     -- cycle 1: pick the operation whose word is read at the coming edge
@@ -650,7 +780,7 @@ ruleset grant : 0..PORTS; sweep_c : chan_t; due : boolean; restore_c : chan_t; p
       next.due   := true;
     endif;
 
-    -- egress: bank read READ_DELAY edges after the pick, from pre-edge state
+    -- egress: bank read READ_DELAY edges after the take, from pre-edge state
     freeing := false;
     if reading then
       if read_t = 1 then
@@ -660,17 +790,15 @@ ruleset grant : 0..PORTS; sweep_c : chan_t; due : boolean; restore_c : chan_t; p
         read_t := read_t - 1;
       endif;
     endif;
-    if pick < PORTS then
-      found := false;
-      for i : queue_t do
-        if !found & ready(pick, i) then
-          found   := true;
-          reading := true;
-          read_p  := pick;
-          read_t  := READ_DELAY;
-          ports[pick].queue[i].read := true;
-        endif;
-      endfor;
+    if take then
+      if queue[0].kind = E_CLOSE then
+        batch   := queue[0];
+        reading := true;
+        read_t  := READ_DELAY;
+        queue_pop();
+      else
+        egress_marker();
+      endif;
     endif;
 
     -- edge: bank write of cycle 3, compute of cycle 2, macro write and read
@@ -708,10 +836,12 @@ begin
       ports[p].pending[c] := false;
     endfor;
     ports[p].restores := 0;
-    ports[p].hold  := false;
-    ports[p].left  := 0;
-    ports[p].drop  := false;
-    ports[p].count := 0;
+    ports[p].hold   := false;
+    ports[p].go     := false;
+    ports[p].marked := false;
+    ports[p].left   := 0;
+    ports[p].drop   := false;
+    ports[p].pend   := 0;
   endfor;
   for c : chan_t do
     undefine macro[c];
@@ -728,6 +858,9 @@ begin
       ring[c][k].state := FREE;
     endfor;
   endfor;
+  undefine queue;
+  count := 0;
+  undefine batch;
   undefine s2;
   s2.valid := false;
   undefine s3;
@@ -736,17 +869,16 @@ begin
   undefine bypass_c;
   bypass_v := false;
   reading  := false;
-  undefine read_p;
-  read_t := 0;
+  read_t   := 0;
 end;
 
 rule "drained"
   forall p : port_t do
     source[p].frames = frame_limit(p) & !source[p].open & source[p].count = 0
-    & !ports[p].hold & ports[p].count = 0
+    & !ports[p].hold & ports[p].pend = 0
   endforall
   & forall c : chan_t do current[c].work.beats = 0 endforall
-  & !s2.valid & !s3.valid & !reading
+  & !s2.valid & !s3.valid & !reading & count = 0
 ==>
 begin
   for c : chan_t do
@@ -770,7 +902,7 @@ invariant "occupancy counts reserved and written slots"
 invariant "ring holds the beats between read and write pointers"
   forall c : chan_t do ptr_diff(current[c].work.wr, rd[c]) = used_slots(c) endforall;
 
-invariant "held batches only while the port has a frame open"
-  forall p : port_t do forall i : queue_t do
-    (i < ports[p].count & ports[p].queue[i].held) -> any_touched(p)
-  endforall endforall;
+invariant "pending records only while their frame or its marker is on the way"
+  forall p : port_t do
+    ports[p].pend > 0 -> (any_touched(p) | marker_queued(p))
+  endforall;
