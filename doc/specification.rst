@@ -1525,6 +1525,14 @@ Murphi. Both models check the same properties:
 * Deadlock. Every state has a step other than stuttering, and the models
   start again from reset only at a drained state.
 
+commit.m also checks the resets of section 8.2. After a port or core reset
+no record of the frame that the reset cut reaches the host. A channel's
+tag always equals the host's next tag plus the channel's batches still to
+be listed and those lost to a PCIe reset. A slot left by a dropped batch
+is therefore never listed, and the channel's next batch takes it again.
+The host meets a gap in a channel's tags only where a PCIe reset lost the
+batch.
+
 12.1 Models
 -----------
 
@@ -1535,46 +1543,65 @@ smallest size at which requests collide.
 Model           Contents
 ==============  ===============================================================
 commit.m        Records, verdicts, closes, posted batches, pending entries and
-                descriptors, with batches posted before the verdict. 2 ports
-                with 2 channels each, rings of 4 beats, batches of up to 2
-                record beats, a close queue of 4 entries and a pool of 2
-                pending entries shared by the ports, 4 host slots a channel
-                and descriptors of 2 entries. A message is one 1-beat record
+                descriptors, with batches posted before the verdict, and the
+                port, core and PCIe resets. 2 ports with 2 channels each,
+                rings of 4 beats, batches of up to 2 record beats, a close
+                queue of 4 entries and a pool of 2 pending entries shared by
+                the ports, 4 host slots a channel, descriptors of 2 entries
+                and tags counted modulo 16. A message is one 1-beat record
                 or three segments of 2, 2 and 1 beats on one channel, more
                 than a ring holds. Port 0 sends 2 frames of up to 4 records
                 and port 1 one frame of 1 record between drained states. Any
-                frame may end good, bad or with an abort at any point. The
-                sweeper may close any open batch of an untouched channel at
-                any time, which covers every timer value. The host checks
-                every descriptor as it goes out: each listed slot must hold
-                the listed batch, a channel's tags must come in order, and
-                each listed record must be the next committed record of its
-                channel.
-chan_pipe.m     The chan_state pipeline cycle by cycle, on the rules of the
-                earlier protocol, in which a pending batch waited for its
-                verdict before it was read. 2 ports with 1 channel each,
-                rings of 4 beats, batches of up to 3 beats, records of 1 or 2
-                beats and column buffers of 2 beats. Port 0 sends 2 frames
+                frame may end good, bad or with an abort at any point, and a
+                port reset may replace the record that the top has not yet
+                taken. One core or PCIe reset may come before port 0 starts
+                its second frame, and it takes that frame's place. A PCIe
+                reset lasts any number of steps. The sweeper may close any
+                open batch of an untouched channel at any time, which covers
+                every timer value. The host checks every descriptor as it
+                goes out: each listed slot must hold the listed batch, a
+                channel's tags must come in order with gaps only for lost
+                batches, and each listed record must be the next committed
+                record of its channel that was not lost.
+chan_pipe.m     The chan_state pipeline cycle by cycle, with batches posted
+                before the verdict. 2 ports with 1 channel each, rings of 4
+                beats, batches of up to 3 beats, records of 1 or 2 beats,
+                column buffers of 2 beats and a close queue of 3 entries
+                shared by the ports. Port 0 sends 2 frames of up to 2 records
                 and port 1 one frame between drained states. The arbiter may
-                grant any port or leave the cycle free, and a macro word
-                written at the edge of its read reads as unknown, so no
-                result depends on the macro's read-during-write behaviour.
+                grant any port or leave the cycle free, egress may take the
+                head of the close queue in any cycle after its last read, and
+                a macro word written at the edge of its read reads as
+                unknown, so no result depends on the macro's
+                read-during-write behaviour. A pending batch's records reach
+                the host only with its frame's good marker. A restore waits
+                for the marker, then reopens the committed open batch that
+                the guard kept in the ring.
 ==============  ===============================================================
 
 12.2 Results
 ------------
 
 ``make model`` builds each verifier with Rumur, compiles it with -O2 and
--mcx16 and runs it on 4 threads, with a limit of 300 s. A counterexample,
-a deadlock or the limit fails the target. The runs of the models as they
-stand gave the results in the following table.
+-mcx16 and runs it on the threads given, with a limit of 300 s. A
+counterexample, a deadlock or the limit fails the target. The runs of the
+models as they stand, on 2 threads, gave the results in the following
+table.
 
 ============  ============  =============  ======  ===============
 Model         States        Rules fired    Time    Result
 ============  ============  =============  ======  ===============
-commit.m      2,652,767     7,241,920      50 s    No error found
-chan_pipe.m   2,791,606     26,426,552     140 s   No error found
+commit.m      2,707,624     8,918,086      90 s    No error found
+chan_pipe.m   3,666,353     20,959,749     125 s   No error found
 ============  ============  =============  ======  ===============
+
+Runs of commit.m in which a reset could also come during port 0's second
+frame did not finish within the limit. With resets offered through both
+frames, the run stopped at 10.3 million states and 284 s on a tag space
+of 8 that one long PCIe reset had wrapped, so the tags are now counted
+modulo 16. With resets offered only during the second frame, it had
+explored 7.4 million states at 204 s, with 0.9 million still queued, when
+it was stopped.
 
 12.3 Decisions
 --------------
@@ -1617,6 +1644,14 @@ No  Rule                                                                Section
 15  chan_state counts a pending entry until it has joined the           4.3
     descriptor or has been dropped, since a released entry keeps its
     place in its queue until it joins
+16  A port reset ends the frame in progress with an abort beat, and a   8.2
+    core reset makes every partition drop its frame in progress
+17  A pending batch that egress reads during a PCIe reset is counted    8.2
+    back to chan_state at once, as a dropped entry is. Section 8.2
+    states the count only for entries already in the pending queues
+18  Egress keeps the tag to return to for each channel from the first   4.3,
+    pending batch it reads, so a bad verdict sets the tag back also     8.2
+    where a PCIe reset has dropped the frame's pending entries
 ==  ==================================================================  =======
 
 12.4 Counterexamples
@@ -1635,13 +1670,15 @@ No  Failing case                                                Steps  Test
     The frame is bad, the restore reopens the released batch,
     the sweeper closes it again and the host receives it
     twice.
-2   chan_pipe.m with the hold starting at the verdict. A        8      A 1-beat bad frame
+2   chan_pipe.m with the hold starting at the verdict. A        5      A 1-beat bad frame
     1-beat bad frame is followed at once by a new frame, whose         followed at once by a
     head is granted in the cycle of the verdict and reaches            frame on its channel
-    cycle 2 before the restore.                                        (planned)
-3   chan_pipe.m with occupancy reserved at the head. An abort   15     test=resets, port 3
-    after the first beat of a 2-beat record leaves the                 reset in each cycle
-    unwritten beat counted, and the ring never drains.                 of a 15-beat record
+    cycle 2 while the restore is still to come.                        (planned)
+3   chan_pipe.m with occupancy reserved at the head (earlier    15     test=resets, port 3
+    protocol). An abort after the first beat of a 2-beat               reset in each cycle
+    record leaves the unwritten beat counted, and the ring             of a 15-beat record
+    never drains. With the restore that sets occupancy, the
+    run finds no error (3,922,626 states).
 4   commit.m with the hold decided at the grant (rule 13        11     A good frame whose last
     off). A frame's 3-segment message finds the ring full at           segment is refused,
     its last segment, which ends the frame good, so the                followed at once by a
@@ -1667,32 +1704,72 @@ No  Failing case                                                Steps  Test
     entries wait, and T + 2 overwrites T's slot. A descriptor
     pushed whenever egress is idle fails the same way (13
     steps).
+8   chan_pipe.m with the restore started at the verdict (rule   9      A bad frame right
+    9 off). The sweeper closes a good frame's 1-beat batch,            behind a batch that
+    and a 1-beat bad frame follows. Its restore sets                   the sweeper closed,
+    occupancy to the empty committed batch while egress still          with egress busy
+    reads the swept batch, whose free then takes more beats            (planned)
+    than the ring holds.
+9   chan_pipe.m with the guard removed (rule 8 off), at 3       16     test=vectors, case
+    records a frame. A good frame leaves a 1-beat open batch.          ring_overflow
+    The next frame's records of 1, 2 and 1 beats close the
+    mixed batch as pending, egress posts and frees it, and the
+    last record is written over the committed beat, which the
+    bad verdict's restore then reopens.
+10  commit.m with a port reset that sends no abort (rule 16     5      test=resets, part
+    off). The staging FIFO is emptied after a frame's first            port_reset
+    record, the frame stays open at the top, and the port's
+    next frame starts inside it.
+11  commit.m with a core reset that leaves the partitions'      5      test=resets, part
+    frames open (rule 16 off). A partition goes on with its            core_reset
+    frame after the reset, and chan_state receives a frame
+    without its first record.
+12  commit.m with a lost pending batch left counted (rule 17    6      A PCIe reset while a
+    off). A 3-segment message's pending batch is read during a         long message posts
+    PCIe reset, and the pending count keeps an entry that no           pending batches
+    queue holds, so the pool fills for good.                           (planned)
+13  commit.m with no tag set-back. A bad frame's pending batch  8      test=long, a bad long
+    is read (tag T), and its marker leaves the channel at              message before a good
+    T + 1 with no batch of T to list, a gap that no PCIe reset         one
+    made.
 ==  ==========================================================  =====  =====================
 
-Runs with the guard removed, the spoil removed, the tag set-back removed,
-the restore started at the verdict and the restore's occupancy set to zero
-also failed, as a reopened beat that the frame overwrote, a cut message
-committed, tags listed out of order, a free of more beats than the ring
-holds and an occupancy that differs from the slots taken. Runs with the
-bypass removed, with admission one beat too generous, with the sweeper
-removed and with the hold never released failed in chan_pipe.m as stale
-state, a slot written while taken, an undrained ring and a deadlock.
+Runs with the spoil removed and the restore's occupancy set to zero also
+failed, as a cut message committed and an occupancy that differs from the
+slots taken. Runs with the bypass removed, with admission one beat too
+generous, with the sweeper removed and with the hold never released failed
+in chan_pipe.m as stale state, a slot written while taken, an undrained
+ring and a deadlock. Those runs were made on the versions before the
+resets and before chan_pipe.m posted batches before the verdict.
 
 12.5 Not Covered
 ----------------
 
-Neither model covers resets, so the PCIe reset's loss of pending entries
-is not checked, nor the PCIe FIFO, bank read and write conflicts or the
-one-in-32 sweeper cycle. commit.m has no beat timing and no round robin,
-sets a dropped channel's tag back in the marker's own step rather than
-through egress_sched's flags, and checks no latency, so a descriptor held
-back without end is not an error there. Its port 1 sends one
-single-record frame, because two frames ran past the limit at 15.6
-million states, so only port 0 can fill the pool. chan_pipe.m has one
-channel a port and keeps the earlier protocol, so the close queue, the
-guard, the split, the restore's wait for its marker and spoiled channels
-are checked only at the level of commit.m, without the pipeline's cycle
-timing. These parts rely on the testbench.
+In commit.m a core or PCIe reset comes only before port 0 starts its
+second frame and takes that frame's place, so no reset meets a committed
+open batch left by an earlier frame of the port. A restore that reopens committed records whose posted batch
+a PCIe reset lost is therefore not reached. The PCIe FIFO is not modelled.
+A batch reaches its host slot when egress reads it, and the pending
+entries that a PCIe reset drops leave the pool at once instead of one
+every second cycle. Neither model covers bank read and write conflicts or
+the one-in-32 sweeper cycle. commit.m has no beat timing and no round
+robin, and checks no latency, so a descriptor held back without end is
+not an error there. Its port 1 sends one single-record frame, because two
+frames ran past the limit at 15.6 million states, so only port 0 can fill
+the pool.
+
+chan_pipe.m has one channel a port and messages of one segment, so the
+split, spoiled channels, the pending pool, descriptors and the hold after
+a good end beat are checked only at the level of commit.m. Its arbiter
+holds on the pushes of the operation in cycle 2 and of the one it grants,
+where the RTL holds at a fixed count of 48 that covers four operations in
+flight. At its sizes the guard never refuses a record that occupancy
+admits, and the run with the guard removed found no error (3,666,353
+states). The guard decides only from frames of 3 records on
+(counterexample 9), and the model at that size ran past the limit (10.4
+million states at 305 s, 2.0 million still queued, no error found by
+then). chan_pipe.m has no reset other than the abort. These parts rely on
+the testbench.
 
 13. RTL Freeze
 ==============
