@@ -244,7 +244,7 @@ begin
   return a.work = b.work & (!touched | a.saved = b.saved);
 end;
 
--- close queue entries that an operation can push: a close and a marker
+-- close queue entries that an operation can push, a close and a marker
 function beat_pushes(b : beat_t) : 0..2;
 begin
   if b.abort then

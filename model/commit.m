@@ -273,8 +273,8 @@ begin
   return n;
 end;
 
--- Tags of a channel that the host has not reached yet: batches waiting for
--- their entry to go out, and batches lost to a PCIe reset.
+-- Tags of a channel that the host has not reached yet, which are batches
+-- waiting for their entry to go out and batches lost to a PCIe reset.
 function outstanding(p : port_t; c : chan_t) : 0..2*SEQS;
 var n : 0..2*SEQS;
 begin
@@ -598,7 +598,7 @@ begin
   endalias;
 end;
 
--- An entry dropped by a PCIe reset: its data reached the host slot, but no
+-- An entry dropped by a PCIe reset has its data in the host slot, but no
 -- descriptor will list it.
 procedure lose_entry(e : desc_entry_t);
 begin
@@ -614,7 +614,7 @@ begin
   endalias;
 end;
 
--- Core reset: chan_state, egress, the write builder and the tags start
+-- A core reset starts chan_state, egress, the write builder and the tags
 -- again, and the host forgets what it was given before.
 procedure reset_core();
 begin
