@@ -1028,11 +1028,15 @@ The effect of each reset asserted alone is as follows:
   descriptor. Every entry in the pending queues is marked as dropped, and
   once the reset ends these entries leave the queues one every second
   cycle as dropped entries do, each counted back to chan_state, so the
-  pending counts return to the entries that remain. A later marker judges
+  pending counts return to the entries that remain. A pending batch that
+  egress reads while the reset lasts is lost and counted back to
+  chan_state in the same way. A later marker judges
   only the entries that arrived after the reset. A good verdict for a
   message whose earlier segments were lost therefore lists its later
   segments alone. The host finds segment 0 missing behind the gap in the
-  channel's tags and discards the message.
+  channel's tags and discards the message. Since the tags have 16 bits, a
+  reset that loses a multiple of 65,536 batches of one channel leaves no
+  gap, and only BATCHES_LOST shows the loss.
 * An aon reset (aon_rst_n) clears the register port and the clock watch.
   An access in progress gets no acknowledge. Every other domain goes on.
 
@@ -1507,6 +1511,14 @@ short, except as stated.
        runs. The PCIe domain then reads its synchronized command write
        pointer before that has been clocked, for two pcie_clk cycles.
        aon_rst_n must be released first.
+     - Open
+   * - pcie_tx_valid at power-up in a PCIe reset
+     - The stream output registers take the synchronized PCIe reset at a
+       pcie_clk edge, so from an unknown start pcie_tx_valid can be high in
+       the first pcie_clk cycles of the reset, until the synchronized reset
+       reaches them. The testbench shows it with +verilator+seed+4
+       +verilator+rand+reset+2 (test=single and test=resets, at 5.8 ns).
+       The link partner must ignore pcie_tx_valid during the first reset.
      - Open
 
 12. Protocol Models
