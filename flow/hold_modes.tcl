@@ -14,6 +14,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slack "$mode, before repair"
 
+# The top's ports keep 15 ps more for hold in shift. Their budgets count
+# from the mean arrival of scan_clk, which this session takes over the top's
+# own registers, while timing of the whole chip also counts the partitions'
+# flops, which arrive later. With the ports' usual margin, flat timing of
+# the routed top of 2ef2085 missed hold at FF by 1.7 ps on nine pcie_tx_data
+# outputs.
+if {$level eq "darkhan_mbx" && $mode eq "shift"} {
+    set reference [at_mean_arrival scan_clk]
+    set inputs  [get_ports {rx*_tdata* rx*_tkeep* rx*_tvalid rx*_tlast rx*_tuser pcie_tx_ready
+        reg_req reg_we reg_addr* reg_wdata* scan_in_* scan_en}]
+    set outputs [get_ports {rx*_tready pcie_tx_valid pcie_tx_data* pcie_tx_first pcie_tx_last
+        pcie_tx_addr* pcie_tx_len* pcie_tx_kind* reg_ack reg_err reg_rdata* scan_out_*}]
+    set_input_delay  {*}$reference -min -15 -add_delay $inputs
+    set_output_delay {*}$reference -min -15 -add_delay $outputs
+}
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
