@@ -42,6 +42,7 @@ record.
    r18   darkhan_mbx  88341f3     flat timing  +58.1 ft  0       +7.9   0         0      154,204 die  r18_long_messages
    r19   mbx_port     489bbb0     sign-off     +109.3    0       +7.6   0         0      8,110 die    r19_release_signoff
    r19   darkhan_mbx  489bbb0     sign-off     +16.9     0       +4.7   0         0      154,205 die  r19_release_signoff
+   r20   darkhan_mbx  489bbb0     sign-off     +26.9     0       +9.7   0         0      154,205 die  r20_top_closure
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing

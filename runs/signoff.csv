@@ -29,19 +29,15 @@ darkhan_mbx,bench_vectors_lost_messages,0
 darkhan_mbx,bench_vectors_pcie_write_gaps,0
 darkhan_mbx,bench_window_end_ns,26669
 darkhan_mbx,bench_window_start_ns,22669
-darkhan_mbx,cell_area_um2,15462.8
+darkhan_mbx,cell_area_um2,15664.8
 darkhan_mbx,core_area_um2,152388
 darkhan_mbx,die_area_um2,154205
-darkhan_mbx,excepted_endpoints,19362
-darkhan_mbx,exceptions,20
-darkhan_mbx,hold_slack_ns,0.004674
-darkhan_mbx,max_delays_ns,28.7555
+darkhan_mbx,hold_slack_ns,0.009668
 darkhan_mbx,period_ns,1.1111
-darkhan_mbx,power_mw,120.765
-darkhan_mbx,setup_slack_ns,0.016881
+darkhan_mbx,power_mw,120.995
+darkhan_mbx,setup_slack_ns,0.026938
 darkhan_mbx,synth_cells,58552
-darkhan_mbx,timed_endpoints,103244
-darkhan_mbx,wire_length_um,1.22525e+06
+darkhan_mbx,wire_length_um,1.23681e+06
 mbx_port,bench_brief_delivered_gbps,38.4
 mbx_port,bench_brief_lost_messages,864
 mbx_port,bench_brief_pcie_write_gaps,0
