@@ -20,12 +20,15 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-The release sign-off run r19 built both levels from a clean checkout of
-commit 60b4430, whose design files are those of RTL 489bbb0, and every
-figure in this document comes from r19 unless it names another run. The
-partition mbx_port passed its whole sign-off. The top's whole sign-off
-ended SIGNOFF FAIL, with the cell count open and the mutants, IR drop and
-electrical checks failed. The misses that remain are listed in section 10.
+The partition's layout comes from the release sign-off run r19, which
+built both levels from a clean checkout of commit 60b4430, and the top's
+from r20, built with the flow of 02c052d. The design files of both are
+those of RTL 489bbb0. Every figure in this document comes from r19 for the
+partition and from r20 for the top unless it names another run. The
+partition passed its whole sign-off. The top's whole sign-off in r20
+ended SIGNOFF FAIL: the cell count is open, and the four checks that
+share the timing audit have no verdict, since that audit did not finish
+in time. The misses that remain are listed in section 10.
 
 2. Outline and Pins
 ===================
@@ -113,8 +116,8 @@ Item                                   Value             Measured (run)
 IR drop inside a partition             0.5% (3.15 mV)    0.073% VDD (0.513 mV),
                                                          0.069% VSS (r19
                                                          sign-off)
-IR drop at the top                     2.5% (15.75 mV)   0.62% VDD, 0.45% VSS (r19
-                                                         ir check alone)
+IR drop at the top                     2.5% (15.75 mV)   0.89% VDD, 0.79% VSS (r20
+                                                         sign-off)
 Ring bank (fakeram_256x128), 16        4 mW each
 Channel state (fakeregfile_128x64), 2  2 mW each
 PCIe FIFO (fakeregfile_64x64), 4       1.5 mW each
@@ -202,37 +205,35 @@ Switching and Power Results, section 2).
 -------------------
 
 The clock insertion delays inside the block are part of its Liberty
-views, which count from the clock pins. Both skew limits are met. The
-core clock misses its insertion limit of 600 ps by 4.6 ps in drive mode,
-at a register of the write builder's east end
-(u_write_builder.reserved_batches_q[2]), and every port clock misses its
-limit of 350 ps. The figures at SS measured in r19 are given in the
+views, which count from the clock pins. Both skew limits and the core
+clock's insertion limit of 600 ps are met, and every port clock misses its
+limit of 350 ps. The figures at SS measured in r20 are given in the
 following table, in ps.
 
 ==================  ============  ============  ======  ==========
 Clock               Drive         Parked        Skew    Limit
 ==================  ============  ============  ======  ==========
-core_pll, core_aon  604.6         584.0         51.1    600, 100
-Port clocks, worst  572.0 (p7)    576.4 (p7)    23.0    350, 80
-Port clocks, best   399.8 (p4)    400.1 (p4)    23.0    350, 80
+core_pll, core_aon  555.7         559.4         37.2    600, 100
+Port clocks, worst  575.8 (p7)    575.9 (p7)    23.0    350, 80
+Port clocks, best   400.0 (p4)    402.4 (p4)    23.0    350, 80
 ==================  ============  ============  ======  ==========
 
-The core clock passed at 550.9 ps on the layout of r14, before the
-long-message RTL grew the write builder. The port clocks stayed over their
-limit after three attempts (r14). Each port clock's insertion is made up
-as given in the following table, for the partitions with the shortest
-(u_port0, u_port4) and longest (u_port3, u_port7) trunks, in ps at SS in
-drive mode. The parts come from r14, and the last column gives the
-insertion of r19.
+The buffers from the core_pll and core_aon pins to the core root and the
+root's functional leg gates are SLVT cells (r20). The port clocks stayed
+over their limit after three attempts (r14). Each port clock's insertion
+is made up as given in the following table, for the partitions with the
+shortest (u_port0, u_port4) and longest (u_port3, u_port7) trunks, in ps
+at SS in drive mode. The parts come from r14, and the last column gives
+the insertion of r20.
 
 =========  ================  ==========  ========  =========  =========  =========
 Partition  West pin to root  Root cells  Top tree  Partition  Insertion  Insertion
-                                                              (r14)      (r19)
+                                                              (r14)      (r20)
 =========  ================  ==========  ========  =========  =========  =========
 u_port0    96.1              84.5        0.6       227.7      408.9      404.1
-u_port3    229.7             84.4        0.6       227.7      542.4      569.4
-u_port4    73.0              84.7        0.6       227.8      386.1      399.8
-u_port7    246.9             84.6        0.6       227.7      559.8      572.0
+u_port3    229.7             84.4        0.6       227.7      542.4      563.4
+u_port4    73.0              84.7        0.6       227.8      386.1      400.0
+u_port7    246.9             84.6        0.6       227.7      559.8      575.8
 =========  ================  ==========  ========  =========  =========  =========
 
 Every clock enters on the west edge, and each port root stands beside its
@@ -444,14 +445,14 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the release layouts of r19, which passed
-in 2 minutes.
+in ps, from ``make handoff`` on the layouts of r20 (the partition's is
+that of r19), which passed in 2 minutes.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
 mbx_port     beat_valid       281.3   200.5   154.4   r19
-darkhan_mbx  pcie_tx_valid    766.1   559.1   441.2   r19
+darkhan_mbx  pcie_tx_valid    787.9   571.6   449.4   r20
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -461,10 +462,11 @@ and passes only when the check rejects both.
 10. Known Limits and Open Items
 ===============================
 
-The partition passed its whole sign-off in r19, and the top's ended
-SIGNOFF FAIL. The items that stay open are given in the following table,
-each with its figure and the run that measured it. The cell count, the
-clock insertion and the unbuffered port are the rows of the pending list
+The partition passed its whole sign-off in r19, and the top's in r20
+ended SIGNOFF FAIL, with the cell count open and no verdict from the four
+checks that share the timing audit. The items that stay open are given in the
+following table, each with its figure and the run that measured it. The
+cell count and the port clock insertion are the rows of the pending list
 at the release.
 
 .. list-table::
@@ -480,34 +482,25 @@ at the release.
        the long-message change cost about 100 cells an entry, mostly the
        sequence tag, and the count was 48,968 before it
      - 48,000 cells
-     - r09, r18, r19 sign-off
+     - r09, r18, r20 sign-off
    * - Port clock insertion
-     - 399.8 to 576.4 ps after three attempts. The far partitions' trunks
+     - 400.0 to 575.9 ps after three attempts. The far partitions' trunks
        take 230 to 247 ps and the partition's tree about 228 ps (section
        4.3)
      - 350 ps
-     - r14, r19 own check clock_insertion
-   * - Core clock insertion
-     - 604.6 ps at the write builder's east-end registers. It was 550.9 ps
-       before the long-message RTL grew the write builder
-     - 600 ps
-     - r14, r19 own check clock_insertion
-   * - Partition scan pins of the top
-     - scan_in_port[5] and scan_in_port[21] lie 0.036 um west of u_port1
-       and u_port5, and the floorplan check fails on them
-     - beside own partition
-     - r19 layout, floorplan check
-   * - Unbuffered input port
-     - port_clk_sel[4] meets three synchronizer flops with no buffer, since
-       timing repair replaced its input buffer
-     - a buffer at every port
-     - r19 sign-off, electrical
-   * - Top mutants and IR drop in the whole run
-     - 24 of 30 mutants with the bench of the run (26 of 30 in CI with the
-       bench of 41bf969). The IR check read bumps of the earlier die and
-       passes at 0.62% with bumps written from the release grid
-     - 26 of 30, 2.5%
-     - r19 sign-off, CI at 3f65ddf
+     - r14, r20 own check clock_insertion
+   * - Partition shift bound
+     - The partition's shift constraints allow 155.4 ps from its port_clk
+       pin to its core_clk pin in shift, and the top of r20 gives 179.4 ps.
+       Flat timing passes with the actual arrivals
+     - inside the bound
+     - r20 make shift-latency, flat timing
+   * - pcie_tx_valid from an unknown start
+     - High in the first pcie_clk cycles of a PCIe reset from one random
+       start of the testbench. The link partner must ignore it during the
+       first reset
+     - low in reset
+     - r20 bench, Block Specification, section 11
    * - Reset synchronizer outputs on asynchronous pins
      - Four, in pcie_tx, the clock roots and the clock watch. No run
        failed on them

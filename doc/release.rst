@@ -4,38 +4,39 @@
    ==========================================================================
 
 ===========================
-darkhan-mbx Release 1.0
+darkhan-mbx Release 1.1
 ===========================
 
 1. Release
 ==========
 
-Release 1.0 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
+Release 1.1 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
-built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). The figures come from
-the release sign-off run r19, which built both levels from a clean
-checkout of commit 60b4430. The RTL and the layout scripts of 60b4430 are
-those of the release commit. After the run the testbench gained two test
-parts (41bf969), and the top's supply bumps were written again from the
-release grid, on which the IR check was run alone. The release is
+built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). The RTL is that of
+release 1.0 (489bbb0), and so is the partition's layout, signed off in
+r19. The top was built again in r20 with the flow of 02c052d: the core
+clock's head in SLVT, a buffer restored at every input port after each
+timing repair, the scan pins placed beside their partitions, and 15 ps
+more hold at the ports in the flow's shift session. The release is
 identified in the following table.
 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-Release                     1.0
-Release commit              The commit that carries this note, with the
-                            design files of 60b4430
+Release                     1.1 (1.0: release run r19)
+Release commit              The commit that carries this note
 RTL commit                  489bbb0
 Sign-off run, mbx_port      r19, ``signoff run signoff/mbx_port.toml
-                            --record``
-Sign-off run, darkhan_mbx   r19, ``signoff run signoff/darkhan_mbx.toml
+                            --record`` on a clean checkout of 60b4430
+Sign-off run, darkhan_mbx   r20, ``signoff run signoff/darkhan_mbx.toml
                             --record``
 Verdict, mbx_port           SIGNOFF PASS, 26 passed
-Verdict, darkhan_mbx        SIGNOFF FAIL, 24 passed; failed mutants,
-                            ir and electrical; open size
-Own checks                  r19, ``make signoff-checks``: six of seven
-                            pass, clock_insertion misses
+Verdict, darkhan_mbx        SIGNOFF FAIL, 24 passed; sdc, exceptions,
+                            clocks and constrained without a verdict (the
+                            timing audit did not finish); open size
+Own checks                  r20, ``make signoff-checks``: six of seven
+                            pass, clock_insertion misses on the port
+                            clocks
 Continuous integration      ``make ci`` passed at c1652df in 17.5 minutes
                             from a clean checkout with an empty HOME
 ==========================  ==============================================
@@ -65,67 +66,62 @@ Constraints                     LEVEL_drive.sdc, LEVEL_parked.sdc,
 
 Every target of the specification is given in the following table with
 its limit, the figure measured on the release layouts and the run that
-made it. Each run is part of r19.
+made it. The partition's figures come from r19, the top's from r20.
 
 =======================================  ============================  ===================================  ====================
 Target                                   Limit                         Measured                             Run
 =======================================  ============================  ===================================  ====================
-Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     bench, test=workload
-                                                                       mix
-Lost messages (workload)                 0                             0                                    bench, test=workload
-PCIe write gaps (workload)               0                             0                                    bench, test=workload
-Partition setup and hold, every mode     >= 0                          setup +109.3 ps (drive, SS), hold    sign-off
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     r20 bench,
+                                                                       mix                                  test=workload
+Lost messages (workload)                 0                             0                                    r20 bench
+PCIe write gaps (workload)               0                             0                                    r20 bench
+Partition setup and hold, every mode     >= 0                          setup +109.3 ps (drive, SS), hold    r19 sign-off
 and corner                                                             +7.6 ps (FF)
-Top setup and hold, every mode and       >= 0                          setup +16.9 ps (drive, SS), hold     sign-off
-corner                                                                 +4.7 ps (FF)
-Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +8.5 ps (drive, SS), hold      own check flat_timing
-                                                                       +3.2 ps (FF), shift hold +6.9 ps
-                                                                       (FF), 0 unconstrained in every
-                                                                       mode
-Core clock insertion / skew              <= 600 / 100 ps               604.6 ps core_pll (miss), 584.0 ps   own check
-                                                                       core_aon / 51.1 ps                   clock_insertion
-Port clock insertion / skew              <= 350 / 80 ps                399.8 to 576.4 ps (miss) / 23.0 ps   own check
+Top setup and hold, every mode and       >= 0                          setup +26.9 ps (drive, SS), hold     r20 sign-off
+corner                                                                 +9.7 ps (FF)
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +25.2 ps (drive, SS), hold     r20 flat_timing
+                                                                       +7.9 ps (FF, every mode), 0
+                                                                       unconstrained in every mode
+Core clock insertion / skew              <= 600 / 100 ps               555.7 ps core_pll, 559.4 ps          r20
+                                                                       core_aon / 37.2 ps                   clock_insertion
+Port clock insertion / skew              <= 350 / 80 ps                400.0 to 575.9 ps (miss) / 23.0 ps   r20
                                                                                                             clock_insertion
-Idle standard-cell power                 <= 15% of full load           11.77% (4.797 of 40.775 mW)          own check idle_power
-SLVT share of cells                      <= 28%                        0.00% of 354,088 cells               own check slvt_share
-Static IR drop                           <= 2.5% top, 0.5% partition   0.62% top (ir alone, bumps written    sign-off
-                                                                       anew), 0.073% partition
-Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     own check
-                                                                       limit, 100 switches each way         pulse_width
-Scan shift through every chain           every chain                   44 of 44 chains                      own check scan_shift
-No control output unknown after reset    none                          none (RTL, synthesized, routed)      own check
+Idle standard-cell power                 <= 15% of full load           11.92% (4.923 of 41.310 mW)          r20 idle_power
+SLVT share of cells                      <= 28%                        0.02% of 356,330 cells               r20 slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   0.89% top, 0.073% partition          r20, r19 sign-off
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r20 pulse_width
+                                                                       limit, 100 switches each way
+Scan shift through every chain           every chain                   44 of 44 chains                      r20 scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      r20
                                                                                                             reset_four_state
-Gate-level runs from every start         no failure                    24 of 24 items at each level         sign-off
-Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.66 /        sign-off
+Gate-level runs from every start         no failure                    24 of 24 items at each level         r20, r19 sign-off
+Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.66 /        r19, r20 sign-off
                                                                        99.23% top
-Mutants caught, all / control            26 of 30 / 14 of 20           27 / 16 partition, 24 / 17 top       sign-off, CI
-                                                                       (miss), 26 / 17 top in CI at
-                                                                       3f65ddf
-Top cells                                48,000                        58,475 (miss)                        sign-off
-DRC / LVS, both levels                   clean                         0 / clean partition, 0 beyond the    sign-off
+Mutants caught, all / control            26 of 30 / 14 of 20           27 / 17 top; 28 / 16 partition       r20 sign-off; mutant
+                                                                                                            check at 1817664
+Top cells                                48,000                        58,475 (miss)                        r20 sign-off
+DRC / LVS, both levels                   clean                         0 / clean partition, 0 beyond the    r19, r20 sign-off
                                                                        stock markers / clean top
 =======================================  ============================  ===================================  ====================
 
 4. Open Items
 =============
 
-Every miss that r19 leaves, every row of the pending list at the release
-commit and every open design limit of the Block Specification, section
-11, is listed in the following table.
+Every miss of the release runs, every row of the pending list at the
+release commit and every open design limit of the Block Specification,
+section 11, is listed in the following table.
 
 =======================================  ============================  ==========  ==================
 Item                                     Figure                        Limit       Run or section
 =======================================  ============================  ==========  ==================
-Top cell count                           58,475 cells                  48,000      r09, r18, r19
-Port clock insertion                     399.8 to 576.4 ps             350 ps      r14, r19
-Core clock insertion                     604.6 ps                      600 ps      r14, r19
-Top scan pins scan_in_port[5] and        0.036 um west of u_port1 and  beside own  r19, floorplan
-scan_in_port[21] (floorplan check)       u_port5                       partition   check
-Unbuffered input port                    port_clk_sel[4]               a buffer    r19 electrical
-                                                                       a port
-Top mutants in r19                       24 of 30 (26 of 30 with the   26 of 30    r19, CI
-                                         bench of 41bf969)
-Top IR drop in the whole run             stale bumps; 0.62% alone      2.5%        r19
+Top cell count                           58,475 cells                  48,000      r09, r18, r20
+Port clock insertion                     400.0 to 575.9 ps             350 ps      r14, r20
+Partition shift bound below the top's    179.4 ps at the top, 155.4    inside the  r20
+difference between its clock pins        ps in the partition's         bound
+                                         constraints; flat timing
+                                         passes
+pcie_tx_valid from an unknown start      high in the first cycles of   low in      r20 bench,
+                                         a PCIe reset from one start   reset       section 11
 Reset synchronizer outputs on            four, no run failed on them   none        r16
 asynchronous pins
 Long message after a mixed batch         whole message dropped         design      section 11

@@ -28,7 +28,15 @@ Check        Run  Commit   RTL       Layout                         Command
 Pulse width  r19  60b4430  489bbb0   routed top, netlist view       ``make signoff-checks``
 Idle power   r19  60b4430  489bbb0   routed top and partition,      ``make signoff-checks``
                                      linked
+Pulse width  r20  02c052d  489bbb0   routed top, netlist view       ``make signoff-checks``
+Idle power   r20  02c052d  489bbb0   routed top of r20 and          ``make signoff-checks``
+                                     partition of r19, linked
 ===========  ===  =======  ========  =============================  ========================
+
+The top of r20 has the core clock's head in SLVT and was placed again.
+Both checks passed on it, with every leg pair at its limit and 11.92% of
+idle power. The detailed figures below are those of r19, and section 3.2
+compares the totals of both runs.
 
 2. Clock Root Pulse Widths
 ==========================
@@ -213,19 +221,18 @@ branch gates hold the ring banks, ingress and egress to 0.044 mW together
 when idle, against 20.02 mW at full load.
 
 The figures of r10, on the layout of RTL 0a0d59a before scan_clk clocked
-the scan legs in drive mode, are compared with those of r19 in the
-following table.
+the scan legs in drive mode, are compared with those of r19 and r20 in
+the following table.
 
-================================  ==========  ==========
-Quantity                          r10         r19
-================================  ==========  ==========
-Idle power                        3.977 mW    4.797 mW
-Full-load power                   36.465 mW   40.775 mW
-Ratio                             10.91%      11.77%
-Top clock trees, idle             1.653 mW    1.941 mW
-Partition clock trees, idle       1.070 mW    1.557 mW
-Annotated pins                    99.97%      99.97%
-================================  ==========  ==========
+================================  ==========  ==========  ==========
+Quantity                          r10         r19         r20
+================================  ==========  ==========  ==========
+Idle power                        3.977 mW    4.797 mW    4.923 mW
+Full-load power                   36.465 mW   40.775 mW   41.310 mW
+Ratio                             10.91%      11.77%      11.92%
+================================  ==========  ==========  ==========
+
+In r20, 1,460,589 cell pins were annotated from the simulation in each run.
 
 4. Not Covered
 ==============
