@@ -37,7 +37,7 @@ Verdict, darkhan_mbx        SIGNOFF FAIL, 24 passed; sdc, exceptions,
 Own checks                  r20, ``make signoff-checks``: six of seven
                             pass, clock_insertion misses on the port
                             clocks
-Continuous integration      ``make ci`` passed at c1652df in 17.5 minutes
+Continuous integration      ``make ci`` passed at db9c1b3 in 17.4 minutes
                             from a clean checkout with an empty HOME
 ==========================  ==============================================
 
