@@ -137,12 +137,12 @@ checks ran alone on the bench of 1817664.
 
 .. table::
 
-   =========  ======  ===================  ====================  =====================
-   Level      Time    All modules          Control logic         Survivors (all)
-   =========  ======  ===================  ====================  =====================
-   Partition  438 s   28 of 30 (was 27)    16 of 20              15, 18
-   Top        1,177 s 27 of 30 (was 26)    17 of 20              0, 7, 23
-   =========  ======  ===================  ====================  =====================
+   =========  =======  ===================  ====================  =====================
+   Level      Time     All modules          Control logic         Survivors (all)
+   =========  =======  ===================  ====================  =====================
+   Partition  438 s    28 of 30 (was 27)    16 of 20              15, 18
+   Top        1,177 s  27 of 30 (was 26)    17 of 20              0, 7, 23
+   =========  =======  ===================  ====================  =====================
 
 The reasons why no test at the ports or registers can catch the survivors
 are given in the checks document, section 9.3.
