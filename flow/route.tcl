@@ -3,7 +3,9 @@
 # ============================================================================
 
 source flow/setup.tcl
-load_stage 7_groute
+# The partition routes from its shift repair on global routes, the top from
+# its global route.
+load_stage [expr {[info exists env(FROM)] ? $env(FROM) : "7_groute"}]
 read_clocked_constraints
 
 # ----------------------------------------------------------------------------

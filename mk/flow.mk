@@ -110,8 +110,17 @@ $(BUILD)/%/7_groute.odb: $(BUILD)/%/6_modes.odb flow/groute.tcl
 # The top's detailed route may take more threads when the machine is free.
 ROUTE_THREADS ?= $(THREADS)
 
+# The partition repairs shift hold once more on its global routes, since its
+# shift crossings are bound by the top's arrivals at its two clock pins.
+$(PORT)/7_shift.odb: $(PORT)/7_groute.odb flow/shift_groute.tcl constraints/mbx_port_shift.sdc \
+                     constraints/mbx_port_shift_latency.sdc
+	$(call layout_stage,mbx_port,flow/shift_groute.tcl,$(PORT)/7_shift.log,$(PORT_ENV) CORNERS='SS FF')
+	$(call constraints_matched,$(PORT)/7_shift.log)
+
+$(PORT)/final.odb: $(PORT)/7_shift.odb
+
 $(BUILD)/%/final.odb: $(BUILD)/%/7_groute.odb flow/route.tcl
-	$(call layout_stage,$*,flow/route.tcl,$(BUILD)/$*/8_route.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS))
+	$(call layout_stage,$*,flow/route.tcl,$(BUILD)/$*/8_route.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS) FROM=$(if $(filter mbx_port,$*),7_shift,7_groute))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$* \
@@ -155,7 +164,7 @@ $(BUILD)/%/routed.png: $(BUILD)/%/final.odb flow/picture.tcl
 	$(call picture,$*,final,routed.png)
 
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_grid.odb $(BUILD)/%/4_scan.odb $(BUILD)/%/5_place.odb \
-           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_modes.odb $(BUILD)/%/7_groute.odb $(BUILD)/%/final.odb
+           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_modes.odb $(BUILD)/%/7_groute.odb $(PORT)/7_shift.odb $(BUILD)/%/final.odb
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
