@@ -474,21 +474,25 @@ module reg_block
     end
   end
 
+  // The read data of an answer does not wait on the acknowledge: an answer
+  // with an error is read as zero at the register port, so the data chosen
+  // here matters only for an answer without one. The partitions'
+  // acknowledges then reach only the answer's valid and error bits, not the
+  // 32-bit data select, whose late path from cfg_ack missed setup at the
+  // top's sign-off by 46 ps (run r21).
   always_comb begin
     answer_valid = 1'b0;
     answer_err   = 1'b0;
-    answer_rdata = '0;
+    answer_rdata = decode_valid ? core_read : cfg_rdata[part_target];
     if (decode_valid && core_window) begin
       answer_valid = cfg_pending[core_window_port];
       answer_err   = 1'b1;
     end else if (decode_valid) begin
       answer_valid = 1'b1;
       answer_err   = !core_mapped;
-      answer_rdata = core_read;
     end else if (part_wait && cfg_ack[part_target]) begin
       answer_valid = 1'b1;
       answer_err   = cfg_err[part_target];
-      answer_rdata = cfg_rdata[part_target];
     end else if (part_given_up) begin
       answer_valid = 1'b1;
       answer_err   = 1'b1;
