@@ -30,23 +30,8 @@ check_placement
 detailed_route -output_drc $build/8_route_drc.rpt -verbose 1
 
 # Where markers are left, the signal nets named in them lose their wires and
-# are routed again around what is now in place, up to three times. Supply
-# nets keep theirs. Any marker left after that stops the flow here.
-proc route_markers {report} {
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set nets {}
-    foreach {match names} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-        foreach source $names {
-            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-                dict set nets $name 1
-            }
-        }
-    }
-    list [regexp -all {violation type} $text] [dict keys $nets]
-}
-
+# are routed again around what is now in place, up to three times
+# (route_markers in setup.tcl). Any marker left after that stops the flow.
 set block [ord::get_db_block]
 for {set pass 1} {$pass <= 3} {incr pass} {
     lassign [route_markers $build/8_route_drc.rpt] markers nets
@@ -75,16 +60,15 @@ set antenna_faults [check_antennas -report_file $build/8_antenna.rpt]
 puts "antenna violations $antenna_faults"
 
 # The database and DEF are written before extraction, which drops the
-# router's patches.
-save_stage final
-write_verilog $build/final.v
+# router's patches. The timing ECO (eco.tcl) makes the final stage.
+save_stage 8_route
 
 # ----------------------------------------------------------------------------
 # Extracted timing at both corners
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+write_spef $build/8_route.spef
+read_spef $build/8_route.spef
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_slack "routed, extracted"

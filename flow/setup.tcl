@@ -133,3 +133,20 @@ proc report_slack {title} {
         report_tns -$side
     }
 }
+
+# The router's markers in a report: their count, and the signal nets that
+# they name. Supply nets are left out, since they keep their wires.
+proc route_markers {report} {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {match names} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        foreach source $names {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set nets $name 1
+            }
+        }
+    }
+    list [regexp -all {violation type} $text] [dict keys $nets]
+}

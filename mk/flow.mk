@@ -117,10 +117,16 @@ $(PORT)/7_shift.odb: $(PORT)/7_groute.odb flow/shift_groute.tcl constraints/mbx_
 	$(call layout_stage,mbx_port,flow/shift_groute.tcl,$(PORT)/7_shift.log,$(PORT_ENV) CORNERS='SS FF')
 	$(call constraints_matched,$(PORT)/7_shift.log)
 
-$(PORT)/final.odb: $(PORT)/7_shift.odb
+$(PORT)/8_route.odb: $(PORT)/7_shift.odb
 
-$(BUILD)/%/final.odb: $(BUILD)/%/7_groute.odb flow/route.tcl
+$(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/route.tcl flow/setup.tcl
 	$(call layout_stage,$*,flow/route.tcl,$(BUILD)/$*/8_route.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS) FROM=$(if $(filter mbx_port,$*),7_shift,7_groute))
+
+# The last setup misses are mended on the routed database; a layout that
+# keeps the margin passes through unchanged.
+$(BUILD)/%/final.odb: $(BUILD)/%/8_route.odb flow/eco.tcl
+	$(call layout_stage,$*,flow/eco.tcl,$(BUILD)/$*/9_eco.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS))
+	$(call constraints_matched,$(BUILD)/$*/9_eco.log)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$* \
@@ -164,7 +170,7 @@ $(BUILD)/%/routed.png: $(BUILD)/%/final.odb flow/picture.tcl
 	$(call picture,$*,final,routed.png)
 
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_grid.odb $(BUILD)/%/4_scan.odb $(BUILD)/%/5_place.odb \
-           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_modes.odb $(BUILD)/%/7_groute.odb $(PORT)/7_shift.odb $(BUILD)/%/final.odb
+           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_modes.odb $(BUILD)/%/7_groute.odb $(PORT)/7_shift.odb $(BUILD)/%/8_route.odb $(BUILD)/%/final.odb
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
