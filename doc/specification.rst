@@ -1800,8 +1800,14 @@ after four changes, each with its reason in its commit message:
 * the arbiter's hold on a streaming segment head until its ring has room
   (workload run, review row L11).
 
-The final layouts and sign-off runs are made from the RTL of 489bbb0.
-After the freeze, an RTL change needs a reason from a sign-off report, a
+One change was made after that freeze, with its reason from a sign-off
+report (commit 30c3a0f): the register answer's read data no longer waits
+on the partitions' acknowledge. The top built on the partition of run r21
+missed setup by 46.1 ps from u_port7/cfg_ack to the answer register, whose
+32-bit data select the acknowledge drove. An answer with an error is read
+as zero at the register port, so the register port behaves as before. The
+RTL is frozen again at commit 30c3a0f, and the layouts and sign-off runs
+from r21 on are made from it. After the freeze, an RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its commit message gives that
 reason. The outlines of the two levels at the freeze are given in the
 following table.
