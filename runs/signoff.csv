@@ -29,15 +29,19 @@ darkhan_mbx,bench_vectors_lost_messages,0
 darkhan_mbx,bench_vectors_pcie_write_gaps,0
 darkhan_mbx,bench_window_end_ns,26669
 darkhan_mbx,bench_window_start_ns,22669
-darkhan_mbx,cell_area_um2,15664.8
+darkhan_mbx,cell_area_um2,15389.4
 darkhan_mbx,core_area_um2,152388
 darkhan_mbx,die_area_um2,154205
-darkhan_mbx,hold_slack_ns,0.009668
+darkhan_mbx,excepted_endpoints,19362
+darkhan_mbx,exceptions,20
+darkhan_mbx,hold_slack_ns,0.00304
+darkhan_mbx,max_delays_ns,28.7555
 darkhan_mbx,period_ns,1.1111
-darkhan_mbx,power_mw,120.995
-darkhan_mbx,setup_slack_ns,0.026938
-darkhan_mbx,synth_cells,58552
-darkhan_mbx,wire_length_um,1.23681e+06
+darkhan_mbx,power_mw,120.801
+darkhan_mbx,setup_slack_ns,0.045997
+darkhan_mbx,synth_cells,58284
+darkhan_mbx,timed_endpoints,103244
+darkhan_mbx,wire_length_um,1.21746e+06
 mbx_port,bench_brief_delivered_gbps,38.4
 mbx_port,bench_brief_lost_messages,864
 mbx_port,bench_brief_pcie_write_gaps,0
@@ -68,16 +72,16 @@ mbx_port,bench_vectors_lost_messages,0
 mbx_port,bench_vectors_pcie_write_gaps,0
 mbx_port,bench_window_end_ns,26669
 mbx_port,bench_window_start_ns,22669
-mbx_port,cell_area_um2,5748.63
+mbx_port,cell_area_um2,5784.86
 mbx_port,core_area_um2,7687.07
 mbx_port,die_area_um2,8109.7
 mbx_port,excepted_endpoints,1969
 mbx_port,exceptions,11
-mbx_port,hold_slack_ns,0.007551
+mbx_port,hold_slack_ns,0.008592
 mbx_port,max_delays_ns,21.7777
 mbx_port,period_ns,1.1111
-mbx_port,power_mw,0.612144
-mbx_port,setup_slack_ns,0.109278
+mbx_port,power_mw,0.612271
+mbx_port,setup_slack_ns,0.109432
 mbx_port,synth_cells,25407
 mbx_port,timed_endpoints,60689
-mbx_port,wire_length_um,203847
+mbx_port,wire_length_um,204229
