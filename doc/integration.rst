@@ -20,15 +20,13 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-The partition's layout comes from the release sign-off run r19, which
-built both levels from a clean checkout of commit 60b4430, and the top's
-from r20, built with the flow of 02c052d. The design files of both are
-those of RTL 489bbb0. Every figure in this document comes from r19 for the
-partition and from r20 for the top unless it names another run. The
-partition passed its whole sign-off. The top's whole sign-off in r20
-ended SIGNOFF FAIL: the cell count is open, and the four checks that
-share the timing audit have no verdict, since that audit did not finish
-in time. The misses that remain are listed in section 10.
+Both levels' layouts come from run r21, built from synthesis with the
+flow of 8afa374 on RTL 30c3a0f. Every figure in this document comes from
+r21 unless it names another run. The partition passed its whole
+sign-off. The top's whole sign-off in r21 passed 27 checks, left the
+cell count open and failed the levels check, whose partition report
+predated the last RTL change; the partition was signed off again after
+it. The misses that remain are listed in section 10.
 
 2. Outline and Pins
 ===================
@@ -38,7 +36,7 @@ in time. The misses that remain are listed in section 10.
 
 The outlines and layers of both levels are given in the following table.
 The outlines are those of the floorplans at the RTL freeze (Block
-Specification, section 13), and the partition's sign-off in r19 measured
+Specification, section 13), and the partition's sign-off in r21 measured
 the same outline (8,109.7 um2).
 
 ===========  ==================  ===============  ===============
@@ -114,9 +112,9 @@ powers that the analysis assumes are given in the following table.
 Item                                   Value             Measured (run)
 =====================================  ================  ======================
 IR drop inside a partition             0.5% (3.15 mV)    0.073% VDD (0.513 mV),
-                                                         0.069% VSS (r19
+                                                         0.069% VSS (r21
                                                          sign-off)
-IR drop at the top                     2.5% (15.75 mV)   0.89% VDD, 0.79% VSS (r20
+IR drop at the top                     2.5% (15.75 mV)   0.77% VDD, 0.76% VSS (r21
                                                          sign-off)
 Ring bank (fakeram_256x128), 16        4 mW each
 Channel state (fakeregfile_128x64), 2  2 mW each
@@ -207,15 +205,15 @@ Switching and Power Results, section 2).
 The clock insertion delays inside the block are part of its Liberty
 views, which count from the clock pins. Both skew limits and the core
 clock's insertion limit of 600 ps are met, and every port clock misses its
-limit of 350 ps. The figures at SS measured in r20 are given in the
+limit of 350 ps. The figures at SS measured in r21 are given in the
 following table, in ps.
 
 ==================  ============  ============  ======  ==========
 Clock               Drive         Parked        Skew    Limit
 ==================  ============  ============  ======  ==========
-core_pll, core_aon  555.7         559.4         37.2    600, 100
-Port clocks, worst  575.8 (p7)    575.9 (p7)    23.0    350, 80
-Port clocks, best   400.0 (p4)    402.4 (p4)    23.0    350, 80
+core_pll, core_aon  537.1         535.4         37.6    600, 100
+Port clocks, worst  572.1 (p7)    574.6 (p7)    20.9    350, 80
+Port clocks, best   398.3 (p4)    398.8 (p4)    20.9    350, 80
 ==================  ============  ============  ======  ==========
 
 The buffers from the core_pll and core_aon pins to the core root and the
@@ -224,23 +222,23 @@ over their limit after three attempts (r14). Each port clock's insertion
 is made up as given in the following table, for the partitions with the
 shortest (u_port0, u_port4) and longest (u_port3, u_port7) trunks, in ps
 at SS in drive mode. The parts come from r14, and the last column gives
-the insertion of r20.
+the insertion of r21.
 
 =========  ================  ==========  ========  =========  =========  =========
 Partition  West pin to root  Root cells  Top tree  Partition  Insertion  Insertion
-                                                              (r14)      (r20)
+                                                              (r14)      (r21)
 =========  ================  ==========  ========  =========  =========  =========
-u_port0    96.1              84.5        0.6       227.7      408.9      404.1
-u_port3    229.7             84.4        0.6       227.7      542.4      563.4
-u_port4    73.0              84.7        0.6       227.8      386.1      400.0
-u_port7    246.9             84.6        0.6       227.7      559.8      575.8
+u_port0    96.1              84.5        0.6       227.7      408.9      423.7
+u_port3    229.7             84.4        0.6       227.7      542.4      564.7
+u_port4    73.0              84.7        0.6       227.8      386.1      398.3
+u_port7    246.9             84.6        0.6       227.7      559.8      572.1
 =========  ================  ==========  ========  =========  =========  =========
 
 Every clock enters on the west edge, and each port root stands beside its
 own partition's port_clk pin at the end of a buffered trunk. The pins of
 the far partitions lie 476 to 505 um from their clock pins along the
 spine, so their trunks alone take 230 to 247 ps. The partition's own tree
-takes about 228 ps, because its port clock drives 9,664 flops, nearly
+takes about 216 ps (228 ps in r14), because its port clock drives 9,664 flops, nearly
 all of them behind 113 clock gates. The far partitions cannot meet
 350 ps in this floorplan.
 
@@ -445,14 +443,14 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the layouts of r20 (the partition's is
-that of r19), which passed in 2 minutes.
+in ps, from ``make handoff`` on the layouts of r21, which passed (20
+minutes, beside a sign-off run).
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       281.3   200.5   154.4   r19
-darkhan_mbx  pcie_tx_valid    787.9   571.6   449.4   r20
+mbx_port     beat_valid       279.7   199.2   153.5   r21
+darkhan_mbx  pcie_tx_valid    780.1   557.9   432.7   r21
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -462,9 +460,9 @@ and passes only when the check rejects both.
 10. Known Limits and Open Items
 ===============================
 
-The partition passed its whole sign-off in r19, and the top's in r20
-ended SIGNOFF FAIL, with the cell count open and no verdict from the four
-checks that share the timing audit. The items that stay open are given in the
+The partition passed its whole sign-off in r21, and the top's in r21
+ended SIGNOFF FAIL, with the cell count open and the levels check failed
+on the partition's report that predated the last RTL change. The items that stay open are given in the
 following table, each with its figure and the run that measured it. The
 cell count and the port clock insertion are the rows of the pending list
 at the release.
@@ -477,24 +475,29 @@ at the release.
      - Figure
      - Limit
      - Run
+   * - Top levels check
+     - Failed in the top's whole sign-off of r21: the partition's passing
+       report was made before RTL 30c3a0f, which changes a top file only.
+       The partition was signed off again after it; the top's run was not
+       repeated
+     - pass
+     - r21 sign-off
    * - Top cell count
-     - 58,475 cells counted by sign-off. The per-port pending queues of
+     - 58,209 cells counted by sign-off. The per-port pending queues of
        the long-message change cost about 100 cells an entry, mostly the
        sequence tag, and the count was 48,968 before it
      - 48,000 cells
-     - r09, r18, r20 sign-off
+     - r09, r18, r21 sign-off
    * - Port clock insertion
-     - 400.0 to 575.9 ps after three attempts. The far partitions' trunks
-       take 230 to 247 ps and the partition's tree about 228 ps (section
+     - 398.3 to 574.6 ps after three attempts. The far partitions' trunks
+       take 230 to 247 ps and the partition's tree about 216 ps (section
        4.3)
      - 350 ps
-     - r14, r20 own check clock_insertion
-   * - Partition shift bound
-     - The partition's shift constraints allow 155.4 ps from its port_clk
-       pin to its core_clk pin in shift, and the top of r20 gives 179.4 ps.
-       Flat timing passes with the actual arrivals
-     - inside the bound
-     - r20 make shift-latency, flat timing
+     - r14, r21 own check clock_insertion
+   * - Top hold margin
+     - +3.0 ps at FF at sign-off and +0.8 ps in flat timing: met, thin
+     - 0
+     - r21 sign-off, flat timing
    * - pcie_tx_valid from an unknown start
      - High in the first pcie_clk cycles of a PCIe reset from one random
        start of the testbench. The link partner must ignore it during the

@@ -31,11 +31,16 @@ Idle power   r19  60b4430  489bbb0   routed top and partition,      ``make signo
 Pulse width  r20  02c052d  489bbb0   routed top, netlist view       ``make signoff-checks``
 Idle power   r20  02c052d  489bbb0   routed top of r20 and          ``make signoff-checks``
                                      partition of r19, linked
+Pulse width  r21  8afa374  30c3a0f   routed top, netlist view       ``make signoff-checks``
+Idle power   r21  8afa374  30c3a0f   routed top and partition of    ``make signoff-checks``
+                                     r21, linked
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
 Both checks passed on it, with every leg pair at its limit and 11.92% of
-idle power. The detailed figures below are those of r19, and section 3.2
+idle power. Both levels were built again in r21 (release 1.2), and both
+checks passed there too: every one of 31 leg pairs at its limit, and
+11.68% of idle power (4.787 of 40.972 mW). The detailed figures below are those of r19, and section 3.2
 compares the totals of both runs.
 
 2. Clock Root Pulse Widths

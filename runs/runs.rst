@@ -18,9 +18,9 @@ record.
 
 .. table::
 
-   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
    Run   Level        RTL         Stage        WNS       TNS     Hold   Overflow  DRC    Area (um2)   Record
-   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
    r01   mbx_port     acd0830     synthesis    see rec.  n/a     n/a    n/a       n/a    see record   r01_filter_entries
    r02   mbx_port     aee4ece     placement    +154.5    0       n/a    n/a       n/a    8,142 die    r02_first_placement
    r03   darkhan_mbx  28c6ade+    placement    +63.1     0       n/a    n/a       n/a    154,600 die  r02_first_placement
@@ -43,10 +43,13 @@ record.
    r19   mbx_port     489bbb0     sign-off     +109.3    0       +7.6   0         0      8,110 die    r19_release_signoff
    r19   darkhan_mbx  489bbb0     sign-off     +16.9     0       +4.7   0         0      154,205 die  r19_release_signoff
    r20   darkhan_mbx  489bbb0     sign-off     +26.9     0       +9.7   0         0      154,205 die  r20_top_closure
-   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ======================
+   r21   mbx_port     489bbb0     sign-off     +109.4    0       +8.6   0         0      8,110 die    r21_partition_shift_and_answer
+   r21   darkhan_mbx  489bbb0     sign-off s.  -46.1     -108    +9.0   0         n/a    154,205 die  r21_partition_shift_and_answer
+   r21   darkhan_mbx  30c3a0f     sign-off     +46.0     0       +3.0   0         0      154,205 die  r21_partition_shift_and_answer
+   ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
-check's, and "sy" the timer's on the synthesized top; r15's figures are
+check's, "sign-off s." sign-off's slack check alone, and "sy" the timer's on the synthesized top; r15's figures are
 the partition's sign-off timing group (r15c). r13 to r17 were each made on
 a layout of their own change; no one layout held all five until the final
 runs.
