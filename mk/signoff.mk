@@ -6,6 +6,11 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# Cores of each sign-off run, and flags for it (--record writes the run's
+# figures to runs/signoff.csv).
+SIGNOFF_JOBS  ?= $(THREADS)
+SIGNOFF_FLAGS ?=
+
 # The bumps follow the top's grid, so they are written again from the
 # layout that sign-off reads.
 signoff-layouts: $(PORT)/final.gds $(PORT)/routed.png views-mbx_port \
@@ -19,7 +24,7 @@ signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in mbx_port darkhan_mbx; do \
-	    signoff run signoff/$$level.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$$level \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	        > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
