@@ -46,6 +46,8 @@ record.
    r21   mbx_port     489bbb0     sign-off     +109.4    0       +8.6   0         0      8,110 die    r21_partition_shift_and_answer
    r21   darkhan_mbx  489bbb0     sign-off s.  -46.1     -108    +9.0   0         n/a    154,205 die  r21_partition_shift_and_answer
    r21   darkhan_mbx  30c3a0f     sign-off     +46.0     0       +3.0   0         0      154,205 die  r21_partition_shift_and_answer
+   r22   mbx_port     30c3a0f     sign-off     +109.4    0       +8.6   0         0      8,110 die    r22_clean_signoff
+   r22   darkhan_mbx  30c3a0f     sign-off     +46.0     0       +3.0   0         0      154,205 die  r22_clean_signoff
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
