@@ -20,13 +20,13 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-Both levels' layouts come from run r21, built from synthesis with the
-flow of 8afa374 on RTL 30c3a0f. Every figure in this document comes from
-r21 unless it names another run. The partition passed its whole
-sign-off. The top's whole sign-off in r21 passed 27 checks, left the
-cell count open and failed the levels check, whose partition report
-predated the last RTL change; the partition was signed off again after
-it. The misses that remain are listed in section 10.
+Both levels' layouts come from run r22, ``make signoff`` from a clean
+checkout with the flow of 8afa374 on RTL 30c3a0f; its netlists and
+layouts are byte for byte those of r21. Every figure in this document
+comes from r22, or from r21 on the same files, unless it names another
+run. The partition passed its whole sign-off. The top's whole sign-off
+in r22 passed every check but the cell count, which is open. The misses
+that remain are listed in section 10.
 
 2. Outline and Pins
 ===================
@@ -444,7 +444,7 @@ clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
 in ps, from ``make handoff`` on the layouts of r21, which passed (20
-minutes, beside a sign-off run).
+minutes, beside a sign-off run); r22's layouts are the same files.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
@@ -460,9 +460,9 @@ and passes only when the check rejects both.
 10. Known Limits and Open Items
 ===============================
 
-The partition passed its whole sign-off in r21, and the top's in r21
-ended SIGNOFF FAIL, with the cell count open and the levels check failed
-on the partition's report that predated the last RTL change. The items that stay open are given in the
+The partition passed its whole sign-off in r22, and the top's in r22
+ended SIGNOFF OPEN, with only the cell count open. The items that stay
+open are given in the
 following table, each with its figure and the run that measured it. The
 cell count and the port clock insertion are the rows of the pending list
 at the release.
@@ -475,29 +475,23 @@ at the release.
      - Figure
      - Limit
      - Run
-   * - Top levels check
-     - Failed in the top's whole sign-off of r21: the partition's passing
-       report was made before RTL 30c3a0f, which changes a top file only.
-       The partition was signed off again after it; the top's run was not
-       repeated
-     - pass
-     - r21 sign-off
    * - Top cell count
-     - 58,209 cells counted by sign-off. The per-port pending queues of
-       the long-message change cost about 100 cells an entry, mostly the
-       sequence tag, and the count was 48,968 before it
+     - 58,209 cells counted by sign-off. The write builder's pending
+       queues take about 14,300 cells and the ring columns' buffers
+       10,110; 10,151 cells are inverters behind the QN-only scan flops.
+       The count was 48,968 before the long-message change
      - 48,000 cells
-     - r09, r18, r21 sign-off
+     - r09, r18, r22 sign-off
    * - Port clock insertion
      - 398.3 to 574.6 ps after three attempts. The far partitions' trunks
        take 230 to 247 ps and the partition's tree about 216 ps (section
        4.3)
      - 350 ps
-     - r14, r21 own check clock_insertion
+     - r14, r22 own check clock_insertion
    * - Top hold margin
      - +3.0 ps at FF at sign-off and +0.8 ps in flat timing: met, thin
      - 0
-     - r21 sign-off, flat timing
+     - r22 sign-off, flat timing
    * - pcie_tx_valid from an unknown start
      - High in the first pcie_clk cycles of a PCIe reset from one random
        start of the testbench. The link partner must ignore it during the

@@ -34,13 +34,18 @@ Idle power   r20  02c052d  489bbb0   routed top of r20 and          ``make signo
 Pulse width  r21  8afa374  30c3a0f   routed top, netlist view       ``make signoff-checks``
 Idle power   r21  8afa374  30c3a0f   routed top and partition of    ``make signoff-checks``
                                      r21, linked
+Pulse width  r22  cdc1382  30c3a0f   routed top, netlist view       ``make signoff``
+Idle power   r22  cdc1382  30c3a0f   routed top and partition of    ``make signoff``
+                                     r22, linked
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
 Both checks passed on it, with every leg pair at its limit and 11.92% of
 idle power. Both levels were built again in r21 (release 1.2), and both
 checks passed there too: every one of 31 leg pairs at its limit, and
-11.68% of idle power (4.787 of 40.972 mW). The detailed figures below are those of r19, and section 3.2
+11.68% of idle power (4.787 of 40.972 mW). r22 (release 1.3) ran both
+from a clean checkout on the same files and gave the same figures. The
+detailed figures below are those of r19, and section 3.2
 compares the totals of both runs.
 
 2. Clock Root Pulse Widths
