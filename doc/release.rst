@@ -40,7 +40,7 @@ Verdict, darkhan_mbx        SIGNOFF OPEN, 27 passed; open size
 Own checks                  r22, ``make signoff-checks``: six of seven
                             pass, clock_insertion misses on the port
                             clocks
-Continuous integration      ``make ci`` passed at cf88d78 in 21.4 minutes
+Continuous integration      ``make ci`` passed at e2f0b9f in 20.6 minutes
                             from a clean checkout with an empty HOME
 ==========================  ==============================================
 
