@@ -998,11 +998,53 @@ Port   15      u_packer.segment bit 1 inverted  A start that the filter does not
                                                 overwrites both registers.
 Port   18      u_packer.seg_words bit 5 stuck   As mutant 15.
                at 1 on the no-match path
+Port   95      u_packer.end_good loads the      end_good is read only as the verdict of a frame end mark,
+               frame's verdict also at the end  which is written in the first or second cycle after a
+               of a frame cut at 2,048 bytes    frame ends normally, and every normal frame end loads it
+                                                again. A cut frame ends at least 512 cycles after the
+                                                frame before it, so its value is overwritten before any
+                                                mark can read it.
+Port   99      u_parser.msg_id loaded by every  The last header word loads the register again in the
+               header word of an ACF CAN        cycle of the message start, and the filter and the packer
+               message, not only by its last    take the ID only with a start. Between starts the other
+                                                values reach the filter key, but the filter's hit is low
+                                                then and its channel is not used. A frame that ends
+                                                inside the header sends no start, and CAN-XL and Brief
+                                                messages are not affected.
+Port   101     u_packer.msg_channel loads the   As mutant 15. The channel is read only for the records
+               filter's channel on the          and header patch of an open message, and the next matched
+               no-match path                    start loads it.
+Port   102     u_packer.crc loads the CRC seed  As mutant 15. The CRC is read only for an open message
+               on the no-match path             and its CRC beat.
+Top    96      u_port7.u_packer: the packer's   The term is high while the packer is idle, which keeps
+               term of the port-side branch     the branch gate open and shows only in idle power. It is
+               gate enable inverted             low while the packer has work, and that work still gets
+                                                its edges. The write pointer, which publishes entries,
+                                                runs on the ungated port clock, and a CRC beat, header
+                                                patch or frame end mark follows an event or a write whose
+                                                own term opened the gate for it. Only an abort beat owed
+                                                while the staging FIFO is full can wait with the gate
+                                                shut. It is written when the port's next frame or a
+                                                configuration access opens the gate, and the frame's
+                                                records are removed in either case. The specification
+                                                sets no time for that beat.
+Top    108     u_port6.u_out.cfg_rdata loads    The port domain writes resp_rdata once for each request,
+               resp_rdata in every cycle        before its acknowledge toggle, which passes two
+               except that of the acknowledge   synchronizer stages and one more register before
+                                                ack_event. cfg_rdata so takes the same value one cycle
+                                                earlier, and a status read (word 0x07) still loads it
+                                                first. The register block reads partition data only with
+                                                an acknowledge without error, and between acknowledges
+                                                the value is not used.
 =====  ======  ===============================  ==========================================================
 
 With partition mutants 15 and 18, every beat of the eight partitions,
 every rxP_tready transition, PCIe beat and register answer was the same
-as without them in all twelve runs of the bench.
+as without them in all twelve runs of the bench. With partition mutants
+95, 99, 101 and 102, replayed from the mutant check's own netlist, every
+change of every output of the eight partitions and of the top, with its
+time, was the same as without them in all twelve runs. The same held for
+the top's outputs with top mutants 96 and 108.
 
 9.4 Results
 -----------
