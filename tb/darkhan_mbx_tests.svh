@@ -567,6 +567,8 @@
       miss($sformatf("%0d messages lost with back-pressure one cycle in 64", lost_messages));
     end
     stalled_queue();
+    held_port_reset(7);
+    finish_traffic(40000);
   endtask
 
   // PCIe held off while port 1 sends five 8-beat records to each channel, more than a ring holds. Egress
@@ -608,6 +610,53 @@
       miss($sformatf("stalled PCIe: %0d records missing, counters show %0d admission, %0d queue drops, %0d aborted",
                      missing, admission, queue_full, aborted_end - aborted_start));
     end
+  endtask
+
+  // PCIe held off while one port sends long messages to one channel. Once the ring and the PCIe FIFO are
+  // full, a further segment head waits for ring room, the column buffer keeps the port's beats and port_out
+  // is left inside a frame without a credit. The port reset must still end that frame with an abort beat
+  // once PCIe resumes: the frames around the reset may lose records to the stall, but only whole, and the
+  // frame sent after the reset must arrive whole on its own.
+  task automatic held_port_reset(input int port);
+    tb_frame        held [3];
+    tb_frame        frame;
+    tb_expect_frame entry;
+    realtime        start;
+    set_nibble_filters(port, 1);
+    drops_allowed[port] = 1;
+    ready_mode = READY_NEVER;
+    foreach (held[i]) begin
+      held[i] = native_frame(port, 16'h9104, 1500);
+      send(held[i], 8);
+    end
+    wait_port_sent(port);
+    #1000;
+    pulse_port_reset(port);
+    #500;
+    ready_mode = READY_ALWAYS;
+    restore_filters(port);
+
+    // rings drained before the next frame
+    start = $realtime;
+    while ((in_write || $realtime - last_pcie_beat < 1000.0) && $realtime - start < 20000.0) begin
+      #100;
+    end
+    foreach (held[i]) begin
+      entry = expect_of(held[i].serial);
+      if (entry != null) begin
+        note($sformatf("held frame %0d: %0d of %0d records listed", held[i].serial, entry.delivered,
+                       entry.records));
+        entry.optional = 1;
+      end
+    end
+
+    drops_allowed[port] = 0;
+    frame = native_frame(port, 16'h9105, 1500);
+    send(frame, 8);
+    wait_port_sent(port);
+    wait_delivered(20000, "long message after a port reset with PCIe held off", port);
+    check_whole(frame, 7, "long message after a port reset with PCIe held off");
+    drops_allowed[port] = 1;
   endtask
 
   // ==========================================================================
