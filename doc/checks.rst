@@ -1050,17 +1050,23 @@ the top's outputs with top mutants 96 and 108.
 -----------
 
 The mutant check of each level was run with ``signoff run ... --only
-mutants -j 6`` on the bench of 1817664, with the results given in the
+mutants`` on the bench of 09efdbc, with the results given in the
 following table. Both levels pass their bars, and every run passed with no
 mutant on.
 
 =====  ============  ==============  ==============  ==============================
 Level  Time          All modules     Control logic   Survivors, all / control
 =====  ============  ==============  ==============  ==============================
-Top    1,177 s       27 of 30        17 of 20        0, 7, 23 / 96, 107, 108
-Port   438 s         28 of 30        16 of 20        15, 18 / 95, 99, 101, 102
+Top    1,328 s       27 of 30        18 of 20        0, 7, 23 / 96, 108
+Port   690 s         28 of 30        16 of 20        15, 18 / 95, 99, 101, 102
 =====  ============  ==============  ==============  ==============================
 
-Against r19 the top gains mutants 3, 12 and 27 and the partition gains
-mutant 10. The control survivors of both levels are above their bar and
-were not examined.
+Against r22 the top gains mutant 107. test=pcie now resets port 7 while
+PCIe is held off and a further segment head of a long message waits for
+ring room, so port_out enters its flush state inside a frame and without
+a credit. A port reset must end that frame with an abort beat (Block
+Specification, section 8.2), and the long message sent after the reset
+must then arrive whole. With the mutant, port_out left the flush state
+without the abort beat, the frame stayed open at the top, and the next
+message was never listed. The run takes about 3 s longer. The partition
+level ran with -j 4 and the top with -j 6.
