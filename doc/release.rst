@@ -40,7 +40,7 @@ Verdict, darkhan_mbx        SIGNOFF OPEN, 27 passed; open size
 Own checks                  r22, ``make signoff-checks``: six of seven
                             pass, clock_insertion misses on the port
                             clocks
-Continuous integration      ``make ci`` passed at e2f0b9f in 20.6 minutes
+Continuous integration      ``make ci`` passed at 5973179 in 20.4 minutes
                             from a clean checkout with an empty HOME
 ==========================  ==============================================
 
@@ -100,7 +100,9 @@ No control output unknown after reset    none                          none (RTL
 Gate-level runs from every start         no failure                    24 of 24 items at each level         r22 sign-off
 Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.65 /        r22 sign-off
                                                                        99.23% top
-Mutants caught, all / control            26 of 30 / 14 of 20           27 / 17 top; 28 / 16 partition       r22 sign-off
+Mutants caught, all / control            26 of 30 / 14 of 20           27 / 17 top; 28 / 16 partition;      r22 sign-off;
+                                                                       27 / 18 top with the bench of        09efdbc
+                                                                       09efdbc
 Top cells                                48,000                        58,209 (miss)                        r22 sign-off
 DRC / LVS, both levels                   clean                         0 / clean partition, 0 beyond the    r22 sign-off
                                                                        stock markers / clean top
