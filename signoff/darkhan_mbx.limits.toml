@@ -4,8 +4,12 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned top-level cells, partitions excluded: twice the 16,000-cell estimate
-cells = 32000
+# Planned top-level cells, partitions excluded. The top holds 17,312
+# registers, more than the first 16,000-cell estimate alone, so the plan
+# takes the top as built after the long-message change: 58,209 cells, of
+# which 10,151 are inverters behind the QN-only scan flops. Sign-off allows
+# 1.5 times this figure for synthesis settings.
+cells = 58000
 
 [limits]
 # Static IR drop: 3% per rail in all, 2.5% at the top and 0.5% inside a partition
