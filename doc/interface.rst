@@ -302,6 +302,17 @@ interleave, and pcie_tx_valid may be low for any number of cycles between
 writes. The only exception to these rules is a PCIe reset, which cuts a
 write at once.
 
+pcie_tx_valid is low whenever pcie_rst_n is asserted, from the first
+instant of the reset, from any start state and whether pcie_clk runs or
+not. After pcie_rst_n rises it stays low for at least two pcie_clk edges
+and then until the first beat of the next write is offered, so
+pcie_tx_ready high in the first cycle after the reset takes no beat.
+pcie_tx_first, pcie_tx_last, pcie_tx_data, pcie_tx_addr, pcie_tx_len and
+pcie_tx_kind carry no meaning while pcie_tx_valid is low, and the
+controller must not sample them then. This is the behaviour of ECO 1
+(Block Specification, section 8.5). The base layout of release 1.3 holds
+pcie_tx_valid low only from the first pcie_clk edge of the reset.
+
 The two kinds of write are given in the following table.
 
 ====  ======================  ======================  ===============================
@@ -573,8 +584,10 @@ Beat interface       No beat, since the top holds each partition's core_release 
                      reset
 Register port        No reg_ack while aon_rst_n is asserted. Requests to a domain in
                      reset end with reg_err
-PCIe stream          pcie_tx_valid low during a PCIe reset. During a core reset
-                     alone, a write already started is finished
+PCIe stream          pcie_tx_valid low from the instant pcie_rst_n is asserted,
+                     with or without pcie_clk, until the first beat after the
+                     reset (ECO 1). During a core reset alone, a write already
+                     started is finished
 ===================  ================================================================
 
 The minimum length of each reset and the moment each domain leaves reset
@@ -709,9 +722,15 @@ is correct and the testbench must accept each of them.
        reads 0 is served normally. An access that meets the domain just
        as it leaves reset ends either with reg_err or with a correct
        answer.
+   * - PCIe stream in the first cycle after a PCIe reset
+     - No beat is offered, so pcie_tx_ready high in that cycle takes
+       nothing. pcie_tx_valid stays low for at least two pcie_clk edges
+       after pcie_rst_n rises (ECO 1). The next write is whole, with
+       pcie_tx_first on its first beat.
    * - PCIe reset during a posted write
-     - pcie_tx_valid falls at the first pcie_clk edge of the reset and
-       the write is cut. The controller shares pcie_rst_n and discards
+     - pcie_tx_valid falls as pcie_rst_n is asserted, without a pcie_clk
+       edge (ECO 1; at the first pcie_clk edge of the reset in the base
+       layout), and the write is cut. The controller shares pcie_rst_n and discards
        it. Both sides of the PCIe FIFO are emptied, and every batch read
        from the rings and not counted in BATCHES_POSTED is counted in
        BATCHES_LOST, also those read during the reset. Sequence tags of

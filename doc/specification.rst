@@ -1018,7 +1018,8 @@ The effect of each reset asserted alone is as follows:
   its pointers and acknowledges. The core domain stays in reset until that
   acknowledge, or until pcie_rst_n is asserted.
 * A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and holds
-  pcie_tx_valid low. A write in progress is cut. Egress goes on reading
+  pcie_tx_valid low from the instant that it is asserted (section 8.5). A
+  write in progress is cut. Egress goes on reading
   every closed batch during the reset, so the rings keep draining, and
   every batch read from a ring whose data write is not sent is counted as
   lost. Its sequence tag is not used again, so the host sees a gap in the
@@ -1091,6 +1092,36 @@ partition's core side therefore leaves reset two core edges after the
 top's core domain. The port domain's own synchronizer, u_port_reset, takes port_rst_n_p and has no
 release input, since the core side's release reaches the port domain
 through u_release_sync.
+
+8.5 Stream Valid in a PCIe Reset
+--------------------------------
+
+pcie_tx_valid is low whenever pcie_rst_n is asserted, from the first
+instant of the reset, from any start state and whether pcie_clk runs or
+not. After pcie_rst_n rises it stays low for at least the two pcie_clk
+edges of the PCIe reset synchronizer, and then until the first beat of
+the next posted write is offered. An access in the first pcie_clk cycle
+after the reset ends, with pcie_tx_ready high, therefore takes no beat.
+pcie_tx_first, pcie_tx_last, pcie_tx_data, pcie_tx_addr, pcie_tx_len and
+pcie_tx_kind carry no meaning while pcie_tx_valid is low. They can hold
+the values of a cut write, or start values, throughout the reset.
+
+The stream's valid register in pcie_tx takes the synchronized PCIe reset
+only at a pcie_clk edge, and the PCIe root holds pcie_clk off while
+aon_rst_n and pcie_rst_n are both asserted. The output pcie_tx_valid is
+therefore the valid register ANDed with the output of the PCIe reset
+synchronizer u_pcie_reset, which falls without a clock when pcie_rst_n
+falls. The synchronizer releases two edges after pcie_rst_n rises, and the
+valid register takes the synchronous reset at the first of them, so the
+gate never shows a valid register that the reset has not yet cleared. No
+flop changes its reset, so scan and the reset-domain rules of section 8.4
+are unchanged. The gate adds the synchronizer's output to the output path
+of pcie_tx_valid, a path inside pcie_clk that takes the port's output
+budget of 1.0 ns.
+
+The gate is added to the released design as ECO 1 (section 13). The base
+layout of release 1.3 clears pcie_tx_valid only at the first pcie_clk edge
+of the reset (section 11).
 
 9. Floorplan
 ============
@@ -1512,14 +1543,14 @@ short, except as stated.
        pointer before that has been clocked, for two pcie_clk cycles.
        aon_rst_n must be released first.
      - Open
-   * - pcie_tx_valid at power-up in a PCIe reset
+   * - pcie_tx_valid at power-up in a PCIe reset, base layout of
+       release 1.3
      - The stream output registers take the synchronized PCIe reset at a
        pcie_clk edge, so from an unknown start pcie_tx_valid can be high in
        the first pcie_clk cycles of the reset, until the synchronized reset
        reaches them. The testbench shows it with +verilator+seed+4
        +verilator+rand+reset+2 (test=single and test=resets, at 5.8 ns).
-       The link partner must ignore pcie_tx_valid during the first reset.
-     - Open
+     - Closed by ECO 1 (section 8.5), open in the base layout
 
 12. Protocol Models
 ===================
@@ -1818,3 +1849,18 @@ Level        Outline (um)            Utilization at the floorplan
 mbx_port     121.292 x 66.861        58%
 darkhan_mbx  575.154 x 268.110       macros and partitions fixed
 ===========  ======================  ===========================
+
+The RTL and testbench of release 1.3 (commit fd44fd1) are released and
+stay as they are, so make rebuilds the released databases of both levels
+byte for byte. A later change to the function is made as an ECO. Its RTL
+and testbench changes are patches in eco/ that make applies to copies,
+and its layout is a scripted stage on the released top's routed
+database, with a sign-off configuration of its own under the same limits.
+The ECOs are given in the following table.
+
+=====  ===================================  ===========  =================================
+ECO    Change                               Section      Patches
+=====  ===================================  ===========  =================================
+1      pcie_tx_valid low from the first     8.5          eco1_rtl.patch, eco1_tb.patch,
+       instant of every PCIe reset                       eco1_design.patch
+=====  ===================================  ===========  =================================
