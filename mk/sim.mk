@@ -1,11 +1,14 @@
 # ============================================================================
 # sim.mk : top-level testbench runs in Verilator
 # ============================================================================
-BENCH_BUILD   := $(BUILD)/tb
+# BENCH_DESIGN and BENCH_BUILD name another copy of the design and bench,
+# such as the patched copy of an ECO.
+BENCH_DESIGN  ?= design.json
+BENCH_BUILD   ?= $(BUILD)/tb
 BENCH_TOP     := darkhan_mbx_tb
 BENCH_BIN     := $(BENCH_BUILD)/verilator/V$(BENCH_TOP)
 BENCH_PERIOD  := 1.1111
-BENCH_JSON    := python3 -c 'import json, sys; d = json.load(open("design.json")); print("\n".join(eval(sys.argv[1])))'
+BENCH_JSON    := python3 -c 'import json, sys; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join(eval(sys.argv[1])))'
 BENCH_SOURCES  = $(shell $(BENCH_JSON) 'd["files"] + sorted(__import__("glob").glob("rtl/models/*.sv")) + d["bench"]["files"]')
 BENCH_INCLUDE  = $(shell $(BENCH_JSON) 'd["bench"]["inc"]')
 TEST          ?= formats
@@ -19,7 +22,7 @@ TEST          ?= formats
 # sign-off brings, so the list here is longer than the design's own.
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): design.json $(wildcard rtl/*.sv rtl/lib/*.sv rtl/models/*.sv tb/*.sv tb/*.svh)
+$(BENCH_BIN): $(BENCH_DESIGN) $(BENCH_SOURCES) $(foreach dir,$(BENCH_INCLUDE),$(wildcard $(dir)/*.svh))
 	@mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    $(addprefix -I,$(BENCH_INCLUDE)) --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator \
