@@ -33,6 +33,16 @@ define layout_stage
 	    || { tail -30 $(3); exit 1; }
 endef
 
+# A stage of one level whose database lives in a folder of its own, such as
+# an ECO's.
+# $(call layout_session,level,folder,script,log,environment)
+define layout_session
+	mkdir -p $(2)
+	LEVEL=$(1) BUILD=$(2) THREADS=$(THREADS) $(5) \
+	$(LAYOUT_TOOL) -exit $(3) > $(4) 2>&1 \
+	    || { tail -30 $(4); exit 1; }
+endef
+
 # A stage whose constraints must all match: the log may hold no message that
 # a query found nothing or that an exception was dropped.
 # $(call constraints_matched,log)
