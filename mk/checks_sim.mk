@@ -90,8 +90,11 @@ define reset_check_run
 	rm -rf $(3)/cache
 endef
 
+# RESET_CHECK_ARGS can swap design files for an ECO's patched copies.
+RESET_CHECK_ARGS ?=
+
 reset_four_state: $(CELL_MODELS)
-	$(call reset_check_run,rtl$(comma)synth$(comma)final,$(RESET_RUNS),$(RESET_CHECK_OUT),$(BUILD)/checks/reset_four_state,)
+	$(call reset_check_run,rtl$(comma)synth$(comma)final,$(RESET_RUNS),$(RESET_CHECK_OUT),$(BUILD)/checks/reset_four_state,$(RESET_CHECK_ARGS))
 	$(RESET_CHECK) judge --runs $(subst $(space),$(comma),$(strip $(RESET_RUNS))) --out $(RESET_CHECK_OUT) \
 	    --report-dir $(BUILD)/checks/reset_four_state --assertion-pattern '$(CHECK_SIM_ASSERTION)'
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk : functional ECO 1 on the released top
+# flow_eco.mk : functional ECO 1 on the released top
 # ============================================================================
 # The released RTL, bench and top database stay as they are. The ECO's RTL and
 # bench changes are patches applied to copies in $(ECO1), and its layout is a
@@ -11,6 +11,7 @@ ECO1         := $(BUILD)/eco1
 ECO1_TOP     := $(BUILD)/darkhan_mbx_eco1
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_FILES   := $(patsubst rtl/%,$(ECO1)/rtl/%,$(TOP_FILES))
+ECO1_CHANGED := rtl/darkhan_mbx.sv
 
 # ----------------------------------------------------------------------------
 # Patched copies of the RTL, the bench and the design description
@@ -36,3 +37,64 @@ eco1-bench: $(ECO1)/design.json
 
 eco1-bench-one: $(ECO1)/design.json
 	$(MAKE) --no-print-directory bench-one $(ECO1_BENCH)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# The ECO's layout is not built from this netlist. Sign-off's equivalence
+# check compares the ECO layout with it.
+$(ECO1_TOP)/1_synth.v: $(ECO1)/design.json $(TOP_SDC) tools/synth.tcl $(PORT)/mbx_port_SS.lib
+	$(call synthesize,darkhan_mbx,$(ECO1_FILES),constraints/darkhan_mbx_flow.sdc,$(ECO1_TOP),$(TOP_RESETS),mbx_port,$(TOP_LIBS),$(TOP_CLOCK_GATE))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The ECO stage edits the released top's routed database. The timing ECO
+# stage of every level then runs on its result, and passes a layout that
+# keeps its margins through unchanged.
+$(ECO1_TOP)/8_route.odb: $(TOP)/final.odb flow/eco1.tcl flow/setup.tcl
+	$(call layout_session,darkhan_mbx,$(ECO1_TOP),flow/eco1.tcl,$(ECO1_TOP)/9_eco1.log,$(TOP_ENV) CORNERS='SS FF' START=$(TOP)/final.odb)
+	$(call constraints_matched,$(ECO1_TOP)/9_eco1.log)
+
+$(ECO1_TOP)/final.odb: $(ECO1_TOP)/8_route.odb flow/eco.tcl
+	$(call layout_session,darkhan_mbx,$(ECO1_TOP),flow/eco.tcl,$(ECO1_TOP)/9_eco.log,$(TOP_ENV) CORNERS='SS FF')
+	$(call constraints_matched,$(ECO1_TOP)/9_eco.log)
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.odb flow/gds.py $(PORT)/final.gds
+	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM) -rd design=darkhan_mbx \
+	    -rd def_file=$(ECO1_TOP)/final.def -rd out=$@ \
+	    -rd lefs='$(CELL_LEFS) $(TOP_LEFS)' -rd layouts='$(CELL_GDS) $(PORT)/final.gds' \
+	    > $(ECO1_TOP)/9_gds.log 2>&1 || { tail -20 $(ECO1_TOP)/9_gds.log; exit 1; }
+
+$(ECO1_TOP)/routed.png: $(ECO1_TOP)/final.odb flow/picture.tcl
+	$(call picture,darkhan_mbx_eco1,final,routed.png)
+
+.PRECIOUS: $(ECO1_TOP)/8_route.odb $(ECO1_TOP)/final.odb
+
+eco1-layout: $(ECO1_TOP)/final.gds $(ECO1_TOP)/routed.png $(ECO1_TOP)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO layout
+# ----------------------------------------------------------------------------
+# Its own checks read the ECO layout beside the released partition, and
+# write their reports and any row of a miss into a folder of their own, so
+# the released top's reports stay as they are.
+ECO1_CHECKS := $(BUILD)/eco1_checks
+
+.PHONY: signoff-eco1 signoff-eco1-checks
+
+signoff-eco1: eco1-layout
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/darkhan_mbx_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/darkhan_mbx_eco1 \
+	    > $(SIGNOFF_OUT)/darkhan_mbx_eco1.log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_OUT)/darkhan_mbx_eco1.log; \
+	$(MAKE) --no-print-directory signoff-eco1-checks || status=1; \
+	exit $$status
+
+signoff-eco1-checks:
+	mkdir -p $(ECO1_CHECKS)
+	test -f $(ECO1_CHECKS)/pending || cp signoff/pending $(ECO1_CHECKS)/pending
+	$(MAKE) --no-print-directory signoff-checks BUILD=$(ECO1_CHECKS) PORT_DIR=$(PORT) TOP_DIR=$(ECO1_TOP) \
+	    CHECK_PENDING=$(ECO1_CHECKS)/pending POWER_PENDING=$(ECO1_CHECKS)/pending \
+	    RESET_CHECK_ARGS='$(foreach file,$(ECO1_CHANGED),--replace $(file)=$(ECO1)/$(file))'
