@@ -14,12 +14,13 @@ SIGNOFF_FLAGS ?=
 # The bumps follow the top's grid, so they are written again from the
 # layout that sign-off reads.
 signoff-layouts: $(PORT)/final.gds $(PORT)/routed.png views-mbx_port \
-                 $(TOP)/final.gds $(TOP)/routed.png bumps-darkhan_mbx
+                 $(TOP)/final.gds $(TOP)/routed.png bumps-darkhan_mbx eco1-layout
 
 # The partition runs first, since the top's level check reads its verdict.
-# Both levels and every own check run even when one fails, so that one pass
-# gives all misses. An own check that misses or cannot measure writes its
-# row in signoff/pending and fails the target.
+# The released top and ECO 1 follow, each with its own checks. Every level
+# and every own check runs even when one fails, so that one pass gives all
+# misses. An own check that misses or cannot measure writes its row in
+# signoff/pending and fails the target.
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
@@ -29,6 +30,7 @@ signoff: signoff-layouts
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 signoff-checks:
