@@ -172,8 +172,10 @@ written yet is marked planned.
        against the arbiter's 871 M.
      - Medium
      - None to capacity, since the beat size and rates are fixed by the
-       block implementation specification. About 55 Gb/s of an all-Brief
-       load is carried and the excess is dropped and counted.
+       block implementation specification. The testbench's all-Brief load
+       is carried at about 26 Gb/s when sustained (38.4 Gb/s measured in
+       the 3-us run r22), and the excess is dropped whole frames at a time
+       and counted in ABORTED (Block Specification, section 10.4).
      - test=brief
    * - S1
      - A 1,500-byte native message makes 99 record beats for one channel.

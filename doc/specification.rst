@@ -1397,17 +1397,67 @@ issued, and every batch leaves at least three such cycles, so markers
 cost the PCIe stream nothing.
 
 Classic CAN in the ACF CAN Brief format doubles on its way into records,
-since an 8-byte message takes 16 bytes on the stream and 32 bytes as a
-record. 1,470-byte frames of ninety Brief messages need 180 record beats
-and 104.5 write beats each, 1,223 M and 710 M beats/s at 80 Gb/s. The
-arbiter then carries 71% of the load and the PCIe stream 70%, and the
-frames cut by full staging FIFOs cost a little more, so an all-Brief load
-is carried at about 55 Gb/s. The excess is dropped and counted, as frames
-aborted at the staging FIFO and as records dropped at ring admission.
-Nothing that is delivered is corrupted. The estimate of 55 Gb/s counts
-beats only. The testbench's all-Brief run (test=brief) measured 38.4 Gb/s
-delivered, with 864 messages lost, in the release run r19, because a
-frame aborted at a full staging FIFO loses all of its messages.
+since an 8-byte message takes 16 bytes on the stream and 32 bytes (2
+beats) as a record. Frames of ninety such messages (1,470 bytes) need
+1,223 M record beats/s at 80 Gb/s. The testbench's all-Brief run
+(test=brief) sends every port back-to-back frames of 278 bytes (70 stream
+cycles or 224 ns), each with fifteen 8-byte messages and one without
+payload on two channels. A frame thus brings 248 bytes of messages and
+31 record beats, and closes batches of 14 and 15 record beats of 8 write
+beats each. The load of eight such ports, 70.9 Gb/s of messages, is given
+in the following table.
+
+===================  =================  ======  ======
+Limit                Capacity           Demand  Load
+===================  =================  ======  ======
+Arbiter              871.9 M beats/s    1,107   127%
+PCIe stream          500 M beats/s      621     124%
+Egress batch starts  86.0 M batches/s   76.5    89%
+===================  =================  ======  ======
+
+The arbiter binds. Each port's share is 24.4 grants in the 224 ns of a
+frame against the 31 beats that the frame brings, so the beat count alone
+would carry 78.8% of the load (55.8 Gb/s of messages). The excess is not
+shed record by record, however. A port's staging FIFO fills, and the
+frame in progress is aborted and lost whole. The messages of it that were
+already complete in the FIFO still take their grants, followed by the
+abort beat, and its restore takes one pipeline operation for each of its
+two channels, in which no beat is granted. In the run an aborted frame
+took 18.5 beats on average, so it costs 20.5 arbiter slots against 31 for
+a delivered frame. The share f of frames delivered is found from one
+port's slots in a frame time, as given in the following table.
+
+=====================================  ==================================
+Quantity                               Value
+=====================================  ==================================
+Slots for each port and frame          871.9 M/s x 224 ns / 8 = 24.4
+Delivered frame                        31 beats
+Aborted frame                          18.5 beats + 2 restore slots = 20.5
+Balance                                31 f + 20.5 (1 - f) = 24.4
+Frames delivered                       f = 37%
+Messages carried                       0.37 x 70.9 = 26.4 Gb/s
+=====================================  ==================================
+
+A sustained all-Brief load of these frames is therefore carried at about
+26 Gb/s. The PCIe stream, egress and the close queue do not bind, since
+they carry at most the arbiter's beats (489 M write beats/s, 98% of the
+stream), and the close queue stayed below 20 entries, far from the 48 at
+which grants stop. No record was refused at admission or for a full
+pending queue, so every lost message belongs to an aborted frame,
+counted in ABORTED. Nothing that is delivered is corrupted. For the
+1,470-byte frames a port's deficit is about 52 beats a frame, more than
+the staging FIFO holds, so they fare worse, and no figure is given for
+them.
+
+The all-Brief run measured 38.4 Gb/s delivered in r22, 928 of 1,792
+messages (58 of 112 frames), with 54 frames aborted. The measured figure
+is higher than the computed one because the run is short and starts with
+empty staging FIFOs. No frame was aborted in the first microsecond, in
+which 24 frames were delivered, and 8 more were delivered while the last
+frames drained. Between 1 us and the end of the offered traffic, 26 of 73
+frames (36%) were delivered, in line with the computed 37%. The run also
+divides by its 3.0 us of traffic, while the 14 frames of each port take
+3.14 us of stream.
 
 10.5 Sustained Traffic
 ----------------------
@@ -1526,8 +1576,11 @@ short, except as stated.
        way also counts the frame in UNSUPPORTED.
      - Fixed
    * - ACF CAN Brief load
-     - About 55 Gb/s of an all-Brief load is carried by the beat count
-       (38.4 Gb/s measured in r19), and the excess is dropped and counted.
+     - The testbench's all-Brief load of 70.9 Gb/s of messages is carried
+       at about 26 Gb/s when sustained, as computed in section 10.4. The
+       run r22 measured 38.4 Gb/s over 3 us that start with empty staging
+       FIFOs. A frame aborted at a full staging FIFO is dropped whole and
+       counted in ABORTED.
      - Fixed
    * - Frames longer than 2,048 bytes
      - Bad, cut at 2,048 bytes and ended with an abort beat if records of
