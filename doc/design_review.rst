@@ -173,7 +173,7 @@ written yet is marked planned.
      - Medium
      - None to capacity, since the beat size and rates are fixed by the
        block implementation specification. The testbench's all-Brief load
-       is carried at about 26 Gb/s when sustained (38.4 Gb/s measured in
+       is carried at about 28 Gb/s when sustained (38.4 Gb/s measured in
        the 3-us run r22), and the excess is dropped whole frames at a time
        and counted in ABORTED (Block Specification, section 10.4).
      - test=brief

@@ -1422,40 +1422,44 @@ shed record by record, however. A port's staging FIFO fills, and the
 frame in progress is aborted and lost whole. The messages of it that were
 already complete in the FIFO still take their grants, followed by the
 abort beat, and its restore takes one pipeline operation for each of its
-two channels, in which no beat is granted. In the run an aborted frame
-took 18.5 beats on average, so it costs 20.5 arbiter slots against 31 for
-a delivered frame. The share f of frames delivered is found from one
-port's slots in a frame time, as given in the following table.
+two channels, in which no beat is granted. The FIFO fills at any point of
+a frame with about equal chance, so an aborted frame takes from 3 to 31
+beats, 18.0 on average in a 30-us run of the same load (test=brief with
+its traffic time lengthened from 3 us). It thus costs 20
+arbiter slots against 31 for a delivered frame. The share f of frames
+delivered is found from one port's slots in a frame time, as given in the
+following table.
 
 =====================================  ==================================
 Quantity                               Value
 =====================================  ==================================
 Slots for each port and frame          871.9 M/s x 224 ns / 8 = 24.4
 Delivered frame                        31 beats
-Aborted frame                          18.5 beats + 2 restore slots = 20.5
-Balance                                31 f + 20.5 (1 - f) = 24.4
-Frames delivered                       f = 37%
-Messages carried                       0.37 x 70.9 = 26.4 Gb/s
+Aborted frame                          18.0 beats + 2 restore slots = 20.0
+Balance                                31 f + 20.0 (1 - f) = 24.4
+Frames delivered                       f = 40%
+Messages carried                       0.40 x 70.9 = 28.4 Gb/s
 =====================================  ==================================
 
 A sustained all-Brief load of these frames is therefore carried at about
-26 Gb/s. The PCIe stream, egress and the close queue do not bind, since
-they carry at most the arbiter's beats (489 M write beats/s, 98% of the
-stream), and the close queue stayed below 20 entries, far from the 48 at
-which grants stop. No record was refused at admission or for a full
+28 Gb/s. The 30-us run delivered 29.1 Gb/s, and 39.8% of its frames after
+the first 2 us. The PCIe stream, egress and the close queue do not bind,
+since they carry at most the arbiter's beats (489 M write beats/s, 98% of
+the stream), and the close queue stayed below 20 entries, far from the 48
+at which grants stop. No record was refused at admission or for a full
 pending queue, so every lost message belongs to an aborted frame,
 counted in ABORTED. Nothing that is delivered is corrupted. For the
 1,470-byte frames a port's deficit is about 52 beats a frame, more than
 the staging FIFO holds, so they fare worse, and no figure is given for
 them.
 
-The all-Brief run measured 38.4 Gb/s delivered in r22, 928 of 1,792
-messages (58 of 112 frames), with 54 frames aborted. The measured figure
-is higher than the computed one because the run is short and starts with
-empty staging FIFOs. No frame was aborted in the first microsecond, in
-which 24 frames were delivered, and 8 more were delivered while the last
-frames drained. Between 1 us and the end of the offered traffic, 26 of 73
-frames (36%) were delivered, in line with the computed 37%. The run also
+The all-Brief run of the testbench measured 38.4 Gb/s delivered in r22,
+928 of 1,792 messages (58 of 112 frames), with 54 frames aborted. It is
+higher than the sustained figure because the run offers traffic for only
+3 us and starts with empty staging FIFOs. No frame was aborted in the
+first microsecond, in which 24 frames were delivered, and 8 more were
+delivered while the last frames drained. Between 1 us and the end of the
+offered traffic, 26 of 73 frames (36%) were delivered. The run also
 divides by its 3.0 us of traffic, while the 14 frames of each port take
 3.14 us of stream.
 
@@ -1577,7 +1581,7 @@ short, except as stated.
      - Fixed
    * - ACF CAN Brief load
      - The testbench's all-Brief load of 70.9 Gb/s of messages is carried
-       at about 26 Gb/s when sustained, as computed in section 10.4. The
+       at about 28 Gb/s when sustained, as computed in section 10.4. The
        run r22 measured 38.4 Gb/s over 3 us that start with empty staging
        FIFOs. A frame aborted at a full staging FIFO is dropped whole and
        counted in ABORTED.
