@@ -1452,8 +1452,11 @@ already complete in the FIFO still take their grants, followed by the
 abort beat, and its restore takes one pipeline operation for each of its
 two channels, in which no beat is granted. The FIFO fills at any point of
 a frame with about equal chance, so an aborted frame takes from 3 to 31
-beats, 18.0 on average in a 30-us run of the same load (test=brief with
-its traffic time lengthened from 3 us). It thus costs 20
+beats, 18.0 on average in a 30-us run of the same load. That run was a
+scratch copy of test=brief with its traffic time lengthened from 3 us and
+a monitor of the arbiter's grants, which the testbench does not keep, so
+the 18.0 beats and the figures of the 30-us run below are measured there
+and can't be repeated from the repository. An aborted frame thus costs 20
 arbiter slots against 31 for a delivered frame. The share f of frames
 delivered is found from one port's slots in a frame time, as given in the
 following table.
