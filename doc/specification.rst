@@ -995,6 +995,13 @@ aon_rst_n     16 core_aon cycles                           71.1 ns   71.1 ns
 A clock that is stopped does not count. A domain's reset is held until
 its clock has run for the synchronizer's two edges.
 
+Once the clock watch has declared pcie_clk stopped, the PCIe root passes
+the clock again only after the watch has seen it run, and STATUS shows
+pcie_clk stopped until then. A PCIe reset held through such a stop must
+stay asserted until STATUS shows pcie_clk running, and then for 16 more
+core_aon cycles (71.1 ns). The 16 pcie_clk cycles counted from the
+clock's own restart are not enough (section 11).
+
 8.2 Each Reset Alone
 --------------------
 
@@ -1630,6 +1637,15 @@ short, except as stated.
        runs. The PCIe domain then reads its synchronized command write
        pointer before that has been clocked, for two pcie_clk cycles.
        aon_rst_n must be released first.
+     - Open
+   * - A PCIe reset released before the PCIe root runs again after
+       pcie_clk was stopped
+     - The core side of the PCIe FIFO follows pcie_rst_n, not the PCIe
+       domain's synchronized reset, so it leaves reset while the PCIe side
+       has not yet been clocked. In an ECO 1 testbench run with the reset
+       held 16 pcie_clk cycles from the clock's restart, 4 batches and 3
+       descriptors were counted as posted and never sent. The reset must
+       be held as section 8.1 gives.
      - Open
    * - pcie_tx_valid at power-up in a PCIe reset, base layout of
        release 1.3
