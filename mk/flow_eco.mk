@@ -38,6 +38,10 @@ eco1-bench: $(ECO1)/design.json
 eco1-bench-one: $(ECO1)/design.json
 	$(MAKE) --no-print-directory bench-one $(ECO1_BENCH)
 
+# lock, design and bench checks in continuous integration
+ci-function-eco1: $(ECO1)/design.json
+	signoff run signoff/darkhan_mbx_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/darkhan_mbx_eco1
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------

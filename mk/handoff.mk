@@ -15,6 +15,10 @@ HANDOFF_SUFFIXES := .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).
                     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
 handoff_files = $(addprefix $(1),$(HANDOFF_SUFFIXES)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc)
 
+# Routed database of each level. The top is handed off as its ECO 1 layout.
+HANDOFF_SOURCE_mbx_port    := $(PORT)
+HANDOFF_SOURCE_darkhan_mbx := $(ECO1_TOP)
+
 # A clock-to-output arc of each level, read at every corner
 HANDOFF_ARC_mbx_port    := beat_valid
 HANDOFF_ARC_darkhan_mbx := pcie_tx_valid
@@ -25,9 +29,9 @@ HANDOFF_ARC_darkhan_mbx := pcie_tx_valid
 # $(call handoff_level,level,views of lower levels by corner)
 define handoff_level
 # Each corner is written in a session of its own, with its parasitics.
-$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.odb flow/views.tcl constraints/$(1)_views.sdc $(2)
+$(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE_$(1))/final.odb flow/views.tcl constraints/$(1)_views.sdc $(2)
 	mkdir -p $(HANDOFF)/$(1)/logs
-	$$(call layout_stage,$(1),flow/views.tcl,$(HANDOFF)/$(1)/logs/views_$$*.log,$$(call stage_env,$(1)) CORNER=$$* VIEWS_DIR=$(HANDOFF)/$(1) WRITE_SPEF=1)
+	$$(call layout_session,$(1),$(HANDOFF_SOURCE_$(1)),flow/views.tcl,$(HANDOFF)/$(1)/logs/views_$$*.log,$$(call stage_env,$(1)) CORNER=$$* VIEWS_DIR=$(HANDOFF)/$(1) WRITE_SPEF=1)
 	$$(call constraints_matched,$(HANDOFF)/$(1)/logs/views_$$*.log)
 
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_SS.lib
@@ -35,21 +39,21 @@ $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF)/$(1)/$(1)_SS.lib
 # The mode constraints are written flat at the slow corner, and copied with
 # the files that they source, as sign-off reads them.
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1)_SS.spef constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc)
-	$$(call layout_stage,$(1),flow/views.tcl,$(HANDOFF)/$(1)/logs/sdc_$$*.log,$$(call stage_env,$(1)) CORNER=SS VIEWS_DIR=$(HANDOFF)/$(1) MODE=$$*)
+	$$(call layout_session,$(1),$(HANDOFF_SOURCE_$(1)),flow/views.tcl,$(HANDOFF)/$(1)/logs/sdc_$$*.log,$$(call stage_env,$(1)) CORNER=SS VIEWS_DIR=$(HANDOFF)/$(1) MODE=$$*)
 	$$(call constraints_matched,$(HANDOFF)/$(1)/logs/sdc_$$*.log)
 
 $(HANDOFF)/$(1)/constraints/$(1)_%.sdc: constraints/$(1)_%.sdc $(wildcard constraints/$(1)_*.sdc)
 	mkdir -p $$(@D)
 	cp $$< $$(sort $$(filter-out $$<,$$(shell grep -o 'constraints/$(1)_[a-z]*\.sdc' $$<))) $$(@D)/
 
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_SOURCE_$(1))/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
 # The netlist is written by the routing stage beside its database.
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_SOURCE_$(1))/final.odb
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.v $$@
+	cp $(HANDOFF_SOURCE_$(1))/final.v $$@
 endef
 
 $(eval $(call handoff_level,mbx_port,))
