@@ -1070,3 +1070,68 @@ must then arrive whole. With the mutant, port_out left the flush state
 without the abort beat, the frame stayed open at the top, and the next
 message was never listed. The run takes about 3 s longer. The partition
 level ran with -j 4 and the top with -j 6.
+
+9.5 Tests of ECO 1
+------------------
+
+ECO 1 (Block Specification, section 8.5) is tested by a watch that every
+run of the patched bench carries and by the run test=pcie_reset. The
+watch judges pcie_tx_valid whenever pcie_rst_n, pcie_tx_valid or its
+count of pcie_clk edges changes, not at a clock edge, so it also holds
+while pcie_clk is stopped. It starts at the first fall of pcie_rst_n,
+1 ns into every run. A value that settles within its time step is
+zero-delay logic, and a state that outlasts its time step is a miss,
+reported 1 ps after it began.
+
+The outcomes compared by the watch and by each part of test=pcie_reset
+are given in the following table, with the result of the same bench on
+the RTL of release 1.3.
+
+===============  ==========================================  ==========================================
+Test             Outcome checked                             Release 1.3 RTL
+===============  ==========================================  ==========================================
+Watch, every     pcie_tx_valid is 0 while pcie_rst_n is 0,   Fails test=single and test=resets with
+run              and until two pcie_clk rising edges have    +verilator+seed+4 +verilator+rand+reset+2
+                 passed after pcie_rst_n rises               at 1.0 ns
+test=pcie_reset  The bench powers up with pcie_clk stopped,  Fails from a start with every flop at 1
+power-up         releases aon_rst_n first and reads STATUS   (+verilator+rand+reset+1) at 1.0 ns.
+                 bits 2 and 3 set. pcie_clk then starts,     Passes from a start of zeros, where the
+                 and each reset is held for its minimum      valid register starts low
+                 from the moment the PCIe root runs again.
+                 Traffic on every port then loses no
+                 message, and BATCHES_POSTED and
+                 DESCRIPTORS_POSTED equal the writes seen
+Part cut_write   Port 2 sends four batches of one 13-beat    Fails. pcie_tx_valid stays 1 until
+                 record each while pcie_tx_ready is low.     pcie_clk returns
+                 The first write gives up one beat, then
+                 pcie_rst_n falls and pcie_clk stops at
+                 once for 300 ns. pcie_tx_valid must fall
+                 at the assertion. BATCHES_POSTED then
+                 moves by the batch writes seen whole,
+                 BATCHES_LOST by at least one, and the two
+                 together by four. The next frame's write
+                 is whole and listed
+Part             Six PCIe resets under load, with            Fails at every assertion, since
+first_cycle      pcie_tx_ready low for 200 ns before each    pcie_tx_valid stays 1 until the first
+                 and high from its end, released at 0.35 ns  pcie_clk edge of the reset
+                 steps of pcie_clk phase. No beat is taken
+                 before the third pcie_clk edge, the first
+                 write carries pcie_tx_first and ends whole
+                 without an idle cycle, and the posted
+                 counters equal the writes seen
+===============  ==========================================  ==========================================
+
+The clock watch turns off the leg of a pcie_clk that it has declared
+stopped, and the root passes the clock again only after the watch has
+seen it run (Block Specification, section 7.3). A reset held for 16
+pcie_clk cycles counted from the restart of pcie_clk therefore ends
+before the root runs again, which section 8.1 does not allow. With such a
+reset the core side was seen to count four batch writes and three
+descriptor writes as posted that were never sent. The bench waits until
+STATUS shows pcie_clk running and 16 more core_aon cycles before it
+counts the reset's minimum length.
+
+The design description of ECO 1 adds test=pcie_reset to the bench's runs,
+and test=single and test=resets from the random start +verilator+seed+4
++verilator+rand+reset+2. On the patched copy all 15 runs pass, and the
+13 tests also pass from +verilator+rand+reset+2 with seeds 1 to 3.
