@@ -61,8 +61,8 @@
      end
    endtask
  
-+  // +test=pcie_reset powers up with pcie_clk stopped, and the PCIe reset then
-+  // counts only from the clock's start.
++  // +test=pcie and +test=pcie_reset power up with pcie_clk stopped, and the
++  // PCIe reset then counts only from the clock's start.
 +  bit pcie_clock_late = 0;
 +
 +  task automatic hold_power_up();
@@ -145,7 +145,7 @@
      ready_mode   = READY_ALWAYS;
      watchdog_ns  = 200000;
      $display("test=%s seed=%0d", test_name, seed);
-+    pcie_clock_late = (test_name == "pcie_reset");
++    pcie_clock_late = (test_name == "pcie" || test_name == "pcie_reset");
      bring_up();
      case (test_name)
        "formats":      test_formats();
@@ -159,7 +159,19 @@
      finish_run();
 --- a/tb/darkhan_mbx_tests.svh
 +++ b/tb/darkhan_mbx_tests.svh
-@@ -2309,3 +2309,163 @@
+@@ -569,6 +569,11 @@
+     stalled_queue();
+     held_port_reset(7);
+     finish_traffic(40000);
++
++    // parts of test=pcie_reset
++    check_drained("test=pcie");
++    pcie_reset_setup();
++    pcie_reset_parts();
+   endtask
+ 
+   // PCIe held off while port 1 sends five 8-beat records to each channel, more than a ring holds. Egress
+@@ -2309,3 +2314,194 @@
      finish_traffic(20000);
      print_figures("core_release_");
    endtask
@@ -167,17 +179,14 @@
 +  // ==========================================================================
 +  // test=pcie_reset: pcie_tx_valid through PCIe resets, with pcie_clk stopped
 +  // ==========================================================================
-+  // The run powers up with pcie_clk stopped through the PCIe reset (bring-up).
++  // The run powers up with pcie_clk stopped through the PCIe reset (bring-up), as test=pcie does, which
++  // then runs both parts after its own.
 +  localparam int CUT_BATCHES  = 4;
 +  localparam int RESET_ROUNDS = 6;
 +
 +  task automatic test_pcie_reset();
 +    watchdog_ns = 120000;
-+    set_tick(90);
-+    set_flush(4);
-+    for (int p = 0; p < PORTS; p++) begin
-+      set_nibble_filters(p, 2);
-+    end
++    pcie_reset_setup();
 +
 +    // traffic after the power-up
 +    ready_mode = READY_RANDOM;
@@ -189,6 +198,18 @@
 +      miss($sformatf("%0d messages lost after a power-up with pcie_clk stopped", lost_messages));
 +    end
 +
++    pcie_reset_parts();
++  endtask
++
++  task automatic pcie_reset_setup();
++    set_tick(90);
++    set_flush(4);
++    for (int p = 0; p < PORTS; p++) begin
++      set_nibble_filters(p, 2);
++    end
++  endtask
++
++  task automatic pcie_reset_parts();
 +    if (run_part("cut_write")) begin
 +      pcie_reset_in_write();
 +    end
@@ -196,6 +217,28 @@
 +      pcie_reset_first_cycle();
 +    end
 +    finish_traffic(40000);
++    check_posted_counts();
++  endtask
++
++  // The cut write compares the posted and lost counters with the writes that it sees, so no record of an
++  // earlier part may still wait in a ring, a batch or the PCIe FIFO. With ready high, anything left there
++  // would reach the PCIe side within the flush timeout.
++  task automatic check_drained(input string where);
++    int      queued;
++    realtime start;
++    hold_all();
++    wait_ports_idle(10000);
++    ready_mode = READY_ALWAYS;
++    start = $realtime;
++    #2000;
++    queued = 0;
++    for (int g = 0; g < CHANNELS; g++) begin
++      queued += expected[g].size();
++    end
++    if (queued != 0 || in_write || last_pcie_beat >= start || pcie_tx_valid !== 1'b0) begin
++      miss($sformatf("%s not drained: %0d records listed as due, write open %0d, last beat at %0.1f ns", where,
++                     queued, in_write, last_pcie_beat));
++    end
 +    check_posted_counts();
 +  endtask
 +
