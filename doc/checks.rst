@@ -1075,7 +1075,8 @@ level ran with -j 4 and the top with -j 6.
 ------------------
 
 ECO 1 (Block Specification, section 8.5) is tested by a watch that every
-run of the patched bench carries and by the run test=pcie_reset. The
+run of the patched bench carries and by the parts of test=pcie_reset,
+which the patched test=pcie also runs. The
 watch judges pcie_tx_valid whenever pcie_rst_n, pcie_tx_valid or its
 count of pcie_clk edges changes, not at a clock edge, so it also holds
 while pcie_clk is stopped. It starts at the first fall of pcie_rst_n,
@@ -1083,7 +1084,7 @@ while pcie_clk is stopped. It starts at the first fall of pcie_rst_n,
 zero-delay logic, and a state that outlasts its time step is a miss,
 reported 1 ps after it began.
 
-The outcomes compared by the watch and by each part of test=pcie_reset
+The outcomes compared by the watch and by each part of the ECO tests
 are given in the following table, with the result of the same bench on
 the RTL of release 1.3.
 
@@ -1093,10 +1094,10 @@ Test             Outcome checked                             Release 1.3 RTL
 Watch, every     pcie_tx_valid is 0 while pcie_rst_n is 0,   Fails test=single and test=resets with
 run              and until two pcie_clk rising edges have    +verilator+seed+4 +verilator+rand+reset+2
                  passed after pcie_rst_n rises               at 1.0 ns
-test=pcie_reset  The bench powers up with pcie_clk stopped,  Fails from a start with every flop at 1
-power-up         releases aon_rst_n first and reads STATUS   (+verilator+rand+reset+1) at 1.0 ns.
+Power-up of      The bench powers up with pcie_clk stopped,  Fails from a start with every flop at 1
+test=pcie and    releases aon_rst_n first and reads STATUS   (+verilator+rand+reset+1) at 1.0 ns.
                  bits 2 and 3 set. pcie_clk then starts,     Passes from a start of zeros, where the
-                 and each reset is held for its minimum      valid register starts low
+test=pcie_reset  and each reset is held for its minimum      valid register starts low
                  from the moment the PCIe root runs again.
                  Traffic on every port then loses no
                  message, and BATCHES_POSTED and
@@ -1131,7 +1132,20 @@ descriptor writes as posted that were never sent. The bench waits until
 STATUS shows pcie_clk running and 16 more core_aon cycles before it
 counts the reset's minimum length.
 
-The design description of ECO 1 adds test=pcie_reset to the bench's runs,
-and test=single and test=resets from the random start +verilator+seed+4
-+verilator+rand+reset+2. On the patched copy all 15 runs pass, and the
-13 tests also pass from +verilator+rand+reset+2 with seeds 1 to 3.
+The design description of ECO 1 keeps the twelve released runs, and the
+patched test=pcie carries the ECO tests. It powers up with pcie_clk
+stopped, runs its own parts unchanged and then checks that the
+scoreboard is drained. No record may be listed as due, no write may be
+open, and no beat may arrive for 2 us with pcie_tx_ready high, because
+the cut write compares the posted and lost counters with the writes it
+sees. The tick, the flush timeout and two filters a port are then set as
+in test=pcie_reset, and parts cut_write and first_cycle follow. Ports 1
+and 7 keep the drops that the stalled queue and the held port reset
+allow, so lost messages of those two ports are judged only in
+test=pcie_reset. That run remains for direct use, and +part= selects one
+of the two parts in either test.
+
+The random starts are run by ``make eco1-random``. It runs test=single
+and test=resets from +verilator+seed+4 +verilator+rand+reset+2, where
+release 1.3 fails, and every run of the design description from
++verilator+rand+reset+2 with seeds 1 to 3, 38 runs in all.
