@@ -1149,3 +1149,20 @@ The random starts are run by ``make eco1-random``. It runs test=single
 and test=resets from +verilator+seed+4 +verilator+rand+reset+2, where
 release 1.3 fails, and every run of the design description from
 +verilator+rand+reset+2 with seeds 1 to 3, 38 runs in all.
+
+The results of run r24 are given in the following table. The release 1.3
+rows ran the patched bench on an unpatched copy of the RTL, and the
+drained check was seen to fail on a copy of the patched bench that sends
+one more frame just before it.
+
+==========================================  ============  ================================================
+Run                                         Verdict       First miss
+==========================================  ============  ================================================
+``make eco1-bench``, ECO 1 copy             12 of 12      none
+``make eco1-random``, ECO 1 copy            38 of 38      none
+test=pcie, release 1.3 RTL                  fail          41,091.8 ns: pcie_tx_valid 1 in PCIe reset (27
+                                                          misses)
+test=single, seed 4, release 1.3 RTL        fail          1.0 ns: pcie_tx_valid 1 in PCIe reset
+test=resets, seed 4, release 1.3 RTL        fail          1.0 ns: pcie_tx_valid 1 in PCIe reset
+test=pcie, one frame before the drain       fail          34,961.1 ns: test=pcie not drained
+==========================================  ============  ================================================
