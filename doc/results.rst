@@ -37,6 +37,13 @@ Idle power   r21  8afa374  30c3a0f   routed top and partition of    ``make signo
 Pulse width  r22  cdc1382  30c3a0f   routed top, netlist view       ``make signoff``
 Idle power   r22  cdc1382  30c3a0f   routed top and partition of    ``make signoff``
                                      r22, linked
+Pulse width  r23  affc8ed  30c3a0f   released top, netlist view     ``make signoff-checks``
+Idle power   r23  affc8ed  30c3a0f   released top and partition,    ``make signoff-checks``
+                                     linked
+Pulse width  r24  9d2b9f1  30c3a0f   ECO 1 top, netlist view        ``make signoff-eco1-checks``
+                           + ECO 1
+Idle power   r24  9d2b9f1  30c3a0f   ECO 1 top and partition,       ``make signoff-eco1-checks``
+                           + ECO 1   linked
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -44,7 +51,9 @@ Both checks passed on it, with every leg pair at its limit and 11.92% of
 idle power. Both levels were built again in r21 (release 1.2), and both
 checks passed there too: every one of 31 leg pairs at its limit, and
 11.68% of idle power (4.787 of 40.972 mW). r22 (release 1.3) ran both
-from a clean checkout on the same files and gave the same figures. The
+from a clean checkout on the same files and gave the same figures. r23
+(release 1.4) rebuilt the released layouts with make and gave them again,
+and so did the ECO 1 top of r24, which is the hand-off top. The
 detailed figures below are those of r19, and section 3.2
 compares the totals of both runs.
 

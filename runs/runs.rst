@@ -48,6 +48,8 @@ record.
    r21   darkhan_mbx  30c3a0f     sign-off     +46.0     0       +3.0   0         0      154,205 die  r21_partition_shift_and_answer
    r22   mbx_port     30c3a0f     sign-off     +109.4    0       +8.6   0         0      8,110 die    r22_clean_signoff
    r22   darkhan_mbx  30c3a0f     sign-off     +46.0     0       +3.0   0         0      154,205 die  r22_clean_signoff
+   r23   mbx_port     30c3a0f     release      +109.4    0       +8.6   0         0      8,110 die    r23_release_signoff
+   r23   darkhan_mbx  30c3a0f     release      +46.0     0       +3.0   0         0      154,205 die  r23_release_signoff
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
