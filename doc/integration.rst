@@ -20,13 +20,17 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-Both levels' layouts come from run r22, ``make signoff`` from a clean
-checkout with the flow of 8afa374 on RTL 30c3a0f; its netlists and
-layouts are byte for byte those of r21. Every figure in this document
-comes from r22, or from r21 on the same files, unless it names another
-run. The partition passed its whole sign-off. The top's whole sign-off
-in r22 passed every check but the cell count, which is open. The misses
-that remain are listed in section 10.
+The partition's layout and the released top's come from run r23, which
+rebuilt them with make from committed files of release 1.3 (the MD5 sums
+of r22 and r21). The top is handed over as its ECO 1 layout (run r24),
+the released top's routed database with one gate added in front of the
+output buffer of pcie_tx_valid. Every figure in this document comes from
+r23 or r24, or from r21 and r22 on the same files, unless it names
+another run. The partition passed its whole sign-off with ``--release``,
+the released top with ``--release`` too, and the ECO 1 top its own
+whole sign-off, with its frozen table and goals met. The own check of the
+port clocks' insertion misses, so the design as a whole is not signed
+off. The misses that remain are listed in section 10.
 
 2. Outline and Pins
 ===================
@@ -313,7 +317,10 @@ the write. Its beats go out in consecutive cycles whenever pcie_tx_ready
 is high, writes never interleave, and a descriptor write-back
 (pcie_tx_kind 1) always follows the data that it lists. A PCIe reset cuts
 a write at once. The controller shares pcie_rst_n and discards the cut
-write. The host memory layout is given in the Interface Specification,
+write. In the ECO 1 top, pcie_tx_valid is low from the instant that
+pcie_rst_n is asserted, with or without pcie_clk, and for at least two
+pcie_clk edges after it is released. The other stream outputs carry no
+meaning while pcie_tx_valid is low. The host memory layout is given in the Interface Specification,
 sections 7 and 9.
 
 6.3 Port Streams
@@ -443,14 +450,15 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the layouts of r21, which passed (20
-minutes, beside a sign-off run); r22's layouts are the same files.
+in ps, from ``make handoff`` on the partition of r23 and the ECO 1 top
+of r24, which passed. The top's arc passes the ECO's gate, so it is
+longer than the 780.1 ps of the released top in r21.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       279.7   199.2   153.5   r21
-darkhan_mbx  pcie_tx_valid    780.1   557.9   432.7   r21
+mbx_port     beat_valid       279.7   199.2   153.5   r23
+darkhan_mbx  pcie_tx_valid    797.3   576.0   447.4   r24
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -460,12 +468,9 @@ and passes only when the check rejects both.
 10. Known Limits and Open Items
 ===============================
 
-The partition passed its whole sign-off in r22, and the top's in r22
-ended SIGNOFF OPEN, with only the cell count open. The items that stay
-open are given in the
-following table, each with its figure and the run that measured it. The
-cell count and the port clock insertion are the rows of the pending list
-at the release.
+The items that stay open are given in the following table, each with its
+figure and the run that measured it. The port clock insertion is the row
+of the pending list at the release.
 
 .. list-table::
    :header-rows: 1
@@ -475,29 +480,31 @@ at the release.
      - Figure
      - Limit
      - Run
-   * - Top cell count
-     - 58,209 cells counted by sign-off. The write builder's pending
-       queues take about 14,300 cells and the ring columns' buffers
-       10,110; 10,151 cells are inverters behind the QN-only scan flops.
-       The count was 48,968 before the long-message change
-     - 48,000 cells
-     - r09, r18, r22 sign-off
    * - Port clock insertion
-     - 398.3 to 574.6 ps after three attempts. The far partitions' trunks
-       take 230 to 247 ps and the partition's tree about 216 ps (section
-       4.3)
+     - 398.3 to 574.6 ps after three attempts, on both tops. Every clock
+       pin is on the west edge, so the far partitions' trunks take 230 to
+       247 ps, and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14, r22 own check clock_insertion
+     - r14, r23 and r24 own check clock_insertion
    * - Top hold margin
-     - +3.0 ps at FF at sign-off and +0.8 ps in flat timing: met, thin
+     - +3.0 ps at FF at sign-off and +0.8 ps in flat timing, on both
+       tops: met, thin
      - 0
-     - r22 sign-off, flat timing
-   * - pcie_tx_valid from an unknown start
+     - r23 and r24 sign-off, flat timing
+   * - pcie_tx_valid from an unknown start, released top of 1.3
      - High in the first pcie_clk cycles of a PCIe reset from one random
-       start of the testbench. The link partner must ignore it during the
-       first reset
+       start of the testbench. Closed in the ECO 1 top, which is the
+       hand-off
      - low in reset
-     - r20 bench, Block Specification, section 11
+     - r20 bench, r24, Block Specification, section 11
+   * - A PCIe reset released before the PCIe root runs again after
+       pcie_clk stopped
+     - The core side of the PCIe FIFO leaves reset ahead of the PCIe
+       side, and batches were counted as posted that were never sent.
+       Hold the reset until STATUS shows pcie_clk running and 16 more
+       core_aon cycles
+     - section 8.1 of the Block Specification
+     - ECO 1 testbench
    * - Reset synchronizer outputs on asynchronous pins
      - Four, in pcie_tx, the clock roots and the clock watch. No run
        failed on them

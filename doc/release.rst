@@ -4,51 +4,61 @@
    ==========================================================================
 
 ===========================
-darkhan-mbx Release 1.3
+darkhan-mbx Release 1.4
 ===========================
 
 1. Release
 ==========
 
-Release 1.3 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
+Release 1.4 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
-built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). Both levels were built
-and signed off in r22 by one ``make signoff`` from a clean checkout; the
-netlists and layouts are byte for byte those of r21, in which the
-partition began to repair shift hold on its global routes, the register
-answer's read data stopped waiting on the partitions' acknowledge (RTL
-30c3a0f) and a timing ECO stage came to follow routing at both levels.
-The release is identified in the following table.
+built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). The partition is the
+released layout of RTL 30c3a0f. The top is handed over as its ECO 1
+layout: the released top's routed database with one gate added, so that
+pcie_tx_valid is low from the first instant of every PCIe reset (Block
+Specification, section 8.5). The released RTL and testbench of 1.3 are
+unchanged, and make rebuilds the released databases byte for byte. The
+release is identified in the following table.
 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-Release                     1.3 (1.2: r21, the same layouts; 1.1: r20 top
-                            on the r19 partition; 1.0: release run r19)
+Release                     1.4 (1.3: r22; 1.2: r21, the same layouts;
+                            1.1: r20 top on the r19 partition; 1.0:
+                            release run r19)
 Release commit              The commit that carries this note
-RTL commit                  30c3a0f
-Sign-off runs               r22, ``make signoff THREADS=6 SIGNOFF_JOBS=8
-                            SIGNOFF_FLAGS=--record`` from a clean clone of
-                            cdc1382: both levels' layouts, both whole
-                            sign-offs and the own checks in 147 minutes
-Verdict, mbx_port           SIGNOFF PASS, 26 passed (lock not applicable
-                            in the clone; ``signoff lock`` passes in the
-                            working copy)
-Release run, mbx_port       r22, ``signoff run signoff/mbx_port.toml
-                            --release``: SIGNOFF PASS, 27 passed
-Verdict, darkhan_mbx        SIGNOFF OPEN, 27 passed; open size
-Own checks                  r22, ``make signoff-checks``: six of seven
-                            pass, clock_insertion misses on the port
-                            clocks
-Continuous integration      ``make ci`` passed at 5973179 in 20.4 minutes
-                            from a clean checkout with an empty HOME
+RTL commit                  30c3a0f, with eco/eco1_rtl.patch for the top
+Layouts                     r23, ``make signoff-layouts`` from committed
+                            files, MD5 sums of r22; ECO 1 by ``make
+                            eco1-layout`` on them (r24)
+Verdict, mbx_port           r23, ``--release``: SIGNOFF PASS, 28 passed
+Verdict, released top       r23, ``--release``: SIGNOFF PASS, 30 passed
+Verdict, ECO 1 top          r24, ``--record``: SIGNOFF PASS, 30 passed,
+                            frozen table and goals met. Its first run
+                            writes its figures, and sign-off refuses
+                            ``--record`` with ``--release``, so the ECO
+                            has no release run yet
+Own checks                  r23 and r24: six of seven pass on each top,
+                            clock_insertion misses on the port clocks
+Hand-off views              ``make handoff`` from the partition and the
+                            ECO 1 top, passed (r24)
+Continuous integration      ``make ci`` passed at 381d2a3 in 23.5
+                            minutes from a clean checkout with an empty
+                            HOME
 ==========================  ==============================================
+
+The design as a whole is not signed off, because the own check
+clock_insertion misses on the port clocks (section 4). The sign-off
+runs of the three levels were made one after the other on one build
+folder rebuilt by make, not as one ``make signoff`` from a clean
+checkout.
 
 2. Delivered Views
 ==================
 
 The views are built by ``make handoff`` from the routed databases of the
-release commit, as the darkhan-mbx Integration Notes give in section 9.
+release commit, the partition's and the ECO 1 top's, as the darkhan-mbx
+Integration Notes give in section 9.
 They are not kept in the repository. The views of each level are given
 in the following table.
 
@@ -69,43 +79,45 @@ Constraints                     LEVEL_drive.sdc, LEVEL_parked.sdc,
 
 Every target of the specification is given in the following table with
 its limit, the figure measured on the release layouts and the run that
-made it. Every figure comes from r22, which repeated r21's.
+made it. r23 signed off the partition and the released top, and r24 the
+ECO 1 top. Where the two tops differ, both figures are given.
 
 =======================================  ============================  ===================================  ====================
 Target                                   Limit                         Measured                             Run
 =======================================  ============================  ===================================  ====================
-Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     r22 sign-off,
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     r23, r24 sign-off,
                                                                        mix                                  test=workload
-Lost messages (workload)                 0                             0                                    r22 sign-off
-PCIe write gaps (workload)               0                             0                                    r22 sign-off
-Partition setup and hold, every mode     >= 0                          setup +109.4 ps (drive, SS), hold    r22 sign-off
+Lost messages (workload)                 0                             0                                    r23, r24 sign-off
+PCIe write gaps (workload)               0                             0                                    r23, r24 sign-off
+Partition setup and hold, every mode     >= 0                          setup +109.4 ps (drive, SS), hold    r23 sign-off
 and corner                                                             +8.6 ps (FF)
-Top setup and hold, every mode and       >= 0                          setup +46.0 ps (drive, SS), hold     r22 sign-off
-corner                                                                 +3.0 ps (FF)
-Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.3 ps (drive, SS), hold     r22 flat_timing
-                                                                       +0.8 ps (FF, every mode), 0
-                                                                       unconstrained in every mode
-Core clock insertion / skew              <= 600 / 100 ps               537.1 ps core_pll, 535.4 ps          r22
+Top setup and hold, every mode and       >= 0                          setup +46.0 ps (drive, SS), hold     r23, r24 sign-off
+corner                                                                 +3.0 ps (FF), both tops
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.3 ps (drive, SS), hold     r23, r24
+                                                                       +0.8 ps (FF, every mode), both       flat_timing
+                                                                       tops, 0 unconstrained
+Core clock insertion / skew              <= 600 / 100 ps               537.1 ps core_pll, 535.4 ps          r23, r24
                                                                        core_aon / 37.6 ps                   clock_insertion
-Port clock insertion / skew              <= 350 / 80 ps                398.3 to 574.6 ps (miss) / 20.9 ps   r22
+Port clock insertion / skew              <= 350 / 80 ps                398.3 to 574.6 ps (miss) / 20.9 ps   r23, r24
                                                                                                             clock_insertion
-Idle standard-cell power                 <= 15% of full load           11.68% (4.787 of 40.972 mW)          r22 idle_power
-SLVT share of cells                      <= 28%                        0.01% of 355,579 cells               r22 slvt_share
-Static IR drop                           <= 2.5% top, 0.5% partition   0.77% top, 0.073% partition          r22 sign-off
-Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r22 pulse_width
-                                                                       limit, 100 switches each way
-Scan shift through every chain           every chain                   44 of 44 chains                      r22 scan_shift
-No control output unknown after reset    none                          none (RTL, synthesized, routed)      r22
+Idle standard-cell power                 <= 15% of full load           11.68% (4.787 of 40.972 mW)          r23, r24 idle_power
+SLVT share of cells                      <= 28%                        0.01%                                r23, r24 slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   0.77% both tops, 0.073% partition    r23, r24 sign-off
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r23, r24
+                                                                       limit, 100 switches each way         pulse_width
+Scan shift through every chain           every chain                   44 of 44 chains                      r23, r24 scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      r23, r24
                                                                                                             reset_four_state
-Gate-level runs from every start         no failure                    24 of 24 items at each level         r22 sign-off
-Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.65 /        r22 sign-off
-                                                                       99.23% top
-Mutants caught, all / control            26 of 30 / 14 of 20           27 / 17 top; 28 / 16 partition;      r22 sign-off;
-                                                                       27 / 18 top with the bench of        09efdbc
-                                                                       09efdbc
-Top cells                                48,000                        58,209 (miss)                        r22 sign-off
-DRC / LVS, both levels                   clean                         0 / clean partition, 0 beyond the    r22 sign-off
-                                                                       stock markers / clean top
+Gate-level runs from every start         no failure                    24 of 24 items at each level and     r23, r24 sign-off
+                                                                       on the ECO 1 top
+Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.65 /        r23, r24 sign-off
+                                                                       99.23% both tops
+Mutants caught, all / control            26 of 30 / 14 of 20           28 / 16 partition, 27 / 18 tops      r23, r24 sign-off
+Top cells                                58,000 planned (87,000 bar)   58,209 released, 58,307 ECO 1        r23, r24 sign-off
+ECO 1 size (goal)                        1 added, 0 removed, 0         1 / 0 / 0 / 4                        r24 sign-off
+                                         moved, 4 nets rerouted
+DRC / LVS, every level                   clean                         0 / clean partition, 0 beyond the    r23, r24 sign-off
+                                                                       stock markers / clean tops
 =======================================  ============================  ===================================  ====================
 
 4. Open Items
@@ -118,12 +130,17 @@ section 11, is listed in the following table.
 =======================================  ============================  ==========  ==================
 Item                                     Figure                        Limit       Run or section
 =======================================  ============================  ==========  ==================
-Top cell count                           58,209 cells                  48,000      r09, r18, r22
-Port clock insertion                     398.3 to 574.6 ps             350 ps      r14, r22
-Top hold margin                          +3.0 ps sign-off, +0.8 ps     >= 0        r22
+Port clock insertion                     398.3 to 574.6 ps, cause:     350 ps      r14, r23, r24
+                                         the west clock pins
+Top hold margin                          +3.0 ps sign-off, +0.8 ps     >= 0        r23, r24
                                          flat timing (met, thin)
-pcie_tx_valid from an unknown start      high in the first cycles of   low in      r20 bench,
-                                         a PCIe reset from one start   reset       section 11
+pcie_tx_valid from an unknown start,     high in the first cycles of   low in      r20 bench,
+released top of 1.3                      a PCIe reset; closed in the   reset       section 11
+                                         ECO 1 top
+PCIe reset released before the root      batches counted as posted     reset       section 8.1, 11
+runs again after pcie_clk stopped        and never sent                hold of
+                                                                       section
+                                                                       8.1
 Reset synchronizer outputs on            four, no run failed on them   none        r16
 asynchronous pins
 Long message after a mixed batch         whole message dropped         design      section 11
@@ -132,6 +149,8 @@ Streaming message whose ring stays       frame aborted, counted in     design   
 full until the staging FIFO fills        ABORTED                       limit
 Later segment refused at admission       records admitted before it    design      section 11
                                          removed, counted nowhere      limit
+All-Brief load                           about 28 Gb/s sustained,      design      section 10.4
+                                         38.4 Gb/s in the 3-us run     limit
 Every reset released together with       aon_rst_n must be released    design      section 11
 no root running                          first                         limit
 =======================================  ============================  ==========  ==================

@@ -80,7 +80,7 @@ Mutants, all / control              27 of 30, 17 of 20    27 of 30, 18 of 20
 Gate-level runs                     24 of 24              24 of 24
 Cells counted by sign-off           58,209 (bar 48,000)   58,209 (bar 87,000)
 DRC / LVS                           0 beyond 279,820      0 beyond 279,820
-                                    stock markers / clean stock markers / clean
+                                    stock markers, clean  stock markers, clean
 Timing audit finished               4,920 s               6,494 s
 Die area                            154,204.5 um2         154,204.5 um2
 ==================================  ====================  ====================

@@ -50,6 +50,7 @@ record.
    r22   darkhan_mbx  30c3a0f     sign-off     +46.0     0       +3.0   0         0      154,205 die  r22_clean_signoff
    r23   mbx_port     30c3a0f     release      +109.4    0       +8.6   0         0      8,110 die    r23_release_signoff
    r23   darkhan_mbx  30c3a0f     release      +46.0     0       +3.0   0         0      154,205 die  r23_release_signoff
+   r24   darkhan_mbx  30c3a0f+E1  ECO 1        +46.0     0       +3.0   0         0      154,205 die  r24_eco1_stream_valid
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
@@ -64,6 +65,6 @@ the last layouts, and its DRC is the router's. The partition's cell area at
 r05 is 5,700 um2 in a core of
 7,733 um2 (74% after the tree and repair, from 58% at the floorplan).
 
-"28c6ade+" is that commit's RTL with the top-level changes that were later
+"30c3a0f+E1" is that RTL with ECO 1's patch. "28c6ade+" is that commit's RTL with the top-level changes that were later
 committed as 277ab63 still in progress, so r03 and r04 are not exactly
 repeatable from one commit.

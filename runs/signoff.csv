@@ -42,6 +42,49 @@ darkhan_mbx,setup_slack_ns,0.045997
 darkhan_mbx,synth_cells,58284
 darkhan_mbx,timed_endpoints,103244
 darkhan_mbx,wire_length_um,1.21746e+06
+darkhan_mbx_eco1,bench_brief_delivered_gbps,38.4
+darkhan_mbx_eco1,bench_brief_lost_messages,864
+darkhan_mbx_eco1,bench_brief_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_flush_lost_messages,0
+darkhan_mbx_eco1,bench_flush_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_formats_lost_messages,0
+darkhan_mbx_eco1,bench_formats_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_idle_end_ns,8491
+darkhan_mbx_eco1,bench_idle_lost_messages,0
+darkhan_mbx_eco1,bench_idle_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_idle_start_ns,6491
+darkhan_mbx_eco1,bench_ingress_gbps,80
+darkhan_mbx_eco1,bench_lost_messages,0
+darkhan_mbx_eco1,bench_modes_lost_messages,0
+darkhan_mbx_eco1,bench_modes_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_pcie_lost_messages,0
+darkhan_mbx_eco1,bench_pcie_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_random_lost_messages,12
+darkhan_mbx_eco1,bench_random_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_registers_lost_messages,0
+darkhan_mbx_eco1,bench_registers_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_resets_lost_messages,0
+darkhan_mbx_eco1,bench_resets_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_single_lost_messages,0
+darkhan_mbx_eco1,bench_single_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_vectors_lost_messages,0
+darkhan_mbx_eco1,bench_vectors_pcie_write_gaps,0
+darkhan_mbx_eco1,bench_window_end_ns,26669
+darkhan_mbx_eco1,bench_window_start_ns,22669
+darkhan_mbx_eco1,cell_area_um2,15389.5
+darkhan_mbx_eco1,core_area_um2,152388
+darkhan_mbx_eco1,die_area_um2,154205
+darkhan_mbx_eco1,excepted_endpoints,19362
+darkhan_mbx_eco1,exceptions,20
+darkhan_mbx_eco1,hold_slack_ns,0.00304
+darkhan_mbx_eco1,max_delays_ns,28.7555
+darkhan_mbx_eco1,period_ns,1.1111
+darkhan_mbx_eco1,power_mw,120.801
+darkhan_mbx_eco1,setup_slack_ns,0.045997
+darkhan_mbx_eco1,synth_cells,58378
+darkhan_mbx_eco1,timed_endpoints,103244
+darkhan_mbx_eco1,wire_length_um,1.21759e+06
 mbx_port,bench_brief_delivered_gbps,38.4
 mbx_port,bench_brief_lost_messages,864
 mbx_port,bench_brief_pcie_write_gaps,0
