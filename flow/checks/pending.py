@@ -28,8 +28,11 @@ def write_row(key, text, path=PENDING):
     if text is not None:
         text = " ".join(text.split())
         rows.append(f"{key:<{KEY_WIDTH}}{text}" if len(key) < KEY_WIDTH else f"{key}  {text}")
-    with open(path, "w") as handle:
+    # Replaced whole, because a sign-off run may read the list meanwhile.
+    scratch = f"{path}.{os.getpid()}"
+    with open(scratch, "w") as handle:
         handle.write("\n".join(rows) + "\n")
+    os.replace(scratch, path)
 
 
 def main():
