@@ -1150,7 +1150,9 @@ and test=resets from +verilator+seed+4 +verilator+rand+reset+2, where
 release 1.3 fails, and every run of the design description from
 +verilator+rand+reset+2 with seeds 1 to 3, 38 runs in all.
 
-The results of run r24 are given in the following table. The release 1.3
+Run r25 repeated ``make eco1-random`` within one ``make signoff`` from
+a clean checkout, and 38 of 38 runs passed again. The results of run r24
+are given in the following table. The release 1.3
 rows ran the patched bench on an unpatched copy of the RTL, and the
 drained check was seen to fail on a copy of the patched bench that sends
 one more frame just before it.

@@ -20,15 +20,15 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-The partition's layout and the released top's come from run r23, which
-rebuilt them with make from committed files of release 1.3 (the MD5 sums
-of r22 and r21). The top is handed over as its ECO 1 layout (run r24),
-the released top's routed database with one gate added in front of the
-output buffer of pcie_tx_valid. Every figure in this document comes from
-r23 or r24, or from r21 and r22 on the same files, unless it names
-another run. The partition passed its whole sign-off with ``--release``,
-the released top with ``--release`` too, and the ECO 1 top its own
-whole sign-off, with its frozen table and goals met. The own check of the
+The partition's layout and the released top's are those of release 1.3
+(the MD5 sums of r22 and r21). The top is handed over as its ECO 1
+layout (built in r24), the released top's routed database with one gate
+added in front of the output buffer of pcie_tx_valid. Run r25 built all
+three with one ``make signoff`` from a clean checkout, and the
+partition, the released top and the ECO 1 top each passed its whole
+sign-off with ``--release``, the ECO's with its frozen table and goals
+met. Every figure in this document comes from r25, or from r21 to r24
+on the same files, unless it names another run. The own check of the
 port clocks' insertion misses, so the design as a whole is not signed
 off. The misses that remain are listed in section 10.
 
@@ -450,15 +450,15 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the partition of r23 and the ECO 1 top
-of r24, which passed. The top's arc passes the ECO's gate, so it is
+in ps, from ``make handoff`` on the partition and the ECO 1 top of r25,
+which passed. The top's arc passes the ECO's gate, so it is
 longer than the 780.1 ps of the released top in r21.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       279.7   199.2   153.5   r23
-darkhan_mbx  pcie_tx_valid    797.3   576.0   447.4   r24
+mbx_port     beat_valid       279.7   199.2   153.5   r25
+darkhan_mbx  pcie_tx_valid    797.3   576.0   447.4   r25
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -485,18 +485,18 @@ of the pending list at the release.
        pin is on the west edge, so the far partitions' trunks take 230 to
        247 ps, and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14, r23 and r24 own check clock_insertion
+     - r14 and r25 own check clock_insertion
    * - Top hold margin
      - +3.0 ps at FF at sign-off and +0.8 ps in flat timing, on both
        tops: met, thin
      - 0
-     - r23 and r24 sign-off, flat timing
+     - r25 sign-off, flat timing
    * - pcie_tx_valid from an unknown start, released top of 1.3
      - High in the first pcie_clk cycles of a PCIe reset from one random
        start of the testbench. Closed in the ECO 1 top, which is the
        hand-off
      - low in reset
-     - r20 bench, r24, Block Specification, section 11
+     - r20 bench, r24, r25, Block Specification, section 11
    * - A PCIe reset released before the PCIe root runs again after
        pcie_clk stopped
      - The core side of the PCIe FIFO leaves reset ahead of the PCIe

@@ -4,13 +4,13 @@
    ==========================================================================
 
 ===========================
-darkhan-mbx Release 1.4
+darkhan-mbx Release 1.5
 ===========================
 
 1. Release
 ==========
 
-Release 1.4 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
+Release 1.5 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
 built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). The partition is the
 released layout of RTL 30c3a0f. The top is handed over as its ECO 1
@@ -18,40 +18,42 @@ layout: the released top's routed database with one gate added, so that
 pcie_tx_valid is low from the first instant of every PCIe reset (Block
 Specification, section 8.5). The released RTL and testbench of 1.3 are
 unchanged, and make rebuilds the released databases byte for byte. The
-release is identified in the following table.
+layouts and views are those of release 1.4; 1.5 adds one ``make
+signoff`` from a clean checkout in which every level, the ECO 1 top
+included, passed with ``--release``. The release is identified in the
+following table.
 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-Release                     1.4 (1.3: r22; 1.2: r21, the same layouts;
-                            1.1: r20 top on the r19 partition; 1.0:
-                            release run r19)
+Release                     1.5 (1.4: r23 and r24, the same layouts; 1.3:
+                            r22; 1.2: r21; 1.1: r20 top on the r19
+                            partition; 1.0: release run r19)
 Release commit              The commit that carries this note
 RTL commit                  30c3a0f, with eco/eco1_rtl.patch for the top
-Layouts                     r23, ``make signoff-layouts`` from committed
-                            files, MD5 sums of r22; ECO 1 by ``make
-                            eco1-layout`` on them (r24)
-Verdict, mbx_port           r23, ``--release``: SIGNOFF PASS, 28 passed
-Verdict, released top       r23, ``--release``: SIGNOFF PASS, 30 passed
-Verdict, ECO 1 top          r24, ``--record``: SIGNOFF PASS, 30 passed,
-                            frozen table and goals met. Its first run
-                            writes its figures, and sign-off refuses
-                            ``--record`` with ``--release``, so the ECO
-                            has no release run yet
-Own checks                  r23 and r24: six of seven pass on each top,
-                            clock_insertion misses on the port clocks
-Hand-off views              ``make handoff`` from the partition and the
-                            ECO 1 top, passed (r24)
-Continuous integration      ``make ci`` passed at 381d2a3 in 23.5
+Release run                 r25: ``make signoff THREADS=6 SIGNOFF_JOBS=8
+                            SIGNOFF_FLAGS=--release`` from a clean
+                            checkout of 7adcf48 with an empty build
+                            folder; both released levels with the MD5
+                            sums of r22, the ECO 1 layout with those of
+                            r24
+Verdict, mbx_port           r25, ``--release``: SIGNOFF PASS, 28 passed
+Verdict, released top       r25, ``--release``: SIGNOFF PASS, 30 passed
+Verdict, ECO 1 top          r25, ``--release``: SIGNOFF PASS, 31 passed,
+                            frozen table and goals met
+Own checks                  r25: six of seven pass on each top,
+                            clock_insertion misses on the port clocks;
+                            ECO 1's random starts 38 of 38
+Hand-off views              ``make handoff`` in the same checkout after
+                            r25, from the partition and the ECO 1 top,
+                            passed
+Continuous integration      ``make ci`` passed at 7dcdd2c in 22.4
                             minutes from a clean checkout with an empty
                             HOME
 ==========================  ==============================================
 
 The design as a whole is not signed off, because the own check
-clock_insertion misses on the port clocks (section 4). The sign-off
-runs of the three levels were made one after the other on one build
-folder rebuilt by make, not as one ``make signoff`` from a clean
-checkout.
+clock_insertion misses on the port clocks (section 4).
 
 2. Delivered Views
 ==================
@@ -79,44 +81,45 @@ Constraints                     LEVEL_drive.sdc, LEVEL_parked.sdc,
 
 Every target of the specification is given in the following table with
 its limit, the figure measured on the release layouts and the run that
-made it. r23 signed off the partition and the released top, and r24 the
-ECO 1 top. Where the two tops differ, both figures are given.
+made it. r25 signed off the partition, the released top and the ECO 1
+top and ran the own checks of both tops. Where the two tops differ, both
+figures are given.
 
 =======================================  ============================  ===================================  ====================
 Target                                   Limit                         Measured                             Run
 =======================================  ============================  ===================================  ====================
-Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     r23, r24 sign-off,
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     r25 sign-off,
                                                                        mix                                  test=workload
-Lost messages (workload)                 0                             0                                    r23, r24 sign-off
-PCIe write gaps (workload)               0                             0                                    r23, r24 sign-off
-Partition setup and hold, every mode     >= 0                          setup +109.4 ps (drive, SS), hold    r23 sign-off
+Lost messages (workload)                 0                             0                                    r25 sign-off
+PCIe write gaps (workload)               0                             0                                    r25 sign-off
+Partition setup and hold, every mode     >= 0                          setup +109.4 ps (drive, SS), hold    r25 sign-off
 and corner                                                             +8.6 ps (FF)
-Top setup and hold, every mode and       >= 0                          setup +46.0 ps (drive, SS), hold     r23, r24 sign-off
+Top setup and hold, every mode and       >= 0                          setup +46.0 ps (drive, SS), hold     r25 sign-off
 corner                                                                 +3.0 ps (FF), both tops
-Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.3 ps (drive, SS), hold     r23, r24
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.3 ps (drive, SS), hold     r25
                                                                        +0.8 ps (FF, every mode), both       flat_timing
                                                                        tops, 0 unconstrained
-Core clock insertion / skew              <= 600 / 100 ps               537.1 ps core_pll, 535.4 ps          r23, r24
+Core clock insertion / skew              <= 600 / 100 ps               537.1 ps core_pll, 535.4 ps          r25
                                                                        core_aon / 37.6 ps                   clock_insertion
-Port clock insertion / skew              <= 350 / 80 ps                398.3 to 574.6 ps (miss) / 20.9 ps   r23, r24
+Port clock insertion / skew              <= 350 / 80 ps                398.3 to 574.6 ps (miss) / 20.9 ps   r25
                                                                                                             clock_insertion
-Idle standard-cell power                 <= 15% of full load           11.68% (4.787 of 40.972 mW)          r23, r24 idle_power
-SLVT share of cells                      <= 28%                        0.01%                                r23, r24 slvt_share
-Static IR drop                           <= 2.5% top, 0.5% partition   0.77% both tops, 0.073% partition    r23, r24 sign-off
-Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r23, r24
+Idle standard-cell power                 <= 15% of full load           11.68% (4.787 of 40.972 mW)          r25 idle_power
+SLVT share of cells                      <= 28%                        0.01%                                r25 slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   0.77% both tops, 0.073% partition    r25 sign-off
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r25
                                                                        limit, 100 switches each way         pulse_width
-Scan shift through every chain           every chain                   44 of 44 chains                      r23, r24 scan_shift
-No control output unknown after reset    none                          none (RTL, synthesized, routed)      r23, r24
+Scan shift through every chain           every chain                   44 of 44 chains                      r25 scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      r25
                                                                                                             reset_four_state
-Gate-level runs from every start         no failure                    24 of 24 items at each level and     r23, r24 sign-off
+Gate-level runs from every start         no failure                    24 of 24 items at each level and     r25 sign-off
                                                                        on the ECO 1 top
-Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.65 /        r23, r24 sign-off
+Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.65 /        r25 sign-off
                                                                        99.23% both tops
-Mutants caught, all / control            26 of 30 / 14 of 20           28 / 16 partition, 27 / 18 tops      r23, r24 sign-off
-Top cells                                58,000 planned (87,000 bar)   58,209 released, 58,307 ECO 1        r23, r24 sign-off
-ECO 1 size (goal)                        1 added, 0 removed, 0         1 / 0 / 0 / 4                        r24 sign-off
+Mutants caught, all / control            26 of 30 / 14 of 20           28 / 16 partition, 27 / 18 tops      r25 sign-off
+Top cells                                58,000 planned (87,000 bar)   58,209 released, 58,307 ECO 1        r25 sign-off
+ECO 1 size (goal)                        1 added, 0 removed, 0         1 / 0 / 0 / 4                        r25 sign-off
                                          moved, 4 nets rerouted
-DRC / LVS, every level                   clean                         0 / clean partition, 0 beyond the    r23, r24 sign-off
+DRC / LVS, every level                   clean                         0 / clean partition, 0 beyond the    r25 sign-off
                                                                        stock markers / clean tops
 =======================================  ============================  ===================================  ====================
 
@@ -130,9 +133,9 @@ section 11, is listed in the following table.
 =======================================  ============================  ==========  ==================
 Item                                     Figure                        Limit       Run or section
 =======================================  ============================  ==========  ==================
-Port clock insertion                     398.3 to 574.6 ps, cause:     350 ps      r14, r23, r24
+Port clock insertion                     398.3 to 574.6 ps, cause:     350 ps      r14, r25
                                          the west clock pins
-Top hold margin                          +3.0 ps sign-off, +0.8 ps     >= 0        r23, r24
+Top hold margin                          +3.0 ps sign-off, +0.8 ps     >= 0        r25
                                          flat timing (met, thin)
 pcie_tx_valid from an unknown start,     high in the first cycles of   low in      r20 bench,
 released top of 1.3                      a PCIe reset; closed in the   reset       section 11

@@ -44,6 +44,10 @@ Pulse width  r24  9d2b9f1  30c3a0f   ECO 1 top, netlist view        ``make signo
                            + ECO 1
 Idle power   r24  9d2b9f1  30c3a0f   ECO 1 top and partition,       ``make signoff-eco1-checks``
                            + ECO 1   linked
+Pulse width  r25  7adcf48  30c3a0f   released top and ECO 1 top,    ``make signoff``
+                           + ECO 1   netlist view
+Idle power   r25  7adcf48  30c3a0f   released top and ECO 1 top     ``make signoff``
+                           + ECO 1   with the partition, linked
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -53,9 +57,11 @@ checks passed there too: every one of 31 leg pairs at its limit, and
 11.68% of idle power (4.787 of 40.972 mW). r22 (release 1.3) ran both
 from a clean checkout on the same files and gave the same figures. r23
 (release 1.4) rebuilt the released layouts with make and gave them again,
-and so did the ECO 1 top of r24, which is the hand-off top. The
-detailed figures below are those of r19, and section 3.2
-compares the totals of both runs.
+and so did the ECO 1 top of r24, which is the hand-off top. r25
+(release 1.5) ran both checks on both tops within one ``make signoff``
+from a clean checkout and gave the same figures. The detailed figures
+below are those of r19, and section 3.2 compares the totals of both
+runs.
 
 2. Clock Root Pulse Widths
 ==========================

@@ -51,6 +51,9 @@ record.
    r23   mbx_port     30c3a0f     release      +109.4    0       +8.6   0         0      8,110 die    r23_release_signoff
    r23   darkhan_mbx  30c3a0f     release      +46.0     0       +3.0   0         0      154,205 die  r23_release_signoff
    r24   darkhan_mbx  30c3a0f+E1  ECO 1        +46.0     0       +3.0   0         0      154,205 die  r24_eco1_stream_valid
+   r25   mbx_port     30c3a0f     release      +109.4    0       +8.6   0         0      8,110 die    r25_clean_release
+   r25   darkhan_mbx  30c3a0f     release      +46.0     0       +3.0   0         0      154,205 die  r25_clean_release
+   r25   darkhan_mbx  30c3a0f+E1  ECO 1 rel.   +46.0     0       +3.0   0         0      154,205 die  r25_clean_release
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
