@@ -133,3 +133,13 @@ and FF, as in r24.
   finished in 5,243 s, against 6,494 s in r23 and 4,920 s in r22.
 - The commits after 7adcf48 change documents and records only, so its
   runs stand for the release commit.
+- The seed that fails release 1.3 at RTL was also run by hand on the
+  routed netlists, outside make, with the gate-level builds that the two
+  top sign-offs of this run had made (``+test=single`` and
+  ``+test=resets`` with ``+verilator+seed+4 +verilator+rand+reset+2``).
+  All four runs passed: on the ECO 1 netlist with the watch on
+  pcie_tx_valid, and on the released netlist with the release 1.3 bench.
+  A netlist draws other start states from the same seed, so the seed
+  does not repeat the RTL failure there. Sign-off's gate-level check ran
+  the ECO bench, with its watch, from three random starts and all ones on
+  both netlists of the ECO (24 of 24).
