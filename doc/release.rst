@@ -47,7 +47,7 @@ Own checks                  r25: six of seven pass on each top,
 Hand-off views              ``make handoff`` in the same checkout after
                             r25, from the partition and the ECO 1 top,
                             passed
-Continuous integration      ``make ci`` passed at 7dcdd2c in 22.4
+Continuous integration      ``make ci`` passed at 178a9a8 in 19.1
                             minutes from a clean checkout with an empty
                             HOME
 ==========================  ==============================================
