@@ -2,7 +2,7 @@
 # ci.mk : checks run on every landing
 # ============================================================================
 
-.PHONY: ci ci-function ci-function-top ci-function-port ci-function-eco1 ci-port-flow ci-floorplan ci-early
+.PHONY: ci ci-function ci-function-top ci-function-port ci-port-flow ci-floorplan ci-early
 
 CI_OUT := $(BUILD)/ci
 
@@ -17,16 +17,13 @@ CI_MUTANT_THREADS ?= 8
 
 # The two levels run side by side with the partition's flow (make -j), since
 # the top's mutants set the time of the whole run.
-ci-function: ci-function-top ci-function-port ci-function-eco1
+ci-function: ci-function-top ci-function-port
 
 ci-function-top:
 	signoff run signoff/darkhan_mbx.toml --only lock,design,bench,coverage,mutants -j $(CI_MUTANT_THREADS) --out $(CI_OUT)/darkhan_mbx
 
 ci-function-port:
 	signoff run signoff/mbx_port.toml --only lock,design,bench,coverage -j $(THREADS) --out $(CI_OUT)/mbx_port
-
-# ci-function-eco1, the same checks of ECO 1 on its patched copies, stands
-# with the ECO's rules.
 
 # ----------------------------------------------------------------------------
 # Partition through placement, and its equivalence with the RTL

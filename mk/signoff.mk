@@ -14,10 +14,10 @@ SIGNOFF_FLAGS ?=
 # The bumps follow the top's grid, so they are written again from the
 # layout that sign-off reads.
 signoff-layouts: $(PORT)/final.gds $(PORT)/routed.png views-mbx_port \
-                 $(TOP)/final.gds $(TOP)/routed.png bumps-darkhan_mbx eco1-layout
+                 $(TOP)/final.gds $(TOP)/routed.png bumps-darkhan_mbx
 
-# The partition runs first, since the top's level check reads its verdict.
-# The released top and ECO 1 follow, one sign-off run at a time. The own
+# The partition runs first, since the top's level check reads its verdict,
+# and the top follows, one sign-off run at a time. The own
 # checks read only the layouts, so they run beside the sign-off runs. Every
 # level and every own check runs even when one fails, so that one pass gives
 # all misses. An own check that misses or cannot measure writes its row in
@@ -26,7 +26,7 @@ signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory signoff-own > $(SIGNOFF_OUT)/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
-	for level in mbx_port darkhan_mbx darkhan_mbx_eco1; do \
+	for level in mbx_port darkhan_mbx; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
 	        > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	    tail -1 $(SIGNOFF_OUT)/$$level.log; \
@@ -35,15 +35,8 @@ signoff: signoff-layouts
 	cat $(SIGNOFF_OUT)/own_checks.log; \
 	exit $$status
 
-# Own checks of the released top, then of the ECO 1 layout, then the ECO
-# copy's runs from random starts
 signoff-own: signoff-layouts
-	status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-random > $(SIGNOFF_OUT)/darkhan_mbx_eco1_random.log 2>&1 || status=1; \
-	tail -1 $(SIGNOFF_OUT)/darkhan_mbx_eco1_random.log; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-checks
 
 signoff-checks:
 	@test -n "$(strip $(SIGNOFF_CHECKS))" || { echo "no own sign-off checks are defined"; exit 2; }

@@ -1060,6 +1060,56 @@ module darkhan_mbx_tb;
     end
   endfunction
 
+  // Stream valid in a PCIe reset, judged at every change rather than at a
+  // clock edge, since pcie_clk can stop through the reset. Outputs that settle
+  // within one time step are zero-delay logic, so only a state that outlasts
+  // its time step is a miss.
+  bit      pcie_watch_on   = 0;
+  int      pcie_edges_out  = 0;
+  realtime pcie_held_since = -1.0;
+
+  wire pcie_valid_held = pcie_watch_on && (pcie_rst_n !== 1'b1 || pcie_edges_out < 2) && pcie_tx_valid !== 1'b0;
+
+  always @(negedge pcie_rst_n) begin
+    pcie_watch_on  = 1;
+    pcie_edges_out = 0;
+  end
+
+  always @(posedge g_clock[CLK_PCIE].clk) begin
+    if (pcie_rst_n === 1'b1 && pcie_edges_out < 2) begin
+      pcie_edges_out++;
+    end
+  end
+
+  function automatic void pcie_valid_missed(realtime since);
+    if (pcie_rst_n !== 1'b1) begin
+      miss($sformatf("pcie_tx_valid %b in PCIe reset since %0.3f ns", pcie_tx_valid, since));
+    end else begin
+      miss($sformatf("pcie_tx_valid %b since %0.3f ns, %0d pcie_clk edges after the PCIe reset", pcie_tx_valid, since,
+                     pcie_edges_out));
+    end
+  endfunction
+
+  always @(pcie_valid_held) begin
+    if (pcie_valid_held) begin
+      pcie_held_since = $realtime;
+    end else if (pcie_held_since >= 0.0) begin
+      if ($realtime > pcie_held_since) begin
+        pcie_valid_missed(pcie_held_since);
+      end
+      pcie_held_since = -1.0;
+    end
+  end
+
+  // A state that never ends is reported one time step (1 ps) after it began.
+  always @(posedge pcie_valid_held) begin
+    #0.001;
+    if (pcie_valid_held && pcie_held_since >= 0.0 && $realtime > pcie_held_since) begin
+      pcie_valid_missed(pcie_held_since);
+      pcie_held_since = -1.0;
+    end
+  end
+
   function automatic void pcie_beat();
     last_pcie_beat = $realtime;
     if (!in_write) begin
@@ -1828,6 +1878,55 @@ module darkhan_mbx_tb;
     end
   endtask
 
+  // +test=pcie and +test=pcie_reset power up with pcie_clk stopped, and the
+  // PCIe reset then counts only from the clock's start.
+  bit pcie_clock_late = 0;
+
+  task automatic hold_power_up();
+    int list[$];
+    if (!pcie_clock_late) begin
+      hold_every_reset();
+      return;
+    end
+    list = '{core_clock(), CLK_AON};
+    for (int p = 0; p < PORTS; p++) begin
+      list.push_back(port_clock(p));
+    end
+    wait_clocks(list, 16);
+  endtask
+
+  // The clock watch turns off the leg of a pcie_clk that it has declared
+  // stopped, and the root passes the clock again only after the watch has seen
+  // it run. The reset is counted from then, since a stopped clock does not count.
+  task automatic start_pcie_clock();
+    logic [31:0] status;
+    int          tries;
+    clock_run[CLK_PCIE] = 1;
+    tries = 0;
+    do begin
+      reg_read(16'h0004, status);
+      tries++;
+    end while (status[3] && tries < 50);
+    if (status[3]) begin
+      miss($sformatf("status 0x%08h still shows pcie_clk stopped after it started", status));
+    end
+    wait_clock(CLK_AON, 16);
+  endtask
+
+  task automatic late_pcie_clock();
+    logic [31:0] status;
+    reg_read(16'h0004, status);
+    if (status[3:2] != 2'b11) begin
+      miss($sformatf("status 0x%08h does not show the PCIe domain in reset and pcie_clk stopped", status));
+    end
+    if (pcie_tx_valid !== 1'b0) begin
+      miss($sformatf("pcie_tx_valid %b at power-up with pcie_clk stopped", pcie_tx_valid));
+    end
+    note("pcie_clk starts");
+    start_pcie_clock();
+    hold_every_reset();
+  endtask
+
   task automatic bring_up();
     core_clk_sel  = 1'b1;
     port_clk_sel  = 8'hFF;
@@ -1858,8 +1957,12 @@ module darkhan_mbx_tb;
       own_expect[p]     = 1;
     end
     start_clocks();
+    if (pcie_clock_late) begin
+      clock_level[CLK_PCIE] = 1'b0;
+      clock_run[CLK_PCIE]   = 0;
+    end
     #50;
-    hold_every_reset();
+    hold_power_up();
 
     // The roots stay off while aon_rst_n and a domain's own reset are both
     // low, and a reset counts only while its clock runs. The always-on reset
@@ -1867,8 +1970,11 @@ module darkhan_mbx_tb;
     // has started and run for the minimum length.
     aon_rst_n  = 1'b1;
     aon_released = 1;
-    hold_every_reset();
-    hold_every_reset();
+    hold_power_up();
+    hold_power_up();
+    if (pcie_clock_late) begin
+      late_pcie_clock();
+    end
     #(real'(random_gen.range(0, 5)));
     pcie_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -1919,6 +2025,7 @@ module darkhan_mbx_tb;
     ready_mode   = READY_ALWAYS;
     watchdog_ns  = 200000;
     $display("test=%s seed=%0d", test_name, seed);
+    pcie_clock_late = (test_name == "pcie" || test_name == "pcie_reset");
     bring_up();
     case (test_name)
       "formats":      test_formats();
@@ -1934,6 +2041,7 @@ module darkhan_mbx_tb;
       "pcie":         test_pcie();
       "single":       test_single();
       "core_release": test_core_release();
+      "pcie_reset":   test_pcie_reset();
       default:        miss($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -569,6 +569,11 @@
     stalled_queue();
     held_port_reset(7);
     finish_traffic(40000);
+
+    // parts of test=pcie_reset
+    check_drained("test=pcie");
+    pcie_reset_setup();
+    pcie_reset_parts();
   endtask
 
   // PCIe held off while port 1 sends five 8-beat records to each channel, more than a ring holds. Egress
@@ -2308,4 +2313,195 @@
     #1500;
     finish_traffic(20000);
     print_figures("core_release_");
+  endtask
+
+  // ==========================================================================
+  // test=pcie_reset: pcie_tx_valid through PCIe resets, with pcie_clk stopped
+  // ==========================================================================
+  // The run powers up with pcie_clk stopped through the PCIe reset (bring-up), as test=pcie does, which
+  // then runs both parts after its own.
+  localparam int CUT_BATCHES  = 4;
+  localparam int RESET_ROUNDS = 6;
+
+  task automatic test_pcie_reset();
+    watchdog_ns = 120000;
+    pcie_reset_setup();
+
+    // traffic after the power-up
+    ready_mode = READY_RANDOM;
+    set_profile(PROFILE_NATIVE, 10, 40, 2);
+    #3000;
+    finish_traffic(40000);
+    check_posted_counts();
+    if (lost_messages != 0) begin
+      miss($sformatf("%0d messages lost after a power-up with pcie_clk stopped", lost_messages));
+    end
+
+    pcie_reset_parts();
+  endtask
+
+  task automatic pcie_reset_setup();
+    set_tick(90);
+    set_flush(4);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 2);
+    end
+  endtask
+
+  task automatic pcie_reset_parts();
+    if (run_part("cut_write")) begin
+      pcie_reset_in_write();
+    end
+    if (run_part("first_cycle")) begin
+      pcie_reset_first_cycle();
+    end
+    finish_traffic(40000);
+    check_posted_counts();
+  endtask
+
+  // The cut write compares the posted and lost counters with the writes that it sees, so no record of an
+  // earlier part may still wait in a ring, a batch or the PCIe FIFO. With ready high, anything left there
+  // would reach the PCIe side within the flush timeout.
+  task automatic check_drained(input string where);
+    int      queued;
+    realtime start;
+    hold_all();
+    wait_ports_idle(10000);
+    ready_mode = READY_ALWAYS;
+    start = $realtime;
+    #2000;
+    queued = 0;
+    for (int g = 0; g < CHANNELS; g++) begin
+      queued += expected[g].size();
+    end
+    if (queued != 0 || in_write || last_pcie_beat >= start || pcie_tx_valid !== 1'b0) begin
+      miss($sformatf("%s not drained: %0d records listed as due, write open %0d, last beat at %0.1f ns", where,
+                     queued, in_write, last_pcie_beat));
+    end
+    check_posted_counts();
+  endtask
+
+  // Port 2 sends CUT_BATCHES batches of one 13-beat record each, two to each of its channels so that every
+  // ring holds its records, while ready is low. The first write gives up one beat, and the PCIe reset then
+  // cuts it and pcie_clk stops at once.
+  task automatic pcie_reset_in_write();
+    tb_frame     frame;
+    logic [31:0] lost_before;
+    logic [31:0] lost_after;
+    logic [31:0] posted_before;
+    logic [31:0] posted_after;
+    logic [31:0] status;
+    int          seen_before;
+    realtime     start;
+    note("PCIe reset inside a posted write, pcie_clk stopped");
+    hold_all();
+    wait_ports_idle(10000);
+    reg_read(16'h0140, lost_before);
+    reg_read(16'h0144, posted_before);
+    seen_before = batches_seen;
+    ready_mode  = READY_NEVER;
+    for (int i = 0; i < CUT_BATCHES; i++) begin
+      send(native_frame(2, 16'h9100 + i % 2, 200), 8);
+    end
+    wait_port_sent(2);
+    #2000;
+
+    // one beat of the first write
+    ready_mode = READY_ALWAYS;
+    start = $realtime;
+    while (!in_write && $realtime - start < 1000.0) begin
+      #0.1;
+    end
+    ready_mode = READY_NEVER;
+    wait_clock(CLK_PCIE, 2);
+    if (!in_write || write_data.size() != 1 || write_len < 2 || pcie_tx_valid !== 1'b1) begin
+      miss($sformatf("no posted write held after its first beat: %0d of %0d beats, pcie_tx_valid %b",
+                     write_data.size(), write_len, pcie_tx_valid));
+    end
+
+    assert_pcie_reset();
+    clock_level[CLK_PCIE] = 1'b0;
+    clock_run[CLK_PCIE]   = 0;
+    #0.5;
+    if (pcie_tx_valid !== 1'b0) begin
+      miss($sformatf("pcie_tx_valid %b after a PCIe reset inside a write, pcie_clk stopped", pcie_tx_valid));
+    end
+    #300;
+    reg_read(16'h0004, status);
+    if (status[3:2] != 2'b11) begin
+      miss($sformatf("status 0x%08h does not show the PCIe domain in reset and pcie_clk stopped", status));
+    end
+    ready_mode = READY_ALWAYS;
+    start_pcie_clock();
+    hold_pcie_reset();
+    pcie_rst_n = 1'b1;
+    wait_core_ready();
+    #2000;
+
+    // every batch read from the ring is either posted whole or lost
+    reg_read(16'h0140, lost_after);
+    reg_read(16'h0144, posted_after);
+    note($sformatf("cut write: %0d batches lost, %0d posted after the reset", lost_after - lost_before,
+                   posted_after - posted_before));
+    if (posted_after - posted_before != 32'(batches_seen - seen_before) || lost_after == lost_before
+        || lost_after - lost_before + posted_after - posted_before != 32'(CUT_BATCHES)) begin
+      miss($sformatf("cut write: BATCHES_LOST moved by %0d and BATCHES_POSTED by %0d, %0d batches seen, %0d read",
+                     lost_after - lost_before, posted_after - posted_before, batches_seen - seen_before,
+                     CUT_BATCHES));
+    end
+
+    frame = native_frame(2, 16'h9100, 200);
+    send(frame, 8);
+    wait_port_sent(2);
+    wait_delivered(20000, "frame after a cut write", 2);
+    check_whole(frame, 1, "frame after a cut write");
+  endtask
+
+  // PCIe resets under load with pcie_tx_ready high from each reset's end, released at several phases of
+  // pcie_clk. Ready is low for a while before each reset, so no write ends just ahead of it and the posted
+  // counters stay exact.
+  task automatic pcie_reset_first_cycle();
+    longint  released_edge;
+    realtime start;
+    int      writes_before;
+    note("PCIe resets under load, pcie_tx_ready high from the end of each");
+    set_profile(PROFILE_NATIVE, 10, 40, 2);
+    ready_mode = READY_ALWAYS;
+    #1500;
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      ready_mode = READY_NEVER;
+      #200;
+      assert_pcie_reset();
+      hold_pcie_reset();
+      ready_mode = READY_ALWAYS;
+      wait_clock(CLK_PCIE, 2);
+      #(0.35 * real'(round));
+      pcie_rst_n    = 1'b1;
+      released_edge = clock_edges[CLK_PCIE];
+      writes_before = batches_seen + descriptors_seen;
+
+      // the first beat after the reset opens a write
+      start = $realtime;
+      while (!in_write && batches_seen + descriptors_seen == writes_before && $realtime - start < 2000.0) begin
+        #0.1;
+      end
+      if (!in_write && batches_seen + descriptors_seen == writes_before) begin
+        miss("no posted write within 2 us of a PCIe reset under load");
+        continue;
+      end
+      if (clock_edges[CLK_PCIE] - released_edge < 2) begin
+        miss($sformatf("beat taken at pcie_clk edge %0d after the PCIe reset", clock_edges[CLK_PCIE] - released_edge + 1));
+      end
+      note($sformatf("first beat after the PCIe reset at pcie_clk edge %0d", clock_edges[CLK_PCIE] - released_edge + 1));
+
+      // and the write ends whole
+      start = $realtime;
+      while (in_write && $realtime - start < 200.0) begin
+        #0.1;
+      end
+      if (in_write) begin
+        miss("first posted write after a PCIe reset not finished in 200 ns with pcie_tx_ready high");
+      end
+      #(real'(random_gen.range(100, 400)));
+    end
   endtask

@@ -1,5 +1,5 @@
 # ============================================================================
-# flow_eco.mk : functional ECO 1 on the released top
+# eco1.mk : functional ECO 1 on the top of release 1.5
 # ============================================================================
 # The released RTL, bench and top database stay as they are. The ECO's RTL and
 # bench changes are patches applied to copies in $(ECO1), and its layout is a
