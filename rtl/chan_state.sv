@@ -67,7 +67,7 @@ module chan_state
   // branch stopped.
 
   typedef struct packed {
-    logic [15:0] stamp;
+    logic [16:0] stamp;
     logic [3:0]  records;
     logic [3:0]  beats;
     logic [4:0]  ptr;
@@ -110,7 +110,7 @@ module chan_state
   logic [15:0] timeout;
   logic [15:0] tick_count;
   logic        tick;
-  logic [15:0] now;
+  logic [16:0] now;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -130,7 +130,7 @@ module chan_state
       now        <= '0;
     end else begin
       tick_count <= tick ? 16'd0 : tick_count + 16'd1;
-      now        <= now + 16'(tick);
+      now        <= now + 17'(tick);
     end
   end
 
@@ -314,12 +314,15 @@ module chan_state
   // ==========================================================================
   // Flush sweep
   // ==========================================================================
-  logic [15:0] elapsed;
+  // Stamps and the time base carry one bit more than the timeout. An
+  // expired batch then stays expired for at least 65,537 ticks, far longer
+  // than a sweeper round.
+  logic [16:0] elapsed;
   logic        expired;
   logic        sweep_close;
 
   assign elapsed     = now - current.working.stamp;
-  assign expired     = current.working.beats != 4'd0 && elapsed >= timeout;
+  assign expired     = current.working.beats != 4'd0 && elapsed >= 17'(timeout);
   assign sweep_close = op_sweep && expired && !touched[op_port][op_local] && !queue_full;
 
   // ==========================================================================
@@ -392,19 +395,40 @@ module chan_state
   // ==========================================================================
   // State macro 0
   // ==========================================================================
-  logic [63:0] ram_rdata;
+  // The macro word has no spare bit, so bit 16 of both stamps is kept in
+  // flops written and read at the same edges as the macro. The bypass then
+  // covers them as well.
+  logic [63:0]              ram_rdata;
+  logic [63:0]              ram_wdata;
+  logic [CHANNELS-1:0][1:0] stamp_high;
+  logic [1:0]               read_high;
+
+  assign ram_wdata = {next_word.shared, next_word.room,
+                      next_word.committed.stamp[15:0], next_word.committed.records,
+                      next_word.committed.beats, next_word.committed.ptr,
+                      next_word.working.stamp[15:0], next_word.working.records,
+                      next_word.working.beats, next_word.working.ptr};
 
   state_ram u_state_ram (
     .clk  (ingress_clk),
     .write(!ready || op_any),
     .waddr(ready ? op_chan : clear_addr),
-    .wdata(next_word),
+    .wdata(ram_wdata),
     .read (read_enable),
     .raddr(read_addr),
     .rdata(ram_rdata)
   );
 
-  assign ram_word = state_t'(ram_rdata);
+  always_ff @(posedge ingress_clk) begin
+    if (!ready || op_any) begin
+      stamp_high[ready ? op_chan : clear_addr] <= {next_word.committed.stamp[16], next_word.working.stamp[16]};
+    end
+    if (read_enable) begin
+      read_high <= stamp_high[read_addr];
+    end
+  end
+
+  assign ram_word = state_t'({ram_rdata[63:58], read_high[1], ram_rdata[57:29], read_high[0], ram_rdata[28:0]});
 
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
