@@ -41,7 +41,6 @@ module chan_state
   input  logic [CLOSE_BITS-1:0]  close_pops,
   input  logic                   mark_done_valid,
   input  logic [2:0]             mark_done_port,
-  input  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
 
   // ---------------------------------------------------------------- egress returns
   input  logic                   free_valid,
@@ -670,16 +669,19 @@ module chan_state
   end
 
   // ==========================================================================
-  // Close queue and pool counts
+  // Close queue and pending counts
   // ==========================================================================
   // Pushes are counted as they leave, pops as egress reports them, so the
   // count of entries in use only runs ahead. Both outcomes of this cycle's
   // count are compared from flops, and the cycle's own pushes only select.
+  //
+  // A frame closes at most PORT_QUEUE pending batches, and the count starts
+  // again at each frame end. Egress holds a pending close while its port's
+  // queue in the write builder may be full. That queue then drains, because
+  // the entries of earlier frames have already met their markers.
   logic [CLOSE_BITS-1:0] pushed;
   logic [CLOSE_BITS-1:0] queue_used;
   logic [PORTS-1:0][QUEUE_BITS-1:0] pool_issued;
-  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_used;
-  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed_seen;
   logic [PORTS-1:0]                 pool_issue_port;
   logic [PORTS-1:0]                 pool_full_if_issue;
   logic [PORTS-1:0]                 pool_full_if_not;
@@ -693,9 +695,8 @@ module chan_state
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       pool_issue_port[port]    = pool_issue && op_port == 3'(port);
-      pool_used[port]          = pool_issued[port] - pool_freed_seen[port];
-      pool_full_if_issue[port] = pool_used[port] >= QUEUE_BITS'(PORT_QUEUE - 1);
-      pool_full_if_not[port]   = pool_used[port] >= QUEUE_BITS'(PORT_QUEUE);
+      pool_full_if_issue[port] = pool_issued[port] >= QUEUE_BITS'(PORT_QUEUE - 1);
+      pool_full_if_not[port]   = pool_issued[port] >= QUEUE_BITS'(PORT_QUEUE);
     end
   end
 
@@ -711,19 +712,21 @@ module chan_state
 
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
-      pushed          <= '0;
-      pool_issued     <= '0;
-      pool_freed_seen <= '0;
-      issue_q         <= 1'b0;
-      queue_full      <= 1'b0;
+      pushed      <= '0;
+      pool_issued <= '0;
+      issue_q     <= 1'b0;
+      queue_full  <= 1'b0;
     end else begin
-      pushed          <= pushed + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
-      pool_freed_seen <= pool_freed;
-      issue_q         <= pool_issue;
+      pushed      <= pushed + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
+      issue_q     <= pool_issue;
       for (int port = 0; port < PORTS; port++) begin
-        pool_issued[port] <= pool_issued[port] + QUEUE_BITS'(pool_issue_port[port]);
+        if (frame_end && op_port == 3'(port)) begin
+          pool_issued[port] <= '0;
+        end else begin
+          pool_issued[port] <= pool_issued[port] + QUEUE_BITS'(pool_issue_port[port]);
+        end
       end
-      queue_full      <= queue_used >= CLOSE_BITS'(CLOSE_CLAIM);
+      queue_full  <= queue_used >= CLOSE_BITS'(CLOSE_CLAIM);
     end
   end
 
@@ -861,7 +864,7 @@ module chan_state
       assert (!(beat_close && split && frame_end));
       assert (queue_used <= CLOSE_BITS'(CLOSE_DEPTH));
       for (int port = 0; port < PORTS; port++) begin
-        assert (pool_used[port] <= QUEUE_BITS'(PORT_QUEUE));
+        assert (pool_issued[port] <= QUEUE_BITS'(PORT_QUEUE));
       end
       assert (!(free_taken && free_taken_occupancy < 6'(free_taken_beats)));
       assert (!(free_taken && free_taken_occupancy != occupancy[free_taken_chan]));

@@ -12,6 +12,7 @@ module egress_sched
   output logic [CLOSE_BITS-1:0] close_pops,
   output logic               mark_done_valid,
   output logic [2:0]         mark_done_port,
+  input  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
 
   output logic               free_valid,
   output logic [6:0]         free_chan,
@@ -106,8 +107,10 @@ module egress_sched
   logic [4:0]  index_q;
   logic [3:0]  left_q;
   logic [3:0]  hold_q;
+  logic [PORTS-1:0] pending_full;
 
-  assign apply       = head_valid && !head.marker && sweep_done_q && wb_room && hold_q == 4'd0;
+  assign apply       = head_valid && !head.marker && sweep_done_q && wb_room && hold_q == 4'd0
+                       && !(head.pending && pending_full[head.port]);
   assign mark_take   = head_valid && head.marker && sweep_done_q && left_q == 4'd0;
   assign batch_reads = 4'((5'(head_close.beats) + 5'd1) >> 1);
 
@@ -183,6 +186,37 @@ module egress_sched
   assign rd_port  = issue_q.chan[6:4];
   assign rd_chan  = issue_q.chan[3:0];
   assign rd_index = index_q;
+
+  // ==========================================================================
+  // Pending queue room
+  // ==========================================================================
+  // Each pending batch takes an entry in its port's pending queue of the
+  // write builder. Its close waits at the head while that queue may be full.
+  // The entries ahead of it belong to frames whose markers have passed, or
+  // to its own frame, which chan_state limits to PORT_QUEUE, so the wait
+  // always ends.
+  logic [PORTS-1:0][QUEUE_BITS-1:0] pending_started;
+  logic [PORTS-1:0][QUEUE_BITS-1:0] pending_started_next;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      pending_started_next[port] = pending_started[port]
+                                   + QUEUE_BITS'(apply && head.pending && head.port == 3'(port));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pending_started <= '0;
+      pending_full    <= '0;
+    end else begin
+      pending_started <= pending_started_next;
+      for (int port = 0; port < PORTS; port++) begin
+        pending_full[port] <= QUEUE_BITS'(pending_started_next[port] - pool_freed[port])
+                              >= QUEUE_BITS'(PORT_QUEUE);
+      end
+    end
+  end
 
   // ==========================================================================
   // Sequence tags in state macro 1
@@ -411,6 +445,9 @@ module egress_sched
     if (core_rst_n) begin
       assert (!(push_valid[1] && !push_valid[0]));
       assert (CLOSE_BITS'(write_ptr - read_ptr) <= CLOSE_BITS'(CLOSE_DEPTH));
+      for (int port = 0; port < PORTS; port++) begin
+        assert (QUEUE_BITS'(pending_started[port] - pool_freed[port]) <= QUEUE_BITS'(PORT_QUEUE));
+      end
     end
   end
 
