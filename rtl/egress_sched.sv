@@ -66,29 +66,69 @@ module egress_sched
   // Close queue
   // ==========================================================================
   // chan_state pushes at most two entries a cycle and holds its arbiter
-  // while the queue may be nearly full, so a push always finds room.
+  // while the queue may be nearly full, so a push always finds room. The
+  // head is a register of its own, which keeps the wide read mux out of the
+  // issue logic. An entry counts as popped once it has moved there.
+  localparam int INDEX_BITS = $clog2(CLOSE_DEPTH);
+
+  function automatic logic [INDEX_BITS-1:0] queue_step(input logic [INDEX_BITS-1:0] index);
+    queue_step = (index == INDEX_BITS'(CLOSE_DEPTH - 1)) ? '0 : index + INDEX_BITS'(1);
+  endfunction
+
   close_entry_t            queue [CLOSE_DEPTH];
-  logic [CLOSE_BITS-1:0]   write_ptr;
-  logic [CLOSE_BITS-1:0]   read_ptr;
-  logic [CLOSE_BITS-1:0]   write_second;
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   write_second;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [CLOSE_BITS-1:0]   stored;
+  logic                    head_load;
+  logic                    head_take;
   logic                    head_valid;
   close_entry_t            head;
   close_body_t             head_close;
   marker_body_t            head_marker;
 
-  assign write_second = write_ptr + CLOSE_BITS'(push_valid[0]);
+  assign write_second = push_valid[0] ? queue_step(write_index) : write_index;
+  assign head_load    = stored != '0 && (!head_valid || head_take);
 
   always_ff @(posedge core_clk) begin
     if (push_valid[0]) begin
-      queue[write_ptr[CLOSE_BITS-2:0]] <= push_entry[0];
+      queue[write_index] <= push_entry[0];
     end
     if (push_valid[1]) begin
-      queue[write_second[CLOSE_BITS-2:0]] <= push_entry[1];
+      queue[write_second] <= push_entry[1];
     end
   end
 
-  assign head_valid  = write_ptr != read_ptr;
-  assign head        = queue[read_ptr[CLOSE_BITS-2:0]];
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      stored      <= '0;
+      close_pops  <= '0;
+    end else begin
+      write_index <= push_valid[1] ? queue_step(write_second) : write_second;
+      read_index  <= head_load ? queue_step(read_index) : read_index;
+      stored      <= stored + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]) - CLOSE_BITS'(head_load);
+      close_pops  <= close_pops + CLOSE_BITS'(head_load);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (head_take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_load) begin
+      head <= queue[read_index];
+    end
+  end
+
   assign head_close  = close_body_t'(head.body);
   assign head_marker = marker_body_t'(head.body);
 
@@ -112,19 +152,8 @@ module egress_sched
   assign apply       = head_valid && !head.marker && sweep_done_q && wb_room && hold_q == 4'd0
                        && !(head.pending && pending_full[head.port]);
   assign mark_take   = head_valid && head.marker && sweep_done_q && left_q == 4'd0;
+  assign head_take   = apply || mark_take;
   assign batch_reads = 4'((5'(head_close.beats) + 5'd1) >> 1);
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      write_ptr  <= '0;
-      read_ptr   <= '0;
-      close_pops <= '0;
-    end else begin
-      write_ptr  <= write_ptr + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
-      read_ptr   <= read_ptr + CLOSE_BITS'(apply || mark_take);
-      close_pops <= close_pops + CLOSE_BITS'(apply || mark_take);
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -428,14 +457,14 @@ module egress_sched
     if (!core_rst_n) begin
       eg_idle <= 1'b0;
     end else begin
-      eg_idle <= !head_valid && push_valid == '0 && !tags_busy && !eg_valid && !eg_mark_valid;
+      eg_idle <= !head_valid && stored == '0 && push_valid == '0 && !tags_busy && !eg_valid && !eg_mark_valid;
     end
   end
 
   // ==========================================================================
   // Idle for the branch gate
   // ==========================================================================
-  assign idle = sweep_done_q && !head_valid && push_valid == '0 && hold_q == 4'd0 && left_q == 4'd0
+  assign idle = sweep_done_q && !head_valid && stored == '0 && push_valid == '0 && hold_q == 4'd0 && left_q == 4'd0
                 && !tags_busy && !eg_valid && !eg_mark_valid && !free_valid && !mark_done_valid && !eg_reserve;
 
   // ==========================================================================
@@ -444,7 +473,7 @@ module egress_sched
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
       assert (!(push_valid[1] && !push_valid[0]));
-      assert (CLOSE_BITS'(write_ptr - read_ptr) <= CLOSE_BITS'(CLOSE_DEPTH));
+      assert (stored <= CLOSE_BITS'(CLOSE_DEPTH));
       for (int port = 0; port < PORTS; port++) begin
         assert (QUEUE_BITS'(pending_started[port] - pool_freed[port]) <= QUEUE_BITS'(PORT_QUEUE));
       end

@@ -21,8 +21,8 @@ package mbx_pkg;
   // top pipeline
   parameter int RING_RD_LAT    = 4;
   parameter int SWEEP_SLOT     = 32;
-  parameter int CLOSE_DEPTH    = 64;
-  parameter int CLOSE_CLAIM    = 48;
+  parameter int CLOSE_DEPTH    = 160;
+  parameter int CLOSE_CLAIM    = 144;
   parameter int PORT_QUEUE     = 20;
   parameter int DEFER_DEPTH    = 8;
   parameter int CLOSE_BITS     = $clog2(CLOSE_DEPTH) + 1;
