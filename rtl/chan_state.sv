@@ -395,7 +395,7 @@ module chan_state
   // State macro 0
   // ==========================================================================
   // The macro word has no spare bit, so bit 16 of both stamps is kept in
-  // flops written and read at the same edges as the macro. The bypass then
+  // flops beside it, read at the same edge as the macro. The bypass then
   // covers them as well.
   logic [63:0]              ram_rdata;
   logic [63:0]              ram_wdata;
@@ -418,12 +418,22 @@ module chan_state
     .rdata(ram_rdata)
   );
 
+  // The flops are written one edge after the macro, so that the word's
+  // decision feeds two registers rather than the write enables of all 256.
+  // A read at that edge takes the waiting bits instead.
+  logic       high_write;
+  logic [6:0] high_addr;
+  logic [1:0] high_data;
+
   always_ff @(posedge ingress_clk) begin
-    if (!ready || op_any) begin
-      stamp_high[ready ? op_chan : clear_addr] <= {next_word.committed.stamp[16], next_word.working.stamp[16]};
+    high_write <= !ready || op_any;
+    high_addr  <= ready ? op_chan : clear_addr;
+    high_data  <= {next_word.committed.stamp[16], next_word.working.stamp[16]};
+    if (high_write) begin
+      stamp_high[high_addr] <= high_data;
     end
     if (read_enable) begin
-      read_high <= stamp_high[read_addr];
+      read_high <= (high_write && high_addr == read_addr) ? high_data : stamp_high[read_addr];
     end
   end
 
