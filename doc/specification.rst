@@ -80,10 +80,11 @@ its last beat, when it is shorter than 18 bytes or when it is longer than
 nothing to the host.
 
 A frame longer than 2,048 bytes is cut at that length and the rest of it
-is discarded up to its last beat. The message that the cut falls in is
-taken back whole. If records of the frame were already written to the
-staging FIFO, the frame ends with an abort beat, which removes them at the
-top. Otherwise it sends nothing.
+is discarded up to its last beat. A held message that the cut falls in is
+taken back whole, while a streaming one keeps the segments that it has
+already passed on (section 5). If records of the frame were already
+written to the staging FIFO, the frame ends with an abort beat, which
+removes them at the top. Otherwise it sends nothing.
 
 Up to two VLAN tags (TPID 0x8100 or 0x88A8, in any order) may follow the
 source address. The EtherType after them selects the parser. EtherType
