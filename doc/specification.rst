@@ -1514,8 +1514,10 @@ meets every condition below:
   meet it, and the all-Brief load does not.
 * No ACF message of 457 to 476 bytes of payload follows another message
   in its frame (section 5).
-* No channel is given record beats faster than egress frees its ring, so
-  that admission never refuses a record. A message of more than 476 bytes
+* No channel is given record beats faster than egress frees its ring,
+  and no frame gives a channel more than 32 - P record beats, where P is
+  the beat count of the channel's committed open batch (section 3.1).
+  Admission then never refuses a record. A message of more than 476 bytes
   is not sent on a channel on which short records of the same frame have
   already closed a mixed batch (section 11). Each port's messages in the
   workload run go to its 16 channels in turn.
