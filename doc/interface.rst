@@ -238,8 +238,10 @@ the following rules:
   verdict. A frame without records sends no beat.
 * An abort beat ends the frame in progress as bad. It is sent only after
   at least one beat of that frame, and it may follow any such beat,
-  including one in the middle of a record. beat_data is undefined on it,
-  and beat_chan, beat_head and beat_len are zero.
+  including one in the middle of a record. It comes after every record
+  beat written before it, including the beat that the packer holds back
+  (Block Specification, section 5). beat_data is undefined on it, and
+  beat_chan, beat_head and beat_len are zero.
 * Beats of the next frame follow only after the frame has been ended by
   beat_end or an abort beat.
 
