@@ -264,7 +264,10 @@ following cases:
 
 * The address is not mapped.
 * The register's domain is in reset or its clock is stopped, as the
-  status register shows. The access then ends at once.
+  status register shows. The access then ends at once, with reg_ack two
+  core_aon cycles after reg_req, as for ID and STATUS. Because a window
+  access passes through the core domain, it also ends in this way while
+  the core domain is in reset or its clock is stopped.
 * The access has not been answered within 64 core_aon cycles of reg_req.
   The crossing into the core domain then stays busy until a core reset,
   and an answer that arrives late is ignored.
@@ -273,7 +276,10 @@ following cases:
   included.
 
 A core reset during an access ends it with reg_err and leaves the
-crossing free. A write to a read-only register is acknowledged without
+crossing free. A window access under way when its port clock is declared
+stopped ends with reg_err once STATUS shows the clock stopped, and the
+crossing stays free. An access to a core register whose clock stops ends
+by the timeout. A write to a read-only register is acknowledged without
 error and has no effect.
 
 6.2 Partition Configuration Port
@@ -287,7 +293,9 @@ side passes the request to the port domain and back by a toggle
 handshake. cfg_err is set when the word is not mapped or when the port
 domain is in reset. Word 0x07 (status) is answered by the core side and
 works while the port domain is in reset. The partition has no timeout of
-its own, since the register port's timeout covers a stopped port clock.
+its own. The top stops waiting for cfg_ack once the clock watch declares
+the port clock stopped, and the register access then ends as section 6.1
+gives.
 
 7. PCIe Posted-Write Stream
 ===========================
