@@ -438,7 +438,10 @@ Word        Access  Name                 Meaning
                                          later dropped. A CAN, CAN Brief or CAN-XL message counts
                                          once its header has arrived whole, even if the frame
                                          ends inside its payload. Such a cut message is still
-                                         looked up in the filter, but is never delivered.
+                                         looked up in the filter, but is never delivered. A
+                                         message whose acf_msg_length is zero, shorter than its
+                                         header or past ntscf_data_length is not counted, and
+                                         counts once in UNSUPPORTED instead.
 0x03        RO      NO_MATCH             Messages dropped without a filter match
 0x04        RO      TOO_LONG             Reads zero, since messages have no length limit
 0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, frames
@@ -462,8 +465,13 @@ Word        Access  Name                 Meaning
 Entry e runs from 0 to FILTER_ENTRIES - 1, which is 47, so the entries
 fill words 0x40 to 0xFF. A port reset disables every entry. The value,
 mask and channel fields have no defined value after it until they are
-written. Frames cut at 2,048 bytes count once in FRAMES and once in
-BAD_FRAMES.
+written.
+
+Frames cut at 2,048 bytes count once in FRAMES and once in BAD_FRAMES.
+After a staging FIFO abort, the frame's later messages still count in
+MESSAGES and UNSUPPORTED, but not in NO_MATCH. A frame whose last beat
+was taken before a core reset counts in FRAMES, and also in ABORTED if
+the reset dropped any of its records.
 
 9. Host Memory and Data Layouts
 ===============================
@@ -763,7 +771,9 @@ is correct and the testbench must accept each of them.
        are not affected.
    * - Core reset during a frame on the stream
      - rxP_tready falls, and the partition drops the rest of the frame
-       and counts it in ABORTED. The rings and channel state are emptied.
+       and counts it in ABORTED. MESSAGES, NO_MATCH and UNSUPPORTED may
+       or may not count the messages of the cut frame. The rings and
+       channel state are emptied.
        After the core domain leaves reset, the first beat taken starts a
        frame.
    * - Clock switch with a register write pending
