@@ -156,7 +156,8 @@ In drive mode core_pll clocks the core and eth10g_clk_P port P. In
 parked mode core_aon clocks the core and eth1g_clk_P port P. core_aon
 clocks the register port in both functional modes, and in shift mode
 scan_clk clocks every domain. The clock inputs of one mode run together,
-and the deselected inputs may run or stop.
+and the deselected inputs may run or stop. pcie_clk may stop only while
+pcie_rst_n is asserted.
 
 4.2 Clock Selects
 -----------------

@@ -609,7 +609,9 @@ PCIe stream          pcie_tx_valid low from the instant pcie_rst_n is asserted,
 ===================  ================================================================
 
 The minimum length of each reset and the moment each domain leaves reset
-are given in the Block Specification, section 8.
+are given in the Block Specification, section 8. pcie_clk may stop only
+while pcie_rst_n is asserted, and that reset is then held as the Block
+Specification gives in section 8.1.
 
 core_clk_sel, port_clk_sel and scan_mode are asynchronous. Each must stay
 unchanged between changes for at least 12 cycles of the slower of the two
