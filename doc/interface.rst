@@ -238,8 +238,10 @@ the following rules:
   verdict. A frame without records sends no beat.
 * An abort beat ends the frame in progress as bad. It is sent only after
   at least one beat of that frame, and it may follow any such beat,
-  including one in the middle of a record. beat_data is undefined on it,
-  and beat_chan, beat_head and beat_len are zero.
+  including one in the middle of a record. It comes after every record
+  beat written before it, including the beat that the packer holds back
+  (Block Specification, section 5). beat_data is undefined on it, and
+  beat_chan, beat_head and beat_len are zero.
 * Beats of the next frame follow only after the frame has been ended by
   beat_end or an abort beat.
 
@@ -262,7 +264,10 @@ following cases:
 
 * The address is not mapped.
 * The register's domain is in reset or its clock is stopped, as the
-  status register shows. The access then ends at once.
+  status register shows. The access then ends at once, with reg_ack two
+  core_aon cycles after reg_req, as for ID and STATUS. Because a window
+  access passes through the core domain, it also ends in this way while
+  the core domain is in reset or its clock is stopped.
 * The access has not been answered within 64 core_aon cycles of reg_req.
   The crossing into the core domain then stays busy until a core reset,
   and an answer that arrives late is ignored.
@@ -271,7 +276,10 @@ following cases:
   included.
 
 A core reset during an access ends it with reg_err and leaves the
-crossing free. A write to a read-only register is acknowledged without
+crossing free. A window access under way when its port clock is declared
+stopped ends with reg_err once STATUS shows the clock stopped, and the
+crossing stays free. An access to a core register whose clock stops ends
+by the timeout. A write to a read-only register is acknowledged without
 error and has no effect.
 
 6.2 Partition Configuration Port
@@ -285,7 +293,9 @@ side passes the request to the port domain and back by a toggle
 handshake. cfg_err is set when the word is not mapped or when the port
 domain is in reset. Word 0x07 (status) is answered by the core side and
 works while the port domain is in reset. The partition has no timeout of
-its own, since the register port's timeout covers a stopped port clock.
+its own. The top stops waiting for cfg_ack once the clock watch declares
+the port clock stopped, and the register access then ends as section 6.1
+gives.
 
 7. PCIe Posted-Write Stream
 ===========================
@@ -428,7 +438,10 @@ Word        Access  Name                 Meaning
                                          later dropped. A CAN, CAN Brief or CAN-XL message counts
                                          once its header has arrived whole, even if the frame
                                          ends inside its payload. Such a cut message is still
-                                         looked up in the filter, but is never delivered.
+                                         looked up in the filter, but is never delivered. A
+                                         message whose acf_msg_length is zero, shorter than its
+                                         header or past ntscf_data_length is not counted, and
+                                         counts once in UNSUPPORTED instead.
 0x03        RO      NO_MATCH             Messages dropped without a filter match
 0x04        RO      TOO_LONG             Reads zero, since messages have no length limit
 0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, frames
@@ -452,8 +465,13 @@ Word        Access  Name                 Meaning
 Entry e runs from 0 to FILTER_ENTRIES - 1, which is 47, so the entries
 fill words 0x40 to 0xFF. A port reset disables every entry. The value,
 mask and channel fields have no defined value after it until they are
-written. Frames cut at 2,048 bytes count once in FRAMES and once in
-BAD_FRAMES.
+written.
+
+Frames cut at 2,048 bytes count once in FRAMES and once in BAD_FRAMES.
+After a staging FIFO abort, the frame's later messages still count in
+MESSAGES and UNSUPPORTED, but not in NO_MATCH. A frame whose last beat
+was taken before a core reset counts in FRAMES, and also in ABORTED if
+the reset dropped any of its records.
 
 9. Host Memory and Data Layouts
 ===============================
@@ -591,7 +609,9 @@ PCIe stream          pcie_tx_valid low from the instant pcie_rst_n is asserted,
 ===================  ================================================================
 
 The minimum length of each reset and the moment each domain leaves reset
-are given in the Block Specification, section 8.
+are given in the Block Specification, section 8. pcie_clk may stop only
+while pcie_rst_n is asserted, and that reset is then held as the Block
+Specification gives in section 8.1.
 
 core_clk_sel, port_clk_sel and scan_mode are asynchronous. Each must stay
 unchanged between changes for at least 12 cycles of the slower of the two
@@ -753,7 +773,9 @@ is correct and the testbench must accept each of them.
        are not affected.
    * - Core reset during a frame on the stream
      - rxP_tready falls, and the partition drops the rest of the frame
-       and counts it in ABORTED. The rings and channel state are emptied.
+       and counts it in ABORTED. MESSAGES, NO_MATCH and UNSUPPORTED may
+       or may not count the messages of the cut frame. The rings and
+       channel state are emptied.
        After the core domain leaves reset, the first beat taken starts a
        frame.
    * - Clock switch with a register write pending

@@ -80,10 +80,11 @@ its last beat, when it is shorter than 18 bytes or when it is longer than
 nothing to the host.
 
 A frame longer than 2,048 bytes is cut at that length and the rest of it
-is discarded up to its last beat. The message that the cut falls in is
-taken back whole. If records of the frame were already written to the
-staging FIFO, the frame ends with an abort beat, which removes them at the
-top. Otherwise it sends nothing.
+is discarded up to its last beat. A held message that the cut falls in is
+taken back whole, while a streaming one keeps the segments that it has
+already passed on (section 5). If records of the frame were already
+written to the staging FIFO, the frame ends with an abort beat, which
+removes them at the top. Otherwise it sends nothing.
 
 Up to two VLAN tags (TPID 0x8100 or 0x88A8, in any order) may follow the
 source address. The EtherType after them selects the parser. EtherType
@@ -1513,8 +1514,10 @@ meets every condition below:
   meet it, and the all-Brief load does not.
 * No ACF message of 457 to 476 bytes of payload follows another message
   in its frame (section 5).
-* No channel is given record beats faster than egress frees its ring, so
-  that admission never refuses a record. A message of more than 476 bytes
+* No channel is given record beats faster than egress frees its ring,
+  and no frame gives a channel more than 32 - P record beats, where P is
+  the beat count of the channel's committed open batch (section 3.1).
+  Admission then never refuses a record. A message of more than 476 bytes
   is not sent on a channel on which short records of the same frame have
   already closed a mixed batch (section 11). Each port's messages in the
   workload run go to its 16 channels in turn.
