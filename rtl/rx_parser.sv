@@ -57,6 +57,7 @@ module rx_parser
     logic        last;
     logic        good;
     logic        cut;
+    logic        typed;
     logic [15:0] ether_type;
   } body_item_t;
 
@@ -76,6 +77,8 @@ module rx_parser
     item_second.good       = in_good;
     item_first.cut         = in_abort;
     item_second.cut        = in_abort;
+    item_first.typed       = body | body_starts;
+    item_second.typed      = 1'b1;
     item_first.ether_type  = body_starts ? tag : ether_type;
     item_second.ether_type = ether_type;
     if (in_valid) begin
@@ -164,6 +167,7 @@ module rx_parser
   logic        data_last;
   logic        data_good;
   logic        data_abort;
+  logic        data_typed;
   logic        data_avtp;
 
   always_ff @(posedge clk) begin
@@ -186,6 +190,7 @@ module rx_parser
       data_last  <= body_out.last;
       data_good  <= body_out.good;
       data_abort <= body_out.cut;
+      data_typed <= body_out.typed;
       data_avtp  <= (body_out.ether_type == TYPE_AVTP);
       if (body_out.last) begin
         data_bytes <= stash_valid ? body_out.bytes : 3'd0;
@@ -260,7 +265,19 @@ module rx_parser
   assign acf_bytes     = {acf_quadlets, 2'b00};
   assign acf_pad       = data_word[23:22];
   assign state_after   = (remaining == 11'd0) ? ST_TAIL : ST_ACF;
-  assign state_now     = (state == ST_FIRST) ? (data_avtp ? ST_NTSCF0 : ST_NATIVE) : state;
+  // A frame that ends before its EtherType carries no message.
+  always_comb begin
+    state_now = state;
+    if (state == ST_FIRST) begin
+      if (!data_typed) begin
+        state_now = ST_TAIL;
+      end else if (data_avtp) begin
+        state_now = ST_NTSCF0;
+      end else begin
+        state_now = ST_NATIVE;
+      end
+    end
+  end
 
   always_comb begin
     state_next        = state;
