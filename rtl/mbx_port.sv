@@ -110,9 +110,10 @@ module mbx_port
   logic fifo_active;
   logic config_active;
   logic frame_open;
-  logic core_abort;
+  logic stream_abort;
+  logic path_abort;
 
-  assign branch_enable = rx_tvalid | frame_open | core_abort | !port_live | config_active
+  assign branch_enable = rx_tvalid | frame_open | stream_abort | path_abort | !port_live | config_active
                        | intake_active | parser_active | filter_active | packer_active | fifo_active;
 
   always_ff @(posedge port_clk) begin
@@ -142,6 +143,7 @@ module mbx_port
     .capture_clk(port_clk),
     .clk        (branch_clk),
     .rst_n      (port_live),
+    .count_rst_n(port_ok),
     .ready      (rx_tready),
     .rx_tdata   (rx_tdata),
     .rx_tkeep   (rx_tkeep),
@@ -298,6 +300,9 @@ module mbx_port
   logic         wr_not_empty;
   logic         count_no_match;
   logic         count_overflow;
+  logic         records_open;
+  logic         end_owed;
+  logic         frame_dropped;
 
   msg_packer u_packer (
     .clk           (branch_clk),
@@ -338,6 +343,9 @@ module mbx_port
     .publish       (publish),
     .count_no_match(count_no_match),
     .count_overflow(count_overflow),
+    .records_open  (records_open),
+    .end_owed      (end_owed),
+    .frame_dropped (frame_dropped),
     .active        (packer_active)
   );
 
@@ -464,7 +472,6 @@ module mbx_port
   logic [5:0]       table_index;
   logic [31:0]      read_value;
   logic [31:0]      counters [7];
-  logic [6:0]       count_pulse;
 
   sync_bits #(
     .WIDTH(1)
@@ -536,13 +543,35 @@ module mbx_port
     end
   end
 
-  // A frame in progress at a core reset is counted as aborted.
+  // ===========================================================================
+  // Frames at a core reset
+  // ===========================================================================
+  // A core reset counts the frame open on the stream and, if it is another
+  // frame, the one whose records the packer holds without their end mark.
+  // frames_ahead counts the frame ends between the intake and the packer, so
+  // the two are the same frame only while it is zero. A frame that the
+  // staging FIFO has already aborted is not counted again.
+  logic [3:0] frames_ahead;
+  logic       same_frame;
+
+  always_ff @(posedge branch_clk) begin
+    if (!port_live) begin
+      frames_ahead <= 4'd0;
+    end else begin
+      frames_ahead <= frames_ahead + 4'(frame_done) - 4'(filtered_event.frame_end);
+    end
+  end
+
+  assign same_frame = frame_open && (frames_ahead == 4'd0) && !end_owed;
+
   always_ff @(posedge port_clk) begin
     if (!port_ok) begin
-      frame_open <= 1'b0;
-      core_abort <= 1'b0;
+      frame_open   <= 1'b0;
+      stream_abort <= 1'b0;
+      path_abort   <= 1'b0;
     end else begin
-      core_abort <= frame_open && !port_live;
+      stream_abort <= port_running && !port_live && frame_open && !(same_frame && frame_dropped);
+      path_abort   <= port_running && !port_live && records_open && !same_frame;
       if (!port_live) begin
         frame_open <= 1'b0;
       end else if (rx_tvalid && rx_tready) begin
@@ -551,17 +580,31 @@ module mbx_port
     end
   end
 
-  // counters, saturating
-  // TOO_LONG stays mapped but no longer counts, since messages have no length limit.
-  assign count_pulse = {bad_message, count_overflow | core_abort, 1'b0, count_no_match,
-                        ev_start, frame_bad, frame_done};
+  // ===========================================================================
+  // Counters
+  // ===========================================================================
+  // Saturating. TOO_LONG stays mapped but never counts, since messages have
+  // no length limit. ABORTED can take up to three frames in one cycle.
+  logic [1:0] count_step [7];
+
+  always_comb begin
+    count_step[0] = {1'b0, frame_done};
+    count_step[1] = {1'b0, frame_bad};
+    count_step[2] = {1'b0, ev_start};
+    count_step[3] = {1'b0, count_no_match};
+    count_step[4] = 2'd0;
+    count_step[5] = 2'(count_overflow) + 2'(stream_abort) + 2'(path_abort);
+    count_step[6] = {1'b0, bad_message};
+  end
 
   always_ff @(posedge branch_clk) begin
     for (int i = 0; i < 7; i++) begin
+      logic [32:0] sum;
+      sum = {1'b0, counters[i]} + 33'(count_step[i]);
       if (!port_ok) begin
         counters[i] <= 32'd0;
-      end else if (count_pulse[i] && counters[i] != 32'hFFFFFFFF) begin
-        counters[i] <= counters[i] + 32'd1;
+      end else begin
+        counters[i] <= sum[32] ? 32'hFFFFFFFF : sum[31:0];
       end
     end
   end

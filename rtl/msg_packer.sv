@@ -42,9 +42,12 @@ module msg_packer
   output logic [4:0]   m_entry,
   output logic         m_good,
   output logic         publish,
-  // counter pulses
+  // counter pulses and frame state
   output logic         count_no_match,
   output logic         count_overflow,
+  output logic         records_open,
+  output logic         end_owed,
+  output logic         frame_dropped,
   output logic         active
 );
 
@@ -444,6 +447,13 @@ module msg_packer
   end
 
   assign publish = rst_n & (wr_pointer != limit);
+
+  // Records of a frame written without its end mark, which a core reset
+  // would drop. A frame that owes an abort beat has been counted already or
+  // is bad.
+  assign records_open  = !abort_pending && (frame_records || (msg_open && build != msg_base));
+  assign end_owed      = end_pending;
+  assign frame_dropped = drop_frame;
 
   // An open message or frame waits for events and needs no clock. An owed
   // abort beat waits for room, so it keeps the branch gate open.

@@ -5,6 +5,7 @@ module rx_intake (
   input  logic        capture_clk,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        count_rst_n,
   input  logic        ready,
   input  logic [31:0] rx_tdata,
   input  logic [3:0]  rx_tkeep,
@@ -133,13 +134,21 @@ module rx_intake (
       out_last   <= 1'b0;
       out_good   <= 1'b0;
       out_abort  <= 1'b0;
-      frame_done <= 1'b0;
-      frame_bad  <= 1'b0;
     end else begin
       out_valid  <= accept;
       out_last   <= accept & (in_last | cut);
       out_abort  <= cut;
       out_good   <= !cut & !in_user & (crc_next == FCS_RESIDUE) & (length_next >= 13'(MIN_FRAME));
+    end
+  end
+
+  // The counter pulses take only the port reset, so that a frame whose last
+  // beat was taken just before a core reset is still counted.
+  always_ff @(posedge clk) begin
+    if (!count_rst_n) begin
+      frame_done <= 1'b0;
+      frame_bad  <= 1'b0;
+    end else begin
       frame_done <= accept & (in_last | cut);
       frame_bad  <= accept & (in_last | cut) & (cut | in_user | (crc_next != FCS_RESIDUE) | (length_next < 13'(MIN_FRAME)));
     end
