@@ -11,7 +11,8 @@ module clock_root #(
   input  logic            rst_n,
   input  logic            scan_mode,
   output logic            clk_out,
-  output logic [LEGS-2:0] leg_busy
+  output logic [LEGS-2:0] leg_busy,
+  output logic            select_open
 );
 
   localparam int FUNCTIONAL = LEGS - 1;
@@ -194,5 +195,22 @@ module clock_root #(
     .b(scan_gated),
     .y(clk_out)
   );
+
+  // ==========================================================================
+  // Selected leg open
+  // ==========================================================================
+  // High while the leg that select names passes its next rising edge to the
+  // root output. It mirrors that leg's gate enable and release, and select
+  // picks the leg directly, so an interface clocked by the selected source
+  // can tell the edges that the domain behind the root never sees.
+  logic [FUNCTIONAL-1:0] leg_open;
+
+  assign leg_open = leg_enable & leg_release & {FUNCTIONAL{!scan_mode}};
+
+  if (FUNCTIONAL == 2) begin : g_open_pair
+    assign select_open = select ? leg_open[0] : leg_open[1];
+  end else begin : g_open_single
+    assign select_open = leg_open[0];
+  end
 
 endmodule

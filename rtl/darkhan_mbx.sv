@@ -126,6 +126,7 @@ module darkhan_mbx
   logic [PORTS-1:0]         eth1g_clk;
   logic [PORTS-1:0]         port_rst_n;
   logic [PORTS-1:0]         port_ready;
+  logic [PORTS-1:0]         port_open;
 
   assign eth10g_clk = {eth10g_clk_7, eth10g_clk_6, eth10g_clk_5, eth10g_clk_4,
                        eth10g_clk_3, eth10g_clk_2, eth10g_clk_1, eth10g_clk_0};
@@ -133,8 +134,19 @@ module darkhan_mbx
                        eth1g_clk_3, eth1g_clk_2, eth1g_clk_1, eth1g_clk_0};
   assign port_rst_n = {port_rst_n_7, port_rst_n_6, port_rst_n_5, port_rst_n_4,
                        port_rst_n_3, port_rst_n_2, port_rst_n_1, port_rst_n_0};
-  assign port_ready = {rx7_tready, rx6_tready, rx5_tready, rx4_tready,
-                       rx3_tready, rx2_tready, rx1_tready, rx0_tready};
+
+  // The MAC transfers on its own clock, which the port root holds off from
+  // the partition in a handover and after a stop. rx_tready is therefore
+  // also low, and rx_tvalid masked, while the root does not pass the
+  // selected source's next edge.
+  assign rx0_tready = port_ready[0] & port_open[0];
+  assign rx1_tready = port_ready[1] & port_open[1];
+  assign rx2_tready = port_ready[2] & port_open[2];
+  assign rx3_tready = port_ready[3] & port_open[3];
+  assign rx4_tready = port_ready[4] & port_open[4];
+  assign rx5_tready = port_ready[5] & port_open[5];
+  assign rx6_tready = port_ready[6] & port_open[6];
+  assign rx7_tready = port_ready[7] & port_open[7];
 
   assign scan_out_top = 8'h00;
 
@@ -352,7 +364,8 @@ module darkhan_mbx
     .rst_n      (core_root_rst_n),
     .scan_mode  (scan_mode),
     .clk_out    (core_clk),
-    .leg_busy   (core_busy)
+    .leg_busy   (core_busy),
+    .select_open()
   );
 
   clock_root #(.LEGS(2)) u_aon_root (
@@ -363,7 +376,8 @@ module darkhan_mbx
     .rst_n      (aon_rst_n),
     .scan_mode  (scan_mode),
     .clk_out    (aon_clk),
-    .leg_busy   (aon_busy)
+    .leg_busy   (aon_busy),
+    .select_open()
   );
 
   clock_root #(.LEGS(2)) u_pcie_root (
@@ -374,7 +388,8 @@ module darkhan_mbx
     .rst_n      (pcie_root_rst_n),
     .scan_mode  (scan_mode),
     .clk_out    (pcie_root_clk),
-    .leg_busy   (pcie_busy)
+    .leg_busy   (pcie_busy),
+    .select_open()
   );
 
   clock_watch u_clock_watch (
@@ -413,7 +428,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[0]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[0]),
-    .leg_busy   ({eth1g_busy[0], eth10g_busy[0]})
+    .leg_busy   ({eth1g_busy[0], eth10g_busy[0]}),
+    .select_open(port_open[0])
   );
 
   clock_root #(.LEGS(3)) u_port_root1 (
@@ -424,7 +440,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[1]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[1]),
-    .leg_busy   ({eth1g_busy[1], eth10g_busy[1]})
+    .leg_busy   ({eth1g_busy[1], eth10g_busy[1]}),
+    .select_open(port_open[1])
   );
 
   clock_root #(.LEGS(3)) u_port_root2 (
@@ -435,7 +452,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[2]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[2]),
-    .leg_busy   ({eth1g_busy[2], eth10g_busy[2]})
+    .leg_busy   ({eth1g_busy[2], eth10g_busy[2]}),
+    .select_open(port_open[2])
   );
 
   clock_root #(.LEGS(3)) u_port_root3 (
@@ -446,7 +464,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[3]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[3]),
-    .leg_busy   ({eth1g_busy[3], eth10g_busy[3]})
+    .leg_busy   ({eth1g_busy[3], eth10g_busy[3]}),
+    .select_open(port_open[3])
   );
 
   clock_root #(.LEGS(3)) u_port_root4 (
@@ -457,7 +476,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[4]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[4]),
-    .leg_busy   ({eth1g_busy[4], eth10g_busy[4]})
+    .leg_busy   ({eth1g_busy[4], eth10g_busy[4]}),
+    .select_open(port_open[4])
   );
 
   clock_root #(.LEGS(3)) u_port_root5 (
@@ -468,7 +488,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[5]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[5]),
-    .leg_busy   ({eth1g_busy[5], eth10g_busy[5]})
+    .leg_busy   ({eth1g_busy[5], eth10g_busy[5]}),
+    .select_open(port_open[5])
   );
 
   clock_root #(.LEGS(3)) u_port_root6 (
@@ -479,7 +500,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[6]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[6]),
-    .leg_busy   ({eth1g_busy[6], eth10g_busy[6]})
+    .leg_busy   ({eth1g_busy[6], eth10g_busy[6]}),
+    .select_open(port_open[6])
   );
 
   clock_root #(.LEGS(3)) u_port_root7 (
@@ -490,7 +512,8 @@ module darkhan_mbx
     .rst_n      (port_root_rst_n[7]),
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[7]),
-    .leg_busy   ({eth1g_busy[7], eth10g_busy[7]})
+    .leg_busy   ({eth1g_busy[7], eth10g_busy[7]}),
+    .select_open(port_open[7])
   );
 
   // ==========================================================================
@@ -715,10 +738,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx0_tdata),
     .rx_tkeep   (rx0_tkeep),
-    .rx_tvalid  (rx0_tvalid),
+    .rx_tvalid  (rx0_tvalid & port_open[0]),
     .rx_tlast   (rx0_tlast),
     .rx_tuser   (rx0_tuser),
-    .rx_tready  (rx0_tready),
+    .rx_tready  (port_ready[0]),
     .beat_valid (beat_valid[0]),
     .beat_data  (beat_data[0]),
     .beat_chan  (beat_chan[0]),
@@ -750,10 +773,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx1_tdata),
     .rx_tkeep   (rx1_tkeep),
-    .rx_tvalid  (rx1_tvalid),
+    .rx_tvalid  (rx1_tvalid & port_open[1]),
     .rx_tlast   (rx1_tlast),
     .rx_tuser   (rx1_tuser),
-    .rx_tready  (rx1_tready),
+    .rx_tready  (port_ready[1]),
     .beat_valid (beat_valid[1]),
     .beat_data  (beat_data[1]),
     .beat_chan  (beat_chan[1]),
@@ -785,10 +808,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx2_tdata),
     .rx_tkeep   (rx2_tkeep),
-    .rx_tvalid  (rx2_tvalid),
+    .rx_tvalid  (rx2_tvalid & port_open[2]),
     .rx_tlast   (rx2_tlast),
     .rx_tuser   (rx2_tuser),
-    .rx_tready  (rx2_tready),
+    .rx_tready  (port_ready[2]),
     .beat_valid (beat_valid[2]),
     .beat_data  (beat_data[2]),
     .beat_chan  (beat_chan[2]),
@@ -820,10 +843,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx3_tdata),
     .rx_tkeep   (rx3_tkeep),
-    .rx_tvalid  (rx3_tvalid),
+    .rx_tvalid  (rx3_tvalid & port_open[3]),
     .rx_tlast   (rx3_tlast),
     .rx_tuser   (rx3_tuser),
-    .rx_tready  (rx3_tready),
+    .rx_tready  (port_ready[3]),
     .beat_valid (beat_valid[3]),
     .beat_data  (beat_data[3]),
     .beat_chan  (beat_chan[3]),
@@ -855,10 +878,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx4_tdata),
     .rx_tkeep   (rx4_tkeep),
-    .rx_tvalid  (rx4_tvalid),
+    .rx_tvalid  (rx4_tvalid & port_open[4]),
     .rx_tlast   (rx4_tlast),
     .rx_tuser   (rx4_tuser),
-    .rx_tready  (rx4_tready),
+    .rx_tready  (port_ready[4]),
     .beat_valid (beat_valid[4]),
     .beat_data  (beat_data[4]),
     .beat_chan  (beat_chan[4]),
@@ -890,10 +913,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx5_tdata),
     .rx_tkeep   (rx5_tkeep),
-    .rx_tvalid  (rx5_tvalid),
+    .rx_tvalid  (rx5_tvalid & port_open[5]),
     .rx_tlast   (rx5_tlast),
     .rx_tuser   (rx5_tuser),
-    .rx_tready  (rx5_tready),
+    .rx_tready  (port_ready[5]),
     .beat_valid (beat_valid[5]),
     .beat_data  (beat_data[5]),
     .beat_chan  (beat_chan[5]),
@@ -925,10 +948,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx6_tdata),
     .rx_tkeep   (rx6_tkeep),
-    .rx_tvalid  (rx6_tvalid),
+    .rx_tvalid  (rx6_tvalid & port_open[6]),
     .rx_tlast   (rx6_tlast),
     .rx_tuser   (rx6_tuser),
-    .rx_tready  (rx6_tready),
+    .rx_tready  (port_ready[6]),
     .beat_valid (beat_valid[6]),
     .beat_data  (beat_data[6]),
     .beat_chan  (beat_chan[6]),
@@ -960,10 +983,10 @@ module darkhan_mbx
     .core_release(core_domain_rst_n),
     .rx_tdata   (rx7_tdata),
     .rx_tkeep   (rx7_tkeep),
-    .rx_tvalid  (rx7_tvalid),
+    .rx_tvalid  (rx7_tvalid & port_open[7]),
     .rx_tlast   (rx7_tlast),
     .rx_tuser   (rx7_tuser),
-    .rx_tready  (rx7_tready),
+    .rx_tready  (port_ready[7]),
     .beat_valid (beat_valid[7]),
     .beat_data  (beat_data[7]),
     .beat_chan  (beat_chan[7]),
