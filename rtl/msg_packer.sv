@@ -126,6 +126,68 @@ module msg_packer
   logic        no_match_next;
   logic        overflow_next;
 
+  // write requests of the packer, to the skid or straight to the FIFO
+  logic         req_write;
+  logic [5:0]   req_pointer;
+  logic [127:0] req_data;
+  logic         req_low;
+  logic         req_head;
+  logic [3:0]   req_channel;
+  logic         req_end;
+  logic         req_good;
+  logic         req_abort;
+  logic         req_mark;
+
+  // ===========================================================================
+  // Write skid
+  // ===========================================================================
+  // A record beat that finds its entry still taken waits here, in order,
+  // when the entry's occupant is already published and so will be read.
+  // The read pointer comes back about eight cycles after a held message is
+  // published, and the next message's beats can arrive one every two
+  // cycles, so four slots cover a FIFO that a held message left full.
+  localparam int SKID_SLOTS = 4;
+
+  typedef struct packed {
+    logic [5:0]   pointer;
+    logic [127:0] data;
+    logic         low;
+    logic         head;
+    logic [3:0]   channel;
+    logic [3:0]   length;
+    logic         end_mark;
+    logic         good;
+    logic         abort_beat;
+  } skid_slot_t;
+
+  skid_slot_t              skid [SKID_SLOTS];
+  skid_slot_t              skid_next [SKID_SLOTS];
+  skid_slot_t              skid_in;
+  logic [SKID_SLOTS-1:0]   skid_valid;
+  logic [SKID_SLOTS-1:0]   skid_valid_next;
+  logic                    skid_empty;
+  logic                    skid_full;
+  logic [5:0]              skid_limit;
+  logic [5:0]              publish_limit;
+  logic                    direct;
+  logic                    push;
+  logic                    issue;
+  logic [SKID_SLOTS-1:0]   patch_hit;
+  logic [SKID_SLOTS-1:0]   mark_hit;
+  logic                    patch_merge;
+  logic                    mark_merge;
+  logic                    patch_direct;
+
+  assign skid_empty = !skid_valid[0];
+  assign skid_full  = skid_valid[SKID_SLOTS-1];
+
+  // A beat may wait only for an entry whose occupant lies below the publish
+  // limit, since nothing else frees it.
+  function automatic logic take_at(input logic [5:0] pointer, input logic [5:0] read, input logic [5:0] bound,
+                                   input logic empty, input logic full);
+    return empty ? (room_at(pointer, read) || room_at(pointer, bound)) : (!full && room_at(pointer, bound));
+  endfunction
+
   // ===========================================================================
   // Next state
   // ===========================================================================
@@ -149,8 +211,8 @@ module msg_packer
   // A record is written at build, or at done when its message starts in the
   // same cycle, so both checks are made ahead from registers. Records wait
   // while an abort beat is owed, so that the abort beat keeps its place.
-  assign room_build = room_at(build, read_pointer) && !abort_pending;
-  assign room_done  = room_at(done, read_pointer) && !abort_pending;
+  assign room_build = take_at(build, read_pointer, publish_limit, skid_empty, skid_full) && !abort_pending;
+  assign room_done  = take_at(done, read_pointer, publish_limit, skid_empty, skid_full) && !abort_pending;
 
   always_comb begin
     unique case (ev_bytes)
@@ -206,26 +268,23 @@ module msg_packer
     word_lane   = lane;
     start_taken = 1'b0;
 
-    a_write   = 1'b0;
-    a_entry   = build[4:0];
-    a_data    = '0;
-    a_low     = 1'b1;
-    a_head    = 1'b0;
-    a_channel = msg_channel;
-    a_length  = 4'd0;
-    a_end     = 1'b0;
-    a_good    = 1'b0;
-    a_abort   = 1'b0;
-    m_write   = 1'b0;
-    m_entry   = 5'(done - 6'd1);
-    m_good    = end_good;
+    req_write   = 1'b0;
+    req_pointer = build;
+    req_data    = '0;
+    req_low     = 1'b1;
+    req_head    = 1'b0;
+    req_channel = msg_channel;
+    req_end     = 1'b0;
+    req_good    = 1'b0;
+    req_abort   = 1'b0;
+    req_mark    = 1'b0;
 
     // Frame end mark, once the last record is written. While an abort beat is
     // owed, the records on hand belong to the aborted frame.
     if (end_pending && !crc_beat) begin
       end_pending_next = 1'b0;
       if (frame_records && !abort_pending) begin
-        m_write            = 1'b1;
+        req_mark           = 1'b1;
         frame_records_next = 1'b0;
       end
     end
@@ -236,9 +295,9 @@ module msg_packer
 
     // CRC beat after a last word in lane 3
     if (crc_beat) begin
-      a_data[127:96] = ~crc;
+      req_data[127:96] = ~crc;
       if (room_build) begin
-        a_write     = 1'b1;
+        req_write   = 1'b1;
         build_next  = build + 6'd1;
         commit      = 1'b1;
         commit_last = 1'b1;
@@ -272,7 +331,7 @@ module msg_packer
       end
     end
 
-    a_channel = msg_channel_next;
+    req_channel = msg_channel_next;
     room_here = start_taken ? room_done : room_build;
 
     // payload word
@@ -285,22 +344,22 @@ module msg_packer
       word_lane      = lane_next;
       beat_done      = (word_lane == 2'd3) || ev_msg_end || seg_close;
       if (beat_done) begin
-        a_data = {32'd0, gather_next[2], gather_next[1], gather_next[0]};
+        req_data = {32'd0, gather_next[2], gather_next[1], gather_next[0]};
         // Constant lane selects, because a variable part-select is written
         // out for mutation as a negative shift that Verilator misreads.
         for (int slot = 0; slot < 4; slot++) begin
           if (word_lane == 2'(slot)) begin
-            a_data[32*slot +: 32] = word;
+            req_data[32*slot +: 32] = word;
           end
         end
         if (ev_msg_end && word_lane != 2'd3) begin
-          a_data[127:96] = ~word_crc;
+          req_data[127:96] = ~word_crc;
         end
-        a_head   = (build_next == seg_base_next);
-        a_low    = !a_head;
-        a_entry  = build_next[4:0];
+        req_head    = (build_next == seg_base_next);
+        req_low     = !req_head;
+        req_pointer = build_next;
         if (room_here) begin
-          a_write     = 1'b1;
+          req_write   = 1'b1;
           build_next  = build_next + 6'd1;
           lane_next   = 2'd0;
           gather_next = '{default: 32'd0};
@@ -321,12 +380,12 @@ module msg_packer
 
     // message without payload
     if (ev_msg_end && !ev_word && msg_open_next) begin
-      a_data[127:96] = ~crc_next;
-      a_head         = 1'b1;
-      a_low          = 1'b0;
-      a_entry        = build_next[4:0];
+      req_data[127:96] = ~crc_next;
+      req_head         = 1'b1;
+      req_low          = 1'b0;
+      req_pointer      = build_next;
       if (room_here) begin
-        a_write     = 1'b1;
+        req_write   = 1'b1;
         build_next  = build_next + 6'd1;
         commit      = 1'b1;
         commit_last = 1'b1;
@@ -408,15 +467,15 @@ module msg_packer
     end
 
     // Abort beat. While one is owed no record commits, so done is final here.
-    if (abort_pending && !a_write && !end_pending && room_at(done, read_pointer)) begin
-      a_write            = 1'b1;
-      a_entry            = done[4:0];
-      a_data             = '0;
-      a_head             = 1'b0;
-      a_low              = 1'b1;
-      a_channel          = 4'd0;
-      a_end              = 1'b1;
-      a_abort            = 1'b1;
+    if (abort_pending && !req_write && !end_pending && skid_empty && room_at(done, read_pointer)) begin
+      req_write          = 1'b1;
+      req_pointer        = done;
+      req_data           = '0;
+      req_head           = 1'b0;
+      req_low            = 1'b1;
+      req_channel        = 4'd0;
+      req_end            = 1'b1;
+      req_abort          = 1'b1;
       done_next          = done + 6'd1;
       build_next         = done + 6'd1;
       abort_pending_next = 1'b0;
@@ -431,7 +490,6 @@ module msg_packer
   // held message, at a head entry whose header is not yet written, and at
   // the frame's last beat until its end mark. A streaming message passes
   // each finished segment on.
-  assign p_write  = patch_valid & !(a_write & a_low);
   assign p_entry  = patch_pointer[4:0];
   assign p_data   = patch_header;
   assign p_length = patch_length;
@@ -446,7 +504,145 @@ module msg_packer
     end
   end
 
-  assign publish = rst_n & (wr_pointer != limit);
+  // While beats wait in the skid, publication stops at the limit that held
+  // when the first of them arrived, because later limits can pass entries
+  // that are not yet written.
+  assign publish_limit = skid_empty ? limit : skid_limit;
+  assign publish       = rst_n & (wr_pointer != publish_limit);
+
+  // ===========================================================================
+  // Skid and FIFO writes
+  // ===========================================================================
+  // A header patch or an end mark whose entry still waits in the skid is
+  // merged into that slot. Otherwise it is written directly, and the skid
+  // holds its head beat for that cycle, because the FIFO takes no low write
+  // beside a patch and no beat beside an end mark.
+  always_comb begin
+    patch_hit = '0;
+    mark_hit  = '0;
+    for (int k = 0; k < SKID_SLOTS; k++) begin
+      if (skid_valid[k] && skid[k].pointer == patch_pointer) begin
+        patch_hit    = '0;
+        patch_hit[k] = 1'b1;
+      end
+      if (skid_valid[k] && skid[k].pointer == done - 6'd1) begin
+        mark_hit    = '0;
+        mark_hit[k] = 1'b1;
+      end
+    end
+  end
+
+  assign patch_merge  = patch_valid && (patch_hit != '0);
+  assign patch_direct = patch_valid && (patch_hit == '0);
+  assign mark_merge   = req_mark && (mark_hit != '0);
+  assign m_write      = req_mark && (mark_hit == '0);
+  assign m_entry      = 5'(done - 6'd1);
+  assign m_good       = end_good;
+
+  assign direct = req_write && skid_empty && room_at(req_pointer, read_pointer);
+  assign push   = req_write && !direct;
+  assign issue  = !skid_empty && room_at(skid[0].pointer, read_pointer)
+                  && !(skid[0].low && patch_direct) && !m_write
+                  && !(patch_merge && patch_hit[0]) && !(mark_merge && mark_hit[0]);
+
+  assign skid_in = '{
+    pointer:    req_pointer,
+    data:       req_data,
+    low:        req_low,
+    head:       req_head,
+    channel:    req_channel,
+    length:     4'd0,
+    end_mark:   req_end,
+    good:       req_good,
+    abort_beat: req_abort
+  };
+
+  always_comb begin
+    a_write   = 1'b0;
+    a_entry   = req_pointer[4:0];
+    a_data    = req_data;
+    a_low     = req_low;
+    a_head    = req_head;
+    a_channel = req_channel;
+    a_length  = 4'd0;
+    a_end     = req_end;
+    a_good    = req_good;
+    a_abort   = req_abort;
+    if (issue) begin
+      a_write   = 1'b1;
+      a_entry   = skid[0].pointer[4:0];
+      a_data    = skid[0].data;
+      a_low     = skid[0].low;
+      a_head    = skid[0].head;
+      a_channel = skid[0].channel;
+      a_length  = skid[0].length;
+      a_end     = skid[0].end_mark;
+      a_good    = skid[0].good;
+      a_abort   = skid[0].abort_beat;
+    end else if (direct) begin
+      a_write = 1'b1;
+    end
+  end
+
+  assign p_write = patch_direct & !(a_write & a_low);
+
+  always_comb begin
+    int tail;
+    skid_next       = skid;
+    skid_valid_next = skid_valid;
+
+    // merges
+    for (int k = 0; k < SKID_SLOTS; k++) begin
+      if (patch_merge && patch_hit[k]) begin
+        skid_next[k].data[63:0] = patch_header;
+        skid_next[k].length     = patch_length;
+        skid_next[k].low        = 1'b1;
+      end
+      if (mark_merge && mark_hit[k]) begin
+        skid_next[k].end_mark = 1'b1;
+        skid_next[k].good     = end_good;
+      end
+    end
+
+    // issue from the head
+    if (issue) begin
+      for (int k = 0; k < SKID_SLOTS - 1; k++) begin
+        skid_next[k]       = skid_next[k+1];
+        skid_valid_next[k] = skid_valid[k+1];
+      end
+      skid_valid_next[SKID_SLOTS-1] = 1'b0;
+    end
+
+    // push at the tail
+    tail = 0;
+    for (int k = 0; k < SKID_SLOTS; k++) begin
+      if (skid_valid_next[k]) begin
+        tail = k + 1;
+      end
+    end
+    if (push && tail < SKID_SLOTS) begin
+      skid_next[tail]       = skid_in;
+      skid_valid_next[tail] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= '0;
+    end else begin
+      skid_valid <= skid_valid_next;
+    end
+    skid <= skid_next;
+    if (skid_empty && push) begin
+      skid_limit <= limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!push || !skid_full || issue);
+    end
+  end
 
   // Records of a frame written without its end mark, which a core reset
   // would drop. A frame that owes an abort beat has been counted already or
@@ -458,11 +654,11 @@ module msg_packer
   // An open message or frame waits for events and needs no clock. An owed
   // abort beat waits for room, so it keeps the branch gate open.
   assign active = crc_beat | end_pending | abort_pending | patch_valid | publish
-                | count_no_match | count_overflow;
+                | !skid_empty | count_no_match | count_overflow;
 
   always_ff @(posedge clk) begin
     if (rst_n && commit && patch_valid) begin
-      assert (p_write);
+      assert (p_write || patch_merge);
     end
   end
 
@@ -501,7 +697,7 @@ module msg_packer
       abort_pending  <= abort_pending_next;
       frame_records  <= frame_records_next;
       end_pending    <= end_pending_next;
-      patch_valid    <= patch_valid_next & !(patch_valid & p_write & !commit);
+      patch_valid    <= patch_valid_next & !(patch_valid & (p_write | patch_merge) & !commit);
       count_no_match <= no_match_next;
       count_overflow <= overflow_next;
     end
