@@ -83,6 +83,7 @@ module reg_block
   logic [5:0]        wait_count;
   logic              resp_err;
   logic [31:0]       resp_rdata;
+  logic              ack_pulse;
 
   reset_sync u_aon_reset (
     .clk      (aon_clk),
@@ -199,11 +200,11 @@ module reg_block
       waiting     <= 1'b0;
       stuck       <= 1'b0;
       wait_count  <= '0;
-      reg_ack     <= 1'b0;
+      ack_pulse   <= 1'b0;
       reg_err     <= 1'b0;
       reg_rdata   <= '0;
     end else begin
-      reg_ack   <= 1'b0;
+      ack_pulse <= 1'b0;
       reg_err   <= 1'b0;
       reg_rdata <= '0;
 
@@ -213,7 +214,7 @@ module reg_block
 
       if (request_valid) begin
         if (hit_id || hit_status) begin
-          reg_ack     <= 1'b1;
+          ack_pulse   <= 1'b1;
           reg_rdata   <= request_we ? 32'h0 : (hit_id ? BLOCK_ID : status_word);
           access_open <= 1'b0;
         end else if (issue_cross) begin
@@ -221,7 +222,7 @@ module reg_block
           waiting    <= 1'b1;
           wait_count <= '0;
         end else begin
-          reg_ack     <= 1'b1;
+          ack_pulse   <= 1'b1;
           reg_err     <= 1'b1;
           access_open <= 1'b0;
         end
@@ -231,13 +232,13 @@ module reg_block
       // on both sides, since a late answer could otherwise end a later access.
       if (waiting) begin
         if (ack_seen == req_toggle) begin
-          reg_ack     <= 1'b1;
+          ack_pulse   <= 1'b1;
           reg_err     <= resp_err;
           reg_rdata   <= (resp_err || request_we) ? 32'h0 : resp_rdata;
           waiting     <= 1'b0;
           access_open <= 1'b0;
         end else if (core_in_reset || wait_count == 6'(TIMEOUT_CYCLES - 2)) begin
-          reg_ack     <= 1'b1;
+          ack_pulse   <= 1'b1;
           reg_err     <= 1'b1;
           waiting     <= 1'b0;
           access_open <= 1'b0;
@@ -254,6 +255,11 @@ module reg_block
       end
     end
   end
+
+  // The acknowledge flop clears only on an aon_clk edge. The synchronized
+  // reset asserts without one, so it holds reg_ack low from the reset's first
+  // instant.
+  assign reg_ack = ack_pulse && aon_reset_n;
 
   // ==========================================================================
   // Core side
