@@ -228,21 +228,28 @@ module reg_block
         end
       end
 
-      // The timeout leaves the crossing stuck until a core reset has been seen
-      // on both sides, since a late answer could otherwise end a later access.
+      // A core reset clears the acknowledge toggle, which can then match the
+      // request toggle without an answer, so the reset is taken first. The
+      // timeout leaves the crossing stuck until a core reset has been seen on
+      // both sides, since a late answer could otherwise end a later access.
       if (waiting) begin
-        if (ack_seen == req_toggle) begin
+        if (core_in_reset) begin
+          ack_pulse   <= 1'b1;
+          reg_err     <= 1'b1;
+          waiting     <= 1'b0;
+          access_open <= 1'b0;
+        end else if (ack_seen == req_toggle) begin
           ack_pulse   <= 1'b1;
           reg_err     <= resp_err;
           reg_rdata   <= (resp_err || request_we) ? 32'h0 : resp_rdata;
           waiting     <= 1'b0;
           access_open <= 1'b0;
-        end else if (core_in_reset || wait_count == 6'(TIMEOUT_CYCLES - 2)) begin
+        end else if (wait_count == 6'(TIMEOUT_CYCLES - 2)) begin
           ack_pulse   <= 1'b1;
           reg_err     <= 1'b1;
           waiting     <= 1'b0;
           access_open <= 1'b0;
-          stuck       <= !core_in_reset;
+          stuck       <= 1'b1;
         end else begin
           wait_count <= wait_count + 1'b1;
         end
@@ -508,10 +515,15 @@ module reg_block
   always_ff @(posedge core_clk) begin
     if (!handshake_rst_n) begin
       ack_toggle <= 1'b0;
-      resp_err   <= 1'b0;
-      resp_rdata <= '0;
     end else if (answer_valid) begin
       ack_toggle <= !ack_toggle;
+    end
+  end
+
+  // The answer is kept through a core reset, because the core_aon side can
+  // still take one given a few cycles before the reset.
+  always_ff @(posedge core_clk) begin
+    if (handshake_rst_n && answer_valid) begin
       resp_err   <= answer_err;
       resp_rdata <= answer_rdata;
     end
