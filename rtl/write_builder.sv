@@ -519,6 +519,7 @@ module write_builder
   logic         desc_push;
   logic         desc_cmd_q;
   logic [11:0]  dseq_q;
+  logic [11:0]  dseq_taken_q;
   logic [3:0]   desc_bits;
   logic [11:0]  desc_mask;
   logic [63:0]  desc_addr_q;
@@ -564,6 +565,7 @@ module write_builder
       pending_entries_q <= '0;
       desc_cmd_q        <= 1'b0;
       dseq_q            <= '0;
+      dseq_taken_q      <= '0;
     end else begin
       desc_cmd_q <= desc_push;
       if (pcie_down) begin
@@ -580,7 +582,14 @@ module write_builder
           end
         end
       end
-      if (desc_cmd_q && !pcie_down) begin
+
+      // A PCIe reset drops the descriptors still queued, whose addresses were
+      // fixed at the push, so the ring position goes back to the descriptor
+      // writes that the controller took.
+      dseq_taken_q <= dseq_taken_q + 12'(done_descriptors);
+      if (pcie_down) begin
+        dseq_q <= dseq_taken_q + 12'(done_descriptors);
+      end else if (desc_cmd_q) begin
         dseq_q <= dseq_q + 12'd1;
       end
     end
