@@ -82,9 +82,13 @@ module pcie_fifo
   assign pcie_down  = !pcie_up_core;
   assign down_start = pcie_down && !pcie_down_q;
 
+  // A PCIe reset, rather than the flush acknowledge, can end a core reset
+  // while the done pointers still hold the PCIe side's count from before it.
+  // The FIFO therefore counts as down in the first cycle after a core reset,
+  // which keeps that count out of the posted and lost batches.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      pcie_down_q <= 1'b0;
+      pcie_down_q <= 1'b1;
     end else begin
       pcie_down_q <= pcie_down;
     end
