@@ -496,6 +496,9 @@
     if (run_part("bad_two")) begin
       bad_two_channels_all_ports();
     end
+    if (run_part("runts")) begin
+      runt_after_frame(5);
+    end
 
     finish_traffic(20000);
     foreach (counted_ports[i]) begin
