@@ -496,6 +496,9 @@
     if (run_part("bad_two")) begin
       bad_two_channels_all_ports();
     end
+    if (run_part("held_next")) begin
+      held_message_then_record(5);
+    end
     if (run_part("runts")) begin
       runt_after_frame(5);
     end
