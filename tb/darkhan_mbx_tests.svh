@@ -1169,6 +1169,9 @@
     if (run_part("core_reset")) begin
       long_core_reset(5);
     end
+    if (run_part("last_beat")) begin
+      core_reset_after_last_beat();
+    end
     finish_traffic(40000);
     print_figures("resets_");
   endtask

@@ -158,3 +158,174 @@
       check_whole(frames[variant], records[variant], summaries[variant]);
     end
   endtask
+
+  // ==========================================================================
+  // Core reset just after a frame's last beat
+  // ==========================================================================
+  localparam int RESET_FRAME_FULL = 0;
+  localparam int RESET_FRAME_CUT  = 1;
+  localparam int RESET_FRAME_GOOD = 2;
+
+  // A frame aborted at the staging FIFO, a streaming message cut after its
+  // first segment, or a good frame, with lengths drawn from port and round
+  function automatic tb_frame reset_frame(int port, int round, int kind);
+    tb_message   list[$];
+    tb_frame     frame;
+    int          cut;
+    int unsigned tag;
+    tag = 32'h9E00_0000 + 32'(256 * round + 16 * port);
+    case (kind)
+      RESET_FRAME_FULL: begin
+        list.push_back(make_can(KIND_CAN, 0, 29'(16 * port + 1), 5 + (port + round) % 4, tag + 1));
+        list.push_back(make_can_xl(11'(16 * port + 2), 8'h5E, 8'h02, 461 + (7 * port + 3 * round) % 16, tag + 2));
+        frame = ntscf_frame(port, list);
+      end
+      RESET_FRAME_CUT: begin
+        list.push_back(make_can_xl(11'(16 * port + 3), 8'h5E, 8'h03, 700 + (97 * port + 131 * round) % 801, tag + 3));
+        frame = ntscf_frame(port, list);
+        cut = SEGMENT_BYTES + 32 + (13 * port + 29 * round) % 150;
+        while (frame.data.size() > 14 + 12 + 20 + cut) begin
+          void'(frame.data.pop_back());
+        end
+        frame.add_fcs();
+      end
+      default: begin
+        list.push_back(make_can(KIND_CAN, 1, 29'(16 * port + 4), (9 * port + 5 * round) % 65, tag + 4, 0, 1, 1, 0));
+        list.push_back(make_can_xl(11'(16 * port + 5), 8'h5E, 8'h04, 20 + (37 * port + 23 * round) % 281, tag + 5));
+        frame = ntscf_frame(port, list);
+      end
+    endcase
+    return frame;
+  endfunction
+
+  // Every port sends one frame, the last beats of all ports fall within one
+  // port clock cycle, and core_rst_n falls 0.2 to 1,500 ns after the last of
+  // them. Each
+  // frame counts once in FRAMES, and an aborted one once in ABORTED. A good
+  // frame counts in ABORTED when the reset dropped one of its records. That
+  // is certain within 4 ns of its last beat, which cannot yet have reached
+  // the staging FIFO, and excluded when every record was listed before the
+  // reset. In between either count is accepted.
+  task automatic core_reset_after_last_beat();
+    real         distances[8] = '{0.2, 1.3, 2.6, 3.9, 8.0, 16.0, 25.0, 1500.0};
+    string       kind_names[3] = '{"frame aborted at the staging FIFO", "frame cut in a streaming message",
+                                   "good frame"};
+    logic [31:0] frames_before [PORTS];
+    logic [31:0] aborted_before [PORTS];
+    note("core reset 0.2 to 1,500 ns after the last beat of a frame on every port");
+    hold_all();
+    for (int p = 0; p < PORTS; p++) begin
+      port_profile[p] = PROFILE_NONE;
+    end
+    wait_ports_idle(10000);
+    wait_delivered(20000, "traffic ahead of the core resets after a last beat");
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 1);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(window_address(p, 8'h00), frames_before[p]);
+      reg_read(window_address(p, 8'h05), aborted_before[p]);
+    end
+
+    foreach (distances[round]) begin
+      tb_frame        frames     [PORTS];
+      tb_expect_frame entries    [PORTS];
+      int             kinds      [PORTS];
+      int             delivered  [PORTS];
+      longint         start_edge [PORTS];
+      longint         end_edge   [PORTS];
+      bit             sent       [PORTS];
+      bit             waiting;
+      int             longest;
+      realtime        reset_time;
+
+      // frames, the longest first
+      longest = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        kinds[p]  = (p + round) % 3;
+        frames[p] = reset_frame(p, round, kinds[p]);
+        if ((frames[p].data.size() + 3) / 4 > longest) begin
+          longest = (frames[p].data.size() + 3) / 4;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        end_edge[p]   = clock_edges[port_clock(p)] + longest + 2;
+        start_edge[p] = end_edge[p] - (frames[p].data.size() + 3) / 4;
+        sent[p]       = 0;
+      end
+
+      // A frame queued just after edge e of its port clock has its first beat
+      // taken at edge e + 1. The port clocks share a period, but a clock that
+      // was stopped and restarted has its own phase.
+      do begin
+        #0.4;
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (!sent[p] && clock_edges[port_clock(p)] >= start_edge[p]) begin
+            send(frames[p], 8);
+            sent[p] = 1;
+          end
+          waiting |= !sent[p];
+        end
+      end while (waiting);
+      do begin
+        #0.05;
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          waiting |= clock_edges[port_clock(p)] < end_edge[p];
+        end
+      end while (waiting);
+
+      // core reset after the last beats
+      #(distances[round]);
+      for (int p = 0; p < PORTS; p++) begin
+        entries[p]   = expect_of(frames[p].serial);
+        delivered[p] = (entries[p] == null) ? 0 : entries[p].delivered;
+      end
+      reset_time = $realtime;
+      pulse_core_reset();
+      wait_core_ready();
+      write_core_registers();
+
+      // FRAMES and ABORTED of each port
+      for (int p = 0; p < PORTS; p++) begin
+        logic [31:0] frames_after;
+        logic [31:0] aborted_after;
+        logic [31:0] aborted_move;
+        realtime     distance;
+        string       what;
+        reg_read(window_address(p, 8'h00), frames_after);
+        reg_read(window_address(p, 8'h05), aborted_after);
+        aborted_move = aborted_after - aborted_before[p];
+        if (entries[p] == null || !entries[p].ended || entries[p].end_time > reset_time) begin
+          miss($sformatf("port %0d frame %0d had not ended before the core reset at %0.1f ns", p, frames[p].serial,
+                         reset_time));
+        end else begin
+          distance = reset_time - entries[p].end_time;
+          what = $sformatf("%s on port %0d, core reset %0.2f ns after its last beat", kind_names[kinds[p]], p,
+                           distance);
+          if (frames_after - frames_before[p] != 1) begin
+            miss($sformatf("%s: FRAMES moved by %0d, expected 1", what, frames_after - frames_before[p]));
+          end
+          if (kinds[p] != RESET_FRAME_GOOD) begin
+            if (aborted_move != 1) begin
+              miss($sformatf("%s: ABORTED moved by %0d, expected 1", what, aborted_move));
+            end
+          end else if (distance < 4.0) begin
+            if (aborted_move != 1) begin
+              miss($sformatf("%s: ABORTED moved by %0d, expected 1 for its records still in the partition", what,
+                             aborted_move));
+            end
+          end else if (delivered[p] == entries[p].records) begin
+            if (aborted_move != 0) begin
+              miss($sformatf("%s: ABORTED moved by %0d, expected 0 with every record listed", what, aborted_move));
+            end
+          end else if (aborted_move > 1) begin
+            miss($sformatf("%s: ABORTED moved by %0d, expected 0 or 1", what, aborted_move));
+          end
+        end
+        frames_before[p]  = frames_after;
+        aborted_before[p] = aborted_after;
+      end
+    end
+  endtask
