@@ -674,6 +674,7 @@ module darkhan_mbx_tb;
   int             port_gap_left  [PORTS];
   int             port_frame_gap [PORTS];
   bit             port_offered   [PORTS];
+  bit             stream_exact   [PORTS];
   int             port_profile   [PORTS];
   bit             port_hold      [PORTS];
   int             port_gap_min   [PORTS];
@@ -934,6 +935,15 @@ module darkhan_mbx_tb;
     logic        tvalid = 1'b0;
     logic        tlast  = 1'b0;
     logic        tuser  = 1'b0;
+
+    // With stream_exact set, a beat counts as taken by rx_tready at the rising
+    // edge itself rather than at the falling edge before it, for a ready that
+    // may change between the edges of the stream's clock.
+    always @(posedge stream_clock[p]) begin
+      if (stream_exact[p]) begin
+        port_offered[p] = tvalid && rx_tready[p] === 1'b1;
+      end
+    end
 
     always @(negedge stream_clock[p]) begin
       stream_beat_t beat;
