@@ -1372,6 +1372,7 @@
     reg_write(16'h0030, desc_base[63:32]);
     set_profile(PROFILE_LIGHT, 10, 60, 2);
     #1000;
+    port_clock_restart(0);
     finish_traffic(40000);
     print_figures("modes_");
   endtask

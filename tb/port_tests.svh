@@ -329,3 +329,104 @@
       end
     end
   endtask
+
+  // ==========================================================================
+  // Port clock restarts and switches at a frame start
+  // ==========================================================================
+  // The frame must arrive whole and count once in FRAMES and not in
+  // BAD_FRAMES, so every beat offered while rx_tready was high at a rising
+  // edge must have been taken.
+  task automatic judge_clock_frame(input tb_frame frame, input string what, inout logic [31:0] frames_count,
+                                   inout logic [31:0] bad_count);
+    logic [31:0] frames_now;
+    logic [31:0] bad_now;
+    wait_port_sent(frame.port);
+    wait_delivered(5000, what, frame.port);
+    check_whole(frame, 1, what);
+    reg_read(window_address(frame.port, 8'h00), frames_now);
+    reg_read(window_address(frame.port, 8'h01), bad_now);
+    if (frames_now - frames_count != 1 || bad_now != bad_count) begin
+      miss($sformatf("%s: FRAMES moved by %0d and BAD_FRAMES by %0d, expected 1 and 0", what,
+                     frames_now - frames_count, bad_now - bad_count));
+    end
+    frames_count = frames_now;
+    bad_count    = bad_now;
+  endtask
+
+  // A 218-byte frame on port p with rx_tvalid high from the first rising edge
+  // of its port clock: with the clock running, after a stop of 1 us, after a
+  // switch to eth1g_clk_p, and after a switch to an eth1g_clk_p that starts
+  // with it. Beats are judged at the rising edge, since rx_tready may change
+  // at any time while the root hands over.
+  task automatic port_clock_restart(input int port);
+    tb_frame     frame;
+    logic [31:0] frames_count;
+    logic [31:0] bad_count;
+    logic [31:0] status;
+    int          fast_clock;
+    int          slow_clock;
+    string       what;
+    note($sformatf("port clocks: frames at the first edge after a restart or switch of port %0d's clock", port));
+    fast_clock = CLK_10G + port;
+    slow_clock = CLK_1G + port;
+    port_profile[port] = PROFILE_NONE;
+    port_hold[port]    = 1;
+    wait_port_sent(port);
+    set_nibble_filters(port, 2);
+    stream_exact[port] = 1;
+    #200;
+    reg_read(window_address(port, 8'h00), frames_count);
+    reg_read(window_address(port, 8'h01), bad_count);
+
+    // clock running
+    frame = native_frame(port, 16'h9100, 200);
+    send(frame, 8);
+    judge_clock_frame(frame, $sformatf("frame on port %0d with its clock running", port), frames_count, bad_count);
+
+    // Stopping the clock while it is high lets its last falling edge offer
+    // the first beat, so that beat is waiting at the first rising edge.
+    wait_clock(fast_clock, 1);
+    clock_level[fast_clock] = 1'b0;
+    clock_run[fast_clock]   = 0;
+    frame = native_frame(port, 16'h9101, 200);
+    send(frame, 8);
+    #1000;
+    reg_read(16'h0004, status);
+    if (!status[16 + port]) begin
+      miss($sformatf("status 0x%08h does not show port %0d clock stopped", status, port));
+    end
+    clock_run[fast_clock] = 1;
+    what = $sformatf("frame at the first edge of eth10g_clk_%0d after a stop of 1 us", port);
+    judge_clock_frame(frame, what, frames_count, bad_count);
+
+    // switch just after a rising edge of eth1g_clk_p
+    wait_clock(slow_clock, 1);
+    port_clk_sel[port] = 1'b0;
+    frame = native_frame(port, 16'h9100, 200);
+    send(frame, 8);
+    what = $sformatf("frame from the first edge of eth1g_clk_%0d after a switch", port);
+    judge_clock_frame(frame, what, frames_count, bad_count);
+    port_clk_sel[port] = 1'b1;
+    #200;
+
+    // The slow clock stays stopped long enough for the watch to declare it
+    // stopped. The switch falls in a low phase of eth10g_clk_p, so the
+    // stream sees no edge until eth1g_clk_p starts.
+    clock_level[slow_clock] = 1'b0;
+    clock_run[slow_clock]   = 0;
+    #400;
+    wait_clock(fast_clock, 1);
+    #1.8;
+    port_clk_sel[port]    = 1'b0;
+    clock_run[slow_clock] = 1;
+    frame = native_frame(port, 16'h9101, 200);
+    send(frame, 8);
+    what = $sformatf("frame from the first edge of eth1g_clk_%0d starting with a switch", port);
+    judge_clock_frame(frame, what, frames_count, bad_count);
+    port_clk_sel[port] = 1'b1;
+    #200;
+
+    stream_exact[port] = 0;
+    port_hold[port]    = 0;
+    port_profile[port] = PROFILE_LIGHT;
+  endtask
