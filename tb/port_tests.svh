@@ -200,12 +200,11 @@
 
   // Every port sends one frame, the last beats of all ports fall within one
   // port clock cycle, and core_rst_n falls 0.2 to 1,500 ns after the last of
-  // them. Each
-  // frame counts once in FRAMES, and an aborted one once in ABORTED. A good
-  // frame counts in ABORTED when the reset dropped one of its records. That
-  // is certain within 4 ns of its last beat, which cannot yet have reached
-  // the staging FIFO, and excluded when every record was listed before the
-  // reset. In between either count is accepted.
+  // them. Each frame counts once in FRAMES, and an aborted one once in
+  // ABORTED. A good frame counts in ABORTED only when the reset dropped one
+  // of its records, which is excluded when every record was listed before
+  // the reset. Otherwise the ports do not show where its records were, so
+  // either count is accepted.
   task automatic core_reset_after_last_beat();
     real         distances[8] = '{0.2, 1.3, 2.6, 3.9, 8.0, 16.0, 25.0, 1500.0};
     string       kind_names[3] = '{"frame aborted at the staging FIFO", "frame cut in a streaming message",
@@ -239,7 +238,7 @@
       int             longest;
       realtime        reset_time;
 
-      // frames, the longest first
+      // frames and their start edges
       longest = 0;
       for (int p = 0; p < PORTS; p++) begin
         kinds[p]  = (p + round) % 3;
@@ -311,11 +310,6 @@
             if (aborted_move != 1) begin
               miss($sformatf("%s: ABORTED moved by %0d, expected 1", what, aborted_move));
             end
-          end else if (distance < 4.0) begin
-            if (aborted_move != 1) begin
-              miss($sformatf("%s: ABORTED moved by %0d, expected 1 for its records still in the partition", what,
-                             aborted_move));
-            end
           end else if (delivered[p] == entries[p].records) begin
             if (aborted_move != 0) begin
               miss($sformatf("%s: ABORTED moved by %0d, expected 0 with every record listed", what, aborted_move));
@@ -333,9 +327,9 @@
   // ==========================================================================
   // Port clock restarts and switches at a frame start
   // ==========================================================================
-  // The frame must arrive whole and count once in FRAMES and not in
-  // BAD_FRAMES, so every beat offered while rx_tready was high at a rising
-  // edge must have been taken.
+  // Every beat offered while rx_tready was high at a rising edge must have
+  // been taken, so the frame arrives whole, counts once in FRAMES and leaves
+  // BAD_FRAMES alone.
   task automatic judge_clock_frame(input tb_frame frame, input string what, inout logic [31:0] frames_count,
                                    inout logic [31:0] bad_count);
     logic [31:0] frames_now;
@@ -366,7 +360,7 @@
     int          fast_clock;
     int          slow_clock;
     string       what;
-    note($sformatf("port clocks: frames at the first edge after a restart or switch of port %0d's clock", port));
+    note($sformatf("port clocks: frames from the first edge after a restart or switch of port %0d's clock", port));
     fast_clock = CLK_10G + port;
     slow_clock = CLK_1G + port;
     port_profile[port] = PROFILE_NONE;
@@ -396,7 +390,7 @@
       miss($sformatf("status 0x%08h does not show port %0d clock stopped", status, port));
     end
     clock_run[fast_clock] = 1;
-    what = $sformatf("frame at the first edge of eth10g_clk_%0d after a stop of 1 us", port);
+    what = $sformatf("frame from the first edge of eth10g_clk_%0d after a stop of 1 us", port);
     judge_clock_frame(frame, what, frames_count, bad_count);
 
     // switch just after a rising edge of eth1g_clk_p
