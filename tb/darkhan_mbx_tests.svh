@@ -496,6 +496,12 @@
     if (run_part("bad_two")) begin
       bad_two_channels_all_ports();
     end
+    if (run_part("held_next")) begin
+      held_message_then_record(5);
+    end
+    if (run_part("runts")) begin
+      runt_after_frame(5);
+    end
 
     finish_traffic(20000);
     foreach (counted_ports[i]) begin
@@ -1163,6 +1169,9 @@
     if (run_part("core_reset")) begin
       long_core_reset(5);
     end
+    if (run_part("last_beat")) begin
+      core_reset_after_last_beat();
+    end
     finish_traffic(40000);
     print_figures("resets_");
   endtask
@@ -1363,6 +1372,7 @@
     reg_write(16'h0030, desc_base[63:32]);
     set_profile(PROFILE_LIGHT, 10, 60, 2);
     #1000;
+    port_clock_restart(0);
     finish_traffic(40000);
     print_figures("modes_");
   endtask
