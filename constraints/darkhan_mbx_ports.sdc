@@ -25,6 +25,17 @@ foreach port {0 1 2 3 4 5 6 7} {
     set_output_delay {*}$clock -min 0       $output
 }
 
+# rx_tready is also low while the port root does not pass the selected
+# source's next edge. The select, scan_mode and the leg releases from the
+# clock watch change only between frames, in a mode change or while that
+# leg's clock is stopped, so their paths to rx_tready carry no budget.
+set_false_path -from [get_ports {port_clk_sel* scan_mode}] -to [get_ports rx*_tready]
+foreach port {0 1 2 3 4 5 6 7} {
+    if {$aon_clock_name ne $stream_clock_name($port)} {
+        set_false_path -from [get_clocks $aon_clock_name] -to [get_ports rx${port}_tready]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # PCIe posted-write stream
 # ----------------------------------------------------------------------------
