@@ -1634,6 +1634,8 @@
     wait_clock(CLK_AON, 40);
     reg_check(16'h0004, 32'h0, "status with every clock running");
 
+    aon_resets_in_answers();
+
     set_profile(PROFILE_LIGHT, 5, 20, 2);
     for (int p = 2; p < PORTS; p++) begin
       port_profile[p] = PROFILE_NONE;
