@@ -1635,6 +1635,7 @@
     reg_check(16'h0004, 32'h0, "status with every clock running");
 
     aon_resets_in_answers();
+    core_resets_in_accesses();
 
     set_profile(PROFILE_LIGHT, 5, 20, 2);
     for (int p = 2; p < PORTS; p++) begin

@@ -73,3 +73,92 @@
       aon_reset_in_answer(0.1 + 0.5 * real'(step));
     end
   endtask
+
+  // ==========================================================================
+  // Register access cut by a core reset (test=registers)
+  // ==========================================================================
+  localparam int CUT_PORT  = 3;
+  localparam int CUT_ENTRY = 20;
+
+  bit access_reset_done;
+
+  // core_rst_n falls offset_ns after the core_aon rising edge that comes edges
+  // edges after the one that took reg_req.
+  task automatic core_reset_after_request(input int edges, input real offset_ns);
+    while (reg_req !== 1'b1) begin
+      #0.1;
+    end
+    @(posedge g_clock[CLK_AON].clk);
+    repeat (edges) begin
+      @(posedge g_clock[CLK_AON].clk);
+    end
+    #(offset_ns);
+    assert_core_reset();
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    access_reset_done = 1;
+  endtask
+
+  // A read of TICK_DIVIDER, or a write of a filter value word, meets a core
+  // reset. A read without reg_err must return the value before the reset, and
+  // a write without it must have landed, since the window keeps its filter
+  // entries. One extra read beforehand flips the crossing's request toggle.
+  task automatic core_reset_in_access(input bit write, input logic [31:0] value, input bit extra_read,
+                                      input int edges, input real offset_ns);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] readback;
+    bit          error;
+    int          cycles;
+    string       what;
+    address = write ? window_address(CUT_PORT, 8'h40 + 4 * CUT_ENTRY) : 16'h0014;
+    what    = $sformatf("%s of 0x%04h with core_rst_n %0.1f ns after the edge %0d after reg_req",
+                        write ? "write" : "read", address, offset_ns, edges);
+    if (!write) begin
+      reg_write(16'h0014, value);
+    end
+    if (extra_read) begin
+      reg_read(16'h0014, data);
+    end
+
+    access_reset_done = 0;
+    fork
+      core_reset_after_request(edges, offset_ns);
+    join_none
+    reg_access(write, address, value, data, error, cycles);
+    while (!access_reset_done) begin
+      #10;
+    end
+    wait_core_ready();
+
+    if (write) begin
+      wait_port_ready(CUT_PORT);
+      reg_read(address, readback);
+      config_cache[address]               = readback;
+      filters[CUT_PORT].value[CUT_ENTRY] = readback;
+      if (!error && readback !== value) begin
+        miss($sformatf("%s: acknowledged without reg_err, the word reads 0x%08h instead of 0x%08h", what,
+                       readback, value));
+      end
+    end else if (!error && data !== value) begin
+      miss($sformatf("%s: acknowledged without reg_err with 0x%08h, the register held 0x%08h", what, data,
+                     value));
+    end
+
+    // the crossing is free again
+    reg_check(16'h0014, 32'd900, $sformatf("TICK_DIVIDER after the %s", what));
+  endtask
+
+  task automatic core_resets_in_accesses();
+    note("core resets during register accesses");
+    hold_all();
+    wait_ports_idle(10000);
+    for (int edges = 2; edges <= 5; edges++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        core_reset_in_access(0, 32'd900, extra, edges, 0.5);
+        core_reset_in_access(0, 32'h0000_FFFF, extra, edges, 2.5);
+        core_reset_in_access(1, 32'hC0DE_0000 + 32'(16 * edges + extra), extra, edges - 2, 1.5);
+      end
+    end
+    write_core_registers();
+  endtask
