@@ -574,6 +574,9 @@
     check_drained("test=pcie");
     pcie_reset_setup();
     pcie_reset_parts();
+    if (run_part("descriptor_ring")) begin
+      pcie_reset_descriptor_ring();
+    end
   endtask
 
   // PCIe held off while port 1 sends five 8-beat records to each channel, more than a ring holds. Egress

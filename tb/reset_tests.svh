@@ -162,3 +162,67 @@
     end
     write_core_registers();
   endtask
+
+  // ==========================================================================
+  // Descriptor ring across a PCIe reset (test=pcie)
+  // ==========================================================================
+  // With pcie_tx_ready low, one frame on every port closes two 1-beat batches
+  // there, so batch writes and descriptors queue in the PCIe FIFO. The reset
+  // drops them unwritten, and the first descriptor written after it must take
+  // the ring entry that follows the last one written.
+  task automatic pcie_reset_descriptor_ring();
+    note("PCIe resets with descriptors queued");
+    hold_all();
+    wait_ports_idle(10000);
+    set_tick(1);
+    set_flush(4);
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      tb_frame     frame;
+      tb_message   list[$];
+      logic [63:0] expected;
+      int          written;
+      realtime     start;
+      ready_mode = READY_NEVER;
+      for (int p = 0; p < PORTS; p++) begin
+        list.delete();
+        list.push_back(make_can(KIND_CAN, 0, 29'h0000_0100 + 29'(16 * round), 8, 32'h4400_0000 + 32'(16 * round + p)));
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0201 + 29'(16 * round), 4,
+                                32'h4480_0000 + 32'(16 * round + p)));
+        send(ntscf_frame(p, list), 8);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_port_sent(p);
+      end
+      #1000;
+      if (dseq_loose || in_write) begin
+        miss("descriptor ring position unknown before a PCIe reset");
+      end
+      expected = desc_base + 64'(dseq % (1 << desc_bits())) * 32;
+      written  = descriptors_seen;
+
+      assert_pcie_reset();
+      hold_pcie_reset();
+      ready_mode = READY_ALWAYS;
+      pcie_rst_n = 1'b1;
+      list.delete();
+      list.push_back(make_can(KIND_CAN, 0, 29'h0000_0300 + 29'(16 * round), 8, 32'h4500_0000 + 32'(round)));
+      frame = ntscf_frame(2 + round % 5, list);
+      send(frame, 8);
+
+      start = $realtime;
+      while (descriptors_seen == written && $realtime - start < 5000.0) begin
+        #0.5;
+      end
+      if (descriptors_seen == written) begin
+        miss("no descriptor written within 5 us of a PCIe reset");
+      end else if (write_addr !== expected) begin
+        miss($sformatf("first descriptor after a PCIe reset at 0x%h, expected 0x%h after the last one written",
+                       write_addr, expected));
+      end
+      wait_delivered(5000, "frame after a PCIe reset with descriptors queued");
+      check_whole(frame, 1, "frame after a PCIe reset with descriptors queued");
+    end
+    set_tick(90);
+    finish_traffic(20000);
+    check_posted_counts();
+  endtask
