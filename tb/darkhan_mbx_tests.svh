@@ -1166,6 +1166,9 @@
     if (run_part("core_reset")) begin
       long_core_reset(5);
     end
+    if (run_part("stalled_write")) begin
+      core_resets_behind_stalled_writes();
+    end
     finish_traffic(40000);
     print_figures("resets_");
   endtask

@@ -226,3 +226,92 @@
     finish_traffic(20000);
     check_posted_counts();
   endtask
+
+  // ==========================================================================
+  // Core reset held by a stalled write (test=resets)
+  // ==========================================================================
+  // One 1-beat batch of every port queues behind pcie_tx_ready low, and ready
+  // lets one or two writes through. core_rst_n falls 10 to 20 ns after the last
+  // of them while the next write is offered, so pcie_tx holds the core domain
+  // in reset until a PCIe reset frees it. No batch is read from the rings after
+  // the core reset, so all three write counters must then read 0.
+  localparam int STALL_ROUNDS = 8;
+
+  task automatic core_reset_behind_stalled_write(input int writes, input real before_ns, input int release_ns,
+                                                 input real phase_ns);
+    logic [31:0] status;
+    logic [31:0] lost;
+    logic [31:0] posted;
+    logic [31:0] descriptors;
+    int          target;
+    realtime     start;
+    ready_mode = READY_NEVER;
+    for (int p = 0; p < PORTS; p++) begin
+      tb_message list[$];
+      list.push_back(make_can(KIND_CAN, 0, 29'h0000_0400 + 29'(p), 8, 32'h4600_0000 + frame_serial));
+      send(ntscf_frame(p, list), 8);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+    end
+    #400;
+
+    // The bench takes a beat at the falling edge before the rising edge that
+    // transfers it, so the last write ends 1 ns after it is counted.
+    target = batches_seen + descriptors_seen + writes;
+    ready_mode = READY_ALWAYS;
+    start = $realtime;
+    while (batches_seen + descriptors_seen < target && $realtime - start < 1000.0) begin
+      #0.1;
+    end
+    ready_mode = READY_NEVER;
+    #(1.0 + before_ns);
+    if (batches_seen + descriptors_seen != target || pcie_tx_valid !== 1'b1) begin
+      miss($sformatf("stalled write: %0d of %0d writes let through, pcie_tx_valid %b at the core reset",
+                     batches_seen + descriptors_seen - target + writes, writes, pcie_tx_valid));
+    end
+
+    assert_core_reset();
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    wait_clock(CLK_AON, 8);
+    reg_read(16'h0004, status);
+    if (!status[0]) begin
+      miss($sformatf("core domain out of reset with a write stalled, status 0x%08h", status));
+    end
+
+    #(real'(release_ns));
+    @(posedge g_clock[CLK_PCIE].clk);
+    #(phase_ns);
+    assert_pcie_reset();
+    ready_mode = READY_ALWAYS;
+    hold_pcie_reset();
+    pcie_rst_n = 1'b1;
+    wait_core_ready();
+    #200;
+    reg_read(16'h0140, lost);
+    reg_read(16'h0144, posted);
+    reg_read(16'h0148, descriptors);
+    if (lost != 0 || posted != 0 || descriptors != 0) begin
+      miss($sformatf("core reset behind a stalled write, PCIe reset %0d ns after it: lost %0d, posted %0d, %s %0d",
+                     release_ns, lost, posted, "descriptors posted", descriptors));
+    end
+    write_core_registers();
+  endtask
+
+  task automatic core_resets_behind_stalled_writes();
+    note("core resets behind a stalled write, released by a PCIe reset");
+    hold_all();
+    wait_ports_idle(10000);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 1);
+    end
+    set_tick(9);
+    set_flush(4);
+    for (int round = 0; round < STALL_ROUNDS; round++) begin
+      core_reset_behind_stalled_write(1 + round % 2, 10.0 + 1.4 * real'(round),
+                                      (round == STALL_ROUNDS - 1) ? 1500 : 100 + 50 * round, 0.25 * real'(round));
+    end
+    set_tick(90);
+    set_flush(8);
+  endtask
