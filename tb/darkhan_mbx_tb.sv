@@ -1995,6 +1995,7 @@ module darkhan_mbx_tb;
   // ==========================================================================
   `include "darkhan_mbx_tests.svh"
   `include "reset_tests.svh"
+  `include "flush_tests.svh"
 
   // ==========================================================================
   // Run

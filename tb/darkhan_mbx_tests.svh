@@ -912,12 +912,15 @@
   endtask
 
   task automatic test_flush();
-    watchdog_ns = 100000;
+    watchdog_ns = 180000;
     if (whole_run()) begin
       flush_sequences();
     end
     if (run_part("flush")) begin
       long_with_flush(2);
+    end
+    if (run_part("timeout_wrap")) begin
+      flush_timeouts_wrapped();
     end
     finish_traffic(40000);
     print_figures("flush_");
