@@ -3,7 +3,7 @@
 // ============================================================================
 
   // ==========================================================================
-  // Flush timeout near 0xFFFF (test=flush)
+  // Flush timeout near its maximum (test=flush)
   // ==========================================================================
   // At a divider of 1 a tick is one core cycle. One ACF CAN message goes to an
   // idle channel of each of four ports, after the tick count has run for a
@@ -19,7 +19,6 @@
     int      logged [WRAP_PORTS];
     real     cycle_ns;
     realtime limit;
-    realtime start;
     bit      waiting;
     note($sformatf("flush timeout of %0d ticks at a divider of 1", ticks));
     hold_all();
@@ -29,6 +28,7 @@
     cycle_ns = real'(clock_high[CLK_CORE] + clock_low[CLK_CORE]) / 1000.0;
     #(real'(random_gen.range(200, 3000)));
 
+    // one message on each port
     for (int i = 0; i < WRAP_PORTS; i++) begin
       tb_message list[$];
       int        port;
@@ -47,6 +47,7 @@
       #(real'(random_gen.range(100, 600)));
     end
 
+    // the four batches
     limit = $realtime + real'(ticks + 1 + 2 * WRAP_ROUND_CYCLES) * cycle_ns + 1000.0;
     do begin
       #100;

@@ -22,7 +22,7 @@
       ack_held_since = $realtime;
     end else if (ack_held_since >= 0.0) begin
       if ($realtime > ack_held_since) begin
-        miss($sformatf("reg_ack %b in aon reset from %0.3f ns to %0.3f ns", reg_ack, ack_held_since, $realtime));
+        miss($sformatf("reg_ack not low in aon reset from %0.3f ns to %0.3f ns", ack_held_since, $realtime));
       end
       ack_held_since = -1.0;
     end
@@ -82,8 +82,8 @@
 
   bit access_reset_done;
 
-  // core_rst_n falls offset_ns after the core_aon rising edge that comes edges
-  // edges after the one that took reg_req.
+  // core_rst_n falls offset_ns after the given core_aon rising edge, counted
+  // from the one that took reg_req.
   task automatic core_reset_after_request(input int edges, input real offset_ns);
     while (reg_req !== 1'b1) begin
       #0.1;
@@ -112,7 +112,7 @@
     int          cycles;
     string       what;
     address = write ? window_address(CUT_PORT, 8'h40 + 4 * CUT_ENTRY) : 16'h0014;
-    what    = $sformatf("%s of 0x%04h with core_rst_n %0.1f ns after the edge %0d after reg_req",
+    what    = $sformatf("%s of 0x%04h with core_rst_n %0.1f ns after core_aon edge %0d from reg_req",
                         write ? "write" : "read", address, offset_ns, edges);
     if (!write) begin
       reg_write(16'h0014, value);
@@ -134,7 +134,7 @@
     if (write) begin
       wait_port_ready(CUT_PORT);
       reg_read(address, readback);
-      config_cache[address]               = readback;
+      config_cache[address]              = readback;
       filters[CUT_PORT].value[CUT_ENTRY] = readback;
       if (!error && readback !== value) begin
         miss($sformatf("%s: acknowledged without reg_err, the word reads 0x%08h instead of 0x%08h", what,
@@ -182,10 +182,13 @@
       logic [63:0] expected;
       int          written;
       realtime     start;
+
+      // queued behind ready low
       ready_mode = READY_NEVER;
       for (int p = 0; p < PORTS; p++) begin
         list.delete();
-        list.push_back(make_can(KIND_CAN, 0, 29'h0000_0100 + 29'(16 * round), 8, 32'h4400_0000 + 32'(16 * round + p)));
+        list.push_back(make_can(KIND_CAN, 0, 29'h0000_0100 + 29'(16 * round), 8,
+                                32'h4400_0000 + 32'(16 * round + p)));
         list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0201 + 29'(16 * round), 4,
                                 32'h4480_0000 + 32'(16 * round + p)));
         send(ntscf_frame(p, list), 8);
@@ -204,6 +207,8 @@
       hold_pcie_reset();
       ready_mode = READY_ALWAYS;
       pcie_rst_n = 1'b1;
+
+      // one more frame
       list.delete();
       list.push_back(make_can(KIND_CAN, 0, 29'h0000_0300 + 29'(16 * round), 8, 32'h4500_0000 + 32'(round)));
       frame = ntscf_frame(2 + round % 5, list);
@@ -245,6 +250,8 @@
     logic [31:0] descriptors;
     int          target;
     realtime     start;
+
+    // backlog behind ready low
     ready_mode = READY_NEVER;
     for (int p = 0; p < PORTS; p++) begin
       tb_message list[$];
@@ -271,6 +278,7 @@
                      batches_seen + descriptors_seen - target + writes, writes, pcie_tx_valid));
     end
 
+    // core reset held by the stalled write
     assert_core_reset();
     hold_core_reset();
     core_rst_n = 1'b1;
@@ -280,6 +288,7 @@
       miss($sformatf("core domain out of reset with a write stalled, status 0x%08h", status));
     end
 
+    // freed by a PCIe reset
     #(real'(release_ns));
     @(posedge g_clock[CLK_PCIE].clk);
     #(phase_ns);
@@ -293,8 +302,8 @@
     reg_read(16'h0144, posted);
     reg_read(16'h0148, descriptors);
     if (lost != 0 || posted != 0 || descriptors != 0) begin
-      miss($sformatf("core reset behind a stalled write, PCIe reset %0d ns after it: lost %0d, posted %0d, %s %0d",
-                     release_ns, lost, posted, "descriptors posted", descriptors));
+      miss($sformatf("core domain freed after %0d ns: BATCHES_LOST %0d, BATCHES_POSTED %0d, DESCRIPTORS_POSTED %0d",
+                     release_ns, lost, posted, descriptors));
     end
     write_core_registers();
   endtask
