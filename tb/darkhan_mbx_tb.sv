@@ -2005,6 +2005,8 @@ module darkhan_mbx_tb;
   // ==========================================================================
   `include "darkhan_mbx_tests.svh"
   `include "port_tests.svh"
+  `include "reset_tests.svh"
+  `include "flush_tests.svh"
 
   // ==========================================================================
   // Run

@@ -580,6 +580,9 @@
     check_drained("test=pcie");
     pcie_reset_setup();
     pcie_reset_parts();
+    if (run_part("descriptor_ring")) begin
+      pcie_reset_descriptor_ring();
+    end
   endtask
 
   // PCIe held off while port 1 sends five 8-beat records to each channel, more than a ring holds. Egress
@@ -915,12 +918,15 @@
   endtask
 
   task automatic test_flush();
-    watchdog_ns = 100000;
+    watchdog_ns = 180000;
     if (whole_run()) begin
       flush_sequences();
     end
     if (run_part("flush")) begin
       long_with_flush(2);
+    end
+    if (run_part("timeout_wrap")) begin
+      flush_timeouts_wrapped();
     end
     finish_traffic(40000);
     print_figures("flush_");
@@ -1171,6 +1177,9 @@
     end
     if (run_part("last_beat")) begin
       core_reset_after_last_beat();
+    end
+    if (run_part("stalled_write")) begin
+      core_resets_behind_stalled_writes();
     end
     finish_traffic(40000);
     print_figures("resets_");
@@ -1643,6 +1652,9 @@
     clock_run[CLK_PCIE] = 1;
     wait_clock(CLK_AON, 40);
     reg_check(16'h0004, 32'h0, "status with every clock running");
+
+    aon_resets_in_answers();
+    core_resets_in_accesses();
 
     set_profile(PROFILE_LIGHT, 5, 20, 2);
     for (int p = 2; p < PORTS; p++) begin

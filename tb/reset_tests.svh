@@ -1,0 +1,326 @@
+// ============================================================================
+// reset_tests.svh : register, PCIe and core reset cases
+// ============================================================================
+
+  // ==========================================================================
+  // reg_ack in an aon reset (test=registers)
+  // ==========================================================================
+  // reg_ack is judged at every change while aon_rst_n is low, from its fall at
+  // power-up. As for pcie_tx_valid, a value that settles within its time step
+  // is zero-delay logic, so only one that outlasts it is a miss.
+  bit      ack_watch_on   = 0;
+  realtime ack_held_since = -1.0;
+
+  wire reg_ack_held = ack_watch_on && aon_rst_n !== 1'b1 && reg_ack !== 1'b0;
+
+  always @(negedge aon_rst_n) begin
+    ack_watch_on = (test_name == "registers");
+  end
+
+  always @(reg_ack_held) begin
+    if (reg_ack_held) begin
+      ack_held_since = $realtime;
+    end else if (ack_held_since >= 0.0) begin
+      if ($realtime > ack_held_since) begin
+        miss($sformatf("reg_ack not low in aon reset from %0.3f ns to %0.3f ns", ack_held_since, $realtime));
+      end
+      ack_held_since = -1.0;
+    end
+  end
+
+  always @(posedge reg_ack_held) begin
+    #0.001;
+    if (reg_ack_held && ack_held_since >= 0.0 && $realtime > ack_held_since) begin
+      miss($sformatf("reg_ack %b in aon reset since %0.3f ns", reg_ack, ack_held_since));
+      ack_held_since = -1.0;
+    end
+  end
+
+  bit aon_reset_done;
+
+  // The bench takes the answer at the falling edge inside the reg_ack pulse, so
+  // the reset that follows it cuts no access.
+  task automatic aon_reset_after_answer(input real delay_ns);
+    while (reg_ack !== 1'b1) begin
+      #0.1;
+    end
+    @(negedge g_clock[CLK_AON].clk);
+    #(delay_ns);
+    if (reg_ack !== 1'b1) begin
+      miss($sformatf("reg_ack ended %0.2f ns after the falling edge inside it", delay_ns));
+    end
+    pulse_aon_reset();
+    aon_reset_done = 1;
+  endtask
+
+  task automatic aon_reset_in_answer(input real delay_ns);
+    logic [31:0] data;
+    aon_reset_done = 0;
+    fork
+      aon_reset_after_answer(delay_ns);
+    join_none
+    reg_read(16'h0014, data);
+    while (!aon_reset_done) begin
+      #10;
+    end
+    wait_clock(CLK_AON, 3);
+    reg_check(16'h0000, 32'h4D42_5801, "ID after an aon reset inside reg_ack");
+  endtask
+
+  task automatic aon_resets_in_answers();
+    note("aon resets inside reg_ack pulses");
+    for (int step = 0; step < 5; step++) begin
+      aon_reset_in_answer(0.1 + 0.5 * real'(step));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register access cut by a core reset (test=registers)
+  // ==========================================================================
+  localparam int CUT_PORT  = 3;
+  localparam int CUT_ENTRY = 20;
+
+  bit access_reset_done;
+
+  // core_rst_n falls offset_ns after the given core_aon rising edge, counted
+  // from the one that took reg_req.
+  task automatic core_reset_after_request(input int edges, input real offset_ns);
+    while (reg_req !== 1'b1) begin
+      #0.1;
+    end
+    @(posedge g_clock[CLK_AON].clk);
+    repeat (edges) begin
+      @(posedge g_clock[CLK_AON].clk);
+    end
+    #(offset_ns);
+    assert_core_reset();
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    access_reset_done = 1;
+  endtask
+
+  // A read of TICK_DIVIDER, or a write of a filter value word, meets a core
+  // reset. A read without reg_err must return the value before the reset, and
+  // a write without it must have landed, since the window keeps its filter
+  // entries. One extra read beforehand flips the crossing's request toggle.
+  task automatic core_reset_in_access(input bit write, input logic [31:0] value, input bit extra_read,
+                                      input int edges, input real offset_ns);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] readback;
+    bit          error;
+    int          cycles;
+    string       what;
+    address = write ? window_address(CUT_PORT, 8'h40 + 4 * CUT_ENTRY) : 16'h0014;
+    what    = $sformatf("%s of 0x%04h with core_rst_n %0.1f ns after core_aon edge %0d from reg_req",
+                        write ? "write" : "read", address, offset_ns, edges);
+    if (!write) begin
+      reg_write(16'h0014, value);
+    end
+    if (extra_read) begin
+      reg_read(16'h0014, data);
+    end
+
+    access_reset_done = 0;
+    fork
+      core_reset_after_request(edges, offset_ns);
+    join_none
+    reg_access(write, address, value, data, error, cycles);
+    while (!access_reset_done) begin
+      #10;
+    end
+    wait_core_ready();
+
+    if (write) begin
+      wait_port_ready(CUT_PORT);
+      reg_read(address, readback);
+      config_cache[address]              = readback;
+      filters[CUT_PORT].value[CUT_ENTRY] = readback;
+      if (!error && readback !== value) begin
+        miss($sformatf("%s: acknowledged without reg_err, the word reads 0x%08h instead of 0x%08h", what,
+                       readback, value));
+      end
+    end else if (!error && data !== value) begin
+      miss($sformatf("%s: acknowledged without reg_err with 0x%08h, the register held 0x%08h", what, data,
+                     value));
+    end
+
+    // the crossing is free again
+    reg_check(16'h0014, 32'd900, $sformatf("TICK_DIVIDER after the %s", what));
+  endtask
+
+  task automatic core_resets_in_accesses();
+    note("core resets during register accesses");
+    hold_all();
+    wait_ports_idle(10000);
+    for (int edges = 2; edges <= 5; edges++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        core_reset_in_access(0, 32'd900, extra, edges, 0.5);
+        core_reset_in_access(0, 32'h0000_FFFF, extra, edges, 2.5);
+        core_reset_in_access(1, 32'hC0DE_0000 + 32'(16 * edges + extra), extra, edges - 2, 1.5);
+      end
+    end
+    write_core_registers();
+  endtask
+
+  // ==========================================================================
+  // Descriptor ring across a PCIe reset (test=pcie)
+  // ==========================================================================
+  // With pcie_tx_ready low, one frame on every port closes two 1-beat batches
+  // there, so batch writes and descriptors queue in the PCIe FIFO. The reset
+  // drops them unwritten, and the first descriptor written after it must take
+  // the ring entry that follows the last one written.
+  task automatic pcie_reset_descriptor_ring();
+    note("PCIe resets with descriptors queued");
+    hold_all();
+    wait_ports_idle(10000);
+    set_tick(1);
+    set_flush(4);
+    for (int round = 0; round < RESET_ROUNDS; round++) begin
+      tb_frame     frame;
+      tb_message   list[$];
+      logic [63:0] expected;
+      int          written;
+      realtime     start;
+
+      // queued behind ready low
+      ready_mode = READY_NEVER;
+      for (int p = 0; p < PORTS; p++) begin
+        list.delete();
+        list.push_back(make_can(KIND_CAN, 0, 29'h0000_0100 + 29'(16 * round), 8,
+                                32'h4400_0000 + 32'(16 * round + p)));
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'h0000_0201 + 29'(16 * round), 4,
+                                32'h4480_0000 + 32'(16 * round + p)));
+        send(ntscf_frame(p, list), 8);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_port_sent(p);
+      end
+      #1000;
+      if (dseq_loose || in_write) begin
+        miss("descriptor ring position unknown before a PCIe reset");
+      end
+      expected = desc_base + 64'(dseq % (1 << desc_bits())) * 32;
+      written  = descriptors_seen;
+
+      assert_pcie_reset();
+      hold_pcie_reset();
+      ready_mode = READY_ALWAYS;
+      pcie_rst_n = 1'b1;
+
+      // one more frame
+      list.delete();
+      list.push_back(make_can(KIND_CAN, 0, 29'h0000_0300 + 29'(16 * round), 8, 32'h4500_0000 + 32'(round)));
+      frame = ntscf_frame(2 + round % 5, list);
+      send(frame, 8);
+
+      start = $realtime;
+      while (descriptors_seen == written && $realtime - start < 5000.0) begin
+        #0.5;
+      end
+      if (descriptors_seen == written) begin
+        miss("no descriptor written within 5 us of a PCIe reset");
+      end else if (write_addr !== expected) begin
+        miss($sformatf("first descriptor after a PCIe reset at 0x%h, expected 0x%h after the last one written",
+                       write_addr, expected));
+      end
+      wait_delivered(5000, "frame after a PCIe reset with descriptors queued");
+      check_whole(frame, 1, "frame after a PCIe reset with descriptors queued");
+    end
+    set_tick(90);
+    finish_traffic(20000);
+    check_posted_counts();
+  endtask
+
+  // ==========================================================================
+  // Core reset held by a stalled write (test=resets)
+  // ==========================================================================
+  // One 1-beat batch of every port queues behind pcie_tx_ready low, and ready
+  // lets one or two writes through. core_rst_n falls 10 to 20 ns after the last
+  // of them while the next write is offered, so pcie_tx holds the core domain
+  // in reset until a PCIe reset frees it. No batch is read from the rings after
+  // the core reset, so all three write counters must then read 0.
+  localparam int STALL_ROUNDS = 8;
+
+  task automatic core_reset_behind_stalled_write(input int writes, input real before_ns, input int release_ns,
+                                                 input real phase_ns);
+    logic [31:0] status;
+    logic [31:0] lost;
+    logic [31:0] posted;
+    logic [31:0] descriptors;
+    int          target;
+    realtime     start;
+
+    // backlog behind ready low
+    ready_mode = READY_NEVER;
+    for (int p = 0; p < PORTS; p++) begin
+      tb_message list[$];
+      list.push_back(make_can(KIND_CAN, 0, 29'h0000_0400 + 29'(p), 8, 32'h4600_0000 + frame_serial));
+      send(ntscf_frame(p, list), 8);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+    end
+    #400;
+
+    // The bench takes a beat at the falling edge before the rising edge that
+    // transfers it, so the last write ends 1 ns after it is counted.
+    target = batches_seen + descriptors_seen + writes;
+    ready_mode = READY_ALWAYS;
+    start = $realtime;
+    while (batches_seen + descriptors_seen < target && $realtime - start < 1000.0) begin
+      #0.1;
+    end
+    ready_mode = READY_NEVER;
+    #(1.0 + before_ns);
+    if (batches_seen + descriptors_seen != target || pcie_tx_valid !== 1'b1) begin
+      miss($sformatf("stalled write: %0d of %0d writes let through, pcie_tx_valid %b at the core reset",
+                     batches_seen + descriptors_seen - target + writes, writes, pcie_tx_valid));
+    end
+
+    // core reset held by the stalled write
+    assert_core_reset();
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    wait_clock(CLK_AON, 8);
+    reg_read(16'h0004, status);
+    if (!status[0]) begin
+      miss($sformatf("core domain out of reset with a write stalled, status 0x%08h", status));
+    end
+
+    // freed by a PCIe reset
+    #(real'(release_ns));
+    @(posedge g_clock[CLK_PCIE].clk);
+    #(phase_ns);
+    assert_pcie_reset();
+    ready_mode = READY_ALWAYS;
+    hold_pcie_reset();
+    pcie_rst_n = 1'b1;
+    wait_core_ready();
+    #200;
+    reg_read(16'h0140, lost);
+    reg_read(16'h0144, posted);
+    reg_read(16'h0148, descriptors);
+    if (lost != 0 || posted != 0 || descriptors != 0) begin
+      miss($sformatf("core domain freed after %0d ns: BATCHES_LOST %0d, BATCHES_POSTED %0d, DESCRIPTORS_POSTED %0d",
+                     release_ns, lost, posted, descriptors));
+    end
+    write_core_registers();
+  endtask
+
+  task automatic core_resets_behind_stalled_writes();
+    note("core resets behind a stalled write, released by a PCIe reset");
+    hold_all();
+    wait_ports_idle(10000);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, 1);
+    end
+    set_tick(9);
+    set_flush(4);
+    for (int round = 0; round < STALL_ROUNDS; round++) begin
+      core_reset_behind_stalled_write(1 + round % 2, 10.0 + 1.4 * real'(round),
+                                      (round == STALL_ROUNDS - 1) ? 1500 : 100 + 50 * round, 0.25 * real'(round));
+    end
+    set_tick(90);
+    set_flush(8);
+  endtask
