@@ -112,8 +112,9 @@
     int          cycles;
     string       what;
     address = write ? window_address(CUT_PORT, 8'h40 + 4 * CUT_ENTRY) : 16'h0014;
-    what    = $sformatf("%s of 0x%04h with core_rst_n %0.1f ns after core_aon edge %0d from reg_req",
-                        write ? "write" : "read", address, offset_ns, edges);
+    what    = $sformatf("0x%04h with core_rst_n %0.1f ns after core_aon edge %0d from reg_req", address, offset_ns,
+                        edges);
+    what    = write ? {"write of ", what} : {"read of ", what};
     if (!write) begin
       reg_write(16'h0014, value);
     end
