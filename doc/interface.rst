@@ -789,10 +789,13 @@ is correct and the testbench must accept each of them.
      - The frame stays open at the top and its channels are not swept.
        It ends when the MAC ends it, with rxP_tuser set on its last beat
        and so as bad, or with a port reset.
-   * - ACF message of 457 to 476 bytes after another message in a frame
+   * - ACF message of 461 to 476 bytes after a record of another message
+       in a frame
      - The staging FIFO fills, the frame ends with an abort beat and is
-       counted in ABORTED, and none of its records reaches the host.
-       Longer messages stream and are not affected.
+       counted in ABORTED, and none of its records reaches the host. The
+       same message first in its frame is delivered, as is one of 457 to
+       460 bytes after a record. Longer messages stream and are not
+       affected.
    * - Descriptor and the data it lists
      - A descriptor write is pushed after the data writes of every batch
        that it lists and leaves through the same FIFO, so it is always

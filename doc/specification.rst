@@ -583,7 +583,7 @@ rx_parser     port    Ethernet and VLAN headers, NTSCF with ACF messages, native
                       messages
 id_filter     port    FILTER_ENTRIES entries in flops, first match wins, pipelined
 msg_packer    port    32-bit to 128-bit beats, record header, CRC-32C, segments,
-                      verdict on the last beat
+                      write skid, verdict on the last beat
 stage_fifo    both    32 beats of flops, Gray pointers that step by one
 port_out      core    Output register, credit counter, abort beat, configuration
                       handshake
@@ -614,14 +614,27 @@ parser also counts the frame once in UNSUPPORTED (section 2.2). A streaming mess
 written is taken back whole, as a held one is. A frame cut at 2,048
 bytes ends with an abort beat as before and counts only as bad.
 
-The staging FIFO only matches rates. When it fills during a frame, the
-message being written is taken back, as far as its segments have not
-been passed on, the rest of the frame is dropped, and the frame is
-counted as aborted. It ends with an abort beat if records of it had been
-written, and with no beat otherwise. Because a held message waits whole
-and the previous message's last beat is held back, an ACF message of 457
-to 476 bytes of payload (31 or 32 beats) that follows another message in
-the same frame fills the FIFO, and that frame is aborted.
+The staging FIFO only matches rates. A record beat whose FIFO entry is
+still taken waits in a write skid of four slots, in order, as long as the
+entry's occupant has already been passed on and will therefore be read.
+The read pointer returns about eight port cycles after a held message is
+passed on, and the skid holds the next message's beats meanwhile. A
+header patch or end mark for a waiting beat is merged into its slot.
+While beats wait, entries are passed on only up to the limit that held
+when the first of them entered the skid, because later entries may not
+yet be written. An abort beat waits until the skid is empty.
+
+The FIFO counts as full when a beat finds its entry taken by a message
+not yet passed on, or finds the skid full. The message being written is
+then taken back, as far as its segments have not been passed on, the
+rest of the frame is dropped, and the frame is counted as aborted. It
+ends with an abort beat if records of it had been written, and with no
+beat otherwise. Because a held message waits whole and the previous
+message's last beat is held back, a held ACF message of 461 to 476 bytes
+of payload (32 beats) that follows a record of another message in the
+same frame fills the FIFO, and that frame is aborted. Such a message
+first in its frame, and one of 457 to 460 bytes (31 beats) after a
+record, are delivered.
 
 port_out sends beats against two credits, which the top returns as the
 beats leave its column buffer (Interface Specification, section 5.1).
@@ -931,21 +944,22 @@ beat reaches a gated flop, and every beat is taken at full rate with no
 added latency. Every other term is raised by the edge before its work
 needs a gated edge, so the enable flop's one cycle of delay never costs
 an edge. The work in flight covers a valid bit in any pipeline stage, a
-counter pulse, a staging FIFO write, a header patch or frame end mark
-still to be written, an owed abort beat and an entry ready to publish. A
-frame or message that is open and waits for its next beat keeps its
-state without a clock edge, but the gate is still held open for the
-whole of a frame on the stream, so that it does not switch in the gaps
-between beats. The gate is open while the port domain is in reset,
-whether from the port reset, the core reset or a release not yet given
-by the core side, so every synchronous clear takes effect. A reset lasts
-at least 16 port clock cycles, so it covers the enable flop's delay at
-its start.
+counter pulse, a staging FIFO write, a beat waiting in the write skid, a
+header patch or frame end mark still to be written, an owed abort beat
+and an entry ready to publish. A frame or message that is open and waits
+for its next beat keeps its state without a clock edge, but the gate is
+still held open for the whole of a frame on the stream, so that it does
+not switch in the gaps between beats. The gate is open while the port
+domain is in reset, whether from the port reset, the core reset or a
+release not yet given by the core side, so every synchronous clear takes
+effect. A reset lasts at least 16 port clock cycles, so it covers the
+enable flop's delay at its start.
 
 Logic that must run while the port side is idle stays on the ungated port
 clock. The following table lists the port-domain registers of one
 partition by clock, as counted in the synthesized netlist with 48 filter
-entries.
+entries before the write skid of section 5 was added. The skid adds
+about 600 registers behind the port-side branch gate.
 
 =============================  =========  ==================================================
 Clock                          Registers  Contents
@@ -1452,22 +1466,22 @@ Egress batch starts  86.0 M batches/s   76.5    89%
 ===================  =================  ======  ======
 
 The arbiter binds. Each port's share is 24.4 grants in the 224 ns of a
-frame against the 31 beats that the frame brings, so the beat count alone
-would carry 78.8% of the load (55.8 Gb/s of messages). The excess is not
-shed record by record, however. A port's staging FIFO fills, and the
-frame in progress is aborted and lost whole. The messages of it that were
-already complete in the FIFO still take their grants, followed by the
-abort beat, and its restore takes one pipeline operation for each of its
-two channels, in which no beat is granted. The FIFO fills at any point of
-a frame with about equal chance, so an aborted frame takes from 3 to 31
-beats, 18.0 on average in a 30-us run of the same load. That run was a
-scratch copy of test=brief with its traffic time lengthened from 3 us and
-a monitor of the arbiter's grants, which the testbench does not keep, so
-the 18.0 beats and the figures of the 30-us run below are measured there
-and can't be repeated from the repository. An aborted frame thus costs 20
-arbiter slots against 31 for a delivered frame. The share f of frames
-delivered is found from one port's slots in a frame time, as given in the
-following table.
+frame against the 31 beats that the frame brings, so the beat count
+alone would carry 78.8% of the load (55.8 Gb/s of messages). The excess
+is not shed record by record, however. A port's staging FIFO fills, and
+the frame in progress is aborted and lost whole. The messages of it that
+were already complete in the FIFO still take their grants, followed by
+the abort beat, and its restore takes one pipeline operation for each of
+its two channels, in which no beat is granted. The FIFO fills at any
+point of a frame with about equal chance, so an aborted frame takes from
+3 to 31 beats, 18.0 on average in a 30-us run of the same load. That run
+was a scratch copy of test=brief with its traffic time lengthened from
+3 us and a monitor of the arbiter's grants, which the testbench does not
+keep. It was made before the write skid of section 5 was added, so the
+18.0 beats and the figures of the 30-us run below can't be repeated from
+the repository. An aborted frame thus costs 20 arbiter slots against 31
+for a delivered frame. The share f of frames delivered is found from one
+port's slots in a frame time, as given in the following table.
 
 =====================================  ==================================
 Quantity                               Value
@@ -1480,27 +1494,24 @@ Frames delivered                       f = 40%
 Messages carried                       0.40 x 70.9 = 28.4 Gb/s
 =====================================  ==================================
 
-A sustained all-Brief load of these frames is therefore carried at about
-28 Gb/s. The 30-us run delivered 29.1 Gb/s, and 39.8% of its frames after
-the first 2 us. The PCIe stream, egress and the close queue do not bind,
-since they carry at most the arbiter's beats (489 M write beats/s, 98% of
-the stream), and the close queue stayed below 20 entries, far from the 48
-at which grants stop. No record was refused at admission or for a full
-pending queue, so every lost message belongs to an aborted frame,
-counted in ABORTED. Nothing that is delivered is corrupted. For the
-1,470-byte frames a port's deficit is about 52 beats a frame, more than
-the staging FIFO holds, so they fare worse, and no figure is given for
-them.
+A sustained all-Brief load of these frames was therefore carried at
+about 28 Gb/s before the skid. The 30-us run delivered 29.1 Gb/s, and
+39.8% of its frames after the first 2 us. The PCIe stream, egress and
+the close queue do not bind, since they carry at most the arbiter's
+beats (489 M write beats/s, 98% of the stream), and the close queue
+stayed below 20 entries, far from the 48 at which grants stop. No record
+was refused at admission or for a full pending queue, so every lost
+message belongs to an aborted frame, counted in ABORTED. Nothing that is
+delivered is corrupted. For the 1,470-byte frames a port's deficit is
+about 52 beats a frame, more than the staging FIFO holds, so they fare
+worse, and no figure is given for them.
 
-The all-Brief run of the testbench measured 38.4 Gb/s delivered in r22,
-928 of 1,792 messages (58 of 112 frames), with 54 frames aborted. It is
-higher than the sustained figure because the run offers traffic for only
-3 us and starts with empty staging FIFOs. No frame was aborted in the
-first microsecond, in which 24 frames were delivered, and 8 more were
-delivered while the last frames drained. Between 1 us and the end of the
-offered traffic, 26 of 73 frames (36%) were delivered. The run also
-divides by its 3.0 us of traffic, while the 14 frames of each port take
-3.14 us of stream.
+The all-Brief run of the testbench delivers 1,072 of 1,792 messages (67
+of 112 frames), 44.3 Gb/s. It is higher than the sustained estimate
+because the run offers traffic for only 3 us and starts with empty
+staging FIFOs, and because the estimate was made before the skid. The
+run also divides by its 3.0 us of traffic, while the 14 frames of each
+port take 3.14 us of stream.
 
 10.5 Sustained Traffic
 ----------------------
@@ -1512,8 +1523,8 @@ meets every condition below:
   0.2 PCIe write beats for each stream cycle it occupies (871 M and 500 M
   against 2,500 M stream cycles a second). The four mixes of section 10.4
   meet it, and the all-Brief load does not.
-* No ACF message of 457 to 476 bytes of payload follows another message
-  in its frame (section 5).
+* No ACF message of 461 to 476 bytes of payload follows a record of
+  another message in its frame (section 5).
 * No channel is given record beats faster than egress frees its ring,
   and no frame gives a channel more than 32 - P record beats, where P is
   the beat count of the channel's committed open batch (section 3.1).
@@ -1582,8 +1593,8 @@ short, except as stated.
      - Longer messages are cut into segments, and the host joins them by
        segment number.
      - Fixed
-   * - ACF messages of 457 to 476 bytes of payload after another message
-       in the same frame
+   * - ACF messages of 461 to 476 bytes of payload after a record of
+       another message in the same frame
      - The staging FIFO fills, and the frame is aborted and counted in
        ABORTED.
      - Fixed
@@ -1621,11 +1632,11 @@ short, except as stated.
        way also counts the frame in UNSUPPORTED.
      - Fixed
    * - ACF CAN Brief load
-     - The testbench's all-Brief load of 70.9 Gb/s of messages is carried
-       at about 28 Gb/s when sustained, as computed in section 10.4. The
-       run r22 measured 38.4 Gb/s over 3 us that start with empty staging
-       FIFOs. A frame aborted at a full staging FIFO is dropped whole and
-       counted in ABORTED.
+     - The testbench's all-Brief load of 70.9 Gb/s of messages was carried
+       at about 28 Gb/s when sustained before the write skid, as computed
+       in section 10.4. The testbench run delivers 44.3 Gb/s over 3 us
+       that start with empty staging FIFOs. A frame aborted at a full
+       staging FIFO is dropped whole and counted in ABORTED.
      - Fixed
    * - Frames longer than 2,048 bytes
      - Bad, cut at 2,048 bytes and ended with an abort beat if records of
