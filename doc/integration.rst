@@ -523,6 +523,19 @@ of the pending list at the release.
        messages reaches the host
      - design limit
      - Block Specification, section 11
+   * - A later segment of a long message behind a wave of closes from
+       other ports
+     - With the six reference mixes in turn on each port and the ports up
+       to a frame apart, the segment waited 218 core cycles for ring room,
+       and one frame was lost in one of four seeds
+     - design limit
+     - Block Specification, sections 10.5 and 11
+   * - Flush closes of many batches at once
+     - When traffic stops, all 128 batches can expire together, and the
+       sweeper can fill the close queue to 144 and hold the grants of
+       ports that are still busy
+     - design limit
+     - Block Specification, section 4.3
    * - A later segment refused at admission
      - No part of the message reaches the host. The records that the
        frame had already admitted on that channel are removed with it and

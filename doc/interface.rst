@@ -366,8 +366,8 @@ Address             Access  Reset       Name                    Meaning
                                                                 for a full ring, the guarded region or a
                                                                 spoiled channel
 0x0120 + 4p         RO      0           QUEUE_DROPS_p           Records of port p refused at ring admission
-                                                                because 20 pending batches of port p were
-                                                                outstanding
+                                                                because their frame had already closed 20
+                                                                pending batches on port p
 0x0140              RO      0           BATCHES_LOST            Batches read from the rings whose data write
                                                                 was not sent because of a PCIe reset
 0x0144              RO      0           BATCHES_POSTED          Batch writes whose last beat the PCIe
@@ -710,8 +710,9 @@ is correct and the testbench must accept each of them.
        further beats in the column buffer until the frame's marker has
        passed egress and every channel to restore has been restored.
        That wait covers the close queue ahead of the marker and lasts at
-       most 544 core cycles (0.6 us in drive mode), so a full-rate frame
-       that follows at once can fill its staging FIFO and be aborted.
+       most 1,600 core cycles (1.78 us in drive mode), or 2,090 (2.32 us)
+       while the PCIe stream binds, so full-rate frames that follow at
+       once can fill the staging FIFO and be aborted.
        While a restore runs, the beats of every other port wait as well.
        An abort beat with no frame in progress at the top ends nothing.
    * - Sweeper close and a bad verdict of another frame of the same port

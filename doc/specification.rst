@@ -17,7 +17,7 @@ message into one of 128 channel rings and posts the rings to host memory
 over PCIe in batches. It is built in ASAP7 for 900 MHz at the SS corner
 (0.63 V, 100 C). The top level, darkhan_mbx, holds eight instances of one
 hardened partition, mbx_port (u_port0 to u_port7), and 22 SRAM macros. The
-planned size is 23,000 cells in each partition and 58,000 cells at the top,
+planned size is 23,000 cells in each partition and 66,000 cells at the top,
 partitions excluded (section 9.1).
 
 Partition p receives frames on a 32-bit AXI4-Stream in its port clock
@@ -314,7 +314,7 @@ cases:
   the channel is still to come (section 4.2). The sweeper thus never
   closes a batch that holds an uncommitted record or a record still
   arriving.
-* The close queue has 48 or more entries in use (section 4.3).
+* The close queue has 144 or more entries in use (section 4.3).
 
 A batch closed by the sweeper is closed in both the working and the
 committed copy of the channel's state, so no later restore can reopen
@@ -436,12 +436,15 @@ as before. While restore operations are in progress they take every
 pipeline slot, so no beat of any port is granted and the sweeper waits.
 The held beats wait in their column buffers. The port is granted again
 once the pipeline has computed its last restore. The hold thus covers
-the close queue ahead of the marker, at most 48 entries of at most 11
-core cycles each (a batch of 15 record beats), and the restore
-operations, at most 544 core cycles or 0.6 us in drive mode. A staging
-FIFO fills in about 0.41 us of a full stream, so a port whose bad frame
-meets a long backlog can lose its next frame as aborted. An abort beat that
-arrives while its port has no frame in progress at the top ends nothing.
+the close queue ahead of the marker, at most 144 entries of at most 11
+core cycles each (a batch of 15 record beats), and up to 16 restore
+operations, at most 1,600 core cycles or 1.78 us in drive mode. While
+the PCIe stream binds, such a batch takes 14.4 core cycles (8 write
+beats at 500 MHz), and the hold lasts up to 144 x 14.4 + 16 = 2,090 core
+cycles (2.32 us). A staging FIFO fills in about 0.41 us of a full
+stream, so a bad frame that meets a wave of closes (section 4.3) can
+lose its port's next frames as aborted. An abort beat that arrives while
+its port has no frame in progress at the top ends nothing.
 
 The guard of section 3.1 keeps the committed records of a mixed batch in
 the ring after egress has posted and freed that batch. The restore
@@ -452,7 +455,7 @@ later, in the same slot and with the same sequence tag.
 -----------------------------------
 
 chan_state passes every batch close and every frame end that needs a
-marker to egress_sched through one close queue of 64 entries, in the
+marker to egress_sched through one close queue of 160 entries, in the
 order of its pipeline operations. A close entry names the port, local channel, start index, N,
 record count and whether the batch is pending, that is whether it holds
 a record of the frame in progress. A verdict marker names the port, the
@@ -486,10 +489,39 @@ Any other record of the frame               Records of the frame,   Yes
 
 chan_state counts the queue's entries in use from the pushes that have
 left it and the pops that egress reports, so the count can only run
-ahead. While 48 or more are in use, the arbiter grants no beat and the
+ahead. While 144 or more are in use, the arbiter grants no beat and the
 sweeper closes nothing. Up to four operations can still be on their way
-when the hold takes effect, and their eight pushes find room. The
-workload run fills the queue to about 45 entries in its bursts.
+when the hold takes effect, and their eight pushes find room in the 16
+entries left. The queue's head is a register of its own, and an entry
+counts as popped once it has moved there, so a close pushed into an
+empty queue reaches egress one cycle later than it would without the
+register.
+
+The depth is set by the waves of closes that the reference mixes of
+section 10.4 cause when the channels of every port fill their batches at
+about the same time. A wave occupies the queue with its closes and
+markers, less the batches that the PCIe stream carries while they
+arrive. In the classic CAN mix, 128 closes arrive within 0.29 us with up
+to 16 markers. The following table gives the derived worst case of each
+mix alone on all eight ports and the peak measured in probe runs of
+8 us, with every port started at the same instant.
+
+============================================  ==========  ==========
+Mix                                           Derived     Measured
+                                              entries     peak
+============================================  ==========  ==========
+Classic CAN, 60 x 8 bytes                     125         113 to 115
+CAN FD, 4 x 64 bytes                          60 to 85    60 to 84
+CAN-XL, 400 bytes                             32          25
+Native, 101 bytes                             16          7
+Native, 1,500 bytes, and CAN-XL, 1,450 bytes  24          20
+============================================  ==========  ==========
+
+The threshold of 144 covers the classic CAN wave. The CAN FD figures
+depend on the share of cycles with pcie_tx_ready high. When many batches
+expire together, such as all 128 once traffic stops, the sweeper alone
+can fill the queue to 144 and hold the grants of ports that are still
+busy.
 
 egress_sched takes the queue's head in order. A close starts a batch read
 as in section 6, whether it is pending or not, so every closed batch is
@@ -514,16 +546,21 @@ never listed, and the channel's sequence tag returns to the tag of the
 first batch dropped on that channel, so later batches of the channel
 reuse those tags and slots.
 
-chan_state counts for each port the pending batches closed whose entries
-have not yet joined a descriptor or been dropped, including those still
-in the close queue. A released entry is counted until it joins, since it
-keeps its place in the queue until then. A record whose close would be
-pending while its port's count is 20 is refused whole, counted for its
-port in QUEUE_DROPS_p, and its batch stays open.
+Room in the pending queues is kept in two places. chan_state counts the
+pending closes of each port's frame in progress, and the count starts
+again at every frame end of the port. A record whose close would be the
+frame's 21st pending close is refused whole, counted for its port in
+QUEUE_DROPS_p, and its batch stays open. egress_sched counts for each
+port the pending batches that it has started less the entries that have
+left the port's pending queue, and it holds a pending close at the head
+of the close queue while that count may have reached 20. Every close
+behind it waits as well. The entries ahead of it belong to frames whose
+markers have passed or to its own frame, which has fewer than 20 there,
+so the hold always ends.
 
-The queue size follows from the frames that leave the most pending
-batches. The worst is a frame of 126 ACF CAN Brief messages of 8 bytes
-on one channel (2,046 bytes), whose batches of 7 records leave 17
+The pending queue size follows from the frames that leave the most
+pending batches. The worst is a frame of 126 ACF CAN Brief messages of 8
+bytes on one channel (2,046 bytes), whose batches of 7 records leave 17
 pending batches at the verdict. A classic CAN frame of the workload
 leaves up to 16 (one on each channel) and a 2,030-byte native message 8.
 When all eight ports end such frames together, the last port's 17th
@@ -532,22 +569,24 @@ stream brings at most 378 bytes. A next frame of the same kinds fills at
 most 3 batches of its own records in that time (47 record beats at 8
 stream bytes a beat), so 17 + 3 = 20 entries hold these frames on all
 eight ports at once. A next frame that instead closes many mixed batches
-early, one short record after another on many channels, can find the
-queue full, and its record is then refused and counted. A frame left
-open on one port (a port clock switch) fills only that port's queue.
+early, one short record after another on many channels, can find its
+port's queue full, and its pending close then waits at the head of the
+close queue until entries leave. In the probe runs of the reference
+mixes the pending queues held at most 17 entries. A frame left open on
+one port (a port clock switch) fills only that port's queue.
 
 4.4 Spoiled Channels
 --------------------
 
 A record that belongs to a message with several segments (a segment
 number above 0, or segment 0 with the last flag clear) and is refused at
-admission, for the ring, the guard or a full pending queue, spoils its channel for
-the frame. Every later record of the frame on a spoiled channel is refused
-and counted in ADMISSION_DROPS_p. At the frame's verdict a spoiled channel
-is restored even when the verdict is good, and its pending batches are
-dropped, so no part of the cut message reaches the host. The frame's
-other records on that channel are lost with it (section 11). The other
-channels of a good frame are committed as usual.
+admission, for the ring, the guard or its frame's pending limit, spoils
+its channel for the frame. Every later record of the frame on a spoiled
+channel is refused and counted in ADMISSION_DROPS_p. At the frame's
+verdict a spoiled channel is restored even when the verdict is good, and
+its pending batches are dropped, so no part of the cut message reaches
+the host. The frame's other records on that channel are lost with it
+(section 11). The other channels of a good frame are committed as usual.
 
 4.5 Order Rules
 ---------------
@@ -556,8 +595,8 @@ The following rules hold for every traffic pattern:
 
 * The records of one channel reach the host in the order in which they
   arrived on the stream, less the records of bad frames, the records
-  dropped by the filter, admission, a full pending queue or a spoiled channel, and
-  the batches lost to a PCIe reset.
+  dropped by the filter, admission, the pending limit or a spoiled
+  channel, and the batches lost to a PCIe reset.
 * The batches of one channel are posted in the order in which they
   closed, with consecutive sequence tags. A bad verdict or a spoiled
   channel sets the tag back to its first dropped batch, whose slot a later
@@ -668,10 +707,12 @@ ingress_arbiter  centre               Request queue for each port, round robin, 
                                       ring has no room for
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
                                       and restore, ring occupancy, admission and
-                                      guard, flush sweeper, close queue and pending
-                                      counts
-egress_sched     centre               Close queue of 64 entries, sequence tags in
-                                      state macro 1 with their set-back, ring reads
+                                      guard, flush sweeper, close queue count and
+                                      pending limit of each frame
+egress_sched     centre               Close queue of 160 entries with a head
+                                      register, pending queue room, sequence tags
+                                      in state macro 1 with their set-back, ring
+                                      reads
 write_builder    east end             Trailer with sequence tag and batch CRC,
                                       pending queue of 20 entries for each port,
                                       deferred queue, coalesced descriptor
@@ -1190,28 +1231,34 @@ FILTER_ENTRIES  Partition cells
 48              23,506
 ==============  =======================
 
-The top's first estimate was 16,000 cells, but the top holds 17,312
-registers, so the plan takes the top as built after the long-message
-change. Its planned size is 58,000 cells, partitions excluded. Sign-off
-counted 58,209 cells in run r22 and allows 1.5 times the plan for
-synthesis settings. The following table derives the figure from the
-synthesized top of r22. Every gate is given to the first register group
-that it leads to (flow/cell_owners.py).
+The top's first estimate was 16,000 cells, but the top holds about
+19,700 registers, so the plan takes the top as built after the
+long-message change and adds the close queue of 160 entries and the
+later repairs. Its planned size is 66,000 cells, partitions excluded.
+Sign-off allows 1.5 times the plan for synthesis settings. The following
+table derives the figure from the synthesized top of r22, in which every
+gate is given to the first register group that it leads to
+(flow/cell_owners.py). The close queue's share is scaled from 64 to 160
+entries of 22 bits, and its head register is added. The later repairs
+add 288 registers, 268 of them for bit 16 of the flush stamps
+(section 3.2), and the plan gives them the rest of the top's measured
+growth.
 
 ======================================================  ======  =========  =========
 Register group                                          Cells   Registers  Inverters
 ======================================================  ======  =========  =========
 Ring column buffers (four columns, two beats a port)    10,110  3,412      2,199
 Write builder queues and pending entries                14,741  5,296      1,721
-Egress close queue                                      3,369   1,408      114
+Egress close queue, 160 entries and head                8,445   3,542      285
 Channel occupancy                                       4,211   780        1,030
 Rest of write builder, egress_sched and chan_state      14,535  3,358      2,816
 pcie_tx, pcie_fifo, register block, arbiter, clock      11,318  3,058      2,271
 watch, clock roots and branch gates
-Top                                                     58,284  17,312     10,151
+Later repairs, mostly flush stamp bit 16                2,400   288
+Top                                                     65,760  19,734     10,322
 ======================================================  ======  =========  =========
 
-The 10,151 inverters are counted in the plan. Most of them sit behind
+The inverters are counted in the plan. Most of them sit behind
 registers, because the scan flops have only an inverted output and
 synthesis keeps each register's stored polarity. The partitions are
 counted at their own level, against their own plan of 23,000 cells
@@ -1499,9 +1546,9 @@ about 28 Gb/s before the skid. The 30-us run delivered 29.1 Gb/s, and
 39.8% of its frames after the first 2 us. The PCIe stream, egress and
 the close queue do not bind, since they carry at most the arbiter's
 beats (489 M write beats/s, 98% of the stream), and the close queue
-stayed below 20 entries, far from the 48 at which grants stop. No record
-was refused at admission or for a full pending queue, so every lost
-message belongs to an aborted frame, counted in ABORTED. Nothing that is
+stayed below 20 entries, far from the 144 at which grants stop. No
+record was refused at admission, so every lost message belongs to an
+aborted frame, counted in ABORTED. Nothing that is
 delivered is corrupted. For the 1,470-byte frames a port's deficit is
 about 52 beats a frame, more than the staging FIFO holds, so they fare
 worse, and no figure is given for them.
@@ -1539,11 +1586,13 @@ meets every condition below:
   arbiter holds it until its ring has room (section 6). The close queue
   ahead of that batch must therefore drain within those 170 core cycles
   and the 0.41 us that the staging FIFO covers, together about 540 core
-  cycles, or the frame is aborted. The workload run's queue peaks of
-  about 45 entries meet this.
-* At most 20 pending batches of a port are outstanding at a time
-  (section 4.3), counted from their close until their entries join a
-  descriptor or are dropped. A classic CAN frame of the workload closes
+  cycles, or the frame is aborted. A wave of closes from other ports
+  (section 4.3) can hold the batch longer. With the six mixes in turn on
+  each port and the ports up to a frame apart, a later segment waited
+  218 core cycles for ring room behind such a wave, and one frame was
+  lost in one of four seeds.
+* No frame closes more than 20 pending batches on its port
+  (section 4.3). A classic CAN frame of the workload closes
   at most one pending batch on each of its 16 channels, a 2,030-byte
   message leaves 8, and the other mixes leave at most one a frame.
 * The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
@@ -1599,7 +1648,8 @@ short, except as stated.
        ABORTED.
      - Fixed
    * - A segment of a message with several segments refused at admission,
-       for the guard, a full pending queue, or at segment 0 for the ring
+       for the guard, the frame's pending limit, or at segment 0 for the
+       ring
      - The channel is spoiled for the frame and restored at the verdict,
        so no part of the message reaches the host. The refused record is
        counted in ADMISSION_DROPS_p or QUEUE_DROPS_p and each later record
@@ -1607,15 +1657,18 @@ short, except as stated.
        the frame had already admitted on that channel are removed with it
        and counted nowhere.
      - Open
-   * - 20 pending batches for each port
-     - A record whose close would be pending while 20 pending batches of
-       its port are outstanding is refused whole and counted in
-       QUEUE_DROPS_p.
+   * - 20 pending closes for each frame
+     - A record whose close would be its frame's 21st pending close on its
+       port is refused whole and counted in QUEUE_DROPS_p. A pending close
+       whose port's pending queue may be full waits at the head of the
+       close queue.
      - Fixed
-   * - Close queue of 64 entries
-     - While 48 entries are in use the arbiter grants no beat, so beats
-       wait in the column buffers. A wait long enough to fill a staging
-       FIFO aborts frames, counted in ABORTED.
+   * - Close queue of 160 entries
+     - While 144 entries are in use the arbiter grants no beat and the
+       sweeper closes nothing, so beats wait in the column buffers. A wait
+       long enough to fill a staging FIFO aborts frames, counted in
+       ABORTED. Batches that expire together, such as all 128 once
+       traffic stops, can fill the queue to 144 and hold busy ports.
      - Fixed
    * - A later segment of a streaming message whose ring still holds the
        batch two segments back
@@ -1625,6 +1678,13 @@ short, except as stated.
        the frame, counted in ABORTED, and none of its messages reaches
        the host.
      - Fixed
+   * - A later segment of a long message behind a wave of closes from
+       other ports
+     - The batch two segments back waits behind the wave in the close
+       queue. With the six mixes in turn on each port and the ports up to
+       a frame apart, the segment waited 218 core cycles for ring room,
+       and one frame was lost in one of four seeds (section 10.5).
+     - Open
    * - A streaming message cut short by the end of its frame after its
        first segment
      - The frame ends with an abort beat and is counted in ABORTED, and
@@ -1767,8 +1827,13 @@ it was stopped.
 12.3 Decisions
 --------------
 
-The models passed only with the rules in the following table, which the
-RTL follows. Each rule is stated in full in the section given.
+The models passed only with the rules in the following table. Each rule
+is stated in full in the section given. The RTL follows them except for
+rules 2, 15 and 17. chan_state now limits each frame to 20 pending closes
+on its port, and egress_sched holds a pending close while its port's
+pending queue may be full, counting a pending batch from its start in
+egress until its entry leaves the queue (section 4.3). The models do not
+check this form.
 
 ==  ==================================================================  =======
 No  Rule                                                                Section
@@ -1923,8 +1988,8 @@ chan_pipe.m has one channel a port and messages of one segment, so the
 split, spoiled channels, the pending pool, descriptors and the hold after
 a good end beat are checked only at the level of commit.m. Its arbiter
 holds on the pushes of the operation in cycle 2 and of the one it grants,
-where the RTL holds at a fixed count of 48 that covers four operations in
-flight. At its sizes the guard never refuses a record that occupancy
+where the RTL holds at a fixed count of 144 that covers four operations
+in flight. At its sizes the guard never refuses a record that occupancy
 admits, and the run with the guard removed found no error (3,666,353
 states). The guard decides only from frames of 3 records on
 (counterexample 9), and the model at that size ran past the limit (10.4
