@@ -328,9 +328,11 @@ sections 7 and 9.
 ----------------
 
 Each port stream is an AXI4-Stream input from its MAC on the port clock
-of the mode. rxP_tready is low only while port domain P or the core
-domain is in reset, so the block never back-pressures the MAC in
-operation (Interface Specification, section 4).
+of the mode. rxP_tready is low while port domain P or the core domain is
+in reset, while scan_mode is high, and while port root P passes no edge
+of the selected clock, after a change of port_clk_sel[P] or a stop of
+that clock (Interface Specification, section 4). The block does not
+back-pressure the MAC otherwise.
 
 7. Scan
 =======
@@ -404,10 +406,12 @@ is scan_clk. The port streams take 45% of the port period, the
 partition chains 40% of their domain's period and the top chains 50%.
 
 The asynchronous inputs (core_clk_sel, port_clk_sel, scan_mode and every
-reset) carry no input delay. Each must reach its synchronizers within one
-core clock period (1.11 ns in drive, 4.44 ns in parked and 10 ns in
-shift), and it has no hold check. scan_mode is held at 0 in drive and
-parked mode.
+reset) carry no input delay. Each must reach its synchronizers within
+one core clock period (1.11 ns in drive, 4.44 ns in parked and 10 ns in
+shift), and it has no hold check. port_clk_sel and scan_mode also reach
+rxP_tready through an AND and the port root's select mux, a path without
+a budget, since they change only between frames or in a mode change.
+scan_mode is held at 0 in drive and parked mode.
 
 9. Hand-off Files
 =================

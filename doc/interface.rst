@@ -195,11 +195,35 @@ beat n. rxP_tkeep is 4'b1111 on every beat except the last, where it is
 4'b0001, 4'b0011, 4'b0111 or 4'b1111. rxP_tuser is read only on the last
 beat. Frames may follow each other without a gap.
 
-rxP_tready is high except while the port domain or the core domain is in
-reset, so the partition never back-pressures the MAC in operation. When
-rxP_tready rises, the first beat taken starts a frame. A MAC that resumes
-inside a frame sends a fragment, which fails its FCS check and is
-dropped.
+rxP_tready is high except in the following cases, and the block applies
+no other back-pressure to the MAC:
+
+* while port domain P or the core domain is in reset,
+* while port root P does not pass the next rising edge of the clock that
+  port_clk_sel[P] selects, after a change of port_clk_sel[P] or once the
+  clock watch has released that leg because its clock stopped,
+* while scan_mode is high.
+
+rxP_tready falls at once when port_clk_sel[P] changes, at once when the
+clock watch releases the selected leg (16 core_aon cycles after that
+clock stops), at the selected source's edge at which that leg's enable
+flop clears, and in a port or core reset. It rises just after the
+selected source's edge at which that leg's enable flop sets, so the
+first edge that samples it high is the first edge that the root passes.
+The delays measured in simulation from the event to the rise of
+rxP_tready are given in the following table.
+
+===========================================================  ===============
+Event                                                        rxP_tready high
+===========================================================  ===============
+eth10g_clk_P restarts after a stop of 1 us                   58 to 68 ns
+port_clk_sel[P] changes to a running eth1g_clk_P             27 to 29 ns
+port_clk_sel[P] changes to an eth1g_clk_P that starts then   80 to 105 ns
+===========================================================  ===============
+
+When rxP_tready rises after a reset, the first beat taken starts a frame.
+A MAC that resumes inside a frame sends a fragment, which fails its FCS
+check and is dropped.
 
 5. Beat Interface
 =================
@@ -404,9 +428,10 @@ since the core reset.
 The fields of STATUS are given in the following table. A clock counts as
 stopped while the clock watch declares the source selected for that
 domain stopped. A port domain counts as in reset while its synchronized
-port_rst_n_p is asserted, or while rxP_tready is low once the core domain
-has been out of reset for 16 core_aon cycles, which covers the port
-side's wait for its core side after a port reset.
+port_rst_n_p is asserted, or while the partition's own rx_tready is low
+once the core domain has been out of reset for 16 core_aon cycles, which
+covers the port side's wait for its core side after a port reset. A
+clock handover that holds rxP_tready low does not show as a reset.
 
 =======  ============================================================
 Bits     Meaning
@@ -596,7 +621,8 @@ behaviour of each interface is given in the following table.
 Interface            While the logic behind it is in reset
 ===================  ================================================================
 Port stream P        rxP_tready low while port domain P or the core domain is in
-                     reset
+                     reset, and while port root P passes no edge of the selected
+                     clock (section 4)
 Beat interface       No beat, since the top holds each partition's core_release low
                      until the core domain has left reset. Two credits on leaving
                      reset

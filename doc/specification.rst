@@ -888,6 +888,18 @@ selects and scan_mode have a minimum time between changes, which the
 Interface Specification gives in section 10 with the rules for stopped
 clocks.
 
+Each port root also gives select_open, the gate enable and release of
+the leg that port_clk_sel[p] names, ANDed with the inverse of scan_mode.
+port_clk_sel[p] picks the leg through a mux without a synchronizer, so
+select_open falls as soon as the select changes, and it is high exactly
+while the selected leg passes its next rising edge. At the top,
+rxP_tready is the partition's rx_tready ANDed with select_open, and
+rxP_tvalid is ANDed with it on its way into the partition. The partition
+therefore never samples the stream on an edge of the other source during
+a handover, and the MAC sees no beat accepted while the root holds the
+port clock off. STATUS reads the partition's own rx_tready. The
+Interface Specification gives in section 4 when rxP_tready is low.
+
 Each mode's constraints propagate the selected clock through the root by
 holding the deselected legs' enables at 0, so no clock is created on a
 root output. In drive and parked mode scan_mode is held at 0, which holds
@@ -1120,7 +1132,8 @@ acknowledged. The port domain of partition p leaves reset after its
 synchronizer releases and the core side's acknowledge has arrived. The
 status register shows each domain in reset until it has left it, and
 every access made after its bit reads 0 is served. rx_tready rises when
-both the port domain and the core domain have left reset.
+both the port domain and the core domain have left reset, and rxP_tready
+once the port root also passes the selected clock (section 7.2).
 
 8.4 Reset Distribution
 ----------------------
@@ -1373,10 +1386,15 @@ their inputs.
 10.2 Port Budgets
 -----------------
 
-Setup uncertainty is 3% of each clock's period and hold uncertainty
-10 ps. Every input is captured by a flop near its pin and every output
-leaves a flop. The top-level budgets are given in the following table in
-ns, where the outside share is the external delay.
+Setup uncertainty is 3% of each clock's period and hold uncertainty 10
+ps. Every input is captured by a flop near its pin and every output
+leaves a flop, except that rxP_tready and the rxP_tvalid input also pass
+an AND and the port root's select mux (section 7.2). The paths from
+port_clk_sel, scan_mode and the clock watch's releases to rxP_tready
+carry no budget, because these change only between frames, in a mode
+change or while the leg's clock is stopped. The top-level budgets are
+given in the following table in ns, where the outside share is the
+external delay.
 
 =====================  ============  ======  ===========  ===========  ======
 Interface              Clock         Period  Outside      Uncertainty  Inside
