@@ -299,8 +299,12 @@ following cases:
   and STATUS then ends with reg_err at once, the partition windows
   included.
 
-A core reset during an access ends it with reg_err and leaves the
-crossing free. A window access under way when its port clock is declared
+A core reset during a crossed access ends it with reg_err and leaves the
+crossing free. The core_aon side looks for the core reset before it
+compares the acknowledge, and the answer's error and data are loaded
+only with a real answer, so an access never ends with data that the
+reset cleared. An access whose answer was given just before the reset
+can end with that answer. A window access under way when its port clock is declared
 stopped ends with reg_err once STATUS shows the clock stopped, and the
 crossing stays free. An access to a core register whose clock stops ends
 by the timeout. A write to a read-only register is acknowledged without
@@ -470,11 +474,10 @@ Word        Access  Name                 Meaning
 0x03        RO      NO_MATCH             Messages dropped without a filter match
 0x04        RO      TOO_LONG             Reads zero, since messages have no length limit
 0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, frames
-                                         in progress when the core domain entered reset, and
-                                         frames ended by an abort beat because a streaming
-                                         message was cut short after its first segment. An ACF
-                                         message cut in this way counts the frame in UNSUPPORTED
-                                         as well
+                                         cut by a core reset as given below, and frames ended by
+                                         an abort beat because a streaming message was cut short
+                                         after its first segment. An ACF message cut in this way
+                                         counts the frame in UNSUPPORTED as well
 0x06        RO      UNSUPPORTED          Frames of another AVTP subtype, ACF messages of another
                                          type, and frames with malformed ACF lengths, including
                                          a frame that ends inside an ACF message
@@ -492,11 +495,24 @@ fill words 0x40 to 0xFF. A port reset disables every entry. The value,
 mask and channel fields have no defined value after it until they are
 written.
 
-Frames cut at 2,048 bytes count once in FRAMES and once in BAD_FRAMES.
-After a staging FIFO abort, the frame's later messages still count in
-MESSAGES and UNSUPPORTED, but not in NO_MATCH. A frame whose last beat
-was taken before a core reset counts in FRAMES, and also in ABORTED if
-the reset dropped any of its records.
+Frames cut at 2,048 bytes count once in FRAMES and once in BAD_FRAMES. A
+frame that ends before its EtherType counts in FRAMES and BAD_FRAMES
+only. After a staging FIFO abort, the frame's later messages still count
+in MESSAGES and UNSUPPORTED, but not in NO_MATCH.
+
+FRAMES and BAD_FRAMES take only the port reset, so a frame whose last
+beat was taken just before a core reset is still counted. A core reset
+counts in ABORTED the frame open on the stream, unless the staging FIFO
+has already aborted it, and a frame whose records the packer holds
+without their end mark, unless that frame owes an abort beat. ABORTED
+can therefore step by up to 3 in one cycle. The following cases are not
+counted exactly:
+
+* A frame whose end mark is already in the staging FIFO is not counted
+  in ABORTED, although the reset clears its unread entries.
+* A frame with no record written yet counts in FRAMES only.
+* A frame longer than 2,048 bytes that meets a core reset within about
+  6 port cycles of its cut may count twice in ABORTED.
 
 9. Host Memory and Data Layouts
 ===============================
@@ -542,6 +558,12 @@ DESC_BASE_LOW} and holds 2^DESC_LOG2 entries of 32 bytes, 2 KiB after
 reset. Descriptor write dseq, counted from 0 after a core reset, goes to
 
    desc_base + (dseq mod 2^DESC_LOG2) x 32
+
+A PCIe reset sets dseq back to the descriptor writes that the controller
+took, counted modulo 2^12, so the first descriptor after the reset goes
+to the next entry. A descriptor taken within about 3 core cycles before
+the reset, the window of the counters in section 8.1, is not yet counted,
+and its entry is written again after the reset.
 
 Each descriptor write lists one to eight batches. An entry is added when
 the batch's data write has been pushed, or, for a batch that held records
@@ -626,8 +648,8 @@ Port stream P        rxP_tready low while port domain P or the core domain is in
 Beat interface       No beat, since the top holds each partition's core_release low
                      until the core domain has left reset. Two credits on leaving
                      reset
-Register port        No reg_ack while aon_rst_n is asserted. Requests to a domain in
-                     reset end with reg_err
+Register port        reg_ack low from the instant aon_rst_n is asserted, from any
+                     start state. Requests to a domain in reset end with reg_err
 PCIe stream          pcie_tx_valid low from the instant pcie_rst_n is asserted,
                      with or without pcie_clk, until the first beat after the
                      reset (ECO 1). During a core reset alone, a write already
@@ -755,8 +777,9 @@ is correct and the testbench must accept each of them.
      - aon_rst_n: the access gets no reg_ack. A write whose request had
        reached its domain may have taken effect, and no access begun
        before the reset is answered after it. core_rst_n: an access to a
-       core register ends with reg_err, and every core register takes its
-       reset value, while the partition windows keep their counters and
+       core register ends with reg_err, or with its answer if that was
+       given before the reset, and every core register takes its reset
+       value, while the partition windows keep their counters and
        filter entries. port_rst_n_p: an access to window p ends with reg_err,
        except word 0x07, and the window's counters and filter entries
        take their reset state whether or not a write landed. pcie_rst_n:

@@ -91,6 +91,8 @@ source address. The EtherType after them selects the parser. EtherType
 0x22F0 (IEEE 1722) is parsed for tunneled CAN messages. Any other
 EtherType makes the frame one native message, whose payload is every byte
 after the EtherType up to the FCS and whose message ID is the EtherType.
+A frame that ends before its EtherType carries no message and counts in
+neither MESSAGES nor UNSUPPORTED.
 
 2.2 IEEE 1722 Messages
 ----------------------
@@ -304,8 +306,13 @@ channels, one channel in each pipeline cycle that carries neither a
 granted beat nor a restore. The arbiter leaves at least one cycle in 32
 free, so a round takes 128 core cycles when ingress is idle and at most
 128 x 32 = 4,096 core cycles (4.55 us in drive mode) at full load. A tick
-during a round starts no second round. A batch whose deadline has passed
-is therefore closed within one tick and two rounds after its deadline.
+during a round starts no second round. The flush stamps and the tick
+count are 17 bits, one more than FLUSH_TIMEOUT, so an expired batch stays
+expired for at least 65,537 ticks, far longer than a round. A batch whose
+deadline has passed is therefore closed within one tick and two rounds
+after its deadline, for every FLUSH_TIMEOUT up to 0xFFFF. State macro 0
+has no spare bit, so bit 16 of both stamps of each channel is kept in
+flops beside it, which the bypass covers as well.
 
 The sweeper leaves a batch open, for a later round, in the following
 cases:
@@ -341,10 +348,11 @@ is then posted. A bad verdict sets it back (section 4.3).
 A descriptor write-back is one 32-byte write to
 desc_base + (dseq mod 2^d) x 32, where d is the value of DESC_LOG2
 limited to the range 1 to 12 and dseq counts descriptor writes from 0
-after a core reset. It lists up to eight batches as 32-bit entries, with
-each unused entry zero. An entry holds a valid bit, g, N, the record
-count and seq. The write builder adds an entry to the descriptor being
-filled at one of two moments:
+after a core reset, modulo 2^12. A PCIe reset sets it back
+(section 8.2). It lists up to eight batches as 32-bit entries, with each
+unused entry zero. An entry holds a valid bit, g, N, the record count
+and seq. The write builder adds an entry to the descriptor being filled
+at one of two moments:
 
 * A batch that holds no record of a frame in progress gets its entry
   when its data has been pushed into the PCIe FIFO, unless a released
@@ -1088,34 +1096,45 @@ The effect of each reset asserted alone is as follows:
   core sides. The state macros are cleared by a sweep of 128 writes after
   the reset, and the domain counts as in reset until the sweep ends. The
   partitions hold rx_tready low and drop any frame in progress, counting
-  it as aborted. Their counters and filter entries are kept. On the PCIe
-  side, pcie_tx finishes a posted write that it has started, since its
-  data is in the data macros. It then drops the queued commands, clears
-  its pointers and acknowledges. The core domain stays in reset until that
-  acknowledge, or until pcie_rst_n is asserted.
-* A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and holds
-  pcie_tx_valid low from the instant that it is asserted (section 8.5). A
-  write in progress is cut. Egress goes on reading
-  every closed batch during the reset, so the rings keep draining, and
-  every batch read from a ring whose data write is not sent is counted as
-  lost. Its sequence tag is not used again, so the host sees a gap in the
-  channel's tags, unless the batch was pending and its frame's bad verdict
-  sets the tag back. The descriptor being filled and the deferred entries
-  are dropped, so a batch posted just before the reset may be listed in no
-  descriptor. Every entry in the pending queues is marked as dropped, and
-  once the reset ends these entries leave the queues one every second
-  cycle as dropped entries do, each counted back to chan_state, so the
-  pending counts return to the entries that remain. A pending batch that
-  egress reads while the reset lasts is lost and counted back to
-  chan_state in the same way. A later marker judges
-  only the entries that arrived after the reset. A good verdict for a
-  message whose earlier segments were lost therefore lists its later
-  segments alone. The host finds segment 0 missing behind the gap in the
-  channel's tags and discards the message. Since the tags have 16 bits, a
-  reset that loses a multiple of 65,536 batches of one channel leaves no
-  gap, and only BATCHES_LOST shows the loss.
+  it as aborted as the Interface Specification gives in section 8.3.
+  Their counters and filter entries are kept. On the PCIe side, pcie_tx
+  finishes a posted write that it has started, since its data is in the
+  data macros. It then drops the queued commands, clears its pointers and
+  acknowledges. The core domain stays in reset until that acknowledge, or
+  until pcie_rst_n is asserted. The PCIe FIFO counts as down in the first
+  core cycle after a core reset, so when a PCIe reset ends the core reset,
+  the PCIe side's count from before it enters neither BATCHES_POSTED nor
+  BATCHES_LOST.
+* A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and
+  holds pcie_tx_valid low from the instant that it is asserted
+  (section 8.5). A write in progress is cut. Egress goes on reading every closed
+  batch during the reset, so the rings keep draining, and every batch
+  read from a ring whose data write is not sent is counted as lost. Its
+  sequence tag is not used again, so the host sees a gap in the
+  channel's tags, unless the batch was pending and its frame's bad
+  verdict sets the tag back. The descriptor being filled and the
+  deferred entries are dropped, so a batch posted just before the reset
+  may be listed in no descriptor. dseq is set back to the descriptor
+  writes that the controller took, so the next descriptor goes to the
+  next entry of the ring. A descriptor taken within about 3 core cycles
+  before the reset is not yet counted, and the next descriptor is
+  written to its entry again. Every entry in the pending queues is
+  marked as dropped, and once the reset ends these entries leave the
+  queues one every second cycle as dropped entries do, each counted back
+  to egress_sched, so its pending counts return to the entries that
+  remain. A pending batch that egress reads while the reset lasts is
+  lost and counted back in the same way. A later marker
+  judges only the entries that arrived after the reset. A good verdict
+  for a message whose earlier segments were lost therefore lists its
+  later segments alone. The host finds segment 0 missing behind the gap
+  in the channel's tags and discards the message. Since the tags have 16
+  bits, a reset that loses a multiple of 65,536 batches of one channel
+  leaves no gap, and only BATCHES_LOST shows the loss.
 * An aon reset (aon_rst_n) clears the register port and the clock watch.
-  An access in progress gets no acknowledge. Every other domain goes on.
+  An access in progress gets no acknowledge. reg_ack is the acknowledge
+  flop ANDed with the synchronized aon reset, so it is low from the first
+  instant of the reset from any start state, as pcie_tx_valid is in a
+  PCIe reset (section 8.5). Every other domain goes on.
 
 Register accesses to a domain in reset, or to a domain whose clock is
 stopped, end with reg_err as the Interface Specification gives in
@@ -1845,13 +1864,13 @@ it was stopped.
 12.3 Decisions
 --------------
 
-The models passed only with the rules in the following table. Each rule
-is stated in full in the section given. The RTL follows them except for
-rules 2, 15 and 17. chan_state now limits each frame to 20 pending closes
-on its port, and egress_sched holds a pending close while its port's
-pending queue may be full, counting a pending batch from its start in
-egress until its entry leaves the queue (section 4.3). The models do not
-check this form.
+The RTL follows the rules below except rules 2, 15 and 17. In their
+place chan_state limits each frame to 20 pending closes on its port, and
+egress_sched holds a pending close while its port's pending queue may be
+full, counting a pending batch from its start in egress until its entry
+leaves the queue (section 4.3). The models do not check this form. The
+models passed only with the rules in the following table, each stated in
+full in the section given.
 
 ==  ==================================================================  =======
 No  Rule                                                                Section
