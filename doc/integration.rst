@@ -182,7 +182,8 @@ old leg's busy flag low through its own synchronizer, so the domain sees
 a pause of a few cycles of both clocks and keeps its state. A select must
 stay unchanged for at least 12 cycles of the slower of its two clocks
 between changes (53.3 ns for core_clk_sel, 96 ns for a bit of
-port_clk_sel). A port clock is switched between frames.
+port_clk_sel). A port clock is switched between frames, and rxP_tready
+is low until the port root passes the new clock (section 6.3).
 
 If the old clock has stopped, the clock watch on core_aon declares it
 stopped after 16 core_aon cycles (71.1 ns) without a change and releases
@@ -533,7 +534,7 @@ of the pending list at the release.
        to a frame apart, the segment waited 218 core cycles for ring room,
        and one frame was lost in one of four seeds
      - design limit
-     - Block Specification, sections 10.5 and 11
+     - Probe runs, Block Specification, sections 10.5 and 11
    * - Flush closes of many batches at once
      - When traffic stops, all 128 batches can expire together, and the
        sweeper can fill the close queue to 144 and hold the grants of
