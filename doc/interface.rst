@@ -299,16 +299,16 @@ following cases:
   and STATUS then ends with reg_err at once, the partition windows
   included.
 
-A core reset during a crossed access ends it with reg_err and leaves the
-crossing free. The core_aon side looks for the core reset before it
-compares the acknowledge, and the answer's error and data are loaded
-only with a real answer, so an access never ends with data that the
-reset cleared. An access whose answer was given just before the reset
-can end with that answer. A window access under way when its port clock is declared
-stopped ends with reg_err once STATUS shows the clock stopped, and the
-crossing stays free. An access to a core register whose clock stops ends
-by the timeout. A write to a read-only register is acknowledged without
-error and has no effect.
+A core reset during an access that crosses into the core domain ends it
+with reg_err and leaves the crossing free. The core_aon side looks for
+the core reset before it compares the acknowledge, and the answer's
+error and data are loaded only with a real answer, so an access never
+ends with data that the reset cleared. An access whose answer was given
+just before the reset can end with that answer. A window access under
+way when its port clock is declared stopped ends with reg_err once
+STATUS shows the clock stopped, and the crossing stays free. An access
+to a core register whose clock stops ends by the timeout. A write to a
+read-only register is acknowledged without error and has no effect.
 
 6.2 Partition Configuration Port
 --------------------------------
