@@ -1272,9 +1272,9 @@ table derives the figure from the synthesized top of r22, in which every
 gate is given to the first register group that it leads to
 (flow/cell_owners.py). The close queue's share is scaled from 64 to 160
 entries of 22 bits, and its head register is added. The later repairs
-add 288 registers, 268 of them for bit 16 of the flush stamps
-(section 3.2), and the plan gives them the rest of the top's measured
-growth.
+add 288 registers, 268 of them for bit 16 of the flush stamps (section
+3.2), and the plan gives them the rest of the growth that synthesis
+measured.
 
 ======================================================  ======  =========  =========
 Register group                                          Cells   Registers  Inverters
@@ -1616,22 +1616,23 @@ meets every condition below:
   is not sent on a channel on which short records of the same frame have
   already closed a mixed batch (section 11). Each port's messages in the
   workload run go to its 16 channels in turn.
-* Each later segment of a message of more than 476 bytes is admitted only
-  after egress has read the batch two segments before it, since the ring
-  holds two 15-beat segments. The head of the next segment arrives about
-  60 stream cycles (170 core cycles) after the previous one, and the
-  arbiter holds it until its ring has room (section 6). The close queue
-  ahead of that batch must therefore drain within those 170 core cycles
-  and the 0.41 us that the staging FIFO covers, together about 540 core
-  cycles, or the frame is aborted. A wave of closes from other ports
-  (section 4.3) can hold the batch longer. With the six mixes in turn on
-  each port and the ports up to a frame apart, a later segment waited
-  218 core cycles for ring room behind such a wave, and one frame was
-  lost in one of four seeds.
+* Each later segment of a message of more than 476 bytes is admitted
+  only after egress has read the batch two segments before it, since the
+  ring holds two 15-beat segments. The head of the next segment arrives
+  about 60 stream cycles (170 core cycles) after the previous one, and
+  the arbiter holds it until its ring has room (section 6). The close
+  queue ahead of that batch must therefore drain within those 170 core
+  cycles and the 0.41 us that the staging FIFO covers, together about
+  540 core cycles, or the frame is aborted. A wave of closes from other
+  ports (section 4.3) can hold the batch longer, so this condition can
+  fail where long messages share the load with classic CAN. With the six
+  mixes in turn on each port and the ports up to a frame apart, a later
+  segment waited 218 core cycles for ring room behind such a wave, and
+  one frame was lost in one of four seeds.
 * No frame closes more than 20 pending batches on its port
-  (section 4.3). A classic CAN frame of the workload closes
-  at most one pending batch on each of its 16 channels, a 2,030-byte
-  message leaves 8, and the other mixes leave at most one a frame.
+  (section 4.3). A classic CAN frame of the workload closes at most one
+  pending batch on each of its 16 channels, a 2,030-byte message leaves
+  8, and the other mixes leave at most one a frame.
 * The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
   even spread over all 128 channels, fills a batch in less than 4 us, so
   batches close by size.
