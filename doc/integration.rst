@@ -182,7 +182,8 @@ old leg's busy flag low through its own synchronizer, so the domain sees
 a pause of a few cycles of both clocks and keeps its state. A select must
 stay unchanged for at least 12 cycles of the slower of its two clocks
 between changes (53.3 ns for core_clk_sel, 96 ns for a bit of
-port_clk_sel). A port clock is switched between frames.
+port_clk_sel). A port clock is switched between frames, and rxP_tready
+is low until the port root passes the new clock (section 6.3).
 
 If the old clock has stopped, the clock watch on core_aon declares it
 stopped after 16 core_aon cycles (71.1 ns) without a change and releases
@@ -328,9 +329,11 @@ sections 7 and 9.
 ----------------
 
 Each port stream is an AXI4-Stream input from its MAC on the port clock
-of the mode. rxP_tready is low only while port domain P or the core
-domain is in reset, so the block never back-pressures the MAC in
-operation (Interface Specification, section 4).
+of the mode. rxP_tready is low while port domain P or the core domain is
+in reset, while scan_mode is high, and while port root P passes no edge
+of the selected clock, after a change of port_clk_sel[P] or a stop of
+that clock (Interface Specification, section 4). The block does not
+back-pressure the MAC otherwise.
 
 7. Scan
 =======
@@ -404,10 +407,12 @@ is scan_clk. The port streams take 45% of the port period, the
 partition chains 40% of their domain's period and the top chains 50%.
 
 The asynchronous inputs (core_clk_sel, port_clk_sel, scan_mode and every
-reset) carry no input delay. Each must reach its synchronizers within one
-core clock period (1.11 ns in drive, 4.44 ns in parked and 10 ns in
-shift), and it has no hold check. scan_mode is held at 0 in drive and
-parked mode.
+reset) carry no input delay. Each must reach its synchronizers within
+one core clock period (1.11 ns in drive, 4.44 ns in parked and 10 ns in
+shift), and it has no hold check. port_clk_sel and scan_mode also reach
+rxP_tready through an AND and the port root's select mux, a path without
+a budget, since they change only between frames or in a mode change.
+scan_mode is held at 0 in drive and parked mode.
 
 9. Hand-off Files
 =================
@@ -523,6 +528,19 @@ of the pending list at the release.
        messages reaches the host
      - design limit
      - Block Specification, section 11
+   * - A later segment of a long message behind a wave of closes from
+       other ports
+     - With the six reference mixes in turn on each port and the ports up
+       to a frame apart, the segment waited 218 core cycles for ring room,
+       and one frame was lost in one of four seeds
+     - design limit
+     - Probe runs, Block Specification, sections 10.5 and 11
+   * - Flush closes of many batches at once
+     - When traffic stops, all 128 batches can expire together, and the
+       sweeper can fill the close queue to 144 and hold the grants of
+       ports that are still busy
+     - design limit
+     - Block Specification, section 4.3
    * - A later segment refused at admission
      - No part of the message reaches the host. The records that the
        frame had already admitted on that channel are removed with it and

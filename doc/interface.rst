@@ -195,11 +195,35 @@ beat n. rxP_tkeep is 4'b1111 on every beat except the last, where it is
 4'b0001, 4'b0011, 4'b0111 or 4'b1111. rxP_tuser is read only on the last
 beat. Frames may follow each other without a gap.
 
-rxP_tready is high except while the port domain or the core domain is in
-reset, so the partition never back-pressures the MAC in operation. When
-rxP_tready rises, the first beat taken starts a frame. A MAC that resumes
-inside a frame sends a fragment, which fails its FCS check and is
-dropped.
+rxP_tready is high except in the following cases, and the block applies
+no other back-pressure to the MAC:
+
+* while port domain P or the core domain is in reset,
+* while port root P does not pass the next rising edge of the clock that
+  port_clk_sel[P] selects, after a change of port_clk_sel[P] or once the
+  clock watch has released that leg because its clock stopped,
+* while scan_mode is high.
+
+rxP_tready falls at once when port_clk_sel[P] changes, at once when the
+clock watch releases the selected leg (16 core_aon cycles after that
+clock stops), at the selected source's edge at which that leg's enable
+flop clears, and in a port or core reset. It rises just after the
+selected source's edge at which that leg's enable flop sets, so the
+first edge that samples it high is the first edge that the root passes.
+The delays measured in simulation from the event to the rise of
+rxP_tready are given in the following table.
+
+===========================================================  ===============
+Event                                                        rxP_tready high
+===========================================================  ===============
+eth10g_clk_P restarts after a stop of 1 us                   58 to 68 ns
+port_clk_sel[P] changes to a running eth1g_clk_P             27 to 29 ns
+port_clk_sel[P] changes to an eth1g_clk_P that starts then   80 to 105 ns
+===========================================================  ===============
+
+When rxP_tready rises after a reset, the first beat taken starts a frame.
+A MAC that resumes inside a frame sends a fragment, which fails its FCS
+check and is dropped.
 
 5. Beat Interface
 =================
@@ -275,12 +299,16 @@ following cases:
   and STATUS then ends with reg_err at once, the partition windows
   included.
 
-A core reset during an access ends it with reg_err and leaves the
-crossing free. A window access under way when its port clock is declared
-stopped ends with reg_err once STATUS shows the clock stopped, and the
-crossing stays free. An access to a core register whose clock stops ends
-by the timeout. A write to a read-only register is acknowledged without
-error and has no effect.
+A core reset during an access that crosses into the core domain ends it
+with reg_err and leaves the crossing free. The core_aon side looks for
+the core reset before it compares the acknowledge, and the answer's
+error and data are loaded only with a real answer, so an access never
+ends with data that the reset cleared. An access whose answer was given
+just before the reset can end with that answer. A window access under
+way when its port clock is declared stopped ends with reg_err once
+STATUS shows the clock stopped, and the crossing stays free. An access
+to a core register whose clock stops ends by the timeout. A write to a
+read-only register is acknowledged without error and has no effect.
 
 6.2 Partition Configuration Port
 --------------------------------
@@ -366,8 +394,8 @@ Address             Access  Reset       Name                    Meaning
                                                                 for a full ring, the guarded region or a
                                                                 spoiled channel
 0x0120 + 4p         RO      0           QUEUE_DROPS_p           Records of port p refused at ring admission
-                                                                because 20 pending batches of port p were
-                                                                outstanding
+                                                                because their frame had already closed 20
+                                                                pending batches on port p
 0x0140              RO      0           BATCHES_LOST            Batches read from the rings whose data write
                                                                 was not sent because of a PCIe reset
 0x0144              RO      0           BATCHES_POSTED          Batch writes whose last beat the PCIe
@@ -404,9 +432,10 @@ since the core reset.
 The fields of STATUS are given in the following table. A clock counts as
 stopped while the clock watch declares the source selected for that
 domain stopped. A port domain counts as in reset while its synchronized
-port_rst_n_p is asserted, or while rxP_tready is low once the core domain
-has been out of reset for 16 core_aon cycles, which covers the port
-side's wait for its core side after a port reset.
+port_rst_n_p is asserted, or while the partition's own rx_tready is low
+once the core domain has been out of reset for 16 core_aon cycles, which
+covers the port side's wait for its core side after a port reset. A
+clock handover that holds rxP_tready low does not show as a reset.
 
 =======  ============================================================
 Bits     Meaning
@@ -445,11 +474,10 @@ Word        Access  Name                 Meaning
 0x03        RO      NO_MATCH             Messages dropped without a filter match
 0x04        RO      TOO_LONG             Reads zero, since messages have no length limit
 0x05        RO      ABORTED              Frames aborted because the staging FIFO was full, frames
-                                         in progress when the core domain entered reset, and
-                                         frames ended by an abort beat because a streaming
-                                         message was cut short after its first segment. An ACF
-                                         message cut in this way counts the frame in UNSUPPORTED
-                                         as well
+                                         cut by a core reset as given below, and frames ended by
+                                         an abort beat because a streaming message was cut short
+                                         after its first segment. An ACF message cut in this way
+                                         counts the frame in UNSUPPORTED as well
 0x06        RO      UNSUPPORTED          Frames of another AVTP subtype, ACF messages of another
                                          type, and frames with malformed ACF lengths, including
                                          a frame that ends inside an ACF message
@@ -467,11 +495,24 @@ fill words 0x40 to 0xFF. A port reset disables every entry. The value,
 mask and channel fields have no defined value after it until they are
 written.
 
-Frames cut at 2,048 bytes count once in FRAMES and once in BAD_FRAMES.
-After a staging FIFO abort, the frame's later messages still count in
-MESSAGES and UNSUPPORTED, but not in NO_MATCH. A frame whose last beat
-was taken before a core reset counts in FRAMES, and also in ABORTED if
-the reset dropped any of its records.
+Frames cut at 2,048 bytes count once in FRAMES and once in BAD_FRAMES. A
+frame that ends before its EtherType counts in FRAMES and BAD_FRAMES
+only. After a staging FIFO abort, the frame's later messages still count
+in MESSAGES and UNSUPPORTED, but not in NO_MATCH.
+
+FRAMES and BAD_FRAMES take only the port reset, so a frame whose last
+beat was taken just before a core reset is still counted. A core reset
+counts in ABORTED the frame open on the stream, unless the staging FIFO
+has already aborted it, and a frame whose records the packer holds
+without their end mark, unless that frame owes an abort beat. ABORTED
+can therefore step by up to 3 in one cycle. The following cases are not
+counted exactly:
+
+* A frame whose end mark is already in the staging FIFO is not counted
+  in ABORTED, although the reset clears its unread entries.
+* A frame with no record written yet counts in FRAMES only.
+* A frame longer than 2,048 bytes that meets a core reset within about
+  6 port cycles of its cut may count twice in ABORTED.
 
 9. Host Memory and Data Layouts
 ===============================
@@ -517,6 +558,12 @@ DESC_BASE_LOW} and holds 2^DESC_LOG2 entries of 32 bytes, 2 KiB after
 reset. Descriptor write dseq, counted from 0 after a core reset, goes to
 
    desc_base + (dseq mod 2^DESC_LOG2) x 32
+
+A PCIe reset sets dseq back to the descriptor writes that the controller
+took, counted modulo 2^12, so the first descriptor after the reset goes
+to the next entry. A descriptor taken within about 3 core cycles before
+the reset, the window of the counters in section 8.1, is not yet counted,
+and its entry is written again after the reset.
 
 Each descriptor write lists one to eight batches. An entry is added when
 the batch's data write has been pushed, or, for a batch that held records
@@ -596,12 +643,13 @@ behaviour of each interface is given in the following table.
 Interface            While the logic behind it is in reset
 ===================  ================================================================
 Port stream P        rxP_tready low while port domain P or the core domain is in
-                     reset
+                     reset, and while port root P passes no edge of the selected
+                     clock (section 4)
 Beat interface       No beat, since the top holds each partition's core_release low
                      until the core domain has left reset. Two credits on leaving
                      reset
-Register port        No reg_ack while aon_rst_n is asserted. Requests to a domain in
-                     reset end with reg_err
+Register port        reg_ack low from the instant aon_rst_n is asserted, from any
+                     start state. Requests to a domain in reset end with reg_err
 PCIe stream          pcie_tx_valid low from the instant pcie_rst_n is asserted,
                      with or without pcie_clk, until the first beat after the
                      reset (ECO 1). During a core reset alone, a write already
@@ -710,8 +758,9 @@ is correct and the testbench must accept each of them.
        further beats in the column buffer until the frame's marker has
        passed egress and every channel to restore has been restored.
        That wait covers the close queue ahead of the marker and lasts at
-       most 544 core cycles (0.6 us in drive mode), so a full-rate frame
-       that follows at once can fill its staging FIFO and be aborted.
+       most 1,600 core cycles (1.78 us in drive mode), or 2,090 (2.32 us)
+       while the PCIe stream binds, so full-rate frames that follow at
+       once can fill the staging FIFO and be aborted.
        While a restore runs, the beats of every other port wait as well.
        An abort beat with no frame in progress at the top ends nothing.
    * - Sweeper close and a bad verdict of another frame of the same port
@@ -728,8 +777,9 @@ is correct and the testbench must accept each of them.
      - aon_rst_n: the access gets no reg_ack. A write whose request had
        reached its domain may have taken effect, and no access begun
        before the reset is answered after it. core_rst_n: an access to a
-       core register ends with reg_err, and every core register takes its
-       reset value, while the partition windows keep their counters and
+       core register ends with reg_err, or with its answer if that was
+       given before the reset, and every core register takes its reset
+       value, while the partition windows keep their counters and
        filter entries. port_rst_n_p: an access to window p ends with reg_err,
        except word 0x07, and the window's counters and filter entries
        take their reset state whether or not a write landed. pcie_rst_n:
@@ -789,10 +839,13 @@ is correct and the testbench must accept each of them.
      - The frame stays open at the top and its channels are not swept.
        It ends when the MAC ends it, with rxP_tuser set on its last beat
        and so as bad, or with a port reset.
-   * - ACF message of 457 to 476 bytes after another message in a frame
+   * - ACF message of 461 to 476 bytes after a record of another message
+       in a frame
      - The staging FIFO fills, the frame ends with an abort beat and is
-       counted in ABORTED, and none of its records reaches the host.
-       Longer messages stream and are not affected.
+       counted in ABORTED, and none of its records reaches the host. The
+       same message first in its frame is delivered, as is one of 457 to
+       460 bytes after a record. Longer messages stream and are not
+       affected.
    * - Descriptor and the data it lists
      - A descriptor write is pushed after the data writes of every batch
        that it lists and leaves through the same FIFO, so it is always

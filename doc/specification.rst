@@ -17,7 +17,7 @@ message into one of 128 channel rings and posts the rings to host memory
 over PCIe in batches. It is built in ASAP7 for 900 MHz at the SS corner
 (0.63 V, 100 C). The top level, darkhan_mbx, holds eight instances of one
 hardened partition, mbx_port (u_port0 to u_port7), and 22 SRAM macros. The
-planned size is 23,000 cells in each partition and 58,000 cells at the top,
+planned size is 23,000 cells in each partition and 66,000 cells at the top,
 partitions excluded (section 9.1).
 
 Partition p receives frames on a 32-bit AXI4-Stream in its port clock
@@ -91,6 +91,8 @@ source address. The EtherType after them selects the parser. EtherType
 0x22F0 (IEEE 1722) is parsed for tunneled CAN messages. Any other
 EtherType makes the frame one native message, whose payload is every byte
 after the EtherType up to the FCS and whose message ID is the EtherType.
+A frame that ends before its EtherType carries no message and counts in
+neither MESSAGES nor UNSUPPORTED.
 
 2.2 IEEE 1722 Messages
 ----------------------
@@ -304,8 +306,13 @@ channels, one channel in each pipeline cycle that carries neither a
 granted beat nor a restore. The arbiter leaves at least one cycle in 32
 free, so a round takes 128 core cycles when ingress is idle and at most
 128 x 32 = 4,096 core cycles (4.55 us in drive mode) at full load. A tick
-during a round starts no second round. A batch whose deadline has passed
-is therefore closed within one tick and two rounds after its deadline.
+during a round starts no second round. The flush stamps and the tick
+count are 17 bits, one more than FLUSH_TIMEOUT, so an expired batch stays
+expired for at least 65,537 ticks, far longer than a round. A batch whose
+deadline has passed is therefore closed within one tick and two rounds
+after its deadline, for every FLUSH_TIMEOUT up to 0xFFFF. State macro 0
+has no spare bit, so bit 16 of both stamps of each channel is kept in
+flops beside it, which the bypass covers as well.
 
 The sweeper leaves a batch open, for a later round, in the following
 cases:
@@ -314,7 +321,7 @@ cases:
   the channel is still to come (section 4.2). The sweeper thus never
   closes a batch that holds an uncommitted record or a record still
   arriving.
-* The close queue has 48 or more entries in use (section 4.3).
+* The close queue has 144 or more entries in use (section 4.3).
 
 A batch closed by the sweeper is closed in both the working and the
 committed copy of the channel's state, so no later restore can reopen
@@ -341,10 +348,11 @@ is then posted. A bad verdict sets it back (section 4.3).
 A descriptor write-back is one 32-byte write to
 desc_base + (dseq mod 2^d) x 32, where d is the value of DESC_LOG2
 limited to the range 1 to 12 and dseq counts descriptor writes from 0
-after a core reset. It lists up to eight batches as 32-bit entries, with
-each unused entry zero. An entry holds a valid bit, g, N, the record
-count and seq. The write builder adds an entry to the descriptor being
-filled at one of two moments:
+after a core reset, modulo 2^12. A PCIe reset sets it back
+(section 8.2). It lists up to eight batches as 32-bit entries, with each
+unused entry zero. An entry holds a valid bit, g, N, the record count
+and seq. The write builder adds an entry to the descriptor being filled
+at one of two moments:
 
 * A batch that holds no record of a frame in progress gets its entry
   when its data has been pushed into the PCIe FIFO, unless a released
@@ -436,12 +444,15 @@ as before. While restore operations are in progress they take every
 pipeline slot, so no beat of any port is granted and the sweeper waits.
 The held beats wait in their column buffers. The port is granted again
 once the pipeline has computed its last restore. The hold thus covers
-the close queue ahead of the marker, at most 48 entries of at most 11
-core cycles each (a batch of 15 record beats), and the restore
-operations, at most 544 core cycles or 0.6 us in drive mode. A staging
-FIFO fills in about 0.41 us of a full stream, so a port whose bad frame
-meets a long backlog can lose its next frame as aborted. An abort beat that
-arrives while its port has no frame in progress at the top ends nothing.
+the close queue ahead of the marker, at most 144 entries of at most 11
+core cycles each (a batch of 15 record beats), and up to 16 restore
+operations, at most 1,600 core cycles or 1.78 us in drive mode. While
+the PCIe stream binds, such a batch takes 14.4 core cycles (8 write
+beats at 500 MHz), and the hold lasts up to 144 x 14.4 + 16 = 2,090 core
+cycles (2.32 us). A staging FIFO fills in about 0.41 us of a full
+stream, so a bad frame that meets a wave of closes (section 4.3) can
+lose its port's next frames as aborted. An abort beat that arrives while
+its port has no frame in progress at the top ends nothing.
 
 The guard of section 3.1 keeps the committed records of a mixed batch in
 the ring after egress has posted and freed that batch. The restore
@@ -452,7 +463,7 @@ later, in the same slot and with the same sequence tag.
 -----------------------------------
 
 chan_state passes every batch close and every frame end that needs a
-marker to egress_sched through one close queue of 64 entries, in the
+marker to egress_sched through one close queue of 160 entries, in the
 order of its pipeline operations. A close entry names the port, local channel, start index, N,
 record count and whether the batch is pending, that is whether it holds
 a record of the frame in progress. A verdict marker names the port, the
@@ -486,10 +497,39 @@ Any other record of the frame               Records of the frame,   Yes
 
 chan_state counts the queue's entries in use from the pushes that have
 left it and the pops that egress reports, so the count can only run
-ahead. While 48 or more are in use, the arbiter grants no beat and the
+ahead. While 144 or more are in use, the arbiter grants no beat and the
 sweeper closes nothing. Up to four operations can still be on their way
-when the hold takes effect, and their eight pushes find room. The
-workload run fills the queue to about 45 entries in its bursts.
+when the hold takes effect, and their eight pushes find room in the 16
+entries left. The queue's head is a register of its own, and an entry
+counts as popped once it has moved there, so a close pushed into an
+empty queue reaches egress one cycle later than it would without the
+register.
+
+The depth is set by the waves of closes that the reference mixes of
+section 10.4 cause when the channels of every port fill their batches at
+about the same time. A wave occupies the queue with its closes and
+markers, less the batches that the PCIe stream carries while they
+arrive. In the classic CAN mix, 128 closes arrive within 0.29 us with up
+to 16 markers. The following table gives the derived worst case of each
+mix alone on all eight ports and the peak measured in probe runs of
+8 us, with every port started at the same instant.
+
+============================================  ==========  ==========
+Mix                                           Derived     Measured
+                                              entries     peak
+============================================  ==========  ==========
+Classic CAN, 60 x 8 bytes                     125         113 to 115
+CAN FD, 4 x 64 bytes                          60 to 85    60 to 84
+CAN-XL, 400 bytes                             32          25
+Native, 101 bytes                             16          7
+Native, 1,500 bytes, and CAN-XL, 1,450 bytes  24          20
+============================================  ==========  ==========
+
+The threshold of 144 covers the classic CAN wave. The CAN FD figures
+depend on the share of cycles with pcie_tx_ready high. When many batches
+expire together, such as all 128 once traffic stops, the sweeper alone
+can fill the queue to 144 and hold the grants of ports that are still
+busy.
 
 egress_sched takes the queue's head in order. A close starts a batch read
 as in section 6, whether it is pending or not, so every closed batch is
@@ -514,16 +554,21 @@ never listed, and the channel's sequence tag returns to the tag of the
 first batch dropped on that channel, so later batches of the channel
 reuse those tags and slots.
 
-chan_state counts for each port the pending batches closed whose entries
-have not yet joined a descriptor or been dropped, including those still
-in the close queue. A released entry is counted until it joins, since it
-keeps its place in the queue until then. A record whose close would be
-pending while its port's count is 20 is refused whole, counted for its
-port in QUEUE_DROPS_p, and its batch stays open.
+Room in the pending queues is kept in two places. chan_state counts the
+pending closes of each port's frame in progress, and the count starts
+again at every frame end of the port. A record whose close would be the
+frame's 21st pending close is refused whole, counted for its port in
+QUEUE_DROPS_p, and its batch stays open. egress_sched counts for each
+port the pending batches that it has started less the entries that have
+left the port's pending queue, and it holds a pending close at the head
+of the close queue while that count may have reached 20. Every close
+behind it waits as well. The entries ahead of it belong to frames whose
+markers have passed or to its own frame, which has fewer than 20 there,
+so the hold always ends.
 
-The queue size follows from the frames that leave the most pending
-batches. The worst is a frame of 126 ACF CAN Brief messages of 8 bytes
-on one channel (2,046 bytes), whose batches of 7 records leave 17
+The pending queue size follows from the frames that leave the most
+pending batches. The worst is a frame of 126 ACF CAN Brief messages of 8
+bytes on one channel (2,046 bytes), whose batches of 7 records leave 17
 pending batches at the verdict. A classic CAN frame of the workload
 leaves up to 16 (one on each channel) and a 2,030-byte native message 8.
 When all eight ports end such frames together, the last port's 17th
@@ -532,22 +577,24 @@ stream brings at most 378 bytes. A next frame of the same kinds fills at
 most 3 batches of its own records in that time (47 record beats at 8
 stream bytes a beat), so 17 + 3 = 20 entries hold these frames on all
 eight ports at once. A next frame that instead closes many mixed batches
-early, one short record after another on many channels, can find the
-queue full, and its record is then refused and counted. A frame left
-open on one port (a port clock switch) fills only that port's queue.
+early, one short record after another on many channels, can find its
+port's queue full, and its pending close then waits at the head of the
+close queue until entries leave. In the probe runs of the reference
+mixes the pending queues held at most 17 entries. A frame left open on
+one port (a port clock switch) fills only that port's queue.
 
 4.4 Spoiled Channels
 --------------------
 
 A record that belongs to a message with several segments (a segment
 number above 0, or segment 0 with the last flag clear) and is refused at
-admission, for the ring, the guard or a full pending queue, spoils its channel for
-the frame. Every later record of the frame on a spoiled channel is refused
-and counted in ADMISSION_DROPS_p. At the frame's verdict a spoiled channel
-is restored even when the verdict is good, and its pending batches are
-dropped, so no part of the cut message reaches the host. The frame's
-other records on that channel are lost with it (section 11). The other
-channels of a good frame are committed as usual.
+admission, for the ring, the guard or its frame's pending limit, spoils
+its channel for the frame. Every later record of the frame on a spoiled
+channel is refused and counted in ADMISSION_DROPS_p. At the frame's
+verdict a spoiled channel is restored even when the verdict is good, and
+its pending batches are dropped, so no part of the cut message reaches
+the host. The frame's other records on that channel are lost with it
+(section 11). The other channels of a good frame are committed as usual.
 
 4.5 Order Rules
 ---------------
@@ -556,8 +603,8 @@ The following rules hold for every traffic pattern:
 
 * The records of one channel reach the host in the order in which they
   arrived on the stream, less the records of bad frames, the records
-  dropped by the filter, admission, a full pending queue or a spoiled channel, and
-  the batches lost to a PCIe reset.
+  dropped by the filter, admission, the pending limit or a spoiled
+  channel, and the batches lost to a PCIe reset.
 * The batches of one channel are posted in the order in which they
   closed, with consecutive sequence tags. A bad verdict or a spoiled
   channel sets the tag back to its first dropped batch, whose slot a later
@@ -583,7 +630,7 @@ rx_parser     port    Ethernet and VLAN headers, NTSCF with ACF messages, native
                       messages
 id_filter     port    FILTER_ENTRIES entries in flops, first match wins, pipelined
 msg_packer    port    32-bit to 128-bit beats, record header, CRC-32C, segments,
-                      verdict on the last beat
+                      write skid, verdict on the last beat
 stage_fifo    both    32 beats of flops, Gray pointers that step by one
 port_out      core    Output register, credit counter, abort beat, configuration
                       handshake
@@ -614,14 +661,27 @@ parser also counts the frame once in UNSUPPORTED (section 2.2). A streaming mess
 written is taken back whole, as a held one is. A frame cut at 2,048
 bytes ends with an abort beat as before and counts only as bad.
 
-The staging FIFO only matches rates. When it fills during a frame, the
-message being written is taken back, as far as its segments have not
-been passed on, the rest of the frame is dropped, and the frame is
-counted as aborted. It ends with an abort beat if records of it had been
-written, and with no beat otherwise. Because a held message waits whole
-and the previous message's last beat is held back, an ACF message of 457
-to 476 bytes of payload (31 or 32 beats) that follows another message in
-the same frame fills the FIFO, and that frame is aborted.
+The staging FIFO only matches rates. A record beat whose FIFO entry is
+still taken waits in a write skid of four slots, in order, as long as the
+entry's occupant has already been passed on and will therefore be read.
+The read pointer returns about eight port cycles after a held message is
+passed on, and the skid holds the next message's beats meanwhile. A
+header patch or end mark for a waiting beat is merged into its slot.
+While beats wait, entries are passed on only up to the limit that held
+when the first of them entered the skid, because later entries may not
+yet be written. An abort beat waits until the skid is empty.
+
+The FIFO counts as full when a beat finds its entry taken by a message
+not yet passed on, or finds the skid full. The message being written is
+then taken back, as far as its segments have not been passed on, the
+rest of the frame is dropped, and the frame is counted as aborted. It
+ends with an abort beat if records of it had been written, and with no
+beat otherwise. Because a held message waits whole and the previous
+message's last beat is held back, a held ACF message of 461 to 476 bytes
+of payload (32 beats) that follows a record of another message in the
+same frame fills the FIFO, and that frame is aborted. Such a message
+first in its frame, and one of 457 to 460 bytes (31 beats) after a
+record, are delivered.
 
 port_out sends beats against two credits, which the top returns as the
 beats leave its column buffer (Interface Specification, section 5.1).
@@ -655,10 +715,12 @@ ingress_arbiter  centre               Request queue for each port, round robin, 
                                       ring has no room for
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
                                       and restore, ring occupancy, admission and
-                                      guard, flush sweeper, close queue and pending
-                                      counts
-egress_sched     centre               Close queue of 64 entries, sequence tags in
-                                      state macro 1 with their set-back, ring reads
+                                      guard, flush sweeper, close queue count and
+                                      pending limit of each frame
+egress_sched     centre               Close queue of 160 entries with a head
+                                      register, pending queue room, sequence tags
+                                      in state macro 1 with their set-back, ring
+                                      reads
 write_builder    east end             Trailer with sequence tag and batch CRC,
                                       pending queue of 20 entries for each port,
                                       deferred queue, coalesced descriptor
@@ -834,6 +896,18 @@ selects and scan_mode have a minimum time between changes, which the
 Interface Specification gives in section 10 with the rules for stopped
 clocks.
 
+Each port root also gives select_open, the gate enable and release of
+the leg that port_clk_sel[p] names, ANDed with the inverse of scan_mode.
+port_clk_sel[p] picks the leg through a mux without a synchronizer, so
+select_open falls as soon as the select changes, and it is high exactly
+while the selected leg passes its next rising edge. At the top,
+rxP_tready is the partition's rx_tready ANDed with select_open, and
+rxP_tvalid is ANDed with it on its way into the partition. The partition
+therefore never samples the stream on an edge of the other source during
+a handover, and the MAC sees no beat accepted while the root holds the
+port clock off. STATUS reads the partition's own rx_tready. The
+Interface Specification gives in section 4 when rxP_tready is low.
+
 Each mode's constraints propagate the selected clock through the root by
 holding the deselected legs' enables at 0, so no clock is created on a
 root output. In drive and parked mode scan_mode is held at 0, which holds
@@ -931,21 +1005,22 @@ beat reaches a gated flop, and every beat is taken at full rate with no
 added latency. Every other term is raised by the edge before its work
 needs a gated edge, so the enable flop's one cycle of delay never costs
 an edge. The work in flight covers a valid bit in any pipeline stage, a
-counter pulse, a staging FIFO write, a header patch or frame end mark
-still to be written, an owed abort beat and an entry ready to publish. A
-frame or message that is open and waits for its next beat keeps its
-state without a clock edge, but the gate is still held open for the
-whole of a frame on the stream, so that it does not switch in the gaps
-between beats. The gate is open while the port domain is in reset,
-whether from the port reset, the core reset or a release not yet given
-by the core side, so every synchronous clear takes effect. A reset lasts
-at least 16 port clock cycles, so it covers the enable flop's delay at
-its start.
+counter pulse, a staging FIFO write, a beat waiting in the write skid, a
+header patch or frame end mark still to be written, an owed abort beat
+and an entry ready to publish. A frame or message that is open and waits
+for its next beat keeps its state without a clock edge, but the gate is
+still held open for the whole of a frame on the stream, so that it does
+not switch in the gaps between beats. The gate is open while the port
+domain is in reset, whether from the port reset, the core reset or a
+release not yet given by the core side, so every synchronous clear takes
+effect. A reset lasts at least 16 port clock cycles, so it covers the
+enable flop's delay at its start.
 
 Logic that must run while the port side is idle stays on the ungated port
 clock. The following table lists the port-domain registers of one
 partition by clock, as counted in the synthesized netlist with 48 filter
-entries.
+entries before the write skid of section 5 was added. The skid adds
+about 600 registers behind the port-side branch gate.
 
 =============================  =========  ==================================================
 Clock                          Registers  Contents
@@ -1021,34 +1096,45 @@ The effect of each reset asserted alone is as follows:
   core sides. The state macros are cleared by a sweep of 128 writes after
   the reset, and the domain counts as in reset until the sweep ends. The
   partitions hold rx_tready low and drop any frame in progress, counting
-  it as aborted. Their counters and filter entries are kept. On the PCIe
-  side, pcie_tx finishes a posted write that it has started, since its
-  data is in the data macros. It then drops the queued commands, clears
-  its pointers and acknowledges. The core domain stays in reset until that
-  acknowledge, or until pcie_rst_n is asserted.
-* A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and holds
-  pcie_tx_valid low from the instant that it is asserted (section 8.5). A
-  write in progress is cut. Egress goes on reading
-  every closed batch during the reset, so the rings keep draining, and
-  every batch read from a ring whose data write is not sent is counted as
-  lost. Its sequence tag is not used again, so the host sees a gap in the
-  channel's tags, unless the batch was pending and its frame's bad verdict
-  sets the tag back. The descriptor being filled and the deferred entries
-  are dropped, so a batch posted just before the reset may be listed in no
-  descriptor. Every entry in the pending queues is marked as dropped, and
-  once the reset ends these entries leave the queues one every second
-  cycle as dropped entries do, each counted back to chan_state, so the
-  pending counts return to the entries that remain. A pending batch that
-  egress reads while the reset lasts is lost and counted back to
-  chan_state in the same way. A later marker judges
-  only the entries that arrived after the reset. A good verdict for a
-  message whose earlier segments were lost therefore lists its later
-  segments alone. The host finds segment 0 missing behind the gap in the
-  channel's tags and discards the message. Since the tags have 16 bits, a
-  reset that loses a multiple of 65,536 batches of one channel leaves no
-  gap, and only BATCHES_LOST shows the loss.
+  it as aborted as the Interface Specification gives in section 8.3.
+  Their counters and filter entries are kept. On the PCIe side, pcie_tx
+  finishes a posted write that it has started, since its data is in the
+  data macros. It then drops the queued commands, clears its pointers and
+  acknowledges. The core domain stays in reset until that acknowledge, or
+  until pcie_rst_n is asserted. The PCIe FIFO counts as down in the first
+  core cycle after a core reset, so when a PCIe reset ends the core reset,
+  the PCIe side's count from before it enters neither BATCHES_POSTED nor
+  BATCHES_LOST.
+* A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and
+  holds pcie_tx_valid low from the instant that it is asserted
+  (section 8.5). A write in progress is cut. Egress goes on reading every closed
+  batch during the reset, so the rings keep draining, and every batch
+  read from a ring whose data write is not sent is counted as lost. Its
+  sequence tag is not used again, so the host sees a gap in the
+  channel's tags, unless the batch was pending and its frame's bad
+  verdict sets the tag back. The descriptor being filled and the
+  deferred entries are dropped, so a batch posted just before the reset
+  may be listed in no descriptor. dseq is set back to the descriptor
+  writes that the controller took, so the next descriptor goes to the
+  next entry of the ring. A descriptor taken within about 3 core cycles
+  before the reset is not yet counted, and the next descriptor is
+  written to its entry again. Every entry in the pending queues is
+  marked as dropped, and once the reset ends these entries leave the
+  queues one every second cycle as dropped entries do, each counted back
+  to egress_sched, so its pending counts return to the entries that
+  remain. A pending batch that egress reads while the reset lasts is
+  lost and counted back in the same way. A later marker
+  judges only the entries that arrived after the reset. A good verdict
+  for a message whose earlier segments were lost therefore lists its
+  later segments alone. The host finds segment 0 missing behind the gap
+  in the channel's tags and discards the message. Since the tags have 16
+  bits, a reset that loses a multiple of 65,536 batches of one channel
+  leaves no gap, and only BATCHES_LOST shows the loss.
 * An aon reset (aon_rst_n) clears the register port and the clock watch.
-  An access in progress gets no acknowledge. Every other domain goes on.
+  An access in progress gets no acknowledge. reg_ack is the acknowledge
+  flop ANDed with the synchronized aon reset, so it is low from the first
+  instant of the reset from any start state, as pcie_tx_valid is in a
+  PCIe reset (section 8.5). Every other domain goes on.
 
 Register accesses to a domain in reset, or to a domain whose clock is
 stopped, end with reg_err as the Interface Specification gives in
@@ -1065,7 +1151,8 @@ acknowledged. The port domain of partition p leaves reset after its
 synchronizer releases and the core side's acknowledge has arrived. The
 status register shows each domain in reset until it has left it, and
 every access made after its bit reads 0 is served. rx_tready rises when
-both the port domain and the core domain have left reset.
+both the port domain and the core domain have left reset, and rxP_tready
+once the port root also passes the selected clock (section 7.2).
 
 8.4 Reset Distribution
 ----------------------
@@ -1176,28 +1263,34 @@ FILTER_ENTRIES  Partition cells
 48              23,506
 ==============  =======================
 
-The top's first estimate was 16,000 cells, but the top holds 17,312
-registers, so the plan takes the top as built after the long-message
-change. Its planned size is 58,000 cells, partitions excluded. Sign-off
-counted 58,209 cells in run r22 and allows 1.5 times the plan for
-synthesis settings. The following table derives the figure from the
-synthesized top of r22. Every gate is given to the first register group
-that it leads to (flow/cell_owners.py).
+The top's first estimate was 16,000 cells, but the top holds about
+19,700 registers, so the plan takes the top as built after the
+long-message change and adds the close queue of 160 entries and the
+later repairs. Its planned size is 66,000 cells, partitions excluded.
+Sign-off allows 1.5 times the plan for synthesis settings. The following
+table derives the figure from the synthesized top of r22, in which every
+gate is given to the first register group that it leads to
+(flow/cell_owners.py). The close queue's share is scaled from 64 to 160
+entries of 22 bits, and its head register is added. The later repairs
+add 288 registers, 268 of them for bit 16 of the flush stamps (section
+3.2), and the plan gives them the rest of the growth that synthesis
+measured.
 
 ======================================================  ======  =========  =========
 Register group                                          Cells   Registers  Inverters
 ======================================================  ======  =========  =========
 Ring column buffers (four columns, two beats a port)    10,110  3,412      2,199
 Write builder queues and pending entries                14,741  5,296      1,721
-Egress close queue                                      3,369   1,408      114
+Egress close queue, 160 entries and head                8,445   3,542      285
 Channel occupancy                                       4,211   780        1,030
 Rest of write builder, egress_sched and chan_state      14,535  3,358      2,816
 pcie_tx, pcie_fifo, register block, arbiter, clock      11,318  3,058      2,271
 watch, clock roots and branch gates
-Top                                                     58,284  17,312     10,151
+Later repairs, mostly flush stamp bit 16                2,400   288
+Top                                                     65,760  19,734     10,322
 ======================================================  ======  =========  =========
 
-The 10,151 inverters are counted in the plan. Most of them sit behind
+The inverters are counted in the plan. Most of them sit behind
 registers, because the scan flops have only an inverted output and
 synthesis keeps each register's stored polarity. The partitions are
 counted at their own level, against their own plan of 23,000 cells
@@ -1312,10 +1405,15 @@ their inputs.
 10.2 Port Budgets
 -----------------
 
-Setup uncertainty is 3% of each clock's period and hold uncertainty
-10 ps. Every input is captured by a flop near its pin and every output
-leaves a flop. The top-level budgets are given in the following table in
-ns, where the outside share is the external delay.
+Setup uncertainty is 3% of each clock's period and hold uncertainty 10
+ps. Every input is captured by a flop near its pin and every output
+leaves a flop, except that rxP_tready and the rxP_tvalid input also pass
+an AND and the port root's select mux (section 7.2). The paths from
+port_clk_sel, scan_mode and the clock watch's releases to rxP_tready
+carry no budget, because these change only between frames, in a mode
+change or while the leg's clock is stopped. The top-level budgets are
+given in the following table in ns, where the outside share is the
+external delay.
 
 =====================  ============  ======  ===========  ===========  ======
 Interface              Clock         Period  Outside      Uncertainty  Inside
@@ -1452,22 +1550,22 @@ Egress batch starts  86.0 M batches/s   76.5    89%
 ===================  =================  ======  ======
 
 The arbiter binds. Each port's share is 24.4 grants in the 224 ns of a
-frame against the 31 beats that the frame brings, so the beat count alone
-would carry 78.8% of the load (55.8 Gb/s of messages). The excess is not
-shed record by record, however. A port's staging FIFO fills, and the
-frame in progress is aborted and lost whole. The messages of it that were
-already complete in the FIFO still take their grants, followed by the
-abort beat, and its restore takes one pipeline operation for each of its
-two channels, in which no beat is granted. The FIFO fills at any point of
-a frame with about equal chance, so an aborted frame takes from 3 to 31
-beats, 18.0 on average in a 30-us run of the same load. That run was a
-scratch copy of test=brief with its traffic time lengthened from 3 us and
-a monitor of the arbiter's grants, which the testbench does not keep, so
-the 18.0 beats and the figures of the 30-us run below are measured there
-and can't be repeated from the repository. An aborted frame thus costs 20
-arbiter slots against 31 for a delivered frame. The share f of frames
-delivered is found from one port's slots in a frame time, as given in the
-following table.
+frame against the 31 beats that the frame brings, so the beat count
+alone would carry 78.8% of the load (55.8 Gb/s of messages). The excess
+is not shed record by record, however. A port's staging FIFO fills, and
+the frame in progress is aborted and lost whole. The messages of it that
+were already complete in the FIFO still take their grants, followed by
+the abort beat, and its restore takes one pipeline operation for each of
+its two channels, in which no beat is granted. The FIFO fills at any
+point of a frame with about equal chance, so an aborted frame takes from
+3 to 31 beats, 18.0 on average in a 30-us run of the same load. That run
+was a scratch copy of test=brief with its traffic time lengthened from
+3 us and a monitor of the arbiter's grants, which the testbench does not
+keep. It was made before the write skid of section 5 was added, so the
+18.0 beats and the figures of the 30-us run below can't be repeated from
+the repository. An aborted frame thus costs 20 arbiter slots against 31
+for a delivered frame. The share f of frames delivered is found from one
+port's slots in a frame time, as given in the following table.
 
 =====================================  ==================================
 Quantity                               Value
@@ -1480,27 +1578,24 @@ Frames delivered                       f = 40%
 Messages carried                       0.40 x 70.9 = 28.4 Gb/s
 =====================================  ==================================
 
-A sustained all-Brief load of these frames is therefore carried at about
-28 Gb/s. The 30-us run delivered 29.1 Gb/s, and 39.8% of its frames after
-the first 2 us. The PCIe stream, egress and the close queue do not bind,
-since they carry at most the arbiter's beats (489 M write beats/s, 98% of
-the stream), and the close queue stayed below 20 entries, far from the 48
-at which grants stop. No record was refused at admission or for a full
-pending queue, so every lost message belongs to an aborted frame,
-counted in ABORTED. Nothing that is delivered is corrupted. For the
-1,470-byte frames a port's deficit is about 52 beats a frame, more than
-the staging FIFO holds, so they fare worse, and no figure is given for
-them.
+A sustained all-Brief load of these frames was therefore carried at
+about 28 Gb/s before the skid. The 30-us run delivered 29.1 Gb/s, and
+39.8% of its frames after the first 2 us. The PCIe stream, egress and
+the close queue do not bind, since they carry at most the arbiter's
+beats (489 M write beats/s, 98% of the stream), and the close queue
+stayed below 20 entries, far from the 144 at which grants stop. No
+record was refused at admission, so every lost message belongs to an
+aborted frame, counted in ABORTED. Nothing that is
+delivered is corrupted. For the 1,470-byte frames a port's deficit is
+about 52 beats a frame, more than the staging FIFO holds, so they fare
+worse, and no figure is given for them.
 
-The all-Brief run of the testbench measured 38.4 Gb/s delivered in r22,
-928 of 1,792 messages (58 of 112 frames), with 54 frames aborted. It is
-higher than the sustained figure because the run offers traffic for only
-3 us and starts with empty staging FIFOs. No frame was aborted in the
-first microsecond, in which 24 frames were delivered, and 8 more were
-delivered while the last frames drained. Between 1 us and the end of the
-offered traffic, 26 of 73 frames (36%) were delivered. The run also
-divides by its 3.0 us of traffic, while the 14 frames of each port take
-3.14 us of stream.
+The all-Brief run of the testbench delivers 1,072 of 1,792 messages (67
+of 112 frames), 44.3 Gb/s. It is higher than the sustained estimate
+because the run offers traffic for only 3 us and starts with empty
+staging FIFOs, and because the estimate was made before the skid. The
+run also divides by its 3.0 us of traffic, while the 14 frames of each
+port take 3.14 us of stream.
 
 10.5 Sustained Traffic
 ----------------------
@@ -1512,8 +1607,8 @@ meets every condition below:
   0.2 PCIe write beats for each stream cycle it occupies (871 M and 500 M
   against 2,500 M stream cycles a second). The four mixes of section 10.4
   meet it, and the all-Brief load does not.
-* No ACF message of 457 to 476 bytes of payload follows another message
-  in its frame (section 5).
+* No ACF message of 461 to 476 bytes of payload follows a record of
+  another message in its frame (section 5).
 * No channel is given record beats faster than egress frees its ring,
   and no frame gives a channel more than 32 - P record beats, where P is
   the beat count of the channel's committed open batch (section 3.1).
@@ -1521,20 +1616,23 @@ meets every condition below:
   is not sent on a channel on which short records of the same frame have
   already closed a mixed batch (section 11). Each port's messages in the
   workload run go to its 16 channels in turn.
-* Each later segment of a message of more than 476 bytes is admitted only
-  after egress has read the batch two segments before it, since the ring
-  holds two 15-beat segments. The head of the next segment arrives about
-  60 stream cycles (170 core cycles) after the previous one, and the
-  arbiter holds it until its ring has room (section 6). The close queue
-  ahead of that batch must therefore drain within those 170 core cycles
-  and the 0.41 us that the staging FIFO covers, together about 540 core
-  cycles, or the frame is aborted. The workload run's queue peaks of
-  about 45 entries meet this.
-* At most 20 pending batches of a port are outstanding at a time
-  (section 4.3), counted from their close until their entries join a
-  descriptor or are dropped. A classic CAN frame of the workload closes
-  at most one pending batch on each of its 16 channels, a 2,030-byte
-  message leaves 8, and the other mixes leave at most one a frame.
+* Each later segment of a message of more than 476 bytes is admitted
+  only after egress has read the batch two segments before it, since the
+  ring holds two 15-beat segments. The head of the next segment arrives
+  about 60 stream cycles (170 core cycles) after the previous one, and
+  the arbiter holds it until its ring has room (section 6). The close
+  queue ahead of that batch must therefore drain within those 170 core
+  cycles and the 0.41 us that the staging FIFO covers, together about
+  540 core cycles, or the frame is aborted. A wave of closes from other
+  ports (section 4.3) can hold the batch longer, so this condition can
+  fail where long messages share the load with classic CAN. With the six
+  mixes in turn on each port and the ports up to a frame apart, a later
+  segment waited 218 core cycles for ring room behind such a wave, and
+  one frame was lost in one of four seeds.
+* No frame closes more than 20 pending batches on its port
+  (section 4.3). A classic CAN frame of the workload closes at most one
+  pending batch on each of its 16 channels, a 2,030-byte message leaves
+  8, and the other mixes leave at most one a frame.
 * The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
   even spread over all 128 channels, fills a batch in less than 4 us, so
   batches close by size.
@@ -1582,13 +1680,14 @@ short, except as stated.
      - Longer messages are cut into segments, and the host joins them by
        segment number.
      - Fixed
-   * - ACF messages of 457 to 476 bytes of payload after another message
-       in the same frame
+   * - ACF messages of 461 to 476 bytes of payload after a record of
+       another message in the same frame
      - The staging FIFO fills, and the frame is aborted and counted in
        ABORTED.
      - Fixed
    * - A segment of a message with several segments refused at admission,
-       for the guard, a full pending queue, or at segment 0 for the ring
+       for the guard, the frame's pending limit, or at segment 0 for the
+       ring
      - The channel is spoiled for the frame and restored at the verdict,
        so no part of the message reaches the host. The refused record is
        counted in ADMISSION_DROPS_p or QUEUE_DROPS_p and each later record
@@ -1596,15 +1695,18 @@ short, except as stated.
        the frame had already admitted on that channel are removed with it
        and counted nowhere.
      - Open
-   * - 20 pending batches for each port
-     - A record whose close would be pending while 20 pending batches of
-       its port are outstanding is refused whole and counted in
-       QUEUE_DROPS_p.
+   * - 20 pending closes for each frame
+     - A record whose close would be its frame's 21st pending close on its
+       port is refused whole and counted in QUEUE_DROPS_p. A pending close
+       whose port's pending queue may be full waits at the head of the
+       close queue.
      - Fixed
-   * - Close queue of 64 entries
-     - While 48 entries are in use the arbiter grants no beat, so beats
-       wait in the column buffers. A wait long enough to fill a staging
-       FIFO aborts frames, counted in ABORTED.
+   * - Close queue of 160 entries
+     - While 144 entries are in use the arbiter grants no beat and the
+       sweeper closes nothing, so beats wait in the column buffers. A wait
+       long enough to fill a staging FIFO aborts frames, counted in
+       ABORTED. Batches that expire together, such as all 128 once
+       traffic stops, can fill the queue to 144 and hold busy ports.
      - Fixed
    * - A later segment of a streaming message whose ring still holds the
        batch two segments back
@@ -1614,6 +1716,13 @@ short, except as stated.
        the frame, counted in ABORTED, and none of its messages reaches
        the host.
      - Fixed
+   * - A later segment of a long message behind a wave of closes from
+       other ports
+     - The batch two segments back waits behind the wave in the close
+       queue. With the six mixes in turn on each port and the ports up to
+       a frame apart, the segment waited 218 core cycles for ring room,
+       and one frame was lost in one of four seeds (section 10.5).
+     - Open
    * - A streaming message cut short by the end of its frame after its
        first segment
      - The frame ends with an abort beat and is counted in ABORTED, and
@@ -1621,11 +1730,11 @@ short, except as stated.
        way also counts the frame in UNSUPPORTED.
      - Fixed
    * - ACF CAN Brief load
-     - The testbench's all-Brief load of 70.9 Gb/s of messages is carried
-       at about 28 Gb/s when sustained, as computed in section 10.4. The
-       run r22 measured 38.4 Gb/s over 3 us that start with empty staging
-       FIFOs. A frame aborted at a full staging FIFO is dropped whole and
-       counted in ABORTED.
+     - The testbench's all-Brief load of 70.9 Gb/s of messages was carried
+       at about 28 Gb/s when sustained before the write skid, as computed
+       in section 10.4. The testbench run delivers 44.3 Gb/s over 3 us
+       that start with empty staging FIFOs. A frame aborted at a full
+       staging FIFO is dropped whole and counted in ABORTED.
      - Fixed
    * - Frames longer than 2,048 bytes
      - Bad, cut at 2,048 bytes and ended with an abort beat if records of
@@ -1756,8 +1865,13 @@ it was stopped.
 12.3 Decisions
 --------------
 
-The models passed only with the rules in the following table, which the
-RTL follows. Each rule is stated in full in the section given.
+The RTL follows the rules below except rules 2, 15 and 17. In their
+place chan_state limits each frame to 20 pending closes on its port, and
+egress_sched holds a pending close while its port's pending queue may be
+full, counting a pending batch from its start in egress until its entry
+leaves the queue (section 4.3). The models do not check this form. The
+models passed only with the rules in the following table, each stated in
+full in the section given.
 
 ==  ==================================================================  =======
 No  Rule                                                                Section
@@ -1912,8 +2026,8 @@ chan_pipe.m has one channel a port and messages of one segment, so the
 split, spoiled channels, the pending pool, descriptors and the hold after
 a good end beat are checked only at the level of commit.m. Its arbiter
 holds on the pushes of the operation in cycle 2 and of the one it grants,
-where the RTL holds at a fixed count of 48 that covers four operations in
-flight. At its sizes the guard never refuses a record that occupancy
+where the RTL holds at a fixed count of 144 that covers four operations
+in flight. At its sizes the guard never refuses a record that occupancy
 admits, and the run with the guard removed found no error (3,666,353
 states). The guard decides only from frames of 3 records on
 (counterexample 9), and the model at that size ran past the limit (10.4
