@@ -667,6 +667,15 @@ module darkhan_mbx_tb;
   localparam int PROFILE_RANDOM  = 4;
   localparam int PROFILE_LIGHT   = 5;
 
+  // mixes of the Block Specification, section 10.4, in the order of its table
+  localparam int MIX_CAN_FD      = 0;
+  localparam int MIX_NATIVE_101  = 1;
+  localparam int MIX_CLASSIC_CAN = 2;
+  localparam int MIX_CAN_XL_400  = 3;
+  localparam int MIX_NATIVE_1500 = 4;
+  localparam int MIX_CAN_XL_1450 = 5;
+  localparam int MIXES           = 6;
+
   tb_frame        port_queue     [PORTS][$];
   tb_frame        port_frame     [PORTS];
   tb_expect_frame port_expect    [PORTS];
@@ -687,6 +696,7 @@ module darkhan_mbx_tb;
   realtime        window_end;
   bit             own_expect     [PORTS];
   int             workload_mixes;
+  int             mix_alone = -1;
 
   function automatic bit port_expect_ended(int port, int unsigned serial);
     return port_expect[port] != null && port_expect[port].serial == serial && port_expect[port].ended;
@@ -713,9 +723,18 @@ module darkhan_mbx_tb;
     channel = int'(port_count[port] % 32'(port_channels[port]));
     case (profile)
       PROFILE_MIX: begin
-        mix = int'((port_count[port] / 32'(port_channels[port]) + 32'(port)) % 32'(workload_mixes));
+        if (mix_alone >= 0) begin
+          mix = mix_alone;
+        end else begin
+          mix = int'((port_count[port] / 32'(port_channels[port]) + 32'(port)) % 32'(workload_mixes));
+          // The rotation's last slot sends both long messages in turn, and each of its frames counts as
+          // four messages, so that a port stays on that slot for four frames.
+          if (mix == MIX_NATIVE_1500 && port_count[port] % 8 >= 4) begin
+            mix = MIX_CAN_XL_1450;
+          end
+        end
         case (mix)
-          0: begin
+          MIX_CAN_FD: begin
             for (int i = 0; i < 4; i++) begin
               channel = int'(port_count[port] % 32'(port_channels[port]));
               list.push_back(make_can(KIND_CAN, 1, {18'h0, channel_id(port, channel)}, 64, frame.serial * 64 + i,
@@ -723,32 +742,31 @@ module darkhan_mbx_tb;
             end
             frame.build_ntscf(list);
           end
-          1: begin
+          MIX_NATIVE_101: begin
             frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 101, frame.serial));
           end
-          2: begin
+          MIX_CLASSIC_CAN: begin
             for (int i = 0; i < 60; i++) begin
               channel = int'(port_count[port] % 32'(port_channels[port]));
               list.push_back(make_can(KIND_CAN, 0, {18'h0, channel_id(port, channel)}, 8, frame.serial * 64 + i));
             end
             frame.build_ntscf(list);
           end
-          3: begin
+          MIX_CAN_XL_400: begin
             list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 400, frame.serial));
             frame.build_ntscf(list);
           end
+          MIX_NATIVE_1500: begin
+            frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 1500, frame.serial));
+          end
           default: begin
-            // Messages longer than a ring, native and CAN-XL in turn. Each counts as four messages in the
-            // mix rotation, so that a port stays on this mix for four frames.
-            if (port_count[port] % 8 < 4) begin
-              frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 1500, frame.serial));
-            end else begin
-              list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 1450, frame.serial));
-              frame.build_ntscf(list);
-            end
-            port_count[port] += 3;
+            list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 1450, frame.serial));
+            frame.build_ntscf(list);
           end
         endcase
+        if (mix_alone < 0 && mix >= MIX_NATIVE_1500) begin
+          port_count[port] += 3;
+        end
       end
       PROFILE_NATIVE: begin
         frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 101, frame.serial));
@@ -987,8 +1005,10 @@ module darkhan_mbx_tb;
   localparam int READY_SLOW = 3;
   localparam int READY_NEVER = 4;
   localparam int READY_BURSTS = 5;
+  localparam int READY_SHARE = 6;
 
   int           ready_mode;
+  int           ready_share;
   longint       pcie_cycles;
   bit           pcie_offered;
   bit           in_write;
@@ -1045,6 +1065,7 @@ module darkhan_mbx_tb;
       READY_SLOW:      ready = (pcie_cycles % 4) == 0;
       READY_NEVER:     ready = 0;
       READY_BURSTS:    ready = (pcie_cycles % 256) >= 192;
+      READY_SHARE:     ready = random_gen.chance(ready_share);
       default:         ready = 1;
     endcase
     pcie_tx_ready <= ready;
@@ -2053,6 +2074,11 @@ module darkhan_mbx_tb;
       #1;
     end
     #(real'(watchdog_ns));
+
+    // A run may raise the limit after it has started, but not lower it.
+    while (!finished && $realtime < real'(watchdog_ns)) begin
+      #(real'(watchdog_ns) - $realtime);
+    end
     if (!finished) begin
       miss($sformatf("watchdog after %0d ns", watchdog_ns));
       finish_run();
