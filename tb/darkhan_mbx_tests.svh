@@ -505,42 +505,223 @@
   endtask
 
   // ==========================================================================
-  // test=workload: all ports at full rate with the four mixes
+  // test=workload: all ports at full rate, blended and each mix alone
   // ==========================================================================
   localparam int WORKLOAD_WARMUP_NS     = 1500;
   localparam int WORKLOAD_WINDOW_CYCLES = 1250;
   localparam int WORKLOAD_CHANNELS      = 16;
+  localparam int FLUSH_SHORTEST         = 4;
+  localparam int FLUSH_LONGEST          = 16'hFFFF;
+  localparam int TICK_CYCLES            = 900;
+  localparam int DRAIN_TICK_CYCLES      = 30;
+  localparam int DRAIN_QUIET_NS         = 1000;
+
+  // A case lasts until the first closes of all 128 channels have passed the PCIe stream. A wave of 128
+  // batches of 8 write beats takes 2.08 us of the stream at full share, and 2.08 us / share below it.
+  // CAN FD closes every channel in frames 12 to 15, and at 65% that wave has drained by 6.6 us (24 frames).
+  // Native 101 closes one batch a frame and port from frame 16 on, without a wave (32 frames). Classic
+  // CAN closes every channel between 2.20 and 2.53 us, drained by 4.3 us (4 frames). CAN-XL 400 closes
+  // segment 0 at once and segment 1 at the channel's next message in frame 16 (18 frames), or by the
+  // 4-tick flush from 4.2 us on (16 frames). The long messages close segments 0 to 5 inside their frame
+  // (2 frames), and segment 6 only by flush, from 5.2 us on with 4 ticks (5 frames).
+  // The random share is the mix's PCIe load plus 3 points, rounded up. Over the 1,600 pcie_clk cycles of
+  // the CAN FD wave at 65%, its 3.4 points are about three standard deviations of the ready count.
+  //                                            CAN FD  Nat 101  Classic  XL 400  Nat 1500  XL 1450
+  localparam int MIX_FRAME_CYCLES   [MIXES] = '{88,     30,      368,     113,    380,      376};
+  localparam int MIX_READY_SHARE    [MIXES] = '{65,     89,      98,      71,     74,       74};
+  localparam int MIX_FRAMES_SHORTEST[MIXES] = '{24,     32,      4,       16,     5,        5};
+  localparam int MIX_FRAMES_LONGEST [MIXES] = '{24,     32,      4,       18,     2,        2};
+
+  real    workload_gbps;
+  longint drops_counted [3];
+
+  function automatic string mix_name(int mix);
+    case (mix)
+      MIX_CAN_FD:      return "can_fd";
+      MIX_NATIVE_101:  return "native_101";
+      MIX_CLASSIC_CAN: return "classic_can";
+      MIX_CAN_XL_400:  return "can_xl_400";
+      MIX_NATIVE_1500: return "native_1500";
+      default:         return "can_xl_1450";
+    endcase
+  endfunction
+
+  // Records refused at admission, records refused for a full pending queue, and aborted frames
+  task automatic read_drops(output longint drops [3]);
+    logic [31:0] value;
+    drops = '{0, 0, 0};
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(16'h0100 + 16'(4 * p), value);
+      drops[0] += value;
+      reg_read(16'h0120 + 16'(4 * p), value);
+      drops[1] += value;
+      reg_read(window_address(p, 8'h05), value);
+      drops[2] += value;
+    end
+  endtask
+
+  // Stops the traffic, then shortens the flush so that the batches left open are posted within a
+  // microsecond. A message counts as lost once the PCIe side has been quiet for DRAIN_QUIET_NS.
+  task automatic workload_drain();
+    realtime flush_set;
+    hold_all();
+    wait_ports_idle(20000);
+    ready_mode = READY_ALWAYS;
+    set_tick(DRAIN_TICK_CYCLES);
+    if (flush_ticks != FLUSH_SHORTEST) begin
+      set_flush(FLUSH_SHORTEST);
+    end
+    flush_set = $realtime;
+    forever begin
+      #100;
+      if (in_write || $realtime - last_pcie_beat < 200.0) begin
+        continue;
+      end
+      if (outstanding_required() == 0
+          || ($realtime - flush_set > DRAIN_QUIET_NS && $realtime - last_pcie_beat > DRAIN_QUIET_NS)) begin
+        break;
+      end
+    end
+    account(0);
+  endtask
+
+  // One NOTE line for each case, with the drop counters when it lost messages
+  task automatic workload_figures(input string name, input string timing, input int window_cycles,
+                                  input longint lost_before, input longint offered_before,
+                                  input longint gaps_before);
+    longint beats;
+    longint lost;
+    real    gbps;
+    string  text;
+    beats = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      beats += ingress_beats[p];
+    end
+    gbps = real'(beats) * 10.0 / real'(window_cycles);
+    workload_gbps = (gbps < workload_gbps) ? gbps : workload_gbps;
+    lost = lost_messages - lost_before;
+    text = $sformatf("case %s: %s%0.3f Gb/s over %0d cycles, %0d of %0d messages lost, %0d write gaps", name, timing,
+                     gbps, window_cycles, lost, offered_messages - offered_before, write_gaps - gaps_before);
+
+    // The drop counters move only with a loss, so they are read only then.
+    if (lost != 0) begin
+      longint drops [3];
+      read_drops(drops);
+      text = $sformatf("%s, %0d records refused at admission, %0d for a full pending queue, %0d frames aborted",
+                       text, drops[0] - drops_counted[0], drops[1] - drops_counted[1], drops[2] - drops_counted[2]);
+      drops_counted = drops;
+      miss($sformatf("case %s lost %0d messages", name, lost));
+    end
+    note(text);
+    if (gbps < 80.0) begin
+      miss($sformatf("case %s: ingress %0.3f Gb/s below 80", name, gbps));
+    end
+    if (write_gaps != gaps_before) begin
+      miss($sformatf("case %s: %0d cycles with pcie_tx_valid low inside a posted write", name,
+                     write_gaps - gaps_before));
+    end
+  endtask
+
+  // A share of 100 keeps pcie_tx_ready always high
+  task automatic workload_case(input int mix, input int share, input int flush, input bit stagger = 0);
+    string   name;
+    int      frames;
+    int      cycles;
+    int      offset;
+    int      first_offset;
+    int      last_offset;
+    int      window_cycles;
+    longint  lost_before;
+    longint  offered_before;
+    longint  gaps_before;
+    realtime start;
+    realtime traffic_end;
+
+    name = $sformatf("%s.%s.%0d", mix_name(mix),
+                     stagger ? "stagger" : (share >= 100) ? "always" : $sformatf("ready%0d", share), flush);
+    if (!run_part(name)) begin
+      return;
+    end
+    frames = (flush == FLUSH_LONGEST) ? MIX_FRAMES_LONGEST[mix] : MIX_FRAMES_SHORTEST[mix];
+    cycles = MIX_FRAME_CYCLES[mix];
+    set_tick(TICK_CYCLES);
+    if (flush_ticks != flush) begin
+      set_flush(flush);
+    end
+    ready_mode  = (share >= 100) ? READY_ALWAYS : READY_SHARE;
+    ready_share = share;
+    mix_alone   = mix;
+    lost_before    = lost_messages;
+    offered_before = offered_messages;
+    gaps_before    = write_gaps;
+
+    // every port from the same stream edge, or up to a frame later
+    @(posedge stream_clock[0]);
+    start        = $realtime;
+    first_offset = cycles;
+    last_offset  = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      offset = stagger ? random_gen.range(0, cycles) : 0;
+      first_offset = (offset < first_offset) ? offset : first_offset;
+      last_offset  = (offset > last_offset) ? offset : last_offset;
+      port_gap_left[p] = offset;
+      ingress_beats[p] = 0;
+      for (int f = 0; f < frames; f++) begin
+        send(make_frame(p, PROFILE_MIX), 0);
+      end
+    end
+    window_cycles = frames * cycles + first_offset - last_offset;
+    window_start  = start + 3.2 * last_offset + 1.6;
+    window_end    = window_start + 3.2 * window_cycles;
+    wait_ports_idle(20000);
+    traffic_end = $realtime;
+
+    workload_drain();
+    workload_figures(name, $sformatf("%0d frames a port from %0.0f ns, %0.0f ns of traffic, drained by %0.0f ns, ",
+                                     frames, start, traffic_end - start, $realtime),
+                     window_cycles, lost_before, offered_before, gaps_before);
+  endtask
 
   task automatic test_workload();
-    longint transfers;
-    real    gbps;
-
-    watchdog_ns = 100000;
+    watchdog_ns = 300000;
     for (int p = 0; p < PORTS; p++) begin
       set_nibble_filters(p, WORKLOAD_CHANNELS);
     end
-    set_flush(4);
-    ready_mode = READY_ALWAYS;
+    workload_gbps = 80.0;
+    drops_counted = '{0, 0, 0};
 
-    set_profile(PROFILE_MIX, 0, 0, WORKLOAD_CHANNELS);
-    #(real'(WORKLOAD_WARMUP_NS));
-    window_start = $realtime;
-    window_end   = window_start + 3.2 * WORKLOAD_WINDOW_CYCLES;
-    #(window_end - window_start);
-    #1;
-    finish_traffic(40000);
-
-    transfers = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      transfers += ingress_beats[p];
+    // blended mixes, whose window also gives the activity for power
+    if (run_part("blended")) begin
+      set_flush(FLUSH_SHORTEST);
+      ready_mode = READY_ALWAYS;
+      set_profile(PROFILE_MIX, 0, 0, WORKLOAD_CHANNELS);
+      #(real'(WORKLOAD_WARMUP_NS));
+      window_start = $realtime;
+      window_end   = window_start + 3.2 * WORKLOAD_WINDOW_CYCLES;
+      #(window_end - window_start);
+      #1;
+      workload_drain();
+      $display("FIGURE window_start_ns %0d", longint'(window_start));
+      $display("FIGURE window_end_ns %0d", longint'(window_end));
+      workload_figures("blended", $sformatf("drained by %0.0f ns, ", $realtime), WORKLOAD_WINDOW_CYCLES, 0, 0, 0);
     end
-    gbps = real'(transfers) * 32.0 / (window_end - window_start);
-    $display("FIGURE ingress_gbps %0.3f", gbps);
-    $display("FIGURE window_start_ns %0d", longint'(window_start));
-    $display("FIGURE window_end_ns %0d", longint'(window_end));
+
+    // each mix alone, then classic CAN from staggered starts and CAN FD at 80% ready
+    for (int mix = 0; mix < MIXES; mix++) begin
+      workload_case(mix, 100, FLUSH_SHORTEST);
+      workload_case(mix, 100, FLUSH_LONGEST);
+      workload_case(mix, MIX_READY_SHARE[mix], FLUSH_SHORTEST);
+      workload_case(mix, MIX_READY_SHARE[mix], FLUSH_LONGEST);
+    end
+    workload_case(MIX_CLASSIC_CAN, 100, FLUSH_LONGEST, 1);
+    workload_case(MIX_CAN_FD, 80, FLUSH_SHORTEST);
+
+    // sign-off figures over every case
+    account(1);
+    $display("FIGURE ingress_gbps %0.3f", workload_gbps);
     print_figures("");
-    if (gbps < 80.0) begin
-      miss($sformatf("ingress %0.3f Gb/s below 80", gbps));
+    if (workload_gbps < 80.0) begin
+      miss($sformatf("ingress %0.3f Gb/s below 80", workload_gbps));
     end
     if (lost_messages != 0) begin
       miss($sformatf("%0d messages lost in the workload", lost_messages));
