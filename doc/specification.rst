@@ -488,7 +488,8 @@ left it and the pops that egress reports, so the count can only run
 ahead. While 48 or more are in use, the arbiter grants no beat and the
 sweeper closes nothing. Up to four operations can still be on their way
 when the hold takes effect, and their eight pushes find room. The
-workload run fills the queue to about 45 entries in its bursts.
+blended mixes of the workload run fill the queue to about 45 entries in
+their bursts.
 
 egress_sched takes the queue's head in order. A close starts a batch read
 as in section 6, whether it is pending or not, so every closed batch is
@@ -1525,8 +1526,8 @@ meets every condition below:
   arbiter holds it until its ring has room (section 6). The close queue
   ahead of that batch must therefore drain within those 170 core cycles
   and the 0.41 us that the staging FIFO covers, together about 540 core
-  cycles, or the frame is aborted. The workload run's queue peaks of
-  about 45 entries meet this.
+  cycles, or the frame is aborted. The queue peaks of about 45 entries
+  in the blended mixes of the workload run meet this.
 * At most 20 pending batches of a port are outstanding at a time
   (section 4.3), counted from their close until their entries join a
   descriptor or are dropped. A classic CAN frame of the workload closes
@@ -1538,11 +1539,25 @@ meets every condition below:
 * pcie_tx_ready is high in a larger share of cycles than the PCIe load,
   and the host keeps up with its slots.
 
-The workload run offers all eight ports at full rate with the four mixes
-and prints the figures ingress_gbps, lost_messages and pcie_write_gaps.
-lost_messages must be 0. pcie_write_gaps counts the pcie_clk cycles
-inside a write in which pcie_tx_ready is high and pcie_tx_valid low, and
-must be 0.
+The workload run offers all eight ports at full rate. It first blends the
+mixes, each port at its own point of their rotation, and then sends each
+mix alone on all eight ports from the same instant. Every mix alone runs
+with pcie_tx_ready always high and with it high at random in a share of
+cycles 3 points above the mix's PCIe load (rounded up to a whole
+percent), each at a flush timeout of 4 ticks and of 0xFFFF ticks. Two
+more cases send the classic CAN mix with each port starting up to one
+frame after the others, and the CAN FD mix with pcie_tx_ready high in
+80% of cycles. A case lasts until its first closes on all 128 channels
+have passed the PCIe stream. The traffic then stops, and the flush
+timeout is shortened so that the batches left open are posted before
+the next case starts.
+
+The run prints the figures ingress_gbps, lost_messages and
+pcie_write_gaps. ingress_gbps is the lowest ingress of the blended
+window and of the cases, and must be at least 80. lost_messages and
+pcie_write_gaps are summed over the run, and both must be 0.
+pcie_write_gaps counts the pcie_clk cycles inside a write in which
+pcie_tx_ready is high and pcie_tx_valid low.
 
 11. Limits
 ==========
