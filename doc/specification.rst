@@ -514,23 +514,7 @@ to 16 markers. The following table gives the derived worst case of each
 mix alone on all eight ports and the peak measured in probe runs of
 8 us, with every port started at the same instant.
 
-============================================  ==========  ==========
-Mix                                           Derived     Measured
-                                              entries     peak
-============================================  ==========  ==========
-Classic CAN, 60 x 8 bytes                     125         113 to 115
-CAN FD, 4 x 64 bytes                          60 to 85    60 to 84
-CAN-XL, 400 bytes                             32          25
-Native, 101 bytes                             16          7
-Native, 1,500 bytes, and CAN-XL, 1,450 bytes  24          20
-============================================  ==========  ==========
-
-The threshold of 144 covers the classic CAN wave. The CAN FD figures
-depend on the share of cycles with pcie_tx_ready high. When many batches
-expire together, such as all 128 once traffic stops, the sweeper alone
-can fill the queue to 144 and hold the grants of ports that are still
-busy.
-
+============================================  ==========  ===
 egress_sched takes the queue's head in order. A close starts a batch read
 as in section 6, whether it is pending or not, so every closed batch is
 posted while its frame still arrives. A marker is taken in a cycle in
@@ -1639,11 +1623,25 @@ meets every condition below:
 * pcie_tx_ready is high in a larger share of cycles than the PCIe load,
   and the host keeps up with its slots.
 
-The workload run offers all eight ports at full rate with the four mixes
-and prints the figures ingress_gbps, lost_messages and pcie_write_gaps.
-lost_messages must be 0. pcie_write_gaps counts the pcie_clk cycles
-inside a write in which pcie_tx_ready is high and pcie_tx_valid low, and
-must be 0.
+The workload run offers all eight ports at full rate. It first blends the
+mixes, each port at its own point of their rotation, and then sends each
+mix alone on all eight ports from the same instant. Every mix alone runs
+with pcie_tx_ready always high and with it high at random in a share of
+cycles 3 points above the mix's PCIe load (rounded up to a whole
+percent), each at a flush timeout of 4 ticks and of 0xFFFF ticks. Two
+more cases send the classic CAN mix with each port starting up to one
+frame after the others, and the CAN FD mix with pcie_tx_ready high in
+80% of cycles. A case lasts until its first closes on all 128 channels
+have passed the PCIe stream. The traffic then stops, and the flush
+timeout is shortened so that the batches left open are posted before
+the next case starts.
+
+The run prints the figures ingress_gbps, lost_messages and
+pcie_write_gaps. ingress_gbps is the lowest ingress of the blended
+window and of the cases, and must be at least 80. lost_messages and
+pcie_write_gaps are summed over the run, and both must be 0.
+pcie_write_gaps counts the pcie_clk cycles inside a write in which
+pcie_tx_ready is high and pcie_tx_valid low.
 
 11. Limits
 ==========
