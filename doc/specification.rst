@@ -514,7 +514,23 @@ to 16 markers. The following table gives the derived worst case of each
 mix alone on all eight ports and the peak measured in probe runs of
 8 us, with every port started at the same instant.
 
-============================================  ==========  ===
+============================================  ==========  ==========
+Mix                                           Derived     Measured
+                                              entries     peak
+============================================  ==========  ==========
+Classic CAN, 60 x 8 bytes                     125         113 to 115
+CAN FD, 4 x 64 bytes                          60 to 85    60 to 84
+CAN-XL, 400 bytes                             32          25
+Native, 101 bytes                             16          7
+Native, 1,500 bytes, and CAN-XL, 1,450 bytes  24          20
+============================================  ==========  ==========
+
+The threshold of 144 covers the classic CAN wave. The CAN FD figures
+depend on the share of cycles with pcie_tx_ready high. When many batches
+expire together, such as all 128 once traffic stops, the sweeper alone
+can fill the queue to 144 and hold the grants of ports that are still
+busy.
+
 egress_sched takes the queue's head in order. A close starts a batch read
 as in section 6, whether it is pending or not, so every closed batch is
 posted while its frame still arrives. A marker is taken in a cycle in
