@@ -28,11 +28,15 @@ foreach port {0 1 2 3 4 5 6 7} {
 # rx_tready is also low while the port root does not pass the selected
 # source's next edge. The select, scan_mode and the leg releases from the
 # clock watch change only between frames, in a mode change or while that
-# leg's clock is stopped, so their paths to rx_tready carry no budget.
+# leg's clock is stopped, so their paths to rx_tready carry no budget. The
+# leg that the mode does not select reaches rx_tready only through the
+# select, so its clock has no path there either.
 set_false_path -from [get_ports {port_clk_sel* scan_mode}] -to [get_ports rx*_tready]
 foreach port {0 1 2 3 4 5 6 7} {
-    if {$aon_clock_name ne $stream_clock_name($port)} {
-        set_false_path -from [get_clocks $aon_clock_name] -to [get_ports rx${port}_tready]
+    foreach clock [list $aon_clock_name eth10g_clk_$port eth1g_clk_$port] {
+        if {$clock ne $stream_clock_name($port) && [llength [get_clocks -quiet $clock]]} {
+            set_false_path -from [get_clocks $clock] -to [get_ports rx${port}_tready]
+        }
     }
 }
 

@@ -127,6 +127,7 @@ module darkhan_mbx
   logic [PORTS-1:0]         port_rst_n;
   logic [PORTS-1:0]         port_ready;
   logic [PORTS-1:0]         port_open;
+  logic [PORTS-1:0]         port_open_ready;
 
   assign eth10g_clk = {eth10g_clk_7, eth10g_clk_6, eth10g_clk_5, eth10g_clk_4,
                        eth10g_clk_3, eth10g_clk_2, eth10g_clk_1, eth10g_clk_0};
@@ -139,14 +140,14 @@ module darkhan_mbx
   // the partition in a handover and after a stop. rx_tready is therefore
   // also low, and rx_tvalid masked, while the root does not pass the
   // selected source's next edge.
-  assign rx0_tready = port_ready[0] & port_open[0];
-  assign rx1_tready = port_ready[1] & port_open[1];
-  assign rx2_tready = port_ready[2] & port_open[2];
-  assign rx3_tready = port_ready[3] & port_open[3];
-  assign rx4_tready = port_ready[4] & port_open[4];
-  assign rx5_tready = port_ready[5] & port_open[5];
-  assign rx6_tready = port_ready[6] & port_open[6];
-  assign rx7_tready = port_ready[7] & port_open[7];
+  assign rx0_tready = port_ready[0] & port_open_ready[0];
+  assign rx1_tready = port_ready[1] & port_open_ready[1];
+  assign rx2_tready = port_ready[2] & port_open_ready[2];
+  assign rx3_tready = port_ready[3] & port_open_ready[3];
+  assign rx4_tready = port_ready[4] & port_open_ready[4];
+  assign rx5_tready = port_ready[5] & port_open_ready[5];
+  assign rx6_tready = port_ready[6] & port_open_ready[6];
+  assign rx7_tready = port_ready[7] & port_open_ready[7];
 
   assign scan_out_top = 8'h00;
 
@@ -365,7 +366,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (core_clk),
     .leg_busy   (core_busy),
-    .select_open()
+    .select_open(),
+    .select_ready()
   );
 
   clock_root #(.LEGS(2)) u_aon_root (
@@ -377,7 +379,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (aon_clk),
     .leg_busy   (aon_busy),
-    .select_open()
+    .select_open(),
+    .select_ready()
   );
 
   clock_root #(.LEGS(2)) u_pcie_root (
@@ -389,7 +392,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (pcie_root_clk),
     .leg_busy   (pcie_busy),
-    .select_open()
+    .select_open(),
+    .select_ready()
   );
 
   clock_watch u_clock_watch (
@@ -429,7 +433,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[0]),
     .leg_busy   ({eth1g_busy[0], eth10g_busy[0]}),
-    .select_open(port_open[0])
+    .select_open(port_open[0]),
+    .select_ready(port_open_ready[0])
   );
 
   clock_root #(.LEGS(3)) u_port_root1 (
@@ -441,7 +446,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[1]),
     .leg_busy   ({eth1g_busy[1], eth10g_busy[1]}),
-    .select_open(port_open[1])
+    .select_open(port_open[1]),
+    .select_ready(port_open_ready[1])
   );
 
   clock_root #(.LEGS(3)) u_port_root2 (
@@ -453,7 +459,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[2]),
     .leg_busy   ({eth1g_busy[2], eth10g_busy[2]}),
-    .select_open(port_open[2])
+    .select_open(port_open[2]),
+    .select_ready(port_open_ready[2])
   );
 
   clock_root #(.LEGS(3)) u_port_root3 (
@@ -465,7 +472,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[3]),
     .leg_busy   ({eth1g_busy[3], eth10g_busy[3]}),
-    .select_open(port_open[3])
+    .select_open(port_open[3]),
+    .select_ready(port_open_ready[3])
   );
 
   clock_root #(.LEGS(3)) u_port_root4 (
@@ -477,7 +485,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[4]),
     .leg_busy   ({eth1g_busy[4], eth10g_busy[4]}),
-    .select_open(port_open[4])
+    .select_open(port_open[4]),
+    .select_ready(port_open_ready[4])
   );
 
   clock_root #(.LEGS(3)) u_port_root5 (
@@ -489,7 +498,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[5]),
     .leg_busy   ({eth1g_busy[5], eth10g_busy[5]}),
-    .select_open(port_open[5])
+    .select_open(port_open[5]),
+    .select_ready(port_open_ready[5])
   );
 
   clock_root #(.LEGS(3)) u_port_root6 (
@@ -501,7 +511,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[6]),
     .leg_busy   ({eth1g_busy[6], eth10g_busy[6]}),
-    .select_open(port_open[6])
+    .select_open(port_open[6]),
+    .select_ready(port_open_ready[6])
   );
 
   clock_root #(.LEGS(3)) u_port_root7 (
@@ -513,7 +524,8 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[7]),
     .leg_busy   ({eth1g_busy[7], eth10g_busy[7]}),
-    .select_open(port_open[7])
+    .select_open(port_open[7]),
+    .select_ready(port_open_ready[7])
   );
 
   // ==========================================================================

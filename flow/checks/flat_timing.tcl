@@ -132,6 +132,12 @@ proc text_of {command} {
     return $text
 }
 
+# Name of a path's clock; an unclocked end, such as an asynchronous input
+# bounded by set_max_delay, has none.
+proc clock_label {clock} {
+    expr {[llength $clock] ? [get_name $clock] : "none"}
+}
+
 # Partition instance that owns a pin, or top.
 proc owner {name} {
     expr {[regexp {^(u_port[0-9]+)/} $name -> instance] ? $instance : "top"}
@@ -157,7 +163,7 @@ proc worst_paths {side corner report {through {}}} {
         if {[llength $owners] > 1} {
             set owners [list [owner $start] [owner $finish]]
         }
-        set clocks "[get_name [get_property $end startpoint_clock]] > [get_name [get_property $end endpoint_clock]]"
+        set clocks "[clock_label [get_property $end startpoint_clock]] > [clock_label [get_property $end endpoint_clock]]"
         lappend rows [list $slack $clocks [join $owners " > "] $start $finish]
         report_checks -path_delay $side -scenes $corner -from [get_property $end startpoint] \
             -to [get_property $end endpoint] -format full_clock_expanded -fields {net cap slew} \
@@ -244,7 +250,12 @@ proc write_clock_sinks {file} {
         regexp {([0-9]+)$} $instance -> port
         set inputs [get_ports "rx${port}_tdata* rx${port}_tkeep* rx${port}_tvalid rx${port}_tlast rx${port}_tuser"]
         foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 1000 -endpoint_path_count 1] {
-            set cell [get_property [get_property $end endpoint] instance]
+            # Only paths that end at a register pin name a stream register.
+            set finish [get_property $end endpoint]
+            if {![llength $finish] || [llength [get_ports -quiet [get_full_name $finish]]]} {
+                continue
+            }
+            set cell [get_property $finish instance]
             foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
                 dict set stream [get_full_name $pin] 1
             }
