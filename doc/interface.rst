@@ -206,20 +206,11 @@ no other back-pressure to the MAC:
 
 rxP_tready falls at once when port_clk_sel[P] changes, at once when the
 clock watch releases the selected leg (16 core_aon cycles after that
-clock stops), at the selected source's edge at which that leg's enable
-flop clears, and in a port or core reset. It rises just after the
-selected source's edge at which that leg's enable flop sets, so the
-first edge that samples it high is the first edge that the root passes.
-The delays measured in simulation from the event to the rise of
-rxP_tready are given in the following table.
-
-===========================================================  ===============
-Event                                                        rxP_tready high
-===========================================================  ===============
-eth10g_clk_P restarts after a stop of 1 us                   58 to 68 ns
-port_clk_sel[P] changes to a running eth1g_clk_P             27 to 29 ns
-port_clk_sel[P] changes to an eth1g_clk_P that starts then   80 to 105 ns
-===========================================================  ===============
+clock stops), half a period after the selected source's edge at which
+that leg's gate enable clears, and in a port or core reset. It rises
+half a period after the edge at which that leg's gate enable sets, so
+the first edge that samples it high is the first edge that the root
+passes.
 
 When rxP_tready rises after a reset, the first beat taken starts a frame.
 A MAC that resumes inside a frame sends a fragment, which fails its FCS
