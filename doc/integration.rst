@@ -530,11 +530,10 @@ of the pending list at the release.
      - Block Specification, section 11
    * - A later segment of a long message behind a wave of closes from
        other ports
-     - With the six reference mixes in turn on each port and the ports up
-       to a frame apart, the segment waited 218 core cycles for ring room,
-       and one frame was lost in one of four seeds
+     - The segment can wait for ring room longer than the staging FIFO
+       covers, and the frame is then aborted
      - design limit
-     - Probe runs, Block Specification, sections 10.5 and 11
+     - Block Specification, sections 10.5 and 11
    * - Flush closes of many batches at once
      - When traffic stops, all 128 batches can expire together, and the
        sweeper can fill the close queue to 144 and hold the grants of

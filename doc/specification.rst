@@ -511,19 +511,18 @@ about the same time. A wave occupies the queue with its closes and
 markers, less the batches that the PCIe stream carries while they
 arrive. In the classic CAN mix, 128 closes arrive within 0.29 us with up
 to 16 markers. The following table gives the derived worst case of each
-mix alone on all eight ports and the peak measured in probe runs of
-8 us, with every port started at the same instant.
+mix alone on all eight ports, with every port started at the same
+instant.
 
-============================================  ==========  ==========
-Mix                                           Derived     Measured
-                                              entries     peak
-============================================  ==========  ==========
-Classic CAN, 60 x 8 bytes                     125         113 to 115
-CAN FD, 4 x 64 bytes                          60 to 85    60 to 84
-CAN-XL, 400 bytes                             32          25
-Native, 101 bytes                             16          7
-Native, 1,500 bytes, and CAN-XL, 1,450 bytes  24          20
-============================================  ==========  ==========
+============================================  ==========
+Mix                                           Entries
+============================================  ==========
+Classic CAN, 60 x 8 bytes                     125
+CAN FD, 4 x 64 bytes                          60 to 85
+CAN-XL, 400 bytes                             32
+Native, 101 bytes                             16
+Native, 1,500 bytes, and CAN-XL, 1,450 bytes  24
+============================================  ==========
 
 The threshold of 144 covers the classic CAN wave. The CAN FD figures
 depend on the share of cycles with pcie_tx_ready high. When many batches
@@ -579,8 +578,7 @@ stream bytes a beat), so 17 + 3 = 20 entries hold these frames on all
 eight ports at once. A next frame that instead closes many mixed batches
 early, one short record after another on many channels, can find its
 port's queue full, and its pending close then waits at the head of the
-close queue until entries leave. In the probe runs of the reference
-mixes the pending queues held at most 17 entries. A frame left open on
+close queue until entries leave. A frame left open on
 one port (a port clock switch) fills only that port's queue.
 
 4.4 Spoiled Channels
@@ -1633,10 +1631,8 @@ meets every condition below:
   cycles and the 0.41 us that the staging FIFO covers, together about
   540 core cycles, or the frame is aborted. A wave of closes from other
   ports (section 4.3) can hold the batch longer, so this condition can
-  fail where long messages share the load with classic CAN. With the six
-  mixes in turn on each port and the ports up to a frame apart, a later
-  segment waited 218 core cycles for ring room behind such a wave, and
-  one frame was lost in one of four seeds.
+  fail where long messages share the load with classic CAN, such as the
+  six mixes in turn on each port with the ports up to a frame apart.
 * No frame closes more than 20 pending batches on its port
   (section 4.3). A classic CAN frame of the workload closes at most one
   pending batch on each of its 16 channels, a 2,030-byte message leaves
@@ -1741,9 +1737,8 @@ short, except as stated.
    * - A later segment of a long message behind a wave of closes from
        other ports
      - The batch two segments back waits behind the wave in the close
-       queue. With the six mixes in turn on each port and the ports up to
-       a frame apart, the segment waited 218 core cycles for ring room,
-       and one frame was lost in one of four seeds (section 10.5).
+       queue, so the segment can wait for ring room longer than the
+       staging FIFO covers, and the frame is then aborted (section 10.5).
      - Open
    * - A streaming message cut short by the end of its frame after its
        first segment
