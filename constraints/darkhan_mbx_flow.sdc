@@ -42,6 +42,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 source constraints/darkhan_mbx_ports.sdc
 
+# The port roots' enable flops reach rx_tready from ahead of the port trees,
+# while the stream budget counts from the partitions' registers, which this
+# view cannot see. Hold at rx_tready is therefore padded by the partitions'
+# own insertion from the root (about 340 ps at SS) and 20 ps of margin.
+source constraints/darkhan_mbx_ready_hold.sdc
+
 # scan_en is quasi-static in functional timing; it reaches every scan enable
 # and clock gate test pin within one core cycle.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]

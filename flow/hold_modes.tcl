@@ -30,6 +30,15 @@ if {$level eq "darkhan_mbx" && $mode eq "shift"} {
     set_output_delay {*}$reference -min -15 -add_delay $outputs
 }
 
+# The stream ready outputs get the flow's hold pad in parked mode as in the
+# flow's own constraints.
+if {$level eq "darkhan_mbx" && $mode eq "parked"} {
+    foreach port {0 1 2 3 4 5 6 7} {
+        set stream_clock_name($port) eth1g_clk_$port
+    }
+    source constraints/darkhan_mbx_ready_hold.sdc
+}
+
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------

@@ -12,14 +12,12 @@ module clock_root #(
   input  logic            scan_mode,
   output logic            clk_out,
   output logic [LEGS-2:0] leg_busy,
-  output logic            select_open,
-  output logic            select_ready
+  output logic            select_open
 );
 
   localparam int FUNCTIONAL = LEGS - 1;
 
   logic [FUNCTIONAL-1:0] leg_enable;
-  logic [FUNCTIONAL-1:0] leg_enable_fall;
   logic [FUNCTIONAL-1:0] leg_gated;
   logic [FUNCTIONAL-1:0] leg_out;
   logic                  scan_enable;
@@ -95,21 +93,6 @@ module clock_root #(
 
     assign leg_enable[leg] = enable_q;
     assign leg_busy[leg]   = busy_q;
-
-    // Enable again at the falling edge, for the stream's ready. The enable
-    // flop sits ahead of the port tree, so its own output would change
-    // before the partitions' registers see the same edge.
-    logic enable_fall_q;
-
-    always_ff @(negedge leg_clk[leg] or negedge leg_reset_n) begin
-      if (!leg_reset_n) begin
-        enable_fall_q <= (FUNCTIONAL == 1);
-      end else begin
-        enable_fall_q <= enable_q;
-      end
-    end
-
-    assign leg_enable_fall[leg] = enable_fall_q;
   end
 
   // ==========================================================================
@@ -220,20 +203,14 @@ module clock_root #(
   // root output. It mirrors that leg's gate enable and release, and select
   // picks the leg directly, so an interface clocked by the selected source
   // can tell the edges that the domain behind the root never sees.
-  // select_ready follows the same leg half a period later, which holds the
-  // stream's ready for the edge at which the enable changes.
   logic [FUNCTIONAL-1:0] leg_open;
-  logic [FUNCTIONAL-1:0] leg_ready;
 
-  assign leg_open  = leg_enable & leg_release & {FUNCTIONAL{!scan_mode}};
-  assign leg_ready = leg_enable_fall & leg_release & {FUNCTIONAL{!scan_mode}};
+  assign leg_open = leg_enable & leg_release & {FUNCTIONAL{!scan_mode}};
 
   if (FUNCTIONAL == 2) begin : g_open_pair
-    assign select_open  = select ? leg_open[0] : leg_open[1];
-    assign select_ready = select ? leg_ready[0] : leg_ready[1];
+    assign select_open = select ? leg_open[0] : leg_open[1];
   end else begin : g_open_single
-    assign select_open  = leg_open[0];
-    assign select_ready = leg_ready[0];
+    assign select_open = leg_open[0];
   end
 
 endmodule

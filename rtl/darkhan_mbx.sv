@@ -127,7 +127,6 @@ module darkhan_mbx
   logic [PORTS-1:0]         port_rst_n;
   logic [PORTS-1:0]         port_ready;
   logic [PORTS-1:0]         port_open;
-  logic [PORTS-1:0]         port_open_ready;
 
   assign eth10g_clk = {eth10g_clk_7, eth10g_clk_6, eth10g_clk_5, eth10g_clk_4,
                        eth10g_clk_3, eth10g_clk_2, eth10g_clk_1, eth10g_clk_0};
@@ -140,14 +139,14 @@ module darkhan_mbx
   // the partition in a handover and after a stop. rx_tready is therefore
   // also low, and rx_tvalid masked, while the root does not pass the
   // selected source's next edge.
-  assign rx0_tready = port_ready[0] & port_open_ready[0];
-  assign rx1_tready = port_ready[1] & port_open_ready[1];
-  assign rx2_tready = port_ready[2] & port_open_ready[2];
-  assign rx3_tready = port_ready[3] & port_open_ready[3];
-  assign rx4_tready = port_ready[4] & port_open_ready[4];
-  assign rx5_tready = port_ready[5] & port_open_ready[5];
-  assign rx6_tready = port_ready[6] & port_open_ready[6];
-  assign rx7_tready = port_ready[7] & port_open_ready[7];
+  assign rx0_tready = port_ready[0] & port_open[0];
+  assign rx1_tready = port_ready[1] & port_open[1];
+  assign rx2_tready = port_ready[2] & port_open[2];
+  assign rx3_tready = port_ready[3] & port_open[3];
+  assign rx4_tready = port_ready[4] & port_open[4];
+  assign rx5_tready = port_ready[5] & port_open[5];
+  assign rx6_tready = port_ready[6] & port_open[6];
+  assign rx7_tready = port_ready[7] & port_open[7];
 
   assign scan_out_top = 8'h00;
 
@@ -366,8 +365,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (core_clk),
     .leg_busy   (core_busy),
-    .select_open(),
-    .select_ready()
+    .select_open()
   );
 
   clock_root #(.LEGS(2)) u_aon_root (
@@ -379,8 +377,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (aon_clk),
     .leg_busy   (aon_busy),
-    .select_open(),
-    .select_ready()
+    .select_open()
   );
 
   clock_root #(.LEGS(2)) u_pcie_root (
@@ -392,8 +389,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (pcie_root_clk),
     .leg_busy   (pcie_busy),
-    .select_open(),
-    .select_ready()
+    .select_open()
   );
 
   clock_watch u_clock_watch (
@@ -433,8 +429,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[0]),
     .leg_busy   ({eth1g_busy[0], eth10g_busy[0]}),
-    .select_open(port_open[0]),
-    .select_ready(port_open_ready[0])
+    .select_open(port_open[0])
   );
 
   clock_root #(.LEGS(3)) u_port_root1 (
@@ -446,8 +441,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[1]),
     .leg_busy   ({eth1g_busy[1], eth10g_busy[1]}),
-    .select_open(port_open[1]),
-    .select_ready(port_open_ready[1])
+    .select_open(port_open[1])
   );
 
   clock_root #(.LEGS(3)) u_port_root2 (
@@ -459,8 +453,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[2]),
     .leg_busy   ({eth1g_busy[2], eth10g_busy[2]}),
-    .select_open(port_open[2]),
-    .select_ready(port_open_ready[2])
+    .select_open(port_open[2])
   );
 
   clock_root #(.LEGS(3)) u_port_root3 (
@@ -472,8 +465,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[3]),
     .leg_busy   ({eth1g_busy[3], eth10g_busy[3]}),
-    .select_open(port_open[3]),
-    .select_ready(port_open_ready[3])
+    .select_open(port_open[3])
   );
 
   clock_root #(.LEGS(3)) u_port_root4 (
@@ -485,8 +477,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[4]),
     .leg_busy   ({eth1g_busy[4], eth10g_busy[4]}),
-    .select_open(port_open[4]),
-    .select_ready(port_open_ready[4])
+    .select_open(port_open[4])
   );
 
   clock_root #(.LEGS(3)) u_port_root5 (
@@ -498,8 +489,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[5]),
     .leg_busy   ({eth1g_busy[5], eth10g_busy[5]}),
-    .select_open(port_open[5]),
-    .select_ready(port_open_ready[5])
+    .select_open(port_open[5])
   );
 
   clock_root #(.LEGS(3)) u_port_root6 (
@@ -511,8 +501,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[6]),
     .leg_busy   ({eth1g_busy[6], eth10g_busy[6]}),
-    .select_open(port_open[6]),
-    .select_ready(port_open_ready[6])
+    .select_open(port_open[6])
   );
 
   clock_root #(.LEGS(3)) u_port_root7 (
@@ -524,8 +513,7 @@ module darkhan_mbx
     .scan_mode  (scan_mode),
     .clk_out    (port_clk[7]),
     .leg_busy   ({eth1g_busy[7], eth10g_busy[7]}),
-    .select_open(port_open[7]),
-    .select_ready(port_open_ready[7])
+    .select_open(port_open[7])
   );
 
   // ==========================================================================
