@@ -206,11 +206,10 @@ no other back-pressure to the MAC:
 
 rxP_tready falls at once when port_clk_sel[P] changes, at once when the
 clock watch releases the selected leg (16 core_aon cycles after that
-clock stops), half a period after the selected source's edge at which
-that leg's gate enable clears, and in a port or core reset. It rises
-half a period after the edge at which that leg's gate enable sets, so
-the first edge that samples it high is the first edge that the root
-passes.
+clock stops), just after the selected source's edge at which that leg's
+gate enable clears, and in a port or core reset. It rises just after the
+edge at which that leg's gate enable sets, so the first edge that
+samples it high is the first edge that the root passes.
 
 When rxP_tready rises after a reset, the first beat taken starts a frame.
 A MAC that resumes inside a frame sends a fragment, which fails its FCS

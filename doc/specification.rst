@@ -898,15 +898,9 @@ Each port root also gives select_open, the gate enable and release of
 the leg that port_clk_sel[p] names, ANDed with the inverse of scan_mode.
 port_clk_sel[p] picks the leg through a mux without a synchronizer, so
 select_open falls as soon as the select changes, and it is high exactly
-while the selected leg passes its next rising edge. select_ready is the
-same with each leg's gate enable taken again at the falling edge of its
-clock. At the top, rxP_tready is the partition's rx_tready ANDed with
-select_ready, and rxP_tvalid is ANDed with select_open on its way into
-the partition. The enable flops sit ahead of the port tree, so their
-own outputs change before the partition's registers see the edge that
-changed them, and the MAC would then take an early rxP_tready as the
-answer to that edge. Half a period later the change falls between two
-edges at either end. The partition
+while the selected leg passes its next rising edge. At the top,
+rxP_tready is the partition's rx_tready ANDed with select_open, and
+rxP_tvalid is ANDed with it on its way into the partition. The partition
 therefore never samples the stream on an edge of the other source during
 a handover, and the MAC sees no beat accepted while the root holds the
 port clock off. STATUS reads the partition's own rx_tready. The
@@ -1412,9 +1406,12 @@ their inputs.
 Setup uncertainty is 3% of each clock's period and hold uncertainty 10
 ps. Every input is captured by a flop near its pin and every output
 leaves a flop, except that rxP_tready and the rxP_tvalid input also pass
-an AND and the port root's select mux (section 7.2), and rxP_tready
-then comes from a falling-edge flop of the leg clock, a half-period
-path. The paths from
+an AND and the port root's select mux (section 7.2). The enable flops
+sit ahead of the port tree, so rxP_tready can change as early as the
+root's own flops see the edge, while its budget counts from the
+partition's registers. The layout flow pads hold at rxP_tready by the
+partition's insertion from the root, which the top's own timing view
+does not include, and flat timing checks the result. The paths from
 port_clk_sel, scan_mode and the clock watch's releases to rxP_tready
 carry no budget, because these change only between frames, in a mode
 change or while the leg's clock is stopped. The top-level budgets are
