@@ -629,6 +629,10 @@
   endtask
 
   // A share of 100 keeps pcie_tx_ready always high
+  // The staggered starts come from a generator of their own, so that the
+  // case sends the same offsets at every bench seed.
+  localparam int WORKLOAD_STAGGER_SEED = 1;
+
   task automatic workload_case(input int mix, input int share, input int flush, input bit stagger = 0);
     string   name;
     int      frames;
@@ -642,6 +646,7 @@
     longint  gaps_before;
     realtime start;
     realtime traffic_end;
+    tb_random offsets;
 
     name = $sformatf("%s.%s.%0d", mix_name(mix),
                      stagger ? "stagger" : (share >= 100) ? "always" : $sformatf("ready%0d", share), flush);
@@ -666,8 +671,9 @@
     start        = $realtime;
     first_offset = cycles;
     last_offset  = 0;
+    offsets      = new(WORKLOAD_STAGGER_SEED);
     for (int p = 0; p < PORTS; p++) begin
-      offset = stagger ? random_gen.range(0, cycles) : 0;
+      offset = stagger ? offsets.range(0, cycles) : 0;
       first_offset = (offset < first_offset) ? offset : first_offset;
       last_offset  = (offset > last_offset) ? offset : last_offset;
       port_gap_left[p] = offset;
