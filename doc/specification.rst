@@ -1500,7 +1500,7 @@ stage can be added to the bus across the top.
 
 The arbiter grants 900 M beats/s less one cycle in 32 for the sweeper,
 which leaves 871 M beats/s. The PCIe stream carries 500 M beats/s. The
-demand of the four reference mixes at 80 Gb/s of ingress is given in the
+demand of the six reference mixes at 80 Gb/s of ingress is given in the
 following table. Each port's stream is full, so a frame takes
 ceil(bytes / 4) cycles at 312.5 MHz. A posted write rounds up to whole
 256-bit beats, and a descriptor counts one eighth of a beat for each
@@ -1608,7 +1608,7 @@ meets every condition below:
 
 * Averaged over the load, a frame brings at most 0.349 record beats and
   0.2 PCIe write beats for each stream cycle it occupies (871 M and 500 M
-  against 2,500 M stream cycles a second). The four mixes of section 10.4
+  against 2,500 M stream cycles a second). The six mixes of section 10.4
   meet it, and the all-Brief load does not.
 * No ACF message of 461 to 476 bytes of payload follows a record of
   another message in its frame (section 5).
@@ -1634,9 +1634,13 @@ meets every condition below:
   (section 4.3). A classic CAN frame of the workload closes at most one
   pending batch on each of its 16 channels, a 2,030-byte message leaves
   8, and the other mixes leave at most one a frame.
-* The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s every mix,
-  even spread over all 128 channels, fills a batch in less than 4 us, so
-  batches close by size.
+* The flush timeout is at least 4 ticks of 1 us. At 80 Gb/s the
+  classic CAN, CAN FD and 101-byte native mixes, even spread over all 128
+  channels, fill a batch in less than 4 us, so their batches close by
+  size. The last segment of a CAN-XL or 1,500-byte message leaves a batch
+  that waits for the channel's next message (5.8 us in the 400-byte
+  CAN-XL mix and about 19 us in the long mixes), so it closes by the
+  flush timeout, one such batch for each message.
 * pcie_tx_ready is high in a larger share of cycles than the PCIe load,
   and the host keeps up with its slots.
 
