@@ -15,9 +15,9 @@ HANDOFF_SUFFIXES := .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).
                     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)
 handoff_files = $(addprefix $(1),$(HANDOFF_SUFFIXES)) $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc)
 
-# Routed database of each level. The top is handed off as its ECO 1 layout.
+# Routed database of each level
 HANDOFF_SOURCE_mbx_port    := $(PORT)
-HANDOFF_SOURCE_darkhan_mbx := $(ECO1_TOP)
+HANDOFF_SOURCE_darkhan_mbx := $(TOP)
 
 # A clock-to-output arc of each level, read at every corner
 HANDOFF_ARC_mbx_port    := beat_valid
