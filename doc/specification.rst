@@ -1207,15 +1207,11 @@ therefore the valid register ANDed with the output of the PCIe reset
 synchronizer u_pcie_reset, which falls without a clock when pcie_rst_n
 falls. The synchronizer releases two edges after pcie_rst_n rises, and the
 valid register takes the synchronous reset at the first of them, so the
-gate never shows a valid register that the reset has not yet cleared. No
-flop changes its reset, so scan and the reset-domain rules of section 8.4
-are unchanged. The gate adds the synchronizer's output to the output path
+gate never shows a valid register that the reset has not yet cleared. The
+gate drives no reset pin, so it adds nothing to scan or to the
+reset-domain rules of section 8.4. The gate adds the synchronizer's output to the output path
 of pcie_tx_valid, a path inside pcie_clk that takes the port's output
 budget of 1.0 ns.
-
-The gate is added to the released design as ECO 1 (section 13). The base
-layout of release 1.3 clears pcie_tx_valid only at the first pcie_clk edge
-of the reset (section 11).
 
 9. Floorplan
 ============
@@ -1772,19 +1768,19 @@ short, except as stated.
        pcie_clk was stopped
      - The core side of the PCIe FIFO follows pcie_rst_n, not the PCIe
        domain's synchronized reset, so it leaves reset while the PCIe side
-       has not yet been clocked. In an ECO 1 testbench run with the reset
+       has not yet been clocked. In a testbench run with the reset
        held 16 pcie_clk cycles from the clock's restart, 4 batches and 3
        descriptors were counted as posted and never sent. The reset must
        be held as section 8.1 gives.
      - Open
-   * - pcie_tx_valid at power-up in a PCIe reset, base layout of
-       release 1.3
-     - The stream output registers take the synchronized PCIe reset at a
-       pcie_clk edge, so from an unknown start pcie_tx_valid can be high in
-       the first pcie_clk cycles of the reset, until the synchronized reset
-       reaches them. The testbench shows it with +verilator+seed+4
+   * - pcie_tx_valid at power-up in a PCIe reset
+     - The stream output registers take the synchronized PCIe reset only at
+       a pcie_clk edge, so from an unknown start the valid register can be
+       high in the first pcie_clk cycles of the reset. The gate of section
+       8.5 holds pcie_tx_valid low from the first instant of the reset. The
+       testbench start that showed the register high is +verilator+seed+4
        +verilator+rand+reset+2 (test=single and test=resets, at 5.8 ns).
-     - Closed by ECO 1 (section 8.5), open in the base layout
+     - Closed
 
 12. Protocol Models
 ===================
@@ -2056,31 +2052,20 @@ the testbench.
 13. RTL Freeze
 ==============
 
-The RTL was first frozen at commit 0a0d59a, and the layouts and sign-off
-runs r11 and r12 were made from it. It is frozen again at commit 489bbb0,
-after four changes, each with its reason in its commit message:
+The RTL of release 1.3 was frozen at commit 30c3a0f, and the layouts and
+sign-off runs r21 to r25 were made from it. During the freeze an RTL
+change needed a reason from a sign-off report, a review finding or a
+failing test, and its commit message gave that reason.
 
-* messages longer than a ring, posted before the verdict with their
-  descriptor entries held (review rows S1 and L1 to L10),
-* the core reset distribution, with every asynchronous reset pin of the
-  core and port domains driven from the reset ports (gate-level runs of
-  the top from random starts, run r16),
-* the scan leg of every clock root, cross-coupled with the functional legs
-  (pulse check on scan_mode changes, run r17),
-* the arbiter's hold on a streaming segment head until its ring has room
-  (workload run, review row L11).
+ECO 1 (section 8.5) and the repairs listed in the release note lifted the
+freeze. The gate of ECO 1 is part of the RTL of darkhan_mbx, so there is
+no separate ECO layout. The next layout of both levels is built in one
+layout run from the repaired RTL. The patches, layout stage and sign-off
+configuration of ECO 1 stay in the tree outside the build and apply to
+commit b65e447.
 
-One change was made after that freeze, with its reason from a sign-off
-report (commit 30c3a0f): the register answer's read data no longer waits
-on the partitions' acknowledge. The top built on the partition of run r21
-missed setup by 46.1 ps from u_port7/cfg_ack to the answer register, whose
-32-bit data select the acknowledge drove. An answer with an error is read
-as zero at the register port, so the register port behaves as before. The
-RTL is frozen again at commit 30c3a0f, and the layouts and sign-off runs
-from r21 on are made from it. After the freeze, an RTL change needs a reason from a sign-off report, a
-review finding or a failing test, and its commit message gives that
-reason. The outlines of the two levels at the freeze are given in the
-following table.
+The repaired RTL keeps the floorplans of the freeze. The outlines of the
+two levels are given in the following table.
 
 ===========  ======================  ===========================
 Level        Outline (um)            Utilization at the floorplan
@@ -2088,18 +2073,3 @@ Level        Outline (um)            Utilization at the floorplan
 mbx_port     121.292 x 66.861        58%
 darkhan_mbx  575.154 x 268.110       macros and partitions fixed
 ===========  ======================  ===========================
-
-The RTL and testbench of release 1.3 (commit fd44fd1) are released and
-stay as they are, so make rebuilds the released databases of both levels
-byte for byte. A later change to the function is made as an ECO. Its RTL
-and testbench changes are patches in eco/ that make applies to copies,
-and its layout is a scripted stage on the released top's routed
-database, with a sign-off configuration of its own under the same limits.
-The ECOs are given in the following table.
-
-=====  ===================================  ===========  =================================
-ECO    Change                               Section      Patches
-=====  ===================================  ===========  =================================
-1      pcie_tx_valid low from the first     8.5          eco1_rtl.patch, eco1_tb.patch,
-       instant of every PCIe reset                       eco1_design.patch
-=====  ===================================  ===========  =================================
