@@ -337,9 +337,8 @@ and then until the first beat of the next write is offered, so
 pcie_tx_ready high in the first cycle after the reset takes no beat.
 pcie_tx_first, pcie_tx_last, pcie_tx_data, pcie_tx_addr, pcie_tx_len and
 pcie_tx_kind carry no meaning while pcie_tx_valid is low, and the
-controller must not sample them then. This is the behaviour of ECO 1
-(Block Specification, section 8.5). The base layout of release 1.3 holds
-pcie_tx_valid low only from the first pcie_clk edge of the reset.
+controller must not sample them then. The gate that holds
+pcie_tx_valid low is described in the Block Specification, section 8.5.
 
 The two kinds of write are given in the following table.
 
@@ -642,7 +641,7 @@ Register port        reg_ack low from the instant aon_rst_n is asserted, from an
                      start state. Requests to a domain in reset end with reg_err
 PCIe stream          pcie_tx_valid low from the instant pcie_rst_n is asserted,
                      with or without pcie_clk, until the first beat after the
-                     reset (ECO 1). During a core reset alone, a write already
+                     reset. During a core reset alone, a write already
                      started is finished
 ===================  ================================================================
 
@@ -785,13 +784,12 @@ is correct and the testbench must accept each of them.
    * - PCIe stream in the first cycle after a PCIe reset
      - No beat is offered, so pcie_tx_ready high in that cycle takes
        nothing. pcie_tx_valid stays low for at least two pcie_clk edges
-       after pcie_rst_n rises (ECO 1). The next write is whole, with
+       after pcie_rst_n rises. The next write is whole, with
        pcie_tx_first on its first beat.
    * - PCIe reset during a posted write
      - pcie_tx_valid falls as pcie_rst_n is asserted, without a pcie_clk
-       edge (ECO 1; at the first pcie_clk edge of the reset in the base
-       layout), and the write is cut. The controller shares pcie_rst_n and discards
-       it. Both sides of the PCIe FIFO are emptied, and every batch read
+       edge, and the write is cut. The controller shares pcie_rst_n and
+       discards it. Both sides of the PCIe FIFO are emptied, and every batch read
        from the rings and not counted in BATCHES_POSTED is counted in
        BATCHES_LOST, also those read during the reset. Sequence tags of
        lost batches are not used again, so the host sees a gap.
