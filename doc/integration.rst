@@ -319,11 +319,11 @@ the write. Its beats go out in consecutive cycles whenever pcie_tx_ready
 is high, writes never interleave, and a descriptor write-back
 (pcie_tx_kind 1) always follows the data that it lists. A PCIe reset cuts
 a write at once. The controller shares pcie_rst_n and discards the cut
-write. In the ECO 1 top, pcie_tx_valid is low from the instant that
-pcie_rst_n is asserted, with or without pcie_clk, and for at least two
-pcie_clk edges after it is released. The other stream outputs carry no
-meaning while pcie_tx_valid is low. The host memory layout is given in the Interface Specification,
-sections 7 and 9.
+write. pcie_tx_valid is low from the instant that pcie_rst_n is
+asserted, with or without pcie_clk, and for at least two pcie_clk edges
+after it is released. The other stream outputs carry no meaning while
+pcie_tx_valid is low. The host memory layout is given in the Interface
+Specification, sections 7 and 9.
 
 6.3 Port Streams
 ----------------
@@ -497,12 +497,6 @@ of the pending list at the release.
        tops: met, thin
      - 0
      - r25 sign-off, flat timing
-   * - pcie_tx_valid from an unknown start, released top of 1.3
-     - High in the first pcie_clk cycles of a PCIe reset from one random
-       start of the testbench. Closed in the ECO 1 top, which is the
-       hand-off
-     - low in reset
-     - r20 bench, r24, r25, Block Specification, section 11
    * - A PCIe reset released before the PCIe root runs again after
        pcie_clk stopped
      - The core side of the PCIe FIFO leaves reset ahead of the PCIe
@@ -510,7 +504,7 @@ of the pending list at the release.
        Hold the reset until STATUS shows pcie_clk running and 16 more
        core_aon cycles
      - section 8.1 of the Block Specification
-     - ECO 1 testbench
+     - Testbench
    * - Reset synchronizer outputs on asynchronous pins
      - Four, in pcie_tx, the clock roots and the clock watch. No run
        failed on them
