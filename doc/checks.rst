@@ -1074,10 +1074,9 @@ level ran with -j 4 and the top with -j 6.
 9.5 Tests of ECO 1
 ------------------
 
-ECO 1 (Block Specification, section 8.5) is tested by a watch that every
-run of the patched bench carries and by the parts of test=pcie_reset,
-which the patched test=pcie also runs. The
-watch judges pcie_tx_valid whenever pcie_rst_n, pcie_tx_valid or its
+The gate of ECO 1 (Block Specification, section 8.5) is tested by a watch
+that every run of the bench carries and by the parts of test=pcie_reset,
+which test=pcie also runs. The watch judges pcie_tx_valid whenever pcie_rst_n, pcie_tx_valid or its
 count of pcie_clk edges changes, not at a clock edge, so it also holds
 while pcie_clk is stopped. It starts at the first fall of pcie_rst_n,
 1 ns into every run. A value that settles within its time step is
@@ -1132,8 +1131,7 @@ descriptor writes as posted that were never sent. The bench waits until
 STATUS shows pcie_clk running and 16 more core_aon cycles before it
 counts the reset's minimum length.
 
-The design description of ECO 1 keeps the twelve released runs, and the
-patched test=pcie carries the ECO tests. It powers up with pcie_clk
+test=pcie carries the ECO tests among the twelve runs. It powers up with pcie_clk
 stopped, runs its own parts unchanged and then checks that the
 scoreboard is drained. No record may be listed as due, no write may be
 open, and no beat may arrive for 2 us with pcie_tx_ready high, because
@@ -1145,26 +1143,136 @@ allow, so lost messages of those two ports are judged only in
 test=pcie_reset. That run remains for direct use, and +part= selects one
 of the two parts in either test.
 
-The random starts are run by ``make eco1-random``. It runs test=single
-and test=resets from +verilator+seed+4 +verilator+rand+reset+2, where
-release 1.3 fails, and every run of the design description from
-+verilator+rand+reset+2 with seeds 1 to 3, 38 runs in all.
+The random starts were run by the make file of ECO 1, which stays outside
+the build and applies to commit b65e447. It ran test=single and
+test=resets from +verilator+seed+4 +verilator+rand+reset+2, where
+release 1.3 fails, and every run of the bench from
++verilator+rand+reset+2 with seeds 1 to 3, 38 runs in all. No target of
+the build runs them now.
 
-Run r25 repeated ``make eco1-random`` within one ``make signoff`` from
-a clean checkout, and 38 of 38 runs passed again. The results of run r24
-are given in the following table. The release 1.3
-rows ran the patched bench on an unpatched copy of the RTL, and the
-drained check was seen to fail on a copy of the patched bench that sends
-one more frame just before it.
+Run r25 repeated the 38 random starts within its sign-off from a clean
+checkout, and all passed again. The results of run r24 are given in the
+following table. The release 1.3 rows ran the patched bench on an
+unpatched copy of the RTL, and the drained check was seen to fail on a
+copy of the patched bench that sends one more frame just before it.
 
 ==========================================  ============  ================================================
 Run                                         Verdict       First miss
 ==========================================  ============  ================================================
-``make eco1-bench``, ECO 1 copy             12 of 12      none
-``make eco1-random``, ECO 1 copy            38 of 38      none
+Bench, ECO 1 copy                           12 of 12      none
+Random starts, ECO 1 copy                   38 of 38      none
 test=pcie, release 1.3 RTL                  fail          41,091.8 ns: pcie_tx_valid 1 in PCIe reset (27
                                                           misses)
 test=single, seed 4, release 1.3 RTL        fail          1.0 ns: pcie_tx_valid 1 in PCIe reset
 test=resets, seed 4, release 1.3 RTL        fail          1.0 ns: pcie_tx_valid 1 in PCIe reset
 test=pcie, one frame before the drain       fail          34,961.1 ns: test=pcie not drained
 ==========================================  ============  ================================================
+
+9.6 Tests of the Repairs
+------------------------
+
+Each functional repair made since ECO 1 is tested in one of the twelve
+runs, because sign-off allows no more runs. A test named in lower case is
+a part of its run and can be run alone with +part=NAME. The tests are given in the following table, with
+the run that carries each, the outcome it checks and the first miss that
+the same bench printed in the four-state simulator on the RTL of commit
+bada7f4, before the repairs. Every test passes on the repaired RTL in the
+same simulator.
+
+===============  ==============  ==========================================  ============================================
+Test             Run             Outcome checked                             RTL of bada7f4
+===============  ==============  ==========================================  ============================================
+held_next        test=formats    Seven frames on port 5 with a held CAN-XL   58,282.7 ns: frame [CAN-XL 460, CAN 8] on
+                                 message of 204 to 460 bytes and records     port 5 moved ABORTED by 1, expected 0
+                                 after it: [CAN-XL 460, CAN 8], one, two or
+                                 four CAN messages ahead of CAN-XL 456 with
+                                 one or two after, and [Brief 7, CAN-XL
+                                 204, CAN-XL 428, Brief 0, Brief 8]. No
+                                 frame moves ABORTED, and every frame
+                                 arrives whole
+runts            test=formats    Runts of 1, 5 and 13 bytes on port 5, each  74,598.1 ns: a native frame and a 1-byte
+                                 after a native frame and after an NTSCF     runt moved port 5 MESSAGES by 2, expected 1
+                                 frame of one message. Each pair moves
+                                 FRAMES by 2, BAD_FRAMES and MESSAGES by 1,
+                                 and neither NO_MATCH nor UNSUPPORTED
+last_beat        test=resets     Eight rounds in which every port ends a     63,838.7 ns: frame aborted at the staging
+                                 frame within one port clock cycle and       FIFO on port 0, core reset 0.82 ns after its
+                                 core_rst_n falls 0.2 to 1,500 ns after the  last beat: FRAMES moved by 0, expected 1
+                                 last beat. Every frame moves FRAMES by 1.
+                                 A frame aborted at the staging FIFO or cut
+                                 in a streaming message moves ABORTED by 1,
+                                 and a good frame whose records were all
+                                 listed before the reset leaves it alone
+stalled_write    test=resets     Eight core resets 10 to 20 ns after one or  78,896.5 ns: core domain freed after 100 ns:
+                                 two writes of a stalled backlog were let    BATCHES_LOST 4, BATCHES_POSTED 1,
+                                 through, each freed by a PCIe reset 0.1 to  DESCRIPTORS_POSTED 0
+                                 1.5 us later at one of eight pcie_clk
+                                 phases. STATUS shows the core domain held
+                                 in reset, and BATCHES_LOST, BATCHES_POSTED
+                                 and DESCRIPTORS_POSTED then read 0
+Port clocks      test=modes      A 218-byte frame on port 0 offered from     44,529.8 ns: frame from the first edge of
+                                 the first rising edge of its clock: with    eth10g_clk_0 after a stop of 1 us: 1 records
+                                 eth10g_clk_0 running, after it stopped for  still outstanding after 5000 ns
+                                 1 us, after a switch to eth1g_clk_0, and
+                                 after a switch to an eth1g_clk_0 that
+                                 starts with it. Beats are judged by
+                                 rx0_tready at the rising edge. Each frame
+                                 arrives whole and moves FRAMES by 1 and
+                                 BAD_FRAMES by 0
+Ack in reset     test=registers  reg_ack is judged at every change while     1.0 ns: reg_ack x in aon reset since 1.000
+                                 aon_rst_n is low, from the power-up reset   ns
+                                 on, and aon_rst_n is asserted inside five
+                                 reg_ack pulses. reg_ack is 0 throughout
+                                 every aon reset, and ID reads correctly
+                                 after each
+Cut accesses     test=registers  24 accesses cut by a core reset, with       65,134.2 ns: read of 0x0014 with core_rst_n
+                                 either state of the request toggle: reads   0.5 ns after core_aon edge 2 from reg_req:
+                                 of TICK_DIVIDER at 900 and 0xFFFF, 2 to 5   acknowledged without reg_err with
+                                 core_aon edges after the edge that took     0x00000000, the register held 0x00000384
+                                 reg_req, and writes of a filter value word
+                                 of port 3, 0 to 3 edges after it. A read
+                                 without reg_err returns the value before
+                                 the reset, a write without it has landed,
+                                 and the next read is served
+timeout_wrap     test=flush      TICK_DIVIDER 1 and FLUSH_TIMEOUT 0xFFF0,    110,293.1 ns: channel 16: no batch posted
+                                 set after the tick count has run for a      84.4 us after its frame, deadline 72.8 us
+                                 random time, and one ACF CAN message to an
+                                 idle channel of ports 1, 3, 5 and 7. Each
+                                 batch is posted no earlier than its
+                                 deadline and within one tick, two
+                                 full-load sweeper rounds and 1 us after it
+descriptor_ring  test=pcie       Six PCIe resets, each taken while one       52,503.8 ns: first descriptor after a PCIe
+                                 frame of every port has batch writes and    reset at 0x0000004020000680, expected
+                                 descriptors queued in the PCIe FIFO behind  0x0000004020000640 after the last one
+                                 pcie_tx_ready low. The first descriptor     written
+                                 written after the reset takes the ring
+                                 entry after the last one written, and the
+                                 next frame arrives whole
+Mixes alone      test=workload   After the blended mixes, each mix of the    56,210.7 ns: channel 0: a record of frame
+                                 Block Specification, section 10.4, alone    630, ended at 51971.2 ns, was lost or
+                                 on all eight ports from the same instant,   overtaken by frame 0
+                                 with pcie_tx_ready always high and high at
+                                 random 3 points above the mix's PCIe load,
+                                 each at a flush timeout of 4 and of 0xFFFF
+                                 ticks, then classic CAN from staggered
+                                 starts and CAN FD at 80% ready (26 cases).
+                                 No case loses a message or leaves a gap
+                                 inside a posted write, and every case
+                                 carries at least 80 Gb/s of ingress in its
+                                 window
+===============  ==============  ==========================================  ============================================
+
+On the RTL of bada7f4 the cases of test=workload with classic CAN and CAN
+FD lost 5,296 messages in all, every one of them in an aborted frame, and
+the other cases lost none. The cases that lost messages are given in the
+following table.
+
+=================================  ==============  ==============
+Case                               Lost messages   Frames aborted
+=================================  ==============  ==============
+CAN FD, 65% ready, flush 4         228 of 768      57
+CAN FD, 65% ready, flush 0xFFFF    236 of 768      59
+Classic CAN, each of four cases    960 of 1,920    16
+Classic CAN, staggered starts      900 of 1,920    15
+CAN FD, 80% ready, flush 4         92 of 768       23
+=================================  ==============  ==============
