@@ -47,6 +47,7 @@ source constraints/darkhan_mbx_ports.sdc
 # view cannot see. Hold at rx_tready is therefore padded by the partitions'
 # own insertion from the root (about 340 ps at SS) and 20 ps of margin.
 source constraints/darkhan_mbx_ready_hold.sdc
+source constraints/darkhan_mbx_stream_mask.sdc
 
 # scan_en is quasi-static in functional timing; it reaches every scan enable
 # and clock gate test pin within one core cycle.

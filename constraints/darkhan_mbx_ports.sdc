@@ -31,20 +31,12 @@ foreach port {0 1 2 3 4 5 6 7} {
 # leg's clock is stopped, so their paths to rx_tready carry no budget. The
 # leg that the mode does not select reaches rx_tready only through the
 # select, so its clock has no path there either.
-#
-# rx_tvalid is masked by the same leg on its way into the partition, and
-# the MAC holds it low between frames, so those sources have no path
-# through the mask either.
 set_false_path -from [get_ports {port_clk_sel* scan_mode}] -to [get_ports rx*_tready]
-set_false_path -from [get_ports {port_clk_sel* scan_mode}] -through [get_pins u_port*/rx_tvalid]
 foreach port {0 1 2 3 4 5 6 7} {
     foreach clock [list $aon_clock_name eth10g_clk_$port eth1g_clk_$port] {
         if {$clock ne $stream_clock_name($port) && [llength [get_clocks -quiet $clock]]} {
             set_false_path -from [get_clocks $clock] -to [get_ports rx${port}_tready]
         }
-    }
-    if {$aon_clock_name ne $stream_clock_name($port)} {
-        set_false_path -from [get_clocks $aon_clock_name] -through [get_pins u_port$port/rx_tvalid]
     }
 }
 

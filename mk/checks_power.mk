@@ -35,13 +35,15 @@ POWER_VERDICT  = python3 sim/power/idle_power.py --key idle_power --report-dir $
 # ----------------------------------------------------------------------------
 # Each test runs twice on the netlist: to its end, for the bench's verdict
 # and the bounds of its steady part, then up to the end of that window while
-# net activity is recorded. Any step that fails leaves a row saying that the
+# net activity is recorded. The workload runs its blended part alone, which
+# holds the throughput window; its cases of one mix each follow the window. Any step that fails leaves a row saying that the
 # figure could not be measured, and exit status 2.
 idle_power:
 	@rm -rf $(POWER_OUT)/src $(POWER_OUT)/models $(POWER_OUT)/runs $(POWER_OUT)/*_instances.json \
 	    $(POWER_OUT)/*_annotation.txt $(POWER_OUT)/power.log
 	@mkdir -p $(POWER_OUT)/src $(POWER_OUT)/models $(POWER_OUT)/runs $(POWER_REPORT)
 	@unrun() { $(POWER_VERDICT) --unrunnable "$$1"; exit 2; }; \
+	power_args() { if [ "$$1" = workload ]; then echo "+test=workload +part=blended"; else echo "+test=$$1"; fi; }; \
 	started=$$(date +%s); \
 	for input in $(PORT_DIR)/final.v $(PORT_DIR)/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef; do \
 	    test -s $$input || unrun "$$input is missing or empty"; \
@@ -57,7 +59,7 @@ idle_power:
 	  echo $(POWER_OUT)/src/mbx_tb_pkg.sv $(POWER_OUT)/src/darkhan_mbx_tb.sv; } > $(POWER_OUT)/files.f; \
 	\
 	for test in idle workload; do \
-	    ( $(call power_simulate,$(POWER_OUT)/files.f,+test=$$test,$(POWER_OUT)/runs/$$test.log,$(POWER_OUT)/runs/$$test.status,$(POWER_OUT)/cache_$$test,) ) & \
+	    ( $(call power_simulate,$(POWER_OUT)/files.f,$$(power_args $$test),$(POWER_OUT)/runs/$$test.log,$(POWER_OUT)/runs/$$test.status,$(POWER_OUT)/cache_$$test,) ) & \
 	done; \
 	wait; \
 	for test in idle workload; do \
@@ -69,7 +71,7 @@ idle_power:
 	\
 	for test in idle workload; do \
 	    read from to < $(POWER_OUT)/runs/$$test.window; \
-	    ( $(call power_simulate,$(POWER_OUT)/files.f,+test=$$test,$(POWER_OUT)/runs/$$test.window.log,$(POWER_OUT)/runs/$$test.window.status,$(POWER_OUT)/cache_$$test,$(call power_window_options,$(POWER_OUT)/runs/$$test.saif,$$from,$$to)) ) & \
+	    ( $(call power_simulate,$(POWER_OUT)/files.f,$$(power_args $$test),$(POWER_OUT)/runs/$$test.window.log,$(POWER_OUT)/runs/$$test.window.status,$(POWER_OUT)/cache_$$test,$(call power_window_options,$(POWER_OUT)/runs/$$test.saif,$$from,$$to)) ) & \
 	done; \
 	wait; \
 	for test in idle workload; do \

@@ -39,7 +39,7 @@ $(FLAT_OUT)/inputs.txt: checks-sta-inputs
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLAT_OUT)/%/figures.tsv: $(FLAT_OUT)/inputs.txt
-	$(call flat_session,$*,$(FLAT_OUT)/$*/session.log,$(call flat_env,$(FLAT_OUT),$(CLOCK_OUT),$(PORT_DIR))) || true
+	$(call flat_session,$*,$(FLAT_OUT)/$*/session.log,$(call flat_env,$(FLAT_OUT),$(CLOCK_OUT),$(PORT_DIR)) EXTRA_SDC=constraints/darkhan_mbx_stream_mask.sdc) || true
 
 flat_timing: $(foreach mode,$(FLAT_MODES),$(FLAT_OUT)/$(mode)/figures.tsv)
 	@CHECK_OUT=$(FLAT_OUT) PENDING_FILE=$(CHECK_PENDING) tclsh flow/checks/flat_timing.tcl

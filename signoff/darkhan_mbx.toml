@@ -10,6 +10,12 @@ design  = "design.json"
 # four times the default.
 patience = 4
 
+# Power is read over the throughput window of the workload's blended part,
+# which that part runs alone; its cases of one mix each follow the window.
+power.workload = "test=workload +part=blended"
+power.from_ns  = "window_start_ns"
+power.to_ns    = "window_end_ns"
+
 [files]
 synth = "build/darkhan_mbx/1_synth.v"
 def   = "build/darkhan_mbx/final.def"
