@@ -39,15 +39,15 @@ off. The misses that remain are listed in section 10.
 -----------
 
 The outlines and layers of both levels are given in the following table.
-The outlines are those of the floorplans at the RTL freeze (Block
-Specification, section 13), and the partition's sign-off in r21 measured
-the same outline (8,109.7 um2).
+The outlines are those of the layouts of r26 (8,747.9 um2 for the
+partition), larger than those of the RTL freeze because the repaired
+RTL has more cells (Block Specification, section 13).
 
 ===========  ==================  ===============  ===============
 Level        Outline (um)        Signal layers    Supply pins
 ===========  ==================  ===============  ===============
-darkhan_mbx  575.154 x 268.110   M1 to M7         M9 straps
-mbx_port     121.292 x 66.861    M1 to M5         M5 straps
+darkhan_mbx  594.054 x 273.240   M1 to M7         M9 straps
+mbx_port     126.009 x 69.423    M1 to M5         M5 straps
 ===========  ==================  ===============  ===============
 
 The partitions of the north row are placed unrotated, and those of the

@@ -4,52 +4,64 @@
    ==========================================================================
 
 ===========================
-darkhan-mbx Release 1.5
+darkhan-mbx Release 1.6
 ===========================
 
 1. Release
 ==========
 
-Release 1.5 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
+Release 1.6 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
-built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). The partition is the
-released layout of RTL 30c3a0f. The top is handed over as its ECO 1
-layout: the released top's routed database with one gate added, so that
+built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). Both levels are laid
+out anew from the repaired RTL. The RTL carries ECO 1's gate, so
 pcie_tx_valid is low from the first instant of every PCIe reset (Block
-Specification, section 8.5). The released RTL and testbench of 1.3 are
-unchanged, and make rebuilds the released databases byte for byte. The
-layouts and views are those of release 1.4; 1.5 adds one ``make
-signoff`` from a clean checkout in which every level, the ECO 1 top
-included, passed with ``--release``. The release is identified in the
-following table.
+Specification, section 8.5), and the ten repairs of r26, which the
+following table lists. ECO 1's patches, stage and make file stay in the
+tree outside the build, and run at b65e447.
+
+=====  ================================================================
+Item   Repair
+=====  ================================================================
+1      A record that follows a long held message no longer overflows
+       the staging FIFO; only a held message of 461 to 476 bytes after
+       a record of another message still fills it
+2      The close queue holds the waves of batch closes of every
+       reference mix at 80 Gb/s (160 entries, grants held at 144), and
+       pending-queue room is held at its head
+3      rxP_tready is low while the port root does not pass the selected
+       clock's next edge, after a stop or a switch
+4      A PCIe reset sets the descriptor sequence back to the writes
+       that the controller took, so no ring entry is skipped
+5      A core reset during a register access ends it with reg_err, or
+       with the register's value where the answer was complete
+6      reg_ack is low from the first instant of the aon reset
+7      Every flush timeout up to 0xFFFF is met within one tick and two
+       sweeper rounds
+8      A frame that ends before its EtherType counts no message
+9      A frame that ends just before a core reset counts in FRAMES, and
+       in ABORTED when its records were dropped
+10     A core reset released by a PCIe reset counts no write as posted
+       or lost
+=====  ================================================================
+
+The release is identified in the following table.
 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-Release                     1.5 (1.4: r23 and r24, the same layouts; 1.3:
-                            r22; 1.2: r21; 1.1: r20 top on the r19
-                            partition; 1.0: release run r19)
+Release                     1.6 (1.5: r25 with the ECO 1 top; 1.4: r23
+                            and r24; 1.3: r22; 1.2: r21; 1.1: r20 top on
+                            the r19 partition; 1.0: release run r19)
 Release commit              The commit that carries this note
-RTL commit                  30c3a0f, with eco/eco1_rtl.patch for the top
-Release run                 r25: ``make signoff THREADS=6 SIGNOFF_JOBS=8
-                            SIGNOFF_FLAGS=--release`` from a clean
-                            checkout of 7adcf48 with an empty build
-                            folder; both released levels with the MD5
-                            sums of r22, the ECO 1 layout with those of
-                            r24
-Verdict, mbx_port           r25, ``--release``: SIGNOFF PASS, 28 passed
-Verdict, released top       r25, ``--release``: SIGNOFF PASS, 30 passed
-Verdict, ECO 1 top          r25, ``--release``: SIGNOFF PASS, 31 passed,
-                            frozen table and goals met
-Own checks                  r25: six of seven pass on each top,
-                            clock_insertion misses on the port clocks;
-                            ECO 1's random starts 38 of 38
-Hand-off views              ``make handoff`` in the same checkout after
-                            r25, from the partition and the ECO 1 top,
-                            passed
-Continuous integration      ``make ci`` passed at 178a9a8 in 19.1
-                            minutes from a clean checkout with an empty
-                            HOME
+RTL and layout commit       38096c7
+Release run                 r26: ``make gds-darkhan_mbx THREADS=6`` and
+                            ``signoff run signoff/LEVEL.toml -j 6
+                            --release`` for the partition and then the
+                            top, with the own checks beside them
+Verdict, mbx_port           @PORT_VERDICT@
+Verdict, darkhan_mbx        @TOP_VERDICT@
+Own checks                  @OWN_VERDICT@
+Continuous integration      @CI_VERDICT@
 ==========================  ==============================================
 
 The design as a whole is not signed off, because the own check
@@ -59,8 +71,7 @@ clock_insertion misses on the port clocks (section 4).
 ==================
 
 The views are built by ``make handoff`` from the routed databases of the
-release commit, the partition's and the ECO 1 top's, as the darkhan-mbx
-Integration Notes give in section 9.
+release commit, as the darkhan-mbx Integration Notes give in section 9.
 They are not kept in the repository. The views of each level are given
 in the following table.
 

@@ -2064,12 +2064,16 @@ layout run from the repaired RTL. The patches, layout stage and sign-off
 configuration of ECO 1 stay in the tree outside the build and apply to
 commit b65e447.
 
-The repaired RTL keeps the floorplans of the freeze. The outlines of the
-two levels are given in the following table.
+The floorplan sizes the partition's core at 58% of its synthesized
+cells, and the top's outline follows the partitions. The repaired RTL
+has more cells (the staging FIFO's write skid, the close queue of 160
+entries), so its outlines are larger than those of the freeze, and both
+miss the sign-off's outline goals, which the freeze's outlines set
+(8,250 and 156,300 um2). The outlines are given in the following table.
 
-===========  ======================  ===========================
-Level        Outline (um)            Utilization at the floorplan
-===========  ======================  ===========================
-mbx_port     121.292 x 66.861        58%
-darkhan_mbx  575.154 x 268.110       macros and partitions fixed
-===========  ======================  ===========================
+===========  ======================  ======================  ===========================
+Level        Outline at the freeze   Outline, repaired RTL   Utilization at the floorplan
+===========  ======================  ======================  ===========================
+mbx_port     121.292 x 66.861 um     126.009 x 69.423 um     58%
+darkhan_mbx  575.154 x 268.110 um    594.054 x 273.240 um    macros and partitions fixed
+===========  ======================  ======================  ===========================
