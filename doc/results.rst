@@ -48,6 +48,9 @@ Pulse width  r25  7adcf48  30c3a0f   released top and ECO 1 top,    ``make signo
                            + ECO 1   netlist view
 Idle power   r25  7adcf48  30c3a0f   released top and ECO 1 top     ``make signoff``
                            + ECO 1   with the partition, linked
+Pulse width  r26  8238490  38096c7   routed top, netlist view       ``make signoff-checks``
+Idle power   r26  8238490  38096c7   routed top and partition,      ``make signoff-checks``
+                                     linked, blended workload part
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -59,9 +62,12 @@ from a clean checkout on the same files and gave the same figures. r23
 (release 1.4) rebuilt the released layouts with make and gave them again,
 and so did the ECO 1 top of r24, which is the hand-off top. r25
 (release 1.5) ran both checks on both tops within one ``make signoff``
-from a clean checkout and gave the same figures. The detailed figures
-below are those of r19, and section 3.2 compares the totals of both
-runs.
+from a clean checkout and gave the same figures. r26 (release 1.6) ran
+them on both levels laid out from the repaired RTL: every one of 31 leg
+pairs at its limit, and 11.71% of idle power (5.462 of 46.638 mW), with
+the workload's blended part alone, which holds the window. The detailed
+figures below are those of r19, and section 3.2 compares the totals of
+both runs.
 
 2. Clock Root Pulse Widths
 ==========================
