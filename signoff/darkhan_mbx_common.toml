@@ -126,6 +126,12 @@ output_ns = [0.0, 1.78]
 # takes a crossing.
 [[crossing]]
 scheme = "other"
+from   = ["port_clk_sel", "scan_mode", "u_clock_watch.g_watch[*].release_q", "u_port_root*.g_leg[*].enable_q"]
+to     = ["rx*_tready", "u_port*.rx_tvalid"]
+reason = "the port root's open leg masks the stream, so rx_tready is low and rx_tvalid held off while the root does not pass the selected clock's next edge; port_clk_sel changes only between frames, when the MAC holds rx_tvalid low, a release only while its leg's clock is stopped, scan_mode only in a mode change, and the leg that port_clk_sel does not select reaches the stream only through the select"
+
+[[crossing]]
+scheme = "other"
 from   = ["u_clock_watch.g_watch[*].release_q"]
 to     = ["u_core_root.u_leg_release_*.u_and", "u_pcie_root.u_leg_release_*.u_and",
           "u_port_root*.u_leg_release_*.u_and", "u_port_root*.g_alternate.u_leg_release_*.u_and"]
