@@ -28,8 +28,10 @@ mode, with the links up and no traffic, against its standard-cell power at
 full load. Idle power must be at most 15% of full-load power (darkhan-mbx
 Block Specification, section 7.4). Both figures are taken from the
 testbench's own activity: ``+test=idle`` after its traffic has drained, and
-``+test=workload`` inside its 80 Gb/s throughput window. The SRAM macros are
-reported apart and are not counted.
+``+test=workload +part=blended`` inside its 80 Gb/s throughput window. The
+blended part holds the window, so the workload's cases of one mix each,
+which follow it, are not run. The SRAM macros are reported apart and are
+not counted.
 
 1.2 Method
 ----------
