@@ -20,17 +20,13 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-The partition's layout and the released top's are those of release 1.3
-(the MD5 sums of r22 and r21). The top is handed over as its ECO 1
-layout (built in r24), the released top's routed database with one gate
-added in front of the output buffer of pcie_tx_valid. Run r25 built all
-three with one ``make signoff`` from a clean checkout, and the
-partition, the released top and the ECO 1 top each passed its whole
-sign-off with ``--release``, the ECO's with its frozen table and goals
-met. Every figure in this document comes from r25, or from r21 to r24
-on the same files, unless it names another run. The own check of the
-port clocks' insertion misses, so the design as a whole is not signed
-off. The misses that remain are listed in section 10.
+Both levels are the layouts of r26, built in one layout run from the
+repaired RTL of 38096c7, which carries ECO 1's gate. The figures of
+this document name the runs that made them. The own check
+of the port clocks' insertion misses, and so do the outline goals and
+the partition's comparison with its old record, so the design as a
+whole is not signed off. The misses that remain are listed in section
+10.
 
 2. Outline and Pins
 ===================
@@ -456,15 +452,13 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the partition and the ECO 1 top of r25,
-which passed. The top's arc passes the ECO's gate, so it is
-longer than the 780.1 ps of the released top in r21.
+in ps, from ``make handoff`` on the layouts of r26, which passed.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       279.7   199.2   153.5   r25
-darkhan_mbx  pcie_tx_valid    797.3   576.0   447.4   r25
+mbx_port     beat_valid       235.6   166.6   127.8   r26
+darkhan_mbx  pcie_tx_valid    631.7   463.9   369.6   r26
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -487,11 +481,11 @@ of the pending list at the release.
      - Limit
      - Run
    * - Port clock insertion
-     - 398.3 to 574.6 ps after three attempts, on both tops. Every clock
-       pin is on the west edge, so the far partitions' trunks take 230 to
-       247 ps, and the partition's tree adds about 216 ps (section 4.3)
+     - 394.5 to 573.9 ps after three attempts. Every clock pin is on the
+       west edge, so the far partitions' trunks take 230 to 247 ps (r21),
+       and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14 and r25 own check clock_insertion
+     - r14 and r26 own check clock_insertion
    * - Top hold margin
      - +3.0 ps at FF at sign-off and +0.8 ps in flat timing, on both
        tops: met, thin
