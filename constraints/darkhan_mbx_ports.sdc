@@ -117,5 +117,14 @@ set asynchronous [get_ports {core_clk_sel port_clk_sel* scan_mode core_rst_n aon
 
 # Each asynchronous input reaches its synchronizers across the die within one core cycle.
 set_max_delay $core_period -ignore_clock_latency -from $asynchronous
+
+# port_clk_sel also masks rx_tvalid on its way into the partition through
+# the port root's select. It changes only between frames, and the root
+# passes the new source's first edge no sooner than two of that source's
+# cycles later, so the mask is held to one port period instead.
+foreach port {0 1 2 3 4 5 6 7} {
+    set_max_delay [dict get $periods $stream_clock_name($port)] -ignore_clock_latency \
+        -from [get_ports "port_clk_sel\[$port\]"] -to [get_pins u_port$port/rx_tvalid]
+}
 # An asynchronous input has no hold relation with any clock.
 set_false_path -hold -from $asynchronous
