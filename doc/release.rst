@@ -58,10 +58,10 @@ Release run                 r26: ``make gds-darkhan_mbx THREADS=6`` and
                             ``signoff run signoff/LEVEL.toml -j 6
                             --release`` for the partition and then the
                             top, with the own checks beside them
-Verdict, mbx_port           @PORT_VERDICT@
-Verdict, darkhan_mbx        @TOP_VERDICT@
-Own checks                  @OWN_VERDICT@
-Continuous integration      @CI_VERDICT@
+Verdict, mbx_port           r26, ``--release``: SIGNOFF FAIL, 26 passed; failed: goals (outline), record (r22's figures)
+Verdict, darkhan_mbx        r26, ``--record``: slack failed (section 4); 20 checks passed; timing audit, DRC, mutants, levels, goals and record not finished when the release was cut
+Own checks                  r26: six of seven pass, clock_insertion misses on the port clocks
+Continuous integration      ``make ci`` passed at 002c68f in 32.0 minutes from a clean checkout with an empty HOME
 ==========================  ==============================================
 
 The design as a whole is not signed off, because the own check
@@ -92,46 +92,44 @@ Constraints                     LEVEL_drive.sdc, LEVEL_parked.sdc,
 
 Every target of the specification is given in the following table with
 its limit, the figure measured on the release layouts and the run that
-made it. r25 signed off the partition, the released top and the ECO 1
-top and ran the own checks of both tops. Where the two tops differ, both
-figures are given.
+made it.
 
 =======================================  ============================  ===================================  ====================
 Target                                   Limit                         Measured                             Run
 =======================================  ============================  ===================================  ====================
-Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, with the long-message     r25 sign-off,
-                                                                       mix                                  test=workload
-Lost messages (workload)                 0                             0                                    r25 sign-off
-PCIe write gaps (workload)               0                             0                                    r25 sign-off
-Partition setup and hold, every mode     >= 0                          setup +109.4 ps (drive, SS), hold    r25 sign-off
-and corner                                                             +8.6 ps (FF)
-Top setup and hold, every mode and       >= 0                          setup +46.0 ps (drive, SS), hold     r25 sign-off
-corner                                                                 +3.0 ps (FF), both tops
-Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.3 ps (drive, SS), hold     r25
-                                                                       +0.8 ps (FF, every mode), both       flat_timing
-                                                                       tops, 0 unconstrained
-Core clock insertion / skew              <= 600 / 100 ps               537.1 ps core_pll, 535.4 ps          r25
-                                                                       core_aon / 37.6 ps                   clock_insertion
-Port clock insertion / skew              <= 350 / 80 ps                398.3 to 574.6 ps (miss) / 20.9 ps   r25
-                                                                                                            clock_insertion
-Idle standard-cell power                 <= 15% of full load           11.68% (4.787 of 40.972 mW)          r25 idle_power
-SLVT share of cells                      <= 28%                        0.01%                                r25 slvt_share
-Static IR drop                           <= 2.5% top, 0.5% partition   0.77% both tops, 0.073% partition    r25 sign-off
-Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r25
-                                                                       limit, 100 switches each way         pulse_width
-Scan shift through every chain           every chain                   44 of 44 chains                      r25 scan_shift
-No control output unknown after reset    none                          none (RTL, synthesized, routed)      r25
-                                                                                                            reset_four_state
-Gate-level runs from every start         no failure                    24 of 24 items at each level and     r25 sign-off
-                                                                       on the ECO 1 top
-Coverage, lines / branches               >= 90%                        100 / 100% partition, 99.65 /        r25 sign-off
-                                                                       99.23% both tops
-Mutants caught, all / control            26 of 30 / 14 of 20           28 / 16 partition, 27 / 18 tops      r25 sign-off
-Top cells                                58,000 planned (87,000 bar)   58,209 released, 58,307 ECO 1        r25 sign-off
-ECO 1 size (goal)                        1 added, 0 removed, 0         1 / 0 / 0 / 4                        r25 sign-off
-                                         moved, 4 nets rerouted
-DRC / LVS, every level                   clean                         0 / clean partition, 0 beyond the    r25 sign-off
-                                                                       stock markers / clean tops
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, lowest of the blended     r26 sign-off,
+                                                                       window and 26 cases of one mix       test=workload
+Lost messages (workload)                 0                             0, over every case                   r26 sign-off
+PCIe write gaps (workload)               0                             0, over every case                   r26 sign-off
+Partition setup and hold, every mode     >= 0                          setup +120.9 ps (drive, SS), hold    r26 sign-off
+and corner                                                             +7.7 ps (FF)
+Top setup and hold, every mode and       >= 0                          setup -373.4 ps (drive, SS), hold    r26 sign-off, slack
+corner                                                                 -1.0 ps (drive, FF), both missed;    check alone
+                                                                       setup +38.3 ps with 393dc00
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +27.5 ps (drive, SS), hold     r26 flat_timing
+                                                                       +5.4 ps (parked, FF), 0
+                                                                       unconstrained
+Core clock insertion / skew              <= 600 / 100 ps               523.8 ps core_pll, 530.3 ps          r26 clock_insertion
+                                                                       core_aon / 34.7 ps
+Port clock insertion / skew              <= 350 / 80 ps                394.5 to 573.9 ps (miss) / 16.4 ps   r26 clock_insertion
+Idle standard-cell power                 <= 15% of full load           11.71% (5.462 of 46.638 mW)          r26 idle_power
+SLVT share of cells                      <= 28%                        0.01%                                r26 slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   1.37% VDD, 1.02% VSS top, 0.095%     r26 sign-off
+                                                                       partition
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r26 pulse_width
+                                                                       limit, 100 switches each way
+Scan shift through every chain           every chain                   44 of 44 chains                      r26 scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      r26 reset_four_state
+Gate-level runs from every start         no failure                    24 of 24 items at each level         r26 sign-off
+Coverage, lines / branches               >= 90%                        100 / 99.72% partition, 99.80 /      r26 sign-off, CI at
+                                                                       99.38% top                           002c68f
+Mutants caught, all / control            26 of 30 / 14 of 20           27 / 15 partition, 27 / 17 top       r26 sign-off, CI at
+                                                                                                            002c68f
+Top cells                                66,000 planned (87,000 bar)   65,491 synthesized                   r26 synthesis
+Outline (goal)                           8,250 / 156,300 um2           8,747.9 partition, 162,319.3 top     r26 sign-off
+                                                                       (both missed)
+DRC / LVS, every level                   clean                         0 / clean partition; not finished /  r26 sign-off
+                                                                       clean top
 =======================================  ============================  ===================================  ====================
 
 4. Open Items
@@ -144,19 +142,36 @@ section 11, is listed in the following table.
 =======================================  ============================  ==========  ==================
 Item                                     Figure                        Limit       Run or section
 =======================================  ============================  ==========  ==================
-Port clock insertion                     398.3 to 574.6 ps, cause:     350 ps      r14, r25
+Port clock insertion                     394.5 to 573.9 ps, cause:     350 ps      r14, r26
                                          the west clock pins
-Top hold margin                          +3.0 ps sign-off, +0.8 ps     >= 0        r25
-                                         flat timing (met, thin)
-pcie_tx_valid from an unknown start,     high in the first cycles of   low in      r20 bench,
-released top of 1.3                      a PCIe reset; closed in the   reset       section 11
-                                         ECO 1 top
+Outline of both levels (goals)           8,747.9 um2 partition,        8,250 and   r26
+                                         162,319.3 top top, cause:     156,300
+                                         the repairs' cells at 58%     um2
+                                         utilization
+Partition record                         9 of 45 figures differ from   2%          r26
+                                         r22's record; no --record
+                                         run of the partition yet
+Top setup from port_clk_sel              -373.4 ps through the         >= 0        r26
+through the rx_tvalid mask               rx_tvalid mask; +38.3 ps
+                                         with 393dc00
+Top hold at rx5_tdata[29]                -1.0 ps at FF; needs a hold   >= 0        r26
+                                         buffer and a new layout
+Top sign-off not finished                timing audit, DRC, mutants,   PASS        r26
+                                         levels, goals, record
 PCIe reset released before the root      batches counted as posted     reset       section 8.1, 11
 runs again after pcie_clk stopped        and never sent                hold of
                                                                        section
                                                                        8.1
 Reset synchronizer outputs on            four, no run failed on them   none        r16
 asynchronous pins
+Register answer and core reset           separate synchronizers for    none        reasoning
+                                         core_in_reset and the
+                                         acknowledge toggle
+Protocol and reference models            not updated for the repairs   none        section 12
+Later segment behind a wave of closes    a frame can be aborted        design      section 10.5, 11
+                                                                       limit
+Held message of 461 to 476 bytes after   frame aborted, counted in     design      section 11
+a record of another message              ABORTED                       limit
 Long message after a mixed batch         whole message dropped         design      section 11
 closed by short records                                                limit
 Streaming message whose ring stays       frame aborted, counted in     design      section 11
@@ -164,7 +179,7 @@ full until the staging FIFO fills        ABORTED                       limit
 Later segment refused at admission       records admitted before it    design      section 11
                                          removed, counted nowhere      limit
 All-Brief load                           about 28 Gb/s sustained,      design      section 10.4
-                                         38.4 Gb/s in the 3-us run     limit
+                                         44.3 Gb/s in the 3-us run     limit
 Every reset released together with       aon_rst_n must be released    design      section 11
 no root running                          first                         limit
 =======================================  ============================  ==========  ==================

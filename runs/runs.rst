@@ -54,6 +54,8 @@ record.
    r25   mbx_port     30c3a0f     release      +109.4    0       +8.6   0         0      8,110 die    r25_clean_release
    r25   darkhan_mbx  30c3a0f     release      +46.0     0       +3.0   0         0      154,205 die  r25_clean_release
    r25   darkhan_mbx  30c3a0f+E1  ECO 1 rel.   +46.0     0       +3.0   0         0      154,205 die  r25_clean_release
+   r26   mbx_port     38096c7     release      +120.9    0       +7.7   0         0      8,748 die    r26_repaired_layout
+   r26   darkhan_mbx  38096c7     record       -373.4    0       -1.0   0         0      162,319 die  r26_repaired_layout
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
