@@ -162,9 +162,9 @@ mbx_port            SIGNOFF FAIL, 26 passed; failed: goals (die area       74 mi
                     8,747.9 um2 against 8,250), record (9 of 45 figures
                     differ from r22's record); not applicable: frozen,
                     macros, antenna, rebuilt, levels, faults
-darkhan_mbx         not finished when the release was cut: 20 passed,      from 05:29
-                    slack failed; timing audit, DRC, mutants, levels,
-                    goals and record still running
+darkhan_mbx         not finished when the release was cut: 21 passed,      from 05:29
+                    slack failed; timing audit, mutants, levels, goals
+                    and record still running
 ==================  =====================================================  ==========
 
 The partition's record check compares with the figures that r22
@@ -188,7 +188,8 @@ Mutants, all / control              27 of 30, 15 of 20    not finished; 27 of 30
 Gate-level runs                     24 of 24              24 of 24
 Cells counted by sign-off           27,854 (bar 69,000)   65,491 synthesized
 Die area                            8,747.9 um2           162,319.3 um2
-DRC / LVS                           0, clean              not finished, clean
+DRC / LVS                           0, clean              0 beyond 293,241
+                                                          stock markers, clean
 ==================================  ====================  ====================
 
 5. Own Checks
@@ -236,7 +237,7 @@ hold buffer, so a new layout, which this run did not make.
 
 The following was not done or not finished in this run:
 
-- The top's timing audit (exceptions, constrained, clocks, sdc), DRC,
+- The top's timing audit (exceptions, constrained, clocks, sdc),
   mutants, levels, goals and record checks had not finished when the
   release was cut. CI at 002c68f ran the top's lock, design, bench,
   coverage and mutant checks on the same RTL and bench and passed them
