@@ -59,7 +59,7 @@ Release run                 r26: ``make gds-darkhan_mbx THREADS=6`` and
                             --release`` for the partition and then the
                             top, with the own checks beside them
 Verdict, mbx_port           r26, ``--release``: SIGNOFF FAIL, 26 passed; failed: goals (outline), record (r22's figures)
-Verdict, darkhan_mbx        r26, ``--record``: slack failed (section 4); 21 checks passed; timing audit, mutants, levels, goals and record not finished when the release was cut
+Verdict, darkhan_mbx        r26, ``--record``: slack failed (section 4); 22 checks passed; timing audit, levels, goals and record not finished when the release was cut
 Own checks                  r26: six of seven pass, clock_insertion misses on the port clocks
 Continuous integration      ``make ci`` passed at 002c68f in 32.0 minutes from a clean checkout with an empty HOME
 ==========================  ==============================================
@@ -123,8 +123,7 @@ No control output unknown after reset    none                          none (RTL
 Gate-level runs from every start         no failure                    24 of 24 items at each level         r26 sign-off
 Coverage, lines / branches               >= 90%                        100 / 99.72% partition, 99.80 /      r26 sign-off, CI at
                                                                        99.38% top                           002c68f
-Mutants caught, all / control            26 of 30 / 14 of 20           27 / 15 partition, 27 / 17 top       r26 sign-off, CI at
-                                                                                                            002c68f
+Mutants caught, all / control            26 of 30 / 14 of 20           27 / 15 partition, 27 / 17 top       r26 sign-off
 Top cells                                66,000 planned (87,000 bar)   65,491 synthesized                   r26 synthesis
 Outline (goal)                           8,250 / 156,300 um2           8,747.9 partition, 162,319.3 top     r26 sign-off
                                                                        (both missed)
@@ -156,7 +155,7 @@ through the rx_tvalid mask               rx_tvalid mask; +38.3 ps
                                          with 393dc00
 Top hold at rx5_tdata[29]                -1.0 ps at FF; needs a hold   >= 0        r26
                                          buffer and a new layout
-Top sign-off not finished                timing audit, mutants,        PASS        r26
+Top sign-off not finished                timing audit,                 PASS        r26
                                          levels, goals, record
 PCIe reset released before the root      batches counted as posted     reset       section 8.1, 11
 runs again after pcie_clk stopped        and never sent                hold of

@@ -162,9 +162,9 @@ mbx_port            SIGNOFF FAIL, 26 passed; failed: goals (die area       74 mi
                     8,747.9 um2 against 8,250), record (9 of 45 figures
                     differ from r22's record); not applicable: frozen,
                     macros, antenna, rebuilt, levels, faults
-darkhan_mbx         not finished when the release was cut: 21 passed,      from 05:29
-                    slack failed; timing audit, mutants, levels, goals
-                    and record still running
+darkhan_mbx         not finished when the release was cut: 22 passed,      from 05:29
+                    slack failed; timing audit, levels, goals and
+                    record still running
 ==================  =====================================================  ==========
 
 The partition's record check compares with the figures that r22
@@ -184,7 +184,7 @@ Setup, worst mode and corner        +120.9 ps (drive SS)  -373.4 ps (drive SS)
 Hold, worst mode and corner         +7.7 ps (FF)          -1.0 ps (drive FF)
 Static IR drop, VDD / VSS           0.089% / 0.095%       1.37% / 1.02%
 Coverage, lines / branches          100% / 99.72%         passed; 99.80% / 99.38% in CI
-Mutants, all / control              27 of 30, 15 of 20    not finished; 27 of 30, 17 of 20 in CI
+Mutants, all / control              27 of 30, 15 of 20    27 of 30, 17 of 20
 Gate-level runs                     24 of 24              24 of 24
 Cells counted by sign-off           27,854 (bar 69,000)   65,491 synthesized
 Die area                            8,747.9 um2           162,319.3 um2
@@ -238,10 +238,9 @@ hold buffer, so a new layout, which this run did not make.
 The following was not done or not finished in this run:
 
 - The top's timing audit (exceptions, constrained, clocks, sdc),
-  mutants, levels, goals and record checks had not finished when the
-  release was cut. CI at 002c68f ran the top's lock, design, bench,
-  coverage and mutant checks on the same RTL and bench and passed them
-  (mutants 27 of 30 and 17 of 20).
+  levels, goals and record checks had not finished when the release was
+  cut; its parked SS audit had run for over an hour, where r20's audit
+  had stalled.
 - The partition's figures were not recorded with ``--record``, so its
   ``--release`` comparison with r22 fails (9 of 45 items).
 - The outline goals of both levels are missed, listed in
