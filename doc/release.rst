@@ -59,7 +59,7 @@ Release run                 r26: ``make gds-darkhan_mbx THREADS=6`` and
                             --release`` for the partition and then the
                             top, with the own checks beside them
 Verdict, mbx_port           r26, ``--release``: SIGNOFF FAIL, 26 passed; failed: goals (outline), record (r22's figures)
-Verdict, darkhan_mbx        r26, ``--record``: slack failed (section 4); 22 checks passed; timing audit, levels, goals and record not finished when the release was cut
+Verdict, darkhan_mbx        r26, ``--record``: SIGNOFF FAIL, 25 passed; failed: slack, exceptions, levels (section 4); open: goals (outline); 43 figures recorded
 Own checks                  r26: six of seven pass, clock_insertion misses on the port clocks
 Continuous integration      ``make ci`` passed at 002c68f in 32.0 minutes from a clean checkout with an empty HOME
 ==========================  ==============================================
@@ -155,8 +155,9 @@ through the rx_tvalid mask               rx_tvalid mask; +38.3 ps
                                          with 393dc00
 Top hold at rx5_tdata[29]                -1.0 ps at FF; needs a hold   >= 0        r26
                                          buffer and a new layout
-Top sign-off not finished                timing audit,                 PASS        r26
-                                         levels, goals, record
+Top exceptions and levels checks         one reason read at the wrong  PASS        r26
+                                         line of a file changed in
+                                         the run; partition FAIL
 PCIe reset released before the root      batches counted as posted     reset       section 8.1, 11
 runs again after pcie_clk stopped        and never sent                hold of
                                                                        section

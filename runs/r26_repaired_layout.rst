@@ -162,9 +162,9 @@ mbx_port            SIGNOFF FAIL, 26 passed; failed: goals (die area       74 mi
                     8,747.9 um2 against 8,250), record (9 of 45 figures
                     differ from r22's record); not applicable: frozen,
                     macros, antenna, rebuilt, levels, faults
-darkhan_mbx         not finished when the release was cut: 22 passed,      from 05:29
-                    slack failed; timing audit, levels, goals and
-                    record still running
+darkhan_mbx         SIGNOFF FAIL, 25 passed; failed: slack,                116 min
+                    exceptions, levels; open: goals (die area); 43
+                    figures written to runs/signoff.csv
 ==================  =====================================================  ==========
 
 The partition's record check compares with the figures that r22
@@ -237,10 +237,12 @@ hold buffer, so a new layout, which this run did not make.
 
 The following was not done or not finished in this run:
 
-- The top's timing audit (exceptions, constrained, clocks, sdc),
-  levels, goals and record checks had not finished when the release was
-  cut; its parked SS audit had run for over an hour, where r20's audit
-  had stalled.
+- The top's exceptions check failed on one false path (the hold cut of
+  the asynchronous inputs) whose reason it looked for at the wrong line,
+  because 393dc00 inserted lines above it in the port constraints while
+  the run was going. The ``--early`` run of 393dc00's constraints passed
+  that check; a whole run at the release commit was not made.
+- The top's levels check fails while the partition's verdict is FAIL.
 - The partition's figures were not recorded with ``--record``, so its
   ``--release`` comparison with r22 fails (9 of 45 items).
 - The outline goals of both levels are missed, listed in
