@@ -16,14 +16,18 @@ set_dont_use $barred_cells
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 58% of the core holds the synthesized cells. The plan's 116 x 63 um shape
-# keeps the stream edge long and the column under the partition narrow.
-set utilization 58
-set aspect      [expr {63.0 / 116.0}]
+# The outline was set at the RTL freeze, with 58% of its core holding the
+# synthesized cells and the plan's 116 x 63 um shape, which keeps the stream
+# edge long and the column under the partition narrow. It is held since, so
+# that the top's floorplan does not move, and later RTL changes fill it.
+set die_width   121.292
+set die_height  66.861
 set core_margin 1.08
 
-initialize_floorplan -utilization $utilization -aspect_ratio $aspect \
-    -core_space $core_margin -site asap7sc7p5t
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]

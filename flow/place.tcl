@@ -19,7 +19,21 @@ if {$level eq "darkhan_mbx"} {
 # ----------------------------------------------------------------------------
 # Ports are timed against the tree still to come, so that the budgets at
 # the pins read as they will after clock tree synthesis.
-global_placement -timing_driven -virtual_cts -density 0.70
+# The partition's cells fill most of its fixed outline, so its target
+# density stands 5 points above its utilization, which spreads it evenly.
+set placement_density 0.70
+if {$level eq "mbx_port"} {
+    set cell_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+    set placement_density [expr {max($placement_density, $utilization + 0.05)}]
+    puts [format "utilization %.1f%%, placement density %.2f" [expr {100 * $utilization}] $placement_density]
+}
+global_placement -timing_driven -virtual_cts -density $placement_density
 
 # ----------------------------------------------------------------------------
 # Scan chains, stitched by location

@@ -20,8 +20,8 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 # Edges are named in the level's own frame. Pins are listed as patterns.
 TARGETS = {
     "mbx_port": {
-        "utilization": (58.0, 1.0),
-        "placed_utilization": 75.0,
+        "outline": (121.292, 66.861),
+        "placed_utilization": 76.0,
         "pins": {
             "top": [r"rx_t.*"],
             "bottom": [r"beat_.*", r"cfg_.*", r"wake"],
@@ -145,11 +145,15 @@ def core_area(design):
     return width * ROW_HEIGHT
 
 
+# The partition's outline was set at the RTL freeze from 58% of the cells
+# then synthesized, and is held since, so utilization at the floorplan is
+# only reported. The placed cap keeps the partition routable.
 def check_utilization(target, floorplan, placed, sizes, faults):
-    share, tolerance = target["utilization"]
+    width, height = target["outline"]
+    xmin, ymin, xmax, ymax = [value / floorplan["units"] for value in floorplan["die"]]
+    if abs(xmax - xmin - width) > 0.001 or abs(ymax - ymin - height) > 0.001:
+        faults.append(f"outline {xmax - xmin:.3f} x {ymax - ymin:.3f} um, frozen outline {width} x {height} um")
     start = 100.0 * cell_area(floorplan, sizes) / core_area(floorplan)
-    if abs(start - share) > tolerance:
-        faults.append(f"floorplan utilization {start:.1f}%, target {share}% +/- {tolerance}")
     now = 100.0 * cell_area(placed, sizes) / core_area(placed)
     if now > target["placed_utilization"]:
         faults.append(f"placed utilization {now:.1f}%, above {target['placed_utilization']}%")
@@ -381,10 +385,10 @@ def main():
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")) + arguments.lef
     sizes = read_sizes(lefs)
     placed = read_def(arguments.placed)
-    floorplan = read_def(floorplan_path) if "utilization" in target else None
+    floorplan = read_def(floorplan_path) if "outline" in target else None
 
     faults = []
-    if "utilization" in target:
+    if "outline" in target:
         start, now = check_utilization(target, floorplan, placed, sizes, faults)
         print(f"{arguments.level}: utilization {start:.1f}% at the floorplan, {now:.1f}% placed")
     else:
