@@ -45,8 +45,9 @@ source constraints/darkhan_mbx_ports.sdc
 # The port roots' enable flops reach rx_tready from ahead of the port trees,
 # while the stream budget counts from the partitions' registers, which this
 # view cannot see. Hold at rx_tready is therefore padded by the partitions'
-# own insertion from the root (about 340 ps at SS) and 20 ps of margin.
-source constraints/darkhan_mbx_ready_hold.sdc
+# own insertion from the root (about 340 ps at SS) and 20 ps of margin. The
+# stream inputs keep 15 ps of hold more than the sign-off's constraints.
+source constraints/darkhan_mbx_stream_hold.sdc
 source constraints/darkhan_mbx_stream_mask.sdc
 
 # scan_en is quasi-static in functional timing; it reaches every scan enable

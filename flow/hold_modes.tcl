@@ -36,7 +36,7 @@ if {$level eq "darkhan_mbx" && $mode eq "parked"} {
     foreach port {0 1 2 3 4 5 6 7} {
         set stream_clock_name($port) eth1g_clk_$port
     }
-    source constraints/darkhan_mbx_ready_hold.sdc
+    source constraints/darkhan_mbx_stream_hold.sdc
 }
 
 # ----------------------------------------------------------------------------
