@@ -927,9 +927,9 @@ names.
 9.2 Tests Added for Survivors
 -----------------------------
 
-The survivors of the release run r19 that an outcome at the top's ports
-can show were answered with the tests given in the following table. Each
-test was seen to fail with its mutant and to pass without it.
+The survivors of the release runs r19 and r26 that an outcome at the
+top's ports can show were answered with the tests given in the following
+table. Each test was seen to fail with its mutant and to pass without it.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Test and outcome checked
@@ -949,6 +949,14 @@ Port   10      u_core_reset_port: first stage   test=resets. A core reset in dri
                                                 condition (Block Specification, section 8.4), so
                                                 rx2_tready must stay low for the first three port clock
                                                 edges after the restart.
+Port   11      u_packer: !full stuck at 0 in    test=single. Port 1 takes a held CAN-XL message of 476
+               room_build, so a beat that       bytes and an 8-byte CAN message in one frame while the
+               finds the skid in use is         core clock is stopped. The first message fills the
+               refused                          staging FIFO, and both beats of the second wait in the
+                                                write skid, which is neither full nor behind a message
+                                                that is not yet passed on (Block Specification, section
+                                                5). The frame must arrive whole, and ABORTED must not
+                                                move.
 =====  ======  ===============================  ==========================================================
 
 The pause must stay under 16 core_aon cycles, since the clock watch frees
@@ -957,6 +965,12 @@ edges. With partition mutant 10, rx2_tready rose at the second port clock
 edge after the restart, and at the fourth without it. Top mutants 12
 and 27 of r19 are caught by the parts of test=formats that cut frames at
 2,048 bytes and send bad frames over two channels on every port.
+
+With partition mutant 11, the CAN message's second beat was refused, the
+frame was aborted, ABORTED moved by one and none of the four records was
+listed. The test adds 4.3 us to test=single. It also fails with the core
+clock running, since the read pointer comes back only after both beats,
+but the stopped clock keeps the skid in use whatever the clock ratio.
 
 9.3 Survivors Left
 ------------------

@@ -934,6 +934,7 @@
     watchdog_ns = 60000;
     set_tick(90);
     full_staging_fifo(0);
+    skid_behind_held_message(1);
     set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
     for (int e = 1; e < FILTER_ENTRIES; e++) begin
       disable_filter(3, e);

@@ -160,6 +160,42 @@
   endtask
 
   // ==========================================================================
+  // Write skid behind a held message that fills the staging FIFO
+  // ==========================================================================
+  // A held CAN-XL message of 476 bytes first in its frame takes all 32
+  // entries. The core clock is stopped, so no entry is freed, and both beats
+  // of the 8-byte CAN message behind it must wait in the skid.
+  task automatic skid_behind_held_message(input int port);
+    tb_message   list[$];
+    tb_frame     frame;
+    logic [31:0] aborted_before;
+    logic [31:0] aborted_after;
+    note("skid: an 8-byte CAN message behind a 476-byte CAN-XL message, core clock stopped");
+    set_nibble_filters(port, 16);
+    wait_port_sent(port);
+    #200;
+    reg_read(window_address(port, 8'h05), aborted_before);
+
+    list.push_back(held_xl(7, 9, 476));
+    list.push_back(held_can(KIND_CAN, 7, 1, 8));
+    frame = ntscf_frame(port, list);
+    clock_level[CLK_CORE] = 1'b0;
+    clock_run[CLK_CORE]   = 0;
+    send(frame, 8);
+    wait_port_sent(port);
+    wait_clock(port_clock(port), 20);
+    clock_run[CLK_CORE] = 1;
+
+    wait_delivered(10000, "messages behind a full staging FIFO", port);
+    check_whole(frame, 4, $sformatf("frame %s on port %0d behind a full staging FIFO", message_summary(list), port));
+    reg_read(window_address(port, 8'h05), aborted_after);
+    if (aborted_after != aborted_before) begin
+      miss($sformatf("port %0d: beats waiting in the skid moved ABORTED by %0d, expected 0", port,
+                     aborted_after - aborted_before));
+    end
+  endtask
+
+  // ==========================================================================
   // Core reset just after a frame's last beat
   // ==========================================================================
   localparam int RESET_FRAME_FULL = 0;
