@@ -957,6 +957,19 @@ Port   11      u_packer: !full stuck at 0 in    test=single. Port 1 takes a held
                                                 that is not yet passed on (Block Specification, section
                                                 5). The frame must arrive whole, and ABORTED must not
                                                 move.
+Top    97      u_port7.u_packer: the packer's   test=single. With the core clock stopped, port 7 takes
+               term of the port-side branch     a frame with an 8-byte CAN record on channel 3 and then
+               gate enable inverted             a frame with another such record and a held CAN-XL
+                                                message of 470 bytes. The CAN-XL message fills the
+                                                staging FIFO and aborts the second frame, whose abort
+                                                beat is still owed when the clock returns and the port
+                                                is quiet. Owed packer work opens the port-side gate
+                                                (Block Specification, section 7.4), so the abort beat
+                                                ends the frame, and the batch that the first frame's
+                                                record shares with it closes by its deadline (section
+                                                3.2). That record must be listed within 10 us, with no
+                                                access to the port meanwhile, and ABORTED must move by
+                                                one.
 =====  ======  ===============================  ==========================================================
 
 The pause must stay under 16 core_aon cycles, since the clock watch frees
@@ -971,6 +984,11 @@ frame was aborted, ABORTED moved by one and none of the four records was
 listed. The test adds 4.3 us to test=single. It also fails with the core
 clock running, since the read pointer comes back only after both beats,
 but the stopped clock keeps the skid in use whatever the clock ratio.
+
+With top mutant 97, the gate stayed shut once the stream had ended, and
+the first frame's record was still not listed after 10 us. It was listed
+only after the read of ABORTED had opened the gate for the abort beat.
+The test adds 4.2 us to test=single.
 
 9.3 Survivors Left
 ------------------
@@ -1032,18 +1050,6 @@ Port   101     u_packer.msg_channel loads the   As mutant 15. The channel is rea
                no-match path                    start loads it.
 Port   102     u_packer.crc loads the CRC seed  As mutant 15. The CRC is read only for an open message
                on the no-match path             and its CRC beat.
-Top    96      u_port7.u_packer: the packer's   The term is high while the packer is idle, which keeps
-               term of the port-side branch     the branch gate open and shows only in idle power. It is
-               gate enable inverted             low while the packer has work, and that work still gets
-                                                its edges. The write pointer, which publishes entries,
-                                                runs on the ungated port clock, and a CRC beat, header
-                                                patch or frame end mark follows an event or a write whose
-                                                own term opened the gate for it. Only an abort beat owed
-                                                while the staging FIFO is full can wait with the gate
-                                                shut. It is written when the port's next frame or a
-                                                configuration access opens the gate, and the frame's
-                                                records are removed in either case. The specification
-                                                sets no time for that beat.
 Top    108     u_port6.u_out.cfg_rdata loads    The port domain writes resp_rdata once for each request,
                resp_rdata in every cycle        before its acknowledge toggle, which passes two
                except that of the acknowledge   synchronizer stages and one more register before
@@ -1060,7 +1066,7 @@ as without them in all twelve runs of the bench. With partition mutants
 95, 99, 101 and 102, replayed from the mutant check's own netlist, every
 change of every output of the eight partitions and of the top, with its
 time, was the same as without them in all twelve runs. The same held for
-the top's outputs with top mutants 96 and 108.
+the top's outputs with top mutant 108.
 
 9.4 Results
 -----------

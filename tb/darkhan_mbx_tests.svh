@@ -935,6 +935,7 @@
     set_tick(90);
     full_staging_fifo(0);
     skid_behind_held_message(1);
+    abort_owed_on_quiet_port(7);
     set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
     for (int e = 1; e < FILTER_ENTRIES; e++) begin
       disable_filter(3, e);

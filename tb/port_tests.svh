@@ -196,6 +196,56 @@
   endtask
 
   // ==========================================================================
+  // Abort beat owed at a full staging FIFO on a quiet port
+  // ==========================================================================
+  // Both frames are sent with the core clock stopped. The CAN-XL message of
+  // 470 bytes reaches the second frame's own CAN record and aborts its frame
+  // while three of its beats wait in the skid, so the abort beat is still
+  // owed when the clock returns and the port has gone quiet. The first
+  // frame's record shares the second frame's batch on channel 3, which closes
+  // only once the abort beat has ended that frame.
+  task automatic abort_owed_on_quiet_port(input int port);
+    tb_message   list[$];
+    tb_frame     first;
+    tb_frame     aborted;
+    logic [31:0] aborted_before;
+    logic [31:0] aborted_after;
+    note("abort: a frame aborted at a full staging FIFO, core clock stopped, then no traffic");
+    set_nibble_filters(port, 16);
+    wait_port_sent(port);
+    #200;
+    reg_read(window_address(port, 8'h05), aborted_before);
+
+    list.push_back(held_can(KIND_CAN, 8, 3, 8));
+    first = ntscf_frame(port, list);
+    list.delete();
+    list.push_back(held_can(KIND_CAN, 9, 3, 8));
+    list.push_back(held_xl(9, 9, 470));
+    aborted = ntscf_frame(port, list);
+    clock_level[CLK_CORE] = 1'b0;
+    clock_run[CLK_CORE]   = 0;
+    send(first, 8);
+    send(aborted, 8);
+    wait_frame_taken(aborted);
+    void'(withdraw_records(aborted.serial, 16 * port + 3));
+    void'(withdraw_records(aborted.serial, 16 * port + 9));
+    aborts_expected[port]++;
+    wait_port_sent(port);
+    wait_clock(port_clock(port), 20);
+    clock_run[CLK_CORE] = 1;
+
+    // no access to the port until the first frame is listed
+    wait_delivered(10000, "record ahead of a frame aborted on a quiet port", port);
+    check_whole(first, 1, $sformatf("frame ahead of an aborted frame on port %0d", port));
+    check_none(aborted, $sformatf("frame aborted at the staging FIFO on port %0d", port));
+    reg_read(window_address(port, 8'h05), aborted_after);
+    if (aborted_after - aborted_before != 1) begin
+      miss($sformatf("port %0d: a frame aborted at the staging FIFO moved ABORTED by %0d, expected 1", port,
+                     aborted_after - aborted_before));
+    end
+  endtask
+
+  // ==========================================================================
   // Core reset just after a frame's last beat
   // ==========================================================================
   localparam int RESET_FRAME_FULL = 0;
