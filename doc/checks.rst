@@ -993,13 +993,16 @@ The test adds 4.2 us to test=single.
 9.3 Survivors Left
 ------------------
 
-The mutants given in the following table change no outcome that a
-simulation can reach through the top's ports and registers.
+The survivors of r26 given in the following table change no outcome that
+a simulation can reach through the top's ports and registers. Each was
+applied by hand to the RTL, and all twelve runs of the bench passed with
+it in the four-state simulator. Top mutant 7 is the exception noted below
+the table.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Reason
 =====  ======  ===============================  ==========================================================
-Top    0       QUEUE_DROPS_6 bit 29 stuck at 0  The bit is set only after 2^29 refused records. The
+Top    1       QUEUE_DROPS_6 bit 29 stuck at 0  The bit is set only after 2^29 refused records. The
                                                 counters are read-only and saturate, so the host can
                                                 neither load nor wrap them.
 Top    7       settle_count cleared while the   After the release the count stays at 0, so every branch
@@ -1022,15 +1025,33 @@ Top    23      u_port0.u_core_reset: first      The stage loads core_release, wh
                                                 release or configuration acknowledge leaves the
                                                 partition. test=resets applies every reset at once,
                                                 and the mutant passes it.
-Port   15      u_packer.segment bit 1 inverted  A start that the filter does not match keeps the
-               on the no-match path             segment and word count of the message in progress,
-                                                which are read only while a message is open. The parser
+Top    92      u_port0.u_packer: the payload    The block sets req_low of a record beat. Held at 1, it
+               word block entered for req_low   can change req_low only in a cycle without a payload
+               in every cycle                   word of an open message. A record beat written in such
+                                                a cycle is a record without payload or an abort beat,
+                                                which set req_low themselves, or a CRC beat. A CRC beat
+                                                comes in the cycle after its message's last word. The
+                                                lane is then 0, no word or message end arrives, and the
+                                                segment holds 4k + 2 words, never the 56 at which the
+                                                block closes a segment. No beat completes in the block,
+                                                and req_low keeps its value of 1.
+Top    109     u_port6.u_out.cfg_rdata loads    The port domain writes resp_rdata once for each request,
+               resp_rdata in every cycle        before its acknowledge toggle, which passes two
+               except that of the acknowledge   synchronizer stages and one more register before
+                                                ack_event. cfg_rdata so takes the same value one cycle
+                                                earlier, and a status read (word 0x07) still loads it
+                                                first. The register block reads partition data only with
+                                                an acknowledge without error, and between acknowledges
+                                                the value is not used.
+Port   17      u_packer.segment bit 1 inverted  A start that the filter does not match keeps the
+               on the no-match path, for the    segment and word count of the message in progress,
+               header patch                     which are read only while a message is open. The parser
                                                 sends a message start at least two cycles after the
                                                 previous message's last word, and a frame end closes or
                                                 takes back an open message. No start meets an open
                                                 message or its CRC beat, and the next matched start
                                                 overwrites both registers.
-Port   18      u_packer.seg_words bit 5 stuck   As mutant 15.
+Port   21      u_packer.seg_words bit 5 stuck   As mutant 17.
                at 1 on the no-match path
 Port   95      u_packer.end_good loads the      end_good is read only as the verdict of a frame end mark,
                frame's verdict also at the end  which is written in the first or second cycle after a
@@ -1045,28 +1066,37 @@ Port   99      u_parser.msg_id loaded by every  The last header word loads the r
                                                 then and its channel is not used. A frame that ends
                                                 inside the header sends no start, and CAN-XL and Brief
                                                 messages are not affected.
-Port   101     u_packer.msg_channel loads the   As mutant 15. The channel is read only for the records
+Port   101     u_packer.msg_channel loads the   As mutant 17. The channel is read only for the records
                filter's channel on the          and header patch of an open message, and the next matched
                no-match path                    start loads it.
-Port   102     u_packer.crc loads the CRC seed  As mutant 15. The CRC is read only for an open message
+Port   102     u_packer.crc loads the CRC seed  As mutant 17. The CRC is read only for an open message
                on the no-match path             and its CRC beat.
-Top    108     u_port6.u_out.cfg_rdata loads    The port domain writes resp_rdata once for each request,
-               resp_rdata in every cycle        before its acknowledge toggle, which passes two
-               except that of the acknowledge   synchronizer stages and one more register before
-                                                ack_event. cfg_rdata so takes the same value one cycle
-                                                earlier, and a status read (word 0x07) still loads it
-                                                first. The register block reads partition data only with
-                                                an acknowledge without error, and between acknowledges
-                                                the value is not used.
+Port   108     u_packer.req_abort: !req_write   room_build and room_done are low while an abort beat is
+               stuck at 1 in the abort beat's   owed, so no record beat is written in that cycle, and
+               condition                        req_write is low wherever the term is read. The mutant
+                                                is equivalent.
 =====  ======  ===============================  ==========================================================
 
-With partition mutants 15 and 18, every beat of the eight partitions,
-every rxP_tready transition, PCIe beat and register answer was the same
-as without them in all twelve runs of the bench. With partition mutants
-95, 99, 101 and 102, replayed from the mutant check's own netlist, every
-change of every output of the eight partitions and of the top, with its
-time, was the same as without them in all twelve runs. The same held for
-the top's outputs with top mutant 108.
+In the four-state simulator, top mutant 7 fails test=brief, where a batch
+trailer counted 7 records of a batch of 8. With the clear moved out of
+the reset, the count stays unknown through the first core reset, and so
+do the branch gate enables. With the count started at 0 the run passes.
+From any known value the count reaches 15 within 15 cycles of the reset,
+so the failure comes only from the unknown start.
+
+With partition mutants 17 and 21, numbered 15 and 18 in the draw of
+section 9.4, every beat of the eight partitions, every rxP_tready
+transition, PCIe beat and register answer was the same as without them in
+all twelve runs of the bench. With partition mutants 95, 99, 101 and 102,
+replayed from the mutant check's own netlist, every change of every
+output of the eight partitions and of the top, with its time, was the
+same as without them in all twelve runs. The same held for the top's
+outputs with top mutant 109, numbered 108 there. On the bench with the
+tests of section 9.2, checks added to a copy of the RTL saw no
+unmatched start meet an open message, a CRC beat, a commit or a record
+write, no acknowledge whose resp_rdata had changed in the cycle before or
+followed a status read, and no record beat whose req_low top mutant 92
+would change.
 
 9.4 Results
 -----------
