@@ -981,14 +981,14 @@ and 27 of r19 are caught by the parts of test=formats that cut frames at
 
 With partition mutant 11, the CAN message's second beat was refused, the
 frame was aborted, ABORTED moved by one and none of the four records was
-listed. The test adds 4.3 us to test=single. It also fails with the core
+listed. The test adds 2.1 us to test=single. It also fails with the core
 clock running, since the read pointer comes back only after both beats,
 but the stopped clock keeps the skid in use whatever the clock ratio.
 
 With top mutant 97, the gate stayed shut once the stream had ended, and
 the first frame's record was still not listed after 10 us. It was listed
 only after the read of ABORTED had opened the gate for the abort beat.
-The test adds 4.2 us to test=single.
+The test adds 2.0 us to test=single.
 
 9.3 Survivors Left
 ------------------

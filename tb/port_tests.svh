@@ -9,6 +9,19 @@
     return (payload <= SEGMENT_BYTES) ? 1 : (payload + SEGMENT_BYTES - 1) / SEGMENT_BYTES;
   endfunction
 
+  // A message whose ID ends in one of the listed nibbles goes to the channel
+  // of that number, and every other message matches no entry.
+  task automatic set_channel_filters(input int port, input int channels[$]);
+    for (int e = 0; e < FILTER_ENTRIES; e++) begin
+      if (e < channels.size()) begin
+        set_filter(port, e, 32'(channels[e]), 32'h0000_000F, filter_control(0, 0, channels[e], 1));
+      end else begin
+        disable_filter(port, e);
+      end
+    end
+    filter_unknown[port] = 0;
+  endtask
+
   function automatic string message_summary(tb_message list[$]);
     string text;
     text = "[";
@@ -171,7 +184,7 @@
     logic [31:0] aborted_before;
     logic [31:0] aborted_after;
     note("skid: an 8-byte CAN message behind a 476-byte CAN-XL message, core clock stopped");
-    set_nibble_filters(port, 16);
+    set_channel_filters(port, '{9, 1});
     wait_port_sent(port);
     #200;
     reg_read(window_address(port, 8'h05), aborted_before);
@@ -211,7 +224,7 @@
     logic [31:0] aborted_before;
     logic [31:0] aborted_after;
     note("abort: a frame aborted at a full staging FIFO, core clock stopped, then no traffic");
-    set_nibble_filters(port, 16);
+    set_channel_filters(port, '{3, 9});
     wait_port_sent(port);
     #200;
     reg_read(window_address(port, 8'h05), aborted_before);
