@@ -883,8 +883,10 @@ when the check exits with status 1 at a share of 44.44%.
 ========================
 
 The floorplan check (``flow/checks/floorplan_check.py``) holds each placed
-level to the floorplan and scan targets: the partition's utilization at the
-floorplan (58%, Block Specification section 9.1) and after placement, the
+level to the floorplan and scan targets: the partition's outline, which
+must be the one set at the RTL freeze (121.292 x 66.861 um, whose core
+held the synthesized cells of the freeze at 58%, Block Specification
+sections 9.1 and 13), its placed utilization (at most 76%), the
 channels between partitions (at most 12 um), the top's aspect ratio and
 macro halos, pin sides, macro orientation, scan chains by clock domain and
 the routing layers. ``make floorplan-check-mbx_port`` and
@@ -910,6 +912,13 @@ darkhan_mbx  fail     chains of 2,591 (five), 2,586, 297 and 642   scan_in_port[
 Both faulty pins lie at x = 151.308 um, 0.036 um west of the west edge of
 u_port1 and u_port5 (151.344 um). The check was run on the placed
 databases after r19, since ``make signoff`` does not run it.
+
+On the placed layouts of r27 (RTL 38096c7, outline of the freeze) both
+levels pass. The partition starts at 62.9% and is placed at 75.1%, with
+chains of 5,125, 5,125, 143 and 142 flops, and the top's chains hold
+2,997 flops each (six on core_pll), 297 and 642. The same check rejects
+the partition of r26, whose outline of 126.009 x 69.423 um was sized at
+58% of the repaired RTL's cells.
 
 9. Mutants
 ==========

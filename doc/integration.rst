@@ -20,13 +20,12 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-Both levels are the layouts of r26, built in one layout run from the
-repaired RTL of 38096c7, which carries ECO 1's gate. The figures of
-this document name the runs that made them. The own check
-of the port clocks' insertion misses, and so do the outline goals and
-the partition's comparison with its old record, so the design as a
-whole is not signed off. The misses that remain are listed in section
-10.
+Both levels are the layouts of r27, built in one layout run from the
+repaired RTL of 38096c7, which carries ECO 1's gate, in the outlines of
+the RTL freeze. Both pass sign-off. The figures of this document name
+the runs that made them. The own check of the port clocks' insertion
+misses, so the design as a whole is not signed off. The misses that
+remain are listed in section 10.
 
 2. Outline and Pins
 ===================
@@ -35,15 +34,14 @@ whole is not signed off. The misses that remain are listed in section
 -----------
 
 The outlines and layers of both levels are given in the following table.
-The outlines are those of the layouts of r26 (8,747.9 um2 for the
-partition), larger than those of the RTL freeze because the repaired
-RTL has more cells (Block Specification, section 13).
+The outlines are those of the RTL freeze, which the layouts of r27 keep
+for the repaired RTL (Block Specification, section 13).
 
 ===========  ==================  ===============  ===============
 Level        Outline (um)        Signal layers    Supply pins
 ===========  ==================  ===============  ===============
-darkhan_mbx  594.054 x 273.240   M1 to M7         M9 straps
-mbx_port     126.009 x 69.423    M1 to M5         M5 straps
+darkhan_mbx  575.154 x 268.110   M1 to M7         M9 straps
+mbx_port     121.292 x 66.861    M1 to M5         M5 straps
 ===========  ==================  ===============  ===============
 
 The partitions of the north row are placed unrotated, and those of the
@@ -452,13 +450,13 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the layouts of r26, which passed.
+in ps, from ``make handoff`` on the layouts of r27, which passed.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       235.6   166.6   127.8   r26
-darkhan_mbx  pcie_tx_valid    631.7   463.9   369.6   r26
+mbx_port     beat_valid       265.7   188.8   145.2   r27
+darkhan_mbx  pcie_tx_valid    700.9   511.0   403.5   r27
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -481,16 +479,15 @@ of the pending list at the release.
      - Limit
      - Run
    * - Port clock insertion
-     - 394.5 to 573.9 ps after three attempts. Every clock pin is on the
+     - 378.8 to 566.1 ps after three attempts. Every clock pin is on the
        west edge, so the far partitions' trunks take 230 to 247 ps (r21),
        and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14 and r26 own check clock_insertion
+     - r14 and r27 own check clock_insertion
    * - Top hold margin
-     - +3.0 ps at FF at sign-off and +0.8 ps in flat timing, on both
-       tops: met, thin
+     - +3.8 ps at FF at sign-off and +8.5 ps in flat timing: met, thin
      - 0
-     - r25 sign-off, flat timing
+     - r27 sign-off, flat timing
    * - A PCIe reset released before the PCIe root runs again after
        pcie_clk stopped
      - The core side of the PCIe FIFO leaves reset ahead of the PCIe

@@ -51,6 +51,9 @@ Idle power   r25  7adcf48  30c3a0f   released top and ECO 1 top     ``make signo
 Pulse width  r26  8238490  38096c7   routed top, netlist view       ``make signoff-checks``
 Idle power   r26  8238490  38096c7   routed top and partition,      ``make signoff-checks``
                                      linked, blended workload part
+Pulse width  r27  aa76a53  38096c7   routed top, netlist view       ``make signoff-checks``
+Idle power   r27  aa76a53  38096c7   routed top and partition,      ``make signoff-checks``
+                                     linked, blended workload part
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -65,7 +68,10 @@ and so did the ECO 1 top of r24, which is the hand-off top. r25
 from a clean checkout and gave the same figures. r26 (release 1.6) ran
 them on both levels laid out from the repaired RTL: every one of 31 leg
 pairs at its limit, and 11.71% of idle power (5.462 of 46.638 mW), with
-the workload's blended part alone, which holds the window. The detailed
+the workload's blended part alone, which holds the window. r27 (release
+1.7) ran them on the layouts in the outlines of the RTL freeze: every
+one of 31 leg pairs at its limit, and 11.63% of idle power (5.302 of
+45.589 mW). The detailed
 figures below are those of r19, and section 3.2 compares the totals of
 both runs.
 

@@ -2064,16 +2064,20 @@ layout run from the repaired RTL. The patches, layout stage and sign-off
 configuration of ECO 1 stay in the tree outside the build and apply to
 commit b65e447.
 
-The floorplan sizes the partition's core at 58% of its synthesized
-cells, and the top's outline follows the partitions. The repaired RTL
-has more cells (the staging FIFO's write skid, the close queue of 160
-entries), so its outlines are larger than those of the freeze, and both
-miss the sign-off's outline goals, which the freeze's outlines set
-(8,250 and 156,300 um2). The outlines are given in the following table.
+The outlines of both levels are those of the freeze, so that the top's
+floorplan and the chip's do not move. At the freeze the partition's core
+held its synthesized cells at 58%. The repaired RTL has more cells (the
+staging FIFO's write skid, the close queue of 160 entries), and fills
+the same outline further. The following table gives the outlines and the
+partition's utilization at the floorplan, for the freeze's RTL and for
+the repaired RTL, and after placement of the repaired RTL.
 
-===========  ======================  ======================  ===========================
-Level        Outline at the freeze   Outline, repaired RTL   Utilization at the floorplan
-===========  ======================  ======================  ===========================
-mbx_port     121.292 x 66.861 um     126.009 x 69.423 um     58%
-darkhan_mbx  575.154 x 268.110 um    594.054 x 273.240 um    macros and partitions fixed
-===========  ======================  ======================  ===========================
+===========  ====================  ==========  ============  ===========
+Level        Outline               Freeze      Repaired RTL  Placed
+===========  ====================  ==========  ============  ===========
+mbx_port     121.292 x 66.861 um   58%         62.9%         75.1%
+darkhan_mbx  575.154 x 268.110 um  n/a         n/a           n/a
+===========  ====================  ==========  ============  ===========
+
+The top's utilization is not given, since its core holds the partitions
+and macros at fixed places.

@@ -56,6 +56,8 @@ record.
    r25   darkhan_mbx  30c3a0f+E1  ECO 1 rel.   +46.0     0       +3.0   0         0      154,205 die  r25_clean_release
    r26   mbx_port     38096c7     release      +120.9    0       +7.7   0         0      8,748 die    r26_repaired_layout
    r26   darkhan_mbx  38096c7     record       -373.4    0       -1.0   0         0      162,319 die  r26_repaired_layout
+   r27   mbx_port     38096c7     record       +84.8     0       +8.0   0         0      8,110 die    r27_frozen_outline
+   r27   darkhan_mbx  38096c7     record       +49.2     0       +3.8   0         0      154,205 die  r27_frozen_outline
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
