@@ -300,10 +300,12 @@ asserted alone acts as the Block Specification gives in section 8.2.
 The register port runs on core_aon. An access is a one-cycle pulse on
 reg_req, with reg_we, reg_addr and reg_wdata valid in the same cycle, and
 it ends with a one-cycle pulse on reg_ack, which carries reg_err and the
-read data. Only one access may be outstanding. An access to an unmapped
-address, to a domain in reset or with a stopped clock, or one not answered
-within 64 core_aon cycles ends with reg_err. The register map and the
-error cases are given in the Interface Specification, sections 6.1 and 8.
+read data. Only one access may be outstanding. An access ends with reg_err
+at an unmapped address, in a domain in reset or with a stopped clock, at
+the register port's timeout and while the crossing stays busy after it,
+and in a partition window that still holds an access from a port clock
+stop. The register map and the error cases are given in the Interface
+Specification, sections 6.1 and 8.
 
 6.2 PCIe Posted-Write Stream
 ----------------------------

@@ -288,6 +288,13 @@ following cases:
 * The crossing is busy after such a timeout. Every access other than ID
   and STATUS then ends with reg_err at once, the partition windows
   included.
+* The partition window still holds an access that ended at a port clock
+  stop. The access then ends as soon as the core domain has decoded it,
+  and the partition receives no request. The partition answers the held
+  access within 21 cycles of its port clock in drive mode (eth10g_clk_p)
+  and 17 in parked mode (eth1g_clk_p), counted from the core_aon cycle in
+  which STATUS shows that clock running again, and the window serves
+  accesses from the next core cycle on. Section 6.2 derives the bound.
 
 A core reset during an access that crosses into the core domain ends it
 with reg_err and leaves the crossing free. The core_aon side looks for
@@ -313,7 +320,40 @@ domain is in reset. Word 0x07 (status) is answered by the core side and
 works while the port domain is in reset. The partition has no timeout of
 its own. The top stops waiting for cfg_ack once the clock watch declares
 the port clock stopped, and the register access then ends as section 6.1
-gives.
+gives. The request stays open in the partition, and the top keeps its
+pending flag for that window (cfg_pending) set until the partition's
+cfg_ack arrives. Until then the core domain ends every access to that
+window with an error and sends no request, word 0x07 included.
+
+The partition answers the held request only after its port clock runs
+again. STATUS shows the clock running once the clock watch has seen its
+divided bit change, and the watch allows the clock's leg again after the
+second change, one level of the divided bit later. An aon reset clears
+the stopped flags, so a clock that is still stopped shows as running
+until the watch declares it stopped again. The bound of section 6.1
+therefore counts from the flag's clearing after the clock has restarted.
+The leg then passes its first edge to the partition after its
+synchronizer and enable flop. The port side takes the request through
+its synchronizer and the access state, and a filter write also waits out
+the first cycle of a lookup. The core side takes the toggle through its
+synchronizer and the ack_event and cfg_ack flops. The longest time of
+each step is given in the following table.
+
+=====================  ==============================  ==========  ===========
+Step                   Longest time                    Drive mode  Parked mode
+=====================  ==============================  ==========  ===========
+Leg allowed again      One level of the divided bit    30.0 ns     36.4 ns
+                       and one core_aon cycle
+First partition edge   4 port cycles                   12.8 ns     32.0 ns
+Port side handshake    6 port cycles (4 for a read)    19.2 ns     48.0 ns
+Acknowledge            4 core cycles                   4.4 ns      17.8 ns
+Total                                                  66.5 ns     134.2 ns
+Total in port cycles                                   20.8        16.8
+=====================  ==============================  ==========  ===========
+
+The totals round up to the bounds of section 6.1. A port on eth10g_clk_p
+while the core runs on core_aon takes up to 79.8 ns, or 25 port cycles,
+by the same sum.
 
 7. PCIe Posted-Write Stream
 ===========================
