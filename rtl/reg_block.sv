@@ -465,8 +465,8 @@ module reg_block
   // A partition whose port clock has stopped cannot answer, so the wait ends
   // with an error once the clock watch reports it, well inside the register
   // port's timeout. cfg_pending stays set, and the window refuses accesses,
-  // until the partition acknowledges after its port reset. The other
-  // registers meanwhile stay reachable.
+  // until the partition answers the held request once its port clock runs
+  // again. The other registers meanwhile stay reachable.
   sync_bits #(.WIDTH(PORTS)) u_stopped_sync (
     .clk(core_clk),
     .d  (port_stopped),
