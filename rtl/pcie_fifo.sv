@@ -66,12 +66,12 @@ module pcie_fifo
   // ==========================================================================
   // PCIe domain state seen from the core
   // ==========================================================================
-  // Assertion reaches the core flops at the next core edge, ahead of any
-  // pointer that the PCIe reset clears, so the read pointers sampled in that
-  // cycle are still clean.
-  logic pcie_up_core;
-  logic pcie_down_q;
-  logic down_start;
+  logic       pcie_up_core;
+  logic       pcie_down_q;
+  logic [2:0] down_edges_q;
+  logic       done_final;
+  logic       drop_now;
+  logic       counting_q;
 
   reset_sync u_pcie_up (
     .clk       (core_clk),
@@ -79,18 +79,34 @@ module pcie_fifo
     .rst_n_out (pcie_up_core)
   );
 
-  assign pcie_down  = !pcie_up_core;
-  assign down_start = pcie_down && !pcie_down_q;
+  assign pcie_down = !pcie_up_core;
+
+  // pcie_tx keeps its done pointers through a PCIe reset. A write taken just
+  // before pcie_rst_n falls can still be in the synchronizers, and is certain
+  // to have crossed from the third core edge of the reset on, so the queued
+  // commands are judged lost only then.
+  assign done_final = pcie_down && down_edges_q >= 3'd3;
+  assign drop_now   = pcie_down && down_edges_q == 3'd3;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || !pcie_down) begin
+      down_edges_q <= '0;
+    end else if (down_edges_q != 3'd4) begin
+      down_edges_q <= down_edges_q + 3'd1;
+    end
+  end
 
   // A PCIe reset, rather than the flush acknowledge, can end a core reset
   // while the done pointers still hold the PCIe side's count from before it.
-  // The FIFO therefore counts as down in the first cycle after a core reset,
-  // which keeps that count out of the posted and lost batches.
+  // Writes are therefore counted only once the PCIe domain has been seen up
+  // after the core reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       pcie_down_q <= 1'b1;
+      counting_q  <= 1'b0;
     end else begin
       pcie_down_q <= pcie_down;
+      counting_q  <= counting_q || !pcie_down;
     end
   end
 
@@ -98,16 +114,19 @@ module pcie_fifo
   // Data FIFO, core side
   // ==========================================================================
   // The data write pointer never crosses: pcie_tx reads a write's beats only
-  // after its command, which is pushed after them.
+  // after its command, which is pushed after them. A PCIe reset moves the
+  // write pointers to the done pointers, where pcie_tx sets its read pointers.
   logic [6:0] data_wptr_q;
+  logic [6:0] data_wptr_next;
   logic [6:0] data_wptr_d;
   logic [6:0] data_done_sync;
   logic [6:0] data_done_core;
   logic [6:0] data_used;
   logic       data_write;
 
-  assign data_write  = push_data && !pcie_down;
-  assign data_wptr_d = pcie_down ? 7'd0 : data_wptr_q + {6'd0, data_write};
+  assign data_write     = push_data && !pcie_down;
+  assign data_wptr_next = data_wptr_q + {6'd0, data_write};
+  assign data_wptr_d    = pcie_down ? data_done_core : data_wptr_next;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -124,7 +143,7 @@ module pcie_fifo
   );
 
   assign data_done_core = gray_to_bin7(data_done_sync);
-  assign data_used      = data_wptr_d - data_done_core;
+  assign data_used      = data_wptr_next - data_done_core;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -154,6 +173,7 @@ module pcie_fifo
   // Command FIFO, core side
   // ==========================================================================
   logic [3:0] cmd_wptr_q;
+  logic [3:0] cmd_wptr_next;
   logic [3:0] cmd_wptr_d;
   logic [3:0] cmd_wgray_q;
   logic [3:0] cmd_wgray_d;
@@ -165,9 +185,10 @@ module pcie_fifo
   logic [7:0] batch_marks;
   logic [7:0] descriptor_marks;
 
-  assign cmd_write   = push_cmd && !pcie_down;
-  assign cmd_wptr_d  = pcie_down ? 4'd0 : cmd_wptr_q + {3'd0, cmd_write};
-  assign cmd_wgray_d = cmd_wptr_d ^ (cmd_wptr_d >> 1);
+  assign cmd_write     = push_cmd && !pcie_down;
+  assign cmd_wptr_next = cmd_wptr_q + {3'd0, cmd_write};
+  assign cmd_wptr_d    = !pcie_down ? cmd_wptr_next : done_final ? cmd_done_core : cmd_wptr_q;
+  assign cmd_wgray_d   = cmd_wptr_d ^ (cmd_wptr_d >> 1);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -194,7 +215,7 @@ module pcie_fifo
   );
 
   assign cmd_done_core = gray_to_bin4(cmd_done_sync);
-  assign cmd_used      = 5'(cmd_wptr_d - cmd_done_core);
+  assign cmd_used      = 5'(cmd_wptr_next - cmd_done_core);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -209,9 +230,10 @@ module pcie_fifo
   // ==========================================================================
   // Finished and dropped writes
   // ==========================================================================
-  // A write counts as posted when pcie_tx has sent its last beat. Commands
-  // still queued when the PCIe domain goes down are counted as lost, and so
-  // is a batch command pushed into a FIFO that is down.
+  // A write counts as posted when pcie_tx has sent its last beat, also when
+  // that count arrives during a PCIe reset. Commands still queued at the
+  // reset are counted as lost, and so is a batch command pushed into a FIFO
+  // that is down.
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       batch_marks[e]      = (cmd_kind_table[e] == WRITE_BATCH);
@@ -226,22 +248,20 @@ module pcie_fifo
       done_descriptors <= '0;
       dropped_batches  <= '0;
     end else begin
-      if (!pcie_down_q) begin
+      if (counting_q) begin
         done_batches     <= count_marked(cmd_seen_q, cmd_done_core, batch_marks);
         done_descriptors <= count_marked(cmd_seen_q, cmd_done_core, descriptor_marks);
       end else begin
         done_batches     <= '0;
         done_descriptors <= '0;
       end
-      if (down_start) begin
+      if (drop_now && counting_q) begin
         dropped_batches <= count_marked(cmd_done_core, cmd_wptr_q, batch_marks)
                            + {3'd0, push_cmd && (cmd_kind == WRITE_BATCH)};
-      end else if (pcie_down) begin
-        dropped_batches <= {3'd0, push_cmd && (cmd_kind == WRITE_BATCH)};
       end else begin
-        dropped_batches <= '0;
+        dropped_batches <= {3'd0, pcie_down && push_cmd && (cmd_kind == WRITE_BATCH)};
       end
-      cmd_seen_q <= pcie_down ? 4'd0 : cmd_done_core;
+      cmd_seen_q <= cmd_done_core;
     end
   end
 

@@ -98,9 +98,13 @@ module pcie_tx
   logic [2:0] out_tag;
 
   logic [3:0] cmd_read_q;
+  logic [3:0] cmd_done_q;
+  logic [3:0] cmd_done_d;
   logic [3:0] read_left_q;
   logic [2:0] read_tag_q;
   logic [6:0] data_read_q;
+  logic [6:0] data_done_q;
+  logic [6:0] data_done_d;
   logic       space;
   logic       take_cmd;
   logic       continue_read;
@@ -121,12 +125,13 @@ module pcie_tx
   assign data_read  = read_issue;
   assign data_raddr = data_read_q[5:0];
 
+  // a PCIe reset empties the FIFO at the done pointers
   always_ff @(posedge pcie_clk) begin
     if (!pcie_rst_n) begin
-      cmd_read_q  <= '0;
+      cmd_read_q  <= cmd_done_d;
       read_left_q <= '0;
       read_tag_q  <= '0;
-      data_read_q <= '0;
+      data_read_q <= data_done_d;
     end else if (clear) begin
       cmd_read_q  <= '0;
       read_left_q <= '0;
@@ -241,35 +246,36 @@ module pcie_tx
   // ==========================================================================
   // Entries are released when their beat has been accepted, not when read
   // ahead, so the core counts free space conservatively.
-  logic [6:0] data_done_q;
-  logic [6:0] data_done_d;
-  logic [3:0] cmd_done_q;
-  logic [3:0] cmd_done_d;
+  //
+  // The done pointers hold through a PCIe reset, so a write taken in the
+  // last cycles before it still reaches the core's counts and ring position.
+  // They clear on a flush, or in a PCIe reset while the core is in reset.
+  // No beat counts in the reset, where the gate holds the stream's valid low
+  // ahead of the valid register.
+  logic done_clear;
+  logic done_step;
 
-  assign data_done_d = clear ? 7'd0 : data_done_q + {6'd0, pop};
-  assign cmd_done_d  = clear ? 4'd0 : cmd_done_q + {3'd0, pop && pcie_tx_last};
+  assign done_clear  = clear || (!pcie_rst_n && !core_up);
+  assign done_step   = pop && pcie_rst_n;
+  assign data_done_d = done_clear ? 7'd0 : data_done_q + {6'd0, done_step};
+  assign cmd_done_d  = done_clear ? 4'd0 : cmd_done_q + {3'd0, done_step && pcie_tx_last};
 
   always_ff @(posedge pcie_clk) begin
-    if (!pcie_rst_n) begin
-      data_done_q    <= '0;
-      cmd_done_q     <= '0;
-      data_done_gray <= '0;
-      cmd_done_gray  <= '0;
-    end else begin
-      data_done_q    <= data_done_d;
-      cmd_done_q     <= cmd_done_d;
-      data_done_gray <= data_done_d ^ (data_done_d >> 1);
-      cmd_done_gray  <= cmd_done_d ^ (cmd_done_d >> 1);
-    end
+    data_done_q    <= data_done_d;
+    cmd_done_q     <= cmd_done_d;
+    data_done_gray <= data_done_d ^ (data_done_d >> 1);
+    cmd_done_gray  <= cmd_done_d ^ (cmd_done_d >> 1);
   end
 
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge pcie_clk) begin
-    if (pcie_rst_n && !clear) begin
+    if (!done_clear) begin
       assert ($countones(data_done_gray ^ (data_done_d ^ (data_done_d >> 1))) <= 1);
       assert ($countones(cmd_done_gray ^ (cmd_done_d ^ (cmd_done_d >> 1))) <= 1);
+    end
+    if (pcie_rst_n && !clear) begin
       assert (!(read_issue && m_valid && !macro_taken));
       assert (!(take_cmd && (take_len == 4'd0)));
     end
