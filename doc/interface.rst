@@ -408,10 +408,11 @@ the table does not list is unmapped.
 
 BATCHES_POSTED and DESCRIPTORS_POSTED count a write once the core domain
 has seen that its last beat was taken, about 3 core cycles after it was
-sent. A PCIe reset counts every batch read from the rings and not yet
-counted as posted in BATCHES_LOST, so a batch write that ends within
-those cycles before the reset is counted as lost although it was sent.
-Whenever no batch is in flight between the rings and the PCIe stream,
+sent. A write whose last beat was taken before pcie_rst_n was asserted
+is counted as posted, also when that count reaches the core domain
+during the reset. A PCIe reset counts in BATCHES_LOST each batch read
+from the rings whose last beat the controller has not taken. Whenever
+no batch is in flight between the rings and the PCIe stream,
 BATCHES_POSTED plus BATCHES_LOST equals the batches read from the rings
 since the core reset.
 
@@ -548,11 +549,11 @@ reset. Descriptor write dseq, counted from 0 after a core reset, goes to
 
    desc_base + (dseq mod 2^DESC_LOG2) x 32
 
-A PCIe reset sets dseq back to the descriptor writes that the controller
-took, counted modulo 2^12, so the first descriptor after the reset goes
-to the next entry. A descriptor taken within about 3 core cycles before
-the reset, the window of the counters in section 8.1, is not yet counted,
-and its entry is written again after the reset.
+A PCIe reset sets dseq back to the number of descriptor writes that the
+controller took before pcie_rst_n was asserted, counted modulo 2^12. The
+first descriptor after the reset therefore goes to the entry after the
+last one taken, and the entries of descriptors dropped unsent are used
+by the descriptors that follow.
 
 Each descriptor write lists one to eight batches. An entry is added when
 the batch's data write has been pushed, or, for a batch that held records

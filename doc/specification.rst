@@ -1099,10 +1099,10 @@ The effect of each reset asserted alone is as follows:
   finishes a posted write that it has started, since its data is in the
   data macros. It then drops the queued commands, clears its pointers and
   acknowledges. The core domain stays in reset until that acknowledge, or
-  until pcie_rst_n is asserted. The PCIe FIFO counts as down in the first
-  core cycle after a core reset, so when a PCIe reset ends the core reset,
-  the PCIe side's count from before it enters neither BATCHES_POSTED nor
-  BATCHES_LOST.
+  until pcie_rst_n is asserted. After a core reset the PCIe FIFO counts
+  no write until it has seen the PCIe domain out of reset, so when a
+  PCIe reset ends the core reset, the PCIe side's count from before it
+  enters neither BATCHES_POSTED nor BATCHES_LOST.
 * A PCIe reset (pcie_rst_n) empties both sides of the PCIe FIFO and
   holds pcie_tx_valid low from the instant that it is asserted
   (section 8.5). A write in progress is cut. Egress goes on reading every closed
@@ -1113,10 +1113,9 @@ The effect of each reset asserted alone is as follows:
   verdict sets the tag back. The descriptor being filled and the
   deferred entries are dropped, so a batch posted just before the reset
   may be listed in no descriptor. dseq is set back to the descriptor
-  writes that the controller took, so the next descriptor goes to the
-  next entry of the ring. A descriptor taken within about 3 core cycles
-  before the reset is not yet counted, and the next descriptor is
-  written to its entry again. Every entry in the pending queues is
+  writes that the controller took before the reset, so the next
+  descriptor goes to the entry after the last one taken. Every entry
+  in the pending queues is
   marked as dropped, and once the reset ends these entries leave the
   queues one every second cycle as dropped entries do, each counted back
   to egress_sched, so its pending counts return to the entries that
@@ -1133,6 +1132,16 @@ The effect of each reset asserted alone is as follows:
   flop ANDed with the synchronized aon reset, so it is low from the first
   instant of the reset from any start state, as pcie_tx_valid is in a
   PCIe reset (section 8.5). Every other domain goes on.
+
+The PCIe FIFO is emptied without losing the count of writes already
+sent. pcie_tx keeps its done pointers, which count the beats and writes
+that the controller took, and sets its read pointers to them. The core
+side waits three core edges after pcie_rst_n is asserted, so that a
+write taken just before the assertion has passed the done pointer's
+synchronizer and is counted as posted. It then counts the commands still
+queued as lost and sets its write pointers to the done pointers. The
+done pointers are cleared only by a core reset, at pcie_tx's flush or at
+a pcie_clk edge of a PCIe reset while the core domain is in reset.
 
 Register accesses to a domain in reset, or to a domain whose clock is
 stopped, end with reg_err as the Interface Specification gives in
