@@ -694,8 +694,84 @@
                      window_cycles, lost_before, offered_before, gaps_before);
   endtask
 
+  // Every port sends the mixes of a list in turn, one frame of each, from its own point of the list,
+  // for ROTATION_NS. Each frame is built from the mix's own generator, so a port's messages still go
+  // to its 16 channels in turn across the mixes.
+  localparam int ROTATION_NS = 15000;
+
+  // Each port's first mix, as a place in the list. Long messages on some ports then meet the close
+  // waves of classic CAN frames on others.
+  // port                                        0  1  2  3  4  5  6  7
+  localparam int ROTATION_FIVE_FIRST [PORTS] = '{1, 2, 2, 0, 4, 3, 0, 1};
+  localparam int ROTATION_SIX_FIRST  [PORTS] = '{1, 2, 3, 4, 2, 0, 1, 5};
+
+  task automatic workload_rotation(input string name, input int order[$], input int first[PORTS], input int flush,
+                                   input int tick);
+    tb_frame frame;
+    int      cycles;
+    int      window_cycles;
+    int      frames;
+    longint  lost_before;
+    longint  offered_before;
+    longint  gaps_before;
+    longint  drops [3];
+    realtime start;
+    realtime traffic_end;
+    string   text;
+    if (!run_part(name)) begin
+      return;
+    end
+    set_tick(tick);
+    if (flush_ticks != flush) begin
+      set_flush(flush);
+    end
+    ready_mode     = READY_ALWAYS;
+    lost_before    = lost_messages;
+    offered_before = offered_messages;
+    gaps_before    = write_gaps;
+
+    // every port from the same stream edge
+    @(posedge stream_clock[0]);
+    start         = $realtime;
+    window_cycles = 0;
+    frames        = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_gap_left[p] = 0;
+      ingress_beats[p] = 0;
+      cycles = 0;
+      for (int f = 0; cycles < int'(real'(ROTATION_NS) / 3.2); f++) begin
+        mix_alone = order[(first[p] + f) % order.size()];
+        frame = make_frame(p, PROFILE_MIX);
+        send(frame, 0);
+        cycles += (frame.data.size() + 3) / 4;
+        frames++;
+      end
+      window_cycles = (p == 0 || cycles < window_cycles) ? cycles : window_cycles;
+    end
+    mix_alone    = -1;
+    window_start = start + 1.6;
+    window_end   = window_start + 3.2 * window_cycles;
+    wait_ports_idle(40000);
+    traffic_end = $realtime;
+
+    workload_drain();
+    text = $sformatf("%0d frames from %0.0f ns, %0.0f ns of traffic, drained by %0.0f ns, ", frames, start,
+                     traffic_end - start, $realtime);
+    workload_figures(name, text, window_cycles, lost_before, offered_before, gaps_before);
+
+    // a loss has already been reported with the counters' moves
+    if (lost_messages == lost_before) begin
+      read_drops(drops);
+      if (drops != drops_counted) begin
+        miss($sformatf("case %s: drop counters moved by %0d, %0d and %0d with no message lost", name,
+                       drops[0] - drops_counted[0], drops[1] - drops_counted[1], drops[2] - drops_counted[2]));
+        drops_counted = drops;
+      end
+    end
+  endtask
+
   task automatic test_workload();
-    watchdog_ns = 300000;
+    watchdog_ns = 360000;
     for (int p = 0; p < PORTS; p++) begin
       set_nibble_filters(p, WORKLOAD_CHANNELS);
     end
@@ -727,6 +803,13 @@
     end
     workload_case(MIX_CLASSIC_CAN, 100, FLUSH_LONGEST, 1);
     workload_case(MIX_CAN_FD, 80, FLUSH_SHORTEST);
+
+    // the mixes in turn on every port
+    workload_rotation("five_in_turn.always.8", '{MIX_CAN_FD, MIX_CAN_XL_400, MIX_NATIVE_1500, MIX_CAN_XL_1450,
+                                                 MIX_CLASSIC_CAN}, ROTATION_FIVE_FIRST, 8, TICK_CYCLES);
+    workload_rotation("six_in_turn.always.65535", '{MIX_CAN_FD, MIX_NATIVE_101, MIX_CAN_XL_400, MIX_NATIVE_1500,
+                                                    MIX_CAN_XL_1450, MIX_CLASSIC_CAN}, ROTATION_SIX_FIRST,
+                      FLUSH_LONGEST, 16'hFFFF);
 
     // sign-off figures over every case
     account(1);
