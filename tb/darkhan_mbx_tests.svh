@@ -827,7 +827,7 @@
   // test=pcie: 119-byte native frames with pcie_tx_ready low one cycle in 64
   // ==========================================================================
   task automatic test_pcie();
-    watchdog_ns = 80000;
+    watchdog_ns = 100000;
     set_tick(90);
     for (int p = 0; p < PORTS; p++) begin
       set_nibble_filters(p, 2);
@@ -852,6 +852,9 @@
     pcie_reset_parts();
     if (run_part("descriptor_ring")) begin
       pcie_reset_descriptor_ring();
+    end
+    if (run_part("descriptor_sweep")) begin
+      pcie_reset_descriptor_sweep();
     end
   endtask
 

@@ -234,6 +234,146 @@
   endtask
 
   // ==========================================================================
+  // PCIe resets just after a write was taken (test=pcie)
+  // ==========================================================================
+  // Each round sends one frame with one 8-byte CAN message, which gives one batch write of 2 beats and
+  // then one descriptor. pcie_rst_n falls a swept time after the pcie_clk edge that took the descriptor's
+  // beat, or after the edge that took the batch's last beat while pcie_tx_ready holds the descriptor
+  // back. The bench counts a beat at the falling edge before it is taken, so no reset falls in that half
+  // cycle.
+  localparam int  SWEEP_DESCRIPTOR_STEPS = 27;
+  localparam real SWEEP_DESCRIPTOR_NS    = 0.15;
+  localparam int  SWEEP_BATCH_STEPS      = 14;
+  localparam real SWEEP_BATCH_NS         = 0.3;
+  localparam real SWEEP_FIRST_NS         = 0.05;
+
+  bit          sweep_check_due;
+  logic [63:0] sweep_expected;
+  string       sweep_reset;
+  logic [31:0] sweep_lost;
+  logic [31:0] sweep_posted;
+  logic [31:0] sweep_described;
+  int          sweep_batches_seen;
+  int          sweep_descriptors_seen;
+
+  task automatic sweep_read_counters(output logic [31:0] lost, output logic [31:0] posted,
+                                     output logic [31:0] described);
+    reg_read(16'h0140, lost);
+    reg_read(16'h0144, posted);
+    reg_read(16'h0148, described);
+  endtask
+
+  // Sends the round's frame and returns once the batch write, and unless held the descriptor, was counted
+  task automatic sweep_frame(input int round, input bit hold_descriptor, output bit taken);
+    tb_message list[$];
+    int        batches;
+    int        descriptors;
+    realtime   start;
+    batches     = batches_seen;
+    descriptors = descriptors_seen;
+    list.push_back(make_can(KIND_CAN, 0, 29'h0000_0500 + 29'(16 * round), 8, 32'h4700_0000 + 32'(round)));
+    send(ntscf_frame(round % PORTS, list), 8);
+
+    start = $realtime;
+    while (batches_seen == batches && $realtime - start < 5000.0) begin
+      #0.1;
+    end
+    if (hold_descriptor) begin
+      ready_mode = READY_NEVER;
+    end else begin
+      while (descriptors_seen == descriptors && $realtime - start < 5000.0) begin
+        #0.1;
+      end
+    end
+    taken = (batches_seen == batches + 1 && descriptors_seen == descriptors + int'(!hold_descriptor));
+    if (!taken) begin
+      miss($sformatf("descriptor sweep round %0d: %0d batch and %0d descriptor writes seen, expected 1 and %0d",
+                     round, batches_seen - batches, descriptors_seen - descriptors, int'(!hold_descriptor)));
+      ready_mode = READY_ALWAYS;
+      return;
+    end
+
+    // first descriptor after the last reset
+    if (!hold_descriptor && sweep_check_due) begin
+      sweep_check_due = 0;
+      if (write_addr !== sweep_expected) begin
+        miss($sformatf("%s: first descriptor after it at 0x%h, expected 0x%h", sweep_reset, write_addr,
+                       sweep_expected));
+      end
+    end
+  endtask
+
+  task automatic sweep_round(input int round, input bit on_batch, input real offset_ns);
+    bit          taken;
+    logic [31:0] lost;
+    logic [31:0] posted;
+    logic [31:0] described;
+    sweep_frame(round, on_batch, taken);
+    if (!taken) begin
+      return;
+    end
+    sweep_reset = $sformatf("PCIe reset %0.2f ns after the pcie_clk edge that took %s", offset_ns,
+                            on_batch ? "a batch write's last beat"
+                                     : $sformatf("the descriptor at 0x%h", write_addr));
+
+    // a reset after a held descriptor keeps the entry that the previous reset expects
+    if (!sweep_check_due) begin
+      if (dseq_loose) begin
+        miss("descriptor ring position unknown before a PCIe reset");
+      end
+      sweep_expected  = desc_base + 64'(dseq % (1 << desc_bits())) * 32;
+      sweep_check_due = 1;
+    end
+
+    @(posedge g_clock[CLK_PCIE].clk);
+    #(offset_ns);
+    assert_pcie_reset();
+    hold_pcie_reset();
+    ready_mode = READY_ALWAYS;
+    pcie_rst_n = 1'b1;
+
+    // every write taken before the reset counts as posted
+    sweep_read_counters(lost, posted, described);
+    if (posted - sweep_posted != 32'(batches_seen - sweep_batches_seen)
+        || described - sweep_described != 32'(descriptors_seen - sweep_descriptors_seen)
+        || lost != sweep_lost) begin
+      miss($sformatf({"%s: BATCHES_POSTED moved by %0d, DESCRIPTORS_POSTED by %0d and BATCHES_LOST by %0d, ",
+                      "the controller took %0d batch and %0d descriptor writes"}, sweep_reset,
+                     posted - sweep_posted, described - sweep_described, lost - sweep_lost,
+                     batches_seen - sweep_batches_seen, descriptors_seen - sweep_descriptors_seen));
+    end
+    sweep_lost             = lost;
+    sweep_posted           = posted;
+    sweep_described        = described;
+    sweep_batches_seen     = batches_seen;
+    sweep_descriptors_seen = descriptors_seen;
+  endtask
+
+  task automatic pcie_reset_descriptor_sweep();
+    bit taken;
+    note("PCIe resets swept across the edges that take a batch write and its descriptor");
+    hold_all();
+    wait_ports_idle(10000);
+    ready_mode = READY_ALWAYS;
+    set_tick(1);
+    set_flush(4);
+    sweep_check_due = 0;
+    sweep_read_counters(sweep_lost, sweep_posted, sweep_described);
+    sweep_batches_seen     = batches_seen;
+    sweep_descriptors_seen = descriptors_seen;
+
+    for (int step = 0; step < SWEEP_DESCRIPTOR_STEPS; step++) begin
+      sweep_round(step, 0, SWEEP_FIRST_NS + SWEEP_DESCRIPTOR_NS * real'(step));
+    end
+    for (int step = 0; step < SWEEP_BATCH_STEPS; step++) begin
+      sweep_round(SWEEP_DESCRIPTOR_STEPS + step, 1, SWEEP_FIRST_NS + SWEEP_BATCH_NS * real'(step));
+    end
+    sweep_frame(SWEEP_DESCRIPTOR_STEPS + SWEEP_BATCH_STEPS, 0, taken);
+    set_tick(90);
+    finish_traffic(20000);
+  endtask
+
+  // ==========================================================================
   // Core reset held by a stalled write (test=resets)
   // ==========================================================================
   // One 1-beat batch of every port queues behind pcie_tx_ready low, and ready
