@@ -1328,3 +1328,68 @@ Classic CAN, each of four cases    960 of 1,920    16
 Classic CAN, staggered starts      900 of 1,920    15
 CAN FD, 80% ready, flush 4         92 of 768       23
 =================================  ==============  ==============
+
+Two further tests check cases that the RTL of fd2e62b fails. They are
+given in the following table, with the first miss that the four-state
+simulator printed on that RTL.
+
+================  ==============  ==========================================  ============================================
+Test              Run             Outcome checked                             RTL of fd2e62b
+================  ==============  ==========================================  ============================================
+descriptor_sweep  test=pcie       41 PCIe resets of minimum length, each      61,678.9 ns: PCIe reset 0.05 ns after the
+                                  after one frame with one 8-byte CAN         pcie_clk edge that took the descriptor at
+                                  message on the ports in turn. 27 fall       0x00000040200005a0: BATCHES_POSTED moved by
+                                  0.05 to 3.95 ns after the pcie_clk edge     1, DESCRIPTORS_POSTED by 0 and BATCHES_LOST
+                                  that took the frame's descriptor, in        by 0, the controller took 1 batch and 1
+                                  steps of 0.15 ns, and 14 fall 0.05 to       descriptor writes
+                                  3.95 ns after the edge that took the last
+                                  beat of its batch write, in steps of 0.3
+                                  ns, while pcie_tx_ready holds the
+                                  descriptor back. The first descriptor
+                                  after each reset takes the entry after
+                                  the last descriptor taken (Interface
+                                  Specification, section 9.3), and
+                                  BATCHES_POSTED and DESCRIPTORS_POSTED
+                                  move by the writes taken while
+                                  BATCHES_LOST stays (section 8.1)
+Mixes in turn     test=workload   After the cases above, every port sends     217,068.8 ns: channel 66: a record of frame
+                                  the mixes of the Block Specification,       3223, ended at 216121.6 ns, was lost or
+                                  section 10.4, in turn, one frame of each,   overtaken by frame 3225
+                                  from the same instant and from its own
+                                  fixed place in the list, for 15 us with
+                                  pcie_tx_ready always high. Case
+                                  five_in_turn.always.8 sends CAN FD,
+                                  CAN-XL 400, native 1,500, CAN-XL 1,450
+                                  and classic CAN with FLUSH_TIMEOUT and
+                                  TICK_DIVIDER at their reset values, and
+                                  six_in_turn.always.65535 adds native 101
+                                  after CAN FD, with both at 0xFFFF. No
+                                  message is lost, no drop counter or
+                                  ABORTED moves, and each case carries at
+                                  least 80 Gb/s of ingress in its window
+================  ==============  ==========================================  ============================================
+
+descriptor_sweep holds both rules with no exception for a write taken
+within about 3 core cycles before the reset. On the RTL of fd2e62b, 13 of
+the 27 resets after a descriptor (0.05 to 1.70 ns and 2.00 ns after the
+edge) sent the next descriptor to the same entry again and left the
+descriptor out of DESCRIPTORS_POSTED, and 7 of the 14 resets after a
+batch write (0.05 to 1.85 ns) counted the batch in BATCHES_LOST instead of
+BATCHES_POSTED. The other resets passed both checks.
+
+The places in the list put the long messages of some ports beside the
+close waves of classic CAN frames on others. Port p starts at place 1, 2,
+2, 0, 4, 3, 0, 1 of the five mixes and at place 1, 2, 3, 4, 2, 0, 1, 5 of
+the six, for p from 0 to 7. The losses on the RTL of fd2e62b are given in
+the following table. Both cases lost the same messages when started at
+five different phases of the port clocks against the core clock.
+
+========================  ==============  ======================
+Case                      Lost messages   Frames aborted
+========================  ==============  ======================
+five_in_turn.always.8     63 of 1,759     4 (ports 1, 2, 4, 5)
+six_in_turn.always.65535  62 of 1,784     3 (ports 2, 3, 7)
+========================  ==============  ======================
+
+descriptor_sweep adds 14.6 us of simulated time to test=pcie (75.8 us in
+all), and the two cases add 37.7 us to test=workload (244.1 us in all).
