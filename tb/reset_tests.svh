@@ -337,10 +337,10 @@
     if (posted - sweep_posted != 32'(batches_seen - sweep_batches_seen)
         || described - sweep_described != 32'(descriptors_seen - sweep_descriptors_seen)
         || lost != sweep_lost) begin
-      miss($sformatf({"%s: BATCHES_POSTED moved by %0d, DESCRIPTORS_POSTED by %0d and BATCHES_LOST by %0d, ",
-                      "the controller took %0d batch and %0d descriptor writes"}, sweep_reset,
-                     posted - sweep_posted, described - sweep_described, lost - sweep_lost,
-                     batches_seen - sweep_batches_seen, descriptors_seen - sweep_descriptors_seen));
+      miss($sformatf("%s: BATCHES_POSTED moved by %0d, DESCRIPTORS_POSTED by %0d and BATCHES_LOST by %0d, %s",
+                     sweep_reset, posted - sweep_posted, described - sweep_described, lost - sweep_lost,
+                     $sformatf("the controller took %0d batch and %0d descriptor writes",
+                               batches_seen - sweep_batches_seen, descriptors_seen - sweep_descriptors_seen)));
     end
     sweep_lost             = lost;
     sweep_posted           = posted;
