@@ -1392,4 +1392,6 @@ six_in_turn.always.65535  62 of 1,784     3 (ports 2, 3, 7)
 ========================  ==============  ======================
 
 descriptor_sweep adds 14.6 us of simulated time to test=pcie (75.8 us in
-all), and the two cases add 37.7 us to test=workload (244.1 us in all).
+all) and about 3.2 s to its run in Verilator. The two cases add 37.7 us
+to test=workload (244.1 us in all) and about 6.0 s in Verilator, where
+they failed as in the four-state simulator.
