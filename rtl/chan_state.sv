@@ -3,7 +3,9 @@
 // ============================================================================
 module chan_state
   import mbx_pkg::*;
-(
+#(
+  parameter int EXPRESS_DEPTH = 16
+) (
   input  logic                   core_clk,
   input  logic                   ingress_clk,
   input  logic                   rst_n,
@@ -37,8 +39,12 @@ module chan_state
 
   // ---------------------------------------------------------------- close queue
   output logic [1:0]             push_valid,
+  output logic [1:0]             push_express,
   output close_entry_t [1:0]     push_entry,
   input  logic [CLOSE_BITS-1:0]  close_pops,
+  input  logic [$clog2(EXPRESS_DEPTH):0] express_pops,
+  input  logic                   marker_pop_valid,
+  input  logic [2:0]             marker_pop_port,
   input  logic                   mark_done_valid,
   input  logic [2:0]             mark_done_port,
 
@@ -727,7 +733,8 @@ module chan_state
       issue_q     <= 1'b0;
       queue_full  <= 1'b0;
     end else begin
-      pushed      <= pushed + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]);
+      pushed      <= pushed + CLOSE_BITS'(push_valid[0] && !push_express[0])
+                     + CLOSE_BITS'(push_valid[1] && !push_express[1]);
       issue_q     <= pool_issue;
       for (int port = 0; port < PORTS; port++) begin
         if (frame_end && op_port == 3'(port)) begin
@@ -751,6 +758,70 @@ module chan_state
     end else begin
       slot_claim <= restoring_next != '0 || queue_full || !(ready || clear_addr == 7'(CHANNELS - 1));
       port_hold  <= restoring_next | waiting_next;
+    end
+  end
+
+  // ==========================================================================
+  // Express routing
+  // ==========================================================================
+  // A close made at a segment head, and the marker of a frame that restores
+  // nothing, go to the express queue, which egress serves first. A close may
+  // pass the close queue only when every unread close of its channel went
+  // ahead of it through the express queue, or has been freed. A pending
+  // close and a marker must also find no marker of their port waiting in the
+  // close queue, and a marker no pending close of its frame there. Anything
+  // else keeps its place in the close queue.
+  localparam int EXPRESS_BITS = $clog2(EXPRESS_DEPTH) + 1;
+
+  logic [PORTS-1:0]                     owned;
+  logic [PORTS-1:0][3:0]                owned_chan;
+  logic [PORTS-1:0]                     normal_pending;
+  logic [PORTS-1:0][CLOSE_BITS-1:0]     markers_queued;
+  logic [EXPRESS_BITS-1:0]              express_pushed;
+  logic                                 express_room;
+  logic                                 chan_clear;
+  logic                                 port_clear;
+  logic                                 close_express;
+  logic                                 marker_express;
+  logic [1:0]                           express_count;
+
+  assign chan_clear     = op_occupancy == 6'(current.working.beats)
+                          || (owned[op_port] && owned_chan[op_port] == op_local);
+  assign port_clear     = markers_queued[op_port] == '0;
+  assign close_express  = beat_close && pick_multi && chan_clear && (port_clear || !close_pending) && express_room;
+  assign marker_express = frame_marker && restore_set == '0 && port_clear && express_room
+                          && !normal_pending[op_port] && !(pool_issue && !close_express);
+  assign express_count  = 2'(close_express) + 2'(close_express && split) + 2'(marker_express);
+
+  always_ff @(posedge ingress_clk) begin
+    if (!rst_n) begin
+      owned          <= '0;
+      owned_chan     <= '0;
+      normal_pending <= '0;
+      markers_queued <= '0;
+      express_pushed <= '0;
+      express_room   <= 1'b0;
+    end else begin
+      express_pushed <= express_pushed + EXPRESS_BITS'(express_count);
+      express_room   <= EXPRESS_BITS'(express_pushed - express_pops) <= EXPRESS_BITS'(EXPRESS_DEPTH - 4);
+      for (int port = 0; port < PORTS; port++) begin
+        if ((beat_close || sweep_close) && op_port == 3'(port)) begin
+          if (close_express) begin
+            owned[port]      <= 1'b1;
+            owned_chan[port] <= op_local;
+          end else if (owned_chan[port] == op_local) begin
+            owned[port] <= 1'b0;
+          end
+        end
+        if (frame_end && op_port == 3'(port)) begin
+          normal_pending[port] <= 1'b0;
+        end else if (pool_issue && !close_express && op_port == 3'(port)) begin
+          normal_pending[port] <= 1'b1;
+        end
+        markers_queued[port] <= markers_queued[port]
+                                + CLOSE_BITS'(frame_marker && !marker_express && op_port == 3'(port))
+                                - CLOSE_BITS'(marker_pop_valid && marker_pop_port == 3'(port));
+      end
     end
   end
 
@@ -797,10 +868,13 @@ module chan_state
 
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
-      push_valid <= '0;
+      push_valid   <= '0;
+      push_express <= '0;
     end else begin
-      push_valid[0] <= beat_close || sweep_close || frame_marker;
-      push_valid[1] <= (beat_close && split) || (beat_close && frame_marker);
+      push_valid[0]   <= beat_close || sweep_close || frame_marker;
+      push_valid[1]   <= (beat_close && split) || (beat_close && frame_marker);
+      push_express[0] <= beat_close ? close_express : (!sweep_close && marker_express);
+      push_express[1] <= split ? close_express : marker_express;
     end
   end
 

@@ -265,9 +265,15 @@ module darkhan_mbx
   logic                     pick_opening;
   logic [PORTS-1:0]         req_multi;
   logic [PORTS-1:0]         req_opening;
+  localparam int EXPRESS_DEPTH = 16;
+
   logic [1:0]               push_valid;
+  logic [1:0]               push_express;
   close_entry_t [1:0]       push_entry;
   logic [CLOSE_BITS-1:0]    close_pops;
+  logic [$clog2(EXPRESS_DEPTH):0] express_pops;
+  logic                     marker_pop_valid;
+  logic [2:0]               marker_pop_port;
   logic                     mark_done_valid;
   logic [2:0]               mark_done_port;
   logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed;
@@ -1094,7 +1100,7 @@ module darkhan_mbx
     .idle            (arbiter_idle)
   );
 
-  chan_state u_chan_state (
+  chan_state #(.EXPRESS_DEPTH(EXPRESS_DEPTH)) u_chan_state (
     .core_clk        (core_clk),
     .ingress_clk     (ingress_clk),
     .rst_n           (core_sweep_rst_n),
@@ -1122,8 +1128,12 @@ module darkhan_mbx
     .stream_chan     (stream_chan),
     .stream_room     (stream_room),
     .push_valid      (push_valid),
+    .push_express    (push_express),
     .push_entry      (push_entry),
     .close_pops      (close_pops),
+    .express_pops    (express_pops),
+    .marker_pop_valid(marker_pop_valid),
+    .marker_pop_port (marker_pop_port),
     .mark_done_valid (mark_done_valid),
     .mark_done_port  (mark_done_port),
     .free_valid      (free_valid),
@@ -1136,12 +1146,16 @@ module darkhan_mbx
   // ==========================================================================
   // Egress
   // ==========================================================================
-  egress_sched u_egress_sched (
+  egress_sched #(.EXPRESS_DEPTH(EXPRESS_DEPTH)) u_egress_sched (
     .core_clk        (egress_clk),
     .core_rst_n      (core_sweep_rst_n),
     .push_valid      (push_valid),
+    .push_express    (push_express),
     .push_entry      (push_entry),
     .close_pops      (close_pops),
+    .express_pops    (express_pops),
+    .marker_pop_valid(marker_pop_valid),
+    .marker_pop_port (marker_pop_port),
     .mark_done_valid (mark_done_valid),
     .mark_done_port  (mark_done_port),
     .pool_freed      (pool_freed),

@@ -3,13 +3,19 @@
 // ============================================================================
 module egress_sched
   import mbx_pkg::*;
-(
+#(
+  parameter int EXPRESS_DEPTH = 16
+) (
   input  logic               core_clk,
   input  logic               core_rst_n,
 
   input  logic [1:0]         push_valid,
+  input  logic [1:0]         push_express,
   input  close_entry_t [1:0] push_entry,
   output logic [CLOSE_BITS-1:0] close_pops,
+  output logic [$clog2(EXPRESS_DEPTH):0] express_pops,
+  output logic               marker_pop_valid,
+  output logic [2:0]         marker_pop_port,
   output logic               mark_done_valid,
   output logic [2:0]         mark_done_port,
   input  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
@@ -76,6 +82,8 @@ module egress_sched
   endfunction
 
   close_entry_t            queue [CLOSE_DEPTH];
+  logic [1:0]              normal_push;
+  close_entry_t            normal_first;
   logic [INDEX_BITS-1:0]   write_index;
   logic [INDEX_BITS-1:0]   write_second;
   logic [INDEX_BITS-1:0]   read_index;
@@ -84,17 +92,17 @@ module egress_sched
   logic                    head_take;
   logic                    head_valid;
   close_entry_t            head;
-  close_body_t             head_close;
-  marker_body_t            head_marker;
 
-  assign write_second = push_valid[0] ? queue_step(write_index) : write_index;
+  assign normal_push  = push_valid & ~push_express;
+  assign normal_first = normal_push[0] ? push_entry[0] : push_entry[1];
+  assign write_second = queue_step(write_index);
   assign head_load    = stored != '0 && (!head_valid || head_take);
 
   always_ff @(posedge core_clk) begin
-    if (push_valid[0]) begin
-      queue[write_index] <= push_entry[0];
+    if (normal_push != 2'b00) begin
+      queue[write_index] <= normal_first;
     end
-    if (push_valid[1]) begin
+    if (normal_push == 2'b11) begin
       queue[write_second] <= push_entry[1];
     end
   end
@@ -106,9 +114,13 @@ module egress_sched
       stored      <= '0;
       close_pops  <= '0;
     end else begin
-      write_index <= push_valid[1] ? queue_step(write_second) : write_second;
+      if (normal_push == 2'b11) begin
+        write_index <= queue_step(write_second);
+      end else if (normal_push != 2'b00) begin
+        write_index <= write_second;
+      end
       read_index  <= head_load ? queue_step(read_index) : read_index;
-      stored      <= stored + CLOSE_BITS'(push_valid[0]) + CLOSE_BITS'(push_valid[1]) - CLOSE_BITS'(head_load);
+      stored      <= stored + CLOSE_BITS'(normal_push[0]) + CLOSE_BITS'(normal_push[1]) - CLOSE_BITS'(head_load);
       close_pops  <= close_pops + CLOSE_BITS'(head_load);
     end
   end
@@ -129,8 +141,125 @@ module egress_sched
     end
   end
 
-  assign head_close  = close_body_t'(head.body);
-  assign head_marker = marker_body_t'(head.body);
+  // ==========================================================================
+  // Express queue
+  // ==========================================================================
+  // Closes made at a segment head and the markers of frames that restore
+  // nothing come here when chan_state finds them free to pass the close
+  // queue. The express head goes first, so an entry of the close queue never
+  // passes an express entry, with one exception below.
+  //
+  // A close of committed records may still pass a marker of its port in the
+  // close queue. That marker's frame may hold an unlisted pending batch of
+  // the same channel, so such a close is sent as pending and the marker
+  // releases it behind that batch. Each entry keeps the count of its port's
+  // markers pushed into the close queue before it, to tell whether one of
+  // them is still unread. When the port's pending queue is full, the close
+  // waits and the close queue runs up to those markers.
+  localparam int EXPRESS_INDEX = $clog2(EXPRESS_DEPTH);
+
+  logic [PORTS-1:0][7:0]    markers_pushed;
+  logic [PORTS-1:0][7:0]    markers_taken;
+  close_entry_t             express [EXPRESS_DEPTH];
+  logic [7:0]               express_count [EXPRESS_DEPTH];
+  logic [7:0]               express_head_count;
+  logic [1:0]               express_push;
+  close_entry_t             express_first;
+  logic [EXPRESS_INDEX-1:0] express_write;
+  logic [EXPRESS_INDEX-1:0] express_read;
+  logic [EXPRESS_INDEX:0]   express_stored;
+  logic                     express_load;
+  logic                     express_take;
+  logic                     express_valid;
+  close_entry_t             express_head;
+
+  assign express_push  = push_valid & push_express;
+  assign express_first = express_push[0] ? push_entry[0] : push_entry[1];
+  assign express_load  = express_stored != '0 && (!express_valid || express_take);
+
+  always_ff @(posedge core_clk) begin
+    if (express_push != 2'b00) begin
+      express[express_write]       <= express_first;
+      express_count[express_write] <= markers_pushed[express_first.port];
+    end
+    if (express_push == 2'b11) begin
+      express[express_write + EXPRESS_INDEX'(1)]       <= push_entry[1];
+      express_count[express_write + EXPRESS_INDEX'(1)] <= markers_pushed[push_entry[1].port];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      markers_pushed <= '0;
+      markers_taken  <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (normal_push != 2'b00 && normal_first.marker && normal_first.port == 3'(port)) begin
+          markers_pushed[port] <= markers_pushed[port] + 8'd1;
+        end
+        if (head_take && head.marker && head.port == 3'(port)) begin
+          markers_taken[port] <= markers_taken[port] + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      express_write  <= '0;
+      express_read   <= '0;
+      express_stored <= '0;
+      express_pops   <= '0;
+      express_valid  <= 1'b0;
+    end else begin
+      express_write  <= express_write + EXPRESS_INDEX'(express_push[0]) + EXPRESS_INDEX'(express_push[1]);
+      express_read   <= express_read + EXPRESS_INDEX'(express_load);
+      express_stored <= express_stored + (EXPRESS_INDEX + 1)'(express_push[0])
+                        + (EXPRESS_INDEX + 1)'(express_push[1]) - (EXPRESS_INDEX + 1)'(express_load);
+      express_pops   <= express_pops + (EXPRESS_INDEX + 1)'(express_load);
+      if (express_load) begin
+        express_valid <= 1'b1;
+      end else if (express_take) begin
+        express_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (express_load) begin
+      express_head       <= express[express_read];
+      express_head_count <= express_count[express_read];
+    end
+  end
+
+  // ==========================================================================
+  // Entry taken next
+  // ==========================================================================
+  close_entry_t     next_entry;
+  logic             next_valid;
+  logic [PORTS-1:0] pending_full;
+  logic             express_held;
+  logic             express_go;
+  logic             normal_go;
+  close_body_t      head_close;
+  marker_body_t     head_marker;
+
+  assign express_held = express_valid && !express_head.marker && !express_head.pending
+                        && express_head_count != markers_taken[express_head.port];
+  assign express_go   = express_valid && !(express_held && pending_full[express_head.port]);
+  assign normal_go    = head_valid && (express_valid ? !express_go : express_stored == '0);
+
+  always_comb begin
+    next_entry = head;
+    if (express_go) begin
+      next_entry         = express_head;
+      next_entry.pending = express_head.pending || express_held;
+    end
+  end
+
+  assign next_valid  = express_go || normal_go;
+  assign head_close  = close_body_t'(next_entry.body);
+  assign head_marker = marker_body_t'(next_entry.body);
 
   // ==========================================================================
   // Batch start and ring reads
@@ -147,12 +276,12 @@ module egress_sched
   logic [4:0]  index_q;
   logic [3:0]  left_q;
   logic [3:0]  hold_q;
-  logic [PORTS-1:0] pending_full;
 
-  assign apply       = head_valid && !head.marker && sweep_done_q && wb_room && hold_q == 4'd0
-                       && !(head.pending && pending_full[head.port]);
-  assign mark_take   = head_valid && head.marker && sweep_done_q && left_q == 4'd0;
-  assign head_take   = apply || mark_take;
+  assign apply        = next_valid && !next_entry.marker && sweep_done_q && wb_room && hold_q == 4'd0
+                        && !(next_entry.pending && pending_full[next_entry.port]);
+  assign mark_take    = next_valid && next_entry.marker && sweep_done_q && left_q == 4'd0;
+  assign express_take = express_go && (apply || mark_take);
+  assign head_take    = normal_go && (apply || mark_take);
   assign batch_reads = 4'((5'(head_close.beats) + 5'd1) >> 1);
 
   always_ff @(posedge core_clk) begin
@@ -165,8 +294,10 @@ module egress_sched
       issue_q.half    <= 1'b0;
       issue_q.mark    <= 1'b0;
       eg_reserve      <= 1'b0;
+      marker_pop_valid <= 1'b0;
     end else begin
       eg_reserve   <= apply;
+      marker_pop_valid <= mark_take && normal_go;
       issue_q.mark <= mark_take;
       if (hold_q != 4'd0) begin
         hold_q <= hold_q - 4'd1;
@@ -194,15 +325,18 @@ module egress_sched
   end
 
   always_ff @(posedge core_clk) begin
+    if (mark_take) begin
+      marker_pop_port <= next_entry.port;
+    end
     if (apply) begin
-      issue_q.chan     <= {head.port, head_close.chan};
+      issue_q.chan     <= {next_entry.port, head_close.chan};
       issue_q.beats    <= head_close.beats;
       issue_q.records  <= head_close.records;
-      issue_q.pending  <= head.pending;
+      issue_q.pending  <= next_entry.pending;
       index_q          <= head_close.start;
       eg_reserve_beats <= 4'((5'(head_close.beats) + 5'd2) >> 1);
     end else if (mark_take) begin
-      issue_q.chan     <= {head.port, 4'd0};
+      issue_q.chan     <= {next_entry.port, 4'd0};
       issue_q.restore  <= head_marker.restore;
       issue_keep       <= head_marker.keep;
     end else if (left_q != 4'd0) begin
@@ -230,7 +364,7 @@ module egress_sched
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       pending_started_next[port] = pending_started[port]
-                                   + QUEUE_BITS'(apply && head.pending && head.port == 3'(port));
+                                   + QUEUE_BITS'(apply && next_entry.pending && next_entry.port == 3'(port));
     end
   end
 
@@ -457,14 +591,16 @@ module egress_sched
     if (!core_rst_n) begin
       eg_idle <= 1'b0;
     end else begin
-      eg_idle <= !head_valid && stored == '0 && push_valid == '0 && !tags_busy && !eg_valid && !eg_mark_valid;
+      eg_idle <= !head_valid && stored == '0 && !express_valid && express_stored == '0 && push_valid == '0
+                 && !tags_busy && !eg_valid && !eg_mark_valid;
     end
   end
 
   // ==========================================================================
   // Idle for the branch gate
   // ==========================================================================
-  assign idle = sweep_done_q && !head_valid && stored == '0 && push_valid == '0 && hold_q == 4'd0 && left_q == 4'd0
+  assign idle = sweep_done_q && !head_valid && stored == '0 && !express_valid && express_stored == '0
+                && push_valid == '0 && hold_q == 4'd0 && left_q == 4'd0
                 && !tags_busy && !eg_valid && !eg_mark_valid && !free_valid && !mark_done_valid && !eg_reserve;
 
   // ==========================================================================
@@ -474,6 +610,7 @@ module egress_sched
     if (core_rst_n) begin
       assert (!(push_valid[1] && !push_valid[0]));
       assert (stored <= CLOSE_BITS'(CLOSE_DEPTH));
+      assert (express_stored <= (EXPRESS_INDEX + 1)'(EXPRESS_DEPTH));
       for (int port = 0; port < PORTS; port++) begin
         assert (QUEUE_BITS'(pending_started[port] - pool_freed[port]) <= QUEUE_BITS'(PORT_QUEUE));
       end
