@@ -769,13 +769,11 @@ module chan_state
   // pass the close queue only when every unread close of its channel went
   // ahead of it through the express queue, or has been freed. A pending
   // close and a marker must also find no marker of their port waiting in the
-  // close queue, and a marker no pending close of its frame there. Anything
-  // else keeps its place in the close queue.
+  // close queue. Anything else keeps its place in the close queue.
   localparam int EXPRESS_BITS = $clog2(EXPRESS_DEPTH) + 1;
 
   logic [PORTS-1:0]                     owned;
   logic [PORTS-1:0][3:0]                owned_chan;
-  logic [PORTS-1:0]                     normal_pending;
   logic [PORTS-1:0][CLOSE_BITS-1:0]     markers_queued;
   logic [EXPRESS_BITS-1:0]              express_pushed;
   logic                                 express_room;
@@ -789,15 +787,13 @@ module chan_state
                           || (owned[op_port] && owned_chan[op_port] == op_local);
   assign port_clear     = markers_queued[op_port] == '0;
   assign close_express  = beat_close && pick_multi && chan_clear && (port_clear || !close_pending) && express_room;
-  assign marker_express = frame_marker && restore_set == '0 && port_clear && express_room
-                          && !normal_pending[op_port] && !(pool_issue && !close_express);
+  assign marker_express = frame_marker && restore_set == '0 && port_clear && express_room;
   assign express_count  = 2'(close_express) + 2'(close_express && split) + 2'(marker_express);
 
   always_ff @(posedge ingress_clk) begin
     if (!rst_n) begin
       owned          <= '0;
       owned_chan     <= '0;
-      normal_pending <= '0;
       markers_queued <= '0;
       express_pushed <= '0;
       express_room   <= 1'b0;
@@ -812,11 +808,6 @@ module chan_state
           end else if (owned_chan[port] == op_local) begin
             owned[port] <= 1'b0;
           end
-        end
-        if (frame_end && op_port == 3'(port)) begin
-          normal_pending[port] <= 1'b0;
-        end else if (pool_issue && !close_express && op_port == 3'(port)) begin
-          normal_pending[port] <= 1'b1;
         end
         markers_queued[port] <= markers_queued[port]
                                 + CLOSE_BITS'(frame_marker && !marker_express && op_port == 3'(port))

@@ -144,25 +144,15 @@ module egress_sched
   // ==========================================================================
   // Express queue
   // ==========================================================================
-  // Closes made at a segment head and the markers of frames that restore
-  // nothing come here when chan_state finds them free to pass the close
-  // queue. The express head goes first, so an entry of the close queue never
-  // passes an express entry, with one exception below.
-  //
-  // A close of committed records may still pass a marker of its port in the
-  // close queue. That marker's frame may hold an unlisted pending batch of
-  // the same channel, so such a close is sent as pending and the marker
-  // releases it behind that batch. Each entry keeps the count of its port's
-  // markers pushed into the close queue before it, to tell whether one of
-  // them is still unread. When the port's pending queue is full, the close
-  // waits and the close queue runs up to those markers.
+  // Closes made at a segment head and the markers of good frames come here
+  // when chan_state lets them pass the close queue, and the express head
+  // always goes first. Each entry keeps a count of its port's close queue
+  // entries pushed ahead of it: markers for a close, pending closes for a
+  // marker.
   localparam int EXPRESS_INDEX = $clog2(EXPRESS_DEPTH);
 
-  logic [PORTS-1:0][7:0]    markers_pushed;
-  logic [PORTS-1:0][7:0]    markers_taken;
   close_entry_t             express [EXPRESS_DEPTH];
-  logic [7:0]               express_count [EXPRESS_DEPTH];
-  logic [7:0]               express_head_count;
+  logic [7:0]               express_ahead [EXPRESS_DEPTH];
   logic [1:0]               express_push;
   close_entry_t             express_first;
   logic [EXPRESS_INDEX-1:0] express_write;
@@ -172,35 +162,30 @@ module egress_sched
   logic                     express_take;
   logic                     express_valid;
   close_entry_t             express_head;
+  logic [7:0]               express_head_ahead;
+  logic [PORTS-1:0][7:0]    markers_pushed;
+  logic [PORTS-1:0][7:0]    pending_pushed;
+  logic [7:0]               first_ahead;
+  logic [7:0]               second_ahead;
 
   assign express_push  = push_valid & push_express;
   assign express_first = express_push[0] ? push_entry[0] : push_entry[1];
   assign express_load  = express_stored != '0 && (!express_valid || express_take);
 
+  // A marker can share its push with a pending close that goes the slow way.
+  assign first_ahead  = express_first.marker
+                        ? pending_pushed[express_first.port] + 8'(normal_push[0] && push_entry[0].pending)
+                        : markers_pushed[express_first.port];
+  assign second_ahead = push_entry[1].marker ? pending_pushed[push_entry[1].port] : markers_pushed[push_entry[1].port];
+
   always_ff @(posedge core_clk) begin
     if (express_push != 2'b00) begin
       express[express_write]       <= express_first;
-      express_count[express_write] <= markers_pushed[express_first.port];
+      express_ahead[express_write] <= first_ahead;
     end
     if (express_push == 2'b11) begin
       express[express_write + EXPRESS_INDEX'(1)]       <= push_entry[1];
-      express_count[express_write + EXPRESS_INDEX'(1)] <= markers_pushed[push_entry[1].port];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      markers_pushed <= '0;
-      markers_taken  <= '0;
-    end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        if (normal_push != 2'b00 && normal_first.marker && normal_first.port == 3'(port)) begin
-          markers_pushed[port] <= markers_pushed[port] + 8'd1;
-        end
-        if (head_take && head.marker && head.port == 3'(port)) begin
-          markers_taken[port] <= markers_taken[port] + 8'd1;
-        end
-      end
+      express_ahead[express_write + EXPRESS_INDEX'(1)] <= second_ahead;
     end
   end
 
@@ -228,29 +213,81 @@ module egress_sched
   always_ff @(posedge core_clk) begin
     if (express_load) begin
       express_head       <= express[express_read];
-      express_head_count <= express_count[express_read];
+      express_head_ahead <= express_ahead[express_read];
+    end
+  end
+
+  // ==========================================================================
+  // Close queue counts of each port
+  // ==========================================================================
+  // An express marker passes the pending closes of its frame that wait in
+  // the close queue. Its frame is good, so a pending close below the count
+  // that the marker carried is sent as committed once the marker has gone.
+  //
+  // An express close of committed records may pass a marker of its port.
+  // That marker's frame may still hold an unlisted pending batch of the same
+  // channel, so the close is sent as pending while such a marker is unread,
+  // and the marker releases it behind that batch.
+  logic [PORTS-1:0][7:0] markers_taken;
+  logic [PORTS-1:0][7:0] pending_taken;
+  logic [PORTS-1:0][7:0] committed_below;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      markers_pushed  <= '0;
+      markers_taken   <= '0;
+      pending_pushed  <= '0;
+      pending_taken   <= '0;
+      committed_below <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        markers_pushed[port] <= markers_pushed[port]
+                                + 8'(normal_push[0] && push_entry[0].marker && push_entry[0].port == 3'(port))
+                                + 8'(normal_push[1] && push_entry[1].marker && push_entry[1].port == 3'(port));
+        pending_pushed[port] <= pending_pushed[port]
+                                + 8'(normal_push[0] && push_entry[0].pending && push_entry[0].port == 3'(port))
+                                + 8'(normal_push[1] && push_entry[1].pending && push_entry[1].port == 3'(port));
+        if (head_take && head.marker && head.port == 3'(port)) begin
+          markers_taken[port] <= markers_taken[port] + 8'd1;
+        end
+        if (head_take && head.pending && head.port == 3'(port)) begin
+          pending_taken[port] <= pending_taken[port] + 8'd1;
+        end
+        if (express_take && express_head.marker && express_head.port == 3'(port)) begin
+          committed_below[port] <= express_head_ahead;
+        end
+      end
     end
   end
 
   // ==========================================================================
   // Entry taken next
   // ==========================================================================
+  // An express close held as pending waits while its port's pending queue
+  // is full, and only then may the close queue run. Every close queue entry
+  // up to the unread marker is older than every express entry.
   close_entry_t     next_entry;
   logic             next_valid;
   logic [PORTS-1:0] pending_full;
   logic             express_held;
   logic             express_go;
   logic             normal_go;
+  logic [7:0]       committed_left;
+  logic             head_committed;
   close_body_t      head_close;
   marker_body_t     head_marker;
 
   assign express_held = express_valid && !express_head.marker && !express_head.pending
-                        && express_head_count != markers_taken[express_head.port];
+                        && express_head_ahead != markers_taken[express_head.port];
   assign express_go   = express_valid && !(express_held && pending_full[express_head.port]);
   assign normal_go    = head_valid && (express_valid ? !express_go : express_stored == '0);
 
+  assign committed_left = committed_below[head.port] - pending_taken[head.port];
+  assign head_committed = committed_left != 8'd0 && !committed_left[7];
+
   always_comb begin
-    next_entry = head;
+    next_entry         = head;
+    next_entry.pending = head.pending && !head_committed;
     if (express_go) begin
       next_entry         = express_head;
       next_entry.pending = express_head.pending || express_held;
