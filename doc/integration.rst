@@ -516,12 +516,14 @@ of the pending list at the release.
        messages reaches the host
      - design limit
      - Block Specification, section 11
-   * - A later segment of a long message behind a wave of closes from
-       other ports
-     - The segment can wait for ring room longer than the staging FIFO
-       covers, and the frame is then aborted
+   * - A long message whose channel still has a batch of earlier records
+       in the close queue
+     - The second segment waits for that batch behind the closes of other
+       ports and can wait longer than the staging FIFO covers, and the
+       frame is then aborted. The later segments' own batches pass the
+       close queue
      - design limit
-     - Block Specification, sections 10.5 and 11
+     - Block Specification, section 10.5
    * - Flush closes of many batches at once
      - When traffic stops, all 128 batches can expire together, and the
        sweeper can fill the close queue to 144 and hold the grants of

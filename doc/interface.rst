@@ -748,8 +748,10 @@ is correct and the testbench must accept each of them.
        passed egress and every channel to restore has been restored.
        That wait covers the close queue ahead of the marker and lasts at
        most 1,600 core cycles (1.78 us in drive mode), or 2,090 (2.32 us)
-       while the PCIe stream binds, so full-rate frames that follow at
-       once can fill the staging FIFO and be aborted.
+       while the PCIe stream binds, and longer by the express batches of
+       other ports taken meanwhile (Block Specification, section 4.2), so
+       full-rate frames that follow at once can fill the staging FIFO and
+       be aborted.
        While a restore runs, the beats of every other port wait as well.
        An abort beat with no frame in progress at the top ends nothing.
    * - Sweeper close and a bad verdict of another frame of the same port

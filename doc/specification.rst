@@ -449,9 +449,12 @@ core cycles each (a batch of 15 record beats), and up to 16 restore
 operations, at most 1,600 core cycles or 1.78 us in drive mode. While
 the PCIe stream binds, such a batch takes 14.4 core cycles (8 write
 beats at 500 MHz), and the hold lasts up to 144 x 14.4 + 16 = 2,090 core
-cycles (2.32 us). A staging FIFO fills in about 0.41 us of a full
-stream, so a bad frame that meets a wave of closes (section 4.3) can
-lose its port's next frames as aborted. An abort beat that arrives while
+cycles (2.32 us). Egress takes the express queue (section 4.3) first, so
+the hold also grows by the express batches of other ports taken while
+the marker waits, at most one for each 228 bytes that a port streams. A
+staging FIFO fills in about 0.41 us of a full stream, so a bad frame
+that meets a wave of closes (section 4.3) can lose its port's next
+frames as aborted. An abort beat that arrives while
 its port has no frame in progress at the top ends nothing.
 
 The guard of section 3.1 keeps the committed records of a mixed batch in
@@ -459,14 +462,15 @@ the ring after egress has posted and freed that batch. The restore
 reopens them from the ring as the open batch, and they are posted again
 later, in the same slot and with the same sequence tag.
 
-4.3 Close Queue and Pending Entries
------------------------------------
+4.3 Close Queues and Pending Entries
+------------------------------------
 
 chan_state passes every batch close and every frame end that needs a
-marker to egress_sched through one close queue of 160 entries, in the
-order of its pipeline operations. A close entry names the port, local channel, start index, N,
-record count and whether the batch is pending, that is whether it holds
-a record of the frame in progress. A verdict marker names the port, the
+marker to egress_sched, in the order of its pipeline operations, through
+the close queue of 160 entries or the express queue of 16 entries. A
+close entry names the port, local channel, start index, N, record count
+and whether the batch is pending, that is whether it holds a record of
+the frame in progress. A verdict marker names the port, the
 channels whose pending batches the frame keeps, and whether a restore
 waits for it. A beat that ends a frame pushes one marker when the frame
 has closed a pending batch or a restore waits for its verdict, and no
@@ -495,8 +499,8 @@ Any other record of the frame               Records of the frame,   Yes
                                             ones
 ==========================================  ======================  ===================================
 
-chan_state counts the queue's entries in use from the pushes that have
-left it and the pops that egress reports, so the count can only run
+chan_state counts the close queue's entries in use from the pushes that
+have left it and the pops that egress reports, so the count can only run
 ahead. While 144 or more are in use, the arbiter grants no beat and the
 sweeper closes nothing. Up to four operations can still be on their way
 when the hold takes effect, and their eight pushes find room in the 16
@@ -524,19 +528,70 @@ Native, 101 bytes                             16
 Native, 1,500 bytes, and CAN-XL, 1,450 bytes  24
 ============================================  ==========
 
-The threshold of 144 covers the classic CAN wave. The CAN FD figures
-depend on the share of cycles with pcie_tx_ready high. When many batches
+The figures count the markers, although the markers of good frames take
+the express queue. The threshold of 144 covers the classic CAN wave. The
+CAN FD figures depend on the share of cycles with pcie_tx_ready high. When many batches
 expire together, such as all 128 once traffic stops, the sweeper alone
 can fill the queue to 144 and hold the grants of ports that are still
 busy.
 
-egress_sched takes the queue's head in order. A close starts a batch read
-as in section 6, whether it is pending or not, so every closed batch is
-posted while its frame still arrives. A marker is taken in a cycle in
-which no batch read is issued and passes through the read pipeline behind
-the batches ahead of it. A marker whose frame waits for a restore is
-reported back to chan_state once the last batch ahead of it has been
-freed.
+The express queue carries the closes made at the head of a segment of a
+message with several segments, and the markers of frames that restore
+nothing. Such an entry takes the express queue when all of the
+following hold, and the close queue otherwise:
+
+* Every close of its channel that egress has not yet freed went into the
+  express queue. chan_state finds this from the channel's occupancy,
+  which then equals the beats of the open batch, or from the last
+  channel of the port whose close took the express queue.
+* No marker of its port waits in the close queue, unless the entry is a
+  close of committed records. chan_state counts each port's markers in
+  the close queue, and egress reports every marker that it takes there.
+* At most 12 entries of the express queue are in use, counted as for
+  the close queue, which leaves room for the operation on its way and
+  the current one.
+
+egress_sched takes the head of the express queue first, and the head of
+the close queue only while the express queue is empty. Each queue keeps
+its own order. A close starts a batch read as in section 6, whether it
+is pending or not, so every closed batch is posted while its frame still
+arrives. A marker is taken in a cycle in which no batch read is issued
+and passes through the read pipeline behind the batches ahead of it. A
+marker whose frame waits for a restore is reported back to chan_state
+once the last batch ahead of it has been freed. Such a marker always
+takes the close queue, behind every batch of its port.
+
+An express close passes only closes of other channels, so the batches of
+a channel are read in the order in which they closed. No express entry
+passes a marker of its port that could judge it, so each pending batch
+reaches the write builder between the marker of the frame before and its
+own.
+Two cases change the pending state that the table gives:
+
+* A marker in the express queue may pass pending closes of its own frame
+  that still wait in the close queue. Its frame is good, so egress sends
+  each of them as a committed batch once the marker has gone, behind the
+  entries that the marker released. The marker carries the number of
+  its port's pending closes pushed into the close queue before it, and
+  egress compares it with the number taken there.
+* A close of committed records in the express queue may pass a marker of
+  its port in the close queue, whose frame can still hold an unlisted
+  pending batch of the same channel. While such a marker is unread,
+  egress sends the close as pending, and the marker releases it behind
+  that batch. If the port's pending queue is full, the close waits, and
+  meanwhile the close queue runs up to that marker, since every entry up
+  to it is older than every express entry.
+
+A close in the express queue has at most 16 entries ahead of it: 12 in
+use, the two of the operation before, the head register and the first
+close of its own operation. Each of them posts at most 8 write beats.
+Egress starts a batch only while the PCIe FIFO has 11 beats of room
+beyond those reserved, so the FIFO then holds at most 53. At most
+64 + 16 x 8 - 53 = 139 beats, and up to 3 descriptor beats, leave the
+FIFO before the close starts, 0.28 us with pcie_tx_ready high. The
+batch is read and freed within 16 more core cycles. A close is therefore
+freed at most about 0.30 us after it was pushed, unless a full pending
+queue holds an express head, as described below.
 
 The write builder holds the entries of pending batches in a pending
 queue of 20 entries for each port, in data order. An entry holds the
@@ -560,10 +615,11 @@ frame's 21st pending close is refused whole, counted for its port in
 QUEUE_DROPS_p, and its batch stays open. egress_sched counts for each
 port the pending batches that it has started less the entries that have
 left the port's pending queue, and it holds a pending close at the head
-of the close queue while that count may have reached 20. Every close
-behind it waits as well. The entries ahead of it belong to frames whose
-markers have passed or to its own frame, which has fewer than 20 there,
-so the hold always ends.
+of either queue while that count may have reached 20. Every close
+behind it waits as well, and every close queue entry while the close
+waits in the express queue. The entries ahead of it belong to frames
+whose markers have passed or to its own frame, which has fewer than 20
+there, so the hold always ends.
 
 The pending queue size follows from the frames that leave the most
 pending batches. The worst is a frame of 126 ACF CAN Brief messages of 8
@@ -611,8 +667,8 @@ The following rules hold for every traffic pattern:
 * A descriptor write follows the data writes of every batch that it
   lists, and lists only batches whose records are all committed.
 * The order between channels, and between ports, is free. It is the
-  order in which closes enter the close queue and the arbiter grants
-  beats.
+  order in which egress takes closes from its two queues (section 4.3)
+  and the arbiter grants beats.
 
 5. Partition mbx_port
 =====================
@@ -713,12 +769,12 @@ ingress_arbiter  centre               Request queue for each port, round robin, 
                                       ring has no room for
 chan_state       centre               Pipeline on state macro 0 with bypass, commit
                                       and restore, ring occupancy, admission and
-                                      guard, flush sweeper, close queue count and
-                                      pending limit of each frame
-egress_sched     centre               Close queue of 160 entries with a head
-                                      register, pending queue room, sequence tags
-                                      in state macro 1 with their set-back, ring
-                                      reads
+                                      guard, flush sweeper, choice and counts of
+                                      the close queues, pending limit of each frame
+egress_sched     centre               Close queue of 160 entries and express queue
+                                      of 16, each with a head register, pending
+                                      queue room, sequence tags in state macro 1
+                                      with their set-back, ring reads
 write_builder    east end             Trailer with sequence tag and batch CRC,
                                       pending queue of 20 entries for each port,
                                       deferred queue, coalesced descriptor
@@ -775,7 +831,10 @@ and its staging FIFO, and the other ports and the sweeper take the slots.
 The wait ends when egress frees a closed batch of the channel. Egress
 reads every closed batch without waiting for ingress beats, and a
 channel's open batch holds at most 15 beats, so the flag is always set
-again. A wait longer than the staging FIFO covers, about 0.41 us of a
+again. The batch that the head waits for was closed at the head of the
+segment before, which puts it in the express queue (section 4.3) unless
+an earlier batch of the channel is still unread in the close queue. A
+wait longer than the staging FIFO covers, about 0.41 us of a
 full stream, aborts the frame at the partition (section 11).
 
 egress_sched reads a batch's sequence tag from state macro 1 with the
@@ -1617,15 +1676,21 @@ meets every condition below:
   workload run go to its 16 channels in turn.
 * Each later segment of a message of more than 476 bytes is admitted
   only after egress has read the batch two segments before it, since the
-  ring holds two 15-beat segments. The head of the next segment arrives
-  about 60 stream cycles (170 core cycles) after the previous one, and
-  the arbiter holds it until its ring has room (section 6). The close
-  queue ahead of that batch must therefore drain within those 170 core
-  cycles and the 0.41 us that the staging FIFO covers, together about
-  540 core cycles, or the frame is aborted. A wave of closes from other
-  ports (section 4.3) can hold the batch longer, so this condition can
-  fail where long messages share the load with classic CAN, such as the
-  six mixes in turn on each port with the ports up to a frame apart.
+  ring holds two 15-beat segments, and the arbiter holds the segment head
+  until then (section 6). That batch closes at the head of the segment
+  before, and its close takes the express queue, which frees it within
+  about 0.30 us (270 core cycles) however many closes wait in the close
+  queue (section 4.3). The head of a streaming message's next segment
+  arrives about 60 stream cycles (170 core cycles) after that close, so
+  it waits at most about 100 core cycles. The segments of a held message
+  arrive together and wait at most 270 core cycles, about as long as the
+  staging FIFO's room beside the waiting segment lasts at a full stream
+  of long messages. The second segment also needs the
+  channel's batches closed before the message. When one of them still
+  waits in the close queue, the close at the first segment's head takes
+  the close queue behind it, and the close queue ahead of that batch
+  must drain within about 540 core cycles, the 170 of the segment and
+  the 0.41 us of the staging FIFO, or the frame is aborted.
 * No frame closes more than 20 pending batches on its port
   (section 4.3). A classic CAN frame of the workload closes at most one
   pending batch on each of its 16 channels, a 2,030-byte message leaves
@@ -1733,10 +1798,12 @@ short, except as stated.
      - Fixed
    * - A later segment of a long message behind a wave of closes from
        other ports
-     - The batch two segments back waits behind the wave in the close
-       queue, so the segment can wait for ring room longer than the
-       staging FIFO covers, and the frame is then aborted (section 10.5).
-     - Open
+     - The close of the batch two segments back takes the express queue,
+       which egress serves ahead of the close queue, and the batch is
+       freed within about 0.30 us (section 4.3). Only the second segment
+       can still wait behind a wave, when a batch of its channel closed
+       before the message is unread in the close queue (section 10.5).
+     - Fixed
    * - A streaming message cut short by the end of its frame after its
        first segment
      - The frame ends with an abort beat and is counted in ABORTED, and
