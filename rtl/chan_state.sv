@@ -43,8 +43,7 @@ module chan_state
   output close_entry_t [1:0]     push_entry,
   input  logic [CLOSE_BITS-1:0]  close_pops,
   input  logic [$clog2(EXPRESS_DEPTH):0] express_pops,
-  input  logic                   marker_pop_valid,
-  input  logic [2:0]             marker_pop_port,
+  input  logic [PORTS-1:0][7:0]  markers_taken,
   input  logic                   mark_done_valid,
   input  logic [2:0]             mark_done_port,
 
@@ -770,11 +769,15 @@ module chan_state
   // ahead of it through the express queue, or has been freed. A pending
   // close and a marker must also find no marker of their port waiting in the
   // close queue. Anything else keeps its place in the close queue.
+  //
+  // Egress passes its count of markers taken from the close queue rather
+  // than a pulse for each, because this branch's clock can be stopped when
+  // egress takes one.
   localparam int EXPRESS_BITS = $clog2(EXPRESS_DEPTH) + 1;
 
   logic [PORTS-1:0]                     owned;
   logic [PORTS-1:0][3:0]                owned_chan;
-  logic [PORTS-1:0][CLOSE_BITS-1:0]     markers_queued;
+  logic [PORTS-1:0][7:0]                markers_pushed;
   logic [EXPRESS_BITS-1:0]              express_pushed;
   logic                                 express_room;
   logic                                 chan_clear;
@@ -785,7 +788,7 @@ module chan_state
 
   assign chan_clear     = op_occupancy == 6'(current.working.beats)
                           || (owned[op_port] && owned_chan[op_port] == op_local);
-  assign port_clear     = markers_queued[op_port] == '0;
+  assign port_clear     = markers_pushed[op_port] == markers_taken[op_port];
   assign close_express  = beat_close && pick_multi && chan_clear && (port_clear || !close_pending) && express_room;
   assign marker_express = frame_marker && restore_set == '0 && port_clear && express_room;
   assign express_count  = 2'(close_express) + 2'(close_express && split) + 2'(marker_express);
@@ -794,7 +797,7 @@ module chan_state
     if (!rst_n) begin
       owned          <= '0;
       owned_chan     <= '0;
-      markers_queued <= '0;
+      markers_pushed <= '0;
       express_pushed <= '0;
       express_room   <= 1'b0;
     end else begin
@@ -809,9 +812,9 @@ module chan_state
             owned[port] <= 1'b0;
           end
         end
-        markers_queued[port] <= markers_queued[port]
-                                + CLOSE_BITS'(frame_marker && !marker_express && op_port == 3'(port))
-                                - CLOSE_BITS'(marker_pop_valid && marker_pop_port == 3'(port));
+        if (frame_marker && !marker_express && op_port == 3'(port)) begin
+          markers_pushed[port] <= markers_pushed[port] + 8'd1;
+        end
       end
     end
   end

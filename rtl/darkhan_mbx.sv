@@ -272,8 +272,7 @@ module darkhan_mbx
   close_entry_t [1:0]       push_entry;
   logic [CLOSE_BITS-1:0]    close_pops;
   logic [$clog2(EXPRESS_DEPTH):0] express_pops;
-  logic                     marker_pop_valid;
-  logic [2:0]               marker_pop_port;
+  logic [PORTS-1:0][7:0]    markers_taken;
   logic                     mark_done_valid;
   logic [2:0]               mark_done_port;
   logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed;
@@ -1132,8 +1131,7 @@ module darkhan_mbx
     .push_entry      (push_entry),
     .close_pops      (close_pops),
     .express_pops    (express_pops),
-    .marker_pop_valid(marker_pop_valid),
-    .marker_pop_port (marker_pop_port),
+    .markers_taken   (markers_taken),
     .mark_done_valid (mark_done_valid),
     .mark_done_port  (mark_done_port),
     .free_valid      (free_valid),
@@ -1154,8 +1152,7 @@ module darkhan_mbx
     .push_entry      (push_entry),
     .close_pops      (close_pops),
     .express_pops    (express_pops),
-    .marker_pop_valid(marker_pop_valid),
-    .marker_pop_port (marker_pop_port),
+    .markers_taken   (markers_taken),
     .mark_done_valid (mark_done_valid),
     .mark_done_port  (mark_done_port),
     .pool_freed      (pool_freed),

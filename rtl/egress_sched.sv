@@ -14,8 +14,7 @@ module egress_sched
   input  close_entry_t [1:0] push_entry,
   output logic [CLOSE_BITS-1:0] close_pops,
   output logic [$clog2(EXPRESS_DEPTH):0] express_pops,
-  output logic               marker_pop_valid,
-  output logic [2:0]         marker_pop_port,
+  output logic [PORTS-1:0][7:0] markers_taken,
   output logic               mark_done_valid,
   output logic [2:0]         mark_done_port,
   input  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
@@ -228,7 +227,6 @@ module egress_sched
   // That marker's frame may still hold an unlisted pending batch of the same
   // channel, so the close is sent as pending while such a marker is unread,
   // and the marker releases it behind that batch.
-  logic [PORTS-1:0][7:0] markers_taken;
   logic [PORTS-1:0][7:0] pending_taken;
   logic [PORTS-1:0][7:0] committed_below;
 
@@ -331,10 +329,8 @@ module egress_sched
       issue_q.half    <= 1'b0;
       issue_q.mark    <= 1'b0;
       eg_reserve      <= 1'b0;
-      marker_pop_valid <= 1'b0;
     end else begin
       eg_reserve   <= apply;
-      marker_pop_valid <= mark_take && normal_go;
       issue_q.mark <= mark_take;
       if (hold_q != 4'd0) begin
         hold_q <= hold_q - 4'd1;
@@ -362,9 +358,6 @@ module egress_sched
   end
 
   always_ff @(posedge core_clk) begin
-    if (mark_take) begin
-      marker_pop_port <= next_entry.port;
-    end
     if (apply) begin
       issue_q.chan     <= {next_entry.port, head_close.chan};
       issue_q.beats    <= head_close.beats;
