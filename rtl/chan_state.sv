@@ -43,7 +43,7 @@ module chan_state
   output close_entry_t [1:0]     push_entry,
   input  logic [CLOSE_BITS-1:0]  close_pops,
   input  logic [$clog2(EXPRESS_DEPTH):0] express_pops,
-  input  logic [PORTS-1:0][7:0]  markers_taken,
+  input  logic [PORTS-1:0][CLOSE_BITS-1:0] markers_taken,
   input  logic                   mark_done_valid,
   input  logic [2:0]             mark_done_port,
 
@@ -777,7 +777,7 @@ module chan_state
 
   logic [PORTS-1:0]                     owned;
   logic [PORTS-1:0][3:0]                owned_chan;
-  logic [PORTS-1:0][7:0]                markers_pushed;
+  logic [PORTS-1:0][CLOSE_BITS-1:0]     markers_pushed;
   logic [EXPRESS_BITS-1:0]              express_pushed;
   logic                                 express_room;
   logic                                 chan_clear;
@@ -813,7 +813,7 @@ module chan_state
           end
         end
         if (frame_marker && !marker_express && op_port == 3'(port)) begin
-          markers_pushed[port] <= markers_pushed[port] + 8'd1;
+          markers_pushed[port] <= markers_pushed[port] + CLOSE_BITS'(1);
         end
       end
     end

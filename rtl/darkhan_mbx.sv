@@ -272,7 +272,7 @@ module darkhan_mbx
   close_entry_t [1:0]       push_entry;
   logic [CLOSE_BITS-1:0]    close_pops;
   logic [$clog2(EXPRESS_DEPTH):0] express_pops;
-  logic [PORTS-1:0][7:0]    markers_taken;
+  logic [PORTS-1:0][CLOSE_BITS-1:0] markers_taken;
   logic                     mark_done_valid;
   logic [2:0]               mark_done_port;
   logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed;

@@ -14,7 +14,7 @@ module egress_sched
   input  close_entry_t [1:0] push_entry,
   output logic [CLOSE_BITS-1:0] close_pops,
   output logic [$clog2(EXPRESS_DEPTH):0] express_pops,
-  output logic [PORTS-1:0][7:0] markers_taken,
+  output logic [PORTS-1:0][CLOSE_BITS-1:0] markers_taken,
   output logic               mark_done_valid,
   output logic [2:0]         mark_done_port,
   input  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
@@ -151,7 +151,7 @@ module egress_sched
   localparam int EXPRESS_INDEX = $clog2(EXPRESS_DEPTH);
 
   close_entry_t             express [EXPRESS_DEPTH];
-  logic [7:0]               express_ahead [EXPRESS_DEPTH];
+  logic [CLOSE_BITS-1:0]    express_ahead [EXPRESS_DEPTH];
   logic [1:0]               express_push;
   close_entry_t             express_first;
   logic [EXPRESS_INDEX-1:0] express_write;
@@ -161,11 +161,11 @@ module egress_sched
   logic                     express_take;
   logic                     express_valid;
   close_entry_t             express_head;
-  logic [7:0]               express_head_ahead;
-  logic [PORTS-1:0][7:0]    markers_pushed;
-  logic [PORTS-1:0][7:0]    pending_pushed;
-  logic [7:0]               first_ahead;
-  logic [7:0]               second_ahead;
+  logic [CLOSE_BITS-1:0]    express_head_ahead;
+  logic [PORTS-1:0][CLOSE_BITS-1:0] markers_pushed;
+  logic [PORTS-1:0][CLOSE_BITS-1:0] pending_pushed;
+  logic [CLOSE_BITS-1:0]    first_ahead;
+  logic [CLOSE_BITS-1:0]    second_ahead;
 
   assign express_push  = push_valid & push_express;
   assign express_first = express_push[0] ? push_entry[0] : push_entry[1];
@@ -173,7 +173,7 @@ module egress_sched
 
   // A marker can share its push with a pending close that goes the slow way.
   assign first_ahead  = express_first.marker
-                        ? pending_pushed[express_first.port] + 8'(normal_push[0] && push_entry[0].pending)
+                        ? pending_pushed[express_first.port] + CLOSE_BITS'(normal_push[0] && push_entry[0].pending)
                         : markers_pushed[express_first.port];
   assign second_ahead = push_entry[1].marker ? pending_pushed[push_entry[1].port] : markers_pushed[push_entry[1].port];
 
@@ -227,8 +227,8 @@ module egress_sched
   // That marker's frame may still hold an unlisted pending batch of the same
   // channel, so the close is sent as pending while such a marker is unread,
   // and the marker releases it behind that batch.
-  logic [PORTS-1:0][7:0] pending_taken;
-  logic [PORTS-1:0][7:0] committed_below;
+  logic [PORTS-1:0][CLOSE_BITS-1:0] pending_taken;
+  logic [PORTS-1:0][CLOSE_BITS-1:0] committed_below;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -240,16 +240,16 @@ module egress_sched
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         markers_pushed[port] <= markers_pushed[port]
-                                + 8'(normal_push[0] && push_entry[0].marker && push_entry[0].port == 3'(port))
-                                + 8'(normal_push[1] && push_entry[1].marker && push_entry[1].port == 3'(port));
+                                + CLOSE_BITS'(normal_push[0] && push_entry[0].marker && push_entry[0].port == 3'(port))
+                                + CLOSE_BITS'(normal_push[1] && push_entry[1].marker && push_entry[1].port == 3'(port));
         pending_pushed[port] <= pending_pushed[port]
-                                + 8'(normal_push[0] && push_entry[0].pending && push_entry[0].port == 3'(port))
-                                + 8'(normal_push[1] && push_entry[1].pending && push_entry[1].port == 3'(port));
+                                + CLOSE_BITS'(normal_push[0] && push_entry[0].pending && push_entry[0].port == 3'(port))
+                                + CLOSE_BITS'(normal_push[1] && push_entry[1].pending && push_entry[1].port == 3'(port));
         if (head_take && head.marker && head.port == 3'(port)) begin
-          markers_taken[port] <= markers_taken[port] + 8'd1;
+          markers_taken[port] <= markers_taken[port] + CLOSE_BITS'(1);
         end
         if (head_take && head.pending && head.port == 3'(port)) begin
-          pending_taken[port] <= pending_taken[port] + 8'd1;
+          pending_taken[port] <= pending_taken[port] + CLOSE_BITS'(1);
         end
         if (express_take && express_head.marker && express_head.port == 3'(port)) begin
           committed_below[port] <= express_head_ahead;
@@ -270,7 +270,7 @@ module egress_sched
   logic             express_held;
   logic             express_go;
   logic             normal_go;
-  logic [7:0]       committed_left;
+  logic [CLOSE_BITS-1:0] committed_left;
   logic             head_committed;
   close_body_t      head_close;
   marker_body_t     head_marker;
@@ -281,7 +281,7 @@ module egress_sched
   assign normal_go    = head_valid && (express_valid ? !express_go : express_stored == '0);
 
   assign committed_left = committed_below[head.port] - pending_taken[head.port];
-  assign head_committed = committed_left != 8'd0 && !committed_left[7];
+  assign head_committed = committed_left != '0 && !committed_left[CLOSE_BITS-1];
 
   always_comb begin
     next_entry         = head;
