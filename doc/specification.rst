@@ -545,8 +545,9 @@ following hold, and the close queue otherwise:
   which then equals the beats of the open batch, or from the last
   channel of the port whose close took the express queue.
 * No marker of its port waits in the close queue, unless the entry is a
-  close of committed records. chan_state counts each port's markers in
-  the close queue, and egress reports every marker that it takes there.
+  close of committed records. chan_state counts each port's markers
+  pushed into the close queue, and egress gives its count of those that
+  it has taken.
 * At most 12 entries of the express queue are in use, counted as for
   the close queue, which leaves room for the operation on its way and
   the current one.
