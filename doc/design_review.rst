@@ -20,7 +20,9 @@ of batches posted before the verdict and from the runs of the commit
 model on that protocol. Row L11 is a fault that the workload run showed
 in the built design. Every fix is part of the darkhan-mbx
 Block Specification, and no requirement was eased. S1 is closed by the
-change that rows L1 to L11 review.
+change that rows L1 to L11 review. Rows E1 to E5 come from the review
+of the express queue and of the PCIe FIFO's done pointers, and their
+fixes are open.
 
 2. Findings
 ===========
@@ -357,3 +359,86 @@ written yet is marked planned.
        previous channel.
      - test=workload, and an assertion in chan_state that no further
        segment is refused for the ring, checked in every testbench run
+   * - E1
+     - A held express close can take the last slot of a pending queue
+       that its port's unread marker still needs. Port 0 ends a frame
+       with the 20 pending closes that the limit allows. Closes P1 to P16
+       have been read, P17 to P20 wait in the close queue behind closes
+       of other ports, and the frame's marker follows them there because
+       the express queue had 13 entries in use when it was pushed. The
+       next frame's first segment head closes a batch of committed
+       records on channel 8 into the express queue. Egress sends it as
+       pending, because the marker is unread, which makes 17 entries in
+       port 0's pending queue. P17 to P19 fill the queue, and P20 then
+       waits at the head of the close queue for room that only the
+       marker behind it can free. The close queue is never taken again,
+       fills to 144 entries, and the arbiter holds every port until a
+       PCIe or core reset. A frame with fewer pending closes deadlocks in
+       the same way once enough committed closes of later frames are held
+       (four for the 17 pending batches of 126 ACF CAN Brief messages).
+     - High
+     - Open
+     - none
+   * - E2
+     - The bound of about 0.30 us on an express close leaves out the halt
+       of egress while the deferred queue holds an entry (section 3.3).
+       Ports 0 to 3 end frames of 126 ACF CAN Brief messages together,
+       17 pending batches each, and their markers take the express queue.
+       A committed batch of the port whose entries join last is read
+       meanwhile and deferred, and the 68 released entries join at one
+       every second cycle, about 146 core cycles with their 10
+       descriptors. A close of port 7
+       pushed then has the 16 batches of 8 write beats ahead of it that
+       the bound allows. The PCIe FIFO drains during the halt, so egress
+       then issues the 16 batches at one every 11 core cycles, and the
+       close is freed about 146 + 16 x 11 + 16 = 338 core cycles
+       (0.38 us) after its push. With 20 released entries on every port
+       the halt alone lasts about 343 core cycles. A later segment of a
+       held message then waits longer than the 270 core cycles of
+       section 10.5, and its frame can be aborted.
+     - Low-medium
+     - Open
+     - none
+   * - E3
+     - A PCIe reset that finds a pending queue full stops egress for the
+       rest of the reset. Port 0's queue holds the 20 entries of section
+       4.3 (17 of a frame of 126 ACF CAN Brief messages and 3 of the next
+       frame) when pcie_rst_n is asserted. The entries are marked dropped
+       but leave only after the reset. The next pending close of port 0
+       at the head of the express queue waits for room, and egress takes
+       neither queue meanwhile, although section 8.2 states that the
+       rings keep draining. The close queue fills to 144 entries, the
+       arbiter holds every port, and each staging FIFO that fills aborts
+       its frame until the reset ends. The same close at the head of the
+       close queue stops only that queue.
+     - Low
+     - Open
+     - none
+   * - E4
+     - Section 4.2 bounds the restore hold with at most 144 close queue
+       entries ahead of the marker. The four operations on their way when
+       the grants stop can push eight more, so a restore marker pushed
+       last has 150 entries in the queue and one in the head register
+       ahead of it. The hold is then up to 151 x 11 + 16 = 1,677 core
+       cycles (1.86 us), or 151 x 14.4 + 16 = 2,190 (2.43 us) while the
+       PCIe stream binds, instead of 1,600 and 2,090, before the express
+       batches of other ports. The Interface Specification, section 11,
+       repeats the smaller figures.
+     - Low
+     - Open
+     - none
+   * - E5
+     - The core side of the PCIe FIFO sees pcie_rst_n fall at once, not
+       at a core edge, and in that cycle the same signal selects both the
+       next command write pointer and the count of lost batches. When a
+       batch command is pushed in the core cycle in which pcie_rst_n
+       falls just before the edge, the pointer flops and the count flop
+       can take different values. The batch is then counted lost twice
+       (at once and again among the queued commands three edges later)
+       or not at all, and a pointer that takes some bits of each value
+       miscounts several. BATCHES_POSTED plus BATCHES_LOST then differs
+       from the batches read (Interface Specification, section 8.1). The
+       four-state simulator cannot show such a capture.
+     - Low
+     - Open
+     - none
