@@ -766,9 +766,11 @@ module chan_state
   // A close made at a segment head, and the marker of a frame that restores
   // nothing, go to the express queue, which egress serves first. A close may
   // pass the close queue only when every unread close of its channel went
-  // ahead of it through the express queue, or has been freed. A pending
-  // close and a marker must also find no marker of their port waiting in the
-  // close queue. Anything else keeps its place in the close queue.
+  // ahead of it through the express queue, or has been freed, and only when
+  // no marker of its port waits in the close queue. A committed close that
+  // passed such a marker would need a place in the port's pending queue that
+  // no frame's limit counts, and could hold egress for good once that queue
+  // is full. Anything else keeps its place in the close queue.
   //
   // Egress passes its count of markers taken from the close queue rather
   // than a pulse for each, because this branch's clock can be stopped when
@@ -789,7 +791,7 @@ module chan_state
   assign chan_clear     = op_occupancy == 6'(current.working.beats)
                           || (owned[op_port] && owned_chan[op_port] == op_local);
   assign port_clear     = markers_pushed[op_port] == markers_taken[op_port];
-  assign close_express  = beat_close && pick_multi && chan_clear && (port_clear || !close_pending) && express_room;
+  assign close_express  = beat_close && pick_multi && chan_clear && port_clear && express_room;
   assign marker_express = frame_marker && restore_set == '0 && port_clear && express_room;
   assign express_count  = 2'(close_express) + 2'(close_express && split) + 2'(marker_express);
 

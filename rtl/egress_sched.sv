@@ -222,11 +222,7 @@ module egress_sched
   // An express marker passes the pending closes of its frame that wait in
   // the close queue. Its frame is good, so a pending close below the count
   // that the marker carried is sent as committed once the marker has gone.
-  //
-  // An express close of committed records may pass a marker of its port.
-  // That marker's frame may still hold an unlisted pending batch of the same
-  // channel, so the close is sent as pending while such a marker is unread,
-  // and the marker releases it behind that batch.
+
   logic [PORTS-1:0][CLOSE_BITS-1:0] pending_taken;
   logic [PORTS-1:0][CLOSE_BITS-1:0] committed_below;
 
@@ -261,13 +257,9 @@ module egress_sched
   // ==========================================================================
   // Entry taken next
   // ==========================================================================
-  // An express close held as pending waits while its port's pending queue
-  // is full, and only then may the close queue run. Every close queue entry
-  // up to the unread marker is older than every express entry.
   close_entry_t     next_entry;
   logic             next_valid;
   logic [PORTS-1:0] pending_full;
-  logic             express_held;
   logic             express_go;
   logic             normal_go;
   logic [CLOSE_BITS-1:0] committed_left;
@@ -275,10 +267,8 @@ module egress_sched
   close_body_t      head_close;
   marker_body_t     head_marker;
 
-  assign express_held = express_valid && !express_head.marker && !express_head.pending
-                        && express_head_ahead != markers_taken[express_head.port];
-  assign express_go   = express_valid && !(express_held && pending_full[express_head.port]);
-  assign normal_go    = head_valid && (express_valid ? !express_go : express_stored == '0);
+  assign express_go   = express_valid;
+  assign normal_go    = head_valid && !express_valid && express_stored == '0;
 
   assign committed_left = committed_below[head.port] - pending_taken[head.port];
   assign head_committed = committed_left != '0 && !committed_left[CLOSE_BITS-1];
@@ -288,7 +278,7 @@ module egress_sched
     next_entry.pending = head.pending && !head_committed;
     if (express_go) begin
       next_entry         = express_head;
-      next_entry.pending = express_head.pending || express_held;
+      next_entry.pending = express_head.pending;
     end
   end
 
@@ -641,6 +631,7 @@ module egress_sched
       assert (!(push_valid[1] && !push_valid[0]));
       assert (stored <= CLOSE_BITS'(CLOSE_DEPTH));
       assert (express_stored <= (EXPRESS_INDEX + 1)'(EXPRESS_DEPTH));
+      assert (!(express_valid && !express_head.marker && express_head_ahead != markers_taken[express_head.port]));
       for (int port = 0; port < PORTS; port++) begin
         assert (QUEUE_BITS'(pending_started[port] - pool_freed[port]) <= QUEUE_BITS'(PORT_QUEUE));
       end
