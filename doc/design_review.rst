@@ -21,8 +21,8 @@ model on that protocol. Row L11 is a fault that the workload run showed
 in the built design. Every fix is part of the darkhan-mbx
 Block Specification, and no requirement was eased. S1 is closed by the
 change that rows L1 to L11 review. Rows E1 to E5 come from the review
-of the express queue and of the PCIe FIFO's done pointers, and their
-fixes are open.
+of the express queue and of the PCIe FIFO's done pointers. E1 is fixed,
+and E2 to E5 are open.
 
 2. Findings
 ===========
@@ -377,8 +377,12 @@ written yet is marked planned.
        the same way once enough committed closes of later frames are held
        (four for the 17 pending batches of 126 ACF CAN Brief messages).
      - High
-     - Open
-     - none
+     - A close takes the express queue only while no marker of its port
+       waits in the close queue, so egress never sends an express close
+       as pending and no close takes a pending place outside a frame's
+       limit.
+     - An assertion in egress_sched, checked in every testbench run, that
+       no express close has an unread marker of its port ahead of it
    * - E2
      - The bound of about 0.30 us on an express close leaves out the halt
        of egress while the deferred queue holds an entry (section 3.3).

@@ -17,7 +17,7 @@ message into one of 128 channel rings and posts the rings to host memory
 over PCIe in batches. It is built in ASAP7 for 900 MHz at the SS corner
 (0.63 V, 100 C). The top level, darkhan_mbx, holds eight instances of one
 hardened partition, mbx_port (u_port0 to u_port7), and 22 SRAM macros. The
-planned size is 23,000 cells in each partition and 66,000 cells at the top,
+planned size is 23,000 cells in each partition and 70,500 cells at the top,
 partitions excluded (section 9.1).
 
 Partition p receives frames on a 32-bit AXI4-Stream in its port clock
@@ -544,10 +544,9 @@ following hold, and the close queue otherwise:
   express queue. chan_state finds this from the channel's occupancy,
   which then equals the beats of the open batch, or from the last
   channel of the port whose close took the express queue.
-* No marker of its port waits in the close queue, unless the entry is a
-  close of committed records. chan_state counts each port's markers
-  pushed into the close queue, and egress gives its count of those that
-  it has taken.
+* No marker of its port waits in the close queue. chan_state counts
+  each port's markers pushed into the close queue, and egress gives its
+  count of those that it has taken.
 * At most 12 entries of the express queue are in use, counted as for
   the close queue, which leaves room for the operation on its way and
   the current one.
@@ -566,22 +565,17 @@ An express close passes only closes of other channels, so the batches of
 a channel are read in the order in which they closed. No express entry
 passes a marker of its port that could judge it, so each pending batch
 reaches the write builder between the marker of the frame before and its
-own.
-Two cases change the pending state that the table gives:
+own. A committed close that passed an unread marker of its port would
+need a place in the port's pending queue that no frame's limit counts,
+and with that queue full egress would wait for good, so such a close
+keeps its place in the close queue.
 
-* A marker in the express queue may pass pending closes of its own frame
-  that still wait in the close queue. Its frame is good, so egress sends
-  each of them as a committed batch once the marker has gone, behind the
-  entries that the marker released. The marker carries the number of
-  its port's pending closes pushed into the close queue before it, and
-  egress compares it with the number taken there.
-* A close of committed records in the express queue may pass a marker of
-  its port in the close queue, whose frame can still hold an unlisted
-  pending batch of the same channel. While such a marker is unread,
-  egress sends the close as pending, and the marker releases it behind
-  that batch. If the port's pending queue is full, the close waits, and
-  meanwhile the close queue runs up to that marker, since every entry up
-  to it is older than every express entry.
+A marker in the express queue may pass pending closes of its own frame
+that still wait in the close queue. Its frame is good, so egress sends
+each of them as a committed batch once the marker has gone, behind the
+entries that the marker released. The marker carries the number of its
+port's pending closes pushed into the close queue before it, and egress
+compares it with the number taken there.
 
 A close in the express queue has at most 16 entries ahead of it: 12 in
 use, the two of the operation before, the head register and the first
@@ -591,8 +585,9 @@ beyond those reserved, so the FIFO then holds at most 53. At most
 64 + 16 x 8 - 53 = 139 beats, and up to 3 descriptor beats, leave the
 FIFO before the close starts, 0.28 us with pcie_tx_ready high. The
 batch is read and freed within 16 more core cycles. A close is therefore
-freed at most about 0.30 us after it was pushed, unless a full pending
-queue holds an express head, as described below.
+freed at most about 0.30 us after it was pushed, unless egress halts
+meanwhile for the deferred queue (section 3.3) or a full pending queue
+holds a pending express head.
 
 The write builder holds the entries of pending batches in a pending
 queue of 20 entries for each port, in data order. An entry holds the
@@ -1328,8 +1323,9 @@ FILTER_ENTRIES  Partition cells
 
 The top's first estimate was 16,000 cells, but the top holds about
 19,700 registers, so the plan takes the top as built after the
-long-message change and adds the close queue of 160 entries and the
-later repairs. Its planned size is 66,000 cells, partitions excluded.
+long-message change and adds the close queue of 160 entries, the
+express queue and the later repairs. Its planned size is 70,500 cells,
+partitions excluded.
 Sign-off allows 1.5 times the plan for synthesis settings. The following
 table derives the figure from the synthesized top of r22, in which every
 gate is given to the first register group that it leads to
@@ -1337,7 +1333,10 @@ gate is given to the first register group that it leads to
 entries of 22 bits, and its head register is added. The later repairs
 add 288 registers, 268 of them for bit 16 of the flush stamps (section
 3.2), and the plan gives them the rest of the growth that synthesis
-measured.
+measured. The express queue (section 4.3) with its per-port counts of
+markers and pending closes, and the PCIe FIFO's done pointers that hold
+through a PCIe reset (section 8.2), are taken as the growth of the
+synthesized top from 66,659 to 71,175 cells.
 
 ======================================================  ======  =========  =========
 Register group                                          Cells   Registers  Inverters
@@ -1350,7 +1349,8 @@ Rest of write builder, egress_sched and chan_state      14,535  3,358      2,816
 pcie_tx, pcie_fifo, register block, arbiter, clock      11,318  3,058      2,271
 watch, clock roots and branch gates
 Later repairs, mostly flush stamp bit 16                2,400   288
-Top                                                     65,760  19,734     10,322
+Express queue and its per-port counts                   4,516   1,030      291
+Top                                                     70,276  20,764     10,613
 ======================================================  ======  =========  =========
 
 The inverters are counted in the plan. Most of them sit behind
@@ -1690,7 +1690,8 @@ meets every condition below:
   until then (section 6). That batch closes at the head of the segment
   before, and its close takes the express queue, which frees it within
   about 0.30 us (270 core cycles) however many closes wait in the close
-  queue (section 4.3). The head of a streaming message's next segment
+  queue, unless egress halts meanwhile for the deferred queue (section
+  4.3). The head of a streaming message's next segment
   arrives about 60 stream cycles (170 core cycles) after that close, so
   it waits at most about 100 core cycles. The segments of a held message
   arrive together and wait at most 270 core cycles, about as long as the
