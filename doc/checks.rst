@@ -1404,3 +1404,11 @@ descriptor_sweep adds 14.6 us of simulated time to test=pcie (75.8 us in
 all) and about 3.2 s to its run in Verilator. The two cases add 37.7 us
 to test=workload (244.1 us in all) and about 6.0 s in Verilator, where
 they failed as in the four-state simulator.
+
+An assertion in egress_sched, checked in every run, holds that no close
+in the express queue has an unread marker of its port ahead of it in the
+close queue (Block Specification, section 4.3). It was seen to fail on a
+copy of the RTL in which markers never took the express queue and closes
+took it without waiting for their port's markers: test=workload stopped
+at it at 24,885.8 ns in the four-state simulator. With the RTL as it is,
+all twelve runs pass it.
