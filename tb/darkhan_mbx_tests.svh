@@ -1015,13 +1015,65 @@
     wait_delivered(10000, "records of a full staging FIFO", port);
   endtask
 
+  // PCIe is held off while the first port's long message fills the PCIe FIFO with batches that took the
+  // express queue. The second port then closes a batch of eight short records on the same local channel into
+  // the close queue, where it stays unread, and the head of its own long message closes the next batch. That
+  // close must keep its place behind the unread one. The flush timeout is raised for the case because a sweep
+  // close of the first port's last batch would be one more close of that local channel.
+  task automatic express_close_order(input int first_port, input int second_port, input int channel);
+    tb_message list[$];
+    tb_frame   long_frame;
+    tb_frame   short_frame;
+    int        flush_before;
+    note($sformatf("express order: ports %0d and %0d on local channel %0d, PCIe held off", first_port,
+                   second_port, channel));
+    set_channel_filters(first_port, '{channel});
+    set_channel_filters(second_port, '{channel});
+    wait_port_sent(first_port);
+    wait_port_sent(second_port);
+    flush_before = flush_ticks;
+    set_flush(64);
+    #200;
+
+    // express closes of the first port
+    ready_mode = READY_NEVER;
+    list.push_back(make_can_xl(11'(16 * 12 + channel), 8'h4C, 8'h01, 1900, 32'h4E1D_0C00 + 32'(channel)));
+    long_frame = ntscf_frame(first_port, list);
+    send(long_frame, 8);
+
+    // The first port stalls about 1.1 us after its frame starts, once the PCIe FIFO is full. A close pushed
+    // before then is read at once.
+    #2000;
+
+    // unread close, then a segment head on the same channel
+    list.delete();
+    for (int m = 0; m < 8; m++) begin
+      list.push_back(make_can(KIND_CAN, 0, 29'(12'h600 + 16 * m + channel), 8, 32'h4E1D_0D00 + 32'(16 * m + channel)));
+    end
+    list.push_back(make_can_xl(11'(16 * 13 + channel), 8'h4C, 8'h01, 229, 32'h4E1D_0E00 + 32'(channel)));
+    short_frame = ntscf_frame(second_port, list);
+    send(short_frame, 8);
+    wait_port_sent(second_port);
+    #300;
+    ready_mode = READY_ALWAYS;
+    set_flush(flush_before);
+
+    wait_port_sent(first_port);
+    wait_delivered(20000, "batches around an express close");
+    check_whole(long_frame, 9, $sformatf("CAN-XL message of 1,900 bytes on port %0d", first_port));
+    check_whole(short_frame, 10, $sformatf("frame %s on port %0d behind an unread close", message_summary(list),
+                                           second_port));
+  endtask
+
   task automatic test_single();
     tb_message list[$];
     watchdog_ns = 60000;
     set_tick(90);
     full_staging_fifo(0);
     skid_behind_held_message(1);
+    skid_slots_behind_held_message(3);
     abort_owed_on_quiet_port(7);
+    express_close_order(2, 5, 6);
     set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
     for (int e = 1; e < FILTER_ENTRIES; e++) begin
       disable_filter(3, e);

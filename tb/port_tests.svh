@@ -209,6 +209,55 @@
   endtask
 
   // ==========================================================================
+  // Skid slots behind a held message
+  // ==========================================================================
+  // The 8-byte CAN message and the 4-byte Brief message behind the held
+  // CAN-XL message put three beats in the skid, so the CAN message's second
+  // beat waits in slot 1 and the Brief beat moves through it. The two rounds
+  // restart the core clock one port cycle apart to vary how long each beat
+  // stays there.
+  task automatic skid_slots_behind_held_message(input int port);
+    logic [31:0] aborted_before;
+    logic [31:0] aborted_after;
+    note($sformatf("skid slots: three beats behind a 476-byte CAN-XL message on port %0d, core clock stopped",
+                   port));
+    set_channel_filters(port, '{9, 1, 2});
+    wait_port_sent(port);
+    #200;
+    reg_read(window_address(port, 8'h05), aborted_before);
+
+    for (int round = 0; round < 2; round++) begin
+      tb_message list[$];
+      tb_frame   frame;
+      string     what;
+
+      // held message and beats for the skid
+      list.push_back(held_xl(10 + round, 9, 476));
+      list.push_back(held_can(KIND_CAN, 10 + round, 1, 8));
+      list.push_back(held_can(KIND_CAN_BRIEF, 10 + round, 2, 4));
+      frame = ntscf_frame(port, list);
+      what  = $sformatf("frame %s on port %0d, round %0d", message_summary(list), port, round);
+
+      // core clock stopped while the frame arrives
+      clock_level[CLK_CORE] = 1'b0;
+      clock_run[CLK_CORE]   = 0;
+      send(frame, 8);
+      wait_port_sent(port);
+      wait_clock(port_clock(port), 20 + round);
+      clock_run[CLK_CORE] = 1;
+
+      wait_delivered(10000, "beats through the skid slots", port);
+      check_whole(frame, 5, what);
+    end
+
+    reg_read(window_address(port, 8'h05), aborted_after);
+    if (aborted_after != aborted_before) begin
+      miss($sformatf("port %0d: beats in the skid slots moved ABORTED by %0d, expected 0", port,
+                     aborted_after - aborted_before));
+    end
+  endtask
+
+  // ==========================================================================
   // Abort beat owed at a full staging FIFO on a quiet port
   // ==========================================================================
   // Both frames are sent with the core clock stopped. The CAN-XL message of
