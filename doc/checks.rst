@@ -936,9 +936,10 @@ names.
 9.2 Tests Added for Survivors
 -----------------------------
 
-The survivors of the release runs r19 and r26 that an outcome at the
-top's ports can show were answered with the tests given in the following
-table. Each test was seen to fail with its mutant and to pass without it.
+The survivors of the release runs r19, r26 and r29 that an outcome at
+the top's ports can show were answered with the tests given in the
+following table. Each test was seen to fail with its mutant and to pass
+without it. Mutants 0 and 110 are those of the r29 draw.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Test and outcome checked
@@ -979,6 +980,26 @@ Top    97      u_port7.u_packer: the packer's   test=single. With the core clock
                                                 3.2). That record must be listed within 10 us, with no
                                                 access to the port meanwhile, and ABORTED must move by
                                                 one.
+Top    0       u_port3.u_packer.skid bit 185,   test=single. Port 3 takes a held CAN-XL message of 476
+               data bit 25 of skid slot 1,      bytes, an 8-byte CAN message and a 4-byte Brief message in
+               inverted                         one frame while the core clock is stopped. The three beats
+                                                behind the held message wait in the write skid (Block
+                                                Specification, section 5), so the CAN message's second
+                                                beat waits in slot 1 and the Brief beat passes through it.
+                                                The case runs twice, with the core clock restarted 20 and
+                                                then 21 port clock cycles after the frame. Both frames
+                                                must arrive whole, and ABORTED must not move.
+Top    110     u_chan_state: op_port == port    test=single. PCIe is held off while port 2 sends a CAN-XL
+               inverted in the update of        message of 1,900 bytes on local channel 6, whose segment
+               owned, so a close of one port    head closes take the express queue until the PCIe FIFO is
+               sets the ownership flags of the  full. Port 5 then sends eight 8-byte CAN messages and a
+               other ports                      CAN-XL message of 229 bytes on local channel 6. The eighth
+                                                record's head closes the first seven into the close queue,
+                                                where they stay unread, and segment 0 of the CAN-XL
+                                                message closes the next batch. An express close passes
+                                                only closes of other channels (Block Specification,
+                                                section 4.3), so the records of channel 86 must arrive in
+                                                order and both frames whole.
 =====  ======  ===============================  ==========================================================
 
 The pause must stay under 16 core_aon cycles, since the clock watch frees
@@ -998,6 +1019,23 @@ With top mutant 97, the gate stayed shut once the stream had ended, and
 the first frame's record was still not listed after 10 us. It was listed
 only after the read of ABORTED had opened the gate for the abort beat.
 The test adds 2.0 us to test=single.
+
+With top mutant 0 of r29, the records of the CAN message and the Brief
+message reached the host with bit 25 of a beat inverted in the first
+round, and the Brief record in the second, so they matched no expected
+record. The run also failed with the inversion applied only when the
+slot loads a new beat, and with it applied to slot 2 instead of slot 1.
+The test adds 3.8 us to test=single.
+
+With top mutant 110 of r29, a close of port 2 set the ownership flag of
+port 5 for local channel 6, so the close at port 5's segment head took
+the express queue. The batch of the eighth record was listed ahead of
+the first seven, which then matched no expected record. The flush
+timeout is raised to 64 ticks for the case, because a sweep close of
+port 2's last batch would clear that flag. The mutant is caught only
+when port 5's frame starts after the PCIe FIFO is full, which took
+between 0.9 and 1.2 us in the four-state simulator, so port 5 starts 2
+us after port 2. The test adds 4.3 us to test=single.
 
 9.3 Survivors Left
 ------------------
