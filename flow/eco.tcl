@@ -20,19 +20,6 @@ read_spef $build/8_route.spef
 set setup_margin 25.0
 set hold_margin  5.0
 
-# Sign-off read hold at the enable of port root 7's 1G leg gate in parked
-# FF 7 ps worse than this stage on the top of 4dfc2c3 (-1.1 ps there, +5.7
-# ps over all paths here), so the leg gates of the clock roots keep 10 ps
-# more hold in this stage.
-if {$level eq "darkhan_mbx"} {
-    set leg_gates [get_pins -hierarchical *u_leg_gate_*.u_icg/CLK]
-    if {[llength $leg_gates] == 0} {
-        error "eco: no leg gate clock pin found"
-    }
-    puts "eco: hold pad at [llength $leg_gates] leg gate clock pins"
-    set_clock_uncertainty -hold 20 $leg_gates
-}
-
 report_slack "routed, before ECO"
 
 # Worst slack in ps over the loaded corners, for one side.
