@@ -1044,7 +1044,10 @@ The survivors of r26 given in the following table change no outcome that
 a simulation can reach through the top's ports and registers. Each was
 applied by hand to the RTL, and all twelve runs of the bench passed with
 it in the four-state simulator. Top mutant 7 is the exception noted below
-the table.
+the table. The RTL of r29 draws the same partition mutants and survivors.
+At the top its sign-off drew survivors 0, 1, 10, 23, 92, 109 and 110,
+and caught top mutant 7. Mutants 0 and 110 have the tests of section 9.2,
+added after the r29 sign-off, and mutant 10 is given after the table.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Reason
@@ -1144,6 +1147,15 @@ unmatched start meet an open message, a CRC beat, a commit or a record
 write, no acknowledge whose resp_rdata had changed in the cycle before or
 followed a status read, and no record beat whose req_low top mutant 92
 would change.
+
+Top mutant 10 of the r29 draw writes the second slot of the express
+queue whenever the first is written (u_egress_sched, express_push[1]
+stuck at 1 in the compare with 2'b11). The extra write goes to the slot
+behind the write pointer, which the next push writes again before the
+read pointer reaches it. Only with 15 entries in use is that slot the
+oldest entry, which the extra write would spoil, and no run fills the
+express queue so far. The bench has no test that does, so the mutant
+stands as a weakness of the bench.
 
 9.4 Results
 -----------

@@ -20,11 +20,12 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-Both levels are the layouts of r27, built in one layout run from the
-repaired RTL of 38096c7, which carries ECO 1's gate, in the outlines of
-the RTL freeze. Both pass sign-off. The figures of this document name
-the runs that made them. The own check of the port clocks' insertion
-misses, so the design as a whole is not signed off. The misses that
+Both levels are the layouts of r29, built in one layout run from the
+repaired RTL of 4dfc2c3, which carries ECO 1's gate, in the outlines of
+the RTL freeze. The partition passes sign-off, and the top misses hold
+by 1.05 ps on one path. The figures of this document name the runs that
+made them. With that miss and the own check of the port clocks'
+insertion, the design as a whole is not signed off. The misses that
 remain are listed in section 10.
 
 2. Outline and Pins
@@ -452,13 +453,13 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the layouts of r27, which passed.
+in ps, from ``make handoff`` on the layouts of r29, which passed.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       265.7   188.8   145.2   r27
-darkhan_mbx  pcie_tx_valid    700.9   511.0   403.5   r27
+mbx_port     beat_valid       265.7   188.8   145.2   r29
+darkhan_mbx  pcie_tx_valid    778.8   559.7   435.3   r29
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -481,15 +482,17 @@ of the pending list at the release.
      - Limit
      - Run
    * - Port clock insertion
-     - 378.8 to 566.1 ps after three attempts. Every clock pin is on the
+     - 378.9 to 565.9 ps after three attempts. Every clock pin is on the
        west edge, so the far partitions' trunks take 230 to 247 ps (r21),
        and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14 and r27 own check clock_insertion
+     - r14 and r29 own check clock_insertion
    * - Top hold margin
-     - +3.8 ps at FF at sign-off and +8.5 ps in flat timing: met, thin
+     - -1.05 ps at the enable of port root 7's 1G leg gate in parked FF
+       at sign-off, a clock gating check that the flow does not time;
+       +10.1 ps on every other path, and +8.5 ps in flat timing
      - 0
-     - r27 sign-off, flat timing
+     - r29 sign-off, flat timing
    * - A PCIe reset released before the PCIe root runs again after
        pcie_clk stopped
      - The core side of the PCIe FIFO leaves reset ahead of the PCIe
@@ -523,6 +526,14 @@ of the pending list at the release.
        close queue
      - design limit
      - Block Specification, section 10.5
+   * - Express queue findings of the design review (rows E2 to E5)
+     - The express bound leaves out the halt of egress for the deferred
+       queue, a PCIe reset that finds a pending queue full stops egress
+       until it ends, the restore hold can have 151 entries ahead instead
+       of 144, and a batch pushed in the core cycle of a PCIe reset's
+       assertion can be miscounted
+     - open
+     - darkhan-mbx Design Review
    * - Flush closes of many batches at once
      - When traffic stops, all 128 batches can expire together, and the
        sweeper can fill the close queue to 144 and hold the grants of

@@ -54,6 +54,9 @@ Idle power   r26  8238490  38096c7   routed top and partition,      ``make signo
 Pulse width  r27  aa76a53  38096c7   routed top, netlist view       ``make signoff-checks``
 Idle power   r27  aa76a53  38096c7   routed top and partition,      ``make signoff-checks``
                                      linked, blended workload part
+Pulse width  r29  201fbd2  4dfc2c3   routed top, netlist view       ``make signoff``
+Idle power   r29  201fbd2  4dfc2c3   routed top and partition,      ``make signoff``
+                                     linked, blended workload part
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -71,7 +74,10 @@ pairs at its limit, and 11.71% of idle power (5.462 of 46.638 mW), with
 the workload's blended part alone, which holds the window. r27 (release
 1.7) ran them on the layouts in the outlines of the RTL freeze: every
 one of 31 leg pairs at its limit, and 11.63% of idle power (5.302 of
-45.589 mW). The detailed
+45.589 mW). r29 (release 1.8) ran them within one ``make signoff`` from
+a clean checkout on the layouts of the express queue's RTL: every one of
+31 leg pairs at its limit, and 11.27% of idle power (5.291 of 46.960
+mW). The detailed
 figures below are those of r19, and section 3.2 compares the totals of
 both runs.
 

@@ -1658,8 +1658,8 @@ delivered is corrupted. For the 1,470-byte frames a port's deficit is
 about 52 beats a frame, more than the staging FIFO holds, so they fare
 worse, and no figure is given for them.
 
-The all-Brief run of the testbench delivers 1,072 of 1,792 messages (67
-of 112 frames), 44.3 Gb/s. It is higher than the sustained estimate
+The all-Brief run of the testbench delivers 1,008 of 1,792 messages (63
+of 112 frames), 41.7 Gb/s. It is higher than the sustained estimate
 because the run offers traffic for only 3 us and starts with empty
 staging FIFOs, and because the estimate was made before the skid. The
 run also divides by its 3.0 us of traffic, while the 14 frames of each
@@ -1824,7 +1824,7 @@ short, except as stated.
    * - ACF CAN Brief load
      - The testbench's all-Brief load of 70.9 Gb/s of messages was carried
        at about 28 Gb/s when sustained before the write skid, as computed
-       in section 10.4. The testbench run delivers 44.3 Gb/s over 3 us
+       in section 10.4. The testbench run delivers 41.7 Gb/s over 3 us
        that start with empty staging FIFOs. A frame aborted at a full
        staging FIFO is dropped whole and counted in ABORTED.
      - Fixed

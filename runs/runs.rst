@@ -58,6 +58,9 @@ record.
    r26   darkhan_mbx  38096c7     record       -373.4    0       -1.0   0         0      162,319 die  r26_repaired_layout
    r27   mbx_port     38096c7     record       +84.8     0       +8.0   0         0      8,110 die    r27_frozen_outline
    r27   darkhan_mbx  38096c7     record       +49.2     0       +3.8   0         0      154,205 die  r27_frozen_outline
+   r28   darkhan_mbx  0ad2db6     routing      +40.9 fl  0       +5.3   0         0      154,205 die  r29_express_queue
+   r29   mbx_port     4dfc2c3     record       +84.8     0       +8.0   0         0      8,110 die    r29_express_queue
+   r29   darkhan_mbx  4dfc2c3     sign-off s.  +44.9     0       -1.1   0         n/a    154,205 die  r29_express_queue
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing

@@ -85,8 +85,8 @@ darkhan_mbx_eco1,setup_slack_ns,0.045997
 darkhan_mbx_eco1,synth_cells,58378
 darkhan_mbx_eco1,timed_endpoints,103244
 darkhan_mbx_eco1,wire_length_um,1.21759e+06
-mbx_port,bench_brief_delivered_gbps,44.3
-mbx_port,bench_brief_lost_messages,720
+mbx_port,bench_brief_delivered_gbps,41.7
+mbx_port,bench_brief_lost_messages,784
 mbx_port,bench_brief_pcie_write_gaps,0
 mbx_port,bench_flush_lost_messages,0
 mbx_port,bench_flush_pcie_write_gaps,0
@@ -123,7 +123,7 @@ mbx_port,exceptions,11
 mbx_port,hold_slack_ns,0.008021
 mbx_port,max_delays_ns,21.7777
 mbx_port,period_ns,1.1111
-mbx_port,power_mw,1.74234
+mbx_port,power_mw,1.79896
 mbx_port,setup_slack_ns,0.084846
 mbx_port,synth_cells,27860
 mbx_port,timed_endpoints,64340
