@@ -109,18 +109,18 @@ All 12 bench runs pass on 489bbb0.
 The top's synthesized cell count is given in the following table, from
 the synthesis log of each attempt. The bar is 48,000 cells.
 
-==============================================  =======  =========
-Attempt                                         Cells    Registers
-==============================================  =======  =========
-RTL 0a0d59a with clock gate inference (r09)     48,968   n/a
-Shared pool of 96, close queue of 64            52,660   15,702
-Per-port queues of 20, shifting                 57,004   n/a
-Removals counted one edge late                  56,963   17,073
-Registered append (reverted)                    57,595   17,125
-16 entries a port (below the sizing, not taken) 53,814   16,041
-Final (83db02a)                                 57,486   17,069
-Frozen RTL with the streaming hold (489bbb0)    58,582   17,312
-==============================================  =======  =========
+===============================================  =======  =========
+Attempt                                          Cells    Registers
+===============================================  =======  =========
+RTL 0a0d59a with clock gate inference (r09)      48,968   n/a
+Shared pool of 96, close queue of 64             52,660   15,702
+Per-port queues of 20, shifting                  57,004   n/a
+Removals counted one edge late                   56,963   17,073
+Registered append (reverted)                     57,595   17,125
+16 entries a port (below the sizing, not taken)  53,814   16,041
+Final (83db02a)                                  57,486   17,069
+Frozen RTL with the streaming hold (489bbb0)     58,582   17,312
+===============================================  =======  =========
 
 Each queue entry costs about 100 cells, most of it the 16-bit sequence
 tag, and every mapped register comes with an inverter, since the scan
