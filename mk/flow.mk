@@ -122,10 +122,25 @@ $(PORT)/8_route.odb: $(PORT)/7_shift.odb
 $(BUILD)/%/8_route.odb: $(BUILD)/%/7_groute.odb flow/route.tcl flow/setup.tcl
 	$(call layout_stage,$*,flow/route.tcl,$(BUILD)/$*/8_route.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS) FROM=$(if $(filter mbx_port,$*),7_shift,7_groute))
 
+# The top's 1G legs and scan legs are timed only in their own modes, whose
+# hold is repaired once more on the routed top, one mode a session, ahead of
+# the drive-mode ECO.
+$(TOP)/9_modes.odb: $(TOP)/8_route.odb flow/eco_modes.tcl flow/eco_round.tcl \
+                    constraints/darkhan_mbx_parked.sdc constraints/darkhan_mbx_shift.sdc
+	$(call layout_stage,darkhan_mbx,flow/eco_modes.tcl,$(TOP)/9_parked.log,$(TOP_ENV) CORNERS='SS FF' THREADS=$(ROUTE_THREADS) MODE=parked FROM=8_route TO=9_parked)
+	$(call constraints_matched,$(TOP)/9_parked.log)
+	$(call layout_stage,darkhan_mbx,flow/eco_modes.tcl,$(TOP)/9_shift.log,$(TOP_ENV) CORNERS='SS FF' THREADS=$(ROUTE_THREADS) MODE=shift FROM=9_parked TO=9_modes)
+	$(call constraints_matched,$(TOP)/9_shift.log)
+
+$(TOP)/final.odb: $(TOP)/9_modes.odb
+
 # The last setup misses are mended on the routed database; a layout that
-# keeps the margin passes through unchanged.
-$(BUILD)/%/final.odb: $(BUILD)/%/8_route.odb flow/eco.tcl
-	$(call layout_stage,$*,flow/eco.tcl,$(BUILD)/$*/9_eco.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS))
+# keeps the margin passes through unchanged. The partition comes straight
+# from routing, the top from its other modes' hold ECO.
+eco_from = $(if $(filter mbx_port,$(1)),8_route,9_modes)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/8_route.odb flow/eco.tcl flow/eco_round.tcl
+	$(call layout_stage,$*,flow/eco.tcl,$(BUILD)/$*/9_eco.log,$(call stage_env,$*) CORNERS='SS FF' THREADS=$(ROUTE_THREADS) FROM=$(call eco_from,$*))
 	$(call constraints_matched,$(BUILD)/$*/9_eco.log)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py
@@ -170,7 +185,7 @@ $(BUILD)/%/routed.png: $(BUILD)/%/final.odb flow/picture.tcl
 	$(call picture,$*,final,routed.png)
 
 .PRECIOUS: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_grid.odb $(BUILD)/%/4_scan.odb $(BUILD)/%/5_place.odb \
-           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_modes.odb $(BUILD)/%/7_groute.odb $(PORT)/7_shift.odb $(BUILD)/%/8_route.odb $(BUILD)/%/final.odb
+           $(BUILD)/%/6_cts.odb $(BUILD)/%/6_modes.odb $(BUILD)/%/7_groute.odb $(PORT)/7_shift.odb $(BUILD)/%/8_route.odb $(TOP)/9_modes.odb $(BUILD)/%/final.odb
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
