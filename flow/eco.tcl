@@ -8,8 +8,12 @@
 # its worst path (u_port7/cfg_ack to u_reg_block.resp_rdata[3], -23.9 ps
 # here, -46.1 ps there), so the repair keeps a margin beyond that.
 #
+# The port clock trunks carry the late derate of derate_trunks
+# (eco_round.tcl), so that hold repair pads the leg gates' enables by
+# sign-off's slower reading of the trunks.
+#
 # Up to three rounds of repair, each on the extraction of the round before
-# (eco_round below). A layout that already keeps the margin passes through
+# (eco_round.tcl). A layout that already keeps the margin passes through
 # unchanged.
 
 source flow/setup.tcl
@@ -23,9 +27,10 @@ read_spef $build/$from.spef
 set setup_margin 25.0
 set hold_margin  5.0
 
-report_slack "routed, before ECO"
-
 source flow/eco_round.tcl
+derate_trunks
+
+report_slack "routed, before ECO"
 
 # The drive-mode repairs of a round. The repair spends more (rebuilt logic,
 # the clock tree) only on a miss under 4% of the period, so it closes to

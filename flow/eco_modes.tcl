@@ -8,18 +8,8 @@
 # repairs them again on the routed and extracted layout, one mode a session
 # (as in hold_modes.tcl), before the drive-mode ECO.
 #
-# Each root's enable flops hang on the tap by the clock pin, up to 250 ps
-# ahead of the leg gate at the trunk's end, so the gate's enable check
-# carries that whole unshared clock path. On the routed top of r29 sign-off
-# read the enable of port root 7's 1G leg gate in parked FF at -1.1 ps,
-# where this flow read +10.4 ps: sign-off's delays along that trunk came to
-# 175.4 ps against this flow's 163.2 ps (7.5% more), while the tap's path
-# to the enable flop differed by under 2 ps. In these sessions the trunk
-# buffers therefore carry a late derate 10% above the constraints' own, so
-# that the repair pads the enables by the trunk's share. Paths whose launch
-# and capture both come over a trunk lose the derate again to the common
-# path's pessimism removal, so only the enables and the few other paths
-# from the taps into a gated domain see it.
+# The port clock trunks carry the late derate of derate_trunks
+# (eco_round.tcl), which covers sign-off's slower reading of them.
 #
 # A layout that keeps the margin in this mode passes through unchanged.
 
@@ -37,10 +27,7 @@ read_spef $build/$from.spef
 
 # The margin of the drive-mode ECO.
 set hold_margin 5.0
-set trunk_cells [get_cells -quiet clock_trunk_*]
-if {[llength $trunk_cells]} {
-    set_timing_derate -late 1.15 -cell_delay $trunk_cells
-}
+derate_trunks
 
 # The mode's own constraints stand without the flow's stream hold pad of
 # the placement stage: that pad stands for the partitions' insertion, which

@@ -8,6 +8,26 @@
 # wires of every net whose pins changed or moved, closes the global route,
 # routes in detail and reads the extraction back.
 
+# Each root's enable flops hang on the tap by the clock pin, up to 250 ps
+# ahead of the leg gate at the end of the port clock's trunk, so the gate's
+# enable check carries that whole unshared clock path. On the routed top of
+# r29 sign-off read the enable of port root 7's 1G leg gate in parked FF at
+# -1.1 ps, where this flow read +10.4 ps: sign-off's delays along that trunk
+# came to 175.4 ps against this flow's 163.2 ps (7.5% more), while the
+# tap's path to the enable flop differed by under 2 ps. The ECO sessions
+# therefore give the trunk buffers a late derate 10% above the constraints'
+# own, so that hold repair pads the enables by the trunk's share. Paths
+# whose launch and capture both come over a trunk lose the derate again to
+# the common path's pessimism removal, so only the enables and the few
+# other paths from the taps into a gated domain see it. The partition has
+# no trunk.
+proc derate_trunks {} {
+    set trunk_cells [get_cells -quiet clock_trunk_*]
+    if {[llength $trunk_cells]} {
+        set_timing_derate -late 1.15 -cell_delay $trunk_cells
+    }
+}
+
 # Worst slack in ps over the loaded corners, for one side.
 proc worst_ps {side} {
     expr {[sta::worst_slack_cmd $side] * 1e12}
