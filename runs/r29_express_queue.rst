@@ -144,7 +144,21 @@ instead, with 5,618 hold buffers, and a second run read the same path at
 again by make with the MD5 sums of the table above. The miss is listed
 in signoff/pending.
 
-A third run of the top's sign-off on this layout, with the miss in the pending list, was started at 21:20 and had not ended at the commit of this record.
+A third run of the top's sign-off on this layout, with the miss in the
+pending list, ran from 21:22 for 6,747 s and ended SIGNOFF FAIL
+darkhan_mbx with 27 checks passed. Its slack check read the same path
+at -1.07 ps, which the pending row made open, and its levels check
+failed: "mbx_port: no run of its own has judged this GDS". The two ECO
+commits after the partition's sign-off (a1e1ac2, bf1dd60) had made make
+run the partition's ECO stage again, which left final.def as it was but
+wrote final.gds anew, and a GDS written again differs in its time stamp,
+so the file that the top read was not the one that the partition's run
+had judged. Every other check passed: setup +44.9 ps (drive, SS), IR
+drop 1.09% VDD and 1.14% VSS, coverage 99.80% and 99.41%, mutants 27 of
+30 and 17 of 20, gate-level runs 24 of 24, DRC 0 beyond 285,436 stock
+markers, LVS clean, the timing audit, 71,000 cells against 87,000 and
+154,204.5 um2 against the goal of 156,300. Its figures are in
+runs/signoff.csv. r30 repairs the hold miss in the flow.
 
 6. Own Checks
 =============
@@ -176,9 +190,7 @@ partition. clock_insertion stays the listed miss of signoff/pending.
 =====================
 
 * The top's hold at the enable of port root 7's 1G leg gate misses by
-  1.05 ps in parked FF (signoff/pending). The flow must time the clock
-  gating checks at the clock roots' leg gates, or the ECO stage must pad
-  that enable by a delay cell, and the top's sign-off then runs again.
+  1.07 ps in parked FF (signoff/pending at the time). r30 repairs it.
 * The port clocks' insertion misses its limit (378.9 to 565.9 ps
   against 350 ps), the listed row of signoff/pending, so the design as a
   whole is not signed off.
