@@ -1048,6 +1048,11 @@ the table. The RTL of r29 draws the same partition mutants and survivors.
 At the top its sign-off drew survivors 0, 1, 10, 23, 92, 109 and 110,
 and caught top mutant 7. Mutants 0 and 110 have the tests of section 9.2,
 added after the r29 sign-off, and mutant 10 is given after the table.
+r30's sign-off, on the same RTL with those tests, left survivors 1, 10,
+23, 92, 109 and 110, so it caught mutant 0 and not mutant 110. The
+part for 110 depends on when the PCIe FIFO fills; why it misses the
+mutant in Verilator, where sign-off runs the bench, was not examined. A
+test that catches mutant 110 there is open.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Reason

@@ -20,12 +20,11 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-Both levels are the layouts of r29, built in one layout run from the
+Both levels are the layouts of r30, built in one layout run from the
 repaired RTL of 4dfc2c3, which carries ECO 1's gate, in the outlines of
-the RTL freeze. The partition passes sign-off, and the top misses hold
-by 1.05 ps on one path. The figures of this document name the runs that
-made them. With that miss and the own check of the port clocks'
-insertion, the design as a whole is not signed off. The misses that
+the RTL freeze. Both pass sign-off. The figures of this document name the runs that
+made them. With the own check of the port clocks' insertion missed, the
+design as a whole is not signed off. The misses that
 remain are listed in section 10.
 
 2. Outline and Pins
@@ -453,13 +452,13 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the layouts of r29, which passed.
+in ps, from ``make handoff`` on the layouts of r30, which passed.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       265.7   188.8   145.2   r29
-darkhan_mbx  pcie_tx_valid    778.8   559.7   435.3   r29
+mbx_port     beat_valid       265.7   188.8   145.2   r30
+darkhan_mbx  pcie_tx_valid    778.8   559.7   435.3   r30
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -482,17 +481,11 @@ of the pending list at the release.
      - Limit
      - Run
    * - Port clock insertion
-     - 378.9 to 565.9 ps after three attempts. Every clock pin is on the
+     - 378.9 to 566.0 ps after three attempts. Every clock pin is on the
        west edge, so the far partitions' trunks take 230 to 247 ps (r21),
        and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14 and r29 own check clock_insertion
-   * - Top hold margin
-     - -1.05 ps at the enable of port root 7's 1G leg gate in parked FF
-       at sign-off, a clock gating check that the flow does not time;
-       +10.1 ps on every other path, and +8.5 ps in flat timing
-     - 0
-     - r29 sign-off, flat timing
+     - r14 and r30 own check clock_insertion
    * - A PCIe reset released before the PCIe root runs again after
        pcie_clk stopped
      - The core side of the PCIe FIFO leaves reset ahead of the PCIe

@@ -4,17 +4,17 @@
    ==========================================================================
 
 ===========================
-darkhan-mbx Release 1.8
+darkhan-mbx Release 1.9
 ===========================
 
 1. Release
 ==========
 
-Release 1.8 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
+Release 1.9 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
 built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). Both levels are laid
-out from the repaired RTL in the outlines of the RTL freeze. The partition passes sign-off, and the top's sign-off misses hold by 1.05 ps on one path (section 4).
-The RTL carries ECO 1's gate, so pcie_tx_valid is low
+out from the repaired RTL in the outlines of the RTL freeze, and both
+pass sign-off. The RTL carries ECO 1's gate, so pcie_tx_valid is low
 from the first instant of every PCIe reset (Block Specification, section
 8.5), and the twelve repairs that the following table lists. ECO 1's
 patches, stage and make file stay in the tree outside the build, and run
@@ -55,23 +55,25 @@ The release is identified in the following table.
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-Release                     1.8 (1.7: r27; 1.6: r26; 1.5: r25 with the
-                            ECO 1 top; 1.4: r23 and r24; 1.3: r22; 1.2:
-                            r21; 1.1: r20 top on the r19 partition; 1.0:
-                            r19)
+Release                     1.9 (1.8: r29; 1.7: r27; 1.6: r26; 1.5: r25
+                            with the ECO 1 top; 1.4: r23 and r24; 1.3:
+                            r22; 1.2: r21; 1.1: r20 top on the r19
+                            partition; 1.0: r19)
 Release commit              The commit that carries this note
 RTL commit                  4dfc2c3
-Release run                 r29: ``make signoff THREADS=6 SIGNOFF_JOBS=12
-                            SIGNOFF_FLAGS=--record`` from a clean clone
-                            of 201fbd2, which built both levels, signed
-                            off the partition and then the top, and ran
-                            the own checks beside them
-Verdict, mbx_port           r29: SIGNOFF PASS, 27 passed
-Verdict, darkhan_mbx        r29: slack check failed on one hold path; the run was stopped before its end (section 4)
-Own checks                  r29: six of seven pass, clock_insertion misses
+Release run                 r30: ``make signoff THREADS=6 SIGNOFF_JOBS=14
+                            SIGNOFF_FLAGS=--record`` in a clean clone of
+                            bd37de8, after ``make signoff-layouts`` built
+                            both levels there; it signed off the
+                            partition and then the top, and ran the own
+                            checks beside them
+Verdict, mbx_port           r30: SIGNOFF PASS, 27 passed
+Verdict, darkhan_mbx        r30: SIGNOFF PASS, 29 passed
+Own checks                  r30: six of seven pass, clock_insertion misses
                             on the port clocks
-Continuous integration      ``make ci`` passed at 21fc50a in 27.9 minutes
-                            from a clean checkout with an empty HOME
+Continuous integration      ``make ci`` passed at 2afaf87 in 82.0 minutes
+                            from a clean checkout with an empty HOME,
+                            beside the top's sign-off
 ==========================  ==============================================
 
 The design as a whole is not signed off, because the own check
@@ -106,36 +108,35 @@ made it.
 =======================================  ============================  ===================================  ====================
 Target                                   Limit                         Measured                             Run
 =======================================  ============================  ===================================  ====================
-Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, lowest of the blended     r29 sign-off,
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, lowest of the blended     r30 sign-off,
                                                                        window and 28 cases                  test=workload
-Lost messages (workload)                 0                             0, over every case                   r29 sign-off
-PCIe write gaps (workload)               0                             0, over every case                   r29 sign-off
-Partition setup and hold, every mode     >= 0                          setup +84.8 ps (drive, SS), hold     r29 sign-off
+Lost messages (workload)                 0                             0, over every case                   r30 sign-off
+PCIe write gaps (workload)               0                             0, over every case                   r30 sign-off
+Partition setup and hold, every mode     >= 0                          setup +84.8 ps (drive, SS), hold     r30 sign-off
 and corner                                                             +8.0 ps (drive, FF)
-Top setup and hold, every mode and       >= 0                          setup +44.9 ps (drive, SS),          r29 sign-off
-corner                                                                 hold -1.05 ps (parked, FF, miss),    
-                                                                       +10.1 ps on every other path         
-Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.2 ps (drive, SS), hold     r29 flat_timing
+Top setup and hold, every mode and       >= 0                          setup +44.9 ps (drive, SS),                    r30 sign-off
+corner                                                                 hold +10.1 ps (drive, FF)
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.2 ps (drive, SS), hold     r30 flat_timing
                                                                        +8.5 ps (FF), 0 unconstrained
-Core clock insertion / skew              <= 600 / 100 ps               550.3 ps core_pll, 552.1 ps          r29 clock_insertion
+Core clock insertion / skew              <= 600 / 100 ps               550.3 ps core_pll, 552.1 ps          r30 clock_insertion
                                                                        core_aon / 35.9 ps
-Port clock insertion / skew              <= 350 / 80 ps                378.9 to 565.9 ps (miss) / 17.1 ps   r29 clock_insertion
-Idle standard-cell power                 <= 15% of full load           11.27% (5.291 of 46.960 mW)          r29 idle_power
-SLVT share of cells                      <= 28%                        0.01%                                r29 slvt_share
-Static IR drop                           <= 2.5% top, 0.5% partition   0.097% partition; not run at the     r29 sign-off
-                                                                       top in r29                  
-Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r29 pulse_width
+Port clock insertion / skew              <= 350 / 80 ps                378.9 to 566.0 ps (miss) / 17.1 ps   r30 clock_insertion
+Idle standard-cell power                 <= 15% of full load           11.27% (5.291 of 46.968 mW)          r30 idle_power
+SLVT share of cells                      <= 28%                        0.01%                                r30 slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   1.09% VDD, 1.14% VSStop,                         r30 sign-off
+                                                                       0.097% partition
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r30 pulse_width
                                                                        limit, 100 switches each way
-Scan shift through every chain           every chain                   44 of 44 chains                      r29 scan_shift
-No control output unknown after reset    none                          none (RTL, synthesized, routed)      r29 reset_four_state
-Gate-level runs from every start         no failure                    24 of 24 partition; top not run      r29 sign-off
-Coverage, lines / branches               >= 90%                        100 / 99.72% partition,              r29 sign-off
-                                                                       top passed                  
-Mutants caught, all / control            26 of 30 / 14 of 20           28 / 15 partition, top not run       r29 sign-off
-Top cells                                70,500 planned (87,000 bar)   71,171 synthesized                   r29 sign-off
-Outline (goal)                           8,250 / 156,300 um2           8,109.7 partition, top not run       r29 sign-off
-DRC / LVS, every level                   clean                         0 / clean partition;                 r29 sign-off
-                                                                       top not run in r29          
+Scan shift through every chain           every chain                   44 of 44 chains                      r30 scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      r30 reset_four_state
+Gate-level runs from every start         no failure                    24 of 24 items at each level         r30 sign-off
+Coverage, lines / branches               >= 90%                        100 / 99.72% partition,              r30 sign-off
+                                                                       99.80 / 99.41%top
+Mutants caught, all / control            26 of 30 / 14 of 20           28 / 15 partition, 27 / 17 top       r30 sign-off
+Top cells                                70,500 planned (87,000 bar)   71,000 counted by sign-off           r30 sign-off
+Outline (goal)                           8,250 / 156,300 um2           8,109.7 partition, 154,204.5         r30 sign-off
+                                                                       top
+DRC / LVS, every level                   clean                         0 / clean at each level              r30 sign-off
 =======================================  ============================  ===================================  ====================
 
 4. Open Items
@@ -148,12 +149,9 @@ section 11, is listed in the following table.
 =======================================  ============================  ==========  ==================
 Item                                     Figure                        Limit       Run or section
 =======================================  ============================  ==========  ==================
-Port clock insertion                     378.9 to 565.9 ps, cause:     350 ps      r14, r29
+Port clock insertion                     378.9 to 566.0 ps, cause:     350 ps      r14, r30
                                          the west clock pins
-Top hold at a leg gate enable            -1.05 ps in parked FF; the    >= 0        r29
-                                         flow times no clock gating
-                                         check at the leg gates
-Partition utilization at the floorplan   62.9% in the frozen outline   58%         r29, section 13
+Partition utilization at the floorplan   62.9% in the frozen outline   58%         r30, section 13
                                          with the repaired RTL
 PCIe reset released before the root      batches counted as posted     reset       section 8.1, 11
 runs again after pcie_clk stopped        and never sent                hold of
@@ -167,7 +165,7 @@ Register answer and core reset           separate synchronizers for    none     
 Protocol and reference models            not updated for the repairs   none        section 12
 Mutants without a killing test           partition 17, 21, 95, 99,     none        Own Sign-off
                                          101, 102, 108; top 1, 10,                 Checks, 9.3
-                                         23, 92, 109
+                                         23, 92, 109, 110
 Second segment behind a wave of closes   a frame can be aborted; 4     design      section 10.5
                                          messages lost at 80% ready    limit
                                          in a scratch run

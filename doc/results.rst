@@ -57,6 +57,9 @@ Idle power   r27  aa76a53  38096c7   routed top and partition,      ``make signo
 Pulse width  r29  201fbd2  4dfc2c3   routed top, netlist view       ``make signoff``
 Idle power   r29  201fbd2  4dfc2c3   routed top and partition,      ``make signoff``
                                      linked, blended workload part
+Pulse width  r30  bd37de8  4dfc2c3   routed top, netlist view       ``make signoff``
+Idle power   r30  bd37de8  4dfc2c3   routed top and partition,      ``make signoff``
+                                     linked, blended workload part
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -77,7 +80,10 @@ one of 31 leg pairs at its limit, and 11.63% of idle power (5.302 of
 45.589 mW). r29 (release 1.8) ran them within one ``make signoff`` from
 a clean checkout on the layouts of the express queue's RTL: every one of
 31 leg pairs at its limit, and 11.27% of idle power (5.291 of 46.960
-mW). The detailed
+mW). r30 (release 1.9) ran them within one ``make signoff`` on the
+layouts whose top has the hold ECO of its other modes: every one of 31
+leg pairs at its limit, and 11.27% of idle power (5.291 of 46.968 mW).
+The detailed
 figures below are those of r19, and section 3.2 compares the totals of
 both runs.
 

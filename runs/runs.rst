@@ -60,7 +60,10 @@ record.
    r27   darkhan_mbx  38096c7     record       +49.2     0       +3.8   0         0      154,205 die  r27_frozen_outline
    r28   darkhan_mbx  0ad2db6     routing      +40.9 fl  0       +5.3   0         0      154,205 die  r29_express_queue
    r29   mbx_port     4dfc2c3     record       +84.8     0       +8.0   0         0      8,110 die    r29_express_queue
-   r29   darkhan_mbx  4dfc2c3     sign-off s.  +44.9     0       -1.1   0         n/a    154,205 die  r29_express_queue
+   r29   darkhan_mbx  4dfc2c3     record       +44.9     0       -1.1   0         0      154,205 die  r29_express_queue
+   r30   darkhan_mbx  4dfc2c3     sign-off s.  +44.9     0       +2.2   0         n/a    154,205 die  r30_mode_hold_eco
+   r30   mbx_port     4dfc2c3     record       +84.8     0       +8.0   0         0      8,110 die    r30_mode_hold_eco
+   r30   darkhan_mbx  4dfc2c3     record       +44.9     0       +10.1  0         0      154,205 die  r30_mode_hold_eco
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing

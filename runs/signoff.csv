@@ -29,19 +29,19 @@ darkhan_mbx,bench_vectors_lost_messages,0
 darkhan_mbx,bench_vectors_pcie_write_gaps,0
 darkhan_mbx,bench_window_end_ns,26669
 darkhan_mbx,bench_window_start_ns,22669
-darkhan_mbx,cell_area_um2,18427.4
+darkhan_mbx,cell_area_um2,18438.6
 darkhan_mbx,core_area_um2,152388
 darkhan_mbx,die_area_um2,154205
 darkhan_mbx,excepted_endpoints,23217
 darkhan_mbx,exceptions,23
-darkhan_mbx,hold_slack_ns,-0.001074
+darkhan_mbx,hold_slack_ns,0.010109
 darkhan_mbx,max_delays_ns,28.7555
 darkhan_mbx,period_ns,1.1111
-darkhan_mbx,power_mw,167.341
+darkhan_mbx,power_mw,181.739
 darkhan_mbx,setup_slack_ns,0.044885
 darkhan_mbx,synth_cells,71141
 darkhan_mbx,timed_endpoints,122327
-darkhan_mbx,wire_length_um,1.32636e+06
+darkhan_mbx,wire_length_um,1.32669e+06
 darkhan_mbx_eco1,bench_brief_delivered_gbps,38.4
 darkhan_mbx_eco1,bench_brief_lost_messages,864
 darkhan_mbx_eco1,bench_brief_pcie_write_gaps,0
