@@ -22,7 +22,7 @@ in the built design. Every fix is part of the darkhan-mbx
 Block Specification, and no requirement was eased. S1 is closed by the
 change that rows L1 to L11 review. Rows E1 to E5 come from the review
 of the express queue and of the PCIe FIFO's done pointers. E1 is fixed,
-and E2 to E5 are open.
+E4 is corrected in the documents, and E2, E3 and E5 are open.
 
 2. Findings
 ===========
@@ -429,8 +429,10 @@ written yet is marked planned.
        batches of other ports. The Interface Specification, section 11,
        repeats the smaller figures.
      - Low
-     - Open
-     - none
+     - Block Specification, section 4.2, and the Interface
+       Specification, section 11, give the bound of 151 entries, 1,677
+       and 2,190 core cycles. No design change
+     - none, a correction of the documents
    * - E5
      - The core side of the PCIe FIFO sees pcie_rst_n fall at once, not
        at a core edge, and in that cycle the same signal selects both the

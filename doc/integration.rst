@@ -519,12 +519,11 @@ of the pending list at the release.
        close queue
      - design limit
      - Block Specification, section 10.5
-   * - Express queue findings of the design review (rows E2 to E5)
+   * - Express queue findings of the design review (rows E2, E3 and E5)
      - The express bound leaves out the halt of egress for the deferred
        queue, a PCIe reset that finds a pending queue full stops egress
-       until it ends, the restore hold can have 151 entries ahead instead
-       of 144, and a batch pushed in the core cycle of a PCIe reset's
-       assertion can be miscounted
+       until it ends, and a batch pushed in the core cycle of a PCIe
+       reset's assertion can be miscounted
      - open
      - darkhan-mbx Design Review
    * - Flush closes of many batches at once

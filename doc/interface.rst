@@ -788,7 +788,7 @@ is correct and the testbench must accept each of them.
        further beats in the column buffer until the frame's marker has
        passed egress and every channel to restore has been restored.
        That wait covers the close queue ahead of the marker and lasts at
-       most 1,600 core cycles (1.78 us in drive mode), or 2,090 (2.32 us)
+       most 1,677 core cycles (1.86 us in drive mode), or 2,190 (2.43 us)
        while the PCIe stream binds, and longer by the express batches of
        other ports taken meanwhile (Block Specification, section 4.2), so
        full-rate frames that follow at once can fill the staging FIFO and

@@ -444,12 +444,15 @@ as before. While restore operations are in progress they take every
 pipeline slot, so no beat of any port is granted and the sweeper waits.
 The held beats wait in their column buffers. The port is granted again
 once the pipeline has computed its last restore. The hold thus covers
-the close queue ahead of the marker, at most 144 entries of at most 11
-core cycles each (a batch of 15 record beats), and up to 16 restore
-operations, at most 1,600 core cycles or 1.78 us in drive mode. While
-the PCIe stream binds, such a batch takes 14.4 core cycles (8 write
-beats at 500 MHz), and the hold lasts up to 144 x 14.4 + 16 = 2,090 core
-cycles (2.32 us). Egress takes the express queue (section 4.3) first, so
+the close queue ahead of the marker and up to 16 restore operations.
+Grants stop at 144 entries in use, but the four operations still on
+their way can push eight more, so a restore marker can find 150 entries
+in the queue and one in the head register ahead of it. At most 11 core
+cycles each (a batch of 15 record beats), the hold lasts at most
+151 x 11 + 16 = 1,677 core cycles, or 1.86 us in drive mode. While the
+PCIe stream binds, such a batch takes 14.4 core cycles (8 write beats at
+500 MHz), and the hold lasts up to 151 x 14.4 + 16 = 2,190 core cycles
+(2.43 us). Egress takes the express queue (section 4.3) first, so
 the hold also grows by the express batches of other ports taken while
 the marker waits, at most one for each 228 bytes that a port streams. A
 staging FIFO fills in about 0.41 us of a full stream, so a bad frame
@@ -686,8 +689,11 @@ port_out      core    Output register, credit counter, abort beat, configuration
                       handshake
 ============  ======  ==============================================================
 
-The partition never back-pressures the MAC. rx_tready is high except while
-the port domain or the core domain is in reset.
+The partition applies no back-pressure to the MAC beyond the cases of
+the Interface Specification, section 4. rx_tready is low while the port
+domain or the core domain is in reset, while the port root passes no
+edge of the selected clock (after a change of port_clk_sel or a stop of
+that clock) and while scan_mode is high, and high otherwise.
 
 The packer writes a message's records into the staging FIFO as it builds
 them. An ACF message of up to 476 bytes of payload, whose records fit the
@@ -1620,7 +1626,7 @@ Egress batch starts  86.0 M batches/s   76.5    89%
 The arbiter binds. Each port's share is 24.4 grants in the 224 ns of a
 frame against the 31 beats that the frame brings, so the beat count
 alone would carry 78.8% of the load (55.8 Gb/s of messages). The excess
-is not shed record by record, however. A port's staging FIFO fills, and
+is mostly not shed record by record, however. A port's staging FIFO fills, and
 the frame in progress is aborted and lost whole. The messages of it that
 were already complete in the FIFO still take their grants, followed by
 the abort beat, and its restore takes one pipeline operation for each of
@@ -1651,8 +1657,9 @@ about 28 Gb/s before the skid. The 30-us run delivered 29.1 Gb/s, and
 39.8% of its frames after the first 2 us. The PCIe stream, egress and
 the close queue do not bind, since they carry at most the arbiter's
 beats (489 M write beats/s, 98% of the stream), and the close queue
-stayed below 20 entries, far from the 144 at which grants stop. No
-record was refused at admission, so every lost message belongs to an
+stayed below 20 entries, far from the 144 at which grants stop. A
+record that finds its channel's ring full is refused and counted in
+ADMISSION_DROPS_p (section 3.1). Every other lost message belongs to an
 aborted frame, counted in ABORTED. Nothing that is
 delivered is corrupted. For the 1,470-byte frames a port's deficit is
 about 52 beats a frame, more than the staging FIFO holds, so they fare
