@@ -480,6 +480,14 @@ module msg_packer
       build_next         = done + 6'd1;
       abort_pending_next = 1'b0;
       frame_records_next = 1'b0;
+
+      // A message that started while the beat was owed took done as its
+      // head entry, and the aborted frame's records as its own prior ones.
+      if (msg_open_next) begin
+        seg_base_next      = done + 6'd1;
+        msg_base_next      = done + 6'd1;
+        prior_records_next = 1'b0;
+      end
     end
   end
 
