@@ -261,6 +261,9 @@ module darkhan_mbx
   logic [PORTS-1:0]         port_hold;
   logic [PORTS-1:0][3:0]    stream_chan;
   logic [PORTS-1:0]         stream_room;
+  logic                     room_wait_valid;
+  logic [2:0]               room_wait_port;
+  logic [3:0]               room_wait_chan;
   logic                     pick_multi;
   logic                     pick_opening;
   logic [PORTS-1:0]         req_multi;
@@ -276,6 +279,7 @@ module darkhan_mbx
   logic                     mark_done_valid;
   logic [2:0]               mark_done_port;
   logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed;
+  logic [PORTS-1:0]         defer_block;
   logic                     free_valid;
   logic [6:0]               free_chan;
   logic [3:0]               free_beats;
@@ -1096,6 +1100,9 @@ module darkhan_mbx
     .grant_port      (grant_port),
     .grant_index     (grant_index),
     .grant_write     (grant_write),
+    .room_wait_valid (room_wait_valid),
+    .room_wait_port  (room_wait_port),
+    .room_wait_chan  (room_wait_chan),
     .idle            (arbiter_idle)
   );
 
@@ -1156,6 +1163,10 @@ module darkhan_mbx
     .mark_done_valid (mark_done_valid),
     .mark_done_port  (mark_done_port),
     .pool_freed      (pool_freed),
+    .defer_block     (defer_block),
+    .room_wait_valid (room_wait_valid),
+    .room_wait_port  (room_wait_port),
+    .room_wait_chan  (room_wait_chan),
     .free_valid      (free_valid),
     .free_chan       (free_chan),
     .free_beats      (free_beats),
@@ -1226,6 +1237,7 @@ module darkhan_mbx
     .batches_posted    (batches_posted),
     .descriptors_posted(descriptors_posted),
     .pool_freed        (pool_freed),
+    .defer_block       (defer_block),
     .idle              (builder_idle)
   );
 

@@ -18,6 +18,11 @@ module egress_sched
   output logic               mark_done_valid,
   output logic [2:0]         mark_done_port,
   input  logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
+  input  logic [PORTS-1:0]   defer_block,
+
+  input  logic               room_wait_valid,
+  input  logic [2:0]         room_wait_port,
+  input  logic [3:0]         room_wait_chan,
 
   output logic               free_valid,
   output logic [6:0]         free_chan,
@@ -92,10 +97,22 @@ module egress_sched
   logic                    head_valid;
   close_entry_t            head;
 
+  logic [CLOSE_DEPTH-1:0]  occupied;
+  logic [CLOSE_DEPTH-1:0]  pulled;
+  logic                    pull_load;
+  logic [INDEX_BITS-1:0]   pull_index_q;
+  logic [INDEX_BITS-1:0]   select_index;
+  close_entry_t            selected;
+
   assign normal_push  = push_valid & ~push_express;
   assign normal_first = normal_push[0] ? push_entry[0] : push_entry[1];
   assign write_second = queue_step(write_index);
-  assign head_load    = stored != '0 && (!head_valid || head_take);
+  assign head_load    = stored != '0 && (!head_valid || head_take) && !pull_load;
+
+  // The head and a pulled entry share one read port, and a pull waits for
+  // no head load, so the head stalls for that cycle.
+  assign select_index = pull_load ? pull_index_q : read_index;
+  assign selected     = queue[select_index];
 
   always_ff @(posedge core_clk) begin
     if (normal_push != 2'b00) begin
@@ -103,6 +120,27 @@ module egress_sched
     end
     if (normal_push == 2'b11) begin
       queue[write_second] <= push_entry[1];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      occupied <= '0;
+      pulled   <= '0;
+    end else begin
+      for (int entry = 0; entry < CLOSE_DEPTH; entry++) begin
+        if (head_load && read_index == INDEX_BITS'(entry)) begin
+          occupied[entry] <= 1'b0;
+          pulled[entry]   <= 1'b0;
+        end
+        if (pull_load && pull_index_q == INDEX_BITS'(entry)) begin
+          pulled[entry] <= 1'b1;
+        end
+        if ((normal_push != 2'b00 && write_index == INDEX_BITS'(entry))
+            || (normal_push == 2'b11 && write_second == INDEX_BITS'(entry))) begin
+          occupied[entry] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -124,11 +162,13 @@ module egress_sched
     end
   end
 
+  // An entry already pulled out of order counts as popped when the head
+  // passes it, and is not loaded.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
-      head_valid <= 1'b1;
+      head_valid <= !pulled[read_index];
     end else if (head_take) begin
       head_valid <= 1'b0;
     end
@@ -136,7 +176,7 @@ module egress_sched
 
   always_ff @(posedge core_clk) begin
     if (head_load) begin
-      head <= queue[read_index];
+      head <= selected;
     end
   end
 
@@ -244,7 +284,8 @@ module egress_sched
         if (head_take && head.marker && head.port == 3'(port)) begin
           markers_taken[port] <= markers_taken[port] + CLOSE_BITS'(1);
         end
-        if (head_take && head.pending && head.port == 3'(port)) begin
+        if ((head_take && head.pending && head.port == 3'(port))
+            || (pull_take && pull_entry.pending && pull_entry.port == 3'(port))) begin
           pending_taken[port] <= pending_taken[port] + CLOSE_BITS'(1);
         end
         if (express_take && express_head.marker && express_head.port == 3'(port)) begin
@@ -255,34 +296,208 @@ module egress_sched
   end
 
   // ==========================================================================
+  // Pull of a waiting channel's closes
+  // ==========================================================================
+  // A later segment of a long message waits in the arbiter until egress has
+  // freed its channel's earlier batches. When one of them waits in the close
+  // queue behind closes of other channels, it is pulled out of order: the
+  // channel's oldest close in the queue is taken ahead of both queues. It may
+  // pass closes of other channels and pending closes of its own port that
+  // are not yet judged, but no marker of its port, no pending close of its
+  // port when it is pending itself, and nothing of its port in the express
+  // queue, so every order rule of the queues still holds.
+  logic [PORTS-1:0] express_ports;
+
+  always_comb begin
+    express_ports = '0;
+    for (int slot = 0; slot < EXPRESS_DEPTH; slot++) begin
+      if (EXPRESS_INDEX'(slot - int'(express_read)) < EXPRESS_INDEX'(express_stored) || express_stored[EXPRESS_INDEX]) begin
+        express_ports[express[slot].port] = 1'b1;
+      end
+    end
+    if (express_valid) begin
+      express_ports[express_head.port] = 1'b1;
+    end
+  end
+
+  function automatic logic [3:0] close_chan(input close_entry_t entry);
+    close_body_t body;
+    body = close_body_t'(entry.body);
+    return body.chan;
+  endfunction
+
+  // search stage 1: matches against the waiting channel
+  logic                   search_valid;
+  logic [2:0]             search_port;
+  logic [3:0]             search_chan;
+  logic [INDEX_BITS-1:0]  search_base;
+  logic [CLOSE_DEPTH-1:0] match_close;
+  logic [CLOSE_DEPTH-1:0] match_marker;
+  logic [CLOSE_DEPTH-1:0] match_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      search_valid <= 1'b0;
+    end else begin
+      search_valid <= room_wait_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    search_port <= room_wait_port;
+    search_chan <= room_wait_chan;
+    search_base <= read_index;
+    for (int entry = 0; entry < CLOSE_DEPTH; entry++) begin
+      match_close[entry]   <= occupied[entry] && !pulled[entry] && !queue[entry].marker
+                              && queue[entry].port == room_wait_port
+                              && close_chan(queue[entry]) == room_wait_chan;
+      match_marker[entry]  <= occupied[entry] && queue[entry].marker && queue[entry].port == room_wait_port;
+      match_pending[entry] <= occupied[entry] && !pulled[entry] && !queue[entry].marker && queue[entry].pending
+                              && queue[entry].port == room_wait_port;
+    end
+  end
+
+  // search stage 2: first match of each kind from the queue's read side
+  typedef struct packed {
+    logic                  found;
+    logic                  wrapped;
+    logic [INDEX_BITS-1:0] index;
+  } place_t;
+
+  function automatic place_t first_from(input logic [CLOSE_DEPTH-1:0] hits, input logic [INDEX_BITS-1:0] base);
+    place_t place;
+    place = '0;
+
+    // below the base, reached after the queue wraps
+    for (int entry = CLOSE_DEPTH - 1; entry >= 0; entry--) begin
+      if (hits[entry] && INDEX_BITS'(entry) < base) begin
+        place = '{found: 1'b1, wrapped: 1'b1, index: INDEX_BITS'(entry)};
+      end
+    end
+
+    // at or above the base, which comes first
+    for (int entry = CLOSE_DEPTH - 1; entry >= 0; entry--) begin
+      if (hits[entry] && INDEX_BITS'(entry) >= base) begin
+        place = '{found: 1'b1, wrapped: 1'b0, index: INDEX_BITS'(entry)};
+      end
+    end
+    return place;
+  endfunction
+
+  function automatic logic ahead_of(input place_t first, input place_t second);
+    return first.found && ({first.wrapped, first.index} < {second.wrapped, second.index});
+  endfunction
+
+  place_t                close_place;
+  place_t                marker_place;
+  place_t                pending_place;
+  logic [INDEX_BITS:0]   close_distance;
+  logic                  pull_ready;
+  logic                  pull_near;
+  logic [2:0]            pull_port_q;
+  logic                  pull_near_q;
+
+  assign close_place    = first_from(match_close, search_base);
+  assign marker_place   = first_from(match_marker, search_base);
+  assign pending_place  = first_from(match_pending, search_base);
+  assign close_distance = close_place.wrapped
+                          ? (INDEX_BITS + 1)'(CLOSE_DEPTH) - (INDEX_BITS + 1)'(search_base) + (INDEX_BITS + 1)'(close_place.index)
+                          : (INDEX_BITS + 1)'(close_place.index) - (INDEX_BITS + 1)'(search_base);
+
+  // Up to three entries leave the queue before the pull reads its entry, so
+  // a close that near the head is left to the head, which then goes first.
+  assign pull_near  = search_valid && close_place.found && close_distance < (INDEX_BITS + 1)'(4);
+  assign pull_ready = search_valid && close_place.found && !pull_near
+                      && !ahead_of(marker_place, close_place)
+                      && !(match_pending[close_place.index] && ahead_of(pending_place, close_place));
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pull_near_q <= 1'b0;
+    end else begin
+      pull_near_q <= pull_near;
+    end
+  end
+
+  logic pull_ready_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pull_ready_q <= 1'b0;
+    end else begin
+      pull_ready_q <= pull_ready;
+    end
+    pull_index_q <= close_place.index;
+    pull_port_q  <= search_port;
+  end
+
+  // pull register
+  logic         pull_valid;
+  logic         pull_take;
+  close_entry_t pull_entry;
+
+  assign pull_load = pull_ready_q && !pull_valid && !pulled[pull_index_q] && !express_ports[pull_port_q]
+                     && !(head_valid && head.port == pull_port_q);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pull_valid <= 1'b0;
+    end else if (pull_load) begin
+      pull_valid <= 1'b1;
+    end else if (pull_take) begin
+      pull_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (pull_load) begin
+      pull_entry <= selected;
+    end
+  end
+
+  // ==========================================================================
   // Entry taken next
   // ==========================================================================
+  // A pulled entry goes first. While a segment waits, the close queue's head
+  // goes ahead of the express queue when it belongs to the waiting port or
+  // the waiting channel's close is near it, unless that would pass an
+  // express entry of the head's port.
   close_entry_t     next_entry;
   logic             next_valid;
   logic [PORTS-1:0] pending_full;
+  logic             pull_go;
+  logic             head_first;
   logic             express_go;
   logic             normal_go;
+  logic [2:0]       judged_port;
   logic [CLOSE_BITS-1:0] committed_left;
-  logic             head_committed;
+  logic             judged_committed;
   close_body_t      head_close;
   marker_body_t     head_marker;
 
-  assign express_go   = express_valid;
-  assign normal_go    = head_valid && !express_valid && express_stored == '0;
+  assign head_first = search_valid && head_valid && (head.port == search_port || pull_near_q)
+                      && !express_ports[head.port];
+  assign pull_go    = pull_valid;
+  assign express_go = !pull_valid && !head_first && express_valid;
+  assign normal_go  = !pull_valid && head_valid && (head_first || (!express_valid && express_stored == '0));
 
-  assign committed_left = committed_below[head.port] - pending_taken[head.port];
-  assign head_committed = committed_left != '0 && !committed_left[CLOSE_BITS-1];
+  assign judged_port      = pull_valid ? pull_entry.port : head.port;
+  assign committed_left   = committed_below[judged_port] - pending_taken[judged_port];
+  assign judged_committed = committed_left != '0 && !committed_left[CLOSE_BITS-1];
 
   always_comb begin
     next_entry         = head;
-    next_entry.pending = head.pending && !head_committed;
-    if (express_go) begin
+    next_entry.pending = head.pending && !judged_committed;
+    if (pull_go) begin
+      next_entry         = pull_entry;
+      next_entry.pending = pull_entry.pending && !judged_committed;
+    end else if (express_go) begin
       next_entry         = express_head;
       next_entry.pending = express_head.pending;
     end
   end
 
-  assign next_valid  = express_go || normal_go;
+  assign next_valid  = pull_go || express_go || normal_go;
   assign head_close  = close_body_t'(next_entry.body);
   assign head_marker = marker_body_t'(next_entry.body);
 
@@ -303,8 +518,9 @@ module egress_sched
   logic [3:0]  hold_q;
 
   assign apply        = next_valid && !next_entry.marker && sweep_done_q && wb_room && hold_q == 4'd0
-                        && !(next_entry.pending && pending_full[next_entry.port]);
+                        && !(next_entry.pending && (pending_full[next_entry.port] || defer_block[next_entry.port]));
   assign mark_take    = next_valid && next_entry.marker && sweep_done_q && left_q == 4'd0;
+  assign pull_take    = pull_go && apply;
   assign express_take = express_go && (apply || mark_take);
   assign head_take    = normal_go && (apply || mark_take);
   assign batch_reads = 4'((5'(head_close.beats) + 5'd1) >> 1);

@@ -49,6 +49,9 @@ module ingress_arbiter
   output logic [2:0]              grant_port,
   output logic [4:0]              grant_index,
   output logic                    grant_write,
+  output logic                    room_wait_valid,
+  output logic [2:0]              room_wait_port,
+  output logic [3:0]              room_wait_chan,
   output logic                    idle
 );
 
@@ -159,6 +162,44 @@ module ingress_arbiter
                            && (stream_fresh[port] || !stream_room[port]);
     end
   end
+
+  // A segment head that waits for ring room is reported to egress, which
+  // then frees that channel's batches first. One port is reported at a time,
+  // and the report passes to the next waiting port in turn after 16 cycles.
+  logic [PORTS-1:0] room_wait;
+  logic [3:0]       room_wait_age;
+  logic [2:0]       room_wait_next;
+  logic             room_wait_move;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      room_wait[port] = segment_wait[port] && !stream_fresh[port];
+    end
+    room_wait_next = room_wait_port;
+    for (int step = PORTS - 1; step >= 1; step--) begin
+      if (room_wait[3'(room_wait_port + 3'(step))]) begin
+        room_wait_next = 3'(room_wait_port + 3'(step));
+      end
+    end
+  end
+
+  assign room_wait_move = !room_wait[room_wait_port] || room_wait_age == '1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_wait_valid <= 1'b0;
+      room_wait_port  <= '0;
+      room_wait_age   <= '0;
+    end else begin
+      room_wait_valid <= room_wait != '0;
+      room_wait_age   <= room_wait_move ? '0 : room_wait_age + 4'd1;
+      if (room_wait_move) begin
+        room_wait_port <= room_wait_next;
+      end
+    end
+  end
+
+  assign room_wait_chan = stream_chan[room_wait_port];
 
   // ==========================================================================
   // Eligibility
@@ -307,7 +348,7 @@ module ingress_arbiter
     end
   end
 
-  assign idle = queued == '0 && req_valid == '0 && !pick_valid && !grant_valid;
+  assign idle = queued == '0 && req_valid == '0 && !pick_valid && !grant_valid && !room_wait_valid;
 
   // ==========================================================================
   // Checks

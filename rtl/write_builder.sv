@@ -47,6 +47,7 @@ module write_builder
   output logic [31:0]  batches_posted,
   output logic [31:0]  descriptors_posted,
   output logic [PORTS-1:0][QUEUE_BITS-1:0] pool_freed,
+  output logic [PORTS-1:0] defer_block,
 
   output logic         idle
 );
@@ -347,6 +348,18 @@ module write_builder
 
   assign good_waiting = released_waiting != '0;
 
+  // deferred entries
+  localparam int DEFER_BITS = $clog2(DEFER_DEPTH);
+
+  logic [30:0]           defer_data  [DEFER_DEPTH];
+  logic [DEFER_BITS-1:0] defer_head;
+  logic [DEFER_BITS-1:0] defer_tail;
+  logic [DEFER_BITS:0]   defer_count;
+  logic [DEFER_BITS:0]   defer_held [PORTS];
+  logic [30:0]           defer_entry;
+  logic                  defer_ready;
+  logic                  defer_take;
+
   // choice of the next take (cycle 1)
   logic [PORTS-1:0]        head_ready;
   logic                    choose;
@@ -363,6 +376,11 @@ module write_builder
       if (head_ready[port]) begin
         choose_port = 3'(port);
       end
+    end
+
+    // the port that holds up the deferred queue goes first
+    if (defer_count != '0 && head_ready[defer_entry[30:28]]) begin
+      choose_port = defer_entry[30:28];
     end
   end
 
@@ -472,19 +490,11 @@ module write_builder
   // ==========================================================================
   // A batch without pending records must not be listed ahead of released
   // entries of its port, or one channel's tags would leave out of order. It
-  // waits here, and egress starts no batch until the queue is empty, so only
-  // the batches already started can follow it in.
-  localparam int DEFER_BITS = $clog2(DEFER_DEPTH);
-
-  logic [30:0]           defer_data  [DEFER_DEPTH];
-  logic [DEFER_BITS-1:0] defer_head;
-  logic [DEFER_BITS-1:0] defer_tail;
-  logic [DEFER_BITS:0]   defer_count;
-  logic [30:0]           defer_entry;
-  logic                  defer_ready;
-  logic                  defer_take;
-
-  assign batch_defer  = batch_settled && (defer_count != '0 || released_waiting[append_port]);
+  // waits here, behind the deferred batches of every port. Egress starts no
+  // pending batch of a port that has one here, whose release would pass it,
+  // and no batch at all while the queue lacks room for every batch on its
+  // way.
+  assign batch_defer  = batch_settled && (defer_held[append_port] != '0 || released_waiting[append_port]);
   assign batch_direct = batch_settled && !batch_defer;
   assign defer_entry  = defer_data[defer_head];
   assign defer_ready  = defer_count != '0 && !released_waiting[defer_entry[30:28]] && !pcie_down;
@@ -504,6 +514,23 @@ module write_builder
       defer_head  <= defer_head + DEFER_BITS'(defer_take);
       defer_tail  <= defer_tail + DEFER_BITS'(batch_defer);
       defer_count <= defer_count + (DEFER_BITS + 1)'(batch_defer) - (DEFER_BITS + 1)'(defer_take);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || pcie_down) begin
+      for (int port = 0; port < PORTS; port++) begin
+        defer_held[port] <= '0;
+      end
+      defer_block <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        defer_held[port] <= defer_held[port] + (DEFER_BITS + 1)'(batch_defer && append_port == 3'(port))
+                            - (DEFER_BITS + 1)'(defer_take && defer_entry[30:28] == 3'(port));
+        defer_block[port] <= (defer_held[port] != '0 && !(defer_take && defer_entry[30:28] == 3'(port)
+                                                          && defer_held[port] == (DEFER_BITS + 1)'(1)))
+                             || (batch_defer && append_port == 3'(port));
+      end
     end
   end
 
@@ -688,7 +715,8 @@ module write_builder
       reserved_beats_q   <= reserved_beats_d;
       reserved_batches_q <= reserved_batches_d;
       wb_room            <= pcie_down
-                            || (!batch_defer && defer_count == '0
+                            || ((5'(defer_count) + 5'(batch_defer) + 5'(reserved_batches_d) + 5'd2
+                                 <= 5'(DEFER_DEPTH))
                                 && (8'(data_free) >= 8'(reserved_beats_d) + 8'(ROOM_BEATS))
                                 && (5'(cmd_free) >= 5'(reserved_batches_d) + 5'(ROOM_COMMANDS)));
     end
