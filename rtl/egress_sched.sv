@@ -281,7 +281,8 @@ module egress_sched
         pending_pushed[port] <= pending_pushed[port]
                                 + CLOSE_BITS'(normal_push[0] && push_entry[0].pending && push_entry[0].port == 3'(port))
                                 + CLOSE_BITS'(normal_push[1] && push_entry[1].pending && push_entry[1].port == 3'(port));
-        if (head_take && head.marker && head.port == 3'(port)) begin
+        if ((head_take && head.marker && head.port == 3'(port))
+            || (pull_take && pull_entry.marker && pull_entry.port == 3'(port))) begin
           markers_taken[port] <= markers_taken[port] + CLOSE_BITS'(1);
         end
         if ((head_take && head.pending && head.port == 3'(port))
@@ -300,12 +301,13 @@ module egress_sched
   // ==========================================================================
   // A later segment of a long message waits in the arbiter until egress has
   // freed its channel's earlier batches. When one of them waits in the close
-  // queue behind closes of other channels, it is pulled out of order: the
-  // channel's oldest close in the queue is taken ahead of both queues. It may
-  // pass closes of other channels and pending closes of its own port that
-  // are not yet judged, but no marker of its port, no pending close of its
-  // port when it is pending itself, and nothing of its port in the express
-  // queue, so every order rule of the queues still holds.
+  // queue behind closes of other channels, it is pulled out of order and
+  // taken ahead of both queues. The channel's oldest close is pulled when no
+  // marker of its port lies ahead of it, nor a pending close of its port
+  // when it is pending itself. Otherwise the port's oldest entry is pulled,
+  // so the port's own entries leave in order until the close is free. No
+  // pull passes an entry of its port in the express queue or the head
+  // register, so every order rule of the queues still holds.
   logic [PORTS-1:0] express_ports;
 
   always_comb begin
@@ -334,6 +336,7 @@ module egress_sched
   logic [CLOSE_DEPTH-1:0] match_close;
   logic [CLOSE_DEPTH-1:0] match_marker;
   logic [CLOSE_DEPTH-1:0] match_pending;
+  logic [CLOSE_DEPTH-1:0] match_port;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -354,6 +357,7 @@ module egress_sched
       match_marker[entry]  <= occupied[entry] && queue[entry].marker && queue[entry].port == room_wait_port;
       match_pending[entry] <= occupied[entry] && !pulled[entry] && !queue[entry].marker && queue[entry].pending
                               && queue[entry].port == room_wait_port;
+      match_port[entry]    <= occupied[entry] && !pulled[entry] && queue[entry].port == room_wait_port;
     end
   end
 
@@ -392,6 +396,9 @@ module egress_sched
   place_t                marker_place;
   place_t                pending_place;
   logic [INDEX_BITS:0]   close_distance;
+  place_t                port_place;
+  place_t                target_place;
+  logic                  close_direct;
   logic                  pull_ready;
   logic                  pull_near;
   logic [2:0]            pull_port_q;
@@ -400,16 +407,18 @@ module egress_sched
   assign close_place    = first_from(match_close, search_base);
   assign marker_place   = first_from(match_marker, search_base);
   assign pending_place  = first_from(match_pending, search_base);
-  assign close_distance = close_place.wrapped
-                          ? (INDEX_BITS + 1)'(CLOSE_DEPTH) - (INDEX_BITS + 1)'(search_base) + (INDEX_BITS + 1)'(close_place.index)
-                          : (INDEX_BITS + 1)'(close_place.index) - (INDEX_BITS + 1)'(search_base);
+  assign port_place     = first_from(match_port, search_base);
+  assign close_direct   = !ahead_of(marker_place, close_place)
+                          && !(match_pending[close_place.index] && ahead_of(pending_place, close_place));
+  assign target_place   = close_direct ? close_place : port_place;
+  assign close_distance = target_place.wrapped
+                          ? (INDEX_BITS + 1)'(CLOSE_DEPTH) - (INDEX_BITS + 1)'(search_base) + (INDEX_BITS + 1)'(target_place.index)
+                          : (INDEX_BITS + 1)'(target_place.index) - (INDEX_BITS + 1)'(search_base);
 
   // Up to three entries leave the queue before the pull reads its entry, so
-  // a close that near the head is left to the head, which then goes first.
+  // an entry that near the head is left to the head, which then goes first.
   assign pull_near  = search_valid && close_place.found && close_distance < (INDEX_BITS + 1)'(4);
-  assign pull_ready = search_valid && close_place.found && !pull_near
-                      && !ahead_of(marker_place, close_place)
-                      && !(match_pending[close_place.index] && ahead_of(pending_place, close_place));
+  assign pull_ready = search_valid && close_place.found && !pull_near;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -427,7 +436,7 @@ module egress_sched
     end else begin
       pull_ready_q <= pull_ready;
     end
-    pull_index_q <= close_place.index;
+    pull_index_q <= target_place.index;
     pull_port_q  <= search_port;
   end
 
@@ -469,28 +478,50 @@ module egress_sched
   logic             head_first;
   logic             express_go;
   logic             normal_go;
-  logic [2:0]       judged_port;
   logic [CLOSE_BITS-1:0] committed_left;
-  logic             judged_committed;
+  logic [PORTS-1:0] settle_wait;
   close_body_t      head_close;
   marker_body_t     head_marker;
 
-  assign head_first = search_valid && head_valid && (head.port == search_port || pull_near_q)
-                      && !express_ports[head.port];
-  assign pull_go    = pull_valid;
-  assign express_go = !pull_valid && !head_first && express_valid;
-  assign normal_go  = !pull_valid && head_valid && (head_first || (!express_valid && express_stored == '0));
+  // A pulled or head-first close that could not start now, a pending one
+  // whose port's pending queue is full or whose port has a deferred batch,
+  // leaves the queues to their usual order meanwhile.
+  logic [CLOSE_BITS-1:0] pull_left;
+  logic                  pull_pending;
+  logic                  head_pending;
+  logic                  pull_blocked;
+  logic                  head_blocked;
 
-  assign judged_port      = pull_valid ? pull_entry.port : head.port;
-  assign committed_left   = committed_below[judged_port] - pending_taken[judged_port];
-  assign judged_committed = committed_left != '0 && !committed_left[CLOSE_BITS-1];
+  function automatic logic below_count(input logic [CLOSE_BITS-1:0] left);
+    return left != '0 && !left[CLOSE_BITS-1];
+  endfunction
+
+  assign pull_left    = committed_below[pull_entry.port] - pending_taken[pull_entry.port];
+  assign committed_left = committed_below[head.port] - pending_taken[head.port];
+  assign pull_pending = !pull_entry.marker && pull_entry.pending && !below_count(pull_left);
+  assign head_pending = !head.marker && head.pending && !below_count(committed_left);
+  assign pull_blocked = pull_pending && (pending_full[pull_entry.port] || defer_block[pull_entry.port]
+                                         || settle_wait[pull_entry.port]);
+  assign head_blocked = head_pending && (pending_full[head.port] || defer_block[head.port]
+                                         || settle_wait[head.port]);
+
+  assign head_first = search_valid && head_valid && (head.port == search_port || pull_near_q)
+                      && !express_ports[head.port] && !head_blocked;
+  // Nothing of the pulled entry's port passes it while it waits.
+  logic pull_other;
+
+  assign pull_go    = pull_valid && !pull_blocked;
+  assign pull_other = !pull_valid || (express_valid ? express_head.port : head.port) != pull_entry.port;
+  assign express_go = !pull_go && !head_first && express_valid && pull_other;
+  assign normal_go  = !pull_go && head_valid && (!pull_valid || head.port != pull_entry.port)
+                      && (head_first || (!express_valid && express_stored == '0));
 
   always_comb begin
     next_entry         = head;
-    next_entry.pending = head.pending && !judged_committed;
+    next_entry.pending = head_pending;
     if (pull_go) begin
       next_entry         = pull_entry;
-      next_entry.pending = pull_entry.pending && !judged_committed;
+      next_entry.pending = pull_pending;
     end else if (express_go) begin
       next_entry         = express_head;
       next_entry.pending = express_head.pending;
@@ -518,9 +549,10 @@ module egress_sched
   logic [3:0]  hold_q;
 
   assign apply        = next_valid && !next_entry.marker && sweep_done_q && wb_room && hold_q == 4'd0
-                        && !(next_entry.pending && (pending_full[next_entry.port] || defer_block[next_entry.port]));
+                        && !(next_entry.pending && (pending_full[next_entry.port] || defer_block[next_entry.port]
+                                                    || settle_wait[next_entry.port]));
   assign mark_take    = next_valid && next_entry.marker && sweep_done_q && left_q == 4'd0;
-  assign pull_take    = pull_go && apply;
+  assign pull_take    = pull_go && (apply || mark_take);
   assign express_take = express_go && (apply || mark_take);
   assign head_take    = normal_go && (apply || mark_take);
   assign batch_reads = 4'((5'(head_close.beats) + 5'd1) >> 1);
@@ -585,6 +617,37 @@ module egress_sched
   assign rd_port  = issue_q.chan[6:4];
   assign rd_chan  = issue_q.chan[3:0];
   assign rd_index = index_q;
+
+  // ==========================================================================
+  // Committed batches on their way
+  // ==========================================================================
+  // A committed batch is deferred when it settles in the write builder, and
+  // the port's deferred flag comes back a cycle after that. A pending batch
+  // of the port started before then could be released ahead of it, so it
+  // waits until the committed batch has settled.
+  localparam int SETTLE_CYCLES = 10;
+
+  logic [PORTS-1:0][4:0] settle_timer;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle_timer <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (apply && !next_entry.pending && next_entry.port == 3'(port)) begin
+          settle_timer[port] <= 5'(batch_reads) + 5'(SETTLE_CYCLES);
+        end else if (settle_timer[port] != 5'd0) begin
+          settle_timer[port] <= settle_timer[port] - 5'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      settle_wait[port] = settle_timer[port] != 5'd0;
+    end
+  end
 
   // ==========================================================================
   // Pending queue room
@@ -827,7 +890,7 @@ module egress_sched
     if (!core_rst_n) begin
       eg_idle <= 1'b0;
     end else begin
-      eg_idle <= !head_valid && stored == '0 && !express_valid && express_stored == '0 && push_valid == '0
+      eg_idle <= !head_valid && !pull_valid && stored == '0 && !express_valid && express_stored == '0 && push_valid == '0
                  && !tags_busy && !eg_valid && !eg_mark_valid;
     end
   end
@@ -835,7 +898,7 @@ module egress_sched
   // ==========================================================================
   // Idle for the branch gate
   // ==========================================================================
-  assign idle = sweep_done_q && !head_valid && stored == '0 && !express_valid && express_stored == '0
+  assign idle = sweep_done_q && !head_valid && !pull_valid && stored == '0 && !express_valid && express_stored == '0
                 && push_valid == '0 && hold_q == 4'd0 && left_q == 4'd0
                 && !tags_busy && !eg_valid && !eg_mark_valid && !free_valid && !mark_done_valid && !eg_reserve;
 
