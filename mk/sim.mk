@@ -94,3 +94,33 @@ bench-gray-fault: $(GRAY_FAULT_BIN)
 	else \
 	  echo "gray fault run pass: forced at $$forced_ns ns, the assertion stopped the run at $$failed_ps ps"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Draws of the mixes in turn
+# ----------------------------------------------------------------------------
+# test=workload runs one draw alone with +rotation=five or six and +draw=SEED,
+# which sets each port's first place in the list and first channel. The target
+# runs the draws DRAW_FIRST to DRAW_LAST of both lists, DRAW_JOBS at a time,
+# and lists those that lost a message. It is a search, outside CI.
+DRAW_FIRST ?= 1
+DRAW_LAST  ?= 40
+DRAW_JOBS  ?= 8
+DRAW_LOGS  := $(BENCH_BUILD)/draws
+
+.PHONY: bench-draws
+
+bench-draws: $(BENCH_BIN)
+	@rm -rf $(DRAW_LOGS) && mkdir -p $(DRAW_LOGS)
+	@for list in five six; do \
+	  for seed in $$(seq $(DRAW_FIRST) $(DRAW_LAST)); do echo "$$list $$seed"; done; \
+	done | xargs -P $(DRAW_JOBS) -n 2 sh -c 'timeout 300 $(BENCH_BIN) +test=workload +rotation=$$0 +draw=$$1 \
+	    +period_ns=$(BENCH_PERIOD) > $(DRAW_LOGS)/$$0.$$1.log 2>&1; true'
+	@tried=0; failed=0; \
+	for log in $(DRAW_LOGS)/*.log; do \
+	  tried=$$((tried + 1)); \
+	  if [ "$$(grep -v -e '^- ' -e '^FIGURE ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    failed=$$((failed + 1)); \
+	    grep -h -e 'place/channel' -e 'messages lost' $$log | sed 's/^NOTE [0-9.]* ns: //'; \
+	  fi; \
+	done; \
+	echo "$$tried draws, $$failed lost messages"

@@ -522,6 +522,53 @@ module darkhan_mbx_tb;
   int               cut_parsed     [PORTS];
   int unsigned      frame_serial;
   tb_parse          parser;
+  int unsigned      sent_records   [longint unsigned][$];
+  int               port_resets    [PORTS];
+  bit               port_cut       [PORTS];
+
+  // Every record that a frame could post, whatever its verdict, with the serials of the frames that sent it
+  function automatic void note_sent(tb_record records[$], int unsigned serial);
+    foreach (records[i]) begin
+      sent_records[record_key(records[i].beats)].push_back(serial);
+    end
+  endfunction
+
+  // Records of the parsed messages that no expectation holds, on each channel that the filter may give
+  function automatic void note_parsed(int port, int unsigned serial, const ref byte_list_t data,
+                                      input bit messages);
+    tb_message list[$];
+    if (messages) begin
+      list = parser.messages;
+    end
+
+    // a message cut by the frame end posts the segments it has finished
+    if (parser.cut != null) begin
+      tb_message cut;
+      cut = new(parser.cut.kind);
+      cut.id    = parser.cut.id;
+      cut.flags = parser.cut.flags;
+      for (int i = parser.cut_start; i < data.size() - 4; i++) begin
+        cut.payload.push_back(data[i]);
+      end
+      list.push_back(cut);
+    end
+    foreach (list[m]) begin
+      tb_record records[$];
+      int       channel;
+      int       channel_before;
+      channel = filters[port].lookup(list[m].kind, list[m].id);
+      channel_before = filter_moving[port] ? filters_before[port].lookup(list[m].kind, list[m].id) : channel;
+      if (channel >= 0) begin
+        message_records(list[m], 16 * port + channel, records);
+        note_sent(records, serial);
+      end
+      if (channel_before >= 0 && channel_before != channel) begin
+        records.delete();
+        message_records(list[m], 16 * port + channel_before, records);
+        note_sent(records, serial);
+      end
+    end
+  endfunction
 
   function automatic void push_records(tb_expect_message message, tb_record records[$], int global_channel);
     foreach (records[i]) begin
@@ -529,12 +576,14 @@ module darkhan_mbx_tb;
       records[i].channel = global_channel;
       expected[global_channel].push_back(records[i]);
     end
+    note_sent(records, message.frame.serial);
   endfunction
 
   // Called when a frame's first beat is taken: the filter in force now classifies it
   function automatic tb_expect_frame expect_frame(int port, tb_frame frame, bit own);
     tb_expect_frame entry;
     bit             cut_streaming;
+    byte_list_t     parsed;
     entry = new(frame.serial, port);
     entry.optional = filter_unknown[port];
 
@@ -552,16 +601,17 @@ module darkhan_mbx_tb;
     if (frame.data.size() > 2048 || frame.data.size() < 18) begin
       frames_odd[port]++;
     end
-    if (!own) begin
-      return entry;
-    end
     // a frame over the limit is parsed as far as the beat that passes it, which ends it as bad
     if (frame.data.size() > 2048) begin
-      byte_list_t head;
-      head = frame.data[0:2051];
-      parser.run(head, 1);
+      parsed = frame.data[0:2051];
+      parser.run(parsed, 1);
     end else begin
-      parser.run(frame.data, frame.mac_error);
+      parsed = frame.data;
+      parser.run(parsed, frame.mac_error);
+    end
+    if (!own) begin
+      note_parsed(port, frame.serial, parsed, 1);
+      return entry;
     end
     expect_unsupported[port] += parser.unsupported;
     expect_parsed[port]      += parser.messages.size();
@@ -572,6 +622,7 @@ module darkhan_mbx_tb;
       end
     end
     if (!parser.good) begin
+      note_parsed(port, frame.serial, parsed, 1);
       if (frame.data.size() >= 18 && frame.data.size() <= 2048) begin
         expect_bad[port]++;
       end
@@ -597,6 +648,7 @@ module darkhan_mbx_tb;
         aborts_expected[port]++;
       end
     end
+    note_parsed(port, frame.serial, parsed, cut_streaming);
     foreach (parser.messages[m]) begin
       tb_message        message;
       tb_expect_message tracked;
@@ -698,6 +750,16 @@ module darkhan_mbx_tb;
   bit             own_expect     [PORTS];
   int             workload_mixes;
   int             mix_alone = -1;
+  int unsigned    mix_salt;
+
+  // The first beat taken after a reset starts a frame, so the rest of a frame cut by the reset arrives as a
+  // fragment. It fails its FCS check, but a streaming message in it can post records before its verdict.
+  function automatic void note_fragment(int port);
+    byte_list_t fragment;
+    fragment = port_frame[port].data[port_position[port]:$];
+    parser.run(fragment, 1);
+    note_parsed(port, port_frame[port].serial, fragment, 1);
+  endfunction
 
   function automatic bit port_expect_ended(int port, int unsigned serial);
     return port_expect[port] != null && port_expect[port].serial == serial && port_expect[port].ended;
@@ -714,16 +776,18 @@ module darkhan_mbx_tb;
 
   // Frames of the traffic profiles
   function automatic tb_frame make_frame(int port, int profile);
-    tb_frame   frame;
-    tb_message list[$];
-    int        channel;
-    int        mix;
+    tb_frame     frame;
+    tb_message   list[$];
+    int          channel;
+    int          mix;
+    int unsigned tag;
     frame = new();
     frame.port   = port;
     frame.serial = ++frame_serial;
     channel = int'(port_count[port] % 32'(port_channels[port]));
     case (profile)
       PROFILE_MIX: begin
+        tag = frame.serial ^ mix_salt;
         if (mix_alone >= 0) begin
           mix = mix_alone;
         end else begin
@@ -738,30 +802,30 @@ module darkhan_mbx_tb;
           MIX_CAN_FD: begin
             for (int i = 0; i < 4; i++) begin
               channel = int'(port_count[port] % 32'(port_channels[port]));
-              list.push_back(make_can(KIND_CAN, 1, {18'h0, channel_id(port, channel)}, 64, frame.serial * 64 + i,
+              list.push_back(make_can(KIND_CAN, 1, {18'h0, channel_id(port, channel)}, 64, tag * 64 + i,
                                       0, 1, 1, 0));
             end
             frame.build_ntscf(list);
           end
           MIX_NATIVE_101: begin
-            frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 101, frame.serial));
+            frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 101, tag));
           end
           MIX_CLASSIC_CAN: begin
             for (int i = 0; i < 60; i++) begin
               channel = int'(port_count[port] % 32'(port_channels[port]));
-              list.push_back(make_can(KIND_CAN, 0, {18'h0, channel_id(port, channel)}, 8, frame.serial * 64 + i));
+              list.push_back(make_can(KIND_CAN, 0, {18'h0, channel_id(port, channel)}, 8, tag * 64 + i));
             end
             frame.build_ntscf(list);
           end
           MIX_CAN_XL_400: begin
-            list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 400, frame.serial));
+            list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 400, tag));
             frame.build_ntscf(list);
           end
           MIX_NATIVE_1500: begin
-            frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 1500, frame.serial));
+            frame.build_native(make_native(16'h9100 | channel_id(port, channel)[3:0], 1500, tag));
           end
           default: begin
-            list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 1450, frame.serial));
+            list.push_back(make_can_xl(channel_id(port, channel), 8'h21, 8'h05, 1450, tag));
             frame.build_ntscf(list);
           end
         endcase
@@ -875,6 +939,11 @@ module darkhan_mbx_tb;
     if (port_offered[port]) begin
       if (port_position[port] == 0) begin
         port_expect[port] = expect_frame(port, port_frame[port], own_expect[port]);
+      end else if (port_cut[port] && port_rst_n[port] == 1'b1 && core_rst_n == 1'b1) begin
+        note_fragment(port);
+      end
+      if (port_position[port] == 0 || (port_rst_n[port] == 1'b1 && core_rst_n == 1'b1)) begin
+        port_cut[port] = 0;
       end
       if ($realtime - half_period >= window_start && $realtime - half_period < window_end) begin
         ingress_beats[port]++;
@@ -900,6 +969,9 @@ module darkhan_mbx_tb;
     end
     port_reset_seen[port] = (port_rst_n[port] == 1'b0);
     core_reset_seen[port] = (core_rst_n == 1'b0);
+    if ((port_rst_n[port] == 1'b0 || core_rst_n == 1'b0) && port_frame[port] != null) begin
+      port_cut[port] = 1;
+    end
 
     // next frame
     if (port_frame[port] == null) begin
@@ -1240,19 +1312,30 @@ module darkhan_mbx_tb;
       miss($sformatf("channel %0d seq %0d batch CRC %h, expected %h", global_channel, seq, trailer[127:96], crc));
     end
 
-    // whole records of this channel
+    // whole records of this channel, each one that a frame sent
     position = 0;
     records  = 0;
     while (position < beats) begin
       logic [127:0] head;
       int           length;
       beat_list_t   record;
+      string        fault;
       head   = batch_beat(position);
       length = record_beats(head);
       if (head[7:0] != 8'(global_channel) || head[23:16] > SEGMENT_BYTES || position + length > beats) begin
         miss($sformatf("channel %0d seq %0d: record header %h at beat %0d is not whole", global_channel, seq,
                        head[63:0], position));
         return;
+      end
+      for (int b = 0; b < length; b++) begin
+        record.push_back(batch_beat(position + b));
+      end
+      fault = record_fault(record, global_channel);
+      if (fault != "") begin
+        miss($sformatf("channel %0d seq %0d: record %h at beat %0d %s", global_channel, seq, head, position, fault));
+      end else if (!sent_records.exists(record_key(record))) begin
+        miss($sformatf("channel %0d seq %0d: record %h at beat %0d of %0d beats belongs to no message sent",
+                       global_channel, seq, head, position, length));
       end
       position += length;
       records++;
@@ -1276,11 +1359,81 @@ module darkhan_mbx_tb;
     posted.settled = batch_settled(posted);
     slot = slot_key(global_channel, seq);
     if (slot_content.exists(slot) && !slot_content[slot].listed) begin
+      if (slot_content[slot].seq == seq) begin
+        check_rewrite(slot_content[slot], posted);
+      end
       drop_undescribed(slot_content[slot]);
     end
     slot_content[slot] = posted;
     undescribed.push_back(posted);
     posted_log[global_channel].push_back(posted);
+  endfunction
+
+  // A restore posts the committed records of a dropped batch again in the same slot. The records that the
+  // new write leaves out must all be of one frame, the one that the verdict dropped.
+  function automatic void check_rewrite(tb_posted earlier, tb_posted later);
+    int              position;
+    int              length;
+    int unsigned     dropped[$];
+    int unsigned     frames[$];
+    longint unsigned left_out[$];
+    int              left_at[$];
+    beat_list_t      record;
+    bit              same;
+
+    // common records at the start
+    position = 0;
+    same     = 1;
+    while (same && position < earlier.beats) begin
+      length = record_beats(earlier.contents[position]);
+      same = position + length <= later.beats;
+      for (int b = 0; b < length && same; b++) begin
+        same = earlier.contents[position + b] === later.contents[position + b];
+      end
+      if (same) begin
+        position += length;
+      end
+    end
+    if (position >= earlier.beats) begin
+      return;
+    end
+
+    // records left out, and the frames that sent the last of them
+    while (position < earlier.beats) begin
+      length = record_beats(earlier.contents[position]);
+      record.delete();
+      for (int b = 0; b < length && position + b < earlier.beats; b++) begin
+        record.push_back(earlier.contents[position + b]);
+      end
+      left_out.push_back(record_key(record));
+      left_at.push_back(position);
+      position += length;
+    end
+    if (!sent_records.exists(left_out[left_out.size() - 1])) begin
+      return;
+    end
+    dropped = sent_records[left_out[left_out.size() - 1]];
+
+    foreach (left_out[r]) begin
+      bit shared;
+      if (!sent_records.exists(left_out[r])) begin
+        continue;
+      end
+      frames = sent_records[left_out[r]];
+      shared = 0;
+      foreach (frames[i]) begin
+        foreach (dropped[k]) begin
+          shared |= (frames[i] == dropped[k]);
+        end
+      end
+      if (!shared) begin
+        miss($sformatf("channel %0d seq %0d posted again at %0.1f ns lacks record %h of frame %0d, %s",
+                       later.global_channel, later.seq, later.time_posted, earlier.contents[left_at[r]],
+                       frames[frames.size() - 1],
+                       $sformatf("which the write at %0.1f ns held at beat %0d", earlier.time_posted, left_at[r])));
+        return;
+      end
+    end
   endfunction
 
   function automatic int slot_key(int global_channel, int seq);
@@ -1619,6 +1772,7 @@ module darkhan_mbx_tb;
 
   task automatic assert_port_reset(input int port);
     port_rst_n[port] = 1'b0;
+    port_resets[port]++;
     mark_port_reset(port, $realtime);
     forget_filters(port);
     expect_frames[port]      = 0;
@@ -1750,6 +1904,7 @@ module darkhan_mbx_tb;
   task automatic account(input bit check_counters);
     int          partial_frames [PORTS];
     int          frames_missing [PORTS];
+    int          frames_loose   [PORTS];
     logic [31:0] value;
     for (int g = 0; g < CHANNELS; g++) begin
       while (expected[g].size() > 0) begin
@@ -1775,6 +1930,7 @@ module darkhan_mbx_tb;
     for (int p = 0; p < PORTS; p++) begin
       partial_frames[p] = 0;
       frames_missing[p] = 0;
+      frames_loose[p]   = expect_bad[p] + frames_odd[p];
     end
     foreach (frames_all[i]) begin
       tb_expect_frame entry;
@@ -1782,6 +1938,9 @@ module darkhan_mbx_tb;
       if (entry.atomic && entry.delivered != 0 && entry.delivered != entry.records) begin
         miss($sformatf("frame %0d of port %0d cut by a reset delivered %0d of %0d records", entry.serial,
                        entry.port, entry.delivered, entry.records));
+      end
+      if (entry.optional) begin
+        frames_loose[entry.port]++;
       end
       if (entry.optional || entry.delivered == entry.records) begin
         continue;
@@ -1825,6 +1984,16 @@ module darkhan_mbx_tb;
           || frames_missing[p] > int'(aborted) + int'(admission + queue_full) - partial_frames[p]) begin
         miss($sformatf("port %0d lost %0d frames in part and %0d whole, counters show %0d records and %0d frames",
                        p, partial_frames[p], frames_missing[p], admission + queue_full, aborted));
+      end
+
+      // With no record refused, a frame is lost only whole and only when ABORTED counts it. A bad frame,
+      // one of odd length and one that a test left optional may be aborted as well.
+      if (admission + queue_full == 0 && core_resets == 0 && port_resets[p] == 0
+          && (int'(aborted) < frames_missing[p] + aborts_expected[p]
+              || int'(aborted) > frames_missing[p] + aborts_expected[p] + frames_loose[p])) begin
+        miss($sformatf("port %0d lost %0d frames whole with no record refused, ABORTED %0d, expected %0d to %0d", p,
+                       frames_missing[p], aborted, frames_missing[p] + aborts_expected[p],
+                       frames_missing[p] + aborts_expected[p] + frames_loose[p]));
       end
     end
   endtask

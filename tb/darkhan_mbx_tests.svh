@@ -518,6 +518,7 @@
   localparam int WORKLOAD_CHANNELS      = 16;
   localparam int FLUSH_SHORTEST         = 4;
   localparam int FLUSH_LONGEST          = 16'hFFFF;
+  localparam int FLUSH_RESET            = 8;
   localparam int TICK_CYCLES            = 900;
   localparam int DRAIN_TICK_CYCLES      = 30;
   localparam int DRAIN_QUIET_NS         = 1000;
@@ -770,16 +771,89 @@
     end
   endtask
 
+  // The mixes in turn from given first places in the list and first channels, with a salt for the payload
+  // tags, at the reset values of FLUSH_TIMEOUT and TICK_DIVIDER
+  task automatic workload_rotation_at(input string name, input int order[$], input int first[PORTS],
+                                      input int channel[PORTS], input int unsigned salt);
+    string text;
+    if (!run_part(name)) begin
+      return;
+    end
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      port_count[p] += 32'((channel[p] - int'(port_count[p] % 32'(WORKLOAD_CHANNELS)) + WORKLOAD_CHANNELS)
+                           % WORKLOAD_CHANNELS);
+      text = {text, $sformatf(" %0d/%0d", first[p], channel[p])};
+    end
+    note($sformatf("case %s: place/channel of ports 0 to 7%s, salt 0x%08h", name, text, salt));
+    mix_salt = salt;
+    workload_rotation(name, order, first, FLUSH_RESET, TICK_CYCLES);
+    mix_salt = 0;
+  endtask
+
+  // First places, first channels and salt drawn from a seed
+  task automatic workload_draw(input string list_name, input int order[$], input int unsigned seed);
+    tb_random draw;
+    int       first   [PORTS];
+    int       channel [PORTS];
+    draw = new(seed);
+    for (int p = 0; p < PORTS; p++) begin
+      first[p]   = draw.range(0, order.size() - 1);
+      channel[p] = draw.range(0, WORKLOAD_CHANNELS - 1);
+    end
+    workload_rotation_at($sformatf("%s_in_turn.draw%0d", list_name, seed), order, first, channel, draw.next());
+  endtask
+
   task automatic test_workload();
+    int          five[$];
+    int          six[$];
+    int unsigned draw_seed;
+    string       list_name;
+    longint      lost_before;
+    longint      offered_before;
+    longint      gaps_before;
     watchdog_ns = 360000;
     for (int p = 0; p < PORTS; p++) begin
       set_nibble_filters(p, WORKLOAD_CHANNELS);
     end
     workload_gbps = 80.0;
     drops_counted = '{0, 0, 0};
+    five = '{MIX_CAN_FD, MIX_CAN_XL_400, MIX_NATIVE_1500, MIX_CAN_XL_1450, MIX_CLASSIC_CAN};
+    six  = '{MIX_CAN_FD, MIX_NATIVE_101, MIX_CAN_XL_400, MIX_NATIVE_1500, MIX_CAN_XL_1450, MIX_CLASSIC_CAN};
+
+    // One draw alone, +draw=SEED with +rotation=five or six, for the search of make bench-draws. The fixed
+    // draws below run first for the same reason, from the state that bring-up leaves.
+    if ($value$plusargs("draw=%d", draw_seed)) begin
+      if (!$value$plusargs("rotation=%s", list_name)) begin
+        list_name = "five";
+      end
+      workload_draw(list_name, (list_name == "six") ? six : five, draw_seed);
+      account(1);
+      print_figures("");
+      return;
+    end
+
+    // Draws 22 and 59 of the search. A port that starts at CAN FD sends a CAN-XL message of 400 bytes
+    // whose first segment head closes its channel's batch behind an unread batch of that channel in the
+    // close queue, so the second segment waits while the native frame of 1,500 bytes behind it fills the
+    // staging FIFO. Release 1.9 aborted that frame on ports 0 and 6 in the first draw and on port 0 in
+    // the second.
+    workload_rotation_at("five_in_turn.draw22", five, '{0, 2, 1, 2, 1, 1, 0, 2}, '{12, 14, 2, 2, 13, 8, 0, 5},
+                         32'h6FE9_9589);
+    workload_rotation_at("six_in_turn.draw59", six, '{0, 2, 2, 3, 3, 2, 1, 3}, '{2, 12, 6, 14, 8, 15, 12, 2},
+                         32'h660B_A9B2);
+
+    // The blended mixes pick each port's place in the rotation from its message count, which starts again
+    // so that the blend is the one sent without the draws.
+    for (int p = 0; p < PORTS; p++) begin
+      port_count[p] = 0;
+    end
 
     // blended mixes, whose window also gives the activity for power
     if (run_part("blended")) begin
+      lost_before    = lost_messages;
+      offered_before = offered_messages;
+      gaps_before    = write_gaps;
       set_flush(FLUSH_SHORTEST);
       ready_mode = READY_ALWAYS;
       set_profile(PROFILE_MIX, 0, 0, WORKLOAD_CHANNELS);
@@ -791,7 +865,8 @@
       workload_drain();
       $display("FIGURE window_start_ns %0d", longint'(window_start));
       $display("FIGURE window_end_ns %0d", longint'(window_end));
-      workload_figures("blended", $sformatf("drained by %0.0f ns, ", $realtime), WORKLOAD_WINDOW_CYCLES, 0, 0, 0);
+      workload_figures("blended", $sformatf("drained by %0.0f ns, ", $realtime), WORKLOAD_WINDOW_CYCLES, lost_before,
+                       offered_before, gaps_before);
     end
 
     // each mix alone, then classic CAN from staggered starts and CAN FD at 80% ready
@@ -949,25 +1024,120 @@
   // ==========================================================================
   // test=brief: all-Brief load beyond the arbiter's capacity
   // ==========================================================================
+  // Timing of abort_at_next_frame in port clock cycles. Gaps of 8 to 10 cycles started the next frame's
+  // first message in the cycle of the abort beat at the six seeds tried.
+  localparam int ABORT_RESTART_CYCLES = 6;
+  localparam int ABORT_GAP_FIRST      = 6;
+  localparam int ABORT_GAP_LAST       = 11;
+
+  // With the core clock stopped, a frame of eighteen 8-byte Brief messages and one without payload fills
+  // the staging FIFO and the write skid, so its last message meets a full FIFO and the frame owes an abort
+  // beat. The clock returns a fixed time after the frame, and the next frame of four Brief messages follows
+  // after a gap that each round widens by one cycle, so that some round starts its first message in the
+  // cycles in which the abort beat is written. The first frame must be dropped whole and counted once in
+  // ABORTED. The second may be aborted too, since it can meet the FIFO still full, but then only whole and
+  // counted, and otherwise it must arrive whole.
+  task automatic abort_at_next_frame(input int port);
+    tb_message      list[$];
+    tb_frame        full;
+    tb_frame        next;
+    tb_expect_frame entry;
+    logic [31:0]    aborted_before;
+    logic [31:0]    aborted_after;
+    realtime        start;
+    note($sformatf("abort: frames after a frame aborted at a full staging FIFO on port %0d, core clock stopped",
+                   port));
+    set_filter(port, 0, 32'h0, 32'h0, filter_control(KIND_CAN_BRIEF, 3, 0, 1));
+    for (int e = 1; e < FILTER_ENTRIES; e++) begin
+      disable_filter(port, e);
+    end
+    filter_unknown[port] = 0;
+
+    // a short flush, so that the second frame is listed within about 0.5 us
+    set_tick(45);
+    set_flush(4);
+    for (int gap = ABORT_GAP_FIRST; gap <= ABORT_GAP_LAST; gap++) begin
+      wait_port_sent(port);
+      #200;
+      reg_read(window_address(port, 8'h05), aborted_before);
+
+      // fill with the core clock stopped
+      list.delete();
+      for (int m = 0; m < 19; m++) begin
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(12'h300 + 32 * gap + m), (m < 18) ? 8 : 0,
+                                32'h4A_0000 + 32'(64 * gap + m)));
+      end
+      full = ntscf_frame(port, list);
+      list.delete();
+      for (int m = 0; m < 4; m++) begin
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(12'h800 + 32 * gap + m), 8,
+                                32'h4B_0000 + 32'(64 * gap + m)));
+      end
+      next = ntscf_frame(port, list);
+      clock_level[CLK_CORE] = 1'b0;
+      clock_run[CLK_CORE]   = 0;
+      send(full, gap);
+      send(next, 8);
+      wait_frame_taken(full);
+      void'(withdraw_records(full.serial, 16 * port));
+      aborts_expected[port]++;
+
+      // restart a fixed time after the full frame
+      while (port_frame[port] == full) begin
+        #1;
+      end
+      wait_clock(port_clock(port), ABORT_RESTART_CYCLES);
+      clock_run[CLK_CORE] = 1;
+      wait_frame_taken(next);
+      entry = expect_of(next.serial);
+      entry.optional = 1;
+      wait_port_sent(port);
+      #300;
+      reg_read(window_address(port, 8'h05), aborted_after);
+      start = $realtime;
+      while (aborted_after - aborted_before == 32'd1 && entry.delivered < entry.records
+             && $realtime - start < 1500.0) begin
+        #50;
+      end
+      if ((entry.delivered == entry.records && aborted_after - aborted_before != 32'd1)
+          || (entry.delivered == 0 && aborted_after - aborted_before != 32'd2)
+          || (entry.delivered != 0 && entry.delivered != entry.records)) begin
+        miss($sformatf("frame %0d cycles after a frame aborted at a full staging FIFO: %0d of %0d records listed, %s",
+                       gap, entry.delivered, entry.records,
+                       $sformatf("ABORTED moved by %0d", aborted_after - aborted_before)));
+      end
+      if (entry.delivered == 0) begin
+        aborts_expected[port]++;
+      end
+      check_none(full, $sformatf("frame aborted at a full staging FIFO, gap %0d", gap));
+    end
+  endtask
+
   task automatic test_brief();
     real delivered_gbps;
     watchdog_ns = 80000;
     set_tick(90);
-    for (int p = 0; p < PORTS; p++) begin
-      set_nibble_filters(p, 2);
-      drops_allowed[p] = 1;
+    if (whole_run()) begin
+      for (int p = 0; p < PORTS; p++) begin
+        set_nibble_filters(p, 2);
+        drops_allowed[p] = 1;
+      end
+      ready_mode = READY_ALWAYS;
+      set_profile(PROFILE_BRIEF, 0, 0, 2);
+      #3000;
+      window_end = $realtime;
+      finish_traffic(40000);
+      print_figures("brief_");
+      // fifteen messages of 16 bytes and one of 8 on the stream, 15.5 bytes each on average
+      delivered_gbps = real'(delivered_messages) * 15.5 * 8.0 / 3000.0;
+      $display("FIGURE brief_delivered_gbps %0.1f", delivered_gbps);
+      if (delivered_messages == 0) begin
+        miss("no Brief message delivered");
+      end
     end
-    ready_mode = READY_ALWAYS;
-    set_profile(PROFILE_BRIEF, 0, 0, 2);
-    #3000;
-    window_end = $realtime;
-    finish_traffic(40000);
-    print_figures("brief_");
-    // fifteen messages of 16 bytes and one of 8 on the stream, 15.5 bytes each on average
-    delivered_gbps = real'(delivered_messages) * 15.5 * 8.0 / 3000.0;
-    $display("FIGURE brief_delivered_gbps %0.1f", delivered_gbps);
-    if (delivered_messages == 0) begin
-      miss("no Brief message delivered");
+    if (run_part("abort")) begin
+      abort_at_next_frame(0);
+      finish_traffic(20000);
     end
   endtask
 

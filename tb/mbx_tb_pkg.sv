@@ -310,6 +310,7 @@ package mbx_tb_pkg;
     tb_message messages[$];
     tb_message cut;
     int        cut_payload;
+    int        cut_start;
     bit        good;
     int        unsupported;
 
@@ -391,6 +392,7 @@ package mbx_tb_pkg;
         // filter before the frame ends; its counts are then allowed, never a record.
         if (position + message_bytes > length) begin
           cut         = cut_message(data, position, length, message_bytes);
+          cut_start   = position + ((type_code == 8'h0F) ? 20 : (type_code == 8'h01) ? 16 : 8);
           cut_payload = length - position - ((type_code == 8'h0F) ? 20 : (type_code == 8'h01) ? 16 : 8);
           unsupported++;
           return;
@@ -621,6 +623,87 @@ package mbx_tb_pkg;
     length = int'(head[23:16]);
     last   = head[27];
     return last ? (8 + length + 4 + 15) / 16 : (8 + length + 15) / 16;
+  endfunction
+
+  // Hash of a record's beats, the key of the set of records sent
+  function automatic longint unsigned record_key(beat_list_t record);
+    longint unsigned key;
+    key = 64'hCBF2_9CE4_8422_2325;
+    foreach (record[b]) begin
+      key = (key ^ record[b][63:0]) * 64'h0000_0100_0000_01B3;
+      key = (key ^ record[b][127:64]) * 64'h0000_0100_0000_01B3;
+    end
+    return key ^ 64'(record.size());
+  endfunction
+
+  // The first field of a record that breaks the layout of the Interface Specification, section 9.4, or an
+  // empty string. Only a message of one segment carries a CRC that the record alone can confirm.
+  function automatic string record_fault(beat_list_t record, int global_channel);
+    byte_list_t  bytes;
+    int          length;
+    int          kind;
+    logic [5:0]  flags;
+    logic [31:0] id;
+    bit          last;
+    int          segment;
+    int          crc_at;
+    logic [31:0] crc;
+    foreach (record[b]) begin
+      for (int i = 0; i < 16; i++) begin
+        bytes.push_back(record[b][8*i +: 8]);
+      end
+    end
+    kind    = int'(bytes[1][7:6]);
+    flags   = bytes[1][5:0];
+    length  = int'(bytes[2]);
+    segment = int'(bytes[3][7:4]);
+    last    = bytes[3][3];
+    id      = {bytes[7], bytes[6], bytes[5], bytes[4]};
+    if (bytes[0] != 8'(global_channel)) begin
+      return $sformatf("names channel %0d in byte 0", bytes[0]);
+    end
+    if (bytes[3][2:0] != 3'b000) begin
+      return "has bits 2:0 of byte 3 set";
+    end
+    if (length > SEGMENT_BYTES) begin
+      return $sformatf("has L %0d", length);
+    end
+    if (!last && length != SEGMENT_BYTES) begin
+      return $sformatf("is segment %0d with L %0d and no last flag", segment, length);
+    end
+    if (record.size() != record_beats(record[0])) begin
+      return $sformatf("has %0d beats for L %0d", record.size(), length);
+    end
+    case (kind)
+      KIND_NATIVE: begin
+        if (flags != '0 || id[31:16] != '0) begin
+          return $sformatf("is native with flags %02h and ID %08h", flags, id);
+        end
+      end
+      KIND_CAN_XL: begin
+        if (flags[5:1] != '0 || id[31:27] != '0) begin
+          return $sformatf("is CAN-XL with flags %02h and ID %08h", flags, id);
+        end
+      end
+      default: begin
+        if (flags[0] || id[30:29] != '0 || flags[4] != id[31]) begin
+          return $sformatf("is CAN of kind %0d with flags %02h and ID %08h", kind, flags, id);
+        end
+      end
+    endcase
+    crc_at = last ? bytes.size() - 4 : bytes.size();
+    for (int i = 8 + length; i < crc_at; i++) begin
+      if (bytes[i] != 8'h00) begin
+        return $sformatf("has padding byte %0d at %02h", i, bytes[i]);
+      end
+    end
+    if (last && segment == 0) begin
+      crc = crc_reflected(bytes, 8, length, POLY_CASTAGNOLI);
+      if ({bytes[crc_at + 3], bytes[crc_at + 2], bytes[crc_at + 1], bytes[crc_at]} != crc) begin
+        return "has a CRC that does not cover its payload";
+      end
+    end
+    return "";
   endfunction
 
 endpackage
