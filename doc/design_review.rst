@@ -22,7 +22,10 @@ in the built design. Every fix is part of the darkhan-mbx
 Block Specification, and no requirement was eased. S1 is closed by the
 change that rows L1 to L11 review. Rows E1 to E5 come from the review
 of the express queue and of the PCIe FIFO's done pointers. E1 is fixed,
-E4 is corrected in the documents, and E2, E3 and E5 are open.
+E4 is corrected in the documents, and E2, E3 and E5 are open. Rows P1
+to P3 come from the review of the pull of a waiting channel's closes
+(section 4.3) in its first version. Each is fixed as the review
+proposed, and the fixed version was not reviewed again.
 
 2. Findings
 ===========
@@ -401,7 +404,11 @@ written yet is marked planned.
        held message then waits longer than the 270 core cycles of
        section 10.5, and its frame can be aborted.
      - Low-medium
-     - Open
+     - Narrowed. The deferred queue now stops only the pending batches
+       of a port that has a batch in it, and every batch only while the
+       queue lacks room for the batches started, so the case above no
+       longer holds port 7's close. Seven deferred batches still stop
+       egress, so the worst case stands and the row stays open
      - none
    * - E3
      - A PCIe reset that finds a pending queue full stops egress for the
@@ -447,4 +454,42 @@ written yet is marked planned.
        four-state simulator cannot show such a capture.
      - Low
      - Open
+     - none
+   * - P1
+     - The pull took only the waiting channel's first close and refused
+       it while a pending close of its port lay ahead, even one that an
+       express marker had already judged committed. A classic CAN frame
+       closes pending batches on channels 7 and 10 of port 2 into the
+       close queue, its marker takes the express queue, and the port's
+       400-byte CAN-XL message on channel 10 then waits at its second
+       segment. The channel-10 batch can't be pulled while the channel-7
+       batch is queued, and the frame behind it is aborted as before.
+       A marker of the port ahead of the close refused it in the same
+       way.
+     - High
+     - Where the channel's close can't be pulled, the port's oldest
+       entry is pulled instead, markers included, so the port's entries
+       leave in their own order until the close is free
+     - test=workload, the mixes in turn from drawn starting points
+   * - P2
+     - A pending batch started in the cycles between a committed batch's
+       start and its deferral could be released ahead of it. Port 2's
+       classic CAN frame F1 ends with its marker in the close queue, a
+       CAN FD frame closes a committed batch Y and then a pending batch
+       Z on channel 10, and Y is deferred behind F1's released entries
+       one cycle after Z has started. Z's release joins first, and the
+       descriptor lists channel 10's tag t + 1 before tag t. The earlier
+       global halt had the same one-cycle window.
+     - Medium
+     - Egress starts no pending batch of a port while a committed batch
+       of that port is on its way to the write builder (ceil(N / 2) + 10
+       cycles)
+     - none
+   * - P3
+     - A pulled or head-first pending close whose port's pending queue is
+       full stopped both queues, also for the whole of a PCIe reset in
+       the case of row E3.
+     - Low
+     - A pulled or head-first close that cannot start leaves the queues
+       to their usual order, and nothing of its port passes it
      - none

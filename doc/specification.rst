@@ -356,10 +356,15 @@ at one of two moments:
 
 * A batch that holds no record of a frame in progress gets its entry
   when its data has been pushed into the PCIe FIFO, unless a released
-  entry of its port still waits to join or the deferred queue holds an
-  entry. It then waits in the deferred queue of 8 entries until no
-  released entry of its port is left, and egress starts no batch while
-  that queue holds an entry.
+  entry or a deferred batch of its port still waits to join. It then
+  waits in the deferred queue of 8 entries, in order, until no released
+  entry of its port is left. The released entries of the port whose
+  batch heads that queue are taken first. Egress starts no pending batch
+  of a port that has a batch in the deferred queue, or a committed batch
+  started in the last ceil(N / 2) + 10 cycles, which is the time it takes
+  to reach the write builder, since the pending batch's release would
+  pass it. Egress starts no batch at all while the deferred queue lacks
+  room for every batch already started.
 * A pending batch (section 4.3) gets its entry when its frame's good
   verdict reaches the write builder, after its data. The entries of
   pending batches join in the order in which their data was sent, one in
@@ -588,9 +593,33 @@ beyond those reserved, so the FIFO then holds at most 53. At most
 64 + 16 x 8 - 53 = 139 beats, and up to 3 descriptor beats, leave the
 FIFO before the close starts, 0.28 us with pcie_tx_ready high. The
 batch is read and freed within 16 more core cycles. A close is therefore
-freed at most about 0.30 us after it was pushed, unless egress halts
-meanwhile for the deferred queue (section 3.3) or a full pending queue
-holds a pending express head.
+freed at most about 0.30 us after it was pushed, unless egress pulls
+closes of a waiting channel meanwhile (below), a full pending queue
+holds a pending express head, or the head is a pending close of a port
+with a deferred batch (section 3.3).
+
+A later segment of a long message whose channel still has a batch in
+the close queue would wait for every close ahead of that batch. The
+arbiter reports such a wait (section 6), and egress then pulls the
+channel's oldest close out of the close queue and starts it ahead of
+both queues. A pulled close passes closes of other channels and
+committed closes of its own port, but never a marker of its port or a
+pending close of its port when it is pending itself. Where one of those
+lies ahead, the port's oldest entry is pulled instead, marker or close,
+so the port's entries leave in their own order until the channel's close
+is free. No pull passes an entry of its port in the express queue or in
+the close queue's head register, and nothing of its port passes a
+pulled entry that waits. An entry within four entries of the head is
+left to the head, which then goes ahead of the express queue, as does a
+head of the waiting port, unless that would pass an express entry of
+the head's port. A pulled or head-first close that cannot start, a
+pending one whose port's pending queue is full or whose port has a
+batch deferred or on its way to the write builder (section 3.3), leaves
+the queues to their usual order meanwhile. The queue keeps a pulled
+entry in place, marked, and the head passes over it when it gets there,
+so chan_state's count of entries in use covers it until then. The
+channel's batches are thus read in the order in which they closed, and
+every rule of section 4.5 holds.
 
 The write builder holds the entries of pending batches in a pending
 queue of 20 entries for each port, in data order. An entry holds the
@@ -835,9 +864,13 @@ reads every closed batch without waiting for ingress beats, and a
 channel's open batch holds at most 15 beats, so the flag is always set
 again. The batch that the head waits for was closed at the head of the
 segment before, which puts it in the express queue (section 4.3) unless
-an earlier batch of the channel is still unread in the close queue. A
-wait longer than the staging FIFO covers, about 0.41 us of a
-full stream, aborts the frame at the partition (section 11).
+an earlier batch of the channel is still unread in the close queue.
+The arbiter reports a waiting head's port and channel to egress, which
+then frees that channel's batches first (section 4.3). With several
+ports waiting, the report moves to the next waiting port after 16
+cycles, and at once when the reported port stops waiting. A wait longer
+than the staging FIFO covers, about 0.41 us of a full stream, aborts
+the frame at the partition (section 11).
 
 egress_sched reads a batch's sequence tag from state macro 1 with the
 batch's first ring read and writes it back two cycles later. For each
@@ -1697,18 +1730,24 @@ meets every condition below:
   until then (section 6). That batch closes at the head of the segment
   before, and its close takes the express queue, which frees it within
   about 0.30 us (270 core cycles) however many closes wait in the close
-  queue, unless egress halts meanwhile for the deferred queue (section
-  4.3). The head of a streaming message's next segment
+  queue (section 4.3). The head of a streaming message's next segment
   arrives about 60 stream cycles (170 core cycles) after that close, so
   it waits at most about 100 core cycles. The segments of a held message
   arrive together and wait at most 270 core cycles, about as long as the
   staging FIFO's room beside the waiting segment lasts at a full stream
-  of long messages. The second segment also needs the
-  channel's batches closed before the message. When one of them still
-  waits in the close queue, the close at the first segment's head takes
-  the close queue behind it, and the close queue ahead of that batch
-  must drain within about 540 core cycles, the 170 of the segment and
-  the 0.41 us of the staging FIFO, or the frame is aborted.
+  of long messages. The second segment also needs the channel's batches
+  closed before the message. When one of them still waits in the close
+  queue, the close at the first segment's head takes the close queue
+  behind it, and egress pulls both out of order once the arbiter reports
+  the wait (section 4.3). A pulled batch starts after the report's two
+  search cycles and its load, the batch in progress (at most 10 cycles)
+  and the room of one batch in the PCIe FIFO (14.4 cycles while the
+  stream binds), and is freed 16 cycles later, about 45 core cycles for
+  each batch. With all eight ports waiting at once, a port's report comes
+  after at most 7 x 16 = 112 cycles. A pending batch of a port with a
+  deferred batch waits as well, until the released entries of that port
+  and of every port whose deferred batch is ahead have joined, at most
+  20 entries or about 45 cycles for each such port.
 * No frame closes more than 20 pending batches on its port
   (section 4.3). A classic CAN frame of the workload closes at most one
   pending batch on each of its 16 channels, a 2,030-byte message leaves
@@ -1818,9 +1857,10 @@ short, except as stated.
        other ports
      - The close of the batch two segments back takes the express queue,
        which egress serves ahead of the close queue, and the batch is
-       freed within about 0.30 us (section 4.3). Only the second segment
-       can still wait behind a wave, when a batch of its channel closed
-       before the message is unread in the close queue (section 10.5).
+       freed within about 0.30 us (section 4.3). A batch of the channel
+       closed before the message and still unread in the close queue is
+       pulled ahead of both queues once the arbiter reports the waiting
+       segment (section 10.5).
      - Fixed
    * - A streaming message cut short by the end of its frame after its
        first segment
