@@ -264,6 +264,8 @@ module darkhan_mbx
   logic                     room_wait_valid;
   logic [2:0]               room_wait_port;
   logic [3:0]               room_wait_chan;
+  logic                     room_wait_pass;
+  logic [2:0]               room_wait_pass_port;
   logic                     pick_multi;
   logic                     pick_opening;
   logic [PORTS-1:0]         req_multi;
@@ -1103,6 +1105,8 @@ module darkhan_mbx
     .room_wait_valid (room_wait_valid),
     .room_wait_port  (room_wait_port),
     .room_wait_chan  (room_wait_chan),
+    .room_wait_pass  (room_wait_pass),
+    .room_wait_pass_port (room_wait_pass_port),
     .idle            (arbiter_idle)
   );
 
@@ -1167,6 +1171,8 @@ module darkhan_mbx
     .room_wait_valid (room_wait_valid),
     .room_wait_port  (room_wait_port),
     .room_wait_chan  (room_wait_chan),
+    .room_wait_pass  (room_wait_pass),
+    .room_wait_pass_port (room_wait_pass_port),
     .free_valid      (free_valid),
     .free_chan       (free_chan),
     .free_beats      (free_beats),

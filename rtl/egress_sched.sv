@@ -23,6 +23,8 @@ module egress_sched
   input  logic               room_wait_valid,
   input  logic [2:0]         room_wait_port,
   input  logic [3:0]         room_wait_chan,
+  output logic               room_wait_pass,
+  output logic [2:0]         room_wait_pass_port,
 
   output logic               free_valid,
   output logic [6:0]         free_chan,
@@ -101,18 +103,19 @@ module egress_sched
   logic [CLOSE_DEPTH-1:0]  pulled;
   logic                    pull_load;
   logic [INDEX_BITS-1:0]   pull_index_q;
-  logic [INDEX_BITS-1:0]   select_index;
-  close_entry_t            selected;
+  close_entry_t            head_read;
+  close_entry_t            pull_read;
 
   assign normal_push  = push_valid & ~push_express;
   assign normal_first = normal_push[0] ? push_entry[0] : push_entry[1];
   assign write_second = queue_step(write_index);
   assign head_load    = stored != '0 && (!head_valid || head_take) && !pull_load;
 
-  // The head and a pulled entry share one read port, and a pull waits for
-  // no head load, so the head stalls for that cycle.
-  assign select_index = pull_load ? pull_index_q : read_index;
-  assign selected     = queue[select_index];
+  // The head does not load in a cycle in which an entry is pulled. The two
+  // reads have muxes of their own, so that the late load decision selects
+  // no address.
+  assign head_read = queue[read_index];
+  assign pull_read = queue[pull_index_q];
 
   always_ff @(posedge core_clk) begin
     if (normal_push != 2'b00) begin
@@ -176,7 +179,7 @@ module egress_sched
 
   always_ff @(posedge core_clk) begin
     if (head_load) begin
-      head <= selected;
+      head <= head_read;
     end
   end
 
@@ -260,11 +263,28 @@ module egress_sched
   // Close queue counts of each port
   // ==========================================================================
   // An express marker passes the pending closes of its frame that wait in
-  // the close queue. Its frame is good, so a pending close below the count
-  // that the marker carried is sent as committed once the marker has gone.
+  // the close queue. Its frame is good, so the pending closes below the
+  // count that the marker carried are sent as committed once the marker
+  // has gone. The count of those left stops at zero, so a long run of
+  // pending closes with no express marker of the port between never wraps
+  // it round to committed.
 
   logic [PORTS-1:0][CLOSE_BITS-1:0] pending_taken;
-  logic [PORTS-1:0][CLOSE_BITS-1:0] committed_below;
+  logic [PORTS-1:0][CLOSE_BITS-1:0] judged_left;
+  logic [PORTS-1:0][CLOSE_BITS-1:0] judged_start;
+  logic [PORTS-1:0]                 pending_take;
+
+  function automatic logic below_count(input logic [CLOSE_BITS-1:0] left);
+    return left != '0 && !left[CLOSE_BITS-1];
+  endfunction
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      judged_start[port] = express_head_ahead - pending_taken[port];
+      pending_take[port] = (head_take && head.pending && head.port == 3'(port))
+                           || (pull_take && pull_entry.pending && pull_entry.port == 3'(port));
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -272,7 +292,7 @@ module egress_sched
       markers_taken   <= '0;
       pending_pushed  <= '0;
       pending_taken   <= '0;
-      committed_below <= '0;
+      judged_left     <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         markers_pushed[port] <= markers_pushed[port]
@@ -285,12 +305,13 @@ module egress_sched
             || (pull_take && pull_entry.marker && pull_entry.port == 3'(port))) begin
           markers_taken[port] <= markers_taken[port] + CLOSE_BITS'(1);
         end
-        if ((head_take && head.pending && head.port == 3'(port))
-            || (pull_take && pull_entry.pending && pull_entry.port == 3'(port))) begin
+        if (pending_take[port]) begin
           pending_taken[port] <= pending_taken[port] + CLOSE_BITS'(1);
         end
         if (express_take && express_head.marker && express_head.port == 3'(port)) begin
-          committed_below[port] <= express_head_ahead;
+          judged_left[port] <= below_count(judged_start[port]) ? judged_start[port] : '0;
+        end else if (pending_take[port] && judged_left[port] != '0) begin
+          judged_left[port] <= judged_left[port] - CLOSE_BITS'(1);
         end
       end
     end
@@ -308,17 +329,31 @@ module egress_sched
   // so the port's own entries leave in order until the close is free. No
   // pull passes an entry of its port in the express queue or the head
   // register, so every order rule of the queues still holds.
-  logic [PORTS-1:0] express_ports;
+  // Ports whose pending closes below an express marker's count are still
+  // in the close queue, and ports whose pending batches cannot start now
+  logic [PORTS-1:0] port_below;
+  logic [PORTS-1:0] port_stop;
 
-  always_comb begin
-    express_ports = '0;
-    for (int slot = 0; slot < EXPRESS_DEPTH; slot++) begin
-      if (EXPRESS_INDEX'(slot - int'(express_read)) < EXPRESS_INDEX'(express_stored) || express_stored[EXPRESS_INDEX]) begin
-        express_ports[express[slot].port] = 1'b1;
+  // Entries of each port in the express queue behind its head register
+  logic [PORTS-1:0]                   express_ports;
+  logic [PORTS-1:0][EXPRESS_INDEX:0]  express_held;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      express_held <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        express_held[port] <= express_held[port]
+                              + (EXPRESS_INDEX + 1)'(express_push != 2'b00 && express_first.port == 3'(port))
+                              + (EXPRESS_INDEX + 1)'(express_push == 2'b11 && push_entry[1].port == 3'(port))
+                              - (EXPRESS_INDEX + 1)'(express_load && express[express_read].port == 3'(port));
       end
     end
-    if (express_valid) begin
-      express_ports[express_head.port] = 1'b1;
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      express_ports[port] = express_held[port] != '0 || (express_valid && express_head.port == 3'(port));
     end
   end
 
@@ -333,6 +368,7 @@ module egress_sched
   logic [2:0]             search_port;
   logic [3:0]             search_chan;
   logic [INDEX_BITS-1:0]  search_base;
+  logic [CLOSE_DEPTH-1:0] search_above;
   logic [CLOSE_DEPTH-1:0] match_close;
   logic [CLOSE_DEPTH-1:0] match_marker;
   logic [CLOSE_DEPTH-1:0] match_pending;
@@ -346,17 +382,28 @@ module egress_sched
     end
   end
 
+  // A pending close pushed before the port's last express marker is sent
+  // as committed, so while that holds for all of them they order nothing.
+  // A pulled marker has already been taken.
+  logic judged_good;
+
+  assign judged_good = judged_left[room_wait_port] == pending_pushed[room_wait_port] - pending_taken[room_wait_port];
+
   always_ff @(posedge core_clk) begin
     search_port <= room_wait_port;
     search_chan <= room_wait_chan;
     search_base <= read_index;
     for (int entry = 0; entry < CLOSE_DEPTH; entry++) begin
+      search_above[entry] <= INDEX_BITS'(entry) >= read_index;
+    end
+    for (int entry = 0; entry < CLOSE_DEPTH; entry++) begin
       match_close[entry]   <= occupied[entry] && !pulled[entry] && !queue[entry].marker
                               && queue[entry].port == room_wait_port
                               && close_chan(queue[entry]) == room_wait_chan;
-      match_marker[entry]  <= occupied[entry] && queue[entry].marker && queue[entry].port == room_wait_port;
-      match_pending[entry] <= occupied[entry] && !pulled[entry] && !queue[entry].marker && queue[entry].pending
+      match_marker[entry]  <= occupied[entry] && !pulled[entry] && queue[entry].marker
                               && queue[entry].port == room_wait_port;
+      match_pending[entry] <= occupied[entry] && !pulled[entry] && !queue[entry].marker && queue[entry].pending
+                              && queue[entry].port == room_wait_port && !judged_good;
       match_port[entry]    <= occupied[entry] && !pulled[entry] && queue[entry].port == room_wait_port;
     end
   end
@@ -368,24 +415,41 @@ module egress_sched
     logic [INDEX_BITS-1:0] index;
   } place_t;
 
-  function automatic place_t first_from(input logic [CLOSE_DEPTH-1:0] hits, input logic [INDEX_BITS-1:0] base);
-    place_t place;
-    place = '0;
+  // Lowest set bit by a tree of halves, eight levels deep, so the search
+  // needs no priority chain through 160 entries.
+  localparam int TREE_BITS  = $clog2(CLOSE_DEPTH);
+  localparam int TREE_WIDTH = 1 << TREE_BITS;
 
-    // below the base, reached after the queue wraps
-    for (int entry = CLOSE_DEPTH - 1; entry >= 0; entry--) begin
-      if (hits[entry] && INDEX_BITS'(entry) < base) begin
-        place = '{found: 1'b1, wrapped: 1'b1, index: INDEX_BITS'(entry)};
+  function automatic logic [TREE_BITS:0] lowest_set(input logic [CLOSE_DEPTH-1:0] bits);
+    logic [TREE_WIDTH-1:0] any;
+    logic [TREE_BITS-1:0]  index [TREE_WIDTH];
+    any = TREE_WIDTH'(bits);
+    for (int node = 0; node < TREE_WIDTH; node++) begin
+      index[node] = '0;
+    end
+    for (int level = 0; level < TREE_BITS; level++) begin
+      for (int node = 0; node < (TREE_WIDTH >> (level + 1)); node++) begin
+        index[node] = any[2 * node] ? index[2 * node] : index[2 * node + 1] | TREE_BITS'(1 << level);
+        any[node]   = any[2 * node] || any[2 * node + 1];
       end
     end
+    return {any[0], index[0]};
+  endfunction
 
-    // at or above the base, which comes first
-    for (int entry = CLOSE_DEPTH - 1; entry >= 0; entry--) begin
-      if (hits[entry] && INDEX_BITS'(entry) >= base) begin
-        place = '{found: 1'b1, wrapped: 1'b0, index: INDEX_BITS'(entry)};
-      end
+  // At or above the base comes first, then the entries reached after the
+  // queue wraps.
+  function automatic place_t first_from(input logic [CLOSE_DEPTH-1:0] hits, input logic [CLOSE_DEPTH-1:0] above);
+    logic [TREE_BITS:0] upper;
+    logic [TREE_BITS:0] every;
+    upper = lowest_set(hits & above);
+    every = lowest_set(hits);
+    if (upper[TREE_BITS]) begin
+      return '{found: 1'b1, wrapped: 1'b0, index: INDEX_BITS'(upper[TREE_BITS-1:0])};
     end
-    return place;
+    if (every[TREE_BITS]) begin
+      return '{found: 1'b1, wrapped: 1'b1, index: INDEX_BITS'(every[TREE_BITS-1:0])};
+    end
+    return '0;
   endfunction
 
   function automatic logic ahead_of(input place_t first, input place_t second);
@@ -395,30 +459,63 @@ module egress_sched
   place_t                close_place;
   place_t                marker_place;
   place_t                pending_place;
-  logic [INDEX_BITS:0]   close_distance;
   place_t                port_place;
+  place_t                pending_close_place;
+  logic                  found_valid;
+  logic [2:0]            found_port;
+  logic [INDEX_BITS-1:0] found_base;
+  place_t                close_found;
+  place_t                marker_found;
+  place_t                pending_found;
+  place_t                port_found;
+  logic                  close_pending;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      found_valid <= 1'b0;
+    end else begin
+      found_valid <= search_valid;
+    end
+  end
+
+  assign close_place         = first_from(match_close, search_above);
+  assign marker_place        = first_from(match_marker, search_above);
+  assign pending_place       = first_from(match_pending, search_above);
+  assign port_place          = first_from(match_port, search_above);
+  assign pending_close_place = first_from(match_close & match_pending, search_above);
+
+  always_ff @(posedge core_clk) begin
+    found_port    <= search_port;
+    found_base    <= search_base;
+    close_found   <= close_place;
+    marker_found  <= marker_place;
+    pending_found <= pending_place;
+    port_found    <= port_place;
+    close_pending <= close_place.found && pending_close_place == close_place;
+  end
+
+  // search stage 3: the entry to pull
+  logic [INDEX_BITS:0]   close_distance;
   place_t                target_place;
   logic                  close_direct;
+  logic                  target_pending;
+  logic                  pull_pending_q;
   logic                  pull_ready;
   logic                  pull_near;
   logic [2:0]            pull_port_q;
   logic                  pull_near_q;
 
-  assign close_place    = first_from(match_close, search_base);
-  assign marker_place   = first_from(match_marker, search_base);
-  assign pending_place  = first_from(match_pending, search_base);
-  assign port_place     = first_from(match_port, search_base);
-  assign close_direct   = !ahead_of(marker_place, close_place)
-                          && !(match_pending[close_place.index] && ahead_of(pending_place, close_place));
-  assign target_place   = close_direct ? close_place : port_place;
+  assign close_direct   = !ahead_of(marker_found, close_found) && !(close_pending && ahead_of(pending_found, close_found));
+  assign target_place   = close_direct ? close_found : port_found;
+  assign target_pending = close_direct ? close_pending : pending_found.found && pending_found == port_found;
   assign close_distance = target_place.wrapped
-                          ? (INDEX_BITS + 1)'(CLOSE_DEPTH) - (INDEX_BITS + 1)'(search_base) + (INDEX_BITS + 1)'(target_place.index)
-                          : (INDEX_BITS + 1)'(target_place.index) - (INDEX_BITS + 1)'(search_base);
+                          ? (INDEX_BITS + 1)'(CLOSE_DEPTH) - (INDEX_BITS + 1)'(found_base) + (INDEX_BITS + 1)'(target_place.index)
+                          : (INDEX_BITS + 1)'(target_place.index) - (INDEX_BITS + 1)'(found_base);
 
   // Up to three entries leave the queue before the pull reads its entry, so
   // an entry that near the head is left to the head, which then goes first.
-  assign pull_near  = search_valid && close_place.found && close_distance < (INDEX_BITS + 1)'(4);
-  assign pull_ready = search_valid && close_place.found && !pull_near;
+  assign pull_near  = found_valid && close_found.found && close_distance < (INDEX_BITS + 1)'(4);
+  assign pull_ready = found_valid && close_found.found && !pull_near;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -437,7 +534,8 @@ module egress_sched
       pull_ready_q <= pull_ready;
     end
     pull_index_q <= target_place.index;
-    pull_port_q  <= search_port;
+    pull_pending_q <= target_pending;
+    pull_port_q  <= found_port;
   end
 
   // pull register
@@ -445,8 +543,11 @@ module egress_sched
   logic         pull_take;
   close_entry_t pull_entry;
 
+  // A close that would be judged pending is not pulled while its port's
+  // pending batches cannot start, since nothing of its port may pass it.
   assign pull_load = pull_ready_q && !pull_valid && !pulled[pull_index_q] && !express_ports[pull_port_q]
-                     && !(head_valid && head.port == pull_port_q);
+                     && !(head_valid && head.port == pull_port_q)
+                     && !(pull_pending_q && !port_below[pull_port_q] && port_stop[pull_port_q]);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -460,8 +561,23 @@ module egress_sched
 
   always_ff @(posedge core_clk) begin
     if (pull_load) begin
-      pull_entry <= selected;
+      pull_entry <= pull_read;
     end
+  end
+
+  // The report moves on once a pulled entry of the reported port has been
+  // taken, or when none of its channel's closes is left to pull and the head
+  // register, which goes first for the reported port, holds none of its
+  // entries.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      room_wait_pass <= 1'b0;
+    end else begin
+      room_wait_pass <= (found_valid && !close_found.found && found_port == room_wait_port
+                         && !(head_valid && head.port == found_port))
+                        || (pull_take && pull_entry.port == room_wait_port);
+    end
+    room_wait_pass_port <= room_wait_port;
   end
 
   // ==========================================================================
@@ -478,7 +594,6 @@ module egress_sched
   logic             head_first;
   logic             express_go;
   logic             normal_go;
-  logic [CLOSE_BITS-1:0] committed_left;
   logic [PORTS-1:0] settle_wait;
   close_body_t      head_close;
   marker_body_t     head_marker;
@@ -486,24 +601,28 @@ module egress_sched
   // A pulled or head-first close that could not start now, a pending one
   // whose port's pending queue is full or whose port has a deferred batch,
   // leaves the queues to their usual order meanwhile.
-  logic [CLOSE_BITS-1:0] pull_left;
   logic                  pull_pending;
   logic                  head_pending;
   logic                  pull_blocked;
   logic                  head_blocked;
 
-  function automatic logic below_count(input logic [CLOSE_BITS-1:0] left);
-    return left != '0 && !left[CLOSE_BITS-1];
-  endfunction
+  // Each port's flags are formed ahead of the port selects, which keeps the
+  // subtraction out of the issue decision.
+  logic             express_blocked;
+  logic             next_blocked;
 
-  assign pull_left    = committed_below[pull_entry.port] - pending_taken[pull_entry.port];
-  assign committed_left = committed_below[head.port] - pending_taken[head.port];
-  assign pull_pending = !pull_entry.marker && pull_entry.pending && !below_count(pull_left);
-  assign head_pending = !head.marker && head.pending && !below_count(committed_left);
-  assign pull_blocked = pull_pending && (pending_full[pull_entry.port] || defer_block[pull_entry.port]
-                                         || settle_wait[pull_entry.port]);
-  assign head_blocked = head_pending && (pending_full[head.port] || defer_block[head.port]
-                                         || settle_wait[head.port]);
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_below[port] = judged_left[port] != '0;
+      port_stop[port]  = pending_full[port] || defer_block[port] || settle_wait[port];
+    end
+  end
+
+  assign pull_pending    = !pull_entry.marker && pull_entry.pending && !port_below[pull_entry.port];
+  assign head_pending    = !head.marker && head.pending && !port_below[head.port];
+  assign pull_blocked    = pull_pending && port_stop[pull_entry.port];
+  assign head_blocked    = head_pending && port_stop[head.port];
+  assign express_blocked = express_head.pending && port_stop[express_head.port];
 
   assign head_first = search_valid && head_valid && (head.port == search_port || pull_near_q)
                       && !express_ports[head.port] && !head_blocked;
@@ -528,7 +647,8 @@ module egress_sched
     end
   end
 
-  assign next_valid  = pull_go || express_go || normal_go;
+  assign next_valid   = pull_go || express_go || normal_go;
+  assign next_blocked = !pull_go && (express_go ? express_blocked : head_blocked);
   assign head_close  = close_body_t'(next_entry.body);
   assign head_marker = marker_body_t'(next_entry.body);
 
@@ -549,8 +669,7 @@ module egress_sched
   logic [3:0]  hold_q;
 
   assign apply        = next_valid && !next_entry.marker && sweep_done_q && wb_room && hold_q == 4'd0
-                        && !(next_entry.pending && (pending_full[next_entry.port] || defer_block[next_entry.port]
-                                                    || settle_wait[next_entry.port]));
+                        && !next_blocked;
   assign mark_take    = next_valid && next_entry.marker && sweep_done_q && left_q == 4'd0;
   assign pull_take    = pull_go && (apply || mark_take);
   assign express_take = express_go && (apply || mark_take);

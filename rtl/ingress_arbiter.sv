@@ -52,6 +52,8 @@ module ingress_arbiter
   output logic                    room_wait_valid,
   output logic [2:0]              room_wait_port,
   output logic [3:0]              room_wait_chan,
+  input  logic                    room_wait_pass,
+  input  logic [2:0]              room_wait_pass_port,
   output logic                    idle
 );
 
@@ -164,8 +166,10 @@ module ingress_arbiter
   end
 
   // A segment head that waits for ring room is reported to egress, which
-  // then frees that channel's batches first. One port is reported at a time,
-  // and the report passes to the next waiting port in turn after 16 cycles.
+  // then frees that channel's batches first. One port is reported at a time.
+  // The report passes to the next waiting port in turn once egress has
+  // taken a pulled entry of the port or finds no close of its channel to
+  // pull, and after 16 cycles at the latest.
   logic [PORTS-1:0] room_wait;
   logic [3:0]       room_wait_age;
   logic [2:0]       room_wait_next;
@@ -183,7 +187,8 @@ module ingress_arbiter
     end
   end
 
-  assign room_wait_move = !room_wait[room_wait_port] || room_wait_age == '1;
+  assign room_wait_move = !room_wait[room_wait_port] || room_wait_age == '1
+                          || (room_wait_pass && room_wait_pass_port == room_wait_port);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
