@@ -24,8 +24,11 @@ change that rows L1 to L11 review. Rows E1 to E5 come from the review
 of the express queue and of the PCIe FIFO's done pointers. E1 is fixed,
 E4 is corrected in the documents, and E2, E3 and E5 are open. Rows P1
 to P3 come from the review of the pull of a waiting channel's closes
-(section 4.3) in its first version. Each is fixed as the review
-proposed, and the fixed version was not reviewed again.
+(section 4.3) in its first version, and rows P4 to P7 from two
+independent reviews of the fixed version, whose cases were run on a
+scratch bench of egress_sched alone. P1 to P6 are fixed as the reviews
+proposed, P7 is open, and the version with P4 to P7 was not reviewed
+again.
 
 2. Findings
 ===========
@@ -491,5 +494,73 @@ written yet is marked planned.
        the case of row E3.
      - Low
      - A pulled or head-first close that cannot start leaves the queues
-       to their usual order, and nothing of its port passes it
+       to their usual order, and nothing of its port passes it. Row P5
+       completes the fix for a pulled close
+     - none
+   * - P4
+     - The port's oldest entry was pulled whenever a close of the port
+       marked pending lay ahead, even one that the port's express marker
+       had already judged good, and behind a marker that had been pulled
+       and taken. All eight ports end classic CAN frames together, each
+       closing a pending batch on all 16 channels, and each frame's
+       marker takes the express queue. Each port's next frame is a
+       1,500-byte message whose channel's wave close is the 13th of its
+       port's closes. The second segment waits while the port's twelve
+       closes ahead are pulled one at a time, 194 core cycles with one
+       port waiting and 821 to 1,105 with eight, far over the staging
+       FIFO's room.
+     - High
+     - While every pending close of the port in the close queue is below
+       the count of its last express marker, the search counts none of
+       them as pending, and a pulled marker no longer lies ahead. On the
+       scratch bench the port waits 32 instead of 188 core cycles with 14
+       of its entries ahead, and 40 and 67 instead of 256 and 312 with two
+       ports
+     - test=workload, the mixes in turn from drawn starting points
+   * - P5
+     - A pulled pending close that could not start held the pull
+       register, so no other waiting port could pull, and its port's
+       entries at the heads of the two queues stopped them. Port 1's
+       pulled close waits 300 core cycles on its deferred batch, and
+       port 2's committed close, 40 entries back, is freed 374 core
+       cycles after its segment starts to wait, instead of 41.
+     - Medium
+     - A close that would be sent as pending is pulled only while its
+       port can start pending batches, and once pulled none of those
+       conditions can arise, so a pulled entry never waits on its port.
+       On the scratch bench port 2 waits 41 core cycles
+     - none
+   * - P6
+     - The count of a port's pending closes that an express marker
+       judged good was the difference of two 9-bit counts, read as
+       positive below 256. After 257 pending closes of a port taken from
+       the close queue with no express marker of the port between them,
+       for instance 33 bad classic CAN frames of 1,470 bytes in a row,
+       whose restore markers take the close queue, the difference wrapped
+       round, and the next 255 pending batches were sent as committed and
+       listed to the host, records of bad frames among them.
+     - High
+     - Egress keeps the number of judged closes still to come for each
+       port, loaded when the express marker is taken and stopping at
+       zero (Block Specification, section 4.3)
+     - none; a scratch comparison of the new count with the old
+       difference found no disagreement in the twelve testbench runs
+   * - P7
+     - Section 10.5 gave a port's report after at most 7 x 16 cycles and
+       about 45 cycles for each pulled batch, which holds only when all
+       of a port's pulls fit into one 16-cycle turn. A turn was also lost
+       whenever the pull register held another port's entry. With eight
+       ports each waiting for two batches the derived wait was 285 core
+       cycles, and a held message's express close with another port's
+       twelve pulls ahead of it was freed 328 core cycles after its push.
+     - Medium
+     - Narrowed. The report moves on once egress has taken a pulled
+       entry of the reported port, or finds nothing of its channel to
+       pull, and rows P4 and P5 shorten the pulls. On the scratch bench
+       the express close is freed after 213 core cycles, and with eight
+       ports waiting for two batches each the last is freed after 230 to
+       268 core cycles. The pulls share the PCIe stream, so that case
+       keeps about 45 + 14.4 x 15 = 260 core cycles against the staging
+       FIFO's room of about 270, and a held message's express close can
+       still pass 270 with other ports' pulls ahead of it. Open
      - none

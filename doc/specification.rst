@@ -582,8 +582,12 @@ A marker in the express queue may pass pending closes of its own frame
 that still wait in the close queue. Its frame is good, so egress sends
 each of them as a committed batch once the marker has gone, behind the
 entries that the marker released. The marker carries the number of its
-port's pending closes pushed into the close queue before it, and egress
-compares it with the number taken there.
+port's pending closes pushed into the close queue before it. When egress
+takes the marker, it keeps for the port the number of those not yet
+taken, and each pending close of the port taken from the close queue
+while that number is above zero is sent as committed and lowers it by
+one. The number stops at zero, so a long run of pending closes with no
+express marker of their port between them is never sent as committed.
 
 A close in the express queue has at most 16 entries ahead of it: 12 in
 use, the two of the operation before, the head register and the first
@@ -604,22 +608,37 @@ arbiter reports such a wait (section 6), and egress then pulls the
 channel's oldest close out of the close queue and starts it ahead of
 both queues. A pulled close passes closes of other channels and
 committed closes of its own port, but never a marker of its port or a
-pending close of its port when it is pending itself. Where one of those
-lies ahead, the port's oldest entry is pulled instead, marker or close,
-so the port's entries leave in their own order until the channel's close
-is free. No pull passes an entry of its port in the express queue or in
-the close queue's head register, and nothing of its port passes a
-pulled entry that waits. An entry within four entries of the head is
-left to the head, which then goes ahead of the express queue, as does a
-head of the waiting port, unless that would pass an express entry of
-the head's port. A pulled or head-first close that cannot start, a
-pending one whose port's pending queue is full or whose port has a
-batch deferred or on its way to the write builder (section 3.3), leaves
-the queues to their usual order meanwhile. The queue keeps a pulled
-entry in place, marked, and the head passes over it when it gets there,
-so chan_state's count of entries in use covers it until then. The
-channel's batches are thus read in the order in which they closed, and
-every rule of section 4.5 holds.
+pending close of its port when it is pending itself. A pending close
+that an express marker has already judged good counts as committed
+here, as long as every pending close of the port in the close queue is
+so judged, and a marker that was pulled and taken no longer lies ahead.
+Where a marker or a pending close of the port lies ahead, the port's
+oldest entry is pulled instead, marker or close, so the port's entries
+leave in their own order until the channel's close is free. No pull
+passes an entry of its port in the express queue or in the close
+queue's head register, and nothing of its port passes a pulled entry.
+A close that would be sent as pending is pulled only while its port's
+pending batches can start, that is while the port's pending queue has
+room and the port has no batch deferred or on its way to the write
+builder (section 3.3). Once it is pulled no batch of its port starts
+before it, so none of these can arise, and a pulled entry waits only
+for the batch in progress and for room in the PCIe FIFO. An entry
+within four entries of the head is left to the head, which then goes
+ahead of the express queue, as does a head of the waiting port, unless
+that would pass an express entry of the head's port. A head-first
+close that cannot start, a pending one whose port cannot start pending
+batches, leaves the queues to their usual order meanwhile. The queue
+keeps a pulled entry in place, marked, and the head passes over it when
+it gets there, so chan_state's count of entries in use covers it until
+then. The channel's batches are thus read in the order in which they
+closed, and every rule of section 4.5 holds.
+
+The search runs in three pipeline stages: the first compares every
+entry with the reported port and channel, the second finds the first
+match of each kind from the read side, and the third picks the entry.
+The pull then reads its entry in the next cycle, so at most three
+entries leave the queue between the search and the read, and an entry
+four or more places from the head is still in the queue.
 
 The write builder holds the entries of pending batches in a pending
 queue of 20 entries for each port, in data order. An entry holds the
@@ -867,8 +886,11 @@ segment before, which puts it in the express queue (section 4.3) unless
 an earlier batch of the channel is still unread in the close queue.
 The arbiter reports a waiting head's port and channel to egress, which
 then frees that channel's batches first (section 4.3). With several
-ports waiting, the report moves to the next waiting port after 16
-cycles, and at once when the reported port stops waiting. A wait longer
+ports waiting, the report moves to the next waiting port in turn as
+soon as egress has taken a pulled entry of the reported port, or finds
+none of its channel's closes to pull while the close queue's head
+register holds no entry of the port, and after 16 cycles at the latest.
+It moves at once when the reported port stops waiting. A wait longer
 than the staging FIFO covers, about 0.41 us of a full stream, aborts
 the frame at the partition (section 11).
 
@@ -1730,24 +1752,35 @@ meets every condition below:
   until then (section 6). That batch closes at the head of the segment
   before, and its close takes the express queue, which frees it within
   about 0.30 us (270 core cycles) however many closes wait in the close
-  queue (section 4.3). The head of a streaming message's next segment
-  arrives about 60 stream cycles (170 core cycles) after that close, so
-  it waits at most about 100 core cycles. The segments of a held message
-  arrive together and wait at most 270 core cycles, about as long as the
-  staging FIFO's room beside the waiting segment lasts at a full stream
-  of long messages. The second segment also needs the channel's batches
+  queue, later only by the batches that egress pulls meanwhile for other
+  waiting ports (section 4.3). The head of a streaming message's next
+  segment arrives about 60 stream cycles (170 core cycles) after that
+  close, so it waits at most about 100 core cycles. The segments of a
+  held message arrive together and wait up to 270 core cycles, about as
+  long as the staging FIFO's room beside the waiting segment lasts at a
+  full stream of long messages, so a held message's wait has no margin
+  when other ports' pulls come on top (design review, row P7). The second segment also needs the channel's batches
   closed before the message. When one of them still waits in the close
   queue, the close at the first segment's head takes the close queue
   behind it, and egress pulls both out of order once the arbiter reports
-  the wait (section 4.3). A pulled batch starts after the report's two
+  the wait (section 4.3). A pulled batch starts after the report's three
   search cycles and its load, the batch in progress (at most 10 cycles)
   and the room of one batch in the PCIe FIFO (14.4 cycles while the
-  stream binds), and is freed 16 cycles later, about 45 core cycles for
-  each batch. With all eight ports waiting at once, a port's report comes
-  after at most 7 x 16 = 112 cycles. A pending batch of a port with a
-  deferred batch waits as well, until the released entries of that port
-  and of every port whose deferred batch is ahead have joined, at most
-  20 entries or about 45 cycles for each such port.
+  stream binds), and is freed 16 cycles later. The first batch is thus
+  freed about 45 core cycles after the report and each further one
+  about 14.4 cycles later. With n ports waiting at once, each for b
+  batches, the pulls share the PCIe stream, and the last port waits
+  about 45 + 14.4 (n b - 1) core cycles, plus the express batches taken
+  between the pulls. Two batches on each of the eight ports come to
+  about 260 core cycles, close to the staging FIFO's room. Where a
+  marker of the port, or a pending close of the port that no express
+  marker has judged, lies ahead of the channel's close, the port's
+  entries are pulled in their order and the wait grows by 14.4 core
+  cycles for each of them. A close that would be sent as pending is not
+  pulled while its port has a deferred batch, until the released entries
+  of that port and of every port whose deferred batch is ahead have
+  joined, at most 20 entries or about 45 cycles for each such port, and
+  up to about 360 cycles with all eight ports (design review, row E2).
 * No frame closes more than 20 pending batches on its port
   (section 4.3). A classic CAN frame of the workload closes at most one
   pending batch on each of its 16 channels, a 2,030-byte message leaves
@@ -1860,8 +1893,12 @@ short, except as stated.
        freed within about 0.30 us (section 4.3). A batch of the channel
        closed before the message and still unread in the close queue is
        pulled ahead of both queues once the arbiter reports the waiting
-       segment (section 10.5).
-     - Fixed
+       segment (section 10.5). The wait has little or no margin against
+       the staging FIFO's room when all eight ports wait for two batches
+       each, when a held message's express close has other ports' pulls
+       ahead of it, and while deferred batches of several ports join
+       (design review, rows P7 and E2).
+     - Open in the cases named
    * - A streaming message cut short by the end of its frame after its
        first segment
      - The frame ends with an abort beat and is counted in ABORTED, and
