@@ -939,7 +939,8 @@ names.
 The survivors of the release runs r19, r26 and r29 that an outcome at
 the top's ports can show were answered with the tests given in the
 following table. Each test was seen to fail with its mutant and to pass
-without it. Mutants 0 and 110 are those of the r29 draw.
+without it. Mutants 0 and 110 are those of the r29 draw. The draw on the RTL
+on main also leaves mutant 110.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Test and outcome checked
@@ -989,17 +990,19 @@ Top    0       u_port3.u_packer.skid bit 185,   test=single. Port 3 takes a held
                                                 The case runs twice, with the core clock restarted 20 and
                                                 then 21 port clock cycles after the frame. Both frames
                                                 must arrive whole, and ABORTED must not move.
-Top    110     u_chan_state: op_port == port    test=single. PCIe is held off while port 2 sends a CAN-XL
-               inverted in the update of        message of 1,900 bytes on local channel 6, whose segment
-               owned, so a close of one port    head closes take the express queue until the PCIe FIFO is
-               sets the ownership flags of the  full. Port 5 then sends eight 8-byte CAN messages and a
-               other ports                      CAN-XL message of 229 bytes on local channel 6. The eighth
-                                                record's head closes the first seven into the close queue,
-                                                where they stay unread, and segment 0 of the CAN-XL
-                                                message closes the next batch. An express close passes
-                                                only closes of other channels (Block Specification,
-                                                section 4.3), so the records of channel 86 must arrive in
-                                                order and both frames whole.
+Top    110     u_chan_state: op_port == port    test=single. PCIe is held off, and five ports fill the
+               inverted in the update of        PCIe FIFO. Port 2 then sends CAN-XL messages of 229 bytes
+               owned, so a close of one port    on local channels 1 to 7, whose second segment heads close
+               sets the ownership flags of the  batches into the express queue 0.2 us apart. Port 2 + m
+               other ports                      closes seven 8-byte Brief records of local channel m into
+                                                the close queue, where they stay unread, and the head of
+                                                its own CAN-XL message closes the next batch about 0.1 us
+                                                after port 2's close on that channel (m from 1 to 7, port
+                                                number modulo 8). Port 2 takes the same turn on local
+                                                channel 8, after a close of port 3 there. An express
+                                                close passes only closes of other channels (Block
+                                                Specification, section 4.3), so every frame must arrive
+                                                whole and each channel's records in order.
 =====  ======  ===============================  ==========================================================
 
 The pause must stay under 16 core_aon cycles, since the clock watch frees
@@ -1027,15 +1030,33 @@ record. The run also failed with the inversion applied only when the
 slot loads a new beat, and with it applied to slot 2 instead of slot 1.
 The test adds 3.8 us to test=single.
 
-With top mutant 110 of r29, a close of port 2 set the ownership flag of
-port 5 for local channel 6, so the close at port 5's segment head took
-the express queue. The batch of the eighth record was listed ahead of
-the first seven, which then matched no expected record. The flush
-timeout is raised to 64 ticks for the case, because a sweep close of
-port 2's last batch would clear that flag. The mutant is caught only
-when port 5's frame starts after the PCIe FIFO is full, which took
-between 0.9 and 1.2 us in the four-state simulator, so port 5 starts 2
-us after port 2. The test adds 4.3 us to test=single.
+The mutant check changes one bit of one cell, and Yosys unrolls the loop
+over the ports into one compare for each port, so top mutant 110 inverts
+the compare of a single port k. The close of another port then updates
+port k's ownership flag, and port k's own closes leave it alone. The
+first part for this mutant set the flag of port 5 alone. It caught the
+by-hand mutant, which inverts all eight compares, but the drawn one only
+for k = 5. With the compare inverted for one port at a time, in a copy of
+the RTL that takes k from a plusarg, the first part failed in Verilator
+only for k = 5. The present part gives every port its turn as the
+victim, and it failed for each k from 0 to 7 and passed without the
+mutant. With k = 3, port 3's close at its segment head took the express
+queue after port 2's close on local channel 1, the batch of the eighth
+record was listed ahead of the first seven, and the run ended with 15
+misses, the first being::
+
+   channel 49: a record of frame 15, ended at 16337.0 ns, was lost or overtaken by frame 15
+
+The victims' frames are timed against port 2's stream, since a close
+made before port 2's close on the same channel, or after its next one,
+finds the flag on another channel. The last beat of each CAN-XL message
+is held back until the next record beat has been written, so port 2's
+close on a channel follows the end of its next message, and a message of
+one segment ends port 2's frame to release the seventh close. The flush
+timeout is raised to 200 ticks for the part, because a sweep close on a
+victim's channel would clear that flag. The part takes 8.0 us of
+test=single, 3.7 us more than the first, and the filter writes of the
+eight ports take about 3.7 us of it.
 
 9.3 Survivors Left
 ------------------
@@ -1050,9 +1071,8 @@ and caught top mutant 7. Mutants 0 and 110 have the tests of section 9.2,
 added after the r29 sign-off, and mutant 10 is given after the table.
 r30's sign-off, on the same RTL with those tests, left survivors 1, 10,
 23, 92, 109 and 110, so it caught mutant 0 and not mutant 110. The
-part for 110 depends on when the PCIe FIFO fills; why it misses the
-mutant in Verilator, where sign-off runs the bench, was not examined. A
-test that catches mutant 110 there is open.
+first part for 110 covered only one of the eight ports that the mutant
+can fall on, and section 9.2 gives the part that replaced it.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Reason

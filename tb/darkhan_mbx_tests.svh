@@ -1185,54 +1185,133 @@
     wait_delivered(10000, "records of a full staging FIFO", port);
   endtask
 
-  // PCIe is held off while the first port's long message fills the PCIe FIFO with batches that took the
-  // express queue. The second port then closes a batch of eight short records on the same local channel into
-  // the close queue, where it stays unread, and the head of its own long message closes the next batch. That
-  // close must keep its place behind the unread one. The flush timeout is raised for the case because a sweep
-  // close of the first port's last batch would be one more close of that local channel.
-  task automatic express_close_order(input int first_port, input int second_port, input int channel);
+  // Channels and times of the express parts below
+  localparam int  FILL_CHANNEL      = 15;
+  localparam int  SETTER_CHANNEL    = 8;
+  localparam real SETTER_MESSAGE_NS = 201.6;
+
+  // Seven 64-byte CAN FD messages, whose fourth and seventh records close batches of 15 beats
+  function automatic tb_frame fill_frame(int port, int unsigned tag);
     tb_message list[$];
-    tb_frame   long_frame;
-    tb_frame   short_frame;
+    for (int m = 0; m < 7; m++) begin
+      list.push_back(make_can(KIND_CAN, 1, 29'(12'h700 + 16 * m + FILL_CHANNEL), 64, tag + 32'(m), 0, 1, 1, 0));
+    end
+    return ntscf_frame(port, list);
+  endfunction
+
+  // Eight 8-byte Brief messages and a CAN-XL message of 229 bytes on one channel. The eighth record's head
+  // closes the first seven, and the CAN-XL message's first segment head closes the eighth.
+  function automatic void unread_then_head(ref tb_message list[$], input int channel, input int unsigned tag);
+    for (int m = 0; m < 8; m++) begin
+      list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(12'h300 + 16 * m + channel), 8, tag + 32'(m)));
+    end
+    list.push_back(make_can_xl(11'(16 * 13 + channel), 8'h4C, 8'h01, 229, tag + 32'h10));
+  endfunction
+
+  // Local channel of a victim port, 1 for the port after the setter and 7 for the one before it
+  function automatic int victim_channel(int setter, int port);
+    return (port - setter + PORTS) % PORTS;
+  endfunction
+
+  task automatic set_victim_filters(input int setter, input int port, input bit setter_channel = 0);
+    int channels[$];
+    channels = '{FILL_CHANNEL, victim_channel(setter, port)};
+    if (setter_channel) begin
+      channels.push_back(SETTER_CHANNEL);
+    end
+    set_channel_filters(port, channels);
+  endtask
+
+  // PCIe is held off while every port takes part. Five ports first fill the PCIe FIFO. The setter port then
+  // sends CAN-XL messages of 229 bytes on local channels 1 to 7. The last beat of each is held back until the
+  // next message has been written, so the express close at its second segment head follows the one before
+  // by about 0.2 us. Victim m closes a batch of channel m into the close queue, where it stays unread, and the
+  // head of its own CAN-XL message closes the next batch about 0.1 us after the setter's close on channel m.
+  // That close must keep its place behind the unread one. The first victim also closes a batch of channel 8
+  // into the express queue ahead of all the setter's closes, and the setter then takes its own turn as a
+  // victim on channel 8. The flush timeout is raised for the part, because a sweep close on a victim's
+  // channel would be one more close of that local channel.
+  task automatic express_close_order(input int setter);
+    int        victims[$];
+    int        channels[$];
+    tb_message list[$];
+    tb_frame   frames[$];
+    int        records[$];
     int        flush_before;
-    note($sformatf("express order: ports %0d and %0d on local channel %0d, PCIe held off", first_port,
-                   second_port, channel));
-    set_channel_filters(first_port, '{channel});
-    set_channel_filters(second_port, '{channel});
-    wait_port_sent(first_port);
-    wait_port_sent(second_port);
+    realtime   start;
+    note($sformatf("express order: setter port %0d and seven victims, PCIe held off", setter));
+    for (int step = 1; step < PORTS; step++) begin
+      victims.push_back((setter + step) % PORTS);
+    end
+
+    // filters
+    channels = '{FILL_CHANNEL, SETTER_CHANNEL};
+    for (int m = 1; m < PORTS; m++) begin
+      channels.push_back(m);
+    end
+    set_channel_filters(setter, channels);
+    foreach (victims[v]) begin
+      set_victim_filters(setter, victims[v], v == 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+    end
     flush_before = flush_ticks;
-    set_flush(64);
+    set_flush(200);
     #200;
 
-    // express closes of the first port
+    // PCIe FIFO filled
     ready_mode = READY_NEVER;
-    list.push_back(make_can_xl(11'(16 * 12 + channel), 8'h4C, 8'h01, 1900, 32'h4E1D_0C00 + 32'(channel)));
-    long_frame = ntscf_frame(first_port, list);
-    send(long_frame, 8);
-
-    // The first port stalls about 1.1 us after its frame starts, once the PCIe FIFO is full. A close pushed
-    // before then is read at once.
-    #2000;
-
-    // unread close, then a segment head on the same channel
-    list.delete();
-    for (int m = 0; m < 8; m++) begin
-      list.push_back(make_can(KIND_CAN, 0, 29'(12'h600 + 16 * m + channel), 8, 32'h4E1D_0D00 + 32'(16 * m + channel)));
+    for (int v = 0; v < 5; v++) begin
+      frames.push_back(fill_frame(victims[v], 32'h4E1D_1000 + 32'(16 * v)));
+      records.push_back(7);
+      send(frames[$], 8);
     end
-    list.push_back(make_can_xl(11'(16 * 13 + channel), 8'h4C, 8'h01, 229, 32'h4E1D_0E00 + 32'(channel)));
-    short_frame = ntscf_frame(second_port, list);
-    send(short_frame, 8);
-    wait_port_sent(second_port);
+    #800;
+
+    // first victim, with the close of channel 8 ahead of the setter's closes
+    start = $realtime;
+    list.delete();
+    list.push_back(make_can_xl(11'(16 * 12 + SETTER_CHANNEL), 8'h4C, 8'h01, 229, 32'h4E1D_2000));
+    unread_then_head(list, 1, 32'h4E1D_2100);
+    frames.push_back(ntscf_frame(victims[0], list));
+    records.push_back(12);
+    send(frames[$], 8);
+
+    // Setter closes, then the setter as a victim on channel 8. The last message, of one segment, releases
+    // the seventh close.
+    list.delete();
+    for (int m = 1; m < PORTS; m++) begin
+      list.push_back(make_can_xl(11'(16 * 12 + m), 8'h4C, 8'h01, 229, 32'h4E1D_3000 + 32'(256 * m)));
+    end
+    list.push_back(make_can_xl(11'(16 * 12 + FILL_CHANNEL), 8'h4C, 8'h01, 216, 32'h4E1D_3800));
+    frames.push_back(ntscf_frame(setter, list));
+    records.push_back(15);
+    send(frames[$], 8);
+    list.delete();
+    unread_then_head(list, SETTER_CHANNEL, 32'h4E1D_4000);
+    frames.push_back(ntscf_frame(setter, list));
+    records.push_back(10);
+    send(frames[$], 8);
+
+    // other victims, one setter message apart
+    for (int v = 1; v < victims.size(); v++) begin
+      #(start + SETTER_MESSAGE_NS * (v + 1) - $realtime);
+      list.delete();
+      unread_then_head(list, v + 1, 32'h4E1D_5000 + 32'(256 * v));
+      frames.push_back(ntscf_frame(victims[v], list));
+      records.push_back(10);
+      send(frames[$], 8);
+    end
+    wait_port_sent(setter);
     #300;
     ready_mode = READY_ALWAYS;
     set_flush(flush_before);
 
-    wait_port_sent(first_port);
-    wait_delivered(20000, "batches around an express close");
-    check_whole(long_frame, 9, $sformatf("CAN-XL message of 1,900 bytes on port %0d", first_port));
-    check_whole(short_frame, 10, $sformatf("frame %s on port %0d behind an unread close", message_summary(list),
-                                           second_port));
+    wait_delivered(20000, "batches around express closes");
+    foreach (frames[f]) begin
+      check_whole(frames[f], records[f], $sformatf("express order, frame %0d on port %0d", f, frames[f].port));
+    end
   endtask
 
   task automatic test_single();
@@ -1243,7 +1322,7 @@
     skid_behind_held_message(1);
     skid_slots_behind_held_message(3);
     abort_owed_on_quiet_port(7);
-    express_close_order(2, 5, 6);
+    express_close_order(2);
     set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
     for (int e = 1; e < FILTER_ENTRIES; e++) begin
       disable_filter(3, e);
