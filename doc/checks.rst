@@ -939,8 +939,9 @@ names.
 The survivors of the release runs r19, r26 and r29 that an outcome at
 the top's ports can show were answered with the tests given in the
 following table. Each test was seen to fail with its mutant and to pass
-without it. Mutants 0 and 110 are those of the r29 draw. The draw on the RTL
-on main also leaves mutant 110.
+without it. Mutants 0 and 110 are those of the r29 draw, and the last
+row's mutant 3 is of the draw on the RTL on main, which also leaves
+mutant 110.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Test and outcome checked
@@ -1003,6 +1004,17 @@ Top    110     u_chan_state: op_port == port    test=single. PCIe is held off, a
                                                 close passes only closes of other channels (Block
                                                 Specification, section 4.3), so every frame must arrive
                                                 whole and each channel's records in order.
+Top    3       u_egress_sched: search_valid &&  test=single. PCIe is held off while four ports fill the
+               head_valid stuck at 1 in         PCIe FIFO, and port 4's CAN-XL message of 476 bytes,
+               head_first, so a stale head      alone in its frame, waits at its third segment head. Port
+               register of the last reported    4 is thus the last port reported to egress, and its
+               port holds the express queue     batches are the last entries of the close queue. Port 6
+                                                then sends a CAN-XL message of 400 bytes with the close
+                                                queue empty and the flush timeout at 4 us. The express
+                                                close at its second segment head is freed within about
+                                                0.30 us (Block Specification, section 4.3), so the batch
+                                                of the first segment must be posted within 1 us of the
+                                                frame's end.
 =====  ======  ===============================  ==========================================================
 
 The pause must stay under 16 core_aon cycles, since the clock watch frees
@@ -1057,6 +1069,18 @@ timeout is raised to 200 ticks for the part, because a sweep close on a
 victim's channel would clear that flag. The part takes 8.0 us of
 test=single, 3.7 us more than the first, and the filter writes of the
 eight ports take about 3.7 us of it.
+
+With top mutant 3 of the draw on main, egress kept the head register's
+stale entry of port 4 ahead of the express queue, since port 4 was still
+the reported port, and took nothing while the close queue was empty.
+Port 6's first batch waited for the sweeper to close the second one, and
+the run failed with::
+
+   express close alone: no batch of channel 100 posted within 1000 ns of the frame's end
+
+Without the mutant the batch was posted 133 ns after the frame's end.
+The mutant failed the part from a start of zeros and from a start of all
+ones. The part adds about 4 us to test=single.
 
 9.3 Survivors Left
 ------------------

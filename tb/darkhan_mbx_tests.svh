@@ -1189,6 +1189,7 @@
   localparam int  FILL_CHANNEL      = 15;
   localparam int  SETTER_CHANNEL    = 8;
   localparam real SETTER_MESSAGE_NS = 201.6;
+  localparam real EXPRESS_POSTED_NS = 1000.0;
 
   // Seven 64-byte CAN FD messages, whose fourth and seventh records close batches of 15 beats
   function automatic tb_frame fill_frame(int port, int unsigned tag);
@@ -1314,6 +1315,80 @@
     end
   endtask
 
+  // An express close with the close queue empty. Four ports fill the PCIe FIFO while PCIe is held off, and a
+  // CAN-XL message of 476 bytes, alone in its frame so that the staging FIFO holds it, then stops at its
+  // third segment head on the waiting port. That port is thus the last one reported to egress, and its
+  // batches are the last entries of the close queue. The second port then sends a CAN-XL message of 400
+  // bytes, whose second segment head closes the first into the express queue. The close is freed within
+  // about 0.30 us (Block Specification, section 4.3), so its batch must be posted within 1 us of the frame's
+  // end, well ahead of the flush timeout of 4 us. The filters of the express order part are kept.
+  task automatic express_close_alone(input int setter, input int wait_port, input int port);
+    tb_message      list[$];
+    tb_frame        frames[$];
+    tb_frame        frame;
+    tb_expect_frame entry;
+    int             global_channel;
+    int             posted_before;
+    int             flush_before;
+    realtime        posted_ns;
+    note($sformatf("express close alone: port %0d waits, then port %0d", wait_port, port));
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != setter) begin
+        set_victim_filters(setter, p);
+      end
+      wait_port_sent(p);
+    end
+    #200;
+
+    // waiting segment head behind a full PCIe FIFO
+    ready_mode = READY_NEVER;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != setter && p != wait_port && p != port && frames.size() < 4) begin
+        frames.push_back(fill_frame(p, 32'h4E1D_6000 + 32'(16 * p)));
+        send(frames[$], 8);
+      end
+    end
+    frames.push_back(fill_frame(wait_port, 32'h4E1D_6100));
+    send(frames[$], 8);
+    list.push_back(make_can_xl(11'(16 * 12 + victim_channel(setter, wait_port)), 8'h4C, 8'h01, 476, 32'h4E1D_6200));
+    frames.push_back(ntscf_frame(wait_port, list));
+    send(frames[$], 8);
+    wait_port_sent(wait_port);
+    #300;
+    ready_mode = READY_ALWAYS;
+    wait_delivered(20000, "frames ahead of an express close alone");
+    check_whole(frames[$], 3, $sformatf("CAN-XL message of 476 bytes on port %0d behind a full PCIe FIFO",
+                                        wait_port));
+
+    // express close with the close queue empty
+    flush_before = flush_ticks;
+    set_flush(40);
+    global_channel = 16 * port + victim_channel(setter, port);
+    posted_before  = posted_log[global_channel].size();
+    list.delete();
+    list.push_back(make_can_xl(11'(16 * 12 + victim_channel(setter, port)), 8'h4C, 8'h01, 400, 32'h4E1D_7000));
+    frame = ntscf_frame(port, list);
+    send(frame, 8);
+    wait_port_sent(port);
+    entry = expect_of(frame.serial);
+    #(entry.end_time + EXPRESS_POSTED_NS - $realtime);
+    if (posted_log[global_channel].size() == posted_before) begin
+      miss($sformatf("express close alone: no batch of channel %0d posted within %0.0f ns of the frame's end",
+                     global_channel, EXPRESS_POSTED_NS));
+    end else begin
+      posted_ns = posted_log[global_channel][posted_before].time_posted - entry.end_time;
+      note($sformatf("express close alone: first batch of channel %0d posted %0.1f ns after the frame's end",
+                     global_channel, posted_ns));
+      if (posted_ns > EXPRESS_POSTED_NS) begin
+        miss($sformatf("express close alone: first batch of channel %0d posted %0.1f ns after the frame's end",
+                       global_channel, posted_ns));
+      end
+    end
+    set_flush(flush_before);
+    wait_delivered(20000, "express close alone");
+    check_whole(frame, 2, $sformatf("CAN-XL message of 400 bytes on port %0d after an express close alone", port));
+  endtask
+
   task automatic test_single();
     tb_message list[$];
     watchdog_ns = 60000;
@@ -1323,6 +1398,7 @@
     skid_slots_behind_held_message(3);
     abort_owed_on_quiet_port(7);
     express_close_order(2);
+    express_close_alone(2, 4, 6);
     set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
     for (int e = 1; e < FILTER_ENTRIES; e++) begin
       disable_filter(3, e);
