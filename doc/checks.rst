@@ -1183,6 +1183,16 @@ do the branch gate enables. With the count started at 0 the run passes.
 From any known value the count reaches 15 within 15 cycles of the reset,
 so the failure comes only from the unknown start.
 
+Top mutant 8 of the draw on the RTL on main is the same change as top
+mutant 7 (u_core_domain_reset.reset_stage2 inverted as the condition of
+the clear of settle_count), and it is left for the same reason. The
+count feeds only the branch gate enables, which it can only hold open,
+and the one rule that it breaks is the idle power of the Block
+Specification, section 7.4, which no port or register shows. With the
+mutant applied by hand, all twelve runs of the bench with the tests of
+section 9.2 passed in Verilator from a start of zeros, and test=brief,
+test=idle and test=single passed from a start of all ones.
+
 With partition mutants 17 and 21, numbered 15 and 18 in the draw of
 section 9.4, every beat of the eight partitions, every rxP_tready
 transition, PCIe beat and register answer was the same as without them in
