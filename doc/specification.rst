@@ -2211,6 +2211,12 @@ million states at 305 s, 2.0 million still queued, no error found by
 then). chan_pipe.m has no reset other than the abort. These parts rely on
 the testbench.
 
+Neither model has the express queue, the deferred queue of the write
+builder or the pull of a waiting channel's closes (section 4.3), so the
+order rules of section 4.5 under a pull, and the judged count of the
+express markers, rest on the design review and on the testbench's
+workload draws alone.
+
 13. RTL Freeze
 ==============
 
