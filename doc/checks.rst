@@ -940,8 +940,11 @@ The survivors of the release runs r19, r26 and r29 that an outcome at
 the top's ports can show were answered with the tests given in the
 following table. Each test was seen to fail with its mutant and to pass
 without it. Mutants 0 and 110 are those of the r29 draw, and the last
-row's mutant 3 is of the draw on the RTL on main, which also leaves
-mutant 110.
+row's mutant 3 is of the draw on the RTL of 7cd0f0d, which also left
+mutant 110. On the RTL of 4d2296d the mutant check of CI at c1385f3,
+with both tests, left top survivors 1, 8, 23 and control 92 and 110,
+where 110 is the inverted acknowledge condition of port 6's register
+answer (r30's 109); neither mutant of the table survived.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Test and outcome checked
@@ -1070,7 +1073,8 @@ victim's channel would clear that flag. The part takes 8.0 us of
 test=single, 3.7 us more than the first, and the filter writes of the
 eight ports take about 3.7 us of it.
 
-With top mutant 3 of the draw on main, egress kept the head register's
+With top mutant 3 of the draw on 7cd0f0d, applied by hand to the RTL of
+4d2296d as well, egress kept the head register's
 stale entry of port 4 ahead of the express queue, since port 4 was still
 the reported port, and took nothing while the close queue was empty.
 Port 6's first batch waited for the sweeper to close the second one, and
@@ -1183,7 +1187,7 @@ do the branch gate enables. With the count started at 0 the run passes.
 From any known value the count reaches 15 within 15 cycles of the reset,
 so the failure comes only from the unknown start.
 
-Top mutant 8 of the draw on the RTL on main is the same change as top
+Top mutant 8 of the draws on 7cd0f0d and 4d2296d is the same change as top
 mutant 7 (u_core_domain_reset.reset_stage2 inverted as the condition of
 the clear of settle_count), and it is left for the same reason. The
 count feeds only the branch gate enables, which it can only hold open,
