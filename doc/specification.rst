@@ -356,9 +356,11 @@ at one of two moments:
 
 * A batch that holds no record of a frame in progress gets its entry
   when its data has been pushed into the PCIe FIFO, unless a released
-  entry or a deferred batch of its port still waits to join. It then
-  waits in the deferred queue of 8 entries, in order, until no released
-  entry of its port is left. The released entries of the port whose
+  entry of its port or a deferred batch of any port still waits to join.
+  It then waits in the deferred queue of 8 entries, in order, until it
+  heads the queue and no released entry of its port is left. A batch of
+  another port therefore never gets its entry ahead of a deferred batch
+  whose data came first. The released entries of the port whose
   batch heads that queue are taken first. Egress starts no pending batch
   of a port that has a batch in the deferred queue, or a committed batch
   started in the last ceil(N / 2) + 10 cycles, which is the time it takes

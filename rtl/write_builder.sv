@@ -490,11 +490,11 @@ module write_builder
   // ==========================================================================
   // A batch without pending records must not be listed ahead of released
   // entries of its port, or one channel's tags would leave out of order. It
-  // waits here, behind the deferred batches of every port. Egress starts no
-  // pending batch of a port that has one here, whose release would pass it,
-  // and no batch at all while the queue lacks room for every batch on its
-  // way.
-  assign batch_defer  = batch_settled && (defer_held[append_port] != '0 || released_waiting[append_port]);
+  // waits here, and so does every settled batch while any port's batch
+  // waits, which keeps the entries in data order. Egress starts no pending
+  // batch of a port that has one here, whose release would pass it, and no
+  // batch at all while the queue lacks room for every batch on its way.
+  assign batch_defer  = batch_settled && (defer_count != '0 || released_waiting[append_port]);
   assign batch_direct = batch_settled && !batch_defer;
   assign defer_entry  = defer_data[defer_head];
   assign defer_ready  = defer_count != '0 && !released_waiting[defer_entry[30:28]] && !pcie_down;
