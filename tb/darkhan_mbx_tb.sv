@@ -1111,6 +1111,7 @@ module darkhan_mbx_tb;
   int           listed_log   [CHANNELS][$];
   int           batches_seen;
   int           descriptors_seen;
+  int           entries_seen;
   longint       records_seen;
   realtime      last_pcie_beat;
   bit           pcie_reset_seen;
@@ -1353,6 +1354,7 @@ module darkhan_mbx_tb;
     posted.seq            = seq;
     posted.listed         = 0;
     posted.time_posted    = $realtime;
+    posted.write_number   = batches_seen;
     for (int b = 0; b < beats; b++) begin
       posted.contents.push_back(batch_beat(b));
     end
@@ -1584,7 +1586,8 @@ module darkhan_mbx_tb;
         undescribed[i].settled = 0;
       end
     end
-    posted.listed = 1;
+    posted.listed      = 1;
+    posted.list_number = ++entries_seen;
     drop_undescribed(posted);
     listed_log[global_channel].push_back(seq);
 

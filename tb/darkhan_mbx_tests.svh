@@ -1389,33 +1389,146 @@
     check_whole(frame, 2, $sformatf("CAN-XL message of 400 bytes on port %0d after an express close alone", port));
   endtask
 
+  // Descriptor entry order across ports. Every port first leaves a committed open batch of 14 beats on each
+  // of local channels 1 to 15, one 212-byte CAN-XL message each, in two frames. The even ports then send 126
+  // Brief messages on channel 0, whose batches of 7 records close while the frame is in progress, and right
+  // behind them one Brief record on each of channels 1 to 15. Each of these closes the channel's 14-beat
+  // batch at once, so committed batches of all four ports reach the write builder while released entries
+  // of the first frames join. The flush timeout is raised until every frame has been sent, because the
+  // 14-beat batches must still be open when the Brief records arrive.
+  localparam int ENTRY_ORDER_BRIEF  = 126;
+  localparam int ENTRY_ORDER_XL     = 212;
+  localparam int ENTRY_ORDER_HELD   = 17;
+
+  task automatic entry_order();
+    int        channels[$];
+    tb_message list[$];
+    tb_frame   frames[$];
+    int        records[$];
+    tb_posted  committed[$];
+    tb_posted  latest;
+    int        first_write;
+    int        flush_before;
+    note("entry order: committed batches of four ports beside released entries");
+    for (int c = 0; c < LOCAL_CHANNELS; c++) begin
+      channels.push_back(c);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+      set_channel_filters(p, channels);
+    end
+    flush_before = flush_ticks;
+    set_flush(200);
+    #200;
+    first_write = batches_seen;
+
+    // open batches of 14 beats, then the Brief frames on the even ports
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 0; f < 2; f++) begin
+        list.delete();
+        for (int c = 1 + 8 * f; c < LOCAL_CHANNELS && c < 9 + 8 * f; c++) begin
+          list.push_back(make_can_xl(11'(16 * 5 + c), 8'h4C, 8'h01, ENTRY_ORDER_XL,
+                                     32'h4E0E_0000 + 32'(256 * p + c)));
+        end
+        frames.push_back(ntscf_frame(p, list));
+        records.push_back(list.size());
+        send(frames[$], 8);
+      end
+      if (p % 2 == 0) begin
+        list.delete();
+        for (int m = 0; m < ENTRY_ORDER_BRIEF; m++) begin
+          list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(16 * m), 8, 32'h4E0E_1000 + 32'(256 * p + m)));
+        end
+        frames.push_back(ntscf_frame(p, list));
+        records.push_back(ENTRY_ORDER_BRIEF);
+        send(frames[$], 8);
+        list.delete();
+        for (int c = 1; c < LOCAL_CHANNELS; c++) begin
+          list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(16 * 9 + c), 8, 32'h4E0E_2000 + 32'(256 * p + c)));
+        end
+        frames.push_back(ntscf_frame(p, list));
+        records.push_back(LOCAL_CHANNELS - 1);
+        send(frames[$], 8);
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+    end
+    set_flush(flush_before);
+    wait_delivered(20000, "entry order");
+    foreach (frames[f]) begin
+      check_whole(frames[f], records[f], $sformatf("entry order, frame %0d on port %0d", f, frames[f].port));
+    end
+
+    // Pending batches are the first 17 on channel 0 of an even port, closed by the Brief frame's own records.
+    // Its 18th batch is closed by the sweeper after the frame, and every other batch of the part by a first
+    // record of a later frame or by the sweeper, so those hold committed records only.
+    for (int g = 0; g < CHANNELS; g++) begin
+      int held;
+      held = 0;
+      foreach (posted_log[g][i]) begin
+        tb_posted posted;
+        posted = posted_log[g][i];
+        if (posted.write_number <= first_write || !posted.listed) begin
+          continue;
+        end
+        if (g % LOCAL_CHANNELS == 0 && (g / LOCAL_CHANNELS) % 2 == 0 && held < ENTRY_ORDER_HELD) begin
+          held++;
+        end else begin
+          committed.push_back(posted);
+        end
+      end
+    end
+
+    // committed entries in data order
+    committed.sort(posted) with (posted.list_number);
+    latest = null;
+    foreach (committed[i]) begin
+      if (latest != null && committed[i].write_number < latest.write_number) begin
+        miss($sformatf("entry order: channel %0d (data write %0d) listed ahead of channel %0d (data write %0d)",
+                       latest.global_channel, latest.write_number - first_write, committed[i].global_channel,
+                       committed[i].write_number - first_write));
+      end else begin
+        latest = committed[i];
+      end
+    end
+    note($sformatf("entry order: %0d committed batches checked", committed.size()));
+  endtask
+
   task automatic test_single();
     tb_message list[$];
     watchdog_ns = 60000;
     set_tick(90);
-    full_staging_fifo(0);
-    skid_behind_held_message(1);
-    skid_slots_behind_held_message(3);
-    abort_owed_on_quiet_port(7);
-    express_close_order(2);
-    express_close_alone(2, 4, 6);
-    set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
-    for (int e = 1; e < FILTER_ENTRIES; e++) begin
-      disable_filter(3, e);
+    if (whole_run()) begin
+      full_staging_fifo(0);
+      skid_behind_held_message(1);
+      skid_slots_behind_held_message(3);
+      abort_owed_on_quiet_port(7);
+      express_close_order(2);
+      express_close_alone(2, 4, 6);
     end
-    filter_unknown[3] = 0;
-    for (int i = 0; i < 60; i++) begin
-      send(native_frame(3, 16'h9100 + i, i % 5), 0);
+    if (run_part("entry_order")) begin
+      entry_order();
     end
-    for (int i = 0; i < 30; i++) begin
-      list.delete();
-      for (int m = 0; m < 2 + i % 4; m++) begin
-        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(i * 8 + m), m % 5, 32'h51_0000 + 32'(i * 8 + m)));
+    if (whole_run()) begin
+      set_filter(3, 0, 32'h0, 32'h0, filter_control(0, 0, 9, 1));
+      for (int e = 1; e < FILTER_ENTRIES; e++) begin
+        disable_filter(3, e);
       end
-      send(ntscf_frame(3, list), 0);
+      filter_unknown[3] = 0;
+      for (int i = 0; i < 60; i++) begin
+        send(native_frame(3, 16'h9100 + i, i % 5), 0);
+      end
+      for (int i = 0; i < 30; i++) begin
+        list.delete();
+        for (int m = 0; m < 2 + i % 4; m++) begin
+          list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(i * 8 + m), m % 5, 32'h51_0000 + 32'(i * 8 + m)));
+        end
+        send(ntscf_frame(3, list), 0);
+      end
+      wait_port_sent(3);
+      wait_delivered(20000, "single port");
     end
-    wait_port_sent(3);
-    wait_delivered(20000, "single port");
     finish_traffic(20000);
     check_posted_counts();
     print_figures("single_");

@@ -560,6 +560,8 @@ package mbx_tb_pkg;
     bit         listed;
     bit         settled;
     realtime    time_posted;
+    int         write_number;
+    int         list_number;
     beat_list_t contents;
   endclass
 
