@@ -1394,8 +1394,8 @@
   // Brief messages on channel 0, whose batches of 7 records close while the frame is in progress, and right
   // behind them one Brief record on each of channels 1 to 15. Each of these closes the channel's 14-beat
   // batch at once, so committed batches of all four ports reach the write builder while released entries
-  // of the first frames join. The flush timeout is raised until every frame has been sent, because the
-  // 14-beat batches must still be open when the Brief records arrive.
+  // of the first frames join. The flush timeout is raised to 7 us until every frame has been sent, because
+  // the 14-beat batch of channel 1 must still be open when its Brief record arrives about 4.6 us later.
   localparam int ENTRY_ORDER_BRIEF  = 126;
   localparam int ENTRY_ORDER_XL     = 212;
   localparam int ENTRY_ORDER_HELD   = 17;
@@ -1418,7 +1418,7 @@
       set_channel_filters(p, channels);
     end
     flush_before = flush_ticks;
-    set_flush(200);
+    set_flush(70);
     #200;
     first_write = batches_seen;
 
@@ -1485,9 +1485,9 @@
     latest = null;
     foreach (committed[i]) begin
       if (latest != null && committed[i].write_number < latest.write_number) begin
-        miss($sformatf("entry order: channel %0d (data write %0d) listed ahead of channel %0d (data write %0d)",
+        miss($sformatf("entry order: channel %0d (data write %0d) listed ahead of channel %0d (data write %0d), %s",
                        latest.global_channel, latest.write_number - first_write, committed[i].global_channel,
-                       committed[i].write_number - first_write));
+                       committed[i].write_number - first_write, "whose data was sent first"));
       end else begin
         latest = committed[i];
       end
