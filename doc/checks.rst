@@ -1525,3 +1525,45 @@ copy of the RTL in which markers never took the express queue and closes
 took it without waiting for their port's markers: test=workload stopped
 at it at 24,885.8 ns in the four-state simulator. With the RTL as it is,
 all twelve runs pass it.
+
+A further test checks the descriptor entry order that the RTL of 0eb294d
+breaks. It is given in the following table, with the first miss that
+Verilator printed on that RTL.
+
+===========  ===========  ==========================================  ============================================
+Test         Run          Outcome checked                             RTL of 0eb294d
+===========  ===========  ==========================================  ============================================
+entry_order  test=single  Every port leaves a committed open batch    49,838.1 ns: entry order: channel 1 (data
+                          of 14 beats on each of local channels 1 to  write 71) listed ahead of channel 65 (data
+                          15, a CAN-XL message of 212 bytes each, in  write 69), whose data was sent first
+                          two frames. Ports 0, 2, 4 and 6 then send
+                          126 Brief messages of 8 bytes on channel 0
+                          and right behind them one Brief message on
+                          each of channels 1 to 15, whose records
+                          close the 14-beat batches at once.
+                          pcie_tx_ready is always high. The entries
+                          of committed batches are listed in the
+                          order of their data writes (Interface
+                          Specification, section 9.3), and every
+                          frame arrives whole
+===========  ===========  ==========================================  ============================================
+
+The part knows which batches are pending from the way it builds them.
+The first 17 batches of channel 0 on each even port close at the
+frame's own records and are pending (Block Specification, section 4.3).
+Every other batch of the part is closed by the first record of a later
+frame or by the sweeper and holds committed records only, and these must
+appear in the descriptors in the order of their data writes. The miss
+names both channels and their data writes, counted from the part's
+start. The bench's order check of every run counts a batch as committed
+only when all its frames ended 10 us before its data write, which none
+of these batches meets, so it does not see the fault.
+
+On the RTL of 0eb294d the part alone ended with four misses and
+test=single with five, every one of this kind. A committed batch of
+port 0 got its entry at once while an earlier committed batch of another
+port waited in the deferred queue behind released entries of its own
+port. On the RTL of 3c489a0 the part passes, with 184 committed batches
+checked. It adds 27 us to test=single (56 us in all), most of it in the
+filter writes of the eight ports, and about 27 s to its run in an
+unoptimized Verilator build (53 s in all).
