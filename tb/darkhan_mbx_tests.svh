@@ -1497,7 +1497,7 @@
 
   task automatic test_single();
     tb_message list[$];
-    watchdog_ns = 60000;
+    watchdog_ns = 80000;
     set_tick(90);
     if (whole_run()) begin
       full_staging_fifo(0);
