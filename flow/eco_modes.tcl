@@ -8,8 +8,8 @@
 # repairs them again on the routed and extracted layout, one mode a session
 # (as in hold_modes.tcl), before the drive-mode ECO.
 #
-# The port clock trunks carry the late derate of derate_trunks
-# (eco_round.tcl), which covers sign-off's slower reading of them.
+# The port clock trunks carry a late derate, which covers sign-off's slower
+# reading of them.
 #
 # A layout that keeps the margin in this mode passes through unchanged.
 
@@ -27,7 +27,11 @@ read_spef $build/$from.spef
 
 # The margin of the drive-mode ECO.
 set hold_margin 5.0
-derate_trunks
+
+# Sign-off read port 7's 1G trunk 14% slower than this session at FF (185.9
+# against 162.8 ps in r32), so the 1G and scan leg enables here take a trunk
+# derate of 1.25 in place of the drive session's 1.15.
+set_timing_derate -late 1.25 -cell_delay [get_cells -quiet clock_trunk_*]
 
 # The mode's own constraints stand without the flow's stream hold pad of
 # the placement stage: that pad stands for the partitions' insertion, which
