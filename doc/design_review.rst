@@ -28,7 +28,8 @@ to P3 come from the review of the pull of a waiting channel's closes
 independent reviews of the fixed version, whose cases were run on a
 scratch bench of egress_sched alone. P1 to P6 are fixed as the reviews
 proposed, P7 is open, and the version with P4 to P7 was not reviewed
-again.
+again. Row P8 is a fault that the first version of the pull brought into
+the write builder, found in the built design.
 
 2. Findings
 ===========
@@ -564,3 +565,22 @@ written yet is marked planned.
        FIFO's room of about 270, and a held message's express close can
        still pass 270 with other ports' pulls ahead of it. Open
      - none
+   * - P8
+     - The deferred queue held a settled batch only while its own port
+       had a deferred batch or released entries waiting, so a committed
+       batch of another port could be listed ahead of a deferred batch
+       whose data came first. Every port leaves 14-beat committed open
+       batches on channels 1 to 15, and ports 0, 2, 4 and 6 each send a
+       126-message CAN Brief frame on channel 0 and then a frame that
+       closes those batches. Port 2's batch of channel 33 (data write
+       71) is deferred behind its released entries, and port 0's batch
+       of channel 3 (data write 72) is listed first, against section 9.3
+       of the Interface Specification.
+     - Low
+     - A settled batch waits in the deferred queue while that queue
+       holds a batch of any port or released entries of its own port
+       wait (Block Specification, section 3.3). The egress stop of a
+       port with a deferred batch is kept, and section 10.5's wait for
+       it (row E2) already counts every port whose deferred batch is
+       ahead
+     - test=single, entry_order part
