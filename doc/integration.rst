@@ -20,9 +20,12 @@ register in the darkhan-mbx Interface Specification. The measured
 switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
-Both levels are the layouts of r30, built in one layout run from the
-repaired RTL of 4dfc2c3, which carries ECO 1's gate, in the outlines of
-the RTL freeze. Both pass sign-off. The figures of this document name the runs that
+Both levels are the layouts of r32, built by make from the repaired RTL
+of 3c489a0, which carries ECO 1's gate, in the outlines of
+the RTL freeze. The partition passes sign-off. The top's last sign-off
+run had passed every check it finished, but its DRC, routing, mutant and
+timing audit checks had not ended when this document was written. The
+figures of this document name the runs that
 made them. With the own check of the port clocks' insertion missed, the
 design as a whole is not signed off. The misses that
 remain are listed in section 10.
@@ -452,13 +455,13 @@ The target checks that every file is present and not empty, and that the
 clock-to-output arc of one output (beat_valid for mbx_port, pcie_tx_valid
 for darkhan_mbx) falls from SS through TT to FF, the FF arc below 80% of
 the SS arc. It fails otherwise. The arcs are given in the following table,
-in ps, from ``make handoff`` on the layouts of r30, which passed.
+in ps, from ``make handoff`` on the layouts of r32, which passed.
 
 ===========  ===============  ======  ======  ======  ======
 Level        Arc              SS      TT      FF      Run
 ===========  ===============  ======  ======  ======  ======
-mbx_port     beat_valid       265.7   188.8   145.2   r30
-darkhan_mbx  pcie_tx_valid    778.8   559.7   435.3   r30
+mbx_port     beat_valid       246.3   177.4   138.7   r32
+darkhan_mbx  pcie_tx_valid    673.5   492.1   389.5   r32
 ===========  ===============  ======  ======  ======  ======
 
 ``make handoff-selftest`` runs the same check on a copy with the
@@ -481,11 +484,11 @@ of the pending list at the release.
      - Limit
      - Run
    * - Port clock insertion
-     - 378.9 to 566.0 ps after three attempts. Every clock pin is on the
+     - 386.2 to 568.9 ps after three attempts. Every clock pin is on the
        west edge, so the far partitions' trunks take 230 to 247 ps (r21),
        and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14 and r30 own check clock_insertion
+     - r14 and r32 own check clock_insertion
    * - A PCIe reset released before the PCIe root runs again after
        pcie_clk stopped
      - The core side of the PCIe FIFO leaves reset ahead of the PCIe
@@ -511,17 +514,21 @@ of the pending list at the release.
        messages reaches the host
      - design limit
      - Block Specification, section 11
-   * - A long message whose channel still has a batch of earlier records
-       in the close queue
-     - The second segment waits for that batch behind the closes of other
-       ports and can wait longer than the staging FIFO covers, and the
-       frame is then aborted. The later segments' own batches pass the
-       close queue
-     - design limit
-     - Block Specification, section 10.5
+   * - A later segment that waits for its channel's batches while other
+       ports wait too
+     - Egress pulls the waiting channel's batches out of the close queue,
+       but the pulls of all waiting ports share the PCIe stream. With all
+       eight ports waiting for two batches each the last waits about 260
+       core cycles against the staging FIFO's room of about 270, and a
+       held message's express close can wait past 270 behind other ports'
+       pulls, which aborts its frame
+     - open
+     - Block Specification, section 10.5; Design Review, row P7
    * - Express queue findings of the design review (rows E2, E3 and E5)
-     - The express bound leaves out the halt of egress for the deferred
-       queue, a PCIe reset that finds a pending queue full stops egress
+     - A pending close of a port with a deferred batch waits up to about
+       360 core cycles, which happens more often since every settled batch
+       waits while the deferred queue holds a batch of any port (row P8),
+       a PCIe reset that finds a pending queue full stops egress
        until it ends, and a batch pushed in the core cycle of a PCIe
        reset's assertion can be miscounted
      - open

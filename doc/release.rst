@@ -3,20 +3,21 @@
    release.rst : darkhan-mbx release note
    ==========================================================================
 
-===========================
-darkhan-mbx Release 1.9
-===========================
+============================
+darkhan-mbx Release 1.10
+============================
 
 1. Release
 ==========
 
-Release 1.9 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
+Release 1.10 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
 built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). Both levels are laid
-out from the repaired RTL in the outlines of the RTL freeze, and both
-pass sign-off. The RTL carries ECO 1's gate, so pcie_tx_valid is low
+out from the repaired RTL in the outlines of the RTL freeze. The
+partition passes sign-off, and the top's sign-off had not ended when
+this note was written (section 4). The RTL carries ECO 1's gate, so pcie_tx_valid is low
 from the first instant of every PCIe reset (Block Specification, section
-8.5), and the twelve repairs that the following table lists. ECO 1's
+8.5), and the sixteen repairs that the following table lists. ECO 1's
 patches, stage and make file stay in the tree outside the build, and run
 at b65e447.
 
@@ -48,6 +49,18 @@ Item   Repair
        as posted
 12     A later segment of a long message no longer waits behind other
        ports' closes, since its batch's close takes the express queue
+13     An abort beat owed at a full staging FIFO no longer takes the
+       head entry of a message of the next frame that started meanwhile,
+       so every delivered record keeps its header
+14     A later segment whose channel still has a batch in the close
+       queue is reported by the arbiter, and egress pulls the channel's
+       closes out of order
+15     The count of pending closes that an express marker judged good
+       stops at zero, so a long run of pending closes with no express
+       marker of their port is never sent as committed
+16     A settled batch waits in the deferred queue while a batch of any
+       port waits there, so the descriptor lists committed batches in
+       the order of their data writes
 =====  ================================================================
 
 The release is identified in the following table.
@@ -55,25 +68,30 @@ The release is identified in the following table.
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-Release                     1.9 (1.8: r29; 1.7: r27; 1.6: r26; 1.5: r25
-                            with the ECO 1 top; 1.4: r23 and r24; 1.3:
-                            r22; 1.2: r21; 1.1: r20 top on the r19
-                            partition; 1.0: r19)
+Release                     1.10 (1.9: r30; 1.8: r29; 1.7: r27; 1.6:
+                            r26; 1.5: r25 with the ECO 1 top; 1.4: r23
+                            and r24; 1.3: r22; 1.2: r21; 1.1: r20 top on
+                            the r19 partition; 1.0: r19)
 Release commit              The commit that carries this note
-RTL commit                  4dfc2c3
-Release run                 r30: ``make signoff THREADS=6 SIGNOFF_JOBS=14
-                            SIGNOFF_FLAGS=--record`` in a clean clone of
-                            bd37de8, after ``make signoff-layouts`` built
-                            both levels there; it signed off the
-                            partition and then the top, and ran the own
-                            checks beside them
-Verdict, mbx_port           r30: SIGNOFF PASS, 27 passed
-Verdict, darkhan_mbx        r30: SIGNOFF PASS, 29 passed
-Own checks                  r30: six of seven pass, clock_insertion misses
+RTL commit                  3c489a0
+Release run                 r32: both levels built by make with
+                            THREADS=8 in a clean clone, the partition
+                            signed off with ``-j 10 --record`` on the
+                            files of 3c489a0 beside ``make
+                            signoff-checks``, then the top alone with
+                            ``-j 8 --record`` on those of 4dac468
+Verdict, mbx_port           r32: SIGNOFF PASS, 27 passed
+Verdict, darkhan_mbx        r32: none yet; the first run missed hold
+                            by 4.1 ps (mended by the mode ECO), and the
+                            second had passed every check it finished
+                            but drc, routing, mutants and the timing
+                            audit were still running
+Own checks                  r32: six of seven pass, clock_insertion misses
                             on the port clocks
-Continuous integration      ``make ci`` passed at 2afaf87 in 82.0 minutes
-                            from a clean checkout with an empty HOME,
-                            beside the top's sign-off
+Continuous integration      ``make ci`` passed at c1385f3 in 43.0
+                            minutes from a clean checkout with an empty
+                            HOME; two tries on the RTL of 3c489a0 were
+                            ended beside the top's sign-off for memory
 ==========================  ==============================================
 
 The design as a whole is not signed off, because the own check
@@ -108,35 +126,35 @@ made it.
 =======================================  ============================  ===================================  ====================
 Target                                   Limit                         Measured                             Run
 =======================================  ============================  ===================================  ====================
-Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, lowest of the blended     r30 sign-off,
-                                                                       window and 28 cases                  test=workload
-Lost messages (workload)                 0                             0, over every case                   r30 sign-off
-PCIe write gaps (workload)               0                             0, over every case                   r30 sign-off
-Partition setup and hold, every mode     >= 0                          setup +84.8 ps (drive, SS), hold     r30 sign-off
-and corner                                                             +8.0 ps (drive, FF)
-Top setup and hold, every mode and       >= 0                          setup +44.9 ps (drive, SS),                    r30 sign-off
-corner                                                                 hold +10.1 ps (drive, FF)
-Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +40.2 ps (drive, SS), hold     r30 flat_timing
-                                                                       +8.5 ps (FF), 0 unconstrained
-Core clock insertion / skew              <= 600 / 100 ps               550.3 ps core_pll, 552.1 ps          r30 clock_insertion
-                                                                       core_aon / 35.9 ps
-Port clock insertion / skew              <= 350 / 80 ps                378.9 to 566.0 ps (miss) / 17.1 ps   r30 clock_insertion
-Idle standard-cell power                 <= 15% of full load           11.27% (5.291 of 46.968 mW)          r30 idle_power
-SLVT share of cells                      <= 28%                        0.01%                                r30 slvt_share
-Static IR drop                           <= 2.5% top, 0.5% partition   1.09% VDD, 1.14% VSStop,                         r30 sign-off
-                                                                       0.097% partition
-Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r30 pulse_width
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, lowest of the blended     r32 sign-off,
+                                                                       window and 30 cases                  test=workload
+Lost messages (workload)                 0                             0, over every case                   r32 sign-off
+PCIe write gaps (workload)               0                             0, over every case                   r32 sign-off
+Partition setup and hold, every mode     >= 0                          setup +101.5 ps (drive, SS), hold    r32 sign-off
+and corner                                                             +5.6 ps (shift, FF)
+Top setup and hold, every mode and       >= 0                          setup +28.7 ps (drive, SS), hold     r32 top run 2
+corner                                                                 +1.7 ps (drive, FF)
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +25.7 ps (drive, SS), hold     r32 flat_timing
+                                                                       +8.6 ps (FF), 0 unconstrained
+Core clock insertion / skew              <= 600 / 100 ps               548.6 ps core_pll, 553.6 ps          r32 clock_insertion
+                                                                       core_aon / 39.0 ps
+Port clock insertion / skew              <= 350 / 80 ps                386.2 to 568.9 ps (miss) / 18.3 ps   r32 clock_insertion
+Idle standard-cell power                 <= 15% of full load           11.19% (5.565 of 49.730 mW)          r32 idle_power
+SLVT share of cells                      <= 28%                        0.01%                                r32 slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   1.13% top, 0.088% partition          r32 sign-off
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r32 pulse_width
                                                                        limit, 100 switches each way
-Scan shift through every chain           every chain                   44 of 44 chains                      r30 scan_shift
-No control output unknown after reset    none                          none (RTL, synthesized, routed)      r30 reset_four_state
-Gate-level runs from every start         no failure                    24 of 24 items at each level         r30 sign-off
-Coverage, lines / branches               >= 90%                        100 / 99.72% partition,              r30 sign-off
-                                                                       99.80 / 99.41%top
-Mutants caught, all / control            26 of 30 / 14 of 20           28 / 15 partition, 27 / 17 top       r30 sign-off
-Top cells                                70,500 planned (87,000 bar)   71,000 counted by sign-off           r30 sign-off
-Outline (goal)                           8,250 / 156,300 um2           8,109.7 partition, 154,204.5         r30 sign-off
-                                                                       top
-DRC / LVS, every level                   clean                         0 / clean at each level              r30 sign-off
+Scan shift through every chain           every chain                   44 of 44 chains                      r32 scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      r32 reset_four_state
+Gate-level runs from every start         no failure                    24 of 24 items at each level         r32 sign-off
+Coverage, lines / branches               >= 90%                        100 / 99.72% partition, top          r32 sign-off
+                                                                       passed, figures not written
+Mutants caught, all / control            26 of 30 / 14 of 20           28 / 16 partition, top not done      r32 sign-off
+Top cells                                70,500 planned (87,000 bar)   size check passed, count not         r32 top run 2
+                                                                       written
+Outline (goal)                           8,250 / 156,300 um2           8,109.7 partition, 154,204.5 top     r32 sign-off
+DRC / LVS, every level                   clean                         partition 0 / clean, top not done /  r32 sign-off
+                                                                       clean
 =======================================  ============================  ===================================  ====================
 
 4. Open Items
@@ -149,32 +167,50 @@ section 11, is listed in the following table.
 =======================================  ============================  ==========  ==================
 Item                                     Figure                        Limit       Run or section
 =======================================  ============================  ==========  ==================
-Port clock insertion                     378.9 to 566.0 ps, cause:     350 ps      r14, r30
+Top sign-off verdict                     second run passed every       SIGNOFF     r32
+                                         check it finished; drc,       PASS
+                                         routing, mutants and the
+                                         timing audit not done
+Hold at port root 7's 10G leg gate       +1.7 ps in drive FF           0           r32
+enable
+Port clock insertion                     386.2 to 568.9 ps, cause:     350 ps      r14, r32
                                          the west clock pins
 Partition utilization at the floorplan   62.9% in the frozen outline   58%         r30, section 13
                                          with the repaired RTL
+Later segment with several ports         about 260 core cycles with    staging     Design Review P7,
+waiting                                  eight ports waiting for two   FIFO room   section 10.5
+                                         batches each; a held          of about
+                                         message's express close can   270 core
+                                         pass 270 behind other ports'  cycles
+                                         pulls
+Judged count of express markers          mended, no test reaches the   none        Design Review P6
+                                         wrap
 PCIe reset released before the root      batches counted as posted     reset       section 8.1, 11
 runs again after pcie_clk stopped        and never sent                hold of
                                                                        section
                                                                        8.1
+Entry order in every bench run           checked only for batches      none        r32
+                                         whose frames ended 10 us
+                                         before their data write
 Reset synchronizer outputs on            four, no run failed on them   none        r16
 asynchronous pins
 Register answer and core reset           separate synchronizers for    none        reasoning
                                          core_in_reset and the
                                          acknowledge toggle
-Protocol and reference models            not updated for the repairs   none        section 12
-Mutants without a killing test           partition 17, 21, 95, 99,     none        Own Sign-off
-                                         101, 102, 108; top 1, 10,                 Checks, 9.3
-                                         23, 92, 109, 110
-Second segment behind a wave of closes   a frame can be aborted; 4     design      section 10.5
-                                         messages lost at 80% ready    limit
-                                         in a scratch run
-Express queue review E2 to E5            deferred-queue halt beyond    none        Design Review
-                                         the express bound; a PCIe
-                                         reset with a full pending
-                                         queue stops egress; restore
-                                         hold miscounted; a push at a
-                                         PCIe reset's assertion
+Protocol and reference models            not updated for the repairs,  none        section 12
+                                         the express queue, the pull
+                                         or the deferred queue
+Mutants without a killing test           partition 17, 21, 99, 101,    none        Own Sign-off
+                                         102, 108; top not known in                Checks, 9.3
+                                         r32
+Express queue review E2, E3 and E5       a pending close of a port     none        Design Review
+                                         with a deferred batch waits
+                                         up to about 360 core cycles,
+                                         more often since P8; a PCIe
+                                         reset with a full
+                                         pending queue stops egress;
+                                         a push at a PCIe reset's
+                                         assertion can be miscounted
 Held message of 461 to 476 bytes after   frame aborted, counted in     design      section 11
 a record of another message              ABORTED                       limit
 Long message after a mixed batch         whole message dropped         design      section 11
@@ -184,7 +220,8 @@ full until the staging FIFO fills        ABORTED                       limit
 Later segment refused at admission       records admitted before it    design      section 11
                                          removed, counted nowhere      limit
 All-Brief load                           about 28 Gb/s sustained,      design      section 10.4
-                                         41.7 Gb/s in the 3-us run     limit
+                                         41.0 Gb/s in the 3-us         limit
+                                         run
 Every reset released together with       aon_rst_n must be released    design      section 11
 no root running                          first                         limit
 =======================================  ============================  ==========  ==================

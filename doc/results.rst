@@ -63,6 +63,9 @@ Idle power   r30  bd37de8  4dfc2c3   routed top and partition,      ``make signo
 Pulse width  r31  59af92a  4d2296d   routed top, netlist view       ``make signoff``
 Idle power   r31  59af92a  4d2296d   routed top and partition,      ``make signoff``
                                      linked, blended workload part
+Pulse width  r32  3c489a0  3c489a0   routed top, netlist view       ``make signoff-checks``
+Idle power   r32  3c489a0  3c489a0   routed top and partition,      ``make signoff-checks``
+                                     linked, blended workload part
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -86,9 +89,13 @@ a clean checkout on the layouts of the express queue's RTL: every one of
 mW). r30 (release 1.9) ran them within one ``make signoff`` on the
 layouts whose top has the hold ECO of its other modes: every one of 31
 leg pairs at its limit, and 11.27% of idle power (5.291 of 46.968 mW).
-r31 (release 1.10) ran them within one ``make signoff`` on the layouts
+r31 ran them within one ``make signoff`` on the layouts
 of the RTL with the pull of a waiting channel's closes: every one of 31
 leg pairs at its limit, and 10.73% of idle power (5.254 of 48.982 mW).
+r32 (release 1.10) ran them with ``make signoff-checks`` on the layouts
+of the RTL whose deferred queue keeps the descriptor entries in data
+order: every one of 31 leg pairs at its limit, and 11.19% of idle power
+(5.565 of 49.730 mW).
 The detailed
 figures below are those of r19, and section 3.2 compares the totals of
 both runs.

@@ -64,6 +64,12 @@ record.
    r30   darkhan_mbx  4dfc2c3     sign-off s.  +44.9     0       +2.2   0         n/a    154,205 die  r30_mode_hold_eco
    r30   mbx_port     4dfc2c3     record       +84.8     0       +8.0   0         0      8,110 die    r30_mode_hold_eco
    r30   darkhan_mbx  4dfc2c3     record       +44.9     0       +10.1  0         0      154,205 die  r30_mode_hold_eco
+   r31   darkhan_mbx  5fecb3d     ECO stage    -14.7 fl  n/a     +9.1   0         n/a    154,205 die  r31_pull_second_review
+   r31   mbx_port     4d2296d     record       +101.5    0       +5.6   0         0      8,110 die    r31_pull_second_review
+   r31   darkhan_mbx  4d2296d     ECO stage    +38.2 fl  n/a     +7.6   0         n/a    154,205 die  r31_pull_second_review
+   r32   mbx_port     3c489a0     record       +101.5    0       +5.6   0         0      8,110 die    r32_entry_order
+   r32   darkhan_mbx  3c489a0     sign-off s.  +25.1 fl  0       -4.1   0         n/a    154,205 die  r32_entry_order
+   r32   darkhan_mbx  3c489a0     sign-off s.  +28.7     0       +1.7   0         n/a    154,205 die  r32_entry_order
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing

@@ -85,8 +85,8 @@ darkhan_mbx_eco1,setup_slack_ns,0.045997
 darkhan_mbx_eco1,synth_cells,58378
 darkhan_mbx_eco1,timed_endpoints,103244
 darkhan_mbx_eco1,wire_length_um,1.21759e+06
-mbx_port,bench_brief_delivered_gbps,41.7
-mbx_port,bench_brief_lost_messages,784
+mbx_port,bench_brief_delivered_gbps,41
+mbx_port,bench_brief_lost_messages,800
 mbx_port,bench_brief_pcie_write_gaps,0
 mbx_port,bench_flush_lost_messages,0
 mbx_port,bench_flush_pcie_write_gaps,0
@@ -113,18 +113,18 @@ mbx_port,bench_single_lost_messages,0
 mbx_port,bench_single_pcie_write_gaps,0
 mbx_port,bench_vectors_lost_messages,0
 mbx_port,bench_vectors_pcie_write_gaps,0
-mbx_port,bench_window_end_ns,26669
-mbx_port,bench_window_start_ns,22669
-mbx_port,cell_area_um2,6192.29
+mbx_port,bench_window_end_ns,63220
+mbx_port,bench_window_start_ns,59220
+mbx_port,cell_area_um2,6219.99
 mbx_port,core_area_um2,7687.07
 mbx_port,die_area_um2,8109.7
 mbx_port,excepted_endpoints,1969
 mbx_port,exceptions,11
-mbx_port,hold_slack_ns,0.008021
+mbx_port,hold_slack_ns,0.005607
 mbx_port,max_delays_ns,21.7777
 mbx_port,period_ns,1.1111
-mbx_port,power_mw,1.79896
-mbx_port,setup_slack_ns,0.084846
-mbx_port,synth_cells,27860
+mbx_port,power_mw,1.89593
+mbx_port,setup_slack_ns,0.101451
+mbx_port,synth_cells,27836
 mbx_port,timed_endpoints,64340
-mbx_port,wire_length_um,212063
+mbx_port,wire_length_um,216503
