@@ -2082,8 +2082,8 @@ No  Rule                                                                Section
     decided whether a restore follows
 14  A batch that holds no pending record gets its descriptor entry      3.3
     only when no released entry of its channel waits to join. The RTL
-    waits for every released entry of the port and every deferred batch,
-    in the deferred queue
+    waits for every released entry of the port and every deferred
+    batch, in the deferred queue
 15  chan_state counts a pending entry until it has joined the           4.3
     descriptor or has been dropped, since a released entry keeps its
     place in its queue until it joins
