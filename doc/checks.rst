@@ -944,7 +944,9 @@ row's mutant 3 is of the draw on the RTL of 7cd0f0d, which also left
 mutant 110. On the RTL of 4d2296d the mutant check of CI at c1385f3,
 with both tests, left top survivors 1, 8, 23 and control 92 and 110,
 where 110 is the inverted acknowledge condition of port 6's register
-answer (r30's 109); neither mutant of the table survived.
+answer (r30's 109); neither mutant of the table survived. The row
+marked "by hand" is a fault given on the RTL of 84728e5, outside the
+draw, that passed every run of the bench before its part was added.
 
 =====  ======  ===============================  ==========================================================
 Level  Mutant  Change                           Test and outcome checked
@@ -1018,6 +1020,19 @@ Top    3       u_egress_sched: search_valid &&  test=single. PCIe is held off wh
                                                 0.30 us (Block Specification, section 4.3), so the batch
                                                 of the first segment must be posted within 1 us of the
                                                 frame's end.
+Top    by      u_chan_state: push_valid not     test=resets, part sweep_wave. Every channel holds one open
+       hand    cleared in the reset branch, so  batch, and the flush timeout drops to one tick, so the
+               it keeps its value through a     sweeper closes 128 batches in consecutive core cycles.
+               core reset                       core_rst_n falls once the first of them has been written
+                                                over PCIe. A core reset empties the close queue (Block
+                                                Specification, section 8.2). PCIe is then held off while
+                                                five ports fill the PCIe FIFO, and port 0's frame closes
+                                                a pending batch of local channel 1 and ends good after
+                                                the seven other ports have closed pending batches behind
+                                                it. No marker of port 0 waits, so its marker takes the
+                                                express queue and the pending batch is sent as committed
+                                                (section 4.3). It must get its descriptor entry ahead of
+                                                the other ports' batches written after it (section 3.3).
 =====  ======  ===============================  ==========================================================
 
 The pause must stay under 16 core_aon cycles, since the clock watch frees
@@ -1085,6 +1100,34 @@ the run failed with::
 Without the mutant the batch was posted 133 ns after the frame's end.
 The mutant failed the part from a start of zeros and from a start of all
 ones. The part adds about 4 us to test=single.
+
+With the fault of the last row, a push set in the cycle before a core
+reset stays set through the reset, and egress takes it in the first
+cycle after the reset as an entry of the reset's own making: a marker
+of port 0 that restores nothing and keeps nothing. Egress then counts
+one marker of port 0 taken that chan_state never counted as pushed, so
+port 0's later markers and segment-head closes find the two counts
+unequal while no marker of the port waits, and take the close queue.
+Without the part, every PCIe beat, pcie_tx_valid and rxP_tready change
+and register answer, with its time, was the same as without the fault
+in all twelve runs of the bench (Verilator, -O0 build, start of zeros),
+and the 22 core resets of test=resets ahead of the part all fell in
+cycles without a push. In the part the reset fell 22 core cycles into
+the wave, with the flag set. Port 0's marker took the close queue and released the pending
+batch only after the other ports' seven batches had been listed, and
+test=resets failed with 7 misses, the first being::
+
+   sweep wave: channel 17 (write 2057) listed ahead of channel 1 (write 2056), whose marker took the express queue
+
+Without the fault the run passes, in Verilator and in the four-state
+simulator. In the four-state simulator the fault also shows from
+power-up, where push_valid stays unknown through the first reset and
+the assertions of egress_sched and chan_state fail at 269 ns (part
+sweep_wave run alone); the other runs were not repeated there with the
+fault. Sign-off and CI run the bench in Verilator from a start of
+zeros, where power-up shows nothing. The part adds about 24 us to
+test=resets (92 to 116 us), most of it the filter writes that give
+every port 16 channels.
 
 9.3 Survivors Left
 ------------------

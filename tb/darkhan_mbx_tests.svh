@@ -1946,6 +1946,9 @@
     if (run_part("stalled_write")) begin
       core_resets_behind_stalled_writes();
     end
+    if (run_part("sweep_wave")) begin
+      core_reset_in_sweep_wave();
+    end
     finish_traffic(40000);
     print_figures("resets_");
   endtask

@@ -465,3 +465,169 @@
     set_tick(90);
     set_flush(8);
   endtask
+
+  // ==========================================================================
+  // Core reset inside a sweep wave (test=resets)
+  // ==========================================================================
+  // Each of the 128 channels holds one open batch of one Brief record, under
+  // a flush timeout far longer than the part. The timeout then drops to one
+  // tick, so all 128 batches expire together and the sweeper closes those of
+  // consecutive channels in consecutive core cycles (Block Specification,
+  // section 4.3). core_rst_n falls once the first batch of the wave has been
+  // written over PCIe, about 20 core cycles into the wave of 128, so a close
+  // is on its way into the close queue at the reset.
+  //
+  // A core reset empties the close queue (section 8.2), so no entry from
+  // before it may reach the queues afterwards, and the counts of each port's
+  // markers start again from zero. The part then checks that a good frame of
+  // port 0 sends its marker through the express queue. PCIe is held off
+  // while five other ports fill the PCIe FIFO. Port 0 sends one frame of 50
+  // Brief records: the head of the eighth record on local channel 1 closes a
+  // pending batch P of the first seven, and the frame goes on over six more
+  // channels without a close. Meanwhile the seven other ports each close a
+  // pending batch of their own local channel 1, behind P in the close queue.
+  // Port 0's frame ends good and restores nothing, and no marker of port 0
+  // waits in the close queue, so its marker takes the express queue, which
+  // egress reads while PCIe is still held off. P is then sent as a committed
+  // batch (section 4.3) and gets its descriptor entry in data order (section
+  // 3.3), ahead of the other ports' batches written after it. A marker that
+  // took the close queue would release P only after those batches had been
+  // listed.
+  localparam int WAVE_FLUSH_TICKS = 60000;
+  localparam int WAVE_PORT        = 0;
+
+  task automatic core_reset_in_sweep_wave();
+    tb_message list[$];
+    int        flush_before;
+    int        seen;
+    realtime   start;
+    note("core reset while the sweeper closes 128 batches");
+    hold_all();
+    for (int p = 0; p < PORTS; p++) begin
+      port_profile[p] = PROFILE_NONE;
+    end
+    wait_ports_idle(10000);
+    ready_mode = READY_ALWAYS;
+    wait_delivered(20000, "traffic ahead of the sweep wave");
+    flush_before = flush_ticks;
+    set_flush(WAVE_FLUSH_TICKS);
+    for (int p = 0; p < PORTS; p++) begin
+      set_nibble_filters(p, LOCAL_CHANNELS);
+    end
+
+    // one record on every channel
+    for (int p = 0; p < PORTS; p++) begin
+      list.delete();
+      for (int c = 0; c < LOCAL_CHANNELS; c++) begin
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(12'h500 + c), 8, 32'h5E_0000 + 32'(16 * p + c)));
+      end
+      send(ntscf_frame(p, list), 8);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+    end
+    #1000;
+
+    // the wave, cut by a core reset at its first write
+    seen = batches_seen;
+    set_flush(1);
+    start = $realtime;
+    while (batches_seen == seen && $realtime - start < 5000.0) begin
+      #0.1;
+    end
+    if (batches_seen == seen) begin
+      miss("sweep wave: no batch written within 5 us of the timeout's drop to one tick");
+    end
+    assert_core_reset();
+    hold_core_reset();
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    flush_ticks = flush_before;
+    write_core_registers();
+    express_marker_after_reset();
+  endtask
+
+  task automatic express_marker_after_reset();
+    tb_message      list[$];
+    tb_frame        frames[$];
+    tb_frame        frame;
+    int             posted_from [PORTS];
+    tb_posted       own;
+    tb_posted       other;
+    note($sformatf("sweep wave: port %0d's marker after the core reset", WAVE_PORT));
+    for (int p = 0; p < PORTS; p++) begin
+      posted_from[p] = posted_log[16 * p + 1].size();
+    end
+
+    // PCIe FIFO filled by five other ports
+    ready_mode = READY_NEVER;
+    for (int step = 1; step <= 5; step++) begin
+      frames.push_back(fill_frame((WAVE_PORT + step) % PORTS, 32'h5E_1000 + 32'(16 * step)));
+      send(frames[$], 8);
+    end
+    #800;
+
+    // port 0's frame: a pending close on channel 1, then six more channels
+    list.delete();
+    for (int m = 0; m < 8; m++) begin
+      list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(12'h300 + 16 * m + 1), 8, 32'h5E_2000 + 32'(m)));
+    end
+    for (int c = 2; c < 8; c++) begin
+      for (int m = 0; m < 7; m++) begin
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(12'h300 + 16 * m + c), 8, 32'h5E_2100 + 32'(16 * c + m)));
+      end
+    end
+    frame = ntscf_frame(WAVE_PORT, list);
+    send(frame, 8);
+    #250;
+
+    // a pending close on channel 1 of every other port, behind port 0's
+    for (int step = 1; step < PORTS; step++) begin
+      list.delete();
+      for (int m = 0; m < 8; m++) begin
+        list.push_back(make_can(KIND_CAN_BRIEF, 0, 29'(12'h300 + 16 * m + 1), 8, 32'h5E_3000 + 32'(16 * step + m)));
+      end
+      frames.push_back(ntscf_frame((WAVE_PORT + step) % PORTS, list));
+      send(frames[$], 8);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      wait_port_sent(p);
+    end
+    #300;
+    ready_mode = READY_ALWAYS;
+    wait_delivered(20000, "frames after the core reset in a sweep wave");
+    check_whole(frame, 50, $sformatf("port %0d's frame after the core reset in a sweep wave", WAVE_PORT));
+    foreach (frames[f]) begin
+      check_whole(frames[f], (f < 5) ? 7 : 8, $sformatf("frame %0d of port %0d after the core reset in a sweep wave",
+                                                        f, frames[f].port));
+    end
+
+    // port 0's pending batch is listed in data order
+    if (posted_log[16 * WAVE_PORT + 1].size() <= posted_from[WAVE_PORT]) begin
+      miss($sformatf("sweep wave: no batch of channel %0d posted after the core reset", 16 * WAVE_PORT + 1));
+      return;
+    end
+    own = posted_log[16 * WAVE_PORT + 1][posted_from[WAVE_PORT]];
+    if (!own.listed) begin
+      miss($sformatf("sweep wave: channel %0d's pending batch (write %0d) was never listed", 16 * WAVE_PORT + 1,
+                     own.write_number));
+      return;
+    end
+    for (int step = 1; step < PORTS; step++) begin
+      int port;
+      port = (WAVE_PORT + step) % PORTS;
+      if (posted_log[16 * port + 1].size() <= posted_from[port]) begin
+        miss($sformatf("sweep wave: no batch of channel %0d posted after the core reset", 16 * port + 1));
+        continue;
+      end
+      other = posted_log[16 * port + 1][posted_from[port]];
+      if (other.write_number < own.write_number) begin
+        miss($sformatf("sweep wave: channel %0d's batch was written ahead of channel %0d's (writes %0d and %0d)",
+                       16 * port + 1, 16 * WAVE_PORT + 1, other.write_number, own.write_number));
+      end else if (other.listed && other.list_number < own.list_number) begin
+        miss({$sformatf("sweep wave: channel %0d (write %0d) listed ahead of channel %0d (write %0d)", 16 * port + 1,
+                        other.write_number, 16 * WAVE_PORT + 1, own.write_number),
+              ", whose marker took the express queue"});
+      end
+    end
+  endtask
