@@ -944,7 +944,9 @@ row's mutant 3 is of the draw on the RTL of 7cd0f0d, which also left
 mutant 110. On the RTL of 4d2296d the mutant check of CI at c1385f3,
 with both tests, left top survivors 1, 8, 23 and control 92 and 110,
 where 110 is the inverted acknowledge condition of port 6's register
-answer (r30's 109); neither mutant of the table survived. The row
+answer (r30's 109); neither mutant of the table survived. The check of
+CI at c3cea8b, on the RTL of 3c489a0 with the sweep_wave part, left the
+same survivors and caught 27 of 30 and 18 of 20. The row
 marked "by hand" is a fault given on the RTL of 84728e5, outside the
 draw, that passed every run of the bench before its part was added.
 
