@@ -1121,8 +1121,10 @@ test=resets failed with 7 misses, the first being::
 
    sweep wave: channel 17 (write 2057) listed ahead of channel 1 (write 2056), whose marker took the express queue
 
-Without the fault the run passes, in Verilator and in the four-state
-simulator. In the four-state simulator the fault also shows from
+The sign-off command's bench check on the RTL with the fault
+(``--only bench``) failed test=resets alone, with the same 7 misses, and
+passed its 33 other items. Without the fault the run passes, in
+Verilator and in the four-state simulator. In the four-state simulator the fault also shows from
 power-up, where push_valid stays unknown through the first reset and
 the assertions of egress_sched and chan_state fail at 269 ns (part
 sweep_wave run alone); the other runs were not repeated there with the
