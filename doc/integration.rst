@@ -21,12 +21,10 @@ switching and idle-power results are in the darkhan-mbx Switching and
 Power Results.
 
 Both levels are the layouts of r32, built by make from the repaired RTL
-of 3c489a0, which carries ECO 1's gate, in the outlines of
-the RTL freeze. The partition passes sign-off. The top's last sign-off
-run had passed every check it finished, but its DRC, routing, mutant and
-timing audit checks had not ended when this document was written. The
-figures of this document name the runs that
-made them. With the own check of the port clocks' insertion missed, the
+of 3c489a0, which carries ECO 1's gate, in the outlines of the RTL
+freeze, and built again file for file in r33. The partition passes sign-off. The top's sign-off in r33 passed 21
+checks and had not ended when this document was written. The
+figures of this document name the runs that made them. With the own check of the port clocks' insertion missed, the
 design as a whole is not signed off. The misses that
 remain are listed in section 10.
 
@@ -488,7 +486,7 @@ of the pending list at the release.
        west edge, so the far partitions' trunks take 230 to 247 ps (r21),
        and the partition's tree adds about 216 ps (section 4.3)
      - 350 ps
-     - r14 and r32 own check clock_insertion
+     - r14 and r33 own check clock_insertion
    * - A PCIe reset released before the PCIe root runs again after
        pcie_clk stopped
      - The core side of the PCIe FIFO leaves reset ahead of the PCIe

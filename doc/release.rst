@@ -13,10 +13,14 @@ darkhan-mbx Release 1.10
 Release 1.10 hands darkhan-mbx over as one hard macro, darkhan_mbx, with
 eight instances of the hardened partition mbx_port and 22 SRAM macros,
 built in ASAP7 for 900 MHz at SS (0.63 V, 100 C). Both levels are laid
-out from the repaired RTL in the outlines of the RTL freeze. The
-partition passes sign-off, and the top's sign-off had not ended when
-this note was written (section 4). The RTL carries ECO 1's gate, so pcie_tx_valid is low
-from the first instant of every PCIe reset (Block Specification, section
+out from the repaired RTL in the outlines of the RTL freeze.
+The
+partition passes sign-off in r33. The top's sign-off in r33 had passed
+21 checks and not ended when this note was written (section 4). The last
+top with a SIGNOFF PASS is that of release 1.9 (r30, RTL of 4dfc2c3),
+which keeps the abort beat fault and the frame loss of the mixes in turn
+that items 13 and 14 mend. The RTL carries ECO 1's gate, so pcie_tx_valid is
+low from the first instant of every PCIe reset (Block Specification, section
 8.5), and the sixteen repairs that the following table lists. ECO 1's
 patches, stage and make file stay in the tree outside the build, and run
 at b65e447.
@@ -74,24 +78,25 @@ Release                     1.10 (1.9: r30; 1.8: r29; 1.7: r27; 1.6:
                             the r19 partition; 1.0: r19)
 Release commit              The commit that carries this note
 RTL commit                  3c489a0
-Release run                 r32: both levels built by make with
-                            THREADS=8 in a clean clone, the partition
-                            signed off with ``-j 10 --record`` on the
-                            files of 3c489a0 beside ``make
+Layout run                  r32: both levels built by make, the top's
+                            routed database with the mode ECO of
+                            1620149
+Release run                 r33: both levels built again by make with
+                            THREADS=8 from 4fd3db5 (r32's layouts, file
+                            for file), the partition signed off with
+                            ``-j 10 --record`` beside ``make
                             signoff-checks``, then the top alone with
-                            ``-j 8 --record`` on those of 4dac468
-Verdict, mbx_port           r32: SIGNOFF PASS, 27 passed
-Verdict, darkhan_mbx        r32: none yet; the first run missed hold
-                            by 4.1 ps (mended by the mode ECO), and the
-                            second had passed every check it finished
-                            but drc, routing, mutants and the timing
-                            audit were still running
-Own checks                  r32: six of seven pass, clock_insertion misses
+                            ``-j 6 --record``
+Verdict, mbx_port           r33: SIGNOFF PASS, 27 passed
+Verdict, darkhan_mbx        r33: none yet; 21 checks passed, drc,
+                            mutants and the timing audit were still
+                            running
+Own checks                  r33: six of seven pass, clock_insertion misses
                             on the port clocks
-Continuous integration      ``make ci`` passed at c1385f3 in 43.0
+Continuous integration      ``make ci`` passed at c3cea8b in 38.5
                             minutes from a clean checkout with an empty
-                            HOME; two tries on the RTL of 3c489a0 were
-                            ended beside the top's sign-off for memory
+                            HOME, on the RTL of 3c489a0 and the
+                            testbench that r33 read
 ==========================  ==============================================
 
 The design as a whole is not signed off, because the own check
@@ -126,34 +131,34 @@ made it.
 =======================================  ============================  ===================================  ====================
 Target                                   Limit                         Measured                             Run
 =======================================  ============================  ===================================  ====================
-Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, lowest of the blended     r32 sign-off,
+Ingress throughput (workload)            >= 80 Gb/s                    80.0 Gb/s, lowest of the blended     r33 sign-off,
                                                                        window and 30 cases                  test=workload
-Lost messages (workload)                 0                             0, over every case                   r32 sign-off
-PCIe write gaps (workload)               0                             0, over every case                   r32 sign-off
-Partition setup and hold, every mode     >= 0                          setup +101.5 ps (drive, SS), hold    r32 sign-off
+Lost messages (workload)                 0                             0, over every case                   r33 sign-off
+PCIe write gaps (workload)               0                             0, over every case                   r33 sign-off
+Partition setup and hold, every mode     >= 0                          setup +101.5 ps (drive, SS), hold    r33 sign-off
 and corner                                                             +5.6 ps (shift, FF)
-Top setup and hold, every mode and       >= 0                          setup +28.7 ps (drive, SS), hold     r32 top run 2
+Top setup and hold, every mode and       >= 0                          setup +28.7 ps (drive, SS), hold     r33 top sign-off
 corner                                                                 +1.7 ps (drive, FF)
-Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +25.7 ps (drive, SS), hold     r32 flat_timing
+Flat timing across the hierarchy         >= 0, nothing unconstrained   setup +25.7 ps (drive, SS), hold     r33 flat_timing
                                                                        +8.6 ps (FF), 0 unconstrained
-Core clock insertion / skew              <= 600 / 100 ps               548.6 ps core_pll, 553.6 ps          r32 clock_insertion
+Core clock insertion / skew              <= 600 / 100 ps               548.6 ps core_pll, 553.6 ps          r33 clock_insertion
                                                                        core_aon / 39.0 ps
-Port clock insertion / skew              <= 350 / 80 ps                386.2 to 568.9 ps (miss) / 18.3 ps   r32 clock_insertion
-Idle standard-cell power                 <= 15% of full load           11.19% (5.565 of 49.730 mW)          r32 idle_power
-SLVT share of cells                      <= 28%                        0.01%                                r32 slvt_share
-Static IR drop                           <= 2.5% top, 0.5% partition   1.13% top, 0.088% partition          r32 sign-off
-Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r32 pulse_width
+Port clock insertion / skew              <= 350 / 80 ps                386.2 to 568.9 ps (miss) / 18.3 ps   r33 clock_insertion
+Idle standard-cell power                 <= 15% of full load           11.19% (5.565 of 49.730 mW)          r33 idle_power
+SLVT share of cells                      <= 28%                        0.01%                                r33 slvt_share
+Static IR drop                           <= 2.5% top, 0.5% partition   1.13% top, 0.088% partition          r33 sign-off
+Clock root pulse width                   >= half the faster period     every one of 31 leg pairs at its     r33 pulse_width
                                                                        limit, 100 switches each way
-Scan shift through every chain           every chain                   44 of 44 chains                      r32 scan_shift
-No control output unknown after reset    none                          none (RTL, synthesized, routed)      r32 reset_four_state
-Gate-level runs from every start         no failure                    24 of 24 items at each level         r32 sign-off
-Coverage, lines / branches               >= 90%                        100 / 99.72% partition, top          r32 sign-off
+Scan shift through every chain           every chain                   44 of 44 chains                      r33 scan_shift
+No control output unknown after reset    none                          none (RTL, synthesized, routed)      r33 reset_four_state
+Gate-level runs from every start         no failure                    24 of 24 items at each level         r33 sign-off
+Coverage, lines / branches               >= 90%                        100 / 99.72% partition, top          r33 sign-off
                                                                        passed, figures not written
-Mutants caught, all / control            26 of 30 / 14 of 20           28 / 16 partition, top not done      r32 sign-off
-Top cells                                70,500 planned (87,000 bar)   size check passed, count not         r32 top run 2
+Mutants caught, all / control            26 of 30 / 14 of 20           28 / 16 partition, top not done      r33 sign-off
+Top cells                                70,500 planned (87,000 bar)   size check passed, count not         r33 top sign-off
                                                                        written
-Outline (goal)                           8,250 / 156,300 um2           8,109.7 partition, 154,204.5 top     r32 sign-off
-DRC / LVS, every level                   clean                         partition 0 / clean, top not done /  r32 sign-off
+Outline (goal)                           8,250 / 156,300 um2           8,109.7 partition, 154,204.5 top     r33 sign-off
+DRC / LVS, every level                   clean                         partition 0 / clean, top not done /  r33 sign-off
                                                                        clean
 =======================================  ============================  ===================================  ====================
 
@@ -167,13 +172,13 @@ section 11, is listed in the following table.
 =======================================  ============================  ==========  ==================
 Item                                     Figure                        Limit       Run or section
 =======================================  ============================  ==========  ==================
-Top sign-off verdict                     second run passed every       SIGNOFF     r32
-                                         check it finished; drc,       PASS
-                                         routing, mutants and the
-                                         timing audit not done
-Hold at port root 7's 10G leg gate       +1.7 ps in drive FF           0           r32
+Top sign-off verdict                     r33 passed every check it     SIGNOFF     r33
+                                         had finished; drc, mutants    PASS
+                                         and the timing audit not
+                                         done
+Hold at port root 7's 10G leg gate       +1.7 ps in drive FF           0           r32, r33
 enable
-Port clock insertion                     386.2 to 568.9 ps, cause:     350 ps      r14, r32
+Port clock insertion                     386.2 to 568.9 ps, cause:     350 ps      r14, r33
                                          the west clock pins
 Partition utilization at the floorplan   62.9% in the frozen outline   58%         r30, section 13
                                          with the repaired RTL

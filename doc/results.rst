@@ -66,6 +66,9 @@ Idle power   r31  59af92a  4d2296d   routed top and partition,      ``make signo
 Pulse width  r32  3c489a0  3c489a0   routed top, netlist view       ``make signoff-checks``
 Idle power   r32  3c489a0  3c489a0   routed top and partition,      ``make signoff-checks``
                                      linked, blended workload part
+Pulse width  r33  4fd3db5  3c489a0   routed top, netlist view       ``make signoff-checks``
+Idle power   r33  4fd3db5  3c489a0   routed top and partition,      ``make signoff-checks``
+                                     linked, blended workload part
 ===========  ===  =======  ========  =============================  ========================
 
 The top of r20 has the core clock's head in SLVT and was placed again.
@@ -95,7 +98,8 @@ leg pairs at its limit, and 10.73% of idle power (5.254 of 48.982 mW).
 r32 (release 1.10) ran them with ``make signoff-checks`` on the layouts
 of the RTL whose deferred queue keeps the descriptor entries in data
 order: every one of 31 leg pairs at its limit, and 11.19% of idle power
-(5.565 of 49.730 mW).
+(5.565 of 49.730 mW). r33 ran them on the same layouts, built again
+by make file for file, and gave the same figures.
 The detailed
 figures below are those of r19, and section 3.2 compares the totals of
 both runs.

@@ -70,6 +70,8 @@ record.
    r32   mbx_port     3c489a0     record       +101.5    0       +5.6   0         0      8,110 die    r32_entry_order
    r32   darkhan_mbx  3c489a0     sign-off s.  +25.1 fl  0       -4.1   0         n/a    154,205 die  r32_entry_order
    r32   darkhan_mbx  3c489a0     sign-off s.  +28.7     0       +1.7   0         n/a    154,205 die  r32_entry_order
+   r33   mbx_port     3c489a0     record       +101.5    0       +5.6   0         0      8,110 die    r33_top_verdict
+   r33   darkhan_mbx  3c489a0     sign-off s.  +28.7     0       +1.7   0         n/a    154,205 die  r33_top_verdict
    ====  ===========  ==========  ===========  ========  ======  =====  ========  =====  ===========  ==============================
 
 "fl" is the flow's own figure after routing, "ft" the flat timing
