@@ -51,7 +51,18 @@ of 34), parasitics, electrical, slack (72 of 72), corners, power, ir,
 gatesim (24 of 24), macros and routing, with setup +28.7 ps (drive, SS)
 and hold +1.7 ps (drive, FF) as in r32, and IR drop 1.13% on VDD and
 1.12% on VSS. DRC, mutants and the timing audit were still running at
-11:30, when this record was written.
+12:10, when this record was written, and the run was ended there to
+close the session, so the top has no verdict in r33.
+
+The timing audit is the longest check at the top. It runs one process
+for each mode at SS: drive SS ran from 09:27 to 11:17 and parked SS
+from 09:31 to 12:00. Shift SS began only at 11:17, when the drive audit
+freed its slot, and had not ended at 12:10. The mutants' bench runs had
+all ended by then, but the check had not written its result. The audit is slow, not stalled, since
+its output grew throughout. With ``-j 6`` the top's run therefore needs
+more than four and a half hours alone; r30's top, on ``-j 14``, took
+6,112 s. At ``-j 8`` r32's top reached 47.7 GB of the machine's 48.3, so
+more jobs put the run at risk of the memory limit.
 
 3. Own Checks
 =============
@@ -79,8 +90,8 @@ clock_insertion stays the listed miss of signoff/pending.
 4. Open and Unchecked
 =====================
 
-* The top has no verdict in this record (drc, mutants and the timing
-  audit had not ended).
+* The top has no verdict in this record (drc, mutants and the shift
+  mode's timing audit had not ended).
 * The port clocks' insertion misses its limit, the listed row of
   signoff/pending, so the design as a whole is not signed off.
 * Top hold at port root 7's 10G leg gate enable is +1.7 ps in drive FF.
